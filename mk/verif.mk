@@ -1,0 +1,17 @@
+# ============================================================================
+# verif.mk : unit and top-level testbenches
+# ============================================================================
+
+VERIF_RUN := $(PYTHON) tests/run_verif.py
+
+TEST_TARGETS += verif-unit
+
+.PHONY: verif-unit verif-top verif-full
+verif-unit:
+	$(VERIF_RUN) unit
+
+verif-top:
+	$(VERIF_RUN) top
+
+verif-full:
+	$(VERIF_RUN) full

@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_verif.py : build and run the Verilator testbenches
+# ============================================================================
+
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = os.path.join(ROOT, "build", "verif")
+
+COMMON = ["rtl/common/rsp_pkg.sv"]
+
+# name, group, top module, sources, run arguments, time limit in seconds
+TESTBENCHES = [
+    dict(name="sram_model", group="unit", top="tb_sram_model",
+         sources=["tests/models/zbt_sram_model.sv",
+                  "tests/unit/sram_model/tb_sram_model.sv"]),
+]
+
+VERILATOR_FLAGS = [
+    "--binary", "--timing", "-j", "0", "--quiet",
+    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
+    "-Wno-TIMESCALEMOD", "-Wno-INITIALDLY",
+    "-Itests/unit/common", "-Itests/models",
+    "-CFLAGS", "-O1",
+]
+
+RESULT = re.compile(r"^(\d+) passed, (\d+) failed$")
+
+
+def expand(patterns):
+    files = []
+    for pattern in patterns:
+        found = sorted(glob.glob(os.path.join(ROOT, pattern)))
+        if not found:
+            raise FileNotFoundError(pattern)
+        files += [os.path.relpath(f, ROOT) for f in found]
+    return files
+
+
+def build(bench, log):
+    out = os.path.join(BUILD, bench["name"])
+    os.makedirs(out, exist_ok=True)
+    sources = expand(COMMON + bench["sources"])
+    command = (["verilator"] + VERILATOR_FLAGS + bench.get("flags", []) +
+               ["--Mdir", out, "--top-module", bench["top"], "-o", "tb"] + sources)
+    result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    return result.returncode == 0, os.path.join(out, "tb")
+
+
+def run(bench):
+    name = bench["name"]
+    os.makedirs(BUILD, exist_ok=True)
+    log_path = os.path.join(BUILD, name + ".log")
+    with open(log_path, "w") as log:
+        try:
+            built, binary = build(bench, log)
+        except FileNotFoundError as missing:
+            return False, f"not built, missing {missing}", log_path
+        if not built:
+            return False, "not built, Verilator failed", log_path
+        log.flush()
+        try:
+            result = subprocess.run([binary] + bench.get("args", []), cwd=ROOT,
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                    timeout=bench.get("limit", 600), text=True)
+        except subprocess.TimeoutExpired:
+            return False, "time-out", log_path
+        log.write(result.stdout)
+    counts = [RESULT.match(line.strip()) for line in result.stdout.splitlines()]
+    counts = [m for m in counts if m]
+    if not counts:
+        return False, f"no result line, exit {result.returncode}", log_path
+    passed, failed = int(counts[-1].group(1)), int(counts[-1].group(2))
+    summary = f"{passed} passed, {failed} failed"
+    if result.returncode != 0 or failed != 0 or passed == 0:
+        first = [l for l in result.stdout.splitlines() if l.startswith("FAIL")][:3]
+        return False, summary + ("; " + " | ".join(first) if first else ""), log_path
+    return True, summary, log_path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("group", help="unit, top or full")
+    parser.add_argument("--only", nargs="*", default=None)
+    args = parser.parse_args()
+
+    benches = [b for b in TESTBENCHES if b["group"] == args.group]
+    if args.only:
+        benches = [b for b in benches if b["name"] in args.only]
+    if not benches:
+        print(f"no testbench in group {args.group}")
+        print("0 passed, 1 failed")
+        return 1
+
+    passed = failed = 0
+    for bench in benches:
+        start = time.time()
+        ok, summary, log_path = run(bench)
+        status = "PASS" if ok else "FAIL"
+        print(f"{status} {bench['name']:24s} {time.time() - start:6.1f} s  {summary}")
+        if not ok:
+            print(f"     log {os.path.relpath(log_path, ROOT)}")
+        passed += ok
+        failed += not ok
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
