@@ -1,0 +1,330 @@
+..
+   ----------------------------------------------------------------------
+   front_end.rst : front-end arithmetic beyond the word formats
+   ----------------------------------------------------------------------
+
+Front-End Arithmetic
+====================
+
+1. Design
+---------
+
+The front end turns three channels of converter samples (H, V and the
+transmit burst B) into four recohered streams. The down-converter of each
+channel follows *Word Formats and Arithmetic*, section "Down-converter
+arithmetic". The burst channel stops at the low-pass output, where the burst
+analyzer sums a window of samples once per pulse and a CORDIC turns the sums
+into the burst phase and frequency. The AFC averages the frequency and
+moves the oscillator increment of all three channels at a dwell start. The
+recoherence unit rotates every H and V gate twice, by the burst phase of
+pulse ``n`` (first trip) and by that of pulse ``n-1`` with the correction
+for an increment step (second trip), and frames the result with the pulse
+header.
+
+This document fixes every rule that the bit-exact model
+(``model/rsp/frontend.py``) and the RTL need beyond *Word Formats and
+Arithmetic*. Sample numbers count sample clocks. ``T(n)`` is the trigger
+sample of pulse ``n``, ``R`` the setting ``range_zero`` and ``Z(n) = T(n) +
+R`` the range-zero sample (the decimation origin) of pulse ``n``.
+
+2. Down-Converter Details
+-------------------------
+
+2.1 Oscillator
+~~~~~~~~~~~~~~
+
+The phase of sample ``t`` is ``p[t]`` and ``p[t+1] = (p[t] + inc[t]) mod
+2**32``. Reset clears the phase and the increment. A dwell start loads the
+new increment at its trigger, so ``inc[t]`` is the new value from ``t =
+T(n)`` on and ``p[T(n)]`` is still the phase reached with the old one. The
+three oscillators load on the same edge and stay bit-identical.
+
+2.2 Saturation points
+~~~~~~~~~~~~~~~~~~~~~
+
+Two narrowings of the down-converter can overflow although *Word Formats and
+Arithmetic* shows them without a saturation. Both saturate, as the general
+fixed-point rule requires.
+
+* The mixer product of the converter code -8,192 and an oscillator value
+  of -131,071 rounds to +65,536, one above the 17-bit range. The mixer
+  output is therefore ``sat17((x*cos + 2**13) >> 14)`` and
+  ``sat17((x*(-sin) + 2**13) >> 14)``.
+* A low-pass output of +131,071 rounds to a matched-filter input of
+  +65,536. The matched-filter input is therefore ``sat17((lp + 1) >> 1)``.
+
+With both limits every folded pre-add of two 17-bit values lies within
++-131,070 and fits the 18-bit multiplier input.
+
+2.3 Low-pass grid of a pulse
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Low-pass output ``m`` of pulse ``n`` (``m`` may be negative) is formed from
+the 64 mixer outputs ending at sample ``Z(n) + 4*m + 3``. Gate ``g`` uses
+the outputs ``D*g + D - NMF`` to ``D*g + D - 1``. The burst window uses the
+burst channel outputs ``burst_start`` to ``burst_start + burst_length - 1``.
+The settings rules of the front-end RTL specification keep every one of
+these outputs inside the pulse and after its trigger, so every output
+depends only on samples taken under the increment of the pulse's own dwell.
+
+3. CORDIC Arctangent
+--------------------
+
+Every angle in the front end comes from one CORDIC in vectoring mode. It
+takes a signed pair ``(x, y)`` of up to 48 bits and returns the 16-bit
+unsigned phase ``atan2(y, x) / (2*pi) * 2**16``. Both inputs must satisfy
+``|x|, |y| < 2**47``.
+
+3.1 Normalization
+~~~~~~~~~~~~~~~~~
+
+The pair is scaled so that the larger magnitude has its top bit at bit 21.
+
+.. code-block:: text
+
+   v  = |x| OR |y|                      bitwise OR of the magnitudes
+   if v == 0: phase = 0, stop
+   b  = index of the top set bit of v   0 to 46
+   s  = b - 21
+   s > 0:   x0 = (x + 2**(s-1)) >> s,   y0 = (y + 2**(s-1)) >> s
+   s <= 0:  x0 = x << -s,               y0 = y << -s
+
+After the shift ``2**21 <= max(|x0|, |y0|) <= 2**22``.
+
+3.2 Iterations
+~~~~~~~~~~~~~~
+
+The angle accumulator ``z`` is a 24-bit fraction of a turn. Vectors in the
+left half-plane are first turned by half a turn. Then 18 iterations follow,
+``i = 0`` to 17, each with a shift that rounds half up.
+
+.. code-block:: text
+
+   x0 < 0:  x0, y0, z = -x0, -y0, 2**23
+   else:    z = 0
+   sh(v, i) = v                        i = 0
+            = (v + 2**(i-1)) >> i      i > 0
+   y >= 0:  x, y, z = x + sh(y, i), y - sh(x, i), z + ATAN[i]
+   y < 0:   x, y, z = x - sh(y, i), y + sh(x, i), z - ATAN[i]
+   phase = ((z + 2**7) >> 8) mod 2**16
+
+The table holds ``ATAN[i] = round(atan(2**-i) / (2*pi) * 2**24)`` for ``i =
+0`` to 17. It is written by ``scripts/gen_tables.py`` to
+``rtl/tables/cordic_atan.hex``. ``z`` wraps modulo ``2**24``.
+
+The vector grows by the CORDIC gain 1.647, so ``x`` stays below ``2**24``
+and ``y`` below ``2**23`` in magnitude. Registers of 26 bits (signed) for
+``x`` and ``y`` hold every value. The residual angle after 18 iterations is
+below ``atan(2**-17)``, 0.08 LSB of the output, and the error of the result
+is at most 1 LSB (section 8).
+
+4. Burst Analyzer
+-----------------
+
+4.1 Window sums
+~~~~~~~~~~~~~~~
+
+The window holds the burst-channel low-pass outputs ``b[k] = lp_b[burst_start
++ k]`` for ``k = 0`` to ``L - 1``, where ``L = burst_length`` (1 to 255) and
+``burst_start`` is a signed 12-bit count of low-pass samples from range
+zero. Each ``b[k]`` is an 18-bit complex value within +-131,071. The sums
+are exact and are listed in the table below.
+
+==== ======================================================== ======== ==================
+Sum  Definition                                                Width    Bound
+==== ======================================================== ======== ==================
+S    ``sum b[k]``, I and Q                                     26       +-33,423,105
+P    ``sum (b_i[k]**2 + b_q[k]**2)``                           43 uns.  8,761,599,590,910
+R1   ``sum over k < L-1 of b[k+1] * conj(b[k])``, I and Q      44       +-8,727,240,376,828
+==== ======================================================== ======== ==================
+
+In full, ``R1_i = sum (b_i[k+1]*b_i[k] + b_q[k+1]*b_q[k])`` and ``R1_q =
+sum (b_q[k+1]*b_i[k] - b_i[k+1]*b_q[k])``. For ``L = 1`` the sum R1 is zero.
+
+4.2 Frequency
+~~~~~~~~~~~~~
+
+The frequency is ``f = cordic(R1_i, R1_q)`` read as a signed 16-bit value.
+One turn per low-pass sample is 25 MHz, so one LSB is 381.47 Hz and the
+range is +-12.5 MHz. A positive ``f`` means that the burst lies above the
+oscillator frequency.
+
+4.3 Phase at range zero
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The angle of S is the burst phase at the window centre, low-pass sample
+``burst_start + (L-1)/2``. The analyzer moves it back to low-pass sample 0
+with the pulse's own frequency, so that the burst phase refers to range zero
+on the same low-pass grid as the gates.
+
+.. code-block:: text
+
+   a     = cordic(S_i, S_q)                       16 bits
+   c     = 2*burst_start + L - 1                  14 bits signed
+   phase = (a - ((f * c + 1) >> 1)) mod 2**16     burst phase
+
+The product ``f * c`` takes 30 bits. The angle of S follows the centre only
+while the window spans less than one turn of the offset frequency
+(``|f| * L < 2**16``), which the AFC keeps.
+
+4.4 Valid flag
+~~~~~~~~~~~~~~
+
+The burst is valid when ``P >> 16 >= burst_threshold``. The comparison uses
+bits 42:16 of P (27 bits) against the 16-bit unsigned threshold, so one
+threshold LSB is a window energy of 65,536. A full-scale converter tone
+gives low-pass samples of magnitude 32,765, so a window of 20 samples holds
+an energy near ``2**34.3`` and a threshold of 3,277 sits 20 dB below it. A
+threshold of zero makes every burst valid.
+
+5. AFC
+------
+
+The AFC keeps an average frequency ``A`` (signed 32 bits, 16 fraction bits
+below the frequency LSB) and an offset ``O`` (32 bits). Reset clears both.
+The oscillator increment of a dwell is ``nco_increment + O`` modulo
+``2**32``.
+
+5.1 Average
+~~~~~~~~~~~
+
+After the burst estimate of a pulse with burst valid and trip-1 valid, with
+``s = afc_shift`` of the pulse's dwell, the average moves towards the new
+frequency.
+
+.. code-block:: text
+
+   d = (f << 16) - A                              33 bits
+   A = A + d                     s = 0
+       A + ((d + 2**(s-1)) >> s) s > 0
+
+A stays between its old value and ``f << 16``, so it never overflows.
+
+5.2 Step at a dwell start
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the trigger of a dwell's first pulse, with ``afc_enable`` of the new
+dwell set, the average is rounded to a whole frequency LSB and moved into
+the offset.
+
+.. code-block:: text
+
+   k = (A + 2**15) >> 16                          16 bits signed
+   O = (O + (k << 14)) mod 2**32
+   A = A - (k << 16)
+
+One frequency LSB at 25 MS/s is ``25e6 / 2**16`` Hz. The oscillator runs at
+100 MS/s, where one increment LSB is ``100e6 / 2**32`` Hz, so the same
+frequency is ``(25e6 / 2**16) / (100e6 / 2**32) = 2**14`` increment LSB. A
+positive ``f`` raises the increment, which moves the oscillator towards the
+burst. Subtracting the step from ``A`` leaves the residual that the next
+dwell will measure.
+
+With ``afc_enable`` clear at a dwell start, ``O`` and ``A`` are cleared,
+and the oscillator returns to ``nco_increment``. The increment change of a
+dwell start is ``delta_inc = inc_new - inc_old`` as a signed 32-bit value.
+It includes changes of ``nco_increment`` by the host. Header bit 1 of word 1
+(AFC step) is set in every pulse of a dwell whose start had a nonzero
+``delta_inc``.
+
+6. Recoherence
+--------------
+
+6.1 Gate delay
+~~~~~~~~~~~~~~
+
+The H and V gates of a pulse wait in one delay line until the burst estimate
+of the same pulse is complete. The delay is a fixed number of sample clocks
+that is the same for H and V and for every pulse, given in the front-end RTL
+specification, so range zero and the H-V alignment never depend on data.
+
+6.2 Angles
+~~~~~~~~~~
+
+Both angles are 32-bit phases. The rotation itself follows *Word Formats and
+Arithmetic*, section "Recoherence rotation".
+
+.. code-block:: text
+
+   angle1(n) = burst_phase(n) << 16
+   angle2(n) = ((burst_phase(n-1) << 16) + C(n)) mod 2**32
+
+``C(n)`` is zero except for the first pulse of a dwell whose start had a
+nonzero ``delta_inc``.
+
+.. code-block:: text
+
+   E    = 2*(PRT(n-1) - R(n-1)) + 57           22 bits, odd
+   C(n) = ((delta_inc * E + 1) >> 1) mod 2**32
+
+``PRT(n-1)`` and ``R(n-1)`` are the settings of pulse ``n-1``, and the
+product is formed at full width with ``delta_inc`` signed.
+
+6.3 Derivation of the second-trip correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second-trip echo in pulse ``n`` is a copy of burst ``n-1``. After mixing,
+the gate carries the burst phase minus the oscillator phase accumulated
+between the burst reference and the gate, ``P(gate) - P(ref)``. Recoherence
+removes the burst phase, and the pulses of one dwell all see the same
+accumulated phase, so they are coherent.
+
+The burst phase refers to low-pass sample 0 of pulse ``n-1``. Its oscillator
+reference is the centre of the 64 taps of that output, sample ``Z(n-1) + 3
+- 31.5``. The increment step takes effect after sample ``T(n)``, so the
+old increment ran for ``T(n) - Z(n-1) + 28.5 = PRT(n-1) - R(n-1) + 28.5``
+samples, which is ``E/2``. Compared with the pulses that follow in the new
+dwell, the oscillator has therefore accumulated ``delta_inc * E/2`` less
+phase by the time of the gate, and the mixer removed that much less from the
+echo. The gate rotation adds the same amount to the angle. ``E`` is odd and
+``delta_inc`` is even for every AFC step, so the halving is exact for them.
+The gates of pulse ``n`` lie wholly under the new increment (section 2.3),
+so the correction is the same for every gate.
+
+An increment step also turns the first-trip and second-trip phase of the
+echo at delay ``tau`` by ``2*pi*delta_f*tau`` between the dwells (``delta_f``
+the step in hertz). Within a dwell it is constant and harmless. A filter whose
+history spans the dwell start sees it, so such a filter restarts its history
+where header bit 1 (AFC step) is set. For one frequency LSB and the longest
+range (2,048 gates at D = 31, 2.54 ms) it is about 6 rad.
+
+6.4 Header fields
+~~~~~~~~~~~~~~~~~
+
+The fields that recoherence fills are listed in the table below. The field
+positions are those of *Word Formats and Arithmetic*.
+
+======================= ===========================================================
+Field                   Rule
+======================= ===========================================================
+dwell number            dwells started since reset, first dwell 0, modulo 2**16
+pulse number            0 at a dwell start, then one more per pulse
+burst phase             ``burst_phase(n)``
+phase difference        ``((angle1 - angle2) mod 2**32 + 2**15) >> 16`` modulo 2**16
+trip-1 valid            every ``adc_x_good`` high in H, V and B over the flag span
+trip-2 valid            trip-1 valid for ``n`` and ``n-1``, ``n-1`` the previous
+                        trigger after the last reset, and equal ``prt``,
+                        ``range_zero``, ``decimation``, ``gate_count_m1``,
+                        ``mf_bank`` and ``mf_half_taps`` in ``n-1`` and ``n``
+burst valid             section 4.4
+AFC step                section 5.2
+overrange               a sample at -8,192 or +8,191 in H, V or B in the flag span
+azimuth, elevation      pedestal angles taken at ``T(n)``
+======================= ===========================================================
+
+The flag span of pulse ``n`` runs from the sample after the previous
+pulse's header time to the sample at its own header time, as the front-end
+RTL specification holds a fault or overrange until the next header leaves.
+For the first pulse after a reset it starts at the end of the reset.
+
+The first pulse after a reset has no burst ``n-1``. Its second-trip angle
+uses a previous burst phase of zero and ``C = 0``, and its trip-2 valid bit
+is clear.
+
+6.5 Settings
+~~~~~~~~~~~~
+
+Every setting of ``sample_settings_t`` is taken at the trigger of a dwell's
+first pulse and holds for the whole dwell, so the header of each pulse
+carries exactly the settings that shaped it. This includes the burst window,
+the threshold and both AFC settings.
