@@ -1,0 +1,26 @@
+# ============================================================================
+# synth_image.tcl : one image around the fixed shell netlist
+# ============================================================================
+yosys -import
+
+set top     $::env(IMAGE_TOP)
+set sources [split [string trim $::env(IMAGE_SOURCES)]]
+set shell   $::env(SHELL_NETLIST)
+set output  $::env(IMAGE_NETLIST)
+
+# Core and top
+read_slang -D SYNTHESIS --top $top --blackboxed-module rsp_shell {*}$sources
+hierarchy -top $top
+synth_ecp5 -top $top -nowidelut
+delete rsp_shell
+delete =A:blackbox
+
+# Shell cells come from the shared netlist, so they are identical in every image
+read_json $shell
+setattr -set rsp_shell_cell 1 rsp_shell/t:*
+hierarchy -top $top
+flatten
+delete {t:$scopeinfo}
+opt_clean
+stat
+write_json $output

@@ -1,0 +1,13 @@
+# ============================================================================
+# synth_shell.tcl : shell netlist shared by every image
+# ============================================================================
+yosys -import
+
+set sources [split [string trim $::env(SHELL_SOURCES)]]
+set output  $::env(SHELL_NETLIST)
+
+read_slang -D SYNTHESIS --top rsp_shell {*}$sources
+hierarchy -top rsp_shell
+synth_ecp5 -top rsp_shell -nowidelut
+stat
+write_json $output

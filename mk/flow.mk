@@ -1,0 +1,92 @@
+# ============================================================================
+# flow.mk : synthesis, placement, routing and bitstreams
+# ============================================================================
+
+FLOW        := $(BUILD)/flow
+DEVICE_ARGS := --85k --package CABGA554 --speed 8
+SEED        ?= 1
+SEEDS       ?= 1 2 3 4
+LPF         := constraints/rsp.lpf
+TABLES       = $(wildcard rtl/tables/*.hex)
+
+COMMON_SOURCES = $(sort $(wildcard rtl/common/*.sv))
+SHELL_SOURCES  = $(COMMON_SOURCES) $(sort $(wildcard rtl/shell/*.sv))
+FE_SOURCES     = $(sort $(wildcard rtl/front_end/*.sv))
+CORE_S_SOURCES = $(sort $(wildcard rtl/core_s/*.sv))
+IMAGE_s_SOURCES = $(SHELL_SOURCES) $(FE_SOURCES) $(CORE_S_SOURCES) rtl/top/rsp_top_s.sv
+IMAGE_g_SOURCES = $(SHELL_SOURCES) rtl/top/rsp_top_g.sv
+
+STAGE = $(PYTHON) scripts/stage.py
+
+# ----------------------------------------------------------------------------
+# Shell netlist, synthesized once for every image
+# ----------------------------------------------------------------------------
+.PHONY: synth-shell
+synth-shell:
+	@mkdir -p $(FLOW)
+	$(STAGE) $(FLOW)/shell.stamp --inputs $(SHELL_SOURCES) $(TABLES) flow/synth_shell.tcl \
+	  --outputs $(FLOW)/shell.json -- \
+	  env SHELL_SOURCES="$(SHELL_SOURCES)" SHELL_NETLIST=$(FLOW)/shell.json \
+	  sh -c 'yosys -q -l $(FLOW)/shell.log -c flow/synth_shell.tcl'
+
+# ----------------------------------------------------------------------------
+# Images: s (variant S), g (golden)
+# ----------------------------------------------------------------------------
+define image_rules
+.PHONY: synth-$(1) pack-$(1) pnr-$(1) bit-$(1)
+
+synth-$(1): synth-shell
+	@mkdir -p $(FLOW)/$(1)
+	$$(STAGE) $(FLOW)/$(1)/synth.stamp --inputs $$(IMAGE_$(1)_SOURCES) $$(TABLES) \
+	  flow/synth_image.tcl $(FLOW)/shell.json --outputs $(FLOW)/$(1)/$(2).json -- \
+	  env IMAGE_TOP=$(2) IMAGE_SOURCES="$$(IMAGE_$(1)_SOURCES)" \
+	  SHELL_NETLIST=$(FLOW)/shell.json IMAGE_NETLIST=$(FLOW)/$(1)/$(2).json \
+	  sh -c 'yosys -q -l $(FLOW)/$(1)/synth.log -c flow/synth_image.tcl'
+
+pack-$(1): synth-$(1)
+	$$(STAGE) $(FLOW)/$(1)/pack.stamp --inputs $(FLOW)/$(1)/$(2).json $(LPF) \
+	  --outputs $(FLOW)/$(1)/pack.log -- \
+	  nextpnr-ecp5 $(DEVICE_ARGS) --json $(FLOW)/$(1)/$(2).json --lpf $(LPF) \
+	  --pack-only -q -l $(FLOW)/$(1)/pack.log
+	$(PYTHON) scripts/flow_report.py pack $(FLOW)/$(1)/pack.log
+
+pnr-$(1): synth-$(1)
+	@mkdir -p $(FLOW)/$(1)/seed$(SEED)
+	$$(STAGE) $(FLOW)/$(1)/seed$(SEED)/pnr.stamp \
+	  --inputs $(FLOW)/$(1)/$(2).json $(LPF) flow/lock_shell.py $$(LOCK_$(1)) \
+	  --outputs $(FLOW)/$(1)/seed$(SEED)/routed.json -- \
+	  sh -c 'nextpnr-ecp5 $(DEVICE_ARGS) --json $(FLOW)/$(1)/$(2).json --lpf $(LPF) \
+	  $$(PLACER_$(1)) --seed $(SEED) --report $(FLOW)/$(1)/seed$(SEED)/report.json \
+	  --write $(FLOW)/$(1)/seed$(SEED)/routed.json \
+	  --textcfg $(FLOW)/$(1)/seed$(SEED)/$(2).config \
+	  --placed-svg $(FLOW)/$(1)/seed$(SEED)/placed.svg \
+	  -q -l $(FLOW)/$(1)/seed$(SEED)/pnr.log; test -s $(FLOW)/$(1)/seed$(SEED)/routed.json'
+	$(PYTHON) scripts/flow_report.py pnr $(FLOW)/$(1)/seed$(SEED)/report.json \
+	  $(FLOW)/$(1)/seed$(SEED)/pnr.log
+
+bit-$(1): pnr-$(1)
+	ecppack --compress $(FLOW)/$(1)/seed$(SEED)/$(2).config $(FLOW)/$(1)/seed$(SEED)/$(2).bit
+endef
+
+# Variant S is the reference run that fixes the shell placement; the other
+# images lock every shell cell to it. The static placer rejects partly locked
+# designs, so locked images use the heap placer.
+PLACER_s := --placer static
+PLACER_g := --placer heap --pre-place flow/lock_shell.py
+LOCK_g   := $(FLOW)/shell_placement.json
+
+$(eval $(call image_rules,s,rsp_top_s))
+$(eval $(call image_rules,g,rsp_top_g))
+
+$(FLOW)/shell_placement.json: pnr-s
+	$(PYTHON) scripts/shell_placement.py extract $(FLOW)/s/seed$(SEED)/routed.json $@
+
+pnr-g: export RSP_SHELL_PLACEMENT = $(FLOW)/shell_placement.json
+pnr-g: $(FLOW)/shell_placement.json
+
+.PHONY: shell-compare
+shell-compare: pnr-s pnr-g
+	$(PYTHON) scripts/shell_placement.py compare $(FLOW)/shell_placement.json \
+	  $(FLOW)/s/seed$(SEED)/routed.json $(FLOW)/g/seed$(SEED)/routed.json
+
+TEST_TARGETS += pack-s pack-g
