@@ -35,3 +35,4 @@ image contains the shell alone and is the configuration fallback.
 .. include:: spec/shell_mem_eth.rst
 .. include:: spec/io_budget.rst
 .. include:: spec/protocols.rst
+.. include:: spec/variant_m.rst
