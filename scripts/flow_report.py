@@ -65,7 +65,7 @@ def pnr_summary(report_path, log_path):
             print(f"{name:14s} {figures['used']:6d}/{figures['available']}")
 
     log = open(log_path).read()
-    hold = re.findall(r"hold violation|Hold time violation", log, re.IGNORECASE)
+    hold = re.findall(r"Hold(?:/min)? time violation", log, re.IGNORECASE)
     unconstrained = re.findall(r"unconstrained", log, re.IGNORECASE)
     if hold:
         print(f"hold: {len(hold)} violations reported")
