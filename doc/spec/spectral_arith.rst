@@ -1,0 +1,261 @@
+..
+   ----------------------------------------------------------------------
+   spectral_arith.rst : spectral-unit arithmetic primitives
+   ----------------------------------------------------------------------
+
+Spectral Arithmetic (Variant S)
+===============================
+
+The spectral and moments units are built from six primitives: block
+scaling with the window, a streaming 64-point transform, a divider, an
+exponent, a logarithm and a square root. Each is defined here bit for bit.
+``model/rsp/arith.py`` implements them with the rounding function of the
+word-format specification, and the RTL in ``rtl/core_s`` must give the same
+codes. The tables are written by ``scripts/gen_s_tables.py`` into
+``rtl/tables/s_*.hex`` and read by both.
+
+All rounding is half up and every narrowing saturates symmetrically, as the
+word-format specification requires. ``r(x, s)`` below is ``(x + 2**(s-1)) >> s``.
+
+1. Block scaling and window
+---------------------------
+
+1.1 Block shift
+~~~~~~~~~~~~~~~
+
+The receiver noise reaches the gate at about 1.6 LSB rms, while clutter can
+come close to full scale. A fixed-scale 64-point transform on 18-bit
+multiplier inputs would have to drop three bits in its first stage pair and
+would then add rounding noise near the receiver noise. Every block of 64
+samples is therefore scaled by a power of two before its transform, so the
+largest component of the block uses the top bit of 17.
+
+.. code-block:: text
+
+   peak  = max over the block of max(|I|, |Q|), taken as 1 when 0
+   shift = min(17 - bitlength(peak), 16)
+
+For 18-bit samples the shift is 0 to 16 and the shifted peak lies in
+65,536 to 131,071 (or below that for a near-empty block at shift 16). A
+block wider than 18 bits, such as a transform output that is to be
+transformed again, gets a negative shift and is rounded down by ``-shift``
+bits. The shift travels with the block, and a block value equals its code
+times ``2**-shift``. The peak search runs while the block is written into
+its buffer, so the shift is ready when the block is read.
+
+1.2 Window
+~~~~~~~~~~
+
+The window table holds 64 unsigned 18-bit entries at ``2**17`` = 1,
+clamped to 131,071. One MULT18X18D multiplies each component by its entry,
+and the block shift is applied in the same rounding.
+
+.. code-block:: text
+
+   y = r(x * w[n], 17 - shift)          shift 0 .. 16, 18-bit result
+
+The result never saturates, because ``|x| * 2**shift`` is at most 131,071
+and ``w[n]`` is below ``2**17``. The generator writes the rectangular,
+Hamming and Blackman windows (``s_window_rect.hex``,
+``s_window_hamming.hex``, ``s_window_blackman.hex``), symmetric over
+n = 0 to 63.
+
+2. 64-point FFT
+---------------
+
+2.1 Structure
+~~~~~~~~~~~~~
+
+The transform is a radix-2\ :sup:`2` single-path delay feedback pipeline.
+It takes one complex sample per cycle in natural order and gives one bin
+per cycle in bit-reversed order. Three stage pairs each hold a butterfly I
+and a butterfly II with delay lines of 32 and 16, 8 and 4, 2 and 1 samples.
+Butterfly II multiplies its lower input by ``-j`` (swap and one negation).
+A general twiddle multiplier follows the first two stage pairs. The
+structure was chosen because it needs only two complex multipliers (8
+MULT18X18D) for a full-rate 64-point transform, and its adders are at most
+21 bits wide, which is well inside one cycle at 120 MHz.
+
+Stage pair ``p`` (0, 1, 2) works on blocks of ``S = 64 / 4**p`` points with
+``Q = S/4``. For ``n`` in ``0 .. Q-1`` and the four inputs ``x0 .. x3`` at
+``n``, ``n+Q``, ``n+2Q`` and ``n+3Q`` of a block:
+
+.. code-block:: text
+
+   butterfly I     a0 = x0 + x2    a2 = x0 - x2
+                   a1 = x1 + x3    a3 = x1 - x3
+   butterfly II    y[n]    = a0 + a1        y[n+2Q] = a2 - j*a3
+                   y[n+Q]  = a0 - a1        y[n+3Q] = a2 + j*a3
+   rounding        y = r(y, R[p])           R = 3, 2, 0
+   twiddle         y[n + qQ] *= W64**(n * rev2(q) * 4**p),  p = 0, 1 only
+
+``rev2`` swaps the two bits of ``q`` (0, 2, 1, 3). After the third pair,
+output position ``k'`` holds bin ``k = bitrev6(k')``.
+
+2.2 Twiddle multiply
+~~~~~~~~~~~~~~~~~~~~
+
+The twiddle table ``s_twiddle.hex`` holds ``W64**m = c + j*s`` for
+``m = 0 .. 63`` with 18-bit ``c = round(65536*cos(2*pi*m/64))`` and
+``s = round(-65536*sin(2*pi*m/64))``, packed as ``{c, s}``. The scale of
+``2**16`` makes the trivial twiddles 1, ``-j`` and -1 exact. Each complex
+product uses four multipliers, and each sum of two products is rounded once.
+
+.. code-block:: text
+
+   re' = r(re*c - im*s, 16)
+   im' = r(re*s + im*c, 16)
+
+2.3 Widths
+~~~~~~~~~~
+
+The widths follow from the complex magnitude, which a twiddle multiply
+keeps and a stage pair multiplies by at most 4. An 18-bit input has a
+magnitude of at most 185,363, and the rounding of pair 0 by 3 bits brings
+the magnitude at the multiplier inputs to at most 92,682, so no point in the transform
+saturates. The widths are listed in the table below.
+
+============================== ======== ================== ==================
+Point                          Width    Largest component  Partial sum divided
+============================== ======== ================== ==================
+Input                          18       131,071            1
+Pair 0, after butterfly II     20       524,284            1
+Pair 0 output, twiddle 1 in    18       65,536             8
+Twiddle 1 output               18       92,683             8
+Pair 1, after butterfly II     20       370,732            8
+Pair 1 output, twiddle 2 in    18       92,683             32
+Twiddle 2 output               18       92,684             32
+Pair 2 output, FFT output      20       370,740            32
+============================== ======== ================== ==================
+
+The output is the DFT divided by 32, ``X[k] = sum x[n] W64**(nk) / 32``,
+20 bits. A full-scale tone of amplitude 131,071 gives 262,142.
+
+2.4 Inverse transform
+~~~~~~~~~~~~~~~~~~~~~
+
+The inverse uses the same pipeline. I and Q are swapped at its input and at
+its output, which gives ``sum X[k] W64**(-nk) / 32``. The direction is a
+flag that travels with the block. A 20-bit spectrum is brought back to 18
+bits with the block shift of section 1.1 before it enters.
+
+2.5 Accuracy
+~~~~~~~~~~~~
+
+The error against the exact DFT/32 has four sources. Rounding of pair 0
+(0.71 LSB in magnitude at a node) reaches an output bin through 16 nodes
+scaled by 1/4, so at most 2.83 LSB. Twiddle 1 adds its rounding and the
+coefficient error (0.71 times ``2**-16`` times 92,683, so 1.0 LSB), at most
+6.84 LSB at the output. Pair 1 gives 2.83 LSB and twiddle 2 gives 6.84 LSB,
+so the error is at most 19.4 LSB of the 20-bit output. On random full-scale
+blocks the rms error is 1.2 LSB. The input-referred rounding noise is about
+1.2 LSB rms against a block peak of 65,536 to 131,071, about 95 dB under
+the peak.
+
+2.6 Timing
+~~~~~~~~~~
+
+Blocks enter as 64 consecutive samples, with or without idle cycles
+between blocks. A new block can start every 64 cycles, and bin ``k'`` of a
+block leaves ``L_FFT + k'`` cycles after its first sample entered, with
+``L_FFT`` given in the RTL specification of the core.
+
+3. Divider
+----------
+
+The divider gives the unsigned quotient rounded half up and saturated to
+``QW`` bits. A zero divisor gives the saturated value.
+
+.. code-block:: text
+
+   q = min(2**QW - 1, (floor(2*N / D) + 1) >> 1)
+
+The RTL is a restoring divider with one quotient bit per stage and one
+stage per cycle, fully pipelined, so it accepts a divide every cycle. It
+first compares ``2N >> (QW+1)`` with ``D`` and saturates when the quotient
+would not fit. The remaining ``QW + 1`` low bits of ``2N`` are then shifted
+in, one per stage, against a ``DW + 1`` bit remainder. The latency is
+``QW + 3`` cycles (input register, ``QW + 1`` stages, rounding and
+saturation). The result is exact, so the model is plain integer division.
+
+4. Exponent
+-----------
+
+The exponent unit gives ``2**-v`` for an unsigned 20-bit argument with 14
+fraction bits (0 to just under 64), as a 17-bit unsigned code at
+``2**17`` = 1. A caller that needs ``exp(-u)`` folds ``log2(e)`` into its
+own scale factor, so no multiplier is spent on it. The table
+``s_exp2.hex`` holds ``T[i] = round(2**17 * 2**(-i/1024))`` for
+``i = 0 .. 1023``, and ``T[1024] = 65,536`` is a constant.
+
+.. code-block:: text
+
+   n = v[19:14]        i = v[13:4]        t = v[3:0]
+   m = T[i] + r((T[i+1] - T[i]) * t, 4)         18 bits, 65,536 .. 131,072
+   y = min(131071, r(m, min(n, 19)))            r(m, 0) = m
+
+The table sits in one DP16KD, whose two read ports give ``T[i]`` and
+``T[i+1]``. The interpolation product is 8 by 4 bits and is done in logic.
+The result is within 1 LSB of ``2**17 * 2**(-v/2**14)`` clamped to 131,071.
+The unit accepts one argument per cycle with a latency of 6 cycles.
+
+5. Logarithm
+------------
+
+The logarithm unit gives ``log2(x)`` of an unsigned 48-bit ``x`` with 11
+fraction bits, a 17-bit code. The leading one is found at bit ``e``, ``x``
+is shifted left so that it lands on bit 47, and the 14 bits below it index
+and interpolate the table ``s_log2.hex`` of
+``T[i] = round(2**16 * log2(1 + i/1024))``, with ``T[1024] = 65,536``.
+
+.. code-block:: text
+
+   z = x << (47 - e)            i = z[46:37]      t = z[36:33]
+   f = T[i] + r((T[i+1] - T[i]) * t, 4)
+   L = e * 2048 + r(f, 5)
+
+Decibels in 1/256 dB follow from one constant multiplication.
+
+.. code-block:: text
+
+   dB256 = r(L * 49321, 17)     49321 = round(2**17 * 2560*log10(2) / 2048)
+
+The result is within 1 LSB (1/256 dB) of ``2560*log10(x)``, 0 to 36,988.
+For ``x = 0`` the code is 0 and a zero flag is set. Callers subtract their
+reference level and saturate to 16 bits. The unit accepts one argument per
+cycle with a latency of 7 cycles.
+
+6. Square root
+--------------
+
+The square root is rounded half up.
+
+.. code-block:: text
+
+   q = (isqrt(4x) + 1) >> 1
+
+``isqrt`` is the digit-by-digit method, two bits of the argument per result
+bit. The moments unit has a full gate slot per result, so the RTL forms one
+result bit per cycle and a 48-bit argument takes 26 cycles.
+
+7. Summary
+----------
+
+The throughput, latency and resources of the primitives are summarised in
+the table below. Latencies are in backend_clk cycles.
+
+=============== ============== ============ =========== ====== ==========
+Primitive       Operands       Throughput   Latency     EBR    MULT18X18D
+=============== ============== ============ =========== ====== ==========
+Window          18 x 18        1 per cycle  4           0      2
+FFT, inverse    18-bit complex 1 per cycle  L_FFT + k'  0      8
+Divider         N, D, QW       1 per cycle  QW + 3      0      0
+Exponent        20 bits        1 per cycle  6           1      0
+Logarithm, dB   48 bits        1 per cycle  7           1      1
+Square root     48 bits        1 per 26     26          0      0
+=============== ============== ============ =========== ====== ==========
+
+The refit makes one pass over 64 bins in 64 cycles for each of the two
+spectra it interleaves, so a chain of two divides and the exponent must
+complete inside the other spectrum's pass. With ``QW = 24`` two divides and
+the exponent take 2 x 27 + 6 = 60 of the 64 cycles.
