@@ -1,0 +1,189 @@
+// ============================================================================
+// eth_rx_parse.sv : ARP and UDP receive filter into the command FIFO
+// ============================================================================
+
+// Only ARP requests for the station address and unfragmented IPv4 UDP
+// datagrams without options to the host port are passed on. The payload is
+// written as it arrives and the packet is committed at the end of the frame
+// only if the FCS and every header check passed, otherwise it is aborted.
+// The UDP checksum is not checked.
+
+module eth_rx_parse (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [47:0]  station_mac,
+  input  logic [31:0]  station_ip,
+  input  logic [15:0]  host_port,
+
+  input  logic         byte_valid,
+  input  logic [7:0]   byte_data,
+  input  logic         frame_end,
+  input  logic         frame_good,
+
+  output logic         wr_valid,
+  input  logic         wr_ready,
+  output logic [31:0]  wr_data,
+  output logic         wr_commit,
+  output logic         wr_abort,
+  output logic [113:0] wr_info,
+  input  logic         wr_info_ready,
+
+  output logic [15:0]  status_rx_frames,
+  output logic [15:0]  status_rx_errors
+);
+
+  localparam logic [1:0] KIND_ARP = 2'd1;
+  localparam logic [1:0] KIND_UDP = 2'd2;
+
+  logic [10:0] index;
+  logic [39:0] recent;
+  logic [15:0] field16;
+  logic [31:0] field32;
+  logic [47:0] field48;
+
+  logic        destination_ok, type_arp, type_ip, header_ok;
+  logic [47:0] source_mac;
+  logic [31:0] source_ip;
+  logic [15:0] source_port;
+  logic [15:0] ip_length, udp_length, payload_remaining;
+  logic [16:0] checksum;
+  logic        payload_done, overflow;
+  logic [1:0]  byte_lane;
+  logic [23:0] word;
+  logic        in_payload;
+
+  assign field16 = {recent[7:0], byte_data};
+  assign field32 = {recent[23:0], byte_data};
+  assign field48 = {recent[39:0], byte_data};
+  assign in_payload = type_ip && header_ok && index >= 11'd42 && payload_remaining != 0;
+
+  // ==========================================================================
+  // Header fields
+  // ==========================================================================
+
+  function automatic logic [16:0] ones_add(input logic [16:0] sum, input logic [15:0] value);
+    logic [16:0] s;
+    s = {1'b0, sum[15:0]} + {16'd0, sum[16]} + {1'b0, value};
+    return s;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_end) begin
+      index          <= '0;
+      destination_ok <= 1'b0;
+      type_arp       <= 1'b0;
+      type_ip        <= 1'b0;
+      header_ok      <= 1'b1;
+      checksum       <= '0;
+    end else if (byte_valid) begin
+      recent <= {recent[31:0], byte_data};
+      if (index != 11'h7ff)
+        index <= index + 1'b1;
+
+      case (index)
+        11'd5:  destination_ok <= field48 == station_mac || field48 == 48'hffff_ffff_ffff;
+        11'd11: source_mac     <= field48;
+        11'd13: begin
+          type_arp <= field16 == 16'h0806;
+          type_ip  <= field16 == 16'h0800;
+        end
+        default: ;
+      endcase
+
+      if (type_arp)
+        case (index)
+          11'd15: header_ok  <= header_ok && field16 == 16'h0001;
+          11'd17: header_ok  <= header_ok && field16 == 16'h0800;
+          11'd19: header_ok  <= header_ok && field16 == 16'h0604;
+          11'd21: header_ok  <= header_ok && field16 == 16'h0001;
+          11'd27: source_mac <= field48;
+          11'd31: source_ip  <= field32;
+          11'd41: header_ok  <= header_ok && field32 == station_ip;
+          default: ;
+        endcase
+
+      if (type_ip) begin
+        if (index >= 11'd14 && index <= 11'd33 && index[0])
+          checksum <= ones_add(checksum, field16);
+        case (index)
+          11'd14: header_ok   <= header_ok && byte_data == 8'h45;
+          11'd17: ip_length   <= field16;
+          11'd21: header_ok   <= header_ok && field16[13:0] == 14'd0;
+          11'd23: header_ok   <= header_ok && byte_data == 8'd17;
+          11'd29: source_ip   <= field32;
+          11'd33: header_ok   <= header_ok && field32 == station_ip;
+          11'd34: header_ok   <= header_ok && (checksum[15:0] + 16'(checksum[16])) == 16'hffff;
+          11'd35: source_port <= field16;
+          11'd37: header_ok   <= header_ok && field16 == host_port;
+          11'd39: begin
+            udp_length <= field16;
+            header_ok  <= header_ok && field16 >= 16'd8 && field16 <= 16'd1480 &&
+                          ip_length == field16 + 16'd20;
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Payload words
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    wr_valid <= 1'b0;
+    if (rst || frame_end) begin
+      byte_lane         <= '0;
+      payload_done      <= 1'b0;
+      overflow          <= 1'b0;
+      payload_remaining <= '0;
+    end else if (byte_valid) begin
+      if (type_ip && index == 11'd39)
+        payload_remaining <= field16 - 16'd8;
+      if (type_ip && index == 11'd41 && payload_remaining == 0)
+        payload_done <= 1'b1;
+
+      if (in_payload) begin
+        word      <= {word[15:0], byte_data};
+        byte_lane <= byte_lane + 1'b1;
+        payload_remaining <= payload_remaining - 1'b1;
+        if (byte_lane == 2'd3 || payload_remaining == 16'd1) begin
+          wr_valid <= 1'b1;
+          wr_data  <= {word, byte_data} << (5'd24 - {byte_lane, 3'b000});
+        end
+        if (payload_remaining == 16'd1)
+          payload_done <= 1'b1;
+      end
+    end
+    if (wr_valid && !wr_ready)
+      overflow <= 1'b1;
+  end
+
+  // ==========================================================================
+  // End of frame
+  // ==========================================================================
+
+  logic accept;
+
+  always_comb begin
+    accept = frame_good && destination_ok && header_ok && !overflow && wr_info_ready &&
+             ((type_arp && index >= 11'd42) || (type_ip && payload_done && !(wr_valid && !wr_ready)));
+    wr_commit = frame_end && accept;
+    wr_abort  = frame_end && !accept;
+    wr_info   = {type_arp ? KIND_ARP : KIND_UDP, source_mac, source_ip, source_port,
+                 type_arp ? 16'd0 : udp_length - 16'd8};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_rx_frames <= '0;
+      status_rx_errors <= '0;
+    end else if (frame_end) begin
+      if (accept)
+        status_rx_frames <= status_rx_frames + 1'b1;
+      else if (!frame_good || (destination_ok && (type_arp || type_ip) && header_ok))
+        status_rx_errors <= status_rx_errors + 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,324 @@
+// ============================================================================
+// eth_tx_frame.sv : transmit MAC with ARP, IPv4 and UDP framing
+// ============================================================================
+
+module eth_tx_frame
+  import eth_crc_pkg::*;
+#(
+  parameter int RESPONSE_AW = 9,
+  parameter int PRODUCT_AW  = 10,
+  parameter int SERIES_AW   = 11
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+
+  input  logic [47:0]          station_mac,
+  input  logic [31:0]          station_ip,
+  input  logic [15:0]          host_port,
+  input  logic [47:0]          product_mac,
+  input  logic [31:0]          product_ip,
+  input  logic [15:0]          product_port,
+  input  logic [47:0]          series_mac,
+  input  logic [31:0]          series_ip,
+  input  logic [15:0]          series_port,
+
+  input  logic                 response_info_valid,
+  output logic                 response_info_ready,
+  input  logic [113:0]         response_info,
+  input  logic                 response_valid,
+  output logic                 response_ready,
+  input  logic [31:0]          response_data,
+  input  logic [RESPONSE_AW:0] response_level,
+
+  input  logic                 product_info_valid,
+  output logic                 product_info_ready,
+  input  logic [143:0]         product_info,
+  input  logic                 product_valid,
+  output logic                 product_ready,
+  input  logic [31:0]          product_data,
+  input  logic [PRODUCT_AW:0]  product_level,
+
+  input  logic                 series_info_valid,
+  output logic                 series_info_ready,
+  input  logic [143:0]         series_info,
+  input  logic                 series_valid,
+  output logic                 series_ready,
+  input  logic [35:0]          series_data,
+  input  logic [SERIES_AW:0]   series_level,
+
+  output logic                 tx_en,
+  output logic [7:0]           tx_data
+);
+
+  localparam int MIN_FRAME = 60;
+  localparam int IFG_BYTES = 12;
+
+  localparam logic [1:0] SOURCE_RESPONSE = 2'd0;
+  localparam logic [1:0] SOURCE_PRODUCT  = 2'd1;
+  localparam logic [1:0] SOURCE_SERIES   = 2'd2;
+
+  localparam logic [1:0] KIND_ARP = 2'd1;
+
+  typedef enum logic [2:0] {IDLE, PREPARE, PREAMBLE, HEADER, PAYLOAD, PAD, FCS, GAP} state_t;
+
+  state_t       state;
+  logic [1:0]   source;
+  logic         arp;
+  logic [47:0]  destination_mac;
+  logic [31:0]  destination_ip;
+  logic [15:0]  destination_port;
+  logic [127:0] packet_header;
+  logic [15:0]  payload_bytes;
+  logic [15:0]  udp_length;
+  logic [15:0]  ip_length;
+  logic [15:0]  ip_identification;
+  logic [15:0]  words_needed;
+  logic [2:0]   bytes_per_word;
+
+  logic [19:0]  sum_a, sum_b, sum_c, sum_d;
+  logic [16:0]  sum_e;
+  logic [15:0]  checksum;
+  logic [2:0]   step;
+
+  logic [463:0] header_bytes;
+  logic [5:0]   header_left;
+  logic [15:0]  payload_left;
+  logic [10:0]  frame_length;
+  logic [39:0]  word;
+  logic [2:0]   word_byte;
+  logic [31:0]  crc;
+  logic [3:0]   count;
+
+  // ==========================================================================
+  // Source data
+  // ==========================================================================
+
+  logic [35:0] data_word;
+  logic [15:0] data_level;
+
+  always_comb begin
+    case (source)
+      SOURCE_RESPONSE: begin
+        data_word  = {4'h0, response_data};
+        data_level = 16'(response_level) + 16'(response_valid);
+      end
+      SOURCE_PRODUCT: begin
+        data_word  = {4'h0, product_data};
+        data_level = 16'(product_level) + 16'(product_valid);
+      end
+      default: begin
+        data_word  = series_data;
+        data_level = 16'(series_level) + 16'(series_valid);
+      end
+    endcase
+  end
+
+  logic take_word;
+
+  assign take_word      = state == PAYLOAD && word_byte == 3'd0;
+  assign response_ready = take_word && source == SOURCE_RESPONSE;
+  assign product_ready  = take_word && source == SOURCE_PRODUCT;
+  assign series_ready   = take_word && source == SOURCE_SERIES;
+
+  // ==========================================================================
+  // Source choice
+  // ==========================================================================
+
+  always_comb begin
+    response_info_ready = 1'b0;
+    product_info_ready  = 1'b0;
+    series_info_ready   = 1'b0;
+    if (state == IDLE) begin
+      if (response_info_valid)
+        response_info_ready = 1'b1;
+      else if (product_info_valid)
+        product_info_ready = 1'b1;
+      else if (series_info_valid)
+        series_info_ready = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Frame sequencer
+  // ==========================================================================
+
+  logic [7:0] next_byte;
+  logic       send;
+
+  always_comb begin
+    next_byte = 8'h00;
+    send      = 1'b0;
+    case (state)
+      PREAMBLE: begin
+        next_byte = (count == 4'd7) ? 8'hd5 : 8'h55;
+        send      = 1'b1;
+      end
+      HEADER: begin
+        next_byte = header_bytes[463:456];
+        send      = 1'b1;
+      end
+      PAYLOAD: begin
+        if (word_byte == 3'd0)
+          next_byte = (bytes_per_word == 3'd5) ? {4'h0, data_word[35:32]} : data_word[31:24];
+        else
+          next_byte = word[39:32];
+        send = 1'b1;
+      end
+      PAD:     send = 1'b1;
+      FCS: begin
+        next_byte = ~crc[7:0];
+        send      = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    tx_en   <= send;
+    tx_data <= next_byte;
+
+    if (rst) begin
+      state             <= IDLE;
+      ip_identification <= '0;
+    end else begin
+      case (state)
+
+        IDLE: begin
+          step <= '0;
+          if (response_info_valid) begin
+            source           <= SOURCE_RESPONSE;
+            arp              <= response_info[113:112] == KIND_ARP;
+            destination_mac  <= response_info[111:64];
+            destination_ip   <= response_info[63:32];
+            destination_port <= response_info[31:16];
+            payload_bytes    <= response_info[15:0];
+            packet_header    <= '0;
+            udp_length       <= response_info[15:0] + 16'd8;
+            words_needed     <= (response_info[15:0] + 16'd3) >> 2;
+            bytes_per_word   <= 3'd4;
+            state            <= PREPARE;
+          end else if (product_info_valid) begin
+            source           <= SOURCE_PRODUCT;
+            arp              <= 1'b0;
+            destination_mac  <= product_mac;
+            destination_ip   <= product_ip;
+            destination_port <= product_port;
+            payload_bytes    <= product_info[15:0];
+            packet_header    <= product_info[143:16];
+            udp_length       <= product_info[15:0] + 16'd24;
+            words_needed     <= (product_info[15:0] + 16'd3) >> 2;
+            bytes_per_word   <= 3'd4;
+            state            <= PREPARE;
+          end else if (series_info_valid) begin
+            source           <= SOURCE_SERIES;
+            arp              <= 1'b0;
+            destination_mac  <= series_mac;
+            destination_ip   <= series_ip;
+            destination_port <= series_port;
+            payload_bytes    <= 16'(series_info[15:0] * 3'd5);
+            packet_header    <= series_info[143:16];
+            udp_length       <= 16'(series_info[15:0] * 3'd5) + 16'd24;
+            words_needed     <= series_info[15:0];
+            bytes_per_word   <= 3'd5;
+            state            <= PREPARE;
+          end
+        end
+
+        // Header checksum in four steps, then wait until the whole payload
+        // is in the FIFO so that the frame never underruns.
+        PREPARE: begin
+          if (step != 3'd7)
+            step <= step + 1'b1;
+          case (step)
+            3'd0: begin
+              ip_length <= udp_length + 16'd20;
+              sum_a     <= 20'h4500 + 20'h4000 + 20'h4011 + 20'(ip_identification);
+              sum_b     <= 20'(station_ip[31:16]) + 20'(station_ip[15:0]);
+              sum_c     <= 20'(destination_ip[31:16]) + 20'(destination_ip[15:0]);
+            end
+            3'd1: sum_d <= sum_a + sum_b + sum_c + 20'(ip_length);
+            3'd2: sum_e <= 17'(sum_d[15:0]) + 17'(sum_d[19:16]);
+            3'd3: checksum <= ~(sum_e[15:0] + 16'(sum_e[16]));
+            default: ;
+          endcase
+          if (step >= 3'd4 && data_level >= words_needed) begin
+            state <= PREAMBLE;
+            count <= '0;
+            if (arp)
+              header_bytes <= {destination_mac, station_mac, 16'h0806, 352'd0};
+            else
+              header_bytes <= {destination_mac, station_mac, 16'h0800,
+                               16'h4500, ip_length, ip_identification, 16'h4000, 16'h4011,
+                               checksum, station_ip, destination_ip,
+                               host_port, destination_port, udp_length, 16'h0000,
+                               packet_header};
+            header_left  <= arp ? 6'd14 : ((source == SOURCE_RESPONSE) ? 6'd42 : 6'd58);
+            payload_left <= payload_bytes;
+            frame_length <= '0;
+          end
+        end
+
+        PREAMBLE: begin
+          count <= count + 1'b1;
+          crc   <= CRC_PRESET;
+          if (count == 4'd7)
+            state <= HEADER;
+        end
+
+        HEADER: begin
+          header_bytes <= header_bytes << 8;
+          header_left  <= header_left - 1'b1;
+          crc          <= crc32_byte(crc, next_byte);
+          frame_length <= frame_length + 1'b1;
+          word_byte    <= '0;
+          if (header_left == 6'd1)
+            state <= (payload_left != 0) ? PAYLOAD : (frame_length + 1'b1 < 11'(MIN_FRAME)) ? PAD : FCS;
+        end
+
+        PAYLOAD: begin
+          if (word_byte == 3'd0)
+            word <= (bytes_per_word == 3'd5) ? {data_word[35:0], 4'h0} << 4 : {data_word[31:0], 8'h00} << 8;
+          else
+            word <= word << 8;
+          word_byte    <= (word_byte == bytes_per_word - 3'd1) ? 3'd0 : word_byte + 1'b1;
+          payload_left <= payload_left - 1'b1;
+          crc          <= crc32_byte(crc, next_byte);
+          frame_length <= frame_length + 1'b1;
+          if (payload_left == 16'd1)
+            state <= (frame_length + 1'b1 < 11'(MIN_FRAME)) ? PAD : FCS;
+        end
+
+        PAD: begin
+          crc          <= crc32_byte(crc, 8'h00);
+          frame_length <= frame_length + 1'b1;
+          if (frame_length + 1'b1 >= 11'(MIN_FRAME)) begin
+            state <= FCS;
+            count <= '0;
+          end
+        end
+
+        FCS: begin
+          crc   <= crc >> 8;
+          count <= count + 1'b1;
+          if (count[1:0] == 2'd3) begin
+            state <= GAP;
+            count <= '0;
+          end
+        end
+
+        GAP: begin
+          count <= count + 1'b1;
+          if (count == 4'(IFG_BYTES - 1)) begin
+            state <= IDLE;
+            if (!arp)
+              ip_identification <= ip_identification + 1'b1;
+          end
+        end
+
+        default: state <= IDLE;
+
+      endcase
+    end
+  end
+
+endmodule

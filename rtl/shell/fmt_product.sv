@@ -1,0 +1,207 @@
+// ============================================================================
+// fmt_product.sv : product records into UDP packets per dwell and trip
+// ============================================================================
+
+// Records of the two trips arrive interleaved, so each trip collects up to
+// 64 records of consecutive gates in its own half of a record buffer. A
+// half is sent when it is full, when the next record of its trip is not the
+// next gate, and at the end of the dwell.
+
+module fmt_product #(
+  parameter int MAX_RECORDS = 64
+) (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          enable,
+
+  input  logic          pr_valid,
+  output logic          pr_ready,
+  input  logic          pr_trip,
+  input  logic [10:0]   pr_gate,
+  input  logic          pr_last,
+  input  logic [127:0]  pr_field,
+
+  input  logic          dwell_valid,
+  input  logic [15:0]   dwell_number,
+  input  logic [15:0]   dwell_azimuth,
+  input  logic [15:0]   dwell_elevation,
+  input  logic [7:0]    dwell_flags,
+
+  output logic          wr_valid,
+  input  logic          wr_ready,
+  output logic [31:0]   wr_data,
+  output logic          wr_commit,
+  output logic [143:0]  wr_info,
+  input  logic          wr_info_ready
+);
+
+  localparam logic [15:0] PACKET_TYPE = 16'h5052;
+
+  typedef enum logic [2:0] {ACCEPT, STORE, FLUSH_READ, FLUSH_WRITE, FLUSH_COMMIT, CLOSE_DWELL} state_t;
+
+  state_t      state;
+  logic        flush_done;
+
+  // ==========================================================================
+  // Dwell descriptors
+  // ==========================================================================
+
+  logic [55:0] descriptor [4];
+  logic [1:0]  descriptor_write, descriptor_read;
+  logic [2:0]  descriptor_count;
+  logic [55:0] current;
+  logic        have_current;
+  logic        take_descriptor;
+
+  always_ff @(posedge clk) begin
+    if (dwell_valid)
+      descriptor[descriptor_write] <= {dwell_number, dwell_azimuth, dwell_elevation, dwell_flags};
+    if (rst) begin
+      descriptor_write <= '0;
+      descriptor_read  <= '0;
+      descriptor_count <= '0;
+      have_current     <= 1'b0;
+    end else begin
+      if (dwell_valid && descriptor_count != 3'd4)
+        descriptor_write <= descriptor_write + 1'b1;
+      if (take_descriptor) begin
+        descriptor_read <= descriptor_read + 1'b1;
+        current         <= descriptor[descriptor_read];
+        have_current    <= 1'b1;
+      end else if (state == CLOSE_DWELL && flush_done) begin
+        have_current <= 1'b0;
+      end
+      descriptor_count <= descriptor_count + 3'(dwell_valid && descriptor_count != 3'd4)
+                                           - 3'(take_descriptor);
+    end
+  end
+
+  // ==========================================================================
+  // Record buffer
+  // ==========================================================================
+
+  logic [31:0] buffer [512];
+  logic [8:0]  buffer_address;
+  logic [31:0] buffer_data;
+  logic [127:0] record;
+  logic        record_trip, record_last;
+  logic        closing;
+  logic [1:0]  record_word;
+  logic [6:0]  count [2];
+  logic [10:0] first_gate [2];
+  logic        flush_trip;
+  logic [8:0]  flush_word;
+  logic [15:0] sequence_number;
+  logic        contiguous;
+  logic        need_flush;
+
+  assign contiguous      = first_gate[pr_trip] + 11'(count[pr_trip]) == pr_gate;
+  assign need_flush      = count[pr_trip] != 0 && !contiguous;
+  assign take_descriptor = state == ACCEPT && pr_valid && !have_current && descriptor_count != 0;
+  assign pr_ready        = state == ACCEPT && (have_current || descriptor_count != 0) && !need_flush;
+  assign flush_done      = count[0] == 0 && count[1] == 0;
+  assign buffer_address  = {flush_trip, flush_word[7:0]};
+
+  always_ff @(posedge clk) begin
+    if (state == STORE && enable)
+      buffer[{record_trip, count[record_trip][5:0], record_word}] <= record[32*record_word +: 32];
+    buffer_data <= buffer[buffer_address];
+  end
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    wr_valid  <= wr_valid && !wr_ready;
+    wr_commit <= 1'b0;
+
+    if (rst) begin
+      state           <= ACCEPT;
+      count[0]        <= '0;
+      count[1]        <= '0;
+      sequence_number <= '0;
+      wr_valid        <= 1'b0;
+      closing         <= 1'b0;
+    end else begin
+      case (state)
+
+        ACCEPT:
+          if (pr_valid && pr_ready) begin
+            record      <= pr_field;
+            record_trip <= pr_trip;
+            record_last <= pr_last;
+            record_word <= 2'd0;
+            if (count[pr_trip] == 0)
+              first_gate[pr_trip] <= pr_gate;
+            state <= STORE;
+          end else if (pr_valid && (have_current || descriptor_count != 0) && need_flush) begin
+            flush_trip <= pr_trip;
+            flush_word <= '0;
+            state      <= FLUSH_READ;
+          end
+
+        STORE: begin
+          record_word <= record_word + 1'b1;
+          if (record_word == 2'd3) begin
+            if (enable)
+              count[record_trip] <= count[record_trip] + 1'b1;
+            if (record_last) begin
+              closing <= 1'b1;
+              state   <= CLOSE_DWELL;
+            end else if (enable && count[record_trip] == 7'(MAX_RECORDS - 1)) begin
+              flush_trip <= record_trip;
+              flush_word <= '0;
+              state      <= FLUSH_READ;
+            end else begin
+              state <= ACCEPT;
+            end
+          end
+        end
+
+        CLOSE_DWELL:
+          if (flush_done) begin
+            closing <= 1'b0;
+            state   <= ACCEPT;
+          end else begin
+            flush_trip <= count[0] == 0;
+            flush_word <= '0;
+            state      <= FLUSH_READ;
+          end
+
+        FLUSH_READ:
+          if (!wr_valid || wr_ready) begin
+            if (flush_word == {count[flush_trip], 2'b00}) begin
+              state <= FLUSH_COMMIT;
+            end else begin
+              flush_word     <= flush_word + 1'b1;
+              state          <= FLUSH_WRITE;
+            end
+          end
+
+        // One cycle for the buffer read, then the word goes to the FIFO
+        FLUSH_WRITE: begin
+          wr_valid <= 1'b1;
+          wr_data  <= {buffer_data[15:0], buffer_data[31:16]};
+          state    <= FLUSH_READ;
+        end
+
+        FLUSH_COMMIT:
+          if (!wr_valid && wr_info_ready) begin
+            wr_commit <= 1'b1;
+            wr_info   <= {PACKET_TYPE, current[55:40], current[7:0], 7'd0, flush_trip,
+                          5'd0, first_gate[flush_trip], 16'(count[flush_trip]),
+                          current[39:24], current[23:8], sequence_number,
+                          16'({count[flush_trip], 4'b0000})};
+            sequence_number     <= sequence_number + 1'b1;
+            count[flush_trip]   <= '0;
+            state <= closing ? CLOSE_DWELL : ACCEPT;
+          end
+
+        default: state <= ACCEPT;
+
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,157 @@
+// ============================================================================
+// sram_ctrl.sv : pipelined ZBT SRAM port with read/write scheduling
+// ============================================================================
+
+module sram_ctrl #(
+  parameter int READ_CAPTURE = 3,
+  parameter int BURST_LIMIT  = 8
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        sram_clk_shifted,
+
+  input  logic        wr_valid,
+  output logic        wr_ready,
+  input  logic [19:0] wr_address,
+  input  logic [35:0] wr_data,
+
+  input  logic        rd_valid,
+  output logic        rd_ready,
+  input  logic [19:0] rd_address,
+  output logic        rdata_valid,
+  output logic [35:0] rdata,
+
+  output logic        sram_clk,
+  output logic [19:0] sram_address,
+  output logic        sram_ce_n,
+  output logic        sram_we_n,
+  output logic        sram_adv_ld_n,
+  output logic [3:0]  sram_bw_n,
+  output logic        sram_oe_n,
+  output logic [35:0] sram_dq_out,
+  output logic [35:0] sram_dq_t,
+  input  logic [35:0] sram_dq_in
+);
+
+  // ==========================================================================
+  // Direction choice
+  // ==========================================================================
+
+  // A change of direction leaves one command slot idle. Without it the write
+  // data and the SRAM's read data would overlap on the bus by up to 2.8 ns at
+  // the chosen clock phase.
+  typedef enum logic [1:0] {IDLE, READ, WRITE} command_t;
+
+  command_t   last_command;
+  logic       last_was_write;
+  logic [3:0] run_length;
+  logic       choose_write;
+  logic       turnaround;
+
+  always_comb begin
+    if (wr_valid && rd_valid)
+      choose_write = (run_length >= 4'(BURST_LIMIT)) ? !last_was_write : last_was_write;
+    else
+      choose_write = wr_valid;
+
+    turnaround = (last_command == WRITE && !choose_write) ||
+                 (last_command == READ  &&  choose_write);
+
+    wr_ready = !rst && !turnaround &&  choose_write && wr_valid;
+    rd_ready = !rst && !turnaround && !choose_write && rd_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_command   <= IDLE;
+      last_was_write <= 1'b0;
+      run_length     <= '0;
+    end else if (wr_ready || rd_ready) begin
+      last_command   <= wr_ready ? WRITE : READ;
+      last_was_write <= wr_ready;
+      run_length     <= (wr_ready == last_was_write && run_length != 4'hf) ? run_length + 1'b1 : 4'd1;
+    end else begin
+      last_command <= IDLE;
+    end
+  end
+
+  // ==========================================================================
+  // Command registers, placed in the I/O logic
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sram_ce_n <= 1'b1;
+      sram_we_n <= 1'b1;
+      sram_bw_n <= 4'hf;
+    end else begin
+      sram_ce_n <= !(wr_ready || rd_ready);
+      sram_we_n <= !wr_ready;
+      sram_bw_n <= {4{!wr_ready}};
+    end
+    sram_address  <= wr_ready ? wr_address : rd_address;
+    sram_adv_ld_n <= 1'b0;
+    sram_oe_n     <= 1'b0;
+  end
+
+  // ==========================================================================
+  // Write data, two cycles after the command
+  // ==========================================================================
+
+  logic [35:0] write_data_1, write_data_2;
+  logic        write_1, write_2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_1 <= 1'b0;
+      write_2 <= 1'b0;
+    end else begin
+      write_1 <= wr_ready;
+      write_2 <= write_1;
+    end
+    write_data_1 <= wr_data;
+    write_data_2 <= write_data_1;
+    sram_dq_out  <= write_data_2;
+  end
+
+  // One tristate register per pin, so that each is placed beside its pad.
+  (* keep *) logic [35:0] tristate;
+  always_ff @(posedge clk) begin
+    if (rst)
+      tristate <= '1;
+    else
+      tristate <= {36{!write_2}};
+  end
+  assign sram_dq_t = tristate;
+
+  // ==========================================================================
+  // Read capture
+  // ==========================================================================
+
+  logic [READ_CAPTURE:1] read_pending;
+  logic [35:0]           captured;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_pending <= '0;
+    else
+      read_pending <= {read_pending[READ_CAPTURE-1:1], rd_ready};
+    captured <= sram_dq_in;
+  end
+
+  assign rdata_valid = read_pending[READ_CAPTURE];
+  assign rdata       = captured;
+
+  // ==========================================================================
+  // Forwarded clock
+  // ==========================================================================
+
+  ODDRX1F clock_out (
+    .D0   (1'b1),
+    .D1   (1'b0),
+    .SCLK (sram_clk_shifted),
+    .RST  (1'b0),
+    .Q    (sram_clk)
+  );
+
+endmodule
