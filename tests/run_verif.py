@@ -21,13 +21,16 @@ TESTBENCHES = [
     dict(name="sram_model", group="unit", top="tb_sram_model",
          sources=["tests/models/zbt_sram_model.sv",
                   "tests/unit/sram_model/tb_sram_model.sv"]),
+    dict(name="sram_ctrl", group="unit", top="tb_sram_ctrl",
+         sources=["tests/models/zbt_sram_model.sv", "tests/models/sram_board.sv",
+                  "rtl/shell/sram_ctrl.sv", "tests/unit/sram_ctrl/tb_sram_ctrl.sv"]),
 ]
 
 VERILATOR_FLAGS = [
     "--binary", "--timing", "-j", "0", "--quiet",
     "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
     "-Wno-TIMESCALEMOD", "-Wno-INITIALDLY",
-    "-Itests/unit/common", "-Itests/models",
+    "-Itests/unit/common", "-Itests/models", "-y", "tests/models",
     "-CFLAGS", "-O1",
 ]
 

@@ -67,7 +67,8 @@ module zbt_sram_model #(
   task automatic violation(input string what);
     timing_violations++;
     if (report_violations && timing_violations <= 10)
-      $display("SRAM %0t: %s", $realtime, what);
+      $display("SRAM %0t: %s (control moved %0t, address %0t, data %0t)", $realtime, what,
+               last_ctrl_move, last_addr_move, last_data_move);
   endtask
 
   always @(cke_n or ce_n or we_n or adv_ld_n or bw_n) begin
