@@ -44,8 +44,6 @@ Port                     Dir   Width Meaning
 ``dwell_start``          in    1     high with ``pulse_trigger`` of pulse 0
 ``settings``             in    140   ``rsp_pkg::sample_settings_t``, valid with
                                      ``dwell_start``
-``dwell_number``         in    16    valid with ``pulse_trigger``
-``pulse_number``         in    6     valid with ``pulse_trigger``
 ``azimuth``              in    16    fraction of a turn, valid with
                                      ``pulse_trigger``
 ``elevation``            in    16    fraction of a turn, valid with
@@ -64,7 +62,9 @@ Port                     Dir   Width Meaning
 ======================== ===== ===== ===============================================
 
 The status outputs are quasi-static and are read by the register bus
-through its own handshake.
+through its own handshake. The front end numbers the dwells and pulses
+itself (dwells started since the last reset, pulses since the dwell start),
+so the timing generator sends no numbers.
 
 3. Timing
 ---------
@@ -91,6 +91,12 @@ header words 0 to 3          ``R + 4*D + L - 4``, one per cycle
 gate ``g``, H1, V1, H2, V2   ``R + 4*D*(g + 1) + L``, one per cycle
 ============================ ===================================
 
+The header time of a pulse is the cycle before its header word 0 leaves,
+``R + 4*D + L - 5``. The flags of the header (trip-1 valid, overrange) cover
+the samples on the converter ports from the cycle after the previous
+pulse's header time up to and including this header time. The AFC average
+takes the pulse's frequency at its header time.
+
 The oscillator phase of sample ``s`` is the accumulator value in its cycle.
 The accumulator is cleared by reset and adds the increment in force once per
 cycle. A new increment, loaded at a dwell start, is first added between the
@@ -113,6 +119,8 @@ matched-filter taps, ``G`` the gate count, ``S`` the signed burst start and
 
 * ``R + 4*D*G + 256 <= PRT``, so the last gate is formed before the next
   trigger moves the decimation phase.
+* ``R + 4*D + L + 64 <= PRT``, so the header of a pulse, and with it the
+  AFC average, is complete before the next trigger.
 * ``R + 4*(S + B) + 256 <= PRT`` and ``4*S + R >= 64``, so the burst window
   lies after the trigger and before the next one.
 * ``4*(N - D) + 64 <= R``, so every low-pass output that reaches gate 0 is
@@ -155,6 +163,7 @@ cycle) has the effects listed below.
   pulse ``n-1``.
 
 A converter fault (``adc_x_good`` low) or an overrange (a sample at code
--8,192 or 8,191) in any of the three channels is held until the next header leaves and is reported there. A
-fault while the gate words of a pulse are leaving cuts that pulse, and
-``status_pulse_cut`` is asserted.
+-8,192 or 8,191) in any of the three channels is held until the next header
+time and is reported in that header. A fault on the converter ports in
+cycle ``c`` after a header time cuts the pulse that is leaving, so no word
+of it leaves after cycle ``c + 3``, and ``status_pulse_cut`` is asserted.
