@@ -1,0 +1,95 @@
+// ============================================================================
+// rsp_s_fft_stage.sv : single-path delay feedback butterfly
+// ============================================================================
+
+module rsp_s_fft_stage #(
+  parameter int SPAN    = 32,
+  parameter int IN_W    = 18,
+  parameter bit TRIVIAL = 1'b0
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   in_valid,
+  input  logic                   in_first,
+  input  logic                   in_inverse,
+  input  logic signed [IN_W-1:0] in_re,
+  input  logic signed [IN_W-1:0] in_im,
+  output logic                   out_valid,
+  output logic                   out_first,
+  output logic                   out_inverse,
+  output logic signed [IN_W:0]   out_re,
+  output logic signed [IN_W:0]   out_im
+);
+
+  localparam int OUT_W     = IN_W + 1;
+  localparam int PHASE_BIT = $clog2(SPAN);
+  localparam int COUNT_W   = PHASE_BIT + 2;
+
+  // ==========================================================================
+  // Position in the block
+  // ==========================================================================
+
+  logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] position;
+
+  assign position = (in_valid && in_first) ? '0 : count;
+
+  always_ff @(posedge clk) begin
+    if (rst) count <= '0;
+    else     count <= position + 1'b1;
+  end
+
+  logic butterfly;
+  logic rotate;
+
+  assign butterfly = position[PHASE_BIT];
+  assign rotate    = TRIVIAL && butterfly && position[PHASE_BIT+1];
+
+  // ==========================================================================
+  // Butterfly
+  // ==========================================================================
+
+  // -j * (re + j im) = im - j re; inputs never hold the most negative code
+  logic signed [OUT_W-1:0] x_re;
+  logic signed [OUT_W-1:0] x_im;
+
+  assign x_re = rotate ? OUT_W'(in_im) : OUT_W'(in_re);
+  assign x_im = rotate ? -OUT_W'(in_re) : OUT_W'(in_im);
+
+  logic signed [OUT_W-1:0] delay_re [SPAN];
+  logic signed [OUT_W-1:0] delay_im [SPAN];
+  logic signed [OUT_W-1:0] head_re;
+  logic signed [OUT_W-1:0] head_im;
+
+  assign head_re = delay_re[SPAN-1];
+  assign head_im = delay_im[SPAN-1];
+
+  always_ff @(posedge clk) begin
+    for (int i = SPAN - 1; i > 0; i--) begin
+      delay_re[i] <= delay_re[i-1];
+      delay_im[i] <= delay_im[i-1];
+    end
+    delay_re[0] <= butterfly ? head_re - x_re : x_re;
+    delay_im[0] <= butterfly ? head_im - x_im : x_im;
+    out_re      <= butterfly ? head_re + x_re : head_re;
+    out_im      <= butterfly ? head_im + x_im : head_im;
+  end
+
+  // ==========================================================================
+  // Tags, delayed by the span
+  // ==========================================================================
+
+  logic [2:0] tag [SPAN];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < SPAN; i++) tag[i] <= '0;
+      {out_valid, out_first, out_inverse} <= '0;
+    end else begin
+      for (int i = SPAN - 1; i > 0; i--) tag[i] <= tag[i-1];
+      tag[0] <= {in_valid, in_valid && in_first, in_inverse};
+      {out_valid, out_first, out_inverse} <= tag[SPAN-1];
+    end
+  end
+
+endmodule

@@ -1,0 +1,126 @@
+// ============================================================================
+// rsp_s_log2.sv : log2 and decibels of a 48-bit power
+// ============================================================================
+
+module rsp_s_log2 #(
+  parameter TABLE_FILE = "rtl/tables/s_log2.hex"
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        in_valid,
+  input  logic [47:0] in_value,
+  output logic        out_valid,
+  output logic        out_zero,
+  output logic [16:0] out_log2,
+  output logic [16:0] out_db
+);
+
+  localparam int LATENCY = 10;
+  localparam logic [16:0] DB_CONSTANT = 17'd49321;
+
+  // ==========================================================================
+  // Leading one and normalize
+  // ==========================================================================
+
+  logic [47:0] value_1;
+  logic [13:0] normal_3;
+  logic [5:0]  msb, msb_2, msb_3;
+  logic        zero_1, zero_2;
+  logic [47:0] value_2;
+
+  always_comb begin
+    msb = '0;
+    for (int b = 0; b < 48; b++) if (value_1[b]) msb = 6'(b);
+  end
+
+  always_ff @(posedge clk) begin
+    value_1 <= in_value;
+    zero_1  <= in_value == '0;
+
+    msb_2   <= msb;
+    value_2 <= value_1;
+    zero_2  <= zero_1;
+
+    normal_3 <= 14'((value_2 << (6'd47 - msb_2)) >> 33);
+    msb_3    <= msb_2;
+  end
+
+  // ==========================================================================
+  // Table in one DP16KD, both ports read, and interpolation
+  // ==========================================================================
+
+  logic [17:0] log_rom [1024];
+
+  initial $readmemh(TABLE_FILE, log_rom);
+
+  logic [9:0]         index, index_next;
+  logic [17:0]        high_4;
+  logic [15:0]        low_4, low_5, low_6;
+  logic               last_4;
+  logic [3:0]         step_4, step_5;
+  logic [5:0]         msb_4, msb_5, msb_6, msb_7;
+  logic [7:0]         difference_5;
+  logic [11:0]        product_6;
+  logic [16:0]        fraction_7;
+
+  logic [8:0]         rounded_product;
+
+  assign rounded_product = 9'(({1'b0, product_6} + 13'd8) >> 4);
+  assign index      = normal_3[13:4];
+  assign index_next = index + 1'b1;
+
+  always_ff @(posedge clk) begin
+    low_4  <= 16'(log_rom[index]);
+    high_4 <= log_rom[index_next];
+    last_4 <= &index;
+    step_4 <= normal_3[3:0];
+    msb_4  <= msb_3;
+
+    // T[1024] = 65,536 is not in the table; differences lie in 46 .. 92
+    difference_5 <= 8'((last_4 ? 18'd65536 : high_4) - {2'b00, low_4});
+    low_5        <= low_4;
+    step_5       <= step_4;
+    msb_5        <= msb_4;
+
+    product_6 <= difference_5 * step_5;
+    low_6     <= low_5;
+    msb_6     <= msb_5;
+
+    fraction_7 <= {1'b0, low_6} + {8'b0, rounded_product};
+    msb_7      <= msb_6;
+  end
+
+  // ==========================================================================
+  // Log2 and dB
+  // ==========================================================================
+
+  logic [16:0] log2_8, log2_9;
+  logic [33:0] db_product_9;
+
+  always_ff @(posedge clk) begin
+    log2_8 <= {msb_7, 11'd0} + 17'((fraction_7 + 17'd16) >> 5);
+
+    db_product_9 <= log2_8 * DB_CONSTANT;
+    log2_9       <= log2_8;
+
+    out_log2 <= log2_9;
+    out_db   <= 17'((db_product_9 + 34'd65536) >> 17);
+  end
+
+  logic [LATENCY-1:0] valid_pipe;
+  logic [LATENCY-2:0] zero_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_pipe <= '0;
+      zero_pipe  <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
+      zero_pipe  <= {zero_pipe[LATENCY-3:0], zero_2};
+    end
+  end
+
+  assign out_valid = valid_pipe[LATENCY-1];
+  assign out_zero  = zero_pipe[LATENCY-3];
+
+endmodule

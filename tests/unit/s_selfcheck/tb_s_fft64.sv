@@ -1,0 +1,86 @@
+// ============================================================================
+// tb_s_fft64.sv : FFT against model vectors
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tb_s_fft64;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = ~clk;
+
+  logic               in_valid = 1'b0, in_first = 1'b0, in_inverse = 1'b0;
+  logic signed [17:0] in_re = '0, in_im = '0;
+  logic               out_valid, out_first, out_inverse;
+  logic [5:0]         out_bin;
+  logic signed [19:0] out_re, out_im;
+
+  rsp_s_fft64 dut (.*);
+
+  string path;
+  int    stimulus, expected;
+  int    checked = 0, errors = 0, first_seen = 0;
+  int    sent = 0, first_out_cycle = -1, first_in_cycle = -1, cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  initial begin
+    int gap, inverse, re, im;
+    if (!$value$plusargs("vectors=%s", path)) $fatal(1, "no +vectors=");
+    stimulus = $fopen({path, "/fft_in.txt"}, "r");
+    expected = $fopen({path, "/fft_out.txt"}, "r");
+    if (stimulus == 0 || expected == 0) $fatal(1, "cannot open vectors in %s", path);
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    while ($fscanf(stimulus, "%h %h %h %h", gap, inverse, re, im) == 4) begin
+      if (gap != 0) begin
+        in_valid <= 1'b0;
+        repeat (gap) @(posedge clk);
+      end
+      in_valid   <= 1'b1;
+      in_first   <= (sent % 64) == 0;
+      in_inverse <= inverse[0];
+      in_re      <= re[17:0];
+      in_im      <= im[17:0];
+      if (sent == 0) first_in_cycle = cycle;
+      sent++;
+      @(posedge clk);
+    end
+    in_valid <= 1'b0;
+    repeat (200) @(posedge clk);
+    if (checked != sent) $fatal(1, "FAIL: %0d outputs for %0d inputs", checked, sent);
+    if (errors != 0) $fatal(1, "FAIL: %0d of %0d bins differ", errors, checked);
+    $display("PASS fft64: %0d bins, latency %0d", checked, first_out_cycle - first_in_cycle);
+    $finish;
+  end
+
+  // ==========================================================================
+  // Check
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    int bin, inverse, re, im;
+    if (!rst && out_valid) begin
+      if ($fscanf(expected, "%h %h %h %h", bin, inverse, re, im) != 4) begin
+        errors++;
+        $display("extra output at %0d", checked);
+      end else begin
+        if (first_out_cycle < 0) first_out_cycle = cycle;
+        if (out_first != ((checked % 64) == 0) || int'(out_bin) != bin || int'(out_inverse) != inverse ||
+            out_re != re[19:0] || out_im != im[19:0] || re[31:20] != 0 || im[31:20] != 0) begin
+          errors++;
+          if (errors < 10)
+            $display("bin %0d of block %0d: got %0d %0d %0d, expected %0d %0d %0d", checked % 64,
+                     checked / 64, out_bin, out_re, out_im, bin, $signed(re[19:0]), $signed(im[19:0]));
+        end
+      end
+      checked++;
+    end
+  end
+
+endmodule
