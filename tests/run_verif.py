@@ -24,6 +24,9 @@ TESTBENCHES = [
     dict(name="sram_ctrl", group="unit", top="tb_sram_ctrl",
          sources=["tests/models/zbt_sram_model.sv", "tests/models/sram_board.sv",
                   "rtl/shell/sram_ctrl.sv", "tests/unit/sram_ctrl/tb_sram_ctrl.sv"]),
+    dict(name="regbus", group="unit", top="tb_regbus",
+         sources=["rtl/shell/shell_sync.sv", "rtl/shell/shell_reset_sync.sv",
+                  "rtl/shell/regbus_bridge.sv", "tests/unit/regbus/tb_regbus.sv"]),
 ]
 
 VERILATOR_FLAGS = [
