@@ -1,0 +1,208 @@
+// ============================================================================
+// rsp_ddc.sv : one down-converter channel, oscillator to gates
+// ============================================================================
+
+module rsp_ddc
+  import rsp_fe_pkg::*;
+#(
+  parameter string SINE_FILE    = "rtl/tables/fe_qsin.hex",
+  parameter string LOWPASS_FILE = "rtl/tables/fe_lowpass.hex",
+  parameter string MATCHED_FILE = ""
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic signed [13:0] sample,
+  input  logic               nco_load,
+  input  logic [31:0]        nco_increment,
+
+  // Pulse trigger, aligned with sample 0 of the pulse on the sample input
+  input  logic               trigger,
+  input  logic [15:0]        range_zero,
+  input  logic [4:0]         decimation,
+  input  logic [7:0]         half_taps,
+  input  logic [10:0]        gate_count_m1,
+  input  logic               bank,
+
+  input  logic               coef_write,
+  input  logic               coef_filter,
+  input  logic [7:0]         coef_address,
+  input  logic signed [17:0] coef_data,
+
+  output logic [31:0]        phase,
+  output logic               lp_valid,
+  output logic signed [17:0] lp_i,
+  output logic signed [17:0] lp_q,
+  output logic               gate_valid,
+  output logic signed [17:0] gate_i,
+  output logic signed [17:0] gate_q,
+  output logic [10:0]        gate_index
+);
+
+  // ==========================================================================
+  // Input registers
+  // ==========================================================================
+
+  logic signed [13:0] sample_r;
+  logic               nco_load_r, trigger_r, bank_r;
+  logic [31:0]        nco_increment_r;
+  logic [15:0]        range_zero_r;
+  logic [4:0]         decimation_r;
+  logic [7:0]         half_taps_r;
+  logic [10:0]        gate_count_m1_r;
+  logic               lp_write, mf_write;
+  logic [7:0]         coef_address_r;
+  logic signed [17:0] coef_data_r;
+
+  always_ff @(posedge clk) begin
+    sample_r        <= sample;
+    nco_load_r      <= nco_load & ~rst;
+    nco_increment_r <= nco_increment;
+    trigger_r       <= trigger & ~rst;
+    range_zero_r    <= range_zero;
+    decimation_r    <= decimation;
+    half_taps_r     <= half_taps;
+    gate_count_m1_r <= gate_count_m1;
+    bank_r          <= bank;
+    lp_write        <= coef_write & ~coef_filter & ~rst;
+    mf_write        <= coef_write &  coef_filter & ~rst;
+    coef_address_r  <= coef_address;
+    coef_data_r     <= coef_data;
+  end
+
+  // ==========================================================================
+  // Oscillator and mixer
+  // ==========================================================================
+
+  logic signed [17:0] nco_sin, nco_cos;
+  logic [31:0]        nco_phase;
+
+  rsp_nco #(.TABLE_FILE(SINE_FILE)) nco (
+    .clk       (clk),
+    .rst       (rst),
+    .load      (nco_load_r),
+    .increment (nco_increment_r),
+    .phase     (nco_phase),
+    .sin_out   (nco_sin),
+    .cos_out   (nco_cos)
+  );
+
+  always_ff @(posedge clk) phase <= nco_phase;
+
+  // Sample waits for the sine and cosine
+  logic signed [13:0] sample_pipe [7];
+
+  always_ff @(posedge clk) begin
+    sample_pipe[0] <= sample_r;
+    for (int n = 1; n < 7; n++) sample_pipe[n] <= sample_pipe[n-1];
+  end
+
+  logic signed [16:0] mix_i, mix_q;
+
+  rsp_mixer mixer (
+    .clk    (clk),
+    .sample (sample_pipe[6]),
+    .sin_in (nco_sin),
+    .cos_in (nco_cos),
+    .mix_i  (mix_i),
+    .mix_q  (mix_q)
+  );
+
+  // ==========================================================================
+  // Decimation phase and origin
+  // ==========================================================================
+
+  // Sample 0 reaches mix_i MIX_DELAY cycles after trigger_r, and low-pass
+  // output 0 leaves R + LP_FIRST cycles after trigger_r
+  localparam int MIX_DELAY = MIX_LATENCY - 1;
+  localparam int LP_FIRST  = MIX_DELAY + 17;
+
+  logic [MIX_DELAY-1:0] trigger_pipe;
+  logic [1:0]           align_phase;
+  logic [16:0]          origin_count;
+  logic                 origin_wait, lp_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) trigger_pipe <= '0;
+    else     trigger_pipe <= {trigger_pipe[MIX_DELAY-2:0], trigger_r};
+  end
+
+  // Sample 0 has phase (1 - R) mod 4
+  always_ff @(posedge clk) begin
+    if (trigger_r) align_phase <= 2'd1 - range_zero_r[1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      origin_wait  <= 1'b0;
+      origin_count <= '0;
+    end else if (trigger_r) begin
+      origin_wait  <= 1'b1;
+      origin_count <= 17'(range_zero_r) + 17'(LP_FIRST - 1);
+    end else if (origin_wait) begin
+      origin_count <= origin_count - 17'd1;
+      if (origin_count == '0) origin_wait <= 1'b0;
+    end
+  end
+
+  assign lp_first = origin_wait && origin_count == '0;
+
+  // ==========================================================================
+  // Low-pass filter
+  // ==========================================================================
+
+  logic               lp_valid_f;
+  logic signed [17:0] lp_i_f, lp_q_f;
+  logic signed [16:0] mf_i, mf_q;
+
+  rsp_lowpass #(.COEF_FILE(LOWPASS_FILE)) lowpass (
+    .clk          (clk),
+    .rst          (rst),
+    .mix_i        (mix_i),
+    .mix_q        (mix_q),
+    .align        (trigger_pipe[MIX_DELAY-1]),
+    .align_phase  (align_phase),
+    .bank         (bank_r),
+    .coef_write   (lp_write),
+    .coef_bank    (~bank_r),
+    .coef_address (coef_address_r[4:0]),
+    .coef_data    (coef_data_r),
+    .lp_valid     (lp_valid_f),
+    .lp_i         (lp_i_f),
+    .lp_q         (lp_q_f),
+    .mf_i         (mf_i),
+    .mf_q         (mf_q)
+  );
+
+  always_ff @(posedge clk) begin
+    lp_valid <= lp_valid_f & ~rst;
+    lp_i     <= lp_i_f;
+    lp_q     <= lp_q_f;
+  end
+
+  // ==========================================================================
+  // Matched filter
+  // ==========================================================================
+
+  rsp_matched_filter #(.COEF_FILE(MATCHED_FILE)) matched (
+    .clk           (clk),
+    .rst           (rst),
+    .in_valid      (lp_valid_f),
+    .in_first      (lp_first),
+    .in_i          (mf_i),
+    .in_q          (mf_q),
+    .decimation    (decimation_r),
+    .half_taps     (half_taps_r),
+    .gate_count_m1 (gate_count_m1_r),
+    .bank          (bank_r),
+    .coef_write    (mf_write),
+    .coef_bank     (~bank_r),
+    .coef_address  (coef_address_r),
+    .coef_data     (coef_data_r),
+    .gate_valid    (gate_valid),
+    .gate_i        (gate_i),
+    .gate_q        (gate_q),
+    .gate_index    (gate_index)
+  );
+
+endmodule

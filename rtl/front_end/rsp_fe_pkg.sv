@@ -1,0 +1,34 @@
+// ============================================================================
+// rsp_fe_pkg.sv : front-end constants and rounding helpers
+// ============================================================================
+
+package rsp_fe_pkg;
+
+  // ==========================================================================
+  // Pipeline offsets, in sample clocks
+  // ==========================================================================
+
+  // Cycles from a sample on the converter port to its mixer output on
+  // the low-pass delay line input
+  localparam int MIX_LATENCY   = 12;
+
+  // Delay line of the gates: first H1 word at R + 4*D*(g + 1) + GATE_DELAY
+  localparam int GATE_DELAY    = 9600;
+
+  // ==========================================================================
+  // Saturation to the symmetric range
+  // ==========================================================================
+
+  function automatic logic signed [17:0] sat18(input logic signed [47:0] x);
+    if (x > 48'sd131071)       return 18'sd131071;
+    else if (x < -48'sd131071) return -18'sd131071;
+    else                       return x[17:0];
+  endfunction
+
+  function automatic logic signed [16:0] sat17(input logic signed [47:0] x);
+    if (x > 48'sd65535)        return 17'sd65535;
+    else if (x < -48'sd65535)  return -17'sd65535;
+    else                       return x[16:0];
+  endfunction
+
+endpackage

@@ -1,0 +1,209 @@
+// ============================================================================
+// rsp_lowpass.sv : folded 64-tap low-pass, decimation by 4
+// ============================================================================
+
+module rsp_lowpass
+  import rsp_fe_pkg::*;
+#(
+  parameter string COEF_FILE = "rtl/tables/fe_lowpass.hex"
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic signed [16:0] mix_i,
+  input  logic signed [16:0] mix_q,
+
+  // Phase of the delay line in this cycle, 0 where mix_i is sample 4*m + 3
+  input  logic               align,
+  input  logic [1:0]         align_phase,
+  input  logic               bank,
+
+  input  logic               coef_write,
+  input  logic               coef_bank,
+  input  logic [4:0]         coef_address,
+  input  logic signed [17:0] coef_data,
+
+  output logic               lp_valid,
+  output logic signed [17:0] lp_i,
+  output logic signed [17:0] lp_q,
+  output logic signed [16:0] mf_i,
+  output logic signed [16:0] mf_q
+);
+
+  localparam int LANES = 8;
+
+  // ==========================================================================
+  // Delay line and decimation phase
+  // ==========================================================================
+
+  logic signed [16:0] line_i [0:63];
+  logic signed [16:0] line_q [0:63];
+  logic [1:0]         line_phase;
+
+  always_ff @(posedge clk) begin
+    line_i[0] <= mix_i;
+    line_q[0] <= mix_q;
+    for (int p = 1; p < 64; p++) begin
+      line_i[p] <= line_i[p-1];
+      line_q[p] <= line_q[p-1];
+    end
+  end
+
+  // The phase follows the line, so it is set one cycle after align
+  always_ff @(posedge clk) begin
+    if (rst)        line_phase <= '0;
+    else if (align) line_phase <= align_phase;
+    else            line_phase <= line_phase + 2'd1;
+  end
+
+  // ==========================================================================
+  // Coefficients, two banks of h[0..31]
+  // ==========================================================================
+
+  (* ram_style = "logic" *) logic signed [17:0] coef [0:63];
+
+  initial begin
+    $readmemh(COEF_FILE, coef, 0, 31);
+    $readmemh(COEF_FILE, coef, 32, 63);
+  end
+
+  always_ff @(posedge clk) begin
+    if (coef_write) coef[{coef_bank, coef_address}] <= coef_data;
+  end
+
+  // ==========================================================================
+  // Tap selection, lane n takes pair 4*n + phase
+  // ==========================================================================
+
+  logic signed [16:0] newer_i [LANES], newer_q [LANES];
+  logic signed [16:0] older_i [LANES], older_q [LANES];
+  logic [1:0]         select_phase;
+  logic               bank_r;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < LANES; n++) begin
+      newer_i[n] <= line_i[4*n + 2*line_phase];
+      newer_q[n] <= line_q[4*n + 2*line_phase];
+      older_i[n] <= line_i[63 - 4*n];
+      older_q[n] <= line_q[63 - 4*n];
+    end
+    select_phase <= line_phase;
+    bank_r       <= bank;
+  end
+
+  // ==========================================================================
+  // Pre-add and coefficient fetch
+  // ==========================================================================
+
+  logic signed [17:0] folded_i [LANES], folded_q [LANES];
+  logic signed [17:0] tap [LANES];
+  logic [1:0]         fold_phase;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < LANES; n++) begin
+      folded_i[n] <= 18'(newer_i[n]) + 18'(older_i[n]);
+      folded_q[n] <= 18'(newer_q[n]) + 18'(older_q[n]);
+      tap[n]      <= coef[{bank_r, 3'(n), select_phase}];
+    end
+    fold_phase <= select_phase;
+  end
+
+  // ==========================================================================
+  // Products
+  // ==========================================================================
+
+  logic signed [35:0] product_i [LANES], product_q [LANES];
+  logic [1:0]         product_phase;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < LANES; n++) begin
+      product_i[n] <= folded_i[n] * tap[n];
+      product_q[n] <= folded_q[n] * tap[n];
+    end
+    product_phase <= fold_phase;
+  end
+
+  // ==========================================================================
+  // Adder tree
+  // ==========================================================================
+
+  logic signed [36:0] pair_i [4], pair_q [4];
+  logic signed [37:0] quad_i [2], quad_q [2];
+  logic signed [38:0] octet_i, octet_q;
+  logic [1:0]         pair_phase, quad_phase, octet_phase;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      pair_i[n] <= 37'(product_i[2*n]) + 37'(product_i[2*n+1]);
+      pair_q[n] <= 37'(product_q[2*n]) + 37'(product_q[2*n+1]);
+    end
+    for (int n = 0; n < 2; n++) begin
+      quad_i[n] <= 38'(pair_i[2*n]) + 38'(pair_i[2*n+1]);
+      quad_q[n] <= 38'(pair_q[2*n]) + 38'(pair_q[2*n+1]);
+    end
+    octet_i     <= 39'(quad_i[0]) + 39'(quad_i[1]);
+    octet_q     <= 39'(quad_q[0]) + 39'(quad_q[1]);
+    pair_phase  <= product_phase;
+    quad_phase  <= pair_phase;
+    octet_phase <= quad_phase;
+  end
+
+  // ==========================================================================
+  // Accumulate over the four phases
+  // ==========================================================================
+
+  // A realignment can break the run of four phases, and such a sum is
+  // dropped, so every output lies on one decimation grid
+  logic signed [40:0] acc_i, acc_q;
+  logic               acc_done, acc_clean;
+  logic [1:0]         acc_phase;
+
+  always_ff @(posedge clk) begin
+    if (octet_phase == 2'd0) begin
+      acc_i <= 41'(octet_i);
+      acc_q <= 41'(octet_q);
+    end else begin
+      acc_i <= acc_i + 41'(octet_i);
+      acc_q <= acc_q + 41'(octet_q);
+    end
+    acc_phase <= octet_phase;
+    acc_clean <= (octet_phase == 2'd0) | (acc_clean & (octet_phase == acc_phase + 2'd1));
+    acc_done  <= (octet_phase == 2'd3) & acc_clean & (acc_phase == 2'd2);
+  end
+
+  // ==========================================================================
+  // Round, saturate and halve
+  // ==========================================================================
+
+  logic signed [40:0] acc_round_i, acc_round_q;
+  logic signed [23:0] shifted_i, shifted_q;
+  logic signed [17:0] sat_i, sat_q;
+  logic               shifted_valid, sat_valid;
+
+  assign acc_round_i = acc_i + 41'sd65536;
+  assign acc_round_q = acc_q + 41'sd65536;
+
+  always_ff @(posedge clk) begin
+    shifted_i     <= acc_round_i[40:17];
+    shifted_q     <= acc_round_q[40:17];
+    shifted_valid <= acc_done & ~rst;
+    sat_i         <= sat18(48'(shifted_i));
+    sat_q         <= sat18(48'(shifted_q));
+    sat_valid     <= shifted_valid & ~rst;
+  end
+
+  // Note that lp = 131,071 halves to 65,536, so the halving saturates too
+  logic signed [18:0] half_i, half_q;
+
+  assign half_i = 19'(sat_i) + 19'sd1;
+  assign half_q = 19'(sat_q) + 19'sd1;
+
+  always_ff @(posedge clk) begin
+    lp_valid <= sat_valid & ~rst;
+    lp_i     <= sat_i;
+    lp_q     <= sat_q;
+    mf_i     <= sat17(48'($signed(half_i[18:1])));
+    mf_q     <= sat17(48'($signed(half_q[18:1])));
+  end
+
+endmodule

@@ -1,0 +1,128 @@
+// ============================================================================
+// rsp_sincos.sv : quarter-wave sine and cosine, first-order corrected
+// ============================================================================
+
+module rsp_sincos
+  import rsp_fe_pkg::*;
+#(
+  parameter string TABLE_FILE = "rtl/tables/fe_qsin.hex"
+) (
+  input  logic               clk,
+  input  logic [31:0]        phase,
+  output logic signed [17:0] sin_out,
+  output logic signed [17:0] cos_out
+);
+
+  // Latency from phase to sin_out and cos_out is 7 cycles
+
+  // ==========================================================================
+  // Quarter-wave table, one EBR read on both ports
+  // ==========================================================================
+
+  logic [17:0] qsin [0:1023];
+
+  initial $readmemh(TABLE_FILE, qsin);
+
+  logic [31:0] phase_r;
+  logic [17:0] table_k, table_mirror;
+
+  always_ff @(posedge clk) begin
+    phase_r      <= phase;
+    table_k      <= qsin[phase_r[29:20]];
+    table_mirror <= qsin[~phase_r[29:20]];
+  end
+
+  // ==========================================================================
+  // Step offset, d = (e * 201 + 2**7) >> 8
+  // ==========================================================================
+
+  logic signed [17:0] offset;
+  logic signed [26:0] offset_x192, offset_x9;
+  logic signed [17:0] step_offset;
+  logic [1:0]         quadrant_1, quadrant_2;
+
+  assign offset = {~phase_r[19], phase_r[18:2]};
+
+  always_ff @(posedge clk) begin
+    offset_x192 <= (27'(offset) <<< 7) + (27'(offset) <<< 6);
+    offset_x9   <= (27'(offset) <<< 3) + 27'(offset) + 27'sd128;
+    quadrant_1  <= phase_r[31:30];
+  end
+
+  logic signed [26:0] offset_sum;
+  assign offset_sum = offset_x192 + offset_x9;
+
+  logic [17:0] table_k_r, table_mirror_r;
+
+  always_ff @(posedge clk) begin
+    step_offset    <= offset_sum[25:8];
+    table_k_r      <= table_k;
+    table_mirror_r <= table_mirror;
+    quadrant_2     <= quadrant_1;
+  end
+
+  // ==========================================================================
+  // Quadrant fold
+  // ==========================================================================
+
+  logic signed [17:0] sin_table, cos_table, step_offset_r;
+
+  always_ff @(posedge clk) begin
+    step_offset_r <= step_offset;
+    case (quadrant_2)
+      2'd0: begin
+        sin_table <=  $signed(table_k_r);
+        cos_table <=  $signed(table_mirror_r);
+      end
+      2'd1: begin
+        sin_table <=  $signed(table_mirror_r);
+        cos_table <= -$signed(table_k_r);
+      end
+      2'd2: begin
+        sin_table <= -$signed(table_k_r);
+        cos_table <= -$signed(table_mirror_r);
+      end
+      default: begin
+        sin_table <= -$signed(table_mirror_r);
+        cos_table <=  $signed(table_k_r);
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Correction products
+  // ==========================================================================
+
+  logic signed [35:0] sin_product, cos_product;
+  logic signed [17:0] sin_table_r, cos_table_r, sin_table_rr, cos_table_rr;
+
+  always_ff @(posedge clk) begin
+    sin_product  <= step_offset_r * cos_table;
+    cos_product  <= step_offset_r * sin_table;
+    sin_table_r  <= sin_table;
+    cos_table_r  <= cos_table;
+  end
+
+  logic signed [35:0] sin_rounded, cos_rounded;
+  logic signed [8:0]  sin_correction, cos_correction;
+
+  assign sin_rounded = sin_product + 36'sd67108864;
+  assign cos_rounded = cos_product + 36'sd67108864;
+
+  always_ff @(posedge clk) begin
+    sin_correction <= sin_rounded[35:27];
+    cos_correction <= cos_rounded[35:27];
+    sin_table_rr   <= sin_table_r;
+    cos_table_rr   <= cos_table_r;
+  end
+
+  // ==========================================================================
+  // Sum and saturation
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    sin_out <= sat18(48'(sin_table_rr) + 48'(sin_correction));
+    cos_out <= sat18(48'(cos_table_rr) - 48'(cos_correction));
+  end
+
+endmodule
