@@ -4,8 +4,8 @@
 
 // Q0 of each IDDRX1F holds the rising-edge half (low nibble, RX_DV) and Q1
 // the falling-edge half that follows it (high nibble, RX_DV xor RX_ER). The
-// PHY delays its receive clock by its own internal delay, so no input delay
-// is set here.
+// PHY's receive delay is off, because the insertion delay of the primary
+// clock network already places the capture edge inside the data window.
 
 module eth_rgmii_rx (
   input  logic       eth_rx_clk,

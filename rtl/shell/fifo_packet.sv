@@ -3,7 +3,9 @@
 // ============================================================================
 
 // Words become visible to the reader only when their packet is committed,
-// so an aborted packet leaves no trace. Each packet carries one info entry,
+// so an aborted packet leaves no trace. A commit or an abort closes the
+// words written in earlier cycles, and a word written in the same cycle
+// opens the next packet. Each packet carries one info entry,
 // which is published in the same cycle as its words. The two pointers are
 // synchronized separately and can arrive one cycle apart, so a reader must
 // check rd_level before it starts on a packet that must not underrun.
@@ -91,14 +93,14 @@ module fifo_packet #(
   logic [PW-1:0] used;
   logic [IW-1:0] info_used;
   logic          write_accept;
-  logic [PW-1:0] open_next;
+  logic [ADDRESS_WIDTH-1:0] write_address;
 
   assign used          = open_binary - data_binary(read_gray_at_w);
   assign info_used     = info_write_binary - info_binary(info_read_gray_at_w);
   assign wr_info_ready = !wr_in_reset && (info_used != IW'(INFO_DEPTH));
   assign wr_ready      = wr_info_ready && (used != PW'(DEPTH));
   assign write_accept  = wr_valid && wr_ready;
-  assign open_next     = open_binary + PW'(write_accept);
+  assign write_address = wr_abort ? commit_binary[ADDRESS_WIDTH-1:0] : open_binary[ADDRESS_WIDTH-1:0];
 
   always_ff @(posedge wr_clk) begin
     read_gray_at_w0      <= read_gray;
@@ -107,7 +109,7 @@ module fifo_packet #(
     info_read_gray_at_w  <= info_read_gray_at_w0;
 
     if (write_accept)
-      memory[open_binary[ADDRESS_WIDTH-1:0]] <= wr_data;
+      memory[write_address] <= wr_data;
     if (wr_commit && wr_info_ready)
       info_memory[info_write_binary[INFO_ADDRESS_WIDTH-1:0]] <= wr_info;
 
@@ -118,12 +120,12 @@ module fifo_packet #(
       info_write_binary <= '0;
       info_write_gray   <= '0;
     end else if (wr_abort) begin
-      open_binary <= commit_binary;
+      open_binary <= commit_binary + PW'(write_accept);
     end else begin
-      open_binary <= open_next;
+      open_binary <= open_binary + PW'(write_accept);
       if (wr_commit && wr_info_ready) begin
-        commit_binary     <= open_next;
-        commit_gray       <= data_gray(open_next);
+        commit_binary     <= open_binary;
+        commit_gray       <= data_gray(open_binary);
         info_write_binary <= info_write_binary + 1'b1;
         info_write_gray   <= info_gray(info_write_binary + 1'b1);
       end

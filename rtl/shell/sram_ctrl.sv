@@ -128,14 +128,15 @@ module sram_ctrl #(
   // Read capture
   // ==========================================================================
 
-  logic [READ_CAPTURE:1] read_pending;
+  // Bit i is set in the cycle after edge k + i of a read registered at edge k
+  logic [READ_CAPTURE:0] read_pending;
   logic [35:0]           captured;
 
   always_ff @(posedge clk) begin
     if (rst)
       read_pending <= '0;
     else
-      read_pending <= {read_pending[READ_CAPTURE-1:1], rd_ready};
+      read_pending <= {read_pending[READ_CAPTURE-1:0], rd_ready};
     captured <= sram_dq_in;
   end
 

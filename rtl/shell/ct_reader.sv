@@ -1,0 +1,278 @@
+// ============================================================================
+// ct_reader.sv : corner-turn reader, one dwell in gate order
+// ============================================================================
+
+module ct_reader #(
+  parameter int QUEUE_DEPTH_LOG2 = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        offer_valid,
+  input  logic        offer_half,
+  input  logic        offer_invalid,
+  output logic        take,
+  output logic        release_half,
+
+  output logic [8:0]  header_address,
+  input  logic [35:0] header_data,
+
+  output logic        sram_valid,
+  input  logic        sram_ready,
+  output logic [19:0] sram_address,
+  input  logic        rdata_valid,
+  input  logic [35:0] rdata,
+
+  output logic        ct_valid,
+  input  logic        ct_ready,
+  output logic [1:0]  ct_kind,
+  output logic [10:0] ct_gate,
+  output logic [1:0]  ct_stream,
+  output logic [5:0]  ct_pulse,
+  output logic [35:0] ct_data,
+
+  output logic        dwell_valid,
+  output logic [15:0] dwell_number,
+  output logic [10:0] dwell_gate_count_m1,
+  output logic [5:0]  dwell_length_m1,
+  output logic [15:0] dwell_azimuth,
+  output logic [15:0] dwell_elevation,
+  output logic [7:0]  dwell_flags,
+
+  output logic [15:0] status_dwells_read
+);
+
+  localparam int QD = 1 << QUEUE_DEPTH_LOG2;
+  localparam int QW = QUEUE_DEPTH_LOG2 + 1;
+
+  localparam logic [1:0] KIND_HEADER = 2'd0;
+  localparam logic [1:0] KIND_SAMPLE = 2'd1;
+  localparam logic [1:0] KIND_END    = 2'd2;
+
+  // ==========================================================================
+  // Output queue with credits for reads in flight
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [10:0] gate;
+    logic [1:0]  stream;
+    logic [5:0]  pulse;
+    logic [35:0] data;
+  } entry_t;
+
+  entry_t        queue [QD];
+  logic [QW-1:0] queue_write, queue_read;
+  logic [QW-1:0] queue_used;
+  logic [QW-1:0] in_flight;
+  logic          push;
+  entry_t        push_entry;
+  logic          pop;
+  logic          issue;
+  logic          room;
+
+  assign queue_used = queue_write - queue_read;
+  assign room       = 32'(queue_used) + 32'(in_flight) < QD;
+  assign pop        = queue_used != 0 && (!ct_valid || ct_ready);
+
+  always_ff @(posedge clk) begin
+    if (push)
+      queue[queue_write[QUEUE_DEPTH_LOG2-1:0]] <= push_entry;
+
+    if (rst) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      ct_valid    <= 1'b0;
+    end else begin
+      if (push)
+        queue_write <= queue_write + 1'b1;
+      if (pop) begin
+        queue_read <= queue_read + 1'b1;
+        ct_valid   <= 1'b1;
+        {ct_kind, ct_gate, ct_stream, ct_pulse, ct_data} <= queue[queue_read[QUEUE_DEPTH_LOG2-1:0]];
+      end else if (ct_ready) begin
+        ct_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Dwell sequencer
+  // ==========================================================================
+
+  typedef enum logic [2:0] {IDLE, SETTINGS, HEADERS, DESCRIBE, SAMPLES, DRAIN, FINISH} state_t;
+
+  // Streams leave each gate in the order H1, H2, V1, V2
+  function automatic logic [1:0] stream_of(input logic [1:0] position);
+    return {position[0], position[1]};
+  endfunction
+
+  state_t      state;
+  logic        half;
+  logic        invalid;
+  logic [5:0]  length_m1;
+  logic [10:0] gates_m1;
+  logic [5:0]  pulse;
+  logic [1:0]  word;
+  logic [1:0]  position;
+  logic [10:0] gate;
+  logic [1:0]  settings_step;
+  logic        header_pending;
+  logic [5:0]  header_pulse;
+  logic [1:0]  header_word;
+  logic [4:0]  flag_any_clear;
+  logic        afc_step;
+  logic        overrange;
+  logic [4:0]  sram_in_flight;
+  logic [QW-1:0] tag_write, tag_read;
+  logic [18:0] tag [QD];
+
+  assign take         = state == IDLE && offer_valid && !rst;
+  assign sram_address = {half, stream_of(position), gate, pulse};
+  assign sram_valid   = state == SAMPLES && room;
+  assign issue        = sram_valid && sram_ready;
+
+  always_comb begin
+    header_address = {half, pulse, word};
+    push           = 1'b0;
+    push_entry     = '0;
+    if (header_pending) begin
+      push       = 1'b1;
+      push_entry = '{kind: KIND_HEADER, gate: '0, stream: header_word, pulse: header_pulse,
+                     data: header_data};
+    end else if (rdata_valid) begin
+      push       = 1'b1;
+      push_entry = '{kind: KIND_SAMPLE, gate: tag[tag_read[QUEUE_DEPTH_LOG2-1:0]][18:8],
+                     stream: tag[tag_read[QUEUE_DEPTH_LOG2-1:0]][7:6],
+                     pulse: tag[tag_read[QUEUE_DEPTH_LOG2-1:0]][5:0], data: rdata};
+    end else if (state == FINISH && room) begin
+      push       = 1'b1;
+      push_entry = '{kind: KIND_END, gate: '0, stream: '0, pulse: '0, data: {35'd0, invalid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dwell_valid    <= 1'b0;
+    release_half   <= 1'b0;
+    header_pending <= 1'b0;
+
+    if (issue)
+      tag[tag_write[QUEUE_DEPTH_LOG2-1:0]] <= {gate, stream_of(position), pulse};
+
+    if (rst) begin
+      state              <= IDLE;
+      in_flight          <= '0;
+      sram_in_flight     <= '0;
+      tag_write          <= '0;
+      tag_read           <= '0;
+      status_dwells_read <= '0;
+    end else begin
+      in_flight      <= in_flight + QW'(issue || (state == HEADERS && room && !header_pending))
+                                  - QW'(push && push_entry.kind != KIND_END);
+      sram_in_flight <= sram_in_flight + 5'(issue) - 5'(rdata_valid);
+      if (issue)
+        tag_write <= tag_write + 1'b1;
+      if (rdata_valid && !header_pending)
+        tag_read <= tag_read + 1'b1;
+
+      case (state)
+
+        IDLE:
+          if (take) begin
+            half          <= offer_half;
+            invalid       <= offer_invalid;
+            pulse         <= '0;
+            word          <= '0;
+            settings_step <= '0;
+            state         <= SETTINGS;
+          end
+
+        // Words 0, 1 and 3 of pulse 0 give the dwell's settings and angles
+        SETTINGS: begin
+          settings_step <= settings_step + 1'b1;
+          case (settings_step)
+            2'd0: word <= 2'd1;
+            2'd1: begin
+              dwell_number    <= header_data[35:20];
+              dwell_length_m1 <= header_data[13:8];
+              length_m1       <= header_data[13:8];
+              word            <= 2'd3;
+            end
+            2'd2: begin
+              dwell_gate_count_m1 <= header_data[35:25];
+              gates_m1            <= header_data[35:25];
+              word                <= 2'd0;
+            end
+            default: begin
+              dwell_azimuth   <= header_data[35:20];
+              dwell_elevation <= header_data[19:4];
+              flag_any_clear  <= '0;
+              afc_step        <= 1'b0;
+              overrange       <= 1'b0;
+              state           <= HEADERS;
+            end
+          endcase
+        end
+
+        HEADERS:
+          if (room && !header_pending) begin
+            header_pending <= 1'b1;
+            header_pulse   <= pulse;
+            header_word    <= word;
+            word           <= word + 1'b1;
+            if (word == 2'd3) begin
+              pulse <= pulse + 1'b1;
+              if (pulse == length_m1)
+                state <= DESCRIBE;
+            end
+          end
+
+        DESCRIBE: begin
+          dwell_valid <= 1'b1;
+          dwell_flags <= {2'b00, overrange, afc_step, flag_any_clear[4:2], invalid};
+          pulse       <= '0;
+          position    <= '0;
+          gate        <= '0;
+          state       <= SAMPLES;
+        end
+
+        SAMPLES:
+          if (issue) begin
+            pulse <= pulse + 1'b1;
+            if (pulse == length_m1) begin
+              pulse    <= '0;
+              position <= position + 1'b1;
+              if (position == 2'd3) begin
+                gate <= gate + 1'b1;
+                if (gate == gates_m1)
+                  state <= DRAIN;
+              end
+            end
+          end
+
+        DRAIN:
+          if (sram_in_flight == 0 && !issue) begin
+            release_half <= 1'b1;
+            state        <= FINISH;
+          end
+
+        FINISH:
+          if (room) begin
+            status_dwells_read <= status_dwells_read + 1'b1;
+            state              <= IDLE;
+          end
+
+        default: state <= IDLE;
+
+      endcase
+
+      // Pulse flags gathered as the headers pass
+      if (header_pending && header_word == 2'd1) begin
+        flag_any_clear <= flag_any_clear | {~header_data[4], ~header_data[3], ~header_data[2], 2'b00};
+        afc_step       <= afc_step | header_data[1];
+        overrange      <= overrange | header_data[0];
+      end
+    end
+  end
+
+endmodule
