@@ -110,8 +110,9 @@ def default_plan():
 
     # SRAM address, control and clock, bank 3
     plan += [pin("sram_clk", "P23", "LVCMOS33", DRIVE="12", SLEWRATE="FAST")]
-    control = ["P22", "P21", "N23", "R23", "T22"]
-    for name, site in zip(["sram_ce_n", "sram_we_n", "sram_oe_n", "sram_adv_ld_n", "sram_cke_n"], control):
+    control = ["P22", "P21", "N23", "R23", "T22", "U26", "T26"]
+    for name, site in zip(["sram_ce_n", "sram_we_n", "sram_oe_n", "sram_adv_ld_n", "sram_cke_n",
+                           "sram_zz", "sram_mode"], control):
         plan.append(pin(name, site, "LVCMOS33", DRIVE="8", SLEWRATE="FAST"))
     plan += bus("sram_address",
                 ["R21", "T23", "V23", "U22", "U21", "U23", "W23", "V21", "W22", "W21",

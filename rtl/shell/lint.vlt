@@ -16,3 +16,11 @@ lint_off -rule PROCASSINIT -file "*rtl/shell/clock_monitor.sv"
 // asynchronous input of the reset synchronizer that carries it into the
 // other domain of a crossing.
 lint_off -rule SYNCASYNCNET -file "*rtl/shell/*.sv"
+
+// Outputs of shared units that a particular user does not need are left
+// open on purpose.
+lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/rsp_shell.sv"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/shell_io.sv"
+
+// Package constants serve several units, and the shell uses a few.
+lint_off -rule UNUSEDPARAM -file "*rtl/shell/eth_crc_pkg.sv"

@@ -25,7 +25,8 @@ module regbus_bridge #(
   output logic        access_write,
   output logic [11:0] access_address,
   output logic [31:0] access_write_data,
-  input  logic [31:0] access_read_data
+  input  logic [31:0] access_read_data,
+  input  logic        access_error
 );
 
   // ==========================================================================
@@ -58,7 +59,7 @@ module regbus_bridge #(
   logic        acknowledge_seen;
   logic        dest_reset_done;
   logic        dest_done_seen;
-  logic [31:0] read_hold;
+  logic [32:0] read_hold;
   logic [$clog2(TIMEOUT_CYCLES+1)-1:0] timer;
 
   shell_sync u_done_sync (
@@ -118,7 +119,8 @@ module regbus_bridge #(
           end else if (acknowledge_seen) begin
             request   <= 1'b0;
             done      <= 1'b1;
-            read_data <= read_hold;
+            error     <= read_hold[32];
+            read_data <= read_hold[32] ? 32'd0 : read_hold[31:0];
             state     <= WAIT_RELEASE;
           end
         end
@@ -175,7 +177,7 @@ module regbus_bridge #(
   // read data is held from the access until the next one
   always_ff @(posedge dest_clk) begin
     if (rst_dest_both)     read_hold <= '0;
-    else if (access_valid) read_hold <= access_read_data;
+    else if (access_valid) read_hold <= {access_error, access_read_data};
   end
 
 endmodule

@@ -49,6 +49,8 @@ module reset_sequencer #(
   output logic        hold_backend,
   output logic        hold_eth,
   output logic        hold_eth_rx,
+  output logic        clear_sample,
+  output logic        clear_backend,
   output logic        clock_fault,
   output logic [2:0]  channel_fault,
 
@@ -210,6 +212,8 @@ module reset_sequencer #(
       hold_backend    <= 1'b1;
       hold_eth        <= 1'b1;
       hold_eth_rx     <= 1'b1;
+      clear_sample    <= 1'b1;
+      clear_backend   <= 1'b1;
     end else begin
       if (reset_sample)             sample_pulse  <= PULSE_CYCLES[7:0];
       else if (sample_pulse != '0)  sample_pulse  <= sample_pulse - 1'b1;
@@ -224,6 +228,10 @@ module reset_sequencer #(
       hold_backend <= !backend_started || !backend_ok || backend_pulse != '0;
       hold_eth     <= !eth_tx_good || eth_pulse != '0;
       hold_eth_rx  <= !eth_rx_good || eth_pulse != '0;
+
+      // host resets also clear the register files of their domain
+      clear_sample  <= sample_pulse != '0;
+      clear_backend <= backend_pulse != '0;
     end
   end
 

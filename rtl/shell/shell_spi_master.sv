@@ -11,6 +11,7 @@ module shell_spi_master #(
   input  logic [5:0]         frame_bits,
   input  logic [7:0]         half_period,
   input  logic [SELECTS-1:0] select,
+  input  logic               keep_select,
   input  logic [31:0]        write_data,
   output logic               busy,
   output logic               done,
@@ -28,6 +29,7 @@ module shell_spi_master #(
   logic [7:0]  timer;
   logic [7:0]  period;
   logic        phase_high;
+  logic        keep;
 
   shell_sync u_miso_sync (
     .clk (clk),
@@ -45,6 +47,7 @@ module shell_spi_master #(
       sclk       <= 1'b0;
       mosi       <= 1'b0;
       cs_n       <= '1;
+      keep       <= 1'b0;
       shifter    <= '0;
       bits_left  <= '0;
       timer      <= '0;
@@ -53,9 +56,11 @@ module shell_spi_master #(
       read_data  <= '0;
     end else if (!busy) begin
       sclk <= 1'b0;
+      if (!keep_select) cs_n <= '1;
       if (start && frame_bits != '0) begin
         busy       <= 1'b1;
         cs_n       <= ~select;
+        keep       <= keep_select;
         shifter    <= write_data << 1;
         mosi       <= write_data[31];
         bits_left  <= frame_bits > 6'd32 ? 6'd32 : frame_bits;
@@ -70,8 +75,8 @@ module shell_spi_master #(
         timer <= '0;
         if (bits_left == '0) begin
           busy <= 1'b0;
-          cs_n <= '1;
           done <= 1'b1;
+          if (!keep) cs_n <= '1;
         end else if (!phase_high) begin
           sclk       <= 1'b1;
           phase_high <= 1'b1;

@@ -1,0 +1,103 @@
+// ============================================================================
+// backend_registers.sv : backend_clk register file, domain 2
+// ============================================================================
+
+module backend_registers (
+  input  logic          clk,
+  input  logic          rst,
+
+  input  logic          access_valid,
+  input  logic          access_write,
+  input  logic [11:0]   access_address,
+  input  logic [31:0]   access_write_data,
+  output logic [31:0]   access_read_data,
+  output logic          access_error,
+
+  // core
+  output logic [1023:0] backend_regs,
+  input  logic [511:0]  backend_status,
+
+  // output selection
+  output logic          product_enable,
+  output logic          series_enable,
+  output logic [3:0]    series_stream_mask,
+  output logic [10:0]   series_gate_first,
+  output logic [10:0]   series_gate_last,
+
+  // memory and formatter counters
+  input  logic [15:0]   partial_pulses,
+  input  logic [15:0]   overruns,
+  input  logic [15:0]   dwells_written,
+  input  logic [15:0]   dwells_read,
+  input  logic [15:0]   series_dropped
+);
+
+  logic [31:0] core_word [32];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) backend_regs[32*i +: 32] = core_word[i];
+  end
+
+  // ==========================================================================
+  // Read and decode
+  // ==========================================================================
+
+  logic        hit;
+  logic        writable;
+  logic [31:0] read_value;
+
+  always_comb begin
+    hit        = 1'b1;
+    writable   = 1'b1;
+    read_value = '0;
+    if (access_address < 12'h080) begin
+      read_value = core_word[access_address[6:2]];
+    end else if (access_address < 12'h0c0) begin
+      read_value = backend_status[32*access_address[5:2] +: 32];
+      writable   = 1'b0;
+    end else begin
+      case (access_address)
+        12'h100: read_value = {24'd0, series_stream_mask, 2'd0, series_enable, product_enable};
+        12'h104: read_value = {5'd0, series_gate_last, 5'd0, series_gate_first};
+        12'h180: begin read_value = {overruns, partial_pulses};       writable = 1'b0; end
+        12'h184: begin read_value = {series_dropped, dwells_written}; writable = 1'b0; end
+        12'h188: begin read_value = {16'd0, dwells_read};             writable = 1'b0; end
+        default: begin hit = 1'b0; writable = 1'b0; end
+      endcase
+    end
+  end
+
+  assign access_read_data = read_value;
+  assign access_error     = !hit || (access_write && !writable);
+
+  // ==========================================================================
+  // Writes
+  // ==========================================================================
+
+  logic do_write;
+
+  assign do_write = access_valid && access_write && hit && writable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < 32; i++) core_word[i] <= '0;
+      product_enable     <= 1'b1;
+      series_enable      <= 1'b0;
+      series_stream_mask <= 4'hf;
+      series_gate_first  <= '0;
+      series_gate_last   <= 11'd2047;
+    end else if (do_write) begin
+      if (access_address < 12'h080) begin
+        core_word[access_address[6:2]] <= access_write_data;
+      end else if (access_address == 12'h100) begin
+        product_enable     <= access_write_data[0];
+        series_enable      <= access_write_data[1];
+        series_stream_mask <= access_write_data[7:4];
+      end else if (access_address == 12'h104) begin
+        series_gate_first <= access_write_data[10:0];
+        series_gate_last  <= access_write_data[26:16];
+      end
+    end
+  end
+
+endmodule

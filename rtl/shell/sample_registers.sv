@@ -1,0 +1,192 @@
+// ============================================================================
+// sample_registers.sv : sample_clk register file, domain 1
+// ============================================================================
+
+module sample_registers
+  import rsp_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             access_valid,
+  input  logic             access_write,
+  input  logic [11:0]      access_address,
+  input  logic [31:0]      access_write_data,
+  output logic [31:0]      access_read_data,
+  output logic             access_error,
+
+  // timing generator, next dwell
+  output logic             run,
+  output sample_settings_t next_settings,
+  output logic [3:0]       trigger_enable,
+  output logic [3:0]       trigger_invert,
+  output logic [79:0]      trigger_delay,
+  output logic [63:0]      trigger_width,
+  input  logic [31:0]      timing_status,
+
+  // front-end coefficients
+  output logic             coef_write,
+  output logic             coef_filter,
+  output logic [7:0]       coef_address,
+  output logic [17:0]      coef_data,
+  input  logic [31:0]      front_end_increment,
+  input  logic [31:0]      front_end_burst,
+  input  logic [31:0]      front_end_events,
+
+  // capture
+  output logic [3:0]       latency_target,
+  output logic             phase_wrap,
+  output logic [2:0]       realign,
+  output logic [13:0]      pattern,
+  input  logic [3*32-1:0]  capture_status,
+  input  logic [3*32-1:0]  capture_phase,
+  input  logic [3*32-1:0]  capture_events,
+
+  // corner-turn entry
+  input  logic [15:0]      overflow_pulses
+);
+
+  // ==========================================================================
+  // Read and decode
+  // ==========================================================================
+
+  logic        hit;
+  logic        writable;
+  logic [31:0] read_value;
+  logic [1:0]  channel;
+
+  assign channel = access_address[5:4] - 2'd1;
+
+  always_comb begin
+    hit        = 1'b1;
+    writable   = 1'b1;
+    read_value = '0;
+    case (access_address)
+      12'h000: read_value = {31'd0, run};
+      12'h004: read_value = {12'd0, next_settings.prt};
+      12'h008: read_value = {21'd0, next_settings.gate_count_m1};
+      12'h00c: read_value = {27'd0, next_settings.decimation};
+      12'h010: read_value = {26'd0, next_settings.dwell_length_m1};
+      12'h014: read_value = {16'd0, next_settings.range_zero};
+      12'h018: read_value = {20'd0, next_settings.burst_start};
+      12'h01c: read_value = {24'd0, next_settings.burst_length};
+      12'h020: read_value = {16'd0, next_settings.burst_threshold};
+      12'h024: read_value = next_settings.nco_increment;
+      12'h028: read_value = {24'd0, next_settings.afc_shift, 3'd0, next_settings.afc_enable};
+      12'h02c: read_value = {16'd0, next_settings.mf_half_taps, 7'd0, next_settings.mf_bank};
+      12'h040, 12'h048, 12'h050, 12'h058:
+               read_value = {12'd0, trigger_delay[20*access_address[4:3] +: 20]};
+      12'h044, 12'h04c, 12'h054, 12'h05c:
+               read_value = {16'd0, trigger_width[16*access_address[4:3] +: 16]};
+      12'h060: read_value = {24'd0, trigger_invert, trigger_enable};
+      12'h080: writable = 1'b1;
+      12'h100: read_value = {27'd0, phase_wrap, latency_target};
+      12'h104: read_value = {18'd0, pattern};
+      12'h110, 12'h120, 12'h130: begin
+        read_value = capture_status[32*channel +: 32];
+        writable   = 1'b0;
+      end
+      12'h114, 12'h124, 12'h134: begin
+        read_value = capture_phase[32*channel +: 32];
+        writable   = 1'b0;
+      end
+      12'h118, 12'h128, 12'h138: begin
+        read_value = capture_events[32*channel +: 32];
+        writable   = 1'b0;
+      end
+      12'h140: begin read_value = timing_status;          writable = 1'b0; end
+      12'h144: begin read_value = front_end_increment;    writable = 1'b0; end
+      12'h148: begin read_value = front_end_burst;        writable = 1'b0; end
+      12'h14c: begin read_value = front_end_events;       writable = 1'b0; end
+      12'h150: begin read_value = {16'd0, overflow_pulses}; writable = 1'b0; end
+      default: begin hit = 1'b0; writable = 1'b0; end
+    endcase
+  end
+
+  assign access_read_data = read_value;
+  assign access_error     = !hit || (access_write && !writable);
+
+  // ==========================================================================
+  // Writes
+  // ==========================================================================
+
+  logic do_write;
+
+  assign do_write = access_valid && access_write && hit && writable;
+
+  always_ff @(posedge clk) begin
+    coef_write <= 1'b0;
+    realign    <= '0;
+    if (rst) begin
+      run            <= 1'b0;
+      next_settings  <= '{
+        prt:             20'd100000,
+        gate_count_m1:   11'd2047,
+        decimation:      5'd10,
+        dwell_length_m1: 6'd63,
+        range_zero:      16'd1024,
+        burst_start:     12'd0,
+        burst_length:    8'd32,
+        burst_threshold: 16'd256,
+        nco_increment:   32'd0,
+        afc_enable:      1'b0,
+        afc_shift:       4'd4,
+        mf_bank:         1'b0,
+        mf_half_taps:    8'd40
+      };
+      trigger_enable <= '0;
+      trigger_invert <= '0;
+      trigger_delay  <= '0;
+      trigger_width  <= {4{16'd100}};
+      coef_filter    <= 1'b0;
+      coef_address   <= '0;
+      coef_data      <= '0;
+      latency_target <= 4'd8;
+      phase_wrap     <= 1'b0;
+      pattern        <= 14'h2aaa;
+    end else if (do_write) begin
+      case (access_address)
+        12'h000: run                           <= access_write_data[0];
+        12'h004: next_settings.prt             <= access_write_data[19:0];
+        12'h008: next_settings.gate_count_m1   <= access_write_data[10:0];
+        12'h00c: next_settings.decimation      <= access_write_data[4:0];
+        12'h010: next_settings.dwell_length_m1 <= access_write_data[5:0];
+        12'h014: next_settings.range_zero      <= access_write_data[15:0];
+        12'h018: next_settings.burst_start     <= access_write_data[11:0];
+        12'h01c: next_settings.burst_length    <= access_write_data[7:0];
+        12'h020: next_settings.burst_threshold <= access_write_data[15:0];
+        12'h024: next_settings.nco_increment   <= access_write_data;
+        12'h028: begin
+          next_settings.afc_enable <= access_write_data[0];
+          next_settings.afc_shift  <= access_write_data[7:4];
+        end
+        12'h02c: begin
+          next_settings.mf_bank      <= access_write_data[0];
+          next_settings.mf_half_taps <= access_write_data[15:8];
+        end
+        12'h040, 12'h048, 12'h050, 12'h058:
+          trigger_delay[20*access_address[4:3] +: 20] <= access_write_data[19:0];
+        12'h044, 12'h04c, 12'h054, 12'h05c:
+          trigger_width[16*access_address[4:3] +: 16] <= access_write_data[15:0];
+        12'h060: begin
+          trigger_enable <= access_write_data[3:0];
+          trigger_invert <= access_write_data[7:4];
+        end
+        12'h080: begin
+          coef_write   <= 1'b1;
+          coef_data    <= access_write_data[17:0];
+          coef_address <= access_write_data[27:20];
+          coef_filter  <= access_write_data[31];
+        end
+        12'h100: begin
+          latency_target <= access_write_data[3:0];
+          phase_wrap     <= access_write_data[4];
+          realign        <= access_write_data[10:8];
+        end
+        12'h104: pattern <= access_write_data[13:0];
+        default: ;
+      endcase
+    end
+  end
+
+endmodule
