@@ -57,18 +57,36 @@ module rsp_lowpass
   end
 
   // ==========================================================================
-  // Coefficients, two banks of h[0..31]
+  // Coefficient loader
   // ==========================================================================
 
-  (* ram_style = "logic" *) logic signed [17:0] coef [0:63];
+  // The lane memories are distributed RAM without an initial value, so a
+  // loader copies the table into both banks in the first 64 cycles after
+  // configuration. Host writes wait until it is done.
+  (* ram_style = "logic" *) logic signed [17:0] initial_taps [0:31];
 
-  initial begin
-    $readmemh(COEF_FILE, coef, 0, 31);
-    $readmemh(COEF_FILE, coef, 32, 63);
-  end
+  initial $readmemh(COEF_FILE, initial_taps);
+
+  logic       loaded = 1'b0;
+  logic [5:0] load_count = '0;
 
   always_ff @(posedge clk) begin
-    if (coef_write) coef[{coef_bank, coef_address}] <= coef_data;
+    if (!loaded) begin
+      load_count <= load_count + 6'd1;
+      if (load_count == 6'd63) loaded <= 1'b1;
+    end
+  end
+
+  logic               write_enable;
+  logic               write_bank;
+  logic [4:0]         write_address;
+  logic signed [17:0] write_data;
+
+  always_ff @(posedge clk) begin
+    write_enable  <= !loaded | coef_write;
+    write_bank    <= loaded ? coef_bank : load_count[5];
+    write_address <= loaded ? coef_address : load_count[4:0];
+    write_data    <= loaded ? coef_data : initial_taps[load_count[4:0]];
   end
 
   // ==========================================================================
@@ -103,9 +121,26 @@ module rsp_lowpass
     for (int n = 0; n < LANES; n++) begin
       folded_i[n] <= 18'(newer_i[n]) + 18'(older_i[n]);
       folded_q[n] <= 18'(newer_q[n]) + 18'(older_q[n]);
-      tap[n]      <= coef[{bank_r, 3'(n), select_phase}];
     end
     fold_phase <= select_phase;
+  end
+
+  // Lane n holds h[4*n + phase] of both banks
+  for (genvar n = 0; n < LANES; n++) begin : g_lane
+    (* ram_style = "distributed" *) logic signed [17:0] lane_taps [0:7];
+
+    always_ff @(posedge clk) begin
+      if (write_enable && write_address[4:2] == 3'(n))
+        lane_taps[{write_bank, write_address[1:0]}] <= write_data;
+    end
+
+    logic signed [17:0] lane_tap;
+
+    always_ff @(posedge clk) begin
+      lane_tap <= lane_taps[{bank_r, select_phase}];
+    end
+
+    assign tap[n] = lane_tap;
   end
 
   // ==========================================================================

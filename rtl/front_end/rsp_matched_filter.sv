@@ -50,19 +50,27 @@ module rsp_matched_filter
   end
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_history
-    logic [33:0] history [0:511];
+    (* ram_style = "block" *) logic [33:0] history [0:511];
 
+    // The read never meets the write address, so no collision rule is given
     always_ff @(posedge clk) begin
       if (in_valid) history[write_address] <= {in_i, in_q};
-      read_word[copy] <= history[read_address[copy]];
     end
+
+    logic [33:0] word;
+
+    always_ff @(posedge clk) begin
+      word <= history[read_address[copy]];
+    end
+
+    assign read_word[copy] = word;
   end
 
   // ==========================================================================
   // Coefficients, word j holds c[2j+1] and c[2j] for both banks
   // ==========================================================================
 
-  logic [35:0] coef_ram [0:255];
+  (* ram_style = "block" *) logic [35:0] coef_ram [0:255];
   logic [35:0] coef_word;
   logic [7:0]  coef_read_address;
   logic [7:0]  coef_write_address;
@@ -76,6 +84,10 @@ module rsp_matched_filter
   always_ff @(posedge clk) begin
     if (coef_write & ~coef_address[0]) coef_ram[coef_write_address][17:0]  <= coef_data;
     if (coef_write &  coef_address[0]) coef_ram[coef_write_address][35:18] <= coef_data;
+  end
+
+  // Writes go to the other bank, so a read never meets a write
+  always_ff @(posedge clk) begin
     coef_word <= coef_ram[coef_read_address];
   end
 

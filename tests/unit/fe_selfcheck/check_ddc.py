@@ -46,7 +46,7 @@ def build_scenario(seed):
         writes += [(1, k, v) for k, v in enumerate(dwell["mf"])]
         return writes
 
-    for _ in range(10):
+    for _ in range(80):
         row(rst=1)
     pending = coef_writes(dwells[0])
     t = 0
