@@ -146,3 +146,331 @@ status_ts_dropped           out   16      backend_clk   time-series packets drop
 status_host_requests        out   16      ctrl_clk      requests executed, wraps
 status_host_replays         out   16      ctrl_clk      duplicate requests answered from the cache
 =========================== ===== ======= ============= =================================================
+status_rx_frames, status_rx_errors and the other counters wrap at 2**16 and
+are cleared by the reset of their own domain.
+
+3. SRAM Controller
+------------------
+
+3.1 Ports
+~~~~~~~~~
+
+``sram_ctrl`` runs on backend_clk and serves one write port and one read
+port. Its user ports are listed in the table below. A transfer takes place
+in a cycle where valid and ready are both high, and ready may depend on
+valid. Read data returns in order, exactly four cycles after the read
+transfer, with no back-pressure, so a user reserves room for it before it
+issues the read.
+
+=============== ===== ===== =====================================================
+Port            Dir   Width Meaning
+=============== ===== ===== =====================================================
+wr_valid        in    1     write request
+wr_ready        out   1     write accepted this cycle
+wr_address      in    20    word address
+wr_data         in    36
+rd_valid        in    1     read request
+rd_ready        out   1     read accepted this cycle
+rd_address      in    20
+rdata_valid     out   1     read data, four cycles after the read transfer
+rdata           out   36
+=============== ===== ===== =====================================================
+
+3.2 Command timing
+~~~~~~~~~~~~~~~~~~
+
+A transfer in cycle ``c`` is registered into the I/O logic at the edge that
+ends the cycle (edge ``k``). The pins then carry the command for one cycle:
+``sram_ce_n`` low, ``sram_we_n`` low for a write, ``sram_bw_n`` all low for a
+write and all high for a read, and the address. ``sram_adv_ld_n`` and
+``sram_oe_n`` are held low. Write data is registered at edge ``k + 2`` and
+``sram_dq_t`` is low for that one cycle only. Read data is captured by the
+input register at edge ``k + 3`` and is presented on ``rdata`` in cycle
+``c + 4``. The capture edge follows from the I/O budget (``READ_CAPTURE =
+3``), which also sets the phase of ``sram_clk_shifted`` to 292.5 degrees
+(9.03 ns after backend_clk). In reset ``sram_ce_n``, ``sram_we_n`` and
+``sram_dq_t`` are high and both ready outputs are low.
+
+3.3 Scheduling
+~~~~~~~~~~~~~~
+
+The rules below fix the order in which requests are served.
+
+* A command of the other direction than the previous command is never
+  issued in the next cycle. One cycle is left without a command, so the
+  FPGA and the SRAM never drive the data pins together.
+* When only one port requests, it is served every cycle (after the idle
+  cycle of a direction change).
+* When both ports request, the controller keeps the direction of the last
+  command until 8 commands in a row have gone that way, then changes.
+
+The order of a read and a write to the same word in flight is not defined.
+The corner turn never reads a half that is being written, so the case does
+not arise.
+
+4. Sample-to-Back-End FIFO
+--------------------------
+
+``fifo_sample`` carries the 38-bit recohered words of the section "Recohered
+stream and pulse header" of the word-format specification from sample_clk
+to backend_clk. It holds 512 words of 39 bits in two EBR. Bit 38 is the
+lost flag, and bits 37:0 are the word as received.
+
+The write side never stalls. It admits a word when the FIFO has room and
+the word either starts a pulse (bit 37) or belongs to a pulse whose earlier
+words were all admitted. Every other word is dropped. The first pulse start
+admitted after a dropped word carries the lost flag, so the reader learns
+that the pulse before it, or more than one pulse, was cut. A pulse that
+meets a full FIFO is counted once in ``status_overflow_pulses``. Words that
+arrive while either side is in reset are dropped, and the first pulse start
+after the reset carries the lost flag.
+
+The read side is a first-word-fall-through port (``out_valid``,
+``out_ready``, ``out_word``, ``out_lost``) and ``out_in_reset``, which is high
+while the FIFO is held in reset from either domain.
+
+5. Corner Turn
+--------------
+
+5.1 Writer
+~~~~~~~~~~
+
+The writer takes words from the sample FIFO. A pulse start (bit 37) with
+pulse number 0 begins a dwell. The writer claims the next half (section
+5.3) and writes the four header words of every pulse into the header EBR at
+``{half, pulse, word}``, and every sample to the SRAM at ``{half, stream,
+gate, pulse}``, where the stream is the word's position within its gate
+(H1, V1, H2, V2) and the gate counts from 0. The gate count of the pulse is
+taken from header word 1. A pulse is complete after ``4 * gate count``
+samples, and the dwell is complete after the pulse whose number equals the
+dwell length minus one. The dwell is then finished, which hands its half to
+the reader.
+
+The cases that break this sequence, and their outcome, are listed in the
+table below. An invalid dwell is still finished and read, and its dwell-end
+marker carries the invalid bit.
+
+====================================================== ============================================
+Case                                                   Outcome
+====================================================== ============================================
+pulse start before the current pulse is complete       pulse dropped whole, dwell invalid, counted
+                                                       in ``status_partial_pulses``
+pulse start with the lost flag, or a pulse number      dwell invalid, the pulse is written
+other than the previous plus one, same dwell number
+pulse start with another dwell number, not pulse 0     words dropped up to the next pulse 0, the
+                                                       open dwell invalid
+pulse 0 while a dwell is open                          open dwell finished as invalid, new dwell
+                                                       claims the other half
+pulse 0 when the next half is not free                 overrun: the whole dwell is dropped,
+                                                       ``status_overruns`` counts it
+gate count differs from that of pulse 0                dwell invalid
+header word where a sample is due, or the reverse      dwell invalid, words dropped to the next
+                                                       pulse start
+sample FIFO reset (sample domain reset)                open dwell finished as invalid, wait for
+                                                       pulse 0
+back-end reset                                         both halves free, wait for pulse 0
+====================================================== ============================================
+
+Every sample written to the SRAM is also presented on the time-series tap
+(``ts_*``) in the cycle after it is written. ``ts_pulse_end`` marks the last
+sample of a complete pulse.
+
+5.2 Reader
+~~~~~~~~~~
+
+The reader takes a finished half, reads words 0, 1 and 3 of pulse 0 from
+the header EBR for the dwell number, dwell length, gate count and angles,
+and sends the dwell on the corner-turn stream in the order of the unit
+boundaries specification: the four header words of pulses 0 to L-1, then
+for every gate the pulses 0 to L-1 of H1, H2, V1 and V2, then the dwell-end
+marker. After the last header it emits the dwell descriptor (``dwell_valid``
+for one cycle). The flags of the descriptor are listed below.
+
+===== ==================================================================
+Bit   Meaning
+===== ==================================================================
+0     dwell invalid (writer outcome of section 5.1)
+1     burst valid clear in at least one pulse
+2     trip-2 valid clear in at least one pulse
+3     trip-1 valid clear in at least one pulse
+4     AFC step applied in at least one pulse
+5     converter overrange in at least one pulse
+7:6   zero
+===== ==================================================================
+
+The reader keeps a 16-entry output queue and issues a read only when the
+queue and the reads in flight leave room for its data, so ``ct_ready`` may
+be held low for any time. The half is released when the data of its last
+read has returned, and the dwell-end marker follows.
+
+5.3 Half ownership
+~~~~~~~~~~~~~~~~~~
+
+Each half is in one of four states: free, writing, full and reading. The
+writer's claim takes the half after the one it last wrote and succeeds only
+when that half is free. The writer finishes the half (full, with the
+invalid bit), the reader takes the oldest full half (reading), and the
+reader releases it (free). Halves are claimed alternately and finished in
+the order claimed, so the reader takes them alternately too. A back-end
+reset makes both halves free.
+
+5.4 Bandwidth
+~~~~~~~~~~~~~
+
+At the highest gate rate the writer needs 10 M samples/s and the reader
+10 M samples/s. An isolated write between reads costs three command slots
+(idle, write, idle), so even when every write is isolated the two together
+use ``3 x 10 + 10 = 40`` M of the 90 M slots per second. When both sides
+have work queued the controller runs 8 commands per direction, 18 slots for
+16 commands, which gives 80 M words/s. The sample FIFO holds 512 words, 51
+us at 10 M words/s, far more than the longest wait of a write (9 slots).
+
+6. Ethernet
+-----------
+
+6.1 Link
+~~~~~~~~
+
+The port runs gigabit RGMII only, one byte per cycle of eth_rx_clk and
+eth_tx_clk. ``eth_rgmii_rx`` captures RXD and RX_CTL in IDDRX1F cells: the
+rising-edge half gives bits 3:0 and RX_DV, the falling-edge half bits 7:4
+and RX_DV xor RX_ER. ``eth_rgmii_tx`` drives TXD and TX_CTL from ODDRX1F
+cells on eth_tx_clk in the same arrangement, and TXC from an ODDRX1F with
+constant data on the 90 degree copy. The PHY's internal delays are off in
+both directions (I/O budget, section 3).
+
+6.2 Receive
+~~~~~~~~~~~
+
+``eth_mac_rx`` waits for the end of any frame in progress after reset,
+then expects up to seven 0x55 bytes and 0xD5. The frame that follows is
+passed on byte by byte, FCS included, and checked at its end: the FCS
+residue must be correct, RX_ER must not have been seen, and the length must
+be 64 to 1,522 bytes. ``eth_rx_parse`` accepts exactly the frames below and
+writes them into the command FIFO, committing a frame at its end only if the
+MAC found it good. Every other frame is dropped. A frame dropped for its
+FCS or length, or because the FIFO was full, is counted in
+``status_rx_errors``, and an accepted frame in ``status_rx_frames``.
+
+* ARP request (EtherType 0x0806, hardware type 1, protocol type 0x0800,
+  lengths 6 and 4, operation 1) whose target protocol address is the
+  station IP, sent to the station MAC or broadcast.
+* IPv4 (EtherType 0x0800) to the station MAC or broadcast, with version 4
+  and header length 5, a correct header checksum, neither fragment flag nor
+  offset, protocol 17, destination the station IP, UDP destination port
+  ``cfg_host_port``, UDP length 8 to 1,480 bytes and IP total length equal
+  to the UDP length plus 20. The UDP checksum is not checked.
+
+An entry of the command FIFO holds the kind (1 ARP, 2 UDP), the source MAC,
+the source IP (for ARP the sender protocol address), the UDP source port
+and the payload length, and the payload packed four bytes to a word, first
+byte in bits 31:24. The FIFO holds 2,048 bytes of payload.
+
+6.3 Transmit
+~~~~~~~~~~~~
+
+``eth_tx_frame`` serves three packet FIFOs in fixed priority: responses
+and ARP replies from ctrl_clk first, then product packets, then time-series
+packets. A frame starts only when its whole payload is in its FIFO, so the
+transmitter never underruns. Each frame is sent as 7 bytes of 0x55, 0xD5,
+the header, the payload, zero padding up to 60 bytes, the FCS and at least
+12 idle bytes.
+
+The header fields are listed in the table below. The source of every frame
+is the station MAC, IP and ``cfg_host_port``.
+
+=============================== ===================================================
+Field                           Value
+=============================== ===================================================
+Destination MAC, IP, port       from the request (responses, ARP), or the
+                                ``cfg_product_*`` and ``cfg_ts_*`` settings
+EtherType                       0x0806 for ARP, otherwise 0x0800
+IPv4 version and length, TOS    0x45, 0x00
+Identification                  counts every UDP frame sent, from 0 after reset
+Flags and offset                0x4000 (do not fragment)
+TTL, protocol                   64, 17
+UDP checksum                    0 (not computed)
+=============================== ===================================================
+
+6.4 Product formatter
+~~~~~~~~~~~~~~~~~~~~~
+
+``fmt_product`` collects the records of each trip in its own half of a
+record buffer (one EBR). A packet holds up to 64 records of one trip and
+consecutive gates. A trip's records are sent when 64 are collected, when
+the next record of that trip is not the next gate, and when the record
+with ``pr_last`` has been taken, in which case trip 0 goes before trip 1.
+The first record of a dwell takes the oldest dwell descriptor from a
+4-entry queue, and ``pr_ready`` stays low while that queue is empty.
+``pr_ready`` is also low while a packet is copied into the product FIFO
+(two cycles per word) and while that FIFO is full. Products are never
+dropped. With ``cfg_product_enable`` low the records are accepted and
+discarded, and the descriptors are still consumed. The product FIFO holds
+4,096 bytes.
+
+6.5 Time-series formatter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fmt_series`` selects samples from the tap by stream mask and gate range.
+The settings are sampled at the first tapped sample of each pulse and hold
+for the whole pulse. A packet holds the selected samples of one pulse in
+tap order (gate by gate, H1, V1, H2, V2 within a gate), at most 288 of
+them, and is closed after the 288th sample, at the end of the pulse, or
+when the tap moves to another pulse. The tap is never stalled. If the FIFO
+is full when a sample is due, the packet is aborted and counted in
+``status_ts_dropped``, and the rest of its samples are skipped, so the
+next packet starts where it would have started anyway. The time-series
+FIFO holds 2,048 samples in four EBR.
+
+7. Clock Crossings and Resets
+-----------------------------
+
+7.1 Crossings
+~~~~~~~~~~~~~
+
+Every crossing in these blocks is listed in the table below. Each one
+contains a ``fifo_reset_bridge``, which holds both sides in reset while
+either domain's reset is asserted and releases a side only after the other
+side has acknowledged, so a one-cycle reset of a fast domain is seen by a
+slow one.
+
+====================== ============== ============== ===================================
+Crossing               From           To             Method
+====================== ============== ============== ===================================
+sample FIFO            sample_clk     backend_clk    ``fifo_sample``, 512 x 39, gray
+command FIFO           eth_rx_clk     ctrl_clk       ``fifo_packet``, 512 x 32, gray
+response FIFO          ctrl_clk       eth_tx_clk     ``fifo_packet``, 512 x 32, gray
+product FIFO           backend_clk    eth_tx_clk     ``fifo_packet``, 1,024 x 32, gray
+time-series FIFO       backend_clk    eth_tx_clk     ``fifo_packet``, 2,048 x 36, gray
+station settings       ctrl_clk       eth_rx_clk     ``fifo_snapshot``, four-phase
+station and            ctrl_clk       eth_tx_clk     ``fifo_snapshot``, four-phase
+destination settings
+====================== ============== ============== ===================================
+
+A packet FIFO publishes its write pointer only when a packet is committed.
+Its info entries (16 per FIFO, in LUT RAM) are published in the same cycle,
+and the reader checks the word count before it starts on a packet, because
+the two pointers may arrive one cycle apart.
+
+7.2 Reset of one domain
+~~~~~~~~~~~~~~~~~~~~~~~
+
+What a reset of one domain alone does to these blocks is listed in the
+table below. No port accepts a transfer while the logic behind it is in
+reset.
+
+============= ================================================================
+Reset         Effect
+============= ================================================================
+rst_sample    sample FIFO emptied, the open dwell finished as invalid, the
+              writer waits for pulse 0, the reader's dwell is unaffected
+rst_backend   sample FIFO, corner turn, SRAM port and both formatters reset,
+              product and time-series FIFOs emptied, halves free, packets not
+              yet committed lost
+rst_eth_rx    command FIFO emptied, frame in progress dropped
+rst_ctrl      command and response FIFOs emptied, host protocol state and
+              replay cache cleared (section 8), the access in progress on the
+              register bus abandoned
+rst_eth_tx    response, product and time-series FIFOs emptied, frame in
+              progress cut short (the PHY sees a frame with a bad FCS)
+============= ================================================================
