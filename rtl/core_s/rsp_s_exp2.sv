@@ -60,7 +60,11 @@ module rsp_s_exp2 #(
     whole_2      <= whole_1;
     step_2       <= step_1;
 
-    product_3 <= difference_2 * signed'({1'b0, step_2});
+    // 9 x 4 bits by shift and add, so no multiplier is inferred
+    product_3 <= (step_2[0] ? 13'(difference_2)       : 13'sd0)
+               + (step_2[1] ? 13'(difference_2) <<< 1 : 13'sd0)
+               + (step_2[2] ? 13'(difference_2) <<< 2 : 13'sd0)
+               + (step_2[3] ? 13'(difference_2) <<< 3 : 13'sd0);
     low_3     <= low_2;
     whole_3   <= whole_2;
 

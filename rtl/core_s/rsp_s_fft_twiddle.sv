@@ -41,21 +41,26 @@ module rsp_s_fft_twiddle #(
   logic [1:0] q;
   logic [5:0] exponent;
 
+  // n * q by shift and add, so no multiplier is inferred
+  logic [5:0] product;
+
+  assign product = (q[1] ? {1'b0, n, 1'b0} : 6'd0) + (q[0] ? {2'b00, n} : 6'd0);
+
   if (PAIR == 0) begin : g_pair_0
     assign n        = position[3:0];
     assign q        = {position[4], position[5]};
-    assign exponent = 6'(n * q);
+    assign exponent = product;
   end else begin : g_pair_1
     assign n        = {2'b00, position[1:0]};
     assign q        = {position[2], position[3]};
-    assign exponent = 6'(n * q) << 2;
+    assign exponent = product << 2;
   end
 
   // ==========================================================================
   // Table, {cos, sin} at 2**16
   // ==========================================================================
 
-  logic [35:0] table_rom [64];
+  (* rom_style = "logic" *) logic [35:0] table_rom [64];
 
   initial $readmemh(TABLE_FILE, table_rom);
 

@@ -82,7 +82,11 @@ module rsp_s_log2 #(
     step_5       <= step_4;
     msb_5        <= msb_4;
 
-    product_6 <= difference_5 * step_5;
+    // 8 x 4 bits by shift and add, so no multiplier is inferred
+    product_6 <= (step_5[0] ? 12'(difference_5)      : 12'd0)
+               + (step_5[1] ? 12'(difference_5) << 1 : 12'd0)
+               + (step_5[2] ? 12'(difference_5) << 2 : 12'd0)
+               + (step_5[3] ? 12'(difference_5) << 3 : 12'd0);
     low_6     <= low_5;
     msb_6     <= msb_5;
 

@@ -1,0 +1,81 @@
+# ============================================================================
+# rtl_s.mk : core S lint, arithmetic tests, self-checks, out-of-context runs
+# ============================================================================
+
+RTL_S         := $(BUILD)/rtl-s
+S_DEVICE_ARGS := --85k --package CABGA554 --speed 8
+S_COMMON_RTL  := rtl/common/rsp_pkg.sv
+CORE_S_RTL   = $(sort $(wildcard rtl/core_s/*.sv))
+CORE_S_TOPS := rsp_s_fft64 rsp_s_window rsp_s_exp2 rsp_s_log2 rsp_s_divider rsp_s_sqrt \
+               rsp_s_input
+S_SELFCHECK := tests/unit/s_selfcheck
+
+LINT_TARGETS += lint-s
+TEST_TARGETS += arith-test s-selfcheck
+FULL_TARGETS += ooc-s
+
+# ----------------------------------------------------------------------------
+# Lint: Verilator per top, then one yosys read of the whole core
+# ----------------------------------------------------------------------------
+.PHONY: lint-s
+lint-s:
+	@for top in $(CORE_S_TOPS); do \
+	  echo "verilator lint $$top"; \
+	  verilator --lint-only -Wall rtl/core_s/lint.vlt -Irtl/common $(S_COMMON_RTL) $(CORE_S_RTL) \
+	    --top-module $$top || exit 1; \
+	done
+	@mkdir -p $(RTL_S)
+	@for top in $(CORE_S_TOPS); do \
+	  echo "yosys read $$top"; \
+	  yosys -q -l $(RTL_S)/read-$$top.log \
+	    -p "read_slang --top $$top $(S_COMMON_RTL) $(CORE_S_RTL); hierarchy -check -top $$top" || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Arithmetic model tests and table check
+# ----------------------------------------------------------------------------
+.PHONY: arith-test
+arith-test:
+	$(PYTHON) scripts/gen_s_tables.py --check
+	PYTHONPATH=model $(PYTHON) -m pytest -q model/tests/test_arith.py
+
+# ----------------------------------------------------------------------------
+# RTL self-checks against model vectors (Icarus)
+# ----------------------------------------------------------------------------
+.PHONY: s-selfcheck
+s-selfcheck:
+	@mkdir -p $(RTL_S)/sim
+	$(PYTHON) $(S_SELFCHECK)/gen_vectors.py $(RTL_S)/vectors
+	iverilog -g2012 -o $(RTL_S)/sim/tb_fft $(S_SELFCHECK)/tb_s_fft64.sv \
+	  rtl/core_s/rsp_s_fft64.sv rtl/core_s/rsp_s_fft_stage.sv rtl/core_s/rsp_s_fft_twiddle.sv
+	vvp -n $(RTL_S)/sim/tb_fft +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/fft.log
+	grep -q '^PASS fft64' $(RTL_S)/sim/fft.log
+	iverilog -g2012 -o $(RTL_S)/sim/tb_primitives $(S_SELFCHECK)/tb_s_primitives.sv \
+	  rtl/core_s/rsp_s_window.sv rtl/core_s/rsp_s_exp2.sv rtl/core_s/rsp_s_log2.sv \
+	  rtl/core_s/rsp_s_divider.sv rtl/core_s/rsp_s_sqrt.sv
+	vvp -n $(RTL_S)/sim/tb_primitives +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/primitives.log
+	grep -q '^PASS primitives' $(RTL_S)/sim/primitives.log
+
+# ----------------------------------------------------------------------------
+# Out-of-context runs, a third above the 90 MHz back-end clock
+# ----------------------------------------------------------------------------
+OOC_S_TARGET := 120
+OOC_S_UNITS  := fft64 divider exp2 log2 window refit spectral moments
+
+define ooc_s_rules
+.PHONY: ooc-s-$(1)
+ooc-s-$(1):
+	@mkdir -p $(RTL_S)/ooc/$(1)
+	env OOC_TOP=rsp_s_$(1) OOC_SOURCES="$(S_COMMON_RTL) $(CORE_S_RTL)" \
+	  OOC_NETLIST=$(RTL_S)/ooc/$(1)/netlist.json OOC_STAT=$(RTL_S)/ooc/$(1)/stat.txt \
+	  yosys -q -l $(RTL_S)/ooc/$(1)/synth.log -c scripts/ooc_s/synth_ooc.tcl
+	nextpnr-ecp5 $(S_DEVICE_ARGS) --out-of-context --placer static --freq $(OOC_S_TARGET) \
+	  --json $(RTL_S)/ooc/$(1)/netlist.json --report $(RTL_S)/ooc/$(1)/report.json \
+	  -q -l $(RTL_S)/ooc/$(1)/pnr.log
+	$(PYTHON) scripts/ooc_s/ooc_check.py $(1) $(RTL_S)/ooc/$(1)/pnr.log --target $(OOC_S_TARGET)
+endef
+
+$(foreach unit,$(OOC_S_UNITS),$(eval $(call ooc_s_rules,$(unit))))
+
+.PHONY: ooc-s
+ooc-s: $(addprefix ooc-s-,$(OOC_S_UNITS))
