@@ -110,7 +110,7 @@ left half-plane are first turned by half a turn. Then 18 iterations follow,
 
 The table holds ``ATAN[i] = round(atan(2**-i) / (2*pi) * 2**24)`` for ``i =
 0`` to 17. It is written by ``scripts/gen_tables.py`` to
-``rtl/tables/cordic_atan.hex``. ``z`` wraps modulo ``2**24``.
+``rtl/tables/fe_cordic_atan.hex``. ``z`` wraps modulo ``2**24``.
 
 The vector grows by the CORDIC gain 1.647, so ``x`` stays below ``2**24``
 and ``y`` below ``2**23`` in magnitude. Registers of 26 bits (signed) for
@@ -188,9 +188,10 @@ The oscillator increment of a dwell is ``nco_increment + O`` modulo
 5.1 Average
 ~~~~~~~~~~~
 
-After the burst estimate of a pulse with burst valid and trip-1 valid, with
-``s = afc_shift`` of the pulse's dwell, the average moves towards the new
-frequency.
+After the burst estimate of a pulse with burst valid, with ``s =
+afc_shift`` of the pulse's dwell, the average moves towards the new
+frequency. The update is complete before the next trigger, because the
+settings rules end the burst window at least 256 sample clocks before it.
 
 .. code-block:: text
 
@@ -225,7 +226,7 @@ and the oscillator returns to ``nco_increment``. The increment change of a
 dwell start is ``delta_inc = inc_new - inc_old`` as a signed 32-bit value.
 It includes changes of ``nco_increment`` by the host. Header bit 1 of word 1
 (AFC step) is set in every pulse of a dwell whose start had a nonzero
-``delta_inc``.
+``delta_inc``, except in the first dwell after a reset.
 
 6. Recoherence
 --------------
@@ -313,9 +314,12 @@ azimuth, elevation      pedestal angles taken at ``T(n)``
 ======================= ===========================================================
 
 The flag span of pulse ``n`` runs from the sample after the previous
-pulse's header time to the sample at its own header time, as the front-end
-RTL specification holds a fault or overrange until the next header leaves.
-For the first pulse after a reset it starts at the end of the reset.
+pulse's header time to the sample at its own header time ``H(n) = Z(n) +
+4*D + 9,596``, the cycle of its first header word in the front-end RTL
+specification, which holds a fault or overrange until the next header
+leaves. For the first pulse after a reset the span starts at the end of the
+reset. A sample counts in the cycle in which it is present on
+``adc_x_sample``.
 
 The first pulse after a reset has no burst ``n-1``. Its second-trip angle
 uses a previous burst phase of zero and ``C = 0``, and its trip-2 valid bit
