@@ -149,23 +149,22 @@ One turn per low-pass sample is 25 MHz, so one LSB is 381.47 Hz and the
 range is +-12.5 MHz. A positive ``f`` means that the burst lies above the
 oscillator frequency.
 
-4.3 Phase at range zero
-~~~~~~~~~~~~~~~~~~~~~~~
+4.3 Phase
+~~~~~~~~~
 
-The angle of S is the burst phase at the window centre, low-pass sample
-``burst_start + (L-1)/2``. The analyzer moves it back to low-pass sample 0
-with the pulse's own frequency, so that the burst phase refers to range zero
-on the same low-pass grid as the gates.
+The burst phase is ``cordic(S_i, S_q)``, the phase of the burst at the
+window centre. Its reference sample is the centre of the low-pass taps of
+output ``burst_start + (L-1)/2``, which is sample ``Z(n) + 4*burst_start +
+2*(L-1) - 28.5``, a fixed offset from range zero. The host centres the
+window on the transmit pulse. The angle of S then stays at the pulse centre
+whatever the offset frequency, and the reference coincides with the
+transmit time, where a magnetron drift between pulses cancels between the
+burst and the echoes.
 
-.. code-block:: text
-
-   a     = cordic(S_i, S_q)                       16 bits
-   c     = 2*burst_start + L - 1                  14 bits signed
-   phase = (a - ((f * c + 1) >> 1)) mod 2**16     burst phase
-
-The product ``f * c`` takes 30 bits. The angle of S follows the centre only
-while the window spans less than one turn of the offset frequency
-(``|f| * L < 2**16``), which the AFC keeps.
+The phase is not moved to range zero with the measured frequency, because
+that multiplies the frequency error by the distance. For a window 10
+low-pass samples from range zero, an error of 4 frequency LSB (1.5 kHz, a
+typical figure at high signal-to-noise ratio) would become 40 phase LSB.
 
 4.4 Valid flag
 ~~~~~~~~~~~~~~
@@ -255,11 +254,12 @@ nonzero ``delta_inc``.
 
 .. code-block:: text
 
-   E    = 2*(PRT(n-1) - R(n-1)) + 57           22 bits, odd
+   E    = 2*(PRT - R) - 4*(2*burst_start + burst_length - 1) + 57
    C(n) = ((delta_inc * E + 1) >> 1) mod 2**32
 
-``PRT(n-1)`` and ``R(n-1)`` are the settings of pulse ``n-1``, and the
-product is formed at full width with ``delta_inc`` signed.
+``PRT``, ``R``, ``burst_start`` and ``burst_length`` are the settings of
+pulse ``n-1``. ``E`` is an odd count of 23 bits (signed), and the product
+is formed at full width with ``delta_inc`` signed.
 
 6.3 Derivation of the second-trip correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,11 +270,10 @@ between the burst reference and the gate, ``P(gate) - P(ref)``. Recoherence
 removes the burst phase, and the pulses of one dwell all see the same
 accumulated phase, so they are coherent.
 
-The burst phase refers to low-pass sample 0 of pulse ``n-1``. Its oscillator
-reference is the centre of the 64 taps of that output, sample ``Z(n-1) + 3
-- 31.5``. The increment step takes effect after sample ``T(n)``, so the
-old increment ran for ``T(n) - Z(n-1) + 28.5 = PRT(n-1) - R(n-1) + 28.5``
-samples, which is ``E/2``. Compared with the pulses that follow in the new
+The burst phase of pulse ``n-1`` refers to sample ``Z(n-1) +
+4*burst_start + 2*(L-1) - 28.5`` (section 4.3). The increment step takes
+effect after sample ``T(n)``, so the old increment ran for ``E/2`` samples
+from that reference to the step. Compared with the pulses that follow in the new
 dwell, the oscillator has therefore accumulated ``delta_inc * E/2`` less
 phase by the time of the gate, and the mixer removed that much less from the
 echo. The gate rotation adds the same amount to the angle. ``E`` is odd and

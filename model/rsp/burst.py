@@ -11,7 +11,7 @@ from .cordic import atan2_scalar
 
 @dataclass
 class BurstEstimate:
-    phase: int                 # 16-bit unsigned, at low-pass sample 0
+    phase: int                 # 16-bit unsigned, at the window centre
     frequency: int             # 16-bit signed, 25 MHz per turn
     valid: bool
     sum_i: int
@@ -19,7 +19,6 @@ class BurstEstimate:
     power: int
     lag_i: int
     lag_q: int
-    centre_phase: int          # angle of the window sum
 
 
 def signed16(value):
@@ -47,11 +46,9 @@ def analyze(b_i, b_q, burst_start, threshold):
     sum_i, sum_q, power, lag_i, lag_q = window_sums(b_i, b_q)
 
     frequency = signed16(atan2_scalar(lag_i, lag_q))
-    centre = atan2_scalar(sum_i, sum_q)
-    span = 2 * burst_start + length - 1
-    phase = (centre - ((frequency * span + 1) >> 1)) & 0xFFFF
+    phase = atan2_scalar(sum_i, sum_q)
     valid = (power >> 16) >= threshold
-    return BurstEstimate(phase, frequency, valid, sum_i, sum_q, power, lag_i, lag_q, centre)
+    return BurstEstimate(phase, frequency, valid, sum_i, sum_q, power, lag_i, lag_q)
 
 
 class Afc:

@@ -202,8 +202,9 @@ class FrontEnd:
                     previous_phase = previous["phase"]
                     correction = 0
                     if j == 0 and delta != 0:
-                        correction = recoherence.step_correction(delta, previous["settings"].prt,
-                                                                 previous["settings"].range_zero)
+                        before = previous["settings"]
+                        correction = recoherence.step_correction(delta, before.prt, before.range_zero,
+                                                                 before.burst_start, before.burst_length)
                 angle1 = recoherence.first_angle(estimate.phase)
                 angle2 = recoherence.second_angle(previous_phase, correction)
 

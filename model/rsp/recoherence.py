@@ -25,9 +25,13 @@ def rotate(gate_i, gate_q, angle):
     return out_i, out_q
 
 
-def step_correction(delta_increment, prt, range_zero):
-    """Second-trip angle correction for an increment step at a dwell start."""
-    elapsed = 2 * (prt - range_zero) + 57
+def step_correction(delta_increment, prt, range_zero, burst_start, burst_length):
+    """Second-trip angle correction for an increment step at a dwell start.
+
+    The settings are those of pulse n-1. `elapsed` is twice the number of
+    samples from its burst reference to the step.
+    """
+    elapsed = 2 * (prt - range_zero) - 4 * (2 * burst_start + burst_length - 1) + 57
     return ((signed32(delta_increment) * elapsed + 1) >> 1) & PHASE_MASK
 
 
