@@ -47,7 +47,7 @@ def analyze(b_i, b_q, burst_start, threshold):
 
     frequency = signed16(atan2_scalar(lag_i, lag_q))
     phase = atan2_scalar(sum_i, sum_q)
-    valid = (power >> 16) >= threshold
+    valid = bool((power >> 16) >= threshold)
     return BurstEstimate(phase, frequency, valid, sum_i, sum_q, power, lag_i, lag_q)
 
 

@@ -187,8 +187,8 @@ class FrontEnd:
                 header_time = pulse_trigger + settings.range_zero + 4 * d + HEADER_DELAY
                 low = self.last_header_time + 1
                 high = min(header_time, length - 1) + 1
-                over = overrange_count[high] - overrange_count[low] > 0
-                bad = fault_count[high] - fault_count[low] > 0
+                over = bool(overrange_count[high] - overrange_count[low] > 0)
+                bad = bool(fault_count[high] - fault_count[low] > 0)
                 self.last_header_time = header_time
                 trip1_valid = not bad
 
@@ -222,7 +222,7 @@ class FrontEnd:
                     "prt": settings.prt,
                     "trip1_valid": trip1_valid,
                     "trip2_valid": trip2_valid,
-                    "burst_valid": estimate.valid,
+                    "burst_valid": bool(estimate.valid),
                     "afc_step": afc_step,
                     "overrange": over,
                     "burst_phase": estimate.phase,
