@@ -5,10 +5,10 @@
 import numpy as np
 import pytest
 
-from model.rsp import ddc
-from model.rsp.cordic import atan2
-from model.rsp.fixed import round_shift, saturate, wrap
-from model.rsp.sincos import qsin, sincos
+from rsp import ddc
+from rsp.cordic import atan2
+from rsp.fixed import round_shift, saturate, wrap
+from rsp.sincos import qsin, sincos
 
 SINCOS_BOUND = 1.05            # LSB of 131,071
 CORDIC_BOUND = 0.65            # LSB of the 16-bit phase

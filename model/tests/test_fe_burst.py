@@ -5,7 +5,7 @@
 import numpy as np
 import pytest
 
-from model.rsp import burst, converter, frontend
+from rsp import burst, converter, frontend
 
 PHASE_BOUND = 6                # LSB of 2**-16 turn
 FREQUENCY_BOUND = 8            # LSB of 381.47 Hz

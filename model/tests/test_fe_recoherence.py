@@ -5,7 +5,7 @@
 import numpy as np
 import pytest
 
-from model.rsp import converter, frontend, recoherence
+from rsp import converter, frontend, recoherence
 
 GATES = 16
 TRIP1_GATE = 5
