@@ -55,6 +55,11 @@ s-selfcheck:
 	  rtl/core_s/rsp_s_divider.sv rtl/core_s/rsp_s_sqrt.sv
 	vvp -n $(RTL_S)/sim/tb_primitives +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/primitives.log
 	grep -q '^PASS primitives' $(RTL_S)/sim/primitives.log
+	iverilog -g2012 -o $(RTL_S)/sim/tb_input $(S_SELFCHECK)/tb_s_input.sv rtl/core_s/rsp_s_input.sv
+	vvp -n $(RTL_S)/sim/tb_input +ppm=999000 +gates=200 +dwells=3 | tee $(RTL_S)/sim/input-slow.log
+	grep -q '^PASS intake' $(RTL_S)/sim/input-slow.log
+	vvp -n $(RTL_S)/sim/tb_input +ppm=950000 +gates=200 +dwells=3 +expect_stall | tee $(RTL_S)/sim/input-stall.log
+	grep -q '^PASS intake' $(RTL_S)/sim/input-stall.log
 
 # ----------------------------------------------------------------------------
 # Out-of-context runs, a third above the 90 MHz back-end clock

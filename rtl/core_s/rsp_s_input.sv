@@ -83,10 +83,12 @@ module rsp_s_input #(
     if (slot_busy) header_in_use[slot_header_bank] = 1'b1;
   end
 
+  // nothing is accepted in reset
   always_comb begin
-    if (is_sample)     ct_ready = !bank_full[write_bank];
+    if (rst)            ct_ready = 1'b0;
+    else if (is_sample) ct_ready = !bank_full[write_bank];
     else if (new_dwell) ct_ready = !header_in_use[!header_bank];
-    else               ct_ready = 1'b1;
+    else                ct_ready = 1'b1;
   end
 
   logic gate_done;
@@ -163,7 +165,14 @@ module rsp_s_input #(
       dwell_end     <= 1'b0;
       dwell_invalid <= 1'b0;
       intake_stall  <= 1'b0;
-      for (int b = 0; b < 2; b++) for (int s = 0; s < 4; s++) peak[b][s] <= '0;
+      for (int b = 0; b < 2; b++) begin
+        for (int s = 0; s < 4; s++) peak[b][s] <= '0;
+        dwell_length_m1[b] <= 6'd63;
+        gate_count_m1[b]   <= 11'd2047;
+        dwell_number[b]    <= '0;
+        bank_header[b]     <= 1'b0;
+        bank_gate[b]       <= '0;
+      end
     end else begin
       slot_start   <= 1'b0;
       dwell_end    <= accept && is_end;
@@ -196,7 +205,7 @@ module rsp_s_input #(
         slot_count <= slot_count - 1'b1;
         if (slot_count == 12'd1) bank_full[start_bank] <= 1'b0;
       end else if (bank_full[start_bank] && !slot_start) begin
-        slot_count           <= 12'(SLOT_CYCLES);
+        slot_count           <= 12'(SLOT_CYCLES - 1);
         slot_start           <= 1'b1;
         slot_bank            <= start_bank;
         slot_header_bank     <= bank_header[start_bank];

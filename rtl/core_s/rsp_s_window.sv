@@ -20,7 +20,7 @@ module rsp_s_window #(
   output logic signed [17:0] out_im
 );
 
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 5;
 
   // ==========================================================================
   // Tables: rectangular, Hamming, Blackman
@@ -39,28 +39,34 @@ module rsp_s_window #(
   // Pipeline: table, product, rounding constant, shift
   // ==========================================================================
 
-  logic signed [17:0] weight, re_1, im_1;
-  logic [4:0]         shift_1, shift_2, shift_3;
+  logic signed [17:0] weight_1, weight, re_1, im_1, re_2, im_2;
+  logic [4:0]         shift_1, shift_2, shift_3, shift_4;
   logic signed [35:0] product_re, product_im;
   logic signed [36:0] sum_re, sum_im;
 
   always_ff @(posedge clk) begin
-    weight  <= window_rom[{in_select, in_index}];
-    re_1    <= in_re;
-    im_1    <= in_im;
-    shift_1 <= in_shift;
+    // block RAM read with its output register
+    weight_1 <= window_rom[{in_select, in_index}];
+    re_1     <= in_re;
+    im_1     <= in_im;
+    shift_1  <= in_shift;
 
-    product_re <= re_1 * weight;
-    product_im <= im_1 * weight;
-    shift_2    <= shift_1;
+    weight  <= weight_1;
+    re_2    <= re_1;
+    im_2    <= im_1;
+    shift_2 <= shift_1;
+
+    product_re <= re_2 * weight;
+    product_im <= im_2 * weight;
+    shift_3    <= shift_2;
 
     // (x * w + 2**(16 - shift)) >> (17 - shift), shift 0 .. 16
-    sum_re  <= 37'(product_re) + (37'sd1 <<< (5'd16 - shift_2));
-    sum_im  <= 37'(product_im) + (37'sd1 <<< (5'd16 - shift_2));
-    shift_3 <= shift_2;
+    sum_re  <= 37'(product_re) + (37'sd1 <<< (5'd16 - shift_3));
+    sum_im  <= 37'(product_im) + (37'sd1 <<< (5'd16 - shift_3));
+    shift_4 <= shift_3;
 
-    out_re <= 18'(sum_re >>> (5'd17 - shift_3));
-    out_im <= 18'(sum_im >>> (5'd17 - shift_3));
+    out_re <= 18'(sum_re >>> (5'd17 - shift_4));
+    out_im <= 18'(sum_im >>> (5'd17 - shift_4));
   end
 
   logic [LATENCY-1:0] valid_pipe;
