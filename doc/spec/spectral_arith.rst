@@ -259,3 +259,34 @@ The refit makes one pass over 64 bins in 64 cycles for each of the two
 spectra it interleaves, so a chain of two divides and the exponent must
 complete inside the other spectrum's pass. With ``QW = 24`` two divides and
 the exponent take 2 x 27 + 6 = 60 of the 64 cycles.
+
+8. Transform budget
+-------------------
+
+Each spectral unit has one transform pipeline. Independent blocks follow
+each other every 64 cycles. A block that depends on the result of the
+previous transform can only enter after the last bin of that result has
+been written, because the bins leave in bit-reversed order. The period of
+such a dependent transform is listed in the table below.
+
+========================================= ========
+Step                                      Cycles
+========================================= ========
+Block in, one sample per cycle            64
+FFT, first sample in to first bin out     84
+Window and block shift                    5
+Buffer write and read                     3
+Element-wise step between transforms      8 typical
+Dependent transform period                164
+========================================= ========
+
+The slot of 2,240 cycles therefore holds at most 13 serially dependent
+transforms per gate and polarization (2,132 cycles), whatever the
+algorithm does between them. The H and V units run side by side, so a step
+that works on both polarizations together costs no extra transforms, but it
+needs the exchange of one scalar per block (the shared block shift) between
+the units. A rotation of a series by per-pulse phases uses the sine and
+cosine generator of the word-format specification (2 MULT18X18D) and a
+complex multiplier (4 MULT18X18D). A product of two 20-bit transform
+outputs takes two MULT18X18D per real product, or one after rounding both
+to 18 bits.
