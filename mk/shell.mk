@@ -1,0 +1,37 @@
+# ============================================================================
+# shell.mk : shell lint, pin plan and shell unit tests
+# ============================================================================
+
+SHELL_BUILD := $(BUILD)/shell
+ECP5_CELLS  := /usr/local/share/yosys/ecp5/cells_bb.v
+SHELL_LINT  := verilator --lint-only -Wall rtl/shell/lint.vlt rtl/shell/lint_mem.vlt $(ECP5_CELLS)
+
+# Units written elsewhere that the tops instantiate. A unit whose module is
+# not in the tree yet is tied off at its boundary and named by the lint.
+unit_missing = $(if $(shell grep -ls '^module $(1)\b' $(2) 2>/dev/null),,+define+RSP_MISSING_$(3))
+SHELL_MISSING = $(call unit_missing,eth_port,rtl/shell/*.sv,ETH_PORT) \
+                $(call unit_missing,rsp_front_end,rtl/front_end/*.sv,FRONT_END) \
+                $(call unit_missing,rsp_core_s,rtl/core_s/*.sv,CORE_S)
+
+SHELL_FRONT_END = $(if $(filter %FRONT_END,$(SHELL_MISSING)),,$(wildcard rtl/front_end/*.vlt rtl/front_end/*.sv))
+SHELL_CORE_S    = $(if $(filter %CORE_S,$(SHELL_MISSING)),,$(wildcard rtl/core_s/*.vlt rtl/core_s/*.sv))
+
+LINT_TARGETS += lint-shell
+TEST_TARGETS += pins-check shell-units
+
+.PHONY: lint-shell pins-check shell-units
+lint-shell:
+	@echo "lint-shell: missing units: $(or $(strip $(SHELL_MISSING)),none)"
+	$(SHELL_LINT) $(SHELL_MISSING) rtl/common/rsp_pkg.sv rtl/shell/*.sv rtl/top/rsp_top_g.sv \
+	  --top-module rsp_top_g
+	$(SHELL_LINT) $(SHELL_MISSING) rtl/common/*.sv rtl/shell/*.sv \
+	  $(SHELL_FRONT_END) $(SHELL_CORE_S) rtl/top/rsp_top_s.sv \
+	  --top-module rsp_top_s
+
+pins-check:
+	$(PYTHON) scripts/gen_lpf.py --check
+	$(PYTHON) -m pytest -q tests/unit/pins
+
+shell-units:
+	@mkdir -p $(SHELL_BUILD)
+	$(PYTHON) tests/unit/shell/run_shell_units.py --build $(SHELL_BUILD)
