@@ -186,3 +186,31 @@ def test_settings_rules_rejected():
         settings(prt=40 * GATES + 200)
     with pytest.raises(ValueError):
         settings(burst_start=-60)
+
+
+@pytest.mark.parametrize("trip", [0, 1])
+def test_end_to_end_coherence(trip):
+    # Random echoes in one trip only. Each recohered gate must follow its own
+    # echo and its two neighbours (matched-filter overlap) with fixed weights.
+    setup = settings(dwell_length_m1=63, gate_count_m1=31, prt=2000)
+    pulses, gates = 64, 32
+    rng = np.random.default_rng(20 + trip)
+    amplitudes = np.zeros((2, 2, pulses, gates), complex)
+    amplitudes[trip] = 3000 * (rng.standard_normal((2, pulses, gates)) + 1j * rng.standard_normal((2, pulses, gates)))
+    first = 300
+    codes = converter.synthesize([setup], first, first + pulses * 2000 + 12000, rng.uniform(0, 2 * np.pi, pulses + 1),
+                                 np.linspace(50e3, 53e3, pulses + 1), amplitudes, rng=rng)
+    result = frontend.FrontEnd().run(codes, [setup], first)
+    streams = result.streams(0)
+    for pol in (0, 1):
+        output = streams[2 * trip + pol]
+        worst = -np.inf
+        for gate in range(2, gates - 2):
+            start = 1 if trip else 0
+            basis = amplitudes[trip, pol, start:, gate - 1:gate + 2]
+            target = output[start:, gate]
+            weights, *_ = np.linalg.lstsq(basis, target, rcond=None)
+            residual = target - basis @ weights
+            worst = max(worst, 10 * np.log10(np.sum(np.abs(residual) ** 2) / np.sum(np.abs(target) ** 2)))
+        print(f"trip {trip + 1} pol {pol} worst residual {worst:.1f} dB")
+        assert worst < -30.0
