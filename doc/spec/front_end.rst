@@ -116,7 +116,7 @@ The vector grows by the CORDIC gain 1.647, so ``x`` stays below ``2**24``
 and ``y`` below ``2**23`` in magnitude. Registers of 26 bits (signed) for
 ``x`` and ``y`` hold every value. The residual angle after 18 iterations is
 below ``atan(2**-17)``, 0.08 LSB of the output, and the error of the result
-is at most 1 LSB (section 8).
+stays below 0.65 LSB (section 8).
 
 4. Burst Analyzer
 -----------------
@@ -331,3 +331,128 @@ Every setting of ``sample_settings_t`` is taken at the trigger of a dwell's
 first pulse and holds for the whole dwell, so the header of each pulse
 carries exactly the settings that shaped it. This includes the burst window,
 the threshold and both AFC settings.
+
+7. Filter Design
+----------------
+
+7.1 Targets
+~~~~~~~~~~~
+
+The low-pass targets follow from the signal band and the converter. The
+shortest pulse (one gate at D = 10, 0.4 us) keeps its main lobe within
++-2.5 MHz, and a magnetron still 1 MHz off before the AFC settles moves it
+further, so the passband reaches 4 MHz. Decimation by 4 folds 21 to 29 MHz
+onto it, so the stopband starts at 21 MHz. A full-scale signal there must
+alias below the quantization noise of an ideal 14-bit converter over the
+whole band (86 dB), which with 4 dB of margin sets 90 dB. A passband ripple
+of 0.01 dB is far below the ZDR accuracy that the products need. The digital
+chain must add no spur above the level to which out-of-band signals are
+held, so its SFDR target equals the stopband target, and the oscillator
+alone gets 10 dB more.
+
+The targets are listed in the table below.
+
+============================ =============== ==========
+Figure                       Band            Target
+============================ =============== ==========
+passband ripple              0 to +-4 MHz    0.01 dB
+stopband rejection           21 to 50 MHz    90 dB
+oscillator SFDR              full band       100 dBc
+chain SFDR, low-pass output  -1 dBFS tone    90 dBc
+chain SFDR, gate output      -1 dBFS tone    90 dBc
+============================ =============== ==========
+
+7.2 Low-pass filter
+~~~~~~~~~~~~~~~~~~~
+
+The default low-pass is a 64-tap equiripple design (passband 0 to 4 MHz,
+stopband 21 to 50 MHz, stopband weight 10). Its floating-point stopband lies
+near -180 dB, so the 18-bit coefficients set the floor. Plain rounding to a
+sum of ``2**17`` leaves -87 dB, and a seeded search over pairs of +1 and -1
+changes, which keep the sum, brings the peak to -94.9 dB. The three outer
+taps at each end round to zero or one.
+
+7.3 Matched filter
+~~~~~~~~~~~~~~~~~~
+
+The matched filter is a Gaussian with a bandwidth-duration product of 0.72
+against a rectangular pulse of one gate (D low-pass samples), the best
+Gaussian for such a pulse, with a loss of about 0.5 dB against the ideal
+matched filter. Its standard deviation is ``sqrt(ln 2)/(0.72*pi) * D =
+0.368*D`` low-pass samples. The default length is ``NMF = 4*D``, which cuts
+the Gaussian at 5.4 standard deviations, 127 dB below its peak, and uses a
+quarter of the allowed ``16*D``. The coefficients are rounded to a sum of
+``2**17``, so the DC gain is exactly 1.
+
+7.4 Tables
+~~~~~~~~~~
+
+The generated tables are listed in the table below. Each file holds one
+value per line in hexadecimal, two's complement where signed, after a
+comment line naming its generator.
+
+============================ ========== =========================================
+File                         Entries    Contents
+============================ ========== =========================================
+``fe_qsin.hex``              1,024      quarter sine, 18 bits
+``fe_cordic_atan.hex``       18         ``ATAN[i]``, 24 bits unsigned
+``fe_lowpass.hex``           32         ``h[0]`` to ``h[31]``, 18 bits
+``fe_mf_d10.hex`` to         248 each   ``c[0]`` to ``c[2*D-1]``, then zeros,
+``fe_mf_d31.hex``                       18 bits
+============================ ========== =========================================
+
+7.5 Comparison with the reference design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*FPGA Based Signal Processing Platform for Weather Radar*, section "Our
+Approach", uses a 96-tap Kaiser low-pass and a 144-tap Gaussian with 16-bit
+coefficients. The two designs are compared in the table below. The
+reference figures for the low-pass are those of a 96-tap Kaiser design
+(beta 8, cut-off 12.5 MHz) with 16-bit coefficients computed for the same
+band edges, since the paper gives no stopband figure.
+
+================================ ===================== =====================
+Item                             Reference             This design
+================================ ===================== =====================
+low-pass taps, coefficient bits  96, 16                64, 18
+stopband from 21 MHz             87.1 dB               94.7 dB
+passband ripple to 4 MHz         0.0007 dB             0.0021 dB
+Gaussian taps                    144                   40 to 124 (4 D)
+multipliers per channel          32                    24
+================================ ===================== =====================
+
+The 16-bit coefficients, not the length, limit the reference filter, so
+64 taps at 18 bits reject more with a third fewer multipliers.
+
+8. Measured Figures
+-------------------
+
+The figures below are measured on the bit-exact model with tone tests and
+are checked against their targets by ``make model-test``. Tones are 2**18
+oscillator samples or 2**15 low-pass outputs, windowed (Kaiser, beta 38).
+The chain input is a -1 dBFS converter tone at 30 MHz plus the offset, with
+1 LSB of Gaussian noise before the 14-bit rounding, and the oscillator at
+30 MHz.
+
+=================================== ======================== ==========
+Figure                              Condition                Measured
+=================================== ======================== ==========
+sine and cosine error               every phase tried        1.05 LSB
+CORDIC error                        inputs of 3 to 48 bits   0.60 LSB
+oscillator SFDR                     30 MHz (worst of four)   113.3 dBc
+passband ripple                     0 to +-4 MHz, 41 tones   0.0021 dB
+stopband rejection                  21 to 50 MHz, 120 tones  94.7 dB
+chain SFDR, low-pass output         offsets -0.61 to 3.7 MHz 96.5 dBc
+chain SFDR, gate output (D = 10)    offsets -0.29, 0.17 MHz  91.6 dBc
+burst phase error                   offsets to 300 kHz       6 LSB
+burst frequency error               offsets to 300 kHz       8 LSB
+recohered residual, either trip     random echoes, 64 pulses -65 dB
+=================================== ======================== ==========
+
+The largest spur at the gate output lies at DC. The matched-filter input
+drops one bit with round half up, which rounds every odd low-pass value up
+and leaves a bias of a quarter LSB in I and Q. Against a -1 dBFS tone,
+which reaches the gate at about 14,600, this is -92 dBc, and it is inherent
+in the word formats. The burst rows are bounds of the tests. The recohered
+residual is what remains of a gate after a fit to the echoes of its own and
+its two neighbouring gates.
