@@ -370,7 +370,7 @@ stopband 21 to 50 MHz, stopband weight 10). Its floating-point stopband lies
 near -180 dB, so the 18-bit coefficients set the floor. Plain rounding to a
 sum of ``2**17`` leaves -87 dB, and a seeded search over pairs of +1 and -1
 changes, which keep the sum, brings the peak to -94.9 dB. The three outer
-taps at each end round to zero or one.
+taps at each end are zero.
 
 7.3 Matched filter
 ~~~~~~~~~~~~~~~~~~
@@ -444,8 +444,8 @@ passband ripple                     0 to +-4 MHz, 41 tones   0.0021 dB
 stopband rejection                  21 to 50 MHz, 120 tones  94.7 dB
 chain SFDR, low-pass output         offsets -0.61 to 3.7 MHz 96.5 dBc
 chain SFDR, gate output (D = 10)    offsets -0.29, 0.17 MHz  91.6 dBc
-burst phase error                   offsets to 300 kHz       6 LSB
-burst frequency error               offsets to 300 kHz       8 LSB
+burst phase error                   offsets to 300 kHz       3.5 LSB
+burst frequency error               offsets to 300 kHz       4.2 LSB
 recohered residual, either trip     random echoes, 64 pulses -65 dB
 =================================== ======================== ==========
 
@@ -453,6 +453,7 @@ The largest spur at the gate output lies at DC. The matched-filter input
 drops one bit with round half up, which rounds every odd low-pass value up
 and leaves a bias of a quarter LSB in I and Q. Against a -1 dBFS tone,
 which reaches the gate at about 14,600, this is -92 dBc, and it is inherent
-in the word formats. The burst rows are bounds of the tests. The recohered
+in the word formats. The burst rows hold the worst pulse of four runs at
+D = 10, 23 and 31 with a 66 dB burst-to-noise ratio. The recohered
 residual is what remains of a gate after a fit to the echoes of its own and
 its two neighbouring gates.
