@@ -7,7 +7,7 @@ S_DEVICE_ARGS := --85k --package CABGA554 --speed 8
 S_COMMON_RTL  := rtl/common/rsp_pkg.sv
 CORE_S_RTL   = $(sort $(wildcard rtl/core_s/*.sv))
 CORE_S_TOPS := rsp_s_fft64 rsp_s_window rsp_s_exp2 rsp_s_log2 rsp_s_divider rsp_s_sqrt \
-               rsp_s_input
+               rsp_s_atan2 rsp_s_input
 S_SELFCHECK := tests/unit/s_selfcheck
 
 LINT_TARGETS += lint-s
@@ -52,7 +52,7 @@ s-selfcheck:
 	grep -q '^PASS fft64' $(RTL_S)/sim/fft.log
 	iverilog -g2012 -o $(RTL_S)/sim/tb_primitives $(S_SELFCHECK)/tb_s_primitives.sv \
 	  rtl/core_s/rsp_s_window.sv rtl/core_s/rsp_s_exp2.sv rtl/core_s/rsp_s_log2.sv \
-	  rtl/core_s/rsp_s_divider.sv rtl/core_s/rsp_s_sqrt.sv
+	  rtl/core_s/rsp_s_divider.sv rtl/core_s/rsp_s_sqrt.sv rtl/core_s/rsp_s_atan2.sv
 	vvp -n $(RTL_S)/sim/tb_primitives +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/primitives.log
 	grep -q '^PASS primitives' $(RTL_S)/sim/primitives.log
 	iverilog -g2012 -o $(RTL_S)/sim/tb_input $(S_SELFCHECK)/tb_s_input.sv rtl/core_s/rsp_s_input.sv

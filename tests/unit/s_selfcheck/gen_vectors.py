@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
 from rsp import arith  # noqa: E402
+from rsp import cordic  # noqa: E402
 
 
 def hex_word(value, width):
@@ -107,6 +108,20 @@ def write_sqrt(out, rng, count):
             expected.write(f"{hex_word(arith.sqrt_round(x), 25)}\n")
 
 
+def write_atan(out, rng, count):
+    x = rng.integers(-(1 << 46), 1 << 46, count, dtype=np.int64) >> rng.integers(0, 46, count)
+    y = rng.integers(-(1 << 46), 1 << 46, count, dtype=np.int64) >> rng.integers(0, 46, count)
+    edges = [(0, 0), (1, 0), (-1, 0), (0, 1), (0, -1), (-5, -5), ((1 << 46) - 1, -(1 << 46) + 1),
+             (-(1 << 46) + 1, 3), (2097151, 2097152), (-3, 2097151)]
+    x = np.concatenate([np.array([e[0] for e in edges], np.int64), x])
+    y = np.concatenate([np.array([e[1] for e in edges], np.int64), y])
+    phase = cordic.atan2(x, y)
+    with open(out / "atan_in.txt", "w") as stimulus, open(out / "atan_out.txt", "w") as expected:
+        for a, b, p in zip(x, y, phase):
+            stimulus.write(f"{hex_word(a, 48)} {hex_word(b, 48)}\n")
+            expected.write(f"{hex_word(p, 16)}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write spectral primitive vectors")
     parser.add_argument("out", type=Path)
@@ -121,6 +136,7 @@ def main():
     write_log(args.out, rng, args.count * 20)
     write_divide(args.out, rng, args.count * 20)
     write_sqrt(args.out, rng, args.count * 5)
+    write_atan(args.out, rng, args.count * 20)
     return 0
 
 

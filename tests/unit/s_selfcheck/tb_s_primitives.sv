@@ -258,11 +258,58 @@ module tb_s_primitives;
   end
 
   // ==========================================================================
+  // Arctangent
+  // ==========================================================================
+
+  logic               atan_valid = 1'b0, atan_out_valid;
+  logic signed [47:0] atan_x = '0, atan_y = '0;
+  logic [15:0]        atan_phase;
+  int                 atan_sent = 0, atan_checked = 0, atan_expected;
+
+  rsp_s_atan2 atan_unit (
+    .clk, .rst, .in_valid(atan_valid), .in_x(atan_x), .in_y(atan_y), .out_valid(atan_out_valid),
+    .out_phase(atan_phase)
+  );
+
+  initial begin
+    int handle;
+    longint x, y;
+    @(negedge rst);
+    handle        = open_file("atan_in.txt");
+    atan_expected = open_file("atan_out.txt");
+    while ($fscanf(handle, "%h %h", x, y) == 2) begin
+      @(posedge clk);
+      atan_valid <= 1'b1;
+      atan_x     <= x[47:0];
+      atan_y     <= y[47:0];
+      atan_sent++;
+    end
+    @(posedge clk) atan_valid <= 1'b0;
+    repeat (40) @(posedge clk);
+    if (atan_checked != atan_sent) begin
+      errors++;
+      $display("atan2: %0d outputs for %0d inputs", atan_checked, atan_sent);
+    end
+    $display("atan2: %0d checked", atan_checked);
+    done_units++;
+  end
+
+  always @(posedge clk) if (atan_out_valid) begin
+    int p;
+    void'($fscanf(atan_expected, "%h", p));
+    if (int'(atan_phase) != p) begin
+      errors++;
+      if (errors < 10) $display("atan2 %0d: got %0d, expected %0d", atan_checked, atan_phase, p);
+    end
+    atan_checked++;
+  end
+
+  // ==========================================================================
   // Result
   // ==========================================================================
 
   initial begin
-    wait (done_units == 5);
+    wait (done_units == 6);
     if (errors != 0) $fatal(1, "FAIL: %0d mismatches", errors);
     $display("PASS primitives");
     $finish;
