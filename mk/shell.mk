@@ -35,3 +35,20 @@ pins-check:
 shell-units:
 	@mkdir -p $(SHELL_BUILD)
 	$(PYTHON) tests/unit/shell/run_shell_units.py --build $(SHELL_BUILD)
+
+# ----------------------------------------------------------------------------
+# Golden image placed and routed alone, outside CI
+# ----------------------------------------------------------------------------
+FULL_TARGETS += shell-golden
+
+GOLDEN_SOURCES = rtl/common/rsp_pkg.sv $(sort $(wildcard rtl/shell/*.sv)) rtl/top/rsp_top_g.sv
+
+.PHONY: shell-golden
+shell-golden:
+	@mkdir -p $(SHELL_BUILD)/golden
+	yosys -q -l $(SHELL_BUILD)/golden/synth.log -p "read_slang --empty-blackboxes $(ECP5_CELLS) \
+	  -D SYNTHESIS $(patsubst +define+%,-D %,$(SHELL_MISSING)) --top rsp_top_g $(GOLDEN_SOURCES); \
+	  synth_ecp5 -top rsp_top_g -nowidelut; stat; write_json $(SHELL_BUILD)/golden/rsp_top_g.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed 1 --lpf constraints/rsp.lpf \
+	  --json $(SHELL_BUILD)/golden/rsp_top_g.json --textcfg $(SHELL_BUILD)/golden/rsp_top_g.config \
+	  --report $(SHELL_BUILD)/golden/report.json --log $(SHELL_BUILD)/golden/pnr.log

@@ -75,25 +75,25 @@ def default_plan():
     plan += lvds("adc_v_clk_p", "K23", clock="PCLK")
     plan += lvds("adc_v_data_p", ["K22", "M21", "J21", "H23", "F22", "H22", "F25"])
     plan += lvds("sample_ref_p", "C25", clock="GPLL")
-    plan += [pin("adc_spi_sclk", "D23", "LVCMOS25", DRIVE="8"),
-             pin("adc_spi_mosi", "D24", "LVCMOS25", DRIVE="8"),
+    plan += [pin("adc_spi_sclk", "D23", "LVCMOS25"),
+             pin("adc_spi_mosi", "D24", "LVCMOS25"),
              pin("adc_spi_miso", "B26", "LVCMOS25")]
-    plan += bus("adc_spi_cs_n", ["B24", "D25", "E26"], "LVCMOS25", DRIVE="8")
+    plan += bus("adc_spi_cs_n", ["B24", "D25", "E26"], "LVCMOS25")
 
     # board oscillator and LEDs, bank 0
     plan += [pin("board_osc", "A12", "LVCMOS25", clock="PCLK")]
-    plan += bus("led", ["B4", "A4", "D5", "C5", "E6", "D6", "C6", "B6"], "LVCMOS25", DRIVE="8")
+    plan += bus("led", ["B4", "A4", "D5", "C5", "E6", "D6", "C6", "B6"], "LVCMOS25")
 
     # RGMII and management, bank 1
     plan += [pin("rgmii_rxc", "D13", "LVCMOS25", clock="PCLK"),
              pin("rgmii_rx_ctl", "D14", "LVCMOS25")]
     plan += bus("rgmii_rxd", ["C13", "C14", "B13", "B14"], "LVCMOS25")
-    plan += [pin("rgmii_txc", "A14", "LVCMOS25", DRIVE="8", SLEWRATE="FAST"),
-             pin("rgmii_tx_ctl", "A15", "LVCMOS25", DRIVE="8", SLEWRATE="FAST")]
-    plan += bus("rgmii_txd", ["D16", "E16", "B16", "C16"], "LVCMOS25", DRIVE="8", SLEWRATE="FAST")
-    plan += [pin("mdc", "A16", "LVCMOS25", DRIVE="8"),
-             pin("mdio", "A17", "LVCMOS25", DRIVE="8", PULLMODE="UP"),
-             pin("phy_reset_n", "B17", "LVCMOS25", DRIVE="8")]
+    plan += [pin("rgmii_txc", "A14", "LVCMOS25", SLEWRATE="FAST"),
+             pin("rgmii_tx_ctl", "A15", "LVCMOS25", SLEWRATE="FAST")]
+    plan += bus("rgmii_txd", ["D16", "E16", "B16", "C16"], "LVCMOS25", SLEWRATE="FAST")
+    plan += [pin("mdc", "A16", "LVCMOS25"),
+             pin("mdio", "A17", "LVCMOS25", PULLMODE="UP"),
+             pin("phy_reset_n", "B17", "LVCMOS25")]
 
     # SRAM data and byte writes, bank 6
     bank6 = ["H3", "J3", "H2", "H1", "K2", "J1", "K3", "L3", "L2", "M1",
