@@ -1,0 +1,102 @@
+..
+   ----------------------------------------------------------------------
+   ports.rst : top-level ports
+   ----------------------------------------------------------------------
+
+Ports
+=====
+
+1. Port Groups
+--------------
+
+Every image (``rsp_top_s``, ``rsp_top_g``) has the same ports on the same
+pins. An LVDS pair is one port, named after its true pin with the suffix
+``_p``, and its complement pin is implied. The port groups are listed in the
+table below, with the pin count of each group.
+
+=================== ================================================ ====== ==== ======== ==================
+Group               Ports                                            Dir    Pins Standard Clock
+=================== ================================================ ====== ==== ======== ==================
+Converter H         ``adc_h_clk_p``, ``adc_h_data_p[6:0]``           in     16   LVDS     adc_h_clk, DDR
+Converter V         ``adc_v_clk_p``, ``adc_v_data_p[6:0]``           in     16   LVDS     adc_v_clk, DDR
+Converter B         ``adc_b_clk_p``, ``adc_b_data_p[6:0]``           in     16   LVDS     adc_b_clk, DDR
+Sample reference    ``sample_ref_p``                                 in     2    LVDS     100 MHz
+Converter SPI       ``adc_spi_sclk``, ``adc_spi_mosi``,              out    6    LVCMOS25 ctrl_clk
+                    ``adc_spi_cs_n[2:0]``; ``adc_spi_miso``          in
+Board oscillator    ``board_osc``                                    in     1    LVCMOS25 25 MHz
+Status LEDs         ``led[7:0]``                                     out    8    LVCMOS25 ctrl_clk
+RGMII transmit      ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``   out    6    LVCMOS25 eth_tx_clk, DDR
+RGMII receive       ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd``   in     6    LVCMOS25 eth_rx_clk, DDR
+PHY management      ``mdc``, ``phy_reset_n``; ``mdio``               out,   3    LVCMOS25 ctrl_clk
+                                                                     inout
+SRAM data           ``sram_dq[35:0]``                                inout  36   LVCMOS33 backend_clk
+SRAM control        ``sram_address[19:0]``, ``sram_bw_n[3:0]``,      out    32   LVCMOS33 backend_clk
+                    ``sram_clk``, ``sram_ce_n``, ``sram_we_n``,
+                    ``sram_oe_n``, ``sram_adv_ld_n``,
+                    ``sram_cke_n``, ``sram_zz``, ``sram_mode``
+Triggers            ``trigger[3:0]``                                 out    4    LVCMOS33 sample_clk
+Pedestal SSI        ``ssi_clk``; ``ssi_azimuth``, ``ssi_elevation``  out,   3    LVCMOS33 ctrl_clk
+                                                                     in
+Reload request      ``programn_request``                             out    1    LVCMOS33 ctrl_clk
+Configuration flash ``flash_cs_n``, ``flash_mosi``, ``flash_wp_n``,  out,   5    LVCMOS33 ctrl_clk
+                    ``flash_hold_n``; ``flash_miso``                 in
+=================== ================================================ ====== ==== ======== ==================
+
+The pins and I/O standards are given in *Pins and Banks*, and the state of
+every output while the logic behind it is in reset in *Clocks, Crossings
+and Resets*, section 3.3.
+
+2. Port Behaviour
+-----------------
+
+2.1 Converters
+~~~~~~~~~~~~~~
+
+A converter delivers one 14-bit offset-binary code per cycle of its data
+clock. Pair ``k`` carries bit ``2k`` on the rising edge and bit ``2k+1`` on
+the falling edge, and each pair passes a DELAYF whose tap is set by the
+register ``DELAY_TAPS``. The converter SPI is mode 0 (data changes on the
+falling edge of ``adc_spi_sclk`` and is sampled on the rising edge), most
+significant bit first, with a frame of 1 to 32 bits and a clock of
+50 MHz / (2 x ``half_period``), 2.5 MHz after reset. The three chip selects
+are asserted together for the test-pattern frames of the reset sequence.
+
+2.2 Triggers
+~~~~~~~~~~~~
+
+Trigger output ``i`` rises ``TRIGGER_DELAY_i`` sample clocks after the
+trigger cycle of every pulse and stays high for ``TRIGGER_WIDTH_i`` sample
+clocks, or is inverted where ``TRIGGER_CONTROL`` says so. Delay and width
+take effect at the next dwell start, with the other pulse settings.
+
+2.3 Pedestal
+~~~~~~~~~~~~
+
+``ssi_clk`` idles high. A frame is ``SSI_CONFIG.bits`` clock cycles, each a
+low and a high half period of ``SSI_CONFIG.half_period`` ctrl_clk cycles
+(25, so 1 MHz, after reset). Both data inputs are sampled at the end of
+every high half, most significant bit first, and frames are separated by
+``SSI_GAP`` ctrl_clk cycles of idle clock (30 us after reset). The angle is
+taken as gray code unless ``SSI_CONFIG.gray`` is 0 and is scaled to a
+16-bit fraction of a turn. Each new pair of angles is carried to the
+sample domain and latched into the header of the next pulse. A data line
+found low at the start of a frame is counted as an idle error.
+
+2.4 Reload and flash
+~~~~~~~~~~~~~~~~~~~~
+
+``programn_request`` rises when the key is written to ``RECONFIGURE`` and
+stays high. The board turns it into a low pulse on PROGRAMN, and the device
+reloads from the flash. The flash is driven by frames of 1 to 32 bits from
+``FLASH_SPI_FRAME``. Its clock goes through ``USRMCLK``. With
+``FLASH_SPI_CONFIG.keep`` set, the chip select stays low after a frame, so a
+longer flash command can be sent as several frames.
+
+2.5 PHY management
+~~~~~~~~~~~~~~~~~~
+
+``mdc`` runs at 50 MHz / (2 x (``half_period`` + 1)), 2.27 MHz after reset,
+only during a frame. A frame is a 32-bit preamble and a clause 22 read or
+write. ``mdio`` is driven except during the turnaround and data of a read.
+``phy_reset_n`` follows ``PHY_CONTROL`` bit 0 and is low while ctrl_clk is
+in reset.
