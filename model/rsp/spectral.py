@@ -698,9 +698,18 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     if force:
         notch[trip_a] = force["notch"][trip_a]
 
-    # trip B seen through the removal of trip A's notched component
-    cross = CrossTrip(series[trip_a], series[trip_b], notch[trip_a], None, trip_a, difference, pulses)
-    clutter_a = cross.ifft(masked(spectra[trip_a], notch[trip_a]))
+    # Without clutter in trip A its band is decided here, from its own
+    # spectrum, so the first cleaning of trip B removes trip A's weather.
+    band_info_a = None
+    if not notch[trip_a].any():
+        band[trip_a], band_info_a = band_decide(total_a, notch[trip_a], settings)
+        if force:
+            band[trip_a] = force["band"][trip_a]
+    early_a = notch[trip_a] | band[trip_a]
+
+    # trip B seen through the removal of trip A's notched component or band
+    cross = CrossTrip(series[trip_a], series[trip_b], early_a, None, trip_a, difference, pulses)
+    clutter_a = cross.ifft(masked(spectra[trip_a], early_a))
     cleaned_b = cross.fft(combine(series[trip_b], remodulate(clutter_a, difference, trip_b, pulses)))
     total_b = power(cleaned_b).sum(axis=0)
     noise_b = sum(noise_pair(settings, energy, cleaned_b.exp))
@@ -720,13 +729,19 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     # trip A seen through the removal of trip B's region
     part_b = cross.ifft(masked(cleaned_b, region_b))
     cleaned_a = cross.fft(combine(series[trip_a], remodulate(part_b, difference, trip_a, pulses)))
-    total_a = power(cleaned_a).sum(axis=0)
-    band[trip_a], band_info_a = band_decide(total_a, notch[trip_a], settings)
-    if force:
-        band[trip_a] = force["band"][trip_a]
+    if notch[trip_a].any():
+        total_a = power(cleaned_a).sum(axis=0)
+        band[trip_a], band_info_a = band_decide(total_a, notch[trip_a], settings)
+        if force:
+            band[trip_a] = force["band"][trip_a]
     region_a = notch[trip_a] | band[trip_a]
-    cross.region_a = region_a
-    cross.region_b = region_b
+
+    # The trip that turned out to hold the clutter is projected exactly.
+    if notch[trip_b].any() and not notch[trip_a].any():
+        trip_a, trip_b = trip_b, trip_a
+        region_a, region_b = region_b, region_a
+    cross = CrossTrip(series[trip_a], series[trip_b], region_a, region_b, trip_a, difference, pulses)
+    cross.transforms = 4
 
     # trip B coefficients by conjugate gradients, then both cleaned spectra
     part_a = cross.ifft(masked(spectra[trip_a], region_a))
@@ -741,7 +756,7 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     transforms += cross.transforms
 
     # refit per trip
-    regions = [region_a if trip_a == 0 else region_b, region_b if trip_a == 0 else region_a]
+    regions = [region_a, region_b] if trip_a == 0 else [region_b, region_a]
     trips = []
     for trip in range(2):
         other = 1 - trip
