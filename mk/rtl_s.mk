@@ -7,7 +7,7 @@ S_DEVICE_ARGS := --85k --package CABGA554 --speed 8
 S_COMMON_RTL  := rtl/common/rsp_pkg.sv
 CORE_S_RTL   = $(sort $(wildcard rtl/core_s/*.sv))
 CORE_S_TOPS := rsp_s_fft64 rsp_s_window rsp_s_exp2 rsp_s_log2 rsp_s_divider rsp_s_sqrt \
-               rsp_s_atan2 rsp_s_input
+               rsp_s_atan2 rsp_s_input rsp_s_refit
 S_SELFCHECK := tests/unit/s_selfcheck
 
 LINT_TARGETS += lint-s
@@ -60,6 +60,11 @@ s-selfcheck:
 	grep -q '^PASS intake' $(RTL_S)/sim/input-slow.log
 	vvp -n $(RTL_S)/sim/tb_input +ppm=950000 +gates=200 +dwells=3 +expect_stall | tee $(RTL_S)/sim/input-stall.log
 	grep -q '^PASS intake' $(RTL_S)/sim/input-stall.log
+	$(PYTHON) $(S_SELFCHECK)/gen_refit_vectors.py $(RTL_S)/vectors
+	iverilog -g2012 -o $(RTL_S)/sim/tb_refit $(S_SELFCHECK)/tb_s_refit.sv rtl/core_s/rsp_s_refit.sv \
+	  rtl/core_s/rsp_s_exp2.sv rtl/core_s/rsp_s_log2.sv rtl/core_s/rsp_s_atan2.sv
+	vvp -n $(RTL_S)/sim/tb_refit +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/refit.log
+	grep -q '^PASS refit' $(RTL_S)/sim/refit.log
 
 # ----------------------------------------------------------------------------
 # Out-of-context runs, a third above the 90 MHz back-end clock
