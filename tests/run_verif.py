@@ -24,9 +24,28 @@ TESTBENCHES = [
     dict(name="sram_ctrl", group="unit", top="tb_sram_ctrl",
          sources=["tests/models/zbt_sram_model.sv", "tests/models/sram_board.sv",
                   "rtl/shell/sram_ctrl.sv", "tests/unit/sram_ctrl/tb_sram_ctrl.sv"]),
+    dict(name="sram_ctrl_slow", group="unit", top="tb_sram_ctrl",
+         flags=["-GCLOCK_OUT_DELAY_NS=4.5", "-GOUTPUT_SKEW_NS=0.4", "-GIN_DELAY_NS=1.0"],
+         sources=["tests/models/zbt_sram_model.sv", "tests/models/sram_board.sv",
+                  "rtl/shell/sram_ctrl.sv", "tests/unit/sram_ctrl/tb_sram_ctrl.sv"]),
+    dict(name="sram_ctrl_fast", group="unit", top="tb_sram_ctrl",
+         flags=["-GCLOCK_OUT_DELAY_NS=2.5", "-GOUTPUT_SKEW_NS=-0.4", "-GIN_DELAY_NS=0.5"],
+         sources=["tests/models/zbt_sram_model.sv", "tests/models/sram_board.sv",
+                  "rtl/shell/sram_ctrl.sv", "tests/unit/sram_ctrl/tb_sram_ctrl.sv"]),
     dict(name="regbus", group="unit", top="tb_regbus",
          sources=["rtl/shell/shell_sync.sv", "rtl/shell/shell_reset_sync.sv",
                   "rtl/shell/regbus_bridge.sv", "tests/unit/regbus/tb_regbus.sv"]),
+    dict(name="ct_memory", group="unit", top="tb_ct_memory",
+         sources=["tests/models/zbt_sram_model.sv", "tests/models/sram_board.sv",
+                  "rtl/shell/fifo_*.sv", "rtl/shell/shell_sync.sv", "rtl/shell/shell_reset_sync.sv",
+                  "rtl/shell/sram_ctrl.sv", "rtl/shell/ct_*.sv",
+                  "tests/unit/ct_memory/tb_ct_memory.sv"]),
+    dict(name="ct_memory_full", group="full", top="tb_ct_memory", build="ct_memory",
+         args=["+full"], limit=3600,
+         sources=["tests/models/zbt_sram_model.sv", "tests/models/sram_board.sv",
+                  "rtl/shell/fifo_*.sv", "rtl/shell/shell_sync.sv", "rtl/shell/shell_reset_sync.sv",
+                  "rtl/shell/sram_ctrl.sv", "rtl/shell/ct_*.sv",
+                  "tests/unit/ct_memory/tb_ct_memory.sv"]),
 ]
 
 VERILATOR_FLAGS = [
@@ -51,7 +70,7 @@ def expand(patterns):
 
 
 def build(bench, log):
-    out = os.path.join(BUILD, bench["name"])
+    out = os.path.join(BUILD, bench.get("build", bench["name"]))
     os.makedirs(out, exist_ok=True)
     sources = expand(COMMON + bench["sources"])
     command = (["verilator"] + VERILATOR_FLAGS + bench.get("flags", []) +

@@ -5,11 +5,17 @@
 `timescale 1ns / 1ps
 
 module sram_board #(
-  // Assumed board figures: FPGA clock-to-pad plus trace, pad to input
-  // register. The forwarded clock takes the same output path as the data.
-  parameter real OUT_DELAY_NS = 3.0,
-  parameter real IN_DELAY_NS  = 1.0
+  // FPGA clock to pad plus trace for the forwarded clock, the offset of the
+  // other outputs against it, and the trace back to the FPGA pad. The
+  // defaults are the middle of the assumed figures of the I/O budget.
+  parameter real CLOCK_OUT_DELAY_NS = 3.5,
+  parameter real OUTPUT_SKEW_NS     = 0.0,
+  parameter real IN_DELAY_NS        = 0.75,
+  parameter real INPUT_SETUP_NS     = 1.0,
+  parameter real INPUT_HOLD_NS      = 1.0,
+  parameter int  READ_CAPTURE       = 3
 ) (
+  input  wire        backend_clk,
   input  wire        sram_clk,
   input  wire [19:0] sram_address,
   input  wire        sram_ce_n,
@@ -28,7 +34,9 @@ module sram_board #(
   wire [35:0] pin_dq_out, pin_dq_t;
   wire [35:0] pin_dq;
 
-  assign #(OUT_DELAY_NS) pin_clk      = sram_clk;
+  localparam real OUT_DELAY_NS = CLOCK_OUT_DELAY_NS + OUTPUT_SKEW_NS;
+
+  assign #(CLOCK_OUT_DELAY_NS) pin_clk = sram_clk;
   assign #(OUT_DELAY_NS) pin_address  = sram_address;
   assign #(OUT_DELAY_NS) pin_ce_n     = sram_ce_n;
   assign #(OUT_DELAY_NS) pin_we_n     = sram_we_n;
@@ -65,6 +73,58 @@ module sram_board #(
       contentions++;
       if (contentions <= 5) $display("SRAM board %0t: bus contention", $realtime);
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read capture window at the FPGA pad
+  // --------------------------------------------------------------------------
+
+  // A read registered at backend_clk edge k is captured at edge k + 3. The
+  // pad must hold the word from the input setup before that edge to the
+  // input hold after it.
+  int unsigned capture_violations = 0;
+  int unsigned captures_checked   = 0;
+  realtime     pad_last_change    = 0.0;
+  // The command register output seen at an edge was loaded one edge
+  // earlier, so the pipeline is one entry shorter than the capture latency.
+  bit          read_at [READ_CAPTURE-1];
+
+  // The resolved bus does not wake a process in this simulator, so the
+  // change times of both drivers are kept instead.
+  realtime fpga_changed = 0.0;
+  logic [35:0] previous_dq_t = '1;
+  always @(pin_dq_out or pin_dq_t) begin
+    if (pin_dq_t != '1 || previous_dq_t != '1) fpga_changed = $realtime;
+    previous_dq_t = pin_dq_t;
+  end
+
+  function automatic realtime pad_changed();
+    return (sram.output_changed > fpga_changed ? sram.output_changed : fpga_changed) + IN_DELAY_NS;
+  endfunction
+
+  always @(posedge backend_clk) begin
+    if (read_at[READ_CAPTURE-2]) begin
+      automatic realtime edge_time = $realtime;
+      captures_checked++;
+      pad_last_change = pad_changed();
+      if (edge_time - pad_last_change < INPUT_SETUP_NS && pad_last_change <= edge_time) begin
+        capture_violations++;
+        if (capture_violations <= 5)
+          $display("SRAM board %0t: read data setup at the FPGA pad", $realtime);
+      end
+      fork
+        begin
+          #(INPUT_HOLD_NS);
+          if (pad_changed() > edge_time && pad_changed() < edge_time + INPUT_HOLD_NS) begin
+            capture_violations++;
+            if (capture_violations <= 5)
+              $display("SRAM board %0t: read data hold at the FPGA pad", edge_time);
+          end
+        end
+      join_none
+    end
+    for (int k = READ_CAPTURE - 2; k > 0; k--) read_at[k] = read_at[k-1];
+    read_at[0] = !sram_ce_n && sram_we_n;
   end
 
 endmodule

@@ -108,6 +108,7 @@ module zbt_sram_model #(
 
   logic [35:0] drive_value;
   bit          drive_on;
+  realtime     output_changed = 0.0;   // last change of the driven word
   assign dq = (drive_on && !oe_n) ? drive_value : 36'bz;
 
   realtime period;
@@ -176,14 +177,18 @@ module zbt_sram_model #(
           begin
             #(T_DOH_NS) drive_value = 36'hBAD_BAD_BAD;
             drive_on = 1'b1;
+            output_changed = $realtime;
             #(T_CO_NS - T_DOH_NS) drive_value = word;
+            output_changed = $realtime;
           end
         join_none
       end else if (drive_on) begin
         fork
           begin
             #(T_DOH_NS) drive_value = 36'hBAD_BAD_BAD;
+            output_changed = $realtime;
             #(T_CHZ_NS - T_DOH_NS) drive_on = 1'b0;
+            output_changed = $realtime;
           end
         join_none
       end

@@ -9,7 +9,10 @@ module tb_sram_ctrl;
   `include "tb_report.svh"
 
   parameter real PERIOD_NS      = 11.111;   // 90 MHz
-  parameter real CLOCK_PHASE_NS = 3.0;      // sram_clk_shifted after backend_clk
+  parameter real CLOCK_PHASE_NS = 9.03;     // sram_clk_shifted after backend_clk
+  parameter real CLOCK_OUT_DELAY_NS = 3.5;
+  parameter real OUTPUT_SKEW_NS     = 0.0;
+  parameter real IN_DELAY_NS        = 0.75;
   parameter int  TRANSFERS      = 20000;
 
   logic clk = 1'b0, clk_shifted = 1'b0, rst = 1'b1;
@@ -37,7 +40,11 @@ module tb_sram_ctrl;
     .sram_bw_n, .sram_oe_n, .sram_dq_out, .sram_dq_t, .sram_dq_in
   );
 
-  sram_board board (.*);
+  sram_board #(
+    .CLOCK_OUT_DELAY_NS (CLOCK_OUT_DELAY_NS),
+    .OUTPUT_SKEW_NS     (OUTPUT_SKEW_NS),
+    .IN_DELAY_NS        (IN_DELAY_NS)
+  ) board (.backend_clk (clk), .*);
 
   // --------------------------------------------------------------------------
   // Shadow memory and expected read data
@@ -135,6 +142,10 @@ module tb_sram_ctrl;
     check(board.sram.timing_violations == 0,
           $sformatf("%0d SRAM timing violations", board.sram.timing_violations));
     check(board.contentions == 0, $sformatf("%0d bus contentions", board.contentions));
+    check(board.capture_violations == 0,
+          $sformatf("%0d read captures outside the pad window", board.capture_violations));
+    check(board.captures_checked == reads_done,
+          $sformatf("%0d captures timed for %0d reads", board.captures_checked, reads_done));
     $display("%0d writes, %0d reads, %0d stalled cycles", writes_done, reads_done, ready_stalls);
     finish_report();
   end

@@ -1,0 +1,382 @@
+// ============================================================================
+// tb_ct_memory.sv : corner turn through the SRAM model, with resets
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tb_ct_memory;
+
+  `include "tb_report.svh"
+
+  parameter real SAMPLE_PERIOD_NS  = 10.0;
+  parameter real BACKEND_PERIOD_NS = 11.111;
+  parameter real CLOCK_PHASE_NS    = 9.03;
+
+  logic sample_clk = 1'b0, backend_clk = 1'b0, sram_clk_shifted = 1'b0;
+  logic rst_sample = 1'b1, rst_backend = 1'b1;
+
+  always #(SAMPLE_PERIOD_NS / 2.0) sample_clk = ~sample_clk;
+  initial begin
+    #1.3;
+    fork
+      forever #(BACKEND_PERIOD_NS / 2.0) backend_clk = ~backend_clk;
+      begin
+        #(CLOCK_PHASE_NS);
+        forever #(BACKEND_PERIOD_NS / 2.0) sram_clk_shifted = ~sram_clk_shifted;
+      end
+    join
+  end
+
+  logic        rc_valid = 1'b0;
+  logic [37:0] rc_word  = '0;
+  logic        ct_valid, ct_ready = 1'b1;
+  logic [1:0]  ct_kind, ct_stream;
+  logic [10:0] ct_gate;
+  logic [5:0]  ct_pulse;
+  logic [35:0] ct_data;
+  logic        dwell_valid;
+  logic [15:0] dwell_number, dwell_azimuth, dwell_elevation;
+  logic [10:0] dwell_gate_count_m1;
+  logic [5:0]  dwell_length_m1;
+  logic [7:0]  dwell_flags;
+  logic        ts_valid, ts_pulse_end;
+  logic [35:0] ts_word;
+  logic [1:0]  ts_stream;
+  logic [10:0] ts_gate;
+  logic [5:0]  ts_pulse;
+  logic [15:0] ts_dwell;
+  logic [15:0] status_overflow_pulses, status_partial_pulses, status_overruns;
+  logic [15:0] status_dwells_written, status_dwells_read;
+  logic        sram_clk, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n;
+  logic [19:0] sram_address;
+  logic [3:0]  sram_bw_n;
+  logic [35:0] sram_dq_out, sram_dq_t, sram_dq_in;
+
+  ct_memory dut (.*);
+  sram_board board (.*);
+
+  // ==========================================================================
+  // Dwell table
+  // ==========================================================================
+
+  // Every dwell sent gets an identifier, carried in the azimuth field of its
+  // headers, so the checker can tell dwells apart across resets.
+  typedef struct {
+    int  gates;
+    int  pulses;
+    int  decimation;
+    int  number;
+    bit  complete;
+    bit  disturbed;
+    int  received;
+    bit  sending;
+  } dwell_t;
+
+  dwell_t dwells [int];
+  int     next_id = 1;
+
+  function automatic logic [35:0] mix(input int id, input int a, input int b, input int c);
+    logic [63:0] h;
+    h = 64'(id) * 64'h9E37_79B9_7F4A_7C15 ^ 64'(a) * 64'hC2B2_AE3D_27D4_EB4F ^
+        64'(b) * 64'h1656_67B1_9E37_79F9 ^ 64'(c) * 64'h27D4_EB2F_1656_67C5;
+    h = h ^ (h >> 29);
+    h = h * 64'hBF58_476D_1CE4_E5B9;
+    return h[63:28];
+  endfunction
+
+  function automatic logic [35:0] header_word(input int id, input int pulse, input int word);
+    dwell_t d = dwells[id];
+    case (word)
+      0: return {16'(d.number), 6'(pulse), 6'(d.pulses - 1), 5'(d.decimation), 3'b000};
+      1: return {11'(d.gates - 1), 20'(4 * d.decimation * d.gates + 400),
+                 5'(mix(id, pulse, 1, 0))};
+      2: return {mix(id, pulse, 2, 0)[35:4], 4'b0000};
+      default: return {16'(id), mix(id, pulse, 3, 0)[19:4], 4'b0000};
+    endcase
+  endfunction
+
+  function automatic logic [35:0] sample_word(input int id, input int gate, input int stream, input int pulse);
+    return mix(id, gate, stream, pulse + 100);
+  endfunction
+
+  // Streams leave recoherence as H1, V1, H2, V2 (stream numbers 0, 1, 2, 3)
+  // and the corner turn hands them on as H1, H2, V1, V2.
+  localparam int READ_ORDER [4] = '{0, 2, 1, 3};
+
+  // ==========================================================================
+  // Sample-domain source
+  // ==========================================================================
+
+  bit sample_reset_request = 1'b0;
+  int sample_reset_cycles  = 0;
+  bit in_flight_cut;
+
+  function automatic void mark_active_disturbed();
+    foreach (dwells[id])
+      if (dwells[id].sending || (dwells[id].complete && dwells[id].received == 0))
+        dwells[id].disturbed = 1'b1;
+  endfunction
+
+  task automatic put_word(input bit first, input bit header, input logic [35:0] data);
+    rc_valid <= 1'b1;
+    rc_word  <= {first, header, data};
+    @(posedge sample_clk);
+    rc_valid <= 1'b0;
+  endtask
+
+  // One dwell at the front end's timing: header words on four consecutive
+  // cycles, each gate's four words together every 4*D cycles.
+  task automatic send_dwell(input int gates, input int pulses, input int decimation,
+                            input int number, output int id, input int cut_pulse = -1,
+                            input int cut_gate = 0);
+    id = next_id++;
+    dwells[id] = '{gates: gates, pulses: pulses, decimation: decimation, number: number,
+                   complete: 0, disturbed: 0, received: 0, sending: 1};
+    for (int p = 0; p < pulses; p++) begin
+      for (int w = 0; w < 4; w++)
+        put_word(w == 0, 1'b1, header_word(id, p, w));
+      for (int g = 0; g < gates; g++) begin
+        repeat (4 * decimation - 4) @(posedge sample_clk);
+        if (p == cut_pulse && g == cut_gate) begin
+          // A sample reset cuts the pulse here, as the front end does
+          dwells[id].sending = 1'b0;
+          mark_active_disturbed();
+          dwells[id].disturbed = 1'b1;
+          rst_sample <= 1'b1;
+          repeat (20) @(posedge sample_clk);
+          rst_sample <= 1'b0;
+          repeat (5) @(posedge sample_clk);
+          return;
+        end
+        for (int s = 0; s < 4; s++)
+          put_word(1'b0, 1'b0, sample_word(id, g, s, p));
+      end
+      repeat (300) @(posedge sample_clk);
+    end
+    dwells[id].sending  = 1'b0;
+    dwells[id].complete = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Back-end checker
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [10:0] gate;
+    logic [1:0]  stream;
+    logic [5:0]  pulse;
+    logic [35:0] data;
+  } transfer_t;
+
+  transfer_t collected [$];
+  int        dwells_checked = 0, dwells_invalid = 0;
+  int        stall_percent  = 0;
+
+  function automatic string describe(input transfer_t t);
+    return $sformatf("kind %0d gate %0d stream %0d pulse %0d data 0x%09h",
+                     t.kind, t.gate, t.stream, t.pulse, t.data);
+  endfunction
+
+  // Compare one dwell as read out with what was sent
+  bit corrupt_expected = $test$plusargs("corrupt_expected");
+
+  function automatic void check_dwell(input bit invalid);
+    int id, index, mismatches;
+    transfer_t want, got;
+    dwell_t d;
+    string first_error;
+    if (collected.size() < 5 || collected[0].kind != 2'd0) begin
+      check(1'b0, $sformatf("dwell of %0d transfers does not start with headers", collected.size()));
+      return;
+    end
+    id = collected[3].data[35:20];
+    if (!dwells.exists(id)) begin
+      check(1'b0, $sformatf("dwell with unknown identifier %0d", id));
+      return;
+    end
+    d = dwells[id];
+    dwells[id].received++;
+    if (invalid) begin
+      dwells_invalid++;
+      check(d.disturbed || !d.complete,
+            $sformatf("dwell %0d (number %0d) marked invalid without a fault", id, d.number));
+      return;
+    end
+    check(d.complete, $sformatf("dwell %0d marked valid but was cut", id));
+    check(dwells[id].received == 1, $sformatf("dwell %0d handed on %0d times", id, dwells[id].received));
+
+    index = 0;
+    mismatches = 0;
+    for (int p = 0; p < d.pulses; p++)
+      for (int w = 0; w < 4; w++) begin
+        want = '{kind: 2'd0, gate: 11'd0, stream: 2'(w), pulse: 6'(p), data: header_word(id, p, w)};
+        got  = index < collected.size() ? collected[index] : '0;
+        if (got.kind != want.kind || got.stream != want.stream || got.pulse != want.pulse ||
+            got.data != want.data) begin
+          if (mismatches == 0)
+            first_error = $sformatf("transfer %0d: %s, want %s", index, describe(got), describe(want));
+          mismatches++;
+        end
+        index++;
+      end
+    for (int g = 0; g < d.gates; g++)
+      for (int k = 0; k < 4; k++)
+        for (int p = 0; p < d.pulses; p++) begin
+          int s = READ_ORDER[k];
+          want = '{kind: 2'd1, gate: 11'(g), stream: 2'(s), pulse: 6'(p),
+                   data: sample_word(id, g, s, p)};
+          if (corrupt_expected && g == 3 && s == 2 && p == 5) want.data[17] = ~want.data[17];
+          got  = index < collected.size() ? collected[index] : '0;
+          if (got != want) begin
+            if (mismatches == 0)
+              first_error = $sformatf("transfer %0d: %s, want %s", index, describe(got), describe(want));
+            mismatches++;
+          end
+          index++;
+        end
+    check(collected.size() == index + 1,
+          $sformatf("dwell %0d: %0d transfers, want %0d", id, collected.size(), index + 1));
+    check(mismatches == 0, $sformatf("dwell %0d (%0d gates, %0d pulses): %0d mismatches, first at %s",
+                                     id, d.gates, d.pulses, mismatches, first_error));
+    dwells_checked++;
+  endfunction
+
+  always @(posedge backend_clk) begin
+    if (rst_backend) begin
+      collected.delete();
+    end else if (ct_valid && ct_ready) begin
+      collected.push_back('{kind: ct_kind, gate: ct_gate, stream: ct_stream, pulse: ct_pulse,
+                            data: ct_data});
+      if (ct_kind == 2'd2) begin
+        check_dwell(ct_data[0]);
+        collected.delete();
+      end
+    end
+    ct_ready <= ($urandom % 100) >= stall_percent;
+  end
+
+  // Dwell descriptors must name a dwell that was sent
+  always @(posedge backend_clk) begin
+    if (!rst_backend && dwell_valid) begin
+      automatic int id = dwell_azimuth;
+      check(dwells.exists(id) && dwells[id].number == dwell_number &&
+            dwells[id].gates - 1 == dwell_gate_count_m1 && dwells[id].pulses - 1 == dwell_length_m1,
+            $sformatf("dwell descriptor number %0d azimuth %0d gates-1 %0d length-1 %0d",
+                      dwell_number, dwell_azimuth, dwell_gate_count_m1, dwell_length_m1));
+    end
+  end
+
+  // ==========================================================================
+  // Scenarios
+  // ==========================================================================
+
+  int gates_full, pulses_full;
+  bit full_size;
+  int id_a, id_b, id_c, id_d, id_e;
+  int number = 0;
+
+  task automatic backend_reset_after(input int cycles);
+    fork
+      begin
+        repeat (cycles) @(posedge sample_clk);
+        mark_active_disturbed();
+        @(posedge backend_clk);
+        rst_backend <= 1'b1;
+        repeat (30) @(posedge backend_clk);
+        rst_backend <= 1'b0;
+        // Words that cross just after the release belong to a cut dwell
+        repeat (5) @(posedge backend_clk);
+        mark_active_disturbed();
+      end
+    join_none
+  endtask
+
+  task automatic drain(input int cycles);
+    repeat (cycles) @(posedge backend_clk);
+  endtask
+
+  function automatic void expect_received(input int id, input string label);
+    check(dwells[id].received == 1 || dwells[id].disturbed,
+          $sformatf("%s: dwell %0d received %0d times", label, id, dwells[id].received));
+  endfunction
+
+  initial begin
+    full_size = $test$plusargs("full");
+    repeat (10) @(posedge sample_clk);
+    rst_sample <= 1'b0;
+    @(posedge backend_clk);
+    rst_backend <= 1'b0;
+    repeat (50) @(posedge sample_clk);
+
+    if (full_size) begin
+      // Two consecutive full dwells, then a third to hand the second over
+      send_dwell(2048, 64, 10, number++, id_a);
+      send_dwell(2048, 64, 10, number++, id_b);
+      send_dwell(16, 16, 10, number++, id_c);
+      drain(20000);
+      expect_received(id_a, "full dwell 1");
+      expect_received(id_b, "full dwell 2");
+      check(!dwells[id_a].disturbed && !dwells[id_b].disturbed, "full dwells disturbed");
+    end else begin
+      // Settings change at each boundary: gate count, length and D
+      send_dwell(16, 16, 10, number++, id_a);
+      send_dwell(24, 20, 10, number++, id_b);
+      send_dwell(12, 16, 31, number++, id_c);
+      stall_percent = 30;
+      send_dwell(40, 24, 10, number++, id_d);
+      stall_percent = 0;
+      send_dwell(16, 16, 10, number++, id_e);
+      drain(20000);
+      expect_received(id_a, "settings dwell 1");
+      expect_received(id_b, "settings dwell 2");
+      expect_received(id_c, "settings dwell 3");
+      expect_received(id_d, "settings dwell 4 with stalls");
+      check(dwells[id_a].received + dwells[id_b].received + dwells[id_c].received +
+            dwells[id_d].received == 4, "settings dwells lost");
+
+      // Sample reset in mid-pulse: the cut dwell is dropped or invalid and
+      // the next dwell, numbered from zero again, is exact.
+      send_dwell(16, 16, 10, number++, id_a, 7, 5);
+      number = 0;
+      send_dwell(16, 16, 10, number++, id_b);
+      send_dwell(16, 16, 10, number++, id_c);
+      drain(20000);
+      expect_received(id_b, "first dwell after sample reset");
+      check(!dwells[id_b].disturbed && dwells[id_b].received == 1,
+            "first dwell after sample reset not exact");
+
+      // Back-end reset in mid-pulse
+      backend_reset_after(16 * 40 * 8 + 5 * 40 + 17);
+      send_dwell(16, 16, 10, number++, id_a);
+      send_dwell(16, 16, 10, number++, id_b);
+      send_dwell(16, 16, 10, number++, id_c);
+      send_dwell(16, 16, 10, number++, id_d);
+      drain(20000);
+      check(dwells[id_a].disturbed, "back-end reset missed dwell a");
+      check(dwells[id_c].received == 1 && !dwells[id_c].disturbed,
+            "second dwell after back-end reset not exact");
+
+      // Reader stalled past a dwell: overrun marks the dwell invalid
+      stall_percent = 100;
+      send_dwell(16, 16, 10, number++, id_a);
+      send_dwell(16, 16, 10, number++, id_b);
+      send_dwell(16, 16, 10, number++, id_c);
+      send_dwell(16, 16, 10, number++, id_d);
+      stall_percent = 0;
+      send_dwell(16, 16, 10, number++, id_e);
+      drain(20000);
+      check(status_overruns != 0, "no overrun counted while the reader was stalled");
+      check(dwells[id_e].received <= 1, "dwell after overrun repeated");
+    end
+
+    check(board.sram.timing_violations == 0,
+          $sformatf("%0d SRAM timing violations", board.sram.timing_violations));
+    check(board.contentions == 0, $sformatf("%0d SRAM bus contentions", board.contentions));
+    check(board.capture_violations == 0,
+          $sformatf("%0d SRAM read captures outside the pad window", board.capture_violations));
+    $display("%0d dwells checked bit for bit, %0d marked invalid", dwells_checked, dwells_invalid);
+    finish_report();
+  end
+
+endmodule
