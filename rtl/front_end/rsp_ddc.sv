@@ -25,6 +25,7 @@ module rsp_ddc
   input  logic               bank,
 
   input  logic               coef_write,
+  input  logic               coef_bank,
   input  logic               coef_filter,
   input  logic [7:0]         coef_address,
   input  logic signed [17:0] coef_data,
@@ -50,7 +51,7 @@ module rsp_ddc
   logic [4:0]         decimation_r;
   logic [7:0]         half_taps_r;
   logic [10:0]        gate_count_m1_r;
-  logic               lp_write, mf_write;
+  logic               lp_write, mf_write, write_bank;
   logic [7:0]         coef_address_r;
   logic signed [17:0] coef_data_r;
 
@@ -64,8 +65,9 @@ module rsp_ddc
     half_taps_r     <= half_taps;
     gate_count_m1_r <= gate_count_m1;
     bank_r          <= bank;
-    lp_write        <= coef_write & ~coef_filter & ~rst;
-    mf_write        <= coef_write &  coef_filter & ~rst;
+    lp_write        <= coef_write & ~coef_filter;
+    mf_write        <= coef_write &  coef_filter;
+    write_bank      <= coef_bank;
     coef_address_r  <= coef_address;
     coef_data_r     <= coef_data;
   end
@@ -164,7 +166,7 @@ module rsp_ddc
     .align_phase  (align_phase),
     .bank         (bank_r),
     .coef_write   (lp_write),
-    .coef_bank    (~bank_r),
+    .coef_bank    (write_bank),
     .coef_address (coef_address_r[4:0]),
     .coef_data    (coef_data_r),
     .lp_valid     (lp_valid_f),
@@ -196,7 +198,7 @@ module rsp_ddc
     .gate_count_m1 (gate_count_m1_r),
     .bank          (bank_r),
     .coef_write    (mf_write),
-    .coef_bank     (~bank_r),
+    .coef_bank     (write_bank),
     .coef_address  (coef_address_r),
     .coef_data     (coef_data_r),
     .gate_valid    (gate_valid),

@@ -13,7 +13,7 @@ package rsp_fe_pkg;
   localparam int MIX_LATENCY   = 12;
 
   // Delay line of the gates: first H1 word at R + 4*D*(g + 1) + GATE_DELAY
-  localparam int GATE_DELAY    = 9600;
+  localparam int GATE_DELAY    = 9601;
 
   // ==========================================================================
   // Saturation to the symmetric range

@@ -87,3 +87,35 @@ def matched(u_i, u_q, end, coef):
     acc_i = sum(coef[k] * (u_i[end - k] + u_i[end - n + 1 + k]) for k in range(len(coef)))
     acc_q = sum(coef[k] * (u_q[end - k] + u_q[end - n + 1 + k]) for k in range(len(coef)))
     return sat(rshift(acc_i, 17), 18), sat(rshift(acc_q, 17), 18)
+
+
+# ============================================================================
+# CORDIC arctangent
+# ============================================================================
+
+ATAN = [round(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << 24)) for i in range(18)]
+
+
+def cordic(x, y):
+    v = abs(x) | abs(y)
+    if v == 0:
+        return 0
+    s = v.bit_length() - 1 - 21
+    if s > 0:
+        x, y = rshift(x, s), rshift(y, s)
+    else:
+        x, y = x << -s, y << -s
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, 1 << 23
+
+    def sh(value, i):
+        return value if i == 0 else rshift(value, i)
+
+    for i in range(18):
+        if y >= 0:
+            x, y, z = x + sh(y, i), y - sh(x, i), z + ATAN[i]
+        else:
+            x, y, z = x - sh(y, i), y + sh(x, i), z - ATAN[i]
+        z &= (1 << 24) - 1
+    return ((z + (1 << 7)) >> 8) & 0xFFFF

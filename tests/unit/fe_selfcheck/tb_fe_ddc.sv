@@ -16,7 +16,10 @@ module tb_fe_ddc;
   logic [10:0]        gate_count_m1;
   logic signed [17:0] coef_data;
 
+  logic               coef_bank;
   logic [31:0]        phase;
+
+  assign coef_bank = ~bank;
   logic               lp_valid, gate_valid;
   logic signed [17:0] lp_i, lp_q, gate_i, gate_q;
   logic [10:0]        gate_index;

@@ -1,0 +1,180 @@
+// ============================================================================
+// rsp_cordic.sv : iterative vectoring CORDIC, 16-bit arctangent
+// ============================================================================
+
+module rsp_cordic #(
+  parameter string ATAN_FILE = "rtl/tables/fe_cordic_atan.hex"
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               start,
+  input  logic signed [47:0] x_in,
+  input  logic signed [47:0] y_in,
+  output logic               done,
+  output logic [15:0]        phase
+);
+
+  localparam int ITERATIONS = 18;
+
+  (* ram_style = "logic" *) logic [23:0] atan_table [0:ITERATIONS-1];
+
+  initial $readmemh(ATAN_FILE, atan_table);
+
+  typedef enum logic [3:0] {
+    IDLE, MAGNITUDE, TOP_BIT, SHIFT_COARSE, SHIFT_FINE, ROUND, FOLD, ITERATE, FINISH
+  } state_t;
+
+  state_t state;
+
+  // ==========================================================================
+  // Normalization
+  // ==========================================================================
+
+  logic signed [47:0] x_hold, y_hold;
+  logic [46:0]        x_magnitude, y_magnitude;
+  logic [5:0]         top_bit;
+  logic               is_zero;
+
+  function automatic logic [5:0] top_index(input logic [46:0] value);
+    logic [5:0] index = '0;
+    for (int b = 0; b < 47; b++) if (value[b]) index = 6'(b);
+    return index;
+  endfunction
+
+  // t = (v << 22) >> b keeps 25 bits, then x0 = (t + 1) >> 1
+  logic signed [69:0] x_wide, y_wide;
+  logic signed [69:0] x_coarse, y_coarse;
+  logic signed [24:0] x_fine, y_fine;
+  logic signed [69:0] x_fine_full, y_fine_full;
+
+  assign x_wide      = {x_hold, 22'd0};
+  assign y_wide      = {y_hold, 22'd0};
+  assign x_fine_full = x_coarse >>> top_bit[2:0];
+  assign y_fine_full = y_coarse >>> top_bit[2:0];
+
+  // ==========================================================================
+  // Iterations
+  // ==========================================================================
+
+  logic signed [25:0] x, y;
+  logic [23:0]        z;
+  logic [4:0]         step;
+  logic [1:0]         sub_step;
+  logic signed [26:0] x_pre, y_pre;
+  logic signed [25:0] x_shift, y_shift;
+  logic signed [26:0] x_ext, y_ext;
+  logic signed [26:0] x_next_pre, y_next_pre;
+
+  assign x_ext = {x, 1'b0};
+  assign y_ext = {y, 1'b0};
+
+  always_comb begin
+    x_next_pre = x_ext >>> step;
+    y_next_pre = y_ext >>> step;
+  end
+
+  logic signed [25:0] x_round, y_round;
+  logic [23:0]        z_round;
+
+  assign x_round = 26'((x_pre + 27'sd1) >>> 1);
+  assign y_round = 26'((y_pre + 27'sd1) >>> 1);
+  assign z_round = z + 24'd128;
+
+  always_ff @(posedge clk) begin
+    done <= 1'b0;
+    if (rst) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: if (start) begin
+          x_hold <= x_in;
+          y_hold <= y_in;
+          state  <= MAGNITUDE;
+        end
+
+        MAGNITUDE: begin
+          x_magnitude <= 47'(x_hold[47] ? -x_hold : x_hold);
+          y_magnitude <= 47'(y_hold[47] ? -y_hold : y_hold);
+          state       <= TOP_BIT;
+        end
+
+        TOP_BIT: begin
+          top_bit <= top_index(x_magnitude | y_magnitude);
+          is_zero <= (x_magnitude | y_magnitude) == '0;
+          state   <= SHIFT_COARSE;
+        end
+
+        SHIFT_COARSE: begin
+          x_coarse <= x_wide >>> {top_bit[5:3], 3'd0};
+          y_coarse <= y_wide >>> {top_bit[5:3], 3'd0};
+          state    <= SHIFT_FINE;
+        end
+
+        SHIFT_FINE: begin
+          x_fine <= 25'(x_fine_full);
+          y_fine <= 25'(y_fine_full);
+          state  <= ROUND;
+        end
+
+        ROUND: begin
+          x     <= 26'((x_fine + 25'sd1) >>> 1);
+          y     <= 26'((y_fine + 25'sd1) >>> 1);
+          state <= FOLD;
+        end
+
+        // Left half-plane turns by half a turn first
+        FOLD: begin
+          if (x < 0) begin
+            x <= -x;
+            y <= -y;
+            z <= 24'h800000;
+          end else begin
+            z <= '0;
+          end
+          step     <= '0;
+          sub_step <= '0;
+          state    <= is_zero ? FINISH : ITERATE;
+        end
+
+        // Three cycles per iteration: shift, round, update
+        ITERATE: begin
+          case (sub_step)
+            2'd0: begin
+              x_pre    <= x_next_pre;
+              y_pre    <= y_next_pre;
+              sub_step <= 2'd1;
+            end
+            2'd1: begin
+              x_shift  <= x_round;
+              y_shift  <= y_round;
+              sub_step <= 2'd2;
+            end
+            default: begin
+              if (!y[25]) begin
+                x <= x + y_shift;
+                y <= y - x_shift;
+                z <= z + atan_table[step];
+              end else begin
+                x <= x - y_shift;
+                y <= y + x_shift;
+                z <= z - atan_table[step];
+              end
+              sub_step <= 2'd0;
+              step     <= step + 5'd1;
+              if (step == 5'(ITERATIONS - 1)) state <= FINISH;
+            end
+          endcase
+        end
+
+        FINISH: begin
+          phase <= is_zero ? 16'd0 : z_round[23:8];
+          done  <= 1'b1;
+          state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

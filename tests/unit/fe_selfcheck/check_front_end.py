@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_front_end.py : whole front end against a model case, stimulus replay
+# ============================================================================
+
+import argparse
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+FRONT_END = ["rsp_fe_pkg.sv", "rsp_sincos.sv", "rsp_nco.sv", "rsp_mixer.sv", "rsp_lowpass.sv",
+             "rsp_matched_filter.sv", "rsp_ddc.sv", "rsp_cordic.sv", "rsp_burst_analyzer.sv",
+             "rsp_afc.sv", "rsp_recoherence.sv", "rsp_front_end.sv"]
+TABLES = ROOT / "rtl" / "tables"
+SETTINGS_FIELDS = [("prt", 20), ("gate_count_m1", 11), ("decimation", 5), ("dwell_length_m1", 6),
+                   ("range_zero", 16), ("burst_start", 12), ("burst_length", 8), ("burst_threshold", 16),
+                   ("nco_increment", 32), ("afc_enable", 1), ("afc_shift", 4), ("mf_bank", 1),
+                   ("mf_half_taps", 8)]
+
+
+def read_hex(path):
+    values = []
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("//"):
+            values.append(int(line, 16))
+    return values
+
+
+def unpack_settings(word):
+    fields = {}
+    for name, width in reversed(SETTINGS_FIELDS):
+        fields[name] = word & ((1 << width) - 1)
+        word >>= width
+    return fields
+
+
+def build_stimulus(case, faults):
+    adc = [read_hex(case / f"adc_{name}.hex") for name in "hvb"]
+    control = read_hex(case / "control.hex")
+    settings = read_hex(case / "settings.hex")
+    pedestal = read_hex(case / "pedestal.hex")
+    lines = []
+
+    def line(rst=0, h=0, v=0, b=0, good=7, trig=0, ds=0, sett=0, az=0, el=0, cw=0, cf=0, ca=0, cd=0):
+        lines.append(f"{rst:x} {h & 0x3FFF:x} {v & 0x3FFF:x} {b & 0x3FFF:x} {good:x} {trig:x} {ds:x} "
+                     f"{sett:035x} {az:x} {el:x} {cw:x} {cf:x} {ca:x} {cd & 0x3FFFF:x}")
+
+    # Reset, coefficient set into both banks, then the reset that starts the case
+    for _ in range(80):
+        line(rst=1)
+    first = unpack_settings(settings[0])
+    taps = read_hex(TABLES / f"fe_mf_d{first['decimation']}.hex")[:first["mf_half_taps"]]
+    for address, value in enumerate(taps):
+        line(cw=1, cf=1, ca=address, cd=value)
+        line()
+    for _ in range(4):
+        line(rst=1)
+
+    dwell, pulse = -1, -1
+    current = 0
+    for t in range(len(control)):
+        trig = control[t] & 1
+        ds = control[t] >> 1 & 1
+        if ds:
+            dwell += 1
+            current = settings[dwell]
+        az = el = 0
+        if trig:
+            pulse += 1
+            az, el = pedestal[pulse] >> 16, pedestal[pulse] & 0xFFFF
+        good = 0 if t in faults else 7
+        line(h=adc[0][t], v=adc[1][t], b=adc[2][t], good=good, trig=trig, ds=ds, sett=current, az=az, el=el)
+    for _ in range(200):
+        line(sett=current)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case", nargs="?", default="d10_afc")
+    parser.add_argument("--plant", default="", help="sed expression applied to a copy of the RTL")
+    args = parser.parse_args()
+    case = ROOT / "tests" / "cases" / "fe" / args.case
+    work = ROOT / "build" / "rtl-fe" / f"fe_{args.case}"
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "stimulus.txt").write_text(build_stimulus(case, set()))
+
+    sources = [ROOT / "rtl" / "front_end" / name for name in FRONT_END]
+    if args.plant:
+        planted = work / "planted"
+        planted.mkdir(exist_ok=True)
+        copies = []
+        for source in sources:
+            copy = planted / source.name
+            copy.write_text(source.read_text())
+            copies.append(copy)
+        subprocess.run(["sed", "-i", args.plant] + [str(c) for c in copies], check=True)
+        sources = copies
+    defines = [f"+define+SINE_FILE=\"{TABLES / 'fe_qsin.hex'}\"",
+               f"+define+LOWPASS_FILE=\"{TABLES / 'fe_lowpass.hex'}\"",
+               f"+define+ATAN_FILE=\"{TABLES / 'fe_cordic_atan.hex'}\"",
+               f"+define+STIMULUS=\"{work / 'stimulus.txt'}\"", f"+define+RESPONSE=\"{work / 'response.txt'}\""]
+    here = Path(__file__).parent
+    subprocess.run(["verilator", "--binary", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--assert",
+                    "--top-module", "tb_fe_front_end", "-Mdir", str(work / "obj"), "-O2"] + defines
+                   + [str(ROOT / "rtl" / "common" / "rsp_pkg.sv")] + [str(s) for s in sources]
+                   + [str(here / "tb_fe_front_end.sv")], check=True, stdout=subprocess.DEVNULL)
+    run = subprocess.run([str(work / "obj" / "Vtb_fe_front_end")], capture_output=True, text=True)
+    if run.returncode != 0 or "Error" in run.stdout + run.stderr:
+        print((run.stdout + run.stderr)[-2000:])
+        return 1
+
+    got = []
+    for text in (work / "response.txt").read_text().splitlines():
+        kind, *fields = text.split()
+        if kind == "W":
+            got.append((int(fields[0]), int(fields[1], 16)))
+    want = read_hex(case / "rc_words.hex")
+    errors = 0
+    for index, (expected, (cycle, word)) in enumerate(zip(want, got)):
+        if word != expected:
+            errors += 1
+            if errors <= 10:
+                print(f"word {index} at cycle {cycle}: {word:010x}, expected {expected:010x}")
+    if len(got) != len(want):
+        errors += 1
+        print(f"{len(got)} words, expected {len(want)}")
+    print(f"case {args.case}: {min(len(got), len(want))} words compared, errors {errors}")
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
