@@ -134,20 +134,11 @@ module tb_front_end;
     rst_sample <= 1'b1;
   endtask
 
-  initial begin
-    load_case();
-    plan_word_times();
-    check(word_cycle.size() == words.size(),
-          $sformatf("%0d words planned from the triggers, %0d in the file", word_cycle.size(), words.size()));
+  longint reset_at;
+  int     words_before_reset = 0, words_in_reset = 0;
 
-    // Bank 1 case: every dwell runs on coefficients written by the port
-    load_bank_one = $test$plusargs("bank_one");
-    if (load_bank_one) begin
-      preload_bank_one();
-      foreach (settings_list[k]) settings_list[k][8] = 1'b1;
-    end
-
-    while (cycle < longint'(adc_h.size()) + 200) begin
+  task automatic run_cycles(input longint last);
+    while (cycle < last) begin
       @(posedge sample_clk);
       compare_outputs();
       cycle++;
@@ -171,6 +162,53 @@ module tb_front_end;
         dwell_start   <= 1'b0;
       end
     end
+  endtask
+
+  initial begin
+    load_case();
+    plan_word_times();
+    check(word_cycle.size() == words.size(),
+          $sformatf("%0d words planned from the triggers, %0d in the file", word_cycle.size(), words.size()));
+
+    // Bank 1 case: every dwell runs on coefficients written by the port
+    load_bank_one = $test$plusargs("bank_one");
+    if (load_bank_one) begin
+      preload_bank_one();
+      foreach (settings_list[k]) settings_list[k][8] = 1'b1;
+    end
+
+    // Optional reset of the sample domain in mid-pulse: the words before it
+    // must be a prefix of the case, none may leave during it, and the case
+    // then runs again in full from the end of the reset.
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = -1;
+    if (reset_at >= 0) begin
+      run_cycles(reset_at);
+      check(words_seen > 0 && words_seen < words.size(),
+            $sformatf("reset at cycle %0d falls outside the word stream (%0d words out)", reset_at, words_seen));
+      $display("reset at cycle %0d after %0d words", reset_at, words_seen);
+      words_before_reset = words_seen;
+      // The edge of k = 0 ends the last cycle before the reset and that of
+      // k = 1 the first reset cycle, whose output register may still hold a
+      // word. From k = 2 on no word may leave.
+      for (int k = 0; k < 31; k++) begin
+        @(posedge sample_clk);
+        if (k < 2) begin
+          compare_outputs();
+          cycle++;
+        end
+        else if (rc_valid) words_in_reset++;
+        rst_sample    <= 1'b1;
+        pulse_trigger <= 1'b0;
+        dwell_start   <= 1'b0;
+      end
+      check(words_in_reset == 0, $sformatf("%0d words left during the reset", words_in_reset));
+      check(value_errors == 0 && time_errors == 0, "words before the reset differ");
+      cycle = -1;
+      words_seen = 0;
+      settings_index = 0;
+      pulse_index = 0;
+    end
+    run_cycles(longint'(adc_h.size()) + 200);
 
     check(words_seen == words.size(), $sformatf("%0d words left the front end, want %0d",
                                                 words_seen, words.size()));
