@@ -161,3 +161,83 @@ def test_full_scale_through_chain():
         c = np.concatenate([ddc.default_matched(10), ddc.default_matched(10)[::-1]]) / 2**17
         ideal_gate = np.array([np.dot(c, u_i[10 * g:10 * g + 40]) for g in range(400)])
         assert np.abs(gate_i[0] - ideal_gate).max() <= 1
+
+
+# ----------------------------------------------------------------------------
+# Filters against a plain integer reading of the formulas
+# ----------------------------------------------------------------------------
+
+def test_lowpass_matches_formula():
+    rng = np.random.default_rng(8)
+    x_i = rng.integers(-65535, 65536, 600)
+    x_q = rng.integers(-65535, 65536, 600)
+    h = [int(v) for v in ddc.default_lowpass()]
+    ends = np.arange(63, 600, 4)
+    lp_i, lp_q = ddc.lowpass(x_i, x_q, ends)
+    for index, end in enumerate(ends):
+        for values, result in ((x_i, lp_i), (x_q, lp_q)):
+            acc = sum(h[k] * (int(values[end - k]) + int(values[end - 63 + k])) for k in range(32))
+            assert result[index] == max(-131071, min(131071, (acc + 2**16) >> 17))
+
+
+@pytest.mark.parametrize("decimation", [10, 17, 31])
+def test_matched_matches_formula(decimation):
+    rng = np.random.default_rng(decimation)
+    taps = 4 * decimation
+    u = rng.integers(-65535, 65536, (2, decimation * 30 + taps))
+    c = [int(v) for v in ddc.default_matched(decimation)]
+    gate_i, gate_q = ddc.matched(u[0], u[1], decimation, c, 30)
+    for g in range(30):
+        for values, result in ((u[0], gate_i), (u[1], gate_q)):
+            end = decimation * g + taps - 1
+            acc = sum(c[k] * (int(values[end - k]) + int(values[end - taps + 1 + k])) for k in range(taps // 2))
+            assert result[g] == max(-131071, min(131071, (acc + 2**16) >> 17))
+
+
+def test_mixer_matches_formula():
+    rng = np.random.default_rng(9)
+    sample = rng.integers(-8192, 8192, 2000)
+    phase = rng.integers(0, 2**32, 2000)
+    sin, cos = sincos(phase)
+    mix_i, mix_q = ddc.mix(sample, phase)
+    for x, s, c, i, q in zip(sample, sin, cos, mix_i, mix_q):
+        assert i == max(-65535, min(65535, (int(x) * int(c) + 2**13) >> 14))
+        assert q == max(-65535, min(65535, (int(x) * -int(s) + 2**13) >> 14))
+
+
+def test_oscillator_accumulates():
+    increment = np.array([5, 7, 2**32 - 1, 3], dtype=np.int64)
+    assert list(ddc.oscillator(increment, 2**32 - 2)) == [2**32 - 2, 3, 10, 9]
+
+
+# ----------------------------------------------------------------------------
+# Bad input is refused
+# ----------------------------------------------------------------------------
+
+def test_bad_input_refused():
+    with pytest.raises(ValueError):
+        ddc.code_to_sample([0x4000])
+    with pytest.raises(ValueError):
+        ddc.lowpass(np.zeros(100), np.zeros(100), [50], np.zeros(31))
+    with pytest.raises(ValueError):
+        ddc.lowpass(np.zeros(100), np.zeros(100), [100])
+    with pytest.raises(ValueError):
+        ddc.matched(np.zeros((1, 400)), np.zeros((1, 400)), 10, np.ones(81), 2)
+
+
+# ----------------------------------------------------------------------------
+# Tables against their generator
+# ----------------------------------------------------------------------------
+
+def test_tables_match_generator():
+    import importlib.util
+    from pathlib import Path
+    from rsp.cordic import atan_table
+    script = Path(__file__).resolve().parents[2] / "scripts" / "gen_tables.py"
+    spec = importlib.util.spec_from_file_location("gen_tables", script)
+    generator = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(generator)
+    assert list(qsin()) == generator.qsin_table()
+    assert list(atan_table()) == generator.atan_table()
+    for decimation in range(10, 32):
+        assert list(ddc.default_matched(decimation)) == generator.matched_half(decimation)

@@ -78,6 +78,13 @@ def test_window_sums_extremes_fit():
     assert estimate.phase == 57344 and estimate.frequency == 0
 
 
+def test_window_length_refused():
+    with pytest.raises(ValueError):
+        burst.analyze(np.zeros(256), np.zeros(256), 0, 0)
+    with pytest.raises(ValueError):
+        burst.analyze(np.zeros(4), np.zeros(4), 2048, 0)
+
+
 def test_valid_threshold_bits():
     b = np.full(4, 256)                        # P = 4 * 2 * 65536 = 2**19
     assert burst.analyze(b, b, 0, 8).valid

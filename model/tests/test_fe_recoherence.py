@@ -102,7 +102,9 @@ def test_second_trip_breaks_without_correction(monkeypatch):
 
 
 def test_phase_difference_field():
-    result, _ = scenario([settings()])
+    first = settings()
+    result, _ = scenario([first, settings(nco_increment=first.nco_increment + 3)])
+    assert (result.pulses[16].angle1 - result.pulses[16].angle2) & 0xFFFF >= 0x8000
     for record in result.pulses:
         expected = ((record.angle1 - record.angle2) % 2**32 + 2**15) >> 16 & 0xFFFF
         assert record.header["phase_difference"] == expected
@@ -181,7 +183,7 @@ def test_stream_framing_and_header_words():
 
 def test_settings_rules_rejected():
     with pytest.raises(ValueError):
-        settings(range_zero=100)
+        settings(range_zero=170)
     with pytest.raises(ValueError):
         settings(prt=40 * GATES + 200)
     with pytest.raises(ValueError):
