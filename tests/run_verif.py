@@ -15,6 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "verif")
 
 COMMON = ["rtl/common/rsp_pkg.sv"]
+PYTHON = sys.executable
 
 # name, group, top module, sources, run arguments, time limit in seconds
 TESTBENCHES = [
@@ -58,6 +59,11 @@ TESTBENCHES = [
                   "tests/unit/front_end/tb_front_end.sv"]),
     dict(name="front_end_reset", group="unit", top="tb_front_end", build="front_end",
          args=["+case=tests/cases/fe/d10_afc", "+bank_one", "+reset_at=14026"],
+         sources=["rtl/front_end/rsp_fe_pkg.sv", "rtl/front_end/*.sv",
+                  "tests/unit/front_end/tb_front_end.sv"]),
+    dict(name="front_end_banks", group="unit", top="tb_front_end", build="front_end",
+         prepare=[PYTHON, "tests/unit/front_end/gen_bank_case.py", "build/verif/cases/fe_bank"],
+         args=["+case=build/verif/cases/fe_bank", "+preload", "+coef_writes"],
          sources=["rtl/front_end/rsp_fe_pkg.sv", "rtl/front_end/*.sv",
                   "tests/unit/front_end/tb_front_end.sv"]),
     dict(name="fe_arith", group="unit", top="tb_fe_arith",
@@ -114,6 +120,10 @@ def run(bench):
         if not built:
             return False, "not built, Verilator failed", log_path
         log.flush()
+        if "prepare" in bench:
+            prepared = subprocess.run(bench["prepare"], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+            if prepared.returncode != 0:
+                return False, "case generator failed", log_path
         try:
             result = subprocess.run([binary] + bench.get("args", []), cwd=ROOT,
                                     stdout=subprocess.PIPE, stderr=subprocess.STDOUT,

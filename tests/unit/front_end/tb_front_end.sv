@@ -137,12 +137,24 @@ module tb_front_end;
   longint reset_at;
   int     words_before_reset = 0, words_in_reset = 0;
 
+  // Scheduled coefficient writes, {cycle, filter, address, data}
+  vector_t coef_writes[$];
+  int      writes_done = 0;
+
   task automatic run_cycles(input longint last);
     while (cycle < last) begin
       @(posedge sample_clk);
       compare_outputs();
       cycle++;
       rst_sample <= cycle < 0;
+      coef_write <= 1'b0;
+      if (writes_done < coef_writes.size() && coef_writes[writes_done][58:27] == cycle) begin
+        coef_write   <= 1'b1;
+        coef_filter  <= coef_writes[writes_done][26];
+        coef_address <= coef_writes[writes_done][25:18];
+        coef_data    <= coef_writes[writes_done][17:0];
+        writes_done++;
+      end
       if (cycle >= 0 && cycle < adc_h.size()) begin
         adc_h_sample  <= adc_h[cycle][13:0];
         adc_v_sample  <= adc_v[cycle][13:0];
@@ -172,10 +184,9 @@ module tb_front_end;
 
     // Bank 1 case: every dwell runs on coefficients written by the port
     load_bank_one = $test$plusargs("bank_one");
-    if (load_bank_one) begin
-      preload_bank_one();
-      foreach (settings_list[k]) settings_list[k][8] = 1'b1;
-    end
+    if (load_bank_one || $test$plusargs("preload")) preload_bank_one();
+    if (load_bank_one) foreach (settings_list[k]) settings_list[k][8] = 1'b1;
+    if ($test$plusargs("coef_writes")) read_vectors({case_dir, "/coef_writes.hex"}, coef_writes);
 
     // Optional reset of the sample domain in mid-pulse: the words before it
     // must be a prefix of the case, none may leave during it, and the case
@@ -214,6 +225,8 @@ module tb_front_end;
                                                 words_seen, words.size()));
     check(value_errors == 0, $sformatf("%0d words differ from the model", value_errors));
     check(time_errors == 0, $sformatf("%0d words left at the wrong cycle", time_errors));
+    check(writes_done == coef_writes.size(),
+          $sformatf("%0d of %0d coefficient writes made", writes_done, coef_writes.size()));
     check(settings_index == settings_list.size() && pulse_index == pedestal.size(),
           "control file and settings or pedestal files disagree");
     $display("%s%s: %0d words compared", case_dir, load_bank_one ? " on bank 1" : "", words_seen);
