@@ -46,7 +46,7 @@ Two narrowings of the down-converter can overflow although *Word Formats and
 Arithmetic* shows them without a saturation. Both saturate, as the general
 fixed-point rule requires.
 
-* The mixer product of the converter code -8,192 and an oscillator value
+* The mixer product of the converter sample -8,192 and an oscillator value
   of -131,071 rounds to +65,536, one above the 17-bit range. The mixer
   output is therefore ``sat17((x*cos + 2**13) >> 14)`` and
   ``sat17((x*(-sin) + 2**13) >> 14)``.
