@@ -36,7 +36,8 @@ def unpack_settings(word):
     return fields
 
 
-def build_stimulus(case, faults):
+def build_stimulus(case, faults, reset=None):
+    """Stimulus lines and the number of lines before sample 0."""
     adc = [read_hex(case / f"adc_{name}.hex") for name in "hvb"]
     control = read_hex(case / "control.hex")
     settings = read_hex(case / "settings.hex")
@@ -57,6 +58,7 @@ def build_stimulus(case, faults):
         line()
     for _ in range(4):
         line(rst=1)
+    preamble = len(lines)
 
     dwell, pulse = -1, -1
     current = 0
@@ -71,21 +73,87 @@ def build_stimulus(case, faults):
             pulse += 1
             az, el = pedestal[pulse] >> 16, pedestal[pulse] & 0xFFFF
         good = 0 if t in faults else 7
-        line(h=adc[0][t], v=adc[1][t], b=adc[2][t], good=good, trig=trig, ds=ds, sett=current, az=az, el=el)
+        in_reset = int(reset is not None and reset[0] <= t < reset[0] + reset[1])
+        line(rst=in_reset, h=adc[0][t], v=adc[1][t], b=adc[2][t], good=good, trig=trig, ds=ds, sett=current, az=az, el=el)
     for _ in range(200):
         line(sett=current)
-    return "\n".join(lines) + "\n"
+    return "\n".join(lines) + "\n", preamble
+
+
+def model_words(case, faults, reset=None):
+    """Model stream with converter faults, less the words that a cut removes.
+
+    With reset = (start, length) the sample domain is reset in mid-traffic,
+    and the model restarts at the first dwell start after the reset.
+    """
+    sys.path.insert(0, str(ROOT / "model"))
+    from rsp import frontend
+
+    adc = [read_hex(case / f"adc_{name}.hex") for name in "hvb"]
+    control = read_hex(case / "control.hex")
+    pedestal = read_hex(case / "pedestal.hex")
+    if reset is None:
+        return stream(frontend, case, adc, control, pedestal, read_hex(case / "settings.hex"), faults, 0)
+    start, length = reset
+    end = start + length
+    words = [w for w, c in stream(frontend, case, adc, control, pedestal, read_hex(case / "settings.hex"),
+                                  faults, 0, with_cycles=True) if c < start]
+    starts = [t for t, v in enumerate(control) if v == 3]
+    kept = [t for t in starts if t >= end]
+    if not kept:
+        return words
+    dwell = starts.index(kept[0])
+    pulses_before = sum(1 for t, v in enumerate(control) if v & 1 and t < kept[0])
+    words += stream(frontend, case, [a[end:] for a in adc], control[end:], pedestal[pulses_before:],
+                    read_hex(case / "settings.hex")[dwell:], {f - end for f in faults if f >= end}, end)
+    return words
+
+
+def stream(frontend, case, adc, control, pedestal, settings_words, faults, offset, with_cycles=False):
+    dwells = []
+    for word in settings_words:
+        fields = unpack_settings(word)
+        if fields["burst_start"] >= 2048:
+            fields["burst_start"] -= 4096
+        fields["afc_enable"] = bool(fields["afc_enable"])
+        dwells.append(frontend.SampleSettings(**fields))
+    codes = [[(v + 8192) & 0x3FFF if v < 8192 else v - 8192 for v in channel] for channel in adc]
+    length = len(control)
+    good = [[t not in faults for t in range(length)]] * 3
+    first = control.index(3)
+    result = frontend.FrontEnd().run(codes, dwells, first, azimuth=[p >> 16 for p in pedestal],
+                                     elevation=[p & 0xFFFF for p in pedestal], good=good)
+    words = []
+    position = 0
+    for record, settings in zip(result.pulses, [d for d in dwells for _ in range(d.pulses)]):
+        base = record.trigger + settings.range_zero + 4 * settings.decimation + 9601
+        header_time = base - 5
+        count = 4 + 4 * settings.gates
+        cycles = [base - 4 + k for k in range(4)]
+        cycles += [base + 4 * settings.decimation * g + k for g in range(settings.gates) for k in range(4)]
+        cut = min([c for c in faults if c > header_time] + [1 << 40])
+        for word, cycle in zip(result.words[position:position + count], cycles):
+            if cycle <= cut + 1:
+                words.append((int(word), cycle + offset) if with_cycles else int(word))
+        position += count
+    return words
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", nargs="?", default="d10_afc")
+    parser.add_argument("--fault", type=int, action="append", default=[],
+                        help="sample with every converter fault flag set, checked against the model")
+    parser.add_argument("--reset", default="", help="START:LENGTH of a reset in mid-traffic")
     parser.add_argument("--plant", default="", help="sed expression applied to a copy of the RTL")
     args = parser.parse_args()
     case = ROOT / "tests" / "cases" / "fe" / args.case
     work = ROOT / "build" / "rtl-fe" / f"fe_{args.case}"
     work.mkdir(parents=True, exist_ok=True)
-    (work / "stimulus.txt").write_text(build_stimulus(case, set()))
+    faults = set(args.fault)
+    reset = tuple(int(v) for v in args.reset.split(":")) if args.reset else None
+    text, preamble = build_stimulus(case, faults, reset)
+    (work / "stimulus.txt").write_text(text)
 
     sources = [ROOT / "rtl" / "front_end" / name for name in FRONT_END]
     if args.plant:
@@ -112,12 +180,20 @@ def main():
         print((run.stdout + run.stderr)[-2000:])
         return 1
 
+    # A word present in the first reset cycle is dropped by the receiver,
+    # which is reset in the same cycle; no later word may appear in reset.
     got = []
     for text in (work / "response.txt").read_text().splitlines():
         kind, *fields = text.split()
         if kind == "W":
-            got.append((int(fields[0]), int(fields[1], 16)))
-    want = read_hex(case / "rc_words.hex")
+            cycle = int(fields[0]) - preamble
+            if reset and reset[0] <= cycle < reset[0] + reset[1]:
+                if cycle > reset[0]:
+                    print(f"word at cycle {cycle} inside the reset")
+                    return 1
+                continue
+            got.append((cycle, int(fields[1], 16)))
+    want = model_words(case, faults, reset) if faults or reset else read_hex(case / "rc_words.hex")
     errors = 0
     for index, (expected, (cycle, word)) in enumerate(zip(want, got)):
         if word != expected:
@@ -127,6 +203,9 @@ def main():
     if len(got) != len(want):
         errors += 1
         print(f"{len(got)} words, expected {len(want)}")
+    if not got or not want:
+        errors += 1
+        print("no words to compare")
     print(f"case {args.case}: {min(len(got), len(want))} words compared, errors {errors}")
     return 1 if errors else 0
 
