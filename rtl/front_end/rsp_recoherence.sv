@@ -238,14 +238,45 @@ module rsp_recoherence
   );
 
   // ==========================================================================
+  // Flags over the span between header times
+  // ==========================================================================
+
+  // Header word 1 is loaded in the flags cycle, two cycles after the header
+  // time count, and takes the fault input of that same cycle.
+  logic fault_sticky, overrange_sticky, previous_trip1;
+  logic active_same, active_has_previous;
+  logic header_time;
+  logic flags_cycle, after_header;
+  logic trip1_now, trip2_now, overrange_now;
+
+  assign trip1_now     = ~(fault_sticky | fault);
+  assign trip2_now     = trip1_now & previous_trip1 & active_has_previous & active_same;
+  assign overrange_now = overrange_sticky | overrange;
+
+  always_ff @(posedge clk) begin
+    after_header <= header_time & ~rst;
+    flags_cycle  <= after_header & ~rst;
+    if (rst) begin
+      fault_sticky     <= 1'b0;
+      overrange_sticky <= 1'b0;
+      previous_trip1   <= 1'b0;
+    end else if (flags_cycle) begin
+      fault_sticky     <= 1'b0;
+      overrange_sticky <= 1'b0;
+      previous_trip1   <= trip1_now;
+    end else begin
+      fault_sticky     <= fault_sticky | fault;
+      overrange_sticky <= overrange_sticky | overrange;
+    end
+  end
+
+  // ==========================================================================
   // Active pulse, taken from the queue at its launch
   // ==========================================================================
 
   pulse_header_t      active;
-  logic               active_same, active_has_previous;
   logic signed [17:0] active_cos_1, active_sin_1, active_cos_2, active_sin_2;
   logic [1:0]         launch_pipe;
-  logic               header_time;
 
   always_ff @(posedge clk) begin
     launch_pipe <= {launch_pipe[0], launch};
@@ -279,41 +310,11 @@ module rsp_recoherence
   assign header_time = launch_pipe[1] & ~rst;
 
   // ==========================================================================
-  // Flags over the span between header times
-  // ==========================================================================
-
-  // Header word 1 is loaded in the flags cycle, two cycles after the header
-  // time count, and takes the fault input of that same cycle.
-  logic fault_sticky, overrange_sticky, previous_trip1;
-  logic flags_cycle, after_header;
-  logic trip1_now, trip2_now, overrange_now;
-
-  assign trip1_now     = ~(fault_sticky | fault);
-  assign trip2_now     = trip1_now & previous_trip1 & active_has_previous & active_same;
-  assign overrange_now = overrange_sticky | overrange;
-
-  always_ff @(posedge clk) begin
-    after_header <= header_time & ~rst;
-    flags_cycle  <= after_header & ~rst;
-    if (rst) begin
-      fault_sticky     <= 1'b0;
-      overrange_sticky <= 1'b0;
-      previous_trip1   <= 1'b0;
-    end else if (flags_cycle) begin
-      fault_sticky     <= 1'b0;
-      overrange_sticky <= 1'b0;
-      previous_trip1   <= trip1_now;
-    end else begin
-      fault_sticky     <= fault_sticky | fault;
-      overrange_sticky <= overrange_sticky | overrange;
-    end
-  end
-
-  // ==========================================================================
   // Gate schedule, first read two cycles before the header time
   // ==========================================================================
 
   logic        emitting, gate_start;
+  logic [9:0]  word_pipe;
   logic [6:0]  period_count, period_last;
   logic [10:0] gates_left;
   logic [8:0]  read_pointer;
@@ -348,7 +349,6 @@ module rsp_recoherence
   // Rotation, H1 V1 H2 V2 in four cycles
   // ==========================================================================
 
-  logic [9:0]         word_pipe;
   logic [35:0]        h_word, v_word;
   logic signed [17:0] op_i, op_q, op_cos, op_sin;
 
