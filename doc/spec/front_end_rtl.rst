@@ -79,10 +79,11 @@ trigger, so range zero is the same number of cycles after the trigger in
 every pulse and after every reset.
 
 The words of a pulse leave at fixed times, listed in the table below, where
-``R`` is ``range_zero``, ``D`` the decimation and ``L = 9,600`` cycles. The
-delay ``L`` is a delay line common to H and V that covers the latest burst
-window the settings allow, so H and V have identical latency and the burst
-estimate of a pulse is always complete before its header leaves.
+``R`` is ``range_zero``, ``D`` the decimation and ``L = 9,601`` cycles. The
+delay ``L`` belongs to one delay line common to H and V. It covers the
+latest burst window that the 12-bit burst start allows, so H and V have
+identical latency and the burst estimate of a pulse is always complete
+before its header leaves.
 
 ============================ ===================================
 Words                        Cycle of the first word
@@ -92,16 +93,30 @@ gate ``g``, H1, V1, H2, V2   ``R + 4*D*(g + 1) + L``, one per cycle
 ============================ ===================================
 
 The header time of a pulse is the cycle before its header word 0 leaves,
-``R + 4*D + L - 5``. The flags of the header (trip-1 valid, overrange) cover
-the samples on the converter ports from the cycle after the previous
-pulse's header time up to and including this header time. The AFC average
-takes the pulse's frequency at its header time.
+``R + 4*D + L - 5``, which is ``R + 4*D + 9,596``. The header flags
+(trip-1 valid, overrange) cover the samples on the converter ports from the
+cycle after the previous pulse's header time up to and including this
+header time. After a reset the first span starts with the first cycle in
+which ``rst_sample`` is low.
 
 The oscillator phase of sample ``s`` is the accumulator value in its cycle.
 The accumulator is cleared by reset and adds the increment in force once per
 cycle. A new increment, loaded at a dwell start, is first added between the
 trigger cycle and the cycle after it, so sample 0 of the dwell's first pulse
 still carries the phase reached with the previous increment.
+
+The pipeline depths inside the front end are listed in the table below for
+verification from internal signals. They are measured from the port cycle
+of the sample or trigger concerned.
+
+================================================ ================
+Point                                            Cycles
+================================================ ================
+sample at the converter inputs, trigger and load 6
+mixer output of the sample                       18
+low-pass output ``m`` (burst analyzer input)     ``R + 4*m + 36``
+burst estimate complete                          about ``R + 4*(S + B) + 170``
+================================================ ================
 
 4. Settings
 -----------
@@ -110,39 +125,51 @@ The settings snapshot is taken in the cycle where ``dwell_start`` and
 ``pulse_trigger`` are both high and stays in force until the next dwell
 start. A ``pulse_trigger`` before the first dwell start after a reset is
 ignored. The matched-filter bank, the low-pass bank and the oscillator
-increment change in the same cycle.
+increment change with the first pulse of the new dwell.
 
-The settings must keep each pulse inside its own repetition interval and
-inside the delay line. The rules are listed below, with ``N`` the number of
-matched-filter taps, ``G`` the gate count, ``S`` the signed burst start and
-``B`` the burst length.
+The settings must keep each pulse inside its own repetition interval. The
+rules are listed below, with ``N`` the number of matched-filter taps, ``G``
+the gate count, ``S`` the signed burst start and ``B`` the burst length.
 
 * ``R + 4*D*G + 256 <= PRT``, so the last gate is formed before the next
   trigger moves the decimation phase.
-* ``R + 4*D + L + 64 <= PRT``, so the header of a pulse, and with it the
-  AFC average, is complete before the next trigger.
 * ``R + 4*(S + B) + 256 <= PRT`` and ``4*S + R >= 64``, so the burst window
-  lies after the trigger and before the next one.
+  lies after the trigger, and its estimate and the AFC average are complete
+  before the next trigger.
 * ``4*(N - D) + 64 <= R``, so every low-pass output that reaches gate 0 is
   formed after the trigger. Where this rule is broken and the decimation
   phase changed at the trigger (after a reset, or where ``PRT`` or ``R``
   modulo 4 changed), the first gates use low-pass outputs of the previous
   phase and differ from the arithmetic.
+* ``R + 4*D + L <= 32*PRT``, because at most 32 pulses can wait between
+  their trigger and their header time.
+* ``N <= 16*D`` and ``1 <= B``.
 
 5. Coefficient writes
 ---------------------
 
 Both filters keep two coefficient banks. The bank in use is the setting
 ``mf_bank`` in force, and it selects the bank of the low-pass filter and of
-the matched filter together. A write with ``coef_write`` high goes to the
-bank not in use, so a write never disturbs a running filter. After a reset
-the bank in use is 0 until the first dwell start. Both banks are loaded
-from the generated tables at configuration, and a reset leaves their
-contents unchanged.
+the matched filter together. A write goes to the bank not in use, so it
+never disturbs a running filter. Until the first dwell start after a reset
+no bank is in use, and every write is repeated into the second bank in the
+next cycle, so writes in that time must be at least two cycles apart.
 
-A low-pass write at ``coef_address`` ``k`` sets ``h[k]`` and ``h[63-k]``.
-A matched-filter write at ``k`` sets ``c[k]`` and ``c[N-1-k]``. Writes are
-accepted one per cycle in every cycle outside reset.
+A low-pass write at ``coef_address`` ``k`` (0 to 31) sets ``h[k]`` and so
+``h[63-k]``. A matched-filter write at ``k`` (0 to 247) sets ``c[k]`` and
+so ``c[N-1-k]``. A write accepted in a cycle outside reset completes even
+if a reset follows.
+
+The initial contents are listed in the table below. A reset leaves every
+bank unchanged.
+
+================ ===================================================
+Banks            Contents after configuration
+================ ===================================================
+low-pass, both   ``rtl/tables/fe_lowpass.hex``, copied in the first
+                 64 cycles, and writes in those cycles are lost
+matched, both    zero until the host writes the set of its ``D``
+================ ===================================================
 
 6. Reset
 --------
@@ -150,20 +177,45 @@ accepted one per cycle in every cycle outside reset.
 A reset of ``sample_clk`` alone (``rst_sample`` high for at least one
 cycle) has the effects listed below.
 
-* No word leaves while ``rst_sample`` is high, and a pulse whose words were
-  leaving is cut at once. The corner turn drops the partial pulse.
+* No word leaves after the first cycle of the reset, and a pulse whose
+  words were leaving is cut. A word present in the first reset cycle was
+  formed before the reset and is dropped by the receiver, which is reset in
+  the same cycle. The corner turn drops the partial pulse.
 * The oscillator phase and increment, the AFC state, the settings in force,
-  the burst history and the status outputs are cleared. Triggers are ignored
-  until the first dwell start after the reset.
-* The filter delay lines, the delay line of the gates and the coefficient
-  banks are not cleared. The filters keep running through the reset on the
-  samples delivered, mixed with a phase of zero.
+  the dwell and pulse numbers, the burst history, the pulse queue, the gate
+  delay line pointers and the status outputs are cleared. Triggers are
+  ignored until the first dwell start after the reset.
+* The filter delay lines and the coefficient banks are not cleared. The
+  filters keep running through the reset on the samples delivered, mixed
+  with a phase of zero.
 * Coefficient writes are ignored while ``rst_sample`` is high.
 * The first pulse after a reset has trip-2 invalid, because it has no
-  pulse ``n-1``.
+  pulse ``n-1``, and the first dwell after a reset reports no AFC step.
 
 A converter fault (``adc_x_good`` low) or an overrange (a sample at code
 -8,192 or 8,191) in any of the three channels is held until the next header
-time and is reported in that header. A fault on the converter ports in
-cycle ``c`` after a header time cuts the pulse that is leaving, so no word
-of it leaves after cycle ``c + 3``, and ``status_pulse_cut`` is asserted.
+time and is reported in that header. A fault on the converter ports in a
+cycle ``c`` after a header time also cuts the pulse that is leaving, so no
+word of it leaves after cycle ``c + 1``, and ``status_pulse_cut`` is
+asserted. The bit-exact model does not cut pulses, and a check against it
+removes the words after ``c + 1`` from its stream.
+
+7. Resources and Timing Closure
+-------------------------------
+
+The multipliers of the front end are listed in the table below.
+
+==================================== ======= ================================
+Unit                                 MULT18  Use
+==================================== ======= ================================
+down-converter, per channel          24      2 sine correction, 2 mixer,
+                                             16 low-pass, 4 matched filter
+burst analyzer                       2       window power and lag products
+recoherence                          6       2 sine correction, 4 rotation
+front end                            80      three channels and both units
+==================================== ======= ================================
+
+Every product is formed from registered 18-bit operands into a register,
+and every pre-add is registered, so the multipliers of one channel can be
+placed on a DSP row away from its other logic. The out-of-context results
+are kept with the run records.
