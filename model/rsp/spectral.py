@@ -41,7 +41,7 @@ class BackendSettings:
     noise_v: int = 691
     clutter_detect: int = 64         # core to side level, Q4
     clutter_first: int = 128         # Q4
-    csr_blackman: int = 26           # clutter to rest, Q8
+    window_detect: int = 24          # core to side level for Blackman, Q4
     notch_mode: int = 0              # 0 detect, 1 trip 1 always, 2 both always, 3 off
     window_force: int = 0            # 0 auto, 1 rect, 2 hamming, 3 blackman
     clutter_sigma: int = 16          # clutter width in bins, Q4
@@ -50,8 +50,8 @@ class BackendSettings:
     notch_floor: int = 32            # Q4
     band_detect: int = 64            # Q4
     band_floor: int = 64             # Q4
-    band_k: int = 48                 # Q4
-    band_extend: int = 2
+    band_k: int = 56                 # Q4
+    band_extend: int = 4
     band_min: int = 3
     band_max: int = 12
     cg_iterations: int = 4
@@ -106,7 +106,7 @@ REGISTER_FIELDS = {
     "noise_v":           (0, 16, 16, False),
     "clutter_detect":    (1, 0, 8, False),
     "clutter_first":     (1, 8, 8, False),
-    "csr_blackman":      (1, 16, 8, False),
+    "window_detect":     (1, 16, 8, False),
     "notch_mode":        (1, 24, 2, False),
     "window_force":      (1, 26, 2, False),
     "clutter_sigma":     (2, 0, 8, False),
@@ -331,18 +331,18 @@ def notch_mask(half):
 def band_decide(total, notch, settings):
     """Weather band of one trip around its strongest smoothed bin, outside the notch."""
     clean = np.where(notch, 0, total)
-    smooth = clean + np.roll(clean, 1) + np.roll(clean, -1)
+    smooth = clean + np.roll(clean, 1) + np.roll(clean, -1) + np.roll(clean, 2) + np.roll(clean, -2)
     peak = int(np.argmax(smooth))
     offset = ((np.arange(POINTS) - peak + HALF) % POINTS) - HALF
     outside = (np.abs(offset) > settings.band_max) & ~notch
     count = int(outside.sum())
     floor = arith.divide(int(clean[outside].sum()), count, 48) if count else 0
     info = {"peak": peak, "floor": floor, "half_q8": 0, "centre_q8": 0}
-    if int(smooth[peak]) * 16 < settings.band_detect * 3 * floor or smooth[peak] == 0:
+    if int(smooth[peak]) * 16 < settings.band_detect * 5 * floor or smooth[peak] == 0:
         return np.zeros(POINTS, bool), info
 
     # walk out from the peak
-    limit = settings.band_floor * 3 * floor
+    limit = settings.band_floor * 5 * floor
     low = 0
     while low < settings.band_max and int(smooth[(peak - low - 1) % POINTS]) * 16 > limit:
         low += 1
@@ -669,13 +669,12 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     if settings.window_force:
         window = WINDOW_NAME[settings.window_force - 1]
     else:
-        window = "hamming"
-        core_bins = np.abs(SIGNED_BIN) <= settings.notch_min
-        for trip in range(2):
-            clutter = int(probe_total[trip][core_bins].sum())
-            rest = int(probe_total[trip].sum()) - clutter
-            if seen[trip] and clutter * 256 > settings.csr_blackman * rest:
-                window = "blackman"
+        # Weak clutter hidden under the other trip is often found only after
+        # the first cleaning, so a lower test than the notch test picks the
+        # window.
+        possible = [clutter_test(core, side, noise, settings.window_detect)
+                    for (core, side), noise in zip(levels, probe_noise)]
+        window = "blackman" if (possible[0] or possible[1] or seen[0] or seen[1]) else "hamming"
     if force:
         window, first = force["window"], force["first"]
     weights = window_table(window, pulses)
@@ -698,14 +697,11 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     if force:
         notch[trip_a] = force["notch"][trip_a]
 
-    # Without clutter in trip A its band is decided here, from its own
-    # spectrum, so the first cleaning of trip B removes trip A's weather.
-    band_info_a = None
-    if not notch[trip_a].any():
-        band[trip_a], band_info_a = band_decide(total_a, notch[trip_a], settings)
-        if force:
-            band[trip_a] = force["band"][trip_a]
-    early_a = notch[trip_a] | band[trip_a]
+    # A provisional band of trip A, from its own spectrum, only serves the
+    # first cleaning of trip B. Its final band is decided once trip B's
+    # region has been taken out of it.
+    early_band, _ = band_decide(total_a, notch[trip_a], settings)
+    early_a = notch[trip_a] | early_band
 
     # trip B seen through the removal of trip A's notched component or band
     cross = CrossTrip(series[trip_a], series[trip_b], early_a, None, trip_a, difference, pulses)
@@ -729,11 +725,10 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     # trip A seen through the removal of trip B's region
     part_b = cross.ifft(masked(cleaned_b, region_b))
     cleaned_a = cross.fft(combine(series[trip_a], remodulate(part_b, difference, trip_a, pulses)))
-    if notch[trip_a].any():
-        total_a = power(cleaned_a).sum(axis=0)
-        band[trip_a], band_info_a = band_decide(total_a, notch[trip_a], settings)
-        if force:
-            band[trip_a] = force["band"][trip_a]
+    total_a = power(cleaned_a).sum(axis=0)
+    band[trip_a], band_info_a = band_decide(total_a, notch[trip_a], settings)
+    if force:
+        band[trip_a] = force["band"][trip_a]
     region_a = notch[trip_a] | band[trip_a]
 
     # The trip that turned out to hold the clutter is projected exactly.
