@@ -62,7 +62,7 @@ s-selfcheck:
 	grep -q '^PASS intake' $(RTL_S)/sim/input-stall.log
 	$(PYTHON) $(S_SELFCHECK)/gen_refit_vectors.py $(RTL_S)/vectors
 	iverilog -g2012 -o $(RTL_S)/sim/tb_refit $(S_SELFCHECK)/tb_s_refit.sv rtl/core_s/rsp_s_refit.sv \
-	  rtl/core_s/rsp_s_exp2.sv rtl/core_s/rsp_s_log2.sv rtl/core_s/rsp_s_atan2.sv
+	  rtl/core_s/rsp_s_exp2.sv rtl/core_s/rsp_s_log2.sv rtl/core_s/rsp_s_atan2.sv rtl/core_s/rsp_s_wide_multiply.sv
 	vvp -n $(RTL_S)/sim/tb_refit +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/refit.log
 	grep -q '^PASS refit' $(RTL_S)/sim/refit.log
 

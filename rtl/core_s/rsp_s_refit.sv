@@ -47,7 +47,7 @@ module rsp_s_refit #(
 
   localparam int TURNS        = 24;
   localparam int DRAIN        = 128;
-  localparam int FILL_DEPTH   = 14;
+  localparam int FILL_DEPTH   = 18;
   localparam int FIRST_BIN    = 32;
 
   localparam logic [1:0] MODE_SKIP  = 2'd0;
@@ -132,6 +132,7 @@ module rsp_s_refit #(
   // Fill path, one bin per cycle
   // ==========================================================================
 
+  // tag i travels with the value registered in cycle i + 1 after the issue
   logic [FILL_DEPTH:0] tag_valid;
   logic [FILL_DEPTH:0] tag_spectrum;
   logic [FILL_DEPTH:0] tag_first;
@@ -153,50 +154,73 @@ module rsp_s_refit #(
 
   // distance from the centre in 1/1024 bin, squared and scaled by log2(e)/2
   logic signed [15:0] distance_1;
-  logic [31:0]        square_2;
-  logic [46:0]        scaled_full_3;
-  logic [30:0]        scaled_4;
-  logic [47:0]        argument_full_5;
-  logic [4:0]         shift_5;
-  logic [47:0]        argument_rounded_6;
-  logic [4:0]         shift_6;
-  logic [19:0]        argument_7;
+  logic [30:0]        square_2;
+  logic [46:0]        scaled_full_4;
+  logic [30:0]        scaled_5;
+  logic [47:0]        argument_full_7;
+  logic [4:0]         shift_6, shift_7, shift_8;
+  logic [2:0]         shift_9;
+  logic [47:0]        argument_rounded_8;
+  logic [47:0]        argument_coarse_9;
+  logic [19:0]        argument_10;
+  logic [47:0]        argument_fine;
 
   always_ff @(posedge clk) begin
-    distance_1         <= signed'(16'({issue_bin, 10'd0}) - fill_centre[issue_spectrum]);
-    square_2           <= 32'(distance_1 * distance_1);
-    scaled_full_3      <= 47'(square_2) * 47'd47274;
-    scaled_4           <= 31'((scaled_full_3 + 47'd32768) >> 16);
-    argument_full_5    <= 48'(scaled_4) * 48'(fill_inverse[tag_spectrum[3]]);
-    shift_5            <= fill_shift[tag_spectrum[3]];
-    argument_rounded_6 <= argument_full_5 + (48'd1 << (5'd14 + shift_5));
-    shift_6            <= shift_5;
-    argument_7         <= (argument_rounded_6 >> (6'd15 + 6'(shift_6))) > 48'hFFFFF
-                          ? 20'hFFFFF : 20'(argument_rounded_6 >> (6'd15 + 6'(shift_6)));
+    distance_1 <= signed'(16'({issue_bin, 10'd0}) - fill_centre[issue_spectrum]);
+    // at most 2**30, the square of -32,768
+    square_2   <= 31'(distance_1 * distance_1);
+    scaled_5   <= 31'((scaled_full_4 + 47'd32768) >> 16);
+  end
+
+  rsp_s_wide_multiply #(.A_WIDTH(31), .B_WIDTH(16)) scale_multiply (
+    .clk, .a(square_2), .b(16'd47274), .product(scaled_full_4)
+  );
+
+  rsp_s_wide_multiply #(.A_WIDTH(31), .B_WIDTH(17)) inverse_multiply (
+    .clk, .a(scaled_5), .b(fill_inverse[tag_spectrum[4]]), .product(argument_full_7)
+  );
+
+  // r(argument, 15 + shift) in a coarse and a fine shift, clamped to 20 bits
+  assign argument_fine = argument_coarse_9 >> shift_9;
+
+  always_ff @(posedge clk) begin
+    shift_6            <= fill_shift[tag_spectrum[4]];
+    shift_7            <= shift_6;
+    argument_rounded_8 <= argument_full_7 + (48'd1 << (5'd14 + shift_7));
+    shift_8            <= shift_7;
+    argument_coarse_9  <= argument_rounded_8 >> {(6'd15 + 6'(shift_8)) >> 3, 3'd0};
+    shift_9            <= 3'(6'd15 + 6'(shift_8));
+    argument_10        <= argument_fine[47:20] != '0 ? 20'hFFFFF : argument_fine[19:0];
   end
 
   logic        height_valid;
-  logic [16:0] height_13;
+  logic [16:0] height_16;
 
   rsp_s_exp2 #(.TABLE_FILE(EXP_FILE)) fill_exp (
     .clk, .rst,
-    .in_valid(tag_valid[6]), .in_value(argument_7),
-    .out_valid(height_valid), .out_value(height_13)
+    .in_valid(tag_valid[9]), .in_value(argument_10),
+    .out_valid(height_valid), .out_value(height_16)
   );
 
   // the store is read so that the row arrives with the fill
-  assign engine_read_address = {tag_spectrum[11], tag_bin[11]};
+  assign engine_read_address = {tag_spectrum[15], tag_bin[15]};
 
-  logic [64:0] model_h_14, model_v_14;
-  logic [47:0] fill_h_15, fill_v_15;
-  logic [95:0] row_15;
+  logic [64:0] model_h_18, model_v_18;
+  logic [47:0] fill_h_19, fill_v_19;
+  logic [95:0] row_19;
+
+  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(17)) model_h_multiply (
+    .clk, .a(fill_amplitude[tag_spectrum[15]][0]), .b(height_16), .product(model_h_18)
+  );
+
+  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(17)) model_v_multiply (
+    .clk, .a(fill_amplitude[tag_spectrum[15]][1]), .b(height_16), .product(model_v_18)
+  );
 
   always_ff @(posedge clk) begin
-    model_h_14 <= fill_amplitude[tag_spectrum[12]][0] * 65'(height_13);
-    model_v_14 <= fill_amplitude[tag_spectrum[12]][1] * 65'(height_13);
-    fill_h_15  <= 48'(noise[tag_spectrum[13]][0] + 48'((model_h_14 + 65'd65536) >> 17));
-    fill_v_15  <= 48'(noise[tag_spectrum[13]][1] + 48'((model_v_14 + 65'd65536) >> 17));
-    row_15     <= read_2;
+    fill_h_19 <= 48'(noise[tag_spectrum[17]][0] + 48'((model_h_18 + 65'd65536) >> 17));
+    fill_v_19 <= 48'(noise[tag_spectrum[17]][1] + 48'((model_v_18 + 65'd65536) >> 17));
+    row_19    <= read_2;
   end
 
   // ==========================================================================
@@ -217,8 +241,8 @@ module rsp_s_refit #(
   // pass 1 of a refit fills with noise, later passes with the model of the
   // pass before; the second turn of a mean fill writes the means
   always_comb begin
-    value_h = row_15[95:48];
-    value_v = row_15[47:0];
+    value_h = row_19[95:48];
+    value_v = row_19[47:0];
     if (bin_notched) begin
       if (mode[bin_spectrum] == MODE_MEAN) begin
         value_h = fill_mean[bin_spectrum][0];
@@ -227,8 +251,8 @@ module rsp_s_refit #(
         value_h = noise[bin_spectrum][0];
         value_v = noise[bin_spectrum][1];
       end else begin
-        value_h = fill_h_15;
-        value_v = fill_v_15;
+        value_h = fill_h_19;
+        value_v = fill_v_19;
       end
     end
   end
@@ -248,7 +272,7 @@ module rsp_s_refit #(
   logic               sum_valid_1, sum_spectrum_1, sum_last_1, sum_keep_1;
   logic [47:0]        sum_h_1, sum_v_1;
   logic [48:0]        total_1;
-  logic signed [17:0] cos_1, sin_1;
+  logic [17:0]        cos_1, sin_1;
 
   always_ff @(posedge clk) begin
     if (rst) sum_valid_1 <= 1'b0;
@@ -264,19 +288,32 @@ module rsp_s_refit #(
   end
 
   logic               sum_valid_2, sum_spectrum_2, sum_last_2, sum_keep_2;
-  logic [47:0]        sum_h_2, sum_v_2;
-  logic signed [67:0] lag_re_2, lag_im_2;
+  logic               sum_valid_3, sum_spectrum_3, sum_last_3, sum_keep_3;
+  logic [47:0]        sum_h_2, sum_v_2, sum_h_3, sum_v_3;
+  logic [66:0]        lag_re_3, lag_im_3;
+
+  rsp_s_wide_multiply #(.A_WIDTH(49), .B_WIDTH(18), .B_SIGNED(1'b1)) lag_re_multiply (
+    .clk, .a(total_1), .b(cos_1), .product(lag_re_3)
+  );
+
+  rsp_s_wide_multiply #(.A_WIDTH(49), .B_WIDTH(18), .B_SIGNED(1'b1)) lag_im_multiply (
+    .clk, .a(total_1), .b(sin_1), .product(lag_im_3)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst) sum_valid_2 <= 1'b0;
-    else     sum_valid_2 <= sum_valid_1;
-    sum_spectrum_2 <= sum_spectrum_1;
-    sum_last_2     <= sum_last_1;
-    sum_keep_2     <= sum_keep_1;
-    sum_h_2        <= sum_h_1;
-    sum_v_2        <= sum_v_1;
-    lag_re_2       <= signed'({1'b0, total_1}) * cos_1;
-    lag_im_2       <= signed'({1'b0, total_1}) * sin_1;
+    if (rst) begin
+      sum_valid_2 <= 1'b0;
+      sum_valid_3 <= 1'b0;
+    end else begin
+      sum_valid_2 <= sum_valid_1;
+      sum_valid_3 <= sum_valid_2;
+    end
+    {sum_spectrum_2, sum_last_2, sum_keep_2} <= {sum_spectrum_1, sum_last_1, sum_keep_1};
+    {sum_spectrum_3, sum_last_3, sum_keep_3} <= {sum_spectrum_2, sum_last_2, sum_keep_2};
+    sum_h_2 <= sum_h_1;
+    sum_v_2 <= sum_v_1;
+    sum_h_3 <= sum_h_2;
+    sum_v_3 <= sum_v_2;
   end
 
   // accumulators per spectrum; the mean fill counts only the kept bins
@@ -293,9 +330,9 @@ module rsp_s_refit #(
     if (rst) begin
       sums_ready <= 1'b0;
     end else begin
-      sums_ready <= sum_valid_2 && sum_last_2;
+      sums_ready <= sum_valid_3 && sum_last_3;
     end
-    sums_spectrum <= sum_spectrum_2;
+    sums_spectrum <= sum_spectrum_3;
     for (int x = 0; x < 2; x++) begin
       if (sums_clear[x]) begin
         power_h[x] <= '0;
@@ -303,14 +340,14 @@ module rsp_s_refit #(
         lag_re[x]  <= '0;
         lag_im[x]  <= '0;
         kept[x]    <= '0;
-      end else if (sum_valid_2 && sum_spectrum_2 == 1'(x)) begin
-        if (mode[x] != MODE_MEAN || sum_keep_2) begin
-          power_h[x] <= power_h[x] + 54'(sum_h_2);
-          power_v[x] <= power_v[x] + 54'(sum_v_2);
+      end else if (sum_valid_3 && sum_spectrum_3 == 1'(x)) begin
+        if (mode[x] != MODE_MEAN || sum_keep_3) begin
+          power_h[x] <= power_h[x] + 54'(sum_h_3);
+          power_v[x] <= power_v[x] + 54'(sum_v_3);
         end
-        lag_re[x] <= lag_re[x] + 72'(lag_re_2);
-        lag_im[x] <= lag_im[x] - 72'(lag_im_2);
-        if (sum_keep_2) kept[x] <= kept[x] + 7'd1;
+        lag_re[x] <= lag_re[x] + 72'(signed'(lag_re_3));
+        lag_im[x] <= lag_im[x] - 72'(signed'(lag_im_3));
+        if (sum_keep_3) kept[x] <= kept[x] + 7'd1;
       end
     end
   end
@@ -319,11 +356,12 @@ module rsp_s_refit #(
   // Pass chain: signal, centre, spread, settle test, next fill constants
   // ==========================================================================
 
-  localparam int CHAIN = 49;
+  // step n of the chain is the cycle in which chain_valid[n] is high
+  localparam int CHAIN = 54;
 
-  logic [CHAIN:0] chain_valid;
-  logic           chain_spectrum;
-  logic [53:0]    chain_power_h, chain_power_v;
+  logic [CHAIN:0]     chain_valid;
+  logic               chain_spectrum;
+  logic [53:0]        chain_power_h, chain_power_v;
   logic signed [71:0] chain_re, chain_im;
 
   always_ff @(posedge clk) begin
@@ -338,7 +376,7 @@ module rsp_s_refit #(
     end
   end
 
-  // signal per polarization and magnitudes, step 1
+  // signal per polarization and lag magnitudes, step 1
   logic signed [55:0] signal_h_full, signal_v_full;
   logic [47:0]        signal_h, signal_v;
   logic [71:0]        re_magnitude, im_magnitude;
@@ -353,12 +391,10 @@ module rsp_s_refit #(
     im_magnitude <= 72'(chain_im[71] ? -chain_im : chain_im);
   end
 
-  // top bits, step 2
+  // total and lag top bit, step 2
   logic [48:0] total;
-  logic [6:0]  lag_top;
+  logic [6:0]  lag_top, lag_top_next;
   logic        lag_zero;
-  logic [6:0]  total_top;
-  logic [6:0]  lag_top_next, total_top_next;
   logic [71:0] lag_either;
 
   assign lag_either = re_magnitude | im_magnitude;
@@ -366,84 +402,98 @@ module rsp_s_refit #(
   always_comb begin
     lag_top_next = '0;
     for (int b = 0; b < 72; b++) if (lag_either[b]) lag_top_next = 7'(b);
-    total_top_next = '0;
-    for (int b = 0; b < 49; b++) if (49'(signal_h) + 49'(signal_v) >> b != '0) total_top_next = 7'(b);
   end
 
   always_ff @(posedge clk) if (chain_valid[1]) begin
-    total     <= 49'(signal_h) + 49'(signal_v);
-    lag_top   <= lag_top_next;
-    lag_zero  <= lag_either == '0;
-    total_top <= total_top_next;
+    total    <= 49'(signal_h) + 49'(signal_v);
+    lag_top  <= lag_top_next;
+    lag_zero <= lag_either == '0;
   end
 
-  // reductions, step 3: 46 bits for the arctangent, 23 bits for the magnitude
-  logic [6:0]         centre_shift, magnitude_shift;
-  logic [1:0]         total_shift;
+  // shifts and rounding constants, step 3: 46 bits for the arctangent,
+  // 23 bits for the magnitude, 47 bits for the total
+  logic [5:0]  total_top_next;
+  logic [6:0]  centre_shift, magnitude_shift;
+  logic [1:0]  total_shift;
+  logic [71:0] centre_half, magnitude_half;
+  logic [48:0] total_half;
 
-  assign centre_shift    = lag_top > 7'd45 ? lag_top - 7'd45 : 7'd0;
-  assign magnitude_shift = lag_top > 7'd22 ? lag_top - 7'd22 : 7'd0;
-  assign total_shift     = total_top > 7'd46 ? 2'(total_top - 7'd46) : 2'd0;
+  always_comb begin
+    total_top_next = '0;
+    for (int b = 0; b < 49; b++) if (total[b]) total_top_next = 6'(b);
+  end
 
-  function automatic logic signed [71:0] shift_round(input logic signed [71:0] value, input logic [6:0] shift);
-    if (shift == 0) return value;
-    return (value + (72'sd1 <<< (shift - 7'd1))) >>> shift;
-  endfunction
+  always_ff @(posedge clk) if (chain_valid[2]) begin
+    centre_shift    <= lag_top > 7'd45 ? lag_top - 7'd45 : 7'd0;
+    magnitude_shift <= lag_top > 7'd22 ? lag_top - 7'd22 : 7'd0;
+    total_shift     <= total_top_next > 6'd46 ? 2'(total_top_next - 6'd46) : 2'd0;
+    centre_half     <= lag_top > 7'd45 ? 72'd1 << (lag_top - 7'd46) : 72'd0;
+    magnitude_half  <= lag_top > 7'd22 ? 72'd1 << (lag_top - 7'd23) : 72'd0;
+    total_half      <= total_top_next > 6'd46 ? 49'd1 << (total_top_next - 6'd47) : 49'd0;
+  end
 
+  // rounding adds, step 4, and shifts, step 5
+  logic signed [71:0] centre_re_4, centre_im_4, magnitude_re_4, magnitude_im_4;
+  logic [48:0]        total_4;
   logic signed [47:0] centre_re, centre_im;
   logic signed [24:0] magnitude_re, magnitude_im;
   logic [47:0]        total_reduced;
-  logic [6:0]         magnitude_shift_3;
-  logic [1:0]         total_shift_3;
 
-  always_ff @(posedge clk) if (chain_valid[2]) begin
-    centre_re         <= 48'(shift_round(chain_re, centre_shift));
-    centre_im         <= 48'(shift_round(chain_im, centre_shift));
-    magnitude_re      <= 25'(shift_round(chain_re, magnitude_shift));
-    magnitude_im      <= 25'(shift_round(chain_im, magnitude_shift));
-    total_reduced     <= 48'((total + (total_shift == 0 ? 49'd0 : 49'd1 << (total_shift - 2'd1))) >> total_shift);
-    magnitude_shift_3 <= magnitude_shift;
-    total_shift_3     <= total_shift;
+  always_ff @(posedge clk) begin
+    if (chain_valid[3]) begin
+      centre_re_4    <= chain_re + signed'(centre_half);
+      centre_im_4    <= chain_im + signed'(centre_half);
+      magnitude_re_4 <= chain_re + signed'(magnitude_half);
+      magnitude_im_4 <= chain_im + signed'(magnitude_half);
+      total_4        <= total + total_half;
+    end
+    if (chain_valid[4]) begin
+      centre_re     <= 48'(centre_re_4 >>> centre_shift);
+      centre_im     <= 48'(centre_im_4 >>> centre_shift);
+      magnitude_re  <= 25'(magnitude_re_4 >>> magnitude_shift);
+      magnitude_im  <= 25'(magnitude_im_4 >>> magnitude_shift);
+      total_reduced <= 48'(total_4 >> total_shift);
+    end
   end
 
-  // centre by the arctangent, ready at step 28
+  // centre by the arctangent, steps 5 to 29
   logic        centre_valid;
   logic [15:0] centre;
 
   rsp_s_atan2 #(.ATAN_FILE(ATAN_FILE)) centre_atan (
     .clk, .rst,
-    .in_valid(chain_valid[3]), .in_x(centre_re), .in_y(centre_im),
+    .in_valid(chain_valid[5]), .in_x(centre_re), .in_y(centre_im),
     .out_valid(centre_valid), .out_phase(centre)
   );
 
-  // |lag|**2, steps 4 and 5
-  logic [49:0] square_re, square_im;
+  // |lag|**2 from the magnitudes, steps 5 to 8
+  logic [23:0] absolute_re, absolute_im;
+  logic [47:0] square_re, square_im;
   logic [47:0] magnitude_square;
 
-  always_ff @(posedge clk) begin
-    square_re        <= 50'(magnitude_re * magnitude_re);
-    square_im        <= 50'(magnitude_im * magnitude_im);
-    magnitude_square <= 48'(square_re + square_im);
-  end
+  assign absolute_re = 24'(magnitude_re[24] ? -magnitude_re : magnitude_re);
+  assign absolute_im = 24'(magnitude_im[24] ? -magnitude_im : magnitude_im);
 
-  logic [17:0]        total_log;
-  logic [17:0]        lag_log;
-  logic signed [20:0] spread_full;
-  logic [19:0]        spread;
-  logic [35:0]        variance_product;
-  logic [24:0]        variance_rounded;
-  logic               variance_max;
-  logic [18:0]        variance;
+  rsp_s_wide_multiply #(.A_WIDTH(24), .B_WIDTH(24)) square_re_multiply (
+    .clk, .a(absolute_re), .b(absolute_re), .product(square_re)
+  );
 
-  // one logarithm unit: total at step 4, |lag|**2 at step 6, variance at step 24
+  rsp_s_wide_multiply #(.A_WIDTH(24), .B_WIDTH(24)) square_im_multiply (
+    .clk, .a(absolute_im), .b(absolute_im), .product(square_im)
+  );
+
+  always_ff @(posedge clk) if (chain_valid[7]) magnitude_square <= square_re + square_im;
+
+  // one logarithm unit: total at step 7, |lag|**2 at step 8, variance at step 26
   logic        log_valid_in, log_valid_out, log_zero_out;
   logic [47:0] log_in;
   logic [16:0] log_out, log_db_unused;
+  logic [18:0] variance;
 
   always_comb begin
-    log_valid_in = chain_valid[4] || chain_valid[6] || chain_valid[24];
-    if (chain_valid[4])      log_in = total_reduced;
-    else if (chain_valid[6]) log_in = magnitude_square;
+    log_valid_in = chain_valid[7] || chain_valid[8] || chain_valid[26];
+    if (chain_valid[7])      log_in = total_reduced;
+    else if (chain_valid[8]) log_in = magnitude_square;
     else                     log_in = 48'(variance);
   end
 
@@ -453,39 +503,56 @@ module rsp_s_refit #(
     .out_valid(log_valid_out), .out_zero(log_zero_out), .out_log2(log_out), .out_db(log_db_unused)
   );
 
-  // spread and variance, steps 14 to 21
+  // spread and variance, steps 17 to 25
+  logic [17:0]        total_log;
+  logic [17:0]        lag_log;
+  logic signed [20:0] spread_full;
+  logic [19:0]        spread;
+  logic [35:0]        variance_product;
+  logic [24:0]        variance_rounded;
+  logic               variance_max;
+
+  rsp_s_wide_multiply #(.A_WIDTH(20), .B_WIDTH(16)) variance_multiply (
+    .clk, .a(spread), .b(16'd36821), .product(variance_product)
+  );
 
   always_ff @(posedge clk) begin
-    if (chain_valid[14]) total_log <= 18'(log_out) + 18'({total_shift_3, 11'd0});
-    if (chain_valid[16]) begin
-      lag_log      <= 18'((18'(log_out) + 18'd1) >> 1) + 18'({magnitude_shift_3, 11'd0});
+    if (chain_valid[17]) total_log <= 18'(log_out) + 18'({total_shift, 11'd0});
+    if (chain_valid[18]) begin
+      lag_log      <= 18'((18'(log_out) + 18'd1) >> 1) + 18'({magnitude_shift, 11'd0});
       variance_max <= total == '0 || lag_zero;
     end
-    if (chain_valid[17]) spread_full <= 21'(total_log) + 21'sd32768 - 21'(lag_log);
-    if (chain_valid[18]) spread <= spread_full < 0 ? '0 : 20'(spread_full);
-    if (chain_valid[19]) variance_product <= 36'(spread) * 36'd36821;
-    if (chain_valid[20]) variance_rounded <= 25'((variance_product + 36'd1024) >> 11);
-    if (chain_valid[21]) begin
+    if (chain_valid[19]) spread_full <= 21'(total_log) + 21'sd32768 - 21'(lag_log);
+    if (chain_valid[20]) spread <= spread_full < 0 ? '0 : 20'(spread_full);
+    if (chain_valid[23]) variance_rounded <= 25'((variance_product + 36'd1024) >> 11);
+    if (chain_valid[24]) begin
       if (variance_max || variance_rounded > 25'd262144) variance <= 19'd262144;
       else if (variance_rounded < 25'd92)               variance <= 19'd92;
       else                                               variance <= 19'(variance_rounded);
     end
   end
 
-  // settle test at step 29, with the centre
-  logic [15:0] moved;
-  logic [48:0] change;
-  logic        settle_now;
+  // settle test, steps 30 and 31
   logic signed [15:0] centre_step;
+  logic [15:0]        moved;
+  logic [48:0]        change;
+  logic [71:0]        change_shifted;
+  logic               moved_small;
+  logic               settle_now;
 
   assign centre_step = signed'(centre - previous_centre[chain_spectrum]);
-  assign moved       = centre_step[15] ? 16'(-centre_step) : centre_step;
   assign change      = total > previous_total[chain_spectrum] ? total - previous_total[chain_spectrum]
                                                               : previous_total[chain_spectrum] - total;
-  assign settle_now  = has_previous[chain_spectrum] && (72'(change) << shift_limit) <= 72'(total) &&
-                       moved <= velocity_limit;
+  assign moved       = centre_step[15] ? 16'(-centre_step) : centre_step;
 
-  // next fill constants: exponent of the level at steps 35 and 36
+  always_ff @(posedge clk) if (chain_valid[29]) begin
+    change_shifted <= 72'(change) << shift_limit;
+    moved_small    <= moved <= velocity_limit;
+  end
+
+  assign settle_now = has_previous[chain_spectrum] && change_shifted <= 72'(total) && moved_small;
+
+  // next fill constants: the exponent of the level at steps 37 and 38
   logic [16:0] level;
   logic        exp_valid_in, exp_valid_out;
   logic [19:0] exp_in;
@@ -494,11 +561,11 @@ module rsp_s_refit #(
   logic [4:0]  inverse_shift;
   logic [3:0]  root_shift;
 
-  always_ff @(posedge clk) if (chain_valid[34]) level <= log_out;
+  always_ff @(posedge clk) if (chain_valid[36]) level <= log_out;
 
   always_comb begin
-    exp_valid_in = chain_valid[35] || chain_valid[36];
-    exp_in       = chain_valid[35] ? {6'd0, level[10:0], 3'd0} : {6'd0, level[11:0], 2'd0};
+    exp_valid_in = chain_valid[37] || chain_valid[38];
+    exp_in       = chain_valid[37] ? {6'd0, level[10:0], 3'd0} : {6'd0, level[11:0], 2'd0};
   end
 
   rsp_s_exp2 #(.TABLE_FILE(EXP_FILE)) chain_exp (
@@ -508,31 +575,52 @@ module rsp_s_refit #(
   );
 
   always_ff @(posedge clk) begin
-    if (chain_valid[41]) begin
+    if (chain_valid[43]) begin
       inverse       <= exp_out;
       inverse_shift <= level[15:11];
     end
-    if (chain_valid[42]) begin
+    if (chain_valid[44]) begin
       root       <= exp_out;
       root_shift <= level[15:12];
     end
   end
 
-  // amplitude = r(r(signal * root, 17) * 26145, 12 + root shift), steps 43 to 47
+  // amplitude = r(r(signal * root, 17) * 26145, 12 + root shift), steps 45 to 53
   logic [64:0] amplitude_h_1, amplitude_v_1;
   logic [47:0] amplitude_h_2, amplitude_v_2;
   logic [62:0] amplitude_h_3, amplitude_v_3;
+  logic [62:0] amplitude_h_4, amplitude_v_4;
   logic [47:0] amplitude_h, amplitude_v;
 
+  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(17)) root_h_multiply (
+    .clk, .a(signal_h), .b(root), .product(amplitude_h_1)
+  );
+
+  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(17)) root_v_multiply (
+    .clk, .a(signal_v), .b(root), .product(amplitude_v_1)
+  );
+
+  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(15)) gain_h_multiply (
+    .clk, .a(amplitude_h_2), .b(15'd26145), .product(amplitude_h_3)
+  );
+
+  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(15)) gain_v_multiply (
+    .clk, .a(amplitude_v_2), .b(15'd26145), .product(amplitude_v_3)
+  );
+
   always_ff @(posedge clk) begin
-    amplitude_h_1 <= 65'(signal_h) * 65'(root);
-    amplitude_v_1 <= 65'(signal_v) * 65'(root);
-    amplitude_h_2 <= 48'((amplitude_h_1 + 65'd65536) >> 17);
-    amplitude_v_2 <= 48'((amplitude_v_1 + 65'd65536) >> 17);
-    amplitude_h_3 <= 63'(amplitude_h_2) * 63'd26145;
-    amplitude_v_3 <= 63'(amplitude_v_2) * 63'd26145;
-    amplitude_h   <= 48'((amplitude_h_3 + (63'd1 << (5'd11 + 5'(root_shift)))) >> (5'd12 + 5'(root_shift)));
-    amplitude_v   <= 48'((amplitude_v_3 + (63'd1 << (5'd11 + 5'(root_shift)))) >> (5'd12 + 5'(root_shift)));
+    if (chain_valid[47]) begin
+      amplitude_h_2 <= 48'((amplitude_h_1 + 65'd65536) >> 17);
+      amplitude_v_2 <= 48'((amplitude_v_1 + 65'd65536) >> 17);
+    end
+    if (chain_valid[50]) begin
+      amplitude_h_4 <= amplitude_h_3 + (63'd1 << (5'd11 + 5'(root_shift)));
+      amplitude_v_4 <= amplitude_v_3 + (63'd1 << (5'd11 + 5'(root_shift)));
+    end
+    if (chain_valid[51]) begin
+      amplitude_h <= 48'(amplitude_h_4 >> (5'd12 + 5'(root_shift)));
+      amplitude_v <= 48'(amplitude_v_4 >> (5'd12 + 5'(root_shift)));
+    end
   end
 
   // ==========================================================================
@@ -697,7 +785,7 @@ module rsp_s_refit #(
       if (sums_ready) sums_clear[sums_spectrum] <= 1'b1;
 
       // settle decision
-      if (chain_valid[29]) begin
+      if (chain_valid[30]) begin
         if (settle_now) begin
           active[chain_spectrum] <= 1'b0;
         end else begin
@@ -718,11 +806,11 @@ module rsp_s_refit #(
           variance_b <= variance;
         end
       end
-      if (chain_valid[42]) begin
+      if (chain_valid[44]) begin
         fill_inverse[chain_spectrum] <= inverse;
         fill_shift[chain_spectrum]   <= inverse_shift;
       end
-      if (chain_valid[48]) begin
+      if (chain_valid[52]) begin
         fill_amplitude[chain_spectrum][0] <= amplitude_h;
         fill_amplitude[chain_spectrum][1] <= amplitude_v;
       end
