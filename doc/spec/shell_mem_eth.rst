@@ -474,3 +474,22 @@ rst_ctrl      command and response FIFOs emptied, host protocol state and
 rst_eth_tx    response, product and time-series FIFOs emptied, frame in
               progress cut short (the PHY sees a frame with a bad FCS)
 ============= ================================================================
+
+9. Resources
+------------
+
+The synthesis figures of the two blocks (yosys ``synth_ecp5 -nowidelut``,
+each block alone) are listed in the table below, against the estimates of
+the architecture. The ``eth_port`` row excludes the host register protocol.
+
+============== ======== ======= ========== ========= ===== ===============
+Block          LUT4     CCU2C   DPR16X4    FF        EBR   Estimate
+============== ======== ======= ========== ========= ===== ===============
+ct_memory      473      95      20         838       3     1,600 LUT, 5 EBR
+eth_port       2,571    420     119        3,492     9     shared 5,500 LUT,
+                                                           14 EBR
+============== ======== ======= ========== ========= ===== ===============
+
+The EBR of ``ct_memory`` are the sample FIFO (two) and the header EBR. Those
+of ``eth_port`` are the command and response FIFOs (one each), the product
+FIFO (two), the record buffer (one) and the time-series FIFO (four).
