@@ -11,7 +11,7 @@ module tb_front_end;
   `include "tb_report.svh"
   `include "tb_vectors.svh"
 
-  localparam int DELAY_LINE = 9600;
+  localparam int DELAY_LINE = 9601;
 
   logic sample_clk = 1'b0, rst_sample = 1'b1;
   always #5 sample_clk = ~sample_clk;
@@ -104,11 +104,12 @@ module tb_front_end;
     end
   endtask
 
-  // Coefficient load into the bank not in use, with zero samples, then a
-  // second reset. A reset keeps both banks and the zero filter history
-  // matches the model's start.
+  // Matched-filter load before the first dwell start. Both banks start at
+  // zero, and until a dwell start every write goes to both banks, two cycles
+  // apart. The low-pass banks copy their table in the first 64 cycles after
+  // configuration, so the writes wait for that. A second reset follows,
+  // which keeps the banks, and the zero history matches the model's start.
   bit   load_bank_one;
-  int   half_taps;
   vector_t lowpass_table[$], matched_table[$];
 
   task automatic write_coefficient(input bit filter, input int address, input logic [17:0] value);
@@ -119,16 +120,15 @@ module tb_front_end;
     coef_data    <= value;
     @(posedge sample_clk);
     coef_write   <= 1'b0;
+    @(posedge sample_clk);
   endtask
 
-  task automatic preload_bank_one();
+  task automatic preload_matched();
     sample_settings_t first = sample_settings_t'(settings_list[0][139:0]);
-    read_vectors("rtl/tables/fe_lowpass.hex", lowpass_table);
     read_vectors($sformatf("rtl/tables/fe_mf_d%0d.hex", first.decimation), matched_table);
     repeat (10) @(posedge sample_clk);
     rst_sample <= 1'b0;
-    repeat (5) @(posedge sample_clk);
-    for (int k = 0; k < 32; k++) write_coefficient(1'b0, k, lowpass_table[k][17:0]);
+    repeat (80) @(posedge sample_clk);
     for (int k = 0; k < first.mf_half_taps; k++) write_coefficient(1'b1, k, matched_table[k][17:0]);
     repeat (5) @(posedge sample_clk);
     rst_sample <= 1'b1;
@@ -184,7 +184,7 @@ module tb_front_end;
 
     // Bank 1 case: every dwell runs on coefficients written by the port
     load_bank_one = $test$plusargs("bank_one");
-    if (load_bank_one || $test$plusargs("preload")) preload_bank_one();
+    if (!$test$plusargs("no_preload")) preload_matched();
     if (load_bank_one) foreach (settings_list[k]) settings_list[k][8] = 1'b1;
     if ($test$plusargs("coef_writes")) read_vectors({case_dir, "/coef_writes.hex"}, coef_writes);
 
