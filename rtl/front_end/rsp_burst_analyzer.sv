@@ -3,9 +3,9 @@
 // ============================================================================
 
 module rsp_burst_analyzer #(
-  parameter string ATAN_FILE = "rtl/tables/fe_cordic_atan.hex",
+  parameter ATAN_FILE = "rtl/tables/fe_cordic_atan.hex",
   // Cycles from trigger to the low-pass output of m = 0, less range zero
-  parameter int    LP_OFFSET = 31
+  parameter int LP_OFFSET = 31
 ) (
   input  logic               clk,
   input  logic               rst,

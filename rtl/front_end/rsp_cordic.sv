@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rsp_cordic #(
-  parameter string ATAN_FILE = "rtl/tables/fe_cordic_atan.hex"
+  parameter ATAN_FILE = "rtl/tables/fe_cordic_atan.hex"
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -133,7 +133,8 @@ module rsp_cordic #(
           end
           step     <= '0;
           sub_step <= '0;
-          state    <= is_zero ? FINISH : ITERATE;
+          if (is_zero) state <= FINISH;
+          else         state <= ITERATE;
         end
 
         // Three cycles per iteration: shift, round, update

@@ -5,9 +5,9 @@
 module rsp_ddc
   import rsp_fe_pkg::*;
 #(
-  parameter string SINE_FILE    = "rtl/tables/fe_qsin.hex",
-  parameter string LOWPASS_FILE = "rtl/tables/fe_lowpass.hex",
-  parameter string MATCHED_FILE = ""
+  parameter SINE_FILE    = "rtl/tables/fe_qsin.hex",
+  parameter LOWPASS_FILE = "rtl/tables/fe_lowpass.hex",
+  parameter MATCHED_FILE = ""
 ) (
   input  logic               clk,
   input  logic               rst,

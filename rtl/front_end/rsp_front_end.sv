@@ -6,9 +6,9 @@ module rsp_front_end
   import rsp_pkg::*;
   import rsp_fe_pkg::*;
 #(
-  parameter string SINE_FILE    = "rtl/tables/fe_qsin.hex",
-  parameter string LOWPASS_FILE = "rtl/tables/fe_lowpass.hex",
-  parameter string ATAN_FILE    = "rtl/tables/fe_cordic_atan.hex"
+  parameter SINE_FILE    = "rtl/tables/fe_qsin.hex",
+  parameter LOWPASS_FILE = "rtl/tables/fe_lowpass.hex",
+  parameter ATAN_FILE    = "rtl/tables/fe_cordic_atan.hex"
 ) (
   input  logic               sample_clk,
   input  logic               rst_sample,
@@ -324,7 +324,7 @@ module rsp_front_end
 
 `ifndef SYNTHESIS
   // The three oscillators and the H and V gate streams stay in lockstep
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst) begin
       assert (phase_h == phase_v && phase_h == phase_b)
         else $error("oscillator phases differ: %h %h %h", phase_h, phase_v, phase_b);

@@ -5,7 +5,7 @@
 module rsp_lowpass
   import rsp_fe_pkg::*;
 #(
-  parameter string COEF_FILE = "rtl/tables/fe_lowpass.hex"
+  parameter COEF_FILE = "rtl/tables/fe_lowpass.hex"
 ) (
   input  logic               clk,
   input  logic               rst,

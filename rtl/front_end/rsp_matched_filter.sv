@@ -5,7 +5,7 @@
 module rsp_matched_filter
   import rsp_fe_pkg::*;
 #(
-  parameter string COEF_FILE = ""
+  parameter COEF_FILE = ""
 ) (
   input  logic               clk,
   input  logic               rst,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rsp_nco #(
-  parameter string TABLE_FILE = "rtl/tables/fe_qsin.hex"
+  parameter TABLE_FILE = "rtl/tables/fe_qsin.hex"
 ) (
   input  logic               clk,
   input  logic               rst,

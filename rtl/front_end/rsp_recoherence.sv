@@ -6,9 +6,9 @@ module rsp_recoherence
   import rsp_pkg::*;
   import rsp_fe_pkg::*;
 #(
-  parameter string SINE_FILE = "rtl/tables/fe_qsin.hex",
+  parameter SINE_FILE = "rtl/tables/fe_qsin.hex",
   // Cycles from trigger to the first gate read, less R + 4*D
-  parameter int    LAUNCH_OFFSET = GATE_DELAY - 13
+  parameter int LAUNCH_OFFSET = GATE_DELAY - 13
 ) (
   input  logic               clk,
   input  logic               rst,

@@ -5,7 +5,7 @@
 module rsp_sincos
   import rsp_fe_pkg::*;
 #(
-  parameter string TABLE_FILE = "rtl/tables/fe_qsin.hex"
+  parameter TABLE_FILE = "rtl/tables/fe_qsin.hex"
 ) (
   input  logic               clk,
   input  logic [31:0]        phase,

@@ -144,6 +144,7 @@ def main():
     parser.add_argument("case", nargs="?", default="d10_afc")
     parser.add_argument("--fault", type=int, action="append", default=[],
                         help="sample with every converter fault flag set, checked against the model")
+    parser.add_argument("--icarus", action="store_true", help="four-state run in Icarus")
     parser.add_argument("--reset", default="", help="START:LENGTH of a reset in mid-traffic")
     parser.add_argument("--plant", default="", help="sed expression applied to a copy of the RTL")
     args = parser.parse_args()
@@ -166,17 +167,24 @@ def main():
             copies.append(copy)
         subprocess.run(["sed", "-i", args.plant] + [str(c) for c in copies], check=True)
         sources = copies
-    defines = [f"+define+SINE_FILE=\"{TABLES / 'fe_qsin.hex'}\"",
-               f"+define+LOWPASS_FILE=\"{TABLES / 'fe_lowpass.hex'}\"",
-               f"+define+ATAN_FILE=\"{TABLES / 'fe_cordic_atan.hex'}\"",
-               f"+define+STIMULUS=\"{work / 'stimulus.txt'}\"", f"+define+RESPONSE=\"{work / 'response.txt'}\""]
-    here = Path(__file__).parent
-    subprocess.run(["verilator", "--binary", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--assert",
-                    "--top-module", "tb_fe_front_end", "-Mdir", str(work / "obj"), "-O2"] + defines
-                   + [str(ROOT / "rtl" / "common" / "rsp_pkg.sv")] + [str(s) for s in sources]
-                   + [str(here / "tb_fe_front_end.sv")], check=True, stdout=subprocess.DEVNULL)
-    run = subprocess.run([str(work / "obj" / "Vtb_fe_front_end")], capture_output=True, text=True)
-    if run.returncode != 0 or "Error" in run.stdout + run.stderr:
+    defines = {"SINE_FILE": TABLES / "fe_qsin.hex", "LOWPASS_FILE": TABLES / "fe_lowpass.hex",
+               "ATAN_FILE": TABLES / "fe_cordic_atan.hex", "STIMULUS": work / "stimulus.txt",
+               "RESPONSE": work / "response.txt"}
+    files = [str(ROOT / "rtl" / "common" / "rsp_pkg.sv")] + [str(s) for s in sources] \
+        + [str(Path(__file__).parent / "tb_fe_front_end.sv")]
+    if args.icarus:
+        # Four-state run: an unknown value on the stream shows as a mismatch
+        binary = work / "tb_fe_front_end.vvp"
+        subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "tb_fe_front_end"]
+                       + [f"-D{k}=\"{v}\"" for k, v in defines.items()] + files, check=True)
+        run = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True)
+    else:
+        subprocess.run(["verilator", "--binary", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--assert",
+                        "--top-module", "tb_fe_front_end", "-Mdir", str(work / "obj"), "-O2"]
+                       + [f"+define+{k}=\"{v}\"" for k, v in defines.items()] + files,
+                       check=True, stdout=subprocess.DEVNULL)
+        run = subprocess.run([str(work / "obj" / "Vtb_fe_front_end")], capture_output=True, text=True)
+    if run.returncode != 0 or "Error" in run.stdout + run.stderr or "ERROR" in run.stdout + run.stderr:
         print((run.stdout + run.stderr)[-2000:])
         return 1
 
@@ -192,6 +200,9 @@ def main():
                     print(f"word at cycle {cycle} inside the reset")
                     return 1
                 continue
+            if not all(c in "0123456789abcdef" for c in fields[1]):
+                print(f"unknown bits in word at cycle {cycle}: {fields[1]}")
+                return 1
             got.append((cycle, int(fields[1], 16)))
     want = model_words(case, faults, reset) if faults or reset else read_hex(case / "rc_words.hex")
     errors = 0
