@@ -6,8 +6,410 @@
 Spectral Unit (Variant S)
 =========================
 
-9. Test scenarios
+1. Design
+---------
+
+The spectral unit takes one gate of one dwell: the four recohered series
+H1, V1, H2 and V2 of ``L`` pulses (16 to 64, 18-bit I and Q) and the
+per-pulse phase difference ``d[n]`` of the pulse headers (first-trip minus
+second-trip angle, 16 bits). It gives each trip's filtered complex spectrum
+and refitted power spectrum to the moments unit of that trip.
+
+The two trips are two frames of the same samples. Recoherence gives
+``x2[n] = x1[n] * exp(+j*2*pi*d[n]/2**16)`` up to rounding, so an echo that
+is coherent in one trip is spread over all 64 bins of the other. Each trip
+is described by a region of bins in its own spectrum: its clutter notch and
+its weather band. The unit finds the two regions, splits the gate into the
+part that lies in trip 1's region and the part that lies in trip 2's region
+by least squares, removes each part from the other trip's series, and then
+refits a Gaussian weather model into each trip's notch.
+
+One instance serves H and one serves V. They run in lockstep on the same
+gate and exchange their power sums, so the window, the notches, the bands
+and the trip order are decided once per gate and trip from H+V powers and
+applied to both polarizations. Every block of 64 samples or bins has one
+block shift common to H and V. The separation scalars of section 5 are the
+only per-polarization decisions, and they are arithmetic, not choices.
+
+The model is ``model/rsp/spectral.py`` (``process_gate``). The primitives
+(window multiply with block shift, 64-point transform, divider, exponent,
+logarithm, square root) are those of the spectral arithmetic specification,
+the remodulation is the rotation of the word-format specification and the
+angles come from the front-end CORDIC.
+
+2. Processing steps
+-------------------
+
+The steps of one gate are listed in the table below, in order. ``F`` is the
+forward and ``F'`` the inverse transform, ``U_t`` the remodulation into
+trip ``t``'s frame, ``P_R`` the mask that keeps the bins of region ``R``.
+Trip A is the trip taken first (section 4.2) and trip B the other.
+
+===== ====================================================== ==========
+Step  Operation                                              Transforms
+===== ====================================================== ==========
+1     probe spectra ``Zp_t = F(blackman * x_t)``, t = 1, 2   2
+2     clutter tests, trip order, window (section 4)          0
+3     ``Z_t = F(w * x_t)`` unless the window is Blackman     0 or 2
+4     notch of A from ``Z_A``, provisional band of A         0
+5     ``Y_B0 = F(z_B - U_B F'(P_E Z_A))``, E = notch + band  2
+6     notch and band of B from ``Y_B0``                      0
+7     ``Y_A0 = F(z_A - U_A F'(P_B Y_B0))``                   2
+8     band of A from ``Y_A0`` (decided once, final)          0
+9     trip with a notch becomes A when only B has one        0
+10    ``r = P_B F(U_B (z_A - F'(P_A Z_A)))``                  2
+11    conjugate gradients, ``n`` iterations (section 5)      4 n
+12    ``Y_A = F(z_A - U_A F'(b))``, ``b`` the solution        2
+13    ``Y_B = F(z_B - U_B F'(P_A Y_A))``                      2
+14    refit of both trips, interleaved (section 6)           0
+===== ====================================================== ==========
+
+With the default ``n = 4`` a gate takes 28 transforms per polarization with
+the Blackman window and 30 with Hamming. Steps 5 and 7 remove each trip's
+coherent echoes from the other trip before that trip's own decisions, so a
+trip that holds clutter is notched in its own frame first and its clutter
+never reaches the other trip's decisions as a white floor (the DR-5 case).
+Step 9 keeps the clutter trip in the exact projection of the separation.
+
+3. Number formats
 -----------------
+
+3.1 Blocks
+~~~~~~~~~~
+
+A block is 64 complex values per polarization with one exponent ``e``
+common to H and V, the value being ``code * 2**e``. A block enters every
+transform, remodulation and window multiply normalized: the shift of the
+spectral arithmetic specification (section 1.1) is formed on each row and
+the smaller of the H and V shifts is applied to both. A windowed input has
+``e = -shift``. A forward transform keeps ``e`` (its output is the DFT
+divided by 32), an inverse transform adds 4 (a round trip divides by 16).
+
+3.2 Remodulation
+~~~~~~~~~~~~~~~~
+
+A time block moves into trip 1's frame with the angle ``d[n] << 16`` and
+into trip 2's frame with ``(-d[n] mod 2**16) << 16`` through the
+recoherence rotation ``rotate`` of the word-format specification. The block
+is first normalized to a 16-bit peak, one bit below a transform input,
+because a rotated component can grow to the magnitude of the sample, 1.414
+times its larger component, and must not saturate. Samples ``n >= L`` are set to zero after every
+remodulation, so an estimate never extends past the dwell.
+
+3.3 Subtraction
+~~~~~~~~~~~~~~~
+
+``a - b`` of two blocks is formed at the larger exponent. The finer
+operand is rounded half up by the exponent difference (to zero beyond 62
+bits), and an all-zero operand takes no part. The result is at most 19 bits
+and is normalized before its next use.
+
+3.4 Powers
+~~~~~~~~~~
+
+``S[k] = |XH[k]|**2 + |XV[k]|**2`` in code squared is the H+V power used by
+every decision. The refit and the moments use per-polarization power with
+2 fraction bits (Q2). The receiver noise per bin of a block with exponent
+``e`` is, in code squared with 8 fraction bits,
+
+.. code-block:: text
+
+   N_q8 = r(noise_q8 * G_q16, 34 + 2e)       (a left shift when 34 + 2e < 0)
+   G_q16 = r(sum of w[n]**2, 18)              window energy, unit weight 2**16
+
+where ``noise_q8`` is the setting ``noise_h`` or ``noise_v`` (LSB squared
+per pulse at the gate, 8 fraction bits).
+
+3.5 Window for fewer than 64 pulses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window tables hold 64 points. For ``L < 64`` the weight of pulse ``n``
+is interpolated at position ``p = divide(n * 63 * 1024, L - 1, 16)`` (10
+fraction bits), ``w = T[i] + r((T[i+1] - T[i]) * f, 10)`` with ``i = p >>
+10``, ``f = p & 1023`` and ``T[64] = T[63]``, and pulses ``L`` to 63 are zero.
+The weights and the two window sums ``G_q16`` and ``G1_q16 = r(sum w[n] *
+w[n+1], 18)`` are formed once per dwell (``window_table``,
+``window_sums``).
+
+4. Decisions
+------------
+
+4.1 Clutter tests
+~~~~~~~~~~~~~~~~~
+
+On a power spectrum ``S`` the core is the sum over ``|k| <= 1`` (3 bins)
+and the side the sum over ``5 <= |k| <= 8`` (8 bins), ``k`` signed. A test
+at level ``c`` (Q4) passes when
+
+.. code-block:: text
+
+   core * 256 * 8 * 16 > c * 3 * max(side * 256, 8 * N_q8)
+
+that is, when the mean core bin exceeds ``c`` times the larger of the mean
+side bin and the noise per bin (``clutter_test``). The probe spectra of
+step 1 are tested at ``clutter_detect`` (seen), ``clutter_first`` (strong)
+and ``window_detect`` (possible). ``notch_mode`` overrides the seen result:
+1 sets it for trip 1, 2 for both trips, 3 clears both.
+
+4.2 Trip order
+~~~~~~~~~~~~~~
+
+If either probe is strong, trip A is the trip with the larger ratio of core
+to ``max(side * 256, 8 * N_q8)``, compared by cross products, trip 1 on a
+tie. Otherwise trip A is the trip with the larger 3-bin smoothed peak of
+``S``, the two peaks aligned to the larger of their exponents ``2e``. The
+trip with stronger clutter is so taken first, and without clutter the
+stronger weather is.
+
+4.3 Window
+~~~~~~~~~~
+
+``window_force`` 1, 2, 3 selects rectangular, Hamming or Blackman. In
+automatic mode the window is Blackman when either probe is possible or
+seen, and Hamming otherwise. Weak clutter under a strong other trip is
+often found only in step 6, and its leakage through Hamming sidelobes
+(-43 dB) would then stay in the other trip, so the lower ``window_detect``
+level decides the window.
+
+4.4 Notch width
+~~~~~~~~~~~~~~~
+
+A trip is notched when it is seen, trip A from its probe test and trip B
+from the same test on ``Y_B0``. The half-width ``h`` (the notch is ``|k| <=
+h``) makes the Gaussian clutter model fall to ``notch_floor`` times the
+noise per bin.
+
+.. code-block:: text
+
+   peak    = max S[k] over |k| <= 1
+   level   = log2(peak * 2**12) - log2(notch_floor * N_q8)     Q11, log2_q11
+   sigma2  = clutter_sigma**2 + WS[window]                      bins**2, Q8
+   need    = r(5678 * sigma2 * level, 23)                       Q8, 5678 = 2 ln2 in Q12
+   h       = smallest h in notch_min .. notch_max with h*h*256 >= need
+             (notch_min when level <= 0)
+
+``WS`` is the squared Gaussian width of the window's main lobe fitted at
+-20 dB: 52 (rectangular), 77 (Hamming) and 111 (Blackman), Q8 bins squared.
+Logarithms of values beyond 47 bits are taken on the value rounded down to
+47 bits with the shift added (``log2_big``).
+
+4.5 Weather band
+~~~~~~~~~~~~~~~~
+
+The band of a trip is found on its power ``S`` with the notch bins set to
+zero (``band_decide``). All divisions are ``divide`` of the spectral
+arithmetic specification.
+
+.. code-block:: text
+
+   s[k]    = S[k-2] + S[k-1] + S[k] + S[k+1] + S[k+2]      circular
+   peak    = first k of the largest s[k]
+   o[k]    = signed offset of k from peak, -32 .. 31
+   floor   = divide(sum of S over |o| > band_max and not notch, count, 48)
+   no band when s[peak] * 16 < band_detect * 5 * floor
+   walk    low, high = 0; step out while s[peak -/+ (step+1)] * 16 > band_floor * 5 * floor,
+           at most band_max each way
+   region  -low - band_extend <= o <= high + band_extend, not notch
+   E[k]    = S[k] - floor on the region, 0 elsewhere (signed)
+   centre  = sign(sum E*o) * divide(|sum E*o| * 256, sum E, 24)              Q8 bins
+   var     = max(divide(sum E*o*o * 256, sum E, 24) - r(centre**2, 8), 64)   Q8
+   half2   = clamp(band_k**2 * var, band_min**2 << 16, band_max**2 << 16)   Q16
+   band    = bins not in the notch with (o*256 - centre)**2 <= half2
+
+No band is formed when ``sum E <= 0``. The provisional band of step 4 uses
+the same rule on ``Z_A`` and only serves step 5.
+
+5. Cross-trip separation
+------------------------
+
+The windowed series of trip A is modelled as ``z_A = a + U_A F'(b) +
+noise``, with ``a`` the part of ``z_A`` in trip A's region and ``b`` trip
+B's coefficients on trip B's region. Projecting out trip A's region exactly
+leaves the normal equations ``T b = r`` for trip B alone, with
+
+.. code-block:: text
+
+   T p = P_B F U_B (I - P_A) U_A F' p          P_A t = F'(P_A F t)
+
+which costs four transforms. ``T`` is Hermitian with eigenvalues in
+``(0, 1]``, and conjugate gradients reach the least-squares split in far
+fewer iterations than alternating the two projections, which stall when the
+two regions together cover more than about half of the 64 bins. Each
+polarization runs its own iteration with its own scalars (``CrossTrip``).
+
+.. code-block:: text
+
+   x = 0, res = normalize(r), p = res, rr = <res, res>
+   repeat n times, while rr > 0:
+       q     = T p
+       alpha = rr / <p, q>                       per polarization
+       x     = normalize(x + alpha p)
+       res   = normalize(res - alpha q)
+       beta  = <res, res> / rr
+       p     = normalize(res + beta p)
+       rr    = <res, res>
+
+``<a, b>`` is the real part of the sum of ``a * conj(b)`` over the 64
+bins of a row, a 47-bit integer at exponent ``e_a + e_b``. A ratio ``N/D``
+of two such sums is formed as an 18-bit mantissa and an exponent
+(``ratio``): ``N`` is shifted so that its top bit is bit 46, ``D`` so that
+its top bit is bit 29 (rounded half up when shifted right), ``q =
+divide(N', D', 18)`` lies in ``2**16`` to ``2**18``, and the ratio is
+``q * 2**(nN - nD - 17 + eN - eD)`` with ``nN``, ``nD`` the bit lengths. A
+ratio with a non-positive operand is 0. ``alpha p`` multiplies row ``h`` by
+``q_h`` and row ``v`` by ``q_v`` (36-bit products) and aligns both rows to
+the larger exponent by rounding the other (``scale_rows``).
+
+6. Gaussian refit
+-----------------
+
+6.1 Input
+~~~~~~~~~
+
+The refit takes the per-polarization power ``P[k] = 4 * |Y[k]|**2`` (Q2) of
+the final spectrum of each trip. Its noise per bin is ``N2 = r(N_q8 * (64 -
+K), 12)`` (Q2), where ``K`` is the bin count of the other trip's region:
+the separation attributes that share of the receiver noise to the other
+trip. When the other trip has a band and this trip has a region, bins
+outside this trip's region are set to ``N2`` (the other trip's residue
+there is not weather of this trip) and are left out of the cross term.
+
+6.2 Passes
+~~~~~~~~~~
+
+Without a notch the refit is skipped (0 passes). With a notch but no band,
+the notch bins of each polarization are set to ``divide`` of the sum over
+the other bins by their count (1 pass). Otherwise the notch bins start at
+``N2`` and each pass ``s = 1 .. max_passes`` does the following, on both
+polarizations together (``refit``):
+
+1. For ``s >= 2``, write the notch bins from the model of pass ``s-1``.
+2. Form ``R0_p = sum P_p``, ``sig_p = max(R0_p - 64 * N2_p, 0)`` and the
+   H+V lag one ``R1 = sum (P_h + P_v)[k] * exp(+j*2*pi*k/64)``, whose
+   cosine and sine are the twiddle table's cosine and negated sine (scale
+   ``2**16``).
+3. Centre ``mu = cordic(R1)`` (16-bit phase, 1,024 per bin).
+4. ``lambda = log2(sig_h + sig_v) + 16*2048 - log2|R1|`` (Q11, at least 0)
+   and ``var = clamp(r(lambda * 36821, 11), 92, 2**18)`` (Q8 bins squared,
+   36821 = 64**2 ln2 / (2 pi**2) in Q8). ``log2|R1|`` is ``(log2(re'**2 +
+   im'**2) + 1) >> 1`` on the components rounded to 23 bits, plus the shift.
+5. For ``s >= 2``, stop when ``|sig - sig_prev| << settle_shift <= sig``
+   (H+V) and ``|mu - mu_prev| <= settle_velocity`` (16-bit wrap), with the
+   notch bins as written in step 1 (settled).
+
+The model of a pass writes, for every notch bin ``k`` and polarization
+``p`` (``gaussian_fill``):
+
+.. code-block:: text
+
+   Lv   = log2_q11(var)
+   mv   = exp2_neg((Lv & 2047) << 3)          2**(-frac) of 1/var
+   ms   = exp2_neg((Lv & 4095) << 2)          2**(-frac) of 1/sqrt(var)
+   dist = k*1024 - mu, wrapped to 16 bits signed
+   arg  = min(r(r(dist**2 * 47274, 16) * mv, 15 + (Lv >> 11)), 2**20 - 1)
+   g    = exp2_neg(arg)                        Gaussian height at 2**17
+   amp  = r(r(sig_p * ms, 17) * 26145, 12 + (Lv >> 12))
+   P[k] = N2_p + r(amp * g, 17)
+
+47274 is ``log2(e)/2`` in Q16 and 26145 is ``1/sqrt(2 pi)`` in Q16, so
+``amp * g`` is ``sig_p`` spread as a Gaussian of variance ``var`` bins
+squared. No divide lies inside the pass loop: after the sums of a pass, two
+logarithms (7 cycles), one multiply, a logarithm and two exponents (13
+cycles) and the CORDIC (20 cycles) complete within the 64 cycles of the
+other trip's pass, which the engine interleaves.
+
+The output is the power after the last pass, its pass count (0 to 12) and
+the settled flag. The refit of one gate takes at most 12 passes of 64 bins
+for each trip, 1,536 cycles.
+
+7. Cycle budget
+---------------
+
+Every transform block takes 64 cycles on the streaming transform, with at
+most 8 more for its block shift and direction, so the worst gate (Hamming,
+four iterations, 30 transforms) occupies the transform pipeline for 30 x 72
+= 2,160 of the 2,240 cycles of the slot. The other operations of a gate run
+beside the transform on stored blocks, one value per cycle, in the
+quantities listed below.
+
+===================================== ============= ===================
+Operation per gate and polarization   Count         Cycles (64 each)
+===================================== ============= ===================
+Forward and inverse transforms        28 or 30      1,792 or 1,920
+Remodulations (rotation multiply)     5 + 2 n       832 at n = 4
+Subtractions and vector updates       5 + 4 n       1,344
+Dot products of the separation        2 n           512
+Decision scans (tests, notch, bands)  6             384
+Refit passes (both trips)             at most 24    1,536
+===================================== ============= ===================
+
+Within a gate most transforms depend on the one before, with a latency of
+``L_FFT + 64`` cycles plus the block shift. The transform pipeline
+therefore holds three gates, whose transforms it interleaves, so that each
+dependent step of a gate has three slots of 72 cycles to complete. A gate
+leaves the separation at most three slots after it entered, and the refit
+and moments add one slot. The block buffers (about ten blocks of 64 x 2 x
+40 bits per gate, three gates in flight) take 5 EBR per polarization.
+
+8. Settings
+-----------
+
+The unit reads ``backend_settings_t``, whose fields are listed in the table
+below. They live in the raw back-end register file of 32 words of 32 bits
+at register addresses 0x2000 to 0x207C (word ``i`` at 0x2000 + 4i) and are
+applied at a dwell boundary. Unused bits and words 9 to 31 read as zero and
+are reserved. Q4 means 4 fraction bits.
+
+==================== ===== ====== ===== ======= ======================================================
+Field                Word  Bits   Width Default Meaning
+==================== ===== ====== ===== ======= ======================================================
+``noise_h``          0     15:0   16    691     receiver noise per pulse, H, LSB squared Q8 (2.7)
+``noise_v``          0     31:16  16    691     receiver noise per pulse, V
+``clutter_detect``   1     7:0    8     64      clutter test level for a notch, Q4 (4.0)
+``clutter_first``    1     15:8   8     128     clutter test level for the trip order, Q4 (8.0)
+``window_detect``    1     23:16  8     24      clutter test level for the Blackman window, Q4 (1.5)
+``notch_mode``       1     25:24  2     0       0 tests, 1 trip 1 always, 2 both always, 3 never
+``window_force``     1     27:26  2     0       0 automatic, 1 rectangular, 2 Hamming, 3 Blackman
+``clutter_sigma``    2     7:0    8     16      clutter spectrum width in bins, Q4 (1.0 at X band)
+``notch_min``        2     11:8   4     2       smallest notch half-width, bins
+``notch_max``        2     15:12  4     10      largest notch half-width, bins (at most 15)
+``notch_floor``      2     23:16  8     32      notch edge over the noise per bin, Q4 (2.0)
+``band_detect``      3     7:0    8     64      band detection over the floor, Q4 (4.0)
+``band_floor``       3     15:8   8     64      band walk level over the floor, Q4 (4.0)
+``band_k``           3     23:16  8     56      band half-width in standard deviations, Q4 (3.5)
+``band_extend``      3     26:24  3     4       bins added to the walk for the band moments
+``band_min``         4     4:0    5     3       smallest band half-width, bins
+``band_max``         4     12:8   5     12      largest band half-width, bins (at most 20)
+``cg_iterations``    4     18:16  3     4       separation iterations, 0 to 4
+``max_passes``       4     23:20  4     12      refit passes, 1 to 12
+``settle_shift``     4     27:24  4     8       refit power settles at 2**-settle_shift
+``settle_velocity``  5     15:0   16    20      refit centre settles, bins Q10 (0.02)
+``power_offset``     6     15:0   16    0       calibration added to field 0, 1/256 dB, signed
+``zdr_offset``       6     31:16  16    0       calibration added to field 3, 1/256 dB, signed
+``phidp_offset``     7     15:0   16    0       added to field 5, 180 degrees = 32,768, signed
+``snr_threshold``    7     31:16  16    768     SNR for the valid flags, 1/256 dB, signed (3 dB)
+``sqi_threshold``    8     15:0   16    2048    largest -log2(SQI) for a valid velocity, Q11
+``overlay_threshold`` 8    31:16  16    5120    other trip stronger by more marks overlaid, 1/256 dB
+==================== ===== ====== ===== ======= ======================================================
+
+``clutter_sigma`` is the clutter width in bins of ``2 Va / 64``: 0.25 m/s
+is 1.0 bin at X band and 0.6 bin (10) at C band with a PRF of 1 kHz.
+``BackendSettings.words`` and ``from_words`` pack and unpack the register
+words.
+
+9. Operation count
+------------------
+
+Per gate the two polarizations take 56 transforms with the Blackman window
+and 60 with Hamming (four separation iterations), 2 x (5 + 2n) = 26
+remodulations and at most 2 x 24 refit passes. The three band decisions
+take 3 divides each, the separation 2 divides per iteration and
+polarization, and a refit pass 3 logarithms, 2 exponents and one CORDIC
+plus one exponent per notch bin. The slot budget of section 7 holds for
+every setting in range.
+
+10. Test scenarios
+------------------
 
 The model draws its echoes in ``model/rsp/weather.py``. Every echo class
 (weather, ground clutter) is a complex Gaussian process with a Gaussian
