@@ -22,6 +22,8 @@ TESTBENCHES = [
     dict(name="sram_model", group="unit", top="tb_sram_model",
          sources=["tests/models/zbt_sram_model.sv",
                   "tests/unit/sram_model/tb_sram_model.sv"]),
+    dict(name="phy_model", group="unit", top="tb_phy_model",
+         sources=["tests/models/rgmii_phy_model.sv", "tests/unit/phy_model/tb_phy_model.sv"]),
     dict(name="pll_model", group="unit", top="tb_pll_model",
          sources=["tests/models/EHXPLLL.sv", "tests/unit/pll_model/tb_pll_model.sv"]),
     dict(name="sram_ctrl", group="unit", top="tb_sram_ctrl",
