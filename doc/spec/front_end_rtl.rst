@@ -186,8 +186,9 @@ cycle) has the effects listed below.
   delay line pointers and the status outputs are cleared. Triggers are
   ignored until the first dwell start after the reset.
 * The filter delay lines and the coefficient banks are not cleared. The
-  filters keep running through the reset on the samples delivered, mixed
-  with a phase of zero.
+  low-pass filters keep running through the reset on the samples delivered,
+  mixed with a phase of zero, and the matched-filter history is not written
+  while ``rst_sample`` is high.
 * Coefficient writes are ignored while ``rst_sample`` is high.
 * The first pulse after a reset has trip-2 invalid, because it has no
   pulse ``n-1``, and the first dwell after a reset reports no AFC step.
@@ -208,11 +209,12 @@ The multipliers of the front end are listed in the table below.
 ==================================== ======= ================================
 Unit                                 MULT18  Use
 ==================================== ======= ================================
-down-converter, per channel          24      2 sine correction, 2 mixer,
+down-converter H, V                  24      2 sine correction, 2 mixer,
                                              16 low-pass, 4 matched filter
+down-converter B                     20      no matched filter
 burst analyzer                       2       window power and lag products
 recoherence                          6       2 sine correction, 4 rotation
-front end                            80      three channels and both units
+front end                            76      three channels and both units
 ==================================== ======= ================================
 
 Every product is formed from registered 18-bit operands into a register,

@@ -1,0 +1,63 @@
+# Out-of-context run: one down-converter (rsp_ddc)
+
+## Setup
+
+The unit is synthesized alone with `synth_ecp5 -nowidelut` and placed and
+routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8
+--out-of-context --placer static --freq 133 --seed 1`, a third above the
+100 MHz sample clock. The target is `make ooc-fe-ddc`, which also checks the
+report: at least 133 MHz, at most 24 MULT18X18D and 6 EBR.
+
+## Result
+
+The run on the RTL of commit 907facf passed at 154.6 MHz. The resources and
+clock of the three recorded states are listed below.
+
+| State (commit)                         | LUT4 | CCU2C | DPR16X4 | FF   | EBR | MULT18X18D | Fmax (MHz) |
+|----------------------------------------|------|-------|---------|------|-----|------------|------------|
+| history in distributed RAM (c7c50f7)   | 5891 | 984   | 1152    | 7401 | 2   | 24         | not placed |
+| history in EBR, taps in FF (no commit) | 2402 | 984   | 0       | 7347 | 6   | 24         | not placed |
+| taps in distributed RAM (23dfcf4)      | 1556 | 987   | 40      | 6227 | 6   | 24         | 144.2      |
+| write bank from the front end (907facf)| 1557 | 987   | 40      | 6228 | 6   | 24         | 154.6      |
+
+Placed utilisation of the last run was 4,137 TRELLIS_COMB, 6,228
+TRELLIS_FF, 40 TRELLIS_RAMW, 6 DP16KD and 24 MULT18X18D. A few lines from
+the nextpnr log follow.
+
+```
+Info: Critical path report for clock 'clk' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source mixer.sample_r_TRELLIS_FF_Q_12.Q
+Info:    routing  1.93  2.33 Net mixer.sample_r[12] (91,36) -> (91,58)
+Info:      logic  3.07  5.40 Source mixer.nsin_r_MULT18X18D_A9.P28
+Info:    routing  1.07  6.47 Net mixer.nsin_r_MULT18X18D_A9_P9[28] (91,58) -> (91,59)
+Info: Max frequency for clock 'clk': 154.58 MHz (PASS at 133.00 MHz)
+```
+
+The critical path is a multiplier used without its internal registers
+(3.07 ns through the MULT18X18D) between fabric registers, which is how
+yosys maps `*` of registered operands. Routing to a DSP row 22 tiles away
+still leaves 1.0 ns of slack at 133 MHz.
+
+## Failures and fixes
+
+The first synthesis placed the matched-filter history in 1,152 DPR16X4
+cells instead of block RAM. The write and the read were in one process,
+which asks for read-before-write on a collision, and no EBR mode gives that
+between two ports. The read was moved to its own process. Forcing block RAM
+then failed with `no valid mapping found for memory` because the read
+register was an element of an array declared outside the generate loop, so
+slang made it a memory of its own and the read port had no output register.
+A local register per copy fixed it, and the four history copies and the
+coefficient banks now take one PDPW-mode EBR each.
+
+The low-pass taps of both banks were registers read through an 8-to-1
+multiplexer per lane, about 700 LUTs and 1,152 flip-flops. They are now one
+8 x 18 distributed RAM per lane, which cannot be initialized from the table
+file, so a loader copies `fe_lowpass.hex` into both banks in the first 64
+cycles after configuration.
+
+## Not checked
+
+Only seed 1 was run. The unit was not placed with a floorplan constraint,
+so the spread between DSP rows of opposite sides is covered by the routing
+margin above, not by a run on the image floorplan.
