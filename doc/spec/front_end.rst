@@ -457,3 +457,24 @@ in the word formats. The burst rows hold the worst pulse of four runs at
 D = 10, 23 and 31 with a 66 dB burst-to-noise ratio. The recohered
 residual is what remains of a gate after a fit to the echoes of its own and
 its two neighbouring gates.
+
+9. Scenario Synthesis
+---------------------
+
+The model turns echo amplitudes into converter codes for the tests
+(``model/rsp/converter.py``). Every pulse transmits a rectangular pulse of
+one gate (``4*D`` samples at half amplitude) with raised-cosine edges of 8
+samples, at the IF plus its own frequency offset and with its own phase.
+Its centre lies at sample ``Z(n) - 4*D - 30.5``, so that an echo from zero
+range peaks in gate 0 and an echo delayed by ``4*D*g`` samples peaks in
+gate ``g``. The burst channel carries the transmit pulse. An echo is a
+delayed copy of the pulse that produced it, so second-trip echoes in the
+listening time of pulse ``n`` carry the phase and frequency of pulse
+``n-1``. Receiver noise is added before the rounding to 14 bits, which
+clips at the converter limits.
+
+Echo amplitudes are given in gate units, where a full-scale converter sine
+reaches 16,384. Through the whole chain at D = 10, an echo of amplitude
+``a`` in gate ``g`` reaches the recohered gate ``g`` as ``0.8225*a`` and
+each neighbouring gate as ``0.0886*a``, because the matched filter spans
+four gates.
