@@ -130,6 +130,7 @@ module tb_ct_memory;
                             input int number, output int id, input int cut_pulse = -1,
                             input int cut_gate = 0);
     id = next_id++;
+    writing_id[number] = id;
     dwells[id] = '{gates: gates, pulses: pulses, decimation: decimation, number: number,
                    complete: 0, disturbed: 0, received: 0, sending: 1};
     for (int p = 0; p < pulses; p++) begin
@@ -256,14 +257,59 @@ module tb_ct_memory;
     ct_ready <= ($urandom % 100) >= stall_percent;
   end
 
-  // Dwell descriptors must name a dwell that was sent
+  // Dwell descriptors name a dwell that was sent, with the flags its pulse
+  // headers call for (section 5.2 of the shell memory specification).
+  function automatic logic [7:0] descriptor_flags(input int id, input bit invalid);
+    logic [7:0] flags = '0;
+    flags[0] = invalid;
+    for (int p = 0; p < dwells[id].pulses; p++) begin
+      logic [35:0] word1 = header_word(id, p, 1);
+      flags[1] |= !word1[2];
+      flags[2] |= !word1[3];
+      flags[3] |= !word1[4];
+      flags[4] |= word1[1];
+      flags[5] |= word1[0];
+    end
+    return flags;
+  endfunction
+
+  int descriptors = 0;
+
   always @(posedge backend_clk) begin
     if (!rst_backend && dwell_valid) begin
       automatic int id = dwell_azimuth;
-      check(dwells.exists(id) && dwells[id].number == dwell_number &&
-            dwells[id].gates - 1 == dwell_gate_count_m1 && dwells[id].pulses - 1 == dwell_length_m1,
-            $sformatf("dwell descriptor number %0d azimuth %0d gates-1 %0d length-1 %0d",
-                      dwell_number, dwell_azimuth, dwell_gate_count_m1, dwell_length_m1));
+      descriptors++;
+      if (!dwells.exists(id)) begin
+        check(1'b0, $sformatf("dwell descriptor with unknown azimuth %0d", id));
+      end else begin
+        check(dwells[id].number == dwell_number && dwells[id].gates - 1 == dwell_gate_count_m1 &&
+              dwells[id].pulses - 1 == dwell_length_m1 &&
+              dwell_elevation == header_word(id, 0, 3)[19:4],
+              $sformatf("dwell descriptor of dwell %0d: number %0d gates-1 %0d length-1 %0d elevation 0x%04h",
+                        id, dwell_number, dwell_gate_count_m1, dwell_length_m1, dwell_elevation));
+        // Valid dwells only, the invalid bit of a cut dwell is checked on its marker
+        if (!dwells[id].disturbed)
+          check(dwell_flags == descriptor_flags(id, 1'b0),
+                $sformatf("dwell %0d descriptor flags 0x%02h, want 0x%02h", id, dwell_flags,
+                          descriptor_flags(id, 1'b0)));
+      end
+    end
+  end
+
+  // Time-series tap: every sample written shows up with its place
+  int tapped = 0, tap_errors = 0;
+  int writing_id [int];
+
+  always @(posedge backend_clk) begin
+    if (!rst_backend && ts_valid) begin
+      tapped++;
+      if (!writing_id.exists(ts_dwell) ||
+          ts_word != sample_word(writing_id[ts_dwell], ts_gate, ts_stream, ts_pulse)) begin
+        tap_errors++;
+        if (tap_errors <= 3)
+          check(1'b0, $sformatf("tap dwell %0d gate %0d stream %0d pulse %0d: 0x%09h", ts_dwell, ts_gate,
+                                ts_stream, ts_pulse, ts_word));
+      end
     end
   end
 
@@ -343,6 +389,10 @@ module tb_ct_memory;
       send_dwell(16, 16, 10, number++, id_c);
       drain(20000);
       expect_received(id_b, "first dwell after sample reset");
+      // The open dwell is finished as invalid and still read
+      check(dwells[id_a].received == 1 && dwells_invalid == 1,
+            $sformatf("dwell cut by the sample reset read %0d times, %0d invalid markers",
+                      dwells[id_a].received, dwells_invalid));
       check(!dwells[id_b].disturbed && dwells[id_b].received == 1,
             "first dwell after sample reset not exact");
 
@@ -370,6 +420,8 @@ module tb_ct_memory;
       check(dwells[id_e].received <= 1, "dwell after overrun repeated");
     end
 
+    check(tapped > 0 && tap_errors == 0, $sformatf("%0d tapped samples, %0d wrong", tapped, tap_errors));
+    check(descriptors >= dwells_checked, $sformatf("%0d descriptors for %0d dwells", descriptors, dwells_checked));
     check(board.sram.timing_violations == 0,
           $sformatf("%0d SRAM timing violations", board.sram.timing_violations));
     check(board.contentions == 0, $sformatf("%0d SRAM bus contentions", board.contentions));
