@@ -66,6 +66,12 @@ module sram_board #(
     .dq       (pin_dq)
   );
 
+  // The SRAM's drive as seen at the FPGA pad, for a testbench that joins
+  // the board to a bidirectional FPGA pin
+  wire sram_drives = sram.drive_on && !pin_oe_n;
+  wire sram_driving;
+  assign #(IN_DELAY_NS) sram_driving = sram_drives;
+
   // Bus contention: the FPGA drives while the SRAM drives
   int unsigned contentions = 0;
   always @(pin_dq_t or sram.drive_on) begin
