@@ -60,9 +60,9 @@ def test_clipping_and_noise():
 
 def test_bad_scenarios_refused():
     setup = settings(dwell_length_m1=15)
-    with pytest.raises(ValueError):
+    with pytest.raises(ValueError, match="record shorter"):
         converter.synthesize([setup], 300, 1000, np.zeros(16), np.zeros(16), np.zeros((2, 2, 16, 64)))
-    with pytest.raises(ValueError):
+    with pytest.raises(ValueError, match="one transmit phase"):
         converter.synthesize([setup], 300, 80000, np.zeros(15), np.zeros(15), np.zeros((2, 2, 16, 64)))
-    with pytest.raises(ValueError):
+    with pytest.raises(ValueError, match="amplitudes must be"):
         converter.synthesize([setup], 300, 80000, np.zeros(16), np.zeros(16), np.zeros((2, 2, 15, 64)))
