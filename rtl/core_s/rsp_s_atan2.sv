@@ -1,9 +1,10 @@
 // ============================================================================
-// rsp_s_atan2.sv : pipelined vectoring CORDIC, 16-bit phase
+// rsp_s_atan2.sv : vectoring CORDIC, 16-bit phase in 24 cycles
 // ============================================================================
 
-// Same arithmetic as the front end's iterative CORDIC, one iteration per
-// stage, because the refit needs the phase within 30 cycles.
+// Same arithmetic as the front end's CORDIC at one iteration per cycle,
+// because the refit needs the phase within 30 cycles. A new argument may
+// follow every 24 cycles.
 module rsp_s_atan2 #(
   parameter ATAN_FILE = "rtl/tables/fe_cordic_atan.hex"
 ) (
@@ -22,6 +23,15 @@ module rsp_s_atan2 #(
   (* rom_style = "logic" *) logic [23:0] atan_table [ITERATIONS];
 
   initial $readmemh(ATAN_FILE, atan_table);
+
+  logic [LATENCY-1:0] valid_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) valid_pipe <= '0;
+    else     valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
+  end
+
+  assign out_valid = valid_pipe[LATENCY-1];
 
   // ==========================================================================
   // Normalize to a top bit at 21, rounding half up
@@ -67,43 +77,59 @@ module rsp_s_atan2 #(
   end
 
   // ==========================================================================
-  // Left half-plane and iterations
+  // Left half-plane, then one iteration per cycle
   // ==========================================================================
 
-  logic signed [25:0] x_stage [ITERATIONS+1];
-  logic signed [25:0] y_stage [ITERATIONS+1];
-  logic [23:0]        z_stage [ITERATIONS+1];
-  logic               zero_stage [ITERATIONS+1];
+  logic signed [25:0] x, y;
+  logic [23:0]        z;
+  logic               zero;
+  logic [4:0]         step;
+  logic               iterating;
+  logic signed [25:0] x_shift, y_shift;
 
-  always_ff @(posedge clk) begin
-    x_stage[0]    <= x_4[25] ? -x_4 : x_4;
-    y_stage[0]    <= x_4[25] ? -y_4 : y_4;
-    z_stage[0]    <= x_4[25] ? 24'h800000 : 24'h000000;
-    zero_stage[0] <= zero_4;
+  // (v + 2**(i-1)) >> i, and v itself for i = 0
+  always_comb begin
+    if (step == 0) begin
+      x_shift = x;
+      y_shift = y;
+    end else begin
+      x_shift = 26'((27'(x) + (27'sd1 <<< (step - 5'd1))) >>> step);
+      y_shift = 26'((27'(y) + (27'sd1 <<< (step - 5'd1))) >>> step);
+    end
   end
 
-  for (genvar i = 0; i < ITERATIONS; i++) begin : g_iteration
-    logic signed [25:0] x_shift, y_shift;
+  logic valid_4;
 
-    if (i == 0) begin : g_first
-      assign x_shift = x_stage[i];
-      assign y_shift = y_stage[i];
-    end else begin : g_rest
-      assign x_shift = 26'((27'(x_stage[i]) + (27'sd1 <<< (i - 1))) >>> i);
-      assign y_shift = 26'((27'(y_stage[i]) + (27'sd1 <<< (i - 1))) >>> i);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_4   <= 1'b0;
+      iterating <= 1'b0;
+    end else begin
+      valid_4 <= valid_pipe[2];
+      if (valid_4) begin
+        iterating <= 1'b1;
+      end else if (iterating && step == 5'(ITERATIONS - 1)) begin
+        iterating <= 1'b0;
+      end
     end
 
-    always_ff @(posedge clk) begin
-      if (!y_stage[i][25]) begin
-        x_stage[i+1] <= x_stage[i] + y_shift;
-        y_stage[i+1] <= y_stage[i] - x_shift;
-        z_stage[i+1] <= z_stage[i] + atan_table[i];
+    if (valid_4) begin
+      x    <= x_4[25] ? -x_4 : x_4;
+      y    <= x_4[25] ? -y_4 : y_4;
+      z    <= x_4[25] ? 24'h800000 : 24'h000000;
+      zero <= zero_4;
+      step <= '0;
+    end else if (iterating) begin
+      if (!y[25]) begin
+        x <= x + y_shift;
+        y <= y - x_shift;
+        z <= z + atan_table[step];
       end else begin
-        x_stage[i+1] <= x_stage[i] - y_shift;
-        y_stage[i+1] <= y_stage[i] + x_shift;
-        z_stage[i+1] <= z_stage[i] - atan_table[i];
+        x <= x - y_shift;
+        y <= y + x_shift;
+        z <= z - atan_table[step];
       end
-      zero_stage[i+1] <= zero_stage[i];
+      step <= step + 5'd1;
     end
   end
 
@@ -113,19 +139,14 @@ module rsp_s_atan2 #(
 
   logic [15:0] z_round;
 
-  assign z_round = 16'((z_stage[ITERATIONS] + 24'd128) >> 8);
+  assign z_round = 16'((z + 24'd128) >> 8);
+
+  logic finishing;
 
   always_ff @(posedge clk) begin
-    out_phase <= zero_stage[ITERATIONS] ? 16'd0 : z_round;
+    finishing <= iterating && step == 5'(ITERATIONS - 1);
+    if (finishing) out_phase <= zero ? 16'd0 : z_round;
   end
 
-  logic [LATENCY-1:0] valid_pipe;
-
-  always_ff @(posedge clk) begin
-    if (rst) valid_pipe <= '0;
-    else     valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
-  end
-
-  assign out_valid = valid_pipe[LATENCY-1];
 
 endmodule

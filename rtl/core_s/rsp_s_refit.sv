@@ -137,6 +137,7 @@ module rsp_s_refit #(
   logic [FILL_DEPTH:0] tag_spectrum;
   logic [FILL_DEPTH:0] tag_first;
   logic [FILL_DEPTH:0] tag_last;
+  logic [FILL_DEPTH:0] tag_notched;
   logic [5:0]          tag_bin [FILL_DEPTH+1];
 
   always_ff @(posedge clk) begin
@@ -148,6 +149,7 @@ module rsp_s_refit #(
     tag_spectrum <= {tag_spectrum[FILL_DEPTH-1:0], issue_spectrum};
     tag_first    <= {tag_first[FILL_DEPTH-1:0], issue_pass == 4'd1};
     tag_last     <= {tag_last[FILL_DEPTH-1:0], bin_count == 6'd63};
+    tag_notched  <= {tag_notched[FILL_DEPTH-1:0], notch[issue_spectrum][issue_bin]};
     tag_bin[0]   <= issue_bin;
     for (int i = 1; i <= FILL_DEPTH; i++) tag_bin[i] <= tag_bin[i-1];
   end
@@ -218,8 +220,10 @@ module rsp_s_refit #(
   );
 
   always_ff @(posedge clk) begin
-    fill_h_19 <= 48'(noise[tag_spectrum[17]][0] + 48'((model_h_18 + 65'd65536) >> 17));
-    fill_v_19 <= 48'(noise[tag_spectrum[17]][1] + 48'((model_v_18 + 65'd65536) >> 17));
+    // noise + r(model, 17) as one add: the noise sits above bit 17 of the
+    // rounding constant
+    fill_h_19 <= 48'((model_h_18 + {noise[tag_spectrum[17]][0], 17'h10000}) >> 17);
+    fill_v_19 <= 48'((model_v_18 + {noise[tag_spectrum[17]][1], 17'h10000}) >> 17);
     row_19    <= read_2;
   end
 
@@ -236,7 +240,7 @@ module rsp_s_refit #(
   assign bin_last     = tag_last[FILL_DEPTH];
   assign bin_first    = tag_first[FILL_DEPTH];
   assign bin_index    = tag_bin[FILL_DEPTH];
-  assign bin_notched  = notch[bin_spectrum][bin_index];
+  assign bin_notched  = tag_notched[FILL_DEPTH];
 
   // pass 1 of a refit fills with noise, later passes with the model of the
   // pass before; the second turn of a mean fill writes the means
@@ -271,7 +275,6 @@ module rsp_s_refit #(
 
   logic               sum_valid_1, sum_spectrum_1, sum_last_1, sum_keep_1;
   logic [47:0]        sum_h_1, sum_v_1;
-  logic [48:0]        total_1;
   logic [17:0]        cos_1, sin_1;
 
   always_ff @(posedge clk) begin
@@ -282,38 +285,49 @@ module rsp_s_refit #(
     sum_keep_1     <= !bin_notched;
     sum_h_1        <= value_h;
     sum_v_1        <= value_v;
-    total_1        <= 49'(value_h) + 49'(value_v);
     cos_1          <= twiddle_rom[bin_index][35:18];
     sin_1          <= twiddle_rom[bin_index][17:0];
   end
 
+  // H+V power times the twiddle, products two cycles after the total
   logic               sum_valid_2, sum_spectrum_2, sum_last_2, sum_keep_2;
   logic               sum_valid_3, sum_spectrum_3, sum_last_3, sum_keep_3;
-  logic [47:0]        sum_h_2, sum_v_2, sum_h_3, sum_v_3;
-  logic [66:0]        lag_re_3, lag_im_3;
+  logic               sum_valid_4, sum_spectrum_4, sum_last_4, sum_keep_4;
+  logic [47:0]        sum_h_2, sum_v_2, sum_h_3, sum_v_3, sum_h_4, sum_v_4;
+  logic [48:0]        total_2;
+  logic [17:0]        cos_2, sin_2;
+  logic [66:0]        lag_re_4, lag_im_4;
 
   rsp_s_wide_multiply #(.A_WIDTH(49), .B_WIDTH(18), .B_SIGNED(1'b1)) lag_re_multiply (
-    .clk, .a(total_1), .b(cos_1), .product(lag_re_3)
+    .clk, .a(total_2), .b(cos_2), .product(lag_re_4)
   );
 
   rsp_s_wide_multiply #(.A_WIDTH(49), .B_WIDTH(18), .B_SIGNED(1'b1)) lag_im_multiply (
-    .clk, .a(total_1), .b(sin_1), .product(lag_im_3)
+    .clk, .a(total_2), .b(sin_2), .product(lag_im_4)
   );
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_valid_2 <= 1'b0;
       sum_valid_3 <= 1'b0;
+      sum_valid_4 <= 1'b0;
     end else begin
       sum_valid_2 <= sum_valid_1;
       sum_valid_3 <= sum_valid_2;
+      sum_valid_4 <= sum_valid_3;
     end
     {sum_spectrum_2, sum_last_2, sum_keep_2} <= {sum_spectrum_1, sum_last_1, sum_keep_1};
     {sum_spectrum_3, sum_last_3, sum_keep_3} <= {sum_spectrum_2, sum_last_2, sum_keep_2};
+    {sum_spectrum_4, sum_last_4, sum_keep_4} <= {sum_spectrum_3, sum_last_3, sum_keep_3};
+    total_2 <= 49'(sum_h_1) + 49'(sum_v_1);
+    cos_2   <= cos_1;
+    sin_2   <= sin_1;
     sum_h_2 <= sum_h_1;
     sum_v_2 <= sum_v_1;
     sum_h_3 <= sum_h_2;
     sum_v_3 <= sum_v_2;
+    sum_h_4 <= sum_h_3;
+    sum_v_4 <= sum_v_3;
   end
 
   // accumulators per spectrum; the mean fill counts only the kept bins
@@ -330,9 +344,9 @@ module rsp_s_refit #(
     if (rst) begin
       sums_ready <= 1'b0;
     end else begin
-      sums_ready <= sum_valid_3 && sum_last_3;
+      sums_ready <= sum_valid_4 && sum_last_4;
     end
-    sums_spectrum <= sum_spectrum_3;
+    sums_spectrum <= sum_spectrum_4;
     for (int x = 0; x < 2; x++) begin
       if (sums_clear[x]) begin
         power_h[x] <= '0;
@@ -340,14 +354,14 @@ module rsp_s_refit #(
         lag_re[x]  <= '0;
         lag_im[x]  <= '0;
         kept[x]    <= '0;
-      end else if (sum_valid_3 && sum_spectrum_3 == 1'(x)) begin
-        if (mode[x] != MODE_MEAN || sum_keep_3) begin
-          power_h[x] <= power_h[x] + 54'(sum_h_3);
-          power_v[x] <= power_v[x] + 54'(sum_v_3);
+      end else if (sum_valid_4 && sum_spectrum_4 == 1'(x)) begin
+        if (mode[x] != MODE_MEAN || sum_keep_4) begin
+          power_h[x] <= power_h[x] + 54'(sum_h_4);
+          power_v[x] <= power_v[x] + 54'(sum_v_4);
         end
-        lag_re[x] <= lag_re[x] + 72'(signed'(lag_re_3));
-        lag_im[x] <= lag_im[x] - 72'(signed'(lag_im_3));
-        if (sum_keep_3) kept[x] <= kept[x] + 7'd1;
+        lag_re[x] <= lag_re[x] + 72'(signed'(lag_re_4));
+        lag_im[x] <= lag_im[x] - 72'(signed'(lag_im_4));
+        if (sum_keep_4) kept[x] <= kept[x] + 7'd1;
       end
     end
   end
@@ -357,7 +371,7 @@ module rsp_s_refit #(
   // ==========================================================================
 
   // step n of the chain is the cycle in which chain_valid[n] is high
-  localparam int CHAIN = 54;
+  localparam int CHAIN = 55;
 
   logic [CHAIN:0]     chain_valid;
   logic               chain_spectrum;
@@ -466,34 +480,35 @@ module rsp_s_refit #(
     .out_valid(centre_valid), .out_phase(centre)
   );
 
-  // |lag|**2 from the magnitudes, steps 5 to 8
-  logic [23:0] absolute_re, absolute_im;
-  logic [47:0] square_re, square_im;
+  // |lag|**2 from the magnitudes on one squarer, steps 5 to 9
+  logic [24:0] magnitude_pick;
+  logic [23:0] absolute;
+  logic [47:0] square;
+  logic [47:0] square_re;
   logic [47:0] magnitude_square;
 
-  assign absolute_re = 24'(magnitude_re[24] ? -magnitude_re : magnitude_re);
-  assign absolute_im = 24'(magnitude_im[24] ? -magnitude_im : magnitude_im);
+  assign magnitude_pick = chain_valid[5] ? magnitude_re : magnitude_im;
+  assign absolute       = 24'(magnitude_pick[24] ? -magnitude_pick : magnitude_pick);
 
-  rsp_s_wide_multiply #(.A_WIDTH(24), .B_WIDTH(24)) square_re_multiply (
-    .clk, .a(absolute_re), .b(absolute_re), .product(square_re)
+  rsp_s_wide_multiply #(.A_WIDTH(24), .B_WIDTH(24)) square_multiply (
+    .clk, .a(absolute), .b(absolute), .product(square)
   );
 
-  rsp_s_wide_multiply #(.A_WIDTH(24), .B_WIDTH(24)) square_im_multiply (
-    .clk, .a(absolute_im), .b(absolute_im), .product(square_im)
-  );
+  always_ff @(posedge clk) begin
+    if (chain_valid[7]) square_re        <= square;
+    if (chain_valid[8]) magnitude_square <= square_re + square;
+  end
 
-  always_ff @(posedge clk) if (chain_valid[7]) magnitude_square <= square_re + square_im;
-
-  // one logarithm unit: total at step 7, |lag|**2 at step 8, variance at step 26
+  // one logarithm unit: total at step 7, |lag|**2 at step 9, variance at step 27
   logic        log_valid_in, log_valid_out, log_zero_out;
   logic [47:0] log_in;
   logic [16:0] log_out, log_db_unused;
   logic [18:0] variance;
 
   always_comb begin
-    log_valid_in = chain_valid[7] || chain_valid[8] || chain_valid[26];
+    log_valid_in = chain_valid[7] || chain_valid[9] || chain_valid[27];
     if (chain_valid[7])      log_in = total_reduced;
-    else if (chain_valid[8]) log_in = magnitude_square;
+    else if (chain_valid[9]) log_in = magnitude_square;
     else                     log_in = 48'(variance);
   end
 
@@ -503,29 +518,25 @@ module rsp_s_refit #(
     .out_valid(log_valid_out), .out_zero(log_zero_out), .out_log2(log_out), .out_db(log_db_unused)
   );
 
-  // spread and variance, steps 17 to 25
+  // spread and variance, steps 17 to 26
   logic [17:0]        total_log;
   logic [17:0]        lag_log;
   logic signed [20:0] spread_full;
   logic [19:0]        spread;
-  logic [35:0]        variance_product;
   logic [24:0]        variance_rounded;
   logic               variance_max;
-
-  rsp_s_wide_multiply #(.A_WIDTH(20), .B_WIDTH(16)) variance_multiply (
-    .clk, .a(spread), .b(16'd36821), .product(variance_product)
-  );
+  logic [64:0]        shared_product;
 
   always_ff @(posedge clk) begin
     if (chain_valid[17]) total_log <= 18'(log_out) + 18'({total_shift, 11'd0});
-    if (chain_valid[18]) begin
+    if (chain_valid[19]) begin
       lag_log      <= 18'((18'(log_out) + 18'd1) >> 1) + 18'({magnitude_shift, 11'd0});
       variance_max <= total == '0 || lag_zero;
     end
-    if (chain_valid[19]) spread_full <= 21'(total_log) + 21'sd32768 - 21'(lag_log);
-    if (chain_valid[20]) spread <= spread_full < 0 ? '0 : 20'(spread_full);
-    if (chain_valid[23]) variance_rounded <= 25'((variance_product + 36'd1024) >> 11);
-    if (chain_valid[24]) begin
+    if (chain_valid[20]) spread_full <= 21'(total_log) + 21'sd32768 - 21'(lag_log);
+    if (chain_valid[21]) spread <= spread_full < 0 ? '0 : 20'(spread_full);
+    if (chain_valid[24]) variance_rounded <= 25'((shared_product + 65'd1024) >> 11);
+    if (chain_valid[25]) begin
       if (variance_max || variance_rounded > 25'd262144) variance <= 19'd262144;
       else if (variance_rounded < 25'd92)               variance <= 19'd92;
       else                                               variance <= 19'(variance_rounded);
@@ -541,9 +552,12 @@ module rsp_s_refit #(
   logic               settle_now;
 
   assign centre_step = signed'(centre - previous_centre[chain_spectrum]);
-  assign change      = total > previous_total[chain_spectrum] ? total - previous_total[chain_spectrum]
-                                                              : previous_total[chain_spectrum] - total;
   assign moved       = centre_step[15] ? 16'(-centre_step) : centre_step;
+
+  always_ff @(posedge clk) if (chain_valid[3]) begin
+    change <= total > previous_total[chain_spectrum] ? total - previous_total[chain_spectrum]
+                                                     : previous_total[chain_spectrum] - total;
+  end
 
   always_ff @(posedge clk) if (chain_valid[29]) begin
     change_shifted <= 72'(change) << shift_limit;
@@ -552,7 +566,7 @@ module rsp_s_refit #(
 
   assign settle_now = has_previous[chain_spectrum] && change_shifted <= 72'(total) && moved_small;
 
-  // next fill constants: the exponent of the level at steps 37 and 38
+  // next fill constants: the exponent of the level at steps 38 and 39
   logic [16:0] level;
   logic        exp_valid_in, exp_valid_out;
   logic [19:0] exp_in;
@@ -561,11 +575,11 @@ module rsp_s_refit #(
   logic [4:0]  inverse_shift;
   logic [3:0]  root_shift;
 
-  always_ff @(posedge clk) if (chain_valid[36]) level <= log_out;
+  always_ff @(posedge clk) if (chain_valid[37]) level <= log_out;
 
   always_comb begin
-    exp_valid_in = chain_valid[37] || chain_valid[38];
-    exp_in       = chain_valid[37] ? {6'd0, level[10:0], 3'd0} : {6'd0, level[11:0], 2'd0};
+    exp_valid_in = chain_valid[38] || chain_valid[39];
+    exp_in       = chain_valid[38] ? {6'd0, level[10:0], 3'd0} : {6'd0, level[11:0], 2'd0};
   end
 
   rsp_s_exp2 #(.TABLE_FILE(EXP_FILE)) chain_exp (
@@ -575,52 +589,44 @@ module rsp_s_refit #(
   );
 
   always_ff @(posedge clk) begin
-    if (chain_valid[43]) begin
+    if (chain_valid[44]) begin
       inverse       <= exp_out;
       inverse_shift <= level[15:11];
     end
-    if (chain_valid[44]) begin
+    if (chain_valid[45]) begin
       root       <= exp_out;
       root_shift <= level[15:12];
     end
   end
 
-  // amplitude = r(r(signal * root, 17) * 26145, 12 + root shift), steps 45 to 53
-  logic [64:0] amplitude_h_1, amplitude_v_1;
+  // amplitude = r(r(signal * root, 17) * 26145, 12 + root shift), steps 46 to 53,
+  // on one multiplier shared with the variance
+  logic [47:0] shared_a;
+  logic [16:0] shared_b;
   logic [47:0] amplitude_h_2, amplitude_v_2;
-  logic [62:0] amplitude_h_3, amplitude_v_3;
   logic [62:0] amplitude_h_4, amplitude_v_4;
   logic [47:0] amplitude_h, amplitude_v;
 
-  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(17)) root_h_multiply (
-    .clk, .a(signal_h), .b(root), .product(amplitude_h_1)
-  );
+  always_comb begin
+    shared_a = 48'(spread);
+    shared_b = 17'd36821;
+    if (chain_valid[46])      begin shared_a = signal_h;      shared_b = root;      end
+    else if (chain_valid[47]) begin shared_a = signal_v;      shared_b = root;      end
+    else if (chain_valid[49]) begin shared_a = amplitude_h_2; shared_b = 17'd26145; end
+    else if (chain_valid[50]) begin shared_a = amplitude_v_2; shared_b = 17'd26145; end
+  end
 
-  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(17)) root_v_multiply (
-    .clk, .a(signal_v), .b(root), .product(amplitude_v_1)
-  );
-
-  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(15)) gain_h_multiply (
-    .clk, .a(amplitude_h_2), .b(15'd26145), .product(amplitude_h_3)
-  );
-
-  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(15)) gain_v_multiply (
-    .clk, .a(amplitude_v_2), .b(15'd26145), .product(amplitude_v_3)
+  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(17)) shared_multiply (
+    .clk, .a(shared_a), .b(shared_b), .product(shared_product)
   );
 
   always_ff @(posedge clk) begin
-    if (chain_valid[47]) begin
-      amplitude_h_2 <= 48'((amplitude_h_1 + 65'd65536) >> 17);
-      amplitude_v_2 <= 48'((amplitude_v_1 + 65'd65536) >> 17);
-    end
-    if (chain_valid[50]) begin
-      amplitude_h_4 <= amplitude_h_3 + (63'd1 << (5'd11 + 5'(root_shift)));
-      amplitude_v_4 <= amplitude_v_3 + (63'd1 << (5'd11 + 5'(root_shift)));
-    end
-    if (chain_valid[51]) begin
-      amplitude_h <= 48'(amplitude_h_4 >> (5'd12 + 5'(root_shift)));
-      amplitude_v <= 48'(amplitude_v_4 >> (5'd12 + 5'(root_shift)));
-    end
+    if (chain_valid[48]) amplitude_h_2 <= 48'((shared_product + 65'd65536) >> 17);
+    if (chain_valid[49]) amplitude_v_2 <= 48'((shared_product + 65'd65536) >> 17);
+    if (chain_valid[51]) amplitude_h_4 <= 63'(shared_product) + (63'd1 << (5'd11 + 5'(root_shift)));
+    if (chain_valid[52]) amplitude_v_4 <= 63'(shared_product) + (63'd1 << (5'd11 + 5'(root_shift)));
+    if (chain_valid[52]) amplitude_h   <= 48'(amplitude_h_4 >> (5'd12 + 5'(root_shift)));
+    if (chain_valid[53]) amplitude_v   <= 48'(amplitude_v_4 >> (5'd12 + 5'(root_shift)));
   end
 
   // ==========================================================================
@@ -806,11 +812,11 @@ module rsp_s_refit #(
           variance_b <= variance;
         end
       end
-      if (chain_valid[44]) begin
+      if (chain_valid[45]) begin
         fill_inverse[chain_spectrum] <= inverse;
         fill_shift[chain_spectrum]   <= inverse_shift;
       end
-      if (chain_valid[52]) begin
+      if (chain_valid[54]) begin
         fill_amplitude[chain_spectrum][0] <= amplitude_h;
         fill_amplitude[chain_spectrum][1] <= amplitude_v;
       end

@@ -283,6 +283,8 @@ module tb_s_primitives;
       atan_x     <= x[47:0];
       atan_y     <= y[47:0];
       atan_sent++;
+      @(posedge clk) atan_valid <= 1'b0;
+      repeat (22) @(posedge clk);
     end
     @(posedge clk) atan_valid <= 1'b0;
     repeat (40) @(posedge clk);
