@@ -170,7 +170,8 @@ module regbus_lane #(
     repeat (50) random_access("traffic");
 
     for (int round = 0; round < ROUNDS; round++) begin
-      int offset = $urandom % 40;
+      int offset;
+      offset = $urandom % 40;
 
       // Destination reset in mid-access, then accesses while it is held
       fork
