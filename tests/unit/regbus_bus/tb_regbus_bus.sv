@@ -153,6 +153,8 @@ module tb_regbus_bus;
     check(dones == 0, $sformatf("%s: %0d more bus_done", label, dones));
   endtask
 
+  bit corrupt_expected = $test$plusargs("corrupt_expected");
+
   // Effect counters of the domain an address selects
   function automatic int effects_of(input logic [15:0] address);
     case (address[15:12])
@@ -167,7 +169,7 @@ module tb_regbus_bus;
     case (address[15:12])
       4'd0:    return local_registers[0][address[5:2]];
       4'd1:    return sample_side.registers[address[5:2]];
-      4'd2:    return backend_side.registers[address[5:2]];
+      4'd2:    return backend_side.registers[address[5:2]] ^ 32'(corrupt_expected);
       default: return address[11:8] == 4'h1 ? receive_side.registers[address[5:2]]
                                               : local_registers[1][address[5:2]];
     endcase
