@@ -62,7 +62,7 @@ module rsp_lowpass
 
   // The lane memories are distributed RAM without an initial value, so a
   // loader copies the table into both banks in the first 64 cycles after
-  // configuration. Host writes wait until it is done.
+  // configuration. Host writes in that time are lost.
   (* ram_style = "logic" *) logic signed [17:0] initial_taps [0:31];
 
   initial $readmemh(COEF_FILE, initial_taps);

@@ -144,11 +144,12 @@ def main():
     parser.add_argument("case", nargs="?", default="d10_afc")
     parser.add_argument("--fault", type=int, action="append", default=[],
                         help="sample with every converter fault flag set, checked against the model")
+    parser.add_argument("--cases", default=str(ROOT / "tests" / "cases" / "fe"), help="folder of the cases")
     parser.add_argument("--icarus", action="store_true", help="four-state run in Icarus")
     parser.add_argument("--reset", default="", help="START:LENGTH of a reset in mid-traffic")
     parser.add_argument("--plant", default="", help="sed expression applied to a copy of the RTL")
     args = parser.parse_args()
-    case = ROOT / "tests" / "cases" / "fe" / args.case
+    case = Path(args.cases) / args.case
     work = ROOT / "build" / "rtl-fe" / f"fe_{args.case}"
     work.mkdir(parents=True, exist_ok=True)
     faults = set(args.fault)

@@ -40,31 +40,32 @@ module tb_fe_front_end;
                       v_rst, v_h, v_v, v_b, v_good, v_trig, v_ds, v_settings, v_az, v_el,
                       v_cw, v_cf, v_ca, v_cd);
       if (count != 14) break;
-      rst_sample    <= v_rst[0];
-      adc_h_sample  <= 14'(v_h);
-      adc_v_sample  <= 14'(v_v);
-      adc_b_sample  <= 14'(v_b);
-      adc_h_good    <= v_good[0];
-      adc_v_good    <= v_good[1];
-      adc_b_good    <= v_good[2];
-      pulse_trigger <= v_trig[0];
-      dwell_start   <= v_ds[0];
-      settings      <= v_settings;
-      azimuth       <= 16'(v_az);
-      elevation     <= 16'(v_el);
-      coef_write    <= v_cw[0];
-      coef_filter   <= v_cf[0];
-      coef_address  <= 8'(v_ca);
-      coef_data     <= 18'(v_cd);
+      rst_sample    = v_rst[0];
+      adc_h_sample  = 14'(v_h);
+      adc_v_sample  = 14'(v_v);
+      adc_b_sample  = 14'(v_b);
+      adc_h_good    = v_good[0];
+      adc_v_good    = v_good[1];
+      adc_b_good    = v_good[2];
+      pulse_trigger = v_trig[0];
+      dwell_start   = v_ds[0];
+      settings      = v_settings;
+      azimuth       = 16'(v_az);
+      elevation     = 16'(v_el);
+      coef_write    = v_cw[0];
+      coef_filter   = v_cf[0];
+      coef_address  = 8'(v_ca);
+      coef_data     = 18'(v_cd);
       @(posedge sample_clk);
       #1;
       cycle++;
       if (rc_valid)         $fwrite(out_file, "W %0d %h\n", cycle, rc_word);
       if (status_pulse_cut) $fwrite(out_file, "C %0d\n", cycle);
+`ifdef DUMP_INTERNAL
       if (dut.ddc_h.lp_valid) $fwrite(out_file, "L %0d %0d %0d\n", cycle, dut.ddc_h.lp_i, dut.ddc_h.lp_q);
       if (dut.gate_h_valid) $fwrite(out_file, "G %0d %0d %0d\n", cycle, dut.gate_h_i, dut.gate_h_q);
+`endif
     end
-    for (int k = 0; k < 12; k++) $fwrite(out_file, "M %0d %h %h\n", k, dut.ddc_h.matched.coef_ram[k], dut.ddc_h.matched.coef_ram[128 + k]);
     $fclose(out_file);
     $finish;
   end
