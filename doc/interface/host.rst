@@ -60,15 +60,19 @@ The dwell flags are listed in the table below.
 ===== ==================================================================
 Bit   Meaning
 ===== ==================================================================
-0     dwell invalid: a pulse was cut, missing or out of order, or a reset
-      fell inside the dwell
+0     gap: one or more dwells were cut or lost before this one
 1     burst power below its threshold in at least one pulse
 2     trip-2 valid clear in at least one pulse
 3     trip-1 valid clear in at least one pulse
 4     AFC step applied in the dwell
 5     converter overrange in at least one pulse
-7:6   zero
+6     the dwell was lost to an overrun before its headers were read
+7     zero
 ===== ==================================================================
+
+A dwell that is overrun while it is being read still ends its products
+with invalid records, as the product-record flags of the moments unit
+state.
 
 Each record is 16 bytes, the eight 16-bit fields of the section "Product
 record" of the word-format specification, field 0 first. The packets of a

@@ -236,39 +236,37 @@ while the FIFO is held in reset from either domain.
 ~~~~~~~~~~
 
 The writer takes words from the sample FIFO. A pulse start (bit 37) with
-pulse number 0 begins a dwell. The writer claims the next half (section
-5.3) and writes the four header words of every pulse into the header EBR at
+pulse number 0 begins a dwell. The writer claims a half (section 5.3) and
+writes the four header words of every pulse into the header EBR at
 ``{half, pulse, word}``, and every sample to the SRAM at ``{half, stream,
 gate, pulse}``, where the stream is the word's position within its gate
 (H1, V1, H2, V2) and the gate counts from 0. The gate count of the pulse is
-taken from header word 1. A pulse is complete after ``4 * gate count``
-samples, and the dwell is complete after the pulse whose number equals the
-dwell length minus one. The dwell is then finished, which hands its half to
-the reader.
+taken from header word 1. Pulses are framed by the start flag, never by
+counting words alone. A pulse is complete after ``4 * gate count`` samples,
+and the dwell is complete when the last sample of the pulse whose number
+equals the dwell length minus one has been accepted by the SRAM port. The
+half then passes to the reader. The reader's first SRAM read follows at
+least 64 header cycles later, long after that write has landed.
 
-The cases that break this sequence, and their outcome, are listed in the
-table below. An invalid dwell is still finished and read, and its dwell-end
-marker carries the invalid bit.
+Every word that does not continue the open dwell exactly cuts it. A cut
+dwell is dropped whole: its half returns to empty, nothing of it reaches
+the reader, and the writer drops words until the next pulse 0, which claims
+the same half again. The cases are listed in the table below.
 
 ====================================================== ============================================
 Case                                                   Outcome
 ====================================================== ============================================
-pulse start before the current pulse is complete       pulse dropped whole, dwell invalid, counted
-                                                       in ``status_partial_pulses``
-pulse start with the lost flag, or a pulse number      dwell invalid, the pulse is written
-other than the previous plus one, same dwell number
-pulse start with another dwell number, not pulse 0     words dropped up to the next pulse 0, the
-                                                       open dwell invalid
-pulse 0 while a dwell is open                          open dwell finished as invalid, new dwell
-                                                       claims the other half
-pulse 0 when the next half is not free                 overrun: the whole dwell is dropped,
-                                                       ``status_overruns`` counts it
-gate count differs from that of pulse 0                dwell invalid
-header word where a sample is due, or the reverse      dwell invalid, words dropped to the next
-                                                       pulse start
-sample FIFO reset (sample domain reset)                open dwell finished as invalid, wait for
-                                                       pulse 0
-back-end reset                                         both halves free, wait for pulse 0
+pulse start before the current pulse is complete       dwell cut, pulse counted in
+                                                       ``status_partial_pulses``
+pulse start with the lost flag, another dwell number,  dwell cut
+a pulse number other than the previous plus one, or
+another dwell length
+gate count differs from that of pulse 0                dwell cut
+header word where a sample is due, or the reverse      dwell cut
+word after the last pulse, before the next pulse 0     dwell cut
+pulse 0 while a dwell is open                          open dwell cut, the new dwell claims its half
+sample FIFO reset (sample domain reset)                open dwell cut, pulse counted if open
+back-end reset                                         both halves empty, wait for pulse 0
 ====================================================== ============================================
 
 Every sample written to the SRAM is also presented on the time-series tap
@@ -278,41 +276,65 @@ sample of a complete pulse.
 5.2 Reader
 ~~~~~~~~~~
 
-The reader takes a finished half, reads words 0, 1 and 3 of pulse 0 from
-the header EBR for the dwell number, dwell length, gate count and angles,
-and sends the dwell on the corner-turn stream in the order of the unit
-boundaries specification: the four header words of pulses 0 to L-1, then
-for every gate the pulses 0 to L-1 of H1, H2, V1 and V2, then the dwell-end
-marker. After the last header it emits the dwell descriptor (``dwell_valid``
-for one cycle). The flags of the descriptor are listed below.
+The reader takes the half that was completed last, reads words 0, 1 and 3
+of pulse 0 from the header EBR for the dwell number, dwell length, gate
+count and angles, and sends the dwell on the corner-turn stream in the
+order of the unit boundaries specification: the four header words of pulses
+0 to L-1, then for every gate the pulses 0 to L-1 of H1, H2, V1 and V2,
+then the dwell-end marker. After the last header it emits the dwell
+descriptor (``dwell_valid`` for one cycle). The flags of the descriptor are
+listed below.
 
 ===== ==================================================================
 Bit   Meaning
 ===== ==================================================================
-0     dwell invalid (writer outcome of section 5.1)
+0     gap: a dwell was cut or lost to an overrun since the previous
+      dwell taken by the reader
 1     burst valid clear in at least one pulse
 2     trip-2 valid clear in at least one pulse
 3     trip-1 valid clear in at least one pulse
 4     AFC step applied in at least one pulse
 5     converter overrange in at least one pulse
-7:6   zero
+6     dwell lost to an overrun before its headers were sent
+7     zero
 ===== ==================================================================
 
 The reader keeps a 16-entry output queue and issues a read only when the
 queue and the reads in flight leave room for its data, so ``ct_ready`` may
 be held low for any time. The half is released when the data of its last
-read has returned, and the dwell-end marker follows.
+read has returned, and the dwell-end marker follows with bit 0 clear.
+
+If the writer claims the half while the reader holds it, the reader stops
+at once. Reads still in flight are discarded, and the dwell-end marker
+follows with bit 0 set, after a dwell descriptor with bit 6 set if none was
+sent yet. Every dwell-end marker therefore has exactly one descriptor
+ahead of it, and the core must end every dwell on the product stream with
+``pr_last``, also a dwell that ended early.
 
 5.3 Half ownership
 ~~~~~~~~~~~~~~~~~~
 
-Each half is in one of four states: free, writing, full and reading. The
-writer's claim takes the half after the one it last wrote and succeeds only
-when that half is free. The writer finishes the half (full, with the
-invalid bit), the reader takes the oldest full half (reading), and the
-reader releases it (free). Halves are claimed alternately and finished in
-the order claimed, so the reader takes them alternately too. A back-end
-reset makes both halves free.
+Each half is empty, writing, full or reading. The writer never waits. Its
+claim at a pulse 0 takes the next half whatever that half holds, and wins
+over a reader's take in the same cycle. The events are listed in the table
+below.
+
+================================ ==========================================================
+Event                            Effect
+================================ ==========================================================
+claim                            next half becomes writing. If it was full, that dwell is
+                                 lost. If it was reading, the reader ends its dwell as
+                                 invalid. Either case counts in ``status_overruns``.
+dwell complete                   writing half becomes full, the next half is the other one
+dwell cut                        writing half becomes empty and stays the next half
+take                             the half completed last becomes reading, when it is full
+release                          reading half becomes empty
+back-end reset                   both halves empty, next half 0
+================================ ==========================================================
+
+The reader takes only the half completed last, so an older full half is
+left for the writer to claim, and the products always come from the latest
+complete dwell.
 
 5.4 Bandwidth
 ~~~~~~~~~~~~~
@@ -462,8 +484,8 @@ reset.
 ============= ================================================================
 Reset         Effect
 ============= ================================================================
-rst_sample    sample FIFO emptied, the open dwell finished as invalid, the
-              writer waits for pulse 0, the reader's dwell is unaffected
+rst_sample    sample FIFO emptied, the open dwell cut, the writer waits for
+              pulse 0, the reader's dwell is unaffected
 rst_backend   sample FIFO, corner turn, SRAM port and both formatters reset,
               product and time-series FIFOs emptied, halves free, packets not
               yet committed lost

@@ -80,8 +80,9 @@ module ct_memory (
   // Writer, ownership and reader
   // ==========================================================================
 
-  logic        claim, claim_granted, claim_half, finish, finish_invalid;
-  logic        offer_valid, offer_half, offer_invalid, take, release_half;
+  logic        claim, claim_half, cut, complete;
+  logic        offer_valid, offer_half, offer_gap, take, release_half;
+  logic [1:0]  reading;
   logic        write_valid, write_ready, read_valid, read_ready, rdata_valid;
   logic [19:0] write_address, read_address;
   logic [35:0] write_data, rdata;
@@ -98,10 +99,9 @@ module ct_memory (
     .in_lost               (fifo_lost),
     .in_reset              (fifo_in_reset),
     .claim                 (claim),
-    .claim_granted         (claim_granted),
     .claim_half            (claim_half),
-    .finish                (finish),
-    .finish_invalid        (finish_invalid),
+    .cut                   (cut),
+    .complete              (complete),
     .sram_valid            (write_valid),
     .sram_ready            (write_ready),
     .sram_address          (write_address),
@@ -123,15 +123,15 @@ module ct_memory (
     .clk                   (backend_clk),
     .rst                   (rst_backend),
     .claim                 (claim),
-    .claim_granted         (claim_granted),
     .claim_half            (claim_half),
-    .finish                (finish),
-    .finish_invalid        (finish_invalid),
+    .cut                   (cut),
+    .complete              (complete),
     .offer_valid           (offer_valid),
     .offer_half            (offer_half),
-    .offer_invalid         (offer_invalid),
+    .offer_gap             (offer_gap),
     .take                  (take),
     .release_half          (release_half),
+    .reading               (reading),
     .status_overruns       (status_overruns),
     .status_dwells_written (status_dwells_written)
   );
@@ -141,9 +141,10 @@ module ct_memory (
     .rst                 (rst_backend),
     .offer_valid         (offer_valid),
     .offer_half          (offer_half),
-    .offer_invalid       (offer_invalid),
+    .offer_gap           (offer_gap),
     .take                (take),
     .release_half        (release_half),
+    .reading             (reading),
     .header_address      (header_read_address),
     .header_data         (header_read_data),
     .sram_valid          (read_valid),

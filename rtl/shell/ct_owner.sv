@@ -2,79 +2,86 @@
 // ct_owner.sv : ownership of the two corner-turn halves
 // ============================================================================
 
+// The writer never waits. Its claim at a dwell start takes the next half
+// whatever that half holds, and wins over a reader's take in the same cycle.
+// A reader whose half is claimed sees it leave the reading state and ends
+// its dwell as invalid. A cut dwell leaves its half empty, and the next
+// claim takes the same half again.
+
 module ct_owner (
   input  logic        clk,
   input  logic        rst,
 
   input  logic        claim,
-  output logic        claim_granted,
   output logic        claim_half,
-  input  logic        finish,
-  input  logic        finish_invalid,
+  input  logic        cut,
+  input  logic        complete,
 
   output logic        offer_valid,
   output logic        offer_half,
-  output logic        offer_invalid,
+  output logic        offer_gap,
   input  logic        take,
   input  logic        release_half,
+  output logic [1:0]  reading,
 
   output logic [15:0] status_overruns,
   output logic [15:0] status_dwells_written
 );
 
-  typedef enum logic [1:0] {FREE, WRITING, FULL, READING} owner_t;
+  typedef enum logic [1:0] {EMPTY, WRITER, FULL, READER} owner_t;
 
   owner_t owner [2];
-  logic   invalid [2];
   logic   write_half;
-  logic   read_half;
+  logic   next_half;
+  logic   gap;
   logic   target;
 
-  assign target        = !write_half;
-  assign claim_half    = target;
-  assign claim_granted = owner[target] == FREE;
-
-  // Halves are granted alternately and finished in the order granted, so the
-  // reader takes them alternately too.
-  always_comb begin
-    offer_valid   = owner[read_half] == FULL;
-    offer_half    = read_half;
-    offer_invalid = invalid[read_half];
-  end
+  assign target      = cut ? write_half : next_half;
+  assign claim_half  = target;
+  assign offer_half  = !next_half;
+  assign offer_valid = owner[!next_half] == FULL && !claim;
+  assign offer_gap   = gap;
+  assign reading     = {owner[1] == READER, owner[0] == READER};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      owner[0]              <= FREE;
-      owner[1]              <= FREE;
-      invalid[0]            <= 1'b0;
-      invalid[1]            <= 1'b0;
-      write_half            <= 1'b1;
-      read_half             <= 1'b0;
+      owner[0]              <= EMPTY;
+      owner[1]              <= EMPTY;
+      write_half            <= 1'b0;
+      next_half             <= 1'b0;
+      gap                   <= 1'b0;
       status_overruns       <= '0;
       status_dwells_written <= '0;
     end else begin
       if (release_half)
         for (int h = 0; h < 2; h++)
-          if (owner[h] == READING)
-            owner[h] <= FREE;
+          if (owner[h] == READER)
+            owner[h] <= EMPTY;
 
-      if (take) begin
-        owner[read_half] <= READING;
-        read_half        <= !read_half;
+      if (take && offer_valid) begin
+        owner[!next_half] <= READER;
+        gap               <= 1'b0;
       end
 
-      if (finish) begin
+      if (complete) begin
         owner[write_half]     <= FULL;
-        invalid[write_half]   <= finish_invalid;
+        next_half             <= !write_half;
         status_dwells_written <= status_dwells_written + 1'b1;
       end
 
+      if (cut) begin
+        owner[write_half] <= EMPTY;
+        next_half         <= write_half;
+        gap               <= 1'b1;
+      end
+
+      // The claim comes last so that it wins
       if (claim) begin
-        if (claim_granted) begin
-          owner[target] <= WRITING;
-          write_half    <= target;
-        end else begin
+        owner[target] <= WRITER;
+        write_half    <= target;
+        if (owner[target] == FULL || owner[target] == READER) begin
           status_overruns <= status_overruns + 1'b1;
+          gap             <= 1'b1;
         end
       end
     end

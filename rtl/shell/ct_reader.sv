@@ -10,9 +10,10 @@ module ct_reader #(
 
   input  logic        offer_valid,
   input  logic        offer_half,
-  input  logic        offer_invalid,
+  input  logic        offer_gap,
   output logic        take,
   output logic        release_half,
+  input  logic [1:0]  reading,
 
   output logic [8:0]  header_address,
   input  logic [35:0] header_data,
@@ -109,7 +110,10 @@ module ct_reader #(
 
   state_t      state;
   logic        half;
-  logic        invalid;
+  logic        gap;
+  logic        aborted;
+  logic        described;
+  logic        lost;
   logic [5:0]  length_m1;
   logic [10:0] gates_m1;
   logic [5:0]  pulse;
@@ -128,8 +132,9 @@ module ct_reader #(
   logic [18:0] tag [QD];
 
   assign take         = state == IDLE && offer_valid && !rst;
+  assign lost         = state != IDLE && state != FINISH && !reading[half];
   assign sram_address = {half, stream_of(position), gate, pulse};
-  assign sram_valid   = state == SAMPLES && room;
+  assign sram_valid   = state == SAMPLES && room && !lost;
   assign issue        = sram_valid && sram_ready;
 
   always_comb begin
@@ -137,17 +142,17 @@ module ct_reader #(
     push           = 1'b0;
     push_entry     = '0;
     if (header_pending) begin
-      push       = 1'b1;
+      push       = !aborted && !lost;
       push_entry = '{kind: KIND_HEADER, gate: '0, stream: header_word, pulse: header_pulse,
                      data: header_data};
     end else if (rdata_valid) begin
-      push       = 1'b1;
+      push       = !aborted && !lost;
       push_entry = '{kind: KIND_SAMPLE, gate: tag[tag_read[QUEUE_DEPTH_LOG2-1:0]][18:8],
                      stream: tag[tag_read[QUEUE_DEPTH_LOG2-1:0]][7:6],
                      pulse: tag[tag_read[QUEUE_DEPTH_LOG2-1:0]][5:0], data: rdata};
     end else if (state == FINISH && room) begin
       push       = 1'b1;
-      push_entry = '{kind: KIND_END, gate: '0, stream: '0, pulse: '0, data: {35'd0, invalid}};
+      push_entry = '{kind: KIND_END, gate: '0, stream: '0, pulse: '0, data: {35'd0, aborted}};
     end
   end
 
@@ -167,8 +172,8 @@ module ct_reader #(
       tag_read           <= '0;
       status_dwells_read <= '0;
     end else begin
-      in_flight      <= in_flight + QW'(issue || (state == HEADERS && room && !header_pending))
-                                  - QW'(push && push_entry.kind != KIND_END);
+      in_flight      <= in_flight + QW'(issue || (state == HEADERS && room && !header_pending && !lost))
+                                  - QW'(header_pending || rdata_valid);
       sram_in_flight <= sram_in_flight + 5'(issue) - 5'(rdata_valid);
       if (issue)
         tag_write <= tag_write + 1'b1;
@@ -180,7 +185,9 @@ module ct_reader #(
         IDLE:
           if (take) begin
             half          <= offer_half;
-            invalid       <= offer_invalid;
+            gap           <= offer_gap;
+            aborted       <= 1'b0;
+            described     <= 1'b0;
             pulse         <= '0;
             word          <= '0;
             settings_step <= '0;
@@ -215,7 +222,7 @@ module ct_reader #(
         end
 
         HEADERS:
-          if (room && !header_pending) begin
+          if (room && !header_pending && !lost) begin
             header_pending <= 1'b1;
             header_pulse   <= pulse;
             header_word    <= word;
@@ -229,7 +236,8 @@ module ct_reader #(
 
         DESCRIBE: begin
           dwell_valid <= 1'b1;
-          dwell_flags <= {2'b00, overrange, afc_step, flag_any_clear[4:2], invalid};
+          described   <= 1'b1;
+          dwell_flags <= {2'b00, overrange, afc_step, flag_any_clear[4:2], gap};
           pulse       <= '0;
           position    <= '0;
           gate        <= '0;
@@ -251,13 +259,19 @@ module ct_reader #(
           end
 
         DRAIN:
-          if (sram_in_flight == 0 && !issue) begin
+          if (sram_in_flight == 0 && !issue && !header_pending) begin
             release_half <= 1'b1;
             state        <= FINISH;
           end
 
+        // A dwell cut before its descriptor still gets one, so that every
+        // dwell-end marker has a descriptor ahead of it.
         FINISH:
-          if (room) begin
+          if (!described) begin
+            dwell_valid <= 1'b1;
+            described   <= 1'b1;
+            dwell_flags <= {1'b0, 1'b1, 5'd0, gap};
+          end else if (room) begin
             status_dwells_read <= status_dwells_read + 1'b1;
             state              <= IDLE;
           end
@@ -265,6 +279,13 @@ module ct_reader #(
         default: state <= IDLE;
 
       endcase
+
+      // The writer claimed the half: drop what is in flight and end the dwell
+      if (lost) begin
+        aborted <= 1'b1;
+        if (state != DRAIN)
+          state <= DRAIN;
+      end
 
       // Pulse flags gathered as the headers pass
       if (header_pending && header_word == 2'd1) begin
