@@ -64,10 +64,12 @@ are asserted together for the test-pattern frames of the reset sequence.
 2.2 Triggers
 ~~~~~~~~~~~~
 
-Trigger output ``i`` rises ``TRIGGER_DELAY_i`` sample clocks after the
-trigger cycle of every pulse and stays high for ``TRIGGER_WIDTH_i`` sample
-clocks, or is inverted where ``TRIGGER_CONTROL`` says so. Delay and width
-take effect at the next dwell start, with the other pulse settings.
+Trigger output ``i`` rises ``TRIGGER_DELAY_i + 1`` sample clocks after the
+cycle in which ``pulse_trigger`` is high and stays high for
+``TRIGGER_WIDTH_i`` sample clocks. Enable, delay and width take effect at
+the next dwell start, with the other pulse settings. The polarity bit of
+``TRIGGER_CONTROL`` takes effect at once, so an inverted output is high
+from the end of reset.
 
 2.3 Pedestal
 ~~~~~~~~~~~~

@@ -173,7 +173,7 @@ Addr   Name               Access Reset        Contents
 0x02C  MATCHED_FILTER     RW     0x2800       0 bank, 15:8 folded taps (NMF/2)
 0x040  TRIGGER_DELAY_0    RW     0            19:0 sample clocks; outputs 1 to 3 at 0x048, 0x050, 0x058
 0x044  TRIGGER_WIDTH_0    RW     100          15:0 sample clocks; outputs 1 to 3 at 0x04C, 0x054, 0x05C
-0x060  TRIGGER_CONTROL    RW     0            3:0 enable, 7:4 invert
+0x060  TRIGGER_CONTROL    RW     0            3:0 enable, 7:4 invert (at once)
 0x080  COEFFICIENT        W      0            writes one coefficient to the bank not in use: 17:0
                                               value, 27:20 index, 31 matched filter (0 low-pass)
 0x100  CAPTURE_CONTROL    RW     0x8          3:0 pointer distance T, 4 phase wrap, 10:8 realign H V B

@@ -50,7 +50,6 @@ module timing_generator
   endfunction
 
   logic [TRIGGERS-1:0]    trigger_enable;
-  logic [TRIGGERS-1:0]    trigger_invert;
   logic [TRIGGERS*20-1:0] trigger_delay;
   logic [TRIGGERS*16-1:0] trigger_width;
   logic                   dwell_first;
@@ -75,7 +74,6 @@ module timing_generator
       dwell_first     <= 1'b1;
       settings        <= '0;
       trigger_enable  <= '0;
-      trigger_invert  <= '0;
       trigger_delay   <= '0;
       trigger_width   <= '0;
       pulse_azimuth   <= '0;
@@ -93,7 +91,6 @@ module timing_generator
           dwell_start    <= 1'b1;
           settings       <= legal(next_settings);
           trigger_enable <= next_trigger_enable;
-          trigger_invert <= next_trigger_invert;
           trigger_delay  <= next_trigger_delay;
           trigger_width  <= next_trigger_width;
           pulse_number   <= '0;
@@ -112,8 +109,9 @@ module timing_generator
   // Trigger outputs
   // ==========================================================================
 
-  // prt_count is 0 in the cycle after pulse_trigger, so a delay of 0 starts
-  // the output together with the first sample of the PRT.
+  // An output rises delay + 1 cycles after the pulse_trigger cycle. The
+  // polarity is static and applies at once, so an idle-high output is high
+  // from the end of reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       trigger_out <= '0;
@@ -125,7 +123,7 @@ module timing_generator
         start  = {1'b0, trigger_delay[20*i +: 20]};
         stop   = start + {5'd0, trigger_width[16*i +: 16]};
         active = running && trigger_enable[i] && {1'b0, prt_count} >= start && {1'b0, prt_count} < stop;
-        trigger_out[i] <= active ^ trigger_invert[i];
+        trigger_out[i] <= active ^ next_trigger_invert[i];
       end
     end
   end

@@ -21,6 +21,7 @@ TESTS = {
     "capture_default": ("tb_capture", CAPTURE, []),
     "capture_tight":   ("tb_capture", CAPTURE, ["+latency=2"]),
     "regbus":          ("tb_regbus", REGBUS, []),
+    "timing":          ("tb_timing", ["../common/rsp_pkg.sv", "timing_generator.sv"], []),
 }
 
 # Each fault must make its run fail. The text is replaced exactly once.
@@ -39,6 +40,10 @@ FAULTS = [
      "end else if (armed) begin",
      "end else begin",
      "a request still high is taken again"),
+    ("timing", "timing_generator.sv",
+     "if (!running || last_pulse) begin",
+     "if (1'b1) begin",
+     "settings are latched at every pulse instead of at a dwell start"),
 ]
 
 TIMEOUT = 900
