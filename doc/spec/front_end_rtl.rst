@@ -115,7 +115,7 @@ Point                                            Cycles
 sample at the converter inputs, trigger and load 6
 mixer output of the sample                       18
 low-pass output ``m`` (burst analyzer input)     ``R + 4*m + 36``
-burst estimate complete                          about ``R + 4*(S + B) + 170``
+burst estimate complete                          ``R + 4*(S + B) + 166``
 ================================================ ================
 
 4. Settings

@@ -145,6 +145,7 @@ def main():
     parser.add_argument("--fault", type=int, action="append", default=[],
                         help="sample with every converter fault flag set, checked against the model")
     parser.add_argument("--cases", default=str(ROOT / "tests" / "cases" / "fe"), help="folder of the cases")
+    parser.add_argument("--dump", action="store_true", help="also write internal low-pass, gate and burst lines")
     parser.add_argument("--icarus", action="store_true", help="four-state run in Icarus")
     parser.add_argument("--reset", default="", help="START:LENGTH of a reset in mid-traffic")
     parser.add_argument("--plant", default="", help="sed expression applied to a copy of the RTL")
@@ -171,6 +172,7 @@ def main():
     defines = {"SINE_FILE": TABLES / "fe_qsin.hex", "LOWPASS_FILE": TABLES / "fe_lowpass.hex",
                "ATAN_FILE": TABLES / "fe_cordic_atan.hex", "STIMULUS": work / "stimulus.txt",
                "RESPONSE": work / "response.txt"}
+    flags = ["+define+DUMP_INTERNAL"] if args.dump else []
     files = [str(ROOT / "rtl" / "common" / "rsp_pkg.sv")] + [str(s) for s in sources] \
         + [str(Path(__file__).parent / "tb_fe_front_end.sv")]
     if args.icarus:
@@ -182,7 +184,7 @@ def main():
     else:
         subprocess.run(["verilator", "--binary", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--assert",
                         "--top-module", "tb_fe_front_end", "-Mdir", str(work / "obj"), "-O2"]
-                       + [f"+define+{k}=\"{v}\"" for k, v in defines.items()] + files,
+                       + [f"+define+{k}=\"{v}\"" for k, v in defines.items()] + flags + files,
                        check=True, stdout=subprocess.DEVNULL)
         run = subprocess.run([str(work / "obj" / "Vtb_fe_front_end")], capture_output=True, text=True)
     if run.returncode != 0 or "Error" in run.stdout + run.stderr or "ERROR" in run.stdout + run.stderr:

@@ -64,6 +64,7 @@ module tb_fe_front_end;
 `ifdef DUMP_INTERNAL
       if (dut.ddc_h.lp_valid) $fwrite(out_file, "L %0d %0d %0d\n", cycle, dut.ddc_h.lp_i, dut.ddc_h.lp_q);
       if (dut.gate_h_valid) $fwrite(out_file, "G %0d %0d %0d\n", cycle, dut.gate_h_i, dut.gate_h_q);
+      if (dut.burst_done)   $fwrite(out_file, "B %0d %h\n", cycle, dut.burst_phase);
 `endif
     end
     $fclose(out_file);
