@@ -169,8 +169,10 @@ sequence at power-up is listed below.
 4. The test-pattern frame (register ``PATTERN_ON_FRAME``) is sent to the
    three converters at once, and after 1,024 cycles every channel compares
    its samples with ``TEST_PATTERN`` for 4,096 cycles. A failing check is
-   repeated up to three times. The normal-mode frame is then sent. Setting
-   ``skip_pattern`` or a frame length of zero leaves the check out.
+   repeated up to three times. The normal-mode frame is then sent. The
+   check is left out while ``PATTERN_ON_FRAME`` is zero, as it is after
+   reset, or while ``skip_pattern`` is set. The host sets the frames of
+   the converter in use and restarts the sequence to have it checked.
 5. rst_sample and rst_backend are released. The back end is released with
    the sample domain only this once and from then on follows its own clock.
 

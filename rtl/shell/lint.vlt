@@ -21,6 +21,7 @@ lint_off -rule SYNCASYNCNET -file "*rtl/shell/*.sv"
 // open on purpose.
 lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/rsp_shell.sv"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/shell_io.sv"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/*.sv"
 
 // Package constants serve several units, and the shell uses a few.
 lint_off -rule UNUSEDPARAM -file "*rtl/shell/eth_crc_pkg.sv"

@@ -119,7 +119,8 @@ module reset_sequencer #(
           end else if (&aligned || timer == ALIGN_CYCLES[18:0]) begin
             timer    <= '0;
             spi_sent <= 1'b0;
-            state    <= skip_pattern ? RELEASE : PATTERN_ON;
+            state    <= skip_pattern || pattern_on_frame == '0 || frame_bits == '0
+                        ? RELEASE : PATTERN_ON;
           end
         end
 
@@ -134,7 +135,6 @@ module reset_sequencer #(
             spi_sent <= 1'b0;
             state    <= state == PATTERN_ON ? PATTERN_SETTLE : RELEASE;
           end
-          if (state == PATTERN_OFF && frame_bits == '0) state <= RELEASE;
         end
 
         PATTERN_SETTLE: begin

@@ -78,8 +78,6 @@ module rsp_top_g
   logic             pulse_trigger;
   logic             dwell_start;
   sample_settings_t settings;
-  logic [15:0]      dwell_number;
-  logic [5:0]       pulse_number;
   logic [15:0]      azimuth;
   logic [15:0]      elevation;
   logic             coef_write;
@@ -129,7 +127,7 @@ module rsp_top_g
   logic unused_boundary;
   assign unused_boundary = ^{sample_clk, rst_sample, backend_clk, rst_backend, adc_h_sample,
                             adc_h_good, adc_v_sample, adc_v_good, adc_b_sample, adc_b_good,
-                            pulse_trigger, dwell_start, settings, dwell_number, pulse_number,
+                            pulse_trigger, dwell_start, settings,
                             azimuth, elevation, coef_write, coef_filter, coef_address, coef_data,
                             ct_valid, ct_kind, ct_gate, ct_stream, ct_pulse, ct_data, pr_ready,
                             backend_regs};
@@ -195,8 +193,8 @@ module rsp_top_g
     .pulse_trigger      (pulse_trigger),
     .dwell_start        (dwell_start),
     .settings           (settings),
-    .dwell_number       (dwell_number),
-    .pulse_number       (pulse_number),
+    .dwell_number       (),
+    .pulse_number       (),
     .azimuth            (azimuth),
     .elevation          (elevation),
     .coef_write         (coef_write),

@@ -78,8 +78,6 @@ module rsp_top_s
   logic             pulse_trigger;
   logic             dwell_start;
   sample_settings_t settings;
-  logic [15:0]      dwell_number;
-  logic [5:0]       pulse_number;
   logic [15:0]      azimuth;
   logic [15:0]      elevation;
   logic             coef_write;
@@ -170,8 +168,8 @@ module rsp_top_s
     .pulse_trigger      (pulse_trigger),
     .dwell_start        (dwell_start),
     .settings           (settings),
-    .dwell_number       (dwell_number),
-    .pulse_number       (pulse_number),
+    .dwell_number       (),
+    .pulse_number       (),
     .azimuth            (azimuth),
     .elevation          (elevation),
     .coef_write         (coef_write),
@@ -221,7 +219,7 @@ module rsp_top_s
   logic unused_front_end;
   assign unused_front_end = ^{sample_clk, rst_sample, adc_h_sample, adc_h_good, adc_v_sample, adc_v_good,
                              adc_b_sample, adc_b_good, pulse_trigger, dwell_start, settings,
-                             dwell_number, pulse_number, azimuth, elevation, coef_write,
+                             azimuth, elevation, coef_write,
                              coef_filter, coef_address, coef_data};
 `else
   rsp_front_end u_front_end (
@@ -236,8 +234,6 @@ module rsp_top_s
     .pulse_trigger      (pulse_trigger),
     .dwell_start        (dwell_start),
     .settings           (settings),
-    .dwell_number       (dwell_number),
-    .pulse_number       (pulse_number),
     .azimuth            (azimuth),
     .elevation          (elevation),
     .coef_write         (coef_write),
