@@ -108,6 +108,7 @@ module tb_ct_memory;
   // ==========================================================================
 
   bit sample_reset_request = 1'b0;
+  bit back_to_back = 1'b0;      // pulses follow at PRT = 4*D*G, the highest gate rate
   int sample_reset_cycles  = 0;
   bit in_flight_cut;
 
@@ -152,7 +153,7 @@ module tb_ct_memory;
         for (int s = 0; s < 4; s++)
           put_word(1'b0, 1'b0, sample_word(id, g, s, p));
       end
-      repeat (300) @(posedge sample_clk);
+      if (!back_to_back) repeat (300) @(posedge sample_clk);
     end
     dwells[id].sending  = 1'b0;
     dwells[id].complete = 1'b1;
@@ -243,6 +244,34 @@ module tb_ct_memory;
     dwells_checked++;
   endfunction
 
+  // Core stand-in for the rate test: two gate banks, each gate held for a
+  // slot of 2,240 cycles from the cycle after it is complete, slots back to
+  // back, as the core specification states.
+  bit     slot_consumer = 1'b0;
+  int     bank_samples = 0, banks_full = 0, slot_left = 0, samples_per_gate = 256;
+
+  function automatic bit slot_ready();
+    return banks_full < 2;
+  endfunction
+
+  always @(posedge backend_clk) begin
+    if (slot_consumer) begin
+      if (ct_valid && ct_ready && ct_kind == 2'd1) begin
+        bank_samples++;
+        if (bank_samples == samples_per_gate) begin
+          bank_samples = 0;
+          banks_full++;
+        end
+      end
+      if (slot_left > 0) begin
+        slot_left--;
+        if (slot_left == 0) banks_full--;
+      end else if (banks_full > 0 && slot_left == 0) begin
+        slot_left = 2240;
+      end
+    end
+  end
+
   always @(posedge backend_clk) begin
     if (rst_backend) begin
       collected.delete();
@@ -254,7 +283,8 @@ module tb_ct_memory;
         collected.delete();
       end
     end
-    ct_ready <= ($urandom % 100) >= stall_percent;
+    if (slot_consumer) ct_ready <= slot_ready();
+    else ct_ready <= ($urandom % 100) >= stall_percent;
   end
 
   // Dwell descriptors name a dwell that was sent, with the flags its pulse
@@ -355,7 +385,37 @@ module tb_ct_memory;
     rst_backend <= 1'b0;
     repeat (50) @(posedge sample_clk);
 
-    if (full_size) begin
+    if ($test$plusargs("rate")) begin
+      // Highest gate rate, four dwells of 64 gates and 64 pulses
+      slot_consumer = 1'b1;
+      back_to_back  = 1'b1;
+      send_dwell(64, 64, 10, number++, id_a);
+      send_dwell(64, 64, 10, number++, id_b);
+      send_dwell(64, 64, 10, number++, id_c);
+      send_dwell(64, 64, 10, number++, id_d);
+      send_dwell(16, 16, 10, number++, id_e);
+      drain(200000);
+      if (BACKEND_PERIOD_NS < 11.2) begin
+        check(status_overruns == 0, $sformatf("%0d overruns with back-end clock %0.3f ns",
+                                              status_overruns, BACKEND_PERIOD_NS));
+        expect_received(id_a, "rate dwell 1");
+        expect_received(id_b, "rate dwell 2");
+        expect_received(id_c, "rate dwell 3");
+        expect_received(id_d, "rate dwell 4");
+      end else begin
+        check(status_overruns != 0, $sformatf("no overrun with back-end clock %0.3f ns", BACKEND_PERIOD_NS));
+        // An overrun drops the whole dwell and counts it (writer outcomes of
+        // the shell memory specification), so every dwell is read once or
+        // counted once, never both
+        check(dwells[id_a].received + dwells[id_b].received + dwells[id_c].received + dwells[id_d].received +
+              status_overruns == 4,
+              $sformatf("dwells read %0d %0d %0d %0d with %0d overruns", dwells[id_a].received,
+                        dwells[id_b].received, dwells[id_c].received, dwells[id_d].received, status_overruns));
+      end
+      $display("back-end clock %0.3f ns: %0d overruns, %0d overflow pulses, %0d partial pulses, %0d dwells written, %0d read",
+               BACKEND_PERIOD_NS, status_overruns, status_overflow_pulses, status_partial_pulses,
+               status_dwells_written, status_dwells_read);
+    end else if (full_size) begin
       // Two consecutive full dwells, then a third to hand the second over
       send_dwell(2048, 64, 10, number++, id_a);
       send_dwell(2048, 64, 10, number++, id_b);
