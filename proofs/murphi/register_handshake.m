@@ -13,7 +13,7 @@ type
   value_t:  0 .. 2;
   tag_t:    0 .. 1;
   op_t:     enum { WR, RD };
-  status_t: enum { OK, ERR };
+  status_t: enum { OK, ERR, CUT };
   bus_t:    enum { IDLE, LAUNCH, WAIT_ACK, WAIT_RELEASE };
 
 var
@@ -44,7 +44,6 @@ var
   -- ghost state
   next_tag:   tag_t;
   executed:   0 .. 2;
-  wiped:      boolean;
   read_value: value_t;
 
 -- ----------------------------------------------------------------------
@@ -58,8 +57,8 @@ begin
     if op = RD then
       assert rdata_c = read_value "read data does not match the access";
     end;
-  else
-    assert executed = 0 | wiped "error status after a lasting effect";
+  elsif st = ERR then
+    assert executed = 0 "error status after an effect";
   end;
   bus := IDLE;
   undefine op;
@@ -84,12 +83,11 @@ begin
   undefine rdata;
 end;
 
-procedure reset_destination();
+procedure reset_destination(wipe: boolean);
 begin
   dst_rst  := true;
   rst_done := false;
-  reg      := 0;
-  if executed > 0 then wiped := true; end;
+  if wipe then reg := 0; end;
   clear_destination_side();
   if PLANT != 1 then clear_ctrl_side(); end;
 end;
@@ -123,7 +121,6 @@ begin
 
   next_tag := 0;
   executed := 0;
-  wiped    := false;
   undefine read_value;
 end;
 
@@ -141,7 +138,6 @@ ruleset o: op_t do
     tag      := next_tag;
     next_tag := 1 - next_tag;
     executed := 0;
-    wiped    := false;
   end;
 end;
 
@@ -162,7 +158,7 @@ rule "bus sees acknowledge"
 ==>
 begin
   if rst_c then
-    finish(ERR);
+    finish(CUT);
   else
     if op = RD then rdata_c := rdata; end;
     req := false;
@@ -210,7 +206,6 @@ begin
   undefine rdata_c;
   undefine read_value;
   executed := 0;
-  wiped    := false;
   clear_ctrl_side();
   if PLANT != 1 then clear_destination_side(); end;
 end;
@@ -226,17 +221,18 @@ rule "destination reset"
   !dst_rst
 ==>
 begin
-  reset_destination();
+  reset_destination(true);
 end;
 
 -- The monitor holds a domain whose clock is lost in reset until the clock
--- returns, which the model takes as never.
+-- returns, which the model takes as never. Its registers keep their values,
+-- so an access cut by it may have taken effect.
 rule "destination clock lost"
   !stuck
 ==>
 begin
   stuck := true;
-  reset_destination();
+  reset_destination(false);
 end;
 
 rule "destination leaves reset"
