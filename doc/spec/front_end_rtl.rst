@@ -113,9 +113,9 @@ of the sample or trigger concerned.
 Point                                            Cycles
 ================================================ ================
 sample at the converter inputs, trigger and load 6
-mixer output of the sample                       18
-low-pass output ``m`` (burst analyzer input)     ``R + 4*m + 36``
-burst estimate complete                          ``R + 4*(S + B) + 166``
+mixer output of the sample                       20
+low-pass output ``m`` (burst analyzer input)     ``R + 4*m + 39``
+burst estimate complete                          ``R + 4*(S + B) + 170``
 ================================================ ================
 
 4. Settings

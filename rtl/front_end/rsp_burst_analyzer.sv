@@ -2,10 +2,12 @@
 // rsp_burst_analyzer.sv : burst window sums, phase, frequency and power
 // ============================================================================
 
-module rsp_burst_analyzer #(
+module rsp_burst_analyzer
+  import rsp_fe_pkg::*;
+#(
   parameter ATAN_FILE = "rtl/tables/fe_cordic_atan.hex",
-  // Cycles from trigger to the low-pass output of m = 0, less range zero
-  parameter int LP_OFFSET = 31
+  // Cycles from trigger to the registered low-pass output 0, less R
+  parameter int LP_OFFSET = LP_LATENCY + 1
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -101,9 +103,9 @@ module rsp_burst_analyzer #(
   end
 
   logic signed [17:0] operand_a0, operand_b0, operand_a1, operand_b1;
-  logic signed [35:0] product_0, product_1;
-  logic [2:0]         operand_step, result_step;
-  logic               operand_pair, result_pair;
+  logic signed [35:0] product_0, product_1, held_0, held_1;
+  logic [2:0]         operand_step, product_step_r, result_step;
+  logic               operand_pair, product_pair, result_pair;
 
   always_ff @(posedge clk) begin
     case (1'b1)
@@ -122,10 +124,14 @@ module rsp_burst_analyzer #(
     endcase
     operand_step <= product_step;
     operand_pair <= has_previous;
-    product_0    <= operand_a0 * operand_b0;
-    product_1    <= operand_a1 * operand_b1;
-    result_step  <= operand_step;
-    result_pair  <= operand_pair;
+    product_0      <= operand_a0 * operand_b0;
+    product_1      <= operand_a1 * operand_b1;
+    product_step_r <= operand_step;
+    product_pair   <= operand_pair;
+    held_0         <= product_0;
+    held_1         <= product_1;
+    result_step    <= product_step_r;
+    result_pair    <= product_pair;
   end
 
   // ==========================================================================
@@ -135,10 +141,10 @@ module rsp_burst_analyzer #(
   logic signed [25:0] sum_i, sum_q;
   logic [42:0]        power;
   logic signed [43:0] lag_i, lag_q;
-  logic [4:0]         end_pipe;
+  logic [5:0]         end_pipe;
 
   always_ff @(posedge clk) begin
-    end_pipe <= {end_pipe[3:0], window_end};
+    end_pipe <= {end_pipe[4:0], window_end};
     if (rst || trigger) begin
       sum_i <= '0;
       sum_q <= '0;
@@ -150,9 +156,9 @@ module rsp_burst_analyzer #(
         sum_i <= sum_i + 26'(lp_i_r);
         sum_q <= sum_q + 26'(lp_q_r);
       end
-      if (result_step[0]) power <= power + 43'(product_0) + 43'(product_1);
-      if (result_step[1] && result_pair) lag_i <= lag_i + 44'(product_0) + 44'(product_1);
-      if (result_step[2] && result_pair) lag_q <= lag_q + 44'(product_0) - 44'(product_1);
+      if (result_step[0]) power <= power + 43'(held_0) + 43'(held_1);
+      if (result_step[1] && result_pair) lag_i <= lag_i + 44'(held_0) + 44'(held_1);
+      if (result_step[2] && result_pair) lag_q <= lag_q + 44'(held_0) - 44'(held_1);
     end
   end
 
@@ -185,7 +191,7 @@ module rsp_burst_analyzer #(
       state <= IDLE;
     end else begin
       case (state)
-        IDLE: if (end_pipe[4]) begin
+        IDLE: if (end_pipe[5]) begin
           cordic_x     <= 48'(lag_i);
           cordic_y     <= 48'(lag_q);
           cordic_start <= 1'b1;

@@ -147,8 +147,11 @@ module rsp_lowpass
   // Products
   // ==========================================================================
 
+  // Each product is registered twice, so the first register can sit at
+  // the multiplier whatever the distance to the adder tree
   logic signed [35:0] product_i [LANES], product_q [LANES];
-  logic [1:0]         product_phase;
+  logic signed [35:0] held_i [LANES], held_q [LANES];
+  logic [1:0]         product_phase, held_phase;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < LANES; n++) begin
@@ -156,6 +159,9 @@ module rsp_lowpass
       product_q[n] <= folded_q[n] * tap[n];
     end
     product_phase <= fold_phase;
+    held_i        <= product_i;
+    held_q        <= product_q;
+    held_phase    <= product_phase;
   end
 
   // ==========================================================================
@@ -169,8 +175,8 @@ module rsp_lowpass
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      pair_i[n] <= 37'(product_i[2*n]) + 37'(product_i[2*n+1]);
-      pair_q[n] <= 37'(product_q[2*n]) + 37'(product_q[2*n+1]);
+      pair_i[n] <= 37'(held_i[2*n]) + 37'(held_i[2*n+1]);
+      pair_q[n] <= 37'(held_q[2*n]) + 37'(held_q[2*n+1]);
     end
     for (int n = 0; n < 2; n++) begin
       quad_i[n] <= 38'(pair_i[2*n]) + 38'(pair_i[2*n+1]);
@@ -178,7 +184,7 @@ module rsp_lowpass
     end
     octet_i     <= 39'(quad_i[0]) + 39'(quad_i[1]);
     octet_q     <= 39'(quad_q[0]) + 39'(quad_q[1]);
-    pair_phase  <= product_phase;
+    pair_phase  <= held_phase;
     quad_phase  <= pair_phase;
     octet_phase <= quad_phase;
   end

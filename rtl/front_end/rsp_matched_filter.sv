@@ -187,17 +187,17 @@ module rsp_matched_filter
   // Read, pre-add and products
   // ==========================================================================
 
-  logic [3:0]  valid_pipe, first_pipe, last_pipe;
+  logic [4:0]  valid_pipe, first_pipe, last_pipe;
   logic [1:0]  lane_b_pipe;
-  logic [10:0] gate_pipe [4];
+  logic [10:0] gate_pipe [5];
 
   always_ff @(posedge clk) begin
-    valid_pipe  <= {valid_pipe[2:0], issue_valid & ~rst};
-    first_pipe  <= {first_pipe[2:0], issue_first};
-    last_pipe   <= {last_pipe[2:0], issue_last};
+    valid_pipe  <= {valid_pipe[3:0], issue_valid & ~rst};
+    first_pipe  <= {first_pipe[3:0], issue_first};
+    last_pipe   <= {last_pipe[3:0], issue_last};
     lane_b_pipe <= {lane_b_pipe[0], issue_lane_b};
     gate_pipe[0] <= issue_gate;
-    for (int n = 1; n < 4; n++) gate_pipe[n] <= gate_pipe[n-1];
+    for (int n = 1; n < 5; n++) gate_pipe[n] <= gate_pipe[n-1];
   end
 
   logic [33:0]        word_r [COPIES];
@@ -205,6 +205,7 @@ module rsp_matched_filter
   logic signed [17:0] folded_i [2], folded_q [2];
   logic signed [17:0] tap [2];
   logic signed [35:0] product_i [2], product_q [2];
+  logic signed [35:0] held_i [2], held_q [2];
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < COPIES; n++) word_r[n] <= read_word[n];
@@ -221,6 +222,8 @@ module rsp_matched_filter
       product_i[n] <= folded_i[n] * tap[n];
       product_q[n] <= folded_q[n] * tap[n];
     end
+    held_i <= product_i;
+    held_q <= product_q;
   end
 
   // ==========================================================================
@@ -233,12 +236,12 @@ module rsp_matched_filter
   logic [10:0]        lanes_gate, acc_gate;
 
   always_ff @(posedge clk) begin
-    lanes_i     <= 37'(product_i[0]) + 37'(product_i[1]);
-    lanes_q     <= 37'(product_q[0]) + 37'(product_q[1]);
-    lanes_valid <= valid_pipe[3] & ~rst;
-    lanes_first <= first_pipe[3];
-    lanes_last  <= last_pipe[3];
-    lanes_gate  <= gate_pipe[3];
+    lanes_i     <= 37'(held_i[0]) + 37'(held_i[1]);
+    lanes_q     <= 37'(held_q[0]) + 37'(held_q[1]);
+    lanes_valid <= valid_pipe[4] & ~rst;
+    lanes_first <= first_pipe[4];
+    lanes_last  <= last_pipe[4];
+    lanes_gate  <= gate_pipe[4];
 
     if (lanes_valid) begin
       acc_i <= lanes_first ? 44'(lanes_i) : acc_i + 44'(lanes_i);

@@ -13,14 +13,14 @@ module rsp_mixer
   output logic signed [16:0] mix_q
 );
 
-  // Latency 4 cycles
+  // Latency 5 cycles
 
   // ==========================================================================
   // Operands and products
   // ==========================================================================
 
   logic signed [17:0] sample_r, cos_r, nsin_r;
-  logic signed [35:0] product_i, product_q;
+  logic signed [35:0] product_i, product_q, held_i, held_q;
 
   always_ff @(posedge clk) begin
     sample_r  <= 18'(sample);
@@ -28,6 +28,8 @@ module rsp_mixer
     nsin_r    <= -sin_in;
     product_i <= sample_r * cos_r;
     product_q <= sample_r * nsin_r;
+    held_i    <= product_i;
+    held_q    <= product_q;
   end
 
   // ==========================================================================
@@ -37,8 +39,8 @@ module rsp_mixer
   logic signed [35:0] rounded_i, rounded_q;
   logic signed [18:0] shifted_i, shifted_q;
 
-  assign rounded_i = product_i + 36'sd8192;
-  assign rounded_q = product_q + 36'sd8192;
+  assign rounded_i = held_i + 36'sd8192;
+  assign rounded_q = held_q + 36'sd8192;
 
   always_ff @(posedge clk) begin
     shifted_i <= rounded_i[32:14];

@@ -13,7 +13,7 @@ module rsp_sincos
   output logic signed [17:0] cos_out
 );
 
-  // Latency from phase to sin_out and cos_out is 7 cycles
+  // Latency from phase to sin_out and cos_out is 8 cycles
 
   // ==========================================================================
   // Quarter-wave table, one EBR read on both ports
@@ -93,27 +93,32 @@ module rsp_sincos
   // Correction products
   // ==========================================================================
 
-  logic signed [35:0] sin_product, cos_product;
-  logic signed [17:0] sin_table_r, cos_table_r, sin_table_rr, cos_table_rr;
+  logic signed [35:0] sin_product, cos_product, sin_held, cos_held;
+  logic signed [17:0] sin_table_r, cos_table_r, sin_table_h, cos_table_h;
+  logic signed [17:0] sin_table_rr, cos_table_rr;
 
   always_ff @(posedge clk) begin
     sin_product  <= step_offset_r * cos_table;
     cos_product  <= step_offset_r * sin_table;
     sin_table_r  <= sin_table;
     cos_table_r  <= cos_table;
+    sin_held     <= sin_product;
+    cos_held     <= cos_product;
+    sin_table_h  <= sin_table_r;
+    cos_table_h  <= cos_table_r;
   end
 
   logic signed [35:0] sin_rounded, cos_rounded;
   logic signed [8:0]  sin_correction, cos_correction;
 
-  assign sin_rounded = sin_product + 36'sd67108864;
-  assign cos_rounded = cos_product + 36'sd67108864;
+  assign sin_rounded = sin_held + 36'sd67108864;
+  assign cos_rounded = cos_held + 36'sd67108864;
 
   always_ff @(posedge clk) begin
     sin_correction <= sin_rounded[35:27];
     cos_correction <= cos_rounded[35:27];
-    sin_table_rr   <= sin_table_r;
-    cos_table_rr   <= cos_table_r;
+    sin_table_rr   <= sin_table_h;
+    cos_table_rr   <= cos_table_h;
   end
 
   // ==========================================================================

@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parents[3]
 SOURCES = ["rsp_fe_pkg.sv", "rsp_sincos.sv", "rsp_nco.sv", "rsp_mixer.sv",
            "rsp_lowpass.sv", "rsp_matched_filter.sv", "rsp_ddc.sv"]
 
-LP_OUT = 27
+LP_OUT = 30
 
 
 # ============================================================================
