@@ -7,7 +7,7 @@ S_DEVICE_ARGS := --85k --package CABGA554 --speed 8
 S_COMMON_RTL  := rtl/common/rsp_pkg.sv
 CORE_S_RTL   = $(sort $(wildcard rtl/core_s/*.sv))
 CORE_S_TOPS := rsp_s_fft64 rsp_s_window rsp_s_exp2 rsp_s_log2 rsp_s_divider rsp_s_sqrt \
-               rsp_s_atan2 rsp_s_input rsp_s_refit
+               rsp_s_atan2 rsp_s_input rsp_s_refit rsp_s_moments
 S_SELFCHECK := tests/unit/s_selfcheck
 
 LINT_TARGETS += lint-s
@@ -65,6 +65,12 @@ s-selfcheck:
 	  rtl/core_s/rsp_s_exp2.sv rtl/core_s/rsp_s_log2.sv rtl/core_s/rsp_s_atan2.sv rtl/core_s/rsp_s_wide_multiply.sv
 	vvp -n $(RTL_S)/sim/tb_refit +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/refit.log
 	grep -q '^PASS refit' $(RTL_S)/sim/refit.log
+	$(PYTHON) $(S_SELFCHECK)/gen_moments_vectors.py $(RTL_S)/vectors
+	iverilog -g2012 -o $(RTL_S)/sim/tb_moments $(S_SELFCHECK)/tb_s_moments.sv rtl/core_s/rsp_s_moments.sv \
+	  rtl/core_s/rsp_s_exp2.sv rtl/core_s/rsp_s_log2.sv rtl/core_s/rsp_s_atan2.sv \
+	  rtl/core_s/rsp_s_wide_multiply.sv rtl/core_s/rsp_s_sqrt.sv
+	vvp -n $(RTL_S)/sim/tb_moments +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/moments.log
+	grep -q '^PASS moments' $(RTL_S)/sim/moments.log
 
 # ----------------------------------------------------------------------------
 # Out-of-context runs, a third above the 90 MHz back-end clock

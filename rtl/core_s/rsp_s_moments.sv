@@ -1,0 +1,712 @@
+// ============================================================================
+// rsp_s_moments.sv : moments and product record of one trip
+// ============================================================================
+
+module rsp_s_moments #(
+  parameter TWIDDLE_FILE = "rtl/tables/s_twiddle.hex",
+  parameter EXP_FILE     = "rtl/tables/s_exp2.hex",
+  parameter LOG_FILE     = "rtl/tables/s_log2.hex",
+  parameter ATAN_FILE    = "rtl/tables/fe_cordic_atan.hex"
+) (
+  input  logic                clk,
+  input  logic                rst,
+
+  // trip inputs, sampled with start
+  input  logic                start,
+  input  logic [63:0]         notch,
+  input  logic [63:0]         region,
+  input  logic [47:0]         noise_h,
+  input  logic [47:0]         noise_v,
+  input  logic signed [7:0]   exponent,
+  input  logic [23:0]         energy,
+  input  logic [23:0]         lag,
+  input  logic [3:0]          passes,
+  input  logic                settled,
+  input  logic                first,
+  input  logic [1:0]          window,
+  input  logic [1:0]          header_flags,
+  input  logic signed [15:0]  power_offset,
+  input  logic signed [15:0]  zdr_offset,
+  input  logic signed [15:0]  phidp_offset,
+  input  logic signed [15:0]  snr_threshold,
+  input  logic [15:0]         sqi_threshold,
+  input  logic [15:0]         overlay_threshold,
+
+  // refitted power and final spectrum of the trip, 2-cycle reads
+  output logic [5:0]          bin_address,
+  input  logic [47:0]         power_h,
+  input  logic [47:0]         power_v,
+  input  logic signed [19:0]  spectrum_h_re,
+  input  logic signed [19:0]  spectrum_h_im,
+  input  logic signed [19:0]  spectrum_v_re,
+  input  logic signed [19:0]  spectrum_v_im,
+
+  // weather level exchanged with the other trip's unit in the same cycle
+  output logic                weather_valid,
+  output logic                weather_present,
+  output logic signed [19:0]  weather_level,
+  input  logic                other_present,
+  input  logic signed [19:0]  other_level,
+
+  output logic                done,
+  output logic [127:0]        fields
+);
+
+  localparam logic signed [19:0] DB_TEN_OCTAVES = 20'sd7706;
+  localparam logic [15:0]        WIDTH_PER_ROOT = 16'd49124;
+  localparam logic [16:0]        DB_CONSTANT    = 17'd49321;
+
+  // ==========================================================================
+  // Shared units
+  // ==========================================================================
+
+  // multiplier, 49 x 24 bits unsigned; operands set in cycle c give the
+  // product in cycle c + 3
+  logic [48:0] multiply_a;
+  logic [23:0] multiply_b;
+  logic [72:0] product;
+
+  rsp_s_wide_multiply #(.A_WIDTH(49), .B_WIDTH(24)) multiplier (
+    .clk, .a(multiply_a), .b(multiply_b), .product(product)
+  );
+
+  // logarithm, 10 cycles
+  logic        log_start;
+  logic [47:0] log_value;
+  logic        log_done, log_zero_unused;
+  logic [16:0] log_result, log_db_unused;
+
+  rsp_s_log2 #(.TABLE_FILE(LOG_FILE)) logarithm (
+    .clk, .rst, .in_valid(log_start), .in_value(log_value),
+    .out_valid(log_done), .out_zero(log_zero_unused), .out_log2(log_result), .out_db(log_db_unused)
+  );
+
+  // arctangent, 24 cycles
+  logic               atan_start;
+  logic signed [47:0] atan_x, atan_y;
+  logic               atan_done;
+  logic [15:0]        atan_phase;
+
+  rsp_s_atan2 #(.ATAN_FILE(ATAN_FILE)) arctangent (
+    .clk, .rst, .in_valid(atan_start), .in_x(atan_x), .in_y(atan_y),
+    .out_valid(atan_done), .out_phase(atan_phase)
+  );
+
+  // exponent, 6 cycles
+  logic        exp_start;
+  logic [19:0] exp_value;
+  logic        exp_done;
+  logic [16:0] exp_result;
+
+  rsp_s_exp2 #(.TABLE_FILE(EXP_FILE)) exponential (
+    .clk, .rst, .in_valid(exp_start), .in_value(exp_value), .out_valid(exp_done), .out_value(exp_result)
+  );
+
+  // square root
+  logic        sqrt_start;
+  logic [47:0] sqrt_value;
+  logic        sqrt_busy_unused, sqrt_done;
+  logic [24:0] sqrt_result;
+
+  rsp_s_sqrt square_root (
+    .clk, .rst, .in_start(sqrt_start), .in_value(sqrt_value), .out_busy(sqrt_busy_unused),
+    .out_done(sqrt_done), .out_root(sqrt_result)
+  );
+
+  // twiddles for the lag-one sum
+  (* rom_style = "logic" *) logic [35:0] twiddle_rom [64];
+
+  initial $readmemh(TWIDDLE_FILE, twiddle_rom);
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic logic [6:0] top_bit(input logic [71:0] value);
+    logic [6:0] index = '0;
+    for (int b = 0; b < 72; b++) if (value[b]) index = 7'(b);
+    return index;
+  endfunction
+
+  function automatic logic signed [71:0] shift_round(input logic signed [71:0] value, input logic [6:0] shift);
+    if (shift == 0) return value;
+    return (value + (72'sd1 <<< (shift - 7'd1))) >>> shift;
+  endfunction
+
+  function automatic logic [71:0] magnitude(input logic signed [71:0] value);
+    return value[71] ? 72'(-value) : 72'(value);
+  endfunction
+
+  function automatic logic signed [15:0] saturate16(input logic signed [23:0] value);
+    if (value > 24'sd32767)  return 16'sd32767;
+    if (value < -24'sd32767) return -16'sd32767;
+    return 16'(value);
+  endfunction
+
+  function automatic logic signed [15:0] signed_angle(input logic [15:0] phase);
+    return phase == 16'h8000 ? -16'sd32767 : signed'(phase);
+  endfunction
+
+  // ==========================================================================
+  // Trip state
+  // ==========================================================================
+
+  logic [63:0]        keep;
+  logic               notched;
+  logic [47:0]        noise [2];
+  logic signed [7:0]  exponent_r;
+  logic [23:0]        energy_r, lag_r;
+  logic [15:0]        flag_base;
+  logic signed [15:0] power_offset_r, zdr_offset_r, phidp_offset_r, snr_threshold_r;
+  logic [15:0]        sqi_threshold_r, overlay_threshold_r;
+
+  // sums
+  logic [53:0]        sum [2];
+  logic [53:0]        kept_sum [2];
+  logic [6:0]         kept_count;
+  logic signed [71:0] lag_re, lag_im;
+  logic signed [71:0] cross_re, cross_im;
+
+  // bin values
+  logic [47:0]        bin_h, bin_v;
+  logic [48:0]        bin_total;
+  logic signed [19:0] h_re, h_im, v_re, v_im;
+  logic signed [17:0] bin_cos, bin_sin;
+  logic               bin_keep;
+
+  // scalar results
+  logic [47:0]        signal [2];
+  logic [48:0]        total;
+  logic [54:0]        total_all;
+  logic [54:0]        outside;
+  logic [23:0]        gain;
+  logic signed [19:0] log_signal [2];
+  logic signed [19:0] db_signal [2];
+  logic signed [19:0] db_noise [2];
+  logic signed [19:0] log_total, log_total_all, log_energy, log_lag;
+  logic signed [19:0] db_total, db_energy, db_exponent;
+  logic signed [19:0] lag_log2, cross_log2;
+  logic               lag_present, cross_present;
+  logic [15:0]        velocity_phase, cross_phase;
+  logic signed [20:0] spread;
+  logic signed [19:0] rho_level;
+
+  // ==========================================================================
+  // Program
+  // ==========================================================================
+
+  typedef enum logic [5:0] {
+    IDLE,
+    BIN_READ, BIN_WAIT, BIN_LATCH, BIN_PRODUCTS, BIN_ACCUMULATE,
+    SIGNALS, OUTSIDE_H, OUTSIDE_V, GAIN_DIVIDE, GAIN_RE, GAIN_IM,
+    LOG_CALL, LOG_WAIT,
+    DB_CALL, DB_WAIT,
+    MAG_SHIFT, MAG_SQUARE_RE, MAG_SQUARE_IM, MAG_LOG, MAG_WAIT,
+    ANGLE_SHIFT, ANGLE_WAIT,
+    WIDTH_ROOT, WIDTH_WAIT, WIDTH_SCALE,
+    RHO_EXP, RHO_WAIT,
+    EXCHANGE, RECORD, FINISH
+  } state_t;
+
+  state_t     state;
+  logic [5:0] bin;
+  logic [3:0] cycle;
+  logic [4:0] step;
+
+  // call arguments and results
+  logic [71:0]        call_value;
+  logic signed [71:0] call_re, call_im;
+  logic [6:0]         call_shift;
+  logic signed [19:0] call_log;
+  logic signed [19:0] call_db;
+  logic               call_present;
+  logic signed [71:0] reduced_re, reduced_im;
+  logic [47:0]        square_sum;
+
+  // gain divider: floor(2N / D), then rounded and saturated to 24 bits
+  logic [66:0]  divide_numerator;
+  logic [55:0]  divide_remainder;
+  logic [66:0]  divide_quotient;
+  logic [6:0]   divide_step;
+  logic [56:0]  divide_trial;
+  logic [67:0]  divide_rounded;
+
+  assign divide_trial   = {divide_remainder, divide_numerator[66]} - {2'b00, outside};
+  assign divide_rounded = (68'(divide_quotient) + 68'd1) >> 1;
+
+  assign bin_address = bin;
+
+  logic signed [63:0] db_product;
+
+  assign call_db = 20'((db_product + 64'sd65536) >>> 17);
+
+  always_ff @(posedge clk) begin
+    log_start  <= 1'b0;
+    atan_start <= 1'b0;
+    exp_start  <= 1'b0;
+    sqrt_start <= 1'b0;
+    done          <= 1'b0;
+    weather_valid <= 1'b0;
+
+    if (rst) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: if (start) begin
+          keep                <= region & ~notch;
+          notched             <= notch != '0;
+          noise[0]            <= noise_h;
+          noise[1]            <= noise_v;
+          exponent_r          <= exponent;
+          energy_r            <= energy;
+          lag_r               <= lag;
+          power_offset_r      <= power_offset;
+          zdr_offset_r        <= zdr_offset;
+          phidp_offset_r      <= phidp_offset;
+          snr_threshold_r     <= snr_threshold;
+          sqi_threshold_r     <= sqi_threshold;
+          overlay_threshold_r <= overlay_threshold;
+          flag_base           <= {header_flags[1], header_flags[0], window, passes, settled, 2'b00,
+                                  first, notch != '0, 3'b000};
+          sum[0]      <= '0;
+          sum[1]      <= '0;
+          kept_sum[0] <= '0;
+          kept_sum[1] <= '0;
+          kept_count  <= '0;
+          lag_re      <= '0;
+          lag_im      <= '0;
+          cross_re    <= '0;
+          cross_im    <= '0;
+          bin         <= '0;
+          state       <= BIN_READ;
+        end
+
+        // --------------------------------------------------------------------
+        // Sums over the 64 bins, six products per bin on one multiplier
+        // --------------------------------------------------------------------
+        BIN_READ: begin
+          cycle <= '0;
+          state <= BIN_WAIT;
+        end
+
+        BIN_WAIT: begin
+          cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
+          if (cycle == 4'd1) state <= BIN_LATCH;
+        end
+
+        BIN_LATCH: begin
+          bin_h     <= power_h;
+          bin_v     <= power_v;
+          bin_total <= 49'(power_h) + 49'(power_v);
+          h_re      <= spectrum_h_re;
+          h_im      <= spectrum_h_im;
+          v_re      <= spectrum_v_re;
+          v_im      <= spectrum_v_im;
+          bin_cos   <= twiddle_rom[bin][35:18];
+          bin_sin   <= twiddle_rom[bin][17:0];
+          bin_keep  <= keep[bin];
+          cycle     <= '0;
+          state     <= BIN_PRODUCTS;
+        end
+
+        // products issued in cycles 0 to 5 arrive in cycles 2 to 7
+        BIN_PRODUCTS: begin
+          cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
+          case (cycle)
+            4'd0:    begin multiply_a <= bin_total;            multiply_b <= 24'(magnitude(72'(bin_cos))); end
+            4'd1:    begin multiply_a <= bin_total;            multiply_b <= 24'(magnitude(72'(bin_sin))); end
+            4'd2:    begin multiply_a <= 49'(magnitude(72'(h_re))); multiply_b <= 24'(magnitude(72'(v_re))); end
+            4'd3:    begin multiply_a <= 49'(magnitude(72'(h_im))); multiply_b <= 24'(magnitude(72'(v_im))); end
+            4'd4:    begin multiply_a <= 49'(magnitude(72'(h_im))); multiply_b <= 24'(magnitude(72'(v_re))); end
+            default: begin multiply_a <= 49'(magnitude(72'(h_re))); multiply_b <= 24'(magnitude(72'(v_im))); end
+          endcase
+          if (cycle >= 4'd3) begin
+            case (cycle)
+              4'd3: lag_re <= bin_cos[17] ? lag_re - 72'(product) : lag_re + 72'(product);
+              4'd4: lag_im <= bin_sin[17] ? lag_im + 72'(product) : lag_im - 72'(product);
+              4'd5: if (bin_keep) cross_re <= (h_re[19] ^ v_re[19]) ? cross_re - 72'(product) : cross_re + 72'(product);
+              4'd6: if (bin_keep) cross_re <= (h_im[19] ^ v_im[19]) ? cross_re - 72'(product) : cross_re + 72'(product);
+              4'd7: if (bin_keep) cross_im <= (h_im[19] ^ v_re[19]) ? cross_im - 72'(product) : cross_im + 72'(product);
+              default: ;
+            endcase
+          end
+          if (cycle == 4'd8) begin
+            if (bin_keep) cross_im <= (h_re[19] ^ v_im[19]) ? cross_im + 72'(product) : cross_im - 72'(product);
+            state <= BIN_ACCUMULATE;
+          end
+        end
+
+        BIN_ACCUMULATE: begin
+          sum[0] <= sum[0] + 54'(bin_h);
+          sum[1] <= sum[1] + 54'(bin_v);
+          if (bin_keep) begin
+            kept_sum[0] <= kept_sum[0] + 54'(bin_h);
+            kept_sum[1] <= kept_sum[1] + 54'(bin_v);
+            kept_count  <= kept_count + 7'd1;
+          end
+          bin <= bin + 6'd1;
+          if (bin == 6'd63) state <= SIGNALS;
+          else              state <= BIN_READ;
+        end
+
+        // --------------------------------------------------------------------
+        // Signals, and the cross term scaled by the refit gain
+        // --------------------------------------------------------------------
+        SIGNALS: begin
+          for (int p = 0; p < 2; p++)
+            signal[p] <= sum[p] > {noise[p], 6'd0} ? 48'(sum[p] - {noise[p], 6'd0}) : '0;
+          total_all <= 55'(sum[0]) + 55'(sum[1]);
+          cross_re  <= cross_re <<< 2;
+          cross_im  <= cross_im <<< 2;
+          multiply_a <= 49'(noise[0]);
+          multiply_b <= 24'(kept_count);
+          cycle      <= '0;
+          state      <= OUTSIDE_H;
+          step       <= '0;
+        end
+
+        OUTSIDE_H: begin
+          total      <= 49'(signal[0]) + 49'(signal[1]);
+          multiply_a <= 49'(noise[1]);
+          cycle      <= cycle + 4'd1;
+          if (cycle == 4'd2) begin
+            outside <= kept_sum[0] > 54'(product) ? 55'(kept_sum[0] - 54'(product)) : '0;
+            state   <= OUTSIDE_V;
+          end
+        end
+
+        OUTSIDE_V: begin
+          outside          <= outside + (kept_sum[1] > 54'(product) ? 55'(kept_sum[1] - 54'(product)) : 55'd0);
+          divide_numerator <= {1'b0, total, 16'd0, 1'b0};
+          divide_remainder <= '0;
+          divide_quotient  <= '0;
+          divide_step      <= '0;
+          state            <= GAIN_DIVIDE;
+        end
+
+        // the divide always runs, so both trips keep the same program length
+        GAIN_DIVIDE: begin
+          if (divide_step <= 7'd66) begin
+            divide_numerator <= divide_numerator << 1;
+            divide_step      <= divide_step + 7'd1;
+            if (divide_trial[56]) begin
+              divide_remainder <= {divide_remainder[54:0], divide_numerator[66]};
+              divide_quotient  <= {divide_quotient[65:0], 1'b0};
+            end else begin
+              divide_remainder <= divide_trial[55:0];
+              divide_quotient  <= {divide_quotient[65:0], 1'b1};
+            end
+          end else begin
+            if (!notched || outside == '0)             gain <= 24'd65536;
+            else if (divide_rounded >= 68'd16777215) gain <= 24'hFFFFFF;
+            else                                      gain <= divide_rounded[23:0];
+            cycle <= '0;
+            state <= GAIN_RE;
+          end
+        end
+
+        GAIN_RE: begin
+          multiply_a <= 49'(magnitude(cross_re));
+          multiply_b <= gain;
+          cycle      <= cycle + 4'd1;
+          if (cycle == 4'd1) begin
+            multiply_a <= 49'(magnitude(cross_im));
+          end
+          if (cycle == 4'd3) begin
+            cross_re <= shift_round(cross_re[71] ? -signed'(72'(product)) : signed'(72'(product)), 7'd16);
+            cycle    <= '0;
+            state    <= GAIN_IM;
+          end
+        end
+
+        GAIN_IM: begin
+          cross_im <= shift_round(cross_im[71] ? -signed'(72'(product)) : signed'(72'(product)), 7'd16);
+          state    <= LOG_CALL;
+        end
+
+        // --------------------------------------------------------------------
+        // Logarithms of the sums, then their decibels
+        // --------------------------------------------------------------------
+        LOG_CALL: begin
+          if (step == 5'd0) total <= 49'(signal[0]) + 49'(signal[1]);
+          case (step)
+            5'd0:    call_value <= 72'(signal[0]);
+            5'd1:    call_value <= 72'({noise[0], 6'd0});
+            5'd2:    call_value <= 72'(signal[1]);
+            5'd3:    call_value <= 72'({noise[1], 6'd0});
+            5'd4:    call_value <= 72'(49'(signal[0]) + 49'(signal[1]));
+            5'd5:    call_value <= 72'(total_all);
+            5'd6:    call_value <= 72'(energy_r);
+            default: call_value <= 72'(lag_r);
+          endcase
+          state <= LOG_WAIT;
+          cycle <= '0;
+        end
+
+        LOG_WAIT: begin
+          cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
+          if (cycle == 4'd0) begin
+            call_shift <= top_bit(call_value) > 7'd46 ? top_bit(call_value) - 7'd46 : 7'd0;
+          end
+          if (cycle == 4'd1) begin
+            log_value <= 48'(shift_round(signed'(call_value), call_shift));
+            log_start <= 1'b1;
+          end
+          if (log_done) begin
+            call_log <= 20'(log_result) + 20'({call_shift, 11'd0});
+            state    <= DB_CALL;
+          end
+        end
+
+        DB_CALL: begin
+          case (step)
+            5'd0: log_signal[0] <= call_log;
+            5'd2: log_signal[1] <= call_log;
+            5'd4: log_total     <= call_log;
+            5'd5: log_total_all <= call_log;
+            5'd6: log_energy    <= call_log;
+            5'd7: log_lag       <= call_log;
+            default: ;
+          endcase
+          db_product <= 64'(signed'(call_log) * signed'({1'b0, DB_CONSTANT}));
+          state      <= DB_WAIT;
+        end
+
+        DB_WAIT: begin
+          case (step)
+            5'd0: db_signal[0] <= call_db;
+            5'd1: db_noise[0]  <= call_db;
+            5'd2: db_signal[1] <= call_db;
+            5'd3: db_noise[1]  <= call_db;
+            5'd4: db_total     <= call_db;
+            5'd6: db_energy    <= call_db;
+            default: ;
+          endcase
+          step <= step + 5'd1;
+          if (step == 5'd7) begin
+            // dbpow2(2 * exponent) through the same constant
+            call_log <= 20'(signed'(exponent_r)) <<< 12;
+            step     <= 5'd8;
+            state    <= DB_CALL;
+          end else if (step == 5'd8) begin
+            db_exponent <= call_db;
+            step        <= '0;
+            call_re     <= lag_re;
+            call_im     <= lag_im;
+            state       <= MAG_SHIFT;
+          end else begin
+            state <= LOG_CALL;
+          end
+        end
+
+        // --------------------------------------------------------------------
+        // log2 of a magnitude: lag (step 0), cross (step 1)
+        // --------------------------------------------------------------------
+        MAG_SHIFT: begin
+          call_present <= (magnitude(call_re) | magnitude(call_im)) != '0;
+          call_shift   <= top_bit(magnitude(call_re) | magnitude(call_im)) > 7'd22
+                          ? top_bit(magnitude(call_re) | magnitude(call_im)) - 7'd22 : 7'd0;
+          cycle        <= '0;
+          state        <= MAG_SQUARE_RE;
+        end
+
+        MAG_SQUARE_RE: begin
+          reduced_re <= shift_round(call_re, call_shift);
+          reduced_im <= shift_round(call_im, call_shift);
+          state      <= MAG_SQUARE_IM;
+        end
+
+        MAG_SQUARE_IM: begin
+          cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
+          if (cycle == 4'd0) begin
+            multiply_a <= 49'(magnitude(reduced_re));
+            multiply_b <= 24'(magnitude(reduced_re));
+          end
+          if (cycle == 4'd1) begin
+            multiply_a <= 49'(magnitude(reduced_im));
+            multiply_b <= 24'(magnitude(reduced_im));
+          end
+          if (cycle == 4'd3) square_sum <= 48'(product);
+          if (cycle == 4'd4) begin
+            square_sum <= square_sum + 48'(product);
+            state      <= MAG_LOG;
+          end
+        end
+
+        MAG_LOG: begin
+          log_value <= square_sum;
+          log_start <= 1'b1;
+          state     <= MAG_WAIT;
+        end
+
+        MAG_WAIT: if (log_done) begin
+          if (step == 5'd0) begin
+            lag_present <= call_present;
+            lag_log2    <= 20'((20'(log_result) + 20'd1) >> 1) + 20'({call_shift, 11'd0});
+            step        <= 5'd1;
+            call_re     <= cross_re;
+            call_im     <= cross_im;
+            state       <= MAG_SHIFT;
+          end else begin
+            cross_present <= call_present;
+            cross_log2    <= 20'((20'(log_result) + 20'd1) >> 1) + 20'({call_shift, 11'd0});
+            step          <= '0;
+            call_re       <= lag_re;
+            call_im       <= lag_im;
+            state         <= ANGLE_SHIFT;
+          end
+        end
+
+        // --------------------------------------------------------------------
+        // Angles: lag (step 0), cross (step 1)
+        // --------------------------------------------------------------------
+        ANGLE_SHIFT: begin
+          call_shift <= top_bit(magnitude(call_re) | magnitude(call_im)) > 7'd45
+                        ? top_bit(magnitude(call_re) | magnitude(call_im)) - 7'd45 : 7'd0;
+          cycle      <= '0;
+          state      <= ANGLE_WAIT;
+        end
+
+        ANGLE_WAIT: begin
+          cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
+          if (cycle == 4'd0) begin
+            atan_x     <= 48'(shift_round(call_re, call_shift));
+            atan_y     <= 48'(shift_round(call_im, call_shift));
+            atan_start <= 1'b1;
+          end
+          if (atan_done) begin
+            if (step == 5'd0) begin
+              velocity_phase <= atan_phase;
+              step           <= 5'd1;
+              call_re        <= cross_re;
+              call_im        <= cross_im;
+              state          <= ANGLE_SHIFT;
+            end else begin
+              cross_phase <= atan_phase;
+              spread      <= 21'(log_total) + 21'(log_lag) - 21'(log_energy) + 21'sd32768 - 21'(lag_log2);
+              state       <= WIDTH_ROOT;
+            end
+          end
+        end
+
+        // --------------------------------------------------------------------
+        // Width, rhohv
+        // --------------------------------------------------------------------
+        WIDTH_ROOT: begin
+          sqrt_value <= spread < 0 ? '0 : 48'(spread) << 21;
+          sqrt_start <= 1'b1;
+          state      <= WIDTH_WAIT;
+        end
+
+        WIDTH_WAIT: if (sqrt_done) begin
+          multiply_a <= 49'(sqrt_result);
+          multiply_b <= 24'(WIDTH_PER_ROOT);
+          cycle      <= '0;
+          state      <= WIDTH_SCALE;
+        end
+
+        WIDTH_SCALE: begin
+          cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
+          if (cycle == 4'd2) begin
+            rho_level <= cross_log2 - 20'((21'(log_signal[0]) + 21'(log_signal[1]) + 21'sd1) >>> 1);
+            state     <= RHO_EXP;
+          end
+        end
+
+        RHO_EXP: begin
+          exp_value <= 20'(-rho_level <<< 3);
+          exp_start <= 1'b1;
+          state     <= RHO_WAIT;
+        end
+
+        RHO_WAIT: if (exp_done) begin
+          state <= EXCHANGE;
+        end
+
+        // --------------------------------------------------------------------
+        // Weather level of both trips, then the record
+        // --------------------------------------------------------------------
+        EXCHANGE: begin
+          weather_valid   <= 1'b1;
+          weather_present <= total != '0;
+          weather_level   <= db_total + db_exponent;
+          state           <= RECORD;
+        end
+
+        RECORD: begin
+          state <= FINISH;
+        end
+
+        FINISH: begin
+          done  <= 1'b1;
+          state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Record fields
+  // ==========================================================================
+
+  logic signed [19:0] snr [2];
+  logic               power_ok, polar_ok, velocity_ok, stronger, overlaid;
+  logic signed [21:0] quality;
+  logic [15:0]        field_power, field_velocity, field_width, field_zdr, field_rho, field_phidp;
+  logic [15:0]        flags;
+  logic [40:0]        width_scaled;
+  logic [15:0]        rho_value;
+  logic signed [20:0] level_difference;
+
+  // the product of the width scale is still on the multiplier output in RECORD
+  always_ff @(posedge clk) if (state == WIDTH_SCALE && cycle == 4'd2) width_scaled <= 41'((product + 73'd32768) >> 16);
+
+  always_ff @(posedge clk) if (state == RHO_WAIT && exp_done) begin
+    rho_value <= exp_result >= 17'd131071 ? 16'd65535 : 16'((exp_result + 17'd1) >> 1);
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) snr[p] = db_signal[p] - db_noise[p];
+    power_ok = signal[0] != '0 && snr[0] >= 20'(snr_threshold_r);
+    polar_ok = power_ok && signal[1] != '0 && snr[1] >= 20'(snr_threshold_r);
+    quality  = 22'(log_total_all) + 22'sd32768 - 22'(lag_log2);
+    velocity_ok = power_ok && lag_present && total_all != '0 && quality <= signed'({6'd0, sqi_threshold_r});
+
+    level_difference = 21'(other_level) - 21'(weather_level);
+    stronger = weather_present && (!other_present || weather_level >= other_level);
+    overlaid = other_present && (!weather_present || level_difference > signed'({5'd0, overlay_threshold_r}));
+
+    field_power    = signal[0] != '0 ? saturate16(24'(db_signal[0]) - 24'(DB_TEN_OCTAVES) + 24'(db_exponent)
+                                                   - 24'(db_energy) + 24'(power_offset_r))
+                                     : -16'sd32767;
+    field_velocity = signed_angle(velocity_phase);
+    if (total != '0 && lag_present)
+      field_width = width_scaled > 41'd65535 ? 16'd65535 : 16'(width_scaled);
+    else
+      field_width = 16'd65535;
+
+    field_zdr = '0;
+    field_rho = '0;
+    if (signal[0] != '0 && signal[1] != '0) begin
+      field_zdr = saturate16(24'(db_signal[0]) - 24'(db_signal[1]) + 24'(zdr_offset_r));
+      if (!cross_present)            field_rho = '0;
+      else if (rho_level >= 0)       field_rho = 16'd65535;
+      else if (-rho_level >= 20'sd131072) field_rho = '0;
+      else                           field_rho = rho_value;
+    end
+    field_phidp = signed_angle(cross_phase + phidp_offset_r);
+
+    flags = flag_base | {9'd0, overlaid, stronger, 2'b00, polar_ok, velocity_ok, power_ok};
+  end
+
+  always_ff @(posedge clk) if (state == RECORD) begin
+    fields <= {flags, 16'h8000, field_phidp, field_rho, field_zdr, field_width, field_velocity, field_power};
+  end
+
+  // the program times its calls itself, so these outputs are not read
+  logic unused_ok;
+  assign unused_ok = ^{log_zero_unused, log_db_unused, sqrt_busy_unused, divide_rounded[67:24]};
+
+endmodule
