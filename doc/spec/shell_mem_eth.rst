@@ -497,6 +497,30 @@ rst_eth_tx    response, product and time-series FIFOs emptied, frame in
               progress cut short (the PHY sees a frame with a bad FCS)
 ============= ================================================================
 
+8. Host Protocol Engine
+-----------------------
+
+``host_engine`` runs on ctrl_clk and implements the register protocol and
+the ARP reply of the host interface specification. It takes one entry at a
+time from the command FIFO and finishes it, including the update of the
+host's replay slot and the commit of the response, before it looks at the
+next. An entry is taken only when the response FIFO has a free info entry,
+so a response can always be committed.
+
+The replay slots are registers (valid flag, last sequence number and
+operation count per host). The responses they refer to are kept in one EBR
+of 256 x 32 bits, 128 words per host, which holds the 2 header words and
+the 2 result words of up to 63 operations. A repeated answer is read back
+from it, three cycles a word, and only its status byte is changed.
+
+Each operation drives the register bus master: ``bus_request`` rises with
+``bus_write``, ``bus_address`` and ``bus_write_data`` and is held until
+``bus_done``. It falls in the cycle after ``bus_done`` and stays low for at
+least two cycles before the next operation. ``bus_read_data`` and
+``bus_error`` are taken in the ``bus_done`` cycle. Without wait states on the
+bus an operation takes 8 ctrl_clk cycles, so a request of 63 operations is
+answered in about 12 us after its last byte arrived.
+
 9. Resources
 ------------
 
