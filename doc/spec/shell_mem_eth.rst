@@ -517,25 +517,25 @@ Each operation drives the register bus master: ``bus_request`` rises with
 ``bus_write``, ``bus_address`` and ``bus_write_data`` and is held until
 ``bus_done``. It falls in the cycle after ``bus_done`` and stays low for at
 least two cycles before the next operation. ``bus_read_data`` and
-``bus_error`` are taken in the ``bus_done`` cycle. Without wait states on the
-bus an operation takes 8 ctrl_clk cycles, so a request of 63 operations is
-answered in about 12 us after its last byte arrived.
+``bus_error`` are taken in the ``bus_done`` cycle. An operation takes five
+ctrl_clk cycles plus the time the register bus takes to answer.
 
 9. Resources
 ------------
 
 The synthesis figures of the two blocks (yosys ``synth_ecp5 -nowidelut``,
 each block alone) are listed in the table below, against the estimates of
-the architecture. The ``eth_port`` row excludes the host register protocol.
+the architecture.
 
 ============== ======== ======= ========== ========= ===== ===============
 Block          LUT4     CCU2C   DPR16X4    FF        EBR   Estimate
 ============== ======== ======= ========== ========= ===== ===============
 ct_memory      473      95      20         838       3     1,600 LUT, 5 EBR
-eth_port       2,571    420     119        3,492     9     shared 5,500 LUT,
+eth_port       3,061    477     119        4,009     10    shared 5,500 LUT,
                                                            14 EBR
 ============== ======== ======= ========== ========= ===== ===============
 
 The EBR of ``ct_memory`` are the sample FIFO (two) and the header EBR. Those
-of ``eth_port`` are the command and response FIFOs (one each), the product
-FIFO (two), the record buffer (one) and the time-series FIFO (four).
+of ``eth_port`` are the command and response FIFOs (one each), the replay
+cache (one), the product FIFO (two), the record buffer (one) and the
+time-series FIFO (four).
