@@ -66,7 +66,7 @@ Field Quantity       Rule
                      -32,767 when ``S_h = 0``
 1     velocity       ``angle(R1)`` as a signed 16-bit value, 0x8000 given as -32,767
 2     width          ``lambda = log2(S_h + S_v) + log2(G1) - log2(G) + 16*2048 - log2|R1|``,
-                     ``min(65535, r(sqrt_round(max(lambda, 0) << 21) * 49124, 16))``;
+                     ``min(65535, r(sqrt_round(max(lambda, 0) << 21) * 24562, 16))``;
                      65,535 when ``S_h + S_v = 0`` or ``R1 = 0``
 3     ZDR            ``sat16(dB(S_h) - dB(S_v) + zdr_offset)``; 0 unless both are positive
 4     rhohv          ``l = log2|C| - ((log2 S_h + log2 S_v + 1) >> 1)``; 65,535 when
@@ -85,10 +85,10 @@ rule above. ``log2|x|`` of a complex sum is ``(log2(re'**2 + im'**2) + 1)
 >> 1`` plus the shift, with the components rounded to 23 bits.
 
 The width rule follows from a Gaussian spectrum, whose lag-one correlation
-is ``rho1 = exp(-pi**2 sigma**2 / (8 Va**2))``. The windowed series has the
+is ``rho1 = exp(-pi**2 sigma**2 / (2 Va**2))``. The windowed series has the
 lag-one sum ``rho1 * G1 / G`` times its power, so ``lambda`` is
-``log2(1/rho1)`` and ``sigma / Va = (sqrt(8) / pi) * sqrt(ln2 * lambda)``.
-49124 is ``65536 * sqrt(8) / pi * sqrt(ln 2)``.
+``log2(1/rho1)`` and ``sigma / Va = (sqrt(2) / pi) * sqrt(ln2 * lambda)``.
+24562 is ``65536 * sqrt(2) / pi * sqrt(ln 2)``.
 
 4. Flags
 --------

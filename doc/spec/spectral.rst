@@ -114,7 +114,7 @@ every decision. The refit and the moments use per-polarization power with
 
 .. code-block:: text
 
-   N_q8 = r(noise_q8 * G_q16, 34 + 2e)       (a left shift when 34 + 2e < 0)
+   N_q8 = r(noise_q8 * G_q16, 26 + 2e)       (a left shift when 26 + 2e < 0)
    G_q16 = r(sum of w[n]**2, 18)              window energy, unit weight 2**16
 
 where ``noise_q8`` is the setting ``noise_h`` or ``noise_v`` (LSB squared
@@ -205,7 +205,7 @@ arithmetic specification.
    s[k]    = S[k-2] + S[k-1] + S[k] + S[k+1] + S[k+2]      circular
    peak    = first k of the largest s[k]
    o[k]    = signed offset of k from peak, -32 .. 31
-   floor   = divide(sum of S over |o| > band_max and not notch, count, 48)
+   floor   = divide(sum of S over |o| >= 20 and not notch, count, 48)
    no band when s[peak] * 16 < band_detect * 5 * floor
    walk    low, high = 0; step out while s[peak -/+ (step+1)] * 16 > band_floor * 5 * floor,
            at most band_max each way
@@ -365,16 +365,16 @@ Field                Word  Bits   Width Default Meaning
 ==================== ===== ====== ===== ======= ======================================================
 ``noise_h``          0     15:0   16    691     receiver noise per pulse, H, LSB squared Q8 (2.7)
 ``noise_v``          0     31:16  16    691     receiver noise per pulse, V
-``clutter_detect``   1     7:0    8     64      clutter test level for a notch, Q4 (4.0)
+``clutter_detect``   1     7:0    8     96      clutter test level for a notch, Q4 (6.0)
 ``clutter_first``    1     15:8   8     128     clutter test level for the trip order, Q4 (8.0)
-``window_detect``    1     23:16  8     24      clutter test level for the Blackman window, Q4 (1.5)
+``window_detect``    1     23:16  8     16      clutter test level for the Blackman window, Q4 (1.0)
 ``notch_mode``       1     25:24  2     0       0 tests, 1 trip 1 always, 2 both always, 3 never
 ``window_force``     1     27:26  2     0       0 automatic, 1 rectangular, 2 Hamming, 3 Blackman
 ``clutter_sigma``    2     7:0    8     16      clutter spectrum width in bins, Q4 (1.0 at X band)
 ``notch_min``        2     11:8   4     2       smallest notch half-width, bins
 ``notch_max``        2     15:12  4     10      largest notch half-width, bins (at most 15)
 ``notch_floor``      2     23:16  8     32      notch edge over the noise per bin, Q4 (2.0)
-``band_detect``      3     7:0    8     64      band detection over the floor, Q4 (4.0)
+``band_detect``      3     7:0    8     96      band detection over the floor, Q4 (6.0)
 ``band_floor``       3     15:8   8     64      band walk level over the floor, Q4 (4.0)
 ``band_k``           3     23:16  8     56      band half-width in standard deviations, Q4 (3.5)
 ``band_extend``      3     26:24  3     4       bins added to the walk for the band moments

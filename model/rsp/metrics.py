@@ -82,7 +82,14 @@ class Leakage:
         return 10.0 * np.log10(self.energy_in / self.energy_out)
 
 
-def leakage(scn, removed, settings, seed, trips=(0, 1)):
+def header_differences(dwell, scramble, seed):
+    """The dwell's phase differences, or unrelated ones to model a wrong header."""
+    if not scramble:
+        return dwell["phase_difference"]
+    return np.random.default_rng(90000 + seed).integers(0, 1 << 16, len(dwell["phase_difference"]))
+
+
+def leakage(scn, removed, settings, seed, trips=(0, 1), scramble=False):
     """Suppression of one component (e.g. "clutter1") in each trip's output.
 
     The dwell is processed with everything and again without the component,
@@ -96,7 +103,7 @@ def leakage(scn, removed, settings, seed, trips=(0, 1)):
     trip_of = int(removed[-1]) - 1
     component = dwell["components"][removed][trip_of]
     result = [Leakage(), Leakage()]
-    difference = dwell["phase_difference"]
+    difference = header_differences(dwell, scramble, seed)
     for gate in range(scn.gates):
         full = spectral.process_gate(*gate_series(dwell, "all", gate), difference, settings)
         part = spectral.process_gate(*gate_series(dwell, "without", gate), difference, settings,
@@ -107,14 +114,14 @@ def leakage(scn, removed, settings, seed, trips=(0, 1)):
     return result
 
 
-def estimates(scn, settings, seed):
+def estimates(scn, settings, seed, scramble=False):
     """Product records in physical units for every gate, both trips."""
     rng = np.random.default_rng(seed)
     dwell = weather.dwell(rng, scn)
+    difference = header_differences(dwell, scramble, seed)
     rows = []
     for gate in range(scn.gates):
-        out = spectral.process_gate(dwell["i"][:, :, gate], dwell["q"][:, :, gate],
-                                    dwell["phase_difference"], settings)
+        out = spectral.process_gate(dwell["i"][:, :, gate], dwell["q"][:, :, gate], difference, settings)
         records = moments.products(out, settings)
         rows.append([moments.to_float(r, scn.nyquist) for r in records])
     return rows

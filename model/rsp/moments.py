@@ -9,7 +9,7 @@ from .fixed import round_shift, saturate
 from .spectral import POINTS, angle16, dbpow2, lag_one, log2_big, magnitude_log2
 
 NOT_FORMED = -32768                  # field 6 code 0x8000
-WIDTH_PER_ROOT = 49124               # 65536 * sqrt(8)/pi * sqrt(ln 2)
+WIDTH_PER_ROOT = 24562               # 65536 * sqrt(2)/pi * sqrt(ln 2)
 RHO_ONE = 65535
 FIELD_MAX = 32767
 

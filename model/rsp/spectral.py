@@ -28,6 +28,7 @@ NOTCH_LN_Q12 = 5678              # 2 ln 2, Q12
 VARIANCE_MIN_Q8 = 92             # 0.36 bins**2
 VARIANCE_MAX_Q8 = 1 << 18        # 1,024 bins**2
 EXP_ARG_MAX = (1 << 20) - 1
+FLOOR_OFFSET = 20                # band floor from bins at least this far from the peak
 
 
 # ============================================================================
@@ -39,17 +40,18 @@ class BackendSettings:
     """backend_settings_t, one field per register field."""
     noise_h: int = 691               # receiver noise per pulse, LSB**2 Q8
     noise_v: int = 691
-    clutter_detect: int = 64         # core to side level, Q4
+    clutter_detect: int = 96         # core to side level, Q4
     clutter_first: int = 128         # Q4
-    window_detect: int = 24          # core to side level for Blackman, Q4
+    window_detect: int = 16          # core to side level for Blackman, Q4
     notch_mode: int = 0              # 0 detect, 1 trip 1 always, 2 both always, 3 off
     window_force: int = 0            # 0 auto, 1 rect, 2 hamming, 3 blackman
     clutter_sigma: int = 16          # clutter width in bins, Q4
     notch_min: int = 2
     notch_max: int = 10
     notch_floor: int = 32            # Q4
-    band_detect: int = 64            # Q4
+    band_detect: int = 96            # Q4
     band_floor: int = 64             # Q4
+    band_coherence: int = 2048       # -log2 of the lag-one coherence for a band, Q11
     band_k: int = 56                 # Q4
     band_extend: int = 4
     band_min: int = 3
@@ -117,6 +119,7 @@ REGISTER_FIELDS = {
     "band_floor":        (3, 8, 8, False),
     "band_k":            (3, 16, 8, False),
     "band_extend":       (3, 24, 3, False),
+    "band_coherence":    (9, 0, 16, False),
     "band_min":          (4, 0, 5, False),
     "band_max":          (4, 8, 5, False),
     "cg_iterations":     (4, 16, 3, False),
@@ -272,7 +275,7 @@ def window_sums(weights):
 def noise_per_bin(noise_q8, energy_q16, exp):
     """Expected |X|**2 of receiver noise in a bin of exponent exp, Q8."""
     product = int(noise_q8) * int(energy_q16)
-    shift = 34 + 2 * exp
+    shift = 26 + 2 * exp
     return round_shift(product, shift) if shift > 0 else product << (-shift)
 
 
@@ -334,11 +337,17 @@ def band_decide(total, notch, settings):
     smooth = clean + np.roll(clean, 1) + np.roll(clean, -1) + np.roll(clean, 2) + np.roll(clean, -2)
     peak = int(np.argmax(smooth))
     offset = ((np.arange(POINTS) - peak + HALF) % POINTS) - HALF
-    outside = (np.abs(offset) > settings.band_max) & ~notch
+    outside = (np.abs(offset) >= FLOOR_OFFSET) & ~notch
     count = int(outside.sum())
     floor = arith.divide(int(clean[outside].sum()), count, 48) if count else 0
     info = {"peak": peak, "floor": floor, "half_q8": 0, "centre_q8": 0}
-    if int(smooth[peak]) * 16 < settings.band_detect * 5 * floor or smooth[peak] == 0:
+    # A coherent echo shows as a peak over the floor or as lag-one power,
+    # which the white residue of the other trip lacks.
+    lag_re, lag_im = lag_one(clean)
+    lag_log2 = magnitude_log2(lag_re, lag_im)
+    coherent = lag_log2 is not None and lag_log2 + settings.band_coherence >= log2_big(int(clean.sum())) + (16 << 11)
+    peaked = int(smooth[peak]) * 16 >= settings.band_detect * 5 * floor and smooth[peak] > 0
+    if not (peaked or coherent):
         return np.zeros(POINTS, bool), info
 
     # walk out from the peak
@@ -605,7 +614,8 @@ class GateOutput:
     window: str
     energy_q16: int
     lag_q16: int
-    transforms: int
+    transforms: int                  # reserved in the slot
+    executed: int                    # carried out, fewer when a region is empty
     iterations: int
     trace: dict = field(default_factory=dict)
 
@@ -769,4 +779,5 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     if trace:
         record.update(probe=probe, spectra=spectra, cleaned_b=cleaned_b, cleaned_a=cleaned_a, seen=seen, seen_b=seen_b,
                       band_info=(band_info_a, band_info_b), solution=solution)
-    return GateOutput(trips, window, energy, lag, transforms, iterations, record)
+    scheduled = 12 + 4 * settings.cg_iterations + (0 if window == "blackman" else 2)
+    return GateOutput(trips, window, energy, lag, scheduled, transforms, iterations, record)
