@@ -221,3 +221,41 @@ Every product is formed from registered 18-bit operands into a register,
 and every pre-add is registered, so the multipliers of one channel can be
 placed on a DSP row away from its other logic. The out-of-context results
 are kept with the run records.
+
+8. Units
+--------
+
+The down-converter ``rsp_ddc`` can be verified alone. Its ports are listed
+in the table below. Every input is registered on entry, and the cycles are
+counted from the cycle in which ``trigger`` is high on its inputs.
+
+================== ===== ===== ================================================
+Port               Dir   Width Meaning
+================== ===== ===== ================================================
+``clk``, ``rst``   in    1     sample clock, synchronous reset
+``sample``         in    14    converter sample, sample 0 with ``trigger``
+``nco_load``       in    1     load ``nco_increment``, first added after the
+                               sample of this cycle
+``nco_increment``  in    32    oscillator increment
+``trigger``        in    1     pulse trigger, with ``range_zero``,
+                               ``decimation``, ``half_taps``,
+                               ``gate_count_m1`` and ``bank`` of the pulse
+``coef_write``     in    1     coefficient write strobe
+``coef_bank``      in    1     bank written, the caller keeps it off ``bank``
+``coef_filter``    in    1     0 for the low-pass, 1 for the matched filter
+``coef_address``   in    8     coefficient index
+``coef_data``      in    18    coefficient
+``phase``          out   32    accumulator, two cycles after its sample
+``lp_valid``       out   1     low-pass output ``m`` at ``R + 4*m + 33``
+``lp_i``, ``lp_q`` out   18    low-pass output
+``gate_valid``     out   1     gate ready, ``ceil(H/2) + 10`` cycles after
+                               its last low-pass output (``H`` half taps)
+``gate_i``,        out   18    gate
+``gate_q``
+``gate_index``     out   11    gate number within the pulse
+================== ===== ===== ================================================
+
+The CORDIC ``rsp_cordic`` returns its phase 62 cycles after ``start`` and
+takes a new pair in the cycle after ``done``. The burst analyzer takes the
+burst channel's ``lp_valid`` output through its own input register and
+starts its window ``R + 4*S + 34`` cycles after its ``trigger``.
