@@ -17,7 +17,7 @@ type
   seq_t:    0 .. SEQS - 1;
   pkt_t:    scalarset(NET);
   op_t:     enum { WR, RD };
-  status_t: enum { OK, ERR };
+  status_t: enum { OK, ERR, SEQ };
   bus_t:    enum { IDLE, BUSY };
 
   request_t: record
@@ -96,17 +96,23 @@ begin
 end;
 
 -- A full link drops the response, which the host recovers by resending.
-procedure send_response(h: host_t; s: seq_t; k: host_t);
+procedure send_response(h: host_t; s: seq_t; k: host_t; refused: boolean);
 var done: boolean;
 begin
   done := false;
   for p: pkt_t do
     if !done & isundefined(rspnet[p].host) then
-      rspnet[p].host   := h;
-      rspnet[p].seq    := s;
-      rspnet[p].op     := slot[k].op;
-      rspnet[p].status := slot[k].status;
-      rspnet[p].origin := slot[k].origin;
+      rspnet[p].host := h;
+      rspnet[p].seq  := s;
+      if refused then
+        rspnet[p].op     := RD;
+        rspnet[p].status := SEQ;
+        rspnet[p].origin := h;
+      else
+        rspnet[p].op     := slot[k].op;
+        rspnet[p].status := slot[k].status;
+        rspnet[p].origin := slot[k].origin;
+      end;
       done := true;
     end;
   end;
@@ -153,7 +159,7 @@ begin
   slot[k].status := st;
   slot[k].origin := h;
 
-  send_response(h, cur.seq, k);
+  send_response(h, cur.seq, k, false);
   bus := IDLE;
   undefine cur;
 end;
@@ -219,6 +225,7 @@ ruleset p: pkt_t do
     h := r.host;
 
     if host[h].waiting & r.seq = host[h].seq then
+      assert r.status != SEQ "outstanding request refused as out of sequence";
       assert r.origin = h "response owned by another host";
       assert r.op = host[h].op "response to another operation";
       host[h].waiting := false;
@@ -298,12 +305,13 @@ ruleset p: pkt_t do
     k := slot_of(r.host);
 
     if r.seq = slot[k].last then
-      send_response(r.host, r.seq, k);
+      send_response(r.host, r.seq, k, false);
     elsif r.seq = (slot[k].last + 1) % SEQS then
       cur := r;
       bus := BUSY;
     elsif r.seq = (slot[k].last + SEQS - 1) % SEQS then
-      -- stale duplicate, dropped and counted
+      -- stale duplicate, refused with a sequence error and no effect
+      send_response(r.host, r.seq, k, true);
     else
       error "request out of sequence";
     end;
@@ -318,7 +326,7 @@ end;
 -- one effect, or with ERR and no lasting effect. Here it is atomic.
 ruleset st: status_t do
   rule "bus completes access"
-    bus = BUSY
+    bus = BUSY & st != SEQ
   ==>
   begin
     if st = OK then
