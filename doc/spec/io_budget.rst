@@ -16,6 +16,12 @@ here by hand. Every register that meets a pin sits in the I/O logic beside
 its pad, so the internal part of each path is fixed by the device and does
 not change from one placement to the next.
 
+The pin registers carry the ``syn_useioff`` attribute, so nextpnr places
+each of them in the I/O logic of its pad or stops with an error. The one
+exception is the tristate control of the SRAM data pins, which the I/O
+logic accepts only from an explicit pad cell. It stays in the fabric, and
+its routing is budgeted in section 2.5.
+
 Figures that do not come from this design are assumed. They are marked
 *(assumed)* where they first appear and must be replaced by the figures of
 the chosen parts and of the board layout before the budget is signed off.
@@ -46,6 +52,7 @@ Board trace, FPGA to SRAM or back                0.5 ns   1.0 ns   assumed
 Mismatch between clock and address traces                 0.1 ns   assumed
 FPGA input register setup at the pad tSUI                 1.0 ns   assumed
 FPGA input register hold at the pad tHI                   1.0 ns   assumed
+Tristate register in the fabric, clock to pad    2.0 ns   7.5 ns   assumed
 ================================================ ======== ======== ==============
 
 The forwarded clock leaves through an ODDRX1F with D0 = 1 and D1 = 0,
@@ -107,23 +114,26 @@ Read-data hold at edge k + 3     P >= 7.61     1.42 ns
 
 The FPGA drives the data pins for one cycle, from edge ``k + 2`` of a write
 command, and the SRAM drives them for the cycle after its edge ``k + 1`` of
-a read command. The controller leaves one command slot idle at every change
-of direction. The overlap with and without that slot is shown below, taking
-the latest turn-off against the earliest turn-on.
+a read command. The FPGA's turn-on and turn-off follow its tristate
+register, which sits in the fabric (2.0 to 7.5 ns from clock to pad). The
+controller leaves one command slot idle at every change of direction. The
+overlap with and without that slot is shown below, taking the latest
+turn-off against the earliest turn-on.
 
 ================================ ================= =================
 Change                           Without idle slot With idle slot
 ================================ ================= =================
-Write, then read                 2.8 ns overlap    8.3 ns clear
+Write, then read                 6.8 ns overlap    4.3 ns clear
 Read, then write                 2.9 ns overlap    8.2 ns clear
 ================================ ================= =================
 
 The write-then-read figure compares the FPGA's turn-off at
-``3T + tOUTmax + 1.0`` with the SRAM's turn-on at
-``(k+2)T + P + tOUTmin + 0.5 + tCLZ``. The read-then-write figure compares
-the SRAM's turn-off at ``2T + P + tOUTmax + 1.0 + tCHZ`` with the FPGA's
-turn-on at ``3T + tOUTmin + 0.5`` (idle slot adds T to the later event in
-both cases).
+``3T + 7.5 + 1.0`` with the SRAM's turn-on at ``2T + P + tOUTmin + 0.5 +
+tCLZ = 3T + 1.72`` (3T + 12.83 with the idle slot). The read-then-write
+figure compares the SRAM's turn-off at ``2T + P + tOUTmax + 1.0 + tCHZ =
+3T + 5.42`` with the FPGA's turn-on at ``3T + 2.0 + 0.5`` (4T + 2.5 with the
+idle slot). All times are relative to the edge that registers the first of
+the two commands.
 
 2.6 Bandwidth
 ~~~~~~~~~~~~~

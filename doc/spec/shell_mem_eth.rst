@@ -32,11 +32,12 @@ resets of both of its domains (section 8).
 ~~~~~~~~~~~~~
 
 The ports of ``ct_memory`` are listed in the table below. The SRAM pins are
-driven from registers with no logic between the register and the port, so
-that nextpnr places them in the I/O logic. The shell connects each data bit
-through a ``BB`` cell (``I`` from ``sram_dq_out``, ``T`` from ``sram_dq_t``,
-``O`` to ``sram_dq_in``) and ties the SRAM's clock enable, ZZ and mode
-pins.
+driven from registers with no logic between the register and the port.
+They carry ``syn_useioff``, so nextpnr places them in the I/O logic, and the
+shell must connect them to their pads with nothing in between. Each data
+bit is a tristate pad driven from ``sram_dq_out`` and released while
+``sram_dq_t`` is high, and its input goes to ``sram_dq_in``. The shell ties
+the SRAM's clock enable, ZZ and mode pins.
 
 =========================== ===== ======= ============= =================================================
 Port                        Dir   Width   Clock         Meaning

@@ -79,19 +79,35 @@ module sram_ctrl #(
   // Command registers, placed in the I/O logic
   // ==========================================================================
 
+  // syn_useioff makes nextpnr place each pin register beside its pad, or
+  // fail, so the I/O budget holds in every placement.
+  (* syn_useioff *) logic [19:0] address_register;
+  (* syn_useioff *) logic        ce_register, we_register, adv_register, oe_register;
+  (* syn_useioff *) logic [3:0]  bw_register;
+  (* syn_useioff *) logic [35:0] data_register;
+  (* syn_useioff *) logic [35:0] captured;
+
+  assign sram_address  = address_register;
+  assign sram_ce_n     = ce_register;
+  assign sram_we_n     = we_register;
+  assign sram_adv_ld_n = adv_register;
+  assign sram_oe_n     = oe_register;
+  assign sram_bw_n     = bw_register;
+  assign sram_dq_out   = data_register;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      sram_ce_n <= 1'b1;
-      sram_we_n <= 1'b1;
-      sram_bw_n <= 4'hf;
+      ce_register <= 1'b1;
+      we_register <= 1'b1;
+      bw_register <= 4'hf;
     end else begin
-      sram_ce_n <= !(wr_ready || rd_ready);
-      sram_we_n <= !wr_ready;
-      sram_bw_n <= {4{!wr_ready}};
+      ce_register <= !(wr_ready || rd_ready);
+      we_register <= !wr_ready;
+      bw_register <= {4{!wr_ready}};
     end
-    sram_address  <= wr_ready ? wr_address : rd_address;
-    sram_adv_ld_n <= 1'b0;
-    sram_oe_n     <= 1'b0;
+    address_register <= wr_ready ? wr_address : rd_address;
+    adv_register     <= 1'b0;
+    oe_register      <= 1'b0;
   end
 
   // ==========================================================================
@@ -110,11 +126,13 @@ module sram_ctrl #(
       write_2 <= write_1;
     end
     write_data_1 <= wr_data;
-    write_data_2 <= write_data_1;
-    sram_dq_out  <= write_data_2;
+    write_data_2  <= write_data_1;
+    data_register <= write_data_2;
   end
 
-  // One tristate register per pin, so that each is placed beside its pad.
+  // One tristate register per pin. These stay in the fabric, because the
+  // I/O logic takes a tristate register only with an explicit pad cell, and
+  // the turnaround budget has room for the routing.
   (* keep *) logic [35:0] tristate;
   always_ff @(posedge clk) begin
     if (rst)
@@ -130,7 +148,6 @@ module sram_ctrl #(
 
   // Bit i is set in the cycle after edge k + i of a read registered at edge k
   logic [READ_CAPTURE:0] read_pending;
-  logic [35:0]           captured;
 
   always_ff @(posedge clk) begin
     if (rst)
