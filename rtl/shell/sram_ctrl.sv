@@ -38,7 +38,7 @@ module sram_ctrl #(
   // ==========================================================================
 
   // A change of direction leaves one command slot idle. Without it the write
-  // data and the SRAM's read data would overlap on the bus by up to 2.8 ns at
+  // data and the SRAM's read data would overlap on the bus by up to 6.8 ns at
   // the chosen clock phase.
   typedef enum logic [1:0] {IDLE, READ, WRITE} command_t;
 
