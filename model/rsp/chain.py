@@ -78,10 +78,11 @@ def register_writes(settings):
     """Register writes per group: group k is written while dwell k-1 runs.
 
     Group 0 configures the design before the first dwell and ends with RUN.
-    A later group holds only the registers that change for its dwell, and
-    the coefficient sets when the dwell moves to the other bank. The last
-    group clears RUN and must take effect in the last pulse of the last
-    dwell.
+    A later group holds only the pulse settings that change for its dwell,
+    and the coefficient sets when the dwell moves to the other bank. The
+    last group clears RUN and must take effect in the last pulse of the
+    last dwell. Back-end registers take effect in the cycle after their
+    write, not at a dwell start, so a change after group 0 is refused.
     """
     groups = []
     previous = None
@@ -97,8 +98,11 @@ def register_writes(settings):
             elif (not np.array_equal(dwell.sample.matched, previous.sample.matched)
                   or not np.array_equal(dwell.sample.lowpass, previous.sample.lowpass)):
                 raise ValueError(f"dwell {index} changes coefficients without changing bank")
-            old = {**previous.sample_registers(), **previous.backend_registers()}
-            writes += [(address, value) for address, value in registers.items() if old[address] != value]
+            if dwell.backend_registers() != previous.backend_registers():
+                raise ValueError(f"dwell {index} changes back-end registers, which no dwell start latches")
+            old = previous.sample_registers()
+            writes += [(address, value) for address, value in dwell.sample_registers().items()
+                       if old[address] != value]
         if previous is None:
             writes.append((SAMPLE_BASE + RUN, 1))
         groups.append(writes)

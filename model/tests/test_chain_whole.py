@@ -108,14 +108,23 @@ def test_clean_products_are_sensible(velocity):
     assert np.mean(trip2) < product_db - 25.0
 
 
-def test_register_writes_follow_the_settings(three_dwells):
-    settings, codes, result = three_dwells
+def test_register_writes_follow_the_settings():
+    settings = [chain.DwellSettings(setup()), chain.DwellSettings(setup()),
+                chain.DwellSettings(setup(decimation=12, bank=1))]
     groups = chain.register_writes(settings)
     assert len(groups) == 4
     assert groups[0][-1] == (0x1000, 1) and groups[-1] == [(0x1000, 0)]
     assert groups[1] == []
     changed = dict(groups[2])
     assert changed[0x100C] == 12 and changed[0x102C] == 1 | 24 << 8
-    assert changed[0x2100] == 0x93 and changed[0x2104] == 2 | 9 << 16
+    assert not [address for address in changed if address >> 12 != 1]
     matched = [value for address, value in groups[2] if address == 0x1080 and value >> 31]
     assert len(matched) == 24
+    first = dict(groups[0])
+    assert first[0x2100] == 0xF1 and first[0x2104] == 0x07FF0000 and first[0x2000] == 691 | 691 << 16
+
+
+def test_back_end_change_is_refused(three_dwells):
+    settings, codes, result = three_dwells
+    with pytest.raises(ValueError, match="back-end"):
+        chain.register_writes(settings)
