@@ -1,10 +1,10 @@
 // ============================================================================
-// rsp_s_atan2.sv : vectoring CORDIC, 16-bit phase in 24 cycles
+// rsp_s_atan2.sv : vectoring CORDIC, 16-bit phase in 42 cycles
 // ============================================================================
 
-// Same arithmetic as the front end's CORDIC at one iteration per cycle,
-// because the refit needs the phase within 30 cycles. A new argument may
-// follow every 24 cycles.
+// Same arithmetic as the front end's CORDIC in two cycles per iteration,
+// because the refit needs the phase within 50 cycles. A new argument may
+// follow every 42 cycles.
 module rsp_s_atan2 #(
   parameter ATAN_FILE = "rtl/tables/fe_cordic_atan.hex"
 ) (
@@ -18,7 +18,7 @@ module rsp_s_atan2 #(
 );
 
   localparam int ITERATIONS = 18;
-  localparam int LATENCY    = ITERATIONS + 6;
+  localparam int LATENCY    = 2 * ITERATIONS + 6;
 
   (* rom_style = "logic" *) logic [23:0] atan_table [ITERATIONS];
 
@@ -87,14 +87,17 @@ module rsp_s_atan2 #(
   logic               iterating;
   logic signed [25:0] x_shift, y_shift;
 
-  // (v + 2**(i-1)) >> i, and v itself for i = 0
+  // (v + 2**(i-1)) >> i, and v itself for i = 0, registered before the update
+  logic signed [25:0] x_shift_next, y_shift_next;
+  logic               half;
+
   always_comb begin
     if (step == 0) begin
-      x_shift = x;
-      y_shift = y;
+      x_shift_next = x;
+      y_shift_next = y;
     end else begin
-      x_shift = 26'((27'(x) + (27'sd1 <<< (step - 5'd1))) >>> step);
-      y_shift = 26'((27'(y) + (27'sd1 <<< (step - 5'd1))) >>> step);
+      x_shift_next = 26'((27'(x) + (27'sd1 <<< (step - 5'd1))) >>> step);
+      y_shift_next = 26'((27'(y) + (27'sd1 <<< (step - 5'd1))) >>> step);
     end
   end
 
@@ -108,7 +111,7 @@ module rsp_s_atan2 #(
       valid_4 <= valid_pipe[2];
       if (valid_4) begin
         iterating <= 1'b1;
-      end else if (iterating && step == 5'(ITERATIONS - 1)) begin
+      end else if (iterating && half && step == 5'(ITERATIONS - 1)) begin
         iterating <= 1'b0;
       end
     end
@@ -119,17 +122,24 @@ module rsp_s_atan2 #(
       z    <= x_4[25] ? 24'h800000 : 24'h000000;
       zero <= zero_4;
       step <= '0;
+      half <= 1'b0;
     end else if (iterating) begin
-      if (!y[25]) begin
-        x <= x + y_shift;
-        y <= y - x_shift;
-        z <= z + atan_table[step];
+      half <= !half;
+      if (!half) begin
+        x_shift <= x_shift_next;
+        y_shift <= y_shift_next;
       end else begin
-        x <= x - y_shift;
-        y <= y + x_shift;
-        z <= z - atan_table[step];
+        if (!y[25]) begin
+          x <= x + y_shift;
+          y <= y - x_shift;
+          z <= z + atan_table[step];
+        end else begin
+          x <= x - y_shift;
+          y <= y + x_shift;
+          z <= z - atan_table[step];
+        end
+        step <= step + 5'd1;
       end
-      step <= step + 5'd1;
     end
   end
 
@@ -144,7 +154,7 @@ module rsp_s_atan2 #(
   logic finishing;
 
   always_ff @(posedge clk) begin
-    finishing <= iterating && step == 5'(ITERATIONS - 1);
+    finishing <= iterating && half && step == 5'(ITERATIONS - 1);
     if (finishing) out_phase <= zero ? 16'd0 : z_round;
   end
 

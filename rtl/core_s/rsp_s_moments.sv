@@ -53,7 +53,7 @@ module rsp_s_moments #(
 );
 
   localparam logic signed [19:0] DB_TEN_OCTAVES = 20'sd7706;
-  localparam logic [15:0]        WIDTH_PER_ROOT = 16'd49124;
+  localparam logic [15:0]        WIDTH_PER_ROOT = 16'd24562;
   localparam logic [16:0]        DB_CONSTANT    = 17'd49321;
 
   // ==========================================================================

@@ -49,6 +49,7 @@ module rsp_s_refit #(
   localparam int DRAIN        = 128;
   localparam int FILL_DEPTH   = 18;
   localparam int FIRST_BIN    = 32;
+  localparam int TURN_CYCLES  = 80;
 
   localparam logic [1:0] MODE_SKIP  = 2'd0;
   localparam logic [1:0] MODE_MEAN  = 2'd1;
@@ -99,11 +100,12 @@ module rsp_s_refit #(
   logic [47:0] fill_mean [2][2];
 
   // ==========================================================================
-  // Turn schedule: 12 turns per spectrum, alternating, 64 bins each
+  // Turn schedule: 12 turns per spectrum, alternating, 64 bins each and
+  // 16 idle cycles, which leave the pass chain 80 cycles
   // ==========================================================================
 
   logic [4:0]  turn;
-  logic [5:0]  bin_count;
+  logic [6:0]  bin_count;
   logic [7:0]  drain_count;
   logic        running, draining;
   logic        issue;
@@ -114,7 +116,7 @@ module rsp_s_refit #(
 
   assign issue_spectrum = turn[0];
   assign issue_pass     = 4'(turn[4:1]) + 4'd1;
-  assign issue_bin      = 6'(bin_count + 6'(FIRST_BIN));
+  assign issue_bin      = 6'(bin_count) + 6'(FIRST_BIN);
 
   // a spectrum in mean mode sums in its first turn and writes in its third,
   // which leaves the divider 190 cycles
@@ -126,7 +128,7 @@ module rsp_s_refit #(
     endcase
   end
 
-  assign issue = running && turn_runs;
+  assign issue = running && turn_runs && bin_count < 7'd64;
 
   // ==========================================================================
   // Fill path, one bin per cycle
@@ -148,7 +150,7 @@ module rsp_s_refit #(
     end
     tag_spectrum <= {tag_spectrum[FILL_DEPTH-1:0], issue_spectrum};
     tag_first    <= {tag_first[FILL_DEPTH-1:0], issue_pass == 4'd1};
-    tag_last     <= {tag_last[FILL_DEPTH-1:0], bin_count == 6'd63};
+    tag_last     <= {tag_last[FILL_DEPTH-1:0], bin_count == 7'd63};
     tag_notched  <= {tag_notched[FILL_DEPTH-1:0], notch[issue_spectrum][issue_bin]};
     tag_bin[0]   <= issue_bin;
     for (int i = 1; i <= FILL_DEPTH; i++) tag_bin[i] <= tag_bin[i-1];
@@ -470,7 +472,7 @@ module rsp_s_refit #(
     end
   end
 
-  // centre by the arctangent, steps 5 to 29
+  // centre by the arctangent, steps 5 to 47
   logic        centre_valid;
   logic [15:0] centre;
 
@@ -543,7 +545,7 @@ module rsp_s_refit #(
     end
   end
 
-  // settle test, steps 30 and 31
+  // settle test, steps 47 and 48
   logic signed [15:0] centre_step;
   logic [15:0]        moved;
   logic [48:0]        change;
@@ -559,7 +561,7 @@ module rsp_s_refit #(
                                                      : previous_total[chain_spectrum] - total;
   end
 
-  always_ff @(posedge clk) if (chain_valid[29]) begin
+  always_ff @(posedge clk) if (chain_valid[47]) begin
     change_shifted <= 72'(change) << shift_limit;
     moved_small    <= moved <= velocity_limit;
   end
@@ -763,8 +765,9 @@ module rsp_s_refit #(
 
       // turns
       if (running) begin
-        bin_count <= bin_count + 6'd1;
-        if (bin_count == 6'd63) begin
+        bin_count <= bin_count + 7'd1;
+        if (bin_count == 7'(TURN_CYCLES - 1)) begin
+          bin_count <= '0;
           if (turn == 5'(TURNS - 1)) begin
             running     <= 1'b0;
             draining    <= 1'b1;
@@ -772,9 +775,9 @@ module rsp_s_refit #(
           end
           turn <= turn + 5'd1;
         end
-        if (bin_count == 6'd0 && turn_runs && mode[issue_spectrum] == MODE_REFIT)
+        if (bin_count == 7'd0 && turn_runs && mode[issue_spectrum] == MODE_REFIT)
           passes[issue_spectrum] <= issue_pass;
-        if (bin_count == 6'd0 && turn_runs && mode[issue_spectrum] == MODE_MEAN)
+        if (bin_count == 7'd0 && turn_runs && mode[issue_spectrum] == MODE_MEAN)
           passes[issue_spectrum] <= 4'd1;
       end
 
@@ -791,7 +794,7 @@ module rsp_s_refit #(
       if (sums_ready) sums_clear[sums_spectrum] <= 1'b1;
 
       // settle decision
-      if (chain_valid[30]) begin
+      if (chain_valid[48]) begin
         if (settle_now) begin
           active[chain_spectrum] <= 1'b0;
         end else begin
