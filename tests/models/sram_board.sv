@@ -108,9 +108,11 @@ module sram_board #(
     return (sram.output_changed > fpga_changed ? sram.output_changed : fpga_changed) + IN_DELAY_NS;
   endfunction
 
+  realtime edge_time, hold_edge;
+
   always @(posedge backend_clk) begin
     if (read_at[READ_CAPTURE-2]) begin
-      automatic realtime edge_time = $realtime;
+      edge_time = $realtime;
       captures_checked++;
       pad_last_change = pad_changed();
       if (edge_time - pad_last_change < INPUT_SETUP_NS && pad_last_change <= edge_time) begin
@@ -118,19 +120,19 @@ module sram_board #(
         if (capture_violations <= 5)
           $display("SRAM board %0t: read data setup at the FPGA pad", $realtime);
       end
-      fork
-        begin
-          #(INPUT_HOLD_NS);
-          if (pad_changed() > edge_time && pad_changed() < edge_time + INPUT_HOLD_NS) begin
-            capture_violations++;
-            if (capture_violations <= 5)
-              $display("SRAM board %0t: read data hold at the FPGA pad", edge_time);
-          end
-        end
-      join_none
+      hold_edge <= #(INPUT_HOLD_NS) edge_time;
     end
     for (int k = READ_CAPTURE - 2; k > 0; k--) read_at[k] = read_at[k-1];
     read_at[0] = !sram_ce_n && sram_we_n;
+  end
+
+  // Hold: nothing may change at the pad up to the input hold after the edge
+  always @(hold_edge) begin
+    if (hold_edge > 0.0 && pad_changed() > hold_edge && pad_changed() < hold_edge + INPUT_HOLD_NS) begin
+      capture_violations++;
+      if (capture_violations <= 5)
+        $display("SRAM board %0t: read data hold at the FPGA pad", hold_edge);
+    end
   end
 
 endmodule

@@ -94,9 +94,9 @@ module zbt_sram_model #(
   // Pipeline
   // --------------------------------------------------------------------------
 
-  typedef struct {
-    bit                    active;
-    bit                    write;
+  typedef struct packed {
+    logic                  active;
+    logic                  write;
     logic [ADDR_WIDTH-1:0] address;
     logic [3:0]            byte_write_n;
   } operation_t;
@@ -113,8 +113,10 @@ module zbt_sram_model #(
 
   realtime period;
 
+  operation_t  now;
+  logic [35:0] launch_word, old_word, merged_word, byte_mask;
+
   always @(posedge clk) begin
-    operation_t now;
     period = $realtime - last_edge;
     if (last_edge > 0.0 && period < T_CYCLE_NS - 0.001)
       violation($sformatf("clock period %0.3f ns", period));
@@ -129,7 +131,7 @@ module zbt_sram_model #(
 
     if (!cke_n) begin
       // Command decode
-      now = '{default: 0};
+      now = '0;
       if (!adv_ld_n) begin
         if (!ce_n) begin
           now.active       = 1'b1;
@@ -156,41 +158,33 @@ module zbt_sram_model #(
       // Write completes with data two edges after its address
       data_sampled_at_edge = stage2.active && stage2.write;
       if (stage2.active && stage2.write) begin
-        logic [35:0] old, merged;
         if ($isunknown(dq) && report_violations)
           violation("unknown write data");
-        old    = peek(stage2.address);
-        merged = old;
-        for (int b = 0; b < 4; b++)
-          if (!stage2.byte_write_n[b]) merged[9*b +: 9] = dq[9*b +: 9];
-        poke(stage2.address, merged);
+        old_word    = peek(stage2.address);
+        byte_mask   = {{9{!stage2.byte_write_n[3]}}, {9{!stage2.byte_write_n[2]}},
+                       {9{!stage2.byte_write_n[1]}}, {9{!stage2.byte_write_n[0]}}};
+        merged_word = (old_word & ~byte_mask) | (dq & byte_mask);
+        poke(stage2.address, merged_word);
         writes++;
       end
 
       // Read data leaves the output register at the edge after the address
       // and is captured at the second edge, the same slot as write data.
+      // Delayed non-blocking assignments keep the word of this edge.
       if (stage1.active && !stage1.write) begin
-        automatic logic [35:0] word = peek(stage1.address);
+        launch_word = peek(stage1.address);
         if (!written[stage1.address]) unwritten_reads++;
         reads++;
-        fork
-          begin
-            #(T_DOH_NS) drive_value = 36'hBAD_BAD_BAD;
-            drive_on = 1'b1;
-            output_changed = $realtime;
-            #(T_CO_NS - T_DOH_NS) drive_value = word;
-            output_changed = $realtime;
-          end
-        join_none
+        drive_value    <= #(T_DOH_NS) 36'hBAD_BAD_BAD;
+        drive_on       <= #(T_DOH_NS) 1'b1;
+        output_changed <= #(T_DOH_NS) $realtime + T_DOH_NS;
+        drive_value    <= #(T_CO_NS) launch_word;
+        output_changed <= #(T_CO_NS) $realtime + T_CO_NS;
       end else if (drive_on) begin
-        fork
-          begin
-            #(T_DOH_NS) drive_value = 36'hBAD_BAD_BAD;
-            output_changed = $realtime;
-            #(T_CHZ_NS - T_DOH_NS) drive_on = 1'b0;
-            output_changed = $realtime;
-          end
-        join_none
+        drive_value    <= #(T_DOH_NS) 36'hBAD_BAD_BAD;
+        output_changed <= #(T_DOH_NS) $realtime + T_DOH_NS;
+        drive_on       <= #(T_CHZ_NS) 1'b0;
+        output_changed <= #(T_CHZ_NS) $realtime + T_CHZ_NS;
       end
 
       stage2 = stage1;
@@ -203,8 +197,8 @@ module zbt_sram_model #(
   initial begin
     drive_on    = 1'b0;
     drive_value = '0;
-    stage1      = '{default: 0};
-    stage2      = '{default: 0};
+    stage1      = '0;
+    stage2      = '0;
     last_active = 1'b0;
   end
 

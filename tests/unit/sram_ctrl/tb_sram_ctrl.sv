@@ -56,6 +56,7 @@ module tb_sram_ctrl;
   logic [35:0] shadow [int];
   longint      written_cycle [int];
   logic [35:0] expected_reads [$];
+  logic [35:0] expected_word;
   longint      cycle = 0;
   int          writes_done = 0, reads_done = 0, reads_back = 0;
   int          write_density = 50, read_density = 50;
@@ -83,9 +84,9 @@ module tb_sram_ctrl;
         if (expected_reads.size() == 0) begin
           check(1'b0, $sformatf("read data 0x%09h with no read outstanding", rdata));
         end else begin
-          automatic logic [35:0] want = expected_reads.pop_front();
-          check(rdata == want, $sformatf("read %0d gave 0x%09h, want 0x%09h",
-                                          reads_back, rdata, want));
+          expected_word = expected_reads.pop_front();
+          check(rdata == expected_word, $sformatf("read %0d gave 0x%09h, want 0x%09h",
+                                                   reads_back, rdata, expected_word));
         end
         reads_back++;
       end
