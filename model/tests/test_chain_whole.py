@@ -101,7 +101,7 @@ def test_clean_products_are_sensible(velocity):
     i, q = result.ct_dwells[0].samples()
     sample_db = 10 * np.log10(np.mean(i[0] ** 2.0 + q[0] ** 2.0) / 2.0 ** 28)
     product_db = 10 * np.log10(np.mean([10 ** (v["power"] / 10) for v in values]))
-    assert abs(product_db - sample_db) < 1.0
+    assert abs(product_db - sample_db) < 0.5
     assert abs(np.mean([v["velocity"] for v in values]) / NYQUIST - velocity) < 0.03
     assert all(v["flags"] & moments.FLAG_POWER and v["flags"] & moments.FLAG_VELOCITY for v in values)
     trip2 = [moments.to_float(records[gate][1], NYQUIST)["power"] for gate in range(GATES)]
