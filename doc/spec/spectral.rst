@@ -197,8 +197,10 @@ Logarithms of values beyond 47 bits are taken on the value rounded down to
 ~~~~~~~~~~~~~~~~
 
 The band of a trip is found on its power ``S`` with the notch bins set to
-zero (``band_decide``). All divisions are ``divide`` of the spectral
-arithmetic specification.
+zero (``band_decide``). A band is formed when the smoothed peak stands out
+of the floor or when the spectrum carries lag-one power, which the white
+residue of the other trip lacks. All divisions are ``divide`` of the
+spectral arithmetic specification.
 
 .. code-block:: text
 
@@ -206,7 +208,9 @@ arithmetic specification.
    peak    = first k of the largest s[k]
    o[k]    = signed offset of k from peak, -32 .. 31
    floor   = divide(sum of S over |o| >= 20 and not notch, count, 48)
-   no band when s[peak] * 16 < band_detect * 5 * floor
+   peaked  = s[peak] * 16 >= band_detect * 5 * floor
+   coherent= log2|R1| + band_coherence >= log2(sum S) + 16*2048, R1 the lag one of S
+   no band unless peaked or coherent
    walk    low, high = 0; step out while s[peak -/+ (step+1)] * 16 > band_floor * 5 * floor,
            at most band_max each way
    region  -low - band_extend <= o <= high + band_extend, not notch
@@ -357,8 +361,8 @@ and moments add one slot. The block buffers (about ten blocks of 64 x 2 x
 The unit reads ``backend_settings_t``, whose fields are listed in the table
 below. They live in the raw back-end register file of 32 words of 32 bits
 at register addresses 0x2000 to 0x207C (word ``i`` at 0x2000 + 4i) and are
-applied at a dwell boundary. Unused bits and words 9 to 31 read as zero and
-are reserved. Q4 means 4 fraction bits.
+applied at a dwell boundary. Unused bits and words 10 to 31 read as zero
+and are reserved. Q4 means 4 fraction bits.
 
 ==================== ===== ====== ===== ======= ======================================================
 Field                Word  Bits   Width Default Meaning
@@ -390,6 +394,7 @@ Field                Word  Bits   Width Default Meaning
 ``snr_threshold``    7     31:16  16    768     SNR for the valid flags, 1/256 dB, signed (3 dB)
 ``sqi_threshold``    8     15:0   16    2048    largest -log2(SQI) for a valid velocity, Q11
 ``overlay_threshold`` 8    31:16  16    5120    other trip stronger by more marks overlaid, 1/256 dB
+``band_coherence``   9     15:0   16    2048    band also formed at lag-one coherence above 2**-(v/2048)
 ==================== ===== ====== ===== ======= ======================================================
 
 ``clutter_sigma`` is the clutter width in bins of ``2 Va / 64``: 0.25 m/s

@@ -26,6 +26,19 @@ def batch_velocity(seed, band):
     return float(np.random.default_rng(1000 + seed).uniform(-nyquist(band), nyquist(band)))
 
 
+def weather_velocities(rng, band, count):
+    """Velocities drawn uniformly with |v| >= 3 m/s.
+
+    Weather narrower than the clutter model at zero velocity cannot be told
+    from clutter without a clutter map, so the bars start at 3 m/s, as the
+    velocity bar does.
+    """
+    va = nyquist(band)
+    magnitude = rng.uniform(3.0, va, count)
+    sign = np.where(rng.uniform(size=count) < 0.5, -1.0, 1.0)
+    return magnitude * sign
+
+
 # ============================================================================
 # Jobs, one batch each
 # ============================================================================
@@ -39,8 +52,7 @@ def job_clutter(band, width, gates, seed):
 
 def job_second(band, width, ratio_db, gates, seed):
     rng = np.random.default_rng(2000 + seed)
-    va = nyquist(band)
-    v1, v2 = rng.uniform(-va, va, 2)
+    v1, v2 = weather_velocities(rng, band, 2)
     scn = metrics.scenario(band, [Weather(-50, velocity=v1, width=width)],
                            [Weather(-50 + ratio_db, velocity=v2, width=width)], gates)
     return metrics.leakage(scn, "weather2", metrics.settings_for(band), seed, trips=(0,))
@@ -55,7 +67,7 @@ def job_velocity(band, width, velocity, gates, seed):
 
 def job_dr5(width, gates, seed):
     rng = np.random.default_rng(4000 + seed)
-    v1, v2 = rng.uniform(-8.0, 8.0, 2)
+    v1, v2 = weather_velocities(rng, "X", 2)
     scn = metrics.scenario("X", [Weather(-60, velocity=v1, width=width), Clutter(-30)],
                            [Weather(-25, velocity=v2, width=width)], gates)
     settings = metrics.settings_for("X")
@@ -66,11 +78,9 @@ def job_dr5(width, gates, seed):
 
 def job_dr10(band, width, alone, gates, seed):
     rng = np.random.default_rng(5000 + seed)
-    va = nyquist(band)
-    v1 = rng.uniform(-va, va)
-    v2 = v1 + va * rng.uniform(0.5, 1.5)
+    v1, v2 = weather_velocities(rng, band, 2)
     t1 = [Weather(-50, velocity=v1, width=width, zdr_db=2.0, rhohv=0.98, phidp_deg=40)]
-    t2 = [Weather(-51, velocity=(v2 + va) % (2 * va) - va, width=width, zdr_db=0.0, rhohv=0.98, phidp_deg=-20)]
+    t2 = [Weather(-51, velocity=v2, width=width, zdr_db=0.0, rhohv=0.98, phidp_deg=-20)]
     scn = metrics.scenario(band, t1, [] if alone else t2, gates)
     rows = metrics.estimates(scn, metrics.settings_for(band), 6000 + seed)
     trips = range(1) if alone else range(2)
