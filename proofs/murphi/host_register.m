@@ -17,7 +17,7 @@ type
   seq_t:    0 .. SEQS - 1;
   pkt_t:    scalarset(NET);
   op_t:     enum { WR, RD };
-  status_t: enum { OK, ERR, SEQ };
+  status_t: enum { OK, ERR, CUT, SEQ };
   bus_t:    enum { IDLE, BUSY };
 
   request_t: record
@@ -150,7 +150,7 @@ begin
 
   if st = OK then
     assert executed[h] = 1 "completed without exactly one effect";
-  else
+  elsif st = ERR then
     assert executed[h] = 0 "error status after an effect";
   end;
 
@@ -322,14 +322,15 @@ end;
 -- Register bus
 -- ----------------------------------------------------------------------
 
--- The handshake model shows that an access ends either with OK and exactly
--- one effect, or with ERR and no lasting effect. Here it is atomic.
-ruleset st: status_t do
+-- The handshake model shows that an access ends with OK and exactly one
+-- effect, ERR and none, or CUT and at most one. Here it is atomic, and ERR
+-- is left to the handshake model because it is CUT without an effect.
+ruleset st: status_t; hit: boolean do
   rule "bus completes access"
-    bus = BUSY & st != SEQ
+    bus = BUSY & ((st = OK & hit) | st = CUT)
   ==>
   begin
-    if st = OK then
+    if hit then
       executed[cur.host] := executed[cur.host] + 1;
     end;
     complete(st);
