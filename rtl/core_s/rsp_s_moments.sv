@@ -113,6 +113,59 @@ module rsp_s_moments #(
     .out_done(sqrt_done), .out_root(sqrt_result)
   );
 
+  // reducer: r(v, max(0, top - limit)) of one or two values, 5 cycles
+  logic               reduce_start;
+  logic signed [71:0] reduce_re, reduce_im;
+  logic [6:0]         reduce_limit;
+  logic [71:0]        reduce_abs_re, reduce_abs_im;
+  logic signed [71:0] reduce_re_1, reduce_im_1, reduce_re_2, reduce_im_2, reduce_re_3, reduce_im_3;
+  logic [6:0]         reduce_top_2, reduce_limit_1, reduce_limit_2;
+  logic               reduce_present_2, reduce_present_3;
+  logic [6:0]         reduce_shift_3, reduce_shift_4;
+  logic [71:0]        reduce_half_3;
+  logic signed [71:0] reduce_sum_re_4, reduce_sum_im_4;
+  logic               reduce_present_4;
+  logic signed [71:0] reduced_re, reduced_im;
+  logic [6:0]         reduced_shift;
+  logic               reduced_present;
+  logic [4:0]         reduce_valid;
+  logic               reduce_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) reduce_valid <= '0;
+    else     reduce_valid <= {reduce_valid[3:0], reduce_start};
+
+    reduce_re_1    <= reduce_re;
+    reduce_im_1    <= reduce_im;
+    reduce_abs_re  <= magnitude(reduce_re);
+    reduce_abs_im  <= magnitude(reduce_im);
+    reduce_limit_1 <= reduce_limit;
+
+    reduce_re_2      <= reduce_re_1;
+    reduce_im_2      <= reduce_im_1;
+    reduce_top_2     <= top_bit(reduce_abs_re | reduce_abs_im);
+    reduce_present_2 <= (reduce_abs_re | reduce_abs_im) != '0;
+    reduce_limit_2   <= reduce_limit_1;
+
+    reduce_re_3      <= reduce_re_2;
+    reduce_im_3      <= reduce_im_2;
+    reduce_shift_3   <= reduce_top_2 > reduce_limit_2 ? reduce_top_2 - reduce_limit_2 : 7'd0;
+    reduce_half_3    <= reduce_top_2 > reduce_limit_2 ? 72'd1 << (reduce_top_2 - reduce_limit_2 - 7'd1) : 72'd0;
+    reduce_present_3 <= reduce_present_2;
+
+    reduce_sum_re_4  <= reduce_re_3 + signed'(reduce_half_3);
+    reduce_sum_im_4  <= reduce_im_3 + signed'(reduce_half_3);
+    reduce_shift_4   <= reduce_shift_3;
+    reduce_present_4 <= reduce_present_3;
+
+    reduced_re      <= reduce_sum_re_4 >>> reduce_shift_4;
+    reduced_im      <= reduce_sum_im_4 >>> reduce_shift_4;
+    reduced_shift   <= reduce_shift_4;
+    reduced_present <= reduce_present_4;
+  end
+
+  assign reduce_done = reduce_valid[4];
+
   // twiddles for the lag-one sum
   (* rom_style = "logic" *) logic [35:0] twiddle_rom [64];
 
@@ -135,6 +188,10 @@ module rsp_s_moments #(
 
   function automatic logic [71:0] magnitude(input logic signed [71:0] value);
     return value[71] ? 72'(-value) : 72'(value);
+  endfunction
+
+  function automatic logic [19:0] magnitude20(input logic signed [19:0] value);
+    return value[19] ? 20'(-value) : 20'(value);
   endfunction
 
   function automatic logic signed [15:0] saturate16(input logic signed [23:0] value);
@@ -178,7 +235,8 @@ module rsp_s_moments #(
   logic [47:0]        signal [2];
   logic [48:0]        total;
   logic [54:0]        total_all;
-  logic [54:0]        outside;
+  logic [54:0]        outside, outside_v;
+  logic signed [71:0] gained_re, gained_im;
   logic [23:0]        gain;
   logic signed [19:0] log_signal [2];
   logic signed [19:0] db_signal [2];
@@ -190,6 +248,8 @@ module rsp_s_moments #(
   logic [15:0]        velocity_phase, cross_phase;
   logic signed [20:0] spread;
   logic signed [19:0] rho_level;
+  logic signed [21:0] quality;
+  logic signed [23:0] power_level;
 
   // ==========================================================================
   // Program
@@ -198,7 +258,7 @@ module rsp_s_moments #(
   typedef enum logic [5:0] {
     IDLE,
     BIN_READ, BIN_WAIT, BIN_LATCH, BIN_PRODUCTS, BIN_ACCUMULATE,
-    SIGNALS, OUTSIDE_H, OUTSIDE_V, GAIN_DIVIDE, GAIN_RE, GAIN_IM,
+    SIGNALS, OUTSIDE_H, OUTSIDE_V, OUTSIDE_SUM, GAIN_DIVIDE, GAIN_RE, GAIN_IM,
     LOG_CALL, LOG_WAIT,
     DB_CALL, DB_WAIT,
     MAG_SHIFT, MAG_SQUARE_RE, MAG_SQUARE_IM, MAG_LOG, MAG_WAIT,
@@ -214,13 +274,11 @@ module rsp_s_moments #(
   logic [4:0] step;
 
   // call arguments and results
-  logic [71:0]        call_value;
   logic signed [71:0] call_re, call_im;
   logic [6:0]         call_shift;
   logic signed [19:0] call_log;
   logic signed [19:0] call_db;
   logic               call_present;
-  logic signed [71:0] reduced_re, reduced_im;
   logic [47:0]        square_sum;
 
   // gain divider: floor(2N / D), then rounded and saturated to 24 bits
@@ -241,8 +299,9 @@ module rsp_s_moments #(
   assign call_db = 20'((db_product + 64'sd65536) >>> 17);
 
   always_ff @(posedge clk) begin
-    log_start  <= 1'b0;
-    atan_start <= 1'b0;
+    log_start    <= 1'b0;
+    reduce_start <= 1'b0;
+    atan_start   <= 1'b0;
     exp_start  <= 1'b0;
     sqrt_start <= 1'b0;
     done          <= 1'b0;
@@ -313,12 +372,12 @@ module rsp_s_moments #(
         BIN_PRODUCTS: begin
           cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
           case (cycle)
-            4'd0:    begin multiply_a <= bin_total;            multiply_b <= 24'(magnitude(72'(bin_cos))); end
-            4'd1:    begin multiply_a <= bin_total;            multiply_b <= 24'(magnitude(72'(bin_sin))); end
-            4'd2:    begin multiply_a <= 49'(magnitude(72'(h_re))); multiply_b <= 24'(magnitude(72'(v_re))); end
-            4'd3:    begin multiply_a <= 49'(magnitude(72'(h_im))); multiply_b <= 24'(magnitude(72'(v_im))); end
-            4'd4:    begin multiply_a <= 49'(magnitude(72'(h_im))); multiply_b <= 24'(magnitude(72'(v_re))); end
-            default: begin multiply_a <= 49'(magnitude(72'(h_re))); multiply_b <= 24'(magnitude(72'(v_im))); end
+            4'd0:    begin multiply_a <= bin_total;             multiply_b <= 24'(magnitude20(20'(bin_cos))); end
+            4'd1:    begin multiply_a <= bin_total;             multiply_b <= 24'(magnitude20(20'(bin_sin))); end
+            4'd2:    begin multiply_a <= 49'(magnitude20(h_re)); multiply_b <= 24'(magnitude20(v_re)); end
+            4'd3:    begin multiply_a <= 49'(magnitude20(h_im)); multiply_b <= 24'(magnitude20(v_im)); end
+            4'd4:    begin multiply_a <= 49'(magnitude20(h_im)); multiply_b <= 24'(magnitude20(v_re)); end
+            default: begin multiply_a <= 49'(magnitude20(h_re)); multiply_b <= 24'(magnitude20(v_im)); end
           endcase
           if (cycle >= 4'd3) begin
             case (cycle)
@@ -376,7 +435,12 @@ module rsp_s_moments #(
         end
 
         OUTSIDE_V: begin
-          outside          <= outside + (kept_sum[1] > 54'(product) ? 55'(kept_sum[1] - 54'(product)) : 55'd0);
+          outside_v <= kept_sum[1] > 54'(product) ? 55'(kept_sum[1] - 54'(product)) : 55'd0;
+          state     <= OUTSIDE_SUM;
+        end
+
+        OUTSIDE_SUM: begin
+          outside          <= outside + outside_v;
           divide_numerator <= {1'b0, total, 16'd0, 1'b0};
           divide_remainder <= '0;
           divide_quotient  <= '0;
@@ -405,22 +469,22 @@ module rsp_s_moments #(
           end
         end
 
+        // products of cycles 0 and 1 arrive in cycles 3 and 4, signed and
+        // rounded one cycle later each
         GAIN_RE: begin
-          multiply_a <= 49'(magnitude(cross_re));
+          multiply_a <= cycle == 4'd0 ? 49'(magnitude(cross_re)) : 49'(magnitude(cross_im));
           multiply_b <= gain;
-          cycle      <= cycle + 4'd1;
-          if (cycle == 4'd1) begin
-            multiply_a <= 49'(magnitude(cross_im));
-          end
-          if (cycle == 4'd3) begin
-            cross_re <= shift_round(cross_re[71] ? -signed'(72'(product)) : signed'(72'(product)), 7'd16);
-            cycle    <= '0;
-            state    <= GAIN_IM;
+          cycle      <= cycle == 4'hF ? cycle : cycle + 4'd1;
+          if (cycle == 4'd3) gained_re <= cross_re[71] ? -signed'(72'(product)) : signed'(72'(product));
+          if (cycle == 4'd4) begin
+            gained_im <= cross_im[71] ? -signed'(72'(product)) : signed'(72'(product));
+            cross_re  <= (gained_re + 72'sd32768) >>> 16;
+            state     <= GAIN_IM;
           end
         end
 
         GAIN_IM: begin
-          cross_im <= shift_round(cross_im[71] ? -signed'(72'(product)) : signed'(72'(product)), 7'd16);
+          cross_im <= (gained_im + 72'sd32768) >>> 16;
           state    <= LOG_CALL;
         end
 
@@ -430,27 +494,26 @@ module rsp_s_moments #(
         LOG_CALL: begin
           if (step == 5'd0) total <= 49'(signal[0]) + 49'(signal[1]);
           case (step)
-            5'd0:    call_value <= 72'(signal[0]);
-            5'd1:    call_value <= 72'({noise[0], 6'd0});
-            5'd2:    call_value <= 72'(signal[1]);
-            5'd3:    call_value <= 72'({noise[1], 6'd0});
-            5'd4:    call_value <= 72'(49'(signal[0]) + 49'(signal[1]));
-            5'd5:    call_value <= 72'(total_all);
-            5'd6:    call_value <= 72'(energy_r);
-            default: call_value <= 72'(lag_r);
+            5'd0:    reduce_re <= 72'(signal[0]);
+            5'd1:    reduce_re <= 72'({noise[0], 6'd0});
+            5'd2:    reduce_re <= 72'(signal[1]);
+            5'd3:    reduce_re <= 72'({noise[1], 6'd0});
+            5'd4:    reduce_re <= 72'(49'(signal[0]) + 49'(signal[1]));
+            5'd5:    reduce_re <= 72'(total_all);
+            5'd6:    reduce_re <= 72'(energy_r);
+            default: reduce_re <= 72'(lag_r);
           endcase
-          state <= LOG_WAIT;
-          cycle <= '0;
+          reduce_im    <= '0;
+          reduce_limit <= 7'd46;
+          reduce_start <= 1'b1;
+          state        <= LOG_WAIT;
         end
 
         LOG_WAIT: begin
-          cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
-          if (cycle == 4'd0) begin
-            call_shift <= top_bit(call_value) > 7'd46 ? top_bit(call_value) - 7'd46 : 7'd0;
-          end
-          if (cycle == 4'd1) begin
-            log_value <= 48'(shift_round(signed'(call_value), call_shift));
-            log_start <= 1'b1;
+          if (reduce_done) begin
+            call_shift <= reduced_shift;
+            log_value  <= 48'(reduced_re);
+            log_start  <= 1'b1;
           end
           if (log_done) begin
             call_log <= 20'(log_result) + 20'({call_shift, 11'd0});
@@ -503,19 +566,21 @@ module rsp_s_moments #(
         // log2 of a magnitude: lag (step 0), cross (step 1)
         // --------------------------------------------------------------------
         MAG_SHIFT: begin
-          call_present <= (magnitude(call_re) | magnitude(call_im)) != '0;
-          call_shift   <= top_bit(magnitude(call_re) | magnitude(call_im)) > 7'd22
-                          ? top_bit(magnitude(call_re) | magnitude(call_im)) - 7'd22 : 7'd0;
+          reduce_re    <= call_re;
+          reduce_im    <= call_im;
+          reduce_limit <= 7'd22;
+          reduce_start <= 1'b1;
           cycle        <= '0;
           state        <= MAG_SQUARE_RE;
         end
 
-        MAG_SQUARE_RE: begin
-          reduced_re <= shift_round(call_re, call_shift);
-          reduced_im <= shift_round(call_im, call_shift);
-          state      <= MAG_SQUARE_IM;
+        MAG_SQUARE_RE: if (reduce_done) begin
+          call_present <= reduced_present;
+          call_shift   <= reduced_shift;
+          state        <= MAG_SQUARE_IM;
         end
 
+        // both reduced values are at most 2**23 in magnitude
         MAG_SQUARE_IM: begin
           cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
           if (cycle == 4'd0) begin
@@ -561,17 +626,17 @@ module rsp_s_moments #(
         // Angles: lag (step 0), cross (step 1)
         // --------------------------------------------------------------------
         ANGLE_SHIFT: begin
-          call_shift <= top_bit(magnitude(call_re) | magnitude(call_im)) > 7'd45
-                        ? top_bit(magnitude(call_re) | magnitude(call_im)) - 7'd45 : 7'd0;
-          cycle      <= '0;
-          state      <= ANGLE_WAIT;
+          reduce_re    <= call_re;
+          reduce_im    <= call_im;
+          reduce_limit <= 7'd45;
+          reduce_start <= 1'b1;
+          state        <= ANGLE_WAIT;
         end
 
         ANGLE_WAIT: begin
-          cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
-          if (cycle == 4'd0) begin
-            atan_x     <= 48'(shift_round(call_re, call_shift));
-            atan_y     <= 48'(shift_round(call_im, call_shift));
+          if (reduce_done) begin
+            atan_x     <= 48'(reduced_re);
+            atan_y     <= 48'(reduced_im);
             atan_start <= 1'b1;
           end
           if (atan_done) begin
@@ -627,6 +692,9 @@ module rsp_s_moments #(
         // Weather level of both trips, then the record
         // --------------------------------------------------------------------
         EXCHANGE: begin
+          power_level     <= 24'(db_signal[0]) - 24'(DB_TEN_OCTAVES) + 24'(db_exponent) - 24'(db_energy)
+                             + 24'(power_offset_r);
+          quality         <= 22'(log_total_all) + 22'sd32768 - 22'(lag_log2);
           weather_valid   <= 1'b1;
           weather_present <= total != '0;
           weather_level   <= db_total + db_exponent;
@@ -653,7 +721,6 @@ module rsp_s_moments #(
 
   logic signed [19:0] snr [2];
   logic               power_ok, polar_ok, velocity_ok, stronger, overlaid;
-  logic signed [21:0] quality;
   logic [15:0]        field_power, field_velocity, field_width, field_zdr, field_rho, field_phidp;
   logic [15:0]        flags;
   logic [40:0]        width_scaled;
@@ -671,16 +738,13 @@ module rsp_s_moments #(
     for (int p = 0; p < 2; p++) snr[p] = db_signal[p] - db_noise[p];
     power_ok = signal[0] != '0 && snr[0] >= 20'(snr_threshold_r);
     polar_ok = power_ok && signal[1] != '0 && snr[1] >= 20'(snr_threshold_r);
-    quality  = 22'(log_total_all) + 22'sd32768 - 22'(lag_log2);
     velocity_ok = power_ok && lag_present && total_all != '0 && quality <= signed'({6'd0, sqi_threshold_r});
 
     level_difference = 21'(other_level) - 21'(weather_level);
     stronger = weather_present && (!other_present || weather_level >= other_level);
     overlaid = other_present && (!weather_present || level_difference > signed'({5'd0, overlay_threshold_r}));
 
-    field_power    = signal[0] != '0 ? saturate16(24'(db_signal[0]) - 24'(DB_TEN_OCTAVES) + 24'(db_exponent)
-                                                   - 24'(db_energy) + 24'(power_offset_r))
-                                     : -16'sd32767;
+    field_power    = signal[0] != '0 ? saturate16(power_level) : -16'sd32767;
     field_velocity = signed_angle(velocity_phase);
     if (total != '0 && lag_present)
       field_width = width_scaled > 41'd65535 ? 16'd65535 : 16'(width_scaled);
