@@ -68,7 +68,8 @@ module tb_ct_memory;
     int  number;
     bit  complete;
     bit  disturbed;
-    int  received;
+    int  received;          // read out with a clear end marker
+    int  ended_early;       // read out, ended by the writer's claim
     bit  sending;
   } dwell_t;
 
@@ -133,7 +134,7 @@ module tb_ct_memory;
     id = next_id++;
     writing_id[number] = id;
     dwells[id] = '{gates: gates, pulses: pulses, decimation: decimation, number: number,
-                   complete: 0, disturbed: 0, received: 0, sending: 1};
+                   complete: 0, disturbed: 0, received: 0, ended_early: 0, sending: 1};
     for (int p = 0; p < pulses; p++) begin
       for (int w = 0; w < 4; w++)
         put_word(w == 0, 1'b1, header_word(id, p, w));
@@ -180,16 +181,27 @@ module tb_ct_memory;
                      t.kind, t.gate, t.stream, t.pulse, t.data);
   endfunction
 
-  // Compare one dwell as read out with what was sent
+  // Compare one dwell as read out with what was sent. A clear end marker
+  // needs the whole dwell; a set one (the writer claimed the half during
+  // the read) needs the part sent to match, and is allowed only where an
+  // overrun can happen.
   bit corrupt_expected = $test$plusargs("corrupt_expected");
+  bit overrun_possible = 1'b0;
+  int descriptors_since_marker = 0;
+  logic [7:0] last_flags;
+  int  gap_expected = -1;        // -1 unknown, else the gap bit of the next descriptor
 
-  function automatic void check_dwell(input bit invalid);
-    int id, index, mismatches;
+  function automatic void check_dwell(input bit ended_early);
+    int id, index, mismatches, expected_length;
     transfer_t want, got;
     dwell_t d;
     string first_error;
+    check(descriptors_since_marker == 1,
+          $sformatf("%0d dwell descriptors ahead of a dwell-end marker", descriptors_since_marker));
+    descriptors_since_marker = 0;
     if (collected.size() < 5 || collected[0].kind != 2'd0) begin
-      check(1'b0, $sformatf("dwell of %0d transfers does not start with headers", collected.size()));
+      if (!ended_early || collected.size() > 1)
+        check(1'b0, $sformatf("dwell of %0d transfers does not start with headers", collected.size()));
       return;
     end
     id = collected[3].data[35:20];
@@ -198,15 +210,25 @@ module tb_ct_memory;
       return;
     end
     d = dwells[id];
-    dwells[id].received++;
-    if (invalid) begin
+    if (ended_early) begin
+      dwells[id].ended_early++;
       dwells_invalid++;
-      check(d.disturbed || !d.complete,
-            $sformatf("dwell %0d (number %0d) marked invalid without a fault", id, d.number));
-      return;
+      check(overrun_possible, $sformatf("dwell %0d (number %0d) ended early with no overrun possible", id,
+                                        d.number));
+    end else begin
+      dwells[id].received++;
+      check(d.complete, $sformatf("dwell %0d read out whole but it was cut", id));
+      check(dwells[id].received == 1, $sformatf("dwell %0d handed on %0d times", id, dwells[id].received));
+      if (gap_expected < 0)
+        check(last_flags[5:1] == descriptor_flags(id) && last_flags[7:6] == 2'b00,
+              $sformatf("dwell %0d descriptor flags 0x%02h, want 0x%02h (gap bit not checked)", id,
+                        last_flags, {2'b00, descriptor_flags(id), last_flags[0]}));
+      else
+        check(last_flags == {2'b00, descriptor_flags(id), gap_expected[0]},
+              $sformatf("dwell %0d descriptor flags 0x%02h, want 0x%02h", id, last_flags,
+                        {2'b00, descriptor_flags(id), gap_expected[0]}));
+      if (!overrun_possible) gap_expected = 0;
     end
-    check(d.complete, $sformatf("dwell %0d marked valid but was cut", id));
-    check(dwells[id].received == 1, $sformatf("dwell %0d handed on %0d times", id, dwells[id].received));
 
     index = 0;
     mismatches = 0;
@@ -214,8 +236,8 @@ module tb_ct_memory;
       for (int w = 0; w < 4; w++) begin
         want = '{kind: 2'd0, gate: 11'd0, stream: 2'(w), pulse: 6'(p), data: header_word(id, p, w)};
         got  = index < collected.size() ? collected[index] : '0;
-        if (got.kind != want.kind || got.stream != want.stream || got.pulse != want.pulse ||
-            got.data != want.data) begin
+        if ((got.kind != want.kind || got.stream != want.stream || got.pulse != want.pulse ||
+             got.data != want.data) && (!ended_early || index < collected.size() - 1)) begin
           if (mismatches == 0)
             first_error = $sformatf("transfer %0d: %s, want %s", index, describe(got), describe(want));
           mismatches++;
@@ -225,23 +247,27 @@ module tb_ct_memory;
     for (int g = 0; g < d.gates; g++)
       for (int k = 0; k < 4; k++)
         for (int p = 0; p < d.pulses; p++) begin
-          int s = READ_ORDER[k];
+          int s;
+          s = READ_ORDER[k];
           want = '{kind: 2'd1, gate: 11'(g), stream: 2'(s), pulse: 6'(p),
                    data: sample_word(id, g, s, p)};
           if (corrupt_expected && g == 3 && s == 2 && p == 5) want.data[17] = ~want.data[17];
           got  = index < collected.size() ? collected[index] : '0;
-          if (got != want) begin
+          if (got != want && (!ended_early || index < collected.size() - 1)) begin
             if (mismatches == 0)
               first_error = $sformatf("transfer %0d: %s, want %s", index, describe(got), describe(want));
             mismatches++;
           end
           index++;
         end
-    check(collected.size() == index + 1,
-          $sformatf("dwell %0d: %0d transfers, want %0d", id, collected.size(), index + 1));
-    check(mismatches == 0, $sformatf("dwell %0d (%0d gates, %0d pulses): %0d mismatches, first at %s",
-                                     id, d.gates, d.pulses, mismatches, first_error));
-    dwells_checked++;
+    expected_length = index + 1;
+    if (!ended_early)
+      check(collected.size() == expected_length,
+            $sformatf("dwell %0d: %0d transfers, want %0d", id, collected.size(), expected_length));
+    check(mismatches == 0, $sformatf("dwell %0d (%0d gates, %0d pulses%s): %0d mismatches, first at %s",
+                                     id, d.gates, d.pulses, ended_early ? ", ended early" : "",
+                                     mismatches, first_error));
+    if (!ended_early) dwells_checked++;
   endfunction
 
   // Core stand-in for the rate test: two gate banks, each gate held for a
@@ -287,13 +313,13 @@ module tb_ct_memory;
     else ct_ready <= ($urandom % 100) >= stall_percent;
   end
 
-  // Dwell descriptors name a dwell that was sent, with the flags its pulse
-  // headers call for (section 5.2 of the shell memory specification).
-  function automatic logic [7:0] descriptor_flags(input int id, input bit invalid);
-    logic [7:0] flags = '0;
-    flags[0] = invalid;
+  // Dwell descriptors name a dwell that was sent; their flags are checked
+  // with the dwell-end marker that follows
+  function automatic logic [5:1] descriptor_flags(input int id);
+    logic [5:1] flags = '0;
     for (int p = 0; p < dwells[id].pulses; p++) begin
-      logic [35:0] word1 = header_word(id, p, 1);
+      logic [35:0] word1;
+      word1 = header_word(id, p, 1);
       flags[1] |= !word1[2];
       flags[2] |= !word1[3];
       flags[3] |= !word1[4];
@@ -306,22 +332,21 @@ module tb_ct_memory;
   int descriptors = 0;
 
   always @(posedge backend_clk) begin
-    if (!rst_backend && dwell_valid) begin
+    if (rst_backend) begin
+      descriptors_since_marker = 0;
+    end else if (dwell_valid) begin
       automatic int id = dwell_azimuth;
       descriptors++;
+      descriptors_since_marker++;
+      last_flags = dwell_flags;
       if (!dwells.exists(id)) begin
-        check(1'b0, $sformatf("dwell descriptor with unknown azimuth %0d", id));
+        if (!dwell_flags[6]) check(1'b0, $sformatf("dwell descriptor with unknown azimuth %0d", id));
       end else begin
         check(dwells[id].number == dwell_number && dwells[id].gates - 1 == dwell_gate_count_m1 &&
               dwells[id].pulses - 1 == dwell_length_m1 &&
               dwell_elevation == header_word(id, 0, 3)[19:4],
               $sformatf("dwell descriptor of dwell %0d: number %0d gates-1 %0d length-1 %0d elevation 0x%04h",
                         id, dwell_number, dwell_gate_count_m1, dwell_length_m1, dwell_elevation));
-        // Valid dwells only, the invalid bit of a cut dwell is checked on its marker
-        if (!dwells[id].disturbed)
-          check(dwell_flags == descriptor_flags(id, 1'b0),
-                $sformatf("dwell %0d descriptor flags 0x%02h, want 0x%02h", id, dwell_flags,
-                          descriptor_flags(id, 1'b0)));
       end
     end
   end
@@ -349,7 +374,7 @@ module tb_ct_memory;
 
   int gates_full, pulses_full;
   bit full_size;
-  int id_a, id_b, id_c, id_d, id_e;
+  int id_a, id_b, id_c, id_d, id_e, id_f;
   int number = 0;
 
   task automatic backend_reset_after(input int cycles);
@@ -377,6 +402,23 @@ module tb_ct_memory;
           $sformatf("%s: dwell %0d received %0d times", label, id, dwells[id].received));
   endfunction
 
+  // Each complete dwell of a list is read whole once, or lost to an
+  // overrun; the overruns counted must match
+  task automatic expect_read_or_lost(input int ids[$], input int overruns_before, input string label);
+    int whole = 0;
+    foreach (ids[k]) begin
+      whole += dwells[ids[k]].received;
+      check(dwells[ids[k]].received <= 1, $sformatf("%s: dwell %0d read %0d times", label, ids[k],
+                                                     dwells[ids[k]].received));
+    end
+    foreach (ids[k])
+      $display("%s: dwell %0d read whole %0d, ended early %0d", label, ids[k], dwells[ids[k]].received,
+               dwells[ids[k]].ended_early);
+    check(whole + (status_overruns - overruns_before) == ids.size(),
+          $sformatf("%s: %0d of %0d dwells read whole, %0d overruns counted", label, whole, ids.size(),
+                    status_overruns - overruns_before));
+  endtask
+
   initial begin
     full_size = $test$plusargs("full");
     repeat (10) @(posedge sample_clk);
@@ -387,6 +429,8 @@ module tb_ct_memory;
 
     if ($test$plusargs("rate")) begin
       // Highest gate rate, four dwells of 64 gates and 64 pulses
+      overrun_possible = BACKEND_PERIOD_NS >= 11.2;
+      gap_expected  = -1;
       slot_consumer = 1'b1;
       back_to_back  = 1'b1;
       send_dwell(64, 64, 10, number++, id_a);
@@ -395,6 +439,8 @@ module tb_ct_memory;
       send_dwell(64, 64, 10, number++, id_d);
       send_dwell(16, 16, 10, number++, id_e);
       drain(200000);
+      send_dwell(16, 16, 10, number++, id_f);
+      drain(20000);
       if (BACKEND_PERIOD_NS < 11.2) begin
         check(status_overruns == 0, $sformatf("%0d overruns with back-end clock %0.3f ns",
                                               status_overruns, BACKEND_PERIOD_NS));
@@ -402,15 +448,11 @@ module tb_ct_memory;
         expect_received(id_b, "rate dwell 2");
         expect_received(id_c, "rate dwell 3");
         expect_received(id_d, "rate dwell 4");
+        expect_received(id_e, "rate dwell 5");
       end else begin
         check(status_overruns != 0, $sformatf("no overrun with back-end clock %0.3f ns", BACKEND_PERIOD_NS));
-        // An overrun drops the whole dwell and counts it (writer outcomes of
-        // the shell memory specification), so every dwell is read once or
-        // counted once, never both
-        check(dwells[id_a].received + dwells[id_b].received + dwells[id_c].received + dwells[id_d].received +
-              status_overruns == 4,
-              $sformatf("dwells read %0d %0d %0d %0d with %0d overruns", dwells[id_a].received,
-                        dwells[id_b].received, dwells[id_c].received, dwells[id_d].received, status_overruns));
+        expect_read_or_lost('{id_a, id_b, id_c, id_d, id_e}, 0, "5% slow");
+        check(dwells[id_f].received == 1, "last dwell not read whole");
       end
       $display("back-end clock %0.3f ns: %0d overruns, %0d overflow pulses, %0d partial pulses, %0d dwells written, %0d read",
                BACKEND_PERIOD_NS, status_overruns, status_overflow_pulses, status_partial_pulses,
@@ -420,7 +462,8 @@ module tb_ct_memory;
       send_dwell(2048, 64, 10, number++, id_a);
       send_dwell(2048, 64, 10, number++, id_b);
       send_dwell(16, 16, 10, number++, id_c);
-      drain(20000);
+      // Reading one full dwell takes 524,288 samples, at least as many cycles
+      for (int k = 0; k < 100 && dwells[id_b].received == 0; k++) drain(20000);
       expect_received(id_a, "full dwell 1");
       expect_received(id_b, "full dwell 2");
       check(!dwells[id_a].disturbed && !dwells[id_b].disturbed, "full dwells disturbed");
@@ -438,25 +481,28 @@ module tb_ct_memory;
       expect_received(id_b, "settings dwell 2");
       expect_received(id_c, "settings dwell 3");
       expect_received(id_d, "settings dwell 4 with stalls");
+      expect_received(id_e, "settings dwell 5, the last one sent");
       check(dwells[id_a].received + dwells[id_b].received + dwells[id_c].received +
             dwells[id_d].received == 4, "settings dwells lost");
 
       // Sample reset in mid-pulse: the cut dwell is dropped or invalid and
       // the next dwell, numbered from zero again, is exact.
       send_dwell(16, 16, 10, number++, id_a, 7, 5);
+      gap_expected = 1;
       number = 0;
       send_dwell(16, 16, 10, number++, id_b);
       send_dwell(16, 16, 10, number++, id_c);
       drain(20000);
       expect_received(id_b, "first dwell after sample reset");
-      // The open dwell is finished as invalid and still read
-      check(dwells[id_a].received == 1 && dwells_invalid == 1,
-            $sformatf("dwell cut by the sample reset read %0d times, %0d invalid markers",
-                      dwells[id_a].received, dwells_invalid));
+      // The cut dwell is dropped whole and the next descriptor reports the gap
+      check(dwells[id_a].received == 0 && dwells[id_a].ended_early == 0,
+            $sformatf("dwell cut by the sample reset read %0d times, %0d ended early",
+                      dwells[id_a].received, dwells[id_a].ended_early));
       check(!dwells[id_b].disturbed && dwells[id_b].received == 1,
             "first dwell after sample reset not exact");
 
-      // Back-end reset in mid-pulse
+      // Back-end reset in mid-pulse; the gap bit after it is not checked
+      gap_expected = -1;
       backend_reset_after(16 * 40 * 8 + 5 * 40 + 17);
       send_dwell(16, 16, 10, number++, id_a);
       send_dwell(16, 16, 10, number++, id_b);
@@ -467,17 +513,29 @@ module tb_ct_memory;
       check(dwells[id_c].received == 1 && !dwells[id_c].disturbed,
             "second dwell after back-end reset not exact");
 
-      // Reader stalled past a dwell: overrun marks the dwell invalid
-      stall_percent = 100;
-      send_dwell(16, 16, 10, number++, id_a);
-      send_dwell(16, 16, 10, number++, id_b);
-      send_dwell(16, 16, 10, number++, id_c);
-      send_dwell(16, 16, 10, number++, id_d);
-      stall_percent = 0;
-      send_dwell(16, 16, 10, number++, id_e);
-      drain(20000);
-      check(status_overruns != 0, "no overrun counted while the reader was stalled");
-      check(dwells[id_e].received <= 1, "dwell after overrun repeated");
+      // Reader stalled past several dwells: the writer claims halves that
+      // are full or being read, and every dwell is read whole or counted
+      begin
+        int overruns_before;
+        overruns_before  = status_overruns;
+        overrun_possible = 1'b1;
+        gap_expected     = -1;
+        stall_percent = 100;
+        send_dwell(16, 16, 10, number++, id_a);
+        send_dwell(16, 16, 10, number++, id_b);
+        send_dwell(16, 16, 10, number++, id_c);
+        send_dwell(16, 16, 10, number++, id_d);
+        stall_percent = 0;
+        send_dwell(16, 16, 10, number++, id_e);
+        drain(20000);
+        // The reader takes the latest full half, so an older one waits for
+        // the next claim; one more dwell settles every earlier one
+        send_dwell(16, 16, 10, number++, id_f);
+        drain(20000);
+        check(status_overruns != overruns_before, "no overrun counted while the reader was stalled");
+        expect_read_or_lost('{id_a, id_b, id_c, id_d, id_e}, overruns_before, "stalled reader");
+        check(dwells[id_f].received == 1, "last dwell after the stall not read whole");
+      end
     end
 
     check(tapped > 0 && tap_errors == 0, $sformatf("%0d tapped samples, %0d wrong", tapped, tap_errors));
