@@ -25,9 +25,12 @@ module adc_lvds_model #(
   logic [13:0] test_pattern  = 14'h2A5A;
   bit      running           = 1'b1;
 
-  // Sample source: the code for reference period n is codes[n % codes.size()]
-  // when the array is loaded, otherwise a ramp.
+  // Sample source: from period play_from on the codes array is played once
+  // and mid-scale follows; before it, or with play_from negative, a ramp of
+  // ramp_span codes centred on mid-scale (the full code range by default).
   logic [13:0] codes[];
+  longint      play_from = -1;
+  int          ramp_span = 16384;
 
   longint  sample_index      = 0;    // reference periods elapsed
   longint  cycles_dropped    = 0;
@@ -35,8 +38,10 @@ module adc_lvds_model #(
 
   function automatic logic [13:0] code_at(input longint n);
     if (test_pattern_on) return test_pattern;
-    if (codes.size() != 0) return codes[n % codes.size()];
-    return 14'(n);
+    if (play_from >= 0 && n >= play_from)
+      return n - play_from < codes.size() ? codes[n - play_from] : 14'h2000;
+    if (ramp_span >= 16384) return 14'(n);
+    return 14'(8192 - ramp_span / 2 + n % ramp_span);
   endfunction
 
   // --------------------------------------------------------------------------
