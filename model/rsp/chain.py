@@ -32,7 +32,24 @@ COEFFICIENT = 0x080
 OUTPUT_CONTROL = 0x100
 SERIES_GATES = 0x104
 
-BACKEND_WORDS = 9                 # words 9 to 31 are reserved
+BACKEND_WORDS = 1 + max(word for word, *_ in spectral.REGISTER_FIELDS.values())
+
+RESET_VALUES = {
+    SAMPLE_BASE + RUN: 0,
+    SAMPLE_BASE + PRT: 100000,
+    SAMPLE_BASE + GATE_COUNT_M1: 2047,
+    SAMPLE_BASE + DECIMATION: 10,
+    SAMPLE_BASE + DWELL_LENGTH_M1: 63,
+    SAMPLE_BASE + RANGE_ZERO: 1024,
+    SAMPLE_BASE + BURST_START: 0,
+    SAMPLE_BASE + BURST_LENGTH: 32,
+    SAMPLE_BASE + BURST_THRESHOLD: 256,
+    SAMPLE_BASE + NCO_INCREMENT: 0,
+    SAMPLE_BASE + AFC: 0x40,
+    SAMPLE_BASE + MATCHED_FILTER: 0x2800,
+    BACKEND_BASE + OUTPUT_CONTROL: 0xF1,
+    BACKEND_BASE + SERIES_GATES: 0x07FF0000,
+}
 
 
 @dataclass
@@ -40,6 +57,36 @@ class DwellSettings:
     sample: frontend.SampleSettings
     backend: spectral.BackendSettings = field(default_factory=spectral.BackendSettings)
     output: packets.OutputSettings = field(default_factory=packets.OutputSettings)
+
+    @classmethod
+    def from_registers(cls, registers, lowpass=None, matched=None):
+        """Settings of a dwell from register values, unwritten ones at reset.
+
+        The timing generator's latch raises a PRT below 16, a dwell below 16
+        pulses and a decimation below 10.
+        """
+        value = {**RESET_VALUES, **registers}.get
+        sample = frontend.SampleSettings(
+            prt=max(value(SAMPLE_BASE + PRT) & 0xFFFFF, 16),
+            gate_count_m1=value(SAMPLE_BASE + GATE_COUNT_M1) & 0x7FF,
+            decimation=max(value(SAMPLE_BASE + DECIMATION) & 0x1F, 10),
+            dwell_length_m1=max(value(SAMPLE_BASE + DWELL_LENGTH_M1) & 0x3F, 15),
+            range_zero=value(SAMPLE_BASE + RANGE_ZERO) & 0xFFFF,
+            burst_start=((value(SAMPLE_BASE + BURST_START) + 0x800) & 0xFFF) - 0x800,
+            burst_length=value(SAMPLE_BASE + BURST_LENGTH) & 0xFF,
+            burst_threshold=value(SAMPLE_BASE + BURST_THRESHOLD) & 0xFFFF,
+            nco_increment=value(SAMPLE_BASE + NCO_INCREMENT) & 0xFFFFFFFF,
+            afc_enable=bool(value(SAMPLE_BASE + AFC) & 1),
+            afc_shift=value(SAMPLE_BASE + AFC) >> 4 & 15,
+            mf_bank=value(SAMPLE_BASE + MATCHED_FILTER) & 1,
+            mf_half_taps=value(SAMPLE_BASE + MATCHED_FILTER) >> 8 & 0xFF,
+            lowpass=lowpass, matched=matched)
+        backend = spectral.BackendSettings.from_words([value(BACKEND_BASE + 4 * index, 0) for index in range(32)])
+        control = value(BACKEND_BASE + OUTPUT_CONTROL)
+        gates = value(BACKEND_BASE + SERIES_GATES)
+        output = packets.OutputSettings(bool(control & 1), bool(control & 2), control >> 4 & 15,
+                                        gates & 0x7FF, gates >> 16 & 0x7FF)
+        return cls(sample, backend, output)
 
     def sample_registers(self):
         s = self.sample

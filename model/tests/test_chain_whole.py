@@ -128,3 +128,18 @@ def test_back_end_change_is_refused(three_dwells):
     settings, codes, result = three_dwells
     with pytest.raises(ValueError, match="back-end"):
         chain.register_writes(settings)
+
+
+def test_settings_from_their_registers(three_dwells):
+    settings, codes, result = three_dwells
+    for dwell in settings:
+        registers = {**dwell.sample_registers(), **dwell.backend_registers()}
+        again = chain.DwellSettings.from_registers(registers, dwell.sample.lowpass, dwell.sample.matched)
+        assert again.sample_registers() == dwell.sample_registers()
+        assert again.backend == dwell.backend and again.output == dwell.output
+
+    # unwritten registers read at their reset values, the latch raises short settings
+    raised = chain.DwellSettings.from_registers({0x1004: 200000, 0x100C: 3, 0x1010: 4, 0x1014: 256, 0x102C: 20 << 8})
+    assert (raised.sample.decimation, raised.sample.dwell_length_m1, raised.sample.gate_count_m1) == (10, 15, 2047)
+    assert raised.output == packets.OutputSettings()
+    assert raised.backend == chain.spectral.BackendSettings.from_words([0] * 32)
