@@ -52,6 +52,7 @@ class BackendSettings:
     band_detect: int = 96            # Q4
     band_floor: int = 64             # Q4
     band_coherence: int = 2048       # -log2 of the lag-one coherence for a band, Q11
+    clutter_centre: int = 512        # band centre taken for clutter, bins Q8
     band_k: int = 56                 # Q4
     band_extend: int = 4
     band_min: int = 3
@@ -120,6 +121,7 @@ REGISTER_FIELDS = {
     "band_k":            (3, 16, 8, False),
     "band_extend":       (3, 24, 3, False),
     "band_coherence":    (9, 0, 16, False),
+    "clutter_centre":    (9, 16, 16, False),
     "band_min":          (4, 0, 5, False),
     "band_max":          (4, 8, 5, False),
     "cg_iterations":     (4, 16, 3, False),
@@ -299,6 +301,11 @@ def clutter_levels(total):
     return core, side
 
 
+def far_level(total):
+    """Sum of the 32 bins at |k| >= 16 scaled to 8 bins, the floor away from zero velocity."""
+    return round_shift(int(total[np.abs(SIGNED_BIN) >= 16].sum()), 2)
+
+
 def clutter_test(core, side, noise_q8, level_q4):
     """core/3 > level * max(side/8, noise): true where clutter is seen."""
     reference = max(side * 256, 8 * noise_q8)
@@ -378,6 +385,14 @@ def band_decide(total, notch, settings):
     band = (distance_q8 * distance_q8 <= half2_q16) & ~notch
     info.update(half_q8=int(np.sqrt(half2_q16)), centre_q8=centre_q8 + peak * 256)
     return band, info
+
+
+def clutter_like(band, info, settings):
+    """A band centred on zero velocity is taken for clutter that the tests missed."""
+    if not band.any():
+        return False
+    centre = wrap16(info["centre_q8"] << 2) >> 2
+    return abs(centre) <= settings.clutter_centre
 
 
 # ============================================================================
@@ -720,7 +735,8 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     total_b = power(cleaned_b).sum(axis=0)
     noise_b = sum(noise_pair(settings, energy, cleaned_b.exp))
     core_b, side_b = clutter_levels(total_b)
-    seen_b = clutter_test(core_b, side_b, noise_b, settings.clutter_detect)
+    seen_b = clutter_test(core_b, side_b, noise_b, settings.clutter_detect) or \
+        clutter_test(core_b, far_level(total_b), noise_b, settings.clutter_detect)
     if settings.notch_mode == 3:
         seen_b = False
     elif settings.notch_mode == 2 or (settings.notch_mode == 1 and trip_b == 0):
@@ -728,6 +744,10 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     if seen_b:
         notch[trip_b] = notch_mask(notch_half_width(total_b, noise_b, window, settings))
     band[trip_b], band_info_b = band_decide(total_b, notch[trip_b], settings)
+    if not seen_b and settings.notch_mode != 3 and clutter_like(band[trip_b], band_info_b, settings):
+        seen_b = True
+        notch[trip_b] = notch_mask(notch_half_width(total_b, noise_b, window, settings))
+        band[trip_b], band_info_b = band_decide(total_b, notch[trip_b], settings)
     if force:
         notch[trip_b], band[trip_b] = force["notch"][trip_b], force["band"][trip_b]
     region_b = notch[trip_b] | band[trip_b]
@@ -737,6 +757,14 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     cleaned_a = cross.fft(combine(series[trip_a], remodulate(part_b, difference, trip_a, pulses)))
     total_a = power(cleaned_a).sum(axis=0)
     band[trip_a], band_info_a = band_decide(total_a, notch[trip_a], settings)
+    if not notch[trip_a].any() and settings.notch_mode != 3:
+        noise_a = sum(noise_pair(settings, energy, cleaned_a.exp))
+        core_a, side_a = clutter_levels(total_a)
+        late_a = clutter_test(core_a, side_a, noise_a, settings.clutter_detect) or \
+            clutter_test(core_a, far_level(total_a), noise_a, settings.clutter_detect)
+        if late_a or clutter_like(band[trip_a], band_info_a, settings):
+            notch[trip_a] = notch_mask(notch_half_width(total_a, noise_a, window, settings))
+            band[trip_a], band_info_a = band_decide(total_a, notch[trip_a], settings)
     if force:
         band[trip_a] = force["band"][trip_a]
     region_a = notch[trip_a] | band[trip_a]
