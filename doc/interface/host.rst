@@ -40,111 +40,111 @@ sent packets is zero.
 2.1 Requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A host sends a request to the host port. A request carries a list of 1 to
-63 register operations, which the processor executes in order, one at a
-time, on the register bus. It answers every executed request with one
-response to the source address and port of the request. The request is
-listed in the table below.
+A host reads and writes registers with UDP requests to the host port. A
+host is identified by its source IP address and UDP source port, keeps one
+request outstanding, and resends it unchanged until the response with its
+sequence number arrives. The rules and their model checking are given in
+the section "Host Register Protocol" of the protocol specification, and the
+formats are repeated here. Fields are big-endian, and access ``k`` starts at
+byte ``4 + 8k``. The request payload is listed in the table below.
 
-====== ====== ================================================================
-Offset Bytes  Field
-====== ====== ================================================================
-0      2      packet type, 0x5251
-2      1      host number, 0 or 1
-3      1      zero
-4      2      sequence number
-6      2      operation count N, 1 to 63
-8      8 N    operations
-====== ====== ================================================================
+======= ====== =============================================================
+Offset  Bytes  Field
+======= ====== =============================================================
+0       2      sequence number
+2       1      zero
+3       1      access count n, 1 to 8
+4+8k    2      register address
+6+8k    1      operation, 0 read and 1 write
+7+8k    1      zero
+8+8k    4      write data, zero for a read
+======= ====== =============================================================
 
-Each operation is 8 bytes, listed in the table below.
+A payload whose length is not ``4 + 8n``, whose count is outside 1 to 8, or
+that has an operation byte above 1 is dropped without an answer and counted
+in ``status_host_malformed``. The whole request is checked before any access
+is made.
 
-====== ====== ================================================================
-Offset Bytes  Field
-====== ====== ================================================================
-0      1      kind: 0 read, 1 write (bits 7:1 are ignored)
-1      1      zero
-2      2      register address (byte address, a multiple of 4)
-4      4      value to write, ignored for a read
-====== ====== ================================================================
+The response goes to the source MAC, IP and port of the request. Its
+payload is listed in the table below.
 
-The response has the same layout, listed in the table below. Its length is
-that of the request.
+======= ====== =============================================================
+Offset  Bytes  Field
+======= ====== =============================================================
+0       2      sequence number of the request
+2       1      request status, table below
+3       1      access count n, zero unless the status is 0, or 1 for an
+               executed request
+4+8k    2      register address, as requested
+6+8k    1      operation, as requested
+7+8k    1      access status: 0 OK, 1 ERROR
+8+8k    4      read data, zero for a write and for a status other than OK
+======= ====== =============================================================
 
-====== ====== ================================================================
-Offset Bytes  Field
-====== ====== ================================================================
-0      2      packet type, 0x5253
-2      1      host number of the request
-3      1      request status: 0 executed now, 1 answer repeated from the
-              host's replay slot, 2 refused (section 2.3)
-4      2      sequence number of the request
-6      2      operation count N
-8      8 N    results
-====== ====== ================================================================
+A response with request status 2 or 3 carries four more bytes after the
+header: the sequence number that the device expects next, and two zero
+bytes. The request status values are listed in the table below.
 
-Each result repeats the kind and address of its operation. Byte 1 is the
-operation status, 0 when the access completed and 1 when the register bus
-reported an error (the target domain was in reset or the address is not
-mapped). Bytes 4 to 7 hold the value read, or the value written for a
-write. A read that failed returns 0. A failed operation does not stop the
-list, and the later operations are still executed.
+====== ============== =====================================================
+Value  Name           Meaning
+====== ============== =====================================================
+0      executed       the accesses were executed for this request
+1      replayed       the stored response of this sequence number, sent
+                      again. The rest of the response is as stored, so
+                      after an entry was opened it carries count 0 and the
+                      expected sequence number.
+2      out of order   nothing executed, the expected sequence number follows
+3      opened         no entry existed for this host, one has been made with
+                      this sequence number and nothing was executed
+4      table full     no entry is free, nothing executed, 4 bytes in all
+====== ============== =====================================================
 
-A request that is not well formed is dropped without an answer: a packet
-type other than 0x5251, a host number above 1, an operation count of 0 or
-above 63, or a UDP length other than ``8 + 8 N``.
+An access whose bus cycle ends with ``bus_error`` is reported as ERROR with
+read data 0, and the later accesses of the list are still made. The
+protocol specification also defines the access status CUT (2) for an
+access that a reset cut in flight. The register bus master of this port
+has a single error line, so this port reports such an access as the bus
+does, and CUT is never sent.
 
-2.2 Sequence numbers and replay
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+2.2 Host table
+~~~~~~~~~~~~~~
 
-The link may lose, duplicate and reorder packets. The processor keeps one
-replay slot per host number, holding the sequence number of the last
-request it executed for that host and the complete response to it. A host
-keeps at most one request outstanding, resends it until a response with its
-sequence number arrives, and then moves on to the next sequence number.
-Every write therefore takes effect exactly once. The rule that is applied
-to a well-formed request is listed in the table below, with ``d`` the
-request's sequence number minus the slot's, modulo 2**16.
+The device keeps a table of four hosts. An entry holds the source IP and
+port, the last executed sequence number, and the response sent for it. A
+ctrl_clk reset empties the table, and entries are not freed otherwise. A
+request is handled as the table below states, with ``d`` the request's
+sequence number minus the entry's, modulo 2**16.
 
-======================= ====================================================
-Case                    Outcome
-======================= ====================================================
-slot empty              executed, the slot takes its number and response
-d = 0                   the slot's response is sent again with request
-                        status 1, nothing is executed
-d = 1                   executed, the slot takes its number and response
-d = 32,768 to 65,535    an old duplicate: dropped without an answer
-d = 2 to 32,767         refused (section 2.3), nothing is executed
-======================= ====================================================
+================================= ===========================================
+Request                           Outcome
+================================= ===========================================
+no entry, one free                entry made with this sequence number,
+                                  status 3, nothing executed
+no entry, none free               status 4, nothing executed
+d = 0                             stored response sent again with status 1,
+                                  counted in ``status_host_replays``
+d = 1                             accesses executed in order, the response
+                                  stored, then sent, counted in
+                                  ``status_host_requests``
+any other d                       status 2 with the expected number,
+                                  nothing executed
+================================= ===========================================
 
-A host must therefore not reuse a sequence number while a packet that
-carries it may still be on the link, which is met when a request lives on
-the link for less than the time the host takes for 32,768 exchanges. The
-two hosts have separate slots and never see each other's responses. Two
-hosts that use the same host number share one slot, and their requests are
-then refused or answered from the other host's slot, so each host needs a
-host number of its own.
+A host starts by sending any request. The answer (status 3, or status 2
+when the device still knows the host) gives the sequence number to use.
+After status 3 the outcome of the host's outstanding request is unknown,
+and the host reads back what it needs before it writes again.
 
-2.3 Refused requests and restart
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A refused request is answered with request status 2, operation count 0, and
-four more bytes: the sequence number of the host's slot followed by two
-zero bytes, 12 bytes in all. The host continues with that number plus one.
-A reset of the control domain empties both slots and, with them, every
-register, so the first request of each host after it is executed whatever
-its number.
-
-2.4 ARP
+2.3 ARP
 ~~~~~~~
 
 An ARP request for the station IP is answered with an ARP reply to the
 requester's MAC address, with the station MAC and IP as sender. No other
-ARP packet is answered and the processor keeps no ARP cache. Packets are
-addressed with the MAC addresses from the request (responses) or from the
-destination settings (products and time series).
+ARP packet is answered and the processor keeps no ARP cache. Responses are
+addressed with the MAC address from the request, and product and
+time-series packets with the MAC addresses of the destination settings.
 
-2.5 Concurrent requests
+2.4 Concurrent requests
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The places where requests can meet on one address or resource, and the
@@ -154,26 +154,25 @@ outcome in each, are listed in the table below.
 Meeting                          Outcome
 ================================ ===========================================================
 two hosts, any registers         requests are executed whole, one after the other, in the
-                                 order their last frame arrived. The operations of two
-                                 requests never interleave. Which host's write to one
-                                 register lands last follows that order and is otherwise free.
-a host resends while its request the resend is queued, and is answered from the slot once the
-is executing                     first execution is done (status 1)
+                                 order their frames ended. The accesses of two requests never
+                                 interleave, and which host's write to one register lands
+                                 last follows that order and is otherwise free.
+a host resends while its request the copy waits in the command FIFO and is answered from the
+is executing                     table (status 1) when the first is done
+two hosts behind one IP and port they share one entry and refuse each other's numbers, so
+                                 each host needs its own source port
 register write during a dwell    the write lands in its register at once. Settings of the
                                  sample domain take effect at the next dwell start, and the
                                  products of a dwell use the settings in its pulse headers.
-register access to a domain in   the operation completes with status 1 and no effect, and the
-reset                            list continues
-products against time series     the transmitter sends responses first, then products, then
-and responses on the link        time series, whole frames only. Products are never dropped
-                                 and wait instead. Time-series packets that do not fit are
-                                 dropped whole and counted.
-two products or two time-series  sent in the order they were completed
-packets
-a request against its own        responses and data packets share the link in the priority
-data packets                     above. A response waits at most one frame (about 12 us).
-command FIFO full (2,048 bytes)  the frame is dropped and counted in the receive errors, the
-                                 host resends
+register access to a domain in   the access completes with ERROR and no effect, and the list
+reset                            continues
+products, time series and        the transmitter sends responses and ARP replies first, then
+responses on the link            products, then time series, whole frames only. Products wait
+                                 and are never dropped. Time-series packets that do not fit in
+                                 their FIFO are dropped whole and counted.
+a response behind a data packet  waits at most for the frame in progress, about 12 us
+command FIFO full (2,048 bytes)  the frame is dropped and counted in ``status_rx_errors``,
+                                 and the host resends
 ================================ ===========================================================
 
 3. Product Packets

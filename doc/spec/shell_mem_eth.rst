@@ -145,7 +145,8 @@ status_rx_frames            out   16      eth_rx_clk    frames accepted, wraps
 status_rx_errors            out   16      eth_rx_clk    frames dropped for FCS, length or FIFO full
 status_ts_dropped           out   16      backend_clk   time-series packets dropped, wraps
 status_host_requests        out   16      ctrl_clk      requests executed, wraps
-status_host_replays         out   16      ctrl_clk      duplicate requests answered from the cache
+status_host_replays         out   16      ctrl_clk      duplicate requests answered from the table
+status_host_malformed       out   16      ctrl_clk      requests dropped as malformed
 =========================== ===== ======= ============= =================================================
 status_rx_frames, status_rx_errors and the other counters wrap at 2**16 and
 are cleared by the reset of their own domain.
@@ -491,9 +492,9 @@ rst_backend   sample FIFO, corner turn, SRAM port and both formatters reset,
               product and time-series FIFOs emptied, halves free, packets not
               yet committed lost
 rst_eth_rx    command FIFO emptied, frame in progress dropped
-rst_ctrl      command and response FIFOs emptied, host protocol state and
-              replay cache cleared (section 8), the access in progress on the
-              register bus abandoned
+rst_ctrl      command and response FIFOs emptied, host table emptied
+              (section 8), the access in progress on the register bus
+              abandoned
 rst_eth_tx    response, product and time-series FIFOs emptied, frame in
               progress cut short (the PHY sees a frame with a bad FCS)
 ============= ================================================================
@@ -501,24 +502,26 @@ rst_eth_tx    response, product and time-series FIFOs emptied, frame in
 8. Host Protocol Engine
 -----------------------
 
-``host_engine`` runs on ctrl_clk and implements the register protocol and
-the ARP reply of the host interface specification. It takes one entry at a
-time from the command FIFO and finishes it, including the update of the
-host's replay slot and the commit of the response, before it looks at the
-next. An entry is taken only when the response FIFO has a free info entry,
-so a response can always be committed.
+``host_engine`` runs on ctrl_clk and implements the register protocol of
+the section "Host Register Protocol" of the protocol specification and the
+ARP reply. It takes one entry at a time from the command FIFO and finishes
+it, including the update of the host table and the commit of the response,
+before it looks at the next. An entry is taken only when the response FIFO
+has a free info entry, so a response can always be committed.
 
-The replay slots are registers (valid flag, last sequence number and
-operation count per host). The responses they refer to are kept in one EBR
-of 256 x 32 bits, 128 words per host, which holds the 2 header words and
-the 2 result words of up to 63 operations. A repeated answer is read back
-from it, three cycles a word, and only its status byte is changed.
+The request is first read whole into a 16-word buffer and checked, so a
+malformed request makes no access. The host table holds four entries of
+source IP, source port, last sequence number and stored response length in
+registers, and the stored responses in one EBR of 128 x 32 bits, 32 words
+per entry, of which the header and up to 16 result words are used. The
+lookup compares all four entries in one cycle. A replayed response is read
+back three cycles a word, and only its status byte is changed to 1.
 
-Each operation drives the register bus master: ``bus_request`` rises with
+Each access drives the register bus master: ``bus_request`` rises with
 ``bus_write``, ``bus_address`` and ``bus_write_data`` and is held until
 ``bus_done``. It falls in the cycle after ``bus_done`` and stays low for at
-least two cycles before the next operation. ``bus_read_data`` and
-``bus_error`` are taken in the ``bus_done`` cycle. An operation takes five
+least two cycles before the next access. ``bus_read_data`` and
+``bus_error`` are taken in the ``bus_done`` cycle. An access takes four
 ctrl_clk cycles plus the time the register bus takes to answer.
 
 9. Resources
@@ -532,11 +535,11 @@ the architecture.
 Block          LUT4     CCU2C   DPR16X4    FF        EBR   Estimate
 ============== ======== ======= ========== ========= ===== ===============
 ct_memory      473      95      20         838       3     1,600 LUT, 5 EBR
-eth_port       3,061    477     119        4,009     10    shared 5,500 LUT,
+eth_port       3,275    497     142        4,119     10    shared 5,500 LUT,
                                                            14 EBR
 ============== ======== ======= ========== ========= ===== ===============
 
 The EBR of ``ct_memory`` are the sample FIFO (two) and the header EBR. Those
-of ``eth_port`` are the command and response FIFOs (one each), the replay
-cache (one), the product FIFO (two), the record buffer (one) and the
+of ``eth_port`` are the command and response FIFOs (one each), the stored
+responses of the host table (one), the product FIFO (two), the record buffer (one) and the
 time-series FIFO (four).
