@@ -14,13 +14,14 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from rsp import chain, converter, frontend, packets, weather  # noqa: E402
+from rsp import chain, converter, frontend, packets, spectral, weather  # noqa: E402
 
 CASE_DIR = ROOT / "tests" / "cases" / "top"
 GENERATOR = "scripts/gen_top_vectors.py"
 AZIMUTH = 0x1234
 ELEVATION = 0x0E38
 MID_SCALE = 0x2000
+GATE_NOISE_Q8 = 424               # 2 codes rms at the converter reach a D = 10 gate as 1.65 LSB**2
 TAIL = 12000                      # past the header time of the last pulse
 
 
@@ -49,9 +50,10 @@ def case_short():
     """Three 16-pulse dwells of 16 gates, AFC step at dwell 1, D from 10 to 12 at dwell 2."""
     prt, gates, pulses = 3000, 16, 16
     output = packets.OutputSettings(series_enable=True, stream_mask=0b1001, gate_first=2, gate_last=9)
-    settings = [chain.DwellSettings(sample_settings(prt, gates, 10, pulses, 0), output=output),
-                chain.DwellSettings(sample_settings(prt, gates, 10, pulses, 0), output=output),
-                chain.DwellSettings(sample_settings(prt, gates, 12, pulses, 1), output=output)]
+    backend = spectral.BackendSettings(noise_h=GATE_NOISE_Q8, noise_v=GATE_NOISE_Q8)
+    settings = [chain.DwellSettings(sample_settings(prt, gates, 10, pulses, 0), backend, output),
+                chain.DwellSettings(sample_settings(prt, gates, 10, pulses, 0), backend, output),
+                chain.DwellSettings(sample_settings(prt, gates, 12, pulses, 1), backend, output)]
     return settings, weather_mix(prt, 3 * pulses, gates), dict(seed=4101, offset=(150e3, 152e3))
 
 
@@ -59,7 +61,8 @@ def case_full():
     """Full-size dwell pair, 2,048 gates and 64 pulses at D = 10."""
     prt, gates, pulses = 82560, 2048, 64
     output = packets.OutputSettings(series_enable=True, stream_mask=0b1111, gate_first=0, gate_last=71)
-    settings = [chain.DwellSettings(sample_settings(prt, gates, 10, pulses, 0), output=output)
+    backend = spectral.BackendSettings(noise_h=GATE_NOISE_Q8, noise_v=GATE_NOISE_Q8)
+    settings = [chain.DwellSettings(sample_settings(prt, gates, 10, pulses, 0), backend, output)
                 for _ in range(2)]
     return settings, weather_mix(prt, 2 * pulses, gates), dict(seed=4202, offset=(60e3, 61e3))
 
