@@ -244,11 +244,12 @@ writes the four header words of every pulse into the header EBR at
 gate, pulse}``, where the stream is the word's position within its gate
 (H1, V1, H2, V2) and the gate counts from 0. The gate count of the pulse is
 taken from header word 1. Pulses are framed by the start flag, never by
-counting words alone. A pulse is complete after ``4 * gate count`` samples,
-and the dwell is complete when the last sample of the pulse whose number
-equals the dwell length minus one has been accepted by the SRAM port. The
-half then passes to the reader. The reader's first SRAM read follows at
-least 64 header cycles later, long after that write has landed.
+counting words alone. A pulse is complete after ``4 * gate count`` samples.
+The dwell is complete one cycle after the last sample of the pulse whose
+number equals the dwell length minus one was handed to the SRAM port, which
+is the write stage of that sample, and the half then passes to the reader.
+The reader's first SRAM read follows at least 64 header cycles later, long
+after that write has reached the SRAM.
 
 Every word that does not continue the open dwell exactly cuts it. A cut
 dwell is dropped whole: its half returns to empty, nothing of it reaches

@@ -36,7 +36,8 @@ module ct_owner (
   logic   gap;
   logic   target;
 
-  assign target      = cut ? write_half : next_half;
+  // A claim in the cycle of a complete takes the other half
+  assign target      = cut ? write_half : complete ? !write_half : next_half;
   assign claim_half  = target;
   assign offer_half  = !next_half;
   assign offer_valid = owner[!next_half] == FULL && !claim;

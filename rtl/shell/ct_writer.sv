@@ -110,12 +110,11 @@ module ct_writer (
     end
   end
 
-  assign cut      = cut_now;
-  assign complete = in_valid && in_ready && sample_now && pulse_complete && pulse == length_m1 &&
-                    !rst && !in_reset;
+  assign cut = cut_now;
 
   always_ff @(posedge clk) begin
     header_write <= 1'b0;
+    complete     <= 1'b0;
     ts_valid     <= 1'b0;
     ts_pulse_end <= 1'b0;
 
@@ -177,8 +176,12 @@ module ct_writer (
                 gate <= gate + 1'b1;
               if (pulse_complete) begin
                 state <= SEEK;
-                if (pulse == length_m1)
-                  writing <= 1'b0;
+                // Raised with the write stage of the last sample, not at its
+                // acceptance
+                if (pulse == length_m1) begin
+                  writing  <= 1'b0;
+                  complete <= 1'b1;
+                end
               end
             end
 
