@@ -208,11 +208,24 @@ def run(codes, settings, first_trigger=0, azimuth=None, elevation=None, good=Non
     """
     front = frontend.FrontEnd().run(codes, [dwell.sample for dwell in settings], first_trigger,
                                     azimuth=azimuth, elevation=elevation, good=good)
+    return back_end(front.words, settings, front=front, corner_turn=corner_turn)
+
+
+def back_end(words, settings, lost=None, sample_resets=(), front=None, corner_turn=None):
+    """Recohered stream words, as the sample FIFO delivers them, to products and packets.
+
+    lost gives the FIFO lost flag per word, and sample_resets the word
+    indices before which the sample domain was reset. This is the entry for
+    a stream captured from the design, where words were cut or dropped.
+    """
     ct = corner_turn or CornerTurn()
+    resets = set(sample_resets)
     ct_dwells = []
     written = ct.dwells_written
-    for word in front.words:
-        ct.push(word)
+    for index, word in enumerate(words):
+        if index in resets:
+            ct.sample_reset()
+        ct.push(word, bool(lost[index]) if lost is not None else False)
         if ct.dwells_written != written:
             ct_dwells += ct.read_all()
             written = ct.dwells_written
@@ -228,7 +241,6 @@ def run(codes, settings, first_trigger=0, azimuth=None, elevation=None, good=Non
     product_payloads = packets.product_packets(sent)
     series_payloads = packets.series_packets(ct.taps, lambda number: settings[number].output)
     return ChainResult(front, ct, ct_dwells, products, product_payloads, series_payloads)
-
 
 
 # ============================================================================

@@ -143,3 +143,22 @@ def test_settings_from_their_registers(three_dwells):
     assert (raised.sample.decimation, raised.sample.dwell_length_m1, raised.sample.gate_count_m1) == (10, 15, 2047)
     assert raised.output == packets.OutputSettings()
     assert raised.backend == chain.spectral.BackendSettings.from_words([0] * 32)
+
+
+def test_cut_pulse_loses_its_dwell(three_dwells):
+    settings, codes, result = three_dwells
+    words = list(result.front_end.words)
+    per_pulse = 4 + 4 * GATES
+    cut = 16 * per_pulse + 5 * per_pulse + 30      # dwell 1, pulse 5 stops inside gate 6
+    broken = words[:cut] + words[16 * per_pulse + 6 * per_pulse:]
+    again = chain.back_end(broken, settings)
+    assert [p.descriptor.number for p in again.products] == [0, 2]
+    assert again.products[1].descriptor.flags & 1
+    assert np.array_equal(again.products[0].records, result.products[0].records)
+    assert np.array_equal(again.products[1].records, result.products[2].records)
+    assert again.corner_turn.partial_pulses == 1
+    assert len(again.product_payloads) == 4
+
+    # a sample reset inside dwell 2 leaves only the first two dwells
+    reset = chain.back_end(words, settings, sample_resets=[2 * 16 * per_pulse + 3])
+    assert [p.descriptor.number for p in reset.products] == [0, 1]
