@@ -373,7 +373,7 @@ module rsp_s_refit #(
   // ==========================================================================
 
   // step n of the chain is the cycle in which chain_valid[n] is high
-  localparam int CHAIN = 55;
+  localparam int CHAIN = 58;
 
   logic [CHAIN:0]     chain_valid;
   logic               chain_spectrum;
@@ -482,7 +482,7 @@ module rsp_s_refit #(
     .out_valid(centre_valid), .out_phase(centre)
   );
 
-  // |lag|**2 from the magnitudes on one squarer, steps 5 to 9
+  // |lag|**2 from the magnitudes on one squarer, steps 5 to 10
   logic [24:0] magnitude_pick;
   logic [23:0] absolute;
   logic [47:0] square;
@@ -492,25 +492,25 @@ module rsp_s_refit #(
   assign magnitude_pick = chain_valid[5] ? magnitude_re : magnitude_im;
   assign absolute       = 24'(magnitude_pick[24] ? -magnitude_pick : magnitude_pick);
 
-  rsp_s_wide_multiply #(.A_WIDTH(24), .B_WIDTH(24)) square_multiply (
+  rsp_s_wide_multiply #(.A_WIDTH(24), .B_WIDTH(24), .REGISTER_INPUTS(1'b1)) square_multiply (
     .clk, .a(absolute), .b(absolute), .product(square)
   );
 
   always_ff @(posedge clk) begin
-    if (chain_valid[7]) square_re        <= square;
-    if (chain_valid[8]) magnitude_square <= square_re + square;
+    if (chain_valid[8]) square_re        <= square;
+    if (chain_valid[9]) magnitude_square <= square_re + square;
   end
 
-  // one logarithm unit: total at step 7, |lag|**2 at step 9, variance at step 27
+  // one logarithm unit: total at step 7, |lag|**2 at step 10, variance at step 28
   logic        log_valid_in, log_valid_out, log_zero_out;
   logic [47:0] log_in;
   logic [16:0] log_out, log_db_unused;
   logic [18:0] variance;
 
   always_comb begin
-    log_valid_in = chain_valid[7] || chain_valid[9] || chain_valid[27];
-    if (chain_valid[7])      log_in = total_reduced;
-    else if (chain_valid[9]) log_in = magnitude_square;
+    log_valid_in = chain_valid[7] || chain_valid[10] || chain_valid[28];
+    if (chain_valid[7])       log_in = total_reduced;
+    else if (chain_valid[10]) log_in = magnitude_square;
     else                     log_in = 48'(variance);
   end
 
@@ -520,7 +520,7 @@ module rsp_s_refit #(
     .out_valid(log_valid_out), .out_zero(log_zero_out), .out_log2(log_out), .out_db(log_db_unused)
   );
 
-  // spread and variance, steps 17 to 26
+  // spread and variance, steps 17 to 27
   logic [17:0]        total_log;
   logic [17:0]        lag_log;
   logic signed [20:0] spread_full;
@@ -531,14 +531,14 @@ module rsp_s_refit #(
 
   always_ff @(posedge clk) begin
     if (chain_valid[17]) total_log <= 18'(log_out) + 18'({total_shift, 11'd0});
-    if (chain_valid[19]) begin
+    if (chain_valid[20]) begin
       lag_log      <= 18'((18'(log_out) + 18'd1) >> 1) + 18'({magnitude_shift, 11'd0});
       variance_max <= total == '0 || lag_zero;
     end
-    if (chain_valid[20]) spread_full <= 21'(total_log) + 21'sd32768 - 21'(lag_log);
-    if (chain_valid[21]) spread <= spread_full < 0 ? '0 : 20'(spread_full);
-    if (chain_valid[24]) variance_rounded <= 25'((shared_product + 65'd1024) >> 11);
-    if (chain_valid[25]) begin
+    if (chain_valid[21]) spread_full <= 21'(total_log) + 21'sd32768 - 21'(lag_log);
+    if (chain_valid[22]) spread <= spread_full < 0 ? '0 : 20'(spread_full);
+    if (chain_valid[26]) variance_rounded <= 25'((shared_product + 65'd1024) >> 11);
+    if (chain_valid[27]) begin
       if (variance_max || variance_rounded > 25'd262144) variance <= 19'd262144;
       else if (variance_rounded < 25'd92)               variance <= 19'd92;
       else                                               variance <= 19'(variance_rounded);
@@ -568,7 +568,7 @@ module rsp_s_refit #(
 
   assign settle_now = has_previous[chain_spectrum] && change_shifted <= 72'(total) && moved_small;
 
-  // next fill constants: the exponent of the level at steps 38 and 39
+  // next fill constants: the exponent of the level at steps 39 and 40
   logic [16:0] level;
   logic        exp_valid_in, exp_valid_out;
   logic [19:0] exp_in;
@@ -577,11 +577,11 @@ module rsp_s_refit #(
   logic [4:0]  inverse_shift;
   logic [3:0]  root_shift;
 
-  always_ff @(posedge clk) if (chain_valid[37]) level <= log_out;
+  always_ff @(posedge clk) if (chain_valid[38]) level <= log_out;
 
   always_comb begin
-    exp_valid_in = chain_valid[38] || chain_valid[39];
-    exp_in       = chain_valid[38] ? {6'd0, level[10:0], 3'd0} : {6'd0, level[11:0], 2'd0};
+    exp_valid_in = chain_valid[39] || chain_valid[40];
+    exp_in       = chain_valid[39] ? {6'd0, level[10:0], 3'd0} : {6'd0, level[11:0], 2'd0};
   end
 
   rsp_s_exp2 #(.TABLE_FILE(EXP_FILE)) chain_exp (
@@ -591,17 +591,17 @@ module rsp_s_refit #(
   );
 
   always_ff @(posedge clk) begin
-    if (chain_valid[44]) begin
+    if (chain_valid[45]) begin
       inverse       <= exp_out;
       inverse_shift <= level[15:11];
     end
-    if (chain_valid[45]) begin
+    if (chain_valid[46]) begin
       root       <= exp_out;
       root_shift <= level[15:12];
     end
   end
 
-  // amplitude = r(r(signal * root, 17) * 26145, 12 + root shift), steps 46 to 53,
+  // amplitude = r(r(signal * root, 17) * 26145, 12 + root shift), steps 47 to 56,
   // on one multiplier shared with the variance
   logic [47:0] shared_a;
   logic [16:0] shared_b;
@@ -612,23 +612,23 @@ module rsp_s_refit #(
   always_comb begin
     shared_a = 48'(spread);
     shared_b = 17'd36821;
-    if (chain_valid[46])      begin shared_a = signal_h;      shared_b = root;      end
-    else if (chain_valid[47]) begin shared_a = signal_v;      shared_b = root;      end
-    else if (chain_valid[49]) begin shared_a = amplitude_h_2; shared_b = 17'd26145; end
-    else if (chain_valid[50]) begin shared_a = amplitude_v_2; shared_b = 17'd26145; end
+    if (chain_valid[47])      begin shared_a = signal_h;      shared_b = root;      end
+    else if (chain_valid[48]) begin shared_a = signal_v;      shared_b = root;      end
+    else if (chain_valid[51]) begin shared_a = amplitude_h_2; shared_b = 17'd26145; end
+    else if (chain_valid[52]) begin shared_a = amplitude_v_2; shared_b = 17'd26145; end
   end
 
-  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(17)) shared_multiply (
+  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(17), .REGISTER_INPUTS(1'b1)) shared_multiply (
     .clk, .a(shared_a), .b(shared_b), .product(shared_product)
   );
 
   always_ff @(posedge clk) begin
-    if (chain_valid[48]) amplitude_h_2 <= 48'((shared_product + 65'd65536) >> 17);
-    if (chain_valid[49]) amplitude_v_2 <= 48'((shared_product + 65'd65536) >> 17);
-    if (chain_valid[51]) amplitude_h_4 <= 63'(shared_product) + (63'd1 << (5'd11 + 5'(root_shift)));
-    if (chain_valid[52]) amplitude_v_4 <= 63'(shared_product) + (63'd1 << (5'd11 + 5'(root_shift)));
-    if (chain_valid[52]) amplitude_h   <= 48'(amplitude_h_4 >> (5'd12 + 5'(root_shift)));
-    if (chain_valid[53]) amplitude_v   <= 48'(amplitude_v_4 >> (5'd12 + 5'(root_shift)));
+    if (chain_valid[50]) amplitude_h_2 <= 48'((shared_product + 65'd65536) >> 17);
+    if (chain_valid[51]) amplitude_v_2 <= 48'((shared_product + 65'd65536) >> 17);
+    if (chain_valid[54]) amplitude_h_4 <= 63'(shared_product) + (63'd1 << (5'd11 + 5'(root_shift)));
+    if (chain_valid[55]) amplitude_v_4 <= 63'(shared_product) + (63'd1 << (5'd11 + 5'(root_shift)));
+    if (chain_valid[55]) amplitude_h   <= 48'(amplitude_h_4 >> (5'd12 + 5'(root_shift)));
+    if (chain_valid[56]) amplitude_v   <= 48'(amplitude_v_4 >> (5'd12 + 5'(root_shift)));
   end
 
   // ==========================================================================
@@ -815,11 +815,11 @@ module rsp_s_refit #(
           variance_b <= variance;
         end
       end
-      if (chain_valid[45]) begin
+      if (chain_valid[46]) begin
         fill_inverse[chain_spectrum] <= inverse;
         fill_shift[chain_spectrum]   <= inverse_shift;
       end
-      if (chain_valid[54]) begin
+      if (chain_valid[57]) begin
         fill_amplitude[chain_spectrum][0] <= amplitude_h;
         fill_amplitude[chain_spectrum][1] <= amplitude_v;
       end

@@ -4,11 +4,13 @@
 
 // A is unsigned and B is unsigned or signed. Every limb product fits one
 // MULT18X18D and is registered before the sum, so wide products close at
-// 120 MHz. The latency is 2 cycles.
+// 120 MHz. The latency is 2 cycles, or 3 with registered operands for
+// operands that come through logic.
 module rsp_s_wide_multiply #(
-  parameter int A_WIDTH  = 48,
-  parameter int B_WIDTH  = 17,
-  parameter bit B_SIGNED = 1'b0
+  parameter int A_WIDTH         = 48,
+  parameter int B_WIDTH         = 17,
+  parameter bit B_SIGNED        = 1'b0,
+  parameter bit REGISTER_INPUTS = 1'b0
 ) (
   input  logic                       clk,
   input  logic [A_WIDTH-1:0]         a,
@@ -22,6 +24,18 @@ module rsp_s_wide_multiply #(
   localparam int P_WIDTH = A_WIDTH + B_WIDTH + 1;
 
   logic signed [P_WIDTH-1:0] partial [A_LIMBS * B_LIMBS];
+  logic [A_WIDTH-1:0]        a_in;
+  logic [B_WIDTH-1:0]        b_in;
+
+  if (REGISTER_INPUTS) begin : g_registered
+    always_ff @(posedge clk) begin
+      a_in <= a;
+      b_in <= b;
+    end
+  end else begin : g_direct
+    assign a_in = a;
+    assign b_in = b;
+  end
 
   for (genvar i = 0; i < A_LIMBS; i++) begin : g_a
     for (genvar j = 0; j < B_LIMBS; j++) begin : g_b
@@ -35,8 +49,8 @@ module rsp_s_wide_multiply #(
       logic signed [17:0] b_limb;
       logic signed [35:0] limb_product;
 
-      assign a_limb = signed'({1'b0, 17'(a[A_HIGH:A_LOW])});
-      assign b_limb = TOP ? 18'(signed'(b[B_HIGH:B_LOW])) : signed'({1'b0, 17'(b[B_HIGH:B_LOW])});
+      assign a_limb = signed'({1'b0, 17'(a_in[A_HIGH:A_LOW])});
+      assign b_limb = TOP ? 18'(signed'(b_in[B_HIGH:B_LOW])) : signed'({1'b0, 17'(b_in[B_HIGH:B_LOW])});
 
       always_ff @(posedge clk) limb_product <= a_limb * b_limb;
 
