@@ -62,7 +62,7 @@ dwell_gate_count_m1         out   11      backend_clk
 dwell_length_m1             out   6       backend_clk
 dwell_azimuth               out   16      backend_clk   azimuth of pulse 0
 dwell_elevation             out   16      backend_clk   elevation of pulse 0
-dwell_flags                 out   8       backend_clk   packet flag bits 7:0 of section 7.2
+dwell_flags                 out   8       backend_clk   flags of section 5.2
 ts_valid                    out   1       backend_clk   time-series tap, one sample written to SRAM
 ts_word                     out   36      backend_clk
 ts_stream                   out   2       backend_clk
@@ -73,7 +73,8 @@ ts_pulse_end                out   1       backend_clk   last tapped word of the 
 status_overflow_pulses      out   16      sample_clk    pulses cut by FIFO overflow, wraps
 status_partial_pulses       out   16      backend_clk   pulses dropped whole by the writer, wraps
 status_overruns             out   16      backend_clk   dwells lost to reader overrun, wraps
-status_dwells_written       out   16      backend_clk   dwells handed to the reader, wraps
+status_dwells_written       out   16      backend_clk   dwells completed by the writer, wraps
+status_dwells_read          out   16      backend_clk   dwells ended by the reader, wraps
 sram_clk                    out   1       (forwarded)   ODDRX1F output, connect to the pin only
 sram_address                out   20      backend_clk
 sram_ce_n                   out   1       backend_clk   chip enable, low for a read or a write
@@ -445,7 +446,10 @@ when the tap moves to another pulse. The tap is never stalled. If the FIFO
 is full when a sample is due, the packet is aborted and counted in
 ``status_ts_dropped``, and the rest of its samples are skipped, so the
 next packet starts where it would have started anyway. The time-series
-FIFO holds 2,048 samples in four EBR.
+FIFO holds 2,048 samples in four EBR. A full packet of 288 samples takes
+1,522 byte times on the link with preamble, headers and gap (12.2 us), so
+the link carries up to 850 Mb/s of sample bits, and the 160 Mb/s of the
+requirement uses less than a fifth of it.
 
 7. Clock Crossings and Resets
 -----------------------------
