@@ -126,24 +126,10 @@ def write_bytes(directory, name, title, blocks):
     (directory / name).write_text("\n".join(lines) + "\n")
 
 
-def write_case(directory, settings, scenario, options):
-    directory.mkdir(parents=True, exist_ok=True)
-    codes, windows, result = run_case(settings, scenario, options)
-
-    # register writes per group
-    rows = [group << 48 | address << 32 | value
-            for group, writes in enumerate(chain.register_writes(settings)) for address, value in writes]
-    write(directory, "registers.hex", "{group[7:0], address[15:0], value[31:0]} per register write", rows, 56)
-
-    # converter codes, offset binary, sample 0 at the first trigger
-    for channel, name in enumerate("hvb"):
-        write_sparse(directory, f"adc_{name}.hex",
-                     f"converter {name.upper()} code per sample, {codes.shape[1]} samples, 0x2000 where absent",
-                     codes[channel], windows)
-
-    # model streams
-    write(directory, "rc_words.hex", "recohered stream words, 38 bits", result.front_end.words, 38)
-    entries = np.concatenate([dwell.stream for dwell in result.ct_dwells])
+def write_expected(directory, result):
+    """Corner-turn stream, descriptors, records and packets of a model run."""
+    # corner-turn stream and descriptors
+    entries = np.concatenate([dwell.stream for dwell in result.ct_dwells] + [np.zeros((0, 5), np.int64)])
     write(directory, "ct_stream.hex", "{kind[1:0], gate[10:0], stream[1:0], pulse[5:0], data[35:0]}",
           [int(k) << 55 | int(g) << 44 | int(s) << 42 | int(p) << 36 | int(d) for k, g, s, p, d in entries], 57)
     write(directory, "descriptors.hex",
@@ -172,10 +158,59 @@ def write_case(directory, settings, scenario, options):
                     f"{kind} frames from destination MAC to FCS with IP identification 0",
                     [frame(p, identification=0) for p in payloads])
 
+    return records
+
+
+def write_case(directory, settings, scenario, options):
+    directory.mkdir(parents=True, exist_ok=True)
+    codes, windows, result = run_case(settings, scenario, options)
+
+    # register writes per group
+    rows = [group << 48 | address << 32 | value
+            for group, writes in enumerate(chain.register_writes(settings)) for address, value in writes]
+    write(directory, "registers.hex", "{group[7:0], address[15:0], value[31:0]} per register write", rows, 56)
+
+    # converter codes, offset binary, sample 0 at the first trigger
+    for channel, name in enumerate("hvb"):
+        write_sparse(directory, f"adc_{name}.hex",
+                     f"converter {name.upper()} code per sample, {codes.shape[1]} samples, 0x2000 where absent",
+                     codes[channel], windows)
+
+    write(directory, "rc_words.hex", "recohered stream words, 38 bits", result.front_end.words, 38)
+    records = write_expected(directory, result)
+
     summary = [codes.shape[1], len(settings), AZIMUTH << 16 | ELEVATION, len(result.product_payloads),
                len(result.series_payloads), len(records)]
     write(directory, "case.hex", "samples, dwells, {azimuth, elevation}, product packets, series packets, records",
           summary, 32)
+
+
+def read_captured(path):
+    """Words {reset, lost, rc_word[37:0]} of a $writememh file, comments skipped."""
+    words, lost, resets = [], [], []
+    for line in Path(path).read_text().splitlines():
+        text = line.split("//")[0].strip()
+        if not text:
+            continue
+        if text.startswith("@"):
+            raise ValueError(f"{path}: address lines are not allowed in a captured stream")
+        value = int(text, 16)
+        if value >> 40:
+            raise ValueError(f"{path}: word {text} wider than 40 bits")
+        if value >> 39 & 1:
+            resets.append(len(words))
+        lost.append(bool(value >> 38 & 1))
+        words.append(value & ((1 << 38) - 1))
+    if not words:
+        raise ValueError(f"{path}: no words")
+    return words, lost, resets
+
+
+def expected_from_capture(path, case, out):
+    settings = {"short": case_short, "full": case_full}[case]()[0]
+    words, lost, resets = read_captured(path)
+    out.mkdir(parents=True, exist_ok=True)
+    write_expected(out, chain.back_end(words, settings, lost=lost, sample_resets=resets))
 
 
 def generate(out, full):
@@ -190,7 +225,21 @@ def main():
     parser.add_argument("--out", type=Path, default=CASE_DIR)
     parser.add_argument("--full", action="store_true", help="add the full-size dwell pair")
     parser.add_argument("--check", action="store_true", help="compare with the committed cases")
+    parser.add_argument("--captured", type=Path,
+                        help="write the expected outputs of a captured recohered stream to --out")
+    parser.add_argument("--case", choices=("short", "full"), default="short",
+                        help="settings of the captured stream")
     args = parser.parse_args()
+
+    if args.captured:
+        if args.out == CASE_DIR:
+            parser.error("--captured needs its own --out folder")
+        try:
+            expected_from_capture(args.captured, args.case, args.out)
+        except ValueError as error:
+            print(error, file=sys.stderr)
+            return 1
+        return 0
 
     if not args.check:
         generate(args.out, args.full)
