@@ -156,9 +156,9 @@ the peak.
 ~~~~~~~~~~
 
 Blocks enter as 64 consecutive samples, with or without idle cycles
-between blocks. A new block can start every 64 cycles, and bin ``k'`` of a
-block leaves ``L_FFT + k'`` cycles after its first sample entered, with
-``L_FFT`` given in the RTL specification of the core.
+between blocks. A new block can start every 64 cycles, and output position
+``k'`` of a block leaves 84 + ``k'`` cycles after its first sample entered
+(63 cycles of delay lines and 21 registers).
 
 3. Divider
 ----------
@@ -223,7 +223,7 @@ Decibels in 1/256 dB follow from one constant multiplication.
 The result is within 1 LSB (1/256 dB) of ``2560*log10(x)``, 0 to 36,988.
 For ``x = 0`` the code is 0 and a zero flag is set. Callers subtract their
 reference level and saturate to 16 bits. The unit accepts one argument per
-cycle with a latency of 7 cycles.
+cycle with a latency of 10 cycles.
 
 6. Square root
 --------------
@@ -236,31 +236,45 @@ The square root is rounded half up.
 
 ``isqrt`` is the digit-by-digit method, two bits of the argument per result
 bit. The moments unit has a full gate slot per result, so the RTL forms one
-result bit per cycle and a 48-bit argument takes 26 cycles.
+result bit per cycle, and a 48-bit argument takes 28 cycles from start to
+result.
 
-7. Summary
+7. Arctangent
+-------------
+
+Phases (mean velocity, PhiDP, the refit centre) use the vectoring CORDIC of
+the front-end arithmetic specification, ``cordic.atan2`` in the model,
+unchanged. The spectral core has its own implementation of it because it
+needs the phase sooner than the front end's three cycles per iteration
+allow. It normalizes the operands in four pipelined steps and then spends
+two cycles per iteration, one for the rounded shift and one for the update,
+so a phase is ready 42 cycles after its operands and a new pair can follow
+every 42 cycles.
+
+8. Summary
 ----------
 
 The throughput, latency and resources of the primitives are summarised in
-the table below. Latencies are in backend_clk cycles.
+the table below. Latencies are in backend_clk cycles, from the operands to
+the result, and the resources are those of the out-of-context runs.
 
-=============== ============== ============ =========== ====== ==========
-Primitive       Operands       Throughput   Latency     EBR    MULT18X18D
-=============== ============== ============ =========== ====== ==========
-Window          18 x 18        1 per cycle  4           0      2
-FFT, inverse    18-bit complex 1 per cycle  L_FFT + k'  0      8
-Divider         N, D, QW       1 per cycle  QW + 3      0      0
-Exponent        20 bits        1 per cycle  6           1      0
-Logarithm, dB   48 bits        1 per cycle  7           1      1
-Square root     48 bits        1 per 26     26          0      0
-=============== ============== ============ =========== ====== ==========
+=============== ============== ============= =========== ====== ==========
+Primitive       Operands       Throughput    Latency     EBR    MULT18X18D
+=============== ============== ============= =========== ====== ==========
+Window          18 x 18        1 per cycle   5           1      2
+FFT, inverse    18-bit complex 1 per cycle   84 + k'     0      8
+Divider         N, D, QW       1 per cycle   QW + 3      0      0
+Exponent        20 bits        1 per cycle   6           1      0
+Logarithm, dB   48 bits        1 per cycle   10          1      1
+Square root     48 bits        1 per 28      28          0      0
+Arctangent      48-bit pair    1 per 42      42          0      0
+=============== ============== ============= =========== ====== ==========
 
-The refit makes one pass over 64 bins in 64 cycles for each of the two
-spectra it interleaves, so a chain of two divides and the exponent must
-complete inside the other spectrum's pass. With ``QW = 24`` two divides and
-the exponent take 2 x 27 + 6 = 60 of the 64 cycles.
+The refit of the spectral specification needs no divider. Its per-pass
+chain of logarithms, the arctangent and two exponents is described with
+the refit engine in the core RTL specification.
 
-8. Transform budget
+9. Transform budget
 -------------------
 
 Each spectral unit has one transform pipeline. Independent blocks follow
