@@ -22,7 +22,6 @@ FLAG_TRIP2 = 1 << 2
 FLAG_TRIP1 = 1 << 3
 FLAG_AFC = 1 << 4
 FLAG_OVERRANGE = 1 << 5
-FLAG_UNDESCRIBED = 1 << 6
 
 WORD_MASK = (1 << 36) - 1
 
@@ -61,7 +60,6 @@ class CtDwell:
     half: int
     descriptor: Descriptor
     stream: np.ndarray            # [entry] x (kind, gate, stream, pulse, data)
-    aborted: bool = False
 
     @property
     def headers(self):
