@@ -267,7 +267,8 @@ a pulse number other than the previous plus one, or
 another dwell length
 gate count differs from that of pulse 0                dwell cut
 header word where a sample is due, or the reverse      dwell cut
-word after the last pulse, before the next pulse 0     dwell cut
+a word between two pulses of the dwell that is not a    dwell cut
+pulse start
 pulse 0 while a dwell is open                          open dwell cut, the new dwell claims its half
 sample FIFO reset (sample domain reset)                open dwell cut, pulse counted if open
 back-end reset                                         both halves empty, wait for pulse 0
@@ -285,8 +286,10 @@ of pulse 0 from the header EBR for the dwell number, dwell length, gate
 count and angles, and sends the dwell on the corner-turn stream in the
 order of the unit boundaries specification: the four header words of pulses
 0 to L-1, then for every gate the pulses 0 to L-1 of H1, H2, V1 and V2,
-then the dwell-end marker. After the last header it emits the dwell
-descriptor (``dwell_valid`` for one cycle). The flags of the descriptor are
+then the dwell-end marker. When it has read the last header it emits the
+dwell descriptor (``dwell_valid`` for one cycle), before the first sample
+read. Words after the last pulse of a complete dwell and before the next
+pulse 0 are dropped without effect. The flags of the descriptor are
 listed below.
 
 ===== ==================================================================
