@@ -274,6 +274,9 @@ sample FIFO reset (sample domain reset)                open dwell cut, pulse cou
 back-end reset                                         both halves empty, wait for pulse 0
 ====================================================== ============================================
 
+Words after the last pulse of a complete dwell and before the next pulse 0
+are dropped without effect.
+
 Every sample written to the SRAM is also presented on the time-series tap
 (``ts_*``) in the cycle after it is written. ``ts_pulse_end`` marks the last
 sample of a complete pulse.
@@ -288,8 +291,7 @@ order of the unit boundaries specification: the four header words of pulses
 0 to L-1, then for every gate the pulses 0 to L-1 of H1, H2, V1 and V2,
 then the dwell-end marker. When it has read the last header it emits the
 dwell descriptor (``dwell_valid`` for one cycle), before the first sample
-read. Words after the last pulse of a complete dwell and before the next
-pulse 0 are dropped without effect. The flags of the descriptor are
+read. The flags of the descriptor are
 listed below.
 
 ===== ==================================================================
