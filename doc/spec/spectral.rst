@@ -55,7 +55,7 @@ Step  Operation                                              Transforms
 5     ``Y_B0 = F(z_B - U_B F'(P_E Z_A))``, E = notch + band  2
 6     notch and band of B from ``Y_B0``                      0
 7     ``Y_A0 = F(z_A - U_A F'(P_B Y_B0))``                   2
-8     band of A from ``Y_A0`` (decided once, final)          0
+8     band of A from ``Y_A0``, and its notch if it has none  0
 9     trip with a notch becomes A when only B has one        0
 10    ``r = P_B F(U_B (z_A - F'(P_A Z_A)))``                  2
 11    conjugate gradients, ``n`` iterations (section 5)      4 n
@@ -174,8 +174,17 @@ level decides the window.
 4.4 Notch width
 ~~~~~~~~~~~~~~~
 
-A trip is notched when it is seen, trip A from its probe test and trip B
-from the same test on ``Y_B0``. The half-width ``h`` (the notch is ``|k| <=
+A trip is notched when it is seen: trip A from its probe test, trip B from
+the test on ``Y_B0``. Weak clutter under a strong other trip can hide in the
+probe, so two more tests follow the first cleaning for trip 1: on
+``Y_B0`` when trip 1 is B, and on ``Y_A0`` when trip 1 is A and has no
+notch yet. The test is made again with the side sum replaced by a quarter of
+the sum over ``|k| >= 16`` (``far_level``), and a band whose centre lies
+within ``clutter_centre`` of zero velocity is taken for clutter
+(``clutter_like``). When either holds, trip 1 is notched and its band
+decided again outside the notch. Trip 2 gets no late tests, because
+second-trip ground clutter is rare and a false notch there widens its
+region and weakens the separation. The half-width ``h`` (the notch is ``|k| <=
 h``) makes the Gaussian clutter model fall to ``notch_floor`` times the
 noise per bin.
 
@@ -378,9 +387,9 @@ Field                Word  Bits   Width Default Meaning
 ``notch_min``        2     11:8   4     2       smallest notch half-width, bins
 ``notch_max``        2     15:12  4     10      largest notch half-width, bins (at most 15)
 ``notch_floor``      2     23:16  8     32      notch edge over the noise per bin, Q4 (2.0)
-``band_detect``      3     7:0    8     96      band detection over the floor, Q4 (6.0)
+``band_detect``      3     7:0    8     64      band detection over the floor, Q4 (4.0)
 ``band_floor``       3     15:8   8     64      band walk level over the floor, Q4 (4.0)
-``band_k``           3     23:16  8     56      band half-width in standard deviations, Q4 (3.5)
+``band_k``           3     23:16  8     64      band half-width in standard deviations, Q4 (4.0)
 ``band_extend``      3     26:24  3     4       bins added to the walk for the band moments
 ``band_min``         4     4:0    5     3       smallest band half-width, bins
 ``band_max``         4     12:8   5     12      largest band half-width, bins (at most 20)
@@ -395,6 +404,7 @@ Field                Word  Bits   Width Default Meaning
 ``sqi_threshold``    8     15:0   16    2048    largest -log2(SQI) for a valid velocity, Q11
 ``overlay_threshold`` 8    31:16  16    5120    other trip stronger by more marks overlaid, 1/256 dB
 ``band_coherence``   9     15:0   16    2048    band also formed at lag-one coherence above 2**-(v/2048)
+``clutter_centre``   9     31:16  16    512     band centre within this of zero velocity is clutter, bins Q8
 ==================== ===== ====== ===== ======= ======================================================
 
 ``clutter_sigma`` is the clutter width in bins of ``2 Va / 64``: 0.25 m/s

@@ -49,11 +49,11 @@ class BackendSettings:
     notch_min: int = 2
     notch_max: int = 10
     notch_floor: int = 32            # Q4
-    band_detect: int = 96            # Q4
+    band_detect: int = 64            # Q4
     band_floor: int = 64             # Q4
     band_coherence: int = 2048       # -log2 of the lag-one coherence for a band, Q11
     clutter_centre: int = 512        # band centre taken for clutter, bins Q8
-    band_k: int = 56                 # Q4
+    band_k: int = 64                 # Q4
     band_extend: int = 4
     band_min: int = 3
     band_max: int = 12
@@ -735,8 +735,9 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     total_b = power(cleaned_b).sum(axis=0)
     noise_b = sum(noise_pair(settings, energy, cleaned_b.exp))
     core_b, side_b = clutter_levels(total_b)
-    seen_b = clutter_test(core_b, side_b, noise_b, settings.clutter_detect) or \
-        clutter_test(core_b, far_level(total_b), noise_b, settings.clutter_detect)
+    seen_b = clutter_test(core_b, side_b, noise_b, settings.clutter_detect)
+    if trip_b == 0:
+        seen_b = seen_b or clutter_test(core_b, far_level(total_b), noise_b, settings.clutter_detect)
     if settings.notch_mode == 3:
         seen_b = False
     elif settings.notch_mode == 2 or (settings.notch_mode == 1 and trip_b == 0):
@@ -744,7 +745,7 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     if seen_b:
         notch[trip_b] = notch_mask(notch_half_width(total_b, noise_b, window, settings))
     band[trip_b], band_info_b = band_decide(total_b, notch[trip_b], settings)
-    if not seen_b and settings.notch_mode != 3 and clutter_like(band[trip_b], band_info_b, settings):
+    if trip_b == 0 and not seen_b and settings.notch_mode != 3 and clutter_like(band[trip_b], band_info_b, settings):
         seen_b = True
         notch[trip_b] = notch_mask(notch_half_width(total_b, noise_b, window, settings))
         band[trip_b], band_info_b = band_decide(total_b, notch[trip_b], settings)
@@ -757,7 +758,7 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     cleaned_a = cross.fft(combine(series[trip_a], remodulate(part_b, difference, trip_a, pulses)))
     total_a = power(cleaned_a).sum(axis=0)
     band[trip_a], band_info_a = band_decide(total_a, notch[trip_a], settings)
-    if not notch[trip_a].any() and settings.notch_mode != 3:
+    if trip_a == 0 and not notch[trip_a].any() and settings.notch_mode != 3:
         noise_a = sum(noise_pair(settings, energy, cleaned_a.exp))
         core_a, side_a = clutter_levels(total_a)
         late_a = clutter_test(core_a, side_a, noise_a, settings.clutter_detect) or \

@@ -62,13 +62,12 @@ def test_velocity_bias_measurement_fails_without_notch():
 
 
 def test_dr5_case():
-    scn = metrics.scenario("X", [Weather(-60, velocity=5.0, width=0.5), Clutter(-30)],
-                           [Weather(-25, velocity=-3.0, width=0.5)], GATES)
-    settings = metrics.settings_for("X")
-    clutter = metrics.leakage(scn, "clutter1", settings, 3)
-    second = metrics.leakage(scn, "weather2", settings, 3, trips=(0,))
-    assert clutter[0].db >= 40.0 and clutter[1].db >= 40.0
-    assert second[0].db >= 25.0
+    # the first two batches of the bar script's DR-5 figure at 0.5 m/s
+    from rsp import bars
+    parts = [bars.job_dr5(0.5, GATES, seed) for seed in range(2)]
+    for trip in range(2):
+        assert metrics.pooled_db([p[0][trip] for p in parts])[0] >= 40.0
+    assert metrics.pooled_db([p[1][0] for p in parts])[0] >= 25.0
 
 
 def dr10_case(changes=None, scramble=False):
