@@ -147,7 +147,8 @@ module rsp_ddc
     end
   end
 
-  assign lp_first = origin_wait && origin_count == '0;
+  // Registered a cycle ahead, since it enables every latch of the filter
+  always_ff @(posedge clk) lp_first <= origin_wait && origin_count == 17'd1 && !trigger_r && !rst;
 
   // ==========================================================================
   // Low-pass filter

@@ -96,7 +96,6 @@ module rsp_lowpass
   logic signed [16:0] newer_i [LANES], newer_q [LANES];
   logic signed [16:0] older_i [LANES], older_q [LANES];
   logic [1:0]         select_phase;
-  logic               bank_r;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < LANES; n++) begin
@@ -106,7 +105,6 @@ module rsp_lowpass
       older_q[n] <= line_q[63 - 4*n];
     end
     select_phase <= line_phase;
-    bank_r       <= bank;
   end
 
   // ==========================================================================
@@ -114,7 +112,7 @@ module rsp_lowpass
   // ==========================================================================
 
   logic signed [17:0] folded_i [LANES], folded_q [LANES];
-  logic signed [17:0] tap [LANES];
+  logic signed [17:0] tap_i [LANES], tap_q [LANES];
   logic [1:0]         fold_phase;
 
   always_ff @(posedge clk) begin
@@ -134,13 +132,19 @@ module rsp_lowpass
         lane_taps[{write_bank, write_address[1:0]}] <= write_data;
     end
 
-    logic signed [17:0] lane_tap;
+    // The tap is read with the selection and copied once per multiplier,
+    // so each copy can be placed at its own DSP.
+    logic signed [17:0] lane_tap, lane_tap_i, lane_tap_q;
 
-    always_ff @(posedge clk) begin
-      lane_tap <= lane_taps[{bank_r, select_phase}];
+    always_ff @(posedge clk) lane_tap <= lane_taps[{bank, line_phase}];
+
+    (* keep *) always_ff @(posedge clk) begin
+      lane_tap_i <= lane_tap;
+      lane_tap_q <= lane_tap;
     end
 
-    assign tap[n] = lane_tap;
+    assign tap_i[n] = lane_tap_i;
+    assign tap_q[n] = lane_tap_q;
   end
 
   // ==========================================================================
@@ -155,8 +159,8 @@ module rsp_lowpass
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < LANES; n++) begin
-      product_i[n] <= folded_i[n] * tap[n];
-      product_q[n] <= folded_q[n] * tap[n];
+      product_i[n] <= folded_i[n] * tap_i[n];
+      product_q[n] <= folded_q[n] * tap_q[n];
     end
     product_phase <= fold_phase;
     held_i        <= product_i;

@@ -203,7 +203,7 @@ module rsp_matched_filter
   logic [33:0]        word_r [COPIES];
   logic [35:0]        coef_word_r;
   logic signed [17:0] folded_i [2], folded_q [2];
-  logic signed [17:0] tap [2];
+  logic signed [17:0] tap_i [2], tap_q [2];
   logic signed [35:0] product_i [2], product_q [2];
   logic signed [35:0] held_i [2], held_q [2];
 
@@ -215,15 +215,21 @@ module rsp_matched_filter
     folded_q[0] <= 18'($signed(word_r[0][16:0]))  + 18'($signed(word_r[2][16:0]));
     folded_i[1] <= 18'($signed(word_r[1][33:17])) + 18'($signed(word_r[3][33:17]));
     folded_q[1] <= 18'($signed(word_r[1][16:0]))  + 18'($signed(word_r[3][16:0]));
-    tap[0]      <= $signed(coef_word_r[17:0]);
-    tap[1]      <= lane_b_pipe[1] ? $signed(coef_word_r[35:18]) : 18'sd0;
 
     for (int n = 0; n < 2; n++) begin
-      product_i[n] <= folded_i[n] * tap[n];
-      product_q[n] <= folded_q[n] * tap[n];
+      product_i[n] <= folded_i[n] * tap_i[n];
+      product_q[n] <= folded_q[n] * tap_q[n];
     end
     held_i <= product_i;
     held_q <= product_q;
+  end
+
+  // One tap copy per multiplier, kept apart so each can sit at its DSP
+  (* keep *) always_ff @(posedge clk) begin
+    tap_i[0] <= $signed(coef_word_r[17:0]);
+    tap_q[0] <= $signed(coef_word_r[17:0]);
+    tap_i[1] <= lane_b_pipe[1] ? $signed(coef_word_r[35:18]) : 18'sd0;
+    tap_q[1] <= lane_b_pipe[1] ? $signed(coef_word_r[35:18]) : 18'sd0;
   end
 
   // ==========================================================================

@@ -19,15 +19,21 @@ module rsp_mixer
   // Operands and products
   // ==========================================================================
 
-  logic signed [17:0] sample_r, cos_r, nsin_r;
+  logic signed [17:0] sample_i, sample_q, cos_r, nsin_r;
+
+  // One sample copy per multiplier, kept apart so each can sit at its DSP
+  (* keep *) always_ff @(posedge clk) begin
+    sample_i <= 18'(sample);
+    sample_q <= 18'(sample);
+  end
+
   logic signed [35:0] product_i, product_q, held_i, held_q;
 
   always_ff @(posedge clk) begin
-    sample_r  <= 18'(sample);
     cos_r     <= cos_in;
     nsin_r    <= -sin_in;
-    product_i <= sample_r * cos_r;
-    product_q <= sample_r * nsin_r;
+    product_i <= sample_i * cos_r;
+    product_q <= sample_q * nsin_r;
     held_i    <= product_i;
     held_q    <= product_q;
   end

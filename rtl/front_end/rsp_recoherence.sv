@@ -350,7 +350,11 @@ module rsp_recoherence
   // ==========================================================================
 
   logic [35:0]        h_word, v_word;
-  logic signed [17:0] op_i, op_q, op_cos, op_sin;
+  // One operand pair per multiplier, so each pair can sit at its DSP
+  logic signed [17:0] op_i_c, op_q_s, op_q_c, op_i_s;
+  logic signed [17:0] op_cos_i, op_sin_q, op_cos_q, op_sin_i;
+  logic signed [35:0] op_word;
+  logic signed [17:0] op_cos, op_sin;
 
   always_ff @(posedge clk) begin
     word_pipe <= {word_pipe[9:0], gate_start & ~rst};
@@ -358,14 +362,23 @@ module rsp_recoherence
     if (word_pipe[3]) v_word <= read_word_r;
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
+    {op_i_c, op_q_s} <= op_word;
+    {op_q_c, op_i_s} <= {op_word[17:0], op_word[35:18]};
+    op_cos_i         <= op_cos;
+    op_cos_q         <= op_cos;
+    op_sin_q         <= op_sin;
+    op_sin_i         <= op_sin;
+  end
+
+  always_comb begin
     case (1'b1)
-      word_pipe[2], word_pipe[3]: {op_i, op_q} <= read_word_r;
-      word_pipe[4]:               {op_i, op_q} <= h_word;
-      default:                    {op_i, op_q} <= v_word;
+      word_pipe[2], word_pipe[3]: op_word = read_word_r;
+      word_pipe[4]:               op_word = h_word;
+      default:                    op_word = v_word;
     endcase
-    op_cos <= (word_pipe[2] | word_pipe[3]) ? active_cos_1 : active_cos_2;
-    op_sin <= (word_pipe[2] | word_pipe[3]) ? active_sin_1 : active_sin_2;
+    op_cos = (word_pipe[2] | word_pipe[3]) ? active_cos_1 : active_cos_2;
+    op_sin = (word_pipe[2] | word_pipe[3]) ? active_sin_1 : active_sin_2;
   end
 
   logic signed [35:0] product_ic, product_qs, product_qc, product_is;
@@ -377,10 +390,10 @@ module rsp_recoherence
   assign rounded_q = sum_q + 37'sd65536;
 
   always_ff @(posedge clk) begin
-    product_ic <= op_i * op_cos;
-    product_qs <= op_q * op_sin;
-    product_qc <= op_q * op_cos;
-    product_is <= op_i * op_sin;
+    product_ic <= op_i_c * op_cos_i;
+    product_qs <= op_q_s * op_sin_q;
+    product_qc <= op_q_c * op_cos_q;
+    product_is <= op_i_s * op_sin_i;
     held_ic    <= product_ic;
     held_qs    <= product_qs;
     held_qc    <= product_qc;

@@ -65,10 +65,16 @@ module rsp_sincos
   // Quadrant fold
   // ==========================================================================
 
-  logic signed [17:0] sin_table, cos_table, step_offset_r;
+  logic signed [17:0] sin_table, cos_table;
+  logic signed [17:0] step_offset_s, step_offset_c;
+
+  (* keep *) always_ff @(posedge clk) begin
+    step_offset_s <= step_offset;
+    step_offset_c <= step_offset;
+  end
+
 
   always_ff @(posedge clk) begin
-    step_offset_r <= step_offset;
     case (quadrant_2)
       2'd0: begin
         sin_table <=  $signed(table_k_r);
@@ -98,8 +104,8 @@ module rsp_sincos
   logic signed [17:0] sin_table_rr, cos_table_rr;
 
   always_ff @(posedge clk) begin
-    sin_product  <= step_offset_r * cos_table;
-    cos_product  <= step_offset_r * sin_table;
+    sin_product  <= step_offset_s * cos_table;
+    cos_product  <= step_offset_c * sin_table;
     sin_table_r  <= sin_table;
     cos_table_r  <= cos_table;
     sin_held     <= sin_product;
