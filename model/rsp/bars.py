@@ -87,6 +87,39 @@ def job_dr10(band, width, alone, gates, seed):
     return [[(row[t]["zdr"], row[t]["rhohv"]) for row in rows] for t in trips]
 
 
+# Converter headroom: clutter peaks stay below full scale 6 dB lower.
+CHAIN_SHIFT = -6.0
+
+# Receiver noise of the chain at the gate, measured on noise-only dwells
+# (0.96 LSB**2 per pulse, receiver plus converter), as the host would set it.
+CHAIN_NOISE = 246
+
+
+def chain_settings(band):
+    return metrics.settings_for(band, noise_h=CHAIN_NOISE, noise_v=CHAIN_NOISE)
+
+
+def job_chain_clutter(band, gates, seed):
+    scn = metrics.scenario(band, [Weather(-60 + CHAIN_SHIFT, velocity=batch_velocity(seed, band), width=1.0),
+                                  Clutter(-10 + CHAIN_SHIFT)], [], gates, noise_db=-80 + CHAIN_SHIFT)
+    return metrics.chain_leakage(scn, "clutter1", chain_settings(band), seed)
+
+
+def job_chain_second(band, width, gates, seed):
+    rng = np.random.default_rng(2000 + seed)
+    v1, v2 = weather_velocities(rng, band, 2)
+    scn = metrics.scenario(band, [Weather(-50 + CHAIN_SHIFT, velocity=v1, width=width)],
+                           [Weather(-53 + CHAIN_SHIFT, velocity=v2, width=width)], gates, noise_db=-80 + CHAIN_SHIFT)
+    return metrics.chain_leakage(scn, "weather2", chain_settings(band), seed, trips=(0,))
+
+
+def job_chain_velocity(band, velocity, gates, seed):
+    scn = metrics.scenario(band, [Weather(-60 + CHAIN_SHIFT, velocity=velocity, width=1.0),
+                                  Clutter(-30 + CHAIN_SHIFT)], [], gates, noise_db=-80 + CHAIN_SHIFT)
+    rows = metrics.chain_estimates(scn, chain_settings(band), 3000 + seed)
+    return metrics.circular_error([row[0]["velocity"] for row in rows], velocity, scn.nyquist)
+
+
 # ============================================================================
 # Bars
 # ============================================================================
@@ -176,12 +209,35 @@ def dr10_bar(runner, batches, gates):
     return rows
 
 
+def chain_bar(runner, batches, gates):
+    rows = []
+    batches = max(2, batches // 2)
+    used = gates - 4
+    for band in BANDS:
+        parts = runner.map(job_chain_clutter, [(band, gates, s) for s in range(batches)])
+        for trip in range(2):
+            value, spread = metrics.pooled_db([p[trip] for p in parts])
+            rows.append((f"chain: clutter 50 dB over weather, {band} band, trip {trip + 1}",
+                         value, spread, ">= 40 dB", value >= 40.0, batches * used))
+        errors = runner.map(job_chain_velocity, [(band, 3.0, gates, s) for s in range(batches)])
+        bias = float(np.mean(np.concatenate(errors)))
+        rows.append((f"chain: velocity bias, {band} band, width 1.0 m/s, 3.00 m/s", bias,
+                     float(np.std([np.mean(e) for e in errors])), "|bias| < 0.5 m/s", abs(bias) < 0.5,
+                     batches * used))
+        parts = runner.map(job_chain_second, [(band, 0.5, gates, s) for s in range(batches)])
+        value, spread = metrics.pooled_db([p[0] for p in parts])
+        rows.append((f"chain: case 3, {band} band, width 0.5 m/s", value, spread, ">= 25 dB",
+                     value >= 25.0, batches * used))
+    return rows
+
+
 BARS = {
     "clutter": clutter_bar,
     "second": second_bar,
     "velocity": velocity_bar,
     "dr5": dr5_bar,
     "dr10": dr10_bar,
+    "chain": chain_bar,
 }
 
 

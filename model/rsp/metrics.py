@@ -147,3 +147,87 @@ def pooled_db(parts):
     pooled = 10.0 * np.log10(total_in / total_out) if total_out > 0 else float("inf")
     spread = float(np.std([p.db for p in parts]))
     return pooled, spread
+
+
+# ============================================================================
+# Whole bit-exact chain, converter codes to records
+# ============================================================================
+
+CHAIN_PRT = 4000                 # sample clocks; the Doppler is in the echo amplitudes
+CHAIN_FIRST = 300
+
+
+def chain_settings(scn):
+    from . import converter, frontend
+    return frontend.SampleSettings(prt=CHAIN_PRT, gate_count_m1=scn.gates - 1, decimation=10,
+                                   dwell_length_m1=scn.pulses - 1, range_zero=200, burst_start=-24,
+                                   burst_length=28, nco_increment=converter.increment_for(30e6),
+                                   afc_enable=False)
+
+
+def chain_streams(amplitudes, scn, seed):
+    """Converter codes for the echoes, then the front end; streams and phase differences.
+
+    The transmit phases are drawn per pulse (pulse -1 first) and the
+    magnetron frequency drifts by 2 kHz over the dwell. The converter noise
+    draw depends on the seed only, so runs that differ in one component see
+    the same noise.
+    """
+    from . import converter, frontend
+    setup = chain_settings(scn)
+    rng = np.random.default_rng(70000 + seed)
+    phases = rng.uniform(0, 2 * np.pi, scn.pulses + 1)
+    frequencies = np.linspace(20e3, 22e3, scn.pulses + 1)
+    length = CHAIN_FIRST + scn.pulses * CHAIN_PRT + 12000
+    codes = converter.synthesize([setup], CHAIN_FIRST, length, phases, frequencies, amplitudes,
+                                 noise_rms=(0.5, 0.5, 0.5), rng=np.random.default_rng(80000 + seed))
+    result = frontend.FrontEnd().run(codes, [setup], CHAIN_FIRST)
+    streams = result.streams(0)
+    difference = np.array([p.header["phase_difference"] for p in result.pulses[:scn.pulses]])
+    re = np.round(streams.real).astype(np.int64)
+    im = np.round(streams.imag).astype(np.int64)
+    return re, im, difference
+
+
+def chain_amplitudes(dwell, keep, scn):
+    amplitudes = np.zeros((2, 2, scn.pulses, scn.gates), complex)
+    for name, value in dwell["components"].items():
+        if name in keep:
+            amplitudes += value
+    if "noise" in keep:
+        amplitudes[0] += dwell["noise"]
+    return amplitudes
+
+
+def chain_leakage(scn, removed, settings, seed, trips=(0, 1), edge=2):
+    """leakage() through converter codes and the bit-exact front end.
+
+    Gates within `edge` of either end are left out, because the transmit
+    pulse spreads each echo over its neighbours.
+    """
+    rng = np.random.default_rng(seed)
+    dwell = weather.dwell_parts(rng, scn, {})
+    full_re, full_im, difference = chain_streams(chain_amplitudes(dwell, PARTS_ALL, scn), scn, seed)
+    part_re, part_im, _ = chain_streams(chain_amplitudes(dwell, PARTS_ALL - {removed}, scn), scn, seed)
+    trip_of = int(removed[-1]) - 1
+    component = dwell["components"][removed][trip_of]
+    result = [Leakage(), Leakage()]
+    for gate in range(edge, scn.gates - edge):
+        full = spectral.process_gate(full_re[:, :, gate], full_im[:, :, gate], difference, settings)
+        part = spectral.process_gate(part_re[:, :, gate], part_im[:, :, gate], difference, settings,
+                                     force=decisions(full))
+        energy = component_energy(component[:, :, gate], full.window, scn.pulses)
+        for trip in trips:
+            result[trip].add(energy, residual(full.trips[trip], part.trips[trip]))
+    return result
+
+
+def chain_estimates(scn, settings, seed, edge=2):
+    rng = np.random.default_rng(seed)
+    dwell = weather.dwell_parts(rng, scn, {})
+    re, im, difference = chain_streams(chain_amplitudes(dwell, PARTS_ALL, scn), scn, seed)
+    rows = []
+    for gate in range(edge, scn.gates - edge):
+        out = spectral.process_gate(re[:, :, gate], im[:, :, gate], difference, settings)
+        rows.append([moments.to_float(r, scn.nyquist) for r in moments.products(out, settings)])
+    return rows
