@@ -274,7 +274,6 @@ module rsp_s_moments #(
   logic [4:0] step;
 
   // call arguments and results
-  logic signed [71:0] call_re, call_im;
   logic [6:0]         call_shift;
   logic signed [19:0] call_log;
   logic signed [19:0] call_db;
@@ -294,6 +293,43 @@ module rsp_s_moments #(
 
   assign bin_address = bin;
 
+  // sign and destination travel with each product of the sum pass, so one
+  // negation and one adder per sum serve all six products
+  logic [2:0] term_tag [3];
+  logic       term_negate [3];
+  logic       term_enable [3];
+  logic signed [71:0] term;
+  logic [1:0]         term_target;
+  logic               term_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < 3; i++) term_enable[i] <= 1'b0;
+      term_valid <= 1'b0;
+    end else begin
+      term_enable[0] <= state == BIN_PRODUCTS && cycle <= 4'd5 && (cycle <= 4'd1 || bin_keep);
+      term_enable[1] <= term_enable[0];
+      term_enable[2] <= term_enable[1];
+      term_valid     <= term_enable[2];
+    end
+    term_tag[0] <= 3'(cycle);
+    case (cycle)
+      4'd0:    term_negate[0] <= bin_cos[17];
+      4'd1:    term_negate[0] <= !bin_sin[17];
+      4'd2:    term_negate[0] <= h_re[19] ^ v_re[19];
+      4'd3:    term_negate[0] <= h_im[19] ^ v_im[19];
+      4'd4:    term_negate[0] <= h_im[19] ^ v_re[19];
+      default: term_negate[0] <= !(h_re[19] ^ v_im[19]);
+    endcase
+    for (int i = 1; i < 3; i++) begin
+      term_tag[i]    <= term_tag[i-1];
+      term_negate[i] <= term_negate[i-1];
+    end
+    // the sum-pass products stay below 2**67
+    term        <= term_negate[2] ? -signed'(72'(product)) : signed'(72'(product));
+    term_target <= term_tag[2] <= 3'd1 ? 2'(term_tag[2]) : (term_tag[2] <= 3'd3 ? 2'd2 : 2'd3);
+  end
+
   logic signed [63:0] db_product;
 
   assign call_db = 20'((db_product + 64'sd65536) >>> 17);
@@ -306,6 +342,15 @@ module rsp_s_moments #(
     sqrt_start <= 1'b0;
     done          <= 1'b0;
     weather_valid <= 1'b0;
+
+    if (term_valid) begin
+      case (term_target)
+        2'd0:    lag_re   <= lag_re + term;
+        2'd1:    lag_im   <= lag_im + term;
+        2'd2:    cross_re <= cross_re + term;
+        default: cross_im <= cross_im + term;
+      endcase
+    end
 
     if (rst) begin
       state <= IDLE;
@@ -368,7 +413,7 @@ module rsp_s_moments #(
           state     <= BIN_PRODUCTS;
         end
 
-        // products issued in cycles 0 to 5 arrive in cycles 2 to 7
+        // products issued in cycles 0 to 5 are summed in cycles 4 to 9
         BIN_PRODUCTS: begin
           cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
           case (cycle)
@@ -379,20 +424,7 @@ module rsp_s_moments #(
             4'd4:    begin multiply_a <= 49'(magnitude20(h_im)); multiply_b <= 24'(magnitude20(v_re)); end
             default: begin multiply_a <= 49'(magnitude20(h_re)); multiply_b <= 24'(magnitude20(v_im)); end
           endcase
-          if (cycle >= 4'd3) begin
-            case (cycle)
-              4'd3: lag_re <= bin_cos[17] ? lag_re - 72'(product) : lag_re + 72'(product);
-              4'd4: lag_im <= bin_sin[17] ? lag_im + 72'(product) : lag_im - 72'(product);
-              4'd5: if (bin_keep) cross_re <= (h_re[19] ^ v_re[19]) ? cross_re - 72'(product) : cross_re + 72'(product);
-              4'd6: if (bin_keep) cross_re <= (h_im[19] ^ v_im[19]) ? cross_re - 72'(product) : cross_re + 72'(product);
-              4'd7: if (bin_keep) cross_im <= (h_im[19] ^ v_re[19]) ? cross_im - 72'(product) : cross_im + 72'(product);
-              default: ;
-            endcase
-          end
-          if (cycle == 4'd8) begin
-            if (bin_keep) cross_im <= (h_re[19] ^ v_im[19]) ? cross_im + 72'(product) : cross_im - 72'(product);
-            state <= BIN_ACCUMULATE;
-          end
+          if (cycle == 4'd9) state <= BIN_ACCUMULATE;
         end
 
         BIN_ACCUMULATE: begin
@@ -415,8 +447,6 @@ module rsp_s_moments #(
           for (int p = 0; p < 2; p++)
             signal[p] <= sum[p] > {noise[p], 6'd0} ? 48'(sum[p] - {noise[p], 6'd0}) : '0;
           total_all <= 55'(sum[0]) + 55'(sum[1]);
-          cross_re  <= cross_re <<< 2;
-          cross_im  <= cross_im <<< 2;
           multiply_a <= 49'(noise[0]);
           multiply_b <= 24'(kept_count);
           cycle      <= '0;
@@ -470,7 +500,8 @@ module rsp_s_moments #(
         end
 
         // products of cycles 0 and 1 arrive in cycles 3 and 4, signed and
-        // rounded one cycle later each
+        // rounded one cycle later each; r(4 x cross x gain, 16) is
+        // r(cross x gain, 14)
         GAIN_RE: begin
           multiply_a <= cycle == 4'd0 ? 49'(magnitude(cross_re)) : 49'(magnitude(cross_im));
           multiply_b <= gain;
@@ -478,13 +509,13 @@ module rsp_s_moments #(
           if (cycle == 4'd3) gained_re <= cross_re[71] ? -signed'(72'(product)) : signed'(72'(product));
           if (cycle == 4'd4) begin
             gained_im <= cross_im[71] ? -signed'(72'(product)) : signed'(72'(product));
-            cross_re  <= (gained_re + 72'sd32768) >>> 16;
+            cross_re  <= (gained_re + 72'sd8192) >>> 14;
             state     <= GAIN_IM;
           end
         end
 
         GAIN_IM: begin
-          cross_im <= (gained_im + 72'sd32768) >>> 16;
+          cross_im <= (gained_im + 72'sd8192) >>> 14;
           state    <= LOG_CALL;
         end
 
@@ -554,8 +585,6 @@ module rsp_s_moments #(
           end else if (step == 5'd8) begin
             db_exponent <= call_db;
             step        <= '0;
-            call_re     <= lag_re;
-            call_im     <= lag_im;
             state       <= MAG_SHIFT;
           end else begin
             state <= LOG_CALL;
@@ -566,8 +595,8 @@ module rsp_s_moments #(
         // log2 of a magnitude: lag (step 0), cross (step 1)
         // --------------------------------------------------------------------
         MAG_SHIFT: begin
-          reduce_re    <= call_re;
-          reduce_im    <= call_im;
+          reduce_re    <= step == 5'd0 ? lag_re : cross_re;
+          reduce_im    <= step == 5'd0 ? lag_im : cross_im;
           reduce_limit <= 7'd22;
           reduce_start <= 1'b1;
           cycle        <= '0;
@@ -609,15 +638,11 @@ module rsp_s_moments #(
             lag_present <= call_present;
             lag_log2    <= 20'((20'(log_result) + 20'd1) >> 1) + 20'({call_shift, 11'd0});
             step        <= 5'd1;
-            call_re     <= cross_re;
-            call_im     <= cross_im;
             state       <= MAG_SHIFT;
           end else begin
             cross_present <= call_present;
             cross_log2    <= 20'((20'(log_result) + 20'd1) >> 1) + 20'({call_shift, 11'd0});
             step          <= '0;
-            call_re       <= lag_re;
-            call_im       <= lag_im;
             state         <= ANGLE_SHIFT;
           end
         end
@@ -626,8 +651,8 @@ module rsp_s_moments #(
         // Angles: lag (step 0), cross (step 1)
         // --------------------------------------------------------------------
         ANGLE_SHIFT: begin
-          reduce_re    <= call_re;
-          reduce_im    <= call_im;
+          reduce_re    <= step == 5'd0 ? lag_re : cross_re;
+          reduce_im    <= step == 5'd0 ? lag_im : cross_im;
           reduce_limit <= 7'd45;
           reduce_start <= 1'b1;
           state        <= ANGLE_WAIT;
@@ -643,8 +668,6 @@ module rsp_s_moments #(
             if (step == 5'd0) begin
               velocity_phase <= atan_phase;
               step           <= 5'd1;
-              call_re        <= cross_re;
-              call_im        <= cross_im;
               state          <= ANGLE_SHIFT;
             end else begin
               cross_phase <= atan_phase;
