@@ -1,0 +1,13 @@
+# Runs
+
+Each record in this folder is a run that decided something, failed runs
+included, with the commit it ran on, short excerpts of the tool reports,
+the cause of what went wrong and the fix that followed. Logs, netlists and
+bitstreams stay in `build/` and are never committed. A small PNG of each
+routed image's placement sits beside its record.
+
+| Record | Subject |
+|---|---|
+| `model-bars.md` | the customer's figures measured on the bit-exact model |
+| `ooc-*.md` | out-of-context timing of single units |
+| `pnr-*.md` | whole-image synthesis, placement and routing |
