@@ -162,9 +162,11 @@ module rsp_lowpass
       product_i[n] <= folded_i[n] * tap_i[n];
       product_q[n] <= folded_q[n] * tap_q[n];
     end
+    for (int n = 0; n < LANES; n++) begin
+      held_i[n] <= product_i[n];
+      held_q[n] <= product_q[n];
+    end
     product_phase <= fold_phase;
-    held_i        <= product_i;
-    held_q        <= product_q;
     held_phase    <= product_phase;
   end
 

@@ -220,8 +220,10 @@ module rsp_matched_filter
       product_i[n] <= folded_i[n] * tap_i[n];
       product_q[n] <= folded_q[n] * tap_q[n];
     end
-    held_i <= product_i;
-    held_q <= product_q;
+    for (int n = 0; n < 2; n++) begin
+      held_i[n] <= product_i[n];
+      held_q[n] <= product_q[n];
+    end
   end
 
   // One tap copy per multiplier, kept apart so each can sit at its DSP
