@@ -38,6 +38,7 @@ fe-selfcheck:
 	$(PYTHON) $(FE_CHECK)/check_front_end.py d31
 	$(PYTHON) $(FE_CHECK)/check_front_end.py d10_afc --fault 9900 --fault 10050 --fault 20700
 	$(PYTHON) $(FE_CHECK)/check_front_end.py d10_afc --reset 10100:3 --fault 26150
+	$(PYTHON) $(FE_CHECK)/check_front_end.py d31 --icarus
 
 # ----------------------------------------------------------------------------
 # Out-of-context runs, a third above the 100 MHz sample clock
