@@ -46,29 +46,21 @@ arith-test:
 s-selfcheck:
 	@mkdir -p $(RTL_S)/sim
 	$(PYTHON) $(S_SELFCHECK)/gen_vectors.py $(RTL_S)/vectors
-	iverilog -g2012 -o $(RTL_S)/sim/tb_fft $(S_SELFCHECK)/tb_s_fft64.sv \
-	  rtl/core_s/rsp_s_fft64.sv rtl/core_s/rsp_s_fft_stage.sv rtl/core_s/rsp_s_fft_twiddle.sv
-	vvp -n $(RTL_S)/sim/tb_fft +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/fft.log
+	$(PYTHON) $(S_SELFCHECK)/gen_refit_vectors.py $(RTL_S)/vectors
+	$(PYTHON) $(S_SELFCHECK)/gen_moments_vectors.py $(RTL_S)/vectors
+	@for bench in fft64 primitives input refit moments; do \
+	  iverilog -g2012 -o $(RTL_S)/sim/tb_$$bench $(S_SELFCHECK)/tb_s_$$bench.sv $(CORE_S_RTL) || exit 1; \
+	done
+	vvp -n $(RTL_S)/sim/tb_fft64 +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/fft.log
 	grep -q '^PASS fft64' $(RTL_S)/sim/fft.log
-	iverilog -g2012 -o $(RTL_S)/sim/tb_primitives $(S_SELFCHECK)/tb_s_primitives.sv \
-	  rtl/core_s/rsp_s_window.sv rtl/core_s/rsp_s_exp2.sv rtl/core_s/rsp_s_log2.sv \
-	  rtl/core_s/rsp_s_divider.sv rtl/core_s/rsp_s_sqrt.sv rtl/core_s/rsp_s_atan2.sv
 	vvp -n $(RTL_S)/sim/tb_primitives +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/primitives.log
 	grep -q '^PASS primitives' $(RTL_S)/sim/primitives.log
-	iverilog -g2012 -o $(RTL_S)/sim/tb_input $(S_SELFCHECK)/tb_s_input.sv rtl/core_s/rsp_s_input.sv
 	vvp -n $(RTL_S)/sim/tb_input +ppm=999000 +gates=200 +dwells=3 | tee $(RTL_S)/sim/input-slow.log
 	grep -q '^PASS intake' $(RTL_S)/sim/input-slow.log
 	vvp -n $(RTL_S)/sim/tb_input +ppm=950000 +gates=200 +dwells=3 +expect_stall | tee $(RTL_S)/sim/input-stall.log
 	grep -q '^PASS intake' $(RTL_S)/sim/input-stall.log
-	$(PYTHON) $(S_SELFCHECK)/gen_refit_vectors.py $(RTL_S)/vectors
-	iverilog -g2012 -o $(RTL_S)/sim/tb_refit $(S_SELFCHECK)/tb_s_refit.sv rtl/core_s/rsp_s_refit.sv \
-	  rtl/core_s/rsp_s_exp2.sv rtl/core_s/rsp_s_log2.sv rtl/core_s/rsp_s_atan2.sv rtl/core_s/rsp_s_wide_multiply.sv
 	vvp -n $(RTL_S)/sim/tb_refit +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/refit.log
 	grep -q '^PASS refit' $(RTL_S)/sim/refit.log
-	$(PYTHON) $(S_SELFCHECK)/gen_moments_vectors.py $(RTL_S)/vectors
-	iverilog -g2012 -o $(RTL_S)/sim/tb_moments $(S_SELFCHECK)/tb_s_moments.sv rtl/core_s/rsp_s_moments.sv \
-	  rtl/core_s/rsp_s_exp2.sv rtl/core_s/rsp_s_log2.sv rtl/core_s/rsp_s_atan2.sv \
-	  rtl/core_s/rsp_s_wide_multiply.sv rtl/core_s/rsp_s_sqrt.sv
 	vvp -n $(RTL_S)/sim/tb_moments +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/moments.log
 	grep -q '^PASS moments' $(RTL_S)/sim/moments.log
 

@@ -43,10 +43,9 @@ module rsp_s_atan2 #(
   logic               zero_2;
   logic [5:0]         top;
 
-  always_comb begin
-    top = '0;
-    for (int b = 0; b < 47; b++) if (magnitude_1[b]) top = 6'(b);
-  end
+  logic any_unused;
+
+  rsp_s_top_bit #(.WIDTH(47), .INDEX_WIDTH(6)) top_bit (.value(magnitude_1), .index(top), .any(any_unused));
 
   logic signed [47:0] rounding_2;
   logic signed [48:0] x_3, y_3;
@@ -158,5 +157,8 @@ module rsp_s_atan2 #(
     if (finishing) out_phase <= zero ? 16'd0 : z_round;
   end
 
+
+  logic unused_ok;
+  assign unused_ok = any_unused;
 
 endmodule

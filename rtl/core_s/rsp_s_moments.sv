@@ -130,6 +130,8 @@ module rsp_s_moments #(
   logic               reduced_present;
   logic [4:0]         reduce_valid;
   logic               reduce_done;
+  logic [6:0]         reduce_top;
+  logic               reduce_any;
 
   always_ff @(posedge clk) begin
     if (rst) reduce_valid <= '0;
@@ -143,8 +145,8 @@ module rsp_s_moments #(
 
     reduce_re_2      <= reduce_re_1;
     reduce_im_2      <= reduce_im_1;
-    reduce_top_2     <= top_bit(reduce_abs_re | reduce_abs_im);
-    reduce_present_2 <= (reduce_abs_re | reduce_abs_im) != '0;
+    reduce_top_2     <= reduce_top;
+    reduce_present_2 <= reduce_any;
     reduce_limit_2   <= reduce_limit_1;
 
     reduce_re_3      <= reduce_re_2;
@@ -166,6 +168,10 @@ module rsp_s_moments #(
 
   assign reduce_done = reduce_valid[4];
 
+  rsp_s_top_bit #(.WIDTH(72), .INDEX_WIDTH(7)) reduce_top_bit (
+    .value(reduce_abs_re | reduce_abs_im), .index(reduce_top), .any(reduce_any)
+  );
+
   // twiddles for the lag-one sum
   (* rom_style = "logic" *) logic [35:0] twiddle_rom [64];
 
@@ -174,12 +180,6 @@ module rsp_s_moments #(
   // ==========================================================================
   // Helpers
   // ==========================================================================
-
-  function automatic logic [6:0] top_bit(input logic [71:0] value);
-    logic [6:0] index = '0;
-    for (int b = 0; b < 72; b++) if (value[b]) index = 7'(b);
-    return index;
-  endfunction
 
   function automatic logic signed [71:0] shift_round(input logic signed [71:0] value, input logic [6:0] shift);
     if (shift == 0) return value;

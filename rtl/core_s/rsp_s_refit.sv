@@ -410,47 +410,51 @@ module rsp_s_refit #(
   // total and lag top bit, step 2
   logic [48:0] total;
   logic [6:0]  lag_top, lag_top_next;
-  logic        lag_zero;
+  logic        lag_zero, lag_any;
   logic [71:0] lag_either;
 
   assign lag_either = re_magnitude | im_magnitude;
 
-  always_comb begin
-    lag_top_next = '0;
-    for (int b = 0; b < 72; b++) if (lag_either[b]) lag_top_next = 7'(b);
-  end
+  rsp_s_top_bit #(.WIDTH(72), .INDEX_WIDTH(7)) lag_top_bit (
+    .value(lag_either), .index(lag_top_next), .any(lag_any)
+  );
 
   always_ff @(posedge clk) if (chain_valid[1]) begin
     total    <= 49'(signal_h) + 49'(signal_v);
     lag_top  <= lag_top_next;
-    lag_zero <= lag_either == '0;
+    lag_zero <= !lag_any;
   end
 
-  // shifts and rounding constants, step 3: 46 bits for the arctangent,
-  // 23 bits for the magnitude, 47 bits for the total
-  logic [5:0]  total_top_next;
+  // shifts and rounding constants, steps 3 and 4: 46 bits for the
+  // arctangent, 23 bits for the magnitude, 47 bits for the total
+  logic [5:0]  total_top, total_top_next;
+  logic        total_any_unused;
   logic [6:0]  centre_shift, magnitude_shift;
   logic [1:0]  total_shift;
   logic [71:0] centre_half, magnitude_half;
   logic [48:0] total_half;
 
-  always_comb begin
-    total_top_next = '0;
-    for (int b = 0; b < 49; b++) if (total[b]) total_top_next = 6'(b);
+  rsp_s_top_bit #(.WIDTH(49), .INDEX_WIDTH(6)) total_top_bit (
+    .value(total), .index(total_top_next), .any(total_any_unused)
+  );
+
+  always_ff @(posedge clk) begin
+    if (chain_valid[2]) begin
+      total_top       <= total_top_next;
+      centre_shift    <= lag_top > 7'd45 ? lag_top - 7'd45 : 7'd0;
+      magnitude_shift <= lag_top > 7'd22 ? lag_top - 7'd22 : 7'd0;
+      centre_half     <= lag_top > 7'd45 ? 72'd1 << (lag_top - 7'd46) : 72'd0;
+      magnitude_half  <= lag_top > 7'd22 ? 72'd1 << (lag_top - 7'd23) : 72'd0;
+    end
+    if (chain_valid[3]) begin
+      total_shift <= total_top > 6'd46 ? 2'(total_top - 6'd46) : 2'd0;
+      total_half  <= total_top > 6'd46 ? 49'd1 << (total_top - 6'd47) : 49'd0;
+    end
   end
 
-  always_ff @(posedge clk) if (chain_valid[2]) begin
-    centre_shift    <= lag_top > 7'd45 ? lag_top - 7'd45 : 7'd0;
-    magnitude_shift <= lag_top > 7'd22 ? lag_top - 7'd22 : 7'd0;
-    total_shift     <= total_top_next > 6'd46 ? 2'(total_top_next - 6'd46) : 2'd0;
-    centre_half     <= lag_top > 7'd45 ? 72'd1 << (lag_top - 7'd46) : 72'd0;
-    magnitude_half  <= lag_top > 7'd22 ? 72'd1 << (lag_top - 7'd23) : 72'd0;
-    total_half      <= total_top_next > 6'd46 ? 49'd1 << (total_top_next - 6'd47) : 49'd0;
-  end
-
-  // rounding adds, step 4, and shifts, step 5
+  // rounding adds, step 4, and shifts, step 5; the total one step later
   logic signed [71:0] centre_re_4, centre_im_4, magnitude_re_4, magnitude_im_4;
-  logic [48:0]        total_4;
+  logic [48:0]        total_5;
   logic signed [47:0] centre_re, centre_im;
   logic signed [24:0] magnitude_re, magnitude_im;
   logic [47:0]        total_reduced;
@@ -461,15 +465,15 @@ module rsp_s_refit #(
       centre_im_4    <= chain_im + signed'(centre_half);
       magnitude_re_4 <= chain_re + signed'(magnitude_half);
       magnitude_im_4 <= chain_im + signed'(magnitude_half);
-      total_4        <= total + total_half;
     end
     if (chain_valid[4]) begin
-      centre_re     <= 48'(centre_re_4 >>> centre_shift);
-      centre_im     <= 48'(centre_im_4 >>> centre_shift);
-      magnitude_re  <= 25'(magnitude_re_4 >>> magnitude_shift);
-      magnitude_im  <= 25'(magnitude_im_4 >>> magnitude_shift);
-      total_reduced <= 48'(total_4 >> total_shift);
+      centre_re    <= 48'(centre_re_4 >>> centre_shift);
+      centre_im    <= 48'(centre_im_4 >>> centre_shift);
+      magnitude_re <= 25'(magnitude_re_4 >>> magnitude_shift);
+      magnitude_im <= 25'(magnitude_im_4 >>> magnitude_shift);
+      total_5      <= total + total_half;
     end
+    if (chain_valid[5]) total_reduced <= 48'(total_5 >> total_shift);
   end
 
   // centre by the arctangent, steps 5 to 47
@@ -830,7 +834,7 @@ module rsp_s_refit #(
   // the chain times its steps from chain_valid, so the units' own valid
   // outputs and the spare bits are left unread
   logic unused_ok;
-  assign unused_ok = ^{height_valid, chain_valid[CHAIN], centre_valid, log_valid_out, log_zero_out,
+  assign unused_ok = ^{total_any_unused, height_valid, chain_valid[CHAIN], centre_valid, log_valid_out, log_zero_out,
                        log_db_unused, level[16], exp_valid_out, mean_trial[7]};
 
   assign passes_a = passes[0];

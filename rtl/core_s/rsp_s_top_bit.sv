@@ -1,0 +1,40 @@
+// ============================================================================
+// rsp_s_top_bit.sv : index of the highest set bit, two-level
+// ============================================================================
+
+// Groups of eight bits are encoded in parallel and the highest non-empty
+// group is chosen, which keeps a 72-bit search to about ten logic levels.
+module rsp_s_top_bit #(
+  parameter int WIDTH       = 72,
+  parameter int INDEX_WIDTH = 7
+) (
+  input  logic [WIDTH-1:0]       value,
+  output logic [INDEX_WIDTH-1:0] index,
+  output logic                   any
+);
+
+  localparam int GROUPS = (WIDTH + 7) / 8;
+
+  logic [8*GROUPS-1:0] padded;
+  logic [GROUPS-1:0]   group_any;
+  logic [2:0]          group_index [GROUPS];
+
+  assign padded = (8*GROUPS)'(value);
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g]   = padded[8*g +: 8] != '0;
+      group_index[g] = '0;
+      for (int b = 0; b < 8; b++) if (padded[8*g + b]) group_index[g] = 3'(b);
+    end
+  end
+
+  always_comb begin
+    index = '0;
+    for (int g = 0; g < GROUPS; g++)
+      if (group_any[g]) index = INDEX_WIDTH'({g[INDEX_WIDTH-4:0], group_index[g]});
+  end
+
+  assign any = group_any != '0;
+
+endmodule
