@@ -11,17 +11,25 @@ Variant S Core RTL
 
 The module ``rsp_core_s`` runs entirely on ``backend_clk`` (90 MHz). It
 takes one dwell at a time from the corner turn, gate by gate, and gives one
-product record per gate and trip. It contains the intake (``rsp_s_input``),
-two spectral units (``rsp_s_spectral``, one for H and one for V) and two
-moments units (``rsp_s_moments``, one per trip). The arithmetic of every
-unit is defined bit for bit in the spectral arithmetic specification, and
-the algorithm in the spectral and moments specifications. This document
-adds the ports, the slot schedule and the reset behaviour.
+product record per gate and trip. It contains the intake
+(``rsp_s_input``), two spectral units (``rsp_s_spectral``, one for H and
+one for V), one refit engine (``rsp_s_refit``) and two moments units
+(``rsp_s_moments``, one per trip). The arithmetic of every unit is defined
+bit for bit in the spectral arithmetic specification, and the algorithm in
+the spectral and moments specifications. This document adds the ports, the
+slot schedule, the timing of the refit and moments units and the reset
+behaviour.
 
-Every gate is processed in a fixed slot of 2,240 cycles. The two spectral
-units start in the same cycle on the same gate and run in lockstep, so the
+Every gate is processed in a fixed slot of 2,240 cycles. The spectral units
+start in the same cycle on the same gate and run in lockstep, so the
 latency from the last sample of a gate to its records does not depend on
 the data.
+
+The refit of the spectral specification works on the H and V powers of one
+trip together, so one engine serves a whole gate: it holds the trip-1 and
+trip-2 spectra, each with its H and V rows, and interleaves their passes.
+The architecture's two engines (one per polarization) are therefore one
+engine of twice the word width.
 
 2. Ports
 --------
@@ -48,7 +56,8 @@ Port                 Dir   Width Meaning
 ``pr_last``          out   1     trip-2 record of the last gate of the dwell
 ``pr_field``         out   128   eight 16-bit fields, field 0 in bits 15:0
 ``backend_regs``     in    1024  32 register words, word ``i`` in bits
-                                 ``32i+31:32i``
+                                 ``32i+31:32i``, fields of the spectral
+                                 specification
 ``backend_status``   out   512   16 status words, word ``i`` in bits
                                  ``32i+31:32i``
 ==================== ===== ===== ================================================
@@ -87,24 +96,142 @@ never fill. A reader that is faster than the slot, for example with
 off by ``ct_ready``. The corner turn then falls behind, and its own overrun
 check drops and counts the dwell that finds no free half.
 
-5. Reset
+The units form a pipeline with one gate per stage and slot. The stages and
+their use of the slot are listed in the table below.
+
+========================= =========== ========================================
+Stage                     Cycles      Work in the slot of gate g
+========================= =========== ========================================
+Intake                    2,304 max   samples of gate g+1 arrive
+Spectral units            2,132 max   transforms and decisions of gate g
+Refit engine              2,050       both trips of gate g-1, 12 turns each
+Moments units             1,395       records of gate g-2, both trips
+========================= =========== ========================================
+
+The spectral figure is the limit of 13 dependent transforms of the spectral
+arithmetic specification, section 9, not a measured figure.
+
+5. Refit engine
+---------------
+
+5.1 Interface
+~~~~~~~~~~~~~
+
+The engine holds two spectra (A and B, the two trips of a gate) in one
+store of 128 words of 96 bits, ``{H, V}`` power in Q2 at address
+``{spectrum, bin}``. The spectral unit loads the store before ``start`` and
+the moments units read it after ``done``. With ``start`` the engine samples
+per spectrum the notch mask, the weather flag and the H and V noise, and
+the settings ``max_passes``, ``settle_shift`` and ``settle_velocity``. It
+reports per spectrum the passes, the settled flag, the centre and the
+variance. From ``start`` to ``done`` it always takes 2,050 cycles.
+
+5.2 Turns
+~~~~~~~~~
+
+The engine runs 24 turns of 80 cycles, alternating A and B, so each
+spectrum gets 12 turns. In a turn the 64 bins are issued one per cycle,
+starting at bin 32 so that the notch (within 15 bins of bin 0) comes last,
+followed by 16 idle cycles. A spectrum whose notch is empty takes no turn.
+A spectrum without weather sums its kept bins in its first turn and writes
+the mean into the notch in its third turn, which gives the divider 190
+cycles. A spectrum with weather runs a pass in every turn until it has
+settled or spent ``max_passes``.
+
+5.3 Fill path
+~~~~~~~~~~~~~
+
+Every issued bin passes a 19-stage pipeline that forms the Gaussian model
+value of the previous pass: distance to the centre, its square times
+``log2(e)/2``, the product with the inverse variance, the exponent and the
+product with the amplitude. The stored row arrives in stage 19 together
+with the model value. A notched bin takes the noise in pass 1 and the model
+value later, and is written back. Four cycles later the H and V sums and
+the two lag-one products are added into the sums of the spectrum.
+
+5.4 Pass chain
+~~~~~~~~~~~~~~
+
+The sums of a turn are complete 24 cycles after its last bin was issued
+(cycle T). The chain that follows forms the settle test and the next pass's
+constants. Its steps are listed in the table below. Step n is cycle
+T + 25 + n.
+
+====== ==================================================================
+Step   Result
+====== ==================================================================
+1      signal per polarization, lag magnitudes
+2      H+V signal total, top bit of the lag
+3 - 6  reduced operands for the arctangent, the magnitude and the total
+7      logarithm of the total requested
+10     logarithm of the squared lag magnitude requested
+27     variance
+28     logarithm of the variance requested
+46     inverse variance for the fill path
+47     centre from the arctangent (started at step 5)
+48     settle test, passes, centre and variance of the spectrum
+57     amplitudes for the fill path
+====== ==================================================================
+
+The next turn of the same spectrum issues its first bin at T + 97, so the
+settle test (T + 73) decides whether it runs, and its first notched bin,
+issued at T + 114 or later, finds the inverse variance and the amplitudes
+in place (T + 71 and T + 82).
+
+6. Moments unit
+---------------
+
+A moments unit forms the record of one trip in a fixed program of 1,395
+cycles. The sum pass reads each bin's refitted H and V power and final H
+and V spectrum in 14 cycles and puts six products through one 49 x 24-bit
+multiplier (six MULT18X18D). The program then forms the signals, the
+outside power and the refit gain (a 67-step division), eight logarithms
+with their decibels, the two magnitudes and the two phases through one
+shared operand reducer, the width root and the rhohv exponent. The two
+units run in lockstep and exchange their weather levels (H+V signal in
+1/256 dB on the common scale) in the same cycle, which sets the stronger
+and overlaid flags.
+
+7. Reset
 --------
 
 ``rst_backend`` resets the whole back-end domain, which includes the corner
 turn, so the core never sees a dwell that started before the reset. While
 it is high, ``ct_ready`` and ``pr_valid`` are low and no transfer takes
 place. It empties both gate banks, stops the slot timer, clears every valid
-flag in the pipelines and returns the dwell settings to their reset values
-(length 64, gate count 2,048). After release, the first gate starts a slot
-as soon as it is complete, and the first records are those of the first
-dwell that the corner turn sends after its own reset.
+flag in the pipelines, ends a refit or moments program and returns the
+dwell settings to their reset values (length 64, gate count 2,048). After
+release, the first gate starts a slot as soon as it is complete, and the
+first records are those of the first dwell that the corner turn sends
+after its own reset.
 
-6. Verification
+8. Verification
 ---------------
 
-Each primitive is compared with the model on vectors drawn by
-``tests/unit/s_selfcheck/gen_vectors.py``, and the intake is run at the
-highest gate rate for three dwells with ``backend_clk`` 0.1% slow (no
-stall, slots at least 2,240 cycles apart) and 5% slow (stalls, slots
-exactly 2,240 cycles apart). ``make s-selfcheck`` runs
-all of them.
+Each unit is compared with the model on vectors drawn by the scripts in
+``tests/unit/s_selfcheck``, and ``make s-selfcheck`` runs them all. The
+checks are listed in the table below.
+
+====================== =========================================================
+Testbench              Check
+====================== =========================================================
+``tb_s_fft64``         400 blocks, forward and inverse, idle gaps of 0 to 40
+                       cycles, every bin, bin number and direction
+``tb_s_primitives``    window, exponent, logarithm and decibels, divider,
+                       square root and arctangent, every result
+``tb_s_input``         three dwells at the highest gate rate, ``backend_clk``
+                       0.1% slow (no stall, slots at least 2,240 cycles
+                       apart) and 5% slow (stalls, slots exactly 2,240 apart)
+``tb_s_refit``         120 spectra, a quarter forced to 12 passes, every row,
+                       passes, settled flag, centre and variance, fixed time
+``tb_s_moments``       150 records, all eight fields
+====================== =========================================================
+
+9. Status
+---------
+
+The intake, the primitives, the FFT, the refit engine and the moments unit
+are built and match the model. The spectral unit (window and notch
+decisions, the cross-trip separation and the transforms around it) and the
+top ``rsp_core_s`` with its product output and status words are not yet
+built, so no full-gate test has run.
