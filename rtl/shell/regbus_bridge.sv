@@ -55,6 +55,10 @@ module regbus_bridge #(
   logic        command_write;
   logic [11:0] command_address;
   logic [31:0] command_data;
+  logic        pending;
+  logic        pending_write;
+  logic [11:0] pending_address;
+  logic [31:0] pending_data;
   logic        acknowledge;
   logic        acknowledge_seen;
   logic        dest_reset_done;
@@ -87,18 +91,23 @@ module regbus_bridge #(
       command_write   <= 1'b0;
       command_address <= '0;
       command_data    <= '0;
+      pending         <= 1'b0;
+      pending_write   <= 1'b0;
+      pending_address <= '0;
+      pending_data    <= '0;
       read_data       <= '0;
       timer           <= '0;
     end else begin
       case (state)
         IDLE: begin
-          timer <= '0;
-          if (start) begin
+          timer   <= '0;
+          pending <= 1'b0;
+          if (start || pending) begin
             if (ready && !acknowledge_seen) begin
               request         <= 1'b1;
-              command_write   <= start_write;
-              command_address <= start_address;
-              command_data    <= start_write_data;
+              command_write   <= pending ? pending_write : start_write;
+              command_address <= pending ? pending_address : start_address;
+              command_data    <= pending ? pending_data : start_write_data;
               state           <= WAIT_ACK;
             end else begin
               done      <= 1'b1;
@@ -125,8 +134,16 @@ module regbus_bridge #(
           end
         end
 
+        // A start that arrives while the last acknowledge is still being
+        // released waits here. A destination that went into reset clears
+        // its own acknowledge.
         default: begin
-          // A destination that went into reset clears its own acknowledge.
+          if (start) begin
+            pending         <= 1'b1;
+            pending_write   <= start_write;
+            pending_address <= start_address;
+            pending_data    <= start_write_data;
+          end
           if (!acknowledge_seen || !ready) state <= IDLE;
         end
       endcase

@@ -16,12 +16,17 @@ HERE = Path(__file__).resolve().parent
 CAPTURE = ["shell_sync.sv", "shell_reset_sync.sv", "capture_channel.sv"]
 REGBUS = ["shell_sync.sv", "shell_reset_sync.sv", "regbus_router.sv", "regbus_bridge.sv"]
 
-# run name: testbench, sources, plusargs
+SHELL_FILES = sorted(p.name for p in SHELL.glob("*.sv") if p.name != "eth_port.sv")
+SHELL_TOP = ["../common/rsp_pkg.sv"] + SHELL_FILES + ["../../tests/models/ODDRX1F.sv"]
+
+# run name: testbench, sources, plusargs. The shell run uses Verilator for
+# its timing support of the packed settings structure.
 TESTS = {
     "capture_default": ("tb_capture", CAPTURE, []),
     "capture_tight":   ("tb_capture", CAPTURE, ["+latency=2"]),
     "regbus":          ("tb_regbus", REGBUS, []),
     "timing":          ("tb_timing", ["../common/rsp_pkg.sv", "timing_generator.sv"], []),
+    "shell":           ("tb_shell", SHELL_TOP, []),
 }
 
 # Each fault must make its run fail. The text is replaced exactly once.
@@ -44,20 +49,44 @@ FAULTS = [
      "if (!running || last_pulse) begin",
      "if (1'b1) begin",
      "settings are latched at every pulse instead of at a dwell start"),
+    ("shell", "rsp_shell.sv",
+     ".clk (sample_clk), .reset_in (clear_sample), .rst (rst_sample_registers)",
+     ".clk (sample_clk), .reset_in (hold_sample), .rst (rst_sample_registers)",
+     "a clock fault clears the sample settings"),
+    ("shell", "rsp_shell.sv",
+     ".d   ({pattern_check, channel_fault | delay_busy | {3{clock_fault}}, monitor_good[2:0]}),",
+     ".d   ({pattern_check, channel_fault | delay_busy, monitor_good[2:0]}),",
+     "a lost converter clock leaves the other channels valid"),
 ]
 
-TIMEOUT = 900
+TIMEOUT = 300
 
 
 def run(name, bench, sources, plusargs, build):
+    if bench == "tb_shell":
+        return run_verilator(name, bench, sources, plusargs, build)
     binary = build / f"{name}.vvp"
     command = ["iverilog", "-g2012", "-o", str(binary)] + [str(s) for s in sources] + [str(HERE / f"{bench}.sv")]
     compiled = subprocess.run(command, capture_output=True, text=True)
     if compiled.returncode != 0:
         return False, "compile failed:\n" + compiled.stderr
+    return execute(["vvp", "-n", str(binary)] + plusargs, bench)
+
+
+def run_verilator(name, bench, sources, plusargs, build):
+    objects = build / f"{name}_obj"
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-DRSP_MISSING_ETH_PORT", "--top-module", bench, "-Mdir", str(objects), "-o", bench,
+               str(SHELL / "lint.vlt")] + [str(s) for s in sources] + [str(HERE / f"{bench}.sv")]
+    compiled = subprocess.run(command, capture_output=True, text=True)
+    if compiled.returncode != 0:
+        return False, "compile failed:\n" + compiled.stderr[-3000:]
+    return execute([str(objects / bench)] + plusargs, bench)
+
+
+def execute(command, bench):
     try:
-        result = subprocess.run(["vvp", "-n", str(binary)] + plusargs, capture_output=True, text=True,
-                                timeout=TIMEOUT)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT)
     except subprocess.TimeoutExpired:
         return False, f"timed out after {TIMEOUT} s"
     output = result.stdout + result.stderr
@@ -72,7 +101,7 @@ def main():
     args = parser.parse_args()
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
-    for tool in ("iverilog", "vvp"):
+    for tool in ("iverilog", "vvp", "verilator"):
         if shutil.which(tool) is None:
             print(f"run_shell_units: error: {tool} not found", file=sys.stderr)
             return 1

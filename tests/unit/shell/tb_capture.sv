@@ -194,6 +194,13 @@ module tb_capture;
     wait_cycles(6000);
   endtask
 
+  // watchdog
+  initial begin
+    #2_000_000_000;
+    $display("FAIL tb_capture: watchdog");
+    $finish;
+  end
+
   // ==========================================================================
   // Sequence
   // ==========================================================================

@@ -154,6 +154,13 @@ module tb_regbus;
     end
   endtask
 
+  // watchdog
+  initial begin
+    #2_000_000;
+    $display("FAIL tb_regbus: watchdog");
+    $finish;
+  end
+
   // ==========================================================================
   // Sequence
   // ==========================================================================

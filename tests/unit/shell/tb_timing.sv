@@ -94,6 +94,13 @@ module tb_timing;
     if (trigger_out[2] || trigger_out[3]) fail("disabled trigger output high");
   end
 
+  // watchdog
+  initial begin
+    #1_000_000;
+    $display("FAIL tb_timing: watchdog");
+    $finish;
+  end
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
