@@ -250,6 +250,7 @@ Addr   Name               Access Reset        Contents
 0x028  SERIES_IP          RW     0xC0A80101   time-series destination, 192.168.1.1
 0x02C  SERIES_PORT        RW     21077
 0x040  HOST_COUNTS        R      0            15:0 requests executed, 31:16 replays answered
+0x044  HOST_MALFORMED     R      0            15:0 requests dropped as malformed
 0x100  RECEIVE_COUNTS     R      0            eth_rx_clk: 15:0 frames accepted, 31:16 frames dropped
 ====== ================== ====== ============ ===========================================================
 

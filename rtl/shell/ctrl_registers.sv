@@ -87,7 +87,8 @@ module ctrl_registers #(
   output logic [47:0]  series_mac,
   output logic [31:0]  series_ip,
   output logic [15:0]  series_port,
-  input  logic [31:0]  host_counts
+  input  logic [31:0]  host_counts,
+  input  logic [15:0]  host_malformed
 );
 
   localparam logic [31:0] RECONFIGURE_KEY = 32'h5250_524f;
@@ -177,7 +178,8 @@ module ctrl_registers #(
         12'h024:       read_value = {16'd0, series_mac[47:32]};
         12'h028:       read_value = series_ip;
         12'h02c:       read_value = {16'd0, series_port};
-        12'h040: begin read_value = host_counts; writable = 1'b0; end
+        12'h040: begin read_value = host_counts;              writable = 1'b0; end
+        12'h044: begin read_value = {16'd0, host_malformed};  writable = 1'b0; end
         default: begin hit = 1'b0; writable = 1'b0; end
       endcase
     end

@@ -702,6 +702,7 @@ module rsp_shell
   logic [15:0] series_dropped;
   logic [15:0] host_requests;
   logic [15:0] host_replays;
+  logic [15:0] host_malformed;
 
 `ifdef RSP_MISSING_ETH_PORT
   // Missing unit: no host port, so no register access and no packets.
@@ -720,6 +721,7 @@ module rsp_shell
   assign series_dropped = '0;
   assign host_requests  = '0;
   assign host_replays   = '0;
+  assign host_malformed = '0;
 
   logic unused_port_inputs;
   assign unused_port_inputs = ^{eth_tx_clk90, rgmii_rx_ctl, rgmii_rxd, pr_valid, pr_trip, pr_gate,
@@ -792,7 +794,8 @@ module rsp_shell
     .status_rx_errors     (rx_errors),
     .status_ts_dropped    (series_dropped),
     .status_host_requests (host_requests),
-    .status_host_replays  (host_replays)
+    .status_host_replays  (host_replays),
+    .status_host_malformed (host_malformed)
   );
 `endif
 
@@ -916,7 +919,8 @@ module rsp_shell
     .series_mac            (series_mac),
     .series_ip             (series_ip),
     .series_port           (series_port),
-    .host_counts           ({host_replays, host_requests})
+    .host_counts           ({host_replays, host_requests}),
+    .host_malformed        (host_malformed)
   );
 
   // --------------------------------------------------------------------------
