@@ -9,9 +9,9 @@ set shell   $::env(SHELL_NETLIST)
 set output  $::env(IMAGE_NETLIST)
 
 # Core and top
-# Device primitives as blackboxes for the SystemVerilog frontend
-read_verilog -lib -specify +/ecp5/cells_bb.v
-read_slang -D SYNTHESIS --top $top --blackboxed-module rsp_shell {*}$sources
+# Device primitives, empty modules that the frontend keeps as blackboxes
+set primitives [file join [file dirname [exec which yosys]] .. share yosys ecp5 cells_bb.v]
+read_slang -D SYNTHESIS --empty-blackboxes -v $primitives --top $top --blackboxed-module rsp_shell {*}$sources
 hierarchy -top $top
 synth_ecp5 -top $top -nowidelut
 delete rsp_shell
