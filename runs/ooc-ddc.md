@@ -10,8 +10,8 @@ report: at least 133 MHz, at most 24 MULT18X18D and 6 EBR.
 
 ## Result
 
-The run on the RTL of commit 907facf passed at 154.6 MHz. The resources and
-clock of the three recorded states are listed below.
+The last run, on the RTL of commit f26c319, passed at 156.6 MHz. The
+resources and clock of the recorded states are listed below.
 
 | State (commit)                         | LUT4 | CCU2C | DPR16X4 | FF   | EBR | MULT18X18D | Fmax (MHz) |
 |----------------------------------------|------|-------|---------|------|-----|------------|------------|
@@ -19,10 +19,15 @@ clock of the three recorded states are listed below.
 | history in EBR, taps in FF (no commit) | 2402 | 984   | 0       | 7347 | 6   | 24         | not placed |
 | taps in distributed RAM (23dfcf4)      | 1556 | 987   | 40      | 6227 | 6   | 24         | 144.2      |
 | write bank from the front end (907facf)| 1557 | 987   | 40      | 6228 | 6   | 24         | 154.6      |
+| second product register (5f159e0)      | 1554 | 986   | 40      | 7074 | 6   | 24         | 151.2      |
+| operand per multiplier (f26c319)       | 1555 | 986   | 40      | 7394 | 6   | 24         | 156.6      |
 
-Placed utilisation of the last run was 4,137 TRELLIS_COMB, 6,228
-TRELLIS_FF, 40 TRELLIS_RAMW, 6 DP16KD and 24 MULT18X18D. A few lines from
-the nextpnr log follow.
+Placed utilisation of the last run was 4,133 TRELLIS_COMB, 7,394
+TRELLIS_FF, 40 TRELLIS_RAMW, 6 DP16KD and 24 MULT18X18D. The two later
+states carry the fixes of the whole front end (see its run record), and the
+flip-flops they add are a second register after every product and one
+operand register per multiplier. Lines from the nextpnr log of the run on
+907facf follow.
 
 ```
 Info: Critical path report for clock 'clk' (posedge -> posedge):
@@ -33,10 +38,11 @@ Info:    routing  1.07  6.47 Net mixer.nsin_r_MULT18X18D_A9_P9[28] (91,58) -> (9
 Info: Max frequency for clock 'clk': 154.58 MHz (PASS at 133.00 MHz)
 ```
 
-The critical path is a multiplier used without its internal registers
-(3.07 ns through the MULT18X18D) between fabric registers, which is how
-yosys maps `*` of registered operands. Routing to a DSP row 22 tiles away
-still leaves 1.0 ns of slack at 133 MHz.
+That path is a multiplier used without its internal registers (3.07 ns
+through the MULT18X18D) between fabric registers, which is how yosys maps
+`*` of registered operands. On f26c319 the critical path is the carry
+chain of the sine generator's final sum, and no multiplier path is within
+1.0 ns of it.
 
 ## Failures and fixes
 
