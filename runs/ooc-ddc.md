@@ -40,9 +40,8 @@ Info: Max frequency for clock 'clk': 154.58 MHz (PASS at 133.00 MHz)
 
 That path is a multiplier used without its internal registers (3.07 ns
 through the MULT18X18D) between fabric registers, which is how yosys maps
-`*` of registered operands. On f26c319 the critical path is the carry
-chain of the sine generator's final sum, and no multiplier path is within
-1.0 ns of it.
+`*` of registered operands. On f26c319 the reported critical path is the
+carry chain of the sine generator's final sum.
 
 ## Failures and fixes
 
