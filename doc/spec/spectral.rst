@@ -230,7 +230,11 @@ spectral arithmetic specification.
    band    = bins not in the notch with (o*256 - centre)**2 <= half2
 
 No band is formed when ``sum E <= 0``. The provisional band of step 4 uses
-the same rule on ``Z_A`` and only serves step 5.
+the same rule on ``Z_A`` and only serves step 5. When trip A is notched,
+the provisional band is formed only on the coherence test, at level
+``early_coherence``, because peaks of trip B's white residue in a clutter
+trip would otherwise cut a hole into trip B's echo before trip B is
+decided.
 
 5. Cross-trip separation
 ------------------------
@@ -370,7 +374,7 @@ and moments add one slot. The block buffers (about ten blocks of 64 x 2 x
 The unit reads ``backend_settings_t``, whose fields are listed in the table
 below. They live in the raw back-end register file of 32 words of 32 bits
 at register addresses 0x2000 to 0x207C (word ``i`` at 0x2000 + 4i) and are
-applied at a dwell boundary. Unused bits and words 10 to 31 read as zero
+applied at a dwell boundary. Unused bits and words 11 to 31 read as zero
 and are reserved. Q4 means 4 fraction bits.
 
 ==================== ===== ====== ===== ======= ======================================================
@@ -405,6 +409,7 @@ Field                Word  Bits   Width Default Meaning
 ``overlay_threshold`` 8    31:16  16    5120    other trip stronger by more marks overlaid, 1/256 dB
 ``band_coherence``   9     15:0   16    2048    band also formed at lag-one coherence above 2**-(v/2048)
 ``clutter_centre``   9     31:16  16    512     band centre within this of zero velocity is clutter, bins Q8
+``early_coherence``  10    15:0   16    2048    coherence level of a provisional band beside a notch, Q11
 ==================== ===== ====== ===== ======= ======================================================
 
 ``clutter_sigma`` is the clutter width in bins of ``2 Va / 64``: 0.25 m/s

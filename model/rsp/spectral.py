@@ -53,6 +53,7 @@ class BackendSettings:
     band_floor: int = 64             # Q4
     band_coherence: int = 2048       # -log2 of the lag-one coherence for a band, Q11
     clutter_centre: int = 512        # band centre taken for clutter, bins Q8
+    early_coherence: int = 2048      # as band_coherence, for a provisional band beside a notch
     band_k: int = 64                 # Q4
     band_extend: int = 4
     band_min: int = 3
@@ -122,6 +123,7 @@ REGISTER_FIELDS = {
     "band_extend":       (3, 24, 3, False),
     "band_coherence":    (9, 0, 16, False),
     "clutter_centre":    (9, 16, 16, False),
+    "early_coherence":   (10, 0, 16, False),
     "band_min":          (4, 0, 5, False),
     "band_max":          (4, 8, 5, False),
     "cg_iterations":     (4, 16, 3, False),
@@ -338,7 +340,7 @@ def notch_mask(half):
     return np.abs(SIGNED_BIN) <= half
 
 
-def band_decide(total, notch, settings):
+def band_decide(total, notch, settings, early=False):
     """Weather band of one trip around its strongest smoothed bin, outside the notch."""
     clean = np.where(notch, 0, total)
     smooth = clean + np.roll(clean, 1) + np.roll(clean, -1) + np.roll(clean, 2) + np.roll(clean, -2)
@@ -352,9 +354,10 @@ def band_decide(total, notch, settings):
     # which the white residue of the other trip lacks.
     lag_re, lag_im = lag_one(clean)
     lag_log2 = magnitude_log2(lag_re, lag_im)
-    coherent = lag_log2 is not None and lag_log2 + settings.band_coherence >= log2_big(int(clean.sum())) + (16 << 11)
+    threshold = settings.early_coherence if early else settings.band_coherence
+    coherent = lag_log2 is not None and lag_log2 + threshold >= log2_big(int(clean.sum())) + (16 << 11)
     peaked = int(smooth[peak]) * 16 >= settings.band_detect * 5 * floor and smooth[peak] > 0
-    if not (peaked or coherent):
+    if not (coherent if early else (peaked or coherent)):
         return np.zeros(POINTS, bool), info
 
     # walk out from the peak
@@ -722,10 +725,13 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     if force:
         notch[trip_a] = force["notch"][trip_a]
 
-    # A provisional band of trip A, from its own spectrum, only serves the
-    # first cleaning of trip B. Its final band is decided once trip B's
-    # region has been taken out of it.
-    early_band, _ = band_decide(total_a, notch[trip_a], settings)
+    # The first cleaning of trip B removes trip A's notch and a provisional
+    # band of trip A from its own spectrum. Trip A's final band is decided
+    # once trip B's region has been taken out of it. Next to a notch the
+    # provisional band needs lag-one coherence, because peaks of trip B's
+    # white residue in a clutter trip would otherwise cut a hole into trip
+    # B's echo.
+    early_band, _ = band_decide(total_a, notch[trip_a], settings, early=notch[trip_a].any())
     early_a = notch[trip_a] | early_band
 
     # trip B seen through the removal of trip A's notched component or band
