@@ -73,12 +73,46 @@ def unit_benches(root):
     return benches
 
 
-def pick_check(root, relative, benches):
+def possible_checks(root, relative, benches, used):
+    """Checks that compile the file and use one of the names in used from
+    another of their files: the file's modules, or for a line of a package
+    the item that the line belongs to. A testbench that compiles a file by
+    a wildcard without instantiating it cannot catch its faults."""
     if relative.startswith("constraints/") and relative.endswith(".lpf"):
-        return "pins"
+        return ["pins"]
+    pattern = re.compile(r"\b(?:" + "|".join(re.escape(u) for u in used) + r")\b") if used else None
+    checks = []
     for name, files in benches:
-        if relative in files:
-            return f"unit:{name}"
+        if relative not in files or pattern is None:
+            continue
+        if any(pattern.search((root / f).read_text()) for f in files if f != relative):
+            checks.append(f"unit:{name}")
+    return checks
+
+
+def pick_check(root, relative, benches, passing, used=()):
+    """First check of the line that passes on the clean tree, or None."""
+    for name in possible_checks(root, relative, benches, list(used)):
+        if passing(name):
+            return name
+    return None
+
+
+def module_names(text):
+    return re.findall(r"^\s*module\s+(\w+)", text, flags=re.M)
+
+
+def package_item(lines, index):
+    """Name of the parameter or function that a package line belongs to."""
+    declared = re.search(r"\b(?:localparam|parameter)\b[^=;]*?\b(\w+)\s*=", lines[index])
+    if declared:
+        return declared.group(1)
+    for i in range(index, -1, -1):
+        if re.search(r"\bend(function|task)\b", lines[i]) and i != index:
+            return None
+        opened = re.search(r"\b(?:function|task)\b[^(;]*?\b(\w+)\s*[(;]", lines[i])
+        if opened:
+            return opened.group(1)
     return None
 
 
@@ -412,21 +446,42 @@ def draw(root, table_path, patterns, count, seed, note, snapshot):
     root = snapshot
     benches = unit_benches(root)
 
+    # A file is drawn from only when one of its checks passes on the clean
+    # tree, because a fault cannot be judged by a check that already fails.
+    results = {}
+
+    def passing(name):
+        if name not in results:
+            outcome, seconds = run_check(name, root, snapshot.parent / f"draw_{safe(name)}.log",
+                                         CHECK_LIMIT)
+            results[name] = outcome == "pass"
+            print(f"clean {name:28s} {outcome:9s} {seconds:7.1f} s")
+        return results[name]
+
     pool = []
     for relative in candidate_files(files, patterns):
-        check = pick_check(root, relative, benches)
-        if check is None:
-            continue
         suffix = Path(relative).suffix
-        lines = (root / relative).read_text().splitlines()
-        for index, text in enumerate(lines):
-            stripped = text.strip()
+        package = relative.endswith("_pkg.sv")
+        text = (root / relative).read_text()
+        modules = module_names(text) if suffix == ".sv" else ["lpf"]
+        if not package and pick_check(root, relative, benches, passing, modules) is None:
+            continue
+        lines = text.splitlines()
+        for index, line in enumerate(lines):
+            stripped = line.strip()
             if not stripped or (relative, stripped) in taken:
                 continue
-            if sum(1 for i, t in enumerate(lines) if t.strip() == stripped) > 1:
+            if sum(1 for t in lines if t.strip() == stripped) > 1:
                 continue
             applicable = [op for op in OPERATORS[suffix] if operator_sites(suffix, op, stripped)]
-            if applicable:
+            if not applicable:
+                continue
+            if package:
+                item = package_item(lines, index)
+                check = item and pick_check(root, relative, benches, passing, [item])
+            else:
+                check = pick_check(root, relative, benches, passing, modules)
+            if check:
                 pool.append((relative, index, applicable, check))
     if len(pool) < count:
         raise FaultError(f"only {len(pool)} lines can take a fault, {count} asked")
@@ -450,6 +505,9 @@ def draw(root, table_path, patterns, count, seed, note, snapshot):
                           after=after, operator=operator, target=target,
                           replacement=replacement, occurrence=str(occurrence), check=check,
                           status="active", note=f"draw seed {seed}" + (f", {note}" if note else "")))
+    failing = sorted(name for name, ok in results.items() if not ok)
+    if failing:
+        print("not drawn from, check fails on the clean tree: " + ", ".join(failing))
     write_table(table_path, rows + added)
     return added
 

@@ -179,7 +179,7 @@ def test_table_rejects_a_removed_row_without_reason(tmp_path):
 def test_draw_only_adds_rows(tmp_path, monkeypatch):
     tree = make_tree(tmp_path)
     monkeypatch.setattr(faults, "pick_check",
-                        lambda root, rel, benches: "pins" if rel.endswith(".lpf") else "unit:counter")
+                        lambda root, rel, benches, passing, used=(): "pins" if rel.endswith(".lpf") else "unit:counter")
     table = tree / "tests" / "faults" / "table.csv"
     first = faults.draw(tree, table, ["rtl/**/*.sv"], 2, 7, "", tree / "snap")
     again = faults.draw(tree, table, ["constraints/*.lpf"], 1, 7, "", tree / "snap")
