@@ -1,10 +1,10 @@
 // ============================================================================
-// rsp_s_atan2.sv : vectoring CORDIC, 16-bit phase in 42 cycles
+// rsp_s_atan2.sv : vectoring CORDIC, 16-bit phase in 60 cycles
 // ============================================================================
 
-// Same arithmetic as the front end's CORDIC in two cycles per iteration,
-// because the refit needs the phase within 50 cycles. A new argument may
-// follow every 42 cycles.
+// Same arithmetic as the front end's CORDIC in three cycles per iteration
+// (round, shift, update), because the refit needs the phase within 70
+// cycles. A new argument may follow every 60 cycles.
 module rsp_s_atan2 #(
   parameter ATAN_FILE = "rtl/tables/fe_cordic_atan.hex"
 ) (
@@ -18,7 +18,7 @@ module rsp_s_atan2 #(
 );
 
   localparam int ITERATIONS = 18;
-  localparam int LATENCY    = 2 * ITERATIONS + 6;
+  localparam int LATENCY    = 3 * ITERATIONS + 6;
 
   (* rom_style = "logic" *) logic [23:0] atan_table [ITERATIONS];
 
@@ -86,19 +86,11 @@ module rsp_s_atan2 #(
   logic               iterating;
   logic signed [25:0] x_shift, y_shift;
 
-  // (v + 2**(i-1)) >> i, and v itself for i = 0, registered before the update
-  logic signed [25:0] x_shift_next, y_shift_next;
-  logic               half;
-
-  always_comb begin
-    if (step == 0) begin
-      x_shift_next = x;
-      y_shift_next = y;
-    end else begin
-      x_shift_next = 26'((27'(x) + (27'sd1 <<< (step - 5'd1))) >>> step);
-      y_shift_next = 26'((27'(y) + (27'sd1 <<< (step - 5'd1))) >>> step);
-    end
-  end
+  // (v + 2**(i-1)) >> i, and v itself for i = 0: the rounding bit is a
+  // one-hot register that moves up with the step
+  logic [26:0]        half;
+  logic signed [26:0] x_rounded, y_rounded;
+  logic [1:0]         phase;
 
   logic valid_4;
 
@@ -110,35 +102,46 @@ module rsp_s_atan2 #(
       valid_4 <= valid_pipe[2];
       if (valid_4) begin
         iterating <= 1'b1;
-      end else if (iterating && half && step == 5'(ITERATIONS - 1)) begin
+      end else if (iterating && phase == 2'd2 && step == 5'(ITERATIONS - 1)) begin
         iterating <= 1'b0;
       end
     end
 
     if (valid_4) begin
-      x    <= x_4[25] ? -x_4 : x_4;
-      y    <= x_4[25] ? -y_4 : y_4;
-      z    <= x_4[25] ? 24'h800000 : 24'h000000;
-      zero <= zero_4;
-      step <= '0;
-      half <= 1'b0;
+      x     <= x_4[25] ? -x_4 : x_4;
+      y     <= x_4[25] ? -y_4 : y_4;
+      z     <= x_4[25] ? 24'h800000 : 24'h000000;
+      zero  <= zero_4;
+      step  <= '0;
+      phase <= '0;
+      half  <= '0;
     end else if (iterating) begin
-      half <= !half;
-      if (!half) begin
-        x_shift <= x_shift_next;
-        y_shift <= y_shift_next;
-      end else begin
-        if (!y[25]) begin
-          x <= x + y_shift;
-          y <= y - x_shift;
-          z <= z + atan_table[step];
-        end else begin
-          x <= x - y_shift;
-          y <= y + x_shift;
-          z <= z - atan_table[step];
+      case (phase)
+        2'd0: begin
+          x_rounded <= 27'(x) + signed'(half);
+          y_rounded <= 27'(y) + signed'(half);
+          phase     <= 2'd1;
         end
-        step <= step + 5'd1;
-      end
+        2'd1: begin
+          x_shift <= 26'(x_rounded >>> step);
+          y_shift <= 26'(y_rounded >>> step);
+          phase   <= 2'd2;
+        end
+        default: begin
+          if (!y[25]) begin
+            x <= x + y_shift;
+            y <= y - x_shift;
+            z <= z + atan_table[step];
+          end else begin
+            x <= x - y_shift;
+            y <= y + x_shift;
+            z <= z - atan_table[step];
+          end
+          step  <= step + 5'd1;
+          half  <= step == 5'd0 ? 27'd1 : half << 1;
+          phase <= 2'd0;
+        end
+      endcase
     end
   end
 
@@ -153,7 +156,7 @@ module rsp_s_atan2 #(
   logic finishing;
 
   always_ff @(posedge clk) begin
-    finishing <= iterating && half && step == 5'(ITERATIONS - 1);
+    finishing <= iterating && phase == 2'd2 && step == 5'(ITERATIONS - 1);
     if (finishing) out_phase <= zero ? 16'd0 : z_round;
   end
 

@@ -373,7 +373,7 @@ module rsp_s_refit #(
   // ==========================================================================
 
   // step n of the chain is the cycle in which chain_valid[n] is high
-  localparam int CHAIN = 58;
+  localparam int CHAIN = 67;
 
   logic [CHAIN:0]     chain_valid;
   logic               chain_spectrum;
@@ -476,7 +476,7 @@ module rsp_s_refit #(
     if (chain_valid[5]) total_reduced <= 48'(total_5 >> total_shift);
   end
 
-  // centre by the arctangent, steps 5 to 47
+  // centre by the arctangent, steps 5 to 65
   logic        centre_valid;
   logic [15:0] centre;
 
@@ -549,7 +549,7 @@ module rsp_s_refit #(
     end
   end
 
-  // settle test, steps 47 and 48
+  // settle test, steps 65 and 66
   logic signed [15:0] centre_step;
   logic [15:0]        moved;
   logic [48:0]        change;
@@ -565,7 +565,7 @@ module rsp_s_refit #(
                                                      : previous_total[chain_spectrum] - total;
   end
 
-  always_ff @(posedge clk) if (chain_valid[47]) begin
+  always_ff @(posedge clk) if (chain_valid[65]) begin
     change_shifted <= 72'(change) << shift_limit;
     moved_small    <= moved <= velocity_limit;
   end
@@ -798,7 +798,7 @@ module rsp_s_refit #(
       if (sums_ready) sums_clear[sums_spectrum] <= 1'b1;
 
       // settle decision
-      if (chain_valid[48]) begin
+      if (chain_valid[66]) begin
         if (settle_now) begin
           active[chain_spectrum] <= 1'b0;
         end else begin

@@ -284,10 +284,10 @@ module tb_s_primitives;
       atan_y     <= y[47:0];
       atan_sent++;
       @(posedge clk) atan_valid <= 1'b0;
-      repeat (40) @(posedge clk);
+      repeat (58) @(posedge clk);
     end
     @(posedge clk) atan_valid <= 1'b0;
-    repeat (60) @(posedge clk);
+    repeat (80) @(posedge clk);
     if (atan_checked != atan_sent) begin
       errors++;
       $display("atan2: %0d outputs for %0d inputs", atan_checked, atan_sent);
