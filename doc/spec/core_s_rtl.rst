@@ -105,7 +105,7 @@ Stage                     Cycles      Work in the slot of gate g
 Intake                    2,304 max   samples of gate g+1 arrive
 Spectral units            2,132 max   transforms and decisions of gate g
 Refit engine              2,050       both trips of gate g-1, 12 turns each
-Moments units             1,395       records of gate g-2, both trips
+Moments units             1,431       records of gate g-2, both trips
 ========================= =========== ========================================
 
 The spectral figure is the limit of 13 dependent transforms of the spectral
@@ -168,20 +168,20 @@ Step   Result
 27     variance
 28     logarithm of the variance requested
 46     inverse variance for the fill path
-47     centre from the arctangent (started at step 5)
-48     settle test, passes, centre and variance of the spectrum
 57     amplitudes for the fill path
+65     centre from the arctangent (started at step 5)
+66     settle test, passes, centre and variance of the spectrum
 ====== ==================================================================
 
 The next turn of the same spectrum issues its first bin at T + 97, so the
-settle test (T + 73) decides whether it runs, and its first notched bin,
+settle test (T + 91) decides whether it runs, and its first notched bin,
 issued at T + 114 or later, finds the inverse variance and the amplitudes
 in place (T + 71 and T + 82).
 
 6. Moments unit
 ---------------
 
-A moments unit forms the record of one trip in a fixed program of 1,395
+A moments unit forms the record of one trip in a fixed program of 1,431
 cycles. The sum pass reads each bin's refitted H and V power and final H
 and V spectrum in 14 cycles and puts six products through one 49 x 24-bit
 multiplier (six MULT18X18D). The program then forms the signals, the

@@ -247,9 +247,9 @@ the front-end arithmetic specification, ``cordic.atan2`` in the model,
 unchanged. The spectral core has its own implementation of it because it
 needs the phase sooner than the front end's three cycles per iteration
 allow. It normalizes the operands in four pipelined steps and then spends
-two cycles per iteration, one for the rounded shift and one for the update,
-so a phase is ready 42 cycles after its operands and a new pair can follow
-every 42 cycles.
+three cycles per iteration (rounding, shift and update), so a phase is
+ready 60 cycles after its operands and a new pair can follow every 60
+cycles.
 
 8. Summary
 ----------
@@ -267,7 +267,7 @@ Divider         N, D, QW       1 per cycle   QW + 3      0      0
 Exponent        20 bits        1 per cycle   6           1      0
 Logarithm, dB   48 bits        1 per cycle   10          1      1
 Square root     48 bits        1 per 28      28          0      0
-Arctangent      48-bit pair    1 per 42      42          0      0
+Arctangent      48-bit pair    1 per 60      60          0      0
 =============== ============== ============= =========== ====== ==========
 
 The refit of the spectral specification needs no divider. Its per-pass
