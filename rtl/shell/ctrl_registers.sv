@@ -2,9 +2,8 @@
 // ctrl_registers.sv : ctrl_clk register file, domains 0 and 3
 // ============================================================================
 
-module ctrl_registers #(
-  parameter logic [7:0] IMAGE = 8'h53
-) (
+module ctrl_registers (
+  input  logic [7:0]   image_id,
   input  logic         clk,
   input  logic         rst,
 
@@ -123,7 +122,7 @@ module ctrl_registers #(
     read_value = '0;
     if (!access_network) begin
       case (access_address)
-        12'h000: begin read_value = {24'h525350, IMAGE};                          writable = 1'b0; end
+        12'h000: begin read_value = {24'h525350, image_id};                          writable = 1'b0; end
         12'h004: begin read_value = sequence_status;                              writable = 1'b0; end
         12'h008:       read_value = {23'd0, skip_pattern, 8'd0};
         12'h00c:       read_value = pattern_on_frame;

@@ -4,9 +4,10 @@
 
 module rsp_shell
   import rsp_pkg::*;
-#(
-  parameter logic [7:0] IMAGE = 8'h53
-) (
+(
+  // image identity, a port so that one shell netlist serves every image
+  input  logic [7:0]       image_id,
+
   // clocks and PLL locks
   input  logic             ctrl_clk,
   input  logic             ctrl_locked,
@@ -852,7 +853,8 @@ module rsp_shell
   assign sequence_status = {8'd0, recovery_count, 1'b0, hold_eth_rx, hold_eth, hold_backend,
                             hold_sample, channel_fault, clock_fault, pattern_failed, sequence_state};
 
-  ctrl_registers #(.IMAGE(IMAGE)) u_ctrl_registers (
+  ctrl_registers u_ctrl_registers (
+    .image_id              (image_id),
     .clk                   (ctrl_clk),
     .rst                   (rst_ctrl),
     .access_valid          (local_valid),

@@ -345,7 +345,8 @@ module shell_io
   // Shell
   // ==========================================================================
 
-  rsp_shell #(.IMAGE(IMAGE)) u_shell (
+  rsp_shell u_shell (
+    .image_id           (IMAGE),
     .ctrl_clk           (ctrl_clk),
     .ctrl_locked        (ctrl_locked),
     .sample_clk         (sample_clk),
