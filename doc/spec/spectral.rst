@@ -409,7 +409,7 @@ Field                Word  Bits   Width Default Meaning
 ``overlay_threshold`` 8    31:16  16    5120    other trip stronger by more marks overlaid, 1/256 dB
 ``band_coherence``   9     15:0   16    2048    band also formed at lag-one coherence above 2**-(v/2048)
 ``clutter_centre``   9     31:16  16    512     band centre within this of zero velocity is clutter, bins Q8
-``early_coherence``  10    15:0   16    2048    coherence level of a provisional band beside a notch, Q11
+``early_coherence``  10    15:0   16    1661    coherence level of a provisional band beside a notch, Q11
 ==================== ===== ====== ===== ======= ======================================================
 
 ``clutter_sigma`` is the clutter width in bins of ``2 Va / 64``: 0.25 m/s

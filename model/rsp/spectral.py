@@ -53,7 +53,7 @@ class BackendSettings:
     band_floor: int = 64             # Q4
     band_coherence: int = 2048       # -log2 of the lag-one coherence for a band, Q11
     clutter_centre: int = 512        # band centre taken for clutter, bins Q8
-    early_coherence: int = 2048      # as band_coherence, for a provisional band beside a notch
+    early_coherence: int = 1661      # as band_coherence, for a provisional band beside a notch
     band_k: int = 64                 # Q4
     band_extend: int = 4
     band_min: int = 3
