@@ -13,6 +13,18 @@ set output  $::env(IMAGE_NETLIST)
 set primitives [file join [file dirname [exec which yosys]] .. share yosys ecp5 cells_bb.v]
 read_slang -D SYNTHESIS --empty-blackboxes -v $primitives --top $top --blackboxed-module rsp_shell {*}$sources
 hierarchy -top $top
+
+# The frontend copies the shell's local parameters onto the blackbox
+# instance. They are cleared so the instance matches the shared netlist.
+set dump [file rootname $output].shell_cell.il
+tee -q -o $dump dump */t:rsp_shell
+set handle [open $dump]
+set cell_text [read $handle]
+close $handle
+foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cell_text] {
+  setparam -unset $name */t:rsp_shell
+}
+
 synth_ecp5 -top $top -nowidelut
 delete rsp_shell
 delete =A:blackbox
