@@ -251,7 +251,7 @@ class CornerTurn:
         settings = [self.header[header_address(half, 0, word)] for word in (0, 1, 3)]
         if UNKNOWN in settings:
             raise ValueError("pulse-0 header of the offered half was never written")
-        word0, word1, word3 = settings
+        word0, word1, word3 = (int(value) for value in settings)
         length_m1 = word0 >> 8 & 0x3F
         gates_m1 = word1 >> 25 & 0x7FF
         pulses = length_m1 + 1

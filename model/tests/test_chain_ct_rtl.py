@@ -99,7 +99,9 @@ module tb_ct_model;
     repeat (200) @(posedge sample_clk);
 
     for (int k = 0; k < count; k++) begin
+      // The words ahead of a reset must reach the writer before it
       if (words[k][39]) begin
+        repeat (300) @(posedge sample_clk);
         rst_sample <= 1'b1;
         repeat (20) @(posedge sample_clk);
         rst_sample <= 1'b0;
