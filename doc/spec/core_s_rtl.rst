@@ -105,7 +105,7 @@ Stage                     Cycles      Work in the slot of gate g
 Intake                    2,304 max   samples of gate g+1 arrive
 Spectral units            2,132 max   transforms and decisions of gate g
 Refit engine              2,050       both trips of gate g-1, 12 turns each
-Moments units             1,431       records of gate g-2, both trips
+Moments units             1,432       records of gate g-2, both trips
 ========================= =========== ========================================
 
 The spectral figure is the limit of 13 dependent transforms of the spectral
@@ -181,7 +181,7 @@ in place (T + 71 and T + 82).
 6. Moments unit
 ---------------
 
-A moments unit forms the record of one trip in a fixed program of 1,431
+A moments unit forms the record of one trip in a fixed program of 1,432
 cycles. The sum pass reads each bin's refitted H and V power and final H
 and V spectrum in 14 cycles and puts six products through one 49 x 24-bit
 multiplier (six MULT18X18D). The program then forms the signals, the

@@ -250,6 +250,9 @@ module rsp_s_moments #(
   logic signed [19:0] rho_level;
   logic signed [21:0] quality;
   logic signed [23:0] power_level;
+  logic signed [19:0] snr [2];
+  logic               power_ok, polar_ok, velocity_ok, stronger, overlaid;
+  logic               power_ok_next, polar_ok_next, velocity_ok_next, stronger_next, overlaid_next;
 
   // ==========================================================================
   // Program
@@ -265,7 +268,7 @@ module rsp_s_moments #(
     ANGLE_SHIFT, ANGLE_WAIT,
     WIDTH_ROOT, WIDTH_WAIT, WIDTH_SCALE,
     RHO_EXP, RHO_WAIT,
-    EXCHANGE, RECORD, FINISH
+    EXCHANGE, FLAGS, RECORD, FINISH
   } state_t;
 
   state_t     state;
@@ -718,10 +721,22 @@ module rsp_s_moments #(
           power_level     <= 24'(db_signal[0]) - 24'(DB_TEN_OCTAVES) + 24'(db_exponent) - 24'(db_energy)
                              + 24'(power_offset_r);
           quality         <= 22'(log_total_all) + 22'sd32768 - 22'(lag_log2);
+          snr[0]          <= db_signal[0] - db_noise[0];
+          snr[1]          <= db_signal[1] - db_noise[1];
           weather_valid   <= 1'b1;
           weather_present <= total != '0;
           weather_level   <= db_total + db_exponent;
-          state           <= RECORD;
+          state           <= FLAGS;
+        end
+
+        // the other unit's level is valid from here on
+        FLAGS: begin
+          power_ok    <= power_ok_next;
+          polar_ok    <= polar_ok_next;
+          velocity_ok <= velocity_ok_next;
+          stronger    <= stronger_next;
+          overlaid    <= overlaid_next;
+          state       <= RECORD;
         end
 
         RECORD: begin
@@ -742,8 +757,6 @@ module rsp_s_moments #(
   // Record fields
   // ==========================================================================
 
-  logic signed [19:0] snr [2];
-  logic               power_ok, polar_ok, velocity_ok, stronger, overlaid;
   logic [15:0]        field_power, field_velocity, field_width, field_zdr, field_rho, field_phidp;
   logic [15:0]        flags;
   logic [40:0]        width_scaled;
@@ -758,14 +771,15 @@ module rsp_s_moments #(
   end
 
   always_comb begin
-    for (int p = 0; p < 2; p++) snr[p] = db_signal[p] - db_noise[p];
-    power_ok = signal[0] != '0 && snr[0] >= 20'(snr_threshold_r);
-    polar_ok = power_ok && signal[1] != '0 && snr[1] >= 20'(snr_threshold_r);
-    velocity_ok = power_ok && lag_present && total_all != '0 && quality <= signed'({6'd0, sqi_threshold_r});
+    power_ok_next    = signal[0] != '0 && snr[0] >= 20'(snr_threshold_r);
+    polar_ok_next    = power_ok_next && signal[1] != '0 && snr[1] >= 20'(snr_threshold_r);
+    velocity_ok_next = power_ok_next && lag_present && total_all != '0 &&
+                       quality <= signed'({6'd0, sqi_threshold_r});
 
     level_difference = 21'(other_level) - 21'(weather_level);
-    stronger = weather_present && (!other_present || weather_level >= other_level);
-    overlaid = other_present && (!weather_present || level_difference > signed'({5'd0, overlay_threshold_r}));
+    stronger_next    = weather_present && (!other_present || weather_level >= other_level);
+    overlaid_next    = other_present &&
+                       (!weather_present || level_difference > signed'({5'd0, overlay_threshold_r}));
 
     field_power    = signal[0] != '0 ? saturate16(power_level) : -16'sd32767;
     field_velocity = signed_angle(velocity_phase);
