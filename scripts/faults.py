@@ -52,6 +52,10 @@ def check_command(name):
 PREFERRED_BENCHES = ["fe_arith", "regbus", "regbus_bus", "capture", "sram_ctrl", "refit",
                      "ct_memory", "front_end_d10_afc"]
 
+# The rate runs of the corner turn count overruns and do not compare data,
+# so they are never picked as the check of a fault.
+RATE_ONLY_BENCHES = {"ct_memory_rate_1000ppm", "ct_memory_rate_5pc"}
+
 
 def unit_benches(root):
     path = root / "tests" / "run_verif.py"
@@ -62,7 +66,7 @@ def unit_benches(root):
     spec.loader.exec_module(module)
     benches = []
     for bench in module.TESTBENCHES:
-        if bench.get("group") != "unit":
+        if bench.get("group") != "unit" or bench["name"] in RATE_ONLY_BENCHES:
             continue
         files = set()
         for pattern in bench["sources"]:
@@ -585,7 +589,9 @@ def run(root, table_path, work, only, jobs, limit, baseline):
         relative, number, old, new = placed[row["id"]]
         print(f"{row['id']} {relative}:{number} {row['operator']}\n     - {old}\n     + {new}")
 
-    failures = 0
+    # A check that fails on the clean tree cannot judge a fault, so its
+    # faults are not run and count as not caught.
+    clean_failed = set()
     if baseline:
         clean = work / "clean"
         copy_tree(root, clean)
@@ -593,16 +599,15 @@ def run(root, table_path, work, only, jobs, limit, baseline):
             outcome, seconds = run_check(name, clean, logs / f"clean_{safe(name)}.log", limit)
             print(f"clean {name:28s} {outcome:9s} {seconds:7.1f} s")
             if outcome != "pass":
-                failures += 1
-        if failures:
-            print(f"faults: {failures} checks fail on the clean tree, so no fault can be judged")
-            return 1
+                clean_failed.add(name)
+
+    judged = [row for row in active if row["check"] not in clean_failed]
 
     def judge(row):
         return row, run_check(row["check"], work / row["id"], logs / f"{row['id']}.log", limit)
 
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        results = list(pool.map(judge, active))
+        results = list(pool.map(judge, judged))
 
     caught = 0
     for row, (outcome, seconds) in results:
@@ -611,6 +616,9 @@ def run(root, table_path, work, only, jobs, limit, baseline):
         caught += verdict.startswith("caught")
         print(f"{row['id']} {row['check']:28s} {verdict:18s} {seconds:7.1f} s  {row['operator']} "
               f"in {placed[row['id']][0]}:{placed[row['id']][1]}")
+    for row in active:
+        if row["check"] in clean_failed:
+            print(f"{row['id']} {row['check']:28s} NOT JUDGED, the check fails on the clean tree")
     for row in rows:
         if row["status"] != "active":
             print(f"{row['id']} {row['status']:28s} not run: {row['note']}")
