@@ -32,6 +32,11 @@ lint-fe:
 # ----------------------------------------------------------------------------
 .PHONY: fe-selfcheck
 fe-selfcheck:
+	@mkdir -p $(RTL_FE)/saturate
+	verilator --binary -Wno-fatal --top-module tb_fe_saturate -Mdir $(RTL_FE)/saturate \
+	  rtl/front_end/rsp_fe_pkg.sv $(FE_CHECK)/tb_fe_saturate.sv > $(RTL_FE)/saturate/build.log
+	$(RTL_FE)/saturate/Vtb_fe_saturate | tee $(RTL_FE)/saturate/run.log
+	grep -q '^PASS saturate' $(RTL_FE)/saturate/run.log
 	$(PYTHON) $(FE_CHECK)/check_cordic.py
 	$(PYTHON) $(FE_CHECK)/check_ddc.py
 	$(PYTHON) $(FE_CHECK)/check_front_end.py d10_afc

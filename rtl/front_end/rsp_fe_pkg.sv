@@ -23,16 +23,24 @@ package rsp_fe_pkg;
   // Saturation to the symmetric range
   // ==========================================================================
 
+  // The limits are found from the bits above the result, so a sign-extended
+  // argument costs a few LUTs rather than a 48-bit comparison.
   function automatic logic signed [17:0] sat18(input logic signed [47:0] x);
-    if (x > 48'sd131071)       return 18'sd131071;
-    else if (x < -48'sd131071) return -18'sd131071;
-    else                       return x[17:0];
+    logic above, below;
+    above = !x[47] && (|x[46:17]);
+    below = x[47] && (!(&x[46:17]) || x[16:0] == '0);
+    if (above)      return 18'sd131071;
+    else if (below) return -18'sd131071;
+    else            return x[17:0];
   endfunction
 
   function automatic logic signed [16:0] sat17(input logic signed [47:0] x);
-    if (x > 48'sd65535)        return 17'sd65535;
-    else if (x < -48'sd65535)  return -17'sd65535;
-    else                       return x[16:0];
+    logic above, below;
+    above = !x[47] && (|x[46:16]);
+    below = x[47] && (!(&x[46:16]) || x[15:0] == '0);
+    if (above)      return 17'sd65535;
+    else if (below) return -17'sd65535;
+    else            return x[16:0];
   endfunction
 
 endpackage
