@@ -14,10 +14,9 @@ three down-converters (``rsp_ddc``, channels H, V and B), the burst
 analyzer with the AFC (``rsp_burst_analyzer``, ``rsp_afc``) and the
 recoherence unit (``rsp_recoherence``). The arithmetic of every unit is
 the one given in the sections "Down-converter arithmetic" and "Recoherence
-rotation" of *Word Formats and Arithmetic* and in the front-end arithmetic
-specification for the burst analyzer, CORDIC, AFC and recoherence. This
-document adds the ports, the cycle timing, the settings rules and the reset
-behaviour.
+rotation" of *Word Formats and Arithmetic* and in *Front-End Arithmetic*
+for the burst analyzer, CORDIC, AFC and recoherence. This document adds the
+ports, the cycle timing, the settings rules and the reset behaviour.
 
 Every input is registered on entry and every output leaves a register. The
 three oscillators are loaded with the same increment in the same cycle and
