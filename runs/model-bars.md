@@ -1,0 +1,146 @@
+# Model bars, variant S back end
+
+The customer's figures were measured on the bit-exact model of the spectral
+and moments units at commit d69953b (`git rev-parse --short HEAD` at
+measurement time), with
+
+    cd model && python3 -m rsp.bars --batches 12 --gates 32 --workers 10
+
+in 137 s. Each figure pools 12 batches of 32 dwells (384 dwells, one gate
+each). Suppressions pool the energy over all dwells of a figure, so one
+dwell that fails outright decides it. The spread is the standard deviation
+of the 12 batch figures (dB, or m/s and dB for biases), `nan` where one
+batch had no residue at all. Scenarios and their reasons are in the spectral
+unit specification, section 10. Weather is drawn at 3 m/s or more from zero
+velocity in every bar.
+
+Rows without a prefix come from the ideal front end of `model/rsp/weather.py`
+(echo amplitudes recohered with 16-bit burst phases and rounded to 18 bits).
+Rows marked `chain:` come from converter codes through the bit-exact front
+end (`model/rsp/frontend.py`, `converter.py`), 28 gates per dwell of which
+the 24 inner ones count, PRT 4,000 samples with the Doppler carried by the
+echo amplitudes, magnetron drift 20 to 22 kHz over the dwell, levels 6 dB
+lower for converter headroom and the noise setting at the measured 0.96
+LSB squared per pulse.
+
+```
+Figure                                                                             Value  Spread  Bar                Met  Dwells
+clutter 50 dB over weather, X band, trip 1                                        63.870   4.825  >= 40 dB           yes     384
+clutter 50 dB over weather, X band, trip 2                                        67.954   0.719  >= 40 dB           yes     384
+clutter 50 dB over weather, C band, trip 1                                        60.225   4.856  >= 40 dB           yes     384
+clutter 50 dB over weather, C band, trip 2                                        65.711   1.353  >= 40 dB           yes     384
+second trip 10 dB over first, X band, width 0.5 m/s                               30.972   2.513  >= 25 dB           yes     384
+case 3, second trip 3 dB under first, X band, width 0.5 m/s                       25.740   3.090  >= 25 dB           yes     384
+second trip 10 dB over first, X band, width 1.0 m/s                               22.476   1.042  >= 25 dB           NO      384
+case 3, second trip 3 dB under first, X band, width 1.0 m/s                       13.126   3.426  >= 25 dB           NO      384
+second trip 10 dB over first, C band, width 0.5 m/s                               34.500   1.913  >= 25 dB           yes     384
+case 3, second trip 3 dB under first, C band, width 0.5 m/s                       30.997   2.696  >= 25 dB           yes     384
+second trip 10 dB over first, C band, width 1.0 m/s                               30.981   1.940  >= 25 dB           yes     384
+case 3, second trip 3 dB under first, C band, width 1.0 m/s                       23.160   2.500  >= 25 dB           NO      384
+velocity bias, X band, width 1.0 m/s, 3.00 m/s                                     0.023   0.084  |bias| < 0.5 m/s   yes     384
+velocity bias, X band, width 1.0 m/s, 4.00 m/s                                    -0.040   0.049  |bias| < 0.5 m/s   yes     384
+velocity bias, X band, width 1.0 m/s, 5.00 m/s                                     0.001   0.037  |bias| < 0.5 m/s   yes     384
+velocity bias, X band, width 1.0 m/s, 6.00 m/s                                     0.029   0.057  |bias| < 0.5 m/s   yes     384
+velocity bias, X band, width 1.0 m/s, 7.00 m/s                                     0.016   0.041  |bias| < 0.5 m/s   yes     384
+velocity bias, X band, width 1.0 m/s, 8.00 m/s                                     0.006   0.025  |bias| < 0.5 m/s   yes     384
+velocity bias, X band, width 2.0 m/s, 3.00 m/s                                     0.250   0.123  |bias| < 0.5 m/s   yes     384
+velocity bias, X band, width 2.0 m/s, 4.00 m/s                                     0.063   0.094  |bias| < 0.5 m/s   yes     384
+velocity bias, X band, width 2.0 m/s, 5.00 m/s                                    -0.011   0.099  |bias| < 0.5 m/s   yes     384
+velocity bias, X band, width 2.0 m/s, 6.00 m/s                                     0.038   0.101  |bias| < 0.5 m/s   yes     384
+velocity bias, X band, width 2.0 m/s, 7.00 m/s                                     0.029   0.092  |bias| < 0.5 m/s   yes     384
+velocity bias, X band, width 2.0 m/s, 8.00 m/s                                     0.001   0.113  |bias| < 0.5 m/s   yes     384
+velocity bias, C band, width 1.0 m/s, 3.00 m/s                                     0.130   0.088  |bias| < 0.5 m/s   yes     384
+velocity bias, C band, width 1.0 m/s, 5.05 m/s                                    -0.020   0.071  |bias| < 0.5 m/s   yes     384
+velocity bias, C band, width 1.0 m/s, 7.10 m/s                                    -0.001   0.042  |bias| < 0.5 m/s   yes     384
+velocity bias, C band, width 1.0 m/s, 9.15 m/s                                     0.015   0.054  |bias| < 0.5 m/s   yes     384
+velocity bias, C band, width 1.0 m/s, 11.20 m/s                                    0.018   0.047  |bias| < 0.5 m/s   yes     384
+velocity bias, C band, width 1.0 m/s, 13.25 m/s                                    0.001   0.044  |bias| < 0.5 m/s   yes     384
+velocity bias, C band, width 2.0 m/s, 3.00 m/s                                     0.420   0.130  |bias| < 0.5 m/s   yes     384
+velocity bias, C band, width 2.0 m/s, 5.05 m/s                                    -0.011   0.147  |bias| < 0.5 m/s   yes     384
+velocity bias, C band, width 2.0 m/s, 7.10 m/s                                    -0.038   0.082  |bias| < 0.5 m/s   yes     384
+velocity bias, C band, width 2.0 m/s, 9.15 m/s                                     0.042   0.087  |bias| < 0.5 m/s   yes     384
+velocity bias, C band, width 2.0 m/s, 11.20 m/s                                    0.047   0.096  |bias| < 0.5 m/s   yes     384
+velocity bias, C band, width 2.0 m/s, 13.25 m/s                                    0.016   0.054  |bias| < 0.5 m/s   yes     384
+DR-5 clutter suppression, width 0.5 m/s, trip 1                                   60.497  17.834  >= 40 dB           yes     384
+DR-5 clutter suppression, width 0.5 m/s, trip 2                                   50.389   4.899  >= 40 dB           yes     384
+DR-5 second trip in trip 1, width 0.5 m/s                                         23.356     nan  >= 25 dB           NO      384
+DR-5 clutter suppression, width 1.0 m/s, trip 1                                   53.291  14.118  >= 40 dB           yes     384
+DR-5 clutter suppression, width 1.0 m/s, trip 2                                   47.573   5.170  >= 40 dB           yes     384
+DR-5 second trip in trip 1, width 1.0 m/s                                         22.553  24.936  >= 25 dB           NO      384
+DR-10 ZDR bias, X band, width 0.5 m/s, trip 1                                     -0.047   0.096  |bias| <= 0.2 dB   yes     384
+DR-10 rhohv bias, X band, width 0.5 m/s, trip 1 (trip 1 alone +0.0016)            -0.000   0.002  |bias| <= 0.01     yes     384
+DR-10 ZDR bias, X band, width 0.5 m/s, trip 2                                     -0.016   0.094  |bias| <= 0.2 dB   yes     384
+DR-10 rhohv bias, X band, width 0.5 m/s, trip 2 (trip 1 alone +0.0016)            -0.002   0.003  |bias| <= 0.01     yes     384
+DR-10 ZDR bias, X band, width 1.0 m/s, trip 1                                     -0.064   0.099  |bias| <= 0.2 dB   yes     384
+DR-10 rhohv bias, X band, width 1.0 m/s, trip 1 (trip 1 alone +0.0007)            -0.010   0.005  |bias| <= 0.01     NO      384
+DR-10 ZDR bias, X band, width 1.0 m/s, trip 2                                      0.042   0.074  |bias| <= 0.2 dB   yes     384
+DR-10 rhohv bias, X band, width 1.0 m/s, trip 2 (trip 1 alone +0.0007)            -0.008   0.005  |bias| <= 0.01     yes     384
+DR-10 ZDR bias, C band, width 0.5 m/s, trip 1                                     -0.014   0.055  |bias| <= 0.2 dB   yes     384
+DR-10 rhohv bias, C band, width 0.5 m/s, trip 1 (trip 1 alone -0.0015)            -0.002   0.007  |bias| <= 0.01     yes     384
+DR-10 ZDR bias, C band, width 0.5 m/s, trip 2                                      0.016   0.124  |bias| <= 0.2 dB   yes     384
+DR-10 rhohv bias, C band, width 0.5 m/s, trip 2 (trip 1 alone -0.0015)             0.002   0.003  |bias| <= 0.01     yes     384
+DR-10 ZDR bias, C band, width 1.0 m/s, trip 1                                     -0.017   0.044  |bias| <= 0.2 dB   yes     384
+DR-10 rhohv bias, C band, width 1.0 m/s, trip 1 (trip 1 alone -0.0007)            -0.003   0.003  |bias| <= 0.01     yes     384
+DR-10 ZDR bias, C band, width 1.0 m/s, trip 2                                      0.012   0.082  |bias| <= 0.2 dB   yes     384
+DR-10 rhohv bias, C band, width 1.0 m/s, trip 2 (trip 1 alone -0.0007)            -0.002   0.004  |bias| <= 0.01     yes     384
+chain: clutter 50 dB over weather, X band, trip 1                                 61.271   3.953  >= 40 dB           yes     168
+chain: clutter 50 dB over weather, X band, trip 2                                 66.620   0.687  >= 40 dB           yes     168
+chain: velocity bias, X band, width 1.0 m/s, 3.00 m/s                             -0.023   0.115  |bias| < 0.5 m/s   yes     168
+chain: case 3, X band, width 0.5 m/s                                              20.858   4.185  >= 25 dB           NO      168
+chain: clutter 50 dB over weather, C band, trip 1                                 58.465   4.514  >= 40 dB           yes     168
+chain: clutter 50 dB over weather, C band, trip 2                                 65.275   1.114  >= 40 dB           yes     168
+chain: velocity bias, C band, width 1.0 m/s, 3.00 m/s                              0.103   0.117  |bias| < 0.5 m/s   yes     168
+chain: case 3, C band, width 0.5 m/s                                              30.104   0.870  >= 25 dB           yes     168
+```
+
+## Missed figures and causes
+
+Seven of 67 figures miss their bar.
+
+| Figure | Value | Cause |
+|---|---|---|
+| second trip 10 dB over first, X band, 1.0 m/s | 22.5 dB | overlap limit, below |
+| case 3, X band, 1.0 m/s | 13.1 dB | overlap limit, below |
+| case 3, C band, 1.0 m/s | 23.2 dB | overlap limit, below |
+| DR-5 second trip in trip 1, 0.5 and 1.0 m/s | 23.4, 22.6 dB | rare gates where a white hump of the 35 dB second trip passes the coherence test in trip 1 |
+| DR-10 rhohv bias, X band, 1.0 m/s, trip 1 | -0.0101 | overlap limit |
+| chain: case 3, X band, 0.5 m/s | 20.9 dB | pulse-shape coupling of neighbouring gates and the lower level, not yet studied |
+
+The overlap limit is physical. A trip is separated from the other by least
+squares over its weather band, and with random phases the other trip's
+band covers a random subspace of the same size. At X band with a 1 kHz PRF
+a 1 m/s wide echo is 4 bins wide, so the two bands (about 29 bins each at
+4 sigma) fill most of the 64 bins, the split becomes ill-conditioned, and
+cutting the bands shorter leaves the Gaussian tails behind. At 0.5 m/s, and
+at C band with its 13.25 m/s Nyquist velocity, the same figures pass.
+
+The DR-5 misses come from one or two of 384 dwells each. There, the white
+residue of the 35 dB second trip in trip 1 is not flat (the echo fades over
+the dwell) and shows lag-one coherence above 0.57. Trip 1 then takes a
+provisional band that removes half of the second trip from its own stream,
+and the second trip's band is not found. Three rules were tried against it
+(coherence levels 0.5 and 0.7, a narrowness test on the clutter core, no
+provisional band beside strong clutter); each moved the failure into case 3
+or into DR-5 clutter suppression, and the coherence level 0.57 gave the
+most met figures.
+
+## Changes that decided the figures
+
+The figures moved as listed below while the algorithm was built, measured
+on 192 to 384 dwells.
+
+| Change | Before | After |
+|---|---|---|
+| alternating projections replaced by conjugate gradients (4 iterations) | case 3, C band 1 m/s: 21 dB | 28 dB |
+| Blackman window whenever clutter may be present | DR-5 clutter, trip 2: 25 to 30 dB | 42 to 50 dB |
+| notch width from a clutter model, not a walk to the floor | DR-5 clutter, trip 1: 30 dB | 45 dB |
+| noise per bin scale corrected (2**26, was 2**34) | power of noise-only gates valid | not valid |
+| width constant sqrt(2)/pi (was sqrt(8)/pi) | width 3.0 m/s for 1.5 m/s | 1.5 m/s |
+| late clutter tests for trip 1 after the first cleaning | DR-5 clutter, trip 1, 1 m/s: 16 dB | 53 dB |
+| provisional band beside a notch only on coherence | DR-5 second trip, 0.5 m/s: 21.6 dB | 25 to 34 dB |
+
+## Not checked
+
+The figures cover 64-pulse dwells. The 16-pulse path is exercised by the
+unit tests and the vectors but has no bar. The whole chain was run on 28
+gates per dwell, not 2,048, and without AFC steps.
