@@ -356,7 +356,7 @@ Forward and inverse transforms        28 or 30      1,792 or 1,920
 Remodulations (rotation multiply)     5 + 2 n       832 at n = 4
 Subtractions and vector updates       5 + 4 n       1,344
 Dot products of the separation        2 n           512
-Decision scans (tests, notch, bands)  6             384
+Decision scans (tests, notch, bands)  at most 10    640
 Refit passes (both trips)             at most 24    1,536
 ===================================== ============= ===================
 
@@ -474,3 +474,15 @@ Clutter to weather          30 dB, 50 dB     the customer's figures
 Burst phase                 uniform, 16 bit  magnetron
 Weather velocity            drawn uniformly  except where a sweep sets it
 =========================== ================ ==========================================
+
+11. Measured figures
+--------------------
+
+The bar figures, the dwell counts behind them, the misses and their causes
+are recorded in ``runs/model-bars.md`` and are reproduced by ``python3 -m
+rsp.bars`` from ``model/``. Every bar is met at 0.5 m/s weather width, and
+clutter suppression, velocity bias and ZDR are met at every width measured.
+Separation of two trips whose bands together fill most of the 64 bins (1
+m/s at X band) stays below 25 dB, a limit of random-phase separation
+rather than of the arithmetic.
+

@@ -137,7 +137,7 @@ on 192 to 384 dwells.
 | noise per bin scale corrected (2**26, was 2**34) | power of noise-only gates valid | not valid |
 | width constant sqrt(2)/pi (was sqrt(8)/pi) | width 3.0 m/s for 1.5 m/s | 1.5 m/s |
 | late clutter tests for trip 1 after the first cleaning | DR-5 clutter, trip 1, 1 m/s: 16 dB | 53 dB |
-| provisional band beside a notch only on coherence | DR-5 second trip, 0.5 m/s: 21.6 dB | 25 to 34 dB |
+| provisional band beside a notch only on coherence | DR-5 second trip, 0.5 m/s: 21.6 dB (256 dwells) | 34.2 dB (192), 23.4 dB (384) |
 
 ## Not checked
 
