@@ -120,7 +120,19 @@ every decision. The refit and the moments use per-polarization power with
 where ``noise_q8`` is the setting ``noise_h`` or ``noise_v`` (LSB squared
 per pulse at the gate, 8 fraction bits).
 
-3.5 Window for fewer than 64 pulses
+3.5 Accuracy
+~~~~~~~~~~~~
+
+``float_gate`` repeats the separation in floating point with the decisions
+of a fixed-point run. The final spectra of the two agree to better than -60
+dB of the gate's windowed input energy (``test_fixed_point_follows_float``).
+The error is rounding at the scale of the strongest echo, so it matters
+only where that echo is removed: with clutter 70 dB above the receiver
+noise, the rounding of the clutter estimate adds about 1.5 times the
+receiver noise to trip 2 at that gate, about 4 dB of lost sensitivity for
+second-trip echoes there.
+
+3.6 Window for fewer than 64 pulses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The window tables hold 64 points. For ``L < 64`` the weight of pulse ``n``

@@ -816,3 +816,65 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
                       band_info=(band_info_a, band_info_b), solution=solution)
     scheduled = 12 + 4 * settings.cg_iterations + (0 if window == "blackman" else 2)
     return GateOutput(trips, window, energy, lag, scheduled, transforms, iterations, record)
+
+
+# ============================================================================
+# Float reference
+# ============================================================================
+
+def float_gate(x_re, x_im, difference, decisions, settings):
+    """The same gate in floating point, with the decisions of a fixed-point run.
+
+    Returns per trip the complex spectrum (DFT/32 of the windowed series)
+    and the refitted power, both in the units of the fixed-point model
+    scaled to value, so the two can be compared bin by bin.
+    """
+    x = np.asarray(x_re, float) + 1j * np.asarray(x_im, float)
+    pulses = x.shape[1]
+    series = np.zeros((2, 2, POINTS), complex)
+    series[0, :, :pulses] = x[0:2]
+    series[1, :, :pulses] = x[2:4]
+    weights = window_table(decisions["window"], pulses) / 131072.0
+    z = series * weights
+    live = np.arange(POINTS) < pulses
+    rotation = np.zeros(POINTS, complex)
+    rotation[:pulses] = np.exp(2j * np.pi * (np.asarray(difference, float)) / 65536.0)
+
+    def to_trip(values, trip):
+        turned = values * (rotation if trip == 1 else np.conj(rotation))
+        return np.where(live, turned, 0)
+
+    trip_a = decisions["first"]
+    trip_b = 1 - trip_a
+    region = [decisions["notch"][t] | decisions["band"][t] for t in range(2)]
+    fft = lambda v: np.fft.fft(v, axis=-1)
+    ifft = lambda v: np.fft.ifft(v, axis=-1)
+
+    def project_a(values):
+        return ifft(np.where(region[trip_a], fft(values), 0))
+
+    def operator(vector):
+        series_a = to_trip(ifft(vector), trip_a)
+        return np.where(region[trip_b], fft(to_trip(series_a - project_a(series_a), trip_b)), 0)
+
+    # conjugate gradients per polarization
+    rhs = np.where(region[trip_b], fft(to_trip(z[trip_a] - project_a(z[trip_a]), trip_b)), 0)
+    solution = np.zeros_like(rhs)
+    residual = rhs.copy()
+    direction = residual.copy()
+    rr = np.sum(np.abs(residual) ** 2, axis=-1)
+    for _ in range(settings.cg_iterations if region[trip_b].any() else 0):
+        image = operator(direction)
+        curvature = np.real(np.sum(np.conj(direction) * image, axis=-1))
+        alpha = np.where(curvature > 0, rr / np.where(curvature > 0, curvature, 1), 0)
+        solution = solution + alpha[:, None] * direction
+        residual = residual - alpha[:, None] * image
+        rr_new = np.sum(np.abs(residual) ** 2, axis=-1)
+        beta = np.where(rr > 0, rr_new / np.where(rr > 0, rr, 1), 0)
+        direction = residual + beta[:, None] * direction
+        rr = rr_new
+
+    final = [None, None]
+    final[trip_a] = fft(z[trip_a] - to_trip(ifft(solution), trip_a))
+    final[trip_b] = fft(z[trip_b] - to_trip(ifft(np.where(region[trip_a], final[trip_a], 0)), trip_b))
+    return [spectrum / 32.0 for spectrum in final]

@@ -134,3 +134,30 @@ def test_weather_gate_uses_its_slot():
                                     dwell["phase_difference"], settings)
         assert out.executed <= out.transforms <= 30
         assert out.trips[0].notch.any() and out.trips[1].band.any()
+
+
+@pytest.mark.parametrize("band, trip1, trip2", [
+    ("X", [("w", -60, 4.2, 1.0), ("c", -10)], []),
+    ("C", [("w", -50, 5.0, 0.5)], [("w", -53, -4.0, 0.5)]),
+    ("X", [("w", -60, 5.0, 0.5), ("c", -30)], [("w", -25, -3.0, 0.5)]),
+])
+def test_fixed_point_follows_float(band, trip1, trip2):
+    from rsp import metrics, weather
+    from rsp.weather import Clutter, Weather
+
+    def parts(items):
+        return [Weather(p[1], velocity=p[2], width=p[3]) if p[0] == "w" else Clutter(p[1]) for p in items]
+
+    scn = metrics.scenario(band, parts(trip1), parts(trip2), 4)
+    dwell = weather.dwell(np.random.default_rng(1), scn)
+    settings = metrics.settings_for(band)
+    for gate in range(4):
+        x_re, x_im = dwell["i"][:, :, gate], dwell["q"][:, :, gate]
+        out = spectral.process_gate(x_re, x_im, dwell["phase_difference"], settings)
+        reference = spectral.float_gate(x_re, x_im, dwell["phase_difference"], metrics.decisions(out), settings)
+        weights = spectral.window_table(out.window, 64) / 131072.0
+        energy_in = np.sum(np.abs((x_re + 1j * x_im) * weights) ** 2) / 16.0
+        for trip, result in enumerate(out.trips):
+            fixed = (result.spectrum.re + 1j * result.spectrum.im) * 2.0 ** result.spectrum.exp
+            error = np.sum(np.abs(fixed - reference[trip]) ** 2)
+            assert 10 * np.log10(error / energy_in) < -60.0
