@@ -4,7 +4,8 @@
 
 VERIF_RUN := $(PYTHON) tests/run_verif.py
 
-TEST_TARGETS += verif-unit
+TEST_TARGETS += verif-unit verif-top
+FULL_TARGETS += verif-full
 
 .PHONY: verif-unit verif-top verif-full
 verif-unit:

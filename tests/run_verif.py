@@ -77,14 +77,9 @@ TESTBENCHES = [
          prepare=[PYTHON, "tests/unit/refit/gen_refit_case.py", "build/verif/cases/refit"],
          sources=["rtl/core_s/rsp_s_*.sv", "tests/unit/refit/tb_refit.sv"]),
     dict(name="top_s", group="top", top="tb_top_s", limit=1800,
-         flags=["-DRSP_MISSING_CORE_S"],
+         missing={"rtl/core_s/rsp_core_s.sv": ["-DRSP_MISSING_CORE_S"]},
          sources=["tests/models/*.sv", "rtl/shell/eth_crc_pkg.sv", "rtl/front_end/rsp_fe_pkg.sv",
-                  "rtl/shell/*.sv", "rtl/front_end/*.sv", "rtl/top/rsp_top_s.sv",
-                  "tests/top/tb_top_s.sv"]),
-    dict(name="top_s_patched", group="develop", top="tb_top_s", limit=1800, build="top_s_patched",
-         flags=["-DRSP_MISSING_CORE_S"],
-         sources=["tests/models/*.sv", "rtl/shell/eth_crc_pkg.sv", "rtl/front_end/rsp_fe_pkg.sv",
-                  "rtl/shell/*.sv", "rtl/front_end/*.sv", "build/verif/patched/rsp_top_s.sv",
+                  "rtl/shell/*.sv", "rtl/front_end/*.sv", "rtl/core_s/*.sv", "rtl/top/rsp_top_s.sv",
                   "tests/top/tb_top_s.sv"]),
     dict(name="ct_memory_rate_1000ppm", group="unit", top="tb_ct_memory", limit=900,
          flags=["-GBACKEND_PERIOD_NS=11.122"], args=["+rate"],
@@ -131,7 +126,13 @@ def build(bench, log):
     out = os.path.join(BUILD, bench.get("build", bench["name"]))
     os.makedirs(out, exist_ok=True)
     sources = expand(COMMON + bench["sources"])
-    command = (["verilator"] + VERILATOR_FLAGS + bench.get("flags", []) +
+    # A unit that is not written yet is left out by the define its parent
+    # offers; the testbench then fails the checks that need it.
+    missing = [flag for path, flags in bench.get("missing", {}).items()
+               if not os.path.exists(os.path.join(ROOT, path)) for flag in flags]
+    if missing:
+        log.write(f"missing units, built with {' '.join(missing)}\n")
+    command = (["verilator"] + VERILATOR_FLAGS + bench.get("flags", []) + missing +
                ["--Mdir", out, "--top-module", bench["top"], "-o", "tb"] + sources)
     result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     return result.returncode == 0, os.path.join(out, "tb")

@@ -7,6 +7,7 @@
 module tb_top_s;
 
   `include "tb_report.svh"
+  `include "tb_vectors.svh"
 
   typedef byte unsigned bytes_t[$];
 
@@ -52,7 +53,7 @@ module tb_top_s;
     .adc_h_clk_p, .adc_h_data_p, .adc_v_clk_p, .adc_v_data_p, .adc_b_clk_p, .adc_b_data_p,
     .sample_ref_p (sample_ref), .adc_spi_sclk, .adc_spi_mosi, .adc_spi_miso (1'b0), .adc_spi_cs_n,
     .board_osc, .led,
-    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .rgmii_rxc (rgmii_rxc_at_cells), .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .mdc, .mdio, .phy_reset_n,
     .sram_dq, .sram_bw_n, .sram_clk, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_ld_n,
     .sram_cke_n, .sram_zz, .sram_mode, .sram_address,
@@ -61,6 +62,13 @@ module tb_top_s;
   );
 
   rgmii_phy_model phy (.rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd);
+
+  // The receive clock reaches the input cells 0.8 to 2.6 ns after a data
+  // transition (clock insertion less the data path, I/O budget section 3.3).
+  // Simulation has no insertion delay, so the middle of that window is put
+  // on the board instead.
+  wire rgmii_rxc_at_cells;
+  assign #(1.9) rgmii_rxc_at_cells = rgmii_rxc;
 
   ssi_encoder_model azimuth_encoder (.ssi_clk, .data (ssi_azimuth));
   ssi_encoder_model elevation_encoder (.ssi_clk, .data (ssi_elevation));
@@ -122,20 +130,260 @@ module tb_top_s;
   endfunction
 
   // ==========================================================================
+  // Register protocol
+  // ==========================================================================
+
+  localparam logic [15:0] HOST_PORT    = 16'd5000;
+  localparam logic [15:0] STATION_PORT = 16'd21075;
+
+  logic [15:0] sequence_number = 16'd1;
+  int          requests_sent = 0, resends = 0;
+
+  typedef struct packed {
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] value;
+  } operation_t;
+
+  // One request of up to 63 operations; resent until its response arrives.
+  // Returns the status byte and value of every result.
+  task automatic request(input operation_t operations[$], output logic [7:0] status[$],
+                         output logic [31:0] values[$], input string label);
+    bytes_t payload;
+    int     count = operations.size(), first_packet, attempts = 0;
+    bit     answered = 1'b0;
+    payload = '{8'h52, 8'h51, 8'h00, 8'h00, sequence_number[15:8], sequence_number[7:0],
+                8'(count >> 8), 8'(count)};
+    foreach (operations[n]) begin
+      payload.push_back(8'(operations[n].write));
+      payload.push_back(8'h00);
+      payload.push_back(operations[n].address[15:8]);
+      payload.push_back(operations[n].address[7:0]);
+      for (int b = 3; b >= 0; b--) payload.push_back(operations[n].value[8*b +: 8]);
+    end
+    status.delete();
+    values.delete();
+    while (!answered && attempts < 3) begin
+      first_packet = phy.udp_packets.size();
+      phy.send_udp(STATION_MAC, HOST_MAC, HOST_IP, STATION_IP, HOST_PORT, STATION_PORT, payload);
+      requests_sent++;
+      if (attempts > 0) resends++;
+      attempts++;
+      for (int waited = 0; waited < 200 && !answered; waited++) begin
+        #1us;
+        for (int k = first_packet; k < phy.udp_packets.size(); k++) begin
+          bytes_t answer;
+          answer = phy.udp_packets[k].payload;
+          if (phy.udp_packets[k].destination_port == HOST_PORT && answer.size() >= 8 &&
+              {answer[0], answer[1]} == 16'h5253 && {answer[4], answer[5]} == sequence_number) begin
+            answered = 1'b1;
+            check(answer[3] == 8'h00 && {answer[6], answer[7]} == 16'(count) &&
+                  answer.size() == 8 + 8 * count,
+                  $sformatf("%s: response status %0d, %0d operations, %0d bytes", label, answer[3],
+                            {answer[6], answer[7]}, answer.size()));
+            for (int n = 0; n < count && 8 + 8 * n + 7 < answer.size(); n++) begin
+              status.push_back(answer[8 + 8 * n + 1]);
+              values.push_back({answer[8 + 8 * n + 4], answer[8 + 8 * n + 5], answer[8 + 8 * n + 6],
+                                answer[8 + 8 * n + 7]});
+            end
+          end
+        end
+      end
+    end
+    check(answered, $sformatf("%s: no response to sequence number %0d", label, sequence_number));
+    // Without the register protocol the case cannot go on
+    if (!answered) begin
+      $display("FAIL the run stops: no register access");
+      checks_failed++;
+      finish_report();
+    end
+    sequence_number++;
+  endtask
+
+  task automatic write_registers(input operation_t operations[$], input string label);
+    logic [7:0]  status[$];
+    logic [31:0] values[$];
+    for (int first = 0; first < operations.size(); first += 63) begin
+      operation_t part[$];
+      for (int n = first; n < operations.size() && n < first + 63; n++) part.push_back(operations[n]);
+      request(part, status, values, label);
+      foreach (status[n])
+        check(status[n] == 8'h00, $sformatf("%s: write of 0x%08h to 0x%04h failed", label,
+                                            part[n].value, part[n].address));
+    end
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  string       case_dir;
+  vector_t     case_info[$], register_list[$], rc_expected[$], ct_expected[$], record_expected[$];
+  vector_t     product_lengths[$], product_bytes[$], series_lengths[$], series_bytes[$];
+  vector_t     codes_h[], codes_v[], codes_b[];
+  int          sample_count, dwell_count, pulse_count;
+  operation_t  groups[int][$];
+
+  task automatic load_case();
+    if (!$value$plusargs("case=%s", case_dir)) case_dir = "tests/cases/top/short";
+    read_vectors({case_dir, "/case.hex"}, case_info);
+    sample_count = case_info[0];
+    dwell_count  = case_info[1];
+    read_vectors({case_dir, "/registers.hex"}, register_list);
+    read_vectors({case_dir, "/rc_words.hex"}, rc_expected);
+    read_vectors({case_dir, "/ct_stream.hex"}, ct_expected);
+    read_vectors({case_dir, "/records.hex"}, record_expected);
+    read_vectors({case_dir, "/product_lengths.hex"}, product_lengths);
+    read_vectors({case_dir, "/product_payloads.hex"}, product_bytes);
+    read_vectors({case_dir, "/series_lengths.hex"}, series_lengths);
+    read_vectors({case_dir, "/series_payloads.hex"}, series_bytes);
+    read_sparse({case_dir, "/adc_h.hex"}, sample_count, 256'h2000, codes_h);
+    read_sparse({case_dir, "/adc_v.hex"}, sample_count, 256'h2000, codes_v);
+    read_sparse({case_dir, "/adc_b.hex"}, sample_count, 256'h2000, codes_b);
+    if ($test$plusargs("corrupt_expected")) series_bytes[series_bytes.size() / 2][0] ^= 1'b1;
+    foreach (register_list[n])
+      groups[int'(register_list[n][55:48])].push_back('{write: 1'b1, address: register_list[n][47:32],
+                                                        value: register_list[n][31:0]});
+    check(product_lengths.size() == case_info[3] && series_lengths.size() == case_info[4] &&
+          record_expected.size() == case_info[5], "case counts disagree with the files");
+    converter_h.codes = new[sample_count];
+    converter_v.codes = new[sample_count];
+    converter_b.codes = new[sample_count];
+    for (int n = 0; n < sample_count; n++) begin
+      converter_h.codes[n] = codes_h[n][13:0];
+      converter_v.codes[n] = codes_v[n][13:0];
+      converter_b.codes[n] = codes_b[n][13:0];
+    end
+  endtask
+
+  // ==========================================================================
+  // Internal stream monitors
+  // ==========================================================================
+
+  // The streams between units are compared at the documented ports of
+  // rsp_front_end and rsp_core_s, so a mismatch names the unit.
+  wire        sample_clk   = dut.u_front_end.sample_clk;
+  wire        backend_clk  = dut.u_shell_io.u_shell.backend_clk;
+  longint     sample_cycle = 0;
+  int         triggers = 0, dwell_starts = 0;
+  longint     first_trigger = -1, trigger_cycle[$];
+  int         rc_seen = 0, rc_errors = 0, ct_seen = 0, ct_errors = 0, records_seen = 0, record_errors = 0;
+  longint     play_start = -1;
+  int         samples_late = -1;
+
+  always @(posedge sample_clk) begin
+    sample_cycle++;
+    if (dut.u_front_end.pulse_trigger) begin
+      triggers++;
+      trigger_cycle.push_back(sample_cycle);
+      if (dut.u_front_end.dwell_start) dwell_starts++;
+      if (first_trigger < 0) begin
+        // The ramp names the converter period the front end takes in this
+        // cycle; sample 0 of the case belongs to that period
+        automatic int  seen = int'(dut.u_front_end.adc_h_sample ^ 14'h2000) - (8192 - 512);
+        automatic longint now = converter_h.sample_index;
+        first_trigger = sample_cycle;
+        play_start    = now - ((now - seen) % 1024 + 1024) % 1024;
+        samples_late  = int'(now - play_start);
+        converter_h.play_from = play_start;
+        converter_v.play_from = play_start;
+        converter_b.play_from = play_start;
+      end
+    end
+    if (dut.u_front_end.rc_valid) begin
+      if (rc_seen < rc_expected.size() && dut.u_front_end.rc_word != rc_expected[rc_seen][37:0]) begin
+        rc_errors++;
+        if (rc_errors <= 3)
+          check(1'b0, $sformatf("recohered word %0d: 0x%010h, want 0x%010h", rc_seen, dut.u_front_end.rc_word,
+                                rc_expected[rc_seen][37:0]));
+      end
+      rc_seen++;
+    end
+  end
+
+  always @(posedge backend_clk) begin
+    if (dut.ct_valid && dut.ct_ready) begin
+      automatic logic [56:0] seen = {dut.ct_kind, dut.ct_gate, dut.ct_stream, dut.ct_pulse, dut.ct_data};
+      if (ct_seen < ct_expected.size() && seen != ct_expected[ct_seen][56:0]) begin
+        ct_errors++;
+        if (ct_errors <= 3)
+          check(1'b0, $sformatf("corner-turn transfer %0d: 0x%015h, want 0x%015h", ct_seen, seen,
+                                ct_expected[ct_seen][56:0]));
+      end
+      ct_seen++;
+    end
+    if (dut.pr_valid && dut.pr_ready) begin
+      automatic logic [143:0] seen = {dut.pr_trip ? 4'd1 : 4'd0, 1'b0, dut.pr_gate, dut.pr_field};
+      if (records_seen < record_expected.size() && seen != record_expected[records_seen][143:0]) begin
+        record_errors++;
+        if (record_errors <= 3)
+          check(1'b0, $sformatf("product record %0d: trip %0d gate %0d 0x%032h, want 0x%036h", records_seen,
+                                dut.pr_trip, dut.pr_gate, dut.pr_field, record_expected[records_seen][143:0]));
+      end
+      records_seen++;
+    end
+  end
+
+  // ==========================================================================
+  // Packets at the PHY
+  // ==========================================================================
+
+  task automatic compare_packets(input logic [15:0] port, input vector_t lengths[$], input vector_t bytes[$],
+                                 input string kind);
+    int index = 0, offset = 0, errors = 0;
+    foreach (phy.udp_packets[k]) begin
+      if (phy.udp_packets[k].destination_port != port) continue;
+      if (index < lengths.size()) begin
+        bytes_t payload;
+        payload = phy.udp_packets[k].payload;
+        if (payload.size() != int'(lengths[index])) begin
+          errors++;
+          if (errors <= 3) check(1'b0, $sformatf("%s packet %0d: %0d bytes, want %0d", kind, index,
+                                                 payload.size(), int'(lengths[index])));
+        end else begin
+          foreach (payload[b])
+            if (payload[b] != bytes[offset + b][7:0]) begin
+              errors++;
+              if (errors <= 3)
+                check(1'b0, $sformatf("%s packet %0d byte %0d: 0x%02h, want 0x%02h", kind, index, b,
+                                      payload[b], bytes[offset + b][7:0]));
+              break;
+            end
+        end
+        check(phy.udp_packets[k].destination_mac == 48'hFFFF_FFFF_FFFF &&
+              phy.udp_packets[k].destination_ip == 32'hC0A8_0101 &&
+              phy.udp_packets[k].source_mac == STATION_MAC && phy.udp_packets[k].source_ip == STATION_IP &&
+              phy.udp_packets[k].source_port == STATION_PORT,
+              $sformatf("%s packet %0d addresses", kind, index));
+        offset += int'(lengths[index]);
+      end
+      index++;
+    end
+    check(index == lengths.size(), $sformatf("%0d %s packets, want %0d", index, kind, lengths.size()));
+    check(errors == 0, $sformatf("%0d %s packets differ from the model", errors, kind));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
   realtime running_at = 0.0;
 
   initial begin
+    load_case();
     converter_h.start_ns = 7.0;
     converter_v.start_ns = 8.5;
     converter_b.start_ns = 9.5;
     converter_h.test_pattern = 14'h2AAA;
     converter_v.test_pattern = 14'h2AAA;
     converter_b.test_pattern = 14'h2AAA;
-    azimuth_encoder.angle   = 16'h1234;
-    elevation_encoder.angle = 16'h0E38;
+    // A narrow ramp names the converter period without reaching the
+    // overrange codes, which the front end would flag
+    converter_h.ramp_span = 1024;
+    converter_v.ramp_span = 1024;
+    converter_b.ramp_span = 1024;
+    azimuth_encoder.angle   = case_info[2][31:16];
+    elevation_encoder.angle = case_info[2][15:0];
 
     // Power-up: locks, monitors, alignment, pattern check, release
     fork
@@ -161,22 +409,75 @@ module tb_top_s;
                                     phy.other_frames.size(), phy.fcs_errors));
     end
 
-    // Pedestal frames run from reset
-    check(azimuth_encoder.frames > 0 && elevation_encoder.frames > 0,
-          $sformatf("%0d pedestal frames", azimuth_encoder.frames));
+    // Slow wander of the converter clocks for the rest of the run
+    converter_h.drift_limit_ns = 1.0;  converter_h.drift_ps_per_cycle = 0.05;
+    converter_v.drift_limit_ns = 1.5;  converter_v.drift_ps_per_cycle = -0.08;
+
+    // Identity over the register protocol
+    begin
+      logic [7:0]  status[$];
+      logic [31:0] values[$];
+      request('{'{write: 1'b0, address: 16'h0000, value: 32'h0}}, status, values, "identity read");
+      check(status.size() == 1 && status[0] == 0 && values[0] == 32'h5253_5053,
+            $sformatf("identity read status %p value %p", status, values));
+    end
+
+    // The case: configuration and RUN, then each dwell's group, then RUN clear
+    write_registers(groups[0], "group 0");
+    for (int k = 1; k < dwell_count; k++) begin
+      wait (dwell_starts >= k);
+      if (groups.exists(k)) write_registers(groups[k], $sformatf("group %0d", k));
+    end
+    wait (triggers >= 16 * dwell_count);
+    if (groups.exists(dwell_count)) write_registers(groups[dwell_count], "last group");
+    check(samples_late >= 0 && samples_late < 40,
+          $sformatf("converter playback started %0d samples after sample 0", samples_late));
+
+    // Wait for every packet, then compare
+    for (int waited = 0; waited < 3000; waited++) begin
+      int products = 0, series = 0;
+      #1us;
+      foreach (phy.udp_packets[k]) begin
+        products += phy.udp_packets[k].destination_port == 16'd21076;
+        series   += phy.udp_packets[k].destination_port == 16'd21077;
+      end
+      if (products >= product_lengths.size() && series >= series_lengths.size()) break;
+    end
+    #50us;
+
+    check(triggers == 16 * dwell_count, $sformatf("%0d triggers, want %0d", triggers, 16 * dwell_count));
+    for (int n = 1; n < trigger_cycle.size(); n++)
+      if (trigger_cycle[n] - trigger_cycle[n-1] != 3000) begin
+        check(1'b0, $sformatf("trigger %0d came %0d cycles after the one before", n,
+                              trigger_cycle[n] - trigger_cycle[n-1]));
+        break;
+      end
+    check(rc_seen == rc_expected.size() && rc_errors == 0,
+          $sformatf("%0d recohered words, want %0d, %0d differ", rc_seen, rc_expected.size(), rc_errors));
+    check(ct_seen == ct_expected.size() && ct_errors == 0,
+          $sformatf("%0d corner-turn transfers, want %0d, %0d differ", ct_seen, ct_expected.size(), ct_errors));
+    check(records_seen == record_expected.size() && record_errors == 0,
+          $sformatf("%0d product records, want %0d, %0d differ", records_seen, record_expected.size(),
+                    record_errors));
+    compare_packets(16'd21077, series_lengths, series_bytes, "time-series");
+    compare_packets(16'd21076, product_lengths, product_bytes, "product");
 
     check(board.sram.timing_violations == 0,
           $sformatf("%0d SRAM timing violations", board.sram.timing_violations));
     check(board.contentions == 0, $sformatf("%0d SRAM bus contentions", board.contentions));
+    check(board.capture_violations == 0,
+          $sformatf("%0d SRAM read captures outside the pad window", board.capture_violations));
     check(phy.tx_timing_violations == 0,
           $sformatf("%0d RGMII transmit timing violations", phy.tx_timing_violations));
     check(phy.fcs_errors == 0 && phy.format_errors == 0,
           $sformatf("%0d FCS and %0d format errors from the image", phy.fcs_errors, phy.format_errors));
+    $display("%0d requests (%0d resent), %0d triggers, %0d recohered words, %0d corner-turn transfers, %0d records",
+             requests_sent, resends, triggers, rc_seen, ct_seen, records_seen);
     finish_report();
   end
 
   initial begin
-    #10ms;
+    #20ms;
     $display("FAIL time limit");
     checks_failed++;
     finish_report();
