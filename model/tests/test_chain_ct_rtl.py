@@ -151,7 +151,7 @@ def bench():
     sources = sorted((ROOT / "rtl" / "shell").glob("fifo_*.sv")) + sorted((ROOT / "rtl" / "shell").glob("ct_*.sv"))
     sources += [ROOT / "rtl" / "shell" / "sram_ctrl.sv"]
     sources += [ROOT / "tests" / "models" / name for name in ("sram_board.sv", "zbt_sram_model.sv", "ODDRX1F.sv")]
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "-j", "2", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "tb_ct_model", "-Mdir", str(BUILD / "obj"), "-o", "tb_ct_model",
                str(BUILD / "tb_ct_model.sv")] + [str(s) for s in sources]
     built = subprocess.run(command, capture_output=True, text=True)

@@ -165,7 +165,7 @@ def bench():
     text = BENCH.replace("MASK_VALUE", str(MASK)).replace("FIRST_VALUE", str(FIRST)).replace("LAST_VALUE", str(LAST))
     (BUILD / "tb_fmt_model.sv").write_text(text)
     sources = [ROOT / "rtl" / "shell" / name for name in ("fmt_product.sv", "fmt_series.sv")]
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "-j", "2", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "tb_fmt_model", "-Mdir", str(BUILD / "obj"), "-o", "tb_fmt_model",
                str(BUILD / "tb_fmt_model.sv")] + [str(s) for s in sources]
     built = subprocess.run(command, capture_output=True, text=True)
