@@ -254,7 +254,8 @@ def main():
                   or not filecmp.cmp(fresh / n, CASE_DIR / n, shallow=False)]
         extra = [str(n) for n in committed if n not in names]
         if not names or differ or extra:
-            print("top-level cases differ: " + ", ".join(differ + extra or ["none generated"]), file=sys.stderr)
+            print("top-level cases differ from the model: " + ", ".join(differ + extra or ["none generated"])
+                  + " (make top-vectors rewrites them)", file=sys.stderr)
             return 1
         print(f"{len(names)} top-level case files match")
     return 0
