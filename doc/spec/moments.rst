@@ -30,15 +30,15 @@ components first rounded to 46 bits when wider.
 
 The three sums are listed in the table below.
 
-============ ================================================================ ======
+============ ================================================================ ==========
 Sum          Definition                                                       Units
-============ ================================================================ ======
+============ ================================================================ ==========
 Signal       ``S_p = max(sum_k P_p[k] - 64 * N2_p, 0)``, p = H, V             Q2
 Lag one      ``R1 = sum_k (P_h + P_v)[k] * exp(+j*2*pi*k/64)``, twiddle       Q2 x 2**16
              table cosine and negated sine
-Cross        ``C = 4 * sum Y_h[k] * conj(Y_v[k])`` over kept bins outside    Q2
+Cross        ``C = 4 * sum Y_h[k] * conj(Y_v[k])`` over kept bins outside     Q2
              the notch, times ``g`` when the trip is notched
-============ ================================================================ ======
+============ ================================================================ ==========
 
 The refit fills the notch with power only, so the cross term lacks the
 notch share of the weather. It is scaled by ``g = divide((S_h + S_v) <<

@@ -45,24 +45,24 @@ forward and ``F'`` the inverse transform, ``U_t`` the remodulation into
 trip ``t``'s frame, ``P_R`` the mask that keeps the bins of region ``R``.
 Trip A is the trip taken first (section 4.2) and trip B the other.
 
-===== ====================================================== ==========
-Step  Operation                                              Transforms
-===== ====================================================== ==========
-1     probe spectra ``Zp_t = F(blackman * x_t)``, t = 1, 2   2
-2     clutter tests, trip order, window (section 4)          0
-3     ``Z_t = F(w * x_t)`` unless the window is Blackman     0 or 2
-4     notch of A from ``Z_A``, provisional band of A         0
-5     ``Y_B0 = F(z_B - U_B F'(P_E Z_A))``, E = notch + band  2
-6     notch and band of B from ``Y_B0``                      0
-7     ``Y_A0 = F(z_A - U_A F'(P_B Y_B0))``                   2
-8     band of A from ``Y_A0``, and its notch if it has none  0
-9     trip with a notch becomes A when only B has one        0
-10    ``r = P_B F(U_B (z_A - F'(P_A Z_A)))``                  2
-11    conjugate gradients, ``n`` iterations (section 5)      4 n
-12    ``Y_A = F(z_A - U_A F'(b))``, ``b`` the solution        2
-13    ``Y_B = F(z_B - U_B F'(P_A Y_A))``                      2
-14    refit of both trips, interleaved (section 6)           0
-===== ====================================================== ==========
+==== ===================================================== ==========
+Step Operation                                             Transforms
+==== ===================================================== ==========
+1    probe spectra ``Zp_t = F(blackman * x_t)``, t = 1, 2  2
+2    clutter tests, trip order, window (section 4)         0
+3    ``Z_t = F(w * x_t)`` unless the window is Blackman    0 or 2
+4    notch of A from ``Z_A``, provisional band of A        0
+5    ``Y_B0 = F(z_B - U_B F'(P_E Z_A))``, E = notch + band 2
+6    notch and band of B from ``Y_B0``                     0
+7    ``Y_A0 = F(z_A - U_A F'(P_B Y_B0))``                  2
+8    band of A from ``Y_A0``, and its notch if it has none 0
+9    trip with a notch becomes A when only B has one       0
+10   ``r = P_B F(U_B (z_A - F'(P_A Z_A)))``                2
+11   conjugate gradients, ``n`` iterations (section 5)     4 n
+12   ``Y_A = F(z_A - U_A F'(b))``, ``b`` the solution      2
+13   ``Y_B = F(z_B - U_B F'(P_A Y_A))``                    2
+14   refit of both trips, interleaved (section 6)          0
+==== ===================================================== ==========
 
 With the default ``n = 4`` a gate takes 28 transforms per polarization with
 the Blackman window and 30 with Hamming. Steps 5 and 7 remove each trip's
@@ -389,40 +389,40 @@ at register addresses 0x2000 to 0x207C (word ``i`` at 0x2000 + 4i) and are
 applied at a dwell boundary. Unused bits and words 11 to 31 read as zero
 and are reserved. Q4 means 4 fraction bits.
 
-==================== ===== ====== ===== ======= ======================================================
-Field                Word  Bits   Width Default Meaning
-==================== ===== ====== ===== ======= ======================================================
-``noise_h``          0     15:0   16    691     receiver noise per pulse, H, LSB squared Q8 (2.7)
-``noise_v``          0     31:16  16    691     receiver noise per pulse, V
-``clutter_detect``   1     7:0    8     96      clutter test level for a notch, Q4 (6.0)
-``clutter_first``    1     15:8   8     128     clutter test level for the trip order, Q4 (8.0)
-``window_detect``    1     23:16  8     16      clutter test level for the Blackman window, Q4 (1.0)
-``notch_mode``       1     25:24  2     0       0 tests, 1 trip 1 always, 2 both always, 3 never
-``window_force``     1     27:26  2     0       0 automatic, 1 rectangular, 2 Hamming, 3 Blackman
-``clutter_sigma``    2     7:0    8     16      clutter spectrum width in bins, Q4 (1.0 at X band)
-``notch_min``        2     11:8   4     2       smallest notch half-width, bins
-``notch_max``        2     15:12  4     10      largest notch half-width, bins (at most 15)
-``notch_floor``      2     23:16  8     32      notch edge over the noise per bin, Q4 (2.0)
-``band_detect``      3     7:0    8     64      band detection over the floor, Q4 (4.0)
-``band_floor``       3     15:8   8     64      band walk level over the floor, Q4 (4.0)
-``band_k``           3     23:16  8     64      band half-width in standard deviations, Q4 (4.0)
-``band_extend``      3     26:24  3     4       bins added to the walk for the band moments
-``band_min``         4     4:0    5     3       smallest band half-width, bins
-``band_max``         4     12:8   5     12      largest band half-width, bins (at most 20)
-``cg_iterations``    4     18:16  3     4       separation iterations, 0 to 4
-``max_passes``       4     23:20  4     12      refit passes, 1 to 12
-``settle_shift``     4     27:24  4     8       refit power settles at 2**-settle_shift
-``settle_velocity``  5     15:0   16    20      refit centre settles, bins Q10 (0.02)
-``power_offset``     6     15:0   16    0       calibration added to field 0, 1/256 dB, signed
-``zdr_offset``       6     31:16  16    0       calibration added to field 3, 1/256 dB, signed
-``phidp_offset``     7     15:0   16    0       added to field 5, 180 degrees = 32,768, signed
-``snr_threshold``    7     31:16  16    768     SNR for the valid flags, 1/256 dB, signed (3 dB)
-``sqi_threshold``    8     15:0   16    2048    largest -log2(SQI) for a valid velocity, Q11
-``overlay_threshold`` 8    31:16  16    5120    other trip stronger by more marks overlaid, 1/256 dB
-``band_coherence``   9     15:0   16    2048    band also formed at lag-one coherence above 2**-(v/2048)
-``clutter_centre``   9     31:16  16    512     band centre within this of zero velocity is clutter, bins Q8
-``early_coherence``  10    15:0   16    1661    coherence level of a provisional band beside a notch, Q11
-==================== ===== ====== ===== ======= ======================================================
+===================== ==== ===== ===== ======= ============================================================
+Field                 Word Bits  Width Default Meaning
+===================== ==== ===== ===== ======= ============================================================
+``noise_h``           0    15:0  16    691     receiver noise per pulse, H, LSB squared Q8 (2.7)
+``noise_v``           0    31:16 16    691     receiver noise per pulse, V
+``clutter_detect``    1    7:0   8     96      clutter test level for a notch, Q4 (6.0)
+``clutter_first``     1    15:8  8     128     clutter test level for the trip order, Q4 (8.0)
+``window_detect``     1    23:16 8     16      clutter test level for the Blackman window, Q4 (1.0)
+``notch_mode``        1    25:24 2     0       0 tests, 1 trip 1 always, 2 both always, 3 never
+``window_force``      1    27:26 2     0       0 automatic, 1 rectangular, 2 Hamming, 3 Blackman
+``clutter_sigma``     2    7:0   8     16      clutter spectrum width in bins, Q4 (1.0 at X band)
+``notch_min``         2    11:8  4     2       smallest notch half-width, bins
+``notch_max``         2    15:12 4     10      largest notch half-width, bins (at most 15)
+``notch_floor``       2    23:16 8     32      notch edge over the noise per bin, Q4 (2.0)
+``band_detect``       3    7:0   8     64      band detection over the floor, Q4 (4.0)
+``band_floor``        3    15:8  8     64      band walk level over the floor, Q4 (4.0)
+``band_k``            3    23:16 8     64      band half-width in standard deviations, Q4 (4.0)
+``band_extend``       3    26:24 3     4       bins added to the walk for the band moments
+``band_min``          4    4:0   5     3       smallest band half-width, bins
+``band_max``          4    12:8  5     12      largest band half-width, bins (at most 20)
+``cg_iterations``     4    18:16 3     4       separation iterations, 0 to 4
+``max_passes``        4    23:20 4     12      refit passes, 1 to 12
+``settle_shift``      4    27:24 4     8       refit power settles at 2**-settle_shift
+``settle_velocity``   5    15:0  16    20      refit centre settles, bins Q10 (0.02)
+``power_offset``      6    15:0  16    0       calibration added to field 0, 1/256 dB, signed
+``zdr_offset``        6    31:16 16    0       calibration added to field 3, 1/256 dB, signed
+``phidp_offset``      7    15:0  16    0       added to field 5, 180 degrees = 32,768, signed
+``snr_threshold``     7    31:16 16    768     SNR for the valid flags, 1/256 dB, signed (3 dB)
+``sqi_threshold``     8    15:0  16    2048    largest -log2(SQI) for a valid velocity, Q11
+``overlay_threshold`` 8    31:16 16    5120    other trip stronger by more marks overlaid, 1/256 dB
+``band_coherence``    9    15:0  16    2048    band also formed at lag-one coherence above 2**-(v/2048)
+``clutter_centre``    9    31:16 16    512     band centre within this of zero velocity is clutter, bins Q8
+``early_coherence``   10   15:0  16    1661    coherence level of a provisional band beside a notch, Q11
+===================== ==== ===== ===== ======= ============================================================
 
 ``clutter_sigma`` is the clutter width in bins of ``2 Va / 64``: 0.25 m/s
 is 1.0 bin at X band and 0.6 bin (10) at C band with a PRF of 1 kHz.
