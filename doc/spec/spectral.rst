@@ -176,7 +176,10 @@ stronger weather is.
 4.3 Window
 ~~~~~~~~~~
 
-``window_force`` 1, 2, 3 selects rectangular, Hamming or Blackman. In
+One window serves both trips of a gate, because the separation subtracts
+windowed series from one trip's frame in the other's, and a different taper
+would turn the subtraction into a division by the window near the dwell
+edges. ``window_force`` 1, 2, 3 selects rectangular, Hamming or Blackman. In
 automatic mode the window is Blackman when either probe is possible or
 seen, and Hamming otherwise. Weak clutter under a strong other trip is
 often found only in step 6, and its leakage through Hamming sidelobes
