@@ -437,9 +437,7 @@ def scale_rows(block, scalars):
 class CrossTrip:
     """Least-squares split of one gate into trip A and trip B coherent parts."""
 
-    def __init__(self, z_a, z_b, region_a, region_b, trip_a, difference, pulses):
-        self.z_a = z_a
-        self.z_b = z_b
+    def __init__(self, region_a, region_b, trip_a, difference, pulses):
         self.region_a = region_a
         self.region_b = region_b
         self.trip_a = trip_a
@@ -457,9 +455,8 @@ class CrossTrip:
         return transform(block, inverse=True)
 
     def project_a(self, series):
-        """P_A of a time series in trip A's frame, with the series minus it."""
-        part = self.ifft(masked(self.fft(series), self.region_a))
-        return part
+        """P_A of a time series in trip A's frame."""
+        return self.ifft(masked(self.fft(series), self.region_a))
 
     def operator(self, vector):
         """T p = P_B F U_B (I - P_A) U_A F^-1 p, in trip B's bins."""
@@ -660,7 +657,6 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     x_im = np.asarray(x_im, np.int64)
     pulses = x_re.shape[1]
     rows = [trip_rows(x_re, x_im, trip, pulses) for trip in range(2)]
-    record = {}
     transforms = 0
 
     # probe spectra, Blackman
@@ -735,7 +731,7 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     early_a = notch[trip_a] | early_band
 
     # trip B seen through the removal of trip A's notched component or band
-    cross = CrossTrip(series[trip_a], series[trip_b], early_a, None, trip_a, difference, pulses)
+    cross = CrossTrip(early_a, None, trip_a, difference, pulses)
     clutter_a = cross.ifft(masked(spectra[trip_a], early_a))
     cleaned_b = cross.fft(combine(series[trip_b], remodulate(clutter_a, difference, trip_b, pulses)))
     total_b = power(cleaned_b).sum(axis=0)
@@ -780,7 +776,8 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     if notch[trip_b].any() and not notch[trip_a].any():
         trip_a, trip_b = trip_b, trip_a
         region_a, region_b = region_b, region_a
-    cross = CrossTrip(series[trip_a], series[trip_b], region_a, region_b, trip_a, difference, pulses)
+    # The four transforms of steps 5 and 7 were counted on the first instance.
+    cross = CrossTrip(region_a, region_b, trip_a, difference, pulses)
     cross.transforms = 4
 
     # trip B coefficients by conjugate gradients, then both cleaned spectra
@@ -811,11 +808,12 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
         trips.append(TripOutput(final[trip], result.spectrum, notch[trip], band[trip], keep, noise,
                                 result.passes, result.settled, trip == trip_a))
 
+    intermediate = {}
     if trace:
-        record.update(probe=probe, spectra=spectra, cleaned_b=cleaned_b, cleaned_a=cleaned_a, seen=seen, seen_b=seen_b,
-                      band_info=(band_info_a, band_info_b), solution=solution)
+        intermediate = dict(probe=probe, spectra=spectra, cleaned_b=cleaned_b, cleaned_a=cleaned_a, seen=seen,
+                            seen_b=seen_b, band_info=(band_info_a, band_info_b), solution=solution)
     scheduled = 12 + 4 * settings.cg_iterations + (0 if window == "blackman" else 2)
-    return GateOutput(trips, window, energy, lag, scheduled, transforms, iterations, record)
+    return GateOutput(trips, window, energy, lag, scheduled, transforms, iterations, intermediate)
 
 
 # ============================================================================
