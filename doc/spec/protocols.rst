@@ -243,12 +243,12 @@ Run times are on 4 threads.
 ==================== ====================================== ========== ======
 Model                Size                                   States     Time
 ==================== ====================================== ========== ======
-host_register        2 hosts, sequence modulo 3, 2 packets  4,753,513  100 s
+host_register        2 hosts, sequence modulo 3, 2 packets  4,753,513  107 s
                      in flight each way, one access per
                      request
 register_handshake   one bridge, host reset and clock fault 850        < 1 s
                      of the destination, one ctrl_clk reset
-corner_turn          2 halves, 2 pulses of one header word  15,463,192 111 s
+corner_turn          2 halves, 2 pulses of one header word  15,463,192 116 s
                      and one sample, dwell numbers modulo 4
 ==================== ====================================== ========== ======
 
@@ -267,7 +267,7 @@ complete dwell can always still be delivered.
 3.2 Findings
 ~~~~~~~~~~~~
 
-The models found three faults in the first form of the protocols, and each
+The models found two faults in the first form of the protocols, and each
 was fixed as stated above.
 
 * A clock fault that struck after the destination had performed a write
@@ -277,9 +277,10 @@ was fixed as stated above.
 * Two halves can be full at once when the reader stalls for a dwell. The
   first form let the reader take either, which could send an older dwell
   after a newer one. The reader now takes only the half completed last.
-* Handing a dwell to the reader when its last word was accepted in W0 let
-  the reader's first read meet a write still in W1. The complete event
-  now comes from W1.
+
+The hand-over of a complete dwell was placed in W1 from the start. Planted
+bug 3 of ``corner_turn`` shows what the W0 hand-over would do: the last
+write lands in a half that the reader may already hold.
 
 Each model is also run with planted bugs, which are listed in the table
 below with what caught them.
