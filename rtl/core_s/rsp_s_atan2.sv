@@ -45,7 +45,7 @@ module rsp_s_atan2 #(
 
   logic any_unused;
 
-  rsp_s_top_bit #(.WIDTH(47), .INDEX_WIDTH(6)) top_bit (.value(magnitude_1), .index(top), .any(any_unused));
+  rsp_s_top_bit #(.WIDTH(47), .INDEX_WIDTH(6)) top_bit (.clk, .value(magnitude_1), .index(top), .any(any_unused));
 
   logic signed [47:0] rounding_2;
   logic signed [48:0] x_3, y_3;

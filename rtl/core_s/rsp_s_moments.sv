@@ -169,7 +169,7 @@ module rsp_s_moments #(
   assign reduce_done = reduce_valid[4];
 
   rsp_s_top_bit #(.WIDTH(72), .INDEX_WIDTH(7)) reduce_top_bit (
-    .value(reduce_abs_re | reduce_abs_im), .index(reduce_top), .any(reduce_any)
+    .clk, .value(reduce_abs_re | reduce_abs_im), .index(reduce_top), .any(reduce_any)
   );
 
   // twiddles for the lag-one sum

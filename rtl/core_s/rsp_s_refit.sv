@@ -373,7 +373,7 @@ module rsp_s_refit #(
   // ==========================================================================
 
   // step n of the chain is the cycle in which chain_valid[n] is high
-  localparam int CHAIN = 67;
+  localparam int CHAIN = 68;
 
   logic [CHAIN:0]     chain_valid;
   logic               chain_spectrum;
@@ -415,14 +415,16 @@ module rsp_s_refit #(
 
   assign lag_either = re_magnitude | im_magnitude;
 
-  rsp_s_top_bit #(.WIDTH(72), .INDEX_WIDTH(7)) lag_top_bit (
-    .value(lag_either), .index(lag_top_next), .any(lag_any)
+  rsp_s_top_bit #(.WIDTH(72), .INDEX_WIDTH(7), .REGISTERED(1'b1)) lag_top_bit (
+    .clk, .value(lag_either), .index(lag_top_next), .any(lag_any)
   );
 
-  always_ff @(posedge clk) if (chain_valid[1]) begin
-    total    <= 49'(signal_h) + 49'(signal_v);
-    lag_top  <= lag_top_next;
-    lag_zero <= !lag_any;
+  always_ff @(posedge clk) begin
+    if (chain_valid[1]) total <= 49'(signal_h) + 49'(signal_v);
+    if (chain_valid[2]) begin
+      lag_top  <= lag_top_next;
+      lag_zero <= !lag_any;
+    end
   end
 
   // shifts and rounding constants, steps 3 and 4: 46 bits for the
@@ -434,19 +436,19 @@ module rsp_s_refit #(
   logic [71:0] centre_half, magnitude_half;
   logic [48:0] total_half;
 
-  rsp_s_top_bit #(.WIDTH(49), .INDEX_WIDTH(6)) total_top_bit (
-    .value(total), .index(total_top_next), .any(total_any_unused)
+  rsp_s_top_bit #(.WIDTH(49), .INDEX_WIDTH(6), .REGISTERED(1'b1)) total_top_bit (
+    .clk, .value(total), .index(total_top_next), .any(total_any_unused)
   );
 
   always_ff @(posedge clk) begin
-    if (chain_valid[2]) begin
+    if (chain_valid[3]) begin
       total_top       <= total_top_next;
       centre_shift    <= lag_top > 7'd45 ? lag_top - 7'd45 : 7'd0;
       magnitude_shift <= lag_top > 7'd22 ? lag_top - 7'd22 : 7'd0;
       centre_half     <= lag_top > 7'd45 ? 72'd1 << (lag_top - 7'd46) : 72'd0;
       magnitude_half  <= lag_top > 7'd22 ? 72'd1 << (lag_top - 7'd23) : 72'd0;
     end
-    if (chain_valid[3]) begin
+    if (chain_valid[4]) begin
       total_shift <= total_top > 6'd46 ? 2'(total_top - 6'd46) : 2'd0;
       total_half  <= total_top > 6'd46 ? 49'd1 << (total_top - 6'd47) : 49'd0;
     end
@@ -460,20 +462,20 @@ module rsp_s_refit #(
   logic [47:0]        total_reduced;
 
   always_ff @(posedge clk) begin
-    if (chain_valid[3]) begin
+    if (chain_valid[4]) begin
       centre_re_4    <= chain_re + signed'(centre_half);
       centre_im_4    <= chain_im + signed'(centre_half);
       magnitude_re_4 <= chain_re + signed'(magnitude_half);
       magnitude_im_4 <= chain_im + signed'(magnitude_half);
     end
-    if (chain_valid[4]) begin
+    if (chain_valid[5]) begin
       centre_re    <= 48'(centre_re_4 >>> centre_shift);
       centre_im    <= 48'(centre_im_4 >>> centre_shift);
       magnitude_re <= 25'(magnitude_re_4 >>> magnitude_shift);
       magnitude_im <= 25'(magnitude_im_4 >>> magnitude_shift);
       total_5      <= total + total_half;
     end
-    if (chain_valid[5]) total_reduced <= 48'(total_5 >> total_shift);
+    if (chain_valid[6]) total_reduced <= 48'(total_5 >> total_shift);
   end
 
   // centre by the arctangent, steps 5 to 65
@@ -482,7 +484,7 @@ module rsp_s_refit #(
 
   rsp_s_atan2 #(.ATAN_FILE(ATAN_FILE)) centre_atan (
     .clk, .rst,
-    .in_valid(chain_valid[5]), .in_x(centre_re), .in_y(centre_im),
+    .in_valid(chain_valid[6]), .in_x(centre_re), .in_y(centre_im),
     .out_valid(centre_valid), .out_phase(centre)
   );
 
@@ -493,7 +495,7 @@ module rsp_s_refit #(
   logic [47:0] square_re;
   logic [47:0] magnitude_square;
 
-  assign magnitude_pick = chain_valid[5] ? magnitude_re : magnitude_im;
+  assign magnitude_pick = chain_valid[6] ? magnitude_re : magnitude_im;
   assign absolute       = 24'(magnitude_pick[24] ? -magnitude_pick : magnitude_pick);
 
   rsp_s_wide_multiply #(.A_WIDTH(24), .B_WIDTH(24), .REGISTER_INPUTS(1'b1)) square_multiply (
@@ -501,8 +503,8 @@ module rsp_s_refit #(
   );
 
   always_ff @(posedge clk) begin
-    if (chain_valid[8]) square_re        <= square;
-    if (chain_valid[9]) magnitude_square <= square_re + square;
+    if (chain_valid[9]) square_re        <= square;
+    if (chain_valid[10]) magnitude_square <= square_re + square;
   end
 
   // one logarithm unit: total at step 7, |lag|**2 at step 10, variance at step 28
@@ -512,9 +514,9 @@ module rsp_s_refit #(
   logic [18:0] variance;
 
   always_comb begin
-    log_valid_in = chain_valid[7] || chain_valid[10] || chain_valid[28];
-    if (chain_valid[7])       log_in = total_reduced;
-    else if (chain_valid[10]) log_in = magnitude_square;
+    log_valid_in = chain_valid[8] || chain_valid[11] || chain_valid[29];
+    if (chain_valid[8])       log_in = total_reduced;
+    else if (chain_valid[11]) log_in = magnitude_square;
     else                     log_in = 48'(variance);
   end
 
@@ -534,15 +536,15 @@ module rsp_s_refit #(
   logic [64:0]        shared_product;
 
   always_ff @(posedge clk) begin
-    if (chain_valid[17]) total_log <= 18'(log_out) + 18'({total_shift, 11'd0});
-    if (chain_valid[20]) begin
+    if (chain_valid[18]) total_log <= 18'(log_out) + 18'({total_shift, 11'd0});
+    if (chain_valid[21]) begin
       lag_log      <= 18'((18'(log_out) + 18'd1) >> 1) + 18'({magnitude_shift, 11'd0});
       variance_max <= total == '0 || lag_zero;
     end
-    if (chain_valid[21]) spread_full <= 21'(total_log) + 21'sd32768 - 21'(lag_log);
-    if (chain_valid[22]) spread <= spread_full < 0 ? '0 : 20'(spread_full);
-    if (chain_valid[26]) variance_rounded <= 25'((shared_product + 65'd1024) >> 11);
-    if (chain_valid[27]) begin
+    if (chain_valid[22]) spread_full <= 21'(total_log) + 21'sd32768 - 21'(lag_log);
+    if (chain_valid[23]) spread <= spread_full < 0 ? '0 : 20'(spread_full);
+    if (chain_valid[27]) variance_rounded <= 25'((shared_product + 65'd1024) >> 11);
+    if (chain_valid[28]) begin
       if (variance_max || variance_rounded > 25'd262144) variance <= 19'd262144;
       else if (variance_rounded < 25'd92)               variance <= 19'd92;
       else                                               variance <= 19'(variance_rounded);
@@ -560,12 +562,12 @@ module rsp_s_refit #(
   assign centre_step = signed'(centre - previous_centre[chain_spectrum]);
   assign moved       = centre_step[15] ? 16'(-centre_step) : centre_step;
 
-  always_ff @(posedge clk) if (chain_valid[3]) begin
+  always_ff @(posedge clk) if (chain_valid[4]) begin
     change <= total > previous_total[chain_spectrum] ? total - previous_total[chain_spectrum]
                                                      : previous_total[chain_spectrum] - total;
   end
 
-  always_ff @(posedge clk) if (chain_valid[65]) begin
+  always_ff @(posedge clk) if (chain_valid[66]) begin
     change_shifted <= 72'(change) << shift_limit;
     moved_small    <= moved <= velocity_limit;
   end
@@ -581,11 +583,11 @@ module rsp_s_refit #(
   logic [4:0]  inverse_shift;
   logic [3:0]  root_shift;
 
-  always_ff @(posedge clk) if (chain_valid[38]) level <= log_out;
+  always_ff @(posedge clk) if (chain_valid[39]) level <= log_out;
 
   always_comb begin
-    exp_valid_in = chain_valid[39] || chain_valid[40];
-    exp_in       = chain_valid[39] ? {6'd0, level[10:0], 3'd0} : {6'd0, level[11:0], 2'd0};
+    exp_valid_in = chain_valid[40] || chain_valid[41];
+    exp_in       = chain_valid[40] ? {6'd0, level[10:0], 3'd0} : {6'd0, level[11:0], 2'd0};
   end
 
   rsp_s_exp2 #(.TABLE_FILE(EXP_FILE)) chain_exp (
@@ -595,11 +597,11 @@ module rsp_s_refit #(
   );
 
   always_ff @(posedge clk) begin
-    if (chain_valid[45]) begin
+    if (chain_valid[46]) begin
       inverse       <= exp_out;
       inverse_shift <= level[15:11];
     end
-    if (chain_valid[46]) begin
+    if (chain_valid[47]) begin
       root       <= exp_out;
       root_shift <= level[15:12];
     end
@@ -616,10 +618,10 @@ module rsp_s_refit #(
   always_comb begin
     shared_a = 48'(spread);
     shared_b = 17'd36821;
-    if (chain_valid[47])      begin shared_a = signal_h;      shared_b = root;      end
-    else if (chain_valid[48]) begin shared_a = signal_v;      shared_b = root;      end
-    else if (chain_valid[51]) begin shared_a = amplitude_h_2; shared_b = 17'd26145; end
-    else if (chain_valid[52]) begin shared_a = amplitude_v_2; shared_b = 17'd26145; end
+    if (chain_valid[48])      begin shared_a = signal_h;      shared_b = root;      end
+    else if (chain_valid[49]) begin shared_a = signal_v;      shared_b = root;      end
+    else if (chain_valid[52]) begin shared_a = amplitude_h_2; shared_b = 17'd26145; end
+    else if (chain_valid[53]) begin shared_a = amplitude_v_2; shared_b = 17'd26145; end
   end
 
   rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(17), .REGISTER_INPUTS(1'b1)) shared_multiply (
@@ -627,12 +629,12 @@ module rsp_s_refit #(
   );
 
   always_ff @(posedge clk) begin
-    if (chain_valid[50]) amplitude_h_2 <= 48'((shared_product + 65'd65536) >> 17);
-    if (chain_valid[51]) amplitude_v_2 <= 48'((shared_product + 65'd65536) >> 17);
-    if (chain_valid[54]) amplitude_h_4 <= 63'(shared_product) + (63'd1 << (5'd11 + 5'(root_shift)));
-    if (chain_valid[55]) amplitude_v_4 <= 63'(shared_product) + (63'd1 << (5'd11 + 5'(root_shift)));
-    if (chain_valid[55]) amplitude_h   <= 48'(amplitude_h_4 >> (5'd12 + 5'(root_shift)));
-    if (chain_valid[56]) amplitude_v   <= 48'(amplitude_v_4 >> (5'd12 + 5'(root_shift)));
+    if (chain_valid[51]) amplitude_h_2 <= 48'((shared_product + 65'd65536) >> 17);
+    if (chain_valid[52]) amplitude_v_2 <= 48'((shared_product + 65'd65536) >> 17);
+    if (chain_valid[55]) amplitude_h_4 <= 63'(shared_product) + (63'd1 << (5'd11 + 5'(root_shift)));
+    if (chain_valid[56]) amplitude_v_4 <= 63'(shared_product) + (63'd1 << (5'd11 + 5'(root_shift)));
+    if (chain_valid[56]) amplitude_h   <= 48'(amplitude_h_4 >> (5'd12 + 5'(root_shift)));
+    if (chain_valid[57]) amplitude_v   <= 48'(amplitude_v_4 >> (5'd12 + 5'(root_shift)));
   end
 
   // ==========================================================================
@@ -798,7 +800,7 @@ module rsp_s_refit #(
       if (sums_ready) sums_clear[sums_spectrum] <= 1'b1;
 
       // settle decision
-      if (chain_valid[66]) begin
+      if (chain_valid[67]) begin
         if (settle_now) begin
           active[chain_spectrum] <= 1'b0;
         end else begin
@@ -819,11 +821,11 @@ module rsp_s_refit #(
           variance_b <= variance;
         end
       end
-      if (chain_valid[46]) begin
+      if (chain_valid[47]) begin
         fill_inverse[chain_spectrum] <= inverse;
         fill_shift[chain_spectrum]   <= inverse_shift;
       end
-      if (chain_valid[57]) begin
+      if (chain_valid[58]) begin
         fill_amplitude[chain_spectrum][0] <= amplitude_h;
         fill_amplitude[chain_spectrum][1] <= amplitude_v;
       end
