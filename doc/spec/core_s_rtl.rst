@@ -161,22 +161,23 @@ T + 25 + n.
 Step   Result
 ====== ==================================================================
 1      signal per polarization, lag magnitudes
-2      H+V signal total, top bit of the lag
-3 - 6  reduced operands for the arctangent, the magnitude and the total
-7      logarithm of the total requested
-10     logarithm of the squared lag magnitude requested
-27     variance
-28     logarithm of the variance requested
-46     inverse variance for the fill path
-57     amplitudes for the fill path
-65     centre from the arctangent (started at step 5)
-66     settle test, passes, centre and variance of the spectrum
+2      H+V signal total
+3      top bit of the lag
+3 - 7  reduced operands for the arctangent, the magnitude and the total
+8      logarithm of the total requested
+11     logarithm of the squared lag magnitude requested
+28     variance
+29     logarithm of the variance requested
+47     inverse variance for the fill path
+58     amplitudes for the fill path
+66     centre from the arctangent (started at step 6)
+67     settle test, passes, centre and variance of the spectrum
 ====== ==================================================================
 
 The next turn of the same spectrum issues its first bin at T + 97, so the
-settle test (T + 91) decides whether it runs, and its first notched bin,
+settle test (T + 92) decides whether it runs, and its first notched bin,
 issued at T + 114 or later, finds the inverse variance and the amplitudes
-in place (T + 71 and T + 82).
+in place (T + 72 and T + 83).
 
 6. Moments unit
 ---------------
