@@ -10,7 +10,7 @@ report: at least 133 MHz, at most 24 MULT18X18D and 6 EBR.
 
 ## Result
 
-The last run, on the RTL of commit f26c319, passed at 156.6 MHz. The
+The last run, on the RTL of commit 96d898d, passed at 168.9 MHz. The
 resources and clock of the recorded states are listed below.
 
 | State (commit)                         | LUT4 | CCU2C | DPR16X4 | FF   | EBR | MULT18X18D | Fmax (MHz) |
@@ -21,12 +21,14 @@ resources and clock of the recorded states are listed below.
 | write bank from the front end (907facf)| 1557 | 987   | 40      | 6228 | 6   | 24         | 154.6      |
 | second product register (5f159e0)      | 1554 | 986   | 40      | 7074 | 6   | 24         | 151.2      |
 | operand per multiplier (f26c319)       | 1555 | 986   | 40      | 7394 | 6   | 24         | 156.6      |
+| saturation without compares (96d898d)  | 1608 | 844   | 40      | 7394 | 6   | 24         | 168.9      |
 
-Placed utilisation of the last run was 4,133 TRELLIS_COMB, 7,394
-TRELLIS_FF, 40 TRELLIS_RAMW, 6 DP16KD and 24 MULT18X18D. The two later
-states carry the fixes of the whole front end (see its run record), and the
+Placed utilisation of the last run was 3,838 TRELLIS_COMB, 7,394
+TRELLIS_FF, 40 TRELLIS_RAMW, 6 DP16KD and 24 MULT18X18D. The three later
+states carry the fixes of the whole front end (see its run record). The
 flip-flops they add are a second register after every product and one
-operand register per multiplier. Lines from the nextpnr log of the run on
+operand register per multiplier, and the last state drops 142 carry cells
+from the saturations. Lines from the nextpnr log of the run on
 907facf follow.
 
 ```
@@ -40,8 +42,15 @@ Info: Max frequency for clock 'clk': 154.58 MHz (PASS at 133.00 MHz)
 
 That path is a multiplier used without its internal registers (3.07 ns
 through the MULT18X18D) between fabric registers, which is how yosys maps
-`*` of registered operands. On f26c319 the reported critical path is the
-carry chain of the sine generator's final sum.
+`*` of registered operands. On 96d898d the critical path is again a
+multiplier, now with its own operand register, at 5.92 ns.
+
+```
+Info:   clk-to-q  0.40  0.40 Source lowpass.folded_q[0]_TRELLIS_FF_Q_20.Q
+Info:      logic  3.07  4.77 Source lowpass.g_lane[1].lane_tap_q_MULT18X18D_B9.P0
+Info:      setup  0.00  5.92 Source lowpass.product_q[0]_TRELLIS_FF_Q_37.M
+Info: Max frequency for clock 'clk': 168.89 MHz (PASS at 133.00 MHz)
+```
 
 ## Failures and fixes
 
