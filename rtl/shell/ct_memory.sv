@@ -60,6 +60,8 @@ module ct_memory (
 
   logic        fifo_valid, fifo_ready, fifo_lost, fifo_in_reset;
   logic [37:0] fifo_word;
+  logic        slice_valid, slice_ready, slice_lost;
+  logic [37:0] slice_word;
 
   fifo_sample sample_fifo (
     .sample_clk             (sample_clk),
@@ -74,6 +76,20 @@ module ct_memory (
     .out_word               (fifo_word),
     .out_lost               (fifo_lost),
     .out_in_reset           (fifo_in_reset)
+  );
+
+  // The EBR output goes straight into a register slice, because its clock
+  // to output time leaves too little of the cycle for the writer's decode.
+  fifo_skid #(.WIDTH(39)) slice (
+    .clk       (backend_clk),
+    .rst       (rst_backend),
+    .flush     (fifo_in_reset),
+    .in_valid  (fifo_valid),
+    .in_ready  (fifo_ready),
+    .in_data   ({fifo_lost, fifo_word}),
+    .out_valid (slice_valid),
+    .out_ready (slice_ready),
+    .out_data  ({slice_lost, slice_word})
   );
 
   // ==========================================================================
@@ -93,10 +109,10 @@ module ct_memory (
   ct_writer writer (
     .clk                   (backend_clk),
     .rst                   (rst_backend),
-    .in_valid              (fifo_valid),
-    .in_ready              (fifo_ready),
-    .in_word               (fifo_word),
-    .in_lost               (fifo_lost),
+    .in_valid              (slice_valid),
+    .in_ready              (slice_ready),
+    .in_word               (slice_word),
+    .in_lost               (slice_lost),
     .in_reset              (fifo_in_reset),
     .claim                 (claim),
     .claim_half            (claim_half),

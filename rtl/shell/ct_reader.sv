@@ -72,8 +72,11 @@ module ct_reader #(
   logic          issue;
   logic          room;
 
+  // Room is registered, with a margin of two entries for the cycle it lags
   assign queue_used = queue_write - queue_read;
-  assign room       = 32'(queue_used) + 32'(in_flight) < QD;
+
+  always_ff @(posedge clk)
+    room <= !rst && 32'(queue_used) + 32'(in_flight) + 2 < QD;
   assign pop        = queue_used != 0 && (!ct_valid || ct_ready);
 
   always_ff @(posedge clk) begin

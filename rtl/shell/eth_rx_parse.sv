@@ -167,7 +167,7 @@ module eth_rx_parse (
 
   always_comb begin
     accept = frame_good && destination_ok && header_ok && !overflow && wr_info_ready &&
-             ((type_arp && index >= 11'd42) || (type_ip && payload_done && !(wr_valid && !wr_ready)));
+             ((type_arp && index >= 11'd42) || (type_ip && payload_done));
     wr_commit = frame_end && accept;
     wr_abort  = frame_end && !accept;
     wr_info   = {type_arp ? KIND_ARP : KIND_UDP, source_mac, source_ip, source_port,

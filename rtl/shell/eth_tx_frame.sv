@@ -68,6 +68,7 @@ module eth_tx_frame
   logic [31:0]  destination_ip;
   logic [15:0]  destination_port;
   logic [127:0] packet_header;
+  logic [15:0]  info_length;
   logic [15:0]  payload_bytes;
   logic [15:0]  udp_length;
   logic [15:0]  ip_length;
@@ -113,12 +114,47 @@ module eth_tx_frame
     endcase
   end
 
-  logic take_word;
+  // Registered, so the long level compare does not reach the header load.
+  // The level of the chosen FIFO only grows while the frame waits.
+  logic payload_present;
 
-  assign take_word      = state == PAYLOAD && word_byte == 3'd0;
+  always_ff @(posedge clk)
+    payload_present <= data_level >= words_needed;
+
+  // The next payload word is staged in a register ahead of its first byte,
+  // so the FIFO's read data only ever meets a register input.
+  logic        take_word;
+  logic        staged_valid;
+  logic [35:0] staged;
+  logic [15:0] words_left;
+  logic        data_valid;
+
+  always_comb begin
+    case (source)
+      SOURCE_RESPONSE: data_valid = response_valid;
+      SOURCE_PRODUCT:  data_valid = product_valid;
+      default:         data_valid = series_valid;
+    endcase
+  end
+
+  assign take_word      = (state == HEADER || state == PAYLOAD) && !staged_valid &&
+                          words_left != 0 && data_valid;
   assign response_ready = take_word && source == SOURCE_RESPONSE;
   assign product_ready  = take_word && source == SOURCE_PRODUCT;
   assign series_ready   = take_word && source == SOURCE_SERIES;
+
+  always_ff @(posedge clk) begin
+    if (rst || state == PREPARE) begin
+      staged_valid <= 1'b0;
+      words_left   <= words_needed;
+    end else if (take_word) begin
+      staged       <= data_word;
+      staged_valid <= 1'b1;
+      words_left   <= words_left - 1'b1;
+    end else if (state == PAYLOAD && word_byte == 3'd0) begin
+      staged_valid <= 1'b0;
+    end
+  end
 
   // ==========================================================================
   // Source choice
@@ -142,8 +178,11 @@ module eth_tx_frame
   // Frame sequencer
   // ==========================================================================
 
-  logic [7:0] next_byte;
-  logic       send;
+  logic [7:0]  next_byte;
+  logic        send;
+  logic [7:0]  crc_last;
+
+  assign crc_last = 8'(crc32_byte(crc, tx_data));
 
   always_comb begin
     next_byte = 8'h00;
@@ -159,23 +198,33 @@ module eth_tx_frame
       end
       PAYLOAD: begin
         if (word_byte == 3'd0)
-          next_byte = (bytes_per_word == 3'd5) ? {4'h0, data_word[35:32]} : data_word[31:24];
+          next_byte = (bytes_per_word == 3'd5) ? {4'h0, staged[35:32]} : staged[31:24];
         else
           next_byte = word[39:32];
         send = 1'b1;
       end
       PAD:     send = 1'b1;
       FCS: begin
-        next_byte = ~crc[7:0];
+        next_byte = (count[1:0] == 2'd0) ? ~crc_last : ~crc[8*count[1:0] +: 8];
         send      = 1'b1;
       end
       default: ;
     endcase
   end
 
+  // The FCS runs one byte behind the output, on the registered byte, so the
+  // FIFO's read data never meets the CRC logic in one cycle. The first FCS
+  // byte folds in the last frame byte on the way out.
+  logic crc_feed;
+
   always_ff @(posedge clk) begin
-    tx_en   <= send;
-    tx_data <= next_byte;
+    tx_en    <= send;
+    tx_data  <= next_byte;
+    crc_feed <= state == HEADER || state == PAYLOAD || state == PAD;
+    if (state == PREAMBLE)
+      crc <= CRC_PRESET;
+    else if (crc_feed)
+      crc <= crc32_byte(crc, tx_data);
 
     if (rst) begin
       state             <= IDLE;
@@ -183,6 +232,8 @@ module eth_tx_frame
     end else begin
       case (state)
 
+        // The lengths are worked out in PREPARE from the latched entry, so
+        // the info RAM read meets only a register.
         IDLE: begin
           step <= '0;
           if (response_info_valid) begin
@@ -191,11 +242,8 @@ module eth_tx_frame
             destination_mac  <= response_info[111:64];
             destination_ip   <= response_info[63:32];
             destination_port <= response_info[31:16];
-            payload_bytes    <= response_info[15:0];
+            info_length      <= response_info[15:0];
             packet_header    <= '0;
-            udp_length       <= response_info[15:0] + 16'd8;
-            words_needed     <= (response_info[15:0] + 16'd3) >> 2;
-            bytes_per_word   <= 3'd4;
             state            <= PREPARE;
           end else if (product_info_valid) begin
             source           <= SOURCE_PRODUCT;
@@ -203,11 +251,8 @@ module eth_tx_frame
             destination_mac  <= product_mac;
             destination_ip   <= product_ip;
             destination_port <= product_port;
-            payload_bytes    <= product_info[15:0];
+            info_length      <= product_info[15:0];
             packet_header    <= product_info[143:16];
-            udp_length       <= product_info[15:0] + 16'd24;
-            words_needed     <= (product_info[15:0] + 16'd3) >> 2;
-            bytes_per_word   <= 3'd4;
             state            <= PREPARE;
           end else if (series_info_valid) begin
             source           <= SOURCE_SERIES;
@@ -215,33 +260,42 @@ module eth_tx_frame
             destination_mac  <= series_mac;
             destination_ip   <= series_ip;
             destination_port <= series_port;
-            payload_bytes    <= 16'(series_info[15:0] * 3'd5);
+            info_length      <= series_info[15:0];
             packet_header    <= series_info[143:16];
-            udp_length       <= 16'(series_info[15:0] * 3'd5) + 16'd24;
-            words_needed     <= series_info[15:0];
-            bytes_per_word   <= 3'd5;
             state            <= PREPARE;
           end
         end
 
-        // Header checksum in four steps, then wait until the whole payload
-        // is in the FIFO so that the frame never underruns.
+        // Lengths, then the header checksum in four steps, then a wait until
+        // the whole payload is in the FIFO so that the frame never underruns.
         PREPARE: begin
           if (step != 3'd7)
             step <= step + 1'b1;
           case (step)
             3'd0: begin
+              if (source == SOURCE_SERIES) begin
+                payload_bytes  <= (info_length << 2) + info_length;
+                words_needed   <= info_length;
+                bytes_per_word <= 3'd5;
+              end else begin
+                payload_bytes  <= info_length;
+                words_needed   <= (info_length + 16'd3) >> 2;
+                bytes_per_word <= 3'd4;
+              end
+            end
+            3'd1: udp_length <= payload_bytes + ((source == SOURCE_RESPONSE) ? 16'd8 : 16'd24);
+            3'd2: begin
               ip_length <= udp_length + 16'd20;
               sum_a     <= 20'h4500 + 20'h4000 + 20'h4011 + 20'(ip_identification);
               sum_b     <= 20'(station_ip[31:16]) + 20'(station_ip[15:0]);
               sum_c     <= 20'(destination_ip[31:16]) + 20'(destination_ip[15:0]);
             end
-            3'd1: sum_d <= sum_a + sum_b + sum_c + 20'(ip_length);
-            3'd2: sum_e <= 17'(sum_d[15:0]) + 17'(sum_d[19:16]);
-            3'd3: checksum <= ~(sum_e[15:0] + 16'(sum_e[16]));
+            3'd3: sum_d <= sum_a + sum_b + sum_c + 20'(ip_length);
+            3'd4: sum_e <= 17'(sum_d[15:0]) + 17'(sum_d[19:16]);
+            3'd5: checksum <= ~(sum_e[15:0] + 16'(sum_e[16]));
             default: ;
           endcase
-          if (step >= 3'd4 && data_level >= words_needed) begin
+          if (step == 3'd7 && payload_present) begin
             state <= PREAMBLE;
             count <= '0;
             if (arp)
@@ -260,7 +314,6 @@ module eth_tx_frame
 
         PREAMBLE: begin
           count <= count + 1'b1;
-          crc   <= CRC_PRESET;
           if (count == 4'd7)
             state <= HEADER;
         end
@@ -268,7 +321,6 @@ module eth_tx_frame
         HEADER: begin
           header_bytes <= header_bytes << 8;
           header_left  <= header_left - 1'b1;
-          crc          <= crc32_byte(crc, next_byte);
           frame_length <= frame_length + 1'b1;
           word_byte    <= '0;
           if (header_left == 6'd1)
@@ -277,19 +329,17 @@ module eth_tx_frame
 
         PAYLOAD: begin
           if (word_byte == 3'd0)
-            word <= (bytes_per_word == 3'd5) ? {data_word[35:0], 4'h0} << 4 : {data_word[31:0], 8'h00} << 8;
+            word <= (bytes_per_word == 3'd5) ? {staged[35:0], 4'h0} << 4 : {staged[31:0], 8'h00} << 8;
           else
             word <= word << 8;
           word_byte    <= (word_byte == bytes_per_word - 3'd1) ? 3'd0 : word_byte + 1'b1;
           payload_left <= payload_left - 1'b1;
-          crc          <= crc32_byte(crc, next_byte);
           frame_length <= frame_length + 1'b1;
           if (payload_left == 16'd1)
             state <= (frame_length + 1'b1 < 11'(MIN_FRAME)) ? PAD : FCS;
         end
 
         PAD: begin
-          crc          <= crc32_byte(crc, 8'h00);
           frame_length <= frame_length + 1'b1;
           if (frame_length + 1'b1 >= 11'(MIN_FRAME)) begin
             state <= FCS;
@@ -298,7 +348,6 @@ module eth_tx_frame
         end
 
         FCS: begin
-          crc   <= crc >> 8;
           count <= count + 1'b1;
           if (count[1:0] == 2'd3) begin
             state <= GAP;

@@ -30,8 +30,8 @@ module fifo_async #(
 
   logic [PW-1:0] write_binary, write_gray;
   logic [PW-1:0] read_binary, read_gray;
-  logic [PW-1:0] read_gray_at_w0 = '0, read_gray_at_w = '0;
-  logic [PW-1:0] write_gray_at_r0 = '0, write_gray_at_r = '0;
+  logic [PW-1:0] read_gray_at_w0 = '0, read_gray_at_w = '0, read_binary_at_w = '0;
+  logic [PW-1:0] write_gray_at_r0 = '0, write_gray_at_r = '0, write_binary_at_r = '0;
 
   function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] b);
     return b ^ (b >> 1);
@@ -58,17 +58,18 @@ module fifo_async #(
   // Write side
   // ==========================================================================
 
-  logic [PW-1:0] read_binary_at_w;
   logic          write_accept;
 
-  assign read_binary_at_w = to_binary(read_gray_at_w);
+  // The synchronized pointer is converted to binary in a register stage of
+  // its own. It only ever lags, which makes the flags conservative.
   assign wr_free          = PW'(DEPTH) - (write_binary - read_binary_at_w);
   assign wr_ready         = !wr_in_reset && (wr_free != '0);
   assign write_accept     = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk) begin
-    read_gray_at_w0 <= read_gray;
-    read_gray_at_w  <= read_gray_at_w0;
+    read_gray_at_w0  <= read_gray;
+    read_gray_at_w   <= read_gray_at_w0;
+    read_binary_at_w <= to_binary(read_gray_at_w);
 
     if (write_accept)
       memory[write_binary[ADDRESS_WIDTH-1:0]] <= wr_data;
@@ -86,16 +87,15 @@ module fifo_async #(
   // Read side
   // ==========================================================================
 
-  logic [PW-1:0] write_binary_at_r;
   logic          read_fetch;
 
-  assign write_binary_at_r = to_binary(write_gray_at_r);
   assign rd_level          = write_binary_at_r - read_binary;
   assign read_fetch        = !rd_in_reset && (rd_level != '0) && (!rd_valid || rd_ready);
 
   always_ff @(posedge rd_clk) begin
-    write_gray_at_r0 <= write_gray;
-    write_gray_at_r  <= write_gray_at_r0;
+    write_gray_at_r0  <= write_gray;
+    write_gray_at_r   <= write_gray_at_r0;
+    write_binary_at_r <= to_binary(write_gray_at_r);
 
     if (read_fetch)
       rd_data <= memory[read_binary[ADDRESS_WIDTH-1:0]];

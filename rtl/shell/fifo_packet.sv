@@ -8,7 +8,9 @@
 // opens the next packet. Each packet carries one info entry,
 // which is published in the same cycle as its words. The two pointers are
 // synchronized separately and can arrive one cycle apart, so a reader must
-// check rd_level before it starts on a packet that must not underrun.
+// check rd_level before it starts on a packet that must not underrun. Each
+// synchronized pointer is converted to binary in a register stage of its
+// own, so the flags lag by one more cycle and stay conservative.
 
 module fifo_packet #(
   parameter int DATA_WIDTH         = 36,
@@ -88,25 +90,36 @@ module fifo_packet #(
   logic [IW-1:0] info_read_binary, info_read_gray;
   logic [PW-1:0] open_binary, commit_binary, commit_gray;
   logic [IW-1:0] info_write_binary, info_write_gray;
-  logic [PW-1:0] read_gray_at_w0 = '0, read_gray_at_w = '0;
-  logic [IW-1:0] info_read_gray_at_w0 = '0, info_read_gray_at_w = '0;
+  logic [PW-1:0] read_gray_at_w0 = '0, read_gray_at_w = '0, read_binary_at_w = '0;
+  logic [IW-1:0] info_read_gray_at_w0 = '0, info_read_gray_at_w = '0, info_read_binary_at_w = '0;
   logic [PW-1:0] used;
   logic [IW-1:0] info_used;
   logic          write_accept;
   logic [ADDRESS_WIDTH-1:0] write_address;
 
-  assign used          = open_binary - data_binary(read_gray_at_w);
-  assign info_used     = info_write_binary - info_binary(info_read_gray_at_w);
-  assign wr_info_ready = !wr_in_reset && (info_used != IW'(INFO_DEPTH));
-  assign wr_ready      = wr_info_ready && (used != PW'(DEPTH));
+  // The ready flags are registered with a margin of one entry, which covers
+  // the one write or commit that can happen in the cycle they lag.
+  logic space, info_space;
+
+  assign used          = open_binary - read_binary_at_w;
+  assign info_used     = info_write_binary - info_read_binary_at_w;
+  assign wr_info_ready = !wr_in_reset && info_space;
+  assign wr_ready      = wr_info_ready && space;
   assign write_accept  = wr_valid && wr_ready;
+
+  always_ff @(posedge wr_clk) begin
+    space      <= 32'(used) + 2 <= DEPTH;
+    info_space <= 32'(info_used) + 2 <= INFO_DEPTH;
+  end
   assign write_address = wr_abort ? commit_binary[ADDRESS_WIDTH-1:0] : open_binary[ADDRESS_WIDTH-1:0];
 
   always_ff @(posedge wr_clk) begin
-    read_gray_at_w0      <= read_gray;
-    read_gray_at_w       <= read_gray_at_w0;
-    info_read_gray_at_w0 <= info_read_gray;
-    info_read_gray_at_w  <= info_read_gray_at_w0;
+    read_gray_at_w0       <= read_gray;
+    read_gray_at_w        <= read_gray_at_w0;
+    read_binary_at_w      <= data_binary(read_gray_at_w);
+    info_read_gray_at_w0  <= info_read_gray;
+    info_read_gray_at_w   <= info_read_gray_at_w0;
+    info_read_binary_at_w <= info_binary(info_read_gray_at_w);
 
     if (write_accept)
       memory[write_address] <= wr_data;
@@ -136,20 +149,22 @@ module fifo_packet #(
   // Read side
   // ==========================================================================
 
-  logic [PW-1:0] commit_gray_at_r0 = '0, commit_gray_at_r = '0;
-  logic [IW-1:0] info_write_gray_at_r0 = '0, info_write_gray_at_r = '0;
+  logic [PW-1:0] commit_gray_at_r0 = '0, commit_gray_at_r = '0, commit_binary_at_r = '0;
+  logic [IW-1:0] info_write_gray_at_r0 = '0, info_write_gray_at_r = '0, info_write_binary_at_r = '0;
   logic          read_fetch;
 
-  assign rd_level      = data_binary(commit_gray_at_r) - read_binary;
-  assign rd_info_valid = !rd_in_reset && (info_binary(info_write_gray_at_r) != info_read_binary);
+  assign rd_level      = commit_binary_at_r - read_binary;
+  assign rd_info_valid = !rd_in_reset && (info_write_binary_at_r != info_read_binary);
   assign rd_info       = info_memory[info_read_binary[INFO_ADDRESS_WIDTH-1:0]];
   assign read_fetch    = !rd_in_reset && (rd_level != '0) && (!rd_valid || rd_ready);
 
   always_ff @(posedge rd_clk) begin
-    commit_gray_at_r0     <= commit_gray;
-    commit_gray_at_r      <= commit_gray_at_r0;
-    info_write_gray_at_r0 <= info_write_gray;
-    info_write_gray_at_r  <= info_write_gray_at_r0;
+    commit_gray_at_r0      <= commit_gray;
+    commit_gray_at_r       <= commit_gray_at_r0;
+    commit_binary_at_r     <= data_binary(commit_gray_at_r);
+    info_write_gray_at_r0  <= info_write_gray;
+    info_write_gray_at_r   <= info_write_gray_at_r0;
+    info_write_binary_at_r <= info_binary(info_write_gray_at_r);
 
     if (read_fetch)
       rd_data <= memory[read_binary[ADDRESS_WIDTH-1:0]];

@@ -41,38 +41,61 @@ module fmt_series #(
   // Selection, settings held for a whole pulse
   // ==========================================================================
 
+  // A pulse starts at any tapped word whose dwell or pulse differs from the
+  // word before it. The selection is made in a register stage of its own,
+  // and the packet stage below works on its result.
   logic        tracking;
-  logic [15:0] dwell;
-  logic [5:0]  pulse;
+  logic [15:0] last_dwell;
+  logic [5:0]  last_pulse;
   logic        held_enable;
   logic [3:0]  held_mask;
   logic [10:0] held_first, held_last;
-  logic        new_pulse;
+  logic        new_pulse_now;
   logic        use_enable;
   logic [3:0]  use_mask;
   logic [10:0] use_first, use_last;
-  logic        selected;
 
-  assign new_pulse  = !tracking || ts_dwell != dwell || ts_pulse != pulse;
-  assign use_enable = new_pulse ? enable      : held_enable;
-  assign use_mask   = new_pulse ? stream_mask : held_mask;
-  assign use_first  = new_pulse ? gate_first  : held_first;
-  assign use_last   = new_pulse ? gate_last   : held_last;
-  assign selected   = ts_valid && use_enable && use_mask[ts_stream] &&
-                      ts_gate >= use_first && ts_gate <= use_last;
+  assign new_pulse_now = !tracking || ts_dwell != last_dwell || ts_pulse != last_pulse;
+  assign use_enable    = new_pulse_now ? enable      : held_enable;
+  assign use_mask      = new_pulse_now ? stream_mask : held_mask;
+  assign use_first     = new_pulse_now ? gate_first  : held_first;
+  assign use_last      = new_pulse_now ? gate_last   : held_last;
+
+  logic        tap_valid, new_pulse, selected, tap_pulse_end;
+  logic [35:0] tap_word;
+  logic [10:0] tap_gate;
+  logic [5:0]  tap_pulse;
+  logic [15:0] tap_dwell;
+  logic [3:0]  tap_mask;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tracking <= 1'b0;
-    end else if (ts_valid && new_pulse) begin
-      tracking    <= 1'b1;
-      dwell       <= ts_dwell;
-      pulse       <= ts_pulse;
-      held_enable <= enable;
-      held_mask   <= stream_mask;
-      held_first  <= gate_first;
-      held_last   <= gate_last;
+      tracking  <= 1'b0;
+      tap_valid <= 1'b0;
+      selected  <= 1'b0;
+    end else begin
+      tap_valid <= ts_valid;
+      selected  <= ts_valid && use_enable && use_mask[ts_stream] &&
+                   ts_gate >= use_first && ts_gate <= use_last;
+      if (ts_valid) begin
+        tracking   <= 1'b1;
+        last_dwell <= ts_dwell;
+        last_pulse <= ts_pulse;
+      end
+      if (ts_valid && new_pulse_now) begin
+        held_enable <= enable;
+        held_mask   <= stream_mask;
+        held_first  <= gate_first;
+        held_last   <= gate_last;
+      end
     end
+    new_pulse     <= new_pulse_now;
+    tap_word      <= ts_word;
+    tap_gate      <= ts_gate;
+    tap_pulse     <= ts_pulse;
+    tap_dwell     <= ts_dwell;
+    tap_pulse_end <= ts_pulse_end;
+    tap_mask      <= use_mask;
   end
 
   // ==========================================================================
@@ -91,13 +114,13 @@ module fmt_series #(
   logic [3:0]  packet_mask;
   logic [15:0] sequence_number;
 
-  assign close_now  = open && (pending_close || (ts_valid && new_pulse));
+  assign close_now  = open && (pending_close || (tap_valid && new_pulse));
   assign extend       = selected && open && !close_now;
   assign count_next = extend ? count + 1'b1 : 9'd1;
 
   always_comb begin
     wr_valid  = selected && !(extend && failed);
-    wr_data   = ts_word;
+    wr_data   = tap_word;
     wr_commit = close_now && !failed && wr_info_ready;
     wr_abort  = close_now && !(!failed && wr_info_ready);
     wr_info   = {PACKET_TYPE, packet_dwell, 2'b00, packet_pulse, 4'h0, packet_mask,
@@ -127,13 +150,13 @@ module fmt_series #(
         count  <= count_next;
         failed <= (extend && failed) || !wr_ready;
         if (!extend) begin
-          packet_gate  <= ts_gate;
-          packet_dwell <= ts_dwell;
-          packet_pulse <= ts_pulse;
-          packet_mask  <= use_mask;
+          packet_gate  <= tap_gate;
+          packet_dwell <= tap_dwell;
+          packet_pulse <= tap_pulse;
+          packet_mask  <= tap_mask;
         end
-        pending_close <= count_next == 9'(MAX_WORDS) || ts_pulse_end;
-      end else if (ts_valid && ts_pulse_end && open && !close_now) begin
+        pending_close <= count_next == 9'(MAX_WORDS) || tap_pulse_end;
+      end else if (tap_valid && tap_pulse_end && open && !close_now) begin
         pending_close <= 1'b1;
       end
     end

@@ -82,32 +82,32 @@ module sram_ctrl #(
   // syn_useioff makes nextpnr place each pin register beside its pad, or
   // fail, so the I/O budget holds in every placement.
   (* syn_useioff *) logic [19:0] address_register;
-  (* syn_useioff *) logic        ce_register, we_register, adv_register, oe_register;
-  (* syn_useioff *) logic [3:0]  bw_register;
+  (* syn_useioff *) logic        ce_register, we_register;
   (* syn_useioff *) logic [35:0] data_register;
   (* syn_useioff *) logic [35:0] captured;
 
   assign sram_address  = address_register;
   assign sram_ce_n     = ce_register;
   assign sram_we_n     = we_register;
-  assign sram_adv_ld_n = adv_register;
-  assign sram_oe_n     = oe_register;
-  assign sram_bw_n     = bw_register;
   assign sram_dq_out   = data_register;
+
+  // The byte writes, load and output enable never change. The SRAM samples
+  // the byte writes only with a write, so they are tied low rather than
+  // registered, because identical registers would be merged into one that
+  // cannot sit beside four pads.
+  assign sram_adv_ld_n = 1'b0;
+  assign sram_oe_n     = 1'b0;
+  assign sram_bw_n     = 4'h0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ce_register <= 1'b1;
       we_register <= 1'b1;
-      bw_register <= 4'hf;
     end else begin
       ce_register <= !(wr_ready || rd_ready);
       we_register <= !wr_ready;
-      bw_register <= {4{!wr_ready}};
     end
     address_register <= wr_ready ? wr_address : rd_address;
-    adv_register     <= 1'b0;
-    oe_register      <= 1'b0;
   end
 
   // ==========================================================================
