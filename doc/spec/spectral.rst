@@ -247,8 +247,11 @@ spectral arithmetic specification.
 No band is formed when ``sum E <= 0``. The provisional band of step 4 uses
 the same rule on ``Z_A`` and only serves step 5. When trip A is notched,
 the provisional band is formed only on the coherence test, at level
-``early_coherence``, because peaks of trip B's white residue in a clutter
-trip would otherwise cut a hole into trip B's echo before trip B is
+``early_coherence``, and only when the lag-one coherence of ``Z_A`` outside
+the notch is at least that of ``Z_B`` (``coherence_log2``, the log2 of
+``|R1|`` over the power sum). A strong second trip fades over the dwell,
+so its white residue in a clutter trip can show humps and some coherence,
+and a band cut there would remove half of trip B's echo before trip B is
 decided.
 
 5. Cross-trip separation

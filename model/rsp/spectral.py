@@ -23,7 +23,7 @@ WINDOW_SIGMA2_Q8 = {"rect": 52, "hamming": 77, "blackman": 111}
 # Refit and band constants
 VARIANCE_PER_LOG2 = 36821        # 64**2 * ln2 / (2 pi**2) in bins**2, Q8
 HALF_LOG2E_Q16 = 47274           # log2(e) / 2, Q16
-SQRT_2PI_Q12 = 10267             # sqrt(2 pi), Q12
+INV_SQRT_2PI_Q16 = 26145         # 1 / sqrt(2 pi), Q16
 NOTCH_LN_Q12 = 5678              # 2 ln 2, Q12
 VARIANCE_MIN_Q8 = 92             # 0.36 bins**2
 VARIANCE_MAX_Q8 = 1 << 18        # 1,024 bins**2
@@ -390,6 +390,16 @@ def band_decide(total, notch, settings, early=False):
     return band, info
 
 
+def coherence_log2(total, notch):
+    """log2 of |lag one| over lag zero of a power spectrum outside the notch, Q11."""
+    clean = np.where(notch, 0, total)
+    lag_re, lag_im = lag_one(clean)
+    lag_log2 = magnitude_log2(lag_re, lag_im)
+    if lag_log2 is None or not clean.any():
+        return -(1 << 20)
+    return lag_log2 - log2_big(int(clean.sum())) - (16 << 11)
+
+
 def clutter_like(band, info, settings):
     """A band centred on zero velocity is taken for clutter that the tests missed."""
     if not band.any():
@@ -565,7 +575,7 @@ def gaussian_fill(signal, noise_q2, centre_q10, variance_q8, bins):
         argument = min(round_shift(scaled * inverse, 15 + inverse_shift), EXP_ARG_MAX)
         height = int(arith.exp2_neg(argument))
         for pol in range(2):
-            amplitude = round_shift(round_shift(signal[pol] * root, 17) * 26145, 12 + root_shift)
+            amplitude = round_shift(round_shift(signal[pol] * root, 17) * INV_SQRT_2PI_Q16, 12 + root_shift)
             fill[pol, index] = noise_q2[pol] + round_shift(amplitude * height, 17)
     return fill
 
@@ -728,6 +738,10 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     # white residue in a clutter trip would otherwise cut a hole into trip
     # B's echo.
     early_band, _ = band_decide(total_a, notch[trip_a], settings, early=notch[trip_a].any())
+    if notch[trip_a].any():
+        total_b0 = power(spectra[trip_b]).sum(axis=0)
+        if coherence_log2(total_a, notch[trip_a]) < coherence_log2(total_b0, np.zeros(POINTS, bool)):
+            early_band[:] = False
     early_a = notch[trip_a] | early_band
 
     # trip B seen through the removal of trip A's notched component or band
