@@ -253,7 +253,9 @@ corner_turn          2 halves, 2 pulses of one header word  15,463,192 116 s
 ==================== ====================================== ========== ======
 
 Each model checks ownership, data, order and deadlock. ``host_register``
-checks that a write takes effect at most once, that OK means exactly once,
+checks that a write takes effect at most once, that only the host's
+outstanding request is ever executed (so requests take effect in the order
+issued), that OK means exactly once,
 that every accepted response belongs to its host and request, that a host
 never sees its outstanding request refused, and that every exchange can
 still complete from any state. ``register_handshake`` checks that an
@@ -289,7 +291,7 @@ below with what caught them.
 Model                Plant  Bug                            Caught by
 ==================== ====== ============================== =================================
 host_register        1      one-bit sequence number        a late copy of request s-1 taken
-                                                           as s+1, write executed twice
+                                                           as s+1 and executed again
 host_register        2      one replay entry for all       response owned by another host
                             hosts
 register_handshake   1      each side of the crossing      reset-done seen in reset, and a

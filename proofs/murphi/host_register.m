@@ -330,6 +330,8 @@ ruleset st: status_t; hit: boolean do
     bus = BUSY & ((st = OK & hit) | st = CUT)
   ==>
   begin
+    assert host[cur.host].waiting & cur.seq = host[cur.host].seq
+      "executed a request that is not the host's outstanding one";
     if hit then
       executed[cur.host] := executed[cur.host] + 1;
     end;
