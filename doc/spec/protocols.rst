@@ -264,7 +264,9 @@ the meaning of OK and ERROR, the read data, and that every access can
 complete. ``corner_turn`` checks that the writer only writes a half it
 holds, that no read is delivered from a half the writer holds, that every
 delivered header and sample belongs to the reader's dwell, and that a
-complete dwell can always still be delivered.
+complete dwell can always still be delivered. The order of dwells follows
+from the take rule and is not checked apart, because the model's dwell
+numbers wrap at 4.
 
 3.2 Findings
 ~~~~~~~~~~~~
