@@ -573,6 +573,8 @@ def run(root, table_path, work, only, jobs, limit, baseline):
         raise FaultError("unknown or inactive id in " + ", ".join(only))
     if not only and len(active) < 3:
         raise FaultError(f"{len(active)} active faults, at least 3 are needed")
+    if not only and not any(row["file"].startswith("constraints/") for row in active):
+        raise FaultError("no active fault in constraints")
 
     files = tracked_files(root)
     work.mkdir(parents=True, exist_ok=True)

@@ -238,6 +238,15 @@ def test_run_needs_three_faults(tmp_path, monkeypatch):
         run_small(tree, monkeypatch, [FAULT])
 
 
+def test_run_needs_a_constraint_fault(tmp_path, monkeypatch):
+    tree = make_tree(tmp_path)
+    rows = [FAULT, row(id="F002", line="if (rst) count <= '0;", operator="invert_condition",
+                       target="(rst)", replacement="(!(rst))"),
+            row(id="F003", line="localparam int SPARE = 3;", target="3", replacement="4")]
+    with pytest.raises(faults.FaultError, match="constraints"):
+        run_small(tree, monkeypatch, rows)
+
+
 def test_run_fails_when_the_check_fails_on_the_clean_tree(tmp_path, monkeypatch, capsys):
     tree = make_tree(tmp_path)
     (tree / "check.py").write_text("import sys\nsys.exit(1)\n")
