@@ -500,8 +500,7 @@ The bar figures, the dwell counts behind them, the misses and their causes
 are recorded in ``runs/model-bars.md`` and are reproduced by ``python3 -m
 rsp.bars`` from ``model/``. Clutter suppression, velocity bias and ZDR
 meet their bars at every width measured. Second-trip separation meets 25 dB
-at 0.5 m/s width in the ideal-front-end runs except for the DR-5 case, where
-rare dwells fail. Separation of two trips whose bands together fill most of
+at 0.5 m/s width in every ideal-front-end run. Separation of two trips whose bands together fill most of
 the 64 bins (1 m/s at X band) stays below 25 dB, a limit of random-phase
 separation rather than of the arithmetic.
 

@@ -1,12 +1,12 @@
 # Model bars, variant S back end
 
 The customer's figures were measured on the bit-exact model of the spectral
-and moments units at commit d69953b (`git rev-parse --short HEAD` at
+and moments units at commit f5ed9dc (`git rev-parse --short HEAD` at
 measurement time), with
 
     cd model && python3 -m rsp.bars --batches 12 --gates 32 --workers 10
 
-in 137 s. Each figure pools 12 batches of 32 dwells (384 dwells, one gate
+in 124 s. Each figure pools 12 batches of 32 dwells (384 dwells, one gate
 each). Suppressions pool the energy over all dwells of a figure, so one
 dwell that fails outright decides it. The spread is the standard deviation
 of the 12 batch figures (dB, or m/s and dB for biases), `nan` where one
@@ -61,12 +61,12 @@ velocity bias, C band, width 2.0 m/s, 7.10 m/s                                  
 velocity bias, C band, width 2.0 m/s, 9.15 m/s                                     0.042   0.087  |bias| < 0.5 m/s   yes     384
 velocity bias, C band, width 2.0 m/s, 11.20 m/s                                    0.047   0.096  |bias| < 0.5 m/s   yes     384
 velocity bias, C band, width 2.0 m/s, 13.25 m/s                                    0.016   0.054  |bias| < 0.5 m/s   yes     384
-DR-5 clutter suppression, width 0.5 m/s, trip 1                                   60.497  17.834  >= 40 dB           yes     384
-DR-5 clutter suppression, width 0.5 m/s, trip 2                                   50.389   4.899  >= 40 dB           yes     384
-DR-5 second trip in trip 1, width 0.5 m/s                                         23.356     nan  >= 25 dB           NO      384
-DR-5 clutter suppression, width 1.0 m/s, trip 1                                   53.291  14.118  >= 40 dB           yes     384
-DR-5 clutter suppression, width 1.0 m/s, trip 2                                   47.573   5.170  >= 40 dB           yes     384
-DR-5 second trip in trip 1, width 1.0 m/s                                         22.553  24.936  >= 25 dB           NO      384
+DR-5 clutter suppression, width 0.5 m/s, trip 1                                   63.627  16.199  >= 40 dB           yes     384
+DR-5 clutter suppression, width 0.5 m/s, trip 2                                   50.386   4.890  >= 40 dB           yes     384
+DR-5 second trip in trip 1, width 0.5 m/s                                         36.126     nan  >= 25 dB           yes     384
+DR-5 clutter suppression, width 1.0 m/s, trip 1                                   53.434  14.134  >= 40 dB           yes     384
+DR-5 clutter suppression, width 1.0 m/s, trip 2                                   47.573   5.171  >= 40 dB           yes     384
+DR-5 second trip in trip 1, width 1.0 m/s                                         24.088  24.300  >= 25 dB           NO      384
 DR-10 ZDR bias, X band, width 0.5 m/s, trip 1                                     -0.047   0.096  |bias| <= 0.2 dB   yes     384
 DR-10 rhohv bias, X band, width 0.5 m/s, trip 1 (trip 1 alone +0.0016)            -0.000   0.002  |bias| <= 0.01     yes     384
 DR-10 ZDR bias, X band, width 0.5 m/s, trip 2                                     -0.016   0.094  |bias| <= 0.2 dB   yes     384
@@ -81,7 +81,7 @@ DR-10 ZDR bias, C band, width 0.5 m/s, trip 2                                   
 DR-10 rhohv bias, C band, width 0.5 m/s, trip 2 (trip 1 alone -0.0015)             0.002   0.003  |bias| <= 0.01     yes     384
 DR-10 ZDR bias, C band, width 1.0 m/s, trip 1                                     -0.017   0.044  |bias| <= 0.2 dB   yes     384
 DR-10 rhohv bias, C band, width 1.0 m/s, trip 1 (trip 1 alone -0.0007)            -0.003   0.003  |bias| <= 0.01     yes     384
-DR-10 ZDR bias, C band, width 1.0 m/s, trip 2                                      0.012   0.082  |bias| <= 0.2 dB   yes     384
+DR-10 ZDR bias, C band, width 1.0 m/s, trip 2                                      0.013   0.082  |bias| <= 0.2 dB   yes     384
 DR-10 rhohv bias, C band, width 1.0 m/s, trip 2 (trip 1 alone -0.0007)            -0.002   0.004  |bias| <= 0.01     yes     384
 chain: clutter 50 dB over weather, X band, trip 1                                 61.271   3.953  >= 40 dB           yes     168
 chain: clutter 50 dB over weather, X band, trip 2                                 66.620   0.687  >= 40 dB           yes     168
@@ -95,14 +95,14 @@ chain: case 3, C band, width 0.5 m/s                                            
 
 ## Missed figures and causes
 
-Seven of 67 figures miss their bar.
+Six of 67 figures miss their bar.
 
 | Figure | Value | Cause |
 |---|---|---|
 | second trip 10 dB over first, X band, 1.0 m/s | 22.5 dB | overlap limit, below |
 | case 3, X band, 1.0 m/s | 13.1 dB | overlap limit, below |
 | case 3, C band, 1.0 m/s | 23.2 dB | overlap limit, below |
-| DR-5 second trip in trip 1, 0.5 and 1.0 m/s | 23.4, 22.6 dB | rare gates where a white hump of the 35 dB second trip passes the coherence test in trip 1 |
+| DR-5 second trip in trip 1, 1.0 m/s | 24.1 dB | two of 384 dwells, below |
 | DR-10 rhohv bias, X band, 1.0 m/s, trip 1 | -0.0101 | overlap limit |
 | chain: case 3, X band, 0.5 m/s | 20.9 dB | pulse-shape coupling of neighbouring gates and the lower level, not yet studied |
 
@@ -114,15 +114,15 @@ a 1 m/s wide echo is 4 bins wide, so the two bands (about 29 bins each at
 cutting the bands shorter leaves the Gaussian tails behind. At 0.5 m/s, and
 at C band with its 13.25 m/s Nyquist velocity, the same figures pass.
 
-The DR-5 misses come from one or two of 384 dwells each. There, the white
-residue of the 35 dB second trip in trip 1 is not flat (the echo fades over
-the dwell) and shows lag-one coherence above 0.57. Trip 1 then takes a
-provisional band that removes half of the second trip from its own stream,
-and the second trip's band is not found. Three rules were tried against it
-(coherence levels 0.5 and 0.7, a narrowness test on the clutter core, no
-provisional band beside strong clutter); each moved the failure into case 3
-or into DR-5 clutter suppression, and the coherence level 0.57 gave the
-most met figures.
+The DR-5 miss at 1.0 m/s comes from two of 384 dwells. The second trip's
+band (24 bins, the largest allowed) leaves its Gaussian tails in trip 1,
+where they form a hump that trip 1 takes for its own weather band. The two
+regions then fill 60 of 64 bins and the split fails. Earlier rules moved
+this failure between DR-5 and case 3 (coherence levels 0.5 and 0.7 for the
+provisional band, a narrowness test on the clutter core, no provisional
+band beside strong clutter). Allowing trip A's provisional band beside a
+notch only when trip A is the more coherent trip removed the 0.5 m/s miss
+(23.4 to above 25 dB) and left this one.
 
 ## Changes that decided the figures
 
@@ -138,6 +138,7 @@ on 192 to 384 dwells.
 | width constant sqrt(2)/pi (was sqrt(8)/pi) | width 3.0 m/s for 1.5 m/s | 1.5 m/s |
 | late clutter tests for trip 1 after the first cleaning | DR-5 clutter, trip 1, 1 m/s: 16 dB | 53 dB |
 | provisional band beside a notch only on coherence | DR-5 second trip, 0.5 m/s: 21.6 dB (256 dwells) | 34.2 dB (192), 23.4 dB (384) |
+| ... and only when trip A is the more coherent trip | DR-5 second trip, 0.5 m/s: 23.4 dB (384) | 36.1 dB (384) |
 
 ## Not checked
 
