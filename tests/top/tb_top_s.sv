@@ -87,13 +87,21 @@ module tb_top_s;
   assign sram_dq = board.sram_driving ? sram_dq_in : 36'bz;
 
   // Converter SPI: each frame to the converters toggles the test pattern
-  // while the pattern-on and pattern-off frames are equal, as after reset
-  int spi_frames = 0;
+  // while the pattern-on and pattern-off frames are equal, as after reset.
+  // A frame counts only if it carried clock edges, so the chip selects low
+  // before ctrl_clk runs do not count.
+  int spi_frames = 0, spi_bits = 0, chip_select_glitches = 0;
+  always @(negedge adc_spi_cs_n[0]) spi_bits = 0;
+  always @(posedge adc_spi_sclk) if (!adc_spi_cs_n[0]) spi_bits++;
   always @(posedge adc_spi_cs_n[0]) begin
-    spi_frames++;
-    converter_h.test_pattern_on = !converter_h.test_pattern_on;
-    converter_v.test_pattern_on = !converter_v.test_pattern_on;
-    converter_b.test_pattern_on = !converter_b.test_pattern_on;
+    if (spi_bits == 0) begin
+      chip_select_glitches++;
+    end else begin
+      spi_frames++;
+      converter_h.test_pattern_on = !converter_h.test_pattern_on;
+      converter_v.test_pattern_on = !converter_v.test_pattern_on;
+      converter_b.test_pattern_on = !converter_b.test_pattern_on;
+    end
   end
 
   // ==========================================================================
@@ -145,6 +153,30 @@ module tb_top_s;
     logic [31:0] value;
   } operation_t;
 
+  // Register bus of the shell, driven directly in the +backdoor mode. The
+  // mode exists to run the rest of the chain while the host port does not
+  // answer; the protocol checks then count as failed, never as passed.
+  bit backdoor = 1'b0;
+  wire ctrl_clk = dut.u_shell_io.u_shell.ctrl_clk;
+
+  task automatic bus_access(input operation_t operation, output logic [7:0] status,
+                            output logic [31:0] value);
+    int waited = 0;
+    @(posedge ctrl_clk);
+    force dut.u_shell_io.u_shell.bus_write      = operation.write;
+    force dut.u_shell_io.u_shell.bus_address    = operation.address;
+    force dut.u_shell_io.u_shell.bus_write_data = operation.value;
+    force dut.u_shell_io.u_shell.bus_request    = 1'b1;
+    do begin
+      @(posedge ctrl_clk);
+      waited++;
+    end while (!dut.u_shell_io.u_shell.bus_done && waited < 5000);
+    status = {7'd0, !dut.u_shell_io.u_shell.bus_done || dut.u_shell_io.u_shell.bus_error};
+    value  = dut.u_shell_io.u_shell.bus_read_data;
+    force dut.u_shell_io.u_shell.bus_request = 1'b0;
+    repeat (3) @(posedge ctrl_clk);
+  endtask
+
   // One request of up to 63 operations; resent until its response arrives.
   // Returns the status byte and value of every result.
   task automatic request(input operation_t operations[$], output logic [7:0] status[$],
@@ -163,6 +195,17 @@ module tb_top_s;
     end
     status.delete();
     values.delete();
+    if (backdoor) begin
+      foreach (operations[n]) begin
+        logic [7:0]  one_status;
+        logic [31:0] one_value;
+        bus_access(operations[n], one_status, one_value);
+        status.push_back(one_status);
+        values.push_back(one_value);
+      end
+      sequence_number++;
+      return;
+    end
     while (!answered && attempts < 3) begin
       first_packet = phy.udp_packets.size();
       phy.send_udp(STATION_MAC, HOST_MAC, HOST_IP, STATION_IP, HOST_PORT, STATION_PORT, payload);
@@ -414,6 +457,10 @@ module tb_top_s;
     converter_v.drift_limit_ns = 1.5;  converter_v.drift_ps_per_cycle = -0.08;
 
     // Identity over the register protocol
+    if ($test$plusargs("backdoor")) begin
+      check(1'b0, "register protocol not used: +backdoor drives the register bus directly");
+      backdoor = 1'b1;
+    end
     begin
       logic [7:0]  status[$];
       logic [31:0] values[$];
@@ -471,6 +518,8 @@ module tb_top_s;
           $sformatf("%0d RGMII transmit timing violations", phy.tx_timing_violations));
     check(phy.fcs_errors == 0 && phy.format_errors == 0,
           $sformatf("%0d FCS and %0d format errors from the image", phy.fcs_errors, phy.format_errors));
+    $display("%0d converter SPI frames in all, %0d chip-select pulses without a clock", spi_frames,
+             chip_select_glitches);
     $display("%0d requests (%0d resent), %0d triggers, %0d recohered words, %0d corner-turn transfers, %0d records",
              requests_sent, resends, triggers, rc_seen, ct_seen, records_seen);
     finish_report();
