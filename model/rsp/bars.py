@@ -105,12 +105,22 @@ def job_chain_clutter(band, gates, seed):
     return metrics.chain_leakage(scn, "clutter1", chain_settings(band), seed)
 
 
+# Without clutter the case-3 run sits 18 dB higher, with the receiver noise
+# raised to keep a 30 dB SNR. Converter rounding is not linear, so at the
+# clutter runs' levels its change between the runs with and without the
+# second trip would count as second-trip residue.
+CHAIN_SECOND_SHIFT = 18.0
+CHAIN_SECOND_NOISE = 43400       # -62 dB plus rounding, LSB**2 Q8
+
+
 def job_chain_second(band, width, gates, seed):
     rng = np.random.default_rng(2000 + seed)
     v1, v2 = weather_velocities(rng, band, 2)
-    scn = metrics.scenario(band, [Weather(-50 + CHAIN_SHIFT, velocity=v1, width=width)],
-                           [Weather(-53 + CHAIN_SHIFT, velocity=v2, width=width)], gates, noise_db=-80 + CHAIN_SHIFT)
-    return metrics.chain_leakage(scn, "weather2", chain_settings(band), seed, trips=(0,))
+    shift = CHAIN_SECOND_SHIFT
+    scn = metrics.scenario(band, [Weather(-50 + shift, velocity=v1, width=width)],
+                           [Weather(-53 + shift, velocity=v2, width=width)], gates, noise_db=-80 + shift)
+    settings = metrics.settings_for(band, noise_h=CHAIN_SECOND_NOISE, noise_v=CHAIN_SECOND_NOISE)
+    return metrics.chain_leakage(scn, "weather2", settings, seed, trips=(0,))
 
 
 def job_chain_velocity(band, velocity, gates, seed):

@@ -165,7 +165,7 @@ def chain_settings(scn):
                                    afc_enable=False)
 
 
-def chain_streams(amplitudes, scn, seed):
+def chain_streams(amplitudes, scn, seed, noise=True):
     """Converter codes for the echoes, then the front end; streams and phase differences.
 
     The transmit phases are drawn per pulse (pulse -1 first) and the
@@ -180,7 +180,8 @@ def chain_streams(amplitudes, scn, seed):
     frequencies = np.linspace(20e3, 22e3, scn.pulses + 1)
     length = CHAIN_FIRST + scn.pulses * CHAIN_PRT + 12000
     codes = converter.synthesize([setup], CHAIN_FIRST, length, phases, frequencies, amplitudes,
-                                 noise_rms=(0.5, 0.5, 0.5), rng=np.random.default_rng(80000 + seed))
+                                 noise_rms=(0.5, 0.5, 0.5) if noise else (0.0, 0.0, 0.0),
+                                 rng=np.random.default_rng(80000 + seed))
     result = frontend.FrontEnd().run(codes, [setup], CHAIN_FIRST)
     streams = result.streams(0)
     difference = np.array([p.header["phase_difference"] for p in result.pulses[:scn.pulses]])
@@ -209,14 +210,18 @@ def chain_leakage(scn, removed, settings, seed, trips=(0, 1), edge=2):
     dwell = weather.dwell_parts(rng, scn, {})
     full_re, full_im, difference = chain_streams(chain_amplitudes(dwell, PARTS_ALL, scn), scn, seed)
     part_re, part_im, _ = chain_streams(chain_amplitudes(dwell, PARTS_ALL - {removed}, scn), scn, seed)
+    # The component's energy is taken as it reaches the gate through the
+    # front end, in its own trip's streams.
+    alone_re, alone_im, _ = chain_streams(chain_amplitudes(dwell, {removed}, scn), scn, seed, noise=False)
     trip_of = int(removed[-1]) - 1
-    component = dwell["components"][removed][trip_of]
+    own = slice(2 * trip_of, 2 * trip_of + 2)
     result = [Leakage(), Leakage()]
     for gate in range(edge, scn.gates - edge):
         full = spectral.process_gate(full_re[:, :, gate], full_im[:, :, gate], difference, settings)
         part = spectral.process_gate(part_re[:, :, gate], part_im[:, :, gate], difference, settings,
                                      force=decisions(full))
-        energy = component_energy(component[:, :, gate], full.window, scn.pulses)
+        series = alone_re[own, :, gate] + 1j * alone_im[own, :, gate]
+        energy = component_energy(series, full.window, scn.pulses)
         for trip in trips:
             result[trip].add(energy, residual(full.trips[trip], part.trips[trip]))
     return result
