@@ -114,6 +114,8 @@ module tb_ct_model;
       repeat (7) @(posedge sample_clk);
     end
     repeat (40000) @(posedge sample_clk);
+    wait (status_dwells_read == status_dwells_written);
+    repeat (1000) @(posedge sample_clk);
     $fwrite(status_file, "%0d %0d %0d %0d\n", status_partial_pulses, status_overruns,
             status_dwells_written, status_dwells_read);
     $fclose(ct_file);
