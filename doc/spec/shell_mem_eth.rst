@@ -80,7 +80,7 @@ sram_address                out   20      backend_clk
 sram_ce_n                   out   1       backend_clk   chip enable, low for a read or a write
 sram_we_n                   out   1       backend_clk
 sram_adv_ld_n               out   1       backend_clk   held low, every access loads an address
-sram_bw_n                   out   4       backend_clk   byte writes, low on a write
+sram_bw_n                   out   4       backend_clk   byte writes, tied low
 sram_oe_n                   out   1       backend_clk   held low, the SRAM turns its own bus
 sram_dq_out                 out   36      backend_clk
 sram_dq_t                   out   36      backend_clk   per-bit tristate, high releases the bus
@@ -161,7 +161,7 @@ are cleared by the reset of their own domain.
 ``sram_ctrl`` runs on backend_clk and serves one write port and one read
 port. Its user ports are listed in the table below. A transfer takes place
 in a cycle where valid and ready are both high, and ready may depend on
-valid. Read data returns in order, exactly four cycles after the read
+valid. Read data returns in order, exactly five cycles after the read
 transfer, with no back-pressure, so a user reserves room for it before it
 issues the read.
 
@@ -175,21 +175,22 @@ wr_data         in    36
 rd_valid        in    1     read request
 rd_ready        out   1     read accepted this cycle
 rd_address      in    20
-rdata_valid     out   1     read data, four cycles after the read transfer
+rdata_valid     out   1     read data, five cycles after the read transfer
 rdata           out   36
 =============== ===== ===== =====================================================
 
 3.2 Command timing
 ~~~~~~~~~~~~~~~~~~
 
-A transfer in cycle ``c`` is registered into the I/O logic at the edge that
-ends the cycle (edge ``k``). The pins then carry the command for one cycle:
-``sram_ce_n`` low, ``sram_we_n`` low for a write, ``sram_bw_n`` all low for a
-write and all high for a read, and the address. ``sram_adv_ld_n`` and
-``sram_oe_n`` are held low. Write data is registered at edge ``k + 2`` and
+A transfer in cycle ``c`` is registered into a command register in the
+fabric at the end of that cycle, and into the I/O logic at the end of the
+next (edge ``k``). The pins then carry the command for one cycle:
+``sram_ce_n`` low, ``sram_we_n`` low for a write, and the address. ``sram_adv_ld_n`` and
+``sram_oe_n`` are tied low, and so are the byte writes, which the SRAM
+samples only with a write. Write data is registered at edge ``k + 2`` and
 ``sram_dq_t`` is low for that one cycle only. Read data is captured by the
 input register at edge ``k + 3`` and is presented on ``rdata`` in cycle
-``c + 4``. The capture edge follows from the I/O budget (``READ_CAPTURE =
+``c + 5``. The capture edge follows from the I/O budget (``READ_CAPTURE =
 3``), which also sets the phase of ``sram_clk_shifted`` to 292.5 degrees
 (9.03 ns after backend_clk). In reset ``sram_ce_n``, ``sram_we_n`` and
 ``sram_dq_t`` are high and both ready outputs are low.

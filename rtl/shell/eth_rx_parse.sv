@@ -115,11 +115,9 @@ module eth_rx_parse (
           11'd34: header_ok   <= header_ok && (checksum[15:0] + 16'(checksum[16])) == 16'hffff;
           11'd35: source_port <= field16;
           11'd37: header_ok   <= header_ok && field16 == host_port;
-          11'd39: begin
-            udp_length <= field16;
-            header_ok  <= header_ok && field16 >= 16'd8 && field16 <= 16'd1480 &&
-                          ip_length == field16 + 16'd20;
-          end
+          11'd39: udp_length <= field16;
+          11'd40: header_ok  <= header_ok && udp_length >= 16'd8 && udp_length <= 16'd1480 &&
+                                ip_length == udp_length + 16'd20;
           default: ;
         endcase
       end

@@ -99,15 +99,26 @@ module sram_ctrl #(
   assign sram_oe_n     = 1'b0;
   assign sram_bw_n     = 4'h0;
 
+  // The accepted command waits one cycle in a fabric register, so the long
+  // route to the pads starts from a register rather than from the arbiter.
+  logic        command_valid, command_write;
+  logic [19:0] command_address;
+  logic [35:0] command_data;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ce_register <= 1'b1;
-      we_register <= 1'b1;
+      command_valid <= 1'b0;
+      ce_register   <= 1'b1;
+      we_register   <= 1'b1;
     end else begin
-      ce_register <= !(wr_ready || rd_ready);
-      we_register <= !wr_ready;
+      command_valid <= wr_ready || rd_ready;
+      ce_register   <= !command_valid;
+      we_register   <= !(command_valid && command_write);
     end
-    address_register <= wr_ready ? wr_address : rd_address;
+    command_write    <= wr_ready;
+    command_address  <= wr_ready ? wr_address : rd_address;
+    command_data     <= wr_data;
+    address_register <= command_address;
   end
 
   // ==========================================================================
@@ -122,10 +133,10 @@ module sram_ctrl #(
       write_1 <= 1'b0;
       write_2 <= 1'b0;
     end else begin
-      write_1 <= wr_ready;
+      write_1 <= command_valid && command_write;
       write_2 <= write_1;
     end
-    write_data_1 <= wr_data;
+    write_data_1 <= command_data;
     write_data_2  <= write_data_1;
     data_register <= write_data_2;
   end
@@ -153,7 +164,7 @@ module sram_ctrl #(
     if (rst)
       read_pending <= '0;
     else
-      read_pending <= {read_pending[READ_CAPTURE-1:0], rd_ready};
+      read_pending <= {read_pending[READ_CAPTURE-1:0], command_valid && !command_write};
     captured <= sram_dq_in;
   end
 
