@@ -17,11 +17,17 @@ velocity in every bar.
 Rows without a prefix come from the ideal front end of `model/rsp/weather.py`
 (echo amplitudes recohered with 16-bit burst phases and rounded to 18 bits).
 Rows marked `chain:` come from converter codes through the bit-exact front
-end (`model/rsp/frontend.py`, `converter.py`), 28 gates per dwell of which
-the 24 inner ones count, PRT 4,000 samples with the Doppler carried by the
-echo amplitudes, magnetron drift 20 to 22 kHz over the dwell, levels 6 dB
-lower for converter headroom and the noise setting at the measured 0.96
-LSB squared per pulse.
+end (`model/rsp/frontend.py`, `converter.py`), measured at commit 36e0f3a
+with `--bars chain`: 28 gates per dwell of which the 24 inner ones count,
+PRT 4,000 samples with the Doppler carried by the echo amplitudes, and
+magnetron drift 20 to 22 kHz over the dwell. The clutter and velocity runs
+sit 6 dB lower for converter headroom, with the noise setting at the
+measured 0.96 LSB squared per pulse. The case-3 runs sit 18 dB higher with
+the receiver noise raised to keep a 30 dB SNR, because converter rounding
+is not linear and at the lower level its change between the runs with and
+without the second trip counted as second-trip residue (19.2 dB at the
+lower level, 24.4 dB here). A component's energy is taken as it reaches
+the gate through the front end.
 
 ```
 Figure                                                                             Value  Spread  Bar                Met  Dwells
@@ -83,14 +89,14 @@ DR-10 ZDR bias, C band, width 1.0 m/s, trip 1                                   
 DR-10 rhohv bias, C band, width 1.0 m/s, trip 1 (trip 1 alone -0.0007)            -0.003   0.003  |bias| <= 0.01     yes     384
 DR-10 ZDR bias, C band, width 1.0 m/s, trip 2                                      0.013   0.082  |bias| <= 0.2 dB   yes     384
 DR-10 rhohv bias, C band, width 1.0 m/s, trip 2 (trip 1 alone -0.0007)            -0.002   0.004  |bias| <= 0.01     yes     384
-chain: clutter 50 dB over weather, X band, trip 1                                 61.271   3.953  >= 40 dB           yes     168
-chain: clutter 50 dB over weather, X band, trip 2                                 66.620   0.687  >= 40 dB           yes     168
+chain: clutter 50 dB over weather, X band, trip 1                                 59.747   3.996  >= 40 dB           yes     168
+chain: clutter 50 dB over weather, X band, trip 2                                 65.096   0.759  >= 40 dB           yes     168
 chain: velocity bias, X band, width 1.0 m/s, 3.00 m/s                             -0.023   0.115  |bias| < 0.5 m/s   yes     168
-chain: case 3, X band, width 0.5 m/s                                              20.858   4.185  >= 25 dB           NO      168
-chain: clutter 50 dB over weather, C band, trip 1                                 58.465   4.514  >= 40 dB           yes     168
-chain: clutter 50 dB over weather, C band, trip 2                                 65.275   1.114  >= 40 dB           yes     168
+chain: case 3, X band, width 0.5 m/s                                              24.431   2.292  >= 25 dB           NO      168
+chain: clutter 50 dB over weather, C band, trip 1                                 56.908   4.566  >= 40 dB           yes     168
+chain: clutter 50 dB over weather, C band, trip 2                                 63.718   1.166  >= 40 dB           yes     168
 chain: velocity bias, C band, width 1.0 m/s, 3.00 m/s                              0.103   0.117  |bias| < 0.5 m/s   yes     168
-chain: case 3, C band, width 0.5 m/s                                              30.104   0.870  >= 25 dB           yes     168
+chain: case 3, C band, width 0.5 m/s                                              31.943   2.468  >= 25 dB           yes     168
 ```
 
 ## Missed figures and causes
@@ -104,7 +110,7 @@ Six of 67 figures miss their bar.
 | case 3, C band, 1.0 m/s | 23.2 dB | overlap limit, below |
 | DR-5 second trip in trip 1, 1.0 m/s | 24.1 dB | two of 384 dwells, below |
 | DR-10 rhohv bias, X band, 1.0 m/s, trip 1 | -0.0101 | overlap limit |
-| chain: case 3, X band, 0.5 m/s | 20.9 dB | pulse-shape coupling of neighbouring gates and the lower level, not yet studied |
+| chain: case 3, X band, 0.5 m/s | 24.4 dB | the same marginal case as the ideal path (25.7 dB), on 168 dwells |
 
 The overlap limit is physical. A trip is separated from the other by least
 squares over its weather band, and with random phases the other trip's
