@@ -108,7 +108,7 @@ Six of 67 figures miss their bar.
 | second trip 10 dB over first, X band, 1.0 m/s | 22.5 dB | overlap limit, below |
 | case 3, X band, 1.0 m/s | 13.1 dB | overlap limit, below |
 | case 3, C band, 1.0 m/s | 23.2 dB | overlap limit, below |
-| DR-5 second trip in trip 1, 1.0 m/s | 24.1 dB | two of 384 dwells, below |
+| DR-5 second trip in trip 1, 1.0 m/s | 24.1 dB | four of 384 dwells, below |
 | DR-10 rhohv bias, X band, 1.0 m/s, trip 1 | -0.0101 | overlap limit |
 | chain: case 3, X band, 0.5 m/s | 24.4 dB | the same marginal case as the ideal path (25.7 dB), on 168 dwells |
 
@@ -120,7 +120,7 @@ a 1 m/s wide echo is 4 bins wide, so the two bands (about 29 bins each at
 cutting the bands shorter leaves the Gaussian tails behind. At 0.5 m/s, and
 at C band with its 13.25 m/s Nyquist velocity, the same figures pass.
 
-The DR-5 miss at 1.0 m/s comes from two of 384 dwells. The second trip's
+The DR-5 miss at 1.0 m/s comes from four of 384 dwells, in two batches. The second trip's
 band (24 bins, the largest allowed) leaves its Gaussian tails in trip 1,
 where they form a hump that trip 1 takes for its own weather band. The two
 regions then fill 60 of 64 bins and the split fails. Earlier rules moved
@@ -133,11 +133,11 @@ notch only when trip A is the more coherent trip removed the 0.5 m/s miss
 ## Changes that decided the figures
 
 The figures moved as listed below while the algorithm was built, measured
-on 192 to 384 dwells.
+on 192 to 384 dwells unless the row says otherwise.
 
 | Change | Before | After |
 |---|---|---|
-| alternating projections replaced by conjugate gradients (4 iterations) | case 3, C band 1 m/s: 21 dB | 28 dB |
+| alternating projections replaced by conjugate gradients (4 iterations) | case 3, C band 1 m/s, bands set from the truth, 64 dwells: 21 dB | 32 dB |
 | Blackman window whenever clutter may be present | DR-5 clutter, trip 2: 25 to 30 dB | 42 to 50 dB |
 | notch width from a clutter model, not a walk to the floor | DR-5 clutter, trip 1: 30 dB | 45 dB |
 | noise per bin scale corrected (2**26, was 2**34) | power of noise-only gates valid | not valid |
