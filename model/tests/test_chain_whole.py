@@ -2,11 +2,15 @@
 # test_chain_whole.py : converter codes to products through the chain
 # ============================================================================
 
+import sys
+from pathlib import Path
+
 import numpy as np
 import pytest
 
 from rsp import chain, converter, frontend, moments, packets, weather
 
+ROOT = Path(__file__).resolve().parents[2]
 PRT = 3000
 GATES = 16
 NYQUIST = weather.WAVELENGTH["X"] * 100e6 / PRT / 4
@@ -162,3 +166,23 @@ def test_cut_pulse_loses_its_dwell(three_dwells):
     # a sample reset inside dwell 2 leaves only the first two dwells
     reset = chain.back_end(words, settings, sample_resets=[2 * 16 * per_pulse + 3])
     assert [p.descriptor.number for p in reset.products] == [0, 1]
+
+
+def test_captured_stream_files(tmp_path):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import gen_top_vectors
+
+    case = ROOT / "tests" / "cases" / "top" / "short"
+    words = [int(line, 16) for line in (case / "rc_words.hex").read_text().splitlines()[1:]]
+    per_pulse = 4 + 4 * GATES
+    words[16 * per_pulse + 3 * per_pulse] |= 1 << 38                  # dwell 1, pulse 3 arrives with the lost flag
+    capture = tmp_path / "words.hex"
+    capture.write_text("// captured\n" + "\n".join(f"{w:010x}" for w in words) + "\n")
+    gen_top_vectors.expected_from_capture(capture, "short", tmp_path / "out")
+    descriptors = (tmp_path / "out" / "descriptors.hex").read_text().splitlines()[1:]
+    assert [int(line, 16) >> 64 for line in descriptors] == [0, 2]
+    assert int(descriptors[1], 16) & 1
+
+    capture.write_text("@10\n0000000001\n")
+    with pytest.raises(ValueError, match="address"):
+        gen_top_vectors.read_captured(capture)
