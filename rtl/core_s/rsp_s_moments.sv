@@ -1,5 +1,5 @@
 // ============================================================================
-// rsp_s_moments.sv : moments and product record of one trip
+// rsp_s_moments.sv : moments and product records of both trips
 // ============================================================================
 
 module rsp_s_moments #(
@@ -11,20 +11,20 @@ module rsp_s_moments #(
   input  logic                clk,
   input  logic                rst,
 
-  // trip inputs, sampled with start
+  // gate inputs, sampled with start, index 0 for trip 1
   input  logic                start,
-  input  logic [63:0]         notch,
-  input  logic [63:0]         region,
-  input  logic [47:0]         noise_h,
-  input  logic [47:0]         noise_v,
-  input  logic signed [7:0]   exponent,
+  input  logic [1:0][63:0]    notch,
+  input  logic [1:0][63:0]    region,
+  input  logic [1:0][47:0]    noise_h,
+  input  logic [1:0][47:0]    noise_v,
+  input  logic [1:0][7:0]     exponent,
   input  logic [23:0]         energy,
   input  logic [23:0]         lag,
-  input  logic [3:0]          passes,
-  input  logic                settled,
-  input  logic                first,
+  input  logic [1:0][3:0]     passes,
+  input  logic [1:0]          settled,
+  input  logic [1:0]          first,
   input  logic [1:0]          window,
-  input  logic [1:0]          header_flags,
+  input  logic [1:0][1:0]     header_flags,
   input  logic signed [15:0]  power_offset,
   input  logic signed [15:0]  zdr_offset,
   input  logic signed [15:0]  phidp_offset,
@@ -32,7 +32,8 @@ module rsp_s_moments #(
   input  logic [15:0]         sqi_threshold,
   input  logic [15:0]         overlay_threshold,
 
-  // refitted power and final spectrum of the trip, 2-cycle reads
+  // refitted power and final spectrum, {trip, bin}, 2-cycle reads
+  output logic                bin_trip,
   output logic [5:0]          bin_address,
   input  logic [47:0]         power_h,
   input  logic [47:0]         power_v,
@@ -41,15 +42,8 @@ module rsp_s_moments #(
   input  logic signed [19:0]  spectrum_v_re,
   input  logic signed [19:0]  spectrum_v_im,
 
-  // weather level exchanged with the other trip's unit in the same cycle
-  output logic                weather_valid,
-  output logic                weather_present,
-  output logic signed [19:0]  weather_level,
-  input  logic                other_present,
-  input  logic signed [19:0]  other_level,
-
   output logic                done,
-  output logic [127:0]        fields
+  output logic [1:0][127:0]   fields
 );
 
   localparam logic signed [19:0] DB_TEN_OCTAVES = 20'sd7706;
@@ -208,6 +202,11 @@ module rsp_s_moments #(
   // Trip state
   // ==========================================================================
 
+  logic [1:0][63:0]   gate_notch, gate_region;
+  logic [1:0][47:0]   gate_noise_h, gate_noise_v;
+  logic [1:0][7:0]    gate_exponent;
+  logic [1:0][15:0]   gate_flags;
+  logic               trip;
   logic [63:0]        keep;
   logic               notched;
   logic [47:0]        noise [2];
@@ -251,16 +250,23 @@ module rsp_s_moments #(
   logic signed [21:0] quality;
   logic signed [23:0] power_level;
   logic signed [19:0] snr [2];
-  logic               power_ok, polar_ok, velocity_ok, stronger, overlaid;
-  logic               power_ok_next, polar_ok_next, velocity_ok_next, stronger_next, overlaid_next;
+  logic [1:0][127:0]  result_fields;
+  logic [1:0]         weather_present;
+  logic signed [19:0] weather_level [2];
+  logic signed [20:0] level_difference [2];
+  logic [1:0]         stronger, overlaid;
+  logic               power_ok_next, polar_ok_next, velocity_ok_next;
+  logic [15:0]        field_power, field_velocity, field_width, field_zdr, field_rho, field_phidp;
+  logic [40:0]        width_scaled;
+  logic [15:0]        rho_value;
 
   // ==========================================================================
   // Program
   // ==========================================================================
 
   typedef enum logic [5:0] {
-    IDLE,
-    BIN_READ, BIN_WAIT, BIN_LATCH, BIN_PRODUCTS, BIN_ACCUMULATE,
+    IDLE, TRIP_START,
+    BIN_FIRST, BIN_PASS, BIN_DRAIN,
     SIGNALS, OUTSIDE_H, OUTSIDE_V, OUTSIDE_SUM, GAIN_DIVIDE, GAIN_RE, GAIN_IM,
     LOG_CALL, LOG_WAIT,
     DB_CALL, DB_WAIT,
@@ -268,7 +274,7 @@ module rsp_s_moments #(
     ANGLE_SHIFT, ANGLE_WAIT,
     WIDTH_ROOT, WIDTH_WAIT, WIDTH_SCALE,
     RHO_EXP, RHO_WAIT,
-    EXCHANGE, FLAGS, RECORD, FINISH
+    STORE, STORE_RESULT, FLAGS, RECORD, FINISH
   } state_t;
 
   state_t     state;
@@ -294,7 +300,9 @@ module rsp_s_moments #(
   assign divide_trial   = {divide_remainder, divide_numerator[66]} - {2'b00, outside};
   assign divide_rounded = (68'(divide_quotient) + 68'd1) >> 1;
 
-  assign bin_address = bin;
+  // the address runs one bin ahead from the fourth product of a bin on
+  assign bin_trip    = trip;
+  assign bin_address = (state == BIN_PASS && cycle >= 4'd3) ? 6'(bin + 6'd1) : bin;
 
   // sign and destination travel with each product of the sum pass, so one
   // negation and one adder per sum serve all six products
@@ -310,7 +318,7 @@ module rsp_s_moments #(
       for (int i = 0; i < 3; i++) term_enable[i] <= 1'b0;
       term_valid <= 1'b0;
     end else begin
-      term_enable[0] <= state == BIN_PRODUCTS && cycle <= 4'd5 && (cycle <= 4'd1 || bin_keep);
+      term_enable[0] <= state == BIN_PASS && (cycle <= 4'd1 || bin_keep);
       term_enable[1] <= term_enable[0];
       term_enable[2] <= term_enable[1];
       term_valid     <= term_enable[2];
@@ -343,8 +351,7 @@ module rsp_s_moments #(
     atan_start   <= 1'b0;
     exp_start  <= 1'b0;
     sqrt_start <= 1'b0;
-    done          <= 1'b0;
-    weather_valid <= 1'b0;
+    done <= 1'b0;
 
     if (term_valid) begin
       case (term_target)
@@ -360,11 +367,11 @@ module rsp_s_moments #(
     end else begin
       case (state)
         IDLE: if (start) begin
-          keep                <= region & ~notch;
-          notched             <= notch != '0;
-          noise[0]            <= noise_h;
-          noise[1]            <= noise_v;
-          exponent_r          <= exponent;
+          gate_notch          <= notch;
+          gate_region         <= region;
+          gate_noise_h        <= noise_h;
+          gate_noise_v        <= noise_v;
+          gate_exponent       <= exponent;
           energy_r            <= energy;
           lag_r               <= lag;
           power_offset_r      <= power_offset;
@@ -373,8 +380,21 @@ module rsp_s_moments #(
           snr_threshold_r     <= snr_threshold;
           sqi_threshold_r     <= sqi_threshold;
           overlay_threshold_r <= overlay_threshold;
-          flag_base           <= {header_flags[1], header_flags[0], window, passes, settled, 2'b00,
-                                  first, notch != '0, 3'b000};
+          gate_flags[0] <= {header_flags[0], window, passes[0], settled[0], 2'b00, first[0], notch[0] != '0,
+                            3'b000};
+          gate_flags[1] <= {header_flags[1], window, passes[1], settled[1], 2'b00, first[1], notch[1] != '0,
+                            3'b000};
+          trip  <= 1'b0;
+          state <= TRIP_START;
+        end
+
+        TRIP_START: begin
+          keep        <= gate_region[trip] & ~gate_notch[trip];
+          notched     <= gate_notch[trip] != '0;
+          noise[0]    <= gate_noise_h[trip];
+          noise[1]    <= gate_noise_v[trip];
+          exponent_r  <= signed'(gate_exponent[trip]);
+          flag_base   <= gate_flags[trip];
           sum[0]      <= '0;
           sum[1]      <= '0;
           kept_sum[0] <= '0;
@@ -385,40 +405,34 @@ module rsp_s_moments #(
           cross_re    <= '0;
           cross_im    <= '0;
           bin         <= '0;
-          state       <= BIN_READ;
+          cycle       <= '0;
+          state       <= BIN_FIRST;
         end
 
         // --------------------------------------------------------------------
-        // Sums over the 64 bins, six products per bin on one multiplier
+        // Sums over the 64 bins: six products per bin, one per cycle, on one
+        // multiplier; the next bin is read during the current one
         // --------------------------------------------------------------------
-        BIN_READ: begin
-          cycle <= '0;
-          state <= BIN_WAIT;
-        end
-
-        BIN_WAIT: begin
+        BIN_FIRST: begin
           cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
-          if (cycle == 4'd1) state <= BIN_LATCH;
+          if (cycle == 4'd2) begin
+            bin_h     <= power_h;
+            bin_v     <= power_v;
+            bin_total <= 49'(power_h) + 49'(power_v);
+            h_re      <= spectrum_h_re;
+            h_im      <= spectrum_h_im;
+            v_re      <= spectrum_v_re;
+            v_im      <= spectrum_v_im;
+            bin_cos   <= twiddle_rom[bin][35:18];
+            bin_sin   <= twiddle_rom[bin][17:0];
+            bin_keep  <= keep[bin];
+            cycle     <= '0;
+            state     <= BIN_PASS;
+          end
         end
 
-        BIN_LATCH: begin
-          bin_h     <= power_h;
-          bin_v     <= power_v;
-          bin_total <= 49'(power_h) + 49'(power_v);
-          h_re      <= spectrum_h_re;
-          h_im      <= spectrum_h_im;
-          v_re      <= spectrum_v_re;
-          v_im      <= spectrum_v_im;
-          bin_cos   <= twiddle_rom[bin][35:18];
-          bin_sin   <= twiddle_rom[bin][17:0];
-          bin_keep  <= keep[bin];
-          cycle     <= '0;
-          state     <= BIN_PRODUCTS;
-        end
-
-        // products issued in cycles 0 to 5 are summed in cycles 4 to 9
-        BIN_PRODUCTS: begin
-          cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
+        BIN_PASS: begin
+          cycle <= cycle == 4'd5 ? 4'd0 : cycle + 4'd1;
           case (cycle)
             4'd0:    begin multiply_a <= bin_total;             multiply_b <= 24'(magnitude20(20'(bin_cos))); end
             4'd1:    begin multiply_a <= bin_total;             multiply_b <= 24'(magnitude20(20'(bin_sin))); end
@@ -427,20 +441,38 @@ module rsp_s_moments #(
             4'd4:    begin multiply_a <= 49'(magnitude20(h_im)); multiply_b <= 24'(magnitude20(v_re)); end
             default: begin multiply_a <= 49'(magnitude20(h_re)); multiply_b <= 24'(magnitude20(v_im)); end
           endcase
-          if (cycle == 4'd9) state <= BIN_ACCUMULATE;
+
+          // the next bin's address goes out in cycle 3, its data is taken in 5
+          if (cycle == 4'd5) begin
+            sum[0] <= sum[0] + 54'(bin_h);
+            sum[1] <= sum[1] + 54'(bin_v);
+            if (bin_keep) begin
+              kept_sum[0] <= kept_sum[0] + 54'(bin_h);
+              kept_sum[1] <= kept_sum[1] + 54'(bin_v);
+              kept_count  <= kept_count + 7'd1;
+            end
+            bin_h     <= power_h;
+            bin_v     <= power_v;
+            bin_total <= 49'(power_h) + 49'(power_v);
+            h_re      <= spectrum_h_re;
+            h_im      <= spectrum_h_im;
+            v_re      <= spectrum_v_re;
+            v_im      <= spectrum_v_im;
+            bin_cos   <= twiddle_rom[6'(bin + 6'd1)][35:18];
+            bin_sin   <= twiddle_rom[6'(bin + 6'd1)][17:0];
+            bin_keep  <= keep[6'(bin + 6'd1)];
+            bin       <= bin + 6'd1;
+            if (bin == 6'd63) begin
+              cycle <= '0;
+              state <= BIN_DRAIN;
+            end
+          end
         end
 
-        BIN_ACCUMULATE: begin
-          sum[0] <= sum[0] + 54'(bin_h);
-          sum[1] <= sum[1] + 54'(bin_v);
-          if (bin_keep) begin
-            kept_sum[0] <= kept_sum[0] + 54'(bin_h);
-            kept_sum[1] <= kept_sum[1] + 54'(bin_v);
-            kept_count  <= kept_count + 7'd1;
-          end
-          bin <= bin + 6'd1;
-          if (bin == 6'd63) state <= SIGNALS;
-          else              state <= BIN_READ;
+        // the last products are summed four cycles after their issue
+        BIN_DRAIN: begin
+          cycle <= cycle + 4'd1;
+          if (cycle == 4'd4) state <= SIGNALS;
         end
 
         // --------------------------------------------------------------------
@@ -711,35 +743,47 @@ module rsp_s_moments #(
         end
 
         RHO_WAIT: if (exp_done) begin
-          state <= EXCHANGE;
+          state <= STORE;
         end
 
         // --------------------------------------------------------------------
-        // Weather level of both trips, then the record
+        // Results of the trip, then the flags and records of both
         // --------------------------------------------------------------------
-        EXCHANGE: begin
-          power_level     <= 24'(db_signal[0]) - 24'(DB_TEN_OCTAVES) + 24'(db_exponent) - 24'(db_energy)
-                             + 24'(power_offset_r);
-          quality         <= 22'(log_total_all) + 22'sd32768 - 22'(lag_log2);
-          snr[0]          <= db_signal[0] - db_noise[0];
-          snr[1]          <= db_signal[1] - db_noise[1];
-          weather_valid   <= 1'b1;
-          weather_present <= total != '0;
-          weather_level   <= db_total + db_exponent;
-          state           <= FLAGS;
+        STORE: begin
+          power_level <= 24'(db_signal[0]) - 24'(DB_TEN_OCTAVES) + 24'(db_exponent) - 24'(db_energy)
+                         + 24'(power_offset_r);
+          quality     <= 22'(log_total_all) + 22'sd32768 - 22'(lag_log2);
+          snr[0]      <= db_signal[0] - db_noise[0];
+          snr[1]      <= db_signal[1] - db_noise[1];
+          state       <= STORE_RESULT;
         end
 
-        // the other unit's level is valid from here on
+        STORE_RESULT: begin
+          result_fields[trip] <= {flag_base | {13'd0, polar_ok_next, velocity_ok_next, power_ok_next},
+                                  16'h8000, field_phidp, field_rho, field_zdr, field_width, field_velocity,
+                                  field_power};
+          weather_present[trip] <= total != '0;
+          weather_level[trip]   <= db_total + db_exponent;
+          if (trip) begin
+            state <= FLAGS;
+          end else begin
+            trip  <= 1'b1;
+            state <= TRIP_START;
+          end
+        end
+
         FLAGS: begin
-          power_ok    <= power_ok_next;
-          polar_ok    <= polar_ok_next;
-          velocity_ok <= velocity_ok_next;
-          stronger    <= stronger_next;
-          overlaid    <= overlaid_next;
-          state       <= RECORD;
+          for (int t = 0; t < 2; t++) begin
+            stronger[t] <= weather_present[t] && (!weather_present[1-t] || weather_level[t] >= weather_level[1-t]);
+            overlaid[t] <= weather_present[1-t] && (!weather_present[t] || level_difference[t] >
+                           signed'({5'd0, overlay_threshold_r}));
+          end
+          state <= RECORD;
         end
 
         RECORD: begin
+          for (int t = 0; t < 2; t++)
+            fields[t] <= result_fields[t] | {9'd0, overlaid[t], stronger[t], 5'd0, 112'd0};
           state <= FINISH;
         end
 
@@ -757,11 +801,6 @@ module rsp_s_moments #(
   // Record fields
   // ==========================================================================
 
-  logic [15:0]        field_power, field_velocity, field_width, field_zdr, field_rho, field_phidp;
-  logic [15:0]        flags;
-  logic [40:0]        width_scaled;
-  logic [15:0]        rho_value;
-  logic signed [20:0] level_difference;
 
   // the product of the width scale is still on the multiplier output in RECORD
   always_ff @(posedge clk) if (state == WIDTH_SCALE && cycle == 4'd2) width_scaled <= 41'((product + 73'd32768) >> 16);
@@ -771,15 +810,12 @@ module rsp_s_moments #(
   end
 
   always_comb begin
+    for (int t = 0; t < 2; t++) level_difference[t] = 21'(weather_level[1-t]) - 21'(weather_level[t]);
+
     power_ok_next    = signal[0] != '0 && snr[0] >= 20'(snr_threshold_r);
     polar_ok_next    = power_ok_next && signal[1] != '0 && snr[1] >= 20'(snr_threshold_r);
     velocity_ok_next = power_ok_next && lag_present && total_all != '0 &&
                        quality <= signed'({6'd0, sqi_threshold_r});
-
-    level_difference = 21'(other_level) - 21'(weather_level);
-    stronger_next    = weather_present && (!other_present || weather_level >= other_level);
-    overlaid_next    = other_present &&
-                       (!weather_present || level_difference > signed'({5'd0, overlay_threshold_r}));
 
     field_power    = signal[0] != '0 ? saturate16(power_level) : -16'sd32767;
     field_velocity = signed_angle(velocity_phase);
@@ -792,18 +828,12 @@ module rsp_s_moments #(
     field_rho = '0;
     if (signal[0] != '0 && signal[1] != '0) begin
       field_zdr = saturate16(24'(db_signal[0]) - 24'(db_signal[1]) + 24'(zdr_offset_r));
-      if (!cross_present)            field_rho = '0;
-      else if (rho_level >= 0)       field_rho = 16'd65535;
+      if (!cross_present)                 field_rho = '0;
+      else if (rho_level >= 0)            field_rho = 16'd65535;
       else if (-rho_level >= 20'sd131072) field_rho = '0;
-      else                           field_rho = rho_value;
+      else                                field_rho = rho_value;
     end
     field_phidp = signed_angle(cross_phase + phidp_offset_r);
-
-    flags = flag_base | {9'd0, overlaid, stronger, 2'b00, polar_ok, velocity_ok, power_ok};
-  end
-
-  always_ff @(posedge clk) if (state == RECORD) begin
-    fields <= {flags, 16'h8000, field_phidp, field_rho, field_zdr, field_width, field_velocity, field_power};
   end
 
   // the program times its calls itself, so these outputs are not read

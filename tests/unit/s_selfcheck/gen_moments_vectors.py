@@ -66,35 +66,35 @@ def main():
             settings.snr_threshold = int(rng.integers(-500, 3000))
             settings.sqi_threshold = int(rng.integers(0, 8000))
             settings.overlay_threshold = int(rng.integers(0, 8000))
-            trip, other = trip_case(rng), trip_case(rng)
+            trips = [trip_case(rng), trip_case(rng)]
             window = ["rect", "hamming", "blackman"][int(rng.integers(0, 3))]
             weights = spectral.window_table(window, 64)
             energy, lag = spectral.window_sums(weights)
-            gate = spectral.GateOutput([trip, other], window, energy, lag, 0, 0, 0)
+            gate = spectral.GateOutput(trips, window, energy, lag, 0, 0, 0)
             flags = [int(rng.integers(0, 4)) for _ in range(2)]
-            header = (flags[0] & 1) * moments.FLAG_TRIP_VALID | (flags[0] >> 1) * moments.FLAG_OVERRANGE
-            mine, theirs = moments.sums(trip), moments.sums(other)
-            fields = moments.record(trip, mine, theirs, gate, settings, header)
-            level = moments.weather_db(theirs)
+            header = [(f & 1) * moments.FLAG_TRIP_VALID | (f >> 1) * moments.FLAG_OVERRANGE for f in flags]
+            records = moments.products(gate, settings, header)
 
-            notch_mask = sum(1 << b for b in range(64) if trip.notch[b])
-            region_mask = sum(1 << b for b in range(64) if trip.region[b])
             stimulus.write(" ".join([
-                f"{notch_mask:016x}", f"{region_mask:016x}",
-                hex_word(trip.noise_q2[0], 48), hex_word(trip.noise_q2[1], 48),
-                hex_word(trip.spectrum.exp, 8), hex_word(energy, 24), hex_word(lag, 24),
-                f"{trip.passes:x}", f"{int(trip.settled)}", f"{int(trip.first)}",
-                f"{spectral.WINDOW_CODE[window]}", f"{flags[0]:x}",
+                hex_word(energy, 24), hex_word(lag, 24), f"{spectral.WINDOW_CODE[window]}",
                 hex_word(settings.power_offset, 16), hex_word(settings.zdr_offset, 16),
                 hex_word(settings.phidp_offset, 16), hex_word(settings.snr_threshold, 16),
-                hex_word(settings.sqi_threshold, 16), hex_word(settings.overlay_threshold, 16),
-                f"{int(level is not None)}", hex_word(level or 0, 20)]) + "\n")
-            for b in range(64):
+                hex_word(settings.sqi_threshold, 16), hex_word(settings.overlay_threshold, 16)]) + "\n")
+            for trip, flag in zip(trips, flags):
+                notch_mask = sum(1 << b for b in range(64) if trip.notch[b])
+                region_mask = sum(1 << b for b in range(64) if trip.region[b])
                 stimulus.write(" ".join([
-                    hex_word(trip.power[0, b], 48), hex_word(trip.power[1, b], 48),
-                    hex_word(trip.spectrum.re[0, b], 20), hex_word(trip.spectrum.im[0, b], 20),
-                    hex_word(trip.spectrum.re[1, b], 20), hex_word(trip.spectrum.im[1, b], 20)]) + "\n")
-            expected.write(" ".join(hex_word(f, 16) for f in fields) + "\n")
+                    f"{notch_mask:016x}", f"{region_mask:016x}",
+                    hex_word(trip.noise_q2[0], 48), hex_word(trip.noise_q2[1], 48),
+                    hex_word(trip.spectrum.exp, 8), f"{trip.passes:x}", f"{int(trip.settled)}",
+                    f"{int(trip.first)}", f"{flag:x}"]) + "\n")
+                for b in range(64):
+                    stimulus.write(" ".join([
+                        hex_word(trip.power[0, b], 48), hex_word(trip.power[1, b], 48),
+                        hex_word(trip.spectrum.re[0, b], 20), hex_word(trip.spectrum.im[0, b], 20),
+                        hex_word(trip.spectrum.re[1, b], 20), hex_word(trip.spectrum.im[1, b], 20)]) + "\n")
+            for fields in records:
+                expected.write(" ".join(hex_word(f, 16) for f in fields) + "\n")
     return 0
 
 
