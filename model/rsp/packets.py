@@ -68,7 +68,7 @@ def series_payload(dwell, pulse, mask, first_gate, words, dropped, sequence):
 # Formatters
 # ============================================================================
 
-def product_packets(dwells, enable=True):
+def product_packets(dwells):
     """Payloads in send order from [(descriptor, records[gate][trip][8])].
 
     Records of a trip collect until 64 are held or the dwell's last record
@@ -77,8 +77,6 @@ def product_packets(dwells, enable=True):
     payloads = []
     sequence = 0
     for descriptor, records in dwells:
-        if not enable:
-            continue
         held = [[], []]
         first = [0, 0]
 
