@@ -256,6 +256,34 @@ module tb_top_s;
     end
   endtask
 
+  // Frames the port must drop without an answer and without disturbing the
+  // run: a bad FCS, an operation count of 0, and an ARP for another address
+  task automatic send_bad_frames();
+    bytes_t frame, payload;
+    int     packets_before = phy.udp_packets.size();
+    int     arp_before = phy.other_frames.size();
+    for (int b = 5; b >= 0; b--) frame.push_back(STATION_MAC[8*b +: 8]);
+    for (int b = 5; b >= 0; b--) frame.push_back(HOST_MAC[8*b +: 8]);
+    frame.push_back(8'h08); frame.push_back(8'h00);
+    repeat (50) frame.push_back(8'hA5);
+    phy.send_frame(frame, 1'b1);
+    payload = '{8'h52, 8'h51, 8'h00, 8'h00, 8'hFF, 8'h00, 8'h00, 8'h00};
+    phy.send_udp(STATION_MAC, HOST_MAC, HOST_IP, STATION_IP, HOST_PORT, STATION_PORT, payload);
+    frame.delete();
+    for (int b = 0; b < 6; b++) frame.push_back(8'hFF);
+    for (int b = 5; b >= 0; b--) frame.push_back(HOST_MAC[8*b +: 8]);
+    frame = '{frame[0], frame[1], frame[2], frame[3], frame[4], frame[5], frame[6], frame[7], frame[8],
+              frame[9], frame[10], frame[11], 8'h08, 8'h06, 8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04,
+              8'h00, 8'h01, frame[6], frame[7], frame[8], frame[9], frame[10], frame[11],
+              8'hC0, 8'hA8, 8'h01, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+              8'hC0, 8'hA8, 8'h01, 8'h63};
+    phy.send_frame(frame);
+    #30us;
+    for (int k = packets_before; k < phy.udp_packets.size(); k++)
+      check(phy.udp_packets[k].destination_port != HOST_PORT, "a malformed request was answered");
+    check(phy.other_frames.size() == arp_before, "an ARP request for another address was answered");
+  endtask
+
   // ==========================================================================
   // Case files
   // ==========================================================================
@@ -264,7 +292,9 @@ module tb_top_s;
   vector_t     case_info[$], register_list[$], rc_expected[$], ct_expected[$], record_expected[$];
   vector_t     product_lengths[$], product_bytes[$], series_lengths[$], series_bytes[$];
   vector_t     codes_h[], codes_v[], codes_b[];
-  int          sample_count, dwell_count, pulse_count;
+  int          sample_count, dwell_count, pulse_count = 0;
+  longint      dwell_prt[$], dwell_pulses[$];
+  real         case_time_ns = 0.0;
   operation_t  groups[int][$];
 
   task automatic load_case();
@@ -287,6 +317,21 @@ module tb_top_s;
     foreach (register_list[n])
       groups[int'(register_list[n][55:48])].push_back('{write: 1'b1, address: register_list[n][47:32],
                                                         value: register_list[n][31:0]});
+    // Pulses and PRT of each dwell from the settings its group leaves in force
+    begin
+      longint prt = 100000, length_m1 = 63;
+      for (int k = 0; k < dwell_count; k++) begin
+        if (groups.exists(k))
+          foreach (groups[k][n]) begin
+            if (groups[k][n].address == 16'h1004) prt = groups[k][n].value;
+            if (groups[k][n].address == 16'h1010) length_m1 = groups[k][n].value;
+          end
+        dwell_prt.push_back(prt);
+        dwell_pulses.push_back(length_m1 + 1);
+        pulse_count += length_m1 + 1;
+        case_time_ns += (length_m1 + 1) * prt * 10.0;
+      end
+    end
     check(product_lengths.size() == case_info[3] && series_lengths.size() == case_info[4] &&
           record_expected.size() == case_info[5], "case counts disagree with the files");
     converter_h.codes = new[sample_count];
@@ -407,6 +452,46 @@ module tb_top_s;
   endtask
 
   // ==========================================================================
+  // Reset of each domain alone
+  // ==========================================================================
+
+  // A host reset of the sample or the back-end domain holds it for 64
+  // ctrl_clk cycles. An access while it is held fails with no effect, an
+  // access right after the release may fail until the reset-done flag is
+  // back (at most 5 cycles), and later accesses succeed. The domain's
+  // registers return to their reset values.
+  task automatic read_one(input logic [15:0] address, output logic [7:0] status, output logic [31:0] value,
+                          input string label);
+    logic [7:0]  statuses[$];
+    logic [31:0] values[$];
+    request('{'{write: 1'b0, address: address, value: 32'h0}}, statuses, values, label);
+    status = statuses.size() ? statuses[0] : 8'hFF;
+    value  = values.size() ? values[0] : 32'h0;
+  endtask
+
+  task automatic domain_resets();
+    logic [7:0]  status;
+    logic [31:0] value;
+    for (int domain = 1; domain <= 2; domain++) begin
+      logic [15:0] probe;
+      probe = domain == 1 ? 16'h1004 : 16'h2104;
+      write_registers('{'{write: 1'b1, address: probe, value: 32'h0000_1234}}, "probe write");
+      write_registers('{'{write: 1'b1, address: 16'h0008, value: 32'(1 << domain)}},
+                      $sformatf("reset of domain %0d", domain));
+      read_one(probe, status, value, $sformatf("read of domain %0d in reset", domain));
+      check(status == 8'h01 && value == 0,
+            $sformatf("domain %0d in reset: status %0d value 0x%08h, want an error reading 0", domain,
+                      status, value));
+      if (domain == 1) check(trigger == 4'b0000, "triggers while the sample domain is in reset");
+      #5us;
+      read_one(probe, status, value, $sformatf("read of domain %0d after its reset", domain));
+      check(status == 8'h00 && value != 32'h0000_1234,
+            $sformatf("domain %0d after reset: status %0d value 0x%08h, want the reset value", domain,
+                      status, value));
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -474,14 +559,15 @@ module tb_top_s;
     for (int k = 1; k < dwell_count; k++) begin
       wait (dwell_starts >= k);
       if (groups.exists(k)) write_registers(groups[k], $sformatf("group %0d", k));
+      if (k == 1) send_bad_frames();
     end
-    wait (triggers >= 16 * dwell_count);
+    wait (triggers >= pulse_count);
     if (groups.exists(dwell_count)) write_registers(groups[dwell_count], "last group");
     check(samples_late >= 0 && samples_late < 40,
           $sformatf("converter playback started %0d samples after sample 0", samples_late));
 
     // Wait for every packet, then compare
-    for (int waited = 0; waited < 3000; waited++) begin
+    for (int waited = 0; waited < 3000 + case_time_ns / 1000.0; waited++) begin
       int products = 0, series = 0;
       #1us;
       foreach (phy.udp_packets[k]) begin
@@ -492,13 +578,22 @@ module tb_top_s;
     end
     #50us;
 
-    check(triggers == 16 * dwell_count, $sformatf("%0d triggers, want %0d", triggers, 16 * dwell_count));
-    for (int n = 1; n < trigger_cycle.size(); n++)
-      if (trigger_cycle[n] - trigger_cycle[n-1] != 3000) begin
-        check(1'b0, $sformatf("trigger %0d came %0d cycles after the one before", n,
-                              trigger_cycle[n] - trigger_cycle[n-1]));
-        break;
+    check(triggers == pulse_count, $sformatf("%0d triggers, want %0d", triggers, pulse_count));
+    begin
+      int dwell = 0, in_dwell = 0;
+      for (int n = 1; n < trigger_cycle.size(); n++) begin
+        if (trigger_cycle[n] - trigger_cycle[n-1] != dwell_prt[dwell]) begin
+          check(1'b0, $sformatf("trigger %0d came %0d cycles after the one before, want %0d", n,
+                                trigger_cycle[n] - trigger_cycle[n-1], dwell_prt[dwell]));
+          break;
+        end
+        in_dwell++;
+        if (in_dwell == dwell_pulses[dwell] && dwell + 1 < dwell_count) begin
+          dwell++;
+          in_dwell = 0;
+        end
       end
+    end
     check(rc_seen == rc_expected.size() && rc_errors == 0,
           $sformatf("%0d recohered words, want %0d, %0d differ", rc_seen, rc_expected.size(), rc_errors));
     check(ct_seen == ct_expected.size() && ct_errors == 0,
@@ -508,6 +603,8 @@ module tb_top_s;
                     record_errors));
     compare_packets(16'd21077, series_lengths, series_bytes, "time-series");
     compare_packets(16'd21076, product_lengths, product_bytes, "product");
+
+    domain_resets();
 
     check(board.sram.timing_violations == 0,
           $sformatf("%0d SRAM timing violations", board.sram.timing_violations));
@@ -526,7 +623,9 @@ module tb_top_s;
   end
 
   initial begin
-    #20ms;
+    #5ms;
+    wait (case_time_ns > 0.0);
+    #(2.0 * case_time_ns + 5.0e6);
     $display("FAIL time limit");
     checks_failed++;
     finish_report();
