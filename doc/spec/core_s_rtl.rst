@@ -171,11 +171,11 @@ Step   Result
 47     inverse variance for the fill path
 58     amplitudes for the fill path
 66     centre from the arctangent (started at step 6)
-67     settle test, passes, centre and variance of the spectrum
+68     settle test, passes, centre and variance of the spectrum
 ====== ==================================================================
 
 The next turn of the same spectrum issues its first bin at T + 97, so the
-settle test (T + 92) decides whether it runs, and its first notched bin,
+settle test (T + 93) decides whether it runs, and its first notched bin,
 issued at T + 114 or later, finds the inverse variance and the amplitudes
 in place (T + 72 and T + 83).
 

@@ -373,7 +373,7 @@ module rsp_s_refit #(
   // ==========================================================================
 
   // step n of the chain is the cycle in which chain_valid[n] is high
-  localparam int CHAIN = 68;
+  localparam int CHAIN = 69;
 
   logic [CHAIN:0]     chain_valid;
   logic               chain_spectrum;
@@ -551,7 +551,8 @@ module rsp_s_refit #(
     end
   end
 
-  // settle test, steps 65 and 66
+  // settle test, steps 66 to 68
+  logic [15:0]        centre_before;
   logic signed [15:0] centre_step;
   logic [15:0]        moved;
   logic [48:0]        change;
@@ -559,17 +560,20 @@ module rsp_s_refit #(
   logic               moved_small;
   logic               settle_now;
 
-  assign centre_step = signed'(centre - previous_centre[chain_spectrum]);
-  assign moved       = centre_step[15] ? 16'(-centre_step) : centre_step;
+  assign moved = centre_step[15] ? 16'(-centre_step) : centre_step;
 
   always_ff @(posedge clk) if (chain_valid[4]) begin
     change <= total > previous_total[chain_spectrum] ? total - previous_total[chain_spectrum]
                                                      : previous_total[chain_spectrum] - total;
+    centre_before <= previous_centre[chain_spectrum];
   end
 
-  always_ff @(posedge clk) if (chain_valid[66]) begin
-    change_shifted <= 72'(change) << shift_limit;
-    moved_small    <= moved <= velocity_limit;
+  always_ff @(posedge clk) begin
+    if (chain_valid[66]) begin
+      change_shifted <= 72'(change) << shift_limit;
+      centre_step    <= signed'(centre - centre_before);
+    end
+    if (chain_valid[67]) moved_small <= moved <= velocity_limit;
   end
 
   assign settle_now = has_previous[chain_spectrum] && change_shifted <= 72'(total) && moved_small;
@@ -800,7 +804,7 @@ module rsp_s_refit #(
       if (sums_ready) sums_clear[sums_spectrum] <= 1'b1;
 
       // settle decision
-      if (chain_valid[67]) begin
+      if (chain_valid[68]) begin
         if (settle_now) begin
           active[chain_spectrum] <= 1'b0;
         end else begin
