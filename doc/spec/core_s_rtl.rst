@@ -13,8 +13,8 @@ The module ``rsp_core_s`` runs entirely on ``backend_clk`` (90 MHz). It
 takes one dwell at a time from the corner turn, gate by gate, and gives one
 product record per gate and trip. It contains the intake
 (``rsp_s_input``), two spectral units (``rsp_s_spectral``, one for H and
-one for V), one refit engine (``rsp_s_refit``) and two moments units
-(``rsp_s_moments``, one per trip). The arithmetic of every unit is defined
+one for V), one refit engine (``rsp_s_refit``) and one moments unit
+(``rsp_s_moments``) for both trips. The arithmetic of every unit is defined
 bit for bit in the spectral arithmetic specification, and the algorithm in
 the spectral and moments specifications. This document adds the ports, the
 slot schedule, the timing of the refit and moments units and the reset
@@ -29,7 +29,9 @@ The refit of the spectral specification works on the H and V powers of one
 trip together, so one engine serves a whole gate: it holds the trip-1 and
 trip-2 spectra, each with its H and V rows, and interleaves their passes.
 The architecture's two engines (one per polarization) are therefore one
-engine of twice the word width.
+engine of twice the word width. In the same way one moments unit forms the
+records of both trips in turn, because the stronger and overlaid flags of
+each trip need the other trip's level and both fit in one slot.
 
 2. Ports
 --------
@@ -105,7 +107,7 @@ Stage                     Cycles      Work in the slot of gate g
 Intake                    2,304 max   samples of gate g+1 arrive
 Spectral units            2,132 max   transforms and decisions of gate g
 Refit engine              2,050       both trips of gate g-1, 12 turns each
-Moments units             1,432       records of gate g-2, both trips
+Moments unit              1,727       records of gate g-2, both trips
 ========================= =========== ========================================
 
 The spectral figure is the limit of 13 dependent transforms of the spectral
@@ -182,16 +184,17 @@ in place (T + 72 and T + 83).
 6. Moments unit
 ---------------
 
-A moments unit forms the record of one trip in a fixed program of 1,432
-cycles. The sum pass reads each bin's refitted H and V power and final H
-and V spectrum in 14 cycles and puts six products through one 49 x 24-bit
-multiplier (six MULT18X18D). The program then forms the signals, the
+The moments unit forms the records of both trips of a gate in a fixed
+program of 1,727 cycles. For each trip it first reads the 64 bins of
+refitted H and V power and final H and V spectrum and puts six products
+per bin through one 49 x 24-bit multiplier (six MULT18X18D), one product
+per cycle, while the next bin is read. It then forms the signals, the
 outside power and the refit gain (a 67-step division), eight logarithms
 with their decibels, the two magnitudes and the two phases through one
-shared operand reducer, the width root and the rhohv exponent. The two
-units run in lockstep and exchange their weather levels (H+V signal in
-1/256 dB on the common scale) in the same cycle, which sets the stronger
-and overlaid flags.
+shared operand reducer, the width root and the rhohv exponent, and stores
+the trip's fields. When both trips are done, it compares their weather
+levels (H+V signal in 1/256 dB on the common scale) for the stronger and
+overlaid flags and presents both records.
 
 7. Reset
 --------
@@ -225,7 +228,7 @@ Testbench              Check
                        apart) and 5% slow (stalls, slots exactly 2,240 apart)
 ``tb_s_refit``         120 spectra, a quarter forced to 12 passes, every row,
                        passes, settled flag, centre and variance, fixed time
-``tb_s_moments``       150 records, all eight fields
+``tb_s_moments``       150 gates, both records, all eight fields
 ====================== =========================================================
 
 9. Status
