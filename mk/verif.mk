@@ -7,7 +7,7 @@ VERIF_RUN := $(PYTHON) tests/run_verif.py
 TEST_TARGETS += verif-unit verif-top
 FULL_TARGETS += verif-full
 
-.PHONY: verif-unit verif-top verif-full
+.PHONY: verif-unit verif-top verif-full verif-fourstate
 verif-unit:
 	$(VERIF_RUN) unit
 
@@ -16,3 +16,9 @@ verif-top:
 
 verif-full:
 	$(VERIF_RUN) full
+
+# Icarus, four-state: no unknown output after reset
+verif-fourstate:
+	$(VERIF_RUN) fourstate
+
+FULL_TARGETS += verif-fourstate

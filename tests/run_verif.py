@@ -105,6 +105,14 @@ TESTBENCHES = [
          sources=["tests/models/*.sv", "rtl/shell/eth_crc_pkg.sv", "rtl/front_end/rsp_fe_pkg.sv",
                   "rtl/shell/*.sv", "rtl/front_end/*.sv", "rtl/core_s/*.sv", "rtl/top/rsp_top_s.sv",
                   "tests/top/tb_top_s.sv"]),
+    dict(name="top_xcheck", group="fourstate", top="tb_top_xcheck", simulator="icarus", limit=3600,
+         missing={"rtl/core_s/rsp_core_s.sv": ["-DRSP_MISSING_CORE_S"]},
+         sources=["rtl/shell/eth_crc_pkg.sv", "rtl/front_end/rsp_fe_pkg.sv",
+                  "rtl/shell/*.sv", "rtl/front_end/*.sv", "rtl/core_s/*.sv", "rtl/top/rsp_top_s.sv",
+                  "tests/models/EHXPLLL.sv", "tests/models/IDDRX1F.sv", "tests/models/ODDRX1F.sv",
+                  "tests/models/DELAYF.sv", "tests/models/BB.sv", "tests/models/USRMCLK.sv",
+                  "tests/models/adc_lvds_model.sv", "tests/models/ssi_encoder_model.sv",
+                  "tests/models/zbt_sram_model.sv", "tests/top/tb_top_xcheck.sv"]),
     dict(name="ct_memory_full", group="full", top="tb_ct_memory", build="ct_memory",
          args=["+full"], limit=3600,
          sources=["tests/models/zbt_sram_model.sv", "tests/models/sram_board.sv",
@@ -131,7 +139,7 @@ def expand(patterns):
         if not found:
             raise FileNotFoundError(pattern)
         files += [os.path.relpath(f, ROOT) for f in found]
-    return files
+    return list(dict.fromkeys(files))
 
 
 def build(bench, log):
@@ -144,6 +152,12 @@ def build(bench, log):
                if not os.path.exists(os.path.join(ROOT, path)) for flag in flags]
     if missing:
         log.write(f"missing units, built with {' '.join(missing)}\n")
+    if bench.get("simulator") == "icarus":
+        defines = [flag.replace("-D", "-D", 1) for flag in missing]
+        command = (["iverilog", "-g2012", "-Itests/unit/common", "-Itests/models"] + defines +
+                   ["-s", bench["top"], "-o", os.path.join(out, "tb.vvp")] + sources)
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+        return result.returncode == 0, os.path.join(out, "tb.vvp")
     command = (["verilator"] + VERILATOR_FLAGS + bench.get("flags", []) + missing +
                ["--Mdir", out, "--top-module", bench["top"], "-o", "tb"] + sources)
     result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
@@ -160,14 +174,15 @@ def run(bench):
         except FileNotFoundError as missing:
             return False, f"not built, missing {missing}", log_path
         if not built:
-            return False, "not built, Verilator failed", log_path
+            return False, "not built, the simulator's compiler failed", log_path
         log.flush()
         if "prepare" in bench:
             prepared = subprocess.run(bench["prepare"], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
             if prepared.returncode != 0:
                 return False, "case generator failed", log_path
         try:
-            result = subprocess.run([binary] + bench.get("args", []), cwd=ROOT,
+            runner = ["vvp", "-n", binary] if binary.endswith(".vvp") else [binary]
+            result = subprocess.run(runner + bench.get("args", []), cwd=ROOT,
                                     stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                     timeout=bench.get("limit", 600), text=True)
         except subprocess.TimeoutExpired:
