@@ -160,16 +160,26 @@ module eth_tx_frame
   // Source choice
   // ==========================================================================
 
+  // The choice works on registered copies of the info flags. Only this
+  // module takes entries, so a flag that is set stays set until it does.
+  logic response_waiting, product_waiting, series_waiting;
+
+  always_ff @(posedge clk) begin
+    response_waiting <= response_info_valid && !response_info_ready;
+    product_waiting  <= product_info_valid && !product_info_ready;
+    series_waiting   <= series_info_valid && !series_info_ready;
+  end
+
   always_comb begin
     response_info_ready = 1'b0;
     product_info_ready  = 1'b0;
     series_info_ready   = 1'b0;
-    if (state == IDLE) begin
-      if (response_info_valid)
+    if (state == IDLE && !rst) begin
+      if (response_waiting)
         response_info_ready = 1'b1;
-      else if (product_info_valid)
+      else if (product_waiting)
         product_info_ready = 1'b1;
-      else if (series_info_valid)
+      else if (series_waiting)
         series_info_ready = 1'b1;
     end
   end
@@ -236,7 +246,7 @@ module eth_tx_frame
         // the info RAM read meets only a register.
         IDLE: begin
           step <= '0;
-          if (response_info_valid) begin
+          if (response_info_ready) begin
             source           <= SOURCE_RESPONSE;
             arp              <= response_info[113:112] == KIND_ARP;
             destination_mac  <= response_info[111:64];
@@ -245,7 +255,7 @@ module eth_tx_frame
             info_length      <= response_info[15:0];
             packet_header    <= '0;
             state            <= PREPARE;
-          end else if (product_info_valid) begin
+          end else if (product_info_ready) begin
             source           <= SOURCE_PRODUCT;
             arp              <= 1'b0;
             destination_mac  <= product_mac;
@@ -254,7 +264,7 @@ module eth_tx_frame
             info_length      <= product_info[15:0];
             packet_header    <= product_info[143:16];
             state            <= PREPARE;
-          end else if (series_info_valid) begin
+          end else if (series_info_ready) begin
             source           <= SOURCE_SERIES;
             arp              <= 1'b0;
             destination_mac  <= series_mac;
