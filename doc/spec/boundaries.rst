@@ -62,8 +62,11 @@ a header word, 1 for a sample and 2 for the dwell-end marker.
    (``ct_pulse`` is the pulse, ``ct_stream`` the word number).
 2. For every gate from 0 to gate count minus one, the samples of stream H1
    for pulses 0 to L-1, then H2, then V1, then V2.
-3. One dwell-end marker whose ``ct_data`` bit 0 is set when the dwell is
-   invalid (overrun, partial dwell, or a clock fault inside it).
+3. One dwell-end marker whose ``ct_data`` bit 0 is set when the reader
+   stopped early because the writer claimed the half (an overrun). A dwell
+   cut by a partial pulse or a fault is dropped whole in the corner turn and
+   never reaches this stream. Flags of a dwell that is read come with its
+   dwell descriptor, as *Shell Memory and Ethernet*, section 5.2, lists.
 
 A record on the product stream is ``pr_field`` with field 0 in bits 15:0.
 ``pr_last`` marks the trip-2 record of the last gate of a dwell.
