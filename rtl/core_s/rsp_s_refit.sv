@@ -332,15 +332,16 @@ module rsp_s_refit #(
     sum_v_4 <= sum_v_3;
   end
 
-  // accumulators per spectrum; the mean fill counts only the kept bins
-  logic [53:0]        power_h [2];
-  logic [53:0]        power_v [2];
-  logic signed [71:0] lag_re [2];
-  logic signed [71:0] lag_im [2];
-  logic [6:0]         kept [2];
+  // one set of sums serves both spectra: the sums of a turn are taken 24
+  // cycles after its last bin and cleared in the next cycle, 15 cycles before
+  // the first bin of the next turn arrives; the mean fill counts only the
+  // kept bins
+  logic [53:0]        power_h, power_v;
+  logic signed [71:0] lag_re, lag_im;
+  logic [6:0]         kept;
   logic               sums_ready;
   logic               sums_spectrum;
-  logic               sums_clear [2];
+  logic               sums_clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -349,22 +350,20 @@ module rsp_s_refit #(
       sums_ready <= sum_valid_4 && sum_last_4;
     end
     sums_spectrum <= sum_spectrum_4;
-    for (int x = 0; x < 2; x++) begin
-      if (sums_clear[x]) begin
-        power_h[x] <= '0;
-        power_v[x] <= '0;
-        lag_re[x]  <= '0;
-        lag_im[x]  <= '0;
-        kept[x]    <= '0;
-      end else if (sum_valid_4 && sum_spectrum_4 == 1'(x)) begin
-        if (mode[x] != MODE_MEAN || sum_keep_4) begin
-          power_h[x] <= power_h[x] + 54'(sum_h_4);
-          power_v[x] <= power_v[x] + 54'(sum_v_4);
-        end
-        lag_re[x] <= lag_re[x] + 72'(signed'(lag_re_4));
-        lag_im[x] <= lag_im[x] - 72'(signed'(lag_im_4));
-        if (sum_keep_4) kept[x] <= kept[x] + 7'd1;
+    if (sums_clear) begin
+      power_h <= '0;
+      power_v <= '0;
+      lag_re  <= '0;
+      lag_im  <= '0;
+      kept    <= '0;
+    end else if (sum_valid_4) begin
+      if (mode[sum_spectrum_4] != MODE_MEAN || sum_keep_4) begin
+        power_h <= power_h + 54'(sum_h_4);
+        power_v <= power_v + 54'(sum_v_4);
       end
+      lag_re <= lag_re + 72'(signed'(lag_re_4));
+      lag_im <= lag_im - 72'(signed'(lag_im_4));
+      if (sum_keep_4) kept <= kept + 7'd1;
     end
   end
 
@@ -385,10 +384,10 @@ module rsp_s_refit #(
     else     chain_valid <= {chain_valid[CHAIN-1:0], sums_ready && mode[sums_spectrum] == MODE_REFIT};
     if (sums_ready) begin
       chain_spectrum <= sums_spectrum;
-      chain_power_h  <= power_h[sums_spectrum];
-      chain_power_v  <= power_v[sums_spectrum];
-      chain_re       <= lag_re[sums_spectrum];
-      chain_im       <= lag_im[sums_spectrum];
+      chain_power_h  <= power_h;
+      chain_power_v  <= power_v;
+      chain_re       <= lag_re;
+      chain_im       <= lag_im;
     end
   end
 
@@ -676,9 +675,9 @@ module rsp_s_refit #(
       if (sums_ready && mode[sums_spectrum] == MODE_MEAN && !mean_latched[sums_spectrum]) begin
         mean_latched[sums_spectrum] <= 1'b1;
         mean_pending[sums_spectrum] <= 1'b1;
-        mean_sum[sums_spectrum][0]  <= power_h[sums_spectrum];
-        mean_sum[sums_spectrum][1]  <= power_v[sums_spectrum];
-        mean_kept[sums_spectrum]    <= kept[sums_spectrum];
+        mean_sum[sums_spectrum][0]  <= power_h;
+        mean_sum[sums_spectrum][1]  <= power_v;
+        mean_kept[sums_spectrum]    <= kept;
       end
 
       if (!mean_busy && mean_pending != '0) begin
@@ -734,13 +733,11 @@ module rsp_s_refit #(
       drain_count  <= '0;
       active       <= '0;
       has_previous <= '0;
-      sums_clear[0] <= 1'b0;
-      sums_clear[1] <= 1'b0;
+      sums_clear <= 1'b0;
       for (int x = 0; x < 2; x++) mode[x] <= MODE_SKIP;
     end else begin
       done          <= 1'b0;
-      sums_clear[0] <= 1'b0;
-      sums_clear[1] <= 1'b0;
+      sums_clear <= 1'b0;
 
       if (start && !busy) begin
         notch[0]       <= notch_a;
@@ -758,10 +755,10 @@ module rsp_s_refit #(
           passes[x]          <= '0;
           previous_centre[x] <= '0;
           previous_total[x]  <= '0;
-          sums_clear[x]      <= 1'b1;
         end
         settled      <= 2'b11;
         active       <= 2'b11;
+        sums_clear   <= 1'b1;
         centre_a     <= '0;
         centre_b     <= '0;
         variance_a   <= '0;
@@ -801,7 +798,7 @@ module rsp_s_refit #(
       end
 
       // sums are restarted for the next turn of the spectrum
-      if (sums_ready) sums_clear[sums_spectrum] <= 1'b1;
+      if (sums_ready) sums_clear <= 1'b1;
 
       // settle decision
       if (chain_valid[68]) begin
