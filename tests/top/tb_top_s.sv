@@ -357,6 +357,10 @@ module tb_top_s;
   longint     first_trigger = -1, trigger_cycle[$];
   int         rc_seen = 0, rc_errors = 0, ct_seen = 0, ct_errors = 0, records_seen = 0, record_errors = 0;
   longint     play_start = -1;
+  longint     header_offset = -1;
+  int         headers_seen = 0, header_offset_errors = 0;
+  bit         case_done = 1'b0;
+  logic [35:0] fault_headers[$];
   int         samples_late = -1;
 
   always @(posedge sample_clk) begin
@@ -378,7 +382,26 @@ module tb_top_s;
         converter_b.play_from = play_start;
       end
     end
-    if (dut.u_front_end.rc_valid) begin
+    if (dut.u_front_end.rc_valid && dut.u_front_end.rc_word[37]) begin
+      // Header word 0 leaves R + 4*D + L - 4 cycles after its trigger. With
+      // R fixed in the cases, the part apart from 4*D is measured once and
+      // must not change across faults and resets.
+      automatic bit matched = 1'b0;
+      automatic longint decimation = dut.u_front_end.rc_word[7:3];
+      if (header_offset < 0) header_offset = sample_cycle - trigger_cycle[0] - 4 * decimation;
+      foreach (trigger_cycle[n]) matched |= sample_cycle - trigger_cycle[n] == header_offset + 4 * decimation;
+      headers_seen++;
+      if (!matched) begin
+        header_offset_errors++;
+        if (header_offset_errors <= 3)
+          check(1'b0, $sformatf("header at cycle %0d is not %0d cycles after a trigger", sample_cycle,
+                                header_offset + 4 * decimation));
+      end
+      if (case_done) begin
+        fault_headers.push_back(dut.u_front_end.rc_word[35:0]);
+      end
+    end
+    if (dut.u_front_end.rc_valid && !case_done) begin
       if (rc_seen < rc_expected.size() && dut.u_front_end.rc_word != rc_expected[rc_seen][37:0]) begin
         rc_errors++;
         if (rc_errors <= 3)
@@ -489,6 +512,67 @@ module tb_top_s;
             $sformatf("domain %0d after reset: status %0d value 0x%08h, want the reset value", domain,
                       status, value));
     end
+  endtask
+
+  // ==========================================================================
+  // Clock faults with the radar running
+  // ==========================================================================
+
+  // Converter period that the front end takes now, from the narrow ramp
+  function automatic longint capture_latency();
+    automatic int seen = int'(dut.u_front_end.adc_h_sample ^ 14'h2000) - (8192 - 512);
+    return ((converter_h.sample_index - seen) % 1024 + 1024) % 1024;
+  endfunction
+
+  task automatic faults();
+    longint latency_before, latency_after;
+    int     triggers_before, good_low;
+    realtime lost_at;
+    converter_h.play_from = -1;
+    converter_v.play_from = -1;
+    converter_b.play_from = -1;
+    #20us;
+    @(posedge sample_clk);
+    latency_before = capture_latency();
+    write_registers(groups[0], "run again");
+    wait (triggers >= pulse_count + 4);
+
+    // Converter H drops 3 cycles: samples invalid, realigned without the
+    // host at the same latency
+    good_low = 0;
+    converter_h.stop_cycles = 3;
+    repeat (6000) begin
+      @(posedge sample_clk);
+      good_low += !dut.u_front_end.adc_h_good;
+    end
+    check(good_low > 0, "a 3-cycle drop of the H converter clock left every sample valid");
+    check(dut.u_front_end.adc_h_good, "H samples still invalid 60 us after a 3-cycle drop");
+    latency_after = capture_latency();
+    check(latency_after == latency_before,
+          $sformatf("H capture latency %0d after the drop, %0d before", latency_after, latency_before));
+
+    // Reference lost for 20 us in mid-pulse: the sample domain is held and
+    // released again without the host, with its settings kept
+    triggers_before = triggers;
+    lost_at = $realtime;
+    reference_on = 1'b0;
+    #20us;
+    reference_on = 1'b1;
+    check(dut.rst_sample, "sample domain not held after the reference was lost");
+    for (int waited = 0; waited < 3000 && dut.rst_sample; waited++) #1us;
+    check(!dut.rst_sample, "sample domain not released within 3 ms after the reference returned");
+    $display("reference restored, sample domain released %0.1f us after the loss",
+             ($realtime - lost_at) / 1000.0);
+    for (int waited = 0; waited < 2000 && triggers < triggers_before + 4; waited++) #1us;
+    check(triggers >= triggers_before + 4, "no triggers after the reference returned");
+    @(posedge sample_clk);
+    check(capture_latency() == latency_before,
+          $sformatf("H capture latency %0d after the reference loss, %0d before", capture_latency(),
+                    latency_before));
+    write_registers('{'{write: 1'b1, address: 16'h1000, value: 32'h0}}, "RUN clear");
+    #200us;
+    check(header_offset_errors == 0 && headers_seen > pulse_count,
+          $sformatf("%0d headers, %0d off the trigger latency", headers_seen, header_offset_errors));
   endtask
 
   // ==========================================================================
@@ -604,7 +688,9 @@ module tb_top_s;
     compare_packets(16'd21077, series_lengths, series_bytes, "time-series");
     compare_packets(16'd21076, product_lengths, product_bytes, "product");
 
+    case_done = 1'b1;
     domain_resets();
+    faults();
 
     check(board.sram.timing_violations == 0,
           $sformatf("%0d SRAM timing violations", board.sram.timing_violations));
