@@ -535,8 +535,8 @@ least two cycles before the next access. ``bus_read_data`` and
 ``bus_error`` are taken in the ``bus_done`` cycle. An access takes four
 ctrl_clk cycles plus the time the register bus takes to answer.
 
-9. Resources
-------------
+9. Resources and Timing
+-----------------------
 
 The synthesis figures of the two blocks (yosys ``synth_ecp5 -nowidelut``,
 each block alone) are listed in the table below, against the estimates of
@@ -545,12 +545,33 @@ the architecture.
 ============== ======== ======= ========== ========= ===== ===============
 Block          LUT4     CCU2C   DPR16X4    FF        EBR   Estimate
 ============== ======== ======= ========== ========= ===== ===============
-ct_memory      473      95      20         838       3     1,600 LUT, 5 EBR
-eth_port       3,275    497     142        4,119     10    shared 5,500 LUT,
+ct_memory      531      95      20         995       3     1,600 LUT, 5 EBR
+eth_port       3,220    535     142        4,421     10    shared 5,500 LUT,
                                                            14 EBR
 ============== ======== ======= ========== ========= ===== ===============
 
 The EBR of ``ct_memory`` are the sample FIFO (two) and the header EBR. Those
 of ``eth_port`` are the command and response FIFOs (one each), the stored
-responses of the host table (one), the product FIFO (two), the record buffer (one) and the
-time-series FIFO (four).
+responses of the host table (one), the product FIFO (two), the record buffer
+(one) and the time-series FIFO (four).
+
+Both blocks were also placed and routed together out of context, with the
+SRAM and RGMII pins at their places in the pin plan, every other port
+driven from or reduced into registers, and each clock on its own input
+pin. The maximum frequencies nextpnr reported are listed in the table
+below. Every SRAM pin register was placed in the I/O logic (59 cells).
+
+============== ========= ================== ==================
+Clock          Target    Seed 1             Seed 2
+============== ========= ================== ==================
+backend_clk    90 MHz    97.6 MHz           99.0 MHz
+eth_tx_clk     125 MHz   131.0 MHz          132.0 MHz
+eth_rx_clk     125 MHz   137.3 MHz          141.4 MHz
+sample_clk     100 MHz   177.1 MHz          176.5 MHz
+ctrl_clk       50 MHz    86.0 MHz           84.5 MHz
+============== ========= ================== ==================
+
+The margins of backend_clk and eth_tx_clk are below the third that the
+architecture asks of a unit timed alone. The longest paths run from the
+sample-FIFO register slice through the writer's pulse decode, and from the
+transmit FIFOs' info entries into the frame sequencer.
