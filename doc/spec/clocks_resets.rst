@@ -255,7 +255,7 @@ are made.
 
 A clock is good after two windows in range with no stall. The monitor only
 checks frequency and presence. A short slip of a converter clock is caught
-by its capture FIFO (section 5.3), which sees it within 6 cycles.
+by its capture FIFO (section 5.3), which confirms it within 8 cycles.
 
 4.2 Recovery
 ~~~~~~~~~~~~
@@ -333,8 +333,10 @@ and the read pointer is compared with its expected value in every cycle.
   counted as jitter and leaves the samples valid, because the data read
   does not depend on the synchronized pointer.
 
-A slip clears the valid flag of the samples already in the 5-stage output
+A slip clears the valid flag of the samples already in the 7-stage output
 delay line, so samples are invalid from the first cycle of the change. The
+pointer compare is registered twice, and the delay line covers those two
+cycles and the 4 of the confirmation. The
 channel then waits for a good clock and two phase windows with a running
 write pointer, and starts again as in section 5.2. Realignment takes 10 to
 31 us.

@@ -163,6 +163,8 @@ module capture_channel #(
   // Phase tracking
   // ==========================================================================
 
+  // The gray to binary conversion is registered to keep it out of the
+  // pointer compare, so both paths see the pointer one cycle later.
   logic [4:0] rise_value;
   logic [4:0] fall_value;
   logic [4:0] rise_previous;
@@ -170,10 +172,13 @@ module capture_channel #(
   logic       half_bit;
   logic       stalled;
 
-  assign rise_value = to_binary(rise_stable);
-  assign fall_value = to_binary(fall_stable);
-  assign half_bit   = rise_value != fall_value;
-  assign stalled    = rise_value == rise_previous && fall_value == fall_previous;
+  always_ff @(posedge sample_clk) begin
+    rise_value <= to_binary(rise_stable);
+    fall_value <= to_binary(fall_stable);
+  end
+
+  assign half_bit = rise_value != fall_value;
+  assign stalled  = rise_value == rise_previous && fall_value == fall_previous;
 
   logic [WINDOW_LOG2-1:0] window_count;
   logic [WINDOW_LOG2:0]   half_count;
@@ -189,6 +194,8 @@ module capture_channel #(
   localparam logic [WINDOW_LOG2:0] WINDOW_HALF = 1 << (WINDOW_LOG2 - 1);
   localparam logic [WINDOW_LOG2:0] SOLID_MARGIN = 1 << (WINDOW_LOG2 - 5);
 
+  assign quad_major = phase_count_90 >= WINDOW_HALF;
+  assign quad_solid = phase_count_90 <= SOLID_MARGIN || phase_count_90 >= WINDOW_FULL - SOLID_MARGIN;
   assign window_end = &window_count;
 
   always_ff @(posedge sample_clk) begin
@@ -202,8 +209,6 @@ module capture_channel #(
       window_valid   <= 1'b0;
       phase_count_0  <= '0;
       phase_count_90 <= '0;
-      quad_major     <= 1'b0;
-      quad_solid     <= 1'b0;
       last_stalled   <= 1'b1;
     end else begin
       rise_previous <= rise_value;
@@ -212,9 +217,6 @@ module capture_channel #(
       if (window_end) begin
         phase_count_0  <= half_count + half_bit;
         phase_count_90 <= quad_count + quad_bit_seen;
-        quad_major     <= (quad_count + quad_bit_seen) >= WINDOW_HALF;
-        quad_solid     <= (quad_count + quad_bit_seen) <= SOLID_MARGIN
-                       || (quad_count + quad_bit_seen) >= WINDOW_FULL - SOLID_MARGIN;
         last_stalled   <= window_stalled | stalled;
         window_valid   <= 1'b1;
         half_count     <= '0;
@@ -243,7 +245,7 @@ module capture_channel #(
   assign rising_target  = {1'b0, latency_target};
   assign falling_target = {1'b0, latency_target} - 5'd1 + {4'd0, phase_wrap};
 
-  typedef enum logic [1:0] {WAIT_CLOCK, WAIT_WINDOW, RUN} align_state_t;
+  typedef enum logic [1:0] {WAIT_CLOCK, WAIT_WINDOW, SETTLE, RUN} align_state_t;
 
   align_state_t         state;
   logic [4:0]           read_pointer;
@@ -252,10 +254,16 @@ module capture_channel #(
   logic [4:0]           other_difference;
   logic [$clog2(PERSISTENCE+1)-1:0] deviation_run;
   logic                 slip;
+  logic                 switched;
 
-  assign monitored          = path_falling ? fall_value : rise_value;
-  assign pointer_difference = monitored - read_pointer;
-  assign other_difference   = (path_falling ? rise_value : fall_value) - read_pointer;
+  // Both differences are registered and carry +1 for the cycle they lag
+  // the read pointer, so the path in use reads exactly the target.
+  assign monitored = path_falling ? fall_value : rise_value;
+
+  always_ff @(posedge sample_clk) begin
+    pointer_difference <= monitored - read_pointer + 5'd1;
+    other_difference   <= (path_falling ? rise_value : fall_value) - read_pointer + 5'd1;
+  end
 
   logic       deviation;
   logic       deviation_far;
@@ -284,6 +292,7 @@ module capture_channel #(
       path_falling  <= 1'b0;
       aligned       <= 1'b0;
       deviation_run <= '0;
+      switched      <= 1'b0;
       slip_count    <= '0;
       jitter_count  <= '0;
       switch_count  <= '0;
@@ -307,22 +316,29 @@ module capture_channel #(
             path_falling  <= quad_major;
             wrap_crossed  <= 1'b0;
             if (quad_major) begin
-              read_pointer <= fall_value - falling_target + 1'b1;
+              read_pointer <= fall_value - falling_target + 5'd2;
               expected     <= falling_target;
             end else begin
-              read_pointer <= rise_value - rising_target + 1'b1;
+              read_pointer <= rise_value - rising_target + 5'd2;
               expected     <= rising_target;
             end
             deviation_run <= '0;
-            state         <= RUN;
+            state         <= SETTLE;
           end
         end
+
+        // one cycle for the registered difference to see the new pointer
+        SETTLE: state <= RUN;
 
         default: begin
           aligned <= 1'b1;
 
           // A one-entry change that lasts, or any larger change, is a slip.
-          if (deviation) begin
+          // The cycle after a path switch still compares the old path.
+          switched <= 1'b0;
+          if (switched) begin
+            deviation_run <= '0;
+          end else if (deviation) begin
             deviation_run <= deviation_run + 1'b1;
             if (deviation_far || deviation_run == PERSISTENCE[$bits(deviation_run)-1:0] - 1'b1) begin
               slip       <= 1'b1;
@@ -341,6 +357,7 @@ module capture_channel #(
               && !deviation && deviation_run == '0) begin
             path_falling <= quad_major;
             expected     <= other_difference;
+            switched     <= 1'b1;
             switch_count <= switch_count + 1'b1;
             if (other_difference != (quad_major ? falling_target : rising_target))
               wrap_crossed <= 1'b1;
@@ -356,12 +373,14 @@ module capture_channel #(
   // Read data and invalid marking
   // ==========================================================================
 
-  // The delay line lets a slip confirmed after PERSISTENCE cycles clear the
-  // samples from the first cycle of the change.
+  // The delay line lets a slip confirmed after PERSISTENCE cycles, plus two
+  // pipeline cycles, clear the samples from the first cycle of the change.
+  localparam int LINE = PERSISTENCE + 3;
+
   logic [13:0] read_code;
   logic        read_good;
-  logic [13:0] line_code [PERSISTENCE+1];
-  logic        line_good [PERSISTENCE+1];
+  logic [13:0] line_code [LINE];
+  logic        line_good [LINE];
 
   always_ff @(posedge sample_clk) begin
     read_code <= memory[read_pointer[3:0]];
@@ -370,22 +389,22 @@ module capture_channel #(
 
   always_ff @(posedge sample_clk) begin
     if (rst_read) begin
-      for (int i = 0; i <= PERSISTENCE; i++) begin
+      for (int i = 0; i < LINE; i++) begin
         line_code[i] <= '0;
         line_good[i] <= 1'b0;
       end
     end else begin
       line_code[0] <= read_code;
       line_good[0] <= read_good && !slip && !invalidate;
-      for (int i = 1; i <= PERSISTENCE; i++) begin
+      for (int i = 1; i < LINE; i++) begin
         line_code[i] <= line_code[i-1];
         line_good[i] <= line_good[i-1] && !slip && !invalidate;
       end
     end
   end
 
-  assign sample = {~line_code[PERSISTENCE][13], line_code[PERSISTENCE][12:0]};
-  assign good   = line_good[PERSISTENCE];
+  assign sample = {~line_code[LINE-1][13], line_code[LINE-1][12:0]};
+  assign good   = line_good[LINE-1];
 
   // ==========================================================================
   // Test pattern check
