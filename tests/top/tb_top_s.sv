@@ -609,6 +609,12 @@ module tb_top_s;
     check(running_at > 0.0, "sample and back-end domains not released within 3 ms");
     $display("domains released at %0.1f us, %0d converter SPI frames", running_at / 1000.0, spi_frames);
     check(phy_reset_n, "PHY held in reset after power-up");
+    // Power-up step 4 sends the pattern-on and the normal-mode frame, since
+    // the frame length after reset is 24 bits and the check is not skipped
+    check(spi_frames == 2, $sformatf("%0d converter SPI frames during power-up, want 2", spi_frames));
+    // Chip selects are high in reset, from configuration on
+    check(chip_select_glitches == 0,
+          $sformatf("converter chip selects low %0d times without a frame", chip_select_glitches));
     check(trigger == 4'b0000, $sformatf("triggers 0x%h with RUN clear", trigger));
 
     // Address resolution
