@@ -52,3 +52,21 @@ shell-golden:
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed 1 --lpf constraints/rsp.lpf \
 	  --json $(SHELL_BUILD)/golden/rsp_top_g.json --textcfg $(SHELL_BUILD)/golden/rsp_top_g.config \
 	  --report $(SHELL_BUILD)/golden/report.json --log $(SHELL_BUILD)/golden/pnr.log
+
+# ----------------------------------------------------------------------------
+# Capture and register bridge timed alone, a third above 100 MHz
+# ----------------------------------------------------------------------------
+FULL_TARGETS += shell-ooc
+
+SHELL_OOC_UNITS := capture_channel regbus_bridge
+
+.PHONY: shell-ooc
+shell-ooc:
+	@mkdir -p $(SHELL_BUILD)/ooc
+	for unit in $(SHELL_OOC_UNITS); do \
+	  yosys -q -l $(SHELL_BUILD)/ooc/synth_$$unit.log -p "read_slang -D SYNTHESIS --top $$unit \
+	    rtl/shell/shell_sync.sv rtl/shell/shell_reset_sync.sv rtl/shell/$$unit.sv; \
+	    synth_ecp5 -top $$unit -nowidelut; write_json $(SHELL_BUILD)/ooc/$$unit.json" || exit 1; \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 133 \
+	    --json $(SHELL_BUILD)/ooc/$$unit.json --log $(SHELL_BUILD)/ooc/pnr_$$unit.log || exit 1; \
+	done
