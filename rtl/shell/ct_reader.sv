@@ -146,16 +146,13 @@ module ct_reader #(
     push_entry     = '0;
     if (header_pending) begin
       push       = !aborted && !lost;
-      push_entry = '{kind: KIND_HEADER, gate: '0, stream: header_word, pulse: header_pulse,
-                     data: header_data};
+      push_entry = {KIND_HEADER, 11'd0, header_word, header_pulse, header_data};
     end else if (rdata_valid) begin
       push       = !aborted && !lost;
-      push_entry = '{kind: KIND_SAMPLE, gate: tag[tag_read[QUEUE_DEPTH_LOG2-1:0]][18:8],
-                     stream: tag[tag_read[QUEUE_DEPTH_LOG2-1:0]][7:6],
-                     pulse: tag[tag_read[QUEUE_DEPTH_LOG2-1:0]][5:0], data: rdata};
+      push_entry = {KIND_SAMPLE, tag[tag_read[QUEUE_DEPTH_LOG2-1:0]], rdata};
     end else if (state == FINISH && room) begin
       push       = 1'b1;
-      push_entry = '{kind: KIND_END, gate: '0, stream: '0, pulse: '0, data: {35'd0, aborted}};
+      push_entry = {KIND_END, 11'd0, 2'd0, 6'd0, 35'd0, aborted};
     end
   end
 

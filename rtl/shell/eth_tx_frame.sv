@@ -334,7 +334,12 @@ module eth_tx_frame
           frame_length <= frame_length + 1'b1;
           word_byte    <= '0;
           if (header_left == 6'd1)
-            state <= (payload_left != 0) ? PAYLOAD : (frame_length + 1'b1 < 11'(MIN_FRAME)) ? PAD : FCS;
+            if (payload_left != 0)
+              state <= PAYLOAD;
+            else if (frame_length + 1'b1 < 11'(MIN_FRAME))
+              state <= PAD;
+            else
+              state <= FCS;
         end
 
         PAYLOAD: begin
@@ -346,7 +351,10 @@ module eth_tx_frame
           payload_left <= payload_left - 1'b1;
           frame_length <= frame_length + 1'b1;
           if (payload_left == 16'd1)
-            state <= (frame_length + 1'b1 < 11'(MIN_FRAME)) ? PAD : FCS;
+            if (frame_length + 1'b1 < 11'(MIN_FRAME))
+              state <= PAD;
+            else
+              state <= FCS;
         end
 
         PAD: begin

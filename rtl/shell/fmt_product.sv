@@ -195,7 +195,10 @@ module fmt_product #(
                           16'({count[flush_trip], 4'b0000})};
             sequence_number     <= sequence_number + 1'b1;
             count[flush_trip]   <= '0;
-            state <= closing ? CLOSE_DWELL : ACCEPT;
+            if (closing)
+              state <= CLOSE_DWELL;
+            else
+              state <= ACCEPT;
           end
 
         default: state <= ACCEPT;

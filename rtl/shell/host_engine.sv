@@ -183,8 +183,10 @@ module host_engine (
             word_index <= '0;
             malformed  <= command_info[15:0] < 16'd12 || command_info[15:0] > 16'(4 + 8 * MAX_ACCESSES);
             step       <= '0;
-            state      <= command_info[113:112] == KIND_ARP ? ARP :
-                          command_info[113:112] == KIND_UDP ? LOAD : IDLE;
+            if (command_info[113:112] == KIND_ARP)
+              state <= ARP;
+            else if (command_info[113:112] == KIND_UDP)
+              state <= LOAD;
           end
 
         // Reply body: hardware and protocol types, lengths, operation 2,

@@ -67,7 +67,10 @@ module sram_ctrl #(
       last_was_write <= 1'b0;
       run_length     <= '0;
     end else if (wr_ready || rd_ready) begin
-      last_command   <= wr_ready ? WRITE : READ;
+      if (wr_ready)
+        last_command <= WRITE;
+      else
+        last_command <= READ;
       last_was_write <= wr_ready;
       run_length     <= (wr_ready == last_was_write && run_length != 4'hf) ? run_length + 1'b1 : 4'd1;
     end else begin
@@ -107,16 +110,18 @@ module sram_ctrl #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      command_valid <= 1'b0;
-      ce_register   <= 1'b1;
-      we_register   <= 1'b1;
+      command_valid   <= 1'b0;
+      command_address <= '0;
+      ce_register     <= 1'b1;
+      we_register     <= 1'b1;
     end else begin
-      command_valid <= wr_ready || rd_ready;
-      ce_register   <= !command_valid;
-      we_register   <= !(command_valid && command_write);
+      command_valid   <= wr_ready || rd_ready;
+      if (wr_ready || rd_ready)
+        command_address <= wr_ready ? wr_address : rd_address;
+      ce_register     <= !command_valid;
+      we_register     <= !(command_valid && command_write);
     end
     command_write    <= wr_ready;
-    command_address  <= wr_ready ? wr_address : rd_address;
     command_data     <= wr_data;
     address_register <= command_address;
   end
