@@ -23,7 +23,7 @@ blocks that the shell instantiates.
 
 Every crossing between clock domains in these blocks is a FIFO or a
 handshake from the ``fifo_*`` modules, and each of them is reset from the
-resets of both of its domains (section 8).
+resets of both of its domains (section 7).
 
 2. Block Ports
 --------------
@@ -231,7 +231,10 @@ after the reset carries the lost flag.
 
 The read side is a first-word-fall-through port (``out_valid``,
 ``out_ready``, ``out_word``, ``out_lost``) and ``out_in_reset``, which is high
-while the FIFO is held in reset from either domain.
+while the FIFO is held in reset from either domain. In ``ct_memory`` a
+two-entry register slice (``fifo_skid``) follows it, so the EBR output only
+meets a register, and ``out_in_reset`` empties the slice together with the
+FIFO, so no word from before a reset reaches the writer.
 
 5. Corner Turn
 --------------
