@@ -1,0 +1,7 @@
+// ============================================================================
+// tbuf.v : yosys tristate buffer cell for netlist simulation
+// ============================================================================
+
+module \$_TBUF_ (input A, input E, output Y);
+  assign Y = E ? A : 1'bz;
+endmodule
