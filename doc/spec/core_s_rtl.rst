@@ -107,7 +107,7 @@ Stage                     Cycles      Work in the slot of gate g
 Intake                    2,304 max   samples of gate g+1 arrive
 Spectral units            2,132 max   transforms and decisions of gate g
 Refit engine              2,050       both trips of gate g-1, 12 turns each
-Moments unit              1,727       records of gate g-2, both trips
+Moments unit              1,729       records of gate g-2, both trips
 ========================= =========== ========================================
 
 The spectral figure is the limit of 13 dependent transforms of the spectral
@@ -185,7 +185,7 @@ in place (T + 72 and T + 83).
 ---------------
 
 The moments unit forms the records of both trips of a gate in a fixed
-program of 1,727 cycles. For each trip it first reads the 64 bins of
+program of 1,729 cycles. For each trip it first reads the 64 bins of
 refitted H and V power and final H and V spectrum and puts six products
 per bin through one 49 x 24-bit multiplier (six MULT18X18D), one product
 per cycle, while the next bin is read. It then forms the signals, the

@@ -251,6 +251,8 @@ module rsp_s_moments #(
   logic signed [23:0] power_level;
   logic signed [19:0] snr [2];
   logic [1:0][127:0]  result_fields;
+  logic [127:0]       stored_fields;
+  logic [1:0]         signal_present;
   logic [1:0]         weather_present;
   logic signed [19:0] weather_level [2];
   logic signed [20:0] level_difference [2];
@@ -274,10 +276,10 @@ module rsp_s_moments #(
     ANGLE_SHIFT, ANGLE_WAIT,
     WIDTH_ROOT, WIDTH_WAIT, WIDTH_SCALE,
     RHO_EXP, RHO_WAIT,
-    STORE, STORE_RESULT, FLAGS, RECORD, FINISH
+    STORE, STORE_FIELDS, STORE_RESULT, FLAGS, RECORD, FINISH
   } state_t;
 
-  state_t     state;
+  (* fsm_encoding = "one-hot" *) state_t state;
   logic [5:0] bin;
   logic [3:0] cycle;
   logic [4:0] step;
@@ -479,8 +481,10 @@ module rsp_s_moments #(
         // Signals, and the cross term scaled by the refit gain
         // --------------------------------------------------------------------
         SIGNALS: begin
-          for (int p = 0; p < 2; p++)
-            signal[p] <= sum[p] > {noise[p], 6'd0} ? 48'(sum[p] - {noise[p], 6'd0}) : '0;
+          for (int p = 0; p < 2; p++) begin
+            signal[p]         <= sum[p] > {noise[p], 6'd0} ? 48'(sum[p] - {noise[p], 6'd0}) : '0;
+            signal_present[p] <= sum[p] > {noise[p], 6'd0};
+          end
           total_all <= 55'(sum[0]) + 55'(sum[1]);
           multiply_a <= 49'(noise[0]);
           multiply_b <= 24'(kept_count);
@@ -755,13 +759,18 @@ module rsp_s_moments #(
           quality     <= 22'(log_total_all) + 22'sd32768 - 22'(lag_log2);
           snr[0]      <= db_signal[0] - db_noise[0];
           snr[1]      <= db_signal[1] - db_noise[1];
-          state       <= STORE_RESULT;
+          state       <= STORE_FIELDS;
+        end
+
+        STORE_FIELDS: begin
+          stored_fields <= {flag_base | {13'd0, polar_ok_next, velocity_ok_next, power_ok_next},
+                            16'h8000, field_phidp, field_rho, field_zdr, field_width, field_velocity,
+                            field_power};
+          state         <= STORE_RESULT;
         end
 
         STORE_RESULT: begin
-          result_fields[trip] <= {flag_base | {13'd0, polar_ok_next, velocity_ok_next, power_ok_next},
-                                  16'h8000, field_phidp, field_rho, field_zdr, field_width, field_velocity,
-                                  field_power};
+          result_fields[trip] <= stored_fields;
           weather_present[trip] <= total != '0;
           weather_level[trip]   <= db_total + db_exponent;
           if (trip) begin
@@ -812,12 +821,12 @@ module rsp_s_moments #(
   always_comb begin
     for (int t = 0; t < 2; t++) level_difference[t] = 21'(weather_level[1-t]) - 21'(weather_level[t]);
 
-    power_ok_next    = signal[0] != '0 && snr[0] >= 20'(snr_threshold_r);
-    polar_ok_next    = power_ok_next && signal[1] != '0 && snr[1] >= 20'(snr_threshold_r);
+    power_ok_next    = signal_present[0] && snr[0] >= 20'(snr_threshold_r);
+    polar_ok_next    = power_ok_next && signal_present[1] && snr[1] >= 20'(snr_threshold_r);
     velocity_ok_next = power_ok_next && lag_present && total_all != '0 &&
                        quality <= signed'({6'd0, sqi_threshold_r});
 
-    field_power    = signal[0] != '0 ? saturate16(power_level) : -16'sd32767;
+    field_power    = signal_present[0] ? saturate16(power_level) : -16'sd32767;
     field_velocity = signed_angle(velocity_phase);
     if (total != '0 && lag_present)
       field_width = width_scaled > 41'd65535 ? 16'd65535 : 16'(width_scaled);
@@ -826,7 +835,7 @@ module rsp_s_moments #(
 
     field_zdr = '0;
     field_rho = '0;
-    if (signal[0] != '0 && signal[1] != '0) begin
+    if (signal_present[0] && signal_present[1]) begin
       field_zdr = saturate16(24'(db_signal[0]) - 24'(db_signal[1]) + 24'(zdr_offset_r));
       if (!cross_present)                 field_rho = '0;
       else if (rho_level >= 0)            field_rho = 16'd65535;
