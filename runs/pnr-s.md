@@ -1,0 +1,51 @@
+# Variant S place and route
+
+## Run 1: shell and front end, core left out (commit 1bbe0c5)
+
+The first routed image held the shell netlist and the front end with the
+real LPF, PLLs and I/O cells. The spectral core did not exist yet, so the
+top was synthesized with `RSP_MISSING_CORE_S`, which ties the corner-turn
+stream and product ports. This is not a variant S image. It was run to find
+the shell's and front end's timing early, with the static placer and seed 1.
+
+Synthesis took 72 s and place and route 16 min 27 s. The routed summary is
+below.
+
+| Clock | Achieved MHz | Target MHz | State |
+|---|---|---|---|
+| sample_clk | 90.79 | 100 | missed |
+| backend_clk | 82.86 | 90 | missed |
+| eth_tx_clk | 98.89 | 125 | missed |
+| rgmii_rxc (eth_rx_clk) | 121.54 | 125 | missed |
+| ctrl_clk | 61.14 | 50 | met |
+| adc_h_clk, adc_v_clk, adc_b_clk | 368, 215, 305 | 100 | met |
+| sample_clk_90 | 379.22 | 100 | met |
+
+| Resource | Used | Device |
+|---|---|---|
+| TRELLIS_COMB (LUT4) | 31,559 | 83,640 |
+| TRELLIS_FF | 35,616 | 83,640 |
+| DP16KD | 28 | 208 |
+| MULT18X18D | 79 | 156 |
+| TRELLIS_IO | 136 | 365 |
+
+Every worst path is a shell path whose delay is mostly routing.
+
+```
+sample_clk   11.01 ns  logic 2.56  route 8.46  u_sample_bridge.access_address -> u_sample_registers.trigger_delay
+backend_clk  12.07 ns  logic 2.84  route 9.23  u_memory.slice.out_data -> u_memory.writer.ts_pulse_end
+eth_tx_clk   10.11 ns  logic 4.65  route 5.46  u_eth.series_fifo.info_read_binary -> u_eth.tx_frame.udp_length
+eth_rx_clk    8.23 ns  logic 2.30  route 5.93  u_eth.rx_parse.payload_remaining -> u_eth.rx_parse.wr_data
+```
+
+The static placer spread the shell over the upper half of the device and
+the front end over the rest, so register-bus and corner-turn paths cross
+half the die. Two causes follow. The register files decode a full address
+and write in one cycle from a bridge that sits far from them, and no region
+holds the shell units near their I/O banks.
+
+Fixes taken into the next run: registered address decode in the register
+files and the Ethernet path stages, and a floorplan script that places the
+capture units at their converter banks, the host port at the top and the
+memory block at the bottom. The placement picture of this run was not
+committed, because the image is not a variant S image.
