@@ -275,16 +275,33 @@ module eth_port (
 
   assign unused_dwell = ^{dwell_gate_count_m1, dwell_length_m1};
 
+  // Register slice at the core boundary, so pr_ready leaves a register
+  logic         record_valid, record_ready, record_trip, record_last;
+  logic [10:0]  record_gate;
+  logic [127:0] record_field;
+
+  fifo_skid #(.WIDTH(141)) product_slice (
+    .clk       (backend_clk),
+    .rst       (rst_backend),
+    .flush     (1'b0),
+    .in_valid  (pr_valid),
+    .in_ready  (pr_ready),
+    .in_data   ({pr_trip, pr_gate, pr_last, pr_field}),
+    .out_valid (record_valid),
+    .out_ready (record_ready),
+    .out_data  ({record_trip, record_gate, record_last, record_field})
+  );
+
   fmt_product product_format (
     .clk             (backend_clk),
     .rst             (rst_backend),
     .enable          (cfg_product_enable),
-    .pr_valid        (pr_valid),
-    .pr_ready        (pr_ready),
-    .pr_trip         (pr_trip),
-    .pr_gate         (pr_gate),
-    .pr_last         (pr_last),
-    .pr_field        (pr_field),
+    .pr_valid        (record_valid),
+    .pr_ready        (record_ready),
+    .pr_trip         (record_trip),
+    .pr_gate         (record_gate),
+    .pr_last         (record_last),
+    .pr_field        (record_field),
     .dwell_valid     (dwell_valid),
     .dwell_number    (dwell_number),
     .dwell_azimuth   (dwell_azimuth),
