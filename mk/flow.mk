@@ -53,7 +53,7 @@ pack-$(1): synth-$(1)
 pnr-$(1): synth-$(1)
 	@mkdir -p $(FLOW)/$(1)/seed$(SEED)
 	$$(STAGE) $(FLOW)/$(1)/seed$(SEED)/pnr.stamp \
-	  --inputs $(FLOW)/$(1)/$(2).json $(LPF) flow/lock_shell.py $$(LOCK_$(1)) \
+	  --inputs $(FLOW)/$(1)/$(2).json $(LPF) flow/preplace.py $$(LOCK_$(1)) \
 	  --outputs $(FLOW)/$(1)/seed$(SEED)/routed.json -- \
 	  sh -c 'nextpnr-ecp5 $(DEVICE_ARGS) --json $(FLOW)/$(1)/$(2).json --lpf $(LPF) \
 	  $$(PLACER_$(1)) --seed $(SEED) --report $(FLOW)/$(1)/seed$(SEED)/report.json \
@@ -71,8 +71,8 @@ endef
 # Variant S is the reference run that fixes the shell placement; the other
 # images lock every shell cell to it. The static placer rejects partly locked
 # designs, so locked images use the heap placer.
-PLACER_s := --placer static
-PLACER_g := --placer heap --pre-place flow/lock_shell.py
+PLACER_s := --placer static --pre-place flow/preplace.py
+PLACER_g := --placer heap --pre-place flow/preplace.py
 LOCK_g   := $(FLOW)/shell_placement.json
 
 $(eval $(call image_rules,s,rsp_top_s))

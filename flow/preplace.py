@@ -1,0 +1,58 @@
+# ============================================================================
+# preplace.py : floorplan regions and the locked shell placement
+# ============================================================================
+# nextpnr --pre-place script. Tiles run from X 0 (left) to 126 and from Y 0
+# (top) to 95. DSP rows sit at Y 10, 34 and 58.
+import json
+import os
+
+# ----------------------------------------------------------------------------
+# Regions                 x0   y0   x1   y1
+# ----------------------------------------------------------------------------
+REGIONS = {
+    "capture_left":   (1,   6,  24,  50),
+    "capture_right":  (102, 6,  125, 50),
+    "host":           (28,  1,  100, 24),
+    "memory":         (16,  66, 112, 94),
+    "front_end":      (1,   1,  125, 52),
+    "core":           (1,   40, 125, 94),
+}
+
+# First matching prefix wins
+ASSIGNMENTS = [
+    ("u_shell_io.u_shell.g_capture[0].", "capture_left"),
+    ("u_shell_io.u_shell.g_capture[2].", "capture_left"),
+    ("u_shell_io.u_shell.g_capture[1].", "capture_right"),
+    ("u_shell_io.u_shell.u_memory.",     "memory"),
+    ("u_shell_io.u_shell.u_eth.",        "host"),
+    ("u_shell_io.u_shell.u_router.",     "host"),
+    ("u_front_end.",                     "front_end"),
+    ("u_core.",                          "core"),
+]
+
+for name, (x0, y0, x1, y1) in REGIONS.items():
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+# ----------------------------------------------------------------------------
+# Locked shell cells, in every image but the reference
+# ----------------------------------------------------------------------------
+locked = {}
+if os.environ.get("RSP_SHELL_PLACEMENT"):
+    locked = json.load(open(os.environ["RSP_SHELL_PLACEMENT"]))
+    missing = [name for name in locked if name not in ctx.cells]
+    if missing:
+        raise RuntimeError(f"{len(missing)} shell cells absent, first {missing[0]}")
+    for name, bel in locked.items():
+        ctx.cells[name].setAttr("BEL", bel)
+
+constrained = 0
+for name, cell in ctx.cells:
+    if name in locked:
+        continue
+    for prefix, region in ASSIGNMENTS:
+        if name.startswith(prefix):
+            ctx.constrainCellToRegion(name, region)
+            constrained += 1
+            break
+
+print(f"preplace: {len(locked)} shell cells locked, {constrained} cells in regions")
