@@ -430,8 +430,9 @@ UDP checksum                    0 (not computed)
 6.4 Product formatter
 ~~~~~~~~~~~~~~~~~~~~~
 
-``fmt_product`` collects the records of each trip in its own half of a
-record buffer (one EBR). A packet holds up to 64 records of one trip and
+The product stream enters through a two-entry register slice, so
+``pr_ready`` leaves a register. ``fmt_product`` collects the records of each
+trip in its own half of a record buffer (one EBR). A packet holds up to 64 records of one trip and
 consecutive gates. A trip's records are sent when 64 are collected, when
 the next record of that trip is not the next gate, and when the record
 with ``pr_last`` has been taken, in which case trip 0 goes before trip 1.
@@ -548,8 +549,8 @@ the architecture.
 ============== ======== ======= ========== ========= ===== ===============
 Block          LUT4     CCU2C   DPR16X4    FF        EBR   Estimate
 ============== ======== ======= ========== ========= ===== ===============
-ct_memory      531      95      20         995       3     1,600 LUT, 5 EBR
-eth_port       3,220    535     142        4,421     10    shared 5,500 LUT,
+ct_memory      524      95      20         995       3     1,600 LUT, 5 EBR
+eth_port       3,373    531     142        4,706     10    shared 5,500 LUT,
                                                            14 EBR
 ============== ======== ======= ========== ========= ===== ===============
 
