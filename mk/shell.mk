@@ -49,7 +49,7 @@ shell-golden:
 	yosys -q -l $(SHELL_BUILD)/golden/synth.log -p "read_slang --empty-blackboxes $(ECP5_CELLS) \
 	  -D SYNTHESIS $(patsubst +define+%,-D %,$(SHELL_MISSING)) --top rsp_top_g $(GOLDEN_SOURCES); \
 	  synth_ecp5 -top rsp_top_g -nowidelut; stat; write_json $(SHELL_BUILD)/golden/rsp_top_g.json"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed 1 --lpf constraints/rsp.lpf \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed 1 --router router2 --lpf constraints/rsp.lpf \
 	  --json $(SHELL_BUILD)/golden/rsp_top_g.json --textcfg $(SHELL_BUILD)/golden/rsp_top_g.config \
 	  --report $(SHELL_BUILD)/golden/report.json --log $(SHELL_BUILD)/golden/pnr.log
 
