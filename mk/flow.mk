@@ -90,3 +90,13 @@ shell-compare: pnr-s pnr-g
 	  $(FLOW)/s/seed$(SEED)/routed.json $(FLOW)/g/seed$(SEED)/routed.json
 
 TEST_TARGETS += pack-s pack-g
+
+# ----------------------------------------------------------------------------
+# Clock crossings of a routed image against the crossing lists
+# ----------------------------------------------------------------------------
+CROSSING_LISTS := doc/spec/clocks_resets.rst doc/spec/shell_mem_eth.rst
+
+.PHONY: crossings-s crossings-g
+crossings-s crossings-g: crossings-%: pnr-%
+	$(PYTHON) scripts/check_crossings.py $(FLOW)/$*/seed$(SEED)/routed.json \
+	  $(FLOW)/$*/seed$(SEED)/pnr.log $(CROSSING_LISTS)
