@@ -45,6 +45,10 @@ def check_command(name):
     if name.startswith("unit:"):
         bench = name.split(":", 1)[1]
         return [sys.executable, "tests/run_verif.py", "unit", "--only", bench], r"not built"
+    if name.startswith("make:"):
+        target = name.split(":", 1)[1]
+        return ["make", "--no-print-directory", target], \
+            r"syntax error|I give up|Unable to bind|Unknown module type|%Error"
     raise FaultError(f"unknown check {name!r}")
 
 
@@ -71,10 +75,32 @@ def unit_benches(root):
         files = set()
         for pattern in bench["sources"]:
             files.update(os.path.relpath(f, root) for f in glob.glob(str(root / pattern)))
-        benches.append((bench["name"], files))
+        benches.append((bench["name"], reachable(root, files, bench["top"])))
     rank = {name: i for i, name in enumerate(PREFERRED_BENCHES)}
     benches.sort(key=lambda item: rank.get(item[0], len(rank)))
     return benches
+
+
+def reachable(root, files, top):
+    """Files of the modules that the top instantiates, directly or not, and
+    the packages and includes among files, which are always compiled."""
+    owner, texts = {}, {}
+    for relative in files:
+        texts[relative] = (root / relative).read_text()
+        for name in module_names(texts[relative]):
+            owner[name] = relative
+    found = {f for f in files if not module_names(texts[f])}
+    queue = [owner[top]] if top in owner else []
+    while queue:
+        current = queue.pop()
+        if current in found:
+            continue
+        found.add(current)
+        body = re.sub(r"^\s*module\s+\w+", "", texts[current], flags=re.M)
+        for name, relative in owner.items():
+            if relative not in found and re.search(r"\b" + re.escape(name) + r"\b\s*(?:#|\w)", body):
+                queue.append(relative)
+    return found
 
 
 def possible_checks(root, relative, benches, used):
