@@ -3,10 +3,10 @@
 # ============================================================================
 
 RTL_FE      := $(BUILD)/rtl-fe
-FE_RTL      := rtl/common/rsp_pkg.sv $(addprefix rtl/front_end/, rsp_fe_pkg.sv rsp_sincos.sv \
+FE_RTL      := rtl/common/rsp_pkg.sv $(addprefix rtl/front_end/, rsp_fe_pkg.sv rsp_mult.sv rsp_sincos.sv \
                rsp_nco.sv rsp_mixer.sv rsp_lowpass.sv rsp_matched_filter.sv rsp_ddc.sv \
                rsp_cordic.sv rsp_burst_analyzer.sv rsp_afc.sv rsp_recoherence.sv rsp_front_end.sv)
-FE_TOPS     := rsp_front_end rsp_ddc rsp_sincos rsp_nco rsp_mixer rsp_lowpass \
+FE_TOPS     := rsp_front_end rsp_ddc rsp_mult rsp_sincos rsp_nco rsp_mixer rsp_lowpass \
                rsp_matched_filter rsp_cordic rsp_burst_analyzer rsp_afc rsp_recoherence
 FE_CHECK    := tests/unit/fe_selfcheck
 

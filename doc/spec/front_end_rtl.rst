@@ -112,9 +112,9 @@ of the sample or trigger concerned.
 Point                                            Cycles
 ================================================ ================
 sample at the converter inputs, trigger and load 6
-mixer output of the sample                       20
-low-pass output ``m`` (burst analyzer input)     ``R + 4*m + 39``
-burst estimate complete                          ``R + 4*(S + B) + 170``
+mixer output of the sample                       24
+low-pass output ``m`` (burst analyzer input)     ``R + 4*m + 45``
+burst estimate complete                          ``R + 4*(S + B) + 178``
 ================================================ ================
 
 4. Settings
@@ -216,9 +216,11 @@ recoherence                          6       2 sine correction, 4 rotation
 front end                            76      three channels and both units
 ==================================== ======= ================================
 
-Every product is formed from registered 18-bit operands into a register,
-and every pre-add is registered, so the multipliers of one channel can be
-placed on a DSP row away from its other logic. The out-of-context results
+Every multiplier is an instance of ``rsp_mult``, which takes its two
+18-bit operands through two registers and its product through two more, so
+each MULT18X18D has a register hop on either side and the multipliers of
+one channel can be placed on a DSP row away from its other logic. Every
+pre-add is registered before it. The out-of-context results
 are kept with the run records.
 
 8. Units
@@ -245,9 +247,9 @@ Port               Dir   Width Meaning
 ``coef_address``   in    8     coefficient index
 ``coef_data``      in    18    coefficient
 ``phase``          out   32    accumulator, two cycles after its sample
-``lp_valid``       out   1     low-pass output ``m`` at ``R + 4*m + 33``
+``lp_valid``       out   1     low-pass output ``m`` at ``R + 4*m + 39``
 ``lp_i``, ``lp_q`` out   18    low-pass output
-``gate_valid``     out   1     gate ready, ``ceil(H/2) + 10`` cycles after
+``gate_valid``     out   1     gate ready, ``ceil(H/2) + 12`` cycles after
                                its last low-pass output (``H`` half taps)
 ``gate_i``,        out   18    gate
 ``gate_q``
@@ -257,4 +259,4 @@ Port               Dir   Width Meaning
 The CORDIC ``rsp_cordic`` returns its phase 62 cycles after ``start`` and
 takes a new pair in the cycle after ``done``. The burst analyzer takes the
 burst channel's ``lp_valid`` output through its own input register and
-starts its window ``R + 4*S + 34`` cycles after its ``trigger``.
+starts its window ``R + 4*S + 40`` cycles after its ``trigger``.

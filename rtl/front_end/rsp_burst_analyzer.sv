@@ -103,9 +103,11 @@ module rsp_burst_analyzer
   end
 
   logic signed [17:0] operand_a0, operand_b0, operand_a1, operand_b1;
-  logic signed [35:0] product_0, product_1, held_0, held_1;
-  logic [2:0]         operand_step, product_step_r, result_step;
-  logic               operand_pair, product_pair, result_pair;
+  logic signed [35:0] product_0, product_1;
+  logic [2:0]         operand_step, result_step;
+  logic [2:0]         step_pipe [3];
+  logic               operand_pair, result_pair;
+  logic [2:0]         pair_pipe;
 
   always_ff @(posedge clk) begin
     case (1'b1)
@@ -124,15 +126,16 @@ module rsp_burst_analyzer
     endcase
     operand_step <= product_step;
     operand_pair <= has_previous;
-    product_0      <= operand_a0 * operand_b0;
-    product_1      <= operand_a1 * operand_b1;
-    product_step_r <= operand_step;
-    product_pair   <= operand_pair;
-    held_0         <= product_0;
-    held_1         <= product_1;
-    result_step    <= product_step_r;
-    result_pair    <= product_pair;
+    step_pipe[0] <= operand_step;
+    step_pipe[1] <= step_pipe[0];
+    step_pipe[2] <= step_pipe[1];
+    result_step  <= step_pipe[2];
+    pair_pipe    <= {pair_pipe[1:0], operand_pair};
+    result_pair  <= pair_pipe[2];
   end
+
+  rsp_mult mult_0 (.clk(clk), .a(operand_a0), .b(operand_b0), .product(product_0));
+  rsp_mult mult_1 (.clk(clk), .a(operand_a1), .b(operand_b1), .product(product_1));
 
   // ==========================================================================
   // Window sums
@@ -141,10 +144,10 @@ module rsp_burst_analyzer
   logic signed [25:0] sum_i, sum_q;
   logic [42:0]        power;
   logic signed [43:0] lag_i, lag_q;
-  logic [5:0]         end_pipe;
+  logic [7:0]         end_pipe;
 
   always_ff @(posedge clk) begin
-    end_pipe <= {end_pipe[4:0], window_end};
+    end_pipe <= {end_pipe[6:0], window_end};
     if (rst || trigger) begin
       sum_i <= '0;
       sum_q <= '0;
@@ -156,9 +159,9 @@ module rsp_burst_analyzer
         sum_i <= sum_i + 26'(lp_i_r);
         sum_q <= sum_q + 26'(lp_q_r);
       end
-      if (result_step[0]) power <= power + 43'(held_0) + 43'(held_1);
-      if (result_step[1] && result_pair) lag_i <= lag_i + 44'(held_0) + 44'(held_1);
-      if (result_step[2] && result_pair) lag_q <= lag_q + 44'(held_0) - 44'(held_1);
+      if (result_step[0]) power <= power + 43'(product_0) + 43'(product_1);
+      if (result_step[1] && result_pair) lag_i <= lag_i + 44'(product_0) + 44'(product_1);
+      if (result_step[2] && result_pair) lag_q <= lag_q + 44'(product_0) - 44'(product_1);
     end
   end
 
@@ -191,7 +194,7 @@ module rsp_burst_analyzer
       state <= IDLE;
     end else begin
       case (state)
-        IDLE: if (end_pipe[5]) begin
+        IDLE: if (end_pipe[7]) begin
           cordic_x     <= 48'(lag_i);
           cordic_y     <= 48'(lag_q);
           cordic_start <= 1'b1;

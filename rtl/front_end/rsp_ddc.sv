@@ -92,18 +92,18 @@ module rsp_ddc
   always_ff @(posedge clk) phase <= nco_phase;
 
   // Sample waits for the sine and cosine
-  logic signed [13:0] sample_pipe [8];
+  logic signed [13:0] sample_pipe [10];
 
   always_ff @(posedge clk) begin
     sample_pipe[0] <= sample_r;
-    for (int n = 1; n < 8; n++) sample_pipe[n] <= sample_pipe[n-1];
+    for (int n = 1; n < 10; n++) sample_pipe[n] <= sample_pipe[n-1];
   end
 
   logic signed [16:0] mix_i, mix_q;
 
   rsp_mixer mixer (
     .clk    (clk),
-    .sample (sample_pipe[7]),
+    .sample (sample_pipe[9]),
     .sin_in (nco_sin),
     .cos_in (nco_cos),
     .mix_i  (mix_i),
@@ -117,7 +117,7 @@ module rsp_ddc
   // Sample 0 reaches mix_i MIX_DELAY cycles after trigger_r, and low-pass
   // output 0 leaves R + LP_FIRST cycles after trigger_r
   localparam int MIX_DELAY = MIX_LATENCY - 1;
-  localparam int LP_FIRST  = MIX_DELAY + 18;
+  localparam int LP_FIRST  = MIX_DELAY + 20;
 
   logic [MIX_DELAY-1:0] trigger_pipe;
   logic [1:0]           align_phase;

@@ -10,11 +10,11 @@ package rsp_fe_pkg;
 
   // Cycles from a sample on the converter port to its mixer output on
   // the low-pass delay line input
-  localparam int MIX_LATENCY   = 14;
+  localparam int MIX_LATENCY   = 18;
 
   // Cycles from a trigger on the converter inputs to low-pass output 0 on
   // the converter output, less range zero
-  localparam int LP_LATENCY    = MIX_LATENCY + 19;
+  localparam int LP_LATENCY    = MIX_LATENCY + 21;
 
   // Delay line of the gates: first H1 word at R + 4*D*(g + 1) + GATE_DELAY
   localparam int GATE_DELAY    = 9601;

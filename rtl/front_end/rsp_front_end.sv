@@ -362,7 +362,7 @@ module rsp_front_end
   // The recoherence trigger comes ALIGN + 1 cycles after the port trigger
   rsp_recoherence #(
     .SINE_FILE     (SINE_FILE),
-    .LAUNCH_OFFSET (GATE_DELAY - 10 - ALIGN)
+    .LAUNCH_OFFSET (GATE_DELAY - 12 - ALIGN)
   ) recoherence (
     .clk             (clk),
     .rst             (rst),

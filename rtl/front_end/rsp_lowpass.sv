@@ -112,7 +112,7 @@ module rsp_lowpass
   // ==========================================================================
 
   logic signed [17:0] folded_i [LANES], folded_q [LANES];
-  logic signed [17:0] tap_i [LANES], tap_q [LANES];
+  logic signed [17:0] tap [LANES];
   logic [1:0]         fold_phase;
 
   always_ff @(posedge clk) begin
@@ -132,42 +132,31 @@ module rsp_lowpass
         lane_taps[{write_bank, write_address[1:0]}] <= write_data;
     end
 
-    // The tap is read with the selection and copied once per multiplier,
-    // so each copy can be placed at its own DSP.
-    logic signed [17:0] lane_tap, lane_tap_i, lane_tap_q;
+    logic signed [17:0] lane_tap, lane_tap_r;
 
-    always_ff @(posedge clk) lane_tap <= lane_taps[{bank, line_phase}];
-
-    (* keep *) always_ff @(posedge clk) begin
-      lane_tap_i <= lane_tap;
-      lane_tap_q <= lane_tap;
+    always_ff @(posedge clk) begin
+      lane_tap   <= lane_taps[{bank, line_phase}];
+      lane_tap_r <= lane_tap;
     end
 
-    assign tap_i[n] = lane_tap_i;
-    assign tap_q[n] = lane_tap_q;
+    assign tap[n] = lane_tap_r;
   end
 
   // ==========================================================================
   // Products
   // ==========================================================================
 
-  // Each product is registered twice, so the first register can sit at
-  // the multiplier whatever the distance to the adder tree
   logic signed [35:0] product_i [LANES], product_q [LANES];
-  logic signed [35:0] held_i [LANES], held_q [LANES];
-  logic [1:0]         product_phase, held_phase;
+  logic [1:0]         product_phase [4];
+
+  for (genvar n = 0; n < LANES; n++) begin : g_product
+    rsp_mult i_mult (.clk(clk), .a(folded_i[n]), .b(tap[n]), .product(product_i[n]));
+    rsp_mult q_mult (.clk(clk), .a(folded_q[n]), .b(tap[n]), .product(product_q[n]));
+  end
 
   always_ff @(posedge clk) begin
-    for (int n = 0; n < LANES; n++) begin
-      product_i[n] <= folded_i[n] * tap_i[n];
-      product_q[n] <= folded_q[n] * tap_q[n];
-    end
-    for (int n = 0; n < LANES; n++) begin
-      held_i[n] <= product_i[n];
-      held_q[n] <= product_q[n];
-    end
-    product_phase <= fold_phase;
-    held_phase    <= product_phase;
+    product_phase[0] <= fold_phase;
+    for (int n = 1; n < 4; n++) product_phase[n] <= product_phase[n-1];
   end
 
   // ==========================================================================
@@ -181,8 +170,8 @@ module rsp_lowpass
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      pair_i[n] <= 37'(held_i[2*n]) + 37'(held_i[2*n+1]);
-      pair_q[n] <= 37'(held_q[2*n]) + 37'(held_q[2*n+1]);
+      pair_i[n] <= 37'(product_i[2*n]) + 37'(product_i[2*n+1]);
+      pair_q[n] <= 37'(product_q[2*n]) + 37'(product_q[2*n+1]);
     end
     for (int n = 0; n < 2; n++) begin
       quad_i[n] <= 38'(pair_i[2*n]) + 38'(pair_i[2*n+1]);
@@ -190,7 +179,7 @@ module rsp_lowpass
     end
     octet_i     <= 39'(quad_i[0]) + 39'(quad_i[1]);
     octet_q     <= 39'(quad_q[0]) + 39'(quad_q[1]);
-    pair_phase  <= held_phase;
+    pair_phase  <= product_phase[3];
     quad_phase  <= pair_phase;
     octet_phase <= quad_phase;
   end

@@ -187,25 +187,24 @@ module rsp_matched_filter
   // Read, pre-add and products
   // ==========================================================================
 
-  logic [4:0]  valid_pipe, first_pipe, last_pipe;
+  logic [6:0]  valid_pipe, first_pipe, last_pipe;
   logic [1:0]  lane_b_pipe;
-  logic [10:0] gate_pipe [5];
+  logic [10:0] gate_pipe [7];
 
   always_ff @(posedge clk) begin
-    valid_pipe  <= {valid_pipe[3:0], issue_valid & ~rst};
-    first_pipe  <= {first_pipe[3:0], issue_first};
-    last_pipe   <= {last_pipe[3:0], issue_last};
+    valid_pipe  <= {valid_pipe[5:0], issue_valid & ~rst};
+    first_pipe  <= {first_pipe[5:0], issue_first};
+    last_pipe   <= {last_pipe[5:0], issue_last};
     lane_b_pipe <= {lane_b_pipe[0], issue_lane_b};
     gate_pipe[0] <= issue_gate;
-    for (int n = 1; n < 5; n++) gate_pipe[n] <= gate_pipe[n-1];
+    for (int n = 1; n < 7; n++) gate_pipe[n] <= gate_pipe[n-1];
   end
 
   logic [33:0]        word_r [COPIES];
   logic [35:0]        coef_word_r;
   logic signed [17:0] folded_i [2], folded_q [2];
-  logic signed [17:0] tap_i [2], tap_q [2];
+  logic signed [17:0] tap [2];
   logic signed [35:0] product_i [2], product_q [2];
-  logic signed [35:0] held_i [2], held_q [2];
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < COPIES; n++) word_r[n] <= read_word[n];
@@ -215,23 +214,13 @@ module rsp_matched_filter
     folded_q[0] <= 18'($signed(word_r[0][16:0]))  + 18'($signed(word_r[2][16:0]));
     folded_i[1] <= 18'($signed(word_r[1][33:17])) + 18'($signed(word_r[3][33:17]));
     folded_q[1] <= 18'($signed(word_r[1][16:0]))  + 18'($signed(word_r[3][16:0]));
-
-    for (int n = 0; n < 2; n++) begin
-      product_i[n] <= folded_i[n] * tap_i[n];
-      product_q[n] <= folded_q[n] * tap_q[n];
-    end
-    for (int n = 0; n < 2; n++) begin
-      held_i[n] <= product_i[n];
-      held_q[n] <= product_q[n];
-    end
+    tap[0]      <= $signed(coef_word_r[17:0]);
+    tap[1]      <= lane_b_pipe[1] ? $signed(coef_word_r[35:18]) : 18'sd0;
   end
 
-  // One tap copy per multiplier, kept apart so each can sit at its DSP
-  (* keep *) always_ff @(posedge clk) begin
-    tap_i[0] <= $signed(coef_word_r[17:0]);
-    tap_q[0] <= $signed(coef_word_r[17:0]);
-    tap_i[1] <= lane_b_pipe[1] ? $signed(coef_word_r[35:18]) : 18'sd0;
-    tap_q[1] <= lane_b_pipe[1] ? $signed(coef_word_r[35:18]) : 18'sd0;
+  for (genvar n = 0; n < 2; n++) begin : g_product
+    rsp_mult i_mult (.clk(clk), .a(folded_i[n]), .b(tap[n]), .product(product_i[n]));
+    rsp_mult q_mult (.clk(clk), .a(folded_q[n]), .b(tap[n]), .product(product_q[n]));
   end
 
   // ==========================================================================
@@ -244,12 +233,12 @@ module rsp_matched_filter
   logic [10:0]        lanes_gate, acc_gate;
 
   always_ff @(posedge clk) begin
-    lanes_i     <= 37'(held_i[0]) + 37'(held_i[1]);
-    lanes_q     <= 37'(held_q[0]) + 37'(held_q[1]);
-    lanes_valid <= valid_pipe[4] & ~rst;
-    lanes_first <= first_pipe[4];
-    lanes_last  <= last_pipe[4];
-    lanes_gate  <= gate_pipe[4];
+    lanes_i     <= 37'(product_i[0]) + 37'(product_i[1]);
+    lanes_q     <= 37'(product_q[0]) + 37'(product_q[1]);
+    lanes_valid <= valid_pipe[6] & ~rst;
+    lanes_first <= first_pipe[6];
+    lanes_last  <= last_pipe[6];
+    lanes_gate  <= gate_pipe[6];
 
     if (lanes_valid) begin
       acc_i <= lanes_first ? 44'(lanes_i) : acc_i + 44'(lanes_i);

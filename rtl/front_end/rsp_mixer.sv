@@ -13,30 +13,23 @@ module rsp_mixer
   output logic signed [16:0] mix_q
 );
 
-  // Latency 5 cycles
+  // Latency 7 cycles
 
   // ==========================================================================
   // Operands and products
   // ==========================================================================
 
-  logic signed [17:0] sample_i, sample_q, cos_r, nsin_r;
-
-  // One sample copy per multiplier, kept apart so each can sit at its DSP
-  (* keep *) always_ff @(posedge clk) begin
-    sample_i <= 18'(sample);
-    sample_q <= 18'(sample);
-  end
-
-  logic signed [35:0] product_i, product_q, held_i, held_q;
+  logic signed [17:0] sample_r, cos_r, nsin_r;
+  logic signed [35:0] product_i, product_q;
 
   always_ff @(posedge clk) begin
-    cos_r     <= cos_in;
-    nsin_r    <= -sin_in;
-    product_i <= sample_i * cos_r;
-    product_q <= sample_q * nsin_r;
-    held_i    <= product_i;
-    held_q    <= product_q;
+    sample_r <= 18'(sample);
+    cos_r    <= cos_in;
+    nsin_r   <= -sin_in;
   end
+
+  rsp_mult i_mult (.clk(clk), .a(sample_r), .b(cos_r), .product(product_i));
+  rsp_mult q_mult (.clk(clk), .a(sample_r), .b(nsin_r), .product(product_q));
 
   // ==========================================================================
   // Round and saturate to 17 bits
@@ -45,8 +38,8 @@ module rsp_mixer
   logic signed [35:0] rounded_i, rounded_q;
   logic signed [18:0] shifted_i, shifted_q;
 
-  assign rounded_i = held_i + 36'sd8192;
-  assign rounded_q = held_q + 36'sd8192;
+  assign rounded_i = product_i + 36'sd8192;
+  assign rounded_q = product_q + 36'sd8192;
 
   always_ff @(posedge clk) begin
     shifted_i <= rounded_i[32:14];

@@ -16,7 +16,7 @@ module rsp_nco #(
 
   // The phase in a cycle belongs to the sample in that cycle. A load takes
   // effect on the step to the next cycle, and sin_out and cos_out follow
-  // phase by 8 cycles.
+  // phase by 10 cycles.
 
   // ==========================================================================
   // Accumulator

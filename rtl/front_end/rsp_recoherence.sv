@@ -8,7 +8,7 @@ module rsp_recoherence
 #(
   parameter SINE_FILE = "rtl/tables/fe_qsin.hex",
   // Cycles from trigger to the first gate read, less R + 4*D
-  parameter int LAUNCH_OFFSET = GATE_DELAY - 15
+  parameter int LAUNCH_OFFSET = GATE_DELAY - 17
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -200,7 +200,7 @@ module rsp_recoherence
   logic               burst_valid_r;
   logic [31:0]        angle_1, angle_2, angle_gap, sincos_angle;
   logic               angle_step;
-  logic [9:0]         sincos_pipe;
+  logic [11:0]        sincos_pipe;
   logic signed [17:0] sincos_sin, sincos_cos;
   logic signed [17:0] cos_1, sin_1;
 
@@ -220,12 +220,12 @@ module rsp_recoherence
     end
     if (angle_step) phase_difference <= angle_gap[31:16];
     sincos_angle <= angle_step ? angle_1 : angle_2;
-    sincos_pipe  <= {sincos_pipe[8:0], angle_step & ~rst};
-    if (sincos_pipe[8]) begin
+    sincos_pipe  <= {sincos_pipe[10:0], angle_step & ~rst};
+    if (sincos_pipe[10]) begin
       sin_1 <= sincos_sin;
       cos_1 <= sincos_cos;
     end
-    burst_write <= sincos_pipe[9] & ~rst;
+    burst_write <= sincos_pipe[11] & ~rst;
     burst_entry <= '{burst_phase_r, burst_valid_r, phase_difference, cos_1, sin_1,
                      sincos_cos, sincos_sin};
   end
@@ -276,10 +276,10 @@ module rsp_recoherence
 
   pulse_header_t      active;
   logic signed [17:0] active_cos_1, active_sin_1, active_cos_2, active_sin_2;
-  logic [2:0]         launch_pipe;
+  logic [4:0]         launch_pipe;
 
   always_ff @(posedge clk) begin
-    launch_pipe <= {launch_pipe[1:0], launch};
+    launch_pipe <= {launch_pipe[3:0], launch};
     if (launch) begin
       active.dwell_number     <= head_trigger.dwell_number;
       active.pulse_number     <= head_trigger.pulse_number;
@@ -307,14 +307,14 @@ module rsp_recoherence
     end
   end
 
-  assign header_time = launch_pipe[2] & ~rst;
+  assign header_time = launch_pipe[4] & ~rst;
 
   // ==========================================================================
-  // Gate schedule, first read three cycles before the header time
+  // Gate schedule, first read five cycles before the header time
   // ==========================================================================
 
   logic        emitting, gate_start;
-  logic [10:0] word_pipe;
+  logic [12:0] word_pipe;
   logic [6:0]  period_count, period_last;
   logic [10:0] gates_left;
   logic [8:0]  read_pointer;
@@ -349,26 +349,13 @@ module rsp_recoherence
   // Rotation, H1 V1 H2 V2 in four cycles
   // ==========================================================================
 
-  logic [35:0]        h_word, v_word;
-  // One operand pair per multiplier, so each pair can sit at its DSP
-  logic signed [17:0] op_i_c, op_q_s, op_q_c, op_i_s;
-  logic signed [17:0] op_cos_i, op_sin_q, op_cos_q, op_sin_i;
-  logic signed [35:0] op_word;
-  logic signed [17:0] op_cos, op_sin;
+  logic [35:0]        h_word, v_word, op_word;
+  logic signed [17:0] op_i, op_q, op_cos, op_sin;
 
   always_ff @(posedge clk) begin
-    word_pipe <= {word_pipe[9:0], gate_start & ~rst};
+    word_pipe <= {word_pipe[11:0], gate_start & ~rst};
     if (word_pipe[2]) h_word <= read_word_r;
     if (word_pipe[3]) v_word <= read_word_r;
-  end
-
-  (* keep *) always_ff @(posedge clk) begin
-    {op_i_c, op_q_s} <= op_word;
-    {op_q_c, op_i_s} <= {op_word[17:0], op_word[35:18]};
-    op_cos_i         <= op_cos;
-    op_cos_q         <= op_cos;
-    op_sin_q         <= op_sin;
-    op_sin_i         <= op_sin;
   end
 
   always_comb begin
@@ -377,31 +364,31 @@ module rsp_recoherence
       word_pipe[4]:               op_word = h_word;
       default:                    op_word = v_word;
     endcase
-    op_cos = (word_pipe[2] | word_pipe[3]) ? active_cos_1 : active_cos_2;
-    op_sin = (word_pipe[2] | word_pipe[3]) ? active_sin_1 : active_sin_2;
+  end
+
+  always_ff @(posedge clk) begin
+    {op_i, op_q} <= op_word;
+    op_cos       <= (word_pipe[2] | word_pipe[3]) ? active_cos_1 : active_cos_2;
+    op_sin       <= (word_pipe[2] | word_pipe[3]) ? active_sin_1 : active_sin_2;
   end
 
   logic signed [35:0] product_ic, product_qs, product_qc, product_is;
-  logic signed [35:0] held_ic, held_qs, held_qc, held_is;
   logic signed [36:0] sum_i, sum_q, rounded_i, rounded_q;
   logic signed [19:0] shifted_i, shifted_q;
+
+  rsp_mult ic_mult (.clk(clk), .a(op_i), .b(op_cos), .product(product_ic));
+  rsp_mult qs_mult (.clk(clk), .a(op_q), .b(op_sin), .product(product_qs));
+  rsp_mult qc_mult (.clk(clk), .a(op_q), .b(op_cos), .product(product_qc));
+  rsp_mult is_mult (.clk(clk), .a(op_i), .b(op_sin), .product(product_is));
 
   assign rounded_i = sum_i + 37'sd65536;
   assign rounded_q = sum_q + 37'sd65536;
 
   always_ff @(posedge clk) begin
-    product_ic <= op_i_c * op_cos_i;
-    product_qs <= op_q_s * op_sin_q;
-    product_qc <= op_q_c * op_cos_q;
-    product_is <= op_i_s * op_sin_i;
-    held_ic    <= product_ic;
-    held_qs    <= product_qs;
-    held_qc    <= product_qc;
-    held_is    <= product_is;
-    sum_i      <= 37'(held_ic) + 37'(held_qs);
-    sum_q      <= 37'(held_qc) - 37'(held_is);
-    shifted_i  <= rounded_i[36:17];
-    shifted_q  <= rounded_q[36:17];
+    sum_i     <= 37'(product_ic) + 37'(product_qs);
+    sum_q     <= 37'(product_qc) - 37'(product_is);
+    shifted_i <= rounded_i[36:17];
+    shifted_q <= rounded_q[36:17];
   end
 
   // ==========================================================================
@@ -451,7 +438,7 @@ module rsp_recoherence
         rc_valid <= 1'b1;
         rc_word  <= {header_index == 2'd0, 1'b1,
                      header_word(flags_cycle ? flags_header : active, 32'(header_index))};
-      end else if (|word_pipe[10:7]) begin
+      end else if (|word_pipe[12:9]) begin
         rc_valid <= 1'b1;
         rc_word  <= {2'b00, sat18(48'(shifted_i)), sat18(48'(shifted_q))};
       end

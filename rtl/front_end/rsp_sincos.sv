@@ -13,7 +13,7 @@ module rsp_sincos
   output logic signed [17:0] cos_out
 );
 
-  // Latency from phase to sin_out and cos_out is 8 cycles
+  // Latency from phase to sin_out and cos_out is 10 cycles
 
   // ==========================================================================
   // Quarter-wave table, one EBR read on both ports
@@ -65,16 +65,10 @@ module rsp_sincos
   // Quadrant fold
   // ==========================================================================
 
-  logic signed [17:0] sin_table, cos_table;
-  logic signed [17:0] step_offset_s, step_offset_c;
-
-  (* keep *) always_ff @(posedge clk) begin
-    step_offset_s <= step_offset;
-    step_offset_c <= step_offset;
-  end
-
+  logic signed [17:0] sin_table, cos_table, step_offset_r;
 
   always_ff @(posedge clk) begin
+    step_offset_r <= step_offset;
     case (quadrant_2)
       2'd0: begin
         sin_table <=  $signed(table_k_r);
@@ -99,32 +93,33 @@ module rsp_sincos
   // Correction products
   // ==========================================================================
 
-  logic signed [35:0] sin_product, cos_product, sin_held, cos_held;
-  logic signed [17:0] sin_table_r, cos_table_r, sin_table_h, cos_table_h;
-  logic signed [17:0] sin_table_rr, cos_table_rr;
+  logic signed [35:0] sin_product, cos_product;
+  logic signed [17:0] sin_wait [4], cos_wait [4];
+
+  rsp_mult sin_mult (.clk(clk), .a(step_offset_r), .b(cos_table), .product(sin_product));
+  rsp_mult cos_mult (.clk(clk), .a(step_offset_r), .b(sin_table), .product(cos_product));
 
   always_ff @(posedge clk) begin
-    sin_product  <= step_offset_s * cos_table;
-    cos_product  <= step_offset_c * sin_table;
-    sin_table_r  <= sin_table;
-    cos_table_r  <= cos_table;
-    sin_held     <= sin_product;
-    cos_held     <= cos_product;
-    sin_table_h  <= sin_table_r;
-    cos_table_h  <= cos_table_r;
+    sin_wait[0] <= sin_table;
+    cos_wait[0] <= cos_table;
+    for (int n = 1; n < 4; n++) begin
+      sin_wait[n] <= sin_wait[n-1];
+      cos_wait[n] <= cos_wait[n-1];
+    end
   end
 
   logic signed [35:0] sin_rounded, cos_rounded;
   logic signed [8:0]  sin_correction, cos_correction;
+  logic signed [17:0] sin_base, cos_base;
 
-  assign sin_rounded = sin_held + 36'sd67108864;
-  assign cos_rounded = cos_held + 36'sd67108864;
+  assign sin_rounded = sin_product + 36'sd67108864;
+  assign cos_rounded = cos_product + 36'sd67108864;
 
   always_ff @(posedge clk) begin
     sin_correction <= sin_rounded[35:27];
     cos_correction <= cos_rounded[35:27];
-    sin_table_rr   <= sin_table_h;
-    cos_table_rr   <= cos_table_h;
+    sin_base       <= sin_wait[3];
+    cos_base       <= cos_wait[3];
   end
 
   // ==========================================================================
@@ -132,8 +127,8 @@ module rsp_sincos
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    sin_out <= sat18(48'(sin_table_rr) + 48'(sin_correction));
-    cos_out <= sat18(48'(cos_table_rr) - 48'(cos_correction));
+    sin_out <= sat18(48'(sin_base) + 48'(sin_correction));
+    cos_out <= sat18(48'(cos_base) - 48'(cos_correction));
   end
 
 endmodule

@@ -12,10 +12,10 @@ from pathlib import Path
 import fe_reference as ref
 
 ROOT = Path(__file__).resolve().parents[3]
-SOURCES = ["rsp_fe_pkg.sv", "rsp_sincos.sv", "rsp_nco.sv", "rsp_mixer.sv",
+SOURCES = ["rsp_fe_pkg.sv", "rsp_mult.sv", "rsp_sincos.sv", "rsp_nco.sv", "rsp_mixer.sv",
            "rsp_lowpass.sv", "rsp_matched_filter.sv", "rsp_ddc.sv"]
 
-LP_OUT = 30
+LP_OUT = 36
 
 
 # ============================================================================

@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
-FRONT_END = ["rsp_fe_pkg.sv", "rsp_sincos.sv", "rsp_nco.sv", "rsp_mixer.sv", "rsp_lowpass.sv",
+FRONT_END = ["rsp_fe_pkg.sv", "rsp_mult.sv", "rsp_sincos.sv", "rsp_nco.sv", "rsp_mixer.sv", "rsp_lowpass.sv",
              "rsp_matched_filter.sv", "rsp_ddc.sv", "rsp_cordic.sv", "rsp_burst_analyzer.sv",
              "rsp_afc.sv", "rsp_recoherence.sv", "rsp_front_end.sv"]
 TABLES = ROOT / "rtl" / "tables"
