@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import glob
 import os
 import re
@@ -71,8 +72,8 @@ TESTBENCHES = [
          sources=["rtl/front_end/rsp_fe_pkg.sv", "rtl/front_end/*.sv",
                   "tests/unit/front_end/tb_front_end.sv"]),
     dict(name="fe_arith", group="unit", top="tb_fe_arith",
-         sources=["rtl/front_end/rsp_fe_pkg.sv", "rtl/front_end/rsp_sincos.sv",
-                  "rtl/front_end/rsp_cordic.sv", "tests/unit/fe_arith/tb_fe_arith.sv"]),
+         sources=["rtl/front_end/rsp_fe_pkg.sv", "rtl/front_end/*.sv",
+                  "tests/unit/fe_arith/tb_fe_arith.sv"]),
     dict(name="refit", group="unit", top="tb_refit",
          prepare=[PYTHON, "tests/unit/refit/gen_refit_case.py", "build/verif/cases/refit"],
          sources=["rtl/core_s/rsp_s_*.sv", "tests/unit/refit/tb_refit.sv"]),
@@ -204,6 +205,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("group", help="unit, top or full")
     parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     benches = [b for b in TESTBENCHES if b["group"] == args.group]
@@ -214,12 +216,29 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
+    # Testbenches that share a build run one after another in one worker
+    chains = {}
+    for bench in benches:
+        chains.setdefault(bench.get("build", bench["name"]), []).append(bench)
+
+    def run_chain(chain):
+        results = []
+        for bench in chain:
+            start = time.time()
+            results.append((bench, run(bench), time.time() - start))
+        return results
+
+    outcome = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        for results in pool.map(run_chain, chains.values()):
+            for bench, result, seconds in results:
+                outcome[bench["name"]] = (result, seconds)
+
     passed = failed = 0
     for bench in benches:
-        start = time.time()
-        ok, summary, log_path = run(bench)
+        (ok, summary, log_path), seconds = outcome[bench["name"]]
         status = "PASS" if ok else "FAIL"
-        print(f"{status} {bench['name']:24s} {time.time() - start:6.1f} s  {summary}")
+        print(f"{status} {bench['name']:24s} {seconds:6.1f} s  {summary}")
         if not ok:
             print(f"     log {os.path.relpath(log_path, ROOT)}")
         passed += ok
