@@ -17,6 +17,7 @@ The runs are listed below, one row per commit of the RTL.
 | 907facf      | 7229 | 3442  | 236     | 21,154 | 15  | 76         | 115.7 fail |
 | 5f159e0      | 7230 | 3441  | 236     | 23,787 | 15  | 76         | 133.1 pass |
 | f26c319      | 7207 | 3477  | 236     | 24,838 | 15  | 76         | 135.0 pass |
+| 96d898d      | 7412 | 3033  | 236     | 24,838 | 15  | 76         | 106.5 fail |
 
 The B channel has no matched filter after synthesis, because nothing reads
 its gates, so the front end holds 24 + 24 + 20 multipliers in the
@@ -83,3 +84,27 @@ The saturation functions now find the limits from the bits above the
 result (all equal to the sign, and the most negative code), which is LUT
 logic without a carry chain. A boundary testbench (`tb_fe_saturate.sv`)
 checks both functions on either side of every limit.
+
+## Fourth run, 106.5 MHz
+
+The saturation change alone made the run fail at 106.5 MHz, which shows
+how much the static placer varies between nearly equal netlists. The path
+was again a multiplier, now with both hops long: the tap register of the
+matched filter 82 tiles from its DSP and the product register 34 tiles on
+the other side.
+
+```
+Info:   clk-to-q  0.40  0.40 Source ddc_v.matched.tap_q[0]_TRELLIS_FF_Q_19.Q
+Info:    routing  3.89  4.29 Net ddc_v.matched.tap_i[0][19] (5,57) -> (87,58)
+Info:      logic  3.07  7.36 Source ddc_v.matched.folded_q[0]_MULT18X18D_A9.P7
+Info:    routing  2.03  9.39 Net ddc_v.matched.folded_q[0]_MULT18X18D_A9_P9[7] (87,58) -> (53,59)
+ERROR: Max frequency for clock 'sample_clk': 106.54 MHz (FAIL at 133.00 MHz)
+```
+
+The analytic placer spreads the registers of a chain evenly between its
+ends, so one register on each side of a DSP leaves half of the distance to
+the source in one hop. Every multiplier is now an instance of `rsp_mult`,
+with two registers on each operand and two after the product. The hops next
+to the DSP then carry a third of the distance or less. This adds two cycles
+to every multiplier path, and the RTL document and the self-checks were
+moved to match.
