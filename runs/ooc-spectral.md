@@ -18,7 +18,7 @@ below.
 
 | Unit (commit)             | LUT4 | FF   | EBR | MULT18X18D | Fmax (MHz) |
 |---------------------------|------|------|-----|------------|------------|
-| FFT, 64 points (e2d6678)  | 2058 | 3745 | 0   | 8          | 157.8      |
+| FFT, 64 points (1bbe0c5)  | 2058 | 3745 | 0   | 8          | 157.8      |
 | window (65ea6ad)          | 477  | 296  | 1   | 2          | 175.8      |
 | divider 32/24/24 (71fd059)| 1420 | 1910 | 0   | 0          | 204.0      |
 | exponent (e2d6678)        | 322  | 153  | 1   | 0          | 147.5      |
@@ -41,7 +41,8 @@ first; a shift and add replaced it.
 ## Refit engine
 
 The refit engine failed eight times before it passed at 128.5 MHz on
-commit aa7e7ef. Each failure was a different path, and each fix kept the
+commit aa7e7ef, and passed again at 132.7 MHz after its sums were shared
+between the two spectra (fe3802a). Each failure was a different path, and each fix kept the
 engine bit-exact with the model refit (`make s-selfcheck`, 120 spectra).
 The states are listed below.
 
@@ -56,6 +57,7 @@ The states are listed below.
 | 7 (3275731)  | top bit of the total into its shift             | 12354 | 7325 | 6   | 23   | 111.7 |
 | 8 (41da07d)  | centre step into the velocity compare           | 11634 | 7374 | 6   | 23   | 114.5 |
 | 9 (aa7e7ef)  | amplitude select into the model product (pass)  | 11578 | 7407 | 6   | 23   | 128.5 |
+| 10 (fe3802a) | arctangent normalizing shift (pass)             | 11019 | 7147 | 6   | 23   | 132.7 |
 
 Run 1 took the whole reduction of the lag sum (top bit, rounding add and a
 72-bit shift) in one cycle:
@@ -99,6 +101,8 @@ slot, because each turn has 16 idle cycles that cover the longer chain.
 | 4 (3275731)  | signal-to-noise compare into the flag register  | 10418 | 5388 | 2   | 8    | 112.2 |
 | 5 (2725f06)  | reduced operand into the multiplier (pass)      | 10440 | 5434 | 2   | 8    | 122.4 |
 | 6 (3a9ddae)  | step decode into the state register, both trips | 10818 | 6271 | 2   | 8    | 109.4 |
+| 7 (no commit)| record fields into their store, one-hot state   | 10694 | 6298 | 2   | 8    | 113.0 |
+| 8 (1bbe0c5)  | logarithm into its decibel product (pass)       | 10629 | 6411 | 2   | 8    | 125.5 |
 
 The first moments unit carried seven 72-bit reductions in its program
 states. One shared five-cycle reducer replaced them (run 2), the six bin
@@ -106,20 +110,29 @@ products got one signed term and one adder per sum (run 3), the arctangent
 went to three cycles per iteration (run 4), and the signal-to-noise ratios
 were registered one step before the flags (run 5, passed for one trip).
 Run 6 is the same unit made to serve both trips of a gate in 1,727 cycles,
-which halves the moments logic of the core, and it misses 120 MHz on the
+which halves the moments logic of the core, and it missed 120 MHz on the
 state register's next-state logic, 7.05 ns of its 9.14 ns in routing:
 
     Info:   clk-to-q  0.40  0.40 Source step_TRELLIS_FF_Q_2.Q
     Info:                          Sink state_TRELLIS_FF_Q_3.LSR
     Info: 2.09 ns logic, 7.05 ns routing
 
+A one-hot program state (run 7, 113.0 MHz) moved the worst path to the
+record fields, and registering the signal-present flags and the fields one
+step before they are stored passed (run 8):
+
+    Info: 	          MULT18X18D:       8/    156     5%
+    Info: 	          TRELLIS_FF:    6411/  83640     7%
+    Info: 	        TRELLIS_COMB:   10629/  83640    12%
+    Info: Max frequency for clock 'clk': 125.47 MHz (PASS at 120.00 MHz)
+
 ## Against the budget
 
 The budget for two spectral units is 14,000 LUTs, 56 EBR and 20
 MULT18X18D, and for the moments of two trips 6,400 LUTs, 10 EBR and 12
 MULT18X18D. One refit engine serves both trips of a gate, and it alone
-takes about 11,600 LUT4, 6 EBR and 23 MULT18X18D. One moments unit now
-serves both trips and takes about 10,800 LUT4, 2 EBR and 8 MULT18X18D.
+takes 11,019 LUT4, 6 EBR and 23 MULT18X18D. One moments unit now serves
+both trips and takes 10,629 LUT4, 2 EBR and 8 MULT18X18D.
 Both are far over their share. The cause is the width of the model's
 arithmetic: power rows of 48 bits, lag-one sums of 72 bits and 48 x 17-bit
 model products, each bin product spread over three multipliers and every
