@@ -4,10 +4,12 @@
 
 RTL_S         := $(BUILD)/rtl-s
 S_DEVICE_ARGS := --85k --package CABGA554 --speed 8
-S_COMMON_RTL  := rtl/common/rsp_pkg.sv
+# the remodulation reuses the front end's sine and cosine generator
+S_COMMON_RTL  := rtl/common/rsp_pkg.sv rtl/front_end/rsp_fe_pkg.sv rtl/front_end/rsp_mult.sv \
+                 rtl/front_end/rsp_sincos.sv
 CORE_S_RTL   = $(sort $(wildcard rtl/core_s/*.sv))
 CORE_S_TOPS := rsp_s_fft64 rsp_s_window rsp_s_exp2 rsp_s_log2 rsp_s_divider rsp_s_sqrt \
-               rsp_s_atan2 rsp_s_input rsp_s_refit rsp_s_moments
+               rsp_s_atan2 rsp_s_input rsp_s_refit rsp_s_moments rsp_s_remodulate
 S_SELFCHECK := tests/unit/s_selfcheck
 
 LINT_TARGETS += lint-s
@@ -21,7 +23,8 @@ FULL_TARGETS += ooc-s
 lint-s:
 	@for top in $(CORE_S_TOPS); do \
 	  echo "verilator lint $$top"; \
-	  verilator --lint-only -Wall rtl/core_s/lint.vlt -Irtl/common $(S_COMMON_RTL) $(CORE_S_RTL) \
+	  verilator --lint-only -Wall rtl/front_end/lint.vlt rtl/core_s/lint.vlt -Irtl/common $(S_COMMON_RTL) \
+	    $(CORE_S_RTL) \
 	    --top-module $$top || exit 1; \
 	done
 	@mkdir -p $(RTL_S)
@@ -48,8 +51,10 @@ s-selfcheck:
 	$(PYTHON) $(S_SELFCHECK)/gen_vectors.py $(RTL_S)/vectors
 	$(PYTHON) $(S_SELFCHECK)/gen_refit_vectors.py $(RTL_S)/vectors
 	$(PYTHON) $(S_SELFCHECK)/gen_moments_vectors.py $(RTL_S)/vectors
-	@for bench in fft64 primitives input refit moments; do \
-	  iverilog -g2012 -o $(RTL_S)/sim/tb_$$bench $(S_SELFCHECK)/tb_s_$$bench.sv $(CORE_S_RTL) || exit 1; \
+	$(PYTHON) $(S_SELFCHECK)/gen_remodulate_vectors.py $(RTL_S)/vectors
+	@for bench in fft64 primitives input refit moments remodulate; do \
+	  iverilog -g2012 -o $(RTL_S)/sim/tb_$$bench $(S_SELFCHECK)/tb_s_$$bench.sv $(S_COMMON_RTL) $(CORE_S_RTL) \
+	    || exit 1; \
 	done
 	vvp -n $(RTL_S)/sim/tb_fft64 +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/fft.log
 	grep -q '^PASS fft64' $(RTL_S)/sim/fft.log
@@ -63,12 +68,14 @@ s-selfcheck:
 	grep -q '^PASS refit' $(RTL_S)/sim/refit.log
 	vvp -n $(RTL_S)/sim/tb_moments +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/moments.log
 	grep -q '^PASS moments' $(RTL_S)/sim/moments.log
+	vvp -n $(RTL_S)/sim/tb_remodulate +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/remodulate.log
+	grep -q '^PASS remodulate' $(RTL_S)/sim/remodulate.log
 
 # ----------------------------------------------------------------------------
 # Out-of-context runs, a third above the 90 MHz back-end clock
 # ----------------------------------------------------------------------------
 OOC_S_TARGET := 120
-OOC_S_UNITS  := fft64 divider exp2 log2 window refit spectral moments
+OOC_S_UNITS  := fft64 divider exp2 log2 window remodulate refit spectral moments
 
 define ooc_s_rules
 .PHONY: ooc-s-$(1)
