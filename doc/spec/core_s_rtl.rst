@@ -229,13 +229,16 @@ Testbench              Check
 ``tb_s_refit``         120 spectra, a quarter forced to 12 passes, every row,
                        passes, settled flag, centre and variance, fixed time
 ``tb_s_moments``       150 gates, both records, all eight fields
+``tb_s_remodulate``    200 blocks of H and V, dwells of 16 to 64 pulses, both
+                       directions, every sample
 ====================== =========================================================
 
 9. Status
 ---------
 
-The intake, the primitives, the FFT, the refit engine and the moments unit
-are built and match the model. The spectral unit (window and notch
-decisions, the cross-trip separation and the transforms around it) and the
-top ``rsp_core_s`` with its product output and status words are not yet
-built, so no full-gate test has run.
+The intake, the primitives, the FFT, the remodulation, the refit engine and
+the moments unit are built and match the model. The spectral unit (window
+and notch decisions, the cross-trip separation with its block arithmetic
+and the transforms around it, and the stretched windows of dwells shorter
+than 64 pulses) and the top ``rsp_core_s`` with its product output and
+status words are not yet built, so no full-gate test has run.
