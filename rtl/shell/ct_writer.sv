@@ -53,6 +53,8 @@ module ct_writer (
   logic [15:0] word_dwell;
   logic [5:0]  word_pulse, word_length_m1;
   logic        dwell_start, continues;
+  logic [5:0]  next_pulse;
+  logic        last_pulse;
   logic        pulse_complete;
 
   assign start          = in_word[37];
@@ -61,8 +63,8 @@ module ct_writer (
   assign word_pulse     = in_word[19:14];
   assign word_length_m1 = in_word[13:8];
   assign dwell_start    = start && word_pulse == 6'd0;
-  assign continues      = state == SEEK && pulse != length_m1 && !in_lost &&
-                          word_dwell == dwell && word_pulse == pulse + 1'b1 &&
+  assign continues      = state == SEEK && !last_pulse && !in_lost &&
+                          word_dwell == dwell && word_pulse == next_pulse &&
                           word_length_m1 == length_m1;
   assign pulse_complete = stream == 2'd3 && gate == gates_m1;
 
@@ -135,6 +137,8 @@ module ct_writer (
           writing        <= 1'b1;
           state          <= HEADER;
           pulse          <= word_pulse;
+          next_pulse     <= word_pulse + 1'b1;
+          last_pulse     <= word_pulse == (dwell_start ? word_length_m1 : length_m1);
           header_word    <= 2'd1;
           stream         <= 2'd0;
           gate           <= '0;
@@ -178,7 +182,7 @@ module ct_writer (
                 state <= SEEK;
                 // Raised with the write stage of the last sample, not at its
                 // acceptance
-                if (pulse == length_m1) begin
+                if (last_pulse) begin
                   writing  <= 1'b0;
                   complete <= 1'b1;
                 end
