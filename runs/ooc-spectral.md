@@ -23,6 +23,7 @@ below.
 | divider 32/24/24 (71fd059)| 1420 | 1910 | 0   | 0          | 204.0      |
 | exponent (e2d6678)        | 322  | 153  | 1   | 0          | 147.5      |
 | logarithm, dB (e2d6678)   | 515  | 321  | 1   | 1          | 142.7      |
+| remodulation (c7ed1c1)    | 1618 | 1098 | 1   | 6          | 164.7      |
 
 The first FFT synthesis placed its twiddle tables in two DP16KD and built
 the 4 x 2-bit exponent product in a MULT18X18D (10 in all). The tables are
