@@ -100,3 +100,16 @@ CROSSING_LISTS := doc/spec/clocks_resets.rst doc/spec/shell_mem_eth.rst
 crossings-s crossings-g: crossings-%: pnr-%
 	$(PYTHON) scripts/check_crossings.py $(FLOW)/$*/seed$(SEED)/routed.json \
 	  $(FLOW)/$*/seed$(SEED)/pnr.log $(CROSSING_LISTS)
+
+# ----------------------------------------------------------------------------
+# Release runs: committed seed 1 and three others side by side
+# ----------------------------------------------------------------------------
+.PHONY: pnr-seeds
+pnr-seeds: synth-s
+	@for s in $(SEEDS); do \
+	  ( $(MAKE) --no-print-directory pnr-s SEED=$$s > $(FLOW)/s/seed$$s.out 2>&1; \
+	    echo $$? > $(FLOW)/s/seed$$s.rc ) & \
+	done; wait
+	$(PYTHON) scripts/seed_summary.py $(FLOW)/s $(SEEDS)
+
+FULL_TARGETS += pnr-seeds bit-s bit-g shell-compare crossings-s
