@@ -92,7 +92,18 @@ module ctrl_registers (
 
   localparam logic [31:0] RECONFIGURE_KEY = 32'h5250_524f;
 
-  logic [7:0] delay_field [21];
+  logic [7:0]  delay_field [21];
+  logic [31:0] monitor_word [8];
+  logic [2:0]  monitor_index;
+
+  always_comb begin
+    for (int i = 0; i < 7; i++)
+      monitor_word[i] = {monitor_counts[26*i + 18 +: 8], 6'd0, monitor_counts[26*i +: 18]};
+    monitor_word[7] = '0;
+  end
+
+  // 0x070 is word 28, so the low three bits of the word less 28
+  assign monitor_index = access_address[4:2] - 3'd4;
 
   always_comb begin
     for (int i = 0; i < 21; i++) delay_target[7*i +: 7] = delay_field[i][6:0];
@@ -150,8 +161,7 @@ module ctrl_registers (
         12'h064: begin read_value = {17'd0, monitor_stalled, 1'b0, monitor_good}; writable = 1'b0; end
         12'h068:       read_value = {20'd0, monitor_tolerance};
         12'h070, 12'h074, 12'h078, 12'h07c, 12'h080, 12'h084, 12'h088: begin
-          read_value = {monitor_counts[26*((access_address - 12'h070) >> 2) + 18 +: 8], 6'd0,
-                        monitor_counts[26*((access_address - 12'h070) >> 2) +: 18]};
+          read_value = monitor_word[monitor_index];
           writable   = 1'b0;
         end
         12'h090: begin read_value = {29'd0, delay_busy};                          writable = 1'b0; end

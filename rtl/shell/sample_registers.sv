@@ -54,6 +54,15 @@ module sample_registers
   logic        writable;
   logic [31:0] read_value;
   logic [1:0]  channel;
+  logic [19:0] delay_word [4];
+  logic [15:0] width_word [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      trigger_delay[20*i +: 20] = delay_word[i];
+      trigger_width[16*i +: 16] = width_word[i];
+    end
+  end
 
   assign channel = access_address[5:4] - 2'd1;
 
@@ -75,9 +84,9 @@ module sample_registers
       12'h028: read_value = {24'd0, next_settings.afc_shift, 3'd0, next_settings.afc_enable};
       12'h02c: read_value = {16'd0, next_settings.mf_half_taps, 7'd0, next_settings.mf_bank};
       12'h040, 12'h048, 12'h050, 12'h058:
-               read_value = {12'd0, trigger_delay[20*access_address[4:3] +: 20]};
+               read_value = {12'd0, delay_word[access_address[4:3]]};
       12'h044, 12'h04c, 12'h054, 12'h05c:
-               read_value = {16'd0, trigger_width[16*access_address[4:3] +: 16]};
+               read_value = {16'd0, width_word[access_address[4:3]]};
       12'h060: read_value = {24'd0, trigger_invert, trigger_enable};
       12'h080: writable = 1'b1;
       12'h100: read_value = {27'd0, phase_wrap, latency_target};
@@ -136,8 +145,10 @@ module sample_registers
       };
       trigger_enable <= '0;
       trigger_invert <= '0;
-      trigger_delay  <= '0;
-      trigger_width  <= {4{16'd100}};
+      for (int i = 0; i < 4; i++) begin
+        delay_word[i] <= '0;
+        width_word[i] <= 16'd100;
+      end
       coef_filter    <= 1'b0;
       coef_address   <= '0;
       coef_data      <= '0;
@@ -165,9 +176,9 @@ module sample_registers
           next_settings.mf_half_taps <= access_write_data[15:8];
         end
         12'h040, 12'h048, 12'h050, 12'h058:
-          trigger_delay[20*access_address[4:3] +: 20] <= access_write_data[19:0];
+          delay_word[access_address[4:3]] <= access_write_data[19:0];
         12'h044, 12'h04c, 12'h054, 12'h05c:
-          trigger_width[16*access_address[4:3] +: 16] <= access_write_data[15:0];
+          width_word[access_address[4:3]] <= access_write_data[15:0];
         12'h060: begin
           trigger_enable <= access_write_data[3:0];
           trigger_invert <= access_write_data[7:4];

@@ -101,7 +101,8 @@ module tb_shell;
   logic        rst_backend;
   logic [3:0]  trigger;
 
-  rsp_shell #(.IMAGE(8'h47)) u_shell (
+  rsp_shell u_shell (
+    .image_id           (8'h47),
     .ctrl_clk           (ctrl_clk),
     .ctrl_locked        (ctrl_locked),
     .sample_clk         (sample_clk),
@@ -315,6 +316,17 @@ module tb_shell;
     access(1'b0, 16'h0000, 32'd0, error, value);
     check("identity reads through the bus", !error && value == 32'h5253_5047);
 
+    access(1'b0, 16'h007c, 32'd0, error, value);
+    check("sample_clk monitor counts 32,768 per window",
+          !error && value[17:0] >= 18'd32735 && value[17:0] <= 18'd32801);
+    access(1'b1, 16'h1050, 32'h0001_2345, error, value);
+    access(1'b0, 16'h1050, 32'd0, error, value);
+    check("trigger 2 delay reads back", !error && value == 32'h0001_2345);
+    access(1'b0, 16'h1048, 32'd0, error, value);
+    check("trigger 1 delay keeps its reset value", !error && value == 32'd0);
+    access(1'b1, 16'h1000, 32'd0, error, value);
+    access(1'b1, 16'h0070, 32'd0, error, value);
+    check("write to a read-only monitor count completes with error", error);
     access(1'b1, 16'h1004, 32'd2000, error, value);
     check("PRT write to the sample domain", !error);
     access(1'b1, 16'h1000, 32'd1, error, value);
