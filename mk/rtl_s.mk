@@ -9,7 +9,8 @@ S_COMMON_RTL  := rtl/common/rsp_pkg.sv rtl/front_end/rsp_fe_pkg.sv rtl/front_end
                  rtl/front_end/rsp_sincos.sv
 CORE_S_RTL   = $(sort $(wildcard rtl/core_s/*.sv))
 CORE_S_TOPS := rsp_s_fft64 rsp_s_window rsp_s_exp2 rsp_s_log2 rsp_s_divider rsp_s_sqrt \
-               rsp_s_atan2 rsp_s_input rsp_s_refit rsp_s_moments rsp_s_remodulate
+               rsp_s_atan2 rsp_s_input rsp_s_refit rsp_s_moments rsp_s_remodulate \
+               rsp_s_window_stretch
 S_SELFCHECK := tests/unit/s_selfcheck
 
 LINT_TARGETS += lint-s
@@ -52,7 +53,8 @@ s-selfcheck:
 	$(PYTHON) $(S_SELFCHECK)/gen_refit_vectors.py $(RTL_S)/vectors
 	$(PYTHON) $(S_SELFCHECK)/gen_moments_vectors.py $(RTL_S)/vectors
 	$(PYTHON) $(S_SELFCHECK)/gen_remodulate_vectors.py $(RTL_S)/vectors
-	@for bench in fft64 primitives input refit moments remodulate; do \
+	$(PYTHON) $(S_SELFCHECK)/gen_window_vectors.py $(RTL_S)/vectors
+	@for bench in fft64 primitives input refit moments remodulate window_stretch; do \
 	  iverilog -g2012 -o $(RTL_S)/sim/tb_$$bench $(S_SELFCHECK)/tb_s_$$bench.sv $(S_COMMON_RTL) $(CORE_S_RTL) \
 	    || exit 1; \
 	done
@@ -70,6 +72,8 @@ s-selfcheck:
 	grep -q '^PASS moments' $(RTL_S)/sim/moments.log
 	vvp -n $(RTL_S)/sim/tb_remodulate +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/remodulate.log
 	grep -q '^PASS remodulate' $(RTL_S)/sim/remodulate.log
+	vvp -n $(RTL_S)/sim/tb_window_stretch +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/window-stretch.log
+	grep -q '^PASS window stretch' $(RTL_S)/sim/window-stretch.log
 
 # ----------------------------------------------------------------------------
 # Out-of-context runs, a third above the 90 MHz back-end clock
