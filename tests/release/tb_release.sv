@@ -181,6 +181,68 @@ module tb_release;
 `endif
 
   // ==========================================================================
+  // Rate counters (RTL of variant S only)
+  // ==========================================================================
+
+  bit      counting = 1'b0;
+  longint  series_packets = 0, series_bytes = 0;
+
+`ifdef RELEASE_RATE
+  wire rate_sample_clk = dut.u_front_end.sample_clk;
+
+  longint  converter_samples [3] = '{0, 0, 0};
+  longint  sram_writes = 0, sram_reads = 0, sample_cycles = 0;
+  int      dwells_started = 0, pulses_counted = 0, short_pulses = 0;
+  int      gate_words = 0, gates_h = 0, gates_v = 0;
+  realtime first_gate = 0.0, last_gate = 0.0, slowest_gate_rate = 1.0e12;
+
+  always @(posedge rate_sample_clk) begin
+    if (dut.u_front_end.pulse_trigger && dut.u_front_end.dwell_start) dwells_started++;
+    if (counting) begin
+      sample_cycles++;
+      converter_samples[0] += dut.adc_h_good;
+      converter_samples[1] += dut.adc_v_good;
+      converter_samples[2] += dut.adc_b_good;
+    end
+  end
+
+  // In-pulse gate rate from the first and last gate of each pulse
+  task automatic close_pulse();
+    if (counting && gates_h > 0) begin
+      pulses_counted++;
+      if (gates_h != 2048 || gates_v != 2048) short_pulses++;
+      if (gates_h > 1 && (gates_h - 1) / ((last_gate - first_gate) * 1.0e-9) < slowest_gate_rate)
+        slowest_gate_rate = (gates_h - 1) / ((last_gate - first_gate) * 1.0e-9);
+    end
+    gate_words = 0;
+    gates_h = 0;
+    gates_v = 0;
+  endtask
+
+  always @(posedge rate_sample_clk)
+    if (dut.u_front_end.rc_valid) begin
+      if (dut.u_front_end.rc_word[37]) begin
+        close_pulse();
+      end else if (!dut.u_front_end.rc_word[36]) begin
+        if (gate_words % 4 == 0) begin
+          if (gates_h == 0) first_gate = $realtime;
+          last_gate = $realtime;
+          gates_h++;
+        end
+        if (gate_words % 4 == 1) gates_v++;
+        gate_words++;
+      end
+    end
+
+  // SRAM commands at the pins
+  always @(posedge sram_clk)
+    if (counting && sram_ce_n === 1'b0 && sram_adv_ld_n === 1'b0) begin
+      if (sram_we_n === 1'b0) sram_writes++;
+      else sram_reads++;
+    end
+`endif
+
+  // ==========================================================================
   // PHY: frames towards the image
   // ==========================================================================
 
@@ -350,7 +412,13 @@ module tb_release;
           responses++;
         end
         16'd21076: udp_to_port[1]++;
-        16'd21077: udp_to_port[2]++;
+        16'd21077: begin
+          udp_to_port[2]++;
+          if (counting) begin
+            series_packets++;
+            series_bytes += word_at(first + 38) - 16'd24;
+          end
+        end
         default: ;
       endcase
     end
@@ -386,6 +454,60 @@ module tb_release;
   logic [31:0] value;
   realtime     trigger_time [0:3];
   int          trigger_count = 0;
+
+`ifdef RELEASE_RATE
+  // Full size: D = 10, 2,048 gates, 64-pulse dwells, back-to-back pulses
+  // (PRT 83,968 samples with range zero at 1,024), and the time series of
+  // H1 and V1 over gates 0 to 1,679, which is 160 Mb/s of samples.
+  localparam int RATE_PRT = 83968;
+
+  task automatic run_rates();
+    logic [7:0]  status;
+    logic [31:0] value;
+    realtime     window;
+    real         dwell_time;
+    access(1'b1, 16'h1004, RATE_PRT, status, value);
+    access(1'b1, 16'h1008, 32'd2047, status, value);
+    access(1'b1, 16'h100C, 32'd10, status, value);
+    access(1'b1, 16'h1010, 32'd63, status, value);
+    access(1'b1, 16'h1060, 32'h1, status, value);
+    access(1'b1, 16'h2104, {5'd0, 11'd1679, 16'd0}, status, value);
+    access(1'b1, 16'h2100, 32'h0000_0033, status, value);
+    access(1'b1, 16'h1000, 32'h1, status, value);
+    check(status == 8'h00, "full-size settings and RUN");
+
+    // Dwell 1 is measured whole, from its first trigger to that of dwell 2
+    wait (dwells_started == 2);
+    counting = 1'b1;
+    window = $realtime;
+    wait (dwells_started == 3);
+    counting = 1'b0;
+    window = $realtime - window;
+    dwell_time = window * 1.0e-9;
+
+    $display("RATE window %0.3f ms (one dwell)", window / 1.0e6);
+    $display("RATE converter samples H %0d V %0d B %0d in %0d sample clocks: %0.3f %0.3f %0.3f MS/s",
+             converter_samples[0], converter_samples[1], converter_samples[2], sample_cycles,
+             converter_samples[0] / dwell_time / 1.0e6, converter_samples[1] / dwell_time / 1.0e6,
+             converter_samples[2] / dwell_time / 1.0e6);
+    $display("RATE pulses %0d, %0d not of 2,048 gates, slowest in-pulse gate rate %0.4f M gates/s per channel",
+             pulses_counted, short_pulses, slowest_gate_rate / 1.0e6);
+    $display("RATE SRAM writes %0d (%0.3f M/s over the dwell), reads %0d (%0.3f M/s)", sram_writes,
+             sram_writes / dwell_time / 1.0e6, sram_reads, sram_reads / dwell_time / 1.0e6);
+    $display("RATE time series %0d packets, %0d sample bytes: %0.2f Mb/s", series_packets, series_bytes,
+             series_bytes * 8.0 / dwell_time / 1.0e6);
+
+    check(converter_samples[0] == sample_cycles && converter_samples[1] == sample_cycles &&
+          converter_samples[2] == sample_cycles, "every converter sample valid in the dwell");
+    check(pulses_counted == 64 && short_pulses == 0, "64 pulses of 2,048 gates in the dwell");
+    check(slowest_gate_rate >= 2.5e6 * 0.9999, "2.5 M gates/s per channel within each pulse");
+    check(sram_writes == 64 * 2048 * 4, $sformatf("%0d SRAM writes in the dwell, want %0d", sram_writes,
+                                                  64 * 2048 * 4));
+    check(series_bytes * 8.0 / dwell_time >= 160.0e6 * 0.99, "time series at 160 Mb/s");
+    access(1'b0, 16'h2184, 32'h0, status, value);
+    check(status == 8'h00 && value[31:16] == 0, $sformatf("time-series packets dropped: %0d", value[31:16]));
+  endtask
+`endif
 
   always @(posedge trigger[0]) begin
     if (trigger_count < 4) trigger_time[trigger_count] = $realtime;
@@ -437,6 +559,9 @@ module tb_release;
           $sformatf("back-end SERIES_GATES read back, status %0d value 0x%08h", status, value));
     if (EXPECT_SERIES) access(1'b1, 16'h2100, 32'h0000_0013, status, value);
 
+`ifdef RELEASE_RATE
+    run_rates();
+`else
     // Short pulses with trigger 0 enabled, then RUN
     access(1'b1, 16'h1004, 32'd2000, status, value);
     access(1'b1, 16'h1008, 32'd31, status, value);
@@ -455,6 +580,7 @@ module tb_release;
     access(1'b1, 16'h1000, 32'h0, status, value);
     access(1'b0, 16'h1140, 32'h0, status, value);
     check(status == 8'h00 && value[21:16] >= 6'd4, $sformatf("TIMING_STATUS 0x%08h after RUN", value));
+`endif
     check(fcs_errors == 0, $sformatf("%0d frames from the image, %0d FCS errors", frames_received, fcs_errors));
     $display("%0d converter SPI frames, %0d responses", spi_frames, responses);
 
@@ -471,7 +597,11 @@ module tb_release;
   end
 
   initial begin
+`ifdef RELEASE_RATE
+    #200_000_000;
+`else
     #3_000_000;
+`endif
     $display("FAIL time limit");
     checks_failed++;
     finish_report();
