@@ -6,9 +6,10 @@
 Spectral Arithmetic (Variant S)
 ===============================
 
-The spectral and moments units are built from six primitives: block
+The spectral and moments units are built from seven primitives: block
 scaling with the window, a streaming 64-point transform, a divider, an
-exponent, a logarithm and a square root. Each is defined here bit for bit.
+exponent, a logarithm, a square root and the arctangent. Each is defined
+here bit for bit.
 ``model/rsp/arith.py`` implements them with the rounding function of the
 word-format specification, and the RTL in ``rtl/core_s`` must give the same
 codes. The tables are written by ``scripts/gen_s_tables.py`` into
@@ -38,8 +39,8 @@ largest component of the block uses the top bit of 17.
 For 18-bit samples the shift is 0 to 16 and the shifted peak lies in
 65,536 to 131,071 (or below that for a near-empty block at shift 16). A
 block wider than 18 bits, such as a transform output that is to be
-transformed again, gets a negative shift and is rounded down by ``-shift``
-bits. The shift travels with the block, and a block value equals its code
+transformed again, gets a negative shift and is shifted right by
+``-shift`` bits with rounding half up. The shift travels with the block, and a block value equals its code
 times ``2**-shift``. The peak search runs while the block is written into
 its buffer, so the shift is ready when the block is read.
 
@@ -58,7 +59,10 @@ The result never saturates, because ``|x| * 2**shift`` is at most 131,071
 and ``w[n]`` is below ``2**17``. The generator writes the rectangular,
 Hamming and Blackman windows (``s_window_rect.hex``,
 ``s_window_hamming.hex``, ``s_window_blackman.hex``), symmetric over
-n = 0 to 63.
+n = 0 to 63. A dwell shorter than 64 pulses uses the table stretched over
+its ``L`` pulses as the spectral specification defines it. The RTL forms
+the 64 weights once per dwell with the divider of section 3 and one
+interpolation product.
 
 2. 64-point FFT
 ---------------
