@@ -13,6 +13,13 @@ CORE_S_TOPS := rsp_s_fft64 rsp_s_window rsp_s_exp2 rsp_s_log2 rsp_s_divider rsp_
                rsp_s_window_stretch
 S_SELFCHECK := tests/unit/s_selfcheck
 
+# sources of each self-check, so that one unit under construction does not
+# stop the checks of the others
+S_FFT_RTL       := rtl/core_s/rsp_s_fft64.sv rtl/core_s/rsp_s_fft_stage.sv rtl/core_s/rsp_s_fft_twiddle.sv
+S_PRIMITIVE_RTL := rtl/core_s/rsp_s_window.sv rtl/core_s/rsp_s_exp2.sv rtl/core_s/rsp_s_log2.sv \
+                   rtl/core_s/rsp_s_divider.sv rtl/core_s/rsp_s_sqrt.sv rtl/core_s/rsp_s_atan2.sv \
+                   rtl/core_s/rsp_s_top_bit.sv rtl/core_s/rsp_s_wide_multiply.sv
+
 LINT_TARGETS += lint-s
 TEST_TARGETS += arith-test s-selfcheck
 FULL_TARGETS += ooc-s
@@ -54,10 +61,17 @@ s-selfcheck:
 	$(PYTHON) $(S_SELFCHECK)/gen_moments_vectors.py $(RTL_S)/vectors
 	$(PYTHON) $(S_SELFCHECK)/gen_remodulate_vectors.py $(RTL_S)/vectors
 	$(PYTHON) $(S_SELFCHECK)/gen_window_vectors.py $(RTL_S)/vectors
-	@for bench in fft64 primitives input refit moments remodulate window_stretch; do \
-	  iverilog -g2012 -o $(RTL_S)/sim/tb_$$bench $(S_SELFCHECK)/tb_s_$$bench.sv $(S_COMMON_RTL) $(CORE_S_RTL) \
-	    || exit 1; \
-	done
+	iverilog -g2012 -o $(RTL_S)/sim/tb_fft64 $(S_SELFCHECK)/tb_s_fft64.sv $(S_FFT_RTL)
+	iverilog -g2012 -o $(RTL_S)/sim/tb_primitives $(S_SELFCHECK)/tb_s_primitives.sv $(S_PRIMITIVE_RTL)
+	iverilog -g2012 -o $(RTL_S)/sim/tb_input $(S_SELFCHECK)/tb_s_input.sv rtl/core_s/rsp_s_input.sv
+	iverilog -g2012 -o $(RTL_S)/sim/tb_refit $(S_SELFCHECK)/tb_s_refit.sv rtl/core_s/rsp_s_refit.sv \
+	  $(S_PRIMITIVE_RTL)
+	iverilog -g2012 -o $(RTL_S)/sim/tb_moments $(S_SELFCHECK)/tb_s_moments.sv rtl/core_s/rsp_s_moments.sv \
+	  $(S_PRIMITIVE_RTL)
+	iverilog -g2012 -o $(RTL_S)/sim/tb_remodulate $(S_SELFCHECK)/tb_s_remodulate.sv \
+	  rtl/core_s/rsp_s_remodulate.sv $(S_COMMON_RTL)
+	iverilog -g2012 -o $(RTL_S)/sim/tb_window_stretch $(S_SELFCHECK)/tb_s_window_stretch.sv \
+	  rtl/core_s/rsp_s_window_stretch.sv rtl/core_s/rsp_s_divider.sv
 	vvp -n $(RTL_S)/sim/tb_fft64 +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/fft.log
 	grep -q '^PASS fft64' $(RTL_S)/sim/fft.log
 	vvp -n $(RTL_S)/sim/tb_primitives +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/primitives.log
