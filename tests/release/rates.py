@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import glob
 import os
 import re
 import subprocess
@@ -16,15 +17,11 @@ import netlist_smoke  # noqa: E402
 ROOT = netlist_smoke.ROOT
 BUILD = os.path.join(ROOT, "build", "release", "rates")
 
-SOURCES = (["rtl/common/rsp_pkg.sv", "rtl/shell/eth_crc_pkg.sv", "rtl/front_end/rsp_fe_pkg.sv"] +
-           ["rtl/front_end/" + f for f in ("rsp_sincos.sv", "rsp_nco.sv", "rsp_mixer.sv", "rsp_lowpass.sv",
-                                           "rsp_matched_filter.sv", "rsp_ddc.sv", "rsp_cordic.sv",
-                                           "rsp_burst_analyzer.sv", "rsp_afc.sv", "rsp_recoherence.sv",
-                                           "rsp_front_end.sv")] +
-           ["rtl/shell/timing_generator.sv", "rtl/shell/shell_sync.sv", "rtl/shell/shell_reset_sync.sv",
-            "rtl/shell/sram_ctrl.sv"])
-PATTERNS = ["rtl/shell/fifo_*.sv", "rtl/shell/ct_*.sv", "rtl/shell/eth_*.sv", "rtl/shell/host_*.sv",
-            "rtl/shell/fmt_*.sv"]
+SOURCES = ["rtl/common/rsp_pkg.sv", "rtl/shell/eth_crc_pkg.sv", "rtl/front_end/rsp_fe_pkg.sv",
+           "rtl/shell/timing_generator.sv", "rtl/shell/shell_sync.sv", "rtl/shell/shell_reset_sync.sv",
+           "rtl/shell/sram_ctrl.sv"]
+PATTERNS = ["rtl/front_end/*.sv", "rtl/shell/fifo_*.sv", "rtl/shell/ct_*.sv", "rtl/shell/eth_*.sv",
+            "rtl/shell/host_*.sv", "rtl/shell/fmt_*.sv"]
 MODELS = ["tests/models/zbt_sram_model.sv", "tests/models/sram_board.sv", "tests/release/tb_rate_chain.sv"]
 
 
@@ -39,7 +36,7 @@ def main():
 
     files = list(SOURCES)
     for pattern in PATTERNS:
-        found = sorted(os.path.relpath(f, ROOT) for f in __import__("glob").glob(os.path.join(ROOT, pattern)))
+        found = sorted(os.path.relpath(f, ROOT) for f in glob.glob(os.path.join(ROOT, pattern)))
         files += [f for f in found if f not in files]
     missing = [f for f in files + MODELS if not os.path.exists(os.path.join(ROOT, f))]
     if missing:
