@@ -568,11 +568,11 @@ below. Every SRAM pin register was placed in the I/O logic (59 cells).
 ============== ========= ================== ==================
 Clock          Target    Seed 1             Seed 2
 ============== ========= ================== ==================
-backend_clk    90 MHz    97.6 MHz           99.0 MHz
-eth_tx_clk     125 MHz   131.0 MHz          132.0 MHz
-eth_rx_clk     125 MHz   137.3 MHz          141.4 MHz
-sample_clk     100 MHz   177.1 MHz          176.5 MHz
-ctrl_clk       50 MHz    86.0 MHz           84.5 MHz
+backend_clk    90 MHz    94.4 MHz           96.2 MHz
+eth_tx_clk     125 MHz   133.9 MHz          130.4 MHz
+eth_rx_clk     125 MHz   131.9 MHz          149.5 MHz
+sample_clk     100 MHz   152.4 MHz          162.1 MHz
+ctrl_clk       50 MHz    83.3 MHz           82.3 MHz
 ============== ========= ================== ==================
 
 The margins of backend_clk and eth_tx_clk are below the third that the
