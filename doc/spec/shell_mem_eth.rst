@@ -564,6 +564,8 @@ SRAM and RGMII pins at their places in the pin plan, every other port
 driven from or reduced into registers, and each clock on its own input
 pin. The maximum frequencies nextpnr reported are listed in the table
 below. Every SRAM pin register was placed in the I/O logic (59 cells).
+The wrapper used for this run is a local check and is not kept in the
+repository, and these figures do not replace the routed image.
 
 ============== ========= ================== ==================
 Clock          Target    Seed 1             Seed 2
