@@ -10,7 +10,7 @@ S_COMMON_RTL  := rtl/common/rsp_pkg.sv rtl/front_end/rsp_fe_pkg.sv rtl/front_end
 CORE_S_RTL   = $(sort $(wildcard rtl/core_s/*.sv))
 CORE_S_TOPS := rsp_s_fft64 rsp_s_window rsp_s_exp2 rsp_s_log2 rsp_s_divider rsp_s_sqrt \
                rsp_s_atan2 rsp_s_input rsp_s_refit rsp_s_moments rsp_s_remodulate \
-               rsp_s_window_stretch
+               rsp_s_window_stretch rsp_s_output
 S_SELFCHECK := tests/unit/s_selfcheck
 
 # sources of each self-check, so that one unit under construction does not
@@ -72,6 +72,7 @@ s-selfcheck:
 	  rtl/core_s/rsp_s_remodulate.sv $(S_COMMON_RTL)
 	iverilog -g2012 -o $(RTL_S)/sim/tb_window_stretch $(S_SELFCHECK)/tb_s_window_stretch.sv \
 	  rtl/core_s/rsp_s_window_stretch.sv rtl/core_s/rsp_s_divider.sv
+	iverilog -g2012 -o $(RTL_S)/sim/tb_output $(S_SELFCHECK)/tb_s_output.sv rtl/core_s/rsp_s_output.sv
 	vvp -n $(RTL_S)/sim/tb_fft64 +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/fft.log
 	grep -q '^PASS fft64' $(RTL_S)/sim/fft.log
 	vvp -n $(RTL_S)/sim/tb_primitives +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/primitives.log
@@ -88,6 +89,8 @@ s-selfcheck:
 	grep -q '^PASS remodulate' $(RTL_S)/sim/remodulate.log
 	vvp -n $(RTL_S)/sim/tb_window_stretch +vectors=$(RTL_S)/vectors | tee $(RTL_S)/sim/window-stretch.log
 	grep -q '^PASS window stretch' $(RTL_S)/sim/window-stretch.log
+	vvp -n $(RTL_S)/sim/tb_output | tee $(RTL_S)/sim/output.log
+	grep -q '^PASS output' $(RTL_S)/sim/output.log
 
 # ----------------------------------------------------------------------------
 # Out-of-context runs, a third above the 90 MHz back-end clock

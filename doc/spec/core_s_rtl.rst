@@ -196,7 +196,18 @@ the trip's fields. When both trips are done, it compares their weather
 levels (H+V signal in 1/256 dB on the common scale) for the stronger and
 overlaid flags and presents both records.
 
-7. Reset
+7. Record output
+----------------
+
+``rsp_s_output`` puts the two records of a gate, trip 1 first, into an
+eight-entry queue and offers them on the product stream. ``pr_last`` is
+set on the trip-2 record of the last gate of the dwell. A gate ends every
+2,240 cycles at most, so the queue fills only when the formatter holds
+``pr_ready`` low for about three slots. The core is never stalled by the
+product stream: a gate that finds fewer than two free entries is dropped
+and counted in the status.
+
+8. Reset
 --------
 
 ``rst_backend`` resets the whole back-end domain, which includes the corner
@@ -209,7 +220,7 @@ release, the first gate starts a slot as soon as it is complete, and the
 first records are those of the first dwell that the corner turn sends
 after its own reset.
 
-8. Verification
+9. Verification
 ---------------
 
 Each unit is compared with the model on vectors drawn by the scripts in
@@ -232,14 +243,16 @@ Testbench                 Check
 ``tb_s_remodulate``       200 blocks of H and V, dwells of 16 to 64 pulses, both
                           directions, every sample
 ``tb_s_window_stretch``   the three windows for every dwell of 16 to 64 pulses
+``tb_s_output``           300 gates of records against a formatter that stalls
+                          one cycle in four, order, last flag, reset in traffic
 ========================= =========================================================
 
-9. Status
----------
+10. Status
+----------
 
 The intake, the primitives, the FFT, the remodulation, the stretched
-windows of short dwells, the refit engine and the moments unit are built
-and match the model. The spectral unit (window and notch decisions, the
+windows of short dwells, the refit engine, the moments unit and the record
+output are built and checked. The spectral unit (window and notch decisions, the
 cross-trip separation with its block arithmetic and the transforms around
 it) and the top ``rsp_core_s`` with its product output and status words are
 not yet built, so no full-gate test has run.
