@@ -201,8 +201,8 @@ overlaid flags and presents both records.
 
 ``rsp_s_output`` puts the two records of a gate, trip 1 first, into an
 eight-entry queue and offers them on the product stream. ``pr_last`` is
-set on the trip-2 record of the last gate of the dwell. A gate ends every
-2,240 cycles at most, so the queue fills only when the formatter holds
+set on the trip-2 record of the last gate of the dwell. Gates end at most
+once in 2,240 cycles, so the queue fills only when the formatter holds
 ``pr_ready`` low for about three slots. The core is never stalled by the
 product stream: a gate that finds fewer than two free entries is dropped
 and counted in the status.

@@ -25,7 +25,7 @@ module rsp_s_output (
   output logic [15:0]       records_lost
 );
 
-  // Eight entries hold four gates. A gate ends every 2,240 cycles at most,
+  // Eight entries hold four gates. Gates end at most once in 2,240 cycles,
   // so the queue only fills when the formatter stalls for three slots, and
   // then the new records are counted and dropped rather than stalling the
   // core.
