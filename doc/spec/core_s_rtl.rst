@@ -207,7 +207,28 @@ once in 2,240 cycles, so the queue fills only when the formatter holds
 product stream: a gate that finds fewer than two free entries is dropped
 and counted in the status.
 
-8. Reset
+8. Status words
+---------------
+
+The status words of ``backend_status`` are listed in the table below.
+Counters wrap, and words 6 to 15 read as zero.
+
+==== ======= ===============================================================
+Word Bits    Content
+==== ======= ===============================================================
+0    31:16   dwell number of the last dwell-end marker
+0    0       invalid bit of the last dwell-end marker
+1    31:0    slots started (gates processed)
+2    31:0    cycles in which ``ct_ready`` held off a valid word
+3    31:0    product records sent
+4    15:0    product records dropped for a full queue
+4    31:16   dwell-end markers received
+5    3:0     passes of the last gate, trip 1
+5    7:4     passes of the last gate, trip 2
+5    9:8     settled flags of the last gate, trip 2 in bit 9
+==== ======= ===============================================================
+
+9. Reset
 --------
 
 ``rst_backend`` resets the whole back-end domain, which includes the corner
@@ -220,8 +241,8 @@ release, the first gate starts a slot as soon as it is complete, and the
 first records are those of the first dwell that the corner turn sends
 after its own reset.
 
-9. Verification
----------------
+10. Verification
+----------------
 
 Each unit is compared with the model on vectors drawn by the scripts in
 ``tests/unit/s_selfcheck``, and ``make s-selfcheck`` runs them all. The
@@ -247,7 +268,7 @@ Testbench                 Check
                           one cycle in four, order, last flag, reset in traffic
 ========================= =========================================================
 
-10. Status
+11. Status
 ----------
 
 The intake, the primitives, the FFT, the remodulation, the stretched
