@@ -172,7 +172,7 @@ module rsp_s_moments #(
   initial $readmemh(TWIDDLE_FILE, twiddle_rom);
 
   // ==========================================================================
-  // Helpers
+  // Functions
   // ==========================================================================
 
   function automatic logic signed [71:0] shift_round(input logic signed [71:0] value, input logic [6:0] shift);
