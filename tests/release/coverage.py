@@ -40,6 +40,13 @@ def benches():
     chosen.append(dict(name="shell", top=bench, args=plusargs, flags=["-DRSP_MISSING_ETH_PORT"],
                        sources=["rtl/shell/lint.vlt"] + [os.path.join("rtl/shell", f) for f in files] +
                        [f"tests/unit/shell/{bench}.sv"]))
+    # Core S self-checks, written for Icarus, built here with Verilator
+    vectors = "build/release/coverage/vectors"
+    for name, args in (("fft64", [f"+vectors={vectors}"]), ("primitives", [f"+vectors={vectors}"]),
+                       ("moments", [f"+vectors={vectors}"]), ("input", ["+ppm=999000", "+gates=200", "+dwells=3"])):
+        chosen.append(dict(name=f"s_{name}", top=f"tb_s_{name}", args=args, pass_line=f"PASS {name}",
+                           vectors=vectors,
+                           sources=["rtl/core_s/*.sv", f"tests/unit/s_selfcheck/tb_s_{name}.sv"]))
     chosen.append(dict(name="release_g", top="tb_release", limit=900,
                        sources=IMAGE_SOURCES + ["rtl/top/rsp_top_g.sv", "tests/models/adc_lvds_model.sv",
                                                 "tests/models/zbt_sram_model.sv",
@@ -94,7 +101,8 @@ def run(bench):
         log.write(result.stdout)
     output = result.stdout
     counts = re.findall(r"^(\d+) passed, (\d+) failed$", output, re.M)
-    shell_pass = re.search(rf"^PASS {bench['top']}\b", output, re.M) and "FAIL" not in output
+    pass_line = bench.get("pass_line", f"PASS {bench['top']}")
+    shell_pass = re.search(rf"^{pass_line}\b", output, re.M) and "FAIL" not in output
     if counts:
         passed, failed = int(counts[-1][0]), int(counts[-1][1])
         ok = result.returncode == 0 and failed == 0 and passed > 0
@@ -160,6 +168,14 @@ def main():
     zero = census()
     if zero is None:
         problems.append("the census of coverage points did not build or run")
+
+    # Vectors for the core S self-checks, drawn once before any of them runs
+    for vectors in sorted({b["vectors"] for b in chosen if "vectors" in b}):
+        for generator in ("gen_vectors", "gen_refit_vectors", "gen_moments_vectors"):
+            made = subprocess.run([sys.executable, f"tests/unit/s_selfcheck/{generator}.py", vectors], cwd=ROOT,
+                                  stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+            if made.returncode != 0:
+                problems.append(f"{generator}.py failed, the core S self-checks have no vectors")
 
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
