@@ -108,6 +108,8 @@ module tb_s_refit;
     end
 
     if (pairs == 0) $fatal(1, "FAIL: no refit vectors");
+    if (slot_cycles > 2240) $fatal(1, "FAIL: %0d cycles exceed the slot of 2,240", slot_cycles);
+    if (forced == 0) $fatal(1, "FAIL: no pair forced to 12 passes");
     if (errors != 0) $fatal(1, "FAIL: %0d mismatches in %0d pairs", errors, pairs);
     $display("PASS refit: %0d spectra, %0d pairs forced to 12 passes, %0d cycles from start to done",
              spectra_checked, forced, slot_cycles);
