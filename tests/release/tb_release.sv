@@ -596,6 +596,12 @@ module tb_release;
     finish_report();
   end
 
+  // Output reaches the log while a long netlist run is still going
+  initial forever begin
+    #100_000;
+    $fflush;
+  end
+
   initial begin
 `ifdef RELEASE_RATE
     #200_000_000;

@@ -1,0 +1,253 @@
+..
+   ----------------------------------------------------------------------
+   release_checks.rst : release checks of the RTL and netlists
+   ----------------------------------------------------------------------
+
+Release Checks
+==============
+
+1. Design
+---------
+
+A release is checked by four runs beside the timing and bitstream runs of
+the flow. Each is a make target in the full-size list (``make full``), and
+each fails when it cannot run, when a testbench it needs is missing or
+fails, or when a tool stops. The scripts and testbenches are in
+``tests/release`` and write only to ``build/release``.
+
+The targets are listed in the table below, with the run time and the status
+of the last run on this machine (15 cores shared, Verilator 5.046,
+Icarus 13, yosys 0.69).
+
+================= ===================================== ========== ===========================================
+Target            Checks                                Run time   Status
+================= ===================================== ========== ===========================================
+``coverage``      90% of the RTL lines reached           about 3    fails: 63.3%, see section 2.3
+                                                        min
+``netlist-smoke`` golden and variant S netlists answer  see 3.3    golden: see section 3.3. Variant S cannot
+                  over the PHY and pulse the triggers               run yet (``rsp_core_s`` missing)
+``fourstate``     no unknown control output after       124 s per  golden passes. Variant S cannot run yet
+                  every reset release                   image      (``rsp_core_s`` missing)
+``rates``         stated rates, measured in simulation  237 s      passes at the chain level of section 5;
+                                                                   products not measured (no core)
+================= ===================================== ========== ===========================================
+
+The ``fourstate`` target takes longer than two minutes, so none of the four
+is in the CI list.
+
+2. Line Coverage
+----------------
+
+2.1 Method
+~~~~~~~~~~
+
+Every Verilator testbench of the unit and top-level groups of
+``tests/run_verif.py`` is built again with ``--coverage-line``, together
+with the Verilator shell testbench of ``tests/unit/shell``, the core S
+self-checks of ``tests/unit/s_selfcheck`` and the pin-level image
+testbench ``tests/release/tb_release.sv`` on ``rsp_top_g``. The build flags
+are those of ``run_verif.py``, and ``tests/release/coverage.vlt`` turns
+coverage off in every file under ``tests/``. Only rtl/ lines are counted.
+
+A testbench counts only if it ends with ``N passed, 0 failed`` (or its own
+``PASS`` line) and wrote its coverage data. A testbench that fails, does
+not build, or needs a unit that is not written yet is listed, its lines
+are not counted, and the target fails.
+
+Files that no testbench reaches must still count against the total. A
+census build of every file in rtl/ (Verilator, every unreferenced module a
+top, ended at time zero by ``census_stop``) gives all coverage points, which
+are merged at count zero. ``verilator_coverage --write-info`` merges the
+data, and a line is covered when its ``DA`` count is above zero. The
+annotated sources are written to ``build/release/coverage/annotated``.
+
+2.2 Limits
+~~~~~~~~~~
+
+Verilator gives line points to procedural blocks and branches only.
+Continuous assignments and instances carry none, so ``eth_port.sv``,
+``rsp_top_g.sv`` and the three packages have no lines in the count.
+
+2.3 Result
+~~~~~~~~~~
+
+The total and the testbenches that were not counted are recorded in the
+coverage run record with the commit. At the last run the total was 63.3% of
+4,110 lines. The shortfall comes from testbenches that fail or cannot run,
+not from missing tests: the four front-end testbenches (output one cycle
+early), the capture, register-bus and corner-turn testbenches, the shell
+testbench (``IMAGE`` parameter not found), the core S intake self-check and
+the top-level testbench (no ``rsp_core_s``).
+
+3. Netlist Smoke Test
+---------------------
+
+3.1 Netlist
+~~~~~~~~~~~
+
+The image netlist of the flow (``build/flow/<image>/<top>.json``, made by
+``make synth-g`` or ``make synth-s``) is written to Verilog by yosys
+(``read_json``, ``write_verilog -noattr``). Cells are simulated with the
+models listed in the table below.
+
+===================================== ===============================================================
+Cells                                 Model
+===================================== ===============================================================
+LUT4, TRELLIS_FF, CCU2C,              ``cells_sim.v`` of the yosys ECP5 library, read where it lies
+TRELLIS_DPR16X4, DP16KD               with ``NO_INCLUDES`` defined, because the file includes its
+                                      flip-flop and I/O wrappers twice
+IDDRX1F, ODDRX1F, EHXPLLL, DELAYF,    behavioural models of ``tests/models``
+USRMCLK
+MULT18X18D                            ``tests/release/MULT18X18D.v`` (input, pipeline and output
+                                      registers, signed operands; shift and cascade inputs stop
+                                      the run)
+``$_TBUF_``                           ``tests/release/tbuf.v``
+===================================== ===============================================================
+
+Parameters of the device cells that a behavioural model does not declare
+are removed before the netlist is written, and named in the log. For the
+golden image these are ``GSR`` of IDDRX1F and ODDRX1F and
+``INT_LOCK_STICKY``, ``PLL_LOCK_DELAY``, ``PLL_LOCK_MODE``, ``REFIN_RESET``
+and ``SYNC_ENABLE`` of EHXPLLL. A cell type without any model stops the
+run.
+
+3.2 Testbench
+~~~~~~~~~~~~~
+
+``tb_release.sv`` drives the image through its pins only: the 25 MHz board
+oscillator, the 100 MHz sample reference, three converter models, the SRAM
+model behind a 3.5 ns clock delay, the two SSI encoders and its own RGMII
+PHY. The PHY sends ARP and UDP frames with correct checksums and FCS, and
+receives and checks every frame the image sends. The sequence is:
+
+#. ARP requests every 50 us from 300 us until one is answered.
+#. ``IDENTITY`` read, ``RSP`` and the image letter.
+#. ``SEQUENCE_STATUS`` polled until the sequencer runs and no domain is held.
+#. ``LED`` written and seen on ``led[7:4]``.
+#. ``SERIES_GATES`` (back-end domain) written and read back.
+#. PRT 2,000, 32 gates, 16-pulse dwells, trigger 0 enabled, ``RUN`` set.
+   Four triggers must follow at 20.000 us, and ``TIMING_STATUS`` must show
+   the pulse count. Variant S must also send time-series packets.
+#. No frame from the image with a bad FCS.
+
+Register accesses follow the host protocol of *Host Interface*, section
+2.1, one access per request. The first request opens the host's table
+entry without executing, so it is sent again with the sequence number the
+answer gives.
+
+3.3 Result
+~~~~~~~~~~
+
+Results of the last runs are in the table below.
+
+============================== ==================== ===================================================
+Run                            Time                 Result
+============================== ==================== ===================================================
+``rsp_top_g`` netlist           see run record       see run record
+``rsp_top_g`` netlist, one     see run record       see run record
+read-data net undriven
+``rsp_top_s`` netlist          not run              ``rsp_core_s`` missing, ``make synth-s`` cannot build
+============================== ==================== ===================================================
+
+4. Four-State Run
+-----------------
+
+4.1 Method
+~~~~~~~~~~
+
+The same testbench runs on the RTL in Icarus with ``RELEASE_FOURSTATE``
+defined and no register initialization option. Four groups of control
+outputs are watched, each from 16 cycles of its own clock after every
+release of its domain's reset until that reset rises again. Any X or Z bit
+in a watched group is a failure. The groups are listed in the table below.
+
+============ ============== ================================================================
+Domain       Clock          Outputs
+============ ============== ================================================================
+control      ``ctrl_clk``   ``adc_spi_sclk``, ``adc_spi_mosi``, ``adc_spi_cs_n``, ``led``,
+                            ``mdc``, ``phy_reset_n``, ``ssi_clk``, ``programn_request``,
+                            ``flash_cs_n``, ``flash_mosi``, ``flash_wp_n``, ``flash_hold_n``
+sample       ``sample_clk`` ``trigger``
+back end     ``backend_clk`` ``sram_clk``, ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``,
+                            ``sram_adv_ld_n``, ``sram_cke_n``, ``sram_zz``, ``sram_mode``,
+                            ``sram_bw_n``, ``sram_address``
+Ethernet     ``eth_tx_clk`` ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``
+============ ============== ================================================================
+
+After the smoke sequence the host resets the sample and back-end domains
+(``SEQUENCE_CONTROL`` bits 1 and 2), so those two groups are checked after
+a second release as well. The run fails unless each domain was released
+(twice for the sample and back-end domains) with no unknown output.
+
+4.2 Icarus and the RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+Icarus 13 does not accept the RTL as written. The run therefore takes the
+RTL through the yosys SystemVerilog frontend (``read_slang``, ``proc``,
+``flatten``, ``bwmuxmap``, ``opt_clean``), unmapped, and simulates the
+result. Registers without a reset or initial value start at X as in the
+source. Conditions become multiplexers, whose select at X gives X rather
+than the else branch, so this run is stricter than an event simulation of
+the source. The target still compiles the sources directly each time and
+prints what Icarus rejects. The constructs rejected at the last run, and
+the change each would need, are listed in the table below.
+
+=========================================== ==================================== ============================================
+Place                                       Construct                            Change
+=========================================== ==================================== ============================================
+``rtl/shell/sample_registers.sv`` 123       assignment pattern with member       positional pattern in declaration order, or
+                                            names (``'{prt: ...}``)              one assignment per field
+``rtl/shell/ctrl_registers.sv`` 112         function input with an unpacked      pass the packed 168-bit ``delay_target``
+                                            dimension (``logic [7:0] fields      or read ``delay_field`` in the function
+                                            [21]``)
+``rtl/shell/reset_sequencer.sv`` 123, 136   enum state assigned from a           ``state_t'(...)`` cast or an if/else
+                                            conditional of enum constants
+=========================================== ==================================== ============================================
+
+Icarus stops at the first failing stage, so more lines may follow once
+these are changed.
+
+5. Rates
+--------
+
+5.1 Level
+~~~~~~~~~
+
+Variant S has no ``rsp_core_s`` yet, so the image cannot run whole. The
+rate run takes the largest chain that can: ``timing_generator``,
+``rsp_front_end``, ``ct_memory`` with ``sram_ctrl`` and the SRAM board model,
+and ``eth_port`` with its RGMII transmitter (``tests/release/tb_rate_chain.sv``).
+Converter capture and the host register path are left out, and the corner
+turn is read at full speed because no core takes its stream. The settings
+are the full size: D = 10, 2,048 gates, 64-pulse dwells, PRT 83,968 samples
+(range zero 1,024, so pulses follow at the highest gate rate), and time
+series of H1 and V1 over gates 0 to 1,679.
+
+Dwell 1 is measured whole, from its first trigger to the first trigger of
+dwell 2 (53.740 ms). Counts are taken at the event: samples entering the
+front end per sample clock, gate words leaving recoherence, SRAM commands
+at the controller pins on ``sram_clk``, and UDP payload bytes of frames
+at the RGMII pins whose FCS checks.
+
+5.2 Result
+~~~~~~~~~~
+
+The measured rates of the last run are listed in the table below.
+
+================================== ================== ====================================================
+Quantity                           Required           Measured
+================================== ================== ====================================================
+converter samples                  3 x 100 MS/s       5,373,952 per channel in the dwell: 100.000 MS/s
+gates per pulse, pulses per dwell  2,048 and 64       64 pulses of 2,048 gates in H and V
+in-pulse gate rate, D = 10         2.5 M/s per        2.5000 M/s (slowest pulse, first to last gate)
+                                   channel
+SRAM writes                        10 M/s             10.000 M/s within pulses (slowest pulse); 524,288
+                                                      in the dwell, 9.756 M/s averaged over it
+SRAM reads                         10 M/s             524,288 in the dwell (9.756 M/s averaged),
+                                                      read at 75.4 M/s while active
+time series over RGMII             up to 160 Mb/s     160.06 Mb/s of sample bytes, 768 packets, no drop
+products over RGMII                about 10 Mb/s      not measured, no core
+================================== ================== ====================================================
+
+The dwell average of the SRAM rates is below 10 M/s only by the dead time
+between pulses (1,024 of 83,968 samples) and the range-zero offset.

@@ -1,0 +1,58 @@
+# Rate run: front end to RGMII at full size
+
+## Setup
+
+`make rates` builds `tests/release/tb_rate_chain.sv` with Verilator 5.046
+and runs one full dwell after a dwell of settling. The chain is
+`timing_generator`, `rsp_front_end`, `ct_memory` with `sram_ctrl` and the
+SRAM board model, and `eth_port` with its RGMII transmitter. The variant S
+image cannot run whole yet because `rsp_core_s` is not written, so converter
+capture, the host register path and the core are not in the chain, and the
+corner turn is read at full speed. Settings: D = 10, 2,048 gates, 64-pulse
+dwells, PRT 83,968 samples with range zero at 1,024, time series of H1 and
+V1 over gates 0 to 1,679.
+
+## Result
+
+The run on the tree of commit 6ed857d passed in 237 s (107 ms simulated,
+481 us/s). Lines from the log:
+
+```
+RATE window 53.740 ms, one dwell
+RATE converter samples 5373952 per channel: 100.000 MS/s per channel, 3 channels
+RATE pulses 64, 0 not of 2,048 gates; slowest in-pulse gate rate 2.5000 M gates/s per channel
+RATE recohered words 524544: 9.761 M words/s
+RATE SRAM writes 524288: 9.756 M/s; reads 524288: 9.756 M/s (over the dwell)
+RATE SRAM writes within pulses (gates 512 to 1,536), slowest pulse 10.000 M/s
+RATE SRAM reads from the first to the last read of the window: 75.378 M/s over 6.955 ms
+RATE time series 768 packets, 1075200 sample bytes: 160.06 Mb/s; 768 frames, 0 FCS errors, 0 dropped
+RATE corner turn: 1 dwells written, 1 read, 0 overruns, 0 overflow pulses, 0 partial
+8 passed, 0 failed
+```
+
+The required and measured figures are compared below.
+
+| Quantity | Required | Measured |
+|---|---|---|
+| converter samples | 3 x 100 MS/s | 100.000 MS/s per channel |
+| gates and pulses | 2,048 gates, 64-pulse dwells | 64 pulses of 2,048 gates, H and V |
+| gate rate at D = 10 | 2.5 M/s per channel | 2.5000 M/s, slowest pulse |
+| SRAM writes | 10 M/s | 10.000 M/s within pulses, 9.756 M/s over the dwell |
+| SRAM reads | 10 M/s | one dwell (524,288) per dwell, 75.4 M/s while active |
+| time series over RGMII | up to 160 Mb/s | 160.06 Mb/s, no packet dropped |
+| products over RGMII | about 10 Mb/s | not measured |
+
+## Failed on purpose
+
+With `+decimation=11` the same PRT no longer holds 2,048 gates, and the run
+fails as it must: 7 of 8 checks fail (`FAIL 64 pulses of 2,048 gates in the
+dwell`, `FAIL 7636 SRAM writes in the dwell, want 524288`, `2 partial`
+pulses), in 234 s.
+
+## Not checked
+
+Products were not measured, because no core forms them. A pin-level rate
+run of the variant S image without its core (`tb_release.sv` with
+`RELEASE_RATE`) reaches the full-size settings over the host port, but at
+the speed of the whole image in Verilator it did not reach the measured
+dwell within this session, so it is not part of the target.
