@@ -3,7 +3,8 @@
 // ============================================================================
 
 module regbus_bridge #(
-  parameter int TIMEOUT_CYCLES = 4096
+  parameter int TIMEOUT_CYCLES = 4096,
+  parameter int READ_LATENCY   = 1
 ) (
   // ctrl_clk side
   input  logic        ctrl_clk,
@@ -154,8 +155,12 @@ module regbus_bridge #(
   // Destination half
   // ==========================================================================
 
-  logic request_seen;
-  logic armed;
+  logic                    request_seen;
+  logic                    armed;
+  logic [READ_LATENCY-1:0] access_age;
+  logic                    access_complete;
+
+  assign access_complete = access_age[READ_LATENCY-1];
 
   shell_sync u_request_sync (
     .clk (dest_clk),
@@ -169,6 +174,7 @@ module regbus_bridge #(
   always_ff @(posedge dest_clk) begin
     access_valid <= 1'b0;
     if (rst_dest_both) begin
+      access_age        <= '0;
       armed             <= 1'b0;
       acknowledge       <= 1'b0;
       dest_reset_done   <= 1'b0;
@@ -177,6 +183,7 @@ module regbus_bridge #(
       access_write_data <= '0;
     end else begin
       dest_reset_done <= 1'b1;
+      access_age      <= READ_LATENCY'({access_age, access_valid});
       if (!request_seen) begin
         armed       <= 1'b1;
         acknowledge <= 1'b0;
@@ -187,14 +194,15 @@ module regbus_bridge #(
         access_address    <= command_address;
         access_write_data <= command_data;
       end
-      if (access_valid) acknowledge <= 1'b1;
+      if (access_complete) acknowledge <= 1'b1;
     end
   end
 
-  // read data is held from the access until the next one
+  // The register file answers READ_LATENCY cycles after access_valid, and
+  // the answer is held from then until the next access.
   always_ff @(posedge dest_clk) begin
-    if (rst_dest_both)     read_hold <= '0;
-    else if (access_valid) read_hold <= {access_error, access_read_data};
+    if (rst_dest_both)        read_hold <= '0;
+    else if (access_complete) read_hold <= {access_error, access_read_data};
   end
 
 endmodule

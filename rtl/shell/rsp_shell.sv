@@ -937,7 +937,7 @@ module rsp_shell
   logic        sample_access_error;
   logic [15:0] pulse_cut_count;
 
-  regbus_bridge u_sample_bridge (
+  regbus_bridge #(.READ_LATENCY(2)) u_sample_bridge (
     .ctrl_clk          (ctrl_clk),
     .rst_ctrl          (rst_ctrl),
     .domain_released   (!hold_sample),

@@ -112,16 +112,64 @@ module sample_registers
     endcase
   end
 
-  assign access_read_data = read_value;
-  assign access_error     = !hit || (access_write && !writable);
+  // The answer is registered, so the bridge takes it two cycles after the
+  // access.
+  always_ff @(posedge clk) begin
+    access_read_data <= read_value;
+    access_error     <= !hit || (access_write && !writable);
+  end
 
   // ==========================================================================
   // Writes
   // ==========================================================================
 
-  logic do_write;
+  // The write is decoded into one enable per register in the cycle of the
+  // access and applied in the next, so the decode and the wide clock-enable
+  // fan-out are timed as two paths.
+  localparam int SLOTS = 24;
 
-  assign do_write = access_valid && access_write && hit && writable;
+  function automatic logic [SLOTS-1:0] slot_of(input logic [11:0] address);
+    logic [SLOTS-1:0] slot;
+    slot = '0;
+    case (address)
+      12'h000: slot[0]  = 1'b1;
+      12'h004: slot[1]  = 1'b1;
+      12'h008: slot[2]  = 1'b1;
+      12'h00c: slot[3]  = 1'b1;
+      12'h010: slot[4]  = 1'b1;
+      12'h014: slot[5]  = 1'b1;
+      12'h018: slot[6]  = 1'b1;
+      12'h01c: slot[7]  = 1'b1;
+      12'h020: slot[8]  = 1'b1;
+      12'h024: slot[9]  = 1'b1;
+      12'h028: slot[10] = 1'b1;
+      12'h02c: slot[11] = 1'b1;
+      12'h040: slot[12] = 1'b1;
+      12'h048: slot[13] = 1'b1;
+      12'h050: slot[14] = 1'b1;
+      12'h058: slot[15] = 1'b1;
+      12'h044: slot[16] = 1'b1;
+      12'h04c: slot[17] = 1'b1;
+      12'h054: slot[18] = 1'b1;
+      12'h05c: slot[19] = 1'b1;
+      12'h060: slot[20] = 1'b1;
+      12'h080: slot[21] = 1'b1;
+      12'h100: slot[22] = 1'b1;
+      12'h104: slot[23] = 1'b1;
+      default: ;
+    endcase
+    return slot;
+  endfunction
+
+  logic [SLOTS-1:0] write_slot;
+  logic [31:0]      data;
+
+  always_ff @(posedge clk) begin
+    if (rst) write_slot <= '0;
+    else     write_slot <= access_valid && access_write && hit && writable ? slot_of(access_address) : '0;
+  end
+
+  assign data = access_write_data;
 
   always_ff @(posedge clk) begin
     coef_write <= 1'b0;
@@ -155,48 +203,45 @@ module sample_registers
       latency_target <= 4'd8;
       phase_wrap     <= 1'b0;
       pattern        <= 14'h2aaa;
-    end else if (do_write) begin
-      case (access_address)
-        12'h000: run                           <= access_write_data[0];
-        12'h004: next_settings.prt             <= access_write_data[19:0];
-        12'h008: next_settings.gate_count_m1   <= access_write_data[10:0];
-        12'h00c: next_settings.decimation      <= access_write_data[4:0];
-        12'h010: next_settings.dwell_length_m1 <= access_write_data[5:0];
-        12'h014: next_settings.range_zero      <= access_write_data[15:0];
-        12'h018: next_settings.burst_start     <= access_write_data[11:0];
-        12'h01c: next_settings.burst_length    <= access_write_data[7:0];
-        12'h020: next_settings.burst_threshold <= access_write_data[15:0];
-        12'h024: next_settings.nco_increment   <= access_write_data;
-        12'h028: begin
-          next_settings.afc_enable <= access_write_data[0];
-          next_settings.afc_shift  <= access_write_data[7:4];
-        end
-        12'h02c: begin
-          next_settings.mf_bank      <= access_write_data[0];
-          next_settings.mf_half_taps <= access_write_data[15:8];
-        end
-        12'h040, 12'h048, 12'h050, 12'h058:
-          delay_word[access_address[4:3]] <= access_write_data[19:0];
-        12'h044, 12'h04c, 12'h054, 12'h05c:
-          width_word[access_address[4:3]] <= access_write_data[15:0];
-        12'h060: begin
-          trigger_enable <= access_write_data[3:0];
-          trigger_invert <= access_write_data[7:4];
-        end
-        12'h080: begin
-          coef_write   <= 1'b1;
-          coef_data    <= access_write_data[17:0];
-          coef_address <= access_write_data[27:20];
-          coef_filter  <= access_write_data[31];
-        end
-        12'h100: begin
-          latency_target <= access_write_data[3:0];
-          phase_wrap     <= access_write_data[4];
-          realign        <= access_write_data[10:8];
-        end
-        12'h104: pattern <= access_write_data[13:0];
-        default: ;
-      endcase
+    end else begin
+      if (write_slot[0])  run                           <= data[0];
+      if (write_slot[1])  next_settings.prt             <= data[19:0];
+      if (write_slot[2])  next_settings.gate_count_m1   <= data[10:0];
+      if (write_slot[3])  next_settings.decimation      <= data[4:0];
+      if (write_slot[4])  next_settings.dwell_length_m1 <= data[5:0];
+      if (write_slot[5])  next_settings.range_zero      <= data[15:0];
+      if (write_slot[6])  next_settings.burst_start     <= data[11:0];
+      if (write_slot[7])  next_settings.burst_length    <= data[7:0];
+      if (write_slot[8])  next_settings.burst_threshold <= data[15:0];
+      if (write_slot[9])  next_settings.nco_increment   <= data;
+      if (write_slot[10]) begin
+        next_settings.afc_enable <= data[0];
+        next_settings.afc_shift  <= data[7:4];
+      end
+      if (write_slot[11]) begin
+        next_settings.mf_bank      <= data[0];
+        next_settings.mf_half_taps <= data[15:8];
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (write_slot[12 + i]) delay_word[i] <= data[19:0];
+        if (write_slot[16 + i]) width_word[i] <= data[15:0];
+      end
+      if (write_slot[20]) begin
+        trigger_enable <= data[3:0];
+        trigger_invert <= data[7:4];
+      end
+      if (write_slot[21]) begin
+        coef_write   <= 1'b1;
+        coef_data    <= data[17:0];
+        coef_address <= data[27:20];
+        coef_filter  <= data[31];
+      end
+      if (write_slot[22]) begin
+        latency_target <= data[3:0];
+        phase_wrap     <= data[4];
+        realign        <= data[10:8];
+      end
+      if (write_slot[23]) pattern <= data[13:0];
     end
   end
 
