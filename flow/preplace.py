@@ -45,9 +45,12 @@ if os.environ.get("RSP_SHELL_PLACEMENT"):
     for name, bel in locked.items():
         ctx.cells[name].setAttr("BEL", bel)
 
+# Fabric cells only, because I/O logic sits at its pins
+FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
+
 constrained = 0
 for name, cell in ctx.cells:
-    if name in locked:
+    if name in locked or str(cell.type) not in FABRIC:
         continue
     for prefix, region in ASSIGNMENTS:
         if name.startswith(prefix):
