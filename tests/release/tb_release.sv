@@ -140,16 +140,6 @@ module tb_release;
                                  sram_zz, sram_mode, sram_bw_n, sram_address};
   wire [5:0]  eth_outputs = {rgmii_txc, rgmii_tx_ctl, rgmii_txd};
 
-  // A planted unknown on one trigger output, to see the check fail
-  initial
-    if ($test$plusargs("plant_x")) begin
-      wait (rst_sample === 1'b0);
-      repeat (SETTLE_CYCLES + 50) @(posedge sample_clk);
-      force trigger = 4'b00x0;
-      repeat (4) @(posedge sample_clk);
-      release trigger;
-    end
-
   int unknown_events[4] = '{0, 0, 0, 0};
   int releases[4] = '{0, 0, 0, 0};
   bit watching[4] = '{0, 0, 0, 0};
@@ -585,6 +575,13 @@ module tb_release;
     $display("%0d converter SPI frames, %0d responses", spi_frames, responses);
 
 `ifdef RELEASE_FOURSTATE
+    // A planted unknown on one trigger output, to see the check fail
+    if ($test$plusargs("plant_x")) begin
+      force trigger = 4'b00x0;
+      repeat (4) @(posedge sample_clk);
+      release trigger;
+    end
+
     // Host reset of the sample and back-end domains, then a quiet spell
     access(1'b1, 16'h0008, 32'h6, status, value);
     #20_000;
