@@ -28,8 +28,8 @@ Target            Checks                                Run time   Status
                   over the PHY and pulse the triggers               run yet (``rsp_core_s`` missing)
 ``fourstate``     no unknown control output after       124 s per  golden passes. Variant S cannot run yet
                   every reset release                   image      (``rsp_core_s`` missing)
-``rates``         stated rates, measured in simulation  237 s      passes at the chain level of section 5;
-                                                                   products not measured (no core)
+``rates``         stated rates, measured in simulation  about 17   fails: every measured rate is met (section
+                                                        min        5), products not measured (no core)
 ================= ===================================== ========== ===========================================
 
 The ``fourstate`` target takes longer than two minutes, so none of the four
@@ -210,44 +210,54 @@ these are changed.
 5. Rates
 --------
 
-5.1 Level
-~~~~~~~~~
+5.1 Levels
+~~~~~~~~~~
 
-Variant S has no ``rsp_core_s`` yet, so the image cannot run whole. The
-rate run takes the largest chain that can: ``timing_generator``,
-``rsp_front_end``, ``ct_memory`` with ``sram_ctrl`` and the SRAM board model,
-and ``eth_port`` with its RGMII transmitter (``tests/release/tb_rate_chain.sv``).
-Converter capture and the host register path are left out, and the corner
-turn is read at full speed because no core takes its stream. The settings
-are the full size: D = 10, 2,048 gates, 64-pulse dwells, PRT 83,968 samples
-(range zero 1,024, so pulses follow at the highest gate rate), and time
-series of H1 and V1 over gates 0 to 1,679.
+Variant S has no ``rsp_core_s`` yet, so the target measures at two levels
+and fails until products can be measured. The settings are the full size
+in both: D = 10, 2,048 gates, 64-pulse dwells, PRT 83,968 samples (range
+zero 1,024, so pulses follow at the highest gate rate), and the time series
+of H1 and V1 over gates 0 to 1,679, which is 160 Mb/s of samples.
 
-Dwell 1 is measured whole, from its first trigger to the first trigger of
-dwell 2 (53.740 ms). Counts are taken at the event: samples entering the
-front end per sample clock, gate words leaving recoherence, SRAM commands
-at the controller pins on ``sram_clk``, and UDP payload bytes of frames
-at the RGMII pins whose FCS checks.
+The chain run (``tests/release/tb_rate_chain.sv``) contains
+``timing_generator``, ``rsp_front_end``, ``ct_memory`` with ``sram_ctrl``
+and the SRAM board model, and ``eth_port`` with its RGMII transmitter. The
+corner turn is read at full speed because no core takes its stream.
+
+The image run is ``tb_release.sv`` with ``RELEASE_RATE`` on the RTL of
+``rsp_top_s``. It reaches the settings over the host port and measures at
+the pins and at the front end's ports. While the core is missing the image
+is built with ``RSP_MISSING_CORE_S``, which ties the core off, so it forms
+no products and never reads the SRAM.
+
+In both runs dwell 1 is measured whole, from its first trigger to the first
+trigger of dwell 2 (53.740 ms). Counts are taken at the event: converter
+samples marked good per sample clock, gate words leaving recoherence, SRAM
+commands on ``sram_clk``, and the UDP payload bytes of frames at the RGMII
+pins whose FCS checks.
 
 5.2 Result
 ~~~~~~~~~~
 
-The measured rates of the last run are listed in the table below.
+The measured rates of the last runs are listed in the table below.
 
-================================== ================== ====================================================
-Quantity                           Required           Measured
-================================== ================== ====================================================
-converter samples                  3 x 100 MS/s       5,373,952 per channel in the dwell: 100.000 MS/s
-gates per pulse, pulses per dwell  2,048 and 64       64 pulses of 2,048 gates in H and V
-in-pulse gate rate, D = 10         2.5 M/s per        2.5000 M/s (slowest pulse, first to last gate)
+================================== ================ ============================== ==============================
+Quantity                           Required         Chain run                      Image run, core tied off
+================================== ================ ============================== ==============================
+converter samples                  3 x 100 MS/s     100.000 MS/s into the front    100.000 MS/s per channel
+                                                    end, 3 channels                after capture
+gates and pulses                   2,048 gates,     64 pulses of 2,048 gates       64 pulses of 2,048 gates
+                                   64-pulse dwells
+in-pulse gate rate, D = 10         2.5 M/s per      2.5000 M/s, slowest pulse      2.5000 M/s, slowest pulse
                                    channel
-SRAM writes                        10 M/s             10.000 M/s within pulses (slowest pulse); 524,288
-                                                      in the dwell, 9.756 M/s averaged over it
-SRAM reads                         10 M/s             524,288 in the dwell (9.756 M/s averaged),
-                                                      read at 75.4 M/s while active
-time series over RGMII             up to 160 Mb/s     160.06 Mb/s of sample bytes, 768 packets, no drop
-products over RGMII                about 10 Mb/s      not measured, no core
-================================== ================== ====================================================
+SRAM writes                        10 M/s           10.000 M/s within pulses;      524,288 in the dwell
+                                                    524,288 in the dwell           (9.756 M/s averaged)
+SRAM reads                         10 M/s           524,288 in the dwell,          not measured (no core)
+                                                    75.4 M/s while active
+time series over RGMII             up to 160 Mb/s   160.06 Mb/s, none dropped      160.06 Mb/s, none dropped
+products over RGMII                about 10 Mb/s    not measured (no core)         not measured (no core)
+run time                                            237 s                          745 s
+================================== ================ ============================== ==============================
 
-The dwell average of the SRAM rates is below 10 M/s only by the dead time
-between pulses (1,024 of 83,968 samples) and the range-zero offset.
+The dwell averages of 9.756 M/s are below 10 M/s only by the dead time
+between pulses (1,024 of 83,968 samples).

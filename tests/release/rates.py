@@ -29,6 +29,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("plusargs", nargs="*", help="passed to the testbench, e.g. +decimation=11")
     parser.add_argument("--limit", type=int, default=3600)
+    parser.add_argument("--chain-only", action="store_true", help="skip the image run")
     args = parser.parse_args()
     os.makedirs(BUILD, exist_ok=True)
     log_path = os.path.join(BUILD, "chain.log")
@@ -50,18 +51,57 @@ def main():
         if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             print(f"FAIL rates: the chain testbench does not build, see {os.path.relpath(log_path, ROOT)}")
             return 1
+    failures = []
     returncode, output = netlist_smoke.simulate([os.path.join(BUILD, "chain", "tb")] + args.plusargs,
                                                 log_path, args.limit)
+    if not passed(returncode, output):
+        failures.append(f"chain run, log {os.path.relpath(log_path, ROOT)}")
+    print(f"rates: chain run {'FAIL' if failures else 'PASS'} after {time.time() - start:.0f} s")
+    if args.chain_only:
+        return finish(failures)
+
+    # The variant S image at its pins; while the core is not written it runs
+    # with the core tied off, which forms no products and reads no SRAM
+    image_start = time.time()
+    core_missing = not os.path.exists(os.path.join(ROOT, "rtl/core_s/rsp_core_s.sv"))
+    image_log = os.path.join(BUILD, "image.log")
+    image_sources = (["rtl/common/rsp_pkg.sv", "rtl/shell/eth_crc_pkg.sv", "rtl/front_end/rsp_fe_pkg.sv"] +
+                     [f for f in sorted(glob.glob("rtl/*/*.sv", root_dir=ROOT))
+                      if f not in ("rtl/common/rsp_pkg.sv", "rtl/shell/eth_crc_pkg.sv",
+                                   "rtl/front_end/rsp_fe_pkg.sv", "rtl/top/rsp_top_g.sv")] +
+                     ["tests/models/adc_lvds_model.sv", "tests/models/zbt_sram_model.sv",
+                      "tests/models/ssi_encoder_model.sv", "tests/release/tb_release.sv"])
+    command = (["verilator", "--binary", "--timing", "-j", "4", "--quiet", "-Wno-fatal", "-Wno-lint",
+                "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "-Wno-INITIALDLY", "-Wno-ZERODLY",
+                "-DRELEASE_RATE", "-DRELEASE_TOP=rsp_top_s", "-GIMAGE_LETTER=8'h53", "-GEXPECT_SERIES=1",
+                f"-GEXPECT_PRODUCTS={0 if core_missing else 1}"] +
+               (["-DRSP_MISSING_CORE_S"] if core_missing else []) +
+               ["-Itests/models", "-y", "tests/models", "-CFLAGS", "-O2", "--Mdir", os.path.join(BUILD, "image"),
+                "--top-module", "tb_release", "-o", "tb"] + image_sources)
+    with open(image_log, "w") as log:
+        built = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode == 0
+    if not built:
+        failures.append(f"image run does not build, log {os.path.relpath(image_log, ROOT)}")
+    else:
+        returncode, output = netlist_smoke.simulate([os.path.join(BUILD, "image", "tb")], image_log, args.limit)
+        if not passed(returncode, output):
+            failures.append(f"image run, log {os.path.relpath(image_log, ROOT)}")
+    print(f"rates: image run {'FAIL' if len(failures) else 'PASS'} after {time.time() - image_start:.0f} s")
+    if core_missing:
+        failures.append("products and image-level SRAM reads not measured: rtl/core_s/rsp_core_s.sv is missing")
+    return finish(failures)
+
+
+def passed(returncode, output):
     counts = re.findall(r"^(\d+) passed, (\d+) failed$", output, re.M)
-    elapsed = time.time() - start
-    if returncode is None:
-        print(f"FAIL rates: time-out after {args.limit} s")
-        return 1
-    if not counts or returncode != 0 or int(counts[-1][1]) != 0 or int(counts[-1][0]) == 0:
-        print(f"rates: FAIL after {elapsed:.0f} s, log {os.path.relpath(log_path, ROOT)}")
-        return 1
-    print(f"rates: PASS in {elapsed:.0f} s")
-    return 0
+    return (returncode == 0 and bool(counts) and int(counts[-1][1]) == 0 and int(counts[-1][0]) > 0)
+
+
+def finish(failures):
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"rates: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

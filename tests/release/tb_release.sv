@@ -13,6 +13,7 @@ module tb_release;
   // Image letter of IDENTITY, and whether recohered time series must leave
   parameter logic [7:0] IMAGE_LETTER = 8'h47;
   parameter bit         EXPECT_SERIES = 1'b0;
+  parameter bit         EXPECT_PRODUCTS = 1'b0;
 
   // Cycles of its own clock after a domain's reset release from which every
   // control output of the domain must be known
@@ -175,7 +176,7 @@ module tb_release;
   // ==========================================================================
 
   bit      counting = 1'b0;
-  longint  series_packets = 0, series_bytes = 0;
+  longint  series_packets = 0, series_bytes = 0, product_bytes = 0;
 
 `ifdef RELEASE_RATE
   wire rate_sample_clk = dut.u_front_end.sample_clk;
@@ -401,7 +402,10 @@ module tb_release;
           response_value    = {word_at(first + 50), word_at(first + 52)};
           responses++;
         end
-        16'd21076: udp_to_port[1]++;
+        16'd21076: begin
+          udp_to_port[1]++;
+          if (counting) product_bytes += word_at(first + 38) - 16'd24;
+        end
         16'd21077: begin
           udp_to_port[2]++;
           if (counting) begin
@@ -486,6 +490,7 @@ module tb_release;
              sram_writes / dwell_time / 1.0e6, sram_reads, sram_reads / dwell_time / 1.0e6);
     $display("RATE time series %0d packets, %0d sample bytes: %0.2f Mb/s", series_packets, series_bytes,
              series_bytes * 8.0 / dwell_time / 1.0e6);
+    $display("RATE products %0d bytes: %0.2f Mb/s", product_bytes, product_bytes * 8.0 / dwell_time / 1.0e6);
 
     check(converter_samples[0] == sample_cycles && converter_samples[1] == sample_cycles &&
           converter_samples[2] == sample_cycles, "every converter sample valid in the dwell");
@@ -493,7 +498,12 @@ module tb_release;
     check(slowest_gate_rate >= 2.5e6 * 0.9999, "2.5 M gates/s per channel within each pulse");
     check(sram_writes == 64 * 2048 * 4, $sformatf("%0d SRAM writes in the dwell, want %0d", sram_writes,
                                                   64 * 2048 * 4));
-    check(series_bytes * 8.0 / dwell_time >= 160.0e6 * 0.99, "time series at 160 Mb/s");
+    check(series_bytes * 8.0 / dwell_time >= 160.0e6, "time series at 160 Mb/s");
+    if (EXPECT_PRODUCTS) begin
+      check(product_bytes > 0, "product packets in the dwell");
+      check(sram_reads == 64 * 2048 * 4, $sformatf("%0d SRAM reads in the dwell, want %0d", sram_reads,
+                                                   64 * 2048 * 4));
+    end
     access(1'b0, 16'h2184, 32'h0, status, value);
     check(status == 8'h00 && value[31:16] == 0, $sformatf("time-series packets dropped: %0d", value[31:16]));
   endtask

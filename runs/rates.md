@@ -1,4 +1,4 @@
-# Rate run: front end to RGMII at full size
+# Rate runs: front end to RGMII at full size
 
 ## Setup
 
@@ -49,10 +49,29 @@ fails as it must: 7 of 8 checks fail (`FAIL 64 pulses of 2,048 gates in the
 dwell`, `FAIL 7636 SRAM writes in the dwell, want 524288`, `2 partial`
 pulses), in 234 s.
 
+## Image run, core tied off
+
+The same settings were then reached over the host port on the RTL of the
+variant S image, built with `RSP_MISSING_CORE_S` (`tb_release.sv` with
+`RELEASE_RATE`), so converter capture and the host path are in the
+measurement. The run on the tree of commit a4027b6 passed its 15 checks in
+745 s (108 ms simulated, 150 us/s):
+
+```
+RATE window 53.740 ms (one dwell)
+RATE converter samples H 5373952 V 5373952 B 5373952 in 5373952 sample clocks: 100.000 100.000 100.000 MS/s
+RATE pulses 64, 0 not of 2,048 gates, slowest in-pulse gate rate 2.5000 M gates/s per channel
+RATE SRAM writes 524288 (9.756 M/s over the dwell), reads 0 (0.000 M/s)
+RATE time series 768 packets, 1075200 sample bytes: 160.06 Mb/s
+ok   1552 frames from the image, 0 FCS errors
+```
+
+No SRAM read was made, because the tied-off core never accepts the corner
+turn's stream.
+
 ## Not checked
 
-Products were not measured, because no core forms them. A pin-level rate
-run of the variant S image without its core (`tb_release.sv` with
-`RELEASE_RATE`) reaches the full-size settings over the host port, but at
-the speed of the whole image in Verilator it did not reach the measured
-dwell within this session, so it is not part of the target.
+Products were not measured at either level, because no core forms them,
+so `make rates` fails with `products and image-level SRAM reads not
+measured`. SRAM reads at the rate a core takes them are measured only in the
+chain run, where the stream is taken at full speed.
