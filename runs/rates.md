@@ -14,7 +14,7 @@ V1 over gates 0 to 1,679.
 
 ## Result
 
-The run on the tree of commit 6ed857d passed in 237 s (107 ms simulated,
+The run on the working tree at commit 6ed857d passed in 237 s (107 ms simulated,
 481 us/s). Lines from the log:
 
 ```
@@ -54,7 +54,7 @@ pulses), in 234 s.
 The same settings were then reached over the host port on the RTL of the
 variant S image, built with `RSP_MISSING_CORE_S` (`tb_release.sv` with
 `RELEASE_RATE`), so converter capture and the host path are in the
-measurement. The run on the tree of commit a4027b6 passed its 15 checks in
+measurement. The run on the working tree at commit f80aee0 passed its 15 checks in
 745 s (108 ms simulated, 150 us/s):
 
 ```
