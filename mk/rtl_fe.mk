@@ -9,6 +9,7 @@ FE_RTL      := rtl/common/rsp_pkg.sv $(addprefix rtl/front_end/, rsp_fe_pkg.sv r
 FE_TOPS     := rsp_front_end rsp_ddc rsp_mult rsp_sincos rsp_nco rsp_mixer rsp_lowpass \
                rsp_matched_filter rsp_cordic rsp_burst_analyzer rsp_afc rsp_recoherence
 FE_CHECK    := tests/unit/fe_selfcheck
+FE_PRIMITIVES = $(dir $(shell which yosys))../share/yosys/ecp5/cells_bb.v
 
 LINT_TARGETS += lint-fe
 TEST_TARGETS += fe-selfcheck
@@ -25,7 +26,8 @@ lint-fe:
 	done
 	@mkdir -p $(RTL_FE)
 	yosys -q -l $(RTL_FE)/read.log \
-	  -p "read_slang -D SYNTHESIS --top rsp_front_end $(FE_RTL); hierarchy -check -top rsp_front_end"
+	  -p "read_slang -D SYNTHESIS --empty-blackboxes -v $(FE_PRIMITIVES) --top rsp_front_end $(FE_RTL); \
+	      hierarchy -check -top rsp_front_end"
 
 # ----------------------------------------------------------------------------
 # Self-checks against the model cases and the arithmetic (Verilator)

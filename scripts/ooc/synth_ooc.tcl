@@ -6,7 +6,9 @@ yosys -import
 set top     $::env(OOC_TOP)
 set sources [split [string trim $::env(OOC_SOURCES)]]
 
-read_slang -D SYNTHESIS --top $top {*}$sources
+# Device primitives, empty modules kept as blackboxes
+set primitives [file join [file dirname [exec which yosys]] .. share yosys ecp5 cells_bb.v]
+read_slang -D SYNTHESIS --empty-blackboxes -v $primitives --top $top {*}$sources
 hierarchy -check -top $top
 synth_ecp5 -top $top -nowidelut
 tee -o $::env(OOC_STAT) stat
