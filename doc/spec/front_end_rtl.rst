@@ -216,11 +216,15 @@ recoherence                          6       2 sine correction, 4 rotation
 front end                            76      three channels and both units
 ==================================== ======= ================================
 
-Every multiplier is an instance of ``rsp_mult``, which takes its two
-18-bit operands through two registers and its product through two more, so
-each MULT18X18D has a register hop on either side and the multipliers of
-one channel can be placed on a DSP row away from its other logic. Every
-pre-add is registered before it. The out-of-context results
+Every multiplier is an instance of ``rsp_mult``, a product four cycles
+after its operands. The operands pass a fabric register and the input
+registers of the MULT18X18D, and the product passes its output register and
+a fabric register. The DSP registers travel with the multiplier, so a
+channel can use a DSP row away from its other logic. Yosys maps ``*`` to a
+MULT18X18D without its registers and nextpnr does not move fabric registers
+into it, so the primitive is instantiated for synthesis, and simulation
+uses a behavioural model of the same pipeline. Every pre-add is registered
+before the multiplier. The out-of-context results
 are kept with the run records.
 
 8. Units
