@@ -10,7 +10,7 @@ report: at least 133 MHz, at most 24 MULT18X18D and 6 EBR.
 
 ## Result
 
-The last run, on the RTL of commit 96d898d, passed at 168.9 MHz. The
+The last run, on the RTL of commit 48ef7bd, passed at 183.2 MHz. The
 resources and clock of the recorded states are listed below.
 
 | State (commit)                         | LUT4 | CCU2C | DPR16X4 | FF   | EBR | MULT18X18D | Fmax (MHz) |
@@ -22,10 +22,13 @@ resources and clock of the recorded states are listed below.
 | second product register (5f159e0)      | 1554 | 986   | 40      | 7074 | 6   | 24         | 151.2      |
 | operand per multiplier (f26c319)       | 1555 | 986   | 40      | 7394 | 6   | 24         | 156.6      |
 | saturation without compares (96d898d)  | 1608 | 844   | 40      | 7394 | 6   | 24         | 168.9      |
+| two fabric registers a side (ec44b5f)  | 1610 | 844   | 40      | 8994 | 6   | 24         | 157.8      |
+| DSP registers, all pins tied (no commit)| 1607 | 844   | 40      | 7398 | 6   | 24         | not routed |
+| DSP input and output registers (48ef7bd)| 1607 | 844   | 40      | 7398 | 6   | 24         | 183.2      |
 
-Placed utilisation of the last run was 3,838 TRELLIS_COMB, 7,394
-TRELLIS_FF, 40 TRELLIS_RAMW, 6 DP16KD and 24 MULT18X18D. The three later
-states carry the fixes of the whole front end (see its run record). The
+Placed utilisation of the last run was 3,837 TRELLIS_COMB, 7,398
+TRELLIS_FF, 40 TRELLIS_RAMW, 6 DP16KD and 24 MULT18X18D. The later states
+carry the fixes of the whole front end (see its run record). The
 flip-flops they add are a second register after every product and one
 operand register per multiplier, and the last state drops 142 carry cells
 from the saturations. Lines from the nextpnr log of the run on
@@ -53,6 +56,15 @@ Info: Max frequency for clock 'clk': 168.89 MHz (PASS at 133.00 MHz)
 ```
 
 ## Failures and fixes
+
+The first instance of the MULT18X18D with its registers tied every unused
+input to a constant, including the cascade and the second to fourth clock,
+enable and reset pins. Routing failed with `Failed to find a route for arc
+362 of net $PACKER_GND_NET`. Only the pins that the yosys map drives are
+now connected (A, B, C, the sign and source selects, CLK0, CE0 and RST0),
+and the unit routes at 183.2 MHz. Its critical path is now the
+clock-to-output of a history EBR (4.26 ns) into a fabric register.
+
 
 The first synthesis placed the matched-filter history in 1,152 DPR16X4
 cells instead of block RAM. The write and the read were in one process,
