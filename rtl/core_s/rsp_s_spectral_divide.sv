@@ -14,6 +14,7 @@ module rsp_s_spectral_divide #(
   input  logic          start,
   input  logic [NW-1:0] numerator,
   input  logic [DW-1:0] denominator,
+  output logic          busy,
   output logic          done,
   output logic [QW-1:0] quotient
 );
@@ -62,6 +63,7 @@ module rsp_s_spectral_divide #(
 
   logic [BITS:0] rounded;
 
+  assign busy     = running;
   assign rounded  = ({1'b0, result} + 1'b1) >> 1;
   assign quotient = (overflow || rounded[QW]) ? '1 : rounded[QW-1:0];
 

@@ -50,13 +50,83 @@ def divide_cases(rng, count):
     return lines
 
 
+def band_case(total, notch, settings, early):
+    band, info = spectral.band_decide(total, notch, settings, early=early)
+    coherence = spectral.coherence_log2(total, notch)
+    valid = coherence != -(1 << 20)
+    reached = info["half_q8"] > 0
+    like = spectral.clutter_like(band, info, settings)
+    head = (f"b {int(early)} {mask_hex(notch)} {settings.band_detect:x} {settings.band_floor:x} {settings.band_k:x} "
+            f"{settings.band_extend:x} {settings.band_min:x} {settings.band_max:x} {settings.band_coherence:x} "
+            f"{settings.early_coherence:x} {settings.clutter_centre:x} {mask_hex(band)} {info['peak']:x} "
+            f"{info['floor']:x} {int(reached)} {info['centre_q8'] & 0xFFFFFFF:x} {int(like)} {int(valid)} "
+            f"{coherence & 0x1FFFFF:x}")
+    return [head] + [f"v {int(value):x}" for value in total]
+
+
+def mask_hex(mask):
+    return f"{sum(1 << int(k) for k in np.nonzero(mask)[0]):016x}"
+
+
+def random_settings(rng):
+    settings = spectral.BackendSettings(
+        band_detect=int(rng.integers(8, 160)), band_floor=int(rng.integers(8, 160)),
+        band_k=int(rng.integers(16, 160)), band_extend=int(rng.integers(0, 8)),
+        band_coherence=int(rng.integers(0, 6000)), early_coherence=int(rng.integers(0, 6000)),
+        clutter_centre=int(rng.integers(0, 2048)), band_min=int(rng.integers(1, 8)))
+    settings.band_max = int(rng.integers(settings.band_min, 21))
+    return settings
+
+
+def synthetic_spectra(rng, count):
+    lines = []
+    k = np.arange(spectral.POINTS)
+    for index in range(count):
+        scale = 2.0 ** rng.uniform(4, 34)
+        noise = rng.exponential(1.0, spectral.POINTS) * scale
+        centre = rng.uniform(0, 64)
+        width = rng.uniform(0.5, 8)
+        distance = (k - centre + 32) % 64 - 32
+        hump = np.exp(-0.5 * (distance / width) ** 2) * scale * 10 ** rng.uniform(-1, 4)
+        clutter = np.exp(-0.5 * (spectral.SIGNED_BIN / 0.8) ** 2) * scale * 10 ** rng.uniform(-2, 5)
+        total = noise + (hump if index % 4 else 0) + (clutter if index % 3 == 0 else 0)
+        total = np.minimum(total, 2.0 ** 40).astype(np.int64)
+        if index % 23 == 0:
+            total[:] = 0
+        half = int(rng.integers(-1, 11))
+        notch = spectral.notch_mask(half)
+        lines += band_case(total, notch, random_settings(rng) if index % 2 else spectral.BackendSettings(),
+                           early=bool(index % 5 == 0))
+    return lines
+
+
+def gate_spectra():
+    """Power spectra that the unit decides on in the committed cases, with their notches."""
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    from gen_front_vectors import COMMITTED, committed_case  # noqa: E402
+    lines = []
+    for name in COMMITTED:
+        pulses, gates, headers, settings = committed_case(name)
+        for x_re, x_im in gates:
+            out = spectral.process_gate(x_re, x_im, headers, settings, trace=True)
+            trace = out.trace
+            first = trace["spectra"]
+            for trip in range(2):
+                total = spectral.power(first[trip]).sum(axis=0)
+                lines += band_case(total, out.trips[trip].notch, settings, early=out.trips[trip].notch.any())
+            for block, trip in ((trace["cleaned_b"], 1), (trace["cleaned_a"], 0)):
+                total = spectral.power(block).sum(axis=0)
+                lines += band_case(total, out.trips[trip].notch, settings, early=False)
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the notch and divide vectors.")
     parser.add_argument("out", type=Path)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(31)
-    lines = notch_cases(rng, 600) + divide_cases(rng, 600)
+    lines = notch_cases(rng, 600) + divide_cases(rng, 600) + synthetic_spectra(rng, 400) + gate_spectra()
     (args.out / "decisions.txt").write_text(TITLE + "\n" + "\n".join(lines) + "\nend\n")
     print(f"decision vectors: {len(lines)} in {args.out}")
     return 0
