@@ -144,6 +144,7 @@ module rsp_s_spectral_front #(
   // ==========================================================================
 
   logic [71:0] series_store [128];
+  logic [71:0] series_word;
   logic [6:0]  series_index;
   logic [16:0] series_peak;
   logic [16:0] lane_peak;
@@ -179,14 +180,13 @@ module rsp_s_spectral_front #(
       series_index    <= '0;
       series_complete <= '0;
     end
-    series_read_data <= series_store[block_read_address];
+    series_word <= series_store[(state == STREAM || state == DRAIN) ? feed_count : block_read_address];
   end
 
   // ==========================================================================
   // Transform feed, each trip normalized to a 17-bit peak
   // ==========================================================================
 
-  logic [71:0]        feed_word;
   logic [1:0]         feed_valid;
   logic               feed_first_1, feed_first;
   logic [4:0]         feed_shift_1;
@@ -206,12 +206,11 @@ module rsp_s_spectral_front #(
     end
     if (rst) feed_valid <= '0;
     else     feed_valid <= {feed_valid[0], feeding};
-    feed_word    <= series_store[feed_count];
     feed_first_1 <= feeding && feed_count[5:0] == '0;
     feed_shift_1 <= norm_shift[feed_count[6]];
     feed_first   <= feed_first_1;
     for (int lane = 0; lane < 4; lane++)
-      feed[lane] <= 18'(signed'(feed_word[18 * (3 - lane) +: 18]) <<< feed_shift_1);
+      feed[lane] <= 18'(signed'(series_word[18 * (3 - lane) +: 18]) <<< feed_shift_1);
   end
 
   logic               transform_valid [2], transform_first [2];
@@ -325,7 +324,11 @@ module rsp_s_spectral_front #(
   // Power store, core and side sums of the probe
   // ==========================================================================
 
-  logic [41:0] power_store [2][64];
+  logic [41:0] power_store_1 [64];
+  logic [41:0] power_store_2 [64];
+  logic [41:0] power_word [2];
+  logic        read_trip;
+  logic [5:0]  power_address;
   logic [43:0] core [2];
   logic [44:0] side [2];
   logic        sum_valid, sum_trip;
@@ -342,7 +345,8 @@ module rsp_s_spectral_front #(
   assign distance = sum_bin[5] ? 6'(-sum_bin) : sum_bin;
 
   always_ff @(posedge clk) begin
-    if (sum_valid) power_store[sum_trip][sum_bin] <= power_sum;
+    if (sum_valid && !sum_trip) power_store_1[sum_bin] <= power_sum;
+    if (sum_valid &&  sum_trip) power_store_2[sum_bin] <= power_sum;
     if (state == PREPARE) begin
       for (int t = 0; t < 2; t++) begin
         core[t] <= '0;
@@ -352,7 +356,9 @@ module rsp_s_spectral_front #(
       if (distance <= 6'd1) core[sum_trip] <= core[sum_trip] + 44'(power_sum);
       if (distance >= 6'd5 && distance <= 6'd8) side[sum_trip] <= side[sum_trip] + 45'(power_sum);
     end
-    power_read_data <= power_store[block_read_address[6]][block_read_address[5:0]];
+    power_word[0] <= power_store_1[power_address];
+    power_word[1] <= power_store_2[power_address];
+    read_trip     <= block_read_address[6];
   end
 
   // ==========================================================================
@@ -361,7 +367,6 @@ module rsp_s_spectral_front #(
 
   logic [6:0]  scan_count;
   logic        scanning;
-  logic [41:0] scan_value [2];
   logic [41:0] scan_window [2][2];
   logic [43:0] smooth_peak [2];
   logic [43:0] smooth [2];
@@ -371,16 +376,19 @@ module rsp_s_spectral_front #(
 
   assign scan_bin = 6'(scan_count - 7'd1);
 
+  // one read port per store, shared by the peak scan and the block read
+  assign power_address    = scanning ? scan_bin : block_read_address[5:0];
+  assign power_read_data  = read_trip ? power_word[1] : power_word[0];
+  assign series_read_data = series_word;
+
   always_ff @(posedge clk) begin
-    scan_value[0] <= power_store[0][scan_bin];
-    scan_value[1] <= power_store[1][scan_bin];
     scan_valid    <= scanning;
     if (rst) scan_valid <= 1'b0;
     if (scanning && scan_count == '0) scan_received <= '0;
     else if (scan_valid) scan_received <= scan_received + 1'b1;
     for (int t = 0; t < 2; t++) begin
       if (scan_valid) begin
-        scan_window[t][0] <= scan_value[t];
+        scan_window[t][0] <= power_word[t];
         scan_window[t][1] <= scan_window[t][0];
         if (scan_received >= 7'd2 && (smooth[t] > smooth_peak[t] || scan_received == 7'd2))
           smooth_peak[t] <= smooth[t];
@@ -390,7 +398,7 @@ module rsp_s_spectral_front #(
 
   always_comb
     for (int t = 0; t < 2; t++)
-      smooth[t] = 44'(scan_value[t]) + 44'(scan_window[t][0]) + 44'(scan_window[t][1]);
+      smooth[t] = 44'(power_word[t]) + 44'(scan_window[t][0]) + 44'(scan_window[t][1]);
 
   // ==========================================================================
   // Serial multiplier for the decisions, one bit of b per cycle
