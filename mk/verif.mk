@@ -3,16 +3,17 @@
 # ============================================================================
 
 VERIF_RUN := $(PYTHON) tests/run_verif.py
+KNOWN     := tests/known_failures.txt
 
 TEST_TARGETS += verif-unit verif-top
 FULL_TARGETS += verif-full
 
 .PHONY: verif-unit verif-top verif-full verif-fourstate
 verif-unit:
-	$(VERIF_RUN) unit
+	$(VERIF_RUN) unit --known $(KNOWN)
 
 verif-top:
-	$(VERIF_RUN) top
+	$(VERIF_RUN) top --known $(KNOWN)
 
 verif-full:
 	$(VERIF_RUN) full

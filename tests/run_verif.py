@@ -206,7 +206,10 @@ def main():
     parser.add_argument("group", help="unit, top or full")
     parser.add_argument("--only", nargs="*", default=None)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--known", default=None,
+                        help="list of testbenches that fail for a known, listed reason")
     args = parser.parse_args()
+    known = read_known(args.known) if args.known else {}
 
     benches = [b for b in TESTBENCHES if b["group"] == args.group]
     if args.only:
@@ -234,17 +237,41 @@ def main():
             for bench, result, seconds in results:
                 outcome[bench["name"]] = (result, seconds)
 
-    passed = failed = 0
+    passed = failed = listed = 0
     for bench in benches:
         (ok, summary, log_path), seconds = outcome[bench["name"]]
-        status = "PASS" if ok else "FAIL"
+        reason = known.get(bench["name"])
+        status = "PASS" if ok else ("KNOWN" if reason else "FAIL")
         print(f"{status} {bench['name']:24s} {seconds:6.1f} s  {summary}")
         if not ok:
             print(f"     log {os.path.relpath(log_path, ROOT)}")
-        passed += ok
-        failed += not ok
+        if reason and not ok:
+            print(f"     listed: {reason}")
+            listed += 1
+        elif reason and ok:
+            print("     listed as failing but passes: take it off the list")
+            failed += 1
+        else:
+            passed += ok
+            failed += not ok
+    print(f"{listed} listed failures still failing")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
+
+
+def read_known(path):
+    """Testbench name to reason, from lines 'verif:NAME | reason'."""
+    known = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = re.match(r"^(\w+):(\S+)\s*\|\s*(\S.*)$", line)
+        if not match:
+            sys.exit(f"{path}:{number}: unparsed line: {line}")
+        if match.group(1) == "verif":
+            known[match.group(2)] = match.group(3)
+    return known
 
 
 if __name__ == "__main__":
