@@ -26,8 +26,9 @@ IMAGES = {
 MODELLED = {"IDDRX1F": "tests/models/IDDRX1F.sv", "ODDRX1F": "tests/models/ODDRX1F.sv",
             "EHXPLLL": "tests/models/EHXPLLL.sv", "DELAYF": "tests/models/DELAYF.sv",
             "USRMCLK": "tests/models/USRMCLK.sv", "MULT18X18D": "tests/release/MULT18X18D.v",
+            "DP16KD": "tests/release/DP16KD.v",
             "$_TBUF_": "tests/release/tbuf.v"}
-LIBRARY_CELLS = {"LUT4", "TRELLIS_FF", "CCU2C", "TRELLIS_DPR16X4", "DP16KD", "PFUMX", "L6MUX21",
+LIBRARY_CELLS = {"LUT4", "TRELLIS_FF", "CCU2C", "TRELLIS_DPR16X4", "PFUMX", "L6MUX21",
                  "TRELLIS_IO", "VLO", "VHI", "INV", "TRELLIS_COMB"}
 
 
@@ -120,11 +121,13 @@ def main():
         problem = write_netlist(netlist, verilog, log, args.break_net)
         if problem:
             return fail(problem)
+        # The yosys library is read from its two model files, because
+        # cells_sim.v adds only an empty DP16KD. NO_INCLUDES leaves out the
+        # flip-flop and I/O wrappers, which the netlist does not use.
         sources = ["tests/models/adc_lvds_model.sv", "tests/models/zbt_sram_model.sv",
-                   "tests/models/ssi_encoder_model.sv", f"{ECP5}/cells_sim.v", "tests/release/MULT18X18D.v",
-                   "tests/release/tbuf.v", verilog, "tests/release/tb_release.sv"]
-        # cells_sim.v includes the flip-flop and I/O wrappers twice; NO_INCLUDES
-        # drops both copies, and the netlist uses none of them.
+                   "tests/models/ssi_encoder_model.sv", f"{ECP5}/common_sim.vh", f"{ECP5}/ccu2c_sim.vh",
+                   "tests/release/MULT18X18D.v", "tests/release/DP16KD.v", "tests/release/tbuf.v", verilog,
+                   "tests/release/tb_release.sv"]
         compile_command = ["iverilog", "-g2012", "-DNO_INCLUDES", f"-DRELEASE_TOP={top}",
                            f"-Ptb_release.IMAGE_LETTER={image['letter']}",
                            f"-Ptb_release.EXPECT_SERIES={image['series']}",

@@ -60,10 +60,10 @@ def main():
     if args.chain_only:
         return finish(failures)
 
-    # The variant S image at its pins; while the core is not written it runs
-    # with the core tied off, which forms no products and reads no SRAM
+    # The variant S image at its pins. While its core does not build, the
+    # image runs with the core tied off, which forms no products and never
+    # reads the SRAM, and the target fails for the products.
     image_start = time.time()
-    core_missing = not os.path.exists(os.path.join(ROOT, "rtl/core_s/rsp_core_s.sv"))
     image_log = os.path.join(BUILD, "image.log")
     image_sources = (["rtl/common/rsp_pkg.sv", "rtl/shell/eth_crc_pkg.sv", "rtl/front_end/rsp_fe_pkg.sv"] +
                      [f for f in sorted(glob.glob("rtl/*/*.sv", root_dir=ROOT))
@@ -71,24 +71,33 @@ def main():
                                    "rtl/front_end/rsp_fe_pkg.sv", "rtl/top/rsp_top_g.sv")] +
                      ["tests/models/adc_lvds_model.sv", "tests/models/zbt_sram_model.sv",
                       "tests/models/ssi_encoder_model.sv", "tests/release/tb_release.sv"])
-    command = (["verilator", "--binary", "--timing", "-j", "4", "--quiet", "-Wno-fatal", "-Wno-lint",
-                "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "-Wno-INITIALDLY", "-Wno-ZERODLY",
-                "-DRELEASE_RATE", "-DRELEASE_TOP=rsp_top_s", "-GIMAGE_LETTER=8'h53", "-GEXPECT_SERIES=1",
-                f"-GEXPECT_PRODUCTS={0 if core_missing else 1}"] +
-               (["-DRSP_MISSING_CORE_S"] if core_missing else []) +
-               ["-Itests/models", "-y", "tests/models", "-CFLAGS", "-O2", "--Mdir", os.path.join(BUILD, "image"),
-                "--top-module", "tb_release", "-o", "tb"] + image_sources)
+
+    def build_image(core, log):
+        command = (["verilator", "--binary", "--timing", "-j", "4", "--quiet", "-Wno-fatal", "-Wno-lint",
+                    "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "-Wno-INITIALDLY", "-Wno-ZERODLY",
+                    "-DRELEASE_RATE", "-DRELEASE_TOP=rsp_top_s", "-GIMAGE_LETTER=8'h53", "-GEXPECT_SERIES=1",
+                    f"-GEXPECT_PRODUCTS={1 if core else 0}"] + ([] if core else ["-DRSP_MISSING_CORE_S"]) +
+                   ["-Itests/models", "-y", "tests/models", "-CFLAGS", "-O2", "--Mdir",
+                    os.path.join(BUILD, "image"), "--top-module", "tb_release", "-o", "tb"] + image_sources)
+        return subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode == 0
+
     with open(image_log, "w") as log:
-        built = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode == 0
+        core = os.path.exists(os.path.join(ROOT, "rtl/core_s/rsp_core_s.sv")) and build_image(True, log)
+        if not core:
+            failures.append("products and image-level SRAM reads not measured: the core is missing or does "
+                            f"not build (first errors in {os.path.relpath(image_log, ROOT)})")
+            log.write("\n--- image with the core tied off (RSP_MISSING_CORE_S)\n")
+            log.flush()
+        built = core or build_image(False, log)
     if not built:
         failures.append(f"image run does not build, log {os.path.relpath(image_log, ROOT)}")
     else:
         returncode, output = netlist_smoke.simulate([os.path.join(BUILD, "image", "tb")], image_log, args.limit)
         if not passed(returncode, output):
-            failures.append(f"image run, log {os.path.relpath(image_log, ROOT)}")
-    print(f"rates: image run {'FAIL' if len(failures) else 'PASS'} after {time.time() - image_start:.0f} s")
-    if core_missing:
-        failures.append("products and image-level SRAM reads not measured: rtl/core_s/rsp_core_s.sv is missing")
+            failures.append(f"image run{'' if core else ' with the core tied off'}, "
+                            f"log {os.path.relpath(image_log, ROOT)}")
+    print(f"rates: image run{'' if core else ' with the core tied off'} finished after "
+          f"{time.time() - image_start:.0f} s")
     return finish(failures)
 
 

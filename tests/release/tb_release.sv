@@ -148,7 +148,7 @@ module tb_release;
   task automatic report_unknown(input int domain, input string name, input logic [31:0] value);
     unknown_events[domain]++;
     if (unknown_events[domain] <= 3)
-      $display("FAIL %0t ns: %s control outputs unknown: %b", $time, name, value);
+      $display("FAIL %0.3f us: %s control outputs unknown: %b", $realtime / 1000.0, name, value);
   endtask
 
   // Domain watch: armed SETTLE_CYCLES after each release, disarmed at reset
@@ -384,6 +384,12 @@ module tb_release;
     end
     fcs = {received[first + length + 3], received[first + length + 2], received[first + length + 1],
            received[first + length]};
+    if ($test$plusargs("show_frames"))
+      $display("frame of %0d bytes: %h %h %h %h %h %h %h %h %h %h %h %h %h %h", length, received[first],
+               received[first + 6], received[first + 12], received[first + 13], received[first + 14],
+               received[first + 20], received[first + 21], received[first + 23], received[first + 28],
+               received[first + 31], received[first + 36], received[first + 37], received[first + 42],
+               received[first + 44]);
     if (crc32(length, 1'b1, first) !== fcs) begin
       fcs_errors++;
       return;
