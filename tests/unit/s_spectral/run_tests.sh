@@ -12,6 +12,7 @@ mkdir -p $OUT/sim
 
 python3 $HERE/gen_front_vectors.py $OUT/vectors
 python3 $HERE/gen_decision_vectors.py $OUT/vectors
+python3 $HERE/gen_clean_vectors.py $OUT/vectors
 
 iverilog -g2012 -Itests/unit/common -o $OUT/sim/tb_front $HERE/tb_s_spectral_front.sv \
   rtl/front_end/rsp_mult.sv rtl/core_s/rsp_s_fft64.sv rtl/core_s/rsp_s_fft_stage.sv \
@@ -19,8 +20,12 @@ iverilog -g2012 -Itests/unit/common -o $OUT/sim/tb_front $HERE/tb_s_spectral_fro
 iverilog -g2012 -Itests/unit/common -o $OUT/sim/tb_decisions $HERE/tb_s_spectral_decisions.sv \
   rtl/front_end/rsp_mult.sv rtl/core_s/rsp_s_log2.sv rtl/core_s/rsp_s_wide_multiply.sv \
   rtl/core_s/rsp_s_spectral_notch.sv rtl/core_s/rsp_s_spectral_divide.sv rtl/core_s/rsp_s_spectral_band.sv
+iverilog -g2012 -Itests/unit/common -Irtl/common -o $OUT/sim/tb_clean rtl/common/rsp_pkg.sv \
+  rtl/front_end/rsp_fe_pkg.sv $HERE/tb_s_spectral_clean.sv rtl/front_end/rsp_mult.sv rtl/front_end/rsp_sincos.sv \
+  rtl/core_s/rsp_s_fft64.sv rtl/core_s/rsp_s_fft_stage.sv rtl/core_s/rsp_s_fft_twiddle.sv \
+  rtl/core_s/rsp_s_remodulate.sv rtl/core_s/rsp_s_spectral_clean.sv
 
-for bench in front decisions; do
+for bench in front decisions clean; do
   vvp -n $OUT/sim/tb_$bench +vectors=$OUT/vectors | tee $OUT/sim/$bench.log
   grep -q '^[1-9][0-9]* passed, 0 failed$' $OUT/sim/$bench.log
 done
@@ -46,8 +51,9 @@ def corrupt(name, prefix, field, reached=None):
 
 corrupt("short16.txt", "z ", 1)
 corrupt("decisions.txt", "b ", 12, reached=15)
+corrupt("clean.txt", "o ", 2)
 PY
-for bench in front decisions; do
+for bench in front decisions clean; do
   if vvp -n $OUT/sim/tb_$bench +vectors=$OUT/corrupt > $OUT/sim/$bench-corrupt.log 2>&1; then
     echo "FAIL $bench passed a corrupted vector"
     exit 1
