@@ -40,32 +40,63 @@ module ct_writer (
   typedef enum logic [1:0] {SEEK, HEADER, SAMPLES} state_t;
 
   state_t      state;
+  logic        writing;
   logic        half;
   logic [15:0] dwell;
   logic [5:0]  pulse;
+  logic [5:0]  next_pulse;
+  logic        last_pulse;
   logic [5:0]  length_m1;
   logic [10:0] gates_m1;
   logic [1:0]  header_word;
   logic [1:0]  stream;
   logic [10:0] gate;
 
-  logic        start, is_header;
-  logic [15:0] word_dwell;
-  logic [5:0]  word_pulse, word_length_m1;
-  logic        dwell_start, continues;
-  logic [5:0]  next_pulse;
-  logic        last_pulse;
-  logic        pulse_complete;
+  // ==========================================================================
+  // Decode stage
+  // ==========================================================================
 
-  assign start          = in_word[37];
-  assign is_header      = in_word[36];
-  assign word_dwell     = in_word[35:20];
-  assign word_pulse     = in_word[19:14];
-  assign word_length_m1 = in_word[13:8];
-  assign dwell_start    = start && word_pulse == 6'd0;
-  assign continues      = state == SEEK && !last_pulse && !in_lost &&
-                          word_dwell == dwell && word_pulse == next_pulse &&
-                          word_length_m1 == length_m1;
+  // Each word waits one cycle in a register with its decode beside it, so the
+  // sequencer below sees flags rather than comparators. The comparisons use
+  // the state as it stands when the word enters. They are stale only after a
+  // pulse start, and the word behind a pulse start meets the HEADER state,
+  // where a start cuts the dwell whatever they say.
+  logic        word_valid;
+  logic [35:0] word;
+  logic        word_lost;
+  logic        word_start;
+  logic        word_header;
+  logic        word_pulse_zero;
+  logic        word_follows;
+  logic        word_gates_match;
+  logic        word_last;
+  logic        word_last_own;
+  logic        word_take;
+
+  assign in_ready = !rst && (!word_valid || word_take);
+
+  always_ff @(posedge clk) begin
+    if (rst || in_reset) begin
+      word_valid <= 1'b0;
+    end else if (in_ready) begin
+      word_valid       <= in_valid;
+      word             <= in_word[35:0];
+      word_lost        <= in_lost;
+      word_start       <= in_word[37];
+      word_header      <= in_word[36];
+      word_pulse_zero  <= in_word[19:14] == 6'd0;
+      word_follows     <= in_word[35:20] == dwell && in_word[19:14] == next_pulse &&
+                          in_word[13:8] == length_m1;
+      word_gates_match <= in_word[35:25] == gates_m1;
+      word_last        <= in_word[19:14] == length_m1;
+      word_last_own    <= in_word[19:14] == in_word[13:8];
+    end
+  end
+
+  logic dwell_start, continues, pulse_complete;
+
+  assign dwell_start    = word_start && word_pulse_zero;
+  assign continues      = state == SEEK && !last_pulse && !word_lost && word_follows;
   assign pulse_complete = stream == 2'd3 && gate == gates_m1;
 
   // ==========================================================================
@@ -73,17 +104,17 @@ module ct_writer (
   // ==========================================================================
 
   // A sample waits for its SRAM slot. Every other word is taken at once.
-  logic writing;
-  logic sample_now;
+  logic sample_now, sample_take;
 
-  assign sample_now = in_valid && state == SAMPLES && !start && !is_header;
-  assign in_ready   = !rst && (!sample_now || sram_ready);
-  assign claim      = !rst && !in_reset && in_valid && dwell_start;
+  assign sample_now  = word_valid && state == SAMPLES && !word_start && !word_header;
+  assign sample_take = sample_now && sram_ready && !in_reset;
+  assign word_take   = !sample_now || sram_ready;
+  assign claim       = !rst && !in_reset && word_valid && dwell_start;
 
   always_comb begin
     sram_valid   = sample_now;
     sram_address = {half, stream, gate, pulse};
-    sram_data    = in_word[35:0];
+    sram_data    = word;
   end
 
   // ==========================================================================
@@ -99,14 +130,13 @@ module ct_writer (
     if (!rst && writing) begin
       if (in_reset)
         cut_now = 1'b1;
-      else if (in_valid && in_ready)
-        if (start)
+      else if (word_valid && word_take)
+        if (word_start)
           cut_now = dwell_start || !continues;
         else if (state == HEADER)
-          cut_now = !is_header ||
-                    (header_word == 2'd1 && pulse != 6'd0 && in_word[35:25] != gates_m1);
+          cut_now = !word_header || (header_word == 2'd1 && pulse != 6'd0 && !word_gates_match);
         else if (state == SAMPLES)
-          cut_now = is_header;
+          cut_now = word_header;
         else
           cut_now = 1'b1;
     end
@@ -131,69 +161,64 @@ module ct_writer (
       if (in_reset) begin
         state   <= SEEK;
         writing <= 1'b0;
-      end else if (in_valid && in_ready) begin
+      end else if (word_valid && word_take) begin
 
-        if (dwell_start || (start && writing && continues)) begin
+        if (dwell_start || (word_start && writing && continues)) begin
           writing        <= 1'b1;
           state          <= HEADER;
-          pulse          <= word_pulse;
-          next_pulse     <= word_pulse + 1'b1;
-          last_pulse     <= word_pulse == (dwell_start ? word_length_m1 : length_m1);
+          pulse          <= word[19:14];
+          next_pulse     <= word[19:14] + 1'b1;
+          last_pulse     <= dwell_start ? word_last_own : word_last;
           header_word    <= 2'd1;
           stream         <= 2'd0;
           gate           <= '0;
           header_write   <= 1'b1;
-          header_address <= {dwell_start ? claim_half : half, word_pulse, 2'd0};
-          header_data    <= in_word[35:0];
+          header_address <= {dwell_start ? claim_half : half, word[19:14], 2'd0};
+          header_data    <= word;
           if (dwell_start) begin
             half      <= claim_half;
-            dwell     <= word_dwell;
-            length_m1 <= word_length_m1;
+            dwell     <= word[35:20];
+            length_m1 <= word[13:8];
           end
         end else if (cut_now) begin
           writing <= 1'b0;
           state   <= SEEK;
-        end else begin
-          case (state)
-
-            HEADER: begin
-              header_write   <= 1'b1;
-              header_address <= {half, pulse, header_word};
-              header_data    <= in_word[35:0];
-              header_word    <= header_word + 1'b1;
-              if (header_word == 2'd1)
-                gates_m1 <= in_word[35:25];
-              if (header_word == 2'd3)
-                state <= SAMPLES;
-            end
-
-            SAMPLES: begin
-              ts_valid     <= 1'b1;
-              ts_word      <= in_word[35:0];
-              ts_stream    <= stream;
-              ts_gate      <= gate;
-              ts_pulse     <= pulse;
-              ts_dwell     <= dwell;
-              ts_pulse_end <= pulse_complete;
-              stream       <= stream + 1'b1;
-              if (stream == 2'd3)
-                gate <= gate + 1'b1;
-              if (pulse_complete) begin
-                state <= SEEK;
-                // Raised with the write stage of the last sample, not at its
-                // acceptance
-                if (last_pulse) begin
-                  writing  <= 1'b0;
-                  complete <= 1'b1;
-                end
-              end
-            end
-
-            default: ;
-
-          endcase
+        end else if (state == HEADER) begin
+          header_write   <= 1'b1;
+          header_address <= {half, pulse, header_word};
+          header_data    <= word;
+          header_word    <= header_word + 1'b1;
+          if (header_word == 2'd1)
+            gates_m1 <= word[35:25];
+          if (header_word == 2'd3)
+            state <= SAMPLES;
+        end else if (sample_take && pulse_complete) begin
+          state <= SEEK;
+          // Raised with the write stage of the last sample, not at its
+          // acceptance
+          if (last_pulse) begin
+            writing  <= 1'b0;
+            complete <= 1'b1;
+          end
         end
       end
+
+      // Sample path, enabled by the SRAM handshake alone
+      if (sample_take) begin
+        ts_valid     <= 1'b1;
+        ts_pulse_end <= pulse_complete;
+        stream       <= stream + 1'b1;
+        if (stream == 2'd3)
+          gate <= gate + 1'b1;
+      end
+    end
+
+    if (sample_take) begin
+      ts_word   <= word;
+      ts_stream <= stream;
+      ts_gate   <= gate;
+      ts_pulse  <= pulse;
+      ts_dwell  <= dwell;
     end
   end
 
