@@ -94,11 +94,12 @@ Addr   Name               Access Reset        Contents
                                               recoveries
 0x008  SEQUENCE_CONTROL   RW     0            bits 0 restart, 1 reset sample, 2 reset back end, 3 reset
                                               Ethernet (write 1, self-clearing), 8 skip pattern check
-0x00C  PATTERN_ON_FRAME   RW     0            SPI frame that selects the converter test pattern, MSB first
+0x00C  PATTERN_ON_FRAME   RW     0            SPI frame that selects the converter test pattern, sent
+                                              from bit 31 down, so a 24-bit frame sits in bits 31:8
 0x010  PATTERN_OFF_FRAME  RW     0            SPI frame that restores normal converter output
 0x014  ADC_SPI_CONFIG     RW     0x00070A18   5:0 frame bits, 15:8 half period, 18:16 chip selects
-0x018  ADC_SPI_FRAME      W      0            starts a frame; error while busy or while the sequencer
-                                              owns the SPI
+0x018  ADC_SPI_FRAME      W      0            starts a frame, sent from bit 31 down; error while busy or
+                                              while the sequencer owns the SPI
 0x01C  ADC_SPI_STATUS     R      0            0 busy, 1 owned by the sequencer
 0x020  ADC_SPI_READ       R      0            bits shifted in by the last frame, last bit in bit 0
 0x024  FLASH_SPI_CONFIG   RW     0x00000420   5:0 frame bits, 15:8 half period, 16 keep chip select

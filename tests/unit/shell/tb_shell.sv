@@ -56,6 +56,8 @@ module tb_shell;
   // Converter c clock k rises (k + phase + 0.5) periods after time zero and
   // carries sample k. A stopped clock keeps the sample count running. The
   // converters are clocked from the reference, so they stop with it.
+  logic       pattern_mode = 1'b0;
+  logic [13:0] stuck_bit [3];
   real        phase   [3];
   logic       running [3];
   logic [2:0] adc_clk;
@@ -72,7 +74,7 @@ module tb_shell;
       k = 1;
       forever begin
         #((k + phase[c] + 0.5) * PERIOD - PERIOD / 4.0 - $realtime);
-        code = k[13:0];
+        code = pattern_mode ? 14'h2aaa & ~stuck_bit[c] : k[13:0];
         for (int i = 0; i < 7; i++) begin
           rise[c][i] = code[2*i];
           fall[c][i] = code[2*i+1];
@@ -86,6 +88,27 @@ module tb_shell;
         k = k + 1;
       end
     end
+  end
+
+  // ==========================================================================
+  // Converter SPI, 24-bit frames to all three converters
+  // ==========================================================================
+
+  localparam logic [23:0] PATTERN_ON  = 24'ha50001;
+  localparam logic [23:0] PATTERN_OFF = 24'ha50000;
+
+  logic        spi_sclk;
+  logic        spi_mosi;
+  logic [2:0]  spi_cs_n;
+  logic [23:0] spi_shift;
+  integer      spi_frames = 0;
+
+  always @(posedge spi_sclk) if (spi_cs_n == 3'b000) spi_shift <= {spi_shift[22:0], spi_mosi};
+
+  always @(posedge spi_cs_n[0]) begin
+    spi_frames = spi_frames + 1;
+    if (spi_shift == PATTERN_ON)  pattern_mode = 1'b1;
+    if (spi_shift == PATTERN_OFF) pattern_mode = 1'b0;
   end
 
   // ==========================================================================
@@ -126,10 +149,10 @@ module tb_shell;
     .delay_loadn        (),
     .delay_direction    (),
     .delay_move         (),
-    .adc_spi_sclk       (),
-    .adc_spi_mosi       (),
+    .adc_spi_sclk       (spi_sclk),
+    .adc_spi_mosi       (spi_mosi),
     .adc_spi_miso       (1'b0),
-    .adc_spi_cs_n       (),
+    .adc_spi_cs_n       (spi_cs_n),
     .flash_sclk         (),
     .flash_cs_n         (),
     .flash_mosi         (),
@@ -296,10 +319,12 @@ module tb_shell;
   bit          error;
   logic [31:0] value;
   integer      pulses_before;
+  integer      frames_before;
 
   initial begin
     phase[0] = 0.6;  phase[1] = 0.4;  phase[2] = 0.8;
     running[0] = 1'b1; running[1] = 1'b1; running[2] = 1'b1;
+    stuck_bit[0] = '0; stuck_bit[1] = '0; stuck_bit[2] = '0;
     force u_shell.bus_request    = 1'b0;
     force u_shell.bus_write      = 1'b0;
     force u_shell.bus_address    = 16'd0;
@@ -369,6 +394,27 @@ module tb_shell;
     #5000000;
     access(1'b0, 16'h1000, 32'd0, error, value);
     check("host reset of the sample domain clears run", !error && value == 32'd0);
+
+    // pattern check through the converter SPI, frames left-justified
+    frames_before = spi_frames;
+    access(1'b1, 16'h000c, {PATTERN_ON, 8'd0}, error, value);
+    access(1'b1, 16'h0010, {PATTERN_OFF, 8'd0}, error, value);
+    access(1'b1, 16'h0008, 32'h1, error, value);
+    #5000000;
+    wait_running("restart with the pattern check reaches the running state", 1500);
+    access(1'b0, 16'h0004, 32'd0, error, value);
+    check("every channel passed the pattern check", !error && value[6:4] == 3'b000
+          && spi_frames - frames_before == 2);
+    check("converters are back in normal mode", !pattern_mode);
+
+    stuck_bit[2] = 14'h0020;
+    access(1'b1, 16'h0008, 32'h1, error, value);
+    #5000000;
+    wait (u_shell.sequence_state == 4'd7);
+    #1000000;
+    access(1'b0, 16'h0004, 32'd0, error, value);
+    check("a stuck bit of converter B fails its pattern check", !error && value[6:4] == 3'b100);
+    check("converter B is marked invalid and H, V stay valid", good == 3'b011);
 
     if (errors == 0) $display("PASS tb_shell");
     else             $display("FAIL tb_shell: %0d errors", errors);
