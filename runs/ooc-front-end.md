@@ -10,7 +10,10 @@ checks the report for at least 133 MHz, at most 84 MULT18X18D and 24 EBR.
 
 ## Results
 
-The runs are listed below, one row per commit of the RTL.
+The last run, on the RTL of commit 48ef7bd, passed at 141.6 MHz with 15,926
+TRELLIS_COMB, 24,782 TRELLIS_FF, 236 TRELLIS_RAMW, 15 DP16KD and 76
+MULT18X18D placed. The runs are listed below, one row per commit of the
+RTL.
 
 | RTL (commit) | LUT4 | CCU2C | DPR16X4 | FF     | EBR | MULT18X18D | Fmax (MHz) |
 |--------------|------|-------|---------|--------|-----|------------|------------|
@@ -18,6 +21,8 @@ The runs are listed below, one row per commit of the RTL.
 | 5f159e0      | 7230 | 3441  | 236     | 23,787 | 15  | 76         | 133.1 pass |
 | f26c319      | 7207 | 3477  | 236     | 24,838 | 15  | 76         | 135.0 pass |
 | 96d898d      | 7412 | 3033  | 236     | 24,838 | 15  | 76         | 106.5 fail |
+| ec44b5f      | 7523 | 3069  | 236     | 30,004 | 15  | 76         | 117.2 fail |
+| 48ef7bd      | 7386 | 3033  | 236     | 24,782 | 15  | 76         | 141.6 pass |
 
 The B channel has no matched filter after synthesis, because nothing reads
 its gates, so the front end holds 24 + 24 + 20 multipliers in the
@@ -108,3 +113,47 @@ with two registers on each operand and two after the product. The hops next
 to the DSP then carry a third of the distance or less. This adds two cycles
 to every multiplier path, and the RTL document and the self-checks were
 moved to match.
+
+## Fifth run, 117.2 MHz
+
+Two fabric registers on each side of every multiplier did not help. The
+critical path was a low-pass multiplier whose output register, with a
+single load, was placed 74 tiles from the DSP.
+
+```
+Info:   clk-to-q  0.40  0.40 Source ddc_h.lowpass.g_product[7].i_mult.a_dsp_TRELLIS_FF_Q_13.Q
+Info:    routing  1.69  2.08 Net ddc_h.lowpass.g_product[7].i_mult.a_dsp[13] (87,59) -> (105,58)
+Info:      logic  3.07  5.15 Source ddc_h.lowpass.g_product[7].i_mult.b_dsp_MULT18X18D_B9.P5
+Info:    routing  3.39  8.53 Net ddc_h.lowpass.g_product[7].i_mult.b_dsp_MULT18X18D_B9_P9[5] (105,58) -> (31,59)
+ERROR: Max frequency for clock 'sample_clk': 117.16 MHz (FAIL at 133.00 MHz)
+```
+
+The DSPs are legalized onto the few DSP sites after the analytic placement,
+and the refinement does not bring their registers along, so no number of
+fabric registers keeps the hops next to a DSP short. The registers that
+must stay with the multiplier are now inside it: `rsp_mult` instantiates
+the MULT18X18D with its input and output registers for synthesis and keeps
+one fabric register on each side. The simulation model has the same
+four-cycle pipeline, so no latency changed.
+
+## Sixth run, 141.6 MHz
+
+The run passed at 141.6 MHz. No multiplier is on the critical path, which
+is now the launch compare of the recoherence queue (a 24-bit equality of
+the cycle count and the head's launch time) and the counters it enables.
+
+```
+Info:   clk-to-q  0.40  0.40 Source recoherence.now_TRELLIS_FF_Q_15.Q
+Info:      logic  0.18  5.06 Source recoherence.launch_LUT4_Z.F
+Info: Max frequency for clock 'sample_clk': 141.58 MHz (PASS at 133.00 MHz)
+```
+
+## Not checked
+
+Every run used seed 1 only, and the front end was not placed inside the
+image floorplan. The DSP register timing is nextpnr's model of the
+MULT18X18D. The primitive branch of `rsp_mult` is not simulated, because
+no simulation model of the MULT18X18D is installed, so its configuration
+(signed operands, input and output registers on CLK0) is checked by
+synthesis and placement only. The behavioural branch is the one that every
+self-check runs.
