@@ -247,8 +247,10 @@ sample_clk, backend_clk, eth_tx_clk and eth_rx_clk. A free-running 4-bit
 gray counter in the monitored clock is sampled by ``sync2``, and two checks
 are made.
 
-* A stall is flagged when the count has not moved for 4 ctrl_clk cycles
-  (80 ns, 8 cycles of a 100 MHz clock).
+* A stall is flagged when the synchronized count has not moved for 5
+  ctrl_clk cycles. The monitor drops ``good`` at most 10 ctrl_clk cycles
+  (200 ns) after the clock stops, and a stop of 3 cycles of a 100 MHz
+  clock passes unflagged.
 * The count over a window of 16,384 ctrl_clk cycles (327.68 us) must lie
   within ``MONITOR_TOLERANCE`` (reset value 33, 0.1 %) of 32,768 at
   100 MHz, 29,491 at 90 MHz or 40,960 at 125 MHz.

@@ -57,6 +57,9 @@ module clock_monitor #(
   logic [$clog2(STALL_CYCLES+1)-1:0] idle_cycles;
   logic                       window_good;
   logic                       in_range;
+  logic                       stall_now;
+
+  assign stall_now = step == '0 && idle_cycles == STALL_CYCLES[$bits(idle_cycles)-1:0];
 
   assign in_range = total + {14'd0, step} >= expected_count - {6'd0, tolerance}
                  && total + {14'd0, step} <= expected_count + {6'd0, tolerance};
@@ -77,8 +80,8 @@ module clock_monitor #(
       window   <= window + 1'b1;
 
       if (step == '0) begin
-        if (idle_cycles == STALL_CYCLES[$bits(idle_cycles)-1:0]) stalled <= 1'b1;
-        else idle_cycles <= idle_cycles + 1'b1;
+        if (stall_now) stalled <= 1'b1;
+        else           idle_cycles <= idle_cycles + 1'b1;
       end else begin
         idle_cycles <= '0;
         stalled     <= 1'b0;
@@ -94,12 +97,12 @@ module clock_monitor #(
         total <= total + {14'd0, step};
       end
 
-      if (step == '0 && idle_cycles == STALL_CYCLES[$bits(idle_cycles)-1:0]) begin
+      if (stall_now) begin
         good        <= 1'b0;
         window_good <= 1'b0;
       end
 
-      if (good && (stalled || (&window && !in_range)))
+      if (good && (stall_now || (&window && !in_range)))
         loss_count <= loss_count + 1'b1;
     end
   end

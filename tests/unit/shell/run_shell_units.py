@@ -26,6 +26,7 @@ TESTS = {
     "capture_tight":   ("tb_capture", CAPTURE, ["+latency=2"]),
     "regbus":          ("tb_regbus", REGBUS, []),
     "timing":          ("tb_timing", ["../common/rsp_pkg.sv", "timing_generator.sv"], []),
+    "monitor":         ("tb_monitor", ["shell_sync.sv", "clock_monitor.sv"], []),
     "shell":           ("tb_shell", SHELL_TOP, []),
 }
 
@@ -49,6 +50,10 @@ FAULTS = [
      "if (!running || last_pulse) begin",
      "if (1'b1) begin",
      "settings are latched at every pulse instead of at a dwell start"),
+    ("monitor", "clock_monitor.sv",
+     "assign stall_now = step == '0 && idle_cycles == STALL_CYCLES[$bits(idle_cycles)-1:0];",
+     "assign stall_now = 1'b0;",
+     "a stopped clock is found only by its window count"),
     ("shell", "rsp_shell.sv",
      ".clk (sample_clk), .reset_in (clear_sample), .rst (rst_sample_registers)",
      ".clk (sample_clk), .reset_in (hold_sample), .rst (rst_sample_registers)",
