@@ -196,24 +196,29 @@ Offset Bytes  Field
 14     2      packet sequence number, counts every product packet sent
 ====== ====== ================================================================
 
-The dwell flags are listed in the table below.
+The dwell flags are the flags of the corner turn's dwell descriptor, listed
+in the table below. Bits 1 to 5 gather the pulse flags of header word 1 over
+the pulses of the dwell.
 
 ===== ==================================================================
 Bit   Meaning
 ===== ==================================================================
-0     gap: one or more dwells were cut or lost before this one
-1     burst power below its threshold in at least one pulse
+0     gap: a dwell was cut, or lost to an overrun, after the dwell
+      before this one was taken for reading
+1     burst valid clear in at least one pulse
 2     trip-2 valid clear in at least one pulse
 3     trip-1 valid clear in at least one pulse
-4     AFC step applied in the dwell
+4     AFC step applied in at least one pulse
 5     converter overrange in at least one pulse
-6     the dwell was lost to an overrun before its headers were read
+6     the dwell was lost to an overrun before its pulse headers were
+      sent, so it carries no valid data
 7     zero
 ===== ==================================================================
 
-A dwell that is overrun while it is being read still ends its products
-with invalid records, as the product-record flags of the moments unit
-state.
+A dwell with bit 6 set has bits 1 to 5 clear, and its dwell number and
+angles are not valid. A dwell that is overrun while it is being read,
+with or without bit 6, still ends its products with invalid records, as
+the product-record flags of the moments unit state.
 
 Each record is 16 bytes, the eight 16-bit fields of the section "Product
 record" of the word-format specification, field 0 first. The packets of a

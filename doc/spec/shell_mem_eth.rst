@@ -491,7 +491,125 @@ Its info entries (16 per FIFO, in LUT RAM) are published in the same cycle,
 and the reader checks the word count before it starts on a packet, because
 the two pointers may arrive one cycle apart.
 
-7.2 Reset of one domain
+7.2 Crossing registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every register of these blocks that samples another clock is listed in the
+table below, one row per register or register group, with the cell names of
+the routed top level (``SHELL`` stands for ``u_shell_io.u_shell``). A name
+matches every bit and replica that begins with it. The methods are used as
+follows.
+
+* ``fifo``: the sample FIFO. Its gray pointers are sampled by two registers,
+  and the words read from its EBR, written in sample_clk, are taken only
+  where the synchronized write pointer says they were written.
+* ``packet_fifo``: a ``fifo_packet``. Besides its gray pointers, the data
+  words read from its EBR and the info entries read from its LUT RAM are
+  written in the other clock. They are read only after their commit pointer
+  has been synchronized, and the registers that load them are listed here.
+* ``snapshot``: a ``fifo_snapshot``. The held copy stays stable while the
+  request is high, so ``dst_value`` takes it without a synchronizer.
+* ``reset_sync``: the request and acknowledge synchronizers of a
+  ``fifo_reset_bridge``.
+
+The rows for ``writer.start`` and ``writer.is_header`` name two bits of the
+sample FIFO's register slice, which synthesis may call after the writer's
+nets.
+
+============== ============== ============== ===============================================================
+From            To              Method          Cells
+============== ============== ============== ===============================================================
+sample_clk     backend_clk    fifo           SHELL.u_memory.sample_fifo.crossing.write_gray_at_r0
+sample_clk     backend_clk    fifo           SHELL.u_memory.slice.out_data
+sample_clk     backend_clk    fifo           SHELL.u_memory.slice.spare
+sample_clk     backend_clk    fifo           SHELL.u_memory.slice_lost
+sample_clk     backend_clk    fifo           SHELL.u_memory.writer.start
+sample_clk     backend_clk    fifo           SHELL.u_memory.writer.is_header
+sample_clk     backend_clk    reset_sync     SHELL.u_memory.sample_fifo.crossing.reset_bridge.a_request_at_b
+sample_clk     backend_clk    reset_sync     SHELL.u_memory.sample_fifo.crossing.reset_bridge.a_ack_at_b
+backend_clk    sample_clk     fifo           SHELL.u_memory.sample_fifo.crossing.read_gray_at_w0
+backend_clk    sample_clk     reset_sync     SHELL.u_memory.sample_fifo.crossing.reset_bridge.b_request_at_a
+backend_clk    sample_clk     reset_sync     SHELL.u_memory.sample_fifo.crossing.reset_bridge.b_ack_at_a
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.command_fifo.commit_gray_at_r0
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.command_fifo.info_write_gray_at_r0
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.protocol.address
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.protocol.bus_write_data
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.protocol.count
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.protocol.data
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.protocol.length
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.protocol.malformed
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.protocol.peer_ip
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.protocol.peer_mac
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.protocol.peer_port
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.protocol.sequence_number
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.protocol.state
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.protocol.words_left
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.protocol.write
+eth_rx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.protocol.request_words
+eth_rx_clk     ctrl_clk       reset_sync     SHELL.u_eth.command_fifo.reset_bridge.a_request_at_b
+eth_rx_clk     ctrl_clk       reset_sync     SHELL.u_eth.command_fifo.reset_bridge.a_ack_at_b
+ctrl_clk       eth_rx_clk     packet_fifo    SHELL.u_eth.command_fifo.read_gray_at_w0
+ctrl_clk       eth_rx_clk     packet_fifo    SHELL.u_eth.command_fifo.info_read_gray_at_w0
+ctrl_clk       eth_rx_clk     reset_sync     SHELL.u_eth.command_fifo.reset_bridge.b_request_at_a
+ctrl_clk       eth_rx_clk     reset_sync     SHELL.u_eth.command_fifo.reset_bridge.b_ack_at_a
+ctrl_clk       eth_tx_clk     packet_fifo    SHELL.u_eth.response_fifo.commit_gray_at_r0
+ctrl_clk       eth_tx_clk     packet_fifo    SHELL.u_eth.response_fifo.info_write_gray_at_r0
+ctrl_clk       eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.arp
+ctrl_clk       eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.destination_ip
+ctrl_clk       eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.destination_mac
+ctrl_clk       eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.destination_port
+ctrl_clk       eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.info_length
+ctrl_clk       eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.payload_bytes
+ctrl_clk       eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.udp_length
+ctrl_clk       eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.words_needed
+ctrl_clk       eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.staged
+ctrl_clk       eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.word
+ctrl_clk       eth_tx_clk     reset_sync     SHELL.u_eth.response_fifo.reset_bridge.a_request_at_b
+ctrl_clk       eth_tx_clk     reset_sync     SHELL.u_eth.response_fifo.reset_bridge.a_ack_at_b
+eth_tx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.response_fifo.read_gray_at_w0
+eth_tx_clk     ctrl_clk       packet_fifo    SHELL.u_eth.response_fifo.info_read_gray_at_w0
+eth_tx_clk     ctrl_clk       reset_sync     SHELL.u_eth.response_fifo.reset_bridge.b_request_at_a
+eth_tx_clk     ctrl_clk       reset_sync     SHELL.u_eth.response_fifo.reset_bridge.b_ack_at_a
+backend_clk    eth_tx_clk     packet_fifo    SHELL.u_eth.product_fifo.commit_gray_at_r0
+backend_clk    eth_tx_clk     packet_fifo    SHELL.u_eth.product_fifo.info_write_gray_at_r0
+backend_clk    eth_tx_clk     reset_sync     SHELL.u_eth.product_fifo.reset_bridge.a_request_at_b
+backend_clk    eth_tx_clk     reset_sync     SHELL.u_eth.product_fifo.reset_bridge.a_ack_at_b
+backend_clk    eth_tx_clk     packet_fifo    SHELL.u_eth.series_fifo.commit_gray_at_r0
+backend_clk    eth_tx_clk     packet_fifo    SHELL.u_eth.series_fifo.info_write_gray_at_r0
+backend_clk    eth_tx_clk     reset_sync     SHELL.u_eth.series_fifo.reset_bridge.a_request_at_b
+backend_clk    eth_tx_clk     reset_sync     SHELL.u_eth.series_fifo.reset_bridge.a_ack_at_b
+backend_clk    eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.packet_header
+backend_clk    eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.info_length
+backend_clk    eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.payload_bytes
+backend_clk    eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.udp_length
+backend_clk    eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.words_needed
+backend_clk    eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.staged
+backend_clk    eth_tx_clk     packet_fifo    SHELL.u_eth.tx_frame.word
+eth_tx_clk     backend_clk    packet_fifo    SHELL.u_eth.product_fifo.read_gray_at_w0
+eth_tx_clk     backend_clk    packet_fifo    SHELL.u_eth.product_fifo.info_read_gray_at_w0
+eth_tx_clk     backend_clk    reset_sync     SHELL.u_eth.product_fifo.reset_bridge.b_request_at_a
+eth_tx_clk     backend_clk    reset_sync     SHELL.u_eth.product_fifo.reset_bridge.b_ack_at_a
+eth_tx_clk     backend_clk    packet_fifo    SHELL.u_eth.series_fifo.read_gray_at_w0
+eth_tx_clk     backend_clk    packet_fifo    SHELL.u_eth.series_fifo.info_read_gray_at_w0
+eth_tx_clk     backend_clk    reset_sync     SHELL.u_eth.series_fifo.reset_bridge.b_request_at_a
+eth_tx_clk     backend_clk    reset_sync     SHELL.u_eth.series_fifo.reset_bridge.b_ack_at_a
+ctrl_clk       eth_rx_clk     snapshot       SHELL.u_eth.rx_settings.dst_value
+ctrl_clk       eth_rx_clk     snapshot       SHELL.u_eth.rx_settings.request_at_dst
+ctrl_clk       eth_rx_clk     reset_sync     SHELL.u_eth.rx_settings.reset_bridge.a_request_at_b
+ctrl_clk       eth_rx_clk     reset_sync     SHELL.u_eth.rx_settings.reset_bridge.a_ack_at_b
+eth_rx_clk     ctrl_clk       snapshot       SHELL.u_eth.rx_settings.acknowledge_at_src
+eth_rx_clk     ctrl_clk       reset_sync     SHELL.u_eth.rx_settings.reset_bridge.b_request_at_a
+eth_rx_clk     ctrl_clk       reset_sync     SHELL.u_eth.rx_settings.reset_bridge.b_ack_at_a
+ctrl_clk       eth_tx_clk     snapshot       SHELL.u_eth.tx_settings.dst_value
+ctrl_clk       eth_tx_clk     snapshot       SHELL.u_eth.tx_settings.request_at_dst
+ctrl_clk       eth_tx_clk     reset_sync     SHELL.u_eth.tx_settings.reset_bridge.a_request_at_b
+ctrl_clk       eth_tx_clk     reset_sync     SHELL.u_eth.tx_settings.reset_bridge.a_ack_at_b
+eth_tx_clk     ctrl_clk       snapshot       SHELL.u_eth.tx_settings.acknowledge_at_src
+eth_tx_clk     ctrl_clk       reset_sync     SHELL.u_eth.tx_settings.reset_bridge.b_request_at_a
+eth_tx_clk     ctrl_clk       reset_sync     SHELL.u_eth.tx_settings.reset_bridge.b_ack_at_a
+============== ============== ============== ===============================================================
+
+7.3 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 What a reset of one domain alone does to these blocks is listed in the
