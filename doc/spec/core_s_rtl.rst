@@ -211,7 +211,7 @@ and counted in the status.
 ---------------
 
 The status words of ``backend_status`` are listed in the table below.
-Counters wrap, and words 6 to 15 read as zero.
+Counters wrap, and words 7 to 15 read as zero.
 
 ==== ======= ===============================================================
 Word Bits    Content
@@ -226,6 +226,8 @@ Word Bits    Content
 5    3:0     passes of the last gate, trip 1
 5    7:4     passes of the last gate, trip 2
 5    9:8     settled flags of the last gate, trip 2 in bit 9
+6    15:0    gates dropped because the spectral unit had not finished at
+             its hand-off (Variant S Core Top, section 4)
 ==== ======= ===============================================================
 
 9. Reset

@@ -1,0 +1,225 @@
+..
+   ----------------------------------------------------------------------
+   core_s_top.rst : variant S core top, gate hand-off and resources
+   ----------------------------------------------------------------------
+
+Variant S Core Top
+==================
+
+1. Design
+---------
+
+``rsp_core_s`` joins the intake, the spectral unit, the refit engine, the
+moments unit and the record output on ``backend_clk``. Its ports, slot
+schedule, status words and reset are those of the variant S core RTL
+specification. This document adds the hand-off of a gate from one stage to
+the next, the stores that the core keeps between the units, and the
+measured size of the core.
+
+A gate passes three stages. In the slot of gate ``g`` the spectral unit
+works on ``g``, the refit engine on ``g-1`` and the moments unit on
+``g-2``. The stages are joined by one hand-off per slot, a fixed program of
+131 cycles that starts ``HANDOFF_CYCLE`` (2,136) cycles after the slot
+start. In it the refitted rows of ``g-1`` are copied out of the refit store
+into the power store of the moments unit, and the refit-store load of ``g``
+is copied in. In its last cycle the refit engine is started on ``g`` and
+the moments unit on ``g-1``. Both programs therefore start in the same
+cycle of every slot, and the latency from the gate-complete event to the
+records of a gate does not depend on the data.
+
+2. Hierarchy
+------------
+
+The instances of ``rsp_core_s`` are listed in the table below.
+
+=================== ==================== =====================================================
+Instance            Module               Work
+=================== ==================== =====================================================
+``intake``          ``rsp_s_input``      corner-turn stream, gate buffers, header store, slot
+                                         timer
+``spectral``        ``rsp_s_spectral``   window, transforms, decisions, cross-trip separation,
+                                         refit-store load, H and V in lockstep
+``refit``           ``rsp_s_refit``      both trips of a gate, trip 1 as spectrum A
+``moments``         ``rsp_s_moments``    both records of a gate
+``output_queue``    ``rsp_s_output``     eight-entry record queue onto the product stream
+=================== ==================== =====================================================
+
+The register words of ``backend_regs`` are taken as they stand. The refit
+engine takes ``max_passes``, ``settle_shift`` and ``settle_velocity``, the
+moments unit the offsets and thresholds of words 6 to 8, and the spectral
+unit all 32 words.
+
+3. Stores between the units
+---------------------------
+
+The spectral unit writes its results while the refit engine and the moments
+unit still work on the two gates before, so the core keeps three stores of
+its own. They are listed in the table below. Each is read with two register
+stages, so it maps onto EBR.
+
+================ ============== ========== =========================================================
+Store            Words x bits   Address    Held
+================ ============== ========== =========================================================
+final spectra    512 x 80       tag, trip, ``{H re, H im, V re, V im}`` of the final spectrum, written by the
+                                bin        spectral unit, read by the moments unit two hand-offs later
+refit loads      256 x 96       tag bit 0, ``{H, V}`` power in Q2, written by the spectral unit, copied
+                                trip, bin  into the refit store at the next hand-off
+refitted power   128 x 96       trip, bin  copied from the refit store at the hand-off, read by the
+                                           moments unit until the next one
+================ ============== ========== =========================================================
+
+The tag is a two-bit count of the slots. A final spectrum is written again
+by the gate four slots later, which starts at least 8,960 cycles after it,
+while the moments unit has finished reading it at most about 6,350 cycles
+after its own slot start.
+
+The gate's decisions (window, first trip, notch, band and kept-bin masks,
+noise per bin, block exponent and window sums) are registered when the
+spectral unit reports ``done``, and then travel with the gate in two more
+registers, one per stage. The pulse-header flags of the gate's dwell
+(trip-1 valid in every pulse, trip-2 valid in every pulse, overrange in
+any pulse) are gathered by the core from header word 1 as the headers
+arrive, in two banks that follow the intake's header banks.
+
+4. Hand-off
+-----------
+
+The hand-off program is listed in the table below. Cycle 0 is the first
+cycle of the hand-off.
+
+========== ==================================================================
+Cycle      Action
+========== ==================================================================
+0          refit gate moves to the moments stage with the refit results,
+           spectral gate to the refit stage; the gate is counted late
+           when the spectral unit has not reported ``done``
+0 - 127    refit store and refit-load store read, address ``{trip, bin}``
+2 - 129    refitted row written to the power store, load row written
+           into the refit store at the same address
+130        refit engine and moments unit started
+========== ==================================================================
+
+The refit store is read two cycles before it is written at every address,
+so no refitted row is lost. The refit engine then runs 2,050 cycles and
+ends about 60 cycles before the next hand-off. The moments unit runs 1,729
+cycles.
+
+When no slot follows a gate, the pipeline is drained by hand-offs of its
+own, one ``SLOT_CYCLES`` (2,240) cycles after the last, for as long as the
+refit stage holds a gate. Hand-offs are always at least 2,240 cycles apart,
+because the refit and moments programs must end before the next hand-off
+moves their stores. A slot that starts just after a drain hand-off
+therefore has its own hand-off delayed by at most 103 cycles, and the
+latency of that gate grows by as much. A gate whose spectral unit has not
+finished at its hand-off is dropped and counted in status word 6.
+
+From the schedule, the first record of a gate reaches ``pr_valid`` about
+6,240 cycles (69 us) after its gate-complete event when the hand-off is not
+delayed and the product stream is ready. The figure has not been measured.
+
+5. Spectral unit connection
+---------------------------
+
+The spectral unit's ports are not yet published, so the core connects it
+through the ports listed in the table below, which carry exactly what the
+refit engine and the moments unit take. Widths are in bits.
+
+==================== ===== ===== ==============================================
+Port                 Dir   Width Meaning
+==================== ===== ===== ==============================================
+``start``            in    1     slot start, with ``bank``, ``header_bank``,
+                                 ``length_m1`` and ``peaks`` of the intake
+``registers``        in    1024  ``backend_regs``
+``h_read_address``   out   8     gate buffer reads, as ``rsp_s_input``
+``v_read_address``   out   8
+``header_read_address`` out 7    header store reads, as ``rsp_s_input``
+``final_valid``      out   1     final spectrum bin, with ``final_trip``,
+                                 ``final_bin`` and four 20-bit components
+``load_valid``       out   1     refit-store load, with ``load_address``
+                                 ``{trip, bin}``, ``load_h`` and ``load_v``
+                                 (48 bits, Q2, kept-bin rule applied)
+``done``             out   1     decisions valid, held to the next ``start``
+``window_code``      out   2     0 rectangular, 1 Hamming, 2 Blackman
+``first``            out   2     per trip, projected exactly
+``notch``, ``band``,  out   2x64  per trip, bit ``k`` for bin ``k``
+``region``
+``noise_h``,         out   2x48  per trip, noise per bin Q2 (``N2``)
+``noise_v``
+``exponent``         out   2x8   per trip, block exponent of the final spectrum
+``energy_q16``,      out   24    window sums ``G_q16`` and ``G1_q16``
+``lag_q16``
+==================== ===== ===== ==============================================
+
+``done`` must come at most ``HANDOFF_CYCLE`` cycles after ``start``, and
+the final spectra and refit loads of a gate must have been written by then.
+
+6. Verification
+---------------
+
+``make core-s-unit`` runs ``tests/unit/core_s/run_core.sh``. It draws seven
+dwells with ``model/rsp/weather.py``, forms their corner-turn stream
+(headers, gates in the order H1, H2, V1, V2, dwell-end marker) and the
+expected records with ``spectral.process_gate`` and ``moments.products``,
+and runs ``tb_core_s`` in Verilator. The dwells are listed in the table
+below.
+
+====== ====== ===== ================================================= =====================
+Dwell  Pulses Gates Echoes                                            Headers
+====== ====== ===== ================================================= =====================
+0      64     8     weather -60 dB, clutter -10 dB                    all valid
+1      16     8     weather -45 dB, clutter -25 dB, trip 2 -50 dB     trip 2 invalid, pulse 0
+2      64     8     weather -60 dB, clutter -30 dB, trip 2 -25 dB     overrange, dwell-end
+                                                                      invalid bit
+3      16     8     weather -40 dB, 2 m/s wide                        all valid
+4      64     8     trip 1 -50 dB, trip 2 -53 dB                      cut by the reset
+5      64     6     weather -55 dB, clutter -20 dB                    trip 1 invalid, pulse 12
+6      16     6     receiver noise only                               all valid
+====== ====== ===== ================================================= =====================
+
+The reader offers one word every nine cycles, the rate of 2.5 M gates/s per
+stream, so a 64-pulse gate arrives every 2,304 cycles and a 16-pulse gate
+is held off by ``ct_ready``. The formatter drops ``pr_ready`` one cycle in
+three and once for 4,000 cycles. The back end is reset after the fifth gate
+of dwell 4, and the reader then starts dwell 5 in the first cycle after the
+reset. The testbench checks every record bit for bit and in order, that
+``ct_ready`` and ``pr_valid`` stay low in reset, that every record of the
+dwells before the reset arrived, that a 64-pulse dwell is never held off and
+a 16-pulse dwell is, and status words 0 to 15 at the end. The script then
+flips one bit of one expected record and requires the run to fail.
+
+7. Resources
+------------
+
+The core was synthesized out of context with ``synth_ecp5 -nowidelut
+-noflatten`` (yosys 0.69) at commit ``585324f``. The spectral unit did not
+exist, so an empty module with its ports took its place in this run only,
+and the figures below leave it out. The results are listed in the table
+below next to the estimates of the resource plan, which count the spectral
+unit with the refit engine.
+
+================ ====== ===== ====== ====== =========================
+Instance         LUT4   CCU2C DP16KD MULT18 Estimate (LUT, EBR, MULT)
+================ ====== ===== ====== ====== =========================
+own logic        419    70    9      0      
+intake           502    40    3      0      
+refit            7,738  1,529 6      25     14,000, 56, 20 with the
+                                            spectral unit
+moments          6,999  1,723 2      9      6,400, 10, 12
+output_queue     829    31    0      0      
+total            16,487 3,393 20     34     
+================ ====== ===== ====== ====== =========================
+
+The refit engine alone takes 25 multipliers against 20 estimated for the
+spectral unit and the refit together, so that estimate will be exceeded
+once the spectral unit is added. The moments unit is 9% over its LUT
+estimate and within its EBR and multiplier estimates. The core's own
+2,681 registers are mostly the three gate records of section 3.
+
+8. Status
+---------
+
+``rsp_core_s`` instantiates every unit and lints clean against the ports of
+section 5, but the spectral unit ``rsp_s_spectral`` does not exist yet. The
+core therefore does not elaborate, ``make core-s-unit`` fails at its build,
+and no record has been compared. The place and route at 120 MHz has not
+been run.
