@@ -51,11 +51,13 @@ module eth_rx_parse (
   logic [1:0]  byte_lane;
   logic [23:0] word;
   logic        in_payload;
+  logic        past_header;
+  logic        remaining_zero, remaining_one;
 
   assign field16 = {recent[7:0], byte_data};
   assign field32 = {recent[23:0], byte_data};
   assign field48 = {recent[39:0], byte_data};
-  assign in_payload = type_ip && header_ok && index >= 11'd42 && payload_remaining != 0;
+  assign in_payload = type_ip && header_ok && past_header && !remaining_zero;
 
   // ==========================================================================
   // Header fields
@@ -75,10 +77,13 @@ module eth_rx_parse (
       type_ip        <= 1'b0;
       header_ok      <= 1'b1;
       checksum       <= '0;
+      past_header    <= 1'b0;
     end else if (byte_valid) begin
       recent <= {recent[31:0], byte_data};
       if (index != 11'h7ff)
         index <= index + 1'b1;
+      if (index == 11'd41)
+        past_header <= 1'b1;
 
       case (index)
         11'd5:  destination_ok <= field48 == station_mac || field48 == 48'hffff_ffff_ffff;
@@ -128,6 +133,8 @@ module eth_rx_parse (
   // Payload words
   // ==========================================================================
 
+  // The remaining count carries its own zero and one flags, so the byte path
+  // never waits for a 16-bit comparison.
   always_ff @(posedge clk) begin
     wr_valid <= 1'b0;
     if (rst || frame_end) begin
@@ -135,21 +142,33 @@ module eth_rx_parse (
       payload_done      <= 1'b0;
       overflow          <= 1'b0;
       payload_remaining <= '0;
+      remaining_zero    <= 1'b1;
+      remaining_one     <= 1'b0;
     end else if (byte_valid) begin
-      if (type_ip && index == 11'd39)
+      if (type_ip && index == 11'd39) begin
         payload_remaining <= field16 - 16'd8;
-      if (type_ip && index == 11'd41 && payload_remaining == 0)
+        remaining_zero    <= field16 == 16'd8;
+        remaining_one     <= field16 == 16'd9;
+      end
+      if (type_ip && index == 11'd41 && remaining_zero)
         payload_done <= 1'b1;
 
       if (in_payload) begin
-        word      <= {word[15:0], byte_data};
-        byte_lane <= byte_lane + 1'b1;
+        word              <= {word[15:0], byte_data};
+        byte_lane         <= byte_lane + 1'b1;
         payload_remaining <= payload_remaining - 1'b1;
-        if (byte_lane == 2'd3 || payload_remaining == 16'd1) begin
+        remaining_zero    <= remaining_one;
+        remaining_one     <= payload_remaining == 16'd2;
+        if (byte_lane == 2'd3 || remaining_one) begin
           wr_valid <= 1'b1;
-          wr_data  <= {word, byte_data} << (5'd24 - {byte_lane, 3'b000});
+          case (byte_lane)
+            2'd0:    wr_data <= {byte_data, 24'd0};
+            2'd1:    wr_data <= {word[7:0], byte_data, 16'd0};
+            2'd2:    wr_data <= {word[15:0], byte_data, 8'd0};
+            default: wr_data <= {word, byte_data};
+          endcase
         end
-        if (payload_remaining == 16'd1)
+        if (remaining_one)
           payload_done <= 1'b1;
       end
     end
@@ -165,7 +184,7 @@ module eth_rx_parse (
 
   always_comb begin
     accept = frame_good && destination_ok && header_ok && !overflow && wr_info_ready &&
-             ((type_arp && index >= 11'd42) || (type_ip && payload_done));
+             ((type_arp && past_header) || (type_ip && payload_done));
     wr_commit = frame_end && accept;
     wr_abort  = frame_end && !accept;
     wr_info   = {type_arp ? KIND_ARP : KIND_UDP, source_mac, source_ip, source_port,

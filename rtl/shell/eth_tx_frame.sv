@@ -84,6 +84,7 @@ module eth_tx_frame
   logic [463:0] header_bytes;
   logic [5:0]   header_left;
   logic [15:0]  payload_left;
+  logic         payload_last;
   logic [10:0]  frame_length;
   logic [39:0]  word;
   logic [2:0]   word_byte;
@@ -114,12 +115,17 @@ module eth_tx_frame
     endcase
   end
 
-  // Registered, so the long level compare does not reach the header load.
-  // The level of the chosen FIFO only grows while the frame waits.
-  logic payload_present;
+  // Level and compare take a register stage each, so neither the FIFO's
+  // pointer subtraction nor the compare reaches the header load. The level of
+  // the chosen FIFO only grows while the frame waits, and PREPARE looks at
+  // the flag seven cycles after the source is chosen.
+  logic [15:0] level;
+  logic        payload_present;
 
-  always_ff @(posedge clk)
-    payload_present <= data_level >= words_needed;
+  always_ff @(posedge clk) begin
+    level           <= data_level;
+    payload_present <= level >= words_needed;
+  end
 
   // The next payload word is staged in a register ahead of its first byte,
   // so the FIFO's read data only ever meets a register input.
@@ -127,6 +133,7 @@ module eth_tx_frame
   logic        staged_valid;
   logic [35:0] staged;
   logic [15:0] words_left;
+  logic        words_pending;
   logic        data_valid;
 
   always_comb begin
@@ -138,19 +145,21 @@ module eth_tx_frame
   end
 
   assign take_word      = (state == HEADER || state == PAYLOAD) && !staged_valid &&
-                          words_left != 0 && data_valid;
+                          words_pending && data_valid;
   assign response_ready = take_word && source == SOURCE_RESPONSE;
   assign product_ready  = take_word && source == SOURCE_PRODUCT;
   assign series_ready   = take_word && source == SOURCE_SERIES;
 
   always_ff @(posedge clk) begin
     if (rst || state == PREPARE) begin
-      staged_valid <= 1'b0;
-      words_left   <= words_needed;
+      staged_valid  <= 1'b0;
+      words_left    <= words_needed;
+      words_pending <= words_needed != 0;
     end else if (take_word) begin
-      staged       <= data_word;
-      staged_valid <= 1'b1;
-      words_left   <= words_left - 1'b1;
+      staged        <= data_word;
+      staged_valid  <= 1'b1;
+      words_left    <= words_left - 1'b1;
+      words_pending <= words_left != 16'd1;
     end else if (state == PAYLOAD && word_byte == 3'd0) begin
       staged_valid <= 1'b0;
     end
@@ -318,6 +327,7 @@ module eth_tx_frame
                                packet_header};
             header_left  <= arp ? 6'd14 : ((source == SOURCE_RESPONSE) ? 6'd42 : 6'd58);
             payload_left <= payload_bytes;
+            payload_last <= payload_bytes == 16'd1;
             frame_length <= '0;
           end
         end
@@ -336,7 +346,7 @@ module eth_tx_frame
           if (header_left == 6'd1)
             if (payload_left != 0)
               state <= PAYLOAD;
-            else if (frame_length + 1'b1 < 11'(MIN_FRAME))
+            else if (frame_length < 11'(MIN_FRAME - 1))
               state <= PAD;
             else
               state <= FCS;
@@ -349,9 +359,10 @@ module eth_tx_frame
             word <= word << 8;
           word_byte    <= (word_byte == bytes_per_word - 3'd1) ? 3'd0 : word_byte + 1'b1;
           payload_left <= payload_left - 1'b1;
+          payload_last <= payload_left == 16'd2;
           frame_length <= frame_length + 1'b1;
-          if (payload_left == 16'd1)
-            if (frame_length + 1'b1 < 11'(MIN_FRAME))
+          if (payload_last)
+            if (frame_length < 11'(MIN_FRAME - 1))
               state <= PAD;
             else
               state <= FCS;
@@ -359,7 +370,7 @@ module eth_tx_frame
 
         PAD: begin
           frame_length <= frame_length + 1'b1;
-          if (frame_length + 1'b1 >= 11'(MIN_FRAME)) begin
+          if (frame_length >= 11'(MIN_FRAME - 1)) begin
             state <= FCS;
             count <= '0;
           end
