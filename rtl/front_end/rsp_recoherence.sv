@@ -154,7 +154,7 @@ module rsp_recoherence
     trigger_entry.same_settings   = same_settings;
     trigger_entry.has_previous    = any_trigger;
     trigger_entry.launch_time     = now + 24'(range_zero) + 24'({decimation, 2'b00})
-                                    + 24'(LAUNCH_OFFSET);
+                                    + 24'(LAUNCH_OFFSET - 1);
   end
 
   always_ff @(posedge clk) begin
@@ -170,7 +170,8 @@ module rsp_recoherence
     head_waiting <= trigger_count != head;
   end
 
-  assign launch = head_waiting && head_trigger.launch_time == now && !rst;
+  // The queue keeps the cycle before the launch, so the launch is a register
+  always_ff @(posedge clk) launch <= head_waiting && head_trigger.launch_time == now && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
