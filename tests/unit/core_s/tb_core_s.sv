@@ -172,6 +172,27 @@ module tb_core_s;
     end
   end
 
+  // hand-offs: 2,240 cycles apart, refit and moments idle when their stores move
+  int  last_handoff = -100000, handoffs = 0;
+  bit  moments_running = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_backend) begin
+      moments_running = 1'b0;
+      last_handoff    = -100000;
+    end else begin
+      if (dut.moments_start) moments_running = 1'b1;
+      if (dut.moments_done)  moments_running = 1'b0;
+      if (dut.handoff_go) begin
+        handoffs++;
+        if (cycle - last_handoff < 2240 || dut.refit_busy || moments_running)
+          check(1'b0, $sformatf("cycle %0d: hand-off %0d after %0d cycles, refit busy %0d, moments running %0d",
+                                cycle, handoffs, cycle - last_handoff, dut.refit_busy, moments_running));
+        last_handoff = cycle;
+      end
+    end
+  end
+
   // nothing moves while the core is in reset
   always @(posedge clk) begin
     if (rst_backend && (ct_ready || pr_valid))
@@ -282,6 +303,7 @@ module tb_core_s;
     check(status[4] == {16'(after_reset_dwells), 16'd0}, $sformatf("status 4: %h", status[4]));
     check(status[6] == 32'd0, "status 6: no gate late from the spectral unit");
     for (int w = 7; w < 16; w++) check(status[w] == 32'd0, $sformatf("status %0d reads zero", w));
+    check(handoffs > 0, $sformatf("%0d hand-offs checked", handoffs));
     $display("%0d records compared, %0d cycles", received, cycle);
     finish_report();
   end
