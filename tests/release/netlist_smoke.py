@@ -103,12 +103,14 @@ def main():
     parser.add_argument("--netlist", help="JSON netlist, build/flow/<image>/<top>.json by default")
     parser.add_argument("--break-net", help="disconnect this net before simulation")
     parser.add_argument("--limit", type=int, default=3600)
+    parser.add_argument("--simulator", choices=["icarus", "verilator"], default="icarus")
     args = parser.parse_args()
 
     image = IMAGES[args.image]
     top = image["top"]
     netlist = args.netlist or os.path.join(ROOT, "build", "flow", args.image, f"{top}.json")
     name = args.image + ("_broken" if args.break_net else "")
+    name += "_verilator" if args.simulator == "verilator" else ""
     os.makedirs(BUILD, exist_ok=True)
     verilog = os.path.join(BUILD, f"{name}.v")
     binary = os.path.join(BUILD, f"{name}.vvp")
@@ -128,23 +130,36 @@ def main():
                    "tests/models/ssi_encoder_model.sv", f"{ECP5}/common_sim.vh", f"{ECP5}/ccu2c_sim.vh",
                    "tests/release/MULT18X18D.v", "tests/release/DP16KD.v", "tests/release/tbuf.v", verilog,
                    "tests/release/tb_release.sv"]
-        compile_command = ["iverilog", "-g2012", "-DNO_INCLUDES", f"-DRELEASE_TOP={top}",
-                           f"-Ptb_release.IMAGE_LETTER={image['letter']}",
-                           f"-Ptb_release.EXPECT_SERIES={image['series']}",
-                           "-s", "tb_release", "-o", binary, f"-I{ECP5}", "-Itests/models",
-                           "-y", "tests/models", "-Y", ".sv"] + sources
+        if args.simulator == "icarus":
+            compile_command = ["iverilog", "-g2012", "-DNO_INCLUDES", f"-DRELEASE_TOP={top}",
+                               f"-Ptb_release.IMAGE_LETTER={image['letter']}",
+                               f"-Ptb_release.EXPECT_SERIES={image['series']}",
+                               "-s", "tb_release", "-o", binary, f"-I{ECP5}", "-Itests/models",
+                               "-y", "tests/models", "-Y", ".sv"] + sources
+            run = ["vvp", "-n", binary]
+        else:
+            objects = os.path.join(BUILD, f"{name}_verilator")
+            compile_command = ["verilator", "--binary", "--timing", "-j", "4", "--quiet", "-Wno-fatal",
+                               "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
+                               "-Wno-INITIALDLY", "-Wno-ZERODLY", "-Wno-SPECIFYIGN", "-DNO_INCLUDES",
+                               f"-DRELEASE_TOP={top}", f"-GIMAGE_LETTER={image['letter']}",
+                               f"-GEXPECT_SERIES={image['series']}", f"-I{ECP5}", "-Itests/models",
+                               "-y", "tests/models", "-CFLAGS", "-O1", "--Mdir", objects,
+                               "--top-module", "tb_release", "-o", "tb"] + sources
+            run = [os.path.join(objects, "tb")]
         compiled = subprocess.run(compile_command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
         if compiled.returncode != 0:
             return fail(f"netlist testbench does not compile, see {os.path.relpath(log_path, ROOT)}")
-    returncode, output = simulate(["vvp", "-n", binary], log_path, args.limit)
+    returncode, output = simulate(run, log_path, args.limit)
     if returncode is None:
         return fail(f"time-out after {args.limit} s")
     counts = re.findall(r"^(\d+) passed, (\d+) failed$", output, re.M)
     elapsed = time.time() - start
     if not counts or returncode != 0 or int(counts[-1][1]) != 0 or int(counts[-1][0]) == 0:
-        print(f"netlist-smoke {args.image}: FAIL after {elapsed:.0f} s, log {os.path.relpath(log_path, ROOT)}")
+        print(f"netlist-smoke {args.image} ({args.simulator}): FAIL after {elapsed:.0f} s, "
+              f"log {os.path.relpath(log_path, ROOT)}")
         return 1
-    print(f"netlist-smoke {args.image}: PASS in {elapsed:.0f} s")
+    print(f"netlist-smoke {args.image} ({args.simulator}): PASS in {elapsed:.0f} s")
     return 0
 
 
