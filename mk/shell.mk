@@ -6,15 +6,23 @@ SHELL_BUILD := $(BUILD)/shell
 ECP5_CELLS  := /usr/local/share/yosys/ecp5/cells_bb.v
 SHELL_LINT  := verilator --lint-only -Wall rtl/shell/lint.vlt rtl/shell/lint_mem.vlt $(ECP5_CELLS)
 
+# Sources are the files git tracks, so work in progress of another area in
+# the same tree is not read. Outside a git checkout every file is read.
+tracked = $(or $(shell git ls-files '$(1)' 2>/dev/null),$(wildcard $(1)))
+
+SHELL_SV     = $(call tracked,rtl/shell/*.sv)
+FRONT_END_SV = $(call tracked,rtl/front_end/*.sv)
+CORE_S_SV    = $(call tracked,rtl/core_s/*.sv)
+
 # Units written elsewhere that the tops instantiate. A unit whose module is
 # not in the tree yet is tied off at its boundary and named by the lint.
-unit_missing = $(if $(shell grep -ls '^module $(1)\b' $(2) 2>/dev/null),,+define+RSP_MISSING_$(3))
-SHELL_MISSING = $(call unit_missing,eth_port,rtl/shell/*.sv,ETH_PORT) \
-                $(call unit_missing,rsp_front_end,rtl/front_end/*.sv,FRONT_END) \
-                $(call unit_missing,rsp_core_s,rtl/core_s/*.sv,CORE_S)
+unit_missing = $(if $(shell grep -ls '^module $(1)\b' $(2) /dev/null),,+define+RSP_MISSING_$(3))
+SHELL_MISSING = $(call unit_missing,eth_port,$(SHELL_SV),ETH_PORT) \
+                $(call unit_missing,rsp_front_end,$(FRONT_END_SV),FRONT_END) \
+                $(call unit_missing,rsp_core_s,$(CORE_S_SV),CORE_S)
 
-SHELL_FRONT_END = $(if $(filter %FRONT_END,$(SHELL_MISSING)),,$(wildcard rtl/front_end/*.vlt rtl/front_end/*.sv))
-SHELL_CORE_S    = $(if $(filter %CORE_S,$(SHELL_MISSING)),,$(wildcard rtl/core_s/*.vlt rtl/core_s/*.sv))
+SHELL_FRONT_END = $(if $(filter %FRONT_END,$(SHELL_MISSING)),,$(wildcard rtl/front_end/*.vlt) $(FRONT_END_SV))
+SHELL_CORE_S    = $(if $(filter %CORE_S,$(SHELL_MISSING)),,$(wildcard rtl/core_s/*.vlt) $(CORE_S_SV))
 
 LINT_TARGETS += lint-shell
 TEST_TARGETS += pins-check shell-units
@@ -22,9 +30,9 @@ TEST_TARGETS += pins-check shell-units
 .PHONY: lint-shell pins-check shell-units
 lint-shell:
 	@echo "lint-shell: missing units: $(or $(strip $(SHELL_MISSING)),none)"
-	$(SHELL_LINT) $(SHELL_MISSING) rtl/common/rsp_pkg.sv rtl/shell/*.sv rtl/top/rsp_top_g.sv \
+	$(SHELL_LINT) $(SHELL_MISSING) rtl/common/rsp_pkg.sv $(SHELL_SV) rtl/top/rsp_top_g.sv \
 	  --top-module rsp_top_g
-	$(SHELL_LINT) $(SHELL_MISSING) rtl/common/*.sv rtl/shell/*.sv \
+	$(SHELL_LINT) $(SHELL_MISSING) rtl/common/*.sv $(SHELL_SV) \
 	  $(SHELL_FRONT_END) $(SHELL_CORE_S) rtl/top/rsp_top_s.sv \
 	  --top-module rsp_top_s
 
@@ -41,7 +49,7 @@ shell-units:
 # ----------------------------------------------------------------------------
 FULL_TARGETS += shell-golden
 
-GOLDEN_SOURCES = rtl/common/rsp_pkg.sv $(sort $(wildcard rtl/shell/*.sv)) rtl/top/rsp_top_g.sv
+GOLDEN_SOURCES = rtl/common/rsp_pkg.sv $(SHELL_SV) rtl/top/rsp_top_g.sv
 
 .PHONY: shell-golden
 shell-golden:

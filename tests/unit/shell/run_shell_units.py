@@ -16,7 +16,15 @@ HERE = Path(__file__).resolve().parent
 CAPTURE = ["shell_sync.sv", "shell_reset_sync.sv", "capture_channel.sv"]
 REGBUS = ["shell_sync.sv", "shell_reset_sync.sv", "regbus_router.sv", "regbus_bridge.sv"]
 
-SHELL_FILES = sorted(p.name for p in SHELL.glob("*.sv") if p.name != "eth_port.sv")
+def tracked_shell_files():
+    """Shell sources that git tracks, or every one outside a checkout."""
+    listed = subprocess.run(["git", "ls-files", "rtl/shell/*.sv"], cwd=ROOT, capture_output=True, text=True)
+    names = [Path(line).name for line in listed.stdout.split()] if listed.returncode == 0 else []
+    return sorted(names or [p.name for p in SHELL.glob("*.sv")])
+
+
+# The shell run ties off the host port, so eth_port is left out.
+SHELL_FILES = [name for name in tracked_shell_files() if name != "eth_port.sv"]
 SHELL_TOP = ["../common/rsp_pkg.sv"] + SHELL_FILES + ["../../tests/models/ODDRX1F.sv"]
 
 # run name: testbench, sources, plusargs. The shell run uses Verilator for
