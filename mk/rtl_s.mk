@@ -8,6 +8,8 @@ S_DEVICE_ARGS := --85k --package CABGA554 --speed 8
 S_COMMON_RTL  := rtl/common/rsp_pkg.sv rtl/front_end/rsp_fe_pkg.sv rtl/front_end/rsp_mult.sv \
                  rtl/front_end/rsp_sincos.sv
 CORE_S_RTL   = $(sort $(wildcard rtl/core_s/*.sv))
+# device primitives as blackboxes for the yosys read
+S_PRIMITIVES := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 CORE_S_TOPS := rsp_s_fft64 rsp_s_window rsp_s_exp2 rsp_s_log2 rsp_s_divider rsp_s_sqrt \
                rsp_s_atan2 rsp_s_input rsp_s_refit rsp_s_moments rsp_s_remodulate \
                rsp_s_window_stretch rsp_s_output
@@ -39,7 +41,7 @@ lint-s:
 	@for top in $(CORE_S_TOPS); do \
 	  echo "yosys read $$top"; \
 	  yosys -q -l $(RTL_S)/read-$$top.log \
-	    -p "read_slang --top $$top $(S_COMMON_RTL) $(CORE_S_RTL); hierarchy -check -top $$top" || exit 1; \
+	    -p "read_slang --empty-blackboxes -v $(S_PRIMITIVES) --top $$top $(S_COMMON_RTL) $(CORE_S_RTL); hierarchy -check -top $$top" || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
