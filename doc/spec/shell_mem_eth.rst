@@ -279,7 +279,16 @@ back-end reset                                         both halves empty, wait f
 ====================================================== ============================================
 
 Words after the last pulse of a complete dwell and before the next pulse 0
-are dropped without effect.
+are dropped without effect. A dwell whose pulse 0 start never reaches the
+writer is therefore never claimed, and its later pulses are dropped in the
+same way without setting the gap flag of section 5.2.
+
+Each word waits one cycle in a decode register of the writer, where the
+pulse-start fields are compared with the open dwell's number, next pulse
+and length, and the gate count with that of pulse 0. The sequencer acts on
+these flags in the next cycle. A flag is computed from the writer's state
+one word early, which matters only behind a pulse start, and a word there
+meets the header state, in which any pulse start cuts the dwell.
 
 Every sample written to the SRAM is also presented on the time-series tap
 (``ts_*``) in the cycle after it is written. ``ts_pulse_end`` marks the last

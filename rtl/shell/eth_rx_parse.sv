@@ -46,6 +46,8 @@ module eth_rx_parse (
   logic [31:0] source_ip;
   logic [15:0] source_port;
   logic [15:0] ip_length, udp_length, payload_remaining;
+  logic [15:0] udp_ip_length;
+  logic        udp_length_ok;
   logic [16:0] checksum;
   logic        payload_done, overflow;
   logic [1:0]  byte_lane;
@@ -121,8 +123,11 @@ module eth_rx_parse (
           11'd35: source_port <= field16;
           11'd37: header_ok   <= header_ok && field16 == host_port;
           11'd39: udp_length <= field16;
-          11'd40: header_ok  <= header_ok && udp_length >= 16'd8 && udp_length <= 16'd1480 &&
-                                ip_length == udp_length + 16'd20;
+          11'd40: begin
+            udp_length_ok <= udp_length >= 16'd8 && udp_length <= 16'd1480;
+            udp_ip_length <= udp_length + 16'd20;
+          end
+          11'd41: header_ok <= header_ok && udp_length_ok && ip_length == udp_ip_length;
           default: ;
         endcase
       end

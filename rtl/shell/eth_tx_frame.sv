@@ -194,6 +194,42 @@ module eth_tx_frame
   end
 
   // ==========================================================================
+  // Entry of the next frame
+  // ==========================================================================
+
+  // Loaded in every idle cycle from the registered choice, without reset or
+  // the FIFO handshake in the enable, because the packet header alone is
+  // 128 registers. The values of the cycle that takes the entry are kept.
+  always_ff @(posedge clk)
+    if (state == IDLE) begin
+      if (response_waiting) begin
+        source           <= SOURCE_RESPONSE;
+        arp              <= response_info[113:112] == KIND_ARP;
+        destination_mac  <= response_info[111:64];
+        destination_ip   <= response_info[63:32];
+        destination_port <= response_info[31:16];
+        info_length      <= response_info[15:0];
+        packet_header    <= '0;
+      end else if (product_waiting) begin
+        source           <= SOURCE_PRODUCT;
+        arp              <= 1'b0;
+        destination_mac  <= product_mac;
+        destination_ip   <= product_ip;
+        destination_port <= product_port;
+        info_length      <= product_info[15:0];
+        packet_header    <= product_info[143:16];
+      end else begin
+        source           <= SOURCE_SERIES;
+        arp              <= 1'b0;
+        destination_mac  <= series_mac;
+        destination_ip   <= series_ip;
+        destination_port <= series_port;
+        info_length      <= series_info[15:0];
+        packet_header    <= series_info[143:16];
+      end
+    end
+
+  // ==========================================================================
   // Frame sequencer
   // ==========================================================================
 
@@ -255,34 +291,8 @@ module eth_tx_frame
         // the info RAM read meets only a register.
         IDLE: begin
           step <= '0;
-          if (response_info_ready) begin
-            source           <= SOURCE_RESPONSE;
-            arp              <= response_info[113:112] == KIND_ARP;
-            destination_mac  <= response_info[111:64];
-            destination_ip   <= response_info[63:32];
-            destination_port <= response_info[31:16];
-            info_length      <= response_info[15:0];
-            packet_header    <= '0;
-            state            <= PREPARE;
-          end else if (product_info_ready) begin
-            source           <= SOURCE_PRODUCT;
-            arp              <= 1'b0;
-            destination_mac  <= product_mac;
-            destination_ip   <= product_ip;
-            destination_port <= product_port;
-            info_length      <= product_info[15:0];
-            packet_header    <= product_info[143:16];
-            state            <= PREPARE;
-          end else if (series_info_ready) begin
-            source           <= SOURCE_SERIES;
-            arp              <= 1'b0;
-            destination_mac  <= series_mac;
-            destination_ip   <= series_ip;
-            destination_port <= series_port;
-            info_length      <= series_info[15:0];
-            packet_header    <= series_info[143:16];
-            state            <= PREPARE;
-          end
+          if (response_info_ready || product_info_ready || series_info_ready)
+            state <= PREPARE;
         end
 
         // Lengths, then the header checksum in four steps, then a wait until

@@ -95,11 +95,16 @@ module fmt_product #(
   logic        contiguous;
   logic        need_flush;
 
-  assign contiguous      = first_gate[pr_trip] + 11'(count[pr_trip]) == pr_gate;
-  assign need_flush      = count[pr_trip] != 0 && !contiguous;
+  // The gate that continues each trip is kept in a register, so a record
+  // meets one compare rather than an add and a compare.
+  logic [10:0] next_gate [2];
+  logic        collecting [2];
+
+  assign contiguous      = next_gate[pr_trip] == pr_gate;
+  assign need_flush      = collecting[pr_trip] && !contiguous;
   assign take_descriptor = state == ACCEPT && pr_valid && !have_current && descriptor_count != 0;
   assign pr_ready        = state == ACCEPT && (have_current || descriptor_count != 0) && !need_flush;
-  assign flush_done      = count[0] == 0 && count[1] == 0;
+  assign flush_done      = !collecting[0] && !collecting[1];
   assign buffer_address  = {flush_trip, flush_word[7:0]};
 
   always_ff @(posedge clk) begin
@@ -120,6 +125,8 @@ module fmt_product #(
       state           <= ACCEPT;
       count[0]        <= '0;
       count[1]        <= '0;
+      collecting[0]   <= 1'b0;
+      collecting[1]   <= 1'b0;
       sequence_number <= '0;
       wr_valid        <= 1'b0;
       closing         <= 1'b0;
@@ -132,8 +139,10 @@ module fmt_product #(
             record_trip <= pr_trip;
             record_last <= pr_last;
             record_word <= 2'd0;
-            if (count[pr_trip] == 0)
+            if (!collecting[pr_trip]) begin
               first_gate[pr_trip] <= pr_gate;
+              next_gate[pr_trip]  <= pr_gate;
+            end
             state <= STORE;
           end else if (pr_valid && (have_current || descriptor_count != 0) && need_flush) begin
             flush_trip <= pr_trip;
@@ -144,8 +153,11 @@ module fmt_product #(
         STORE: begin
           record_word <= record_word + 1'b1;
           if (record_word == 2'd3) begin
-            if (enable)
-              count[record_trip] <= count[record_trip] + 1'b1;
+            if (enable) begin
+              count[record_trip]      <= count[record_trip] + 1'b1;
+              next_gate[record_trip]  <= next_gate[record_trip] + 1'b1;
+              collecting[record_trip] <= 1'b1;
+            end
             if (record_last) begin
               closing <= 1'b1;
               state   <= CLOSE_DWELL;
@@ -164,7 +176,7 @@ module fmt_product #(
             closing <= 1'b0;
             state   <= ACCEPT;
           end else begin
-            flush_trip <= count[0] == 0;
+            flush_trip <= !collecting[0];
             flush_word <= '0;
             state      <= FLUSH_READ;
           end
@@ -194,7 +206,8 @@ module fmt_product #(
                           current[39:24], current[23:8], sequence_number,
                           16'({count[flush_trip], 4'b0000})};
             sequence_number     <= sequence_number + 1'b1;
-            count[flush_trip]   <= '0;
+            count[flush_trip]      <= '0;
+            collecting[flush_trip] <= 1'b0;
             if (closing)
               state <= CLOSE_DWELL;
             else
