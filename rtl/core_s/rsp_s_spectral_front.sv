@@ -35,6 +35,7 @@ module rsp_s_spectral_front #(
   output logic signed [19:0] spectrum_v_im,
 
   // windowed series and spectra of the chosen window, {trip, index}
+  input  logic [6:0]         series_read_address,
   input  logic [6:0]         block_read_address,
   output logic [71:0]        series_read_data,
   output logic [79:0]        spectrum_read_data,
@@ -52,6 +53,8 @@ module rsp_s_spectral_front #(
   output logic [5:0]         probe_shift_2,
   output logic [5:0]         spectrum_shift_1,
   output logic [5:0]         spectrum_shift_2,
+  output logic [4:0]         series_shift_1,
+  output logic [4:0]         series_shift_2,
   output logic [23:0]        energy_q16,
   output logic [23:0]        lag_q16,
   output logic [55:0]        probe_noise_1,
@@ -95,6 +98,8 @@ module rsp_s_spectral_front #(
   assign probe_shift_2    = probe_shift[1];
   assign spectrum_shift_1 = spectrum_shift[0];
   assign spectrum_shift_2 = spectrum_shift[1];
+  assign series_shift_1   = block_shift[0];
+  assign series_shift_2   = block_shift[1];
 
   // ==========================================================================
   // Sample reads, two trips of 64 pulses per pass
@@ -180,7 +185,7 @@ module rsp_s_spectral_front #(
       series_index    <= '0;
       series_complete <= '0;
     end
-    series_word <= series_store[(state == STREAM || state == DRAIN) ? feed_count : block_read_address];
+    series_word <= series_store[(state == STREAM || state == DRAIN) ? feed_count : series_read_address];
   end
 
   // ==========================================================================

@@ -24,6 +24,14 @@ iverilog -g2012 -Itests/unit/common -Irtl/common -o $OUT/sim/tb_clean rtl/common
   rtl/front_end/rsp_fe_pkg.sv $HERE/tb_s_spectral_clean.sv rtl/front_end/rsp_mult.sv rtl/front_end/rsp_sincos.sv \
   rtl/core_s/rsp_s_fft64.sv rtl/core_s/rsp_s_fft_stage.sv rtl/core_s/rsp_s_fft_twiddle.sv \
   rtl/core_s/rsp_s_remodulate.sv rtl/core_s/rsp_s_spectral_clean.sv
+iverilog -g2012 -Itests/unit/common -Irtl/common -o $OUT/sim/tb_decide rtl/common/rsp_pkg.sv \
+  rtl/front_end/rsp_fe_pkg.sv $HERE/tb_s_spectral_decide.sv rtl/front_end/rsp_mult.sv rtl/front_end/rsp_sincos.sv \
+  rtl/core_s/rsp_s_fft64.sv rtl/core_s/rsp_s_fft_stage.sv rtl/core_s/rsp_s_fft_twiddle.sv \
+  rtl/core_s/rsp_s_remodulate.sv rtl/core_s/rsp_s_log2.sv rtl/core_s/rsp_s_wide_multiply.sv \
+  rtl/core_s/rsp_s_spectral_*.sv
+
+vvp -n $OUT/sim/tb_decide +cases=tests/cases/spectral | tee $OUT/sim/decide.log
+grep -q '^[1-9][0-9]* passed, 0 failed$' $OUT/sim/decide.log
 
 for bench in front decisions clean; do
   vvp -n $OUT/sim/tb_$bench +vectors=$OUT/vectors | tee $OUT/sim/$bench.log
@@ -60,4 +68,15 @@ for bench in front decisions clean; do
   fi
   grep 'passed,' $OUT/sim/$bench-corrupt.log
 done
+# a changed notch in a committed decision file must fail the gate bench
+rm -rf $OUT/corrupt-cases
+cp -r tests/cases/spectral $OUT/corrupt-cases
+sed -i '0,/ trip 1 first \([01]\) notch 0000000000000000/s// trip 1 first \1 notch 0000000000000001/' \
+  $OUT/corrupt-cases/clutter50_decisions.txt
+if vvp -n $OUT/sim/tb_decide +cases=$OUT/corrupt-cases > $OUT/sim/decide-corrupt.log 2>&1; then
+  echo "FAIL decide passed a corrupted vector"
+  exit 1
+fi
+grep 'passed,' $OUT/sim/decide-corrupt.log
+
 echo "PASS spectral unit benches: clean vectors pass, corrupted vectors fail"

@@ -22,12 +22,16 @@ module tb_s_spectral_front;
   logic [5:0]         spectrum_bin;
   logic signed [19:0] spectrum_h_re, spectrum_h_im, spectrum_v_re, spectrum_v_im;
   logic [6:0]         block_read_address = '0;
+  logic [6:0]         series_read_address;
+
+  assign series_read_address = block_read_address;
   logic [71:0]        series_read_data;
   logic [79:0]        spectrum_read_data;
   logic [41:0]        power_read_data;
   logic               busy, done, first_trip;
   logic [1:0]         window_code, seen_clutter, strong_clutter, possible_clutter;
   logic [5:0]         probe_shift_1, probe_shift_2, spectrum_shift_1, spectrum_shift_2;
+  logic [4:0]         series_shift_1, series_shift_2;
   logic [23:0]        energy_q16, lag_q16;
   logic [55:0]        probe_noise_1, probe_noise_2;
 
