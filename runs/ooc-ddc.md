@@ -10,7 +10,9 @@ report: at least 133 MHz, at most 24 MULT18X18D and 6 EBR.
 
 ## Result
 
-The last run, on the RTL of commit 48ef7bd, passed at 183.2 MHz. The
+The last run, on the RTL of commit 48ef7bd, passed at 183.2 MHz, and a
+rerun on 2b37e3e, whose down-converter RTL is the same, gave the same
+figures. The
 resources and clock of the recorded states are listed below.
 
 | State (commit)                         | LUT4 | CCU2C | DPR16X4 | FF   | EBR | MULT18X18D | Fmax (MHz) |
