@@ -13,6 +13,7 @@ mkdir -p $OUT/sim
 python3 $HERE/gen_front_vectors.py $OUT/vectors
 python3 $HERE/gen_decision_vectors.py $OUT/vectors
 python3 $HERE/gen_clean_vectors.py $OUT/vectors
+python3 $HERE/gen_gate_cases.py $OUT/cases
 
 iverilog -g2012 -Itests/unit/common -o $OUT/sim/tb_front $HERE/tb_s_spectral_front.sv \
   rtl/front_end/rsp_mult.sv rtl/core_s/rsp_s_fft64.sv rtl/core_s/rsp_s_fft_stage.sv \
@@ -32,6 +33,9 @@ iverilog -g2012 -Itests/unit/common -Irtl/common -o $OUT/sim/tb_decide rtl/commo
 
 vvp -n $OUT/sim/tb_decide +cases=tests/cases/spectral | tee $OUT/sim/decide.log
 grep -q '^[1-9][0-9]* passed, 0 failed$' $OUT/sim/decide.log
+vvp -n $OUT/sim/tb_decide +cases=$OUT/cases +names=hamming32,rect40,blackman23,mode2,mode3,strong2 \
+  | tee $OUT/sim/decide-drawn.log
+grep -q '^[1-9][0-9]* passed, 0 failed$' $OUT/sim/decide-drawn.log
 
 for bench in front decisions clean; do
   vvp -n $OUT/sim/tb_$bench +vectors=$OUT/vectors | tee $OUT/sim/$bench.log

@@ -67,14 +67,23 @@ module tb_s_spectral_decide;
     if (values.size() == 0) $fatal(1, "FAIL %s is empty", path);
   endtask
 
-  string       folder, cases [$];
+  string       folder, names, cases [$];
   logic [63:0] samples [$], headers [$], words [$];
   logic [63:0] word;
   int          gates_run = 0, cycles, longest = 0;
 
   initial begin
     if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases/spectral";
-    cases = '{"clutter50", "case3", "dr5", "short16", "noise"};
+    if (!$value$plusargs("names=%s", names)) names = "clutter50,case3,dr5,short16,noise";
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= names.len(); i++)
+        if (i == names.len() || names.substr(i, i) == ",") begin
+          cases.push_back(names.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     repeat (2) @(posedge clk);
