@@ -87,15 +87,18 @@ the top-level testbench (no ``rsp_core_s``).
 
 The image netlist of the flow (``build/flow/<image>/<top>.json``, made by
 ``make synth-g`` or ``make synth-s``) is written to Verilog by yosys
-(``read_json``, ``write_verilog -noattr``). Cells are simulated with the
+(``read_json``, ``write_verilog -noattr``) and simulated in Icarus, or in
+Verilator with ``--simulator verilator``. Cells are simulated with the
 models listed in the table below.
 
 ===================================== ===============================================================
 Cells                                 Model
 ===================================== ===============================================================
-LUT4, TRELLIS_FF, CCU2C,              ``cells_sim.v`` of the yosys ECP5 library, read where it lies
-TRELLIS_DPR16X4, DP16KD               with ``NO_INCLUDES`` defined, because the file includes its
-                                      flip-flop and I/O wrappers twice
+LUT4, TRELLIS_FF, CCU2C,              ``common_sim.vh`` and ``ccu2c_sim.vh`` of the yosys ECP5
+TRELLIS_DPR16X4                       library, read where they lie with ``NO_INCLUDES`` defined
+DP16KD                                ``tests/release/DP16KD.v`` (widths 9, 18 and 36, no output
+                                      register, write modes, INITVAL contents), because
+                                      ``cells_sim.v`` holds DP16KD only as an empty module
 IDDRX1F, ODDRX1F, EHXPLLL, DELAYF,    behavioural models of ``tests/models``
 USRMCLK
 MULT18X18D                            ``tests/release/MULT18X18D.v`` (input, pipeline and output

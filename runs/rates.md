@@ -69,6 +69,21 @@ ok   1552 frames from the image, 0 FCS errors
 No SRAM read was made, because the tied-off core never accepts the corner
 turn's stream.
 
+## Whole target
+
+`make rates` (chain, then image) ran again on the working tree at commit
+5068e99, after `rtl/core_s/rsp_core_s.sv` had appeared. The core does not
+build yet (`Cannot find file containing module: 'rsp_s_spectral'`), so the
+image ran with the core tied off. Both runs passed their checks with the
+figures above (chain 224 s, image 820 s), and the target failed as it must:
+
+```
+rates: chain run PASS after 224 s
+rates: image run with the core tied off finished after 820 s
+FAIL products and image-level SRAM reads not measured: the core is missing or does not build
+rates: FAIL
+```
+
 ## Not checked
 
 Products were not measured at either level, because no core forms them,
