@@ -19,18 +19,17 @@ The targets are listed in the table below, with the run time and the status
 of the last run on this machine (15 cores shared, Verilator 5.046,
 Icarus 13, yosys 0.69).
 
-================= ===================================== ========== ===========================================
-Target            Checks                                Run time   Status
-================= ===================================== ========== ===========================================
-``coverage``      90% of the RTL lines reached           about 3    fails: 63.3%, see section 2.3
-                                                        min
-``netlist-smoke`` golden and variant S netlists answer  see 3.3    golden: see section 3.3. Variant S cannot
-                  over the PHY and pulse the triggers               run yet (``rsp_core_s`` missing)
-``fourstate``     no unknown control output after       124 s per  golden passes. Variant S cannot run yet
-                  every reset release                   image      (``rsp_core_s`` missing)
-``rates``         stated rates, measured in simulation  about 17   fails: every measured rate is met (section
-                                                        min        5), products not measured (no core)
-================= ===================================== ========== ===========================================
+================= ======================================== ========= ==============================================
+Target            Checks                                   Run time  Status
+================= ======================================== ========= ==============================================
+``coverage``      90% of the RTL lines reached             2.5 min   fails: 64.0%, section 2.3
+``netlist-smoke`` golden and variant S netlists answer     see 3.3   golden passes in Verilator, see 3.3. Variant
+                  over the PHY and pulse the triggers                S cannot run yet (core does not build)
+``fourstate``     no unknown control output after every    2 to 3    golden passes. Variant S cannot run yet
+                  reset release                            min each  (core does not build)
+``rates``         stated rates, measured in simulation     17 min    fails: every measured rate is met (section
+                                                                     5), products not measured (no core)
+================= ======================================== ========= ==============================================
 
 The ``fourstate`` target takes longer than two minutes, so none of the four
 is in the CI list.
@@ -72,8 +71,8 @@ Continuous assignments and instances carry none, so ``eth_port.sv``,
 ~~~~~~~~~~
 
 The total and the testbenches that were not counted are recorded in the
-coverage run record with the commit. At the last run the total was 63.3% of
-4,110 lines. The shortfall comes from testbenches that fail or cannot run,
+coverage run record with the commit. At the last run the total was 64.0% of
+4,617 lines. The shortfall comes from testbenches that fail or cannot run,
 not from missing tests: the four front-end testbenches (output one cycle
 early), the capture, register-bus and corner-turn testbenches, the shell
 testbench (``IMAGE`` parameter not found), the core S intake self-check and
@@ -164,18 +163,18 @@ outputs are watched, each from 16 cycles of its own clock after every
 release of its domain's reset until that reset rises again. Any X or Z bit
 in a watched group is a failure. The groups are listed in the table below.
 
-============ ============== ================================================================
-Domain       Clock          Outputs
-============ ============== ================================================================
-control      ``ctrl_clk``   ``adc_spi_sclk``, ``adc_spi_mosi``, ``adc_spi_cs_n``, ``led``,
-                            ``mdc``, ``phy_reset_n``, ``ssi_clk``, ``programn_request``,
-                            ``flash_cs_n``, ``flash_mosi``, ``flash_wp_n``, ``flash_hold_n``
-sample       ``sample_clk`` ``trigger``
-back end     ``backend_clk`` ``sram_clk``, ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``,
+=========== =============== ===================================================================
+Domain      Clock           Outputs
+=========== =============== ===================================================================
+control     ``ctrl_clk``    ``adc_spi_sclk``, ``adc_spi_mosi``, ``adc_spi_cs_n``, ``led``, ``mdc``,
+                            ``phy_reset_n``, ``ssi_clk``, ``programn_request``, ``flash_cs_n``,
+                            ``flash_mosi``, ``flash_wp_n``, ``flash_hold_n``
+sample      ``sample_clk``  ``trigger``
+back end    ``backend_clk`` ``sram_clk``, ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``,
                             ``sram_adv_ld_n``, ``sram_cke_n``, ``sram_zz``, ``sram_mode``,
                             ``sram_bw_n``, ``sram_address``
-Ethernet     ``eth_tx_clk`` ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``
-============ ============== ================================================================
+Ethernet    ``eth_tx_clk``  ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``
+=========== =============== ===================================================================
 
 After the smoke sequence the host resets the sample and back-end domains
 (``SEQUENCE_CONTROL`` bits 1 and 2), so those two groups are checked after
