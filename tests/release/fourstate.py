@@ -53,13 +53,18 @@ def elaborate(image, top, log):
     """The RTL through the yosys SystemVerilog frontend, flattened, without mapping."""
     design = os.path.join(BUILD, f"{image}_elaborated.json")
     verilog = os.path.join(BUILD, f"{image}_elaborated.v")
-    script = (f"read_slang --empty-blackboxes -v {ECP5}/cells_bb.v --top {top} {' '.join(sources(image))}; "
+    # SYNTHESIS is undefined so that the simulation view of the RTL is taken,
+    # with the device cells from the testbench models
+    script = (f"read_slang -U SYNTHESIS --empty-blackboxes -v {ECP5}/cells_bb.v --top {top} "
+              f"{' '.join(sources(image))}; "
               f"hierarchy -top {top}; proc; flatten; bwmuxmap; opt_clean; write_json {design}")
     environment = dict(os.environ, TMPDIR="/tmp", TERM="xterm")
-    result = subprocess.run(["yosys", "-q", "-p", script], cwd=ROOT, env=environment, stdout=log,
-                            stderr=subprocess.STDOUT)
+    yosys_log = os.path.join(BUILD, f"{image}_yosys.log")
+    result = subprocess.run(["yosys", "-q", "-l", yosys_log, "-p", script], cwd=ROOT, env=environment,
+                            stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        return None, "yosys could not elaborate the RTL"
+        errors = [line.strip() for line in open(yosys_log) if "error:" in line][:3]
+        return None, "yosys could not elaborate the RTL: " + (" | ".join(errors) or "see " + yosys_log)
     problem = netlist_smoke.write_netlist(design, verilog, log, allow_internal=True)
     return (None, problem) if problem else (verilog, None)
 
