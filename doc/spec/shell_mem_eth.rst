@@ -327,7 +327,9 @@ be held low for any time. The half is released when the data of its last
 read has returned, and the dwell-end marker follows with bit 0 clear.
 
 If the writer claims the half while the reader holds it, the reader stops
-at once. Reads still in flight are discarded, and the dwell-end marker
+at once. Reads are issued against a registered copy of the ownership, so
+one more read may leave in the cycle of the claim. Reads still in flight,
+that one included, are discarded, and the dwell-end marker
 follows with bit 0 set, after a dwell descriptor with bit 6 set if none was
 sent yet. Every dwell-end marker therefore has exactly one descriptor
 ahead of it, and the core must end every dwell on the product stream with

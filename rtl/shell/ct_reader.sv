@@ -137,7 +137,15 @@ module ct_reader #(
   assign take         = state == IDLE && offer_valid && !rst;
   assign lost         = state != IDLE && state != FINISH && !reading[half];
   assign sram_address = {half, stream_of(position), gate, pulse};
-  assign sram_valid   = state == SAMPLES && room && !lost;
+  // Reads are issued against a registered copy of the ownership, so a read
+  // may still go out in the cycle the half is claimed. Its data returns
+  // while lost is high and is discarded like every read in flight.
+  logic still_reading;
+
+  always_ff @(posedge clk)
+    still_reading <= reading[half];
+
+  assign sram_valid   = state == SAMPLES && room && still_reading;
   assign issue        = sram_valid && sram_ready;
 
   always_comb begin

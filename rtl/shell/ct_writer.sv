@@ -122,7 +122,9 @@ module ct_writer (
   // ==========================================================================
 
   // Any word that does not continue the open dwell exactly cuts it, and the
-  // writer then hunts for the next pulse 0.
+  // writer then hunts for the next pulse 0. Only a sample can wait for the
+  // SRAM, and a sample never cuts, so the SRAM handshake stays out of the
+  // cut and the ownership logic behind it.
   logic cut_now;
 
   always_comb begin
@@ -130,7 +132,7 @@ module ct_writer (
     if (!rst && writing) begin
       if (in_reset)
         cut_now = 1'b1;
-      else if (word_valid && word_take)
+      else if (word_valid)
         if (word_start)
           cut_now = dwell_start || !continues;
         else if (state == HEADER)
@@ -161,7 +163,7 @@ module ct_writer (
       if (in_reset) begin
         state   <= SEEK;
         writing <= 1'b0;
-      end else if (word_valid && word_take) begin
+      end else if (word_valid) begin
 
         if (dwell_start || (word_start && writing && continues)) begin
           writing        <= 1'b1;

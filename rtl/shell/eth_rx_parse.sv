@@ -35,7 +35,6 @@ module eth_rx_parse (
   localparam logic [1:0] KIND_ARP = 2'd1;
   localparam logic [1:0] KIND_UDP = 2'd2;
 
-  logic [10:0] index;
   logic [39:0] recent;
   logic [15:0] field16;
   logic [31:0] field32;
@@ -48,6 +47,7 @@ module eth_rx_parse (
   logic [15:0] ip_length, udp_length, payload_remaining;
   logic [15:0] udp_ip_length;
   logic        udp_length_ok;
+  logic        checksum_ok;
   logic [16:0] checksum;
   logic        payload_done, overflow;
   logic [1:0]  byte_lane;
@@ -71,9 +71,36 @@ module eth_rx_parse (
     return s;
   endfunction
 
+  // Byte position as a one-hot shift register, so every header check starts
+  // from a register rather than from a compare of a byte count
+  logic [41:0] at;
+  logic        header_bad;
+  logic        checksum_step;
+
+  assign checksum_step = |{at[15], at[17], at[19], at[21], at[23], at[25], at[27], at[29], at[31], at[33]};
+
+  always_comb begin
+    header_bad = 1'b0;
+    if (type_arp)
+      header_bad = (at[15] && field16 != 16'h0001) || (at[17] && field16 != 16'h0800) ||
+                   (at[19] && field16 != 16'h0604) || (at[21] && field16 != 16'h0001) ||
+                   (at[41] && field32 != station_ip);
+    if (type_ip)
+      header_bad = (at[14] && byte_data != 8'h45) || (at[21] && field16[13:0] != 14'd0) ||
+                   (at[23] && byte_data != 8'd17) || (at[33] && field32 != station_ip) ||
+                   (at[35] && !checksum_ok) || (at[37] && field16 != host_port) ||
+                   (at[41] && !(udp_length_ok && ip_length == udp_ip_length));
+  end
+
+  // The header checksum is correct when its end-around sum is 0xffff, which
+  // needs no adder: 0xffff without a carry or 0xfffe with one. The flag is
+  // checked at byte 35, a byte after the last addition.
+  always_ff @(posedge clk)
+    checksum_ok <= checksum[16] ? checksum[15:0] == 16'hfffe : checksum[15:0] == 16'hffff;
+
   always_ff @(posedge clk) begin
     if (rst || frame_end) begin
-      index          <= '0;
+      at             <= 42'd1;
       destination_ok <= 1'b0;
       type_arp       <= 1'b0;
       type_ip        <= 1'b0;
@@ -82,54 +109,43 @@ module eth_rx_parse (
       past_header    <= 1'b0;
     end else if (byte_valid) begin
       recent <= {recent[31:0], byte_data};
-      if (index != 11'h7ff)
-        index <= index + 1'b1;
-      if (index == 11'd41)
+      at     <= {at[40:0], 1'b0};
+      if (at[41])
         past_header <= 1'b1;
+      if (header_bad)
+        header_ok <= 1'b0;
 
-      case (index)
-        11'd5:  destination_ok <= field48 == station_mac || field48 == 48'hffff_ffff_ffff;
-        11'd11: source_mac     <= field48;
-        11'd13: begin
-          type_arp <= field16 == 16'h0806;
-          type_ip  <= field16 == 16'h0800;
-        end
-        default: ;
-      endcase
+      if (at[5])
+        destination_ok <= field48 == station_mac || field48 == 48'hffff_ffff_ffff;
+      if (at[11])
+        source_mac <= field48;
+      if (at[13]) begin
+        type_arp <= field16 == 16'h0806;
+        type_ip  <= field16 == 16'h0800;
+      end
 
-      if (type_arp)
-        case (index)
-          11'd15: header_ok  <= header_ok && field16 == 16'h0001;
-          11'd17: header_ok  <= header_ok && field16 == 16'h0800;
-          11'd19: header_ok  <= header_ok && field16 == 16'h0604;
-          11'd21: header_ok  <= header_ok && field16 == 16'h0001;
-          11'd27: source_mac <= field48;
-          11'd31: source_ip  <= field32;
-          11'd41: header_ok  <= header_ok && field32 == station_ip;
-          default: ;
-        endcase
+      if (type_arp) begin
+        if (at[27])
+          source_mac <= field48;
+        if (at[31])
+          source_ip <= field32;
+      end
 
       if (type_ip) begin
-        if (index >= 11'd14 && index <= 11'd33 && index[0])
+        if (checksum_step)
           checksum <= ones_add(checksum, field16);
-        case (index)
-          11'd14: header_ok   <= header_ok && byte_data == 8'h45;
-          11'd17: ip_length   <= field16;
-          11'd21: header_ok   <= header_ok && field16[13:0] == 14'd0;
-          11'd23: header_ok   <= header_ok && byte_data == 8'd17;
-          11'd29: source_ip   <= field32;
-          11'd33: header_ok   <= header_ok && field32 == station_ip;
-          11'd34: header_ok   <= header_ok && (checksum[15:0] + 16'(checksum[16])) == 16'hffff;
-          11'd35: source_port <= field16;
-          11'd37: header_ok   <= header_ok && field16 == host_port;
-          11'd39: udp_length <= field16;
-          11'd40: begin
-            udp_length_ok <= udp_length >= 16'd8 && udp_length <= 16'd1480;
-            udp_ip_length <= udp_length + 16'd20;
-          end
-          11'd41: header_ok <= header_ok && udp_length_ok && ip_length == udp_ip_length;
-          default: ;
-        endcase
+        if (at[17])
+          ip_length <= field16;
+        if (at[29])
+          source_ip <= field32;
+        if (at[35])
+          source_port <= field16;
+        if (at[39])
+          udp_length <= field16;
+        if (at[40]) begin
+          udp_length_ok <= udp_length >= 16'd8 && udp_length <= 16'd1480;
+          udp_ip_length <= udp_length + 16'd20;
+        end
       end
     end
   end
@@ -150,12 +166,12 @@ module eth_rx_parse (
       remaining_zero    <= 1'b1;
       remaining_one     <= 1'b0;
     end else if (byte_valid) begin
-      if (type_ip && index == 11'd39) begin
+      if (type_ip && at[39]) begin
         payload_remaining <= field16 - 16'd8;
         remaining_zero    <= field16 == 16'd8;
         remaining_one     <= field16 == 16'd9;
       end
-      if (type_ip && index == 11'd41 && remaining_zero)
+      if (type_ip && at[41] && remaining_zero)
         payload_done <= 1'b1;
 
       if (in_payload) begin

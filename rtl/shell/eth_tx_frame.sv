@@ -281,131 +281,133 @@ module eth_tx_frame
     else if (crc_feed)
       crc <= crc32_byte(crc, tx_data);
 
+    case (state)
+
+      // The lengths are worked out in PREPARE from the latched entry, so
+      // the info RAM read meets only a register.
+      IDLE: begin
+        step <= '0;
+        if (response_info_ready || product_info_ready || series_info_ready)
+          state <= PREPARE;
+      end
+
+      // Lengths, then the header checksum in four steps, then a wait until
+      // the whole payload is in the FIFO so that the frame never underruns.
+      PREPARE: begin
+        if (step != 3'd7)
+          step <= step + 1'b1;
+        case (step)
+          3'd0: begin
+            if (source == SOURCE_SERIES) begin
+              payload_bytes  <= (info_length << 2) + info_length;
+              words_needed   <= info_length;
+              bytes_per_word <= 3'd5;
+            end else begin
+              payload_bytes  <= info_length;
+              words_needed   <= (info_length + 16'd3) >> 2;
+              bytes_per_word <= 3'd4;
+            end
+          end
+          3'd1: udp_length <= payload_bytes + ((source == SOURCE_RESPONSE) ? 16'd8 : 16'd24);
+          3'd2: begin
+            ip_length <= udp_length + 16'd20;
+            sum_a     <= 20'h4500 + 20'h4000 + 20'h4011 + 20'(ip_identification);
+            sum_b     <= 20'(station_ip[31:16]) + 20'(station_ip[15:0]);
+            sum_c     <= 20'(destination_ip[31:16]) + 20'(destination_ip[15:0]);
+          end
+          3'd3: sum_d <= sum_a + sum_b + sum_c + 20'(ip_length);
+          3'd4: sum_e <= 17'(sum_d[15:0]) + 17'(sum_d[19:16]);
+          3'd5: checksum <= ~(sum_e[15:0] + 16'(sum_e[16]));
+          default: ;
+        endcase
+        if (step == 3'd7 && payload_present) begin
+          state <= PREAMBLE;
+          count <= '0;
+          if (arp)
+            header_bytes <= {destination_mac, station_mac, 16'h0806, 352'd0};
+          else
+            header_bytes <= {destination_mac, station_mac, 16'h0800,
+                             16'h4500, ip_length, ip_identification, 16'h4000, 16'h4011,
+                             checksum, station_ip, destination_ip,
+                             host_port, destination_port, udp_length, 16'h0000,
+                             packet_header};
+          header_left  <= arp ? 6'd14 : ((source == SOURCE_RESPONSE) ? 6'd42 : 6'd58);
+          payload_left <= payload_bytes;
+          payload_last <= payload_bytes == 16'd1;
+          frame_length <= '0;
+        end
+      end
+
+      PREAMBLE: begin
+        count <= count + 1'b1;
+        if (count == 4'd7)
+          state <= HEADER;
+      end
+
+      HEADER: begin
+        header_bytes <= header_bytes << 8;
+        header_left  <= header_left - 1'b1;
+        frame_length <= frame_length + 1'b1;
+        word_byte    <= '0;
+        if (header_left == 6'd1)
+          if (payload_left != 0)
+            state <= PAYLOAD;
+          else if (frame_length < 11'(MIN_FRAME - 1))
+            state <= PAD;
+          else
+            state <= FCS;
+      end
+
+      PAYLOAD: begin
+        if (word_byte == 3'd0)
+          word <= (bytes_per_word == 3'd5) ? {staged[35:0], 4'h0} << 4 : {staged[31:0], 8'h00} << 8;
+        else
+          word <= word << 8;
+        word_byte    <= (word_byte == bytes_per_word - 3'd1) ? 3'd0 : word_byte + 1'b1;
+        payload_left <= payload_left - 1'b1;
+        payload_last <= payload_left == 16'd2;
+        frame_length <= frame_length + 1'b1;
+        if (payload_last)
+          if (frame_length < 11'(MIN_FRAME - 1))
+            state <= PAD;
+          else
+            state <= FCS;
+      end
+
+      PAD: begin
+        frame_length <= frame_length + 1'b1;
+        if (frame_length >= 11'(MIN_FRAME - 1)) begin
+          state <= FCS;
+          count <= '0;
+        end
+      end
+
+      FCS: begin
+        count <= count + 1'b1;
+        if (count[1:0] == 2'd3) begin
+          state <= GAP;
+          count <= '0;
+        end
+      end
+
+      GAP: begin
+        count <= count + 1'b1;
+        if (count == 4'(IFG_BYTES - 1)) begin
+          state <= IDLE;
+          if (!arp)
+            ip_identification <= ip_identification + 1'b1;
+        end
+      end
+
+      default: state <= IDLE;
+
+    endcase
+
+    // Reset last, so it reaches only the state and the identification
+    // counter and leaves the 464-bit header and the lengths out of it
     if (rst) begin
       state             <= IDLE;
       ip_identification <= '0;
-    end else begin
-      case (state)
-
-        // The lengths are worked out in PREPARE from the latched entry, so
-        // the info RAM read meets only a register.
-        IDLE: begin
-          step <= '0;
-          if (response_info_ready || product_info_ready || series_info_ready)
-            state <= PREPARE;
-        end
-
-        // Lengths, then the header checksum in four steps, then a wait until
-        // the whole payload is in the FIFO so that the frame never underruns.
-        PREPARE: begin
-          if (step != 3'd7)
-            step <= step + 1'b1;
-          case (step)
-            3'd0: begin
-              if (source == SOURCE_SERIES) begin
-                payload_bytes  <= (info_length << 2) + info_length;
-                words_needed   <= info_length;
-                bytes_per_word <= 3'd5;
-              end else begin
-                payload_bytes  <= info_length;
-                words_needed   <= (info_length + 16'd3) >> 2;
-                bytes_per_word <= 3'd4;
-              end
-            end
-            3'd1: udp_length <= payload_bytes + ((source == SOURCE_RESPONSE) ? 16'd8 : 16'd24);
-            3'd2: begin
-              ip_length <= udp_length + 16'd20;
-              sum_a     <= 20'h4500 + 20'h4000 + 20'h4011 + 20'(ip_identification);
-              sum_b     <= 20'(station_ip[31:16]) + 20'(station_ip[15:0]);
-              sum_c     <= 20'(destination_ip[31:16]) + 20'(destination_ip[15:0]);
-            end
-            3'd3: sum_d <= sum_a + sum_b + sum_c + 20'(ip_length);
-            3'd4: sum_e <= 17'(sum_d[15:0]) + 17'(sum_d[19:16]);
-            3'd5: checksum <= ~(sum_e[15:0] + 16'(sum_e[16]));
-            default: ;
-          endcase
-          if (step == 3'd7 && payload_present) begin
-            state <= PREAMBLE;
-            count <= '0;
-            if (arp)
-              header_bytes <= {destination_mac, station_mac, 16'h0806, 352'd0};
-            else
-              header_bytes <= {destination_mac, station_mac, 16'h0800,
-                               16'h4500, ip_length, ip_identification, 16'h4000, 16'h4011,
-                               checksum, station_ip, destination_ip,
-                               host_port, destination_port, udp_length, 16'h0000,
-                               packet_header};
-            header_left  <= arp ? 6'd14 : ((source == SOURCE_RESPONSE) ? 6'd42 : 6'd58);
-            payload_left <= payload_bytes;
-            payload_last <= payload_bytes == 16'd1;
-            frame_length <= '0;
-          end
-        end
-
-        PREAMBLE: begin
-          count <= count + 1'b1;
-          if (count == 4'd7)
-            state <= HEADER;
-        end
-
-        HEADER: begin
-          header_bytes <= header_bytes << 8;
-          header_left  <= header_left - 1'b1;
-          frame_length <= frame_length + 1'b1;
-          word_byte    <= '0;
-          if (header_left == 6'd1)
-            if (payload_left != 0)
-              state <= PAYLOAD;
-            else if (frame_length < 11'(MIN_FRAME - 1))
-              state <= PAD;
-            else
-              state <= FCS;
-        end
-
-        PAYLOAD: begin
-          if (word_byte == 3'd0)
-            word <= (bytes_per_word == 3'd5) ? {staged[35:0], 4'h0} << 4 : {staged[31:0], 8'h00} << 8;
-          else
-            word <= word << 8;
-          word_byte    <= (word_byte == bytes_per_word - 3'd1) ? 3'd0 : word_byte + 1'b1;
-          payload_left <= payload_left - 1'b1;
-          payload_last <= payload_left == 16'd2;
-          frame_length <= frame_length + 1'b1;
-          if (payload_last)
-            if (frame_length < 11'(MIN_FRAME - 1))
-              state <= PAD;
-            else
-              state <= FCS;
-        end
-
-        PAD: begin
-          frame_length <= frame_length + 1'b1;
-          if (frame_length >= 11'(MIN_FRAME - 1)) begin
-            state <= FCS;
-            count <= '0;
-          end
-        end
-
-        FCS: begin
-          count <= count + 1'b1;
-          if (count[1:0] == 2'd3) begin
-            state <= GAP;
-            count <= '0;
-          end
-        end
-
-        GAP: begin
-          count <= count + 1'b1;
-          if (count == 4'(IFG_BYTES - 1)) begin
-            state <= IDLE;
-            if (!arp)
-              ip_identification <= ip_identification + 1'b1;
-          end
-        end
-
-        default: state <= IDLE;
-
-      endcase
     end
   end
 

@@ -50,11 +50,12 @@ module fifo_packet #(
     return b ^ (b >> 1);
   endfunction
 
+  // Each bit is the parity of the gray bits at and above it, written as
+  // a reduction per bit so that synthesis builds trees, not a chain.
   function automatic logic [PW-1:0] data_binary(input logic [PW-1:0] g);
     logic [PW-1:0] b;
-    b[PW-1] = g[PW-1];
-    for (int i = PW - 2; i >= 0; i--)
-      b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i < PW; i++)
+      b[i] = ^(g >> i);
     return b;
   endfunction
 
@@ -64,9 +65,8 @@ module fifo_packet #(
 
   function automatic logic [IW-1:0] info_binary(input logic [IW-1:0] g);
     logic [IW-1:0] b;
-    b[IW-1] = g[IW-1];
-    for (int i = IW - 2; i >= 0; i--)
-      b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i < IW; i++)
+      b[i] = ^(g >> i);
     return b;
   endfunction
 

@@ -42,24 +42,52 @@ module fmt_series #(
   // ==========================================================================
 
   // A pulse starts at any tapped word whose dwell or pulse differs from the
-  // word before it. The selection is made in a register stage of its own,
-  // and the packet stage below works on its result.
+  // word before it. The pulse start is found in one register stage and the
+  // selection made in the next, and the packet stage below works on its
+  // result.
   logic        tracking;
   logic [15:0] last_dwell;
   logic [5:0]  last_pulse;
+
+  logic        entry_valid, entry_new, entry_pulse_end;
+  logic [35:0] entry_word;
+  logic [1:0]  entry_stream;
+  logic [10:0] entry_gate;
+  logic [5:0]  entry_pulse;
+  logic [15:0] entry_dwell;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tracking    <= 1'b0;
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= ts_valid;
+      if (ts_valid) begin
+        tracking   <= 1'b1;
+        last_dwell <= ts_dwell;
+        last_pulse <= ts_pulse;
+      end
+    end
+    entry_new       <= !tracking || ts_dwell != last_dwell || ts_pulse != last_pulse;
+    entry_word      <= ts_word;
+    entry_stream    <= ts_stream;
+    entry_gate      <= ts_gate;
+    entry_pulse     <= ts_pulse;
+    entry_dwell     <= ts_dwell;
+    entry_pulse_end <= ts_pulse_end;
+  end
+
   logic        held_enable;
   logic [3:0]  held_mask;
   logic [10:0] held_first, held_last;
-  logic        new_pulse_now;
   logic        use_enable;
   logic [3:0]  use_mask;
   logic [10:0] use_first, use_last;
 
-  assign new_pulse_now = !tracking || ts_dwell != last_dwell || ts_pulse != last_pulse;
-  assign use_enable    = new_pulse_now ? enable      : held_enable;
-  assign use_mask      = new_pulse_now ? stream_mask : held_mask;
-  assign use_first     = new_pulse_now ? gate_first  : held_first;
-  assign use_last      = new_pulse_now ? gate_last   : held_last;
+  assign use_enable = entry_new ? enable      : held_enable;
+  assign use_mask   = entry_new ? stream_mask : held_mask;
+  assign use_first  = entry_new ? gate_first  : held_first;
+  assign use_last   = entry_new ? gate_last   : held_last;
 
   logic        tap_valid, new_pulse, selected, tap_pulse_end;
   logic [35:0] tap_word;
@@ -70,31 +98,25 @@ module fmt_series #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tracking  <= 1'b0;
       tap_valid <= 1'b0;
       selected  <= 1'b0;
     end else begin
-      tap_valid <= ts_valid;
-      selected  <= ts_valid && use_enable && use_mask[ts_stream] &&
-                   ts_gate >= use_first && ts_gate <= use_last;
-      if (ts_valid) begin
-        tracking   <= 1'b1;
-        last_dwell <= ts_dwell;
-        last_pulse <= ts_pulse;
-      end
-      if (ts_valid && new_pulse_now) begin
+      tap_valid <= entry_valid;
+      selected  <= entry_valid && use_enable && use_mask[entry_stream] &&
+                   entry_gate >= use_first && entry_gate <= use_last;
+      if (entry_valid && entry_new) begin
         held_enable <= enable;
         held_mask   <= stream_mask;
         held_first  <= gate_first;
         held_last   <= gate_last;
       end
     end
-    new_pulse     <= new_pulse_now;
-    tap_word      <= ts_word;
-    tap_gate      <= ts_gate;
-    tap_pulse     <= ts_pulse;
-    tap_dwell     <= ts_dwell;
-    tap_pulse_end <= ts_pulse_end;
+    new_pulse     <= entry_new;
+    tap_word      <= entry_word;
+    tap_gate      <= entry_gate;
+    tap_pulse     <= entry_pulse;
+    tap_dwell     <= entry_dwell;
+    tap_pulse_end <= entry_pulse_end;
     tap_mask      <= use_mask;
   end
 
