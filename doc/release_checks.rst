@@ -263,3 +263,23 @@ run time                                            237 s                       
 
 The dwell averages of 9.756 M/s are below 10 M/s only by the dead time
 between pulses (1,024 of 83,968 samples).
+
+6. Checks Seen to Fail
+----------------------
+
+Each check was run once on a bad input and failed, as listed in the table
+below.
+
+============== ================================================== ====================================================
+Check          Bad input                                          Outcome
+============== ================================================== ====================================================
+coverage       ``--only release_g``, one testbench                ``FAIL total line coverage 33.3% is below 90%``,
+                                                                  files below 90% listed; at ``--threshold 1``
+                                                                  that line is gone
+netlist-smoke  golden netlist with the driver of bit 1 of the     ``FAIL IDENTITY status 0 value 0x52535045`` and
+               register read data removed (``--break-net``)       ``FAIL SEQUENCE_STATUS``, 9 passed, 2 failed
+fourstate      ``--plant-x``, trigger 1 forced to X for four      ``FAIL domain 1: 3 releases, 1 unknown control
+               sample clocks after ``RUN``                        outputs after 16 cycles``
+rates          ``+decimation=11`` at the same PRT                 7 of 8 checks fail, ``7636 SRAM writes in the
+                                                                  dwell, want 524288``, 2 partial pulses
+============== ================================================== ====================================================
