@@ -197,7 +197,7 @@ the change each would need, are listed in the table below.
 =========================================== ==================================== ============================================
 Place                                       Construct                            Change
 =========================================== ==================================== ============================================
-``rtl/shell/sample_registers.sv`` 123       assignment pattern with member       positional pattern in declaration order, or
+``rtl/shell/sample_registers.sv`` 179       assignment pattern with member       positional pattern in declaration order, or
                                             names (``'{prt: ...}``)              one assignment per field
 ``rtl/shell/ctrl_registers.sv`` 112         function input with an unpacked      pass the packed 168-bit ``delay_target``
                                             dimension (``logic [7:0] fields      or read ``delay_field`` in the function
@@ -206,8 +206,10 @@ Place                                       Construct                           
                                             conditional of enum constants
 =========================================== ==================================== ============================================
 
-Icarus stops at the first failing stage, so more lines may follow once
-these are changed.
+The second and third rows were found on a copy of the RTL in which the
+first was changed, because Icarus stops at the first failing stage. The
+front end and core S are not in the list, because their self-checks
+already compile in Icarus. More lines may follow once these are changed.
 
 5. Rates
 --------
