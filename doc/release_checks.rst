@@ -207,9 +207,10 @@ Place                                       Construct                           
 =========================================== ==================================== ============================================
 
 The second and third rows were found on a copy of the RTL in which the
-first was changed, because Icarus stops at the first failing stage. The
-front end and core S are not in the list, because their self-checks
-already compile in Icarus. More lines may follow once these are changed.
+first was changed, because Icarus stops at the first failing stage. In
+the same run of the variant S sources (with the core tied off) no line of
+the front end or of core S was rejected. More lines may follow once these
+are changed.
 
 5. Rates
 --------
