@@ -10,8 +10,8 @@ checks the report for at least 133 MHz, at most 84 MULT18X18D and 24 EBR.
 
 ## Results
 
-The last run, on the RTL of commit 48ef7bd, passed at 141.6 MHz with 15,926
-TRELLIS_COMB, 24,782 TRELLIS_FF, 236 TRELLIS_RAMW, 15 DP16KD and 76
+The last run, on the RTL of commit 2b37e3e, passed at 143.1 MHz with 15,948
+TRELLIS_COMB, 24,783 TRELLIS_FF, 236 TRELLIS_RAMW, 15 DP16KD and 76
 MULT18X18D placed. The runs are listed below, one row per commit of the
 RTL.
 
@@ -23,6 +23,7 @@ RTL.
 | 96d898d      | 7412 | 3033  | 236     | 24,838 | 15  | 76         | 106.5 fail |
 | ec44b5f      | 7523 | 3069  | 236     | 30,004 | 15  | 76         | 117.2 fail |
 | 48ef7bd      | 7386 | 3033  | 236     | 24,782 | 15  | 76         | 141.6 pass |
+| 2b37e3e      | 7408 | 3033  | 236     | 24,783 | 15  | 76         | 143.1 pass |
 
 The B channel has no matched filter after synthesis, because nothing reads
 its gates, so the front end holds 24 + 24 + 20 multipliers in the
@@ -146,6 +147,19 @@ the cycle count and the head's launch time) and the counters it enables.
 Info:   clk-to-q  0.40  0.40 Source recoherence.now_TRELLIS_FF_Q_15.Q
 Info:      logic  0.18  5.06 Source recoherence.launch_LUT4_Z.F
 Info: Max frequency for clock 'sample_clk': 141.58 MHz (PASS at 133.00 MHz)
+```
+
+## Seventh run, 143.1 MHz
+
+The launch of the recoherence queue is now a register, compared one cycle
+ahead with the launch time less one, and the run passed at 143.1 MHz. The
+critical path is back in a converter: the halving of the low-pass output
+into the matched-filter input, 19-bit add and saturation, at 6.99 ns.
+
+```
+Info:   clk-to-q  0.40  0.40 Source ddc_v.lowpass.sat_q_TRELLIS_FF_Q.Q
+Info:      logic  0.35  1.77 Source ddc_v.lowpass.half_q_CCU2C_S1$CCU2_COMB0.FCO
+Info: Max frequency for clock 'sample_clk': 143.10 MHz (PASS at 133.00 MHz)
 ```
 
 ## Not checked
