@@ -70,9 +70,10 @@ endef
 
 # Variant S is the reference run that fixes the shell placement; the other
 # images lock every shell cell to it. The static placer rejects partly locked
-# designs, so locked images use the heap placer.
-PLACER_s := --placer static --pre-place flow/preplace.py
-PLACER_g := --placer heap --pre-place flow/preplace.py
+# designs, so locked images use the heap placer. router2 converged on the
+# golden image where the default router had not after 30 minutes.
+PLACER_s := --placer static --router router2 --pre-place flow/preplace.py
+PLACER_g := --placer heap --router router2 --pre-place flow/preplace.py
 LOCK_g   := $(FLOW)/shell_placement.json
 
 $(eval $(call image_rules,s,rsp_top_s))

@@ -45,23 +45,6 @@ shell-units:
 	$(PYTHON) tests/unit/shell/run_shell_units.py --build $(SHELL_BUILD)
 
 # ----------------------------------------------------------------------------
-# Golden image placed and routed alone, outside CI
-# ----------------------------------------------------------------------------
-FULL_TARGETS += shell-golden
-
-GOLDEN_SOURCES = rtl/common/rsp_pkg.sv $(SHELL_SV) rtl/top/rsp_top_g.sv
-
-.PHONY: shell-golden
-shell-golden:
-	@mkdir -p $(SHELL_BUILD)/golden
-	yosys -q -l $(SHELL_BUILD)/golden/synth.log -p "read_verilog -lib -specify +/ecp5/cells_bb.v; \
-	  read_slang -D SYNTHESIS $(patsubst +define+%,-D %,$(SHELL_MISSING)) --top rsp_top_g $(GOLDEN_SOURCES); \
-	  synth_ecp5 -top rsp_top_g -nowidelut; stat; write_json $(SHELL_BUILD)/golden/rsp_top_g.json"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed 1 --router router2 --lpf constraints/rsp.lpf \
-	  --json $(SHELL_BUILD)/golden/rsp_top_g.json --textcfg $(SHELL_BUILD)/golden/rsp_top_g.config \
-	  --report $(SHELL_BUILD)/golden/report.json --log $(SHELL_BUILD)/golden/pnr.log
-
-# ----------------------------------------------------------------------------
 # Capture and register bridge timed alone, a third above 100 MHz
 # ----------------------------------------------------------------------------
 FULL_TARGETS += shell-ooc
