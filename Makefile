@@ -15,8 +15,13 @@ MODEL_TARGETS :=
 
 include $(sort $(wildcard mk/*.mk))
 
+# Targets that share build outputs run in one chain, in order
+TEST_CHAINS = $(LINT_TARGETS) synth-shell+pack-s+pack-g \
+              $(filter-out pack-s pack-g,$(TEST_TARGETS))
+
 .PHONY: test lint full model
 lint: $(LINT_TARGETS)
-test: lint $(TEST_TARGETS)
+test:
+	$(PYTHON) scripts/run_targets.py --known tests/known_failures.txt --jobs 6 $(TEST_CHAINS)
 full: $(FULL_TARGETS)
 model: $(MODEL_TARGETS)

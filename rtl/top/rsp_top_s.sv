@@ -204,24 +204,6 @@ module rsp_top_s
   // Front end
   // ==========================================================================
 
-`ifdef RSP_MISSING_FRONT_END
-  // Missing unit: no recohered stream reaches the corner turn.
-  initial $warning("rsp_top_s: rsp_front_end is missing, the image carries no samples");
-
-  assign rc_valid           = 1'b0;
-  assign rc_word            = '0;
-  assign status_increment   = '0;
-  assign status_burst_phase = '0;
-  assign status_burst_freq  = '0;
-  assign status_burst_valid = 1'b0;
-  assign status_pulse_cut   = 1'b0;
-
-  logic unused_front_end;
-  assign unused_front_end = ^{sample_clk, rst_sample, adc_h_sample, adc_h_good, adc_v_sample, adc_v_good,
-                             adc_b_sample, adc_b_good, pulse_trigger, dwell_start, settings,
-                             azimuth, elevation, coef_write,
-                             coef_filter, coef_address, coef_data};
-`else
   rsp_front_end u_front_end (
     .sample_clk         (sample_clk),
     .rst_sample         (rst_sample),
@@ -248,7 +230,6 @@ module rsp_top_s
     .status_burst_valid (status_burst_valid),
     .status_pulse_cut   (status_pulse_cut)
   );
-`endif
 
   // ==========================================================================
   // Spectral core

@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_targets.py : run the test targets and judge them against the list
+# ============================================================================
+"""Run make targets side by side and judge each against the failure list.
+
+  run_targets.py --known LIST [--jobs N] TARGET|CHAIN ...
+
+A CHAIN is targets joined with '+', run in that order in one worker, for
+targets that share build outputs. A failing target listed as
+'target:NAME | reason' is reported with its reason and does not fail the
+run; a listed target that passes does, until it is taken off the list.
+"""
+
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+
+def read_known(path):
+    known = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = re.match(r"^(\w+):(\S+)\s*\|\s*(\S.*)$", line)
+        if not match:
+            sys.exit(f"{path}:{number}: unparsed line: {line}")
+        if match.group(1) == "target":
+            known[match.group(2)] = match.group(3)
+    return known
+
+
+def run_chain(chain, log_folder):
+    results = []
+    for target in chain:
+        start = time.time()
+        log_path = os.path.join(log_folder, f"{target}.log")
+        with open(log_path, "w") as log:
+            code = subprocess.call(["make", "--no-print-directory", target],
+                                   stdout=log, stderr=subprocess.STDOUT)
+        results.append((target, code, time.time() - start, log_path))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--known", required=True)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--logs", default="build/test-logs")
+    parser.add_argument("chains", nargs="+")
+    args = parser.parse_args()
+
+    known = read_known(args.known)
+    chains = [chain.split("+") for chain in args.chains]
+    os.makedirs(args.logs, exist_ok=True)
+
+    outcome = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_chain, chain, args.logs) for chain in chains]
+        for future in concurrent.futures.as_completed(futures):
+            for target, code, seconds, log_path in future.result():
+                outcome[target] = (code, seconds, log_path)
+                print(f"{'done':6s} {target:22s} rc {code:3d} {seconds:7.1f} s", flush=True)
+
+    passed = failed = listed = 0
+    print()
+    for chain in chains:
+        for target in chain:
+            code, seconds, log_path = outcome[target]
+            reason = known.get(target)
+            if code == 0 and not reason:
+                state, passed = "PASS", passed + 1
+            elif code == 0:
+                state, failed = "LISTED-BUT-PASSES", failed + 1
+            elif reason:
+                state, listed = "KNOWN", listed + 1
+            else:
+                state, failed = "FAIL", failed + 1
+            print(f"{state:18s} {target:22s} {seconds:7.1f} s  {log_path}")
+            if state == "KNOWN":
+                print(f"{'':18s} listed: {reason}")
+            if state in ("FAIL", "KNOWN"):
+                with open(log_path) as log:
+                    tail = log.read().splitlines()[-6:]
+                for line in tail:
+                    print(f"{'':18s} | {line[:150]}")
+    print(f"{listed} listed failures still failing")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
