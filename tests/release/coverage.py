@@ -116,27 +116,45 @@ def run(bench):
 
 
 def census():
-    """Every coverage point of the RTL at count zero, so files no testbench reaches still count."""
+    """Every coverage point of the RTL at count zero, so files no testbench reaches still count.
+
+    A file that stops the census build (a unit still being written) is left
+    out and named, and the run fails for it.
+    """
     objects = os.path.join(BUILD, "obj", "census")
     os.makedirs(objects, exist_ok=True)
     packages = ["rtl/common/rsp_pkg.sv", "rtl/shell/eth_crc_pkg.sv", "rtl/front_end/rsp_fe_pkg.sv"]
     others = [f for f in expand(["rtl/*/*.sv"]) if f not in packages]
-    defines = ["-DRSP_MISSING_CORE_S"] if CORE_S_MISSING else []
-    command = (["verilator"] + FLAGS + defines + ["-Wno-MULTITOP", "-Wno-ZERODLY", "--Mdir", objects,
-               "-o", "census"] + packages + others + ["tests/release/census_stop.sv"])
-    with open(os.path.join(BUILD, "census.log"), "w") as log:
-        if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            return None
-        raw = os.path.join(BUILD, "census_raw.dat")
-        subprocess.run([os.path.join(objects, "census"), f"+verilator+coverage+file+{raw}"], cwd=ROOT,
-                       stdout=log, stderr=subprocess.STDOUT, timeout=120)
+    left_out = []
+    raw = os.path.join(BUILD, "census_raw.dat")
+    if os.path.exists(raw):
+        os.remove(raw)
+    for attempt in range(6):
+        defines = ["-DRSP_MISSING_CORE_S"] if "rtl/core_s/rsp_core_s.sv" in left_out or CORE_S_MISSING else []
+        command = (["verilator"] + FLAGS + defines + ["-Wno-MULTITOP", "-Wno-ZERODLY", "--Mdir", objects,
+                   "-o", "census"] + packages + [f for f in others if f not in left_out] +
+                   ["tests/release/census_stop.sv"])
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        with open(os.path.join(BUILD, "census.log"), "a" if attempt else "w") as log:
+            log.write(result.stdout + result.stderr)
+        if result.returncode == 0:
+            break
+        failing = sorted({m for m in re.findall(r"%Error[^:]*: (rtl/[^:]+\.sv):", result.stderr)
+                          if m not in left_out})
+        if not failing:
+            return None, left_out
+        left_out += failing
+    else:
+        return None, left_out
+    subprocess.run([os.path.join(objects, "census"), f"+verilator+coverage+file+{raw}"], cwd=ROOT,
+                   capture_output=True, timeout=120)
     if not os.path.exists(raw):
-        return None
+        return None, left_out
     zero = os.path.join(BUILD, "census.dat")
     with open(raw) as source, open(zero, "w") as target:
         for line in source:
             target.write(re.sub(r" \d+$", " 0", line) if line.startswith("C ") else line)
-    return zero
+    return zero, left_out
 
 
 def line_table(info):
@@ -165,9 +183,11 @@ def main():
     if CORE_S_MISSING:
         problems.append("rtl/core_s/rsp_core_s.sv is missing: the top-level testbench cannot run")
     start = time.time()
-    zero = census()
+    zero, left_out = census()
     if zero is None:
-        problems.append("the census of coverage points did not build or run")
+        problems.append("the census of coverage points did not build or run; the total is not valid")
+    for path in left_out:
+        problems.append(f"{path} stops the census build; its lines are not in the total")
 
     # Vectors for the core S self-checks, drawn once before any of them runs
     for vectors in sorted({b["vectors"] for b in chosen if "vectors" in b}):
