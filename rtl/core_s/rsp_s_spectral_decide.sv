@@ -83,7 +83,6 @@ module rsp_s_spectral_decide #(
   // Units
   // ==========================================================================
 
-  localparam logic [1:0] SOURCE_TRIP_1 = 2'd0;
   localparam logic [1:0] SOURCE_TRIP_2 = 2'd1;
   localparam logic [1:0] SOURCE_LOCAL  = 2'd2;
   localparam logic [1:0] USER_SCAN     = 2'd0;
@@ -286,24 +285,15 @@ module rsp_s_spectral_decide #(
   // Noise per bin at an exponent, r(noise * G, 26 + 2e), saturated at 2**56 - 1
   // ==========================================================================
 
-  logic [39:0] noise_product [2];
+  logic [39:0]       noise_product [2];
+  logic              noise_start, noise_done;
+  logic signed [7:0] noise_exponent;
+  logic [55:0]       noise_value;
 
-  function automatic logic [55:0] noise_scale(input logic [39:0] product, input logic signed [7:0] exponent);
-    int          amount;
-    logic [95:0] value;
-    amount = 26 + 2 * int'(exponent);
-    if (amount > 60)     value = '0;
-    else if (amount > 0) value = (96'(product) + (96'd1 << (amount - 1))) >> amount;
-    else if (amount > -40) value = 96'(product) << (-amount);
-    else                 value = '1;
-    return value[95:56] != '0 ? {56{1'b1}} : value[55:0];
-  endfunction
-
-  function automatic logic [55:0] noise_at(input logic signed [7:0] exponent);
-    logic [56:0] sum;
-    sum = 57'(noise_scale(noise_product[0], exponent)) + 57'(noise_scale(noise_product[1], exponent));
-    return sum[56] ? {56{1'b1}} : sum[55:0];
-  endfunction
+  rsp_s_spectral_noise noise_unit (
+    .clk, .rst, .start(noise_start), .product_h(noise_product[0]), .product_v(noise_product[1]),
+    .exponent(noise_exponent), .done(noise_done), .noise(noise_value)
+  );
 
   function automatic logic [63:0] notch_of(input logic [3:0] half);
     logic [63:0] mask;
@@ -332,9 +322,9 @@ module rsp_s_spectral_decide #(
 
   typedef enum logic [5:0] {
     IDLE, FRONT, NOISE_H, NOISE_V,
-    A_SCAN, A_NOTCH, A_BAND, A_COHERENCE, A_CLEAN,
-    B_SCAN, B_SIDE, B_FAR, B_NOTCH, B_BAND, B_LATE_NOTCH, B_LATE_BAND,
-    CLEAN_A, A_FINAL_BAND, A_LATE_SCAN, A_LATE_SIDE, A_LATE_FAR, A_LATE_NOTCH, A_LATE_BAND,
+    A_SCAN, A_NOISE, A_NOTCH, A_BAND, A_COHERENCE, A_CLEAN,
+    B_NOISE, B_SCAN, B_SIDE, B_FAR, B_NOTCH, B_BAND, B_LATE_NOTCH, B_LATE_BAND,
+    CLEAN_A, A_FINAL_BAND, A_FINAL_NOISE, A_LATE_SCAN, A_LATE_SIDE, A_LATE_FAR, A_LATE_NOTCH, A_LATE_BAND,
     SWAP, FINISH
   } state_t;
 
@@ -370,6 +360,7 @@ module rsp_s_spectral_decide #(
       notch_start   <= 1'b0;
       band_start    <= 1'b0;
       clean_start   <= 1'b0;
+      noise_start   <= 1'b0;
       scanning      <= 1'b0;
       multiply_busy <= 1'b0;
       waiting       <= 1'b0;
@@ -379,6 +370,7 @@ module rsp_s_spectral_decide #(
       notch_start <= 1'b0;
       band_start  <= 1'b0;
       clean_start <= 1'b0;
+      noise_start <= 1'b0;
 
       if (multiply_busy) begin
         if (multiply_b[0]) multiply_product <= multiply_product + multiply_a;
@@ -387,7 +379,7 @@ module rsp_s_spectral_decide #(
         if (multiply_b[15:1] == '0) multiply_busy <= 1'b0;
       end
       if (scanning && scan_count == 7'd65) scanning <= 1'b0;
-      if (front_done || notch_done || band_done || clean_done) waiting <= 1'b0;
+      if (front_done || notch_done || band_done || clean_done || noise_done) waiting <= 1'b0;
 
       if (!waiting && !multiply_busy && !scanning) begin
         case (state)
@@ -435,10 +427,17 @@ module rsp_s_spectral_decide #(
           end
 
           A_SCAN: begin
-            exponent <= -8'(spectrum_shift[trip_a]);
+            exponent       <= -8'(spectrum_shift[trip_a]);
+            noise_exponent <= -8'(spectrum_shift[trip_a]);
+            noise_start    <= 1'b1;
+            waiting        <= 1'b1;
+            state          <= A_NOISE;
+          end
+
+          A_NOISE: begin
             if (seen_clutter[trip_a]) begin
               notch_peak  <= clutter_peak;
-              notch_noise <= noise_at(-8'(spectrum_shift[trip_a]));
+              notch_noise <= noise_value;
               notch_start <= 1'b1;
               waiting     <= 1'b1;
             end
@@ -491,8 +490,15 @@ module rsp_s_spectral_decide #(
 
           // trip B decisions on the cleaned spectrum
           A_CLEAN: begin
-            exponent     <= clean_exponent;
-            noise        <= noise_at(clean_exponent);
+            exponent       <= clean_exponent;
+            noise_exponent <= clean_exponent;
+            noise_start    <= 1'b1;
+            waiting        <= 1'b1;
+            state          <= B_NOISE;
+          end
+
+          B_NOISE: begin
+            noise        <= noise_value;
             source       <= SOURCE_LOCAL;
             user         <= USER_SCAN;
             scan_count   <= '0;
@@ -585,8 +591,15 @@ module rsp_s_spectral_decide #(
           end
 
           A_FINAL_BAND: begin
-            exponent   <= clean_exponent;
-            noise      <= noise_at(clean_exponent);
+            exponent       <= clean_exponent;
+            noise_exponent <= clean_exponent;
+            noise_start    <= 1'b1;
+            waiting        <= 1'b1;
+            state          <= A_FINAL_NOISE;
+          end
+
+          A_FINAL_NOISE: begin
+            noise      <= noise_value;
             user       <= USER_BAND;
             band_notch <= notch[trip_a];
             band_early <= 1'b0;

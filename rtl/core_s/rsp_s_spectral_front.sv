@@ -426,15 +426,6 @@ module rsp_s_spectral_front #(
   // Noise per bin, r(noise * G, 26 + 2e) with e = -shift
   // ==========================================================================
 
-  // Noise saturates at 2**56 - 1, which only a block shift above 27 reaches.
-  function automatic logic [55:0] noise_scale(input logic [39:0] product, input logic [5:0] shift);
-    int          amount;
-    logic [79:0] value;
-    amount = 26 - 2 * int'(shift);
-    if (amount > 0) value = (80'(product) + (80'd1 << (amount - 1))) >> amount;
-    else            value = 80'(product) << (-amount);
-    return value[79:56] != '0 ? {56{1'b1}} : value[55:0];
-  endfunction
 
   // ==========================================================================
   // Decision sequence
@@ -443,6 +434,21 @@ module rsp_s_spectral_front #(
   logic [4:0]  step;
   logic [39:0] noise_product [2];
   logic [55:0] noise_bin [2];
+  logic [55:0] noise_value;
+  logic        noise_start, noise_busy, noise_done;
+  logic signed [7:0] noise_exponent;
+  logic [6:0]  align_count [2];
+
+  rsp_s_spectral_noise noise_unit (
+    .clk, .rst, .start(noise_start), .product_h(noise_product[0]), .product_v(noise_product[1]),
+    .exponent(noise_exponent), .done(noise_done), .noise(noise_value)
+  );
+
+  // busy from the start until done
+  always_ff @(posedge clk) begin
+    if (rst || noise_done) noise_busy <= 1'b0;
+    else if (noise_start)  noise_busy <= 1'b1;
+  end
   logic [58:0] reference [2];
   logic [2:0]  passed [2];
   logic [103:0] cross_product [2];
@@ -462,10 +468,6 @@ module rsp_s_spectral_front #(
     if (notch_mode == 2'd3) seen_mode = 2'b00;
   end
 
-  function automatic logic [43:0] round_down(input logic [43:0] value, input int amount);
-    if (amount == 0) return value;
-    return 44'((45'(value) + (45'd1 << (amount - 1))) >> amount);
-  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -477,10 +479,12 @@ module rsp_s_spectral_front #(
       multiply_busy  <= 1'b0;
       window_prepare <= 1'b0;
       pass_begin     <= 1'b0;
+      noise_start    <= 1'b0;
     end else begin
       done           <= 1'b0;
       window_prepare <= 1'b0;
       pass_begin     <= 1'b0;
+      noise_start    <= 1'b0;
 
       if (multiply_busy) begin
         if (multiply_b[0]) multiply_product <= multiply_product + multiply_a;
@@ -555,7 +559,7 @@ module rsp_s_spectral_front #(
           end
         end
 
-        DECIDE: if (!multiply_busy) begin
+        DECIDE: if (!multiply_busy && !noise_busy && !noise_start) begin
           step <= step + 1'b1;
           case (step)
             5'd0: multiply_start(59'(probe_energy), 44'(noise_h), 16);
@@ -563,23 +567,28 @@ module rsp_s_spectral_front #(
               noise_product[0] <= 40'(multiply_product);
               multiply_start(59'(probe_energy), 44'(noise_v), 16);
             end
-            5'd2: noise_product[1] <= 40'(multiply_product);
-            5'd3, 5'd4: begin
-              logic        trip;
-              logic [56:0] noise;
-              trip  = step[0] ? 1'b0 : 1'b1;
-              noise = 57'(noise_scale(noise_product[0], probe_shift[trip]))
-                      + 57'(noise_scale(noise_product[1], probe_shift[trip]));
-              if (noise[56]) noise = {1'b0, {56{1'b1}}};
-              noise_bin[trip] <= 56'(noise);
-              reference[trip] <= 59'({side[trip], 8'd0}) > (59'(noise) << 3) ? 59'({side[trip], 8'd0})
-                                                                             : 59'(noise) << 3;
+            5'd2: begin
+              noise_product[1] <= 40'(multiply_product);
+              noise_exponent   <= -8'(probe_shift[0]);
+              noise_start      <= 1'b1;
             end
-            5'd5: multiply_start(reference[0], 44'(level[0] * 10'd3), 10);
-            5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd11: begin
+            5'd3: begin
+              noise_bin[0]   <= noise_value;
+              noise_exponent <= -8'(probe_shift[1]);
+              noise_start    <= 1'b1;
+            end
+            5'd4: noise_bin[1] <= noise_value;
+            5'd5, 5'd6: begin
+              logic trip;
+              trip = step[0] ? 1'b0 : 1'b1;
+              reference[trip] <= 59'({side[trip], 8'd0}) > (59'(noise_bin[trip]) << 3) ? 59'({side[trip], 8'd0})
+                                                                                          : 59'(noise_bin[trip]) << 3;
+            end
+            5'd7: multiply_start(reference[0], 44'(level[0] * 10'd3), 10);
+            5'd8, 5'd9, 5'd10, 5'd11, 5'd12, 5'd13: begin
               int          test;
               logic        trip;
-              test = int'(step) - 6;
+              test = int'(step) - 8;
               trip = test[0];
               passed[trip][test / 2] <= 104'({core[trip], 15'd0}) > multiply_product;
               if (test < 5)
@@ -587,17 +596,30 @@ module rsp_s_spectral_front #(
               else
                 multiply_start(reference[1], core[0], 44);
             end
-            5'd12: begin
+            5'd14: begin
               cross_product[0] <= multiply_product;
               multiply_start(reference[0], core[1], 44);
             end
-            5'd13: begin
+            5'd15: begin
               if (scanning || scan_valid) step <= step;
               cross_product[1] <= multiply_product;
               for (int t = 0; t < 2; t++) begin
-                int amount;
-                amount = 2 * (int'(probe_shift[t]) - int'(probe_shift[1 - t]));
-                aligned_peak[t] <= round_down(smooth_peak[t], amount > 0 ? amount : 0);
+                aligned_peak[t] <= smooth_peak[t];
+                align_count[t]  <= probe_shift[t] > probe_shift[1 - t]
+                                   ? 7'({probe_shift[t] - probe_shift[1 - t], 1'b0}) : 7'd0;
+              end
+            end
+            // the finer peak is rounded down to the coarser exponent, one bit a cycle
+            5'd16: begin
+              if (align_count[0] != '0 || align_count[1] != '0) step <= step;
+              for (int t = 0; t < 2; t++) begin
+                if (align_count[t] > 7'd1) begin
+                  aligned_peak[t] <= aligned_peak[t] >> 1;
+                  align_count[t]  <= align_count[t] - 1'b1;
+                end else if (align_count[t] == 7'd1) begin
+                  aligned_peak[t] <= (aligned_peak[t] + 44'd1) >> 1;
+                  align_count[t]  <= '0;
+                end
               end
             end
             default: begin

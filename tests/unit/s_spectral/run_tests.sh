@@ -17,7 +17,8 @@ python3 $HERE/gen_gate_cases.py $OUT/cases
 
 iverilog -g2012 -Itests/unit/common -o $OUT/sim/tb_front $HERE/tb_s_spectral_front.sv \
   rtl/front_end/rsp_mult.sv rtl/core_s/rsp_s_fft64.sv rtl/core_s/rsp_s_fft_stage.sv \
-  rtl/core_s/rsp_s_fft_twiddle.sv rtl/core_s/rsp_s_spectral_window.sv rtl/core_s/rsp_s_spectral_front.sv
+  rtl/core_s/rsp_s_fft_twiddle.sv rtl/core_s/rsp_s_spectral_window.sv rtl/core_s/rsp_s_spectral_noise.sv \
+  rtl/core_s/rsp_s_spectral_front.sv
 iverilog -g2012 -Itests/unit/common -o $OUT/sim/tb_decisions $HERE/tb_s_spectral_decisions.sv \
   rtl/front_end/rsp_mult.sv rtl/core_s/rsp_s_log2.sv rtl/core_s/rsp_s_wide_multiply.sv \
   rtl/core_s/rsp_s_spectral_notch.sv rtl/core_s/rsp_s_spectral_divide.sv rtl/core_s/rsp_s_spectral_band.sv
