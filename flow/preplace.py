@@ -2,7 +2,9 @@
 # preplace.py : floorplan regions and the locked shell placement
 # ============================================================================
 # nextpnr --pre-place script. Tiles run from X 0 (left) to 126 and from Y 0
-# (top) to 95. DSP rows sit at Y 10, 34 and 58.
+# (top) to 95. DSP rows sit at Y 10, 34 and 58. Front-end and core regions
+# are left out: with them the router had 1.6 times the overuse of the
+# unconstrained run after 150,000 arcs, and took eight times as long.
 import json
 import os
 
@@ -14,8 +16,6 @@ REGIONS = {
     "capture_right":  (102, 6,  125, 50),
     "host":           (28,  1,  100, 24),
     "memory":         (16,  66, 112, 94),
-    "front_end":      (1,   1,  125, 52),
-    "core":           (1,   40, 125, 94),
 }
 
 # First matching prefix wins
@@ -26,8 +26,6 @@ ASSIGNMENTS = [
     ("u_shell_io.u_shell.u_memory.",     "memory"),
     ("u_shell_io.u_shell.u_eth.",        "host"),
     ("u_shell_io.u_shell.u_router.",     "host"),
-    ("u_front_end.",                     "front_end"),
-    ("u_core.",                          "core"),
 ]
 
 for name, (x0, y0, x1, y1) in REGIONS.items():

@@ -49,3 +49,29 @@ files and the Ethernet path stages, and a floorplan script that places the
 capture units at their converter banks, the host port at the top and the
 memory block at the bottom. The placement picture of this run was not
 committed, because the image is not a variant S image.
+
+## Run 2: the same netlist with front-end and core regions (commit 5d3a0a1)
+
+The floorplan script of run 1's fix placed the front end in the upper 53
+tile rows (DSP rows 10 and 34) and the core in the lower 55, beside regions
+for the capture units, the host port and the memory block. Placement
+legalized, but routing congested. After 150,000 routed arcs router1 had
+52,034 overused wires left in run 1 and 85,691 here, and had spent 217 s
+against 1,673 s. The run was stopped after 31 minutes of routing.
+
+| Run | Regions | Overuse at 150,000 arcs | Router time there |
+|---|---|---|---|
+| 1 | none | 52,034 | 217 s |
+| 2 | front end, core, shell units | 85,691 | 1,673 s |
+
+The front-end region packed the front end, two capture units and the host
+port into one band. Front-end and core regions were dropped. The shell
+regions stay, because they hold small units at their I/O banks.
+
+## Run 3: heap placer with the regions (commit 5d3a0a1)
+
+The heap placer, which the locked images need because the static placer
+rejects a partly locked design, stopped with "Unable to find legal
+placement for all cells" on the same netlist and regions, also after the
+regions were limited to fabric cells. The locked images therefore keep
+their shell lock and no regions.
