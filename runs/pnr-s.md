@@ -50,7 +50,7 @@ capture units at their converter banks, the host port at the top and the
 memory block at the bottom. The placement picture of this run was not
 committed, because the image is not a variant S image.
 
-## Run 2: the same netlist with front-end and core regions (commit 5d3a0a1)
+## Run 2: run 1's netlist with front-end and core regions (floorplan of e88eaa4)
 
 The floorplan script of run 1's fix placed the front end in the upper 53
 tile rows (DSP rows 10 and 34) and the core in the lower 55, beside regions
@@ -68,7 +68,7 @@ The front-end region packed the front end, two capture units and the host
 port into one band. Front-end and core regions were dropped. The shell
 regions stay, because they hold small units at their I/O banks.
 
-## Run 3: heap placer with the regions (commit 5d3a0a1)
+## Run 3: heap placer with the regions (floorplan of e88eaa4 and 7dcd7d9)
 
 The heap placer, which the locked images need because the static placer
 rejects a partly locked design, stopped with "Unable to find legal
