@@ -28,7 +28,8 @@ Domain Addresses  Clock        Contents
 ====== ========== ============ ======================================================
 
 An access to domain 1, 2 or to 0x3100 crosses into that domain by a
-four-phase handshake. It takes about 8 ctrl_clk cycles, and the read data is
+four-phase handshake. It takes about 15 ctrl_clk cycles, because it
+completes only after the acknowledge has fallen again, and the read data is
 a snapshot taken in the destination clock in one cycle. Accesses are
 executed one at a time in the order the host sends them.
 

@@ -49,17 +49,15 @@ module regbus_bridge #(
   // ctrl_clk half
   // ==========================================================================
 
-  typedef enum logic [1:0] {IDLE, WAIT_ACK, WAIT_RELEASE} ctrl_state_t;
+  typedef enum logic [1:0] {IDLE, WAIT_ACK, WAIT_RELEASE, CONFIRM} ctrl_state_t;
 
   ctrl_state_t state;
   logic        request;
   logic        command_write;
   logic [11:0] command_address;
   logic [31:0] command_data;
-  logic        pending;
-  logic        pending_write;
-  logic [11:0] pending_address;
-  logic [31:0] pending_data;
+  logic        failed;
+  logic [31:0] answer;
   logic        acknowledge;
   logic        acknowledge_seen;
   logic        dest_reset_done;
@@ -83,6 +81,11 @@ module regbus_bridge #(
 
   assign ready = domain_released & dest_done_seen;
 
+  // An access completes only after its acknowledge has fallen again. A
+  // destination reset clears the acknowledge and the reset-done flag on the
+  // same edge, and their synchronizers differ by at most one cycle, so the
+  // check of ready one cycle after the fall catches a reset that arrived at
+  // any time before the destination finished the handshake.
   always_ff @(posedge ctrl_clk) begin
     done  <= 1'b0;
     error <= 1'b0;
@@ -92,23 +95,21 @@ module regbus_bridge #(
       command_write   <= 1'b0;
       command_address <= '0;
       command_data    <= '0;
-      pending         <= 1'b0;
-      pending_write   <= 1'b0;
-      pending_address <= '0;
-      pending_data    <= '0;
+      failed          <= 1'b0;
+      answer          <= '0;
       read_data       <= '0;
       timer           <= '0;
     end else begin
       case (state)
         IDLE: begin
-          timer   <= '0;
-          pending <= 1'b0;
-          if (start || pending) begin
+          timer  <= '0;
+          failed <= 1'b0;
+          if (start) begin
             if (ready && !acknowledge_seen) begin
               request         <= 1'b1;
-              command_write   <= pending ? pending_write : start_write;
-              command_address <= pending ? pending_address : start_address;
-              command_data    <= pending ? pending_data : start_write_data;
+              command_write   <= start_write;
+              command_address <= start_address;
+              command_data    <= start_write_data;
               state           <= WAIT_ACK;
             end else begin
               done      <= 1'b1;
@@ -121,31 +122,26 @@ module regbus_bridge #(
         WAIT_ACK: begin
           timer <= timer + 1'b1;
           if (!ready || timer == TIMEOUT_CYCLES[$bits(timer)-1:0]) begin
-            request   <= 1'b0;
-            done      <= 1'b1;
-            error     <= 1'b1;
-            read_data <= '0;
-            state     <= WAIT_RELEASE;
+            request <= 1'b0;
+            failed  <= 1'b1;
+            state   <= WAIT_RELEASE;
           end else if (acknowledge_seen) begin
-            request   <= 1'b0;
-            done      <= 1'b1;
-            error     <= read_hold[32];
-            read_data <= read_hold[32] ? 32'd0 : read_hold[31:0];
-            state     <= WAIT_RELEASE;
+            request <= 1'b0;
+            failed  <= read_hold[32];
+            answer  <= read_hold[31:0];
+            state   <= WAIT_RELEASE;
           end
         end
 
-        // A start that arrives while the last acknowledge is still being
-        // released waits here. A destination that went into reset clears
-        // its own acknowledge.
+        WAIT_RELEASE: begin
+          if (!acknowledge_seen || !ready) state <= CONFIRM;
+        end
+
         default: begin
-          if (start) begin
-            pending         <= 1'b1;
-            pending_write   <= start_write;
-            pending_address <= start_address;
-            pending_data    <= start_write_data;
-          end
-          if (!acknowledge_seen || !ready) state <= IDLE;
+          done      <= 1'b1;
+          error     <= failed || !ready;
+          read_data <= failed || !ready ? 32'd0 : answer;
+          state     <= IDLE;
         end
       endcase
     end
