@@ -450,7 +450,9 @@ with ``pr_last`` has been taken, in which case trip 0 goes before trip 1.
 The first record of a dwell takes the oldest dwell descriptor from a
 4-entry queue, and ``pr_ready`` stays low while that queue is empty.
 ``pr_ready`` is also low while a packet is copied into the product FIFO
-(two cycles per word) and while that FIFO is full. Products are never
+(two cycles per word) and while that FIFO is full, and a record waits one
+cycle in the slice while its gate is compared with the gate that
+continues its trip, so a record takes six cycles in all. Products are never
 dropped. With ``cfg_product_enable`` low the records are accepted and
 discarded, and the descriptors are still consumed. The product FIFO holds
 4,096 bytes.

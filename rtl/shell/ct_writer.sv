@@ -45,6 +45,7 @@ module ct_writer (
   logic [15:0] dwell;
   logic [5:0]  pulse;
   logic [5:0]  next_pulse;
+  logic        later_pulse;
   logic        last_pulse;
   logic [5:0]  length_m1;
   logic [10:0] gates_m1;
@@ -136,7 +137,7 @@ module ct_writer (
         if (word_start)
           cut_now = dwell_start || !continues;
         else if (state == HEADER)
-          cut_now = !word_header || (header_word == 2'd1 && pulse != 6'd0 && !word_gates_match);
+          cut_now = !word_header || (header_word == 2'd1 && later_pulse && !word_gates_match);
         else if (state == SAMPLES)
           cut_now = word_header;
         else
@@ -170,6 +171,7 @@ module ct_writer (
           state          <= HEADER;
           pulse          <= word[19:14];
           next_pulse     <= word[19:14] + 1'b1;
+          later_pulse    <= !word_pulse_zero;
           last_pulse     <= dwell_start ? word_last_own : word_last;
           header_word    <= 2'd1;
           stream         <= 2'd0;

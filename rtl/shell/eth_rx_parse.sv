@@ -45,7 +45,7 @@ module eth_rx_parse (
   logic [31:0] source_ip;
   logic [15:0] source_port;
   logic [15:0] ip_length, udp_length, payload_remaining;
-  logic [15:0] udp_ip_length;
+  logic        udp_length_match;
   logic        udp_length_ok;
   logic        checksum_ok;
   logic [16:0] checksum;
@@ -74,33 +74,60 @@ module eth_rx_parse (
   // Byte position as a one-hot shift register, so every header check starts
   // from a register rather than from a compare of a byte count
   logic [41:0] at;
-  logic        header_bad;
   logic        checksum_step;
 
   assign checksum_step = |{at[15], at[17], at[19], at[21], at[23], at[25], at[27], at[29], at[31], at[33]};
 
+  // The fixed header bytes are checked one at a time against an expected
+  // byte and mask set up while the byte before passes, so the check itself
+  // is one 8-bit compare.
+  logic       check_next, check_now;
+  logic [7:0] mask_next, mask_now;
+  logic [7:0] expect_next, expect_now;
+  logic       arp_here, ip_here;
+  logic       header_bad;
+
+  assign arp_here = field16 == 16'h0806;
+  assign ip_here  = field16 == 16'h0800;
+
   always_comb begin
-    header_bad = 1'b0;
-    if (type_arp)
-      header_bad = (at[15] && field16 != 16'h0001) || (at[17] && field16 != 16'h0800) ||
-                   (at[19] && field16 != 16'h0604) || (at[21] && field16 != 16'h0001) ||
-                   (at[41] && field32 != station_ip);
-    if (type_ip)
-      header_bad = (at[14] && byte_data != 8'h45) || (at[21] && field16[13:0] != 14'd0) ||
-                   (at[23] && byte_data != 8'd17) || (at[33] && field32 != station_ip) ||
-                   (at[35] && !checksum_ok) || (at[37] && field16 != host_port) ||
-                   (at[41] && !(udp_length_ok && ip_length == udp_ip_length));
+    check_next  = 1'b1;
+    mask_next   = 8'hff;
+    expect_next = 8'h00;
+    if (at[13])
+      {check_next, expect_next} = {arp_here || ip_here, ip_here ? 8'h45 : 8'h00};
+    else if (type_arp && at[14]) expect_next = 8'h01;
+    else if (type_arp && at[15]) expect_next = 8'h08;
+    else if (type_arp && at[16]) expect_next = 8'h00;
+    else if (type_arp && at[17]) expect_next = 8'h06;
+    else if (type_arp && at[18]) expect_next = 8'h04;
+    else if (type_arp && at[19]) expect_next = 8'h00;
+    else if (type_arp && at[20]) expect_next = 8'h01;
+    else if (type_arp && at[37]) expect_next = station_ip[31:24];
+    else if (type_arp && at[38]) expect_next = station_ip[23:16];
+    else if (type_arp && at[39]) expect_next = station_ip[15:8];
+    else if (type_arp && at[40]) expect_next = station_ip[7:0];
+    else if (type_ip && at[19])  mask_next   = 8'h3f;
+    else if (type_ip && at[20])  expect_next = 8'h00;
+    else if (type_ip && at[22])  expect_next = 8'd17;
+    else if (type_ip && at[29])  expect_next = station_ip[31:24];
+    else if (type_ip && at[30])  expect_next = station_ip[23:16];
+    else if (type_ip && at[31])  expect_next = station_ip[15:8];
+    else if (type_ip && at[32])  expect_next = station_ip[7:0];
+    else if (type_ip && at[35])  expect_next = host_port[15:8];
+    else if (type_ip && at[36])  expect_next = host_port[7:0];
+    else
+      check_next = 1'b0;
   end
 
-  // The header checksum is correct when its end-around sum is 0xffff, which
-  // needs no adder: 0xffff without a carry or 0xfffe with one. The flag is
-  // checked at byte 35, a byte after the last addition.
-  always_ff @(posedge clk)
-    checksum_ok <= checksum[16] ? checksum[15:0] == 16'hfffe : checksum[15:0] == 16'hffff;
+  assign header_bad = (check_now && (byte_data & mask_now) != expect_now) ||
+                      (type_ip && at[35] && !checksum_ok) ||
+                      (type_ip && at[41] && !(udp_length_ok && udp_length_match));
 
   always_ff @(posedge clk) begin
     if (rst || frame_end) begin
       at             <= 42'd1;
+      check_now      <= 1'b0;
       destination_ok <= 1'b0;
       type_arp       <= 1'b0;
       type_ip        <= 1'b0;
@@ -108,8 +135,11 @@ module eth_rx_parse (
       checksum       <= '0;
       past_header    <= 1'b0;
     end else if (byte_valid) begin
-      recent <= {recent[31:0], byte_data};
-      at     <= {at[40:0], 1'b0};
+      recent     <= {recent[31:0], byte_data};
+      at         <= {at[40:0], 1'b0};
+      check_now  <= check_next;
+      mask_now   <= mask_next;
+      expect_now <= expect_next;
       if (at[41])
         past_header <= 1'b1;
       if (header_bad)
@@ -120,8 +150,8 @@ module eth_rx_parse (
       if (at[11])
         source_mac <= field48;
       if (at[13]) begin
-        type_arp <= field16 == 16'h0806;
-        type_ip  <= field16 == 16'h0800;
+        type_arp <= arp_here;
+        type_ip  <= ip_here;
       end
 
       if (type_arp) begin
@@ -143,12 +173,18 @@ module eth_rx_parse (
         if (at[39])
           udp_length <= field16;
         if (at[40]) begin
-          udp_length_ok <= udp_length >= 16'd8 && udp_length <= 16'd1480;
-          udp_ip_length <= udp_length + 16'd20;
+          udp_length_ok    <= udp_length >= 16'd8 && udp_length <= 16'd1480;
+          udp_length_match <= ip_length == udp_length + 16'd20;
         end
       end
     end
   end
+
+  // The header checksum is correct when its end-around sum is 0xffff, which
+  // needs no adder: 0xffff without a carry or 0xfffe with one. The flag is
+  // checked at byte 35, a byte after the last addition.
+  always_ff @(posedge clk)
+    checksum_ok <= checksum[16] ? checksum[15:0] == 16'hfffe : checksum[15:0] == 16'hffff;
 
   // ==========================================================================
   // Payload words

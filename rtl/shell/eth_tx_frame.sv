@@ -95,25 +95,14 @@ module eth_tx_frame
   // Source data
   // ==========================================================================
 
-  logic [35:0] data_word;
   logic [15:0] data_level;
 
-  always_comb begin
+  always_comb
     case (source)
-      SOURCE_RESPONSE: begin
-        data_word  = {4'h0, response_data};
-        data_level = 16'(response_level) + 16'(response_valid);
-      end
-      SOURCE_PRODUCT: begin
-        data_word  = {4'h0, product_data};
-        data_level = 16'(product_level) + 16'(product_valid);
-      end
-      default: begin
-        data_word  = series_data;
-        data_level = 16'(series_level) + 16'(series_valid);
-      end
+      SOURCE_RESPONSE: data_level = 16'(response_level) + 16'(response_valid);
+      SOURCE_PRODUCT:  data_level = 16'(product_level) + 16'(product_valid);
+      default:         data_level = 16'(series_level) + 16'(series_valid);
     endcase
-  end
 
   // Level and compare take a register stage each, so neither the FIFO's
   // pointer subtraction nor the compare reaches the header load. The level of
@@ -132,6 +121,8 @@ module eth_tx_frame
   logic        take_word;
   logic        staged_valid;
   logic [35:0] staged;
+  logic [31:0] staged_response, staged_product;
+  logic [35:0] staged_series;
   logic [15:0] words_left;
   logic        words_pending;
   logic        data_valid;
@@ -156,7 +147,6 @@ module eth_tx_frame
       words_left    <= words_needed;
       words_pending <= words_needed != 0;
     end else if (take_word) begin
-      staged        <= data_word;
       staged_valid  <= 1'b1;
       words_left    <= words_left - 1'b1;
       words_pending <= words_left != 16'd1;
@@ -164,6 +154,22 @@ module eth_tx_frame
       staged_valid <= 1'b0;
     end
   end
+
+  // Each FIFO's read data goes straight into a register of its own, because
+  // the EBR output leaves no time for the source multiplexer in that cycle.
+  always_ff @(posedge clk)
+    if (take_word) begin
+      staged_response <= response_data;
+      staged_product  <= product_data;
+      staged_series   <= series_data;
+    end
+
+  always_comb
+    case (source)
+      SOURCE_RESPONSE: staged = {4'h0, staged_response};
+      SOURCE_PRODUCT:  staged = {4'h0, staged_product};
+      default:         staged = staged_series;
+    endcase
 
   // ==========================================================================
   // Source choice

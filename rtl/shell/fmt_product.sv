@@ -94,16 +94,31 @@ module fmt_product #(
   logic [15:0] sequence_number;
   logic        contiguous;
   logic        need_flush;
+  logic        flush_start;
 
   // The gate that continues each trip is kept in a register, so a record
   // meets one compare rather than an add and a compare.
   logic [10:0] next_gate [2];
   logic        collecting [2];
 
+  // A waiting record is looked at for one cycle first, and the gate compare
+  // is registered, so the handshake and the buffer writes follow from
+  // registers only. The record is held by the register slice meanwhile.
+  logic checked, flush_first;
+
   assign contiguous      = next_gate[pr_trip] == pr_gate;
   assign need_flush      = collecting[pr_trip] && !contiguous;
   assign take_descriptor = state == ACCEPT && pr_valid && !have_current && descriptor_count != 0;
-  assign pr_ready        = state == ACCEPT && (have_current || descriptor_count != 0) && !need_flush;
+  assign pr_ready        = state == ACCEPT && checked && (have_current || descriptor_count != 0) &&
+                           !flush_first;
+
+  assign flush_start = state == ACCEPT && checked && pr_valid && (have_current || descriptor_count != 0) &&
+                       flush_first;
+
+  always_ff @(posedge clk) begin
+    checked     <= !rst && state == ACCEPT && pr_valid && !pr_ready && !flush_start;
+    flush_first <= need_flush;
+  end
   assign flush_done      = !collecting[0] && !collecting[1];
   assign buffer_address  = {flush_trip, flush_word[7:0]};
 
@@ -144,7 +159,7 @@ module fmt_product #(
               next_gate[pr_trip]  <= pr_gate;
             end
             state <= STORE;
-          end else if (pr_valid && (have_current || descriptor_count != 0) && need_flush) begin
+          end else if (flush_start) begin
             flush_trip <= pr_trip;
             flush_word <= '0;
             state      <= FLUSH_READ;
