@@ -22,7 +22,7 @@ Icarus 13, yosys 0.69).
 ================= ======================================== ========= ==============================================
 Target            Checks                                   Run time  Status
 ================= ======================================== ========= ==============================================
-``coverage``      90% of the RTL lines reached             2.5 min   fails: 64.0%, section 2.3
+``coverage``      90% of the RTL lines reached             2.5 min   fails: 55.7%, section 2.3
 ``netlist-smoke`` golden and variant S netlists answer     see 3.3   golden passes in Verilator, see 3.3. Variant
                   over the PHY and pulse the triggers                S cannot run yet (core does not build)
 ``fourstate``     no unknown control output after every    2 to 3    golden passes. Variant S cannot run yet
@@ -71,12 +71,13 @@ Continuous assignments and instances carry none, so ``eth_port.sv``,
 ~~~~~~~~~~
 
 The total and the testbenches that were not counted are recorded in the
-coverage run record with the commit. At the last run the total was 64.0% of
-4,617 lines. The shortfall comes from testbenches that fail or cannot run,
+coverage run record with the commit. At the last run the total was 55.7% of
+5,566 lines. The shortfall comes from testbenches that fail or cannot run,
 not from missing tests: the four front-end testbenches (output one cycle
-early), the capture, register-bus and corner-turn testbenches, the shell
-testbench (``IMAGE`` parameter not found), the core S intake self-check and
-the top-level testbench (no ``rsp_core_s``).
+early), the capture, register-bus and corner-turn testbenches, the core S
+intake self-check and the top-level testbench (``rsp_core_s`` does not build
+yet). A file that stops the census build is left out of the census, named,
+and fails the run.
 
 3. Netlist Smoke Test
 ---------------------

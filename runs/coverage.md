@@ -12,16 +12,17 @@ are merged; the rest are listed and the target fails.
 
 ## Result
 
-The run on the working tree of commit 30ccb9c took 148 s and failed at
-64.0% of 4,617 lines, against 90%. Lines from the report:
+The last run, on the working tree at commit f7629b1, took 140 s and failed
+at 55.7% of 5,566 lines, against 90%. Lines from the report:
 
 ```
 rtl/shell/timing_generator.sv                    56     56  100.0%
 rtl/top/rsp_top_s.sv                              1      0    0.0%
-Total                                          4617   2954   64.0%
-FAIL rtl/core_s/rsp_core_s.sv is missing: the top-level testbench cannot run
+Total                                          5566   3101   55.7%
+coverage: 55.7% of 5566 RTL lines in 140 s
+FAIL rtl/core_s/rsp_core_s.sv stops the census build; its lines are not in the total
 FAIL testbench front_end_d10_afc did not pass (5 passed, 6 failed); its lines are not counted
-FAIL total line coverage 64.0% is below 90%
+FAIL testbench top_s did not pass (not built, Verilator failed); its lines are not counted
 coverage: FAIL
 ```
 
@@ -29,11 +30,27 @@ The figures by area are listed below.
 
 | Area | Lines | Reached | Coverage |
 |---|---:|---:|---:|
-| rtl/shell | 2,248 | 1,790 | 79.6% |
-| rtl/core_s | 1,580 | 1,038 | 65.7% |
-| rtl/front_end | 788 | 126 | 16.0% |
+| rtl/shell | 2,329 | 1,937 | 83.2% |
+| rtl/core_s | 2,447 | 1,038 | 42.4% |
+| rtl/front_end | 789 | 126 | 16.0% |
 | rtl/top | 1 | 0 | 0.0% |
-| Total | 4,617 | 2,954 | 64.0% |
+| Total | 5,566 | 3,101 | 55.7% |
+
+The runs of this session are compared below. The number of lines grows as
+the core S units land.
+
+| Run (commit) | Lines | Covered | Testbenches not counted |
+|---|---:|---:|---|
+| first (f80aee0) | 4,110 | 56.7% | 12, `regbus_bus` rejected with coverage on |
+| testbench points off, core S self-checks in (30ccb9c) | 4,617 | 64.0% | 11 |
+| census without a unit that does not build (85.7% of 3,493 before) | 3,493 | 85.7% | 12, census failed |
+| census leaves that unit out (f7629b1) | 5,566 | 55.7% | 10, `rsp_core_s.sv` out of the census |
+
+The 85.7% run is not a result. `rsp_core_s.sv` had appeared but did not
+build (`unknown module 'rsp_s_spectral'`), the census failed, and every
+file that no passing testbench reached dropped out of the total. The run
+did fail, but the figure was misleading, so the census now leaves out a
+file that stops its build, names it, and keeps every other file.
 
 ## Cause
 
