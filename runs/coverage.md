@@ -43,7 +43,7 @@ the core S units land.
 |---|---:|---:|---|
 | first (f80aee0) | 4,110 | 56.7% | 12, `regbus_bus` rejected with coverage on |
 | testbench points off, core S self-checks in (30ccb9c) | 4,617 | 64.0% | 11 |
-| census without a unit that does not build (85.7% of 3,493 before) | 3,493 | 85.7% | 12, census failed |
+| census stopped by a unit that does not build (b939448) | 3,493 | 85.7% | 12, census failed |
 | census leaves that unit out (f7629b1) | 5,566 | 55.7% | 10, `rsp_core_s.sv` out of the census |
 
 The 85.7% run is not a result. `rsp_core_s.sv` had appeared but did not
