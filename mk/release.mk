@@ -19,8 +19,10 @@ coverage:
 # ----------------------------------------------------------------------------
 netlist-smoke: netlist-smoke-g netlist-smoke-s
 
+# Verilator runs the netlist in about four minutes; Icarus takes the same
+# netlist and models with --simulator icarus, in well over half an hour
 netlist-smoke-g: synth-g
-	$(RELEASE)/netlist_smoke.py g
+	$(RELEASE)/netlist_smoke.py g --simulator verilator
 
 # Variant S is synthesized only once its core exists, because the flow
 # cannot build the image without it
@@ -28,7 +30,7 @@ netlist-smoke-s:
 	@test -f rtl/core_s/rsp_core_s.sv || \
 	  { echo "FAIL netlist-smoke s: cannot run, rtl/core_s/rsp_core_s.sv is missing"; exit 1; }
 	$(MAKE) --no-print-directory synth-s
-	$(RELEASE)/netlist_smoke.py s
+	$(RELEASE)/netlist_smoke.py s --simulator verilator
 
 # ----------------------------------------------------------------------------
 # Four-state run of each image from power-up through domain resets
