@@ -23,8 +23,8 @@ Icarus 13, yosys 0.69).
 Target            Checks                                   Run time  Status
 ================= ======================================== ========= ==============================================
 ``coverage``      90% of the RTL lines reached             2.5 min   fails: 55.7%, section 2.3
-``netlist-smoke`` golden and variant S netlists answer     see 3.3   golden passes in Verilator, see 3.3. Variant
-                  over the PHY and pulse the triggers                S cannot run yet (core does not build)
+``netlist-smoke`` golden and variant S netlists answer     4 min     golden passes. Variant S cannot run yet
+                  over the PHY and pulse the triggers      (golden)  (core does not build)
 ``fourstate``     no unknown control output after every    2 to 3    golden passes. Variant S cannot run yet
                   reset release                            min each  (core does not build)
 ``rates``         stated rates, measured in simulation     17 min    fails: every measured rate is met (section
@@ -141,16 +141,27 @@ answer gives.
 3.3 Result
 ~~~~~~~~~~
 
-Results of the last runs are in the table below.
+The target simulates in Verilator, which runs the golden netlist in under
+four minutes. Icarus takes the same netlist and models
+(``--simulator icarus``) but is far slower. Results of the last runs, on the
+golden netlist of ``make synth-g`` from the tree at commit f80aee0, are in
+the table below.
 
-============================== ==================== ===================================================
-Run                            Time                 Result
-============================== ==================== ===================================================
-``rsp_top_g`` netlist           see run record       see run record
-``rsp_top_g`` netlist, one     see run record       see run record
-read-data net undriven
-``rsp_top_s`` netlist          not run              ``rsp_core_s`` missing, ``make synth-s`` cannot build
-============================== ==================== ===================================================
+=================================== ========== ======== ==========================================
+Run                                 Simulator  Time     Result
+=================================== ========== ======== ==========================================
+``rsp_top_g`` netlist               Verilator  222 s    11 passed, 0 failed
+``rsp_top_g`` netlist, bit 1 of the Verilator  261 s    9 passed, 2 failed (``IDENTITY`` reads
+register read data undriven                             0x52535045, sequencer status wrong)
+``rsp_top_g`` netlist               Icarus     over     no result within the session
+                                               20 min
+``rsp_top_s`` netlist               none       none     not run: ``rsp_core_s`` does not build, so
+                                                        ``make synth-s`` cannot make the netlist
+=================================== ========== ======== ==========================================
+
+Before the block RAM model was added, the golden netlist answered ARP with
+an all-zero body and never answered a register request, because every
+DP16KD read as zero.
 
 4. Four-State Run
 -----------------
