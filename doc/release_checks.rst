@@ -23,10 +23,10 @@ Icarus 13, yosys 0.69).
 Target            Checks                                   Run time  Status
 ================= ======================================== ========= ==============================================
 ``coverage``      90% of the RTL lines reached             2.5 min   fails: 55.7%, section 2.3
-``netlist-smoke`` golden and variant S netlists answer     4 min     golden passes. Variant S cannot run yet
-                  over the PHY and pulse the triggers      (golden)  (core does not build)
-``fourstate``     no unknown control output after every    2 to 3    golden passes. Variant S cannot run yet
-                  reset release                            min each  (core does not build)
+``netlist-smoke`` golden and variant S netlists answer     4 min     fails: golden passes, variant S cannot run
+                  over the PHY and pulse the triggers      (golden)  yet (core does not build)
+``fourstate``     no unknown control output after every    2 to 3    fails: golden passes, variant S cannot run
+                  reset release                            min each  yet (core does not build)
 ``rates``         stated rates, measured in simulation     17 min    fails: every measured rate is met (section
                                                                      5), products not measured (no core)
 ================= ======================================== ========= ==============================================
