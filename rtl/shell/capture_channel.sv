@@ -255,6 +255,7 @@ module capture_channel #(
   logic [$clog2(PERSISTENCE+1)-1:0] deviation_run;
   logic                 slip;
   logic                 switched;
+  logic [1:0]           clean_windows;
 
   // Both differences are registered and carry +1 for the cycle they lag
   // the read pointer, so the path in use reads exactly the target.
@@ -293,6 +294,7 @@ module capture_channel #(
       aligned       <= 1'b0;
       deviation_run <= '0;
       switched      <= 1'b0;
+      clean_windows <= '0;
       slip_count    <= '0;
       jitter_count  <= '0;
       switch_count  <= '0;
@@ -303,16 +305,22 @@ module capture_channel #(
 
       case (state)
         WAIT_CLOCK: begin
-          aligned <= 1'b0;
+          aligned       <= 1'b0;
+          clean_windows <= '0;
           if (clock_good) state <= WAIT_WINDOW;
         end
 
-        // two full windows so that the measurement covers a running clock
+        // The window running at entry may hold the fault, so it is dropped.
+        // The next one is measured and the one after must run clean, so the
+        // phase used was counted wholly after the fault.
         WAIT_WINDOW: begin
           aligned <= 1'b0;
+          if (window_end && clean_windows != 2'd2)
+            clean_windows <= window_stalled || stalled ? 2'd1 : clean_windows + 2'd1;
           if (!clock_good) begin
             state <= WAIT_CLOCK;
-          end else if (window_end && window_valid && !last_stalled && !window_stalled && !stalled) begin
+          end else if (window_end && clean_windows == 2'd2 && window_valid && !last_stalled
+                       && !window_stalled && !stalled) begin
             path_falling  <= quad_major;
             wrap_crossed  <= 1'b0;
             if (quad_major) begin
