@@ -338,10 +338,14 @@ and the read pointer is compared with its expected value in every cycle.
 A slip clears the valid flag of the samples already in the 7-stage output
 delay line, so samples are invalid from the first cycle of the change. The
 pointer compare is registered twice, and the delay line covers those two
-cycles and the 4 of the confirmation. The
-channel then waits for a good clock and two phase windows with a running
-write pointer, and starts again as in section 5.2. Realignment takes 10 to
-31 us.
+cycles and the 4 of the confirmation.
+
+The channel then waits for a good clock and starts again as in section 5.2
+with a phase counted wholly after the fault. The window running when the
+clock reads good is dropped, because it may hold the fault. The next window
+gives the phase, and the window after it must also run without a stall.
+Realignment therefore takes 20.5 to 30.8 us from a good clock, and a stall
+in either window starts the wait again. The same wait applies at power-up.
 
 When the quadrature count shows for a whole window that the phase has
 drifted to the half where the path in use loses its margin, the check
