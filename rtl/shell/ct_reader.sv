@@ -127,6 +127,10 @@ module ct_reader #(
   logic        header_pending;
   logic [5:0]  header_pulse;
   logic [1:0]  header_word;
+  logic        header_ready;
+  logic [5:0]  ready_pulse;
+  logic [1:0]  ready_word;
+  logic [35:0] ready_data;
   logic [4:0]  flag_any_clear;
   logic        afc_step;
   logic        overrange;
@@ -152,9 +156,9 @@ module ct_reader #(
     header_address = {half, pulse, word};
     push           = 1'b0;
     push_entry     = '0;
-    if (header_pending) begin
+    if (header_ready) begin
       push       = !aborted && !lost;
-      push_entry = {KIND_HEADER, 11'd0, header_word, header_pulse, header_data};
+      push_entry = {KIND_HEADER, 11'd0, ready_word, ready_pulse, ready_data};
     end else if (rdata_valid) begin
       push       = !aborted && !lost;
       push_entry = {KIND_SAMPLE, tag[tag_read[QUEUE_DEPTH_LOG2-1:0]], rdata};
@@ -162,6 +166,15 @@ module ct_reader #(
       push       = 1'b1;
       push_entry = {KIND_END, 11'd0, 2'd0, 6'd0, 35'd0, aborted};
     end
+  end
+
+  // A header read lands in a register before it is queued, because the
+  // EBR's output leaves no time for the queue's input multiplexer.
+  always_ff @(posedge clk) begin
+    header_ready <= header_pending && !rst;
+    ready_pulse  <= header_pulse;
+    ready_word   <= header_word;
+    ready_data   <= header_data;
   end
 
   always_ff @(posedge clk) begin
@@ -181,11 +194,11 @@ module ct_reader #(
       status_dwells_read <= '0;
     end else begin
       in_flight      <= in_flight + QW'(issue || (state == HEADERS && room && !header_pending && !lost))
-                                  - QW'(header_pending || rdata_valid);
+                                  - QW'(header_ready || rdata_valid);
       sram_in_flight <= sram_in_flight + 5'(issue) - 5'(rdata_valid);
       if (issue)
         tag_write <= tag_write + 1'b1;
-      if (rdata_valid && !header_pending)
+      if (rdata_valid && !header_ready)
         tag_read <= tag_read + 1'b1;
 
       case (state)
@@ -267,7 +280,7 @@ module ct_reader #(
           end
 
         DRAIN:
-          if (sram_in_flight == 0 && !issue && !header_pending) begin
+          if (sram_in_flight == 0 && !issue && !header_pending && !header_ready) begin
             release_half <= 1'b1;
             state        <= FINISH;
           end
@@ -296,10 +309,10 @@ module ct_reader #(
       end
 
       // Pulse flags gathered as the headers pass
-      if (header_pending && header_word == 2'd1) begin
-        flag_any_clear <= flag_any_clear | {~header_data[4], ~header_data[3], ~header_data[2], 2'b00};
-        afc_step       <= afc_step | header_data[1];
-        overrange      <= overrange | header_data[0];
+      if (header_ready && ready_word == 2'd1) begin
+        flag_any_clear <= flag_any_clear | {~ready_data[4], ~ready_data[3], ~ready_data[2], 2'b00};
+        afc_step       <= afc_step | ready_data[1];
+        overrange      <= overrange | ready_data[0];
       end
     end
   end

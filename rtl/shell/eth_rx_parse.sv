@@ -80,7 +80,7 @@ module eth_rx_parse (
 
   // The fixed header bytes are checked one at a time against an expected
   // byte and mask set up while the byte before passes, so the check itself
-  // is one 8-bit compare.
+  // is one 8-bit compare. Bytes without a check expect zero.
   logic       check_next, check_now;
   logic [7:0] mask_next, mask_now;
   logic [7:0] expect_next, expect_now;
@@ -90,35 +90,23 @@ module eth_rx_parse (
   assign arp_here = field16 == 16'h0806;
   assign ip_here  = field16 == 16'h0800;
 
-  always_comb begin
-    check_next  = 1'b1;
-    mask_next   = 8'hff;
-    expect_next = 8'h00;
-    if (at[13])
-      {check_next, expect_next} = {arp_here || ip_here, ip_here ? 8'h45 : 8'h00};
-    else if (type_arp && at[14]) expect_next = 8'h01;
-    else if (type_arp && at[15]) expect_next = 8'h08;
-    else if (type_arp && at[16]) expect_next = 8'h00;
-    else if (type_arp && at[17]) expect_next = 8'h06;
-    else if (type_arp && at[18]) expect_next = 8'h04;
-    else if (type_arp && at[19]) expect_next = 8'h00;
-    else if (type_arp && at[20]) expect_next = 8'h01;
-    else if (type_arp && at[37]) expect_next = station_ip[31:24];
-    else if (type_arp && at[38]) expect_next = station_ip[23:16];
-    else if (type_arp && at[39]) expect_next = station_ip[15:8];
-    else if (type_arp && at[40]) expect_next = station_ip[7:0];
-    else if (type_ip && at[19])  mask_next   = 8'h3f;
-    else if (type_ip && at[20])  expect_next = 8'h00;
-    else if (type_ip && at[22])  expect_next = 8'd17;
-    else if (type_ip && at[29])  expect_next = station_ip[31:24];
-    else if (type_ip && at[30])  expect_next = station_ip[23:16];
-    else if (type_ip && at[31])  expect_next = station_ip[15:8];
-    else if (type_ip && at[32])  expect_next = station_ip[7:0];
-    else if (type_ip && at[35])  expect_next = host_port[15:8];
-    else if (type_ip && at[36])  expect_next = host_port[7:0];
-    else
-      check_next = 1'b0;
-  end
+  // The byte positions are one-hot, so the expected byte is a flat OR
+  assign expect_next = ({8{at[13] && ip_here}} & 8'h45) |
+                       ({8{type_arp && (at[14] || at[20])}} & 8'h01) |
+                       ({8{type_arp && at[15]}} & 8'h08) |
+                       ({8{type_arp && at[17]}} & 8'h06) |
+                       ({8{type_arp && at[18]}} & 8'h04) |
+                       ({8{type_ip && at[22]}} & 8'd17) |
+                       ({8{(type_arp && at[37]) || (type_ip && at[29])}} & station_ip[31:24]) |
+                       ({8{(type_arp && at[38]) || (type_ip && at[30])}} & station_ip[23:16]) |
+                       ({8{(type_arp && at[39]) || (type_ip && at[31])}} & station_ip[15:8]) |
+                       ({8{(type_arp && at[40]) || (type_ip && at[32])}} & station_ip[7:0]) |
+                       ({8{type_ip && at[35]}} & host_port[15:8]) |
+                       ({8{type_ip && at[36]}} & host_port[7:0]);
+  assign mask_next   = (type_ip && at[19]) ? 8'h3f : 8'hff;
+  assign check_next  = (at[13] && (arp_here || ip_here)) ||
+                       (type_arp && |{at[20:14], at[40:37]}) ||
+                       (type_ip && |{at[20:19], at[22], at[32:29], at[36:35]});
 
   assign header_bad = (check_now && (byte_data & mask_now) != expect_now) ||
                       (type_ip && at[35] && !checksum_ok) ||

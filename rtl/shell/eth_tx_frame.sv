@@ -95,24 +95,29 @@ module eth_tx_frame
   // Source data
   // ==========================================================================
 
-  logic [15:0] data_level;
-
-  always_comb
-    case (source)
-      SOURCE_RESPONSE: data_level = 16'(response_level) + 16'(response_valid);
-      SOURCE_PRODUCT:  data_level = 16'(product_level) + 16'(product_valid);
-      default:         data_level = 16'(series_level) + 16'(series_valid);
-    endcase
-
-  // Level and compare take a register stage each, so neither the FIFO's
-  // pointer subtraction nor the compare reaches the header load. The level of
-  // the chosen FIFO only grows while the frame waits, and PREPARE looks at
-  // the flag seven cycles after the source is chosen.
-  logic [15:0] level;
-  logic        payload_present;
+  // The levels pass three register stages: each FIFO's own level, the
+  // chosen one with the word in its output register, and the compare. The
+  // level of the chosen FIFO only grows while the frame waits, and PREPARE
+  // looks at the flag seven cycles after the source is chosen.
+  logic [RESPONSE_AW:0] response_words;
+  logic [PRODUCT_AW:0]  product_words;
+  logic [SERIES_AW:0]   series_words;
+  logic                 response_held, product_held, series_held;
+  logic [15:0]          level;
+  logic                 payload_present;
 
   always_ff @(posedge clk) begin
-    level           <= data_level;
+    response_words <= response_level;
+    product_words  <= product_level;
+    series_words   <= series_level;
+    response_held  <= response_valid;
+    product_held   <= product_valid;
+    series_held    <= series_valid;
+    case (source)
+      SOURCE_RESPONSE: level <= 16'(response_words) + 16'(response_held);
+      SOURCE_PRODUCT:  level <= 16'(product_words) + 16'(product_held);
+      default:         level <= 16'(series_words) + 16'(series_held);
+    endcase
     payload_present <= level >= words_needed;
   end
 
