@@ -108,8 +108,8 @@ module fifo_packet #(
   assign write_accept  = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk) begin
-    space      <= 32'(used) + 2 <= DEPTH;
-    info_space <= 32'(info_used) + 2 <= INFO_DEPTH;
+    space      <= used <= PW'(DEPTH - 2);
+    info_space <= info_used <= IW'(INFO_DEPTH - 2);
   end
   assign write_address = wr_abort ? commit_binary[ADDRESS_WIDTH-1:0] : open_binary[ADDRESS_WIDTH-1:0];
 
