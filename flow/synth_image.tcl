@@ -26,7 +26,6 @@ foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cell_text] {
 }
 
 synth_ecp5 -top $top -nowidelut
-delete rsp_shell
 delete =A:blackbox
 
 # Shell cells come from the shared netlist, so they are identical in every image
