@@ -77,15 +77,17 @@ module rsp_s_spectral_band #(
   // Serial multiplier, unsigned, one bit of b per cycle
   // ==========================================================================
 
+  // the product accumulates -a for a negative result, so no negation follows
   logic [89:0] multiply_a, multiply_product;
   logic [23:0] multiply_b;
-  logic        multiply_busy;
+  logic        multiply_busy, multiply_negative;
 
-  task automatic multiply_start(input logic [65:0] a, input logic [23:0] b);
-    multiply_a       <= 90'(a);
-    multiply_b       <= b;
-    multiply_product <= '0;
-    multiply_busy    <= 1'b1;
+  task automatic multiply_start(input logic [65:0] a, input logic [23:0] b, input logic negative);
+    multiply_a        <= 90'(a);
+    multiply_b        <= b;
+    multiply_product  <= '0;
+    multiply_negative <= negative;
+    multiply_busy     <= 1'b1;
   endtask
 
   // ==========================================================================
@@ -136,6 +138,10 @@ module rsp_s_spectral_band #(
 
   logic [7:0]          count;
   logic [41:0]         window [5];
+  logic [44:0]         smooth_running;
+  logic                smooth_pending;
+  logic [6:0]          pending_index;
+  logic [5:0]          pending_bin;
   logic [44:0]         smooth_peak;
   logic [47:0]         clean_sum;
   logic signed [65:0]  lag_re, lag_im;
@@ -148,6 +154,9 @@ module rsp_s_spectral_band #(
   logic                waiting;
   logic [5:0]          lag_shift;
   logic signed [24:0]  lag_re_n, lag_im_n;
+  logic [65:0]         magnitude_re, magnitude_im;
+  logic signed [65:0]  lag_re_w, lag_im_w;
+  logic [5:0]          round_count;
   logic [47:0]         lag_square;
   logic                lag_zero;
   logic [17:0]         lag_log2, sum_log2;
@@ -181,10 +190,6 @@ module rsp_s_spectral_band #(
     return length;
   endfunction
 
-  function automatic logic signed [24:0] round_component(input logic signed [65:0] value, input logic [5:0] amount);
-    if (amount == '0) return 25'(value);
-    return 25'((value + (66'sd1 <<< (amount - 1'b1))) >>> amount);
-  endfunction
 
   // ==========================================================================
   // Scan: clean and smoothed power, sum and lag one, two cycles a read
@@ -194,14 +199,12 @@ module rsp_s_spectral_band #(
   logic        data_valid, lag_sin_next;
   logic [41:0] clean_value;
   logic [6:0]  data_index;
-  logic [44:0] smooth_value;
   logic [5:0]  lag_bin;
   logic [2:0]  product_cos, product_sin;
 
   assign scan_bin      = 6'(count[7:1] + 7'd62);
   assign power_address = scan_bin;
   assign clean_value   = notch_mask[data_bin] ? 42'd0 : power_data;
-  assign smooth_value  = 45'(clean_value) + 45'(window[0]) + 45'(window[1]) + 45'(window[2]) + 45'(window[3]);
 
   always_ff @(posedge clk) begin
     clean_read  <= clean_store[clean_address];
@@ -236,7 +239,8 @@ module rsp_s_spectral_band #(
       moment_start <= 1'b0;
 
       if (multiply_busy) begin
-        if (multiply_b[0]) multiply_product <= multiply_product + multiply_a;
+        if (multiply_b[0]) multiply_product <= multiply_negative ? multiply_product - multiply_a
+                                                                 : multiply_product + multiply_a;
         multiply_a <= multiply_a << 1;
         multiply_b <= multiply_b >> 1;
         if (multiply_b[23:1] == '0) multiply_busy <= 1'b0;
@@ -252,15 +256,22 @@ module rsp_s_spectral_band #(
       product_sin  <= {product_sin[1:0], 1'b0};
       if (data_valid) begin
         clean_store[data_bin] <= clean_value;
+        // running sum of the last five bins, compared in the cycle after
         window[0] <= clean_value;
-        for (int i = 1; i < 4; i++) window[i] <= window[i-1];
-        if (data_index >= 7'd4) begin
-          smooth_store[6'(data_bin - 6'd2)] <= smooth_value;
-          if (data_index == 7'd4 || smooth_value > smooth_peak) begin
-            smooth_peak <= smooth_value;
-            peak        <= 6'(data_bin - 6'd2);
-          end
+        for (int i = 1; i < 5; i++) window[i] <= window[i-1];
+        smooth_running <= smooth_running + 45'(clean_value) - 45'(window[4]);
+      end
+      smooth_pending <= data_valid && data_index >= 7'd4;
+      pending_index  <= data_index;
+      pending_bin    <= 6'(data_bin - 6'd2);
+      if (smooth_pending) begin
+        smooth_store[pending_bin] <= smooth_running;
+        if (pending_index == 7'd4 || smooth_running > smooth_peak) begin
+          smooth_peak <= smooth_running;
+          peak        <= pending_bin;
         end
+      end
+      if (data_valid) begin
         if (data_index >= 7'd2 && data_index <= 7'd65) begin
           clean_sum    <= clean_sum + 48'(clean_value);
           lag_a        <= clean_value;
@@ -298,6 +309,8 @@ module rsp_s_spectral_band #(
           notch_mask  <= notch;
           count       <= '0;
           clean_sum   <= '0;
+          smooth_running <= '0;
+          for (int i = 0; i < 5; i++) window[i] <= '0;
           lag_re      <= '0;
           lag_im      <= '0;
           band        <= '0;
@@ -342,53 +355,70 @@ module rsp_s_spectral_band #(
         ARITH: if (!multiply_busy && !waiting && !floor_start) begin
           step <= step + 1'b1;
           case (step)
+            // the OR of the magnitudes has the bit length of the larger
             5'd0: begin
-              logic [65:0] magnitude_re, magnitude_im, larger;
-              logic [6:0]  length;
-              magnitude_re = lag_re[65] ? 66'(-lag_re) : 66'(lag_re);
-              magnitude_im = lag_im[65] ? 66'(-lag_im) : 66'(lag_im);
-              larger       = magnitude_re > magnitude_im ? magnitude_re : magnitude_im;
-              length       = length_of(larger);
-              lag_zero     <= larger == '0;
-              lag_shift    <= length > 7'd23 ? 6'(length - 7'd23) : 6'd0;
+              magnitude_re <= absolute(90'(lag_re));
+              magnitude_im <= absolute(90'(lag_im));
             end
             5'd1: begin
-              lag_re_n <= round_component(lag_re, lag_shift);
-              lag_im_n <= round_component(lag_im, lag_shift);
+              logic [6:0] length;
+              length      = length_of(magnitude_re | magnitude_im);
+              lag_zero    <= (magnitude_re | magnitude_im) == '0;
+              round_count <= length > 7'd23 ? 6'(length - 7'd23) : 6'd0;
+              lag_shift   <= length > 7'd23 ? 6'(length - 7'd23) : 6'd0;
+              lag_re_w    <= lag_re;
+              lag_im_w    <= lag_im;
             end
-            5'd2: multiply_start(absolute(90'(lag_re_n)), 24'(absolute(90'(lag_re_n))));
-            5'd3: begin
-              lag_square <= 48'(multiply_product);
-              multiply_start(absolute(90'(lag_im_n)), 24'(absolute(90'(lag_im_n))));
+            // components rounded half up to 23 bits, one bit a cycle
+            5'd2: begin
+              if (round_count > 6'd1) begin
+                lag_re_w    <= lag_re_w >>> 1;
+                lag_im_w    <= lag_im_w >>> 1;
+                round_count <= round_count - 1'b1;
+                step        <= step;
+              end else if (round_count == 6'd1) begin
+                lag_re_w    <= (lag_re_w + 66'sd1) >>> 1;
+                lag_im_w    <= (lag_im_w + 66'sd1) >>> 1;
+                round_count <= '0;
+                step        <= step;
+              end else begin
+                lag_re_n <= 25'(lag_re_w);
+                lag_im_n <= 25'(lag_im_w);
+              end
             end
+            5'd3: multiply_start(absolute(90'(lag_re_n)), 24'(absolute(90'(lag_re_n))), 1'b0);
             5'd4: begin
+              lag_square <= 48'(multiply_product);
+              multiply_start(absolute(90'(lag_im_n)), 24'(absolute(90'(lag_im_n))), 1'b0);
+            end
+            5'd5: begin
               log_value <= lag_square + 48'(multiply_product);
               log_valid <= 1'b1;
               waiting   <= 1'b1;
             end
-            5'd5: begin
+            5'd6: begin
               lag_log2  <= 18'((18'(log_result) + 18'd1) >> 1) + (18'(lag_shift) << 11);
               // log2_big of the clean sum, which holds at most 48 bits
               log_value <= clean_sum[47] ? 48'((49'(clean_sum) + 49'd1) >> 1) : clean_sum;
               log_valid <= 1'b1;
               waiting   <= 1'b1;
             end
-            5'd6: if (!floor_busy) begin
+            5'd7: if (!floor_busy) begin
               sum_log2    <= 18'(log_result) + (clean_sum[47] ? 18'd2048 : 18'd0);
               floor_level <= floor_count == '0 ? 48'd0 : floor_quotient;
             end else begin
               step <= step;
             end
-            5'd7: begin
+            5'd8: begin
               coherent <= !lag_zero && 19'(lag_log2) + 19'(is_early ? early_coherence : band_coherence)
                                        >= 19'(sum_log2) + 19'd32768;
               coherence_valid <= !lag_zero && clean_sum != '0;
               coherence_log2  <= 21'(lag_log2) - 21'(sum_log2) - 21'sd32768;
-              multiply_start(66'(floor_level), 24'(band_detect * 4'd5));
+              multiply_start(66'(floor_level), 24'(band_detect * 4'd5), 1'b0);
             end
-            5'd8: begin
+            5'd9: begin
               peaked <= smooth_peak != '0 && 90'({smooth_peak, 4'd0}) >= multiply_product;
-              multiply_start(66'(floor_level), 24'(band_floor * 4'd5));
+              multiply_start(66'(floor_level), 24'(band_floor * 4'd5), 1'b0);
             end
             default: begin
               limit <= multiply_product;
@@ -459,32 +489,34 @@ module rsp_s_spectral_band #(
           step <= step + 1'b1;
           case (step)
             // sum E*i = n*Q0 - Q1, sum E*i^2 = n^2*Q0 - 2n*Q1 + 2*Q2 - Q1
-            5'd0: multiply_start(absolute(90'(q0)), 24'(region_count));
+            5'd0: begin
+              multiply_start(absolute(90'(q0)), 24'(region_count), q0[61]);
+              second_sum <= 90'(q2) + 90'(q2);
+            end
             5'd1: begin
-              first_sum <= (q0[61] ? -90'(multiply_product) : 90'(multiply_product)) - 90'(q1);
-              multiply_start(absolute(90'(q0)), 24'(region_count) * 24'(region_count));
+              first_sum  <= 90'(multiply_product) - 90'(q1);
+              second_sum <= second_sum - 90'(q1);
+              multiply_start(absolute(90'(q0)), 24'(region_count) * 24'(region_count), q0[61]);
             end
             5'd2: begin
-              second_sum <= (q0[61] ? -90'(multiply_product) : 90'(multiply_product)) + 90'(q2) + 90'(q2)
-                            - 90'(q1);
-              multiply_start(absolute(90'(q1)), 24'(region_count) * 24'd2);
+              second_sum <= second_sum + 90'(multiply_product);
+              multiply_start(absolute(90'(q1)), 24'(region_count) * 24'd2, !q1[61]);
             end
-            // with o = lo + i: sum E*o^2 = lo^2*Q0 + 2*lo*sum E*i + sum E*i^2
+            // with o = lo + i: sum E*o^2 = lo^2*Q0 + 2*lo*sum E*i + sum E*i^2, and lo <= 0
             5'd3: begin
-              second_sum <= second_sum - (q1[61] ? -90'(multiply_product) : 90'(multiply_product));
-              multiply_start(absolute(90'(q0)), 24'(-region_low) * 24'(-region_low));
+              second_sum <= second_sum + 90'(multiply_product);
+              multiply_start(absolute(90'(q0)), 24'(-region_low) * 24'(-region_low), q0[61]);
             end
             5'd4: begin
-              second_sum <= second_sum + (q0[61] ? -90'(multiply_product) : 90'(multiply_product));
-              multiply_start(absolute(first_sum), 24'(-region_low) * 24'd2);
+              second_sum <= second_sum + 90'(multiply_product);
+              multiply_start(absolute(first_sum), 24'(-region_low) * 24'd2, !first_sum[89]);
             end
             5'd5: begin
-              // lo <= 0, so the lo terms are subtracted
-              second_sum <= second_sum - (first_sum[89] ? -90'(multiply_product) : 90'(multiply_product));
-              multiply_start(absolute(90'(q0)), 24'(-region_low));
+              second_sum <= second_sum + 90'(multiply_product);
+              multiply_start(absolute(90'(q0)), 24'(-region_low), !q0[61]);
             end
             5'd6: begin
-              first_sum <= first_sum - (q0[61] ? -90'(multiply_product) : 90'(multiply_product));
+              first_sum <= first_sum + 90'(multiply_product);
               if (q0 <= 0) state <= FINISH;
             end
             5'd7: begin
@@ -496,7 +528,7 @@ module rsp_s_spectral_band #(
               centre_q8          <= first_sum[89] ? -25'(moment_quotient) : 25'(moment_quotient);
               moment_numerator   <= second_sum[89] ? '0 : 66'({second_sum, 8'd0});
               moment_start       <= 1'b1;
-              multiply_start(66'(moment_quotient), moment_quotient);
+              multiply_start(66'(moment_quotient), moment_quotient, 1'b0);
             end else begin
               step <= step;
             end
@@ -504,7 +536,7 @@ module rsp_s_spectral_band #(
               logic signed [26:0] variance;
               variance = 27'(moment_quotient) - 27'((multiply_product + 90'd128) >> 8);
               if (variance < 27'sd64) variance = 27'sd64;
-              multiply_start(66'(variance), 24'(band_k) * 24'(band_k));
+              multiply_start(66'(variance), 24'(band_k) * 24'(band_k), 1'b0);
             end else begin
               step <= step;
             end

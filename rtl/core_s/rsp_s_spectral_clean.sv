@@ -58,11 +58,12 @@ module rsp_s_spectral_clean #(
     return value[19] ? 20'(-value) : 20'(value);
   endfunction
 
+  // The block shift needs only the bit length of the peak, which the OR of
+  // the magnitudes has as well, so no comparator chain is built.
   function automatic logic [19:0] word_peak(input logic [79:0] word, input logic [19:0] peak);
     logic [19:0] result;
     result = peak;
-    for (int i = 0; i < 4; i++)
-      if (magnitude(signed'(word[20 * i +: 20])) > result) result = magnitude(signed'(word[20 * i +: 20]));
+    for (int i = 0; i < 4; i++) result = result | magnitude(signed'(word[20 * i +: 20]));
     return result;
   endfunction
 
@@ -70,11 +71,14 @@ module rsp_s_spectral_clean #(
     return signed'(word[20 * (3 - index) +: 20]);
   endfunction
 
+  // a block of at most 20 bits is shifted right by 1 to 3 bits at most
   function automatic logic signed [17:0] normalized(input logic signed [19:0] value, input logic signed [5:0] shift);
     logic signed [39:0] wide;
-    wide = 40'(value);
-    if (shift >= 0) return 18'(wide <<< shift);
-    return 18'((wide + (40'sd1 <<< (-shift - 6'sd1))) >>> (-shift));
+    logic [1:0]         right;
+    wide  = 40'(value);
+    right = 2'(-shift);
+    if (shift >= 0) return 18'(wide <<< shift[4:0]);
+    return 18'((wide + (40'sd1 <<< (right - 2'd1))) >>> right);
   endfunction
 
   // round half up by 0 to 20 bits, zero beyond
@@ -100,6 +104,7 @@ module rsp_s_spectral_clean #(
   logic [1:0]  rotate_pipe;
   logic [5:0]  read_index [2];
   logic [6:0]  output_count;
+  logic signed [19:0] series_term [4], rotated_term [4];
 
   always_ff @(posedge clk) begin
     time_word     <= time_store[time_address];
@@ -302,18 +307,20 @@ module rsp_s_spectral_clean #(
               rotated_align     <= '0;
             end
           end
+          // operands aligned in one cycle, subtracted in the next
           if (count >= 8'd1 && count <= 8'd64) begin
-            logic [79:0] word;
             for (int i = 0; i < 4; i++) begin
-              logic signed [19:0] z, r, c;
+              logic signed [19:0] z, r;
               z = 20'(signed'(series_data[18 * (3 - i) +: 18]));
               r = 20'(signed'(rotated_word[18 * (3 - i) +: 18]));
-              if (rotated_zero)     c = z;
-              else if (series_zero) c = -r;
-              else                  c = aligned(z, series_align) - aligned(r, rotated_align);
-              word[20 * (3 - i) +: 20] = c;
+              series_term[i]  <= rotated_zero ? z : series_zero ? 20'sd0 : aligned(z, series_align);
+              rotated_term[i] <= rotated_zero ? 20'sd0 : aligned(r, rotated_align);
             end
-            combined_store[6'(count - 8'd1)] <= word;
+          end
+          if (count >= 8'd2 && count <= 8'd65) begin
+            logic [79:0] word;
+            for (int i = 0; i < 4; i++) word[20 * (3 - i) +: 20] = series_term[i] - rotated_term[i];
+            combined_store[6'(count - 8'd2)] <= word;
             combined_peak <= word_peak(word, combined_peak);
           end
           if (count == 8'd66) begin

@@ -86,7 +86,7 @@ module rsp_s_spectral_front #(
   function automatic logic [4:0] shift_of(input logic [16:0] h_peak, input logic [16:0] v_peak);
     logic [16:0] peak;
     int          length;
-    peak   = h_peak > v_peak ? h_peak : v_peak;
+    peak   = h_peak | v_peak;
     length = 1;
     for (int b = 0; b < 17; b++) if (peak[b]) length = b + 1;
     return length == 1 ? 5'd16 : 5'(17 - length);
@@ -164,10 +164,10 @@ module rsp_s_spectral_front #(
     return value[17] ? 17'(-value) : value[16:0];
   endfunction
 
+  // the OR of the magnitudes has the bit length of their maximum
   always_comb begin
     lane_peak = windowed_first ? '0 : series_peak;
-    for (int lane = 0; lane < 4; lane++)
-      if (magnitude_of(windowed[lane]) > lane_peak) lane_peak = magnitude_of(windowed[lane]);
+    for (int lane = 0; lane < 4; lane++) lane_peak = lane_peak | magnitude_of(windowed[lane]);
   end
 
   always_ff @(posedge clk) begin
