@@ -143,7 +143,7 @@ answer gives.
 
 The target simulates in Verilator, which runs the golden netlist in under
 four minutes. Icarus takes the same netlist and models
-(``--simulator icarus``) but is far slower. Results of the last runs, on the
+(``--simulator icarus``) in 34 minutes, with the same result. Results of the last runs, on the
 golden netlist of ``make synth-g`` from the tree at commit f80aee0, are in
 the table below.
 
@@ -153,8 +153,7 @@ Run                                 Simulator  Time     Result
 ``rsp_top_g`` netlist               Verilator  222 s    11 passed, 0 failed
 ``rsp_top_g`` netlist, bit 1 of the Verilator  261 s    9 passed, 2 failed (``IDENTITY`` reads
 register read data undriven                             0x52535045, sequencer status wrong)
-``rsp_top_g`` netlist               Icarus     over     no result within the session
-                                               20 min
+``rsp_top_g`` netlist               Icarus     2,019 s  11 passed, 0 failed
 ``rsp_top_s`` netlist               none       none     not run: ``rsp_core_s`` does not build, so
                                                         ``make synth-s`` cannot make the netlist
 =================================== ========== ======== ==========================================

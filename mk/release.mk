@@ -19,8 +19,8 @@ coverage:
 # ----------------------------------------------------------------------------
 netlist-smoke: netlist-smoke-g netlist-smoke-s
 
-# Verilator runs the netlist in about four minutes; Icarus takes the same
-# netlist and models with --simulator icarus, in well over half an hour
+# Verilator runs the golden netlist in about four minutes. Icarus takes the
+# same netlist and models with --simulator icarus, in about 34 minutes.
 netlist-smoke-g: synth-g
 	$(RELEASE)/netlist_smoke.py g --simulator verilator
 
