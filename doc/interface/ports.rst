@@ -59,7 +59,22 @@ register ``DELAY_TAPS``. The converter SPI is mode 0 (data changes on the
 falling edge of ``adc_spi_sclk`` and is sampled on the rising edge), most
 significant bit first, with a frame of 1 to 32 bits and a clock of
 50 MHz / (2 x ``half_period``), 2.5 MHz after reset. The three chip selects
-are asserted together for the test-pattern frames of the reset sequence.
+are asserted together for the test-pattern frames of the reset sequence,
+and they are high from configuration on, before ctrl_clk runs.
+
+A converter register write is one 24-bit frame: a write bit (0), two
+length bits (00 for one byte), the 13-bit register address and the data
+byte. The reset values of the sequencer's frames write the converter's
+test-mode register at address 0x00D, listed in the table below. A board
+whose converter uses another register or code writes its own frames into
+``PATTERN_ON_FRAME`` and ``PATTERN_OFF_FRAME`` and restarts the sequence.
+
+=================== ============ ============ =====================================================
+Frame               Register     Data         Converter output
+=================== ============ ============ =====================================================
+PATTERN_ON_FRAME    0x00D        0x04         the constant code ``TEST_PATTERN`` (0x2AAA)
+PATTERN_OFF_FRAME   0x00D        0x00         normal conversion
+=================== ============ ============ =====================================================
 
 2.2 Triggers
 ~~~~~~~~~~~~

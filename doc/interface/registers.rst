@@ -89,15 +89,15 @@ that completes it.
 Addr   Name               Access Reset        Contents
 ====== ================== ====== ============ ===========================================================
 0x000  IDENTITY           R      0x52535053   "RSP" and the image letter: S, M or G (0x47)
-0x004  SEQUENCE_STATUS    R      0x00007F80   3:0 state (7 running), 6:4 pattern failed H V B, 7 clock
-                                              fault, 10:8 channel fault H V B, 11 sample held, 12 back
-                                              end held, 13 Ethernet held, 14 receive held, 23:16
-                                              recoveries
+0x004  SEQUENCE_STATUS    R      0x00007F80   3:0 state (7 running, 8 settling after the normal-mode
+                                              frame), 6:4 pattern failed H V B, 7 clock fault, 10:8
+                                              channel fault H V B, 11 sample held, 12 back end held,
+                                              13 Ethernet held, 14 receive held, 23:16 recoveries
 0x008  SEQUENCE_CONTROL   RW     0            bits 0 restart, 1 reset sample, 2 reset back end, 3 reset
                                               Ethernet (write 1, self-clearing), 8 skip pattern check
-0x00C  PATTERN_ON_FRAME   RW     0            SPI frame that selects the converter test pattern, sent
+0x00C  PATTERN_ON_FRAME   RW     0x000D0400   SPI frame that selects the converter test pattern, sent
                                               from bit 31 down, so a 24-bit frame sits in bits 31:8
-0x010  PATTERN_OFF_FRAME  RW     0            SPI frame that restores normal converter output
+0x010  PATTERN_OFF_FRAME  RW     0x000D0000   SPI frame that restores normal converter output
 0x014  ADC_SPI_CONFIG     RW     0x00070A18   5:0 frame bits, 15:8 half period, 18:16 chip selects
 0x018  ADC_SPI_FRAME      W      0            starts a frame, sent from bit 31 down; error while busy or
                                               while the sequencer owns the SPI

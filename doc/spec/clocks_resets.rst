@@ -169,10 +169,14 @@ sequence at power-up is listed below.
 4. The test-pattern frame (register ``PATTERN_ON_FRAME``) is sent to the
    three converters at once, and after 1,024 cycles every channel compares
    its samples with ``TEST_PATTERN`` for 4,096 cycles. A failing check is
-   repeated up to three times. The normal-mode frame is then sent. The
-   check is left out while ``PATTERN_ON_FRAME`` is zero, as it is after
-   reset, or while ``skip_pattern`` is set. The host sets the frames of
-   the converter in use and restarts the sequence to have it checked.
+   repeated up to three times. The normal-mode frame
+   (``PATTERN_OFF_FRAME``) is then sent, so two frames go out at power-up,
+   and the sequencer waits another 1,024 cycles (state 8) for the
+   converters' pipelines to drop the last pattern codes. The reset values of both frames configure the board's
+   converters (*Ports*, section 2.1), so the converters are set up and
+   checked without the host. The check and both frames are left out while
+   ``PATTERN_ON_FRAME`` is zero or ``skip_pattern`` is set. A host that
+   fits another converter writes its frames and restarts the sequence.
 5. rst_sample and rst_backend are released. The back end is released with
    the sample domain only this once and from then on follows its own clock.
 
@@ -223,8 +227,8 @@ Port                           Domain     In reset
 trigger[3:0]                   sample     low, inverted outputs too
 adc_x_sample, adc_x_good       sample     good is low
 pulse_trigger, dwell_start     sample     low
-ssi_clk                        ctrl       high (idle)
-adc_spi_sclk, adc_spi_cs_n     ctrl       low, chip selects high
+ssi_clk                        ctrl       high (idle) from configuration on
+adc_spi_sclk, adc_spi_cs_n     ctrl       low, chip selects high from configuration on
 adc_spi_mosi                   ctrl       low
 flash_cs_n, flash_mosi         ctrl       high, low; flash clock low
 mdc, mdio                      ctrl       low, released (high impedance)

@@ -39,6 +39,24 @@ module backend_registers (
   end
 
   // ==========================================================================
+  // Local copy of the access
+  // ==========================================================================
+
+  // The bridge sits far from this file, so the access is registered here
+  // before any decode and the long route has a cycle of its own.
+  logic        request;
+  logic        request_write;
+  logic [11:0] address;
+  logic [31:0] data;
+
+  always_ff @(posedge clk) begin
+    request       <= access_valid & ~rst;
+    request_write <= access_write;
+    address       <= access_address;
+    data          <= access_write_data;
+  end
+
+  // ==========================================================================
   // Read and decode
   // ==========================================================================
 
@@ -50,13 +68,13 @@ module backend_registers (
     hit        = 1'b1;
     writable   = 1'b1;
     read_value = '0;
-    if (access_address < 12'h080) begin
-      read_value = core_word[access_address[6:2]];
-    end else if (access_address < 12'h0c0) begin
-      read_value = backend_status[32*access_address[5:2] +: 32];
+    if (address < 12'h080) begin
+      read_value = core_word[address[6:2]];
+    end else if (address < 12'h0c0) begin
+      read_value = backend_status[32*address[5:2] +: 32];
       writable   = 1'b0;
     end else begin
-      case (access_address)
+      case (address)
         12'h100: read_value = {24'd0, series_stream_mask, 2'd0, series_enable, product_enable};
         12'h104: read_value = {5'd0, series_gate_last, 5'd0, series_gate_first};
         12'h180: begin read_value = {overruns, partial_pulses};       writable = 1'b0; end
@@ -67,16 +85,37 @@ module backend_registers (
     end
   end
 
-  assign access_read_data = read_value;
-  assign access_error     = !hit || (access_write && !writable);
+  // The answer is registered, so the bridge takes it two cycles after the
+  // access.
+  always_ff @(posedge clk) begin
+    access_read_data <= read_value;
+    access_error     <= !hit || (request_write && !writable);
+  end
 
   // ==========================================================================
   // Writes
   // ==========================================================================
 
-  logic do_write;
+  // Decoded enables are registered and applied one cycle later
+  logic [31:0] write_core;
+  logic        write_output;
+  logic        write_gates;
+  logic        do_write;
 
-  assign do_write = access_valid && access_write && hit && writable;
+  assign do_write = request && request_write && hit && writable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_core   <= '0;
+      write_output <= 1'b0;
+      write_gates  <= 1'b0;
+    end else begin
+      for (int i = 0; i < 32; i++)
+        write_core[i] <= do_write && address < 12'h080 && address[6:2] == 5'(i);
+      write_output <= do_write && address == 12'h100;
+      write_gates  <= do_write && address == 12'h104;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,16 +125,17 @@ module backend_registers (
       series_stream_mask <= 4'hf;
       series_gate_first  <= '0;
       series_gate_last   <= 11'd2047;
-    end else if (do_write) begin
-      if (access_address < 12'h080) begin
-        core_word[access_address[6:2]] <= access_write_data;
-      end else if (access_address == 12'h100) begin
-        product_enable     <= access_write_data[0];
-        series_enable      <= access_write_data[1];
-        series_stream_mask <= access_write_data[7:4];
-      end else if (access_address == 12'h104) begin
-        series_gate_first <= access_write_data[10:0];
-        series_gate_last  <= access_write_data[26:16];
+    end else begin
+      for (int i = 0; i < 32; i++)
+        if (write_core[i]) core_word[i] <= data;
+      if (write_output) begin
+        product_enable     <= data[0];
+        series_enable      <= data[1];
+        series_stream_mask <= data[7:4];
+      end
+      if (write_gates) begin
+        series_gate_first <= data[10:0];
+        series_gate_last  <= data[26:16];
       end
     end
   end

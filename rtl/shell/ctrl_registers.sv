@@ -90,7 +90,9 @@ module ctrl_registers (
   input  logic [15:0]  host_malformed
 );
 
-  localparam logic [31:0] RECONFIGURE_KEY = 32'h5250_524f;
+  localparam logic [31:0] RECONFIGURE_KEY   = 32'h5250_524f;
+  localparam logic [31:0] PATTERN_ON_RESET  = 32'h000d_0400;
+  localparam logic [31:0] PATTERN_OFF_RESET = 32'h000d_0000;
 
   logic [7:0]  delay_field [21];
   logic [31:0] monitor_word [8];
@@ -103,19 +105,42 @@ module ctrl_registers (
   end
 
   // 0x070 is word 28, so the low three bits of the word less 28
-  assign monitor_index = access_address[4:2] - 3'd4;
+  assign monitor_index = address[4:2] - 3'd4;
 
   always_comb begin
     for (int i = 0; i < 21; i++) delay_target[7*i +: 7] = delay_field[i][6:0];
   end
 
-  function automatic logic [31:0] delay_word(input int first, input int count,
-                                             input logic [7:0] fields [21]);
-    logic [31:0] word;
-    word = '0;
-    for (int i = 0; i < 4; i++) if (i < count) word[8*i +: 8] = {1'b0, fields[first + i][6:0]};
-    return word;
-  endfunction
+  // Six words of four and three 7-bit taps
+  logic [31:0] delay_word [6];
+
+  always_comb begin
+    for (int w = 0; w < 6; w++) begin
+      delay_word[w] = '0;
+      for (int i = 0; i < 4; i++)
+        if (i < 4 - w % 2) delay_word[w][8*i +: 8] = {1'b0, delay_field[7*(w/2) + 4*(w%2) + i][6:0]};
+    end
+  end
+
+  // ==========================================================================
+  // Local copy of the access
+  // ==========================================================================
+
+  // The access is registered here before any decode, so the route from the
+  // router has a cycle of its own.
+  logic        request;
+  logic        request_network;
+  logic        request_write;
+  logic [11:0] address;
+  logic [31:0] data;
+
+  always_ff @(posedge clk) begin
+    request         <= access_valid & ~rst;
+    request_network <= access_network;
+    request_write   <= access_write;
+    address         <= access_address;
+    data            <= access_write_data;
+  end
 
   // ==========================================================================
   // Read and decode
@@ -131,30 +156,30 @@ module ctrl_registers (
     writable   = 1'b1;
     refused    = 1'b0;
     read_value = '0;
-    if (!access_network) begin
-      case (access_address)
+    if (!request_network) begin
+      case (address)
         12'h000: begin read_value = {24'h525350, image_id};                          writable = 1'b0; end
         12'h004: begin read_value = sequence_status;                              writable = 1'b0; end
         12'h008:       read_value = {23'd0, skip_pattern, 8'd0};
         12'h00c:       read_value = pattern_on_frame;
         12'h010:       read_value = pattern_off_frame;
         12'h014:       read_value = {13'd0, adc_spi_select, adc_spi_half_period, 2'd0, adc_spi_bits};
-        12'h018: begin read_value = adc_spi_frame;        refused = access_write && (adc_spi_busy || adc_spi_owned); end
+        12'h018: begin read_value = adc_spi_frame;        refused = request_write && (adc_spi_busy || adc_spi_owned); end
         12'h01c: begin read_value = {30'd0, adc_spi_owned, adc_spi_busy};         writable = 1'b0; end
         12'h020: begin read_value = adc_spi_read_data;                            writable = 1'b0; end
         12'h024:       read_value = {15'd0, flash_keep_select, flash_spi_half_period, 2'd0, flash_spi_bits};
-        12'h028: begin read_value = flash_spi_frame;      refused = access_write && flash_spi_busy; end
+        12'h028: begin read_value = flash_spi_frame;      refused = request_write && flash_spi_busy; end
         12'h02c: begin read_value = {31'd0, flash_spi_busy};                      writable = 1'b0; end
         12'h030: begin read_value = flash_spi_read_data;                          writable = 1'b0; end
         12'h034: begin read_value = {31'd0, programn_request};
-                       refused = access_write && access_write_data != RECONFIGURE_KEY; end
+                       refused = request_write && data != RECONFIGURE_KEY; end
         12'h038:       read_value = {28'd0, led_user};
         12'h040:       read_value = {8'd0, ssi_half_period, 3'd0, ssi_bits, 6'd0, ssi_gray, ssi_enable};
         12'h044:       read_value = {16'd0, ssi_gap};
         12'h048: begin read_value = ssi_angles;                                   writable = 1'b0; end
         12'h04c: begin read_value = ssi_counts;                                   writable = 1'b0; end
         12'h050: begin read_value = {3'd0, mdio_read, 2'd0, mdio_phy, mdio_register, mdio_write_data};
-                       refused = access_write && mdio_busy; end
+                       refused = request_write && mdio_busy; end
         12'h054: begin read_value = {15'd0, mdio_busy, mdio_read_data};           writable = 1'b0; end
         12'h058:       read_value = {16'd0, mdio_half_period, 7'd0, phy_reset_n};
         12'h060: begin read_value = {29'd0, pll_locked};                          writable = 1'b0; end
@@ -165,16 +190,16 @@ module ctrl_registers (
           writable   = 1'b0;
         end
         12'h090: begin read_value = {29'd0, delay_busy};                          writable = 1'b0; end
-        12'h0a0:       read_value = delay_word(0, 4, delay_field);
-        12'h0a4:       read_value = delay_word(4, 3, delay_field);
-        12'h0a8:       read_value = delay_word(7, 4, delay_field);
-        12'h0ac:       read_value = delay_word(11, 3, delay_field);
-        12'h0b0:       read_value = delay_word(14, 4, delay_field);
-        12'h0b4:       read_value = delay_word(18, 3, delay_field);
+        12'h0a0:       read_value = delay_word[0];
+        12'h0a4:       read_value = delay_word[1];
+        12'h0a8:       read_value = delay_word[2];
+        12'h0ac:       read_value = delay_word[3];
+        12'h0b0:       read_value = delay_word[4];
+        12'h0b4:       read_value = delay_word[5];
         default: begin hit = 1'b0; writable = 1'b0; end
       endcase
     end else begin
-      case (access_address)
+      case (address)
         12'h000:       read_value = mac_address[31:0];
         12'h004:       read_value = {16'd0, mac_address[47:32]};
         12'h008:       read_value = ip_address;
@@ -194,16 +219,23 @@ module ctrl_registers (
     end
   end
 
-  assign access_read_data = read_value;
-  assign access_error     = !hit || refused || (access_write && !writable);
+  always_ff @(posedge clk) begin
+    access_read_data <= read_value;
+    access_error     <= !hit || refused || (request_write && !writable);
+  end
 
   // ==========================================================================
   // Writes
   // ==========================================================================
 
+  // The decision to write is registered with the access and applied one
+  // cycle later from the local copy, which stays put until the next access.
   logic do_write;
 
-  assign do_write = access_valid && access_write && hit && writable && !refused;
+  always_ff @(posedge clk) begin
+    if (rst) do_write <= 1'b0;
+    else     do_write <= request && request_write && hit && writable && !refused;
+  end
 
   always_ff @(posedge clk) begin
     restart       <= 1'b0;
@@ -215,8 +247,8 @@ module ctrl_registers (
     mdio_start    <= 1'b0;
     if (rst) begin
       skip_pattern          <= 1'b0;
-      pattern_on_frame      <= '0;
-      pattern_off_frame     <= '0;
+      pattern_on_frame      <= PATTERN_ON_RESET;
+      pattern_off_frame     <= PATTERN_OFF_RESET;
       adc_spi_bits          <= 6'd24;
       adc_spi_half_period   <= 8'd10;
       adc_spi_select        <= 3'b111;
@@ -249,78 +281,78 @@ module ctrl_registers (
       series_mac            <= 48'hffff_ffff_ffff;
       series_ip             <= 32'hc0a8_0101;
       series_port           <= 16'd21077;
-    end else if (do_write && !access_network) begin
-      case (access_address)
+    end else if (do_write && !request_network) begin
+      case (address)
         12'h008: begin
-          restart       <= access_write_data[0];
-          reset_sample  <= access_write_data[1];
-          reset_backend <= access_write_data[2];
-          reset_eth     <= access_write_data[3];
-          skip_pattern  <= access_write_data[8];
+          restart       <= data[0];
+          reset_sample  <= data[1];
+          reset_backend <= data[2];
+          reset_eth     <= data[3];
+          skip_pattern  <= data[8];
         end
-        12'h00c: pattern_on_frame  <= access_write_data;
-        12'h010: pattern_off_frame <= access_write_data;
+        12'h00c: pattern_on_frame  <= data;
+        12'h010: pattern_off_frame <= data;
         12'h014: begin
-          adc_spi_bits        <= access_write_data[5:0];
-          adc_spi_half_period <= access_write_data[15:8];
-          adc_spi_select      <= access_write_data[18:16];
+          adc_spi_bits        <= data[5:0];
+          adc_spi_half_period <= data[15:8];
+          adc_spi_select      <= data[18:16];
         end
         12'h018: begin
-          adc_spi_frame <= access_write_data;
+          adc_spi_frame <= data;
           adc_spi_start <= 1'b1;
         end
         12'h024: begin
-          flash_spi_bits        <= access_write_data[5:0];
-          flash_spi_half_period <= access_write_data[15:8];
-          flash_keep_select     <= access_write_data[16];
+          flash_spi_bits        <= data[5:0];
+          flash_spi_half_period <= data[15:8];
+          flash_keep_select     <= data[16];
         end
         12'h028: begin
-          flash_spi_frame <= access_write_data;
+          flash_spi_frame <= data;
           flash_spi_start <= 1'b1;
         end
         12'h034: programn_request <= 1'b1;
-        12'h038: led_user <= access_write_data[3:0];
+        12'h038: led_user <= data[3:0];
         12'h040: begin
-          ssi_enable      <= access_write_data[0];
-          ssi_gray        <= access_write_data[1];
-          ssi_bits        <= access_write_data[12:8];
-          ssi_half_period <= access_write_data[23:16];
+          ssi_enable      <= data[0];
+          ssi_gray        <= data[1];
+          ssi_bits        <= data[12:8];
+          ssi_half_period <= data[23:16];
         end
-        12'h044: ssi_gap <= access_write_data[15:0];
+        12'h044: ssi_gap <= data[15:0];
         12'h050: begin
-          mdio_read       <= access_write_data[28];
-          mdio_phy        <= access_write_data[25:21];
-          mdio_register   <= access_write_data[20:16];
-          mdio_write_data <= access_write_data[15:0];
+          mdio_read       <= data[28];
+          mdio_phy        <= data[25:21];
+          mdio_register   <= data[20:16];
+          mdio_write_data <= data[15:0];
           mdio_start      <= 1'b1;
         end
         12'h058: begin
-          phy_reset_n      <= access_write_data[0];
-          mdio_half_period <= access_write_data[15:8];
+          phy_reset_n      <= data[0];
+          mdio_half_period <= data[15:8];
         end
-        12'h068: monitor_tolerance <= access_write_data[11:0];
-        12'h0a0: for (int i = 0; i < 4; i++) delay_field[i]      <= access_write_data[8*i +: 8];
-        12'h0a4: for (int i = 0; i < 3; i++) delay_field[4 + i]  <= access_write_data[8*i +: 8];
-        12'h0a8: for (int i = 0; i < 4; i++) delay_field[7 + i]  <= access_write_data[8*i +: 8];
-        12'h0ac: for (int i = 0; i < 3; i++) delay_field[11 + i] <= access_write_data[8*i +: 8];
-        12'h0b0: for (int i = 0; i < 4; i++) delay_field[14 + i] <= access_write_data[8*i +: 8];
-        12'h0b4: for (int i = 0; i < 3; i++) delay_field[18 + i] <= access_write_data[8*i +: 8];
+        12'h068: monitor_tolerance <= data[11:0];
+        12'h0a0: for (int i = 0; i < 4; i++) delay_field[i]      <= data[8*i +: 8];
+        12'h0a4: for (int i = 0; i < 3; i++) delay_field[4 + i]  <= data[8*i +: 8];
+        12'h0a8: for (int i = 0; i < 4; i++) delay_field[7 + i]  <= data[8*i +: 8];
+        12'h0ac: for (int i = 0; i < 3; i++) delay_field[11 + i] <= data[8*i +: 8];
+        12'h0b0: for (int i = 0; i < 4; i++) delay_field[14 + i] <= data[8*i +: 8];
+        12'h0b4: for (int i = 0; i < 3; i++) delay_field[18 + i] <= data[8*i +: 8];
         default: ;
       endcase
     end else if (do_write) begin
-      case (access_address)
-        12'h000: mac_address[31:0]  <= access_write_data;
-        12'h004: mac_address[47:32] <= access_write_data[15:0];
-        12'h008: ip_address         <= access_write_data;
-        12'h00c: host_port          <= access_write_data[15:0];
-        12'h010: product_mac[31:0]  <= access_write_data;
-        12'h014: product_mac[47:32] <= access_write_data[15:0];
-        12'h018: product_ip         <= access_write_data;
-        12'h01c: product_port       <= access_write_data[15:0];
-        12'h020: series_mac[31:0]   <= access_write_data;
-        12'h024: series_mac[47:32]  <= access_write_data[15:0];
-        12'h028: series_ip          <= access_write_data;
-        12'h02c: series_port        <= access_write_data[15:0];
+      case (address)
+        12'h000: mac_address[31:0]  <= data;
+        12'h004: mac_address[47:32] <= data[15:0];
+        12'h008: ip_address         <= data;
+        12'h00c: host_port          <= data[15:0];
+        12'h010: product_mac[31:0]  <= data;
+        12'h014: product_mac[47:32] <= data[15:0];
+        12'h018: product_ip         <= data;
+        12'h01c: product_port       <= data[15:0];
+        12'h020: series_mac[31:0]   <= data;
+        12'h024: series_mac[47:32]  <= data[15:0];
+        12'h028: series_ip          <= data;
+        12'h02c: series_port        <= data[15:0];
         default: ;
       endcase
     end

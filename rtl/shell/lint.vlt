@@ -12,6 +12,11 @@ lint_off -rule UNUSEDPARAM -file "*rtl/common/rsp_pkg.sv"
 lint_off -rule PROCASSINIT -file "*rtl/shell/shell_reset_sync.sv"
 lint_off -rule PROCASSINIT -file "*rtl/shell/clock_monitor.sv"
 
+// Chip selects and the idle SSI clock start high at configuration, because
+// the synchronous ctrl_clk reset only acts once the Ethernet PLL has locked.
+lint_off -rule PROCASSINIT -file "*rtl/shell/shell_spi_master.sv"
+lint_off -rule PROCASSINIT -file "*rtl/shell/ssi_receiver.sv"
+
 // A domain reset is a synchronous reset in its own domain and the
 // asynchronous input of the reset synchronizer that carries it into the
 // other domain of a crossing.

@@ -43,6 +43,7 @@ module regbus_router (
   logic [1:0]    target;
   logic          misaligned;
   logic          local_refused;
+  logic [1:0]    local_wait;
 
   assign domain     = bus_address[15:12];
   assign misaligned = bus_address[1:0] != 2'b00;
@@ -61,6 +62,7 @@ module regbus_router (
       bus_error         <= 1'b0;
       local_network     <= 1'b0;
       local_refused     <= 1'b0;
+      local_wait        <= '0;
       local_write       <= 1'b0;
       local_address     <= '0;
       local_write_data  <= '0;
@@ -88,6 +90,7 @@ module regbus_router (
               local_valid   <= domain == 4'd0 || network_released;
               local_network <= domain == 4'd3;
               local_refused <= domain == 4'd3 && !network_released;
+              local_wait    <= 2'd2;
               state         <= LOCAL;
             end else begin
               target <= domain == 4'd1 ? 2'd0 : domain == 4'd2 ? 2'd1 : 2'd2;
@@ -97,11 +100,17 @@ module regbus_router (
           end
         end
 
+        // The register file copies the access and registers its answer,
+        // so the answer is there two cycles after local_valid.
         LOCAL: begin
-          bus_done      <= 1'b1;
-          bus_error     <= local_error || local_refused;
-          bus_read_data <= local_error || local_refused ? '0 : local_read_data;
-          state         <= IDLE;
+          if (local_wait != 2'd0) begin
+            local_wait <= local_wait - 2'd1;
+          end else begin
+            bus_done      <= 1'b1;
+            bus_error     <= local_error || local_refused;
+            bus_read_data <= local_error || local_refused ? '0 : local_read_data;
+            state         <= IDLE;
+          end
         end
 
         REMOTE: begin

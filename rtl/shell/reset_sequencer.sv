@@ -62,7 +62,7 @@ module reset_sequencer #(
 
   typedef enum logic [3:0] {
     WAIT_LOCK, WAIT_ALIGN, PATTERN_ON, PATTERN_SETTLE, PATTERN_CHECK, PATTERN_OFF,
-    RELEASE, RUN
+    RELEASE, RUN, NORMAL_SETTLE
   } sequence_t;
 
   sequence_t   state;
@@ -133,8 +133,14 @@ module reset_sequencer #(
           end else if (spi_done) begin
             timer    <= '0;
             spi_sent <= 1'b0;
-            state    <= state == PATTERN_ON ? PATTERN_SETTLE : RELEASE;
+            state    <= state == PATTERN_ON ? PATTERN_SETTLE : NORMAL_SETTLE;
           end
+        end
+
+        // The converters' pipelines still hold pattern codes after the
+        // normal-mode frame, so the release waits as long as the check did.
+        NORMAL_SETTLE: begin
+          if (timer == SETTLE_CYCLES[18:0]) state <= RELEASE;
         end
 
         PATTERN_SETTLE: begin

@@ -139,6 +139,7 @@ module rsp_shell
   logic rst_ctrl;
   logic sample_locked_seen;
   logic backend_locked_seen;
+  logic ctrl_locked_seen;
 
   shell_reset_sync u_ctrl_reset (
     .clk      (ctrl_clk),
@@ -146,11 +147,11 @@ module rsp_shell
     .rst      (rst_ctrl)
   );
 
-  shell_sync #(.WIDTH(2)) u_lock_sync (
+  shell_sync #(.WIDTH(3)) u_lock_sync (
     .clk (ctrl_clk),
     .rst (rst_ctrl),
-    .d   ({sample_locked, backend_locked}),
-    .q   ({sample_locked_seen, backend_locked_seen})
+    .d   ({ctrl_locked, sample_locked, backend_locked}),
+    .q   ({ctrl_locked_seen, sample_locked_seen, backend_locked_seen})
   );
 
   // ==========================================================================
@@ -905,7 +906,7 @@ module rsp_shell
     .phy_reset_n           (phy_reset_bit),
     .mdio_busy             (mdio_busy),
     .mdio_read_data        (mdio_read_data),
-    .pll_locked            ({ctrl_locked, backend_locked_seen, sample_locked_seen}),
+    .pll_locked            ({ctrl_locked_seen, backend_locked_seen, sample_locked_seen}),
     .monitor_good          (monitor_good),
     .monitor_stalled       (monitor_stalled),
     .monitor_counts        (monitor_counts),
@@ -1008,7 +1009,7 @@ module rsp_shell
   logic [31:0] backend_access_read_data;
   logic        backend_access_error;
 
-  regbus_bridge u_backend_bridge (
+  regbus_bridge #(.READ_LATENCY(2)) u_backend_bridge (
     .ctrl_clk          (ctrl_clk),
     .rst_ctrl          (rst_ctrl),
     .domain_released   (!hold_backend),

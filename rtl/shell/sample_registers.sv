@@ -47,6 +47,24 @@ module sample_registers
 );
 
   // ==========================================================================
+  // Local copy of the access
+  // ==========================================================================
+
+  // The bridge sits far from this file, so the access is registered here
+  // before any decode and the long route has a cycle of its own.
+  logic        request;
+  logic        request_write;
+  logic [11:0] address;
+  logic [31:0] data;
+
+  always_ff @(posedge clk) begin
+    request       <= access_valid & ~rst;
+    request_write <= access_write;
+    address       <= access_address;
+    data          <= access_write_data;
+  end
+
+  // ==========================================================================
   // Read and decode
   // ==========================================================================
 
@@ -64,13 +82,13 @@ module sample_registers
     end
   end
 
-  assign channel = access_address[5:4] - 2'd1;
+  assign channel = address[5:4] - 2'd1;
 
   always_comb begin
     hit        = 1'b1;
     writable   = 1'b1;
     read_value = '0;
-    case (access_address)
+    case (address)
       12'h000: read_value = {31'd0, run};
       12'h004: read_value = {12'd0, next_settings.prt};
       12'h008: read_value = {21'd0, next_settings.gate_count_m1};
@@ -84,9 +102,9 @@ module sample_registers
       12'h028: read_value = {24'd0, next_settings.afc_shift, 3'd0, next_settings.afc_enable};
       12'h02c: read_value = {16'd0, next_settings.mf_half_taps, 7'd0, next_settings.mf_bank};
       12'h040, 12'h048, 12'h050, 12'h058:
-               read_value = {12'd0, delay_word[access_address[4:3]]};
+               read_value = {12'd0, delay_word[address[4:3]]};
       12'h044, 12'h04c, 12'h054, 12'h05c:
-               read_value = {16'd0, width_word[access_address[4:3]]};
+               read_value = {16'd0, width_word[address[4:3]]};
       12'h060: read_value = {24'd0, trigger_invert, trigger_enable};
       12'h080: writable = 1'b1;
       12'h100: read_value = {27'd0, phase_wrap, latency_target};
@@ -116,22 +134,22 @@ module sample_registers
   // access.
   always_ff @(posedge clk) begin
     access_read_data <= read_value;
-    access_error     <= !hit || (access_write && !writable);
+    access_error     <= !hit || (request_write && !writable);
   end
 
   // ==========================================================================
   // Writes
   // ==========================================================================
 
-  // The write is decoded into one enable per register in the cycle of the
-  // access and applied in the next, so the decode and the wide clock-enable
-  // fan-out are timed as two paths.
+  // The write is decoded into one enable per register in the cycle after
+  // the local copy and applied in the next, so the decode and the wide
+  // clock-enable fan-out are timed as two paths.
   localparam int SLOTS = 24;
 
-  function automatic logic [SLOTS-1:0] slot_of(input logic [11:0] address);
+  function automatic logic [SLOTS-1:0] slot_of(input logic [11:0] target);
     logic [SLOTS-1:0] slot;
     slot = '0;
-    case (address)
+    case (target)
       12'h000: slot[0]  = 1'b1;
       12'h004: slot[1]  = 1'b1;
       12'h008: slot[2]  = 1'b1;
@@ -162,14 +180,11 @@ module sample_registers
   endfunction
 
   logic [SLOTS-1:0] write_slot;
-  logic [31:0]      data;
 
   always_ff @(posedge clk) begin
     if (rst) write_slot <= '0;
-    else     write_slot <= access_valid && access_write && hit && writable ? slot_of(access_address) : '0;
+    else     write_slot <= request && request_write && hit && writable ? slot_of(address) : '0;
   end
-
-  assign data = access_write_data;
 
   always_ff @(posedge clk) begin
     coef_write <= 1'b0;

@@ -20,7 +20,7 @@ module shell_spi_master #(
   output logic               sclk,
   output logic               mosi,
   input  logic               miso,
-  output logic [SELECTS-1:0] cs_n
+  output logic [SELECTS-1:0] cs_n = '1
 );
 
   logic        miso_seen;

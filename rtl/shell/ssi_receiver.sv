@@ -11,7 +11,7 @@ module ssi_receiver (
   input  logic [15:0] gap_cycles,
   input  logic        gray_code,
 
-  output logic        ssi_clk,
+  output logic        ssi_clk = 1'b1,
   input  logic        azimuth_in,
   input  logic        elevation_in,
 

@@ -94,8 +94,8 @@ module tb_shell;
   // Converter SPI, 24-bit frames to all three converters
   // ==========================================================================
 
-  localparam logic [23:0] PATTERN_ON  = 24'ha50001;
-  localparam logic [23:0] PATTERN_OFF = 24'ha50000;
+  localparam logic [23:0] PATTERN_ON  = 24'h000d04;
+  localparam logic [23:0] PATTERN_OFF = 24'h000d00;
 
   logic        spi_sclk;
   logic        spi_mosi;
