@@ -91,7 +91,7 @@ module fifo_async #(
   logic          read_fetch;
 
   assign rd_level          = write_binary_at_r - read_binary;
-  assign read_fetch        = !rd_in_reset && (rd_level != '0) && (!rd_valid || rd_ready);
+  assign read_fetch        = !rd_in_reset && (write_binary_at_r != read_binary) && (!rd_valid || rd_ready);
 
   always_ff @(posedge rd_clk) begin
     write_gray_at_r0  <= write_gray;

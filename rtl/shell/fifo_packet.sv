@@ -156,7 +156,7 @@ module fifo_packet #(
   assign rd_level      = commit_binary_at_r - read_binary;
   assign rd_info_valid = !rd_in_reset && (info_write_binary_at_r != info_read_binary);
   assign rd_info       = info_memory[info_read_binary[INFO_ADDRESS_WIDTH-1:0]];
-  assign read_fetch    = !rd_in_reset && (rd_level != '0) && (!rd_valid || rd_ready);
+  assign read_fetch    = !rd_in_reset && (commit_binary_at_r != read_binary) && (!rd_valid || rd_ready);
 
   always_ff @(posedge rd_clk) begin
     commit_gray_at_r0      <= commit_gray;
