@@ -22,7 +22,7 @@ Icarus 13, yosys 0.69).
 ================= ======================================== ========= ==============================================
 Target            Checks                                   Run time  Status
 ================= ======================================== ========= ==============================================
-``coverage``      90% of the RTL lines reached             2.5 min   fails: 55.7%, section 2.3
+``coverage``      90% of the RTL lines reached             2.5 min   fails: 67.7%, section 2.3
 ``netlist-smoke`` golden and variant S netlists answer     4 min     fails: golden passes, variant S cannot run
                   over the PHY and pulse the triggers      (golden)  yet (core does not build)
 ``fourstate``     no unknown control output after every    2 to 3    fails: golden passes, variant S cannot run
@@ -71,13 +71,13 @@ Continuous assignments and instances carry none, so ``eth_port.sv``,
 ~~~~~~~~~~
 
 The total and the testbenches that were not counted are recorded in the
-coverage run record with the commit. At the last run the total was 55.7% of
-5,566 lines. The shortfall comes from testbenches that fail or cannot run,
-not from missing tests: the four front-end testbenches (output one cycle
-early), the capture, register-bus and corner-turn testbenches, the core S
-intake self-check and the top-level testbench (``rsp_core_s`` does not build
-yet). A file that stops the census build is left out of the census, named,
-and fails the run.
+coverage run record with the commit. At the last run the total was 67.7% of
+5,618 lines. The shortfall is in core S, whose spectral units no passing
+testbench reaches until the top-level testbench runs (``rsp_core_s`` does
+not build yet), and in the shell register files, product formatter and
+MDIO master. The corner-turn testbenches and the core S intake self-check
+failed and were not counted. A file that stops the census build is left
+out of the census, named, and fails the run.
 
 3. Netlist Smoke Test
 ---------------------

@@ -12,17 +12,19 @@ are merged; the rest are listed and the target fails.
 
 ## Result
 
-The last run, on the working tree at commit f7629b1, took 140 s and failed
-at 55.7% of 5,566 lines, against 90%. Lines from the report:
+The last run, `make coverage` on the working tree at commit 5654472, took
+135 s and failed at 67.7% of 5,618 lines, against 90%. Lines from the
+report:
 
 ```
 rtl/shell/timing_generator.sv                    56     56  100.0%
 rtl/top/rsp_top_s.sv                              1      0    0.0%
-Total                                          5566   3101   55.7%
-coverage: 55.7% of 5566 RTL lines in 140 s
+Total                                          5618   3803   67.7%
+coverage: 67.7% of 5618 RTL lines in 135 s
 FAIL rtl/core_s/rsp_core_s.sv stops the census build; its lines are not in the total
-FAIL testbench front_end_d10_afc did not pass (5 passed, 6 failed); its lines are not counted
+FAIL testbench ct_memory did not pass (109 passed, 3 failed); its lines are not counted
 FAIL testbench top_s did not pass (not built, Verilator failed); its lines are not counted
+FAIL total line coverage 67.7% is below 90%
 coverage: FAIL
 ```
 
@@ -30,11 +32,11 @@ The figures by area are listed below.
 
 | Area | Lines | Reached | Coverage |
 |---|---:|---:|---:|
-| rtl/shell | 2,329 | 1,937 | 83.2% |
-| rtl/core_s | 2,447 | 1,038 | 42.4% |
-| rtl/front_end | 789 | 126 | 16.0% |
+| rtl/shell | 2,356 | 1,974 | 83.8% |
+| rtl/core_s | 2,468 | 1,038 | 42.1% |
+| rtl/front_end | 793 | 791 | 99.7% |
 | rtl/top | 1 | 0 | 0.0% |
-| Total | 5,566 | 3,101 | 55.7% |
+| Total | 5,618 | 3,803 | 67.7% |
 
 The runs of this session are compared below. The number of lines grows as
 the core S units land.
@@ -45,6 +47,7 @@ the core S units land.
 | testbench points off, core S self-checks in (30ccb9c) | 4,617 | 64.0% | 11 |
 | census stopped by a unit that does not build (b939448) | 3,493 | 85.7% | 12, census failed |
 | census leaves that unit out (f7629b1) | 5,566 | 55.7% | 10, `rsp_core_s.sv` out of the census |
+| front-end, capture and register-bus testbenches pass again (5654472) | 5,618 | 67.7% | 4, `rsp_core_s.sv` out of the census |
 
 The 85.7% run is not a result. `rsp_core_s.sv` had appeared but did not
 build (`unknown module 'rsp_s_spectral'`), the census failed, and every
@@ -54,23 +57,22 @@ file that stops its build, names it, and keeps every other file.
 
 ## Cause
 
-The shortfall is in testbenches that do not pass, not in lines that no test
-tries to reach. The testbenches left out of the count were:
+The shortfall is now the core S: its spectral units are reached by no
+passing testbench until the top-level testbench runs, and `rsp_core_s`
+does not build yet (`unknown module 'rsp_s_spectral'`). In the shell the
+register files, the product formatter and the MDIO master have the most
+lines not reached. The testbenches left out of the last count were:
 
 | Testbench | Reason |
 |---|---|
-| top_s | `rsp_core_s` not written, cannot run |
-| front_end_d10_afc, front_end_d31, front_end_reset, front_end_banks | 6 or 7 checks fail, output words one cycle early |
-| capture | 2 checks fail (valid again before two phase windows) |
+| top_s | `rsp_core_s` does not build |
 | ct_memory, ct_memory_rate_5pc | 3 and 1 checks fail (stalled reader) |
-| regbus | 3 checks fail (access cut by destination reset) |
 | s_input | intake stall expectation fails under Verilator |
 
 The same testbenches fail in `make verif-unit` without coverage, so the
-instrumentation does not cause them. The front end is the largest gap,
-because all four of its testbenches fail. The core S files of the spectral
-front, window stretch, remodulation and output stage are reached by no
-passing testbench until the top-level testbench runs.
+instrumentation does not cause them. In the earlier runs the four
+front-end testbenches (output words one cycle early), capture and regbus
+failed as well, which is why the front end stood at 16.0%.
 
 ## Fix
 
