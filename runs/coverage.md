@@ -69,8 +69,10 @@ lines not reached. The testbenches left out of the last count were:
 | ct_memory, ct_memory_rate_5pc | 3 and 1 checks fail (stalled reader) |
 | s_input | intake stall expectation fails under Verilator |
 
-The same testbenches fail in `make verif-unit` without coverage, so the
-instrumentation does not cause them. In the earlier runs the four
+The two corner-turn testbenches fail the same way in `tests/run_verif.py`
+without coverage. `s_input` is written for Icarus and fails only when built
+with Verilator here; whether the testbench or the simulator is at fault was
+not found. In the earlier runs the four
 front-end testbenches (output words one cycle early), capture and regbus
 failed as well, which is why the front end stood at 16.0%.
 
