@@ -199,20 +199,12 @@ module eth_rx_parse (
         payload_done <= 1'b1;
 
       if (in_payload) begin
-        word              <= {word[15:0], byte_data};
         byte_lane         <= byte_lane + 1'b1;
         payload_remaining <= payload_remaining - 1'b1;
         remaining_zero    <= remaining_one;
         remaining_one     <= payload_remaining == 16'd2;
-        if (byte_lane == 2'd3 || remaining_one) begin
+        if (byte_lane == 2'd3 || remaining_one)
           wr_valid <= 1'b1;
-          case (byte_lane)
-            2'd0:    wr_data <= {byte_data, 24'd0};
-            2'd1:    wr_data <= {word[7:0], byte_data, 16'd0};
-            2'd2:    wr_data <= {word[15:0], byte_data, 8'd0};
-            default: wr_data <= {word, byte_data};
-          endcase
-        end
         if (remaining_one)
           payload_done <= 1'b1;
       end
@@ -220,6 +212,18 @@ module eth_rx_parse (
     if (wr_valid && !wr_ready)
       overflow <= 1'b1;
   end
+
+  // Data registers without the reset or the frame end in their enable
+  always_ff @(posedge clk)
+    if (byte_valid && in_payload) begin
+      word <= {word[15:0], byte_data};
+      case (byte_lane)
+        2'd0:    wr_data <= {byte_data, 24'd0};
+        2'd1:    wr_data <= {word[7:0], byte_data, 16'd0};
+        2'd2:    wr_data <= {word[15:0], byte_data, 8'd0};
+        default: wr_data <= {word, byte_data};
+      endcase
+    end
 
   // ==========================================================================
   // End of frame
