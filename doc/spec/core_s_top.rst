@@ -120,35 +120,40 @@ delayed and the product stream is ready. The figure has not been measured.
 5. Spectral unit connection
 ---------------------------
 
-The spectral unit's ports are not yet published, so the core connects it
-through the ports listed in the table below, which carry exactly what the
-refit engine and the moments unit take. Widths are in bits.
+The spectral unit's top is not yet built. The core connects it through the
+ports listed in the table below. The inputs and the decision outputs follow
+``rsp_s_spectral_decide`` of the spectral unit RTL specification, and the
+remaining outputs carry exactly what the refit engine and the moments unit
+take. Widths are in bits.
 
-==================== ===== ===== ==============================================
-Port                 Dir   Width Meaning
-==================== ===== ===== ==============================================
-``start``            in    1     slot start, with ``bank``, ``header_bank``,
-                                 ``length_m1`` and ``peaks`` of the intake
-``registers``        in    1024  ``backend_regs``
-``h_read_address``   out   8     gate buffer reads, as ``rsp_s_input``
-``v_read_address``   out   8
-``header_read_address`` out 7    header store reads, as ``rsp_s_input``
-``final_valid``      out   1     final spectrum bin, with ``final_trip``,
-                                 ``final_bin`` and four 20-bit components
-``load_valid``       out   1     refit-store load, with ``load_address``
-                                 ``{trip, bin}``, ``load_h`` and ``load_v``
-                                 (48 bits, Q2, kept-bin rule applied)
-``done``             out   1     decisions valid, held to the next ``start``
-``window_code``      out   2     0 rectangular, 1 Hamming, 2 Blackman
-``first``            out   2     per trip, projected exactly
-``notch``, ``band``,  out   2x64  per trip, bit ``k`` for bin ``k``
-``region``
-``noise_h``,         out   2x48  per trip, noise per bin Q2 (``N2``)
-``noise_v``
-``exponent``         out   2x8   per trip, block exponent of the final spectrum
-``energy_q16``,      out   24    window sums ``G_q16`` and ``G1_q16``
+======================= ===== ===== ===========================================
+Port                    Dir   Width Meaning
+======================= ===== ===== ===========================================
+``start``               in    1     slot start, with ``bank``, ``header_bank``,
+                                    ``length_m1`` and ``peaks`` of the intake
+``settings``            in    352   register words 0 to 10
+``h_read_address``      out   8     gate buffer reads, as ``rsp_s_input``
+``v_read_address``      out   8
+``header_read_address`` out   7     header store reads, as ``rsp_s_input``
+``final_valid``         out   1     final spectrum bin, with ``final_trip``,
+                                    ``final_bin`` and four 20-bit components
+``load_valid``          out   1     refit-store load, with ``load_address``
+                                    ``{trip, bin}``, ``load_h`` and ``load_v``
+                                    (48 bits, Q2, kept-bin rule applied)
+``done``                out   1     decisions valid, held to the next ``start``
+``window_code``         out   2     0 rectangular, 1 Hamming, 2 Blackman
+``first_trip``          out   1     trip A after the swap, 0 for trip 1
+``notch_1``, ``notch_2`` out  64    notch masks, bit ``k`` for bin ``k``
+``band_1``, ``band_2``  out   64    band masks
+``region_1``,           out   64    kept-bin masks of the moments cross term
+``region_2``
+``noise_h_1`` to        out   48    noise per bin ``N2`` in Q2, per
+``noise_v_2``                       polarization and trip
+``exponent_1``,         out   8     block exponent of each final spectrum
+``exponent_2``
+``energy_q16``,         out   24    window sums ``G_q16`` and ``G1_q16``
 ``lag_q16``
-==================== ===== ===== ==============================================
+======================= ===== ===== ===========================================
 
 ``done`` must come at most ``HANDOFF_CYCLE`` cycles after ``start``, and
 the final spectra and refit loads of a gate must have been written by then.
@@ -226,10 +231,16 @@ estimate and within its EBR and multiplier estimates. The core's own
 2,681 registers are mostly the three gate records of section 3.
 
 8. Status
----------
+----------
 
 ``rsp_core_s`` instantiates every unit and lints clean against the ports of
-section 5, but the spectral unit ``rsp_s_spectral`` does not exist yet. The
-core therefore does not elaborate, ``make core-s-unit`` fails at its build,
-and no record has been compared. The place and route at 120 MHz has not
-been run.
+section 5, but the top of the spectral unit, ``rsp_s_spectral``, does not
+exist. The core therefore does not elaborate, ``make lint-core-s`` and
+``make core-s-unit`` fail for want of that module, and no record has been
+compared. With the core present, the variant S top is no longer built with
+its core tied off, so its lint and top-level testbench fail for the same
+reason. The decisions of the spectral unit take up to 4,506 cycles at
+present, so even with its top in place every gate would find the hand-off
+before ``done`` and be dropped until that sequence fits the slot. Run with
+an empty module in place of the spectral unit, the testbench fails as it
+must: no record arrives and status word 6 counts every gate.
