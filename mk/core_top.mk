@@ -25,13 +25,14 @@ core-s-unit:
 synth-core-s:
 	@mkdir -p $(CORE_TOP)/ooc
 	yosys -q -l $(CORE_TOP)/ooc/synth.log \
-	  -p "read_slang -D SYNTHESIS --empty-blackboxes -v $(CORE_TOP_CELLS) --top rsp_core_s $(CORE_TOP_RTL); \
+	  -p "read_slang -D SYNTHESIS --keep-hierarchy --empty-blackboxes -v $(CORE_TOP_CELLS) \
+	        --top rsp_core_s $(CORE_TOP_RTL); \
 	      hierarchy -check -top rsp_core_s; \
 	      synth_ecp5 -top rsp_core_s -nowidelut -noflatten; \
 	      tee -q -o $(CORE_TOP)/ooc/stat.txt stat; \
-	      flatten; synth_ecp5 -top rsp_core_s -nowidelut -run coarse:; \
-	      tee -q -o $(CORE_TOP)/ooc/stat_flat.txt stat; \
+	      flatten; \
 	      write_json $(CORE_TOP)/ooc/netlist.json"
+	$(PYTHON) tests/unit/core_s/stat_table.py $(CORE_TOP)/ooc/stat.txt
 
 ooc-core-s: synth-core-s
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120 \

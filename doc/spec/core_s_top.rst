@@ -196,8 +196,9 @@ flips one bit of one expected record and requires the run to fail.
 ------------
 
 The core was synthesized out of context with ``synth_ecp5 -nowidelut
--noflatten`` (yosys 0.69) at commit ``585324f``. The spectral unit did not
-exist, so an empty module with its ports took its place in this run only,
+-noflatten`` (yosys 0.69) at commit ``8a6f268`` (``make synth-core-s``
+without the spectral unit). The spectral unit's top did not exist, so an
+empty module with the ports of section 5 took its place in this run only,
 and the figures below leave it out. The results are listed in the table
 below next to the estimates of the resource plan, which count the spectral
 unit with the refit engine.
@@ -205,13 +206,13 @@ unit with the refit engine.
 ================ ====== ===== ====== ====== =========================
 Instance         LUT4   CCU2C DP16KD MULT18 Estimate (LUT, EBR, MULT)
 ================ ====== ===== ====== ====== =========================
-own logic        419    70    9      0      
-intake           502    40    3      0      
-refit            7,738  1,529 6      25     14,000, 56, 20 with the
+own logic        417    70    9      0
+intake           496    40    3      0
+refit            7,743  1,524 6      25     14,000, 56, 20 with the
                                             spectral unit
-moments          6,999  1,723 2      9      6,400, 10, 12
-output_queue     829    31    0      0      
-total            16,487 3,393 20     34     
+moments          6,965  1,718 2      9      6,400, 10, 12
+output_queue     829    31    0      0
+total            16,450 3,383 20     34
 ================ ====== ===== ====== ====== =========================
 
 The same netlist, flattened, was placed and routed out of context with
