@@ -94,6 +94,26 @@ module ctrl_registers (
   localparam logic [31:0] PATTERN_ON_RESET  = 32'h000d_0400;
   localparam logic [31:0] PATTERN_OFF_RESET = 32'h000d_0000;
 
+  // ==========================================================================
+  // Local copy of the access
+  // ==========================================================================
+
+  // The access is registered here before any decode, so the route from the
+  // router has a cycle of its own.
+  logic        request;
+  logic        request_network;
+  logic        request_write;
+  logic [11:0] address;
+  logic [31:0] data;
+
+  always_ff @(posedge clk) begin
+    request         <= access_valid & ~rst;
+    request_network <= access_network;
+    request_write   <= access_write;
+    address         <= access_address;
+    data            <= access_write_data;
+  end
+
   logic [7:0]  delay_field [21];
   logic [31:0] monitor_word [8];
   logic [2:0]  monitor_index;
@@ -120,26 +140,6 @@ module ctrl_registers (
       for (int i = 0; i < 4; i++)
         if (i < 4 - w % 2) delay_word[w][8*i +: 8] = {1'b0, delay_field[7*(w/2) + 4*(w%2) + i][6:0]};
     end
-  end
-
-  // ==========================================================================
-  // Local copy of the access
-  // ==========================================================================
-
-  // The access is registered here before any decode, so the route from the
-  // router has a cycle of its own.
-  logic        request;
-  logic        request_network;
-  logic        request_write;
-  logic [11:0] address;
-  logic [31:0] data;
-
-  always_ff @(posedge clk) begin
-    request         <= access_valid & ~rst;
-    request_network <= access_network;
-    request_write   <= access_write;
-    address         <= access_address;
-    data            <= access_write_data;
   end
 
   // ==========================================================================

@@ -119,8 +119,8 @@ module reset_sequencer #(
           end else if (&aligned || timer == ALIGN_CYCLES[18:0]) begin
             timer    <= '0;
             spi_sent <= 1'b0;
-            state    <= skip_pattern || pattern_on_frame == '0 || frame_bits == '0
-                        ? RELEASE : PATTERN_ON;
+            if (skip_pattern || pattern_on_frame == '0 || frame_bits == '0) state <= RELEASE;
+            else                                                             state <= PATTERN_ON;
           end
         end
 
@@ -133,7 +133,8 @@ module reset_sequencer #(
           end else if (spi_done) begin
             timer    <= '0;
             spi_sent <= 1'b0;
-            state    <= state == PATTERN_ON ? PATTERN_SETTLE : NORMAL_SETTLE;
+            if (state == PATTERN_ON) state <= PATTERN_SETTLE;
+            else                     state <= NORMAL_SETTLE;
           end
         end
 

@@ -191,21 +191,19 @@ module sample_registers
     realign    <= '0;
     if (rst) begin
       run            <= 1'b0;
-      next_settings  <= '{
-        prt:             20'd100000,
-        gate_count_m1:   11'd2047,
-        decimation:      5'd10,
-        dwell_length_m1: 6'd63,
-        range_zero:      16'd1024,
-        burst_start:     12'd0,
-        burst_length:    8'd32,
-        burst_threshold: 16'd256,
-        nco_increment:   32'd0,
-        afc_enable:      1'b0,
-        afc_shift:       4'd4,
-        mf_bank:         1'b0,
-        mf_half_taps:    8'd40
-      };
+      next_settings.prt             <= 20'd100000;
+      next_settings.gate_count_m1   <= 11'd2047;
+      next_settings.decimation      <= 5'd10;
+      next_settings.dwell_length_m1 <= 6'd63;
+      next_settings.range_zero      <= 16'd1024;
+      next_settings.burst_start     <= 12'd0;
+      next_settings.burst_length    <= 8'd32;
+      next_settings.burst_threshold <= 16'd256;
+      next_settings.nco_increment   <= 32'd0;
+      next_settings.afc_enable      <= 1'b0;
+      next_settings.afc_shift       <= 4'd4;
+      next_settings.mf_bank         <= 1'b0;
+      next_settings.mf_half_taps    <= 8'd40;
       trigger_enable <= '0;
       trigger_invert <= '0;
       for (int i = 0; i < 4; i++) begin
