@@ -28,13 +28,16 @@ LINT_TARGETS += lint-shell
 TEST_TARGETS += pins-check shell-units
 
 .PHONY: lint-shell pins-check shell-units
+# The rest of an image is still linted around a missing unit, and the
+# target then fails, because an image without the unit cannot be built.
 lint-shell:
-	@echo "lint-shell: missing units: $(or $(strip $(SHELL_MISSING)),none)"
 	$(SHELL_LINT) $(SHELL_MISSING) rtl/common/rsp_pkg.sv $(SHELL_SV) rtl/top/rsp_top_g.sv \
 	  --top-module rsp_top_g
 	$(SHELL_LINT) $(SHELL_MISSING) rtl/common/*.sv $(SHELL_SV) \
 	  $(SHELL_FRONT_END) $(SHELL_CORE_S) rtl/top/rsp_top_s.sv \
 	  --top-module rsp_top_s
+	@test -z "$(strip $(SHELL_MISSING))" || \
+	  { echo "FAIL lint-shell: units missing from the images: $(strip $(SHELL_MISSING))"; exit 1; }
 
 pins-check:
 	$(PYTHON) scripts/gen_lpf.py --check
