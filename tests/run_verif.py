@@ -38,8 +38,10 @@ TESTBENCHES = [
          flags=["-GCLOCK_OUT_DELAY_NS=2.5", "-GOUTPUT_SKEW_NS=-0.4", "-GIN_DELAY_NS=0.5"],
          sources=["tests/models/zbt_sram_model.sv", "tests/models/sram_board.sv",
                   "rtl/shell/sram_ctrl.sv", "tests/unit/sram_ctrl/tb_sram_ctrl.sv"]),
-    dict(name="regbus", group="unit", top="tb_regbus",
-         sources=["rtl/shell/shell_sync.sv", "rtl/shell/shell_reset_sync.sv",
+    # The synchronizers are replaced by a model that resolves a change one
+    # edge late at random, so the reset-done and acknowledge paths skew.
+    dict(name="regbus", group="unit", top="tb_regbus", args=["+sync_skew=50"],
+         sources=["tests/unit/regbus/shell_sync_skew.sv", "rtl/shell/shell_reset_sync.sv",
                   "rtl/shell/regbus_bridge.sv", "tests/unit/regbus/tb_regbus.sv"]),
     dict(name="regbus_bus", group="unit", top="tb_regbus_bus",
          sources=["rtl/shell/shell_sync.sv", "rtl/shell/shell_reset_sync.sv",
@@ -206,10 +208,14 @@ def main():
     parser.add_argument("group", help="unit, top or full")
     parser.add_argument("--only", nargs="*", default=None)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--build", default=None, help="build folder, build/verif by default")
     parser.add_argument("--known", default=None,
                         help="list of testbenches that fail for a known, listed reason")
     args = parser.parse_args()
     known = read_known(args.known) if args.known else {}
+    if args.build:
+        global BUILD
+        BUILD = os.path.abspath(args.build)
 
     benches = [b for b in TESTBENCHES if b["group"] == args.group]
     if args.only:
