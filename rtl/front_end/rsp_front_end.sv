@@ -359,9 +359,6 @@ module rsp_front_end
   // Recoherence
   // ==========================================================================
 
-  logic        stream_valid, stream_cut;
-  logic [37:0] stream_word;
-
   // The recoherence trigger comes ALIGN + 1 cycles after the port trigger
   rsp_recoherence #(
     .SINE_FILE     (SINE_FILE),
@@ -393,23 +390,10 @@ module rsp_front_end
     .gate_h_q        (gate_h_q),
     .gate_v_i        (gate_v_i),
     .gate_v_q        (gate_v_q),
-    .rc_valid        (stream_valid),
-    .rc_word         (stream_word),
-    .pulse_cut       (stream_cut)
+    .rc_valid        (rc_valid),
+    .rc_word         (rc_word),
+    .pulse_cut       (status_pulse_cut)
   );
-
-  // ==========================================================================
-  // Output register
-  // ==========================================================================
-
-  // The recoherence word leaves its register one cycle before the times of
-  // the stream, so the port register holds it for that cycle. The cut is
-  // decided before this stage and keeps its relation to the fault.
-  always_ff @(posedge clk) begin
-    rc_valid         <= stream_valid & ~rst;
-    rc_word          <= stream_word;
-    status_pulse_cut <= stream_cut & ~rst;
-  end
 
   // ==========================================================================
   // Status

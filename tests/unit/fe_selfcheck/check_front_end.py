@@ -13,6 +13,7 @@ FRONT_END = ["rsp_fe_pkg.sv", "rsp_mult.sv", "rsp_sincos.sv", "rsp_nco.sv", "rsp
              "rsp_matched_filter.sv", "rsp_ddc.sv", "rsp_cordic.sv", "rsp_burst_analyzer.sv",
              "rsp_afc.sv", "rsp_recoherence.sv", "rsp_front_end.sv"]
 TABLES = ROOT / "rtl" / "tables"
+GATE_DELAY = 9601
 SETTINGS_FIELDS = [("prt", 20), ("gate_count_m1", 11), ("decimation", 5), ("dwell_length_m1", 6),
                    ("range_zero", 16), ("burst_start", 12), ("burst_length", 8), ("burst_threshold", 16),
                    ("nco_increment", 32), ("afc_enable", 1), ("afc_shift", 4), ("mf_bank", 1),
@@ -93,11 +94,12 @@ def model_words(case, faults, reset=None):
     control = read_hex(case / "control.hex")
     pedestal = read_hex(case / "pedestal.hex")
     if reset is None:
-        return stream(frontend, case, adc, control, pedestal, read_hex(case / "settings.hex"), faults, 0)
+        return stream(frontend, case, adc, control, pedestal, read_hex(case / "settings.hex"), faults, 0,
+                      with_cycles=True)
     start, length = reset
     end = start + length
-    words = [w for w, c in stream(frontend, case, adc, control, pedestal, read_hex(case / "settings.hex"),
-                                  faults, 0, with_cycles=True) if c < start]
+    words = [(w, c) for w, c in stream(frontend, case, adc, control, pedestal, read_hex(case / "settings.hex"),
+                                       faults, 0, with_cycles=True) if c < start]
     starts = [t for t, v in enumerate(control) if v == 3]
     kept = [t for t in starts if t >= end]
     if not kept:
@@ -105,8 +107,26 @@ def model_words(case, faults, reset=None):
     dwell = starts.index(kept[0])
     pulses_before = sum(1 for t, v in enumerate(control) if v & 1 and t < kept[0])
     words += stream(frontend, case, [a[end:] for a in adc], control[end:], pedestal[pulses_before:],
-                    read_hex(case / "settings.hex")[dwell:], {f - end for f in faults if f >= end}, end)
+                    read_hex(case / "settings.hex")[dwell:], {f - end for f in faults if f >= end}, end,
+                    with_cycles=True)
     return words
+
+
+def planned_cycles(case):
+    """Port cycle of every word of a case without faults, from its triggers and settings."""
+    control = read_hex(case / "control.hex")
+    settings = [unpack_settings(w) for w in read_hex(case / "settings.hex")]
+    cycles, dwell, in_force = [], -1, None
+    for t, value in enumerate(control):
+        if value == 3:
+            dwell += 1
+            in_force = settings[dwell]
+        if value & 1 and in_force is not None:
+            base = t + in_force["range_zero"] + 4 * in_force["decimation"] + GATE_DELAY
+            cycles += [base - 4 + k for k in range(4)]
+            cycles += [base + 4 * in_force["decimation"] * g + k
+                       for g in range(in_force["gate_count_m1"] + 1) for k in range(4)]
+    return cycles
 
 
 def stream(frontend, case, adc, control, pedestal, settings_words, faults, offset, with_cycles=False):
@@ -126,7 +146,7 @@ def stream(frontend, case, adc, control, pedestal, settings_words, faults, offse
     words = []
     position = 0
     for record, settings in zip(result.pulses, [d for d in dwells for _ in range(d.pulses)]):
-        base = record.trigger + settings.range_zero + 4 * settings.decimation + 9601
+        base = record.trigger + settings.range_zero + 4 * settings.decimation + GATE_DELAY
         header_time = base - 5
         count = 4 + 4 * settings.gates
         cycles = [base - 4 + k for k in range(4)]
@@ -207,13 +227,21 @@ def main():
                 print(f"unknown bits in word at cycle {cycle}: {fields[1]}")
                 return 1
             got.append((cycle, int(fields[1], 16)))
-    want = model_words(case, faults, reset) if faults or reset else read_hex(case / "rc_words.hex")
-    errors = 0
-    for index, (expected, (cycle, word)) in enumerate(zip(want, got)):
+    if faults or reset:
+        want = model_words(case, faults, reset)
+    else:
+        want = list(zip(read_hex(case / "rc_words.hex"), planned_cycles(case)))
+    errors = late = 0
+    for index, ((expected, expected_cycle), (cycle, word)) in enumerate(zip(want, got)):
         if word != expected:
             errors += 1
             if errors <= 10:
                 print(f"word {index} at cycle {cycle}: {word:010x}, expected {expected:010x}")
+        if cycle != expected_cycle:
+            late += 1
+            if late <= 5:
+                print(f"word {index} left at cycle {cycle}, expected {expected_cycle}")
+    errors += late
     if len(got) != len(want):
         errors += 1
         print(f"{len(got)} words, expected {len(want)}")
