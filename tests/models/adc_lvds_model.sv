@@ -65,19 +65,24 @@ module adc_lvds_model #(
     for (int k = 0; k < 7; k++) odd_bits[k] = c[2*k+1];
   endfunction
 
-  real half_ns;
+  // Edges are placed at absolute times, so a drift below the 1 ps time
+  // precision still adds up instead of being rounded away every cycle.
+  real period_ns, cycle_start_ns;
 
   initial begin
     dclk_p = 1'b0;
     data_p = '0;
     #(start_ns);
+    cycle_start_ns = $realtime;
     forever begin
       if (!running) begin
-        #(PERIOD_NS);
+        cycle_start_ns += PERIOD_NS;
+        #(cycle_start_ns - $realtime);
         sample_index++;
         cycles_dropped++;
       end else if (stop_cycles > 0) begin
-        #(stop_cycles * PERIOD_NS);
+        cycle_start_ns += stop_cycles * PERIOD_NS;
+        #(cycle_start_ns - $realtime);
         sample_index   += stop_cycles;
         cycles_dropped += stop_cycles;
         stop_cycles     = 0;
@@ -85,13 +90,14 @@ module adc_lvds_model #(
         phase_ns += drift_ps_per_cycle / 1000.0;
         if (phase_ns > drift_limit_ns || phase_ns < -drift_limit_ns)
           drift_ps_per_cycle = -drift_ps_per_cycle;
-        half_ns = (PERIOD_NS + drift_ps_per_cycle / 1000.0) / 2.0;
+        period_ns = PERIOD_NS + drift_ps_per_cycle / 1000.0;
         code = code_at(sample_index);
         data_p = even_bits(code);
-        #(half_ns / 2.0) dclk_p = 1'b1;
-        #(half_ns / 2.0) data_p = odd_bits(code);
-        #(half_ns / 2.0) dclk_p = 1'b0;
-        #(half_ns / 2.0);
+        #(cycle_start_ns + period_ns / 4.0 - $realtime) dclk_p = 1'b1;
+        #(cycle_start_ns + period_ns / 2.0 - $realtime) data_p = odd_bits(code);
+        #(cycle_start_ns + period_ns * 0.75 - $realtime) dclk_p = 1'b0;
+        cycle_start_ns += period_ns;
+        #(cycle_start_ns - $realtime);
         sample_index++;
       end
     end

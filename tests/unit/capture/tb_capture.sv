@@ -6,8 +6,9 @@
 
 // One converter, its input DDR cells and its capture channel
 module capture_lane #(
-  parameter real START_NS = 8.5,
-  parameter string NAME   = "H"
+  parameter real   START_NS      = 8.5,
+  parameter real   START_WRAP_NS = 8.5,
+  parameter string NAME          = "H"
 ) (
   input  logic       sample_clk,
   input  logic       sample_clk_90,
@@ -75,9 +76,25 @@ module capture_lane #(
     end
   endfunction
 
+  // The phase is the time from a sample_clk edge (5 ns) to the converter
+  // clock edge, a quarter period after the data transition.
+  real phase;
+
   initial begin
-    converter.start_ns = START_NS;
+    converter.start_ns = $test$plusargs("phase_wrap") ? START_WRAP_NS : START_NS;
+    phase = (converter.start_ns + 2.5 - 5.0) / 10.0;
+    phase = phase - $floor(phase);
   end
+
+  function automatic bit falling_expected();
+    return phase > 0.75 || phase < 0.25;
+  endfunction
+
+  task automatic check_path(input string label);
+    check(path_falling == falling_expected(),
+          $sformatf("%s: phase %0.2f aligned on the %s path, want the %s path", label, phase,
+                    path_falling ? "falling" : "rising", falling_expected() ? "falling" : "rising"));
+  endtask
 
   always @(posedge sample_clk) begin
     if (!rst_capture && good) begin
@@ -98,10 +115,23 @@ module capture_lane #(
     end
   end
 
+  // Status of an aligned channel inside its window: the pointer difference
+  // is the target of the path in use, and the window edge is not crossed.
+  task automatic check_status(input string label);
+    automatic logic [4:0] want = path_falling ? 5'(latency_target) - 5'd1 + 5'(phase_wrap)
+                                              : 5'(latency_target);
+    check(pointer_difference == want,
+          $sformatf("%s: pointer difference %0d on the %s path, want %0d", label, pointer_difference,
+                    path_falling ? "falling" : "rising", want));
+    check(!wrap_crossed, $sformatf("%s: window edge reported crossed at phase %0.2f", label, phase));
+  endtask
+
   task automatic wait_good(input int limit_us, input string label);
     realtime deadline = $realtime + limit_us * 1000.0;
     while (!(aligned && good) && $realtime < deadline) @(posedge sample_clk);
     check(aligned && good, $sformatf("%s: not aligned within %0d us", label, limit_us));
+    repeat (16) @(posedge sample_clk);
+    check_status(label);
   endtask
 
   // Drop cycles of the data clock and expect a slip, invalid samples and a
@@ -136,7 +166,9 @@ module tb_capture;
 
   logic   sample_clk = 1'b0, sample_clk_90 = 1'b0;
   logic   rst_capture = 1'b1, rst_adc = 1'b1;
-  logic   phase_wrap = 1'b0;
+  logic   phase_wrap;
+
+  initial phase_wrap = $test$plusargs("phase_wrap");
   logic [3:0] latency_target = 4'd8;
   longint cycle = 0;
 
@@ -147,10 +179,13 @@ module tb_capture;
   end
   always @(posedge sample_clk) cycle <= cycle + 1;
 
-  // Phases of 0.45, 0.6 and 0.75 sample periods, inside one window
-  capture_lane #(.START_NS (7.0),  .NAME ("H")) lane_h (.*);
-  capture_lane #(.START_NS (8.5),  .NAME ("V")) lane_v (.*);
-  capture_lane #(.START_NS (10.0), .NAME ("B")) lane_b (.*);
+  // Phases inside one window, on both paths. With PHASE_WRAP 0 the window
+  // is [0.25, 1.25): H 0.45 rising, V 0.85 falling, B 1.1 falling. With
+  // PHASE_WRAP 1 it is [-0.25, 0.75): H -0.1 falling, V 0.3 rising, B 0.6
+  // rising. V later wanders 1.5 ns each way across the edge of its path.
+  capture_lane #(.START_NS (7.0),  .START_WRAP_NS (1.5), .NAME ("H")) lane_h (.*);
+  capture_lane #(.START_NS (11.0), .START_WRAP_NS (5.5), .NAME ("V")) lane_v (.*);
+  capture_lane #(.START_NS (13.5), .START_WRAP_NS (8.5), .NAME ("B")) lane_b (.*);
 
   task automatic all_good(input int limit_us, input string label);
     fork
@@ -172,14 +207,25 @@ module tb_capture;
     repeat (5) @(posedge sample_clk);
     rst_capture <= 1'b0;
     all_good(80, "power-up");
+    lane_h.check_path("power-up");
+    lane_v.check_path("power-up");
+    lane_b.check_path("power-up");
     repeat (1000) @(posedge sample_clk);
     same_latency("power-up");
 
-    // Slow wander of V, 1.5 ns each way, kept through every later step
+    // Slow wander of V, 1.5 ns each way, kept through every later step. It
+    // first moves V 1 ns early, across the quadrature edge of its path, so
+    // the check changes path while the samples stay valid.
     lane_v.converter.drift_limit_ns = 1.5;
-    lane_v.converter.drift_ps_per_cycle = 0.2;
+    lane_v.converter.drift_ps_per_cycle = -0.2;
     repeat (20000) @(posedge sample_clk);
     check(lane_v.bad_cycles == lane_h.bad_cycles, "drift alone marked V samples invalid");
+    check(lane_v.switch_count != 0, "V drifted across the quadrature edge without a path switch");
+    check(lane_v.slip_count == 0, "drift alone counted a slip on V");
+    lane_h.check_status("after the drift");
+    lane_v.check_status("after the drift");
+    lane_b.check_status("after the drift");
+    same_latency("after the drift");
 
     // Drops of 1, 3 and 100 cycles on each converter clock
     lane_h.drop(1);   lane_v.drop(1);   lane_b.drop(1);
@@ -205,6 +251,8 @@ module tb_capture;
 
     checks_passed = lane_h.passed + lane_v.passed + lane_b.passed + checks_passed;
     checks_failed = lane_h.failed + lane_v.failed + lane_b.failed + checks_failed;
+    $display("phase wrap %0d, paths at the end H %0d V %0d B %0d", phase_wrap, lane_h.path_falling,
+             lane_v.path_falling, lane_b.path_falling);
     $display("latency %0d cycles; invalid cycles H %0d V %0d B %0d; slips %0d %0d %0d; path switches V %0d",
              lane_h.latency, lane_h.bad_cycles, lane_v.bad_cycles, lane_b.bad_cycles,
              lane_h.slip_count, lane_v.slip_count, lane_b.slip_count, lane_v.switch_count);
