@@ -72,7 +72,8 @@ Every signal that changes domain uses one of the methods below.
 * ``measure``: registers that only sample a pointer to measure a phase. A
   wrong value there moves the phase count by one and never reaches data.
 * ``async_control``: DELAYF tap control, which has no clock. The channel is
-  marked invalid while a tap moves.
+  marked invalid while a tap moves, so a code captured through a moving tap
+  never leaves as a valid sample.
 
 2.2 List
 ~~~~~~~~
@@ -111,25 +112,37 @@ sample_clk     ctrl_clk       sync2         SHELL.u_capture_status_sync.meta
 sample_clk     ctrl_clk       sync2         SHELL.u_running_sync.meta
 pll_lock       ctrl_clk       sync2         SHELL.u_lock_sync.meta
 pll_lock       ctrl_clk       reset_sync    SHELL.u_ctrl_reset.chain
-monitored      ctrl_clk       sync2         SHELL.g_monitor[*].u_monitor.u_count_sync.meta
+adc_x_clk      ctrl_clk       sync2         SHELL.g_monitor[*].u_monitor.u_count_sync.meta
+sample_clk     ctrl_clk       sync2         SHELL.g_monitor[*].u_monitor.u_count_sync.meta
+backend_clk    ctrl_clk       sync2         SHELL.g_monitor[*].u_monitor.u_count_sync.meta
+eth_tx_clk     ctrl_clk       sync2         SHELL.g_monitor[*].u_monitor.u_count_sync.meta
+eth_rx_clk     ctrl_clk       sync2         SHELL.g_monitor[*].u_monitor.u_count_sync.meta
 ctrl_clk       sample_clk     handshake4    SHELL.u_sample_bridge.u_request_sync.meta
 ctrl_clk       sample_clk     handshake4    SHELL.u_sample_bridge.access_address
+ctrl_clk       sample_clk     handshake4    SHELL.u_sample_bridge.access_write
+ctrl_clk       sample_clk     handshake4    SHELL.u_sample_bridge.access_write_data
 ctrl_clk       sample_clk     reset_sync    SHELL.u_sample_bridge.u_ctrl_reset_sync.chain
 sample_clk     ctrl_clk       handshake4    SHELL.u_sample_bridge.u_ack_sync.meta
 sample_clk     ctrl_clk       handshake4    SHELL.u_sample_bridge.u_done_sync.meta
-sample_clk     ctrl_clk       handshake4    SHELL.u_sample_bridge.read_data
+sample_clk     ctrl_clk       handshake4    SHELL.u_sample_bridge.answer
+sample_clk     ctrl_clk       handshake4    SHELL.u_sample_bridge.failed
 ctrl_clk       backend_clk    handshake4    SHELL.u_backend_bridge.u_request_sync.meta
 ctrl_clk       backend_clk    handshake4    SHELL.u_backend_bridge.access_address
+ctrl_clk       backend_clk    handshake4    SHELL.u_backend_bridge.access_write
+ctrl_clk       backend_clk    handshake4    SHELL.u_backend_bridge.access_write_data
 ctrl_clk       backend_clk    reset_sync    SHELL.u_backend_bridge.u_ctrl_reset_sync.chain
 backend_clk    ctrl_clk       handshake4    SHELL.u_backend_bridge.u_ack_sync.meta
 backend_clk    ctrl_clk       handshake4    SHELL.u_backend_bridge.u_done_sync.meta
-backend_clk    ctrl_clk       handshake4    SHELL.u_backend_bridge.read_data
+backend_clk    ctrl_clk       handshake4    SHELL.u_backend_bridge.answer
+backend_clk    ctrl_clk       handshake4    SHELL.u_backend_bridge.failed
 ctrl_clk       eth_rx_clk     handshake4    SHELL.u_receive_bridge.u_request_sync.meta
 ctrl_clk       eth_rx_clk     handshake4    SHELL.u_receive_bridge.access_address
+ctrl_clk       eth_rx_clk     handshake4    SHELL.u_receive_bridge.access_write
 ctrl_clk       eth_rx_clk     reset_sync    SHELL.u_receive_bridge.u_ctrl_reset_sync.chain
 eth_rx_clk     ctrl_clk       handshake4    SHELL.u_receive_bridge.u_ack_sync.meta
 eth_rx_clk     ctrl_clk       handshake4    SHELL.u_receive_bridge.u_done_sync.meta
-eth_rx_clk     ctrl_clk       handshake4    SHELL.u_receive_bridge.read_data
+eth_rx_clk     ctrl_clk       handshake4    SHELL.u_receive_bridge.answer
+eth_rx_clk     ctrl_clk       handshake4    SHELL.u_receive_bridge.failed
 ctrl_clk       sample_clk     handshake4    SHELL.u_angle_mailbox.u_request_sync.meta
 ctrl_clk       sample_clk     handshake4    SHELL.u_angle_mailbox.data
 ctrl_clk       sample_clk     reset_sync    SHELL.u_angle_mailbox.u_source_reset_sync.chain
@@ -140,11 +153,14 @@ pin            ctrl_clk       sync2         SHELL.u_flash_spi.u_miso_sync.meta
 pin            ctrl_clk       sync2         SHELL.u_ssi.u_data_sync.meta
 pin            ctrl_clk       sync2         SHELL.u_mdio.u_mdio_sync.meta
 ctrl_clk       delay_cell     async_control u_shell_io.g_data[*].u_delay
+ctrl_clk       adc_x_clk      async_control SHELL.g_capture[*].u_channel.code
 ============== ============== ============= ===================================================================
 
 A path into a ``handshake4`` cell that is not a synchronizer, such as
 ``access_address``, starts from a register that is stable for at least two
-destination cycles before the synchronized request is seen. Its delay must
+destination cycles before the synchronized request is seen. The answer of
+a bridge (``answer``, ``failed``) is taken in ctrl_clk when the synchronized
+acknowledge is seen, and the destination holds it until the next request. Its delay must
 stay below one destination period, which the routed delays show. nextpnr
 does not time these paths as related, so the check reads them from the
 routed design.
