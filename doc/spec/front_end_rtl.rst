@@ -77,6 +77,13 @@ arithmetic", counted from this origin. The decimation phase is set at every
 trigger, so range zero is the same number of cycles after the trigger in
 every pulse and after every reset.
 
+A word leaves in cycle ``c`` when ``rc_valid`` and ``rc_word`` hold it
+during cycle ``c``, so it is loaded by the clock edge that ends cycle
+``c - 1``. A testbench that samples the ports in the time step of a clock
+edge must take the values from before that edge. Verilator 5.046 resumes a
+process waiting on the edge after the nonblocking updates of that edge, so
+there the outputs are sampled at the next falling edge or after a delay.
+
 The words of a pulse leave at fixed times, listed in the table below, where
 ``R`` is ``range_zero``, ``D`` the decimation and ``L = 9,601`` cycles. The
 delay ``L`` belongs to one delay line common to H and V. It covers the
