@@ -80,9 +80,10 @@ every pulse and after every reset.
 A word leaves in cycle ``c`` when ``rc_valid`` and ``rc_word`` hold it
 during cycle ``c``, so it is loaded by the clock edge that ends cycle
 ``c - 1``. A testbench that samples the ports in the time step of a clock
-edge must take the values from before that edge. Verilator 5.046 resumes a
-process waiting on the edge after the nonblocking updates of that edge, so
-there the outputs are sampled at the next falling edge or after a delay.
+edge must take the values from before that edge. Under Verilator 5.046 a
+process that waits on the edge resumes after the nonblocking updates of
+that edge, so a testbench run there samples the outputs at the falling
+edge inside the cycle.
 
 The words of a pulse leave at fixed times, listed in the table below, where
 ``R`` is ``range_zero``, ``D`` the decimation and ``L = 9,601`` cycles. The
