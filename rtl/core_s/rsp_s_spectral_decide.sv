@@ -271,6 +271,14 @@ module rsp_s_spectral_decide #(
     scan_bin   <= 6'(scan_count);
     if (rst) scan_valid <= 1'b0;
     if (scanning) scan_count <= scan_count + 1'b1;
+    else          scan_count <= '0;
+    // sums restart in the first cycle of a scan, before its first data
+    if (scanning && scan_count == '0) begin
+      core         <= '0;
+      side         <= '0;
+      far          <= '0;
+      clutter_peak <= '0;
+    end
     if (scan_valid) begin
       if (scan_distance <= 6'd1) begin
         core <= core + 44'(power_data);
@@ -417,11 +425,6 @@ module rsp_s_spectral_decide #(
             noise_product[1] <= 40'(multiply_product);
             source       <= {1'b0, trip_a};
             user         <= USER_SCAN;
-            scan_count   <= '0;
-            core         <= '0;
-            side         <= '0;
-            far          <= '0;
-            clutter_peak <= '0;
             scanning     <= 1'b1;
             state        <= A_SCAN;
           end
@@ -501,11 +504,6 @@ module rsp_s_spectral_decide #(
             noise        <= noise_value;
             source       <= SOURCE_LOCAL;
             user         <= USER_SCAN;
-            scan_count   <= '0;
-            core         <= '0;
-            side         <= '0;
-            far          <= '0;
-            clutter_peak <= '0;
             scanning     <= 1'b1;
             state        <= B_SCAN;
           end
@@ -614,11 +612,6 @@ module rsp_s_spectral_decide #(
             clutter_like_a <= band_clutter_like;
             if (!trip_a && notch[trip_a] == '0 && notch_mode != 2'd3) begin
               user         <= USER_SCAN;
-              scan_count   <= '0;
-              core         <= '0;
-              side         <= '0;
-              far          <= '0;
-              clutter_peak <= '0;
               scanning     <= 1'b1;
               state        <= A_LATE_SIDE;
             end else begin

@@ -47,6 +47,26 @@ module tb_s_spectral_decide;
   end
 
   // ==========================================================================
+  // Phase lengths: steps 1-3, 4, 5, 6, 7 and 8-9, ended by the pulses below
+  // ==========================================================================
+
+  int phase_start, phase, phase_longest [6];
+
+  always @(posedge clk) begin
+    if (start) begin
+      phase_start = 0;
+      phase       = 0;
+    end else if (busy || done) begin
+      phase_start++;
+      if (dut.front_done || dut.clean_start || dut.clean_done || done) begin
+        if (phase < 6 && phase_start > phase_longest[phase]) phase_longest[phase] = phase_start;
+        phase++;
+        phase_start = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Committed case files
   // ==========================================================================
 
@@ -185,6 +205,8 @@ module tb_s_spectral_decide;
       $fclose(fd);
     end
     $display("%0d gates, longest %0d cycles from start to done", gates_run, longest);
+    $display("longest phases: steps 1-3 %0d, 4 %0d, 5 %0d, 6 %0d, 7 %0d, 8-9 %0d", phase_longest[0],
+             phase_longest[1], phase_longest[2], phase_longest[3], phase_longest[4], phase_longest[5]);
     finish_report();
   end
 
