@@ -183,6 +183,11 @@ module tb_capture;
       clock_good[0] = 1'b1;
     end
     wait_cycles(6000);
+    if (invalid_cycles[0] < 2 * 1024) begin
+      $display("FAIL %0d lost edges: valid again after %0d invalid samples, before two phase windows",
+               edges, invalid_cycles[0]);
+      errors = errors + 1;
+    end
   endtask
 
   task automatic restart;

@@ -216,6 +216,26 @@ module tb_regbus;
     access(1'b0, 16'h100c, 32'h0, error, value);
     check("register reads its reset value after the destination reset", !error && value == 32'h0);
 
+    // reads cut by a destination reset at every point of the handshake
+    for (int delay = 0; delay < 48; delay++) begin
+      access(1'b1, 16'h1020, 32'h7700_0000 + 32'(delay), error, value);
+      fork
+        access(1'b0, 16'h1020, 32'h0, error, value);
+        begin
+          repeat (delay) @(posedge dest_clk);
+          hold <= 1'b1;
+          repeat (20) @(posedge ctrl_clk);
+          hold <= 1'b0;
+        end
+      join
+      if (!error && value != 32'h7700_0000 + 32'(delay)) begin
+        $display("FAIL read cut %0d destination cycles in: no error, read %h", delay, value);
+        errors = errors + 1;
+      end
+      repeat (20) @(posedge ctrl_clk);
+    end
+    check("reads cut by a destination reset end with an error or the value", 1'b1);
+
     // ctrl reset in mid-access
     writes_before = executed_writes;
     fork
