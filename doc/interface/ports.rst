@@ -65,9 +65,11 @@ and they are high from configuration on, before ctrl_clk runs.
 A converter register write is one 24-bit frame: a write bit (0), two
 length bits (00 for one byte), the 13-bit register address and the data
 byte. The reset values of the sequencer's frames write the converter's
-test-mode register at address 0x00D, listed in the table below. A board
-whose converter uses another register or code writes its own frames into
-``PATTERN_ON_FRAME`` and ``PATTERN_OFF_FRAME`` and restarts the sequence.
+test-mode register at address 0x00D, listed in the table below, and the
+board's converter must answer them as the table states so that it is set
+up without the host. A board whose converter uses another register or
+code writes its own frames into ``PATTERN_ON_FRAME`` and
+``PATTERN_OFF_FRAME`` and restarts the sequence.
 
 =================== ============ ============ =====================================================
 Frame               Register     Data         Converter output
