@@ -217,13 +217,14 @@ total            16,450 3,383 20     34
 
 The same netlist, flattened, was placed and routed out of context with
 ``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context
---placer static --freq 120`` on the default seed. It reached 106.4 MHz,
-above the 90 MHz clock and below the 120 MHz target. The critical path lies
-in the logarithm of the refit engine's pass chain (``refit.chain_log``),
-a chain of 16 LUTs from ``value_1`` to ``msb_2``. That engine reached
-132.7 MHz when it was routed alone, so the loss comes from the larger
-placement. The report names only the worst path, so the margin of the
-core's own logic is not known.
+--placer static --freq 120`` on the default seed. It reached 101.3 MHz,
+above the 90 MHz clock and below the 120 MHz target (an earlier run of the
+same core logic reached 106.4 MHz). In both runs the critical path lies in
+the logarithm of the refit engine's pass chain (``refit.chain_log``), a
+chain of 16 LUTs from ``value_1`` to ``msb_2`` with 3.1 ns of logic and
+6.8 ns of routing. That engine reached 132.7 MHz when it was routed alone,
+so the loss comes from the larger placement. The report names only the
+worst path, so the margin of the core's own logic is not known.
 
 The refit engine alone takes 25 multipliers against 20 estimated for the
 spectral unit and the refit together, so that estimate will be exceeded
