@@ -47,7 +47,7 @@ Instance            Module               Work
 The register words of ``backend_regs`` are taken as they stand. The refit
 engine takes ``max_passes``, ``settle_shift`` and ``settle_velocity``, the
 moments unit the offsets and thresholds of words 6 to 8, and the spectral
-unit all 32 words.
+unit words 0 to 10.
 
 3. Stores between the units
 ---------------------------
@@ -57,16 +57,18 @@ unit still work on the two gates before, so the core keeps three stores of
 its own. They are listed in the table below. Each is read with two register
 stages, so it maps onto EBR.
 
-================ ============== ========== =========================================================
-Store            Words x bits   Address    Held
-================ ============== ========== =========================================================
-final spectra    512 x 80       tag, trip, ``{H re, H im, V re, V im}`` of the final spectrum, written by the
-                                bin        spectral unit, read by the moments unit two hand-offs later
-refit loads      256 x 96       tag bit 0, ``{H, V}`` power in Q2, written by the spectral unit, copied
-                                trip, bin  into the refit store at the next hand-off
-refitted power   128 x 96       trip, bin  copied from the refit store at the hand-off, read by the
-                                           moments unit until the next one
-================ ============== ========== =========================================================
+================ ============ ========== ==================================================
+Store            Words x bits Address    Held
+================ ============ ========== ==================================================
+final spectra    512 x 80     tag, trip, ``{H re, H im, V re, V im}`` of the final spectrum,
+                              bin        written by the spectral unit, read by the moments
+                                         unit two hand-offs later
+refit loads      256 x 96     tag bit 0, ``{H, V}`` power in Q2, written by the spectral
+                              trip, bin  unit, copied into the refit store at the next
+                                         hand-off
+refitted power   128 x 96     trip, bin  copied from the refit store at the hand-off, read
+                                         by the moments unit until the next one
+================ ============ ========== ==================================================
 
 The tag is a two-bit count of the slots. A final spectrum is written again
 by the gate four slots later, which starts at least 8,960 cycles after it,
@@ -126,34 +128,34 @@ ports listed in the table below. The inputs and the decision outputs follow
 remaining outputs carry exactly what the refit engine and the moments unit
 take. Widths are in bits.
 
-======================= ===== ===== ===========================================
-Port                    Dir   Width Meaning
-======================= ===== ===== ===========================================
-``start``               in    1     slot start, with ``bank``, ``header_bank``,
-                                    ``length_m1`` and ``peaks`` of the intake
-``settings``            in    352   register words 0 to 10
-``h_read_address``      out   8     gate buffer reads, as ``rsp_s_input``
-``v_read_address``      out   8
-``header_read_address`` out   7     header store reads, as ``rsp_s_input``
-``final_valid``         out   1     final spectrum bin, with ``final_trip``,
-                                    ``final_bin`` and four 20-bit components
-``load_valid``          out   1     refit-store load, with ``load_address``
-                                    ``{trip, bin}``, ``load_h`` and ``load_v``
-                                    (48 bits, Q2, kept-bin rule applied)
-``done``                out   1     decisions valid, held to the next ``start``
-``window_code``         out   2     0 rectangular, 1 Hamming, 2 Blackman
-``first_trip``          out   1     trip A after the swap, 0 for trip 1
-``notch_1``, ``notch_2`` out  64    notch masks, bit ``k`` for bin ``k``
-``band_1``, ``band_2``  out   64    band masks
-``region_1``,           out   64    kept-bin masks of the moments cross term
+========================= ===== ===== ===========================================
+Port                      Dir   Width Meaning
+========================= ===== ===== ===========================================
+``start``                 in    1     slot start, with ``bank``, ``header_bank``,
+                                      ``length_m1`` and ``peaks`` of the intake
+``settings``              in    352   register words 0 to 10
+``h_read_address``        out   8     gate buffer reads, as ``rsp_s_input``
+``v_read_address``        out   8
+``header_read_address``   out   7     header store reads, as ``rsp_s_input``
+``final_valid``           out   1     final spectrum bin, with ``final_trip``,
+                                      ``final_bin`` and four 20-bit components
+``load_valid``            out   1     refit-store load, with ``load_address``
+                                      ``{trip, bin}``, ``load_h`` and ``load_v``
+                                      (48 bits, Q2, kept-bin rule applied)
+``done``                  out   1     decisions valid, held to the next ``start``
+``window_code``           out   2     0 rectangular, 1 Hamming, 2 Blackman
+``first_trip``            out   1     trip A after the swap, 0 for trip 1
+``notch_1``, ``notch_2``  out   64    notch masks, bit ``k`` for bin ``k``
+``band_1``, ``band_2``    out   64    band masks
+``region_1``,             out   64    kept-bin masks of the moments cross term
 ``region_2``
-``noise_h_1`` to        out   48    noise per bin ``N2`` in Q2, per
-``noise_v_2``                       polarization and trip
-``exponent_1``,         out   8     block exponent of each final spectrum
+``noise_h_1`` to          out   48    noise per bin ``N2`` in Q2, per
+``noise_v_2``                         polarization and trip
+``exponent_1``,           out   8     block exponent of each final spectrum
 ``exponent_2``
-``energy_q16``,         out   24    window sums ``G_q16`` and ``G1_q16``
+``energy_q16``,           out   24    window sums ``G_q16`` and ``G1_q16``
 ``lag_q16``
-======================= ===== ===== ===========================================
+========================= ===== ===== ===========================================
 
 ``done`` must come at most ``HANDOFF_CYCLE`` cycles after ``start``, and
 the final spectra and refit loads of a gate must have been written by then.
