@@ -75,3 +75,37 @@ rejects a partly locked design, stopped with "Unable to find legal
 placement for all cells" on the same netlist and regions, also after the
 regions were limited to fabric cells. The locked images therefore keep
 their shell lock and no regions.
+
+## Run 4: shell and front end at 34c33b6, shell regions, router2
+
+The image was synthesized again from 34c33b6, after the memory and Ethernet
+paths were pipelined, and placed with the static placer and only the shell
+regions (capture units at their banks, host port at the top, memory block
+at the bottom). router2 replaced router1. Placement and routing took
+39 min 37 s, most of it in router2's last iterations on under 50 overused
+wires. The core is still left out (`RSP_MISSING_CORE_S`).
+
+| Clock | Run 1 MHz | Run 4 MHz | Target MHz | State |
+|---|---|---|---|---|
+| sample_clk | 90.79 | 76.37 | 100 | missed |
+| backend_clk | 82.86 | 98.08 | 90 | met |
+| eth_tx_clk | 98.89 | 132.71 | 125 | met |
+| rgmii_rxc (eth_rx_clk) | 121.54 | 107.37 | 125 | missed |
+| ctrl_clk | 61.14 | 60.58 | 50 | met |
+| converter clocks | 215 to 368 | 324 to 334 | 100 | met |
+
+The two missed clocks fail on single long routes, not on logic depth.
+
+```
+sample_clk   13.09 ns  logic 0.40  route 12.70  u_front_end.recoherence.trigger_count -> trigger_queue (LUT RAM write)
+rgmii_rxc     9.31 ns  logic 1.20  route  8.11  u_shell.rst_eth_rx -> u_eth.command_fifo.info_memory (LUT RAM write)
+eth_tx_clk    7.54 ns  logic 1.19  route  6.34  u_shell.rst_eth_tx -> u_eth.series_fifo.memory
+backend_clk  10.20 ns  logic 1.30  route  8.90  u_memory.writer.word_start -> u_memory.writer.word
+```
+
+A LUT-RAM write port takes its address and data straight from a register
+that the placer put far away, and a domain reset drives FIFO memories
+across the host region from one register in the shell top. The fixes for
+the next run are a register stage beside each LUT-RAM write port of the
+recoherence pulse queue and the command FIFO, and a local copy of each
+Ethernet reset inside the port.
