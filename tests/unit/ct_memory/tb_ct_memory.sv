@@ -132,6 +132,9 @@ module tb_ct_memory;
                             input int number, output int id, input int cut_pulse = -1,
                             input int cut_gate = 0);
     id = next_id++;
+    // Words leave sample_clk registers in the front end, so the first one
+    // is launched from a sample_clk edge even after a wait on backend_clk.
+    @(posedge sample_clk);
     writing_id[number] = id;
     dwells[id] = '{gates: gates, pulses: pulses, decimation: decimation, number: number,
                    complete: 0, disturbed: 0, received: 0, ended_early: 0, sending: 1};
