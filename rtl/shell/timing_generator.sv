@@ -50,36 +50,44 @@ module timing_generator
   endfunction
 
   logic [TRIGGERS-1:0]    trigger_enable;
-  logic [TRIGGERS*20-1:0] trigger_delay;
-  logic [TRIGGERS*16-1:0] trigger_width;
+  logic [TRIGGERS*21-1:0] trigger_start;
+  logic [TRIGGERS*21-1:0] trigger_stop;
   logic                   dwell_first;
+  logic [19:0]            count_before_last;
   logic                   last_count;
   logic                   last_pulse;
+  sample_settings_t       checked;
 
-  assign last_count = prt_count == settings.prt - 1'b1;
+  assign checked    = legal(next_settings);
   assign last_pulse = pulse_number == settings.dwell_length_m1;
 
   // ==========================================================================
   // PRT counter and framing
   // ==========================================================================
 
+  // The end of the PRT is found one count ahead into a register, so the
+  // compare does not sit in front of the wide clock enable of the latch.
+  // A legal PRT is at least 16, so count 0 is never the last.
   always_ff @(posedge clk) begin
     pulse_trigger <= 1'b0;
     dwell_start   <= 1'b0;
     if (rst) begin
-      running         <= 1'b0;
-      prt_count       <= '0;
-      pulse_number    <= '0;
-      dwell_number    <= '0;
-      dwell_first     <= 1'b1;
-      settings        <= '0;
-      trigger_enable  <= '0;
-      trigger_delay   <= '0;
-      trigger_width   <= '0;
-      pulse_azimuth   <= '0;
-      pulse_elevation <= '0;
+      running           <= 1'b0;
+      prt_count         <= '0;
+      last_count        <= 1'b0;
+      count_before_last <= '0;
+      pulse_number      <= '0;
+      dwell_number      <= '0;
+      dwell_first       <= 1'b1;
+      settings          <= '0;
+      trigger_enable    <= '0;
+      trigger_start     <= '0;
+      trigger_stop      <= '0;
+      pulse_azimuth     <= '0;
+      pulse_elevation   <= '0;
     end else if (!running || last_count) begin
-      prt_count <= '0;
+      prt_count  <= '0;
+      last_count <= 1'b0;
       if (!run) begin
         running <= 1'b0;
       end else begin
@@ -89,10 +97,14 @@ module timing_generator
         pulse_elevation <= elevation;
         if (!running || last_pulse) begin
           dwell_start    <= 1'b1;
-          settings       <= legal(next_settings);
-          trigger_enable <= next_trigger_enable;
-          trigger_delay  <= next_trigger_delay;
-          trigger_width  <= next_trigger_width;
+          settings          <= checked;
+          count_before_last <= checked.prt - 20'd2;
+          trigger_enable    <= next_trigger_enable;
+          for (int i = 0; i < TRIGGERS; i++) begin
+            trigger_start[21*i +: 21] <= {1'b0, next_trigger_delay[20*i +: 20]};
+            trigger_stop[21*i +: 21]  <= {1'b0, next_trigger_delay[20*i +: 20]}
+                                         + {5'd0, next_trigger_width[16*i +: 16]};
+          end
           pulse_number   <= '0;
           dwell_first    <= 1'b0;
           if (!dwell_first) dwell_number <= dwell_number + 1'b1;
@@ -101,7 +113,8 @@ module timing_generator
         end
       end
     end else begin
-      prt_count <= prt_count + 1'b1;
+      prt_count  <= prt_count + 1'b1;
+      last_count <= prt_count == count_before_last;
     end
   end
 
@@ -117,13 +130,8 @@ module timing_generator
       trigger_out <= '0;
     end else begin
       for (int i = 0; i < TRIGGERS; i++) begin
-        logic [20:0] start;
-        logic [20:0] stop;
-        logic        active;
-        start  = {1'b0, trigger_delay[20*i +: 20]};
-        stop   = start + {5'd0, trigger_width[16*i +: 16]};
-        active = running && trigger_enable[i] && {1'b0, prt_count} >= start && {1'b0, prt_count} < stop;
-        trigger_out[i] <= active ^ next_trigger_invert[i];
+        trigger_out[i] <= (running && trigger_enable[i] && {1'b0, prt_count} >= trigger_start[21*i +: 21]
+                           && {1'b0, prt_count} < trigger_stop[21*i +: 21]) ^ next_trigger_invert[i];
       end
     end
   end
