@@ -98,7 +98,8 @@ module rsp_s_spectral_clean #(
   logic [71:0] rotated_store [64];
   logic [79:0] combined_store [64];
   logic [79:0] time_word, combined_word;
-  logic [71:0] rotated_word;
+  logic [71:0] rotated_word, rotated_in, series_in;
+  logic [79:0] combined_in, spectrum_in;
   logic [5:0]  time_address, rotated_address, combined_address;
   logic [79:0] time_word_2;
   logic [1:0]  rotate_pipe;
@@ -106,10 +107,16 @@ module rsp_s_spectral_clean #(
   logic [6:0]  output_count;
   logic signed [19:0] series_term [4], rotated_term [4];
 
+  // a second register after every store and input keeps the block RAM
+  // outputs apart from the shift and subtract logic
   always_ff @(posedge clk) begin
     time_word     <= time_store[time_address];
     rotated_word  <= rotated_store[rotated_address];
     combined_word <= combined_store[combined_address];
+    rotated_in    <= rotated_word;
+    combined_in   <= combined_word;
+    spectrum_in   <= spectrum_data;
+    series_in     <= series_data;
   end
 
   // ==========================================================================
@@ -241,13 +248,13 @@ module rsp_s_spectral_clean #(
         // peak of the masked spectrum, and whether the series is all zero
         PEAK: begin
           count <= count + 1'b1;
-          if (count >= 8'd1 && count <= 8'd64) begin
+          if (count >= 8'd2 && count <= 8'd65) begin
             logic [5:0] bin;
-            bin = 6'(count - 8'd1);
-            if (bin_mask[bin]) spectrum_peak <= word_peak(spectrum_data, spectrum_peak);
-            if (series_data != '0) series_zero <= 1'b0;
+            bin = 6'(count - 8'd2);
+            if (bin_mask[bin]) spectrum_peak <= word_peak(spectrum_in, spectrum_peak);
+            if (series_in != '0) series_zero <= 1'b0;
           end
-          if (count == 8'd65) begin
+          if (count == 8'd66) begin
             inverse_shift <= shift_of(spectrum_peak);
             count         <= '0;
             output_count  <= '0;
@@ -258,17 +265,17 @@ module rsp_s_spectral_clean #(
         // masked, normalized spectrum into the inverse transforms
         INVERSE: begin
           count <= count + 1'b1;
-          if (count >= 8'd1 && count <= 8'd64) begin
+          if (count >= 8'd2 && count <= 8'd65) begin
             logic [5:0] bin;
-            bin          = 6'(count - 8'd1);
+            bin          = 6'(count - 8'd2);
             feed_valid   <= 1'b1;
             feed_first   <= bin == '0;
             feed_inverse <= 1'b1;
             for (int i = 0; i < 4; i++)
-              feed[i] <= bin_mask[bin] ? normalized(lane(spectrum_data, i), inverse_shift) : 18'sd0;
+              feed[i] <= bin_mask[bin] ? normalized(lane(spectrum_in, i), inverse_shift) : 18'sd0;
           end
-          if (count == 8'd1) time_exponent <= time_exponent - 8'(inverse_shift) + 8'sd4;
-          if (count > 8'd64 && output_count == 7'd64) begin
+          if (count == 8'd2) time_exponent <= time_exponent - 8'(inverse_shift) + 8'sd4;
+          if (count > 8'd65 && output_count == 7'd64) begin
             count <= '0;
             state <= ROTATE;
           end
@@ -308,22 +315,22 @@ module rsp_s_spectral_clean #(
             end
           end
           // operands aligned in one cycle, subtracted in the next
-          if (count >= 8'd1 && count <= 8'd64) begin
+          if (count >= 8'd2 && count <= 8'd65) begin
             for (int i = 0; i < 4; i++) begin
               logic signed [19:0] z, r;
-              z = 20'(signed'(series_data[18 * (3 - i) +: 18]));
-              r = 20'(signed'(rotated_word[18 * (3 - i) +: 18]));
+              z = 20'(signed'(series_in[18 * (3 - i) +: 18]));
+              r = 20'(signed'(rotated_in[18 * (3 - i) +: 18]));
               series_term[i]  <= rotated_zero ? z : series_zero ? 20'sd0 : aligned(z, series_align);
               rotated_term[i] <= rotated_zero ? 20'sd0 : aligned(r, rotated_align);
             end
           end
-          if (count >= 8'd2 && count <= 8'd65) begin
+          if (count >= 8'd3 && count <= 8'd66) begin
             logic [79:0] word;
             for (int i = 0; i < 4; i++) word[20 * (3 - i) +: 20] = series_term[i] - rotated_term[i];
-            combined_store[6'(count - 8'd2)] <= word;
+            combined_store[6'(count - 8'd3)] <= word;
             combined_peak <= word_peak(word, combined_peak);
           end
-          if (count == 8'd66) begin
+          if (count == 8'd67) begin
             count <= '0;
             state <= FORWARD;
           end
@@ -337,13 +344,13 @@ module rsp_s_spectral_clean #(
             out_exponent  <= combined_exponent - 8'(shift_of(combined_peak));
           end
           if (count == 8'd0) output_count <= '0;
-          if (count >= 8'd1 && count <= 8'd64) begin
+          if (count >= 8'd2 && count <= 8'd65) begin
             feed_valid   <= 1'b1;
-            feed_first   <= count == 8'd1;
+            feed_first   <= count == 8'd2;
             feed_inverse <= 1'b0;
-            for (int i = 0; i < 4; i++) feed[i] <= normalized(lane(combined_word, i), forward_shift);
+            for (int i = 0; i < 4; i++) feed[i] <= normalized(lane(combined_in, i), forward_shift);
           end
-          if (count > 8'd64 && output_count == 7'd64) state <= FINISH;
+          if (count > 8'd65 && output_count == 7'd64) state <= FINISH;
         end
 
         FINISH: begin

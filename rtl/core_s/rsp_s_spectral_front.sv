@@ -410,9 +410,18 @@ module rsp_s_spectral_front #(
   // ==========================================================================
 
   logic [103:0] multiply_a, multiply_product;
-  logic [43:0] multiply_b;
-  logic [5:0]  multiply_count;
-  logic        multiply_busy;
+  logic [43:0]  multiply_b;
+  logic [5:0]   multiply_count;
+  logic         multiply_busy;
+  logic [43:0]  compare_core;
+  logic         core_greater, multiply_settle;
+
+  // The test compare is registered, and the sequence waits one cycle after
+  // a product for it.
+  always_ff @(posedge clk) begin
+    core_greater    <= 104'({compare_core, 15'd0}) > multiply_product;
+    multiply_settle <= multiply_busy;
+  end
 
   task automatic multiply_start(input logic [58:0] a, input logic [43:0] b, input int width);
     multiply_a       <= 104'(a);
@@ -559,7 +568,7 @@ module rsp_s_spectral_front #(
           end
         end
 
-        DECIDE: if (!multiply_busy && !noise_busy && !noise_start) begin
+        DECIDE: if (!multiply_busy && !multiply_settle && !noise_busy && !noise_start) begin
           step <= step + 1'b1;
           case (step)
             5'd0: multiply_start(59'(probe_energy), 44'(noise_h), 16);
@@ -584,13 +593,17 @@ module rsp_s_spectral_front #(
               reference[trip] <= 59'({side[trip], 8'd0}) > (59'(noise_bin[trip]) << 3) ? 59'({side[trip], 8'd0})
                                                                                           : 59'(noise_bin[trip]) << 3;
             end
-            5'd7: multiply_start(reference[0], 44'(level[0] * 10'd3), 10);
+            5'd7: begin
+              compare_core <= core[0];
+              multiply_start(reference[0], 44'(level[0] * 10'd3), 10);
+            end
             5'd8, 5'd9, 5'd10, 5'd11, 5'd12, 5'd13: begin
               int          test;
               logic        trip;
               test = int'(step) - 8;
               trip = test[0];
-              passed[trip][test / 2] <= 104'({core[trip], 15'd0}) > multiply_product;
+              passed[trip][test / 2] <= core_greater;
+              compare_core           <= core[!trip];
               if (test < 5)
                 multiply_start(reference[!trip], 44'(level[(test + 1) / 2] * 10'd3), 10);
               else
