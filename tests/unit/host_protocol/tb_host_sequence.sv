@@ -252,7 +252,10 @@ module tb_host_sequence;
     return text;
   endfunction
 
+  bit corrupt_expected = $test$plusargs("corrupt_expected");
+
   function automatic void compare(input bytes_t got, input bytes_t want, input string label);
+    if (corrupt_expected && label == "A 103") want[want.size() - 1] ^= 8'h01;
     check(got == want, $sformatf("%s: response %s, want %s", label, show(got), show(want)));
   endfunction
 

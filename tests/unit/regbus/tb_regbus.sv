@@ -102,6 +102,8 @@ module regbus_lane #(
   // Every reset and clock stop the testbench causes is counted, so an access
   // knows whether anything could have cut it.
   int          reset_events = 0;
+  bit          corrupt_expected = $test$plusargs("corrupt_expected");
+  bit          corrupted = 1'b0;
   int          completed = 0, errors = 0, refused = 0, cut = 0;
   logic [31:0] expected_registers [16];
   bit          register_unknown [16];
@@ -171,6 +173,10 @@ module regbus_lane #(
                       registers[address]));
       expected_registers[address] = registers[address];
     end else if (!got_error) begin
+      if (corrupt_expected && !corrupted && completed >= 100) begin
+        got_data[5] ^= 1'b1;
+        corrupted = 1'b1;
+      end
       check(got_data == expected_registers[address],
             $sformatf("%s: read 0x%08h, want 0x%08h", label, got_data, expected_registers[address]));
     end
