@@ -154,6 +154,9 @@ Run                                 Simulator  Time     Result
 ``rsp_top_g`` netlist, bit 1 of the Verilator  261 s    9 passed, 2 failed (``IDENTITY`` reads
 register read data undriven                             0x52535045, sequencer status wrong)
 ``rsp_top_g`` netlist               Icarus     2,019 s  11 passed, 0 failed
+``rsp_top_g`` netlist, bit 1 of the Icarus     stopped  ``FAIL IDENTITY status 0 value 0x5253504X``,
+register read data undriven                    at 34    the undriven bit read as X; the run was
+                                               min      stopped there
 ``rsp_top_s`` netlist               none       none     not run: ``rsp_core_s`` does not build, so
                                                         ``make synth-s`` cannot make the netlist
 =================================== ========== ======== ==========================================
