@@ -90,7 +90,7 @@ module tb_s_spectral_decide;
   string       folder, names, cases [$];
   logic [63:0] samples [$], headers [$], words [$];
   logic [63:0] word;
-  int          gates_run = 0, cycles, longest = 0;
+  int          gates_run = 0, cycles, longest = 0, aborted;
 
   initial begin
     if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases/spectral";
@@ -104,9 +104,16 @@ module tb_s_spectral_decide;
           from = i + 1;
         end
     end
-    repeat (4) @(posedge clk);
+    // a start in reset is not taken
+    repeat (2) @(posedge clk);
+    start <= 1'b1;
+    @(posedge clk);
+    start <= 1'b0;
+    repeat (2) @(posedge clk);
     rst <= 1'b0;
     repeat (2) @(posedge clk);
+    check(!busy && !done, "start taken in reset");
+    aborted = 0;
 
     foreach (cases[c]) begin
       int    fd, pulses, gates;
@@ -175,6 +182,22 @@ module tb_s_spectral_decide;
           first_flag[t] = first;
         end
 
+        // the first gate is cut by a reset once, which must leave the unit idle
+        if (aborted == 0) begin
+          @(posedge clk);
+          start     <= 1'b1;
+          length_m1 <= 6'(pulses - 1);
+          peaks     <= {peak[3], peak[2], peak[1], peak[0]};
+          @(posedge clk);
+          start <= 1'b0;
+          repeat (1500) @(posedge clk);
+          rst <= 1'b1;
+          @(posedge clk);
+          rst <= 1'b0;
+          @(posedge clk);
+          check(!busy && !done, "busy after a reset in a gate");
+          aborted = 1;
+        end
         @(posedge clk);
         start     <= 1'b1;
         length_m1 <= 6'(pulses - 1);
