@@ -30,7 +30,19 @@ need settings the committed cases lack (coefficient bank changes, refit
 vectors) are drawn from the model at run time by generators beside their
 testbench, into ``build/verif/cases``. The other testbenches form their
 expected values from the rules of the specification alone (corner-turn
-order, register outcomes, capture latency).
+order, register outcomes, capture latency, host protocol answers).
+
+A testbench drives a stream input from an edge of the stream's own clock,
+as the unit upstream does from its registers. The corner-turn testbenches
+therefore launch the first word of a dwell from a sample_clk edge, also
+after a wait on backend_clk.
+
+The register bridge testbench replaces ``shell_sync`` by a model that
+takes a change of its input one edge late at random (``+sync_skew``, in
+percent, and ``+seed``), never by more than one edge. Two synchronizers fed
+on the same edge can then deliver one cycle apart, as two real first
+stages can, and the reset-done flag and the acknowledge reach ctrl_clk
+skewed either way.
 
 2. Running
 ----------
@@ -40,8 +52,8 @@ The make targets are listed in the table below.
 =================== =========== ==============================================================
 Target              In CI       Runs
 =================== =========== ==============================================================
-``verif-unit``      yes         every unit testbench, about a minute and a half with four
-                                builds at a time
+``verif-unit``      yes         every unit testbench, about 70 s with four builds
+                                at a time
 ``verif-top``       yes         the top-level testbench on the committed short case, under a
                                 minute
 ``verif-full``      no          full-size runs: corner turn and image at 2,048 gates x 64
@@ -50,7 +62,8 @@ Target              In CI       Runs
 =================== =========== ==============================================================
 
 A single testbench runs with ``python3 tests/run_verif.py <group> --only
-<name>``. The group ``develop`` holds the top-level run with ``+backdoor``,
+<name>``, and ``--build <folder>`` puts the builds and logs elsewhere than
+``build/verif``. The group ``develop`` holds the top-level run with ``+backdoor``,
 which drives the register bus of the shell directly while the host port
 does not answer. That run reports the missing protocol as a failure and
 never stands in for ``verif-top``. Each testbench that compares against
@@ -67,8 +80,9 @@ Model                      Behaviour
 ========================== ============================================================================
 ``adc_lvds_model``         14-bit offset-binary converter, 7 DDR pairs (pair ``k`` bit ``2k`` on the
                            rising edge, ``2k+1`` on the falling edge), clock in the middle of each
-                           eye, bounded phase wander, clock stops of any length with the samples
-                           lost, test pattern, playback of a case from a given period
+                           eye, bounded phase wander with edges placed at absolute times (a wander
+                           below the 1 ps time step still adds up), clock stops of any length with
+                           the samples lost, test pattern, playback of a case from a given period
 ``zbt_sram_model``         1M x 36 pipelined ZBT SRAM, read data captured at the second edge after
                            the address, write data at the second edge, byte writes, setup, hold
                            and period checks, junk on the bus between data hold and clock-to-out
@@ -82,6 +96,9 @@ Model                      Behaviour
 ``IDDRX1F``, ``ODDRX1F``,  behavioural ECP5 I/O cells
 ``DELAYF``, ``BB``,
 ``USRMCLK``
+``shell_sync`` (skew)      ``tests/unit/regbus/shell_sync_skew.sv``, two-register synchronizer whose
+                           first register takes a change one edge late at random, used by the
+                           register bridge testbench only
 ========================== ============================================================================
 
 The SRAM figures are the assumed figures of *External Interface Timing
@@ -97,9 +114,11 @@ delay.
 4. Test Plan
 ------------
 
-The testbenches, what each checks, the design-review finding it covers and
-its status at the last run of the committed tree are listed in the table
-below.
+The testbenches, what each checks, the design-review finding or second-review
+case it covers and its status at the last run are listed in the table
+below. The unit statuses are from ``python3 tests/run_verif.py unit`` on
+the committed tree, and the top-level statuses from a run of group
+``top`` on a copy of the git index.
 
 ========================== ============================================================ ============= ============== ================
 Test (name)                Checks                                                       Covers        Status         Target
@@ -112,38 +131,72 @@ sram_ctrl                  20,000 random reads and writes against a shadow memor
                            window at the FPGA pad, bus contention
 sram_ctrl_slow,            as sram_ctrl at the slow and the fast corner of the budget   SRAM budget   passes         verif-unit
 sram_ctrl_fast
-regbus                     register bridge into 100, 90 and 125 MHz: destination reset  DR-9          fails          verif-unit
-                           at a random point of an access, access to a domain in reset,
-                           first cycle after each release, control reset in mid-access;
-                           exactly one effect, no access nobody issued
-regbus_bus                 register bus outcomes of the register map: errors (unaligned, DR-9          passes         verif-unit
-                           domain above 3, unmapped), read data 0 on error, reset of
-                           each domain alone in mid-access, access while held, first
-                           cycle after release, control reset in mid-access
-capture                    three converters at 0.45, 0.6, 0.75 of a period, fixed       DR-8, slip    fails          verif-unit
-                           latency equal in H, V and B, every valid sample is the one
-                           the latency predicts, drops of 1, 3 and 100 cycles of each
-                           clock (the one-cycle drop leaves the pointer difference one
-                           entry off), 1.5 ns drift on V, realignment without the host
-                           after two phase windows, capture and converter-side resets
-ct_memory                  corner turn through the SRAM model: every header and sample  DR-1, DR-6,   fails          verif-unit
+regbus                     register bridge into 100 MHz and 90 MHz (read latency 2)     DR-9,         passes         verif-unit
+                           and 125 MHz (latency 1) with the skewed synchronizer model   handshake
+                           at 50%: 64 rounds per lane, each with a destination reset    model
+                           at offset 0 to 39 destination cycles into an access and a
+                           control reset at offset 0 to 23, the destination phase
+                           moved by eighths of a period, accesses started in every
+                           cycle across each release, and a clock fault 0 to 5
+                           destination cycles after a write. Outcome of every access:
+                           refused (ready low) is an error with no effect, ready with
+                           no reset in flight is exactly one effect and the right
+                           read data, cut by a reset is at most one effect, every
+                           error reads 0. Clock fault: ends within 12 cycles of the
+                           hold, an error when the acknowledge cannot have been
+                           raised, the write kept and never repeated
+regbus_bus                 register bus outcomes of the register map: errors            DR-9          passes         verif-unit
+                           (unaligned, domain above 3, unmapped), read data 0 on
+                           error, reset of each domain alone in mid-access, access
+                           while held, first cycle after release, control reset in
+                           mid-access
+capture                    PHASE_WRAP 0, H at 0.45 of a period (rising path), V at      DR-8, PR-2    passes         verif-unit
+                           0.85 and B at 1.1 (falling path): equal fixed latency in H,
+                           V and B after every alignment, every valid sample the one
+                           the latency predicts, path and pointer difference as
+                           section 5.2 of *Clocks, Crossings and Resets* sets them,
+                           window edge never reported crossed, V wandering 1.5 ns
+                           each way across its quadrature edge (path switch, no
+                           invalid sample), drops of 1, 3 and 100 cycles of each clock
+                           with realignment after two phase windows, capture and
+                           converter-side resets
+capture_wrap               as capture with PHASE_WRAP 1, H at -0.1 (falling path), V    DR-8, PR-2    passes         verif-unit
+                           at 0.3 and B at 0.6 (rising path), same latency as capture
+host_sequence              ``eth_port`` through the PHY model with a register bus       host          passes         verif-unit
+                           target: opening (status 3), duplicate (1, counted), late     protocol
+                           copies of s-1 and of the opening request (2), 104 ahead of   model
+                           103, lost response, two copies back to back, two hosts on
+                           one IP address with equal sequence numbers interleaved,
+                           eight accesses with one bus error, sequence wrap, full
+                           table (4), three malformed payloads, device reset then a
+                           late copy; every response byte, its destination and
+                           source, the writes on the bus and their order, the bus
+                           master's handshake, no packet nobody asked for
+ct_memory                  corner turn through the SRAM model: every header and sample  DR-1, DR-6,   passes         verif-unit
                            in boundary order, gate count, length and D changed at each  DR-7
                            boundary, reader stalls, sample reset in mid-pulse (cut
                            dwell dropped, gap flag, next dwell exact), back-end reset
                            in mid-pulse, stalled reader (every dwell read whole or
                            counted as overrun), descriptors, time-series tap
+ct_claim                   half ownership, 8 gates x 16 pulses: take at completion with DR-7,         fails          verif-unit
+                           the next pulse 0 at once, claim during read with the reader  corner-turn
+                           resuming 1 to 900 sample cycles before the claim (reads in   model
+                           the claim cycle), two full halves (the reader takes the
+                           half completed last, the older one is lost at the next
+                           claim, two overruns, gap flags); every delivered word
+                           belongs to the reader's dwell, one descriptor per marker
 ct_memory_rate_1000ppm     highest gate rate (PRT = 4DG), 64 gates x 64 pulses, core    DR-2          passes         verif-unit
                            stand-in paced by the 2,240-cycle slot, back-end clock 0.1%
                            slow: no overrun, every dwell exact
-ct_memory_rate_5pc         as above with the back-end clock 5% slow: overruns counted,  DR-2          fails          verif-unit
+ct_memory_rate_5pc         as above with the back-end clock 5% slow: overruns counted,  DR-2          passes         verif-unit
                            every dwell read whole once or counted, last dwell read
-ct_memory_full             two consecutive dwells of 2,048 gates x 64 pulses, every     DR-1          passes         verif-full
+ct_memory_full             two consecutive dwells of 2,048 gates x 64 pulses, every     DR-1          not run        verif-full
                            sample and header checked
 front_end_d10_afc          sample domain on the model's D = 10 case: two dwells, AFC    DR-4, DR-13   fails          verif-unit
                            step at the second dwell start, one pulse clipping H (full
                            scale), matched filter loaded through the port before the
                            first dwell; every recohered word and its cycle
-front_end_d31              the same on the model's D = 31 case with a host increment   DR-4          fails          verif-unit
+front_end_d31              the same on the model's D = 31 case with a host increment    DR-4          fails          verif-unit
 front_end_reset            the D = 10 case with a sample reset in mid-pulse: prefix     DR-7          fails          verif-unit
                            before, nothing during, the full case after the reset
 front_end_banks            three dwells alternating coefficient banks (D = 10, 12, 10,  bank change   fails          verif-unit
@@ -166,75 +219,131 @@ top_s                      rsp_top_s with converter, PHY, SRAM and pedestal mode
                            20 us reference loss with the radar running (samples marked
                            invalid, realignment without the host, capture latency and
                            trigger-to-header latency unchanged)
-top_s_backdoor             top_s with the register bus driven directly                  as top_s      fails          develop
+top_s_backdoor             top_s with the register bus driven directly                  as top_s      not run        develop
 top_s_full                 top_s on the full-size model case (2,048 gates x 64 pulses)  DR-1          not run        verif-full
 top_xcheck                 Icarus four-state: every output known from 5 us on           release       not built      verif-fourstate
 ========================== ============================================================ ============= ============== ================
+
+The counterexample cases of the protocol models (*Protocols*, section 3.5)
+map onto these testbenches as listed below. Every case of that table is
+now built.
+
+=============================================== =============== ==============================================
+Case                                            Testbench       Part
+=============================================== =============== ==============================================
+late copy of request s-1 after s executed       host_sequence   "A late copy of 101 after 102"
+two hosts, equal sequence numbers, duplicates   host_sequence   "B 106" to "A 107 reads B's register"
+request after a device reset, then a late copy  host_sequence   "A after device reset" and the two after it
+clock fault after the destination wrote         regbus          "clock fault N cycles after the write"
+request abandoned by a ctrl_clk reset           regbus          "after control reset" quiet window
+access cut by destination reset, access in      regbus          "access cut by destination reset" and the two
+reset, first cycle after release                                cases after it
+reader issues a read in the claim cycle         ct_claim        "claim during read, lead 1" to "lead 900"
+take at completion, last sample checked         ct_claim        "take at completion"
+reader stalled for two dwells sends the latest  ct_claim        "two full halves"
+sample reset in mid-pulse                       ct_memory       "sample reset in mid-pulse"
+=============================================== =============== ==============================================
 
 5. Checks Seen to Fail
 ----------------------
 
 Every check has been run once on a bad input. The runs are listed in the
-table below.
+table below. A planted fault is applied to a copy of its RTL file, never to
+the tree.
 
-=================== ================================================ ==============================
-Test                Bad input                                        Outcome
-=================== ================================================ ==============================
-front_end           an input file renamed away (the loader is shared) FAIL cannot open, exit 1
-sram_model          address launched 10.5 ns after the edge          setup violation counted
-sram_ctrl           clock phase 7.5 ns (fast corner), 10.4 ns (fast) read hold at the pad, address
-                    and 12.3 ns (slow), outside 7.61 to 10.31 ns     hold, address setup flagged
-phy_model           transmit clock 0.5 ns after the data             setup violations counted
-ct_memory           ``+corrupt_expected`` (one sample bit)           1,024 mismatches per dwell
-front_end           ``+corrupt_expected`` (one word bit)             FAIL word 160
-fe_arith            ``+corrupt_expected`` (one cosine, one phase)    two failures
-refit               ``+corrupt_expected`` (one bin)                  FAIL gate 2 bin 44
-capture             ``+corrupt_expected`` (latency off by one on V)  wrong-sample failures
-regbus_bus          ``+corrupt_expected`` (register word)            15 failures
-front_end_banks     coefficient writes left out                      1,057 failures
-top_s_backdoor      ``+corrupt_expected`` (one time-series byte)     FAIL time-series packet 24
-=================== ================================================ ==============================
+=================== ==================================================== ==========================================
+Test                Bad input                                            Outcome
+=================== ==================================================== ==========================================
+front_end           an input file renamed away (the loader is shared)    FAIL cannot open, exit 1
+sram_model          address launched 10.5 ns after the edge              setup violation counted
+sram_ctrl           clock phase 7.5 ns (fast corner), 10.4 ns (fast)     read hold at the pad, address
+                    and 12.3 ns (slow), outside 7.61 to 10.31 ns         hold, address setup flagged
+phy_model           transmit clock 0.5 ns after the data                 setup violations counted
+ct_memory           ``+corrupt_expected`` (one sample bit)               1,024 mismatches per dwell
+front_end           ``+corrupt_expected`` (one word bit)                 FAIL word 160
+fe_arith            ``+corrupt_expected`` (one cosine, one phase)        two failures
+refit               ``+corrupt_expected`` (one bin)                      FAIL gate 2 bin 44
+capture             ``+corrupt_expected`` (latency off by one on V)      wrong-sample failures
+capture             planted fault F014 (bit 4 of the falling target)     pointer difference 23 for 7, window
+                                                                         edge crossed after the drift
+capture             falling target one less (``- 5'd2``)                 latency H 21 V 20 B 20, window edge
+                                                                         crossed
+capture             converter wander rounded to the 1 ps time step       no path switch after the drift
+                    (the model before its edges were placed at
+                    absolute times)
+regbus              planted fault F013 (acknowledge reset value 1)       started while ready, no reset in flight,
+                                                                         ended with an error (skew 50%); passes
+                                                                         with ``+sync_skew=0``
+regbus              bridge that waits for the acknowledge after a reset  clock fault: done 4,087 cycles after the
+                    (``!ready`` taken out of the wait)                   hold
+regbus              ``+corrupt_expected`` (one read bit)                 three read failures
+regbus_bus          ``+corrupt_expected`` (register word)                15 failures
+host_sequence       ``+corrupt_expected`` (one response byte)            FAIL A 103
+host_sequence       replay taken for any older sequence number           stale copies unanswered, C 0 after 0xffff
+                                                                         not executed
+host_sequence       execute on ``last + 2``                              A 101 answered with status 2, no write
+ct_claim            ``+corrupt_expected`` (one sample bit)               one mismatch per dwell
+ct_claim            reader takes either full half                        two full halves: Q read, one overrun, no
+                                                                         gap flag on S
+front_end_banks     coefficient writes left out                          1,057 failures
+top_s_backdoor      ``+corrupt_expected`` (one time-series byte)         FAIL time-series packet 24
+=================== ==================================================== ==========================================
 
 6. Known Issues
 ---------------
 
-Each failing or unbuilt test is listed below with its first mismatch.
+The tests that fail on the committed RTL are listed below with their first
+mismatch and the side that the specification says is wrong.
 
-* ``regbus``: a read cut by a destination reset completes without an error
-  and reads 0 (125 MHz lane, round 28, 235.43 us: read 0x00000000, the
-  register held 0xfe453cba). Section 1.1 of the register map requires an
-  error for an access that the destination reset meets in flight.
-* ``capture``: after a one-cycle drop of the V and of the B converter clock
-  the channel is valid again after 0.5 us, without the two phase windows
-  (10 to 31 us) of *Clocks, Crossings and Resets*, section 5.3. Every valid
-  sample is still the right one.
-* ``ct_memory``: the first dwell after a dwell cut by a sample reset carries
-  descriptor flags 0x3e, where section 5.2 of *Shell Memory and Ethernet*
-  sets bit 0 (gap), so 0x3f. With the reader stalled over four dwells, two
-  dwells are neither read whole nor counted (2 read, 2 overruns, 5 sent),
-  and the dwell sent after the stall is never read.
-* ``ct_memory_rate_5pc``: with the back-end clock 5% slow, every dwell is
-  read or counted, but the dwell sent after the overruns is never read.
-* ``front_end_*``: in the committed RTL every word leaves one cycle earlier
-  than the timing table of *Front End RTL*, section 3 (``L = 9,601``), and
-  the words themselves are bit-exact.
-* ``top_s``: no SPI frame is sent at power-up (section 3.1, step 4, with a
-  frame length of 24 bits after reset); the converter chip selects are low
-  from configuration until ctrl_clk runs (0.7 us); the host port counts every
-  request of *Host Interface*, section 2.1, as malformed and answers none,
-  so the case cannot be configured and stops after the identity read. The
-  products cannot be compared because ``rsp_core_s`` does not exist yet
-  (built with ``RSP_MISSING_CORE_S``).
-* ``top_s_backdoor``: with the register bus driven directly the three
-  dwells run: every time-series packet and all but two recohered words
-  match the model, and the drop, reference loss and domain resets pass.
-  The two words are header word 1 of pulses 0 and 1: trip-1 valid is clear
-  in pulse 0 (and so trip-2 valid in pulse 1) because ``adc_x_good`` is low
-  for the first 6 sample clocks after the sample domain is released at
-  power-up, while the model takes the converters as good.
-* ``top_xcheck``: the shell RTL does not compile in Icarus 13
-  (``ct_reader.sv`` line 149 and ``sample_registers.sv`` line 123 syntax,
-  casts in ``fmt_product.sv``, ``host_engine.sv``, ``reset_sequencer.sv``
-  and ``sram_ctrl.sv``, an unpacked subroutine port in
-  ``ctrl_registers.sv``).
-* ``top_s_full`` has not been run; it needs the core and the full-size case.
+* ``ct_claim`` (RTL wrong): when the writer claims the half of a dwell
+  whose descriptor has not been sent yet, the reader sends the descriptor
+  with bit 6 set and a dwell-end marker with bit 0 set, and then a second
+  dwell-end marker with no descriptor ahead of it ("claim during read,
+  lead 1", 252.649 us). It happens for leads 1 to 100 and not from 250 on,
+  where the claim comes after the descriptor. Section 5.2 of *Shell Memory
+  and Ethernet* requires exactly one descriptor ahead of every marker. The
+  dwells themselves are right: every delivered word belongs to its dwell,
+  the overruns are counted, and with two full halves the reader takes the
+  half completed last.
+* ``front_end_*`` (RTL wrong): every word leaves one cycle earlier than
+  the timing table of *Front End RTL*, section 3 (``L = 9,601``): word 0 of
+  the D = 10 case at cycle 9,900 where 9,901 is due. The words themselves
+  are bit-exact.
+* ``top_s`` (testbench wrong): the core is left out because the spectral
+  unit's top ``rsp_s_spectral`` is not in the tree yet (built with
+  ``RSP_MISSING_CORE_S``). After power-up (domains released at 829.7 us,
+  two converter SPI frames) the identity read gets no response and the run
+  stops. The testbench sends its requests in a form that section 1.1 of
+  *Protocols* does not define (the bytes 0x52 0x53 first and the sequence
+  number at byte 4) and waits for an answer of that form. The host port
+  answers the form of the specification, which ``host_sequence`` checks
+  byte for byte, so the request and answer code of the top-level testbench
+  must follow the specification.
+* ``top_xcheck``: the shell RTL did not compile in Icarus 13 at its last
+  run (``ct_reader.sv`` line 149 and ``sample_registers.sv`` line 123
+  syntax, casts in ``fmt_product.sv``, ``host_engine.sv``,
+  ``reset_sequencer.sv`` and ``sram_ctrl.sv``, an unpacked subroutine port
+  in ``ctrl_registers.sv``). It was not rerun.
+* ``top_s_full`` and ``ct_memory_full`` were not run.
+
+The earlier failures of ``ct_memory`` (gap flag 0x3e for 0x3f, two dwells
+of a stalled reader neither read nor counted) and of
+``ct_memory_rate_5pc`` (the dwell after the overruns never read) came
+from the testbench. It started a dwell right after a wait on backend_clk,
+so its first word was presented between sample_clk edges, and that dwell
+was never written. Launched from a sample_clk edge, as the front end
+launches it, every dwell is written and both testbenches pass. A first
+word presented 3 ns after a sample_clk edge is lost in the same way,
+although the RTL samples it only at the next edge. The cause was not
+found, and it should be checked whether it lies in the simulation or in
+the sample FIFO.
+
+Two planted faults of ``tests/faults/table.csv`` escaped their checks and
+are now caught. F013 (reset value 1 of the bridge's acknowledge) needs the
+reset-done flag and the acknowledge to reach ctrl_clk one cycle apart,
+which only the skewed synchronizer model shows. F014, as drawn, sets bit 4
+of the 5-bit falling-path target. The read pointer then moves by the 16
+entries of the buffer, so the latency does not change, and the fault shows
+in the pointer difference and in ``wrap_crossed`` after a path switch. A
+falling target one less, which does move the latency, is caught by the
+latency check as well.

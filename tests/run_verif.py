@@ -18,6 +18,11 @@ BUILD = os.path.join(ROOT, "build", "verif")
 COMMON = ["rtl/common/rsp_pkg.sv"]
 PYTHON = sys.executable
 
+# The variant S core is left out while its top or the spectral unit's top
+# is missing, so the image around it still builds.
+CORE_S_MISSING = {"rtl/core_s/rsp_core_s.sv": ["-DRSP_MISSING_CORE_S"],
+                  "rtl/core_s/rsp_s_spectral.sv": ["-DRSP_MISSING_CORE_S"]}
+
 # name, group, top module, sources, run arguments, time limit in seconds
 TESTBENCHES = [
     dict(name="sram_model", group="unit", top="tb_sram_model",
@@ -95,7 +100,7 @@ TESTBENCHES = [
          prepare=[PYTHON, "tests/unit/refit/gen_refit_case.py", "build/verif/cases/refit"],
          sources=["rtl/core_s/rsp_s_*.sv", "tests/unit/refit/tb_refit.sv"]),
     dict(name="top_s", group="top", top="tb_top_s", limit=1800,
-         missing={"rtl/core_s/rsp_core_s.sv": ["-DRSP_MISSING_CORE_S"]},
+         missing=CORE_S_MISSING,
          sources=["tests/models/*.sv", "rtl/shell/eth_crc_pkg.sv", "rtl/front_end/rsp_fe_pkg.sv",
                   "rtl/shell/*.sv", "rtl/front_end/*.sv", "rtl/core_s/*.sv", "rtl/top/rsp_top_s.sv",
                   "tests/top/tb_top_s.sv"]),
@@ -112,19 +117,19 @@ TESTBENCHES = [
                   "rtl/shell/sram_ctrl.sv", "rtl/shell/ct_*.sv",
                   "tests/unit/ct_memory/tb_ct_memory.sv"]),
     dict(name="top_s_backdoor", group="develop", top="tb_top_s", limit=1800, build="top_s",
-         args=["+backdoor"], missing={"rtl/core_s/rsp_core_s.sv": ["-DRSP_MISSING_CORE_S"]},
+         args=["+backdoor"], missing=CORE_S_MISSING,
          sources=["tests/models/*.sv", "rtl/shell/eth_crc_pkg.sv", "rtl/front_end/rsp_fe_pkg.sv",
                   "rtl/shell/*.sv", "rtl/front_end/*.sv", "rtl/core_s/*.sv", "rtl/top/rsp_top_s.sv",
                   "tests/top/tb_top_s.sv"]),
     dict(name="top_s_full", group="full", top="tb_top_s", limit=36000, build="top_s",
          prepare=["make", "--no-print-directory", "top-vectors-full"],
          args=["+case=build/model-chain/top/full"],
-         missing={"rtl/core_s/rsp_core_s.sv": ["-DRSP_MISSING_CORE_S"]},
+         missing=CORE_S_MISSING,
          sources=["tests/models/*.sv", "rtl/shell/eth_crc_pkg.sv", "rtl/front_end/rsp_fe_pkg.sv",
                   "rtl/shell/*.sv", "rtl/front_end/*.sv", "rtl/core_s/*.sv", "rtl/top/rsp_top_s.sv",
                   "tests/top/tb_top_s.sv"]),
     dict(name="top_xcheck", group="fourstate", top="tb_top_xcheck", simulator="icarus", limit=3600,
-         missing={"rtl/core_s/rsp_core_s.sv": ["-DRSP_MISSING_CORE_S"]},
+         missing=CORE_S_MISSING,
          sources=["rtl/shell/eth_crc_pkg.sv", "rtl/front_end/rsp_fe_pkg.sv",
                   "rtl/shell/*.sv", "rtl/front_end/*.sv", "rtl/core_s/*.sv", "rtl/top/rsp_top_s.sv",
                   "tests/models/EHXPLLL.sv", "tests/models/IDDRX1F.sv", "tests/models/ODDRX1F.sv",
@@ -168,6 +173,7 @@ def build(bench, log):
     # offers; the testbench then fails the checks that need it.
     missing = [flag for path, flags in bench.get("missing", {}).items()
                if not os.path.exists(os.path.join(ROOT, path)) for flag in flags]
+    missing = list(dict.fromkeys(missing))
     if missing:
         log.write(f"missing units, built with {' '.join(missing)}\n")
     if bench.get("simulator") == "icarus":
