@@ -331,12 +331,13 @@ of a stalled reader neither read nor counted) and of
 ``ct_memory_rate_5pc`` (the dwell after the overruns never read) came
 from the testbench. It started a dwell right after a wait on backend_clk,
 so its first word was presented between sample_clk edges, and that dwell
-was never written. Launched from a sample_clk edge, as the front end
-launches it, every dwell is written and both testbenches pass. A first
-word presented 3 ns after a sample_clk edge is lost in the same way,
-although the RTL samples it only at the next edge. The cause was not
-found, and it should be checked whether it lies in the simulation or in
-the sample FIFO.
+was never written. The same happens with a first word presented 3 ns or
+7 ns after a sample_clk edge: the first edge the sample FIFO sees already
+carries word 1, so in the simulator's order of events the testbench
+replaces word 0 before the edge. The sample FIFO takes ``rc_valid`` and
+``rc_word`` only at sample_clk edges, so this is not taken as an RTL fault.
+Launched from a sample_clk edge, as the front end launches it, every dwell
+is written and both testbenches pass.
 
 Two planted faults of ``tests/faults/table.csv`` escaped their checks and
 are now caught. F013 (reset value 1 of the bridge's acknowledge) needs the
