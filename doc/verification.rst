@@ -305,10 +305,14 @@ mismatch and the side that the specification says is wrong.
   dwells themselves are right: every delivered word belongs to its dwell,
   the overruns are counted, and with two full halves the reader takes the
   half completed last.
-* ``front_end_*`` (RTL wrong): every word leaves one cycle earlier than
-  the timing table of *Front End RTL*, section 3 (``L = 9,601``): word 0 of
-  the D = 10 case at cycle 9,900 where 9,901 is due. The words themselves
-  are bit-exact.
+* ``front_end_*`` (testbench wrong): every word is reported one cycle
+  earlier than the timing table of *Front End RTL*, section 3
+  (``L = 9,601``): word 0 of the D = 10 case at cycle 9,900 where 9,901 is
+  due. The words themselves are bit-exact. The testbench reads the outputs
+  in the time step of the edge that ends the cycle, and under Verilator
+  5.046 it resumes there after the nonblocking updates of that edge, so it
+  sees the word of the next cycle. Section 3 of *Front End RTL* requires
+  the values from before the edge.
 * ``top_s`` (testbench wrong): the core is left out because the spectral
   unit's top ``rsp_s_spectral`` is not in the tree yet (built with
   ``RSP_MISSING_CORE_S``). After power-up (domains released at 829.7 us,
