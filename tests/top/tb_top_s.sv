@@ -86,23 +86,73 @@ module tb_top_s;
   );
   assign sram_dq = board.sram_driving ? sram_dq_in : 36'bz;
 
-  // Converter SPI: each frame to the converters toggles the test pattern
-  // while the pattern-on and pattern-off frames are equal, as after reset.
-  // A frame counts only if it carried clock edges, so the chip selects low
-  // before ctrl_clk runs do not count.
-  int spi_frames = 0, spi_bits = 0, chip_select_glitches = 0;
-  always @(negedge adc_spi_cs_n[0]) spi_bits = 0;
-  always @(posedge adc_spi_sclk) if (!adc_spi_cs_n[0]) spi_bits++;
-  always @(posedge adc_spi_cs_n[0]) begin
-    if (spi_bits == 0) begin
-      chip_select_glitches++;
-    end else begin
-      spi_frames++;
-      converter_h.test_pattern_on = !converter_h.test_pattern_on;
-      converter_v.test_pattern_on = !converter_v.test_pattern_on;
-      converter_b.test_pattern_on = !converter_b.test_pattern_on;
+  // Converter SPI. Each converter takes the frames of its own chip select,
+  // mode 0, MSB first. A 24-bit write of data 0x04 to register 0x00D
+  // selects the test pattern and data 0x00 restores normal output.
+  logic [31:0] spi_shift[3];
+  int          spi_bits[3];
+  int          spi_frames_each[3] = '{0, 0, 0};
+  int          spi_frames = 0, chip_select_glitches = 0, split_selects = 0, clock_high_at_select = 0;
+  logic [31:0] spi_frame_log[$];
+  int          spi_length_log[$];
+  realtime     spi_frame_end[$], spi_rising_edges[$];
+  logic [2:0]  selects_before = 3'b111;
+
+  always @(adc_spi_cs_n) begin
+    if (adc_spi_cs_n !== 3'b111 && adc_spi_cs_n !== 3'b000) split_selects++;
+    for (int k = 0; k < 3; k++) begin
+      if (selects_before[k] !== 1'b0 && adc_spi_cs_n[k] === 1'b0) begin
+        spi_bits[k]  = 0;
+        spi_shift[k] = '0;
+        if (adc_spi_sclk !== 1'b0) clock_high_at_select++;
+      end
+      if (selects_before[k] === 1'b0 && adc_spi_cs_n[k] !== 1'b0) take_spi_frame(k);
+    end
+    selects_before = adc_spi_cs_n;
+  end
+
+  always @(posedge adc_spi_sclk) begin
+    if (adc_spi_cs_n[0] === 1'b0 && spi_frames == 0) spi_rising_edges.push_back($realtime);
+    for (int k = 0; k < 3; k++)
+      if (adc_spi_cs_n[k] === 1'b0) begin
+        spi_shift[k] = {spi_shift[k][30:0], adc_spi_mosi};
+        spi_bits[k]++;
+      end
+  end
+
+  // Chip selects are high from configuration on, before ctrl_clk runs
+  int chip_selects_low_early = 0;
+  initial begin
+    #1ns;
+    while (dut.u_shell_io.u_shell.ctrl_clk !== 1'b1) begin
+      if (adc_spi_cs_n !== 3'b111) chip_selects_low_early++;
+      #10ns;
     end
   end
+
+  function automatic void take_spi_frame(input int k);
+    bit pattern;
+    if (spi_bits[k] == 0) begin
+      chip_select_glitches++;
+      return;
+    end
+    spi_frames_each[k]++;
+    if (k == 0) begin
+      spi_frames++;
+      spi_frame_log.push_back(spi_shift[0]);
+      spi_length_log.push_back(spi_bits[0]);
+      spi_frame_end.push_back($realtime);
+    end
+    if (spi_bits[k] != 24 || spi_shift[k][23:8] != 16'h000D || !(spi_shift[k][7:0] inside {8'h00, 8'h04}))
+      return;
+    pattern = spi_shift[k][7:0] == 8'h04;
+    case (k)
+      0: converter_h.test_pattern_on = pattern;
+      1: converter_v.test_pattern_on = pattern;
+      default: converter_b.test_pattern_on = pattern;
+    endcase
+  endfunction
+
 
   // ==========================================================================
   // Host side
@@ -143,9 +193,17 @@ module tb_top_s;
 
   localparam logic [15:0] HOST_PORT    = 16'd5000;
   localparam logic [15:0] STATION_PORT = 16'd21075;
+  localparam int          MAX_ACCESSES = 8;
 
-  logic [15:0] sequence_number = 16'd1;
-  int          requests_sent = 0, resends = 0;
+  localparam logic [7:0] EXECUTED     = 8'd0;
+  localparam logic [7:0] REPLAYED     = 8'd1;
+  localparam logic [7:0] OUT_OF_ORDER = 8'd2;
+  localparam logic [7:0] OPENED       = 8'd3;
+
+  // Any first number will do, since the answer names the one to use
+  logic [15:0] sequence_number = 16'hA5C3;
+  int          requests_sent = 0, resends = 0, entries_opened = 0, malformed_sent = 0;
+  bytes_t      last_payload;
 
   typedef struct packed {
     logic        write;
@@ -155,7 +213,7 @@ module tb_top_s;
 
   // Register bus of the shell, driven directly in the +backdoor mode. The
   // mode exists to run the rest of the chain while the host port does not
-  // answer; the protocol checks then count as failed, never as passed.
+  // answer, so the protocol checks then count as failed, never as passed.
   bit backdoor = 1'b0;
   wire ctrl_clk = dut.u_shell_io.u_shell.ctrl_clk;
 
@@ -177,22 +235,75 @@ module tb_top_s;
     repeat (3) @(posedge ctrl_clk);
   endtask
 
-  // One request of up to 63 operations; resent until its response arrives.
-  // Returns the status byte and value of every result.
-  task automatic request(input operation_t operations[$], output logic [7:0] status[$],
-                         output logic [31:0] values[$], input string label);
+  function automatic bytes_t request_payload(input logic [15:0] number, input operation_t operations[$]);
     bytes_t payload;
-    int     count = operations.size(), first_packet, attempts = 0;
-    bit     answered = 1'b0;
-    payload = '{8'h52, 8'h51, 8'h00, 8'h00, sequence_number[15:8], sequence_number[7:0],
-                8'(count >> 8), 8'(count)};
+    payload = '{number[15:8], number[7:0], 8'h00, 8'(operations.size())};
     foreach (operations[n]) begin
-      payload.push_back(8'(operations[n].write));
-      payload.push_back(8'h00);
       payload.push_back(operations[n].address[15:8]);
       payload.push_back(operations[n].address[7:0]);
-      for (int b = 3; b >= 0; b--) payload.push_back(operations[n].value[8*b +: 8]);
+      payload.push_back(8'(operations[n].write));
+      payload.push_back(8'h00);
+      for (int b = 3; b >= 0; b--)
+        payload.push_back(operations[n].write ? operations[n].value[8*b +: 8] : 8'h00);
     end
+    return payload;
+  endfunction
+
+  task automatic send_request(input bytes_t payload);
+    phy.send_udp(STATION_MAC, HOST_MAC, HOST_IP, STATION_IP, HOST_PORT, STATION_PORT, payload);
+  endtask
+
+  // First response to sequence number `number` among the packets from
+  // index `first` on, waiting up to 200 us
+  task automatic await_response(input logic [15:0] number, input int first, output bit found,
+                                output bytes_t answer);
+    found = 1'b0;
+    for (int waited = 0; waited < 200 && !found; waited++) begin
+      #1us;
+      for (int k = first; k < phy.udp_packets.size() && !found; k++)
+        if (phy.udp_packets[k].destination_port == HOST_PORT && phy.udp_packets[k].payload.size() >= 4 &&
+            {phy.udp_packets[k].payload[0], phy.udp_packets[k].payload[1]} == number) begin
+          found  = 1'b1;
+          answer = phy.udp_packets[k].payload;
+          check(phy.udp_packets[k].destination_mac == HOST_MAC &&
+                phy.udp_packets[k].destination_ip == HOST_IP &&
+                phy.udp_packets[k].source_mac == STATION_MAC && phy.udp_packets[k].source_ip == STATION_IP &&
+                phy.udp_packets[k].source_port == STATION_PORT,
+                $sformatf("response to sequence number %0d addresses", number));
+        end
+    end
+  endtask
+
+  // Accesses of an executed or replayed response, checked against the request
+  task automatic take_results(input bytes_t answer, input operation_t operations[$],
+                              output logic [7:0] status[$], output logic [31:0] values[$], input string label);
+    int count = operations.size();
+    status.delete();
+    values.delete();
+    check(answer[3] == 8'(count) && answer.size() == 4 + 8 * count,
+          $sformatf("%s: response count %0d and %0d bytes, want %0d and %0d", label, answer[3], answer.size(),
+                    count, 4 + 8 * count));
+    for (int k = 0; k < count && 11 + 8 * k < answer.size(); k++) begin
+      logic [31:0] data;
+      data = {answer[8 + 8 * k], answer[9 + 8 * k], answer[10 + 8 * k], answer[11 + 8 * k]};
+      check({answer[4 + 8 * k], answer[5 + 8 * k]} == operations[k].address &&
+            answer[6 + 8 * k] == 8'(operations[k].write) && answer[7 + 8 * k] <= 8'd1 &&
+            ((!operations[k].write && answer[7 + 8 * k] == 8'd0) || data == 32'h0),
+            $sformatf("%s: access %0d echoes 0x%04h op %0d status %0d data 0x%08h", label, k,
+                      {answer[4 + 8 * k], answer[5 + 8 * k]}, answer[6 + 8 * k], answer[7 + 8 * k], data));
+      status.push_back(answer[7 + 8 * k]);
+      values.push_back(data);
+    end
+  endtask
+
+  // One request of 1 to 8 accesses, resent unchanged until its response
+  // arrives. An entry opened for this host, or an out-of-order answer,
+  // gives the number to use next and the request goes again under it.
+  task automatic request(input operation_t operations[$], output logic [7:0] status[$],
+                         output logic [31:0] values[$], input string label);
+    bytes_t answer;
+    bit     found, done = 1'b0;
+    int     first, attempts = 0;
     status.delete();
     values.delete();
     if (backdoor) begin
@@ -203,40 +314,60 @@ module tb_top_s;
         status.push_back(one_status);
         values.push_back(one_value);
       end
-      sequence_number++;
       return;
     end
-    while (!answered && attempts < 3) begin
-      first_packet = phy.udp_packets.size();
-      phy.send_udp(STATION_MAC, HOST_MAC, HOST_IP, STATION_IP, HOST_PORT, STATION_PORT, payload);
+    while (!done && attempts < 6) begin
+      last_payload = request_payload(sequence_number, operations);
+      first = phy.udp_packets.size();
+      send_request(last_payload);
       requests_sent++;
-      if (attempts > 0) resends++;
       attempts++;
-      for (int waited = 0; waited < 200 && !answered; waited++) begin
-        #1us;
-        for (int k = first_packet; k < phy.udp_packets.size(); k++) begin
-          bytes_t answer;
-          answer = phy.udp_packets[k].payload;
-          if (phy.udp_packets[k].destination_port == HOST_PORT && answer.size() >= 8 &&
-              {answer[0], answer[1]} == 16'h5253 && {answer[4], answer[5]} == sequence_number) begin
-            answered = 1'b1;
-            check(answer[3] == 8'h00 && {answer[6], answer[7]} == 16'(count) &&
-                  answer.size() == 8 + 8 * count,
-                  $sformatf("%s: response status %0d, %0d operations, %0d bytes", label, answer[3],
-                            {answer[6], answer[7]}, answer.size()));
-            for (int n = 0; n < count && 8 + 8 * n + 7 < answer.size(); n++) begin
-              status.push_back(answer[8 + 8 * n + 1]);
-              values.push_back({answer[8 + 8 * n + 4], answer[8 + 8 * n + 5], answer[8 + 8 * n + 6],
-                                answer[8 + 8 * n + 7]});
-            end
-          end
-        end
+      await_response(sequence_number, first, found, answer);
+      if (!found) begin
+        resends++;
+        continue;
       end
+      case (answer[2])
+        EXECUTED: begin
+          take_results(answer, operations, status, values, label);
+          done = 1'b1;
+        end
+        // The first copy was executed and its response lost
+        REPLAYED: begin
+          check(attempts > 1 && answer[3] != 8'd0,
+                $sformatf("%s: replayed answer to a first copy, or to an opened entry", label));
+          take_results(answer, operations, status, values, label);
+          done = 1'b1;
+        end
+        OPENED, OUT_OF_ORDER: begin
+          check(answer.size() == 8 && answer[3] == 8'd0 && {answer[6], answer[7]} == 16'h0,
+                $sformatf("%s: request status %0d answer of %0d bytes", label, answer[2], answer.size()));
+          if (answer[2] == OPENED) begin
+            check(entries_opened == 0 && {answer[4], answer[5]} == sequence_number + 16'd1,
+                  $sformatf("%s: entry opened again (%0d before), next number %0d for %0d", label,
+                            entries_opened, {answer[4], answer[5]}, sequence_number));
+            entries_opened++;
+          end else begin
+            check(1'b0, $sformatf("%s: sequence number %0d out of order, the port wants %0d", label,
+                                  sequence_number, {answer[4], answer[5]}));
+          end
+          if (answer.size() >= 6) sequence_number = {answer[4], answer[5]};
+        end
+        default: begin
+          check(1'b0, $sformatf("%s: request status %0d", label, answer[2]));
+          attempts = 6;
+        end
+      endcase
     end
-    check(answered, $sformatf("%s: no response to sequence number %0d", label, sequence_number));
+    check(done, $sformatf("%s: no executed response to sequence number %0d", label, sequence_number));
     // Without the register protocol the case cannot go on
-    if (!answered) begin
-      $display("FAIL the run stops: no register access");
+    if (!done) begin
+      $display("FAIL the run stops: no register access (%0d transmit enables, PHY took %0d frames, %0d UDP, %0d FCS errors; Ethernet resets %b%b, received %0d, errors %0d, requests %0d, replays %0d)",
+               transmit_enables, phy.frames_received, phy.udp_packets.size(), phy.fcs_errors,
+               dut.u_shell_io.u_shell.rst_eth_tx,
+               dut.u_shell_io.u_shell.rst_eth_rx, dut.u_shell_io.u_shell.u_eth.status_rx_frames,
+               dut.u_shell_io.u_shell.u_eth.status_rx_errors, dut.u_shell_io.u_shell.u_eth.status_host_requests,
+               dut.u_shell_io.u_shell.u_eth.status_host_replays);
       checks_failed++;
       finish_report();
     end
@@ -246,9 +377,9 @@ module tb_top_s;
   task automatic write_registers(input operation_t operations[$], input string label);
     logic [7:0]  status[$];
     logic [31:0] values[$];
-    for (int first = 0; first < operations.size(); first += 63) begin
+    for (int first = 0; first < operations.size(); first += MAX_ACCESSES) begin
       operation_t part[$];
-      for (int n = first; n < operations.size() && n < first + 63; n++) part.push_back(operations[n]);
+      for (int n = first; n < operations.size() && n < first + MAX_ACCESSES; n++) part.push_back(operations[n]);
       request(part, status, values, label);
       foreach (status[n])
         check(status[n] == 8'h00, $sformatf("%s: write of 0x%08h to 0x%04h failed", label,
@@ -256,19 +387,82 @@ module tb_top_s;
     end
   endtask
 
+  task automatic read_one(input logic [15:0] address, output logic [7:0] status, output logic [31:0] value,
+                          input string label);
+    logic [7:0]  statuses[$];
+    logic [31:0] values[$];
+    request('{'{write: 1'b0, address: address, value: 32'h0}}, statuses, values, label);
+    status = statuses.size() ? statuses[0] : 8'hFF;
+    value  = values.size() ? values[0] : 32'h0;
+  endtask
+
+  int transmit_enables = 0;
+  always @(posedge rgmii_tx_ctl) transmit_enables++;
+
+  // A resent copy of the last executed request is answered from the host
+  // table with status 1 and is not executed again. The request read
+  // HOST_COUNTS, so a second execution would show a higher count.
+  task automatic replay_check();
+    logic [7:0]  status;
+    logic [31:0] counts_before, counts_after;
+    bytes_t      answer;
+    bit          found;
+    int          first;
+    if (backdoor) return;
+    read_one(16'h3040, status, counts_before, "HOST_COUNTS read");
+    first = phy.udp_packets.size();
+    send_request(last_payload);
+    requests_sent++;
+    await_response(sequence_number - 16'd1, first, found, answer);
+    check(found && answer.size() == 12 && answer[2] == REPLAYED && answer[3] == 8'd1 &&
+          {answer[8], answer[9], answer[10], answer[11]} == counts_before,
+          $sformatf("resent request: status %0d, %0d bytes, read 0x%08h, want status 1 and 0x%08h",
+                    found ? answer[2] : 8'hFF, answer.size(),
+                    answer.size() >= 12 ? {answer[8], answer[9], answer[10], answer[11]} : 32'h0, counts_before));
+    read_one(16'h3040, status, counts_after, "HOST_COUNTS read");
+    check(status == 8'h00 && counts_after[15:0] == counts_before[15:0] + 16'd1 &&
+          counts_after[31:16] == counts_before[31:16] + 16'd1,
+          $sformatf("HOST_COUNTS 0x%08h after a replay, 0x%08h before", counts_after, counts_before));
+  endtask
+
   // Frames the port must drop without an answer and without disturbing the
-  // run: a bad FCS, an operation count of 0, and an ARP for another address
+  // run: a bad FCS, an ARP for another address, and five malformed
+  // requests, which HOST_MALFORMED counts
   task automatic send_bad_frames();
-    bytes_t frame, payload;
-    int     packets_before = phy.udp_packets.size();
-    int     arp_before = phy.other_frames.size();
+    bytes_t      frame, payload;
+    logic [7:0]  status;
+    logic [31:0] malformed_before, malformed_after;
+    int          packets_before, arp_before;
+    logic [15:0] number = sequence_number;
+    if (!backdoor) read_one(16'h3044, status, malformed_before, "HOST_MALFORMED read");
+    number = sequence_number;
+    packets_before = phy.udp_packets.size();
+    arp_before = phy.other_frames.size();
+
     for (int b = 5; b >= 0; b--) frame.push_back(STATION_MAC[8*b +: 8]);
     for (int b = 5; b >= 0; b--) frame.push_back(HOST_MAC[8*b +: 8]);
     frame.push_back(8'h08); frame.push_back(8'h00);
     repeat (50) frame.push_back(8'hA5);
     phy.send_frame(frame, 1'b1);
-    payload = '{8'h52, 8'h51, 8'h00, 8'h00, 8'hFF, 8'h00, 8'h00, 8'h00};
-    phy.send_udp(STATION_MAC, HOST_MAC, HOST_IP, STATION_IP, HOST_PORT, STATION_PORT, payload);
+
+    // Count 0
+    send_request('{number[15:8], number[7:0], 8'h00, 8'h00});
+    // Count 9 with a length that fits it
+    payload = request_payload(number, '{9{'{write: 1'b0, address: 16'h0000, value: 32'h0}}});
+    send_request(payload);
+    // Count 2 with one access
+    payload = request_payload(number, '{'{write: 1'b0, address: 16'h0000, value: 32'h0}});
+    payload[3] = 8'd2;
+    send_request(payload);
+    // Operation byte 2
+    payload[3] = 8'd1;
+    payload[6] = 8'd2;
+    send_request(payload);
+    // The older draft format with its 8-byte header
+    send_request('{8'h52, 8'h51, 8'h00, 8'h00, number[15:8], number[7:0], 8'h00, 8'h01,
+                   8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    malformed_sent += 5;
+
     frame.delete();
     for (int b = 0; b < 6; b++) frame.push_back(8'hFF);
     for (int b = 5; b >= 0; b--) frame.push_back(HOST_MAC[8*b +: 8]);
@@ -282,6 +476,12 @@ module tb_top_s;
     for (int k = packets_before; k < phy.udp_packets.size(); k++)
       check(phy.udp_packets[k].destination_port != HOST_PORT, "a malformed request was answered");
     check(phy.other_frames.size() == arp_before, "an ARP request for another address was answered");
+    if (!backdoor) begin
+      read_one(16'h3044, status, malformed_after, "HOST_MALFORMED read");
+      check(status == 8'h00 && malformed_after[15:0] == malformed_before[15:0] + 16'd5,
+            $sformatf("HOST_MALFORMED 0x%08h after five malformed requests, 0x%08h before", malformed_after,
+                      malformed_before));
+    end
   endtask
 
   // ==========================================================================
@@ -313,7 +513,12 @@ module tb_top_s;
     read_sparse({case_dir, "/adc_h.hex"}, sample_count, 256'h2000, codes_h);
     read_sparse({case_dir, "/adc_v.hex"}, sample_count, 256'h2000, codes_v);
     read_sparse({case_dir, "/adc_b.hex"}, sample_count, 256'h2000, codes_b);
-    if ($test$plusargs("corrupt_expected")) series_bytes[series_bytes.size() / 2][0] ^= 1'b1;
+    if ($test$plusargs("corrupt_expected")) begin
+      int middle = series_bytes.size() / 2;
+      series_bytes[middle][0] ^= 1'b1;
+      middle = record_expected.size() / 2;
+      record_expected[middle][20] ^= 1'b1;
+    end
     foreach (register_list[n])
       groups[int'(register_list[n][55:48])].push_back('{write: 1'b1, address: register_list[n][47:32],
                                                         value: register_list[n][31:0]});
@@ -362,6 +567,27 @@ module tb_top_s;
   bit         case_done = 1'b0;
   logic [35:0] fault_headers[$];
   int         samples_late = -1;
+
+  realtime running_at = 0.0;
+
+  // The channels are aligned before the sample domain is released and the
+  // case holds no fault, so every sample from the release at power-up to
+  // the end of the case is valid
+  int      good_low_in_case = 0;
+  longint  first_good_low = -1, release_cycle = -1;
+  always @(posedge sample_clk) begin
+    if (release_cycle < 0 && running_at > 0.0) release_cycle = sample_cycle;
+    if (release_cycle >= 0 && !case_done &&
+        !(dut.u_front_end.adc_h_good && dut.u_front_end.adc_v_good && dut.u_front_end.adc_b_good)) begin
+      if (first_good_low < 0) begin
+        first_good_low = sample_cycle - release_cycle;
+        $display("adc_x_good low (H %b V %b B %b) %0d sample clocks after the release, %0d triggers so far",
+                 dut.u_front_end.adc_h_good, dut.u_front_end.adc_v_good, dut.u_front_end.adc_b_good,
+                 first_good_low, triggers);
+      end
+      good_low_in_case++;
+    end
+  end
 
   always @(posedge sample_clk) begin
     sample_cycle++;
@@ -478,41 +704,59 @@ module tb_top_s;
   // Reset of each domain alone
   // ==========================================================================
 
-  // A host reset of the sample or the back-end domain holds it for 64
-  // ctrl_clk cycles. An access while it is held fails with no effect, an
-  // access right after the release may fail until the reset-done flag is
-  // back (at most 5 cycles), and later accesses succeed. The domain's
-  // registers return to their reset values.
-  task automatic read_one(input logic [15:0] address, output logic [7:0] status, output logic [31:0] value,
-                          input string label);
-    logic [7:0]  statuses[$];
-    logic [31:0] values[$];
-    request('{'{write: 1'b0, address: address, value: 32'h0}}, statuses, values, label);
-    status = statuses.size() ? statuses[0] : 8'hFF;
-    value  = values.size() ? values[0] : 32'h0;
-  endtask
+  // One request writes the reset bit and then reads the probe seven times.
+  // A read while the domain is held completes with ERROR and reads 0, a
+  // read right after the release may still fail until the reset-done flag
+  // is back, and every later read succeeds with the reset value. The
+  // Ethernet reset may also lose the response, which is then resent.
+  task automatic domain_resets(input int domains[$]);
+    logic [7:0]  status, statuses[$];
+    logic [31:0] value, values[$];
+    logic [15:0] probe[4]       = '{16'h0000, 16'h1004, 16'h2104, 16'h3020};
+    logic [31:0] probe_value[4] = '{32'h0, 32'h0000_1234, 32'h0020_0004, 32'h1234_5678};
+    logic [31:0] reset_value[4] = '{32'h0, 32'h0001_86A0, 32'h07FF_0000, 32'hFFFF_FFFF};
+    foreach (domains[d]) begin
+      int         domain = domains[d];
+      operation_t operations[$];
+      bit         released;
+      int         first_ok;
+      write_registers('{'{write: 1'b1, address: probe[domain], value: probe_value[domain]}}, "probe write");
+      read_one(probe[domain], status, value, "probe read");
+      check(status == 8'h00 && value == probe_value[domain],
+            $sformatf("domain %0d probe 0x%04h reads 0x%08h, want 0x%08h", domain, probe[domain], value,
+                      probe_value[domain]));
 
-  task automatic domain_resets();
-    logic [7:0]  status;
-    logic [31:0] value;
-    for (int domain = 1; domain <= 2; domain++) begin
-      logic [15:0] probe;
-      probe = domain == 1 ? 16'h1004 : 16'h2104;
-      write_registers('{'{write: 1'b1, address: probe, value: 32'h0000_1234}}, "probe write");
-      write_registers('{'{write: 1'b1, address: 16'h0008, value: 32'(1 << domain)}},
-                      $sformatf("reset of domain %0d", domain));
-      read_one(probe, status, value, $sformatf("read of domain %0d in reset", domain));
-      check(status == 8'h01 && value == 0,
-            $sformatf("domain %0d in reset: status %0d value 0x%08h, want an error reading 0", domain,
-                      status, value));
-      if (domain == 1) check(trigger == 4'b0000, "triggers while the sample domain is in reset");
-      #5us;
-      read_one(probe, status, value, $sformatf("read of domain %0d after its reset", domain));
-      check(status == 8'h00 && value != 32'h0000_1234,
-            $sformatf("domain %0d after reset: status %0d value 0x%08h, want the reset value", domain,
-                      status, value));
+      operations.push_back('{write: 1'b1, address: 16'h0008, value: 32'(1 << domain)});
+      repeat (MAX_ACCESSES - 1) operations.push_back('{write: 1'b0, address: probe[domain], value: 32'h0});
+      request(operations, statuses, values, $sformatf("reset of domain %0d", domain));
+      check(statuses.size() == MAX_ACCESSES && statuses[0] == 8'h00 && statuses[1] == 8'h01 && values[1] == 0,
+            $sformatf("domain %0d reset: write status %0d, first read status %0d value 0x%08h, want 0, then 1 and 0",
+                      domain, statuses.size() ? statuses[0] : 8'hFF, statuses.size() > 1 ? statuses[1] : 8'hFF,
+                      values.size() > 1 ? values[1] : 32'h0));
+      released = 1'b0;
+      first_ok = -1;
+      for (int k = 1; k < statuses.size(); k++) begin
+        if (statuses[k] == 8'h00 && first_ok < 0) first_ok = k;
+        check(statuses[k] == 8'h00 ? values[k] == reset_value[domain] : statuses[k] == 8'h01 && values[k] == 0 &&
+              first_ok < 0,
+              $sformatf("domain %0d reset: read %0d status %0d value 0x%08h after the first success at %0d",
+                        domain, k, statuses[k], values[k], first_ok));
+      end
+
+      for (int attempt = 0; attempt < 4 && !released; attempt++) begin
+        #2us;
+        read_one(probe[domain], status, value, $sformatf("read of domain %0d after its reset", domain));
+        released = status == 8'h00;
+      end
+      check(released && value == reset_value[domain],
+            $sformatf("domain %0d after reset: status %0d value 0x%08h, want 0 and the reset value 0x%08h",
+                      domain, status, value, reset_value[domain]));
     end
   endtask
+
+  // Triggers stay low while the sample domain is held
+  int triggers_in_reset = 0;
+  always @(posedge board_osc) if (dut.rst_sample && trigger != 4'b0000) triggers_in_reset++;
 
   // ==========================================================================
   // Clock faults with the radar running
@@ -579,8 +823,6 @@ module tb_top_s;
   // Sequence
   // ==========================================================================
 
-  realtime running_at = 0.0;
-
   initial begin
     load_case();
     converter_h.start_ns = 7.0;
@@ -609,12 +851,27 @@ module tb_top_s;
     check(running_at > 0.0, "sample and back-end domains not released within 3 ms");
     $display("domains released at %0.1f us, %0d converter SPI frames", running_at / 1000.0, spi_frames);
     check(phy_reset_n, "PHY held in reset after power-up");
-    // Power-up step 4 sends the pattern-on and the normal-mode frame, since
-    // the frame length after reset is 24 bits and the check is not skipped
-    check(spi_frames == 2, $sformatf("%0d converter SPI frames during power-up, want 2", spi_frames));
-    // Chip selects are high in reset, from configuration on
-    check(chip_select_glitches == 0,
-          $sformatf("converter chip selects low %0d times without a frame", chip_select_glitches));
+    // Two frames at power-up, pattern on then normal mode, each to the three
+    // converters at once, then 1,024 ctrl_clk cycles before the release
+    check(spi_frames == 2 && spi_frames_each[1] == 2 && spi_frames_each[2] == 2,
+          $sformatf("%0d, %0d and %0d converter SPI frames during power-up, want 2 to each", spi_frames,
+                    spi_frames_each[1], spi_frames_each[2]));
+    for (int n = 0; n < spi_frames && n < 2; n++)
+      check(spi_length_log[n] == 24 && spi_frame_log[n][23:0] == (n == 0 ? 24'h000D04 : 24'h000D00),
+            $sformatf("power-up SPI frame %0d: %0d bits 0x%06h, want 24 bits 0x%06h", n, spi_length_log[n],
+                      spi_frame_log[n][23:0], n == 0 ? 24'h000D04 : 24'h000D00));
+    check(split_selects == 0, $sformatf("converter chip selects apart %0d times", split_selects));
+    check(clock_high_at_select == 0, "converter SPI clock high when a chip select fell");
+    check(spi_rising_edges.size() >= 2 && spi_rising_edges[1] - spi_rising_edges[0] == 400.0,
+          $sformatf("converter SPI clock period %0.1f ns, want 400", spi_rising_edges.size() >= 2 ?
+                    spi_rising_edges[1] - spi_rising_edges[0] : 0.0));
+    if (spi_frames >= 2)
+      check(running_at - spi_frame_end[1] >= 1024 * 20.0,
+            $sformatf("domains released %0.2f us after the normal-mode frame, want at least 20.48",
+                      (running_at - spi_frame_end[1]) / 1000.0));
+    check(chip_select_glitches == 0 && chip_selects_low_early == 0,
+          $sformatf("converter chip selects low %0d times without a frame, %0d times before ctrl_clk ran",
+                    chip_select_glitches, chip_selects_low_early));
     check(trigger == 4'b0000, $sformatf("triggers 0x%h with RUN clear", trigger));
 
     // Address resolution
@@ -642,7 +899,13 @@ module tb_top_s;
       request('{'{write: 1'b0, address: 16'h0000, value: 32'h0}}, status, values, "identity read");
       check(status.size() == 1 && status[0] == 0 && values[0] == 32'h5253_5053,
             $sformatf("identity read status %p value %p", status, values));
+      request('{'{write: 1'b0, address: 16'h0004, value: 32'h0}}, status, values, "SEQUENCE_STATUS read");
+      check(status.size() == 1 && status[0] == 0 && values[0][3:0] == 4'd7 && values[0][14:4] == 11'd0,
+            $sformatf("SEQUENCE_STATUS 0x%08h after power-up, want state 7 and no fault",
+                      values.size() ? values[0] : 32'h0));
     end
+    if (!backdoor) check(entries_opened == 1, $sformatf("%0d host entries opened, want 1", entries_opened));
+    replay_check();
 
     // The case: configuration and RUN, then each dwell's group, then RUN clear
     write_registers(groups[0], "group 0");
@@ -684,6 +947,9 @@ module tb_top_s;
         end
       end
     end
+    check(good_low_in_case == 0,
+          $sformatf("adc_x_good low in %0d sample clocks of the case, first %0d after the release",
+                    good_low_in_case, first_good_low));
     check(rc_seen == rc_expected.size() && rc_errors == 0,
           $sformatf("%0d recohered words, want %0d, %0d differ", rc_seen, rc_expected.size(), rc_errors));
     check(ct_seen == ct_expected.size() && ct_errors == 0,
@@ -695,8 +961,10 @@ module tb_top_s;
     compare_packets(16'd21076, product_lengths, product_bytes, "product");
 
     case_done = 1'b1;
-    domain_resets();
+    domain_resets('{1, 2});
     faults();
+    // Last, because a port that stays silent after it ends the run
+    domain_resets('{3});
 
     check(board.sram.timing_violations == 0,
           $sformatf("%0d SRAM timing violations", board.sram.timing_violations));
@@ -707,6 +975,8 @@ module tb_top_s;
           $sformatf("%0d RGMII transmit timing violations", phy.tx_timing_violations));
     check(phy.fcs_errors == 0 && phy.format_errors == 0,
           $sformatf("%0d FCS and %0d format errors from the image", phy.fcs_errors, phy.format_errors));
+    check(triggers_in_reset == 0, $sformatf("triggers high in %0d board clocks of sample reset",
+                                            triggers_in_reset));
     $display("%0d converter SPI frames in all, %0d chip-select pulses without a clock", spi_frames,
              chip_select_glitches);
     $display("%0d requests (%0d resent), %0d triggers, %0d recohered words, %0d corner-turn transfers, %0d records",
