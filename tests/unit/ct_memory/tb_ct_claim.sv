@@ -67,7 +67,6 @@ module tb_ct_claim;
     int  decimation;
     int  number;
     bit  complete;
-    bit  disturbed;
     int  received;          // read out with a clear end marker
     int  ended_early;       // read out, ended by the writer's claim
     bit  sending;
@@ -108,14 +107,6 @@ module tb_ct_claim;
   // Sample-domain source
   // ==========================================================================
 
-  bit back_to_back = 1'b0;      // pulses follow at PRT = 4*D*G, the highest gate rate
-
-  function automatic void mark_active_disturbed();
-    foreach (dwells[id])
-      if (dwells[id].sending || (dwells[id].complete && dwells[id].received == 0))
-        dwells[id].disturbed = 1'b1;
-  endfunction
-
   task automatic put_word(input bit first, input bit header, input logic [35:0] data);
     rc_valid <= 1'b1;
     rc_word  <= {first, header, data};
@@ -124,37 +115,25 @@ module tb_ct_claim;
   endtask
 
   // One dwell at the front end's timing: header words on four consecutive
-  // cycles, each gate's four words together every 4*D cycles.
+  // cycles, each gate's four words together every 4*D cycles, pulses back
+  // to back at the highest gate rate (PRT = 4DG).
   task automatic send_dwell(input int gates, input int pulses, input int decimation,
-                            input int number, output int id, input int cut_pulse = -1,
-                            input int cut_gate = 0);
+                            input int number, output int id);
     id = next_id++;
     // Words leave sample_clk registers in the front end, so the first one
     // is launched from a sample_clk edge even after a wait on backend_clk.
     @(posedge sample_clk);
     writing_id[number] = id;
     dwells[id] = '{gates: gates, pulses: pulses, decimation: decimation, number: number,
-                   complete: 0, disturbed: 0, received: 0, ended_early: 0, sending: 1};
+                   complete: 0, received: 0, ended_early: 0, sending: 1};
     for (int p = 0; p < pulses; p++) begin
       for (int w = 0; w < 4; w++)
         put_word(w == 0, 1'b1, header_word(id, p, w));
       for (int g = 0; g < gates; g++) begin
         repeat (4 * decimation - 4) @(posedge sample_clk);
-        if (p == cut_pulse && g == cut_gate) begin
-          // A sample reset cuts the pulse here, as the front end does
-          dwells[id].sending = 1'b0;
-          mark_active_disturbed();
-          dwells[id].disturbed = 1'b1;
-          rst_sample <= 1'b1;
-          repeat (20) @(posedge sample_clk);
-          rst_sample <= 1'b0;
-          repeat (5) @(posedge sample_clk);
-          return;
-        end
         for (int s = 0; s < 4; s++)
           put_word(1'b0, 1'b0, sample_word(id, g, s, p));
       end
-      if (!back_to_back) repeat (300) @(posedge sample_clk);
     end
     dwells[id].sending  = 1'b0;
     dwells[id].complete = 1'b1;
@@ -469,7 +448,6 @@ module tb_ct_claim;
     @(posedge backend_clk);
     rst_backend <= 1'b0;
     repeat (50) @(posedge sample_clk);
-    back_to_back     = 1'b1;
     overrun_possible = 1'b1;
 
     take_at_completion("take at completion");

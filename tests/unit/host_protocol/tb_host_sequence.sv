@@ -324,7 +324,7 @@ module tb_host_sequence;
   // ==========================================================================
 
   initial begin
-    bytes_t     answer, early;
+    bytes_t     answer, payload;
     bit         found;
     int         replays_before, writes_before;
     accesses_t  batch;
@@ -426,15 +426,15 @@ module tb_host_sequence;
     expect_exchange(host_d, 16'd8, '{read_of(16'h0030)}, EXECUTED, 16'd0, "D 8");
 
     // Malformed payloads: no answer, no access
-    early = request(16'd9, '{write_of(16'h0038, 32'h0BAD_0001)});
-    early.push_back(8'h00);
-    expect_malformed(host_d, early, "length not 4 + 8n");
-    early = request(16'd9, '{write_of(16'h0038, 32'h0BAD_0002)});
-    early[3] = 8'd0;
-    expect_malformed(host_d, early, "count 0");
-    early = request(16'd9, '{write_of(16'h0038, 32'h0BAD_0003), read_of(16'h0038)});
-    early[4 + 8 + 2] = 8'd2;
-    expect_malformed(host_d, early, "operation 2 in the second access");
+    payload = request(16'd9, '{write_of(16'h0038, 32'h0BAD_0001)});
+    payload.push_back(8'h00);
+    expect_malformed(host_d, payload, "length not 4 + 8n");
+    payload = request(16'd9, '{write_of(16'h0038, 32'h0BAD_0002)});
+    payload[3] = 8'd0;
+    expect_malformed(host_d, payload, "count 0");
+    payload = request(16'd9, '{write_of(16'h0038, 32'h0BAD_0003), read_of(16'h0038)});
+    payload[4 + 8 + 2] = 8'd2;
+    expect_malformed(host_d, payload, "operation 2 in the second access");
     expect_exchange(host_d, 16'd9, '{read_of(16'h0038)}, EXECUTED, 16'd0, "D 9 after malformed copies");
 
     // Device reset: the table is emptied. A new request opens an entry, and
