@@ -163,11 +163,13 @@ capture                    PHASE_WRAP 0, H at 0.45 of a period (rising path), V 
 capture_wrap               as capture with PHASE_WRAP 1, H at -0.1 (falling path), V    DR-8, PR-2    passes         verif-unit
                            at 0.3 and B at 0.6 (rising path), same latency as capture
 host_sequence              ``eth_port`` through the PHY model with a register bus       host          passes         verif-unit
-                           target: opening (status 3), duplicate (1, counted), late     protocol
-                           copies of s-1 and of the opening request (2), 104 ahead of   model
-                           103, lost response, two copies back to back, two hosts on
-                           one IP address with equal sequence numbers interleaved,
-                           eight accesses with one bus error, sequence wrap, full
+                           target: opening (status 3) and its resend (1), duplicate     protocol
+                           (1, counted), late copies of s-1 and of the opening request  model
+                           (2), 104 ahead of 103, lost response, two copies back to
+                           back, two hosts on one IP address with equal sequence
+                           numbers interleaved, eight accesses with one bus error,
+                           receive reset during a request and transmit reset during
+                           its response (resent, one write), sequence wrap, full
                            table (4), three malformed payloads, device reset then a
                            late copy; every response byte, its destination and
                            source, the writes on the bus and their order, the bus

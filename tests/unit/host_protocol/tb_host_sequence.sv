@@ -319,12 +319,40 @@ module tb_host_sequence;
     check(phy.udp_packets.size() == packets_before, $sformatf("%s: a malformed request was answered", label));
   endtask
 
+  // After a reset of the port the outcome of the first copy is unknown. The
+  // host resends until answered, and the answer is the executed response,
+  // or its replay when the first copy was executed and its answer lost.
+  task automatic resend_until_answered(input host_t host, input logic [15:0] sequence_number,
+                                       input accesses_t accesses, input string label);
+    bytes_t answer;
+    bit     found = 1'b0;
+    int     first_answers = 0;
+    foreach (phy.udp_packets[k])
+      if (!packet_taken.exists(k) && phy.udp_packets[k].destination_port == host.port &&
+          phy.udp_packets[k].payload.size() >= 2 &&
+          {phy.udp_packets[k].payload[0], phy.udp_packets[k].payload[1]} == sequence_number) begin
+        packet_taken[k] = 1'b1;
+        first_answers++;
+        check(phy.udp_packets[k].payload == response(sequence_number, EXECUTED, accesses, '{0}, '{0}, 0),
+              $sformatf("%s: answer to the first copy %s", label, show(phy.udp_packets[k].payload)));
+      end
+    send(host, request(sequence_number, accesses));
+    collect(host, sequence_number, label, answer, found);
+    $display("%s: %0d answers to the first copy, resent copy answered with status %0d", label, first_answers,
+             found ? answer[2] : -1);
+    if (found)
+      check(answer == response(sequence_number, EXECUTED, accesses, '{0}, '{0}, 0) ||
+            answer == response(sequence_number, REPLAYED, accesses, '{0}, '{0}, 0),
+            $sformatf("%s: response %s", label, show(answer)));
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
 
   initial begin
     bytes_t     answer, payload;
+    int         cut_frames = 0;
     bit         found;
     int         replays_before, writes_before;
     accesses_t  batch;
@@ -340,6 +368,10 @@ module tb_host_sequence;
     // Opening and the first executed request
     expect_exchange(host_a, 16'd100, '{write_of(16'h0010, 32'h1111_1111)}, OPENED, 16'd101,
                     "A opens with a write");
+    send(host_a, request(16'd100, '{write_of(16'h0010, 32'h1111_1111)}));
+    collect(host_a, 16'd100, "A opening request resent", answer, found);
+    if (found) compare(answer, '{8'd0, 8'd100, REPLAYED, 8'd0, 8'd0, 8'd101, 8'd0, 8'd0},
+                       "A opening request resent");
     expect_exchange(host_a, 16'd101, '{write_of(16'h0010, 32'hA101_0001), read_of(16'h0010)},
                     EXECUTED, 16'd0, "A 101 write and read");
 
@@ -414,6 +446,42 @@ module tb_host_sequence;
                              : (k % 2 ? read_of(16'(16'h0040 + 4 * (k - 1))) : write_of(16'(16'h0040 + 4 * k), 32'hC000_0000 + k)));
     expect_exchange(host_b, 16'd107, batch, EXECUTED, 16'd0, "B 107 eight accesses");
 
+    // Receive reset while a request arrives, transmit reset while its
+    // response leaves: the host resends, and the write lands exactly once.
+    writes_before = writes_executed;
+    fork
+      send(host_b, request(16'd108, '{write_of(16'h0028, 32'hB108_0008)}));
+      begin
+        #300;
+        rst_eth_rx = 1'b1;
+        #200;
+        rst_eth_rx = 1'b0;
+      end
+    join
+    repeat (2000) @(posedge ctrl_clk);
+    resend_until_answered(host_b, 16'd108, '{write_of(16'h0028, 32'hB108_0008)}, "B 108 after a receive reset");
+    check(writes_executed - writes_before == 1,
+          $sformatf("B 108 after a receive reset: %0d writes, want 1", writes_executed - writes_before));
+
+    writes_before = writes_executed;
+    cut_frames    = phy.fcs_errors + phy.format_errors;
+    fork
+      send(host_b, request(16'd109, '{write_of(16'h002C, 32'hB109_0009)}));
+      begin
+        @(posedge rgmii_tx_ctl);
+        #200;
+        rst_eth_tx = 1'b1;
+        #200;
+        rst_eth_tx = 1'b0;
+      end
+    join
+    repeat (2000) @(posedge ctrl_clk);
+    cut_frames = phy.fcs_errors + phy.format_errors - cut_frames;
+    check(cut_frames <= 1, $sformatf("transmit reset: %0d frames cut", cut_frames));
+    resend_until_answered(host_b, 16'd109, '{write_of(16'h002C, 32'hB109_0009)}, "B 109 after a transmit reset");
+    check(writes_executed - writes_before == 1,
+          $sformatf("B 109 after a transmit reset: %0d writes, want 1", writes_executed - writes_before));
+
     // Sequence numbers wrap
     expect_exchange(host_c, 16'hFFFF, '{read_of(16'h0010)}, OPENED, 16'h0000, "C opens at 0xffff");
     expect_exchange(host_c, 16'h0000, '{write_of(16'h0030, 32'hC000_FFFF)}, EXECUTED, 16'd0, "C 0 after 0xffff");
@@ -457,8 +525,9 @@ module tb_host_sequence;
       check(packet_taken.exists(k), $sformatf("packet %0d to port %0d sequence %02h%02h nobody asked for", k,
                                               phy.udp_packets[k].destination_port,
                                               phy.udp_packets[k].payload[0], phy.udp_packets[k].payload[1]));
-    check(phy.fcs_errors == 0 && phy.format_errors == 0,
-          $sformatf("%0d FCS and %0d format errors at the PHY", phy.fcs_errors, phy.format_errors));
+    check(phy.fcs_errors + phy.format_errors == cut_frames,
+          $sformatf("%0d FCS and %0d format errors at the PHY, %0d frames cut by the transmit reset",
+                    phy.fcs_errors, phy.format_errors, cut_frames));
     $display("%0d packets, %0d writes, %0d reads, replays %0d, malformed %0d, requests %0d",
              phy.udp_packets.size(), writes_executed, reads_executed, status_host_replays,
              status_host_malformed, status_host_requests);
