@@ -65,6 +65,33 @@ module sample_registers
   end
 
   // ==========================================================================
+  // Status copies
+  // ==========================================================================
+
+  // Status words are copied next to the read mux, so the mux does not reach
+  // across the die to the capture channels and the front end. A read sees
+  // them one cycle old.
+  logic [3*32-1:0] copy_capture_status;
+  logic [3*32-1:0] copy_capture_phase;
+  logic [3*32-1:0] copy_capture_events;
+  logic [31:0]     copy_timing;
+  logic [31:0]     copy_increment;
+  logic [31:0]     copy_burst;
+  logic [31:0]     copy_events;
+  logic [15:0]     copy_overflow;
+
+  always_ff @(posedge clk) begin
+    copy_capture_status <= capture_status;
+    copy_capture_phase  <= capture_phase;
+    copy_capture_events <= capture_events;
+    copy_timing         <= timing_status;
+    copy_increment      <= front_end_increment;
+    copy_burst          <= front_end_burst;
+    copy_events         <= front_end_events;
+    copy_overflow       <= overflow_pulses;
+  end
+
+  // ==========================================================================
   // Read and decode
   // ==========================================================================
 
@@ -110,22 +137,22 @@ module sample_registers
       12'h100: read_value = {27'd0, phase_wrap, latency_target};
       12'h104: read_value = {18'd0, pattern};
       12'h110, 12'h120, 12'h130: begin
-        read_value = capture_status[32*channel +: 32];
+        read_value = copy_capture_status[32*channel +: 32];
         writable   = 1'b0;
       end
       12'h114, 12'h124, 12'h134: begin
-        read_value = capture_phase[32*channel +: 32];
+        read_value = copy_capture_phase[32*channel +: 32];
         writable   = 1'b0;
       end
       12'h118, 12'h128, 12'h138: begin
-        read_value = capture_events[32*channel +: 32];
+        read_value = copy_capture_events[32*channel +: 32];
         writable   = 1'b0;
       end
-      12'h140: begin read_value = timing_status;          writable = 1'b0; end
-      12'h144: begin read_value = front_end_increment;    writable = 1'b0; end
-      12'h148: begin read_value = front_end_burst;        writable = 1'b0; end
-      12'h14c: begin read_value = front_end_events;       writable = 1'b0; end
-      12'h150: begin read_value = {16'd0, overflow_pulses}; writable = 1'b0; end
+      12'h140: begin read_value = copy_timing;              writable = 1'b0; end
+      12'h144: begin read_value = copy_increment;           writable = 1'b0; end
+      12'h148: begin read_value = copy_burst;               writable = 1'b0; end
+      12'h14c: begin read_value = copy_events;              writable = 1'b0; end
+      12'h150: begin read_value = {16'd0, copy_overflow};  writable = 1'b0; end
       default: begin hit = 1'b0; writable = 1'b0; end
     endcase
   end
