@@ -52,7 +52,7 @@ The make targets are listed in the table below.
 =================== =========== ==============================================================
 Target              In CI       Runs
 =================== =========== ==============================================================
-``verif-unit``      yes         every unit testbench, about 70 s with four builds
+``verif-unit``      yes         every unit testbench, about a minute and a half with four builds
                                 at a time
 ``verif-top``       yes         the top-level testbench on the committed short case, under a
                                 minute
