@@ -52,8 +52,8 @@ The make targets are listed in the table below.
 =================== =========== ==============================================================
 Target              In CI       Runs
 =================== =========== ==============================================================
-``verif-unit``      yes         every unit testbench, about a minute and a half with four builds
-                                at a time
+``verif-unit``      yes         every unit testbench, about a minute and a half with four
+                                builds at a time
 ``verif-top``       yes         the top-level testbench on the committed short case, under a
                                 minute
 ``verif-full``      no          full-size runs: corner turn and image at 2,048 gates x 64
