@@ -368,6 +368,10 @@ module tb_top_s;
                dut.u_shell_io.u_shell.rst_eth_rx, dut.u_shell_io.u_shell.u_eth.status_rx_frames,
                dut.u_shell_io.u_shell.u_eth.status_rx_errors, dut.u_shell_io.u_shell.u_eth.status_host_requests,
                dut.u_shell_io.u_shell.u_eth.status_host_replays);
+      $display("     response FIFO: write ready %b, info ready %b, read info valid %b, level %0d",
+               dut.u_shell_io.u_shell.u_eth.response_write_ready,
+               dut.u_shell_io.u_shell.u_eth.response_info_write_ready,
+               dut.u_shell_io.u_shell.u_eth.response_info_valid, dut.u_shell_io.u_shell.u_eth.response_level);
       checks_failed++;
       finish_report();
     end
