@@ -162,7 +162,7 @@ module ct_reader #(
     end else if (rdata_valid) begin
       push       = !aborted && !lost;
       push_entry = {KIND_SAMPLE, tag[tag_read[QUEUE_DEPTH_LOG2-1:0]], rdata};
-    end else if (state == FINISH && room) begin
+    end else if (state == FINISH && described && room) begin
       push       = 1'b1;
       push_entry = {KIND_END, 11'd0, 2'd0, 6'd0, 35'd0, aborted};
     end
