@@ -179,6 +179,14 @@ module rsp_s_spectral_band #(
     return signed'({1'b0, shifted}) - 7'sd32;
   endfunction
 
+  // small squares and products by shift and add, kept off the DSP blocks
+  function automatic logic [23:0] small_product(input logic [11:0] a, input logic [11:0] b);
+    logic [23:0] sum;
+    sum = '0;
+    for (int i = 0; i < 12; i++) if (b[i]) sum = sum + (24'(a) << i);
+    return sum;
+  endfunction
+
   function automatic logic [65:0] absolute(input logic signed [89:0] value);
     return value[89] ? 66'(-value) : 66'(value);
   endfunction
@@ -414,11 +422,11 @@ module rsp_s_spectral_band #(
                                        >= 19'(sum_log2) + 19'd32768;
               coherence_valid <= !lag_zero && clean_sum != '0;
               coherence_log2  <= 21'(lag_log2) - 21'(sum_log2) - 21'sd32768;
-              multiply_start(66'(floor_level), 24'(band_detect * 4'd5), 1'b0);
+              multiply_start(66'(floor_level), (24'(band_detect) << 2) + 24'(band_detect), 1'b0);
             end
             5'd9: begin
               peaked <= smooth_peak != '0 && 90'({smooth_peak, 4'd0}) >= multiply_product;
-              multiply_start(66'(floor_level), 24'(band_floor * 4'd5), 1'b0);
+              multiply_start(66'(floor_level), (24'(band_floor) << 2) + 24'(band_floor), 1'b0);
             end
             default: begin
               limit <= multiply_product;
@@ -496,20 +504,20 @@ module rsp_s_spectral_band #(
             5'd1: begin
               first_sum  <= 90'(multiply_product) - 90'(q1);
               second_sum <= second_sum - 90'(q1);
-              multiply_start(absolute(90'(q0)), 24'(region_count) * 24'(region_count), q0[61]);
+              multiply_start(absolute(90'(q0)), small_product(12'(region_count), 12'(region_count)), q0[61]);
             end
             5'd2: begin
               second_sum <= second_sum + 90'(multiply_product);
-              multiply_start(absolute(90'(q1)), 24'(region_count) * 24'd2, !q1[61]);
+              multiply_start(absolute(90'(q1)), 24'(region_count) << 1, !q1[61]);
             end
             // with o = lo + i: sum E*o^2 = lo^2*Q0 + 2*lo*sum E*i + sum E*i^2, and lo <= 0
             5'd3: begin
               second_sum <= second_sum + 90'(multiply_product);
-              multiply_start(absolute(90'(q0)), 24'(-region_low) * 24'(-region_low), q0[61]);
+              multiply_start(absolute(90'(q0)), small_product(12'(-region_low), 12'(-region_low)), q0[61]);
             end
             5'd4: begin
               second_sum <= second_sum + 90'(multiply_product);
-              multiply_start(absolute(first_sum), 24'(-region_low) * 24'd2, !first_sum[89]);
+              multiply_start(absolute(first_sum), 24'(-region_low) << 1, !first_sum[89]);
             end
             5'd5: begin
               second_sum <= second_sum + 90'(multiply_product);
@@ -536,14 +544,14 @@ module rsp_s_spectral_band #(
               logic signed [26:0] variance;
               variance = 27'(moment_quotient) - 27'((multiply_product + 90'd128) >> 8);
               if (variance < 27'sd64) variance = 27'sd64;
-              multiply_start(66'(variance), 24'(band_k) * 24'(band_k), 1'b0);
+              multiply_start(66'(variance), small_product(12'(band_k), 12'(band_k)), 1'b0);
             end else begin
               step <= step;
             end
             default: begin
               logic [40:0] least, most;
-              least = 41'(band_min) * 41'(band_min) << 16;
-              most  = 41'(band_max) * 41'(band_max) << 16;
+              least = 41'(small_product(12'(band_min), 12'(band_min))) << 16;
+              most  = 41'(small_product(12'(band_max), 12'(band_max))) << 16;
               half2 <= multiply_product < 90'(least) ? least : multiply_product > 90'(most) ? most
                                                                 : 41'(multiply_product);
               count <= '0;
@@ -557,7 +565,7 @@ module rsp_s_spectral_band #(
           logic signed [25:0] gap;
           logic [5:0]         bin;
           bin   = 6'(count);
-          gap   = 26'(offset(bin)) * 26'sd256 - 26'(centre_q8);
+          gap   = (26'(offset(bin)) <<< 8) - 26'(centre_q8);
           count <= count + 1'b1;
           if (count < 8'd64) begin
             distance      <= (gap < 26'sd8192 && gap > -26'sd8192) ? 18'(gap) : 18'sd0;

@@ -509,13 +509,13 @@ module rsp_s_spectral_decide #(
           end
 
           B_SCAN: begin
-            multiply_start(reference_of(48'(side), noise), 16'(clutter_detect) * 16'd3);
+            multiply_start(reference_of(48'(side), noise), (16'(clutter_detect) << 1) + 16'(clutter_detect));
             state <= B_SIDE;
           end
 
           B_SIDE: begin
             seen_b <= 104'({core, 15'd0}) > 104'(multiply_product);
-            multiply_start(reference_of((far + 48'd2) >> 2, noise), 16'(clutter_detect) * 16'd3);
+            multiply_start(reference_of((far + 48'd2) >> 2, noise), (16'(clutter_detect) << 1) + 16'(clutter_detect));
             state <= B_FAR;
           end
 
@@ -620,13 +620,13 @@ module rsp_s_spectral_decide #(
           end
 
           A_LATE_SIDE: begin
-            multiply_start(reference_of(48'(side), noise), 16'(clutter_detect) * 16'd3);
+            multiply_start(reference_of(48'(side), noise), (16'(clutter_detect) << 1) + 16'(clutter_detect));
             state <= A_LATE_FAR;
           end
 
           A_LATE_FAR: begin
             test_side <= 104'({core, 15'd0}) > 104'(multiply_product);
-            multiply_start(reference_of((far + 48'd2) >> 2, noise), 16'(clutter_detect) * 16'd3);
+            multiply_start(reference_of((far + 48'd2) >> 2, noise), (16'(clutter_detect) << 1) + 16'(clutter_detect));
             state <= A_LATE_NOTCH;
           end
 

@@ -595,7 +595,7 @@ module rsp_s_spectral_front #(
             end
             5'd7: begin
               compare_core <= core[0];
-              multiply_start(reference[0], 44'(level[0] * 10'd3), 10);
+              multiply_start(reference[0], (44'(level[0]) << 1) + 44'(level[0]), 10);
             end
             5'd8, 5'd9, 5'd10, 5'd11, 5'd12, 5'd13: begin
               int          test;
@@ -605,7 +605,7 @@ module rsp_s_spectral_front #(
               passed[trip][test / 2] <= core_greater;
               compare_core           <= core[!trip];
               if (test < 5)
-                multiply_start(reference[!trip], 44'(level[(test + 1) / 2] * 10'd3), 10);
+                multiply_start(reference[!trip], (44'(level[(test + 1) / 2]) << 1) + 44'(level[(test + 1) / 2]), 10);
               else
                 multiply_start(reference[1], core[0], 44);
             end

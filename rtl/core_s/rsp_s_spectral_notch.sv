@@ -80,6 +80,13 @@ module rsp_s_spectral_notch #(
   logic [3:0]         limit;
   logic [55:0]        floor_noise;
   logic [17:0]        sigma2;
+  logic [7:0]         square;
+
+  // half * half by shift and add
+  always_comb begin
+    square = '0;
+    for (int i = 0; i < 4; i++) if (half[i]) square = square + (8'(half) << i);
+  end
 
   assign floor_noise = noise == '0 ? 56'd1 : noise;
 
@@ -140,7 +147,7 @@ module rsp_s_spectral_notch #(
           default: begin
             // smallest half-width whose square reaches the need
             step <= step;
-            if (half < limit && 64'({8'(half) * 8'(half), 8'd0}) < need) begin
+            if (half < limit && 64'({square, 8'd0}) < need) begin
               half <= half + 1'b1;
             end else begin
               running <= 1'b0;
