@@ -77,7 +77,7 @@ module rsp_s_spectral_front #(
   logic        gate_bank;
   logic [5:0]  gate_length_m1;
   logic [15:0] noise_h, noise_v;
-  logic [7:0]  level [3];
+  logic [9:0]  level3 [3];
   logic [1:0]  notch_mode, window_force;
   logic [4:0]  block_shift [2];
   logic        final_pass;
@@ -515,9 +515,9 @@ module rsp_s_spectral_front #(
           gate_length_m1 <= length_m1;
           noise_h        <= settings[15:0];
           noise_v        <= settings[31:16];
-          level[0]       <= settings[39:32];
-          level[1]       <= settings[47:40];
-          level[2]       <= settings[55:48];
+          level3[0]      <= (10'(settings[39:32]) << 1) + 10'(settings[39:32]);
+          level3[1]      <= (10'(settings[47:40]) << 1) + 10'(settings[47:40]);
+          level3[2]      <= (10'(settings[55:48]) << 1) + 10'(settings[55:48]);
           notch_mode     <= settings[57:56];
           window_force   <= settings[59:58];
           block_shift[0] <= shift_of(peaks[16:0], peaks[33:17]);
@@ -595,7 +595,7 @@ module rsp_s_spectral_front #(
             end
             5'd7: begin
               compare_core <= core[0];
-              multiply_start(reference[0], (44'(level[0]) << 1) + 44'(level[0]), 10);
+              multiply_start(reference[0], 44'(level3[0]), 10);
             end
             5'd8, 5'd9, 5'd10, 5'd11, 5'd12, 5'd13: begin
               int          test;
@@ -605,7 +605,7 @@ module rsp_s_spectral_front #(
               passed[trip][test / 2] <= core_greater;
               compare_core           <= core[!trip];
               if (test < 5)
-                multiply_start(reference[!trip], (44'(level[(test + 1) / 2]) << 1) + 44'(level[(test + 1) / 2]), 10);
+                multiply_start(reference[!trip], 44'(level3[(test + 1) / 2]), 10);
               else
                 multiply_start(reference[1], core[0], 44);
             end
