@@ -429,6 +429,36 @@ module tb_top_s;
           $sformatf("HOST_COUNTS 0x%08h after a replay, 0x%08h before", counts_after, counts_before));
   endtask
 
+  // Status polls while the case runs. Their responses go ahead of the
+  // product and time-series frames on the link, so the packet FIFOs are
+  // stalled for a frame time at every poll. No pulse may be cut, no dwell
+  // overrun and no time-series packet dropped in the case.
+  int polls = 0, poll_errors = 0;
+
+  task automatic poll_status();
+    logic [7:0]  status[$];
+    logic [31:0] values[$];
+    bit          fault;
+    request('{'{write: 1'b0, address: 16'h1140, value: 32'h0}, '{write: 1'b0, address: 16'h114C, value: 32'h0},
+              '{write: 1'b0, address: 16'h1150, value: 32'h0}, '{write: 1'b0, address: 16'h2180, value: 32'h0},
+              '{write: 1'b0, address: 16'h2184, value: 32'h0}, '{write: 1'b0, address: 16'h2188, value: 32'h0},
+              '{write: 1'b0, address: 16'h0004, value: 32'h0}, '{write: 1'b0, address: 16'h3044, value: 32'h0}},
+            status, values, "status poll");
+    polls++;
+    fault = status.size() != 8;
+    foreach (status[n]) fault |= status[n] != 8'h00;
+    if (!fault)
+      fault = !values[0][31] || values[0][15:0] >= 16'(dwell_count) || values[1][15:0] != 0 || values[2][15:0] != 0 ||
+              values[3] != 0 || values[4][31:16] != 0 || values[6][14:4] != 0;
+    if (fault) begin
+      poll_errors++;
+      if (poll_errors <= 3)
+        $display("status poll %0d: statuses %p, timing 0x%08h, pulses cut 0x%08h, sample FIFO cuts 0x%08h, CT counts 0x%08h 0x%08h 0x%08h, sequence 0x%08h",
+                 polls, status, values[0], values[1], values[2], values[3], values[4], values[5], values[6]);
+    end
+    #5us;
+  endtask
+
   // Frames the port must drop without an answer and without disturbing the
   // run: a bad FCS, an ARP for another address, and five malformed
   // requests, which HOST_MALFORMED counts
@@ -817,6 +847,45 @@ module tb_top_s;
     check(capture_latency() == latency_before,
           $sformatf("H capture latency %0d after the reference loss, %0d before", capture_latency(),
                     latency_before));
+
+    // Back-end reset with the radar running: its registers return to reset
+    // values and are written again, the sample side keeps triggering, and
+    // the corner turn starts over with whole dwells
+    begin
+      operation_t  backend_settings[$];
+      logic [7:0]  status;
+      logic [31:0] counts;
+      foreach (groups[0][n])
+        if (groups[0][n].address[15:12] == 4'd2) backend_settings.push_back(groups[0][n]);
+      triggers_before = triggers;
+      domain_resets('{2});
+      write_registers(backend_settings, "back-end settings after its reset");
+      counts = 0;
+      for (int waited = 0; waited < 40 && counts[15:0] < 2; waited++) begin
+        #50us;
+        read_one(16'h2184, status, counts, "CT_COUNTS_1 read");
+      end
+      check(counts[15:0] >= 2, $sformatf("%0d dwells written within 2 ms of the back-end reset", counts[15:0]));
+      read_one(16'h2188, status, counts, "CT_COUNTS_2 read");
+      check(status == 0 && counts[15:0] >= 1,
+            $sformatf("%0d dwells read within 2 ms of the back-end reset", counts[15:0]));
+      check(triggers > triggers_before + 16, "triggers stopped during the back-end reset");
+    end
+
+    // Sample reset with the radar running: RUN returns to 0, so triggers
+    // stop within a PRT, and capture keeps its alignment
+    domain_resets('{1});
+    triggers_before = triggers;
+    #100us;
+    check(triggers == triggers_before, "triggers went on after the sample reset cleared RUN");
+    write_registers(groups[0], "group 0 after the sample reset");
+    for (int waited = 0; waited < 2000 && triggers < triggers_before + 4; waited++) #1us;
+    check(triggers >= triggers_before + 4, "no triggers after the sample reset");
+    @(posedge sample_clk);
+    check(capture_latency() == latency_before,
+          $sformatf("H capture latency %0d after the sample reset, %0d before", capture_latency(),
+                    latency_before));
+
     write_registers('{'{write: 1'b1, address: 16'h1000, value: 32'h0}}, "RUN clear");
     #200us;
     check(header_offset_errors == 0 && headers_seen > pulse_count,
@@ -914,12 +983,15 @@ module tb_top_s;
     // The case: configuration and RUN, then each dwell's group, then RUN clear
     write_registers(groups[0], "group 0");
     for (int k = 1; k < dwell_count; k++) begin
-      wait (dwell_starts >= k);
+      while (dwell_starts < k) poll_status();
       if (groups.exists(k)) write_registers(groups[k], $sformatf("group %0d", k));
       if (k == 1) send_bad_frames();
     end
-    wait (triggers >= pulse_count);
+    while (triggers < pulse_count) poll_status();
     if (groups.exists(dwell_count)) write_registers(groups[dwell_count], "last group");
+    poll_status();
+    check(polls > 0 && poll_errors == 0,
+          $sformatf("%0d of %0d status polls during the case found a fault", poll_errors, polls));
     check(samples_late >= 0 && samples_late < 40,
           $sformatf("converter playback started %0d samples after sample 0", samples_late));
 
@@ -965,7 +1037,6 @@ module tb_top_s;
     compare_packets(16'd21076, product_lengths, product_bytes, "product");
 
     case_done = 1'b1;
-    domain_resets('{1, 2});
     faults();
     // Last, because a port that stays silent after it ends the run
     domain_resets('{3});
