@@ -193,8 +193,11 @@ sequence at power-up is listed below.
    checked without the host. The check and both frames are left out while
    ``PATTERN_ON_FRAME`` is zero or ``skip_pattern`` is set. A host that
    fits another converter writes its frames and restarts the sequence.
-5. rst_sample and rst_backend are released. The back end is released with
-   the sample domain only this once and from then on follows its own clock.
+5. The invalid marking of the channels is lifted (state 6), and 16 cycles
+   later rst_sample and rst_backend are released, so the first sample the
+   sample domain takes is already marked good. The back end is released
+   with the sample domain only this once and from then on follows its own
+   clock.
 
 A channel that failed the pattern check is marked invalid until the
 sequence is restarted from ``SEQUENCE_CONTROL``.

@@ -57,6 +57,21 @@ module backend_registers (
   end
 
   // ==========================================================================
+  // Status copies
+  // ==========================================================================
+
+  // Status words are copied next to the read mux, so the mux does not reach
+  // the core and the memory counters in one cycle. A read sees them one
+  // cycle old.
+  logic [511:0] copy_status;
+  logic [79:0]  copy_counts;
+
+  always_ff @(posedge clk) begin
+    copy_status <= backend_status;
+    copy_counts <= {series_dropped, dwells_read, dwells_written, overruns, partial_pulses};
+  end
+
+  // ==========================================================================
   // Read and decode
   // ==========================================================================
 
@@ -71,15 +86,15 @@ module backend_registers (
     if (address < 12'h080) begin
       read_value = core_word[address[6:2]];
     end else if (address < 12'h0c0) begin
-      read_value = backend_status[32*address[5:2] +: 32];
+      read_value = copy_status[32*address[5:2] +: 32];
       writable   = 1'b0;
     end else begin
       case (address)
         12'h100: read_value = {24'd0, series_stream_mask, 2'd0, series_enable, product_enable};
         12'h104: read_value = {5'd0, series_gate_last, 5'd0, series_gate_first};
-        12'h180: begin read_value = {overruns, partial_pulses};       writable = 1'b0; end
-        12'h184: begin read_value = {series_dropped, dwells_written}; writable = 1'b0; end
-        12'h188: begin read_value = {16'd0, dwells_read};             writable = 1'b0; end
+        12'h180: begin read_value = copy_counts[31:0];                    writable = 1'b0; end
+        12'h184: begin read_value = {copy_counts[79:64], copy_counts[47:32]}; writable = 1'b0; end
+        12'h188: begin read_value = {16'd0, copy_counts[63:48]};          writable = 1'b0; end
         default: begin hit = 1'b0; writable = 1'b0; end
       endcase
     end

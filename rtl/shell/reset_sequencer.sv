@@ -3,11 +3,12 @@
 // ============================================================================
 
 module reset_sequencer #(
-  parameter int SETTLE_CYCLES = 1024,
-  parameter int CHECK_CYCLES  = 4096,
-  parameter int ALIGN_CYCLES  = 500000,
-  parameter int PULSE_CYCLES  = 64,
-  parameter int ATTEMPTS      = 3
+  parameter int SETTLE_CYCLES  = 1024,
+  parameter int CHECK_CYCLES   = 4096,
+  parameter int ALIGN_CYCLES   = 500000,
+  parameter int PULSE_CYCLES   = 64,
+  parameter int RELEASE_CYCLES = 16,
+  parameter int ATTEMPTS       = 3
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -141,7 +142,10 @@ module reset_sequencer #(
         // The converters' pipelines still hold pattern codes after the
         // normal-mode frame, so the release waits as long as the check did.
         NORMAL_SETTLE: begin
-          if (timer == SETTLE_CYCLES[18:0]) state <= RELEASE;
+          if (timer == SETTLE_CYCLES[18:0]) begin
+            timer <= '0;
+            state <= RELEASE;
+          end
         end
 
         PATTERN_SETTLE: begin
@@ -166,12 +170,17 @@ module reset_sequencer #(
           end
         end
 
+        // The invalid marking is lifted first and the domains follow once
+        // it has passed the capture delay line, so the first sample after
+        // the release is already marked good.
         RELEASE: begin
           spi_own     <= 1'b0;
-          sequence_hold <= 1'b0;
           clock_fault <= 1'b0;
           attempt     <= '0;
-          state       <= RUN;
+          if (timer == RELEASE_CYCLES[18:0]) begin
+            sequence_hold <= 1'b0;
+            state         <= RUN;
+          end
         end
 
         default: begin
@@ -197,7 +206,7 @@ module reset_sequencer #(
       channel_fault <= '1;
     end else begin
       hold_adc      <= ~adc_good | {3{state == WAIT_LOCK}};
-      channel_fault <= ~adc_good | pattern_failed | {3{state != RUN}};
+      channel_fault <= ~adc_good | pattern_failed | {3{state != RUN && state != RELEASE}};
     end
   end
 
@@ -229,7 +238,7 @@ module reset_sequencer #(
       if (reset_eth)                eth_pulse     <= PULSE_CYCLES[7:0];
       else if (eth_pulse != '0)     eth_pulse     <= eth_pulse - 1'b1;
 
-      if (state == RELEASE) backend_started <= 1'b1;
+      if (state == RUN) backend_started <= 1'b1;
 
       hold_sample  <= sequence_hold || sample_pulse != '0;
       hold_backend <= !backend_started || !backend_ok || backend_pulse != '0;
