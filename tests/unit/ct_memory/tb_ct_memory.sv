@@ -192,7 +192,9 @@ module tb_ct_memory;
   bit overrun_possible = 1'b0;
   int descriptors_since_marker = 0;
   logic [7:0] last_flags;
-  int  gap_expected = -1;        // -1 unknown, else the gap bit of the next descriptor
+  // -1 unknown, else the gap bit of the next descriptor. No dwell is cut or
+  // lost before the first one after power-up, so its gap bit must be clear.
+  int  gap_expected = 0;
 
   function automatic void check_dwell(input bit ended_early);
     int id, index, mismatches, expected_length;
