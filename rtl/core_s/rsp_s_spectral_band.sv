@@ -166,6 +166,9 @@ module rsp_s_spectral_band #(
   logic                q_valid_0, q_valid_1, q_valid_2;
   logic signed [43:0]  excess;
   logic [6:0]          region_count;
+  logic [13:0]         count_square, low_square;
+  logic [15:0]         k_square;
+  logic [9:0]          min_square, max_square;
   logic signed [89:0]  first_sum, second_sum;
   logic [40:0]         half2;
   logic [4:0]          mask_valid;
@@ -313,6 +316,9 @@ module rsp_s_spectral_band #(
 
       case (state)
         IDLE: if (start) begin
+          k_square    <= 16'(small_product(12'(band_k), 12'(band_k)));
+          min_square  <= 10'(small_product(12'(band_min), 12'(band_min)));
+          max_square  <= 10'(small_product(12'(band_max), 12'(band_max)));
           is_early    <= early;
           notch_mask  <= notch;
           count       <= '0;
@@ -474,8 +480,13 @@ module rsp_s_spectral_band #(
         end
 
         // excess over the floor from the lowest to the highest offset
+        // squares for the moments, settled long before they are used
         REGION: begin
           logic signed [6:0] o;
+          logic [6:0]        span;
+          span         = 7'(region_high - region_low + 7'sd1);
+          count_square <= 14'(small_product(12'(span), 12'(span)));
+          low_square   <= 14'(small_product(12'(-region_low), 12'(-region_low)));
           o = region_low + 7'(count) - 7'sd2;
           count         <= count + 1'b1;
           clean_address <= 6'(peak + 6'(region_low) + 6'(count));
@@ -504,7 +515,7 @@ module rsp_s_spectral_band #(
             5'd1: begin
               first_sum  <= 90'(multiply_product) - 90'(q1);
               second_sum <= second_sum - 90'(q1);
-              multiply_start(absolute(90'(q0)), small_product(12'(region_count), 12'(region_count)), q0[61]);
+              multiply_start(absolute(90'(q0)), 24'(count_square), q0[61]);
             end
             5'd2: begin
               second_sum <= second_sum + 90'(multiply_product);
@@ -513,7 +524,7 @@ module rsp_s_spectral_band #(
             // with o = lo + i: sum E*o^2 = lo^2*Q0 + 2*lo*sum E*i + sum E*i^2, and lo <= 0
             5'd3: begin
               second_sum <= second_sum + 90'(multiply_product);
-              multiply_start(absolute(90'(q0)), small_product(12'(-region_low), 12'(-region_low)), q0[61]);
+              multiply_start(absolute(90'(q0)), 24'(low_square), q0[61]);
             end
             5'd4: begin
               second_sum <= second_sum + 90'(multiply_product);
@@ -544,14 +555,14 @@ module rsp_s_spectral_band #(
               logic signed [26:0] variance;
               variance = 27'(moment_quotient) - 27'((multiply_product + 90'd128) >> 8);
               if (variance < 27'sd64) variance = 27'sd64;
-              multiply_start(66'(variance), small_product(12'(band_k), 12'(band_k)), 1'b0);
+              multiply_start(66'(variance), 24'(k_square), 1'b0);
             end else begin
               step <= step;
             end
             default: begin
               logic [40:0] least, most;
-              least = 41'(small_product(12'(band_min), 12'(band_min))) << 16;
-              most  = 41'(small_product(12'(band_max), 12'(band_max))) << 16;
+              least = 41'(min_square) << 16;
+              most  = 41'(max_square) << 16;
               half2 <= multiply_product < 90'(least) ? least : multiply_product > 90'(most) ? most
                                                                 : 41'(multiply_product);
               count <= '0;

@@ -415,12 +415,20 @@ module rsp_s_spectral_front #(
   logic         multiply_busy;
   logic [43:0]  compare_core;
   logic         core_greater, multiply_settle;
+  logic         noise_start, noise_busy;
 
   // The test compare is registered, and the sequence waits one cycle after
   // a product for it.
+  // The decision steps run on a registered ready flag, low for two cycles
+  // after each step so that a multiply or noise start it made is seen.
+  logic decide_ready, decide_step_1;
+
   always_ff @(posedge clk) begin
     core_greater    <= 104'({compare_core, 15'd0}) > multiply_product;
     multiply_settle <= multiply_busy;
+    decide_step_1   <= decide_ready && state == DECIDE;
+    decide_ready    <= !rst && !multiply_busy && !multiply_settle && !noise_busy && !noise_start
+                       && !(decide_ready && state == DECIDE) && !decide_step_1;
   end
 
   task automatic multiply_start(input logic [58:0] a, input logic [43:0] b, input int width);
@@ -444,7 +452,7 @@ module rsp_s_spectral_front #(
   logic [39:0] noise_product [2];
   logic [55:0] noise_bin [2];
   logic [55:0] noise_value;
-  logic        noise_start, noise_busy, noise_done;
+  logic        noise_done;
   logic signed [7:0] noise_exponent;
   logic [6:0]  align_count [2];
 
@@ -568,7 +576,7 @@ module rsp_s_spectral_front #(
           end
         end
 
-        DECIDE: if (!multiply_busy && !multiply_settle && !noise_busy && !noise_start) begin
+        DECIDE: if (decide_ready) begin
           step <= step + 1'b1;
           case (step)
             5'd0: multiply_start(59'(probe_energy), 44'(noise_h), 16);
