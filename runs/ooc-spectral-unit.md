@@ -27,6 +27,9 @@ nextpnr TRELLIS_COMB count (LUT4 and carry cells), FF the TRELLIS_FF count.
 | 3   | front (42e89dd)         | 6,312  | 11,320 | 12,118 | 6   | 28     | 51.6       |
 | 4   | front (213d772)         | 6,199  | 11,091 | 12,117 | 6   | 28     | 89.0       |
 | 5   | decide (213d772)        | 20,092 | 34,202 | 28,118 | 21  | 73     | 73.3       |
+| 6   | front (ced0a2b)         | 6,199  | 11,091 | 12,163 | 6   | 28     | 87.0       |
+| 7   | decide (ced0a2b)        | 20,691 | 35,275 | 28,763 | 21  | 73     | 72.8       |
+| 8   | front (9286c1f)         | 6,216  | 11,140 | 12,169 | 6   | 27     | 86.8       |
 
 Every run failed the 120 MHz target.
 
@@ -62,8 +65,22 @@ the normalizing shift and the transform input register in one cycle, with
 scan counter and clutter sums of `rsp_s_spectral_decide`, which the
 simulator had resolved by order. Commit 3559690 drives them from one
 process, and commit ced0a2b registers the test compare and every block RAM
-output a second time in the cleaning block. Runs 6 and 7 are on that
-commit.
+output a second time in the cleaning block.
+
+Run 6 then failed on the path from the step counter through the test level
+times three into the serial multiplier (11.5 ns), which commit 9286c1f
+removed by registering the three products at gate start. Run 7 failed in
+the band decision, from the lowest region offset through its square into
+the multiplier operand (13.7 ns), and run 8 on the enable of the decision
+steps of the front stage, four busy flags combined into the clock enable
+of several hundred flip-flops:
+
+    Info:   clk-to-q  0.40  0.40 Source multiply_busy_TRELLIS_FF_Q.Q
+    Info: 1.84 ns logic, 9.69 ns routing
+
+Commit 10227aa precomputes the band squares while the region is summed and
+runs the decision steps on a registered ready flag. Runs 9 and 10 are on
+that commit.
 
 ## Budget
 
