@@ -581,6 +581,10 @@ module tb_top_s;
       converter_v.codes[n] = codes_v[n][13:0];
       converter_b.codes[n] = codes_b[n][13:0];
     end
+    // The 256-bit copies take a gigabyte for the full-size case
+    codes_h.delete();
+    codes_v.delete();
+    codes_b.delete();
   endtask
 
   // ==========================================================================
