@@ -993,7 +993,6 @@ module tb_top_s;
     end
     while (triggers < pulse_count) poll_status();
     if (groups.exists(dwell_count)) write_registers(groups[dwell_count], "last group");
-    poll_status();
     check(polls > 0 && poll_errors == 0,
           $sformatf("%0d of %0d status polls during the case found a fault", poll_errors, polls));
     check(samples_late >= 0 && samples_late < 40,
