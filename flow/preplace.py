@@ -46,12 +46,14 @@ if os.environ.get("RSP_SHELL_PLACEMENT"):
 # Fabric cells only, because I/O logic sits at its pins
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
 
-# The heap placer, which the locked images need, found no legal placement
-# with these regions on the shell and front end alone, so a locked image
-# keeps only its shell lock.
+# The regions shape the reference run only. The heap placer, which the
+# locked images need, found no legal placement with them, and a locked
+# image's shell cells are fixed anyway.
+use_regions = not locked and os.environ.get("RSP_REGIONS", "1") == "1"
+
 constrained = 0
 for name, cell in ctx.cells:
-    if locked or str(cell.type) not in FABRIC:
+    if not use_regions or str(cell.type) not in FABRIC:
         continue
     for prefix, region in ASSIGNMENTS:
         if name.startswith(prefix):

@@ -68,27 +68,31 @@ bit-$(1): pnr-$(1)
 	ecppack --compress $(FLOW)/$(1)/seed$(SEED)/$(2).config $(FLOW)/$(1)/seed$(SEED)/$(2).bit
 endef
 
-# Variant S is the reference run that fixes the shell placement; the other
-# images lock every shell cell to it. The static placer rejects partly locked
-# designs, so locked images use the heap placer. router2 converged on the
-# golden image where the default router had not after 30 minutes.
-PLACER_s := --placer static --router router2 --pre-place flow/preplace.py
+# The golden image, which holds the shell alone, is the reference run that
+# places the shell near its I/O banks once; every variant image locks each
+# shell cell to that placement and places its core around it. The static
+# placer rejects partly locked designs, so locked images use the heap
+# placer. The reference uses it too, without regions, because the static
+# placer spreads a small design over the whole die. router2 converged on
+# the golden image where the default router had not after 30 minutes.
 PLACER_g := --placer heap --router router2 --pre-place flow/preplace.py
-LOCK_g   := $(FLOW)/shell_placement.json
+PLACER_s := --placer heap --router router2 --pre-place flow/preplace.py
+LOCK_s   := $(FLOW)/shell_placement.json
 
 $(eval $(call image_rules,s,rsp_top_s))
 $(eval $(call image_rules,g,rsp_top_g))
 
-$(FLOW)/shell_placement.json: pnr-s
-	$(PYTHON) scripts/shell_placement.py extract $(FLOW)/s/seed$(SEED)/routed.json $@
+$(FLOW)/shell_placement.json: pnr-g
+	$(PYTHON) scripts/shell_placement.py extract $(FLOW)/g/seed$(SEED)/routed.json $@
 
-pnr-g: export RSP_SHELL_PLACEMENT = $(FLOW)/shell_placement.json
-pnr-g: $(FLOW)/shell_placement.json
+pnr-g: export RSP_REGIONS = 0
+pnr-s: export RSP_SHELL_PLACEMENT = $(FLOW)/shell_placement.json
+pnr-s: $(FLOW)/shell_placement.json
 
 .PHONY: shell-compare
 shell-compare: pnr-s pnr-g
 	$(PYTHON) scripts/shell_placement.py compare $(FLOW)/shell_placement.json \
-	  $(FLOW)/s/seed$(SEED)/routed.json $(FLOW)/g/seed$(SEED)/routed.json
+	  $(FLOW)/g/seed$(SEED)/routed.json $(FLOW)/s/seed$(SEED)/routed.json
 
 TEST_TARGETS += pack-s pack-g
 
