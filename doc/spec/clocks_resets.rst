@@ -173,6 +173,9 @@ routed design.
 
 Every domain has its own synchronous, active-high reset, released by a
 ``reset_sync`` from a hold signal of the reset sequencer in ctrl_clk. The
+back-end reset is then copied once for each of its four units (core,
+memory, Ethernet port, bridge), so each copy is placed at its loads. The
+copies are set with the chain and released together one cycle after it. The
 sequence at power-up is listed below.
 
 1. rst_ctrl is held until the Ethernet PLL, which makes ctrl_clk, locks.

@@ -11,6 +11,7 @@ lint_off -rule UNUSEDPARAM -file "*rtl/common/rsp_pkg.sv"
 // initial state and are wanted together with the asynchronous assertion.
 lint_off -rule PROCASSINIT -file "*rtl/shell/shell_reset_sync.sv"
 lint_off -rule PROCASSINIT -file "*rtl/shell/clock_monitor.sv"
+lint_off -rule PROCASSINIT -file "*rtl/shell/rsp_shell.sv"
 
 // Chip selects and the idle SSI clock start high at configuration, because
 // the synchronous ctrl_clk reset only acts once the Ethernet PLL has locked.

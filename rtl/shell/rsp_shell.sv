@@ -285,9 +285,33 @@ module rsp_shell
     .clk (sample_clk), .reset_in (clear_sample), .rst (rst_sample_registers)
   );
 
+  logic backend_reset_chain;
+
   shell_reset_sync u_backend_reset (
-    .clk (backend_clk), .reset_in (hold_backend), .rst (rst_backend)
+    .clk (backend_clk), .reset_in (hold_backend), .rst (backend_reset_chain)
   );
+
+  // One copy of the back-end reset per unit (core, memory, Ethernet, bridge),
+  // so each is placed at its own loads. Every copy is set at once with the
+  // chain and released on the same edge, one cycle after it. The keep on
+  // each process stops synthesis from merging the copies again.
+  logic [3:0] backend_reset_copy = '1;
+
+  for (genvar k = 0; k < 4; k++) begin : g_backend_reset
+    (* keep *) always_ff @(posedge backend_clk or posedge hold_backend) begin
+      if (hold_backend) backend_reset_copy[k] <= 1'b1;
+      else              backend_reset_copy[k] <= backend_reset_chain;
+    end
+  end
+
+  logic rst_backend_memory;
+  logic rst_backend_eth;
+  logic rst_backend_bridge;
+
+  assign rst_backend        = backend_reset_copy[0];
+  assign rst_backend_memory = backend_reset_copy[1];
+  assign rst_backend_eth    = backend_reset_copy[2];
+  assign rst_backend_bridge = backend_reset_copy[3];
 
   shell_reset_sync u_backend_registers_reset (
     .clk (backend_clk), .reset_in (clear_backend), .rst (rst_backend_registers)
@@ -627,7 +651,7 @@ module rsp_shell
     .sample_clk             (sample_clk),
     .rst_sample             (rst_sample),
     .backend_clk            (backend_clk),
-    .rst_backend            (rst_backend),
+    .rst_backend            (rst_backend_memory),
     .sram_clk_shifted       (sram_clk_shifted),
     .rc_valid               (rc_valid),
     .rc_word                (rc_word),
@@ -745,7 +769,7 @@ module rsp_shell
     .ctrl_clk             (ctrl_clk),
     .rst_ctrl             (rst_ctrl),
     .backend_clk          (backend_clk),
-    .rst_backend          (rst_backend),
+    .rst_backend          (rst_backend_eth),
     .rgmii_rxd            (rgmii_rxd),
     .rgmii_rx_ctl         (rgmii_rx_ctl),
     .rgmii_txd            (rgmii_txd),
@@ -1022,7 +1046,7 @@ module rsp_shell
     .read_data         (bridge_read_data[63:32]),
     .ready             (),
     .dest_clk          (backend_clk),
-    .rst_dest          (rst_backend),
+    .rst_dest          (rst_backend_bridge),
     .access_valid      (backend_access_valid),
     .access_write      (backend_access_write),
     .access_address    (backend_access_address),
