@@ -942,6 +942,12 @@ module tb_top_s;
     check(spi_rising_edges.size() >= 2 && spi_rising_edges[1] - spi_rising_edges[0] == 400.0,
           $sformatf("converter SPI clock period %0.1f ns, want 400", spi_rising_edges.size() >= 2 ?
                     spi_rising_edges[1] - spi_rising_edges[0] : 0.0));
+    // The pattern check takes 1,024 plus 4,096 cycles, at least 51.2 us
+    // even if they are sample clocks
+    if (spi_frames >= 2)
+      check(spi_frame_end[1] - spi_frame_end[0] >= 5120 * 10.0,
+            $sformatf("normal-mode frame %0.2f us after the pattern frame, want at least 51.2",
+                      (spi_frame_end[1] - spi_frame_end[0]) / 1000.0));
     if (spi_frames >= 2)
       check(running_at - spi_frame_end[1] >= 1024 * 20.0,
             $sformatf("domains released %0.2f us after the normal-mode frame, want at least 20.48",
