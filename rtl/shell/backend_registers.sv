@@ -75,36 +75,51 @@ module backend_registers (
   // Read and decode
   // ==========================================================================
 
+  // The read is taken in two registered steps: one word from each of the
+  // core words, the status words and the shell registers, then the group.
   logic        hit;
   logic        writable;
-  logic [31:0] read_value;
+  logic [31:0] shell_value;
+  logic [31:0] core_read;
+  logic [31:0] status_read;
+  logic [31:0] shell_read;
+  logic [1:0]  group;
+  logic        refusal;
 
   always_comb begin
-    hit        = 1'b1;
-    writable   = 1'b1;
-    read_value = '0;
-    if (address < 12'h080) begin
-      read_value = core_word[address[6:2]];
-    end else if (address < 12'h0c0) begin
-      read_value = copy_status[32*address[5:2] +: 32];
-      writable   = 1'b0;
-    end else begin
+    hit         = 1'b1;
+    writable    = 1'b1;
+    shell_value = '0;
+    if (address >= 12'h080 && address < 12'h0c0) begin
+      writable = 1'b0;
+    end else if (address >= 12'h0c0) begin
       case (address)
-        12'h100: read_value = {24'd0, series_stream_mask, 2'd0, series_enable, product_enable};
-        12'h104: read_value = {5'd0, series_gate_last, 5'd0, series_gate_first};
-        12'h180: begin read_value = copy_counts[31:0];                    writable = 1'b0; end
-        12'h184: begin read_value = {copy_counts[79:64], copy_counts[47:32]}; writable = 1'b0; end
-        12'h188: begin read_value = {16'd0, copy_counts[63:48]};          writable = 1'b0; end
+        12'h100: shell_value = {24'd0, series_stream_mask, 2'd0, series_enable, product_enable};
+        12'h104: shell_value = {5'd0, series_gate_last, 5'd0, series_gate_first};
+        12'h180: begin shell_value = copy_counts[31:0];                         writable = 1'b0; end
+        12'h184: begin shell_value = {copy_counts[79:64], copy_counts[47:32]};  writable = 1'b0; end
+        12'h188: begin shell_value = {16'd0, copy_counts[63:48]};               writable = 1'b0; end
         default: begin hit = 1'b0; writable = 1'b0; end
       endcase
     end
   end
 
-  // The answer is registered, so the bridge takes it two cycles after the
-  // access.
   always_ff @(posedge clk) begin
-    access_read_data <= read_value;
-    access_error     <= !hit || (request_write && !writable);
+    core_read   <= core_word[address[6:2]];
+    status_read <= copy_status[32*address[5:2] +: 32];
+    shell_read  <= shell_value;
+    group       <= address < 12'h080 ? 2'd0 : address < 12'h0c0 ? 2'd1 : 2'd2;
+    refusal     <= !hit || (request_write && !writable);
+  end
+
+  // The answer is ready three cycles after the access
+  always_ff @(posedge clk) begin
+    case (group)
+      2'd0:    access_read_data <= core_read;
+      2'd1:    access_read_data <= status_read;
+      default: access_read_data <= shell_read;
+    endcase
+    access_error <= refusal;
   end
 
   // ==========================================================================

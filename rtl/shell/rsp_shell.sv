@@ -1033,7 +1033,7 @@ module rsp_shell
   logic [31:0] backend_access_read_data;
   logic        backend_access_error;
 
-  regbus_bridge #(.READ_LATENCY(2)) u_backend_bridge (
+  regbus_bridge #(.READ_LATENCY(3)) u_backend_bridge (
     .ctrl_clk          (ctrl_clk),
     .rst_ctrl          (rst_ctrl),
     .domain_released   (!hold_backend),
