@@ -192,9 +192,10 @@ module rsp_s_spectral_front #(
   // Transform feed, each trip normalized to a 17-bit peak
   // ==========================================================================
 
-  logic [1:0]         feed_valid;
-  logic               feed_first_1, feed_first;
-  logic [4:0]         feed_shift_1;
+  logic [2:0]         feed_valid;
+  logic               feed_first_1, feed_first_2, feed_first;
+  logic [4:0]         feed_shift_1, feed_shift_2;
+  logic [71:0]        feed_word;
   logic signed [17:0] feed [4];
 
   assign feed_start = !feeding && (state == STREAM || state == DRAIN) && series_complete[feed_count[6]];
@@ -209,13 +210,17 @@ module rsp_s_spectral_front #(
     end else if (feed_start) begin
       feeding <= 1'b1;
     end
+    // the block RAM word is registered once more before the shift
     if (rst) feed_valid <= '0;
-    else     feed_valid <= {feed_valid[0], feeding};
+    else     feed_valid <= {feed_valid[1:0], feeding};
     feed_first_1 <= feeding && feed_count[5:0] == '0;
+    feed_first_2 <= feed_first_1;
     feed_shift_1 <= norm_shift[feed_count[6]];
-    feed_first   <= feed_first_1;
+    feed_shift_2 <= feed_shift_1;
+    feed_word    <= series_word;
+    feed_first   <= feed_first_2;
     for (int lane = 0; lane < 4; lane++)
-      feed[lane] <= 18'(signed'(series_word[18 * (3 - lane) +: 18]) <<< feed_shift_1);
+      feed[lane] <= 18'(signed'(feed_word[18 * (3 - lane) +: 18]) <<< feed_shift_2);
   end
 
   logic               transform_valid [2], transform_first [2];
@@ -227,7 +232,7 @@ module rsp_s_spectral_front #(
 
     rsp_s_fft64 #(.TABLE_FILE(TWIDDLE_FILE)) transform (
       .clk, .rst,
-      .in_valid(feed_valid[1]), .in_first(feed_first), .in_inverse(1'b0),
+      .in_valid(feed_valid[2]), .in_first(feed_first), .in_inverse(1'b0),
       .in_re(feed[2 * pol]), .in_im(feed[2 * pol + 1]),
       .out_valid(transform_valid[pol]), .out_first(transform_first[pol]), .out_inverse(unused_inverse),
       .out_bin(transform_bin[pol]), .out_re(transform_re[pol]), .out_im(transform_im[pol])
