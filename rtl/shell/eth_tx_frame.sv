@@ -331,9 +331,10 @@ module eth_tx_frame
           3'd5: checksum <= ~(sum_e[15:0] + 16'(sum_e[16]));
           default: ;
         endcase
-        if (step == 3'd7 && payload_present) begin
-          state <= PREAMBLE;
-          count <= '0;
+        // The header is loaded in every step-7 cycle, also while the payload
+        // is awaited, so the wide load does not wait on payload_present.
+        // Its sources hold still for the whole step.
+        if (step == 3'd7) begin
           if (arp)
             header_bytes <= {destination_mac, station_mac, 16'h0806, 352'd0};
           else
@@ -342,6 +343,10 @@ module eth_tx_frame
                              checksum, station_ip, destination_ip,
                              host_port, destination_port, udp_length, 16'h0000,
                              packet_header};
+        end
+        if (step == 3'd7 && payload_present) begin
+          state <= PREAMBLE;
+          count <= '0;
           header_left  <= arp ? 6'd14 : ((source == SOURCE_RESPONSE) ? 6'd42 : 6'd58);
           payload_left <= payload_bytes;
           payload_last <= payload_bytes == 16'd1;
