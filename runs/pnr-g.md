@@ -1,0 +1,38 @@
+# Golden image place and route
+
+The golden image holds the shell alone. It is the reference run that fixes
+the shell's placement, which every variant image then locks.
+
+## Run 1: heap placer, no regions (working tree at d5e8e63)
+
+The shell netlist was synthesized from the working tree at d5e8e63, which
+held shell edits that were still in progress, so this run is not
+reproducible from a commit. It was placed with the heap placer and routed
+with router2 (seed 1), in about 15 minutes.
+
+| Clock | Achieved MHz | Target MHz | State |
+|---|---|---|---|
+| sample_clk | 109.76 | 100 | met |
+| backend_clk | 93.63 | 90 | met |
+| eth_tx_clk | 124.69 | 125 | missed by 0.25% |
+| rgmii_rxc (eth_rx_clk) | 130.58 | 125 | met |
+| ctrl_clk | 67.26 | 50 | met |
+| converter clocks | 248 to 347 | 100 | met |
+
+No hold violation was reported. The image uses 14,572 LUT4 cells, 12,324
+flip-flops and 13 DP16KD.
+
+```
+eth_tx_clk   8.02 ns  logic 0.76  route 7.27  u_eth.tx_frame.payload_present -> u_eth.tx_frame.header_bytes
+backend_clk 10.68 ns  logic 1.12  route 9.57  u_backend_registers.address -> u_backend_registers.access_read_data
+```
+
+The framer's payload flag was the load enable of its 464-bit header
+register. The header's sources hold still through the last preparation
+step, so the header is now loaded in every cycle of that step, and the
+flag no longer reaches the wide enable (10132ae). The back-end register
+read was split into two registered steps in 078add9.
+
+The heap placer packed the shell into one block in the upper left of the
+die, over DSP rows 10 and 34, with the memory block far from its SRAM banks.
+The variant images must place the front end's multipliers around it.
