@@ -82,8 +82,10 @@ module tb_front_end;
   int     words_seen = 0, value_errors = 0, time_errors = 0;
   int     settings_index = 0, pulse_index = 0;
 
-  // Outputs of cycle c are read at the edge that ends it, before the inputs
-  // of cycle c + 1 are driven, in one process to keep the order fixed.
+  // Outputs of cycle c are read at its falling edge, and the inputs of cycle
+  // c + 1 are driven 1 ns after the rising edge that starts it. Driven at the
+  // edge itself, Verilator 5.046 let the design's input registers take them
+  // in the same edge, which made every latency read one cycle short.
   task automatic compare_outputs();
     if (cycle >= 0 && rc_valid) begin
       if (words_seen < words.size()) begin
@@ -143,8 +145,10 @@ module tb_front_end;
 
   task automatic run_cycles(input longint last);
     while (cycle < last) begin
-      @(posedge sample_clk);
+      @(negedge sample_clk);
       compare_outputs();
+      @(posedge sample_clk);
+      #1;
       cycle++;
       rst_sample <= cycle < 0;
       coef_write <= 1'b0;
