@@ -357,20 +357,20 @@ The reductions below keep each model under five minutes.
 3.5 Tests from the counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every counterexample above is a test case, listed in the table below. A
-case marked "not built" does not yet exist.
+Every counterexample above is a test case, listed in the table below.
+All of them are built and pass in ``make verif-unit``.
 
 =================== ================================================ ===========================================
 Model               Case                                             Test and status
 =================== ================================================ ===========================================
 host_register       late copy of request s-1 after s executed        tests/unit/host_protocol/tb_host_sequence.sv
-                                                                     "stale duplicate", not built
+                                                                     "stale duplicate", built
 host_register       two hosts with equal sequence numbers and        tests/unit/host_protocol/tb_host_sequence.sv
-                    duplicates interleaved                           "two hosts", not built
+                    duplicates interleaved                           "two hosts", built
 host_register       request after a device reset, then a late copy   tests/unit/host_protocol/tb_host_sequence.sv
-                    of a request executed before it                  "opened", not built
+                    of a request executed before it                  "opened", built
 register_handshake  clock fault after the destination wrote: CUT,    tests/unit/regbus/tb_regbus.sv "clock fault
-                    register kept                                    in mid-access", not built
+                    register kept                                    in mid-access", built
 register_handshake  request abandoned by a ctrl_clk reset is never   tests/unit/regbus/tb_regbus.sv "control
                     performed later                                  reset in mid-access" and its quiet window,
                                                                      built
@@ -378,11 +378,11 @@ register_handshake  access cut by a destination reset, access to a   tests/unit/
                     domain in reset, first cycle after release       by destination reset" and the two cases
                                                                      after it, built
 corner_turn         reader issues a read in the claim cycle          tests/unit/ct_memory/tb_ct_claim.sv "claim
-                                                                     during read", not built
+                                                                     during read", built
 corner_turn         reader takes a half in the first cycle after it  tests/unit/ct_memory/tb_ct_claim.sv "take at
-                    is complete, last sample checked                 completion", not built
+                    is complete, last sample checked                 completion", built
 corner_turn         reader stalled for two dwells sends the latest   tests/unit/ct_memory/tb_ct_claim.sv "two
-                                                                     full halves", not built
+                                                                     full halves", built
 corner_turn         sample reset in mid-pulse                        tests/unit/ct_memory/tb_ct_memory.sv "sample
                                                                      reset in mid-pulse", built
 =================== ================================================ ===========================================
