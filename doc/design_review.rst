@@ -145,7 +145,7 @@ The findings on the architecture are listed in the table below.
      - ``make model`` (``register_handshake``): built.
        ``tests/unit/regbus/tb_regbus.sv``, accesses in the first cycle
        after each reset and during each reset in mid-traffic: built. Clock
-       fault in mid-access: not built.
+       fault in mid-access: built.
    * - DR-10
      - W1 has ZDR +2 dB and W2 ZDR 0 dB, and the trip-1 power is 1 dB above
        trip 2 in H and 1 dB below in V. H picks trip 1 and V trip 2, so V1
@@ -222,9 +222,10 @@ below. The status is given as of this revision.
        spread over every bin, and the cross-trip step puts it back into
        the first trip.
      - High
-     - Fixed. Each trip's coherent echoes are removed from the other trip
-       before that trip's own decisions, so clutter is notched in its own
-       frame first (spectral processing steps).
+     - Fixed in the model. Each trip's coherent echoes are removed from
+       the other trip before that trip's own decisions, so clutter is
+       notched in its own frame first (spectral processing steps). The RTL
+       of the separation is not built yet.
      - ``model/tests/test_spectral_bars.py``, 50 dB clutter with
        second-trip weather: built.
    * - PR-2
@@ -239,8 +240,11 @@ below. The status is given as of this revision.
      - The weaker trip is never removed from the stronger one, so the
        cross-trip filter leaves second-trip echoes in a strong first trip.
      - High
-     - Fixed. Both trips are separated by least squares over their two
-       regions and each part is removed from the other trip's series.
+     - Fixed in the model. Both trips are separated by least squares over
+       their two regions and each part is removed from the other trip's
+       series. The 25 dB figure is met at 0.5 m/s weather width and missed
+       at 1 m/s (13.1 dB at X band, 23.2 dB at C band, listed in the known
+       issues). The RTL of the separation is not built yet.
      - ``model/tests/test_spectral_bars.py``, second trip 25 dB down in the
        first and its failing controls: built.
    * - PR-4
