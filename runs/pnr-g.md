@@ -36,3 +36,33 @@ read was split into two registered steps in 078add9.
 The heap placer packed the shell into one block in the upper left of the
 die, over DSP rows 10 and 34, with the memory block far from its SRAM banks.
 The variant images must place the front end's multipliers around it.
+
+## Run 2: every clock met (commit 10132ae)
+
+The same flow on 10132ae, after the framer fix and the shell's register-file
+and reset fixes. Synthesis took 2 minutes and place and route with router2
+about 12 minutes. Every clock is met on seed 1, with no hold violation.
+
+| Clock | Run 1 MHz | Run 2 MHz | Target MHz |
+|---|---|---|---|
+| sample_clk | 109.76 | 105.86 | 100 |
+| backend_clk | 93.63 | 102.65 | 90 |
+| eth_tx_clk | 124.69 | 136.56 | 125 |
+| rgmii_rxc (eth_rx_clk) | 130.58 | 126.50 | 125 |
+| ctrl_clk | 67.26 | 76.62 | 50 |
+| converter clocks | 248 to 347 | 305 to 373 | 100 |
+
+The thinnest margins are on the receive clock (1.2%) and the sample clock
+(5.9%). Their worst paths are a domain reset into the receive MAC and the
+sample register read, both long routes.
+
+```
+rgmii_rxc    7.91 ns  logic 1.58  route 6.32  rst_eth_rx -> u_eth.mac_rx.length
+sample_clk   9.45 ns  logic 1.76  route 7.68  u_sample_registers.address -> u_sample_registers.access_read_data
+```
+
+`make crossings-g` checked the routed netlist against the crossing lists:
+1,389 crossing registers, none unlisted, and all 68 routed clock-to-clock
+delays within the shorter period of their two clocks. The bitstream packed
+with ecppack (`make bit-g`). `runs/pnr-g.png` shows this run's placement.
+Seeds 2 to 4 were started after it and are recorded below when they end.
