@@ -167,7 +167,6 @@ module rsp_s_spectral_band #(
   logic signed [43:0]  excess;
   logic [6:0]          region_count;
   logic [13:0]         count_square, low_square;
-  logic [15:0]         k_square;
   logic [9:0]          min_square, max_square;
   logic signed [89:0]  first_sum, second_sum;
   logic [40:0]         half2;
@@ -182,13 +181,10 @@ module rsp_s_spectral_band #(
     return signed'({1'b0, shifted}) - 7'sd32;
   endfunction
 
-  // small squares and products by shift and add, kept off the DSP blocks
-  function automatic logic [23:0] small_product(input logic [11:0] a, input logic [11:0] b);
-    logic [23:0] sum;
-    sum = '0;
-    for (int i = 0; i < 12; i++) if (b[i]) sum = sum + (24'(a) << i);
-    return sum;
-  endfunction
+  // squares of 0 to 63 from a table in logic, kept off the DSP blocks
+  logic [11:0] square_table [64];
+
+  initial for (int i = 0; i < 64; i++) square_table[i] = 12'(i * i);
 
   function automatic logic [65:0] absolute(input logic signed [89:0] value);
     return value[89] ? 66'(-value) : 66'(value);
@@ -316,9 +312,8 @@ module rsp_s_spectral_band #(
 
       case (state)
         IDLE: if (start) begin
-          k_square    <= 16'(small_product(12'(band_k), 12'(band_k)));
-          min_square  <= 10'(small_product(12'(band_min), 12'(band_min)));
-          max_square  <= 10'(small_product(12'(band_max), 12'(band_max)));
+          min_square  <= 10'(square_table[6'(band_min)]);
+          max_square  <= 10'(square_table[6'(band_max)]);
           is_early    <= early;
           notch_mask  <= notch;
           count       <= '0;
@@ -483,10 +478,10 @@ module rsp_s_spectral_band #(
         // squares for the moments, settled long before they are used
         REGION: begin
           logic signed [6:0] o;
-          logic [6:0]        span;
-          span         = 7'(region_high - region_low + 7'sd1);
-          count_square <= 14'(small_product(12'(span), 12'(span)));
-          low_square   <= 14'(small_product(12'(-region_low), 12'(-region_low)));
+          logic [5:0]        span;
+          span         = 6'(region_high - region_low + 7'sd1);
+          count_square <= 14'(square_table[span]);
+          low_square   <= 14'(square_table[6'(-region_low)]);
           o = region_low + 7'(count) - 7'sd2;
           count         <= count + 1'b1;
           clean_address <= 6'(peak + 6'(region_low) + 6'(count));
@@ -555,10 +550,12 @@ module rsp_s_spectral_band #(
               logic signed [26:0] variance;
               variance = 27'(moment_quotient) - 27'((multiply_product + 90'd128) >> 8);
               if (variance < 27'sd64) variance = 27'sd64;
-              multiply_start(66'(variance), 24'(k_square), 1'b0);
+              multiply_start(66'(variance), 24'(band_k), 1'b0);
             end else begin
               step <= step;
             end
+            // half2 = band_k * (band_k * variance), two serial products
+            5'd10: multiply_start(66'(multiply_product), 24'(band_k), 1'b0);
             default: begin
               logic [40:0] least, most;
               least = 41'(min_square) << 16;
