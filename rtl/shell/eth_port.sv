@@ -84,12 +84,22 @@ module eth_port (
   logic [31:0]  tx_station_ip, tx_product_ip, tx_series_ip;
   logic [15:0]  tx_host_port, tx_product_port, tx_series_port;
 
+  // One copy of the receive reset per unit, so each sits at its own loads.
+  // Routed from the shell top, the reset decided the receive clock on three
+  // of four seeds. The keep stops synthesis from merging the copies.
+  logic [3:0] rx_reset_copy = '1;
+
+  for (genvar k = 0; k < 4; k++) begin : g_rx_reset
+    (* keep *) always_ff @(posedge eth_rx_clk)
+      rx_reset_copy[k] <= rst_eth_rx;
+  end
+
   fifo_snapshot #(.WIDTH(96)) rx_settings (
     .src_clk   (ctrl_clk),
     .src_rst   (rst_ctrl),
     .src_value ({cfg_mac_address, cfg_ip_address, cfg_host_port}),
     .dst_clk   (eth_rx_clk),
-    .dst_rst   (rst_eth_rx),
+    .dst_rst   (rx_reset_copy[3]),
     .dst_value ({rx_station_mac, rx_station_ip, rx_host_port})
   );
 
@@ -110,6 +120,7 @@ module eth_port (
   // Receive path
   // ==========================================================================
 
+
   logic         rx_dv, rx_er;
   logic [7:0]   rx_data;
   logic         rx_byte_valid, rx_frame_end, rx_frame_good;
@@ -121,7 +132,7 @@ module eth_port (
 
   eth_rgmii_rx rgmii_rx (
     .eth_rx_clk   (eth_rx_clk),
-    .rst_eth_rx   (rst_eth_rx),
+    .rst_eth_rx   (rx_reset_copy[0]),
     .rgmii_rxd    (rgmii_rxd),
     .rgmii_rx_ctl (rgmii_rx_ctl),
     .rx_dv        (rx_dv),
@@ -131,7 +142,7 @@ module eth_port (
 
   eth_mac_rx mac_rx (
     .clk        (eth_rx_clk),
-    .rst        (rst_eth_rx),
+    .rst        (rx_reset_copy[0]),
     .rx_dv      (rx_dv),
     .rx_er      (rx_er),
     .rx_data    (rx_data),
@@ -143,7 +154,7 @@ module eth_port (
 
   eth_rx_parse rx_parse (
     .clk              (eth_rx_clk),
-    .rst              (rst_eth_rx),
+    .rst              (rx_reset_copy[1]),
     .station_mac      (rx_station_mac),
     .station_ip       (rx_station_ip),
     .host_port        (rx_host_port),
@@ -172,7 +183,7 @@ module eth_port (
     .INFO_WIDTH    (114)
   ) command_fifo (
     .wr_clk        (eth_rx_clk),
-    .wr_rst        (rst_eth_rx),
+    .wr_rst        (rx_reset_copy[2]),
     .wr_valid      (command_write_valid),
     .wr_ready      (command_write_ready),
     .wr_data       (command_write_data),
