@@ -105,7 +105,7 @@ listed in the table below.
 ======= ================================================================ ======
 Steps   Phase                                                            Cycles
 ======= ================================================================ ======
-1 - 3   window step division, probe reads and transforms, H+V power,     890
+1 - 3   window step division, probe reads and transforms, H+V power,     892
         clutter tests, trip order, window, second pass unless Blackman
 4       noise, clutter sums, notch of A, provisional band of A, and the  1,304
         coherence of B when A is notched
@@ -115,14 +115,14 @@ Steps   Phase                                                            Cycles
 8 - 9   noise, band of A, late tests of trip 1, second band, trip swap   1,374
 ======= ================================================================ ======
 
-The longest gate took 4,648 cycles from ``start`` to ``done``, against the
+The longest gate took 4,658 cycles from ``start`` to ``done``, against the
 2,240-cycle slot, so the sequence does not yet meet the slot budget of the
 core RTL specification, and the separation is still to be added. The time
 goes to work that the slot plan assumes to overlap: a band decision takes up
-to 677 cycles (two cycles a bin for the lag-one products, serial divides and
+to 678 cycles (two cycles a bin for the lag-one products, serial divides and
 products), and each phase starts only after the previous one has finished.
 Latency from ``start`` to ``done`` is therefore the sum of the phases, at
-most 4,648 cycles on the test gates.
+most 4,658 cycles on the test gates.
 
 4. Arithmetic
 -------------
@@ -193,5 +193,5 @@ and the load of the refit store, and the top ``rsp_s_spectral`` with the
 port list of the core RTL specification. The cleaning block and the front
 stage each hold two transform lanes, four ``rsp_s_fft64`` in all, where the
 unit needs two shared by every step. The sequence does not fit the slot
-(section 3), and the out-of-context runs of the run record show that timing
-at 120 MHz is not yet met.
+(section 3). Out of context, the front stage meets 120 MHz (123.3 MHz),
+and the whole decision sequence has not yet met it.

@@ -30,8 +30,15 @@ nextpnr TRELLIS_COMB count (LUT4 and carry cells), FF the TRELLIS_FF count.
 | 6   | front (ced0a2b)         | 6,199  | 11,091 | 12,163 | 6   | 28     | 87.0       |
 | 7   | decide (ced0a2b)        | 20,691 | 35,275 | 28,763 | 21  | 73     | 72.8       |
 | 8   | front (9286c1f)         | 6,216  | 11,140 | 12,169 | 6   | 27     | 86.8       |
+| 9   | front (10227aa)         | 6,205  | 11,127 | 12,171 | 6   | 27     | 109.5      |
+| 10  | decide (10227aa)        | 20,759 | 35,805 | 28,835 | 21  | 63     | 46.5       |
+| 11  | front (26a6204)         | 6,218  | 11,140 | 12,250 | 6   | 27     | 123.3      |
 
-Every run failed the 120 MHz target.
+Run 11 is the first to meet 120 MHz, for the front stage alone:
+
+    PASS rsp_s_spectral_front: Fmax 123.29 MHz (target 120), LUT4 11140, FF 12250, EBR 6, MULT18 27
+
+Every run of the whole decision sequence failed the target.
 
 ## Causes and fixes
 
@@ -73,22 +80,34 @@ removed by registering the three products at gate start. Run 7 failed in
 the band decision, from the lowest region offset through its square into
 the multiplier operand (13.7 ns), and run 8 on the enable of the decision
 steps of the front stage, four busy flags combined into the clock enable
-of several hundred flip-flops:
+of the decision registers:
 
     Info:   clk-to-q  0.40  0.40 Source multiply_busy_TRELLIS_FF_Q.Q
     Info: 1.84 ns logic, 9.69 ns routing
 
-Commit 10227aa precomputes the band squares while the region is summed and
-runs the decision steps on a registered ready flag. Runs 9 and 10 are on
-that commit.
+Commit 10227aa runs the decision steps on a registered ready flag, which
+took the front stage to 109.5 MHz in run 9, where a block RAM word without
+its output register fed the normalizing shift (9.1 ns, 4.26 ns of it the
+RAM clock-to-out). Commit 26a6204 registers that word once more, and run 11
+passed at 123.3 MHz. The same commit 10227aa moved the squares of the band
+decision ahead of the moments as shift-and-add products, which took the
+multipliers from 73 to 63 but made a 12-term adder chain, and run 10 of the
+decision sequence failed on it at 46.5 MHz:
+
+    Info:   clk-to-q  0.40  0.40 Source band_decide.region_low_TRELLIS_FF_Q_1.Q
+    Info: 8.76 ns logic, 12.76 ns routing
+
+Commit 5da6966 takes those squares from a 64-entry table and applies
+`band_k` as two serial products. It passes every bench but has not been
+placed and routed, so the decision sequence has no passing run.
 
 ## Budget
 
 The budget for two spectral units with the refit engine is 14,000 LUTs, 56
-EBR and 20 MULT18X18D. The decision sequence alone takes 20,092 LUT4, 21
-EBR and 73 MULT18X18D, and the refit engine alone takes 11,019 LUT4 and 23
+EBR and 20 MULT18X18D. The decision sequence alone takes about 20,700 LUT4,
+21 EBR and 63 to 73 MULT18X18D (runs 7 and 10), and the refit engine alone takes 11,019 LUT4 and 23
 MULT18X18D, so the budget is exceeded by a wide margin. Of the 73
-multipliers, 32 are in the four `rsp_s_fft64` (two lanes in the front
+multipliers of run 7, 32 are in the four `rsp_s_fft64` (two lanes in the front
 stage, two in the cleaning block), 12 in the two `rsp_s_remodulate`, 7 in
 the window block, 8 in the two H+V power squarers, 3 in the lag-one
 product, 1 in the band distance and 2 in the logarithms. The rest are
