@@ -65,4 +65,28 @@ sample_clk   9.45 ns  logic 1.76  route 7.68  u_sample_registers.address -> u_sa
 1,389 crossing registers, none unlisted, and all 68 routed clock-to-clock
 delays within the shorter period of their two clocks. The bitstream packed
 with ecppack (`make bit-g`). `runs/pnr-g.png` shows this run's placement.
-Seeds 2 to 4 were started after it and are recorded below when they end.
+
+## Run 2, seeds 2 to 4: the receive clock misses (commit 10132ae)
+
+Seeds 2, 3 and 4 of the same netlist missed the receive clock, and seed 4
+also missed the back-end clock, so closure over the committed seed and one
+of three others was not reached.
+
+| Seed | sample_clk | backend_clk | eth_tx_clk | rgmii_rxc | ctrl_clk |
+|---|---|---|---|---|---|
+| 1 | 105.86 | 102.65 | 136.56 | 126.50 | 76.62 |
+| 2 | 111.28 | 105.00 | 131.79 | 116.06 missed | 72.17 |
+| 3 | 115.21 | 98.73 | 145.58 | 113.73 missed | 62.39 |
+| 4 | 107.37 | 89.08 missed | 131.63 | 119.55 missed | 74.83 |
+
+```
+seed 2  rgmii_rxc    8.62 ns  route 6.71  rst_eth_rx -> u_eth.command_fifo.open_binary
+seed 3  rgmii_rxc    8.79 ns  route 8.04  rst_eth_rx -> u_eth.rx_parse.source_mac
+seed 4  backend_clk 11.23 ns  route 9.57  u_memory.writer.word_start -> u_memory.writer.writing
+```
+
+On every seed the receive clock is decided by the receive reset, routed
+from the shell top to the MAC, the parser and the command FIFO. Each of
+those units now takes its own kept copy of the reset inside the Ethernet
+port (fa79e32). The corner-turn writer's start flag (seed 4) fans
+out to the writer's state and is not yet changed.
