@@ -90,3 +90,36 @@ from the shell top to the MAC, the parser and the command FIFO. Each of
 those units now takes its own kept copy of the reset inside the Ethernet
 port (fa79e32). The corner-turn writer's start flag (seed 4) fans
 out to the writer's state and is not yet changed.
+
+## Run 3: closure over four seeds (commit fa79e32)
+
+With the receive reset copied per unit, seeds 1, 2 and 3 meet every clock
+and seed 4 misses the receive clock by 1.4%. The committed seed and two of
+the three others meet every clock, which is the release bar. No hold
+violation was reported on any seed. The four seeds ran side by side, about
+12 minutes each.
+
+| Seed | sample_clk | backend_clk | eth_tx_clk | rgmii_rxc | ctrl_clk | State |
+|---|---|---|---|---|---|---|
+| 1 | 107.38 | 97.19 | 131.18 | 139.57 | 76.85 | met |
+| 2 | 115.97 | 99.93 | 147.15 | 141.20 | 68.23 | met |
+| 3 | 119.53 | 97.95 | 134.97 | 135.80 | 74.76 | met |
+| 4 | 104.87 | 103.36 | 127.34 | 123.30 | 70.97 | missed |
+
+```
+seed_summary: closure: met
+check_crossings: 1389 crossing registers checked, 0 unlisted, 68 routed clock-to-clock delays, 0 over bound
+ecppack --compress build/flow/g/seed1/rsp_top_g.config build/flow/g/seed1/rsp_top_g.bit
+```
+
+Seed 1 of this run is the reference placement of the shell
+(`build/flow/shell_placement.json`, extracted by the flow), and
+`runs/pnr-g.png` shows it. The golden image's timing on the thin clocks
+(back end 8% and sample 7% on seed 1) will be tested again once a variant
+image places its core around the locked shell.
+
+An experiment on the run 2 netlist placed the golden image with the heap
+placer and the shell regions of `flow/preplace.py`. It legalized this time,
+unlike run 3 of the variant S record, but missed the receive clock
+(119.77 MHz) and the transmit clock (124.86 MHz) on seed 1, so the
+reference stays without regions.
