@@ -42,4 +42,54 @@ inputs changes.
 
 ## Status
 
-The status below is updated with every landing.
+Variant S is not complete. Its spectral unit is built up to the decisions
+of a gate, and the cross-trip separation, the final spectra and the refit
+store load are not built, so the variant S image does not synthesize and no
+product record has been compared at the top level. The shell, the front
+end, the corner turn, the refit engine and the moments unit are built and
+tested, and the golden image closes timing. Variant M is not started (its
+canceller-history rule is fixed in the specification). Each figure below
+names the record and the commit it came from.
+
+### Met
+
+| Item | Figure | Record, commit |
+|---|---|---|
+| Clutter suppression, clutter 50 dB over weather (model) | 60 to 68 dB, X and C band, both trips | `runs/model-bars.md`, f5ed9dc |
+| Mean-velocity bias, 3 m/s to Nyquist, clutter 30 dB over (model) | at most 0.42 m/s | `runs/model-bars.md`, f5ed9dc |
+| DR-5 clutter suppression and DR-10 ZDR bias (model) | 47 to 64 dB, ZDR within 0.07 dB | `runs/model-bars.md`, f5ed9dc |
+| Second trip 25 dB down at 0.5 m/s weather width (model) | 25.7 to 34.5 dB | `runs/model-bars.md`, f5ed9dc |
+| Front end against the model | bit-exact on a full-size dwell pair (1,049,088 words) | `doc/spec/front_end_rtl.rst`, 2b37e3e |
+| Down-converter multipliers (DR-4) | 24 per channel, 76 in the front end | `runs/ooc-ddc.md` |
+| Front end out of context | 143.1 MHz against 133 | `runs/ooc-front-end.md` |
+| Refit engine and moments unit out of context | 132.7 and 125.5 MHz against 120 | `runs/ooc-spectral.md` |
+| Rates at full size, front end to RGMII | 3 x 100 MS/s, 2.5 M gates/s, 10 M SRAM writes/s, 160.06 Mb/s of time series | `runs/rates.md`, 6ed857d |
+| Murphi models (host protocol, handshake, corner-turn ownership) | pass, every planted bug caught | `doc/spec/protocols.rst` |
+| Unit testbenches written from the specification | 21 of 21 pass | `doc/verification.rst` |
+| Golden image, four seeds | seeds 1, 2 and 3 meet every clock, seed 4 misses eth_rx_clk (123.3 MHz), no hold violation | `runs/pnr-g.md` run 3, fa79e32 |
+| Golden image clock crossings | 1,389 crossing registers listed, 68 routed delays within bound | `runs/pnr-g.md` run 3, fa79e32 |
+| Golden image bitstream, netlist smoke test, four-state run | pack, pass, pass | `runs/pnr-g.md`, `doc/release_checks.rst` |
+| Pin plan against the device database | 161 of 259 pins | `doc/spec/pins.rst` |
+
+### Known issues
+
+Every missed target, failing test and part not yet built is listed here
+with its reason. Failing tests stay in the run and are listed in
+`tests/known_failures.txt`.
+
+| Item | State | Reason |
+|---|---|---|
+| Spectral unit (`rsp_s_spectral`) | built up to the decisions of a gate | Cross-trip separation by conjugate gradients, final spectra and refit-store load are not built. The built decisions take up to 4,506 cycles against the 2,240-cycle slot. |
+| Variant S image | does not synthesize, pack or route | needs the spectral unit. `lint-core-s`, `lint-shell`, `core-s-unit`, `pack-s` and `verif-top` fail for this reason and are listed. |
+| Top-level product comparison (DR-1, DR-6 and DR-7 at the top) | not run | needs the spectral unit |
+| Second trip 25 dB down at 1 m/s weather width (model) | missed: 22.5 dB (second trip 10 dB over, X band), 13.1 dB (second-review case 3, X band), 23.2 dB (case 3, C band), 24.1 dB (DR-5) | Two 1 m/s echoes at a 1 kHz PRF fill most of the 64 bins, so the random-phase split between the trips breaks down. |
+| DR-10 rhohv bias, X band, 1 m/s, trip 1 (model) | missed: -0.0101 against 0.01 | same overlap of the trips |
+| Whole-chain second-review case 3, X band, 0.5 m/s (model) | missed: 24.4 dB against 25 dB | marginal, 168 dwells |
+| Golden image seed 4 | missed: eth_rx_clk 123.3 MHz | the bar (committed seed and one other) is met; the receive MAC's margin stays thin |
+| Resource estimates | over: shell about 14.6k LUT4 against 9,200; front end 15,948 against 14,800; refit 11,019 LUT4 and 25 MULT18; moments 10,629 against 6,400 | The widths follow the bit-exact model. The estimates are not targets and nothing was cut to meet them. |
+| Line coverage | 67.7% against 90% | the core's spectral path has no passing testbench |
+| Shell placement identical across images | not shown | The golden image is the reference (`runs/pnr-g.md` run 3). A variant image must be routed against it (`make shell-compare`). |
+| Four seeds, bitstream and crossings of variant S | not run | needs the variant S image |
+| Floorplan | front-end and core regions dropped | They congested routing (`runs/pnr-s.md` run 2), and the heap placer of the locked images found no placement with regions (run 3). |
+| Variant M | not started | milestone 2 |
+| Removed-clutter-power field | written as 0x8000 | milestone 3 |
