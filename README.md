@@ -82,6 +82,7 @@ with its reason. Failing tests stay in the run and are listed in
 | Spectral unit (`rsp_s_spectral`) | built up to the decisions of a gate | Cross-trip separation by conjugate gradients, final spectra and refit-store load are not built. The built decisions take up to 4,506 cycles against the 2,240-cycle slot. |
 | Variant S image | does not synthesize, pack or route | needs the spectral unit. `lint-core-s`, `lint-shell`, `core-s-unit`, `pack-s` and `verif-top` fail for this reason and are listed. |
 | Top-level product comparison (DR-1, DR-6 and DR-7 at the top) | not run | needs the spectral unit |
+| Host reset of the Ethernet domain | RTL fault, open | After the reset no frame leaves the port (the response FIFO holds words without packet information) and register 0x3020 keeps its value, where *Clocks, Crossings and Resets* section 3.2 says the domain restarts with its registers cleared. Found by the top-level testbench. |
 | Second trip 25 dB down at 1 m/s weather width (model) | missed: 22.5 dB (second trip 10 dB over, X band), 13.1 dB (second-review case 3, X band), 23.2 dB (case 3, C band), 24.1 dB (DR-5) | Two 1 m/s echoes at a 1 kHz PRF fill most of the 64 bins, so the random-phase split between the trips breaks down. |
 | DR-10 rhohv bias, X band, 1 m/s, trip 1 (model) | missed: -0.0101 against 0.01 | same overlap of the trips |
 | Whole-chain second-review case 3, X band, 0.5 m/s (model) | missed: 24.4 dB against 25 dB | marginal, 168 dwells |
