@@ -7,9 +7,6 @@
 Anticostia RSP Interface
 =============================================
 
-.. sectnum::
-   :suffix: .
-
 This document gives what is seen at the processor's ports, in its registers
 and on its Ethernet link, fully enough to verify the design from. Where two
 requests can meet on one address or resource, the outcome is stated, or the

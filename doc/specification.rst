@@ -7,9 +7,6 @@
 Anticostia RSP Dual-Polarization Processor
 =============================================
 
-.. sectnum::
-   :suffix: .
-
 The processor is one LFE5U-85F-8 image in CABGA554 that turns the H, V and
 burst (B) converter streams of a dual-polarization magnetron weather radar
 into moments and polarimetric products. Three 14-bit converters are sampled
@@ -30,6 +27,8 @@ image contains the shell alone and is the configuration fallback.
 .. include:: spec/spectral.rst
 .. include:: spec/moments.rst
 .. include:: spec/core_s_rtl.rst
+.. include:: spec/spectral_rtl.rst
+.. include:: spec/core_s_top.rst
 .. include:: spec/clocks_resets.rst
 .. include:: spec/pins.rst
 .. include:: spec/shell_mem_eth.rst
