@@ -220,11 +220,13 @@ Addr           Name               Access Reset   Contents
 0x080 to 0x0BC CORE_STATUS_0..15  R      --      backend_status words 0 to 15
 0x100          OUTPUT_CONTROL     RW     0xF1    0 product packets, 1 time-series packets, 7:4 streams
                                                  H1, V1, H2, V2 in the time series
-0x104          SERIES_GATES       RW     0x07FF0000 10:0 first gate, 26:16 last gate of the time series
+0x104          SERIES_GATES       RW     below   10:0 first gate, 26:16 last gate of the time series
 0x180          CT_COUNTS_0        R      0       15:0 partial pulses dropped, 31:16 dwells overrun
 0x184          CT_COUNTS_1        R      0       15:0 dwells written, 31:16 time-series packets dropped
 0x188          CT_COUNTS_2        R      0       15:0 dwells read
 ============== ================== ====== ======= ======================================================
+
+SERIES_GATES resets to 0x07FF0000, which selects gates 0 to 2,047.
 
 A core register changes in one backend_clk cycle. Whether the core applies
 a new value at once or at a dwell boundary is stated by the core for each

@@ -40,19 +40,18 @@ The streams are listed in the table below. Widths are in bits.
 ========================== ============ ======================================================= ==========
 Stream                     Clock        Signals                                                 Stalls
 ========================== ============ ======================================================= ==========
-capture to down-converter  sample_clk   per channel: ``adc_x_sample[13:0]`` (two's             never
+capture to down-converter  sample_clk   per channel: ``adc_x_sample[13:0]`` (two's              never
                                         complement), ``adc_x_good``
 trigger and settings       sample_clk   ``pulse_trigger``, ``dwell_start``, settings snapshot   never
 down-converter to burst    sample_clk   ``lp_b_valid``, ``lp_b_i[17:0]``, ``lp_b_q[17:0]``      never
-down-converter to
-recoherence                sample_clk   per H and V: ``gate_valid``, ``gate_i[17:0]``,          never
+down-converter to H and V  sample_clk   per H and V: ``gate_valid``, ``gate_i[17:0]``,          never
                                         ``gate_q[17:0]``, ``gate_index[10:0]``
 recoherence to corner turn sample_clk   ``rc_valid``, ``rc_word[37:0]``                         never
 corner turn to core        backend_clk  ``ct_valid``, ``ct_ready``, ``ct_kind[1:0]``,           valid and
-                                        ``ct_gate[10:0]``, ``ct_stream[1:0]``,                 ready
+                                        ``ct_gate[10:0]``, ``ct_stream[1:0]``,                  ready
                                         ``ct_pulse[5:0]``, ``ct_data[35:0]``
 core to product formatter  backend_clk  ``pr_valid``, ``pr_ready``, ``pr_trip``,                valid and
-                                        ``pr_gate[10:0]``, ``pr_last``, ``pr_field[127:0]``   ready
+                                        ``pr_gate[10:0]``, ``pr_last``, ``pr_field[127:0]``     ready
 ========================== ============ ======================================================= ==========
 
 The corner-turn stream carries a dwell in this order. ``ct_kind`` is 0 for
