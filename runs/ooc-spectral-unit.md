@@ -33,6 +33,7 @@ nextpnr TRELLIS_COMB count (LUT4 and carry cells), FF the TRELLIS_FF count.
 | 9   | front (10227aa)         | 6,205  | 11,127 | 12,171 | 6   | 27     | 109.5      |
 | 10  | decide (10227aa)        | 20,759 | 35,805 | 28,835 | 21  | 63     | 46.5       |
 | 11  | front (26a6204)         | 6,218  | 11,140 | 12,250 | 6   | 27     | 123.3      |
+| 12  | decide (5da6966)        | 20,884 | 35,548 | 28,818 | 21  | 63     | 78.0       |
 
 Run 11 is the first to meet 120 MHz, for the front stage alone:
 
@@ -98,8 +99,10 @@ decision sequence failed on it at 46.5 MHz:
     Info: 8.76 ns logic, 12.76 ns routing
 
 Commit 5da6966 takes those squares from a 64-entry table and applies
-`band_k` as two serial products. It passes every bench but has not been
-placed and routed, so the decision sequence has no passing run.
+`band_k` as two serial products. Run 12 on that commit reached 78.0 MHz
+and failed in the cleaning block, from its step counter through the
+source selection into a transform input register (3.48 ns logic, 9.33 ns
+routing), so the decision sequence has no passing run.
 
 ## Budget
 
