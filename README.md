@@ -79,7 +79,8 @@ with its reason. Failing tests stay in the run and are listed in
 
 | Item | State | Reason |
 |---|---|---|
-| Spectral unit (`rsp_s_spectral`) | built up to the decisions of a gate | Cross-trip separation by conjugate gradients, final spectra and refit-store load are not built. The built decisions take up to 4,506 cycles against the 2,240-cycle slot. |
+| Spectral unit (`rsp_s_spectral`) | built up to the decisions of a gate, bit-exact there | Cross-trip separation by conjugate gradients, final spectra and refit-store load are not built. The built decisions take up to 4,658 cycles against the 2,240-cycle slot and reach 78.0 MHz against 120 out of context (`runs/ooc-spectral-unit.md`). |
+| Variant S fit on the device | over: multipliers | The decisions alone take 20,884 LUT4, 21 EBR and 63 MULT18X18D. With the front end (76), refit (25) and moments (9) that is 173 multipliers against the device's 156, before the separation. The model's arithmetic is very wide (48-bit powers, 72-bit lag sums); block-scaled 18-bit powers and shared transform lanes are the next step, which changes the bit-exact model. |
 | Variant S image | does not synthesize, pack or route | needs the spectral unit. `lint-core-s`, `lint-shell`, `core-s-unit`, `pack-s` and `verif-top` fail for this reason and are listed. |
 | Top-level product comparison (DR-1, DR-6 and DR-7 at the top) | not run | needs the spectral unit |
 | Host reset of the Ethernet domain | RTL fault, open | After the reset no frame leaves the port (the response FIFO holds words without packet information) and register 0x3020 keeps its value, where *Clocks, Crossings and Resets* section 3.2 says the domain restarts with its registers cleared. Found by the top-level testbench. |
