@@ -307,29 +307,21 @@ mismatch and the side that the specification says is wrong.
   dwells themselves are right: every delivered word belongs to its dwell,
   the overruns are counted, and with two full halves the reader takes the
   half completed last.
-* ``front_end_*`` (testbench wrong): every word is reported one cycle
-  earlier than the timing table of *Front End RTL*, section 3
-  (``L = 9,601``): word 0 of the D = 10 case at cycle 9,900 where 9,901 is
-  due. The words themselves are bit-exact. The testbench reads the outputs
-  in the time step of the edge that ends the cycle, and under Verilator
-  5.046 it resumes there after the nonblocking updates of that edge, so it
-  sees the word of the next cycle. Section 3 of *Front End RTL* requires
-  the values from before the edge.
-* ``top_s`` (testbench wrong): the core is left out because the spectral
-  unit's top ``rsp_s_spectral`` is not in the tree yet (built with
-  ``RSP_MISSING_CORE_S``). After power-up (domains released at 829.7 us,
-  two converter SPI frames) the identity read gets no response and the run
-  stops. The testbench sends its requests in a form that section 1.1 of
-  *Protocols* does not define (the bytes 0x52 0x53 first and the sequence
-  number at byte 4) and waits for an answer of that form. The host port
-  answers the form of the specification, which ``host_sequence`` checks
-  byte for byte, so the request and answer code of the top-level testbench
-  must follow the specification.
-* ``top_xcheck``: the shell RTL did not compile in Icarus 13 at its last
-  run (``ct_reader.sv`` line 149 and ``sample_registers.sv`` line 123
-  syntax, casts in ``fmt_product.sv``, ``host_engine.sv``,
-  ``reset_sequencer.sv`` and ``sram_ctrl.sv``, an unpacked subroutine port
-  in ``ctrl_registers.sv``). It was not rerun.
+* ``front_end_*``: fixed in the testbench. It drove the inputs at the
+  rising edge, and under Verilator 5.046 the design's input registers took
+  them in that same edge, so every latency read one cycle short. Inputs are
+  now driven 1 ns after the edge and outputs read at the falling edge, and
+  the four benches pass at the cycles of *Front End RTL*, section 3.
+* ``top_s``: the requests now follow section 1.1 of *Protocols*. The core
+  is left out while ``rsp_s_spectral`` is missing (built with
+  ``RSP_MISSING_CORE_S``), so the corner-turn transfers, product records
+  and product packets are missing and the status polls after the first
+  dwells report the overrun this causes. Power-up SPI, ARP, replay,
+  malformed requests, all 3,264 recohered words, every time-series packet,
+  the clock drop, the reference loss and the back-end and sample resets
+  pass. The host reset of the Ethernet domain fails on the RTL: no frame
+  leaves the port afterwards, and register 0x3020 keeps its value.
+* ``top_xcheck``: passes with the core left out (21 checks).
 * ``top_s_full`` and ``ct_memory_full`` were not run.
 
 The earlier failures of ``ct_memory`` (gap flag 0x3e for 0x3f, two dwells
