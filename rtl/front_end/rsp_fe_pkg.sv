@@ -1,5 +1,5 @@
 // ============================================================================
-// rsp_fe_pkg.sv : front-end constants and rounding helpers
+// rsp_fe_pkg.sv : front-end constants and rounding functions
 // ============================================================================
 
 package rsp_fe_pkg;
