@@ -59,7 +59,6 @@ pnr-$(1): synth-$(1)
 	  $$(PLACER_$(1)) --seed $(SEED) --report $(FLOW)/$(1)/seed$(SEED)/report.json \
 	  --write $(FLOW)/$(1)/seed$(SEED)/routed.json \
 	  --textcfg $(FLOW)/$(1)/seed$(SEED)/$(2).config \
-	  --placed-svg $(FLOW)/$(1)/seed$(SEED)/placed.svg \
 	  -q -l $(FLOW)/$(1)/seed$(SEED)/pnr.log; test -s $(FLOW)/$(1)/seed$(SEED)/routed.json'
 	$(PYTHON) scripts/flow_report.py pnr $(FLOW)/$(1)/seed$(SEED)/report.json \
 	  $(FLOW)/$(1)/seed$(SEED)/pnr.log
