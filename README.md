@@ -93,5 +93,6 @@ with its reason. Failing tests stay in the run and are listed in
 | Shell placement identical across images | not shown | The golden image is the reference (`runs/pnr-g.md` run 3). A variant image must be routed against it (`make shell-compare`). |
 | Four seeds, bitstream and crossings of variant S | not run | needs the variant S image |
 | Floorplan | front-end and core regions dropped | They congested routing (`runs/pnr-s.md` run 2), and the heap placer of the locked images found no placement with regions (run 3). |
+| Repeated code | open | The variant S and golden tops repeat about 100 lines of ports and I/O wiring, and the corner-turn claim bench repeats the corner-turn bench's harness. A shared top and a shared bench include would serve both. |
 | Variant M | not started | planned after variant S |
 | Removed-clutter-power field | written as 0x8000 | planned product, not formed yet |
