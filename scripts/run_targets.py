@@ -15,24 +15,11 @@ run; a listed target that passes does, until it is taken off the list.
 import argparse
 import concurrent.futures
 import os
-import re
 import subprocess
 import sys
 import time
 
-
-def read_known(path):
-    known = {}
-    for number, line in enumerate(open(path), 1):
-        line = line.strip()
-        if not line or line.startswith("#"):
-            continue
-        match = re.match(r"^(\w+):(\S+)\s*\|\s*(\S.*)$", line)
-        if not match:
-            sys.exit(f"{path}:{number}: unparsed line: {line}")
-        if match.group(1) == "target":
-            known[match.group(2)] = match.group(3)
-    return known
+import known_failures
 
 
 def run_chain(chain, log_folder):
@@ -55,7 +42,7 @@ def main():
     parser.add_argument("chains", nargs="+")
     args = parser.parse_args()
 
-    known = read_known(args.known)
+    known = known_failures.read(args.known, "target")
     chains = [chain.split("+") for chain in args.chains]
     os.makedirs(args.logs, exist_ok=True)
 

@@ -13,6 +13,10 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+import known_failures  # noqa: E402
+
 BUILD = os.path.join(ROOT, "build", "verif")
 
 COMMON = ["rtl/common/rsp_pkg.sv"]
@@ -233,7 +237,7 @@ def main():
     parser.add_argument("--known", default=None,
                         help="list of testbenches that fail for a known, listed reason")
     args = parser.parse_args()
-    known = read_known(args.known) if args.known else {}
+    known = known_failures.read(args.known, "verif") if args.known else {}
     if args.build:
         global BUILD
         BUILD = os.path.abspath(args.build)
@@ -284,21 +288,6 @@ def main():
     print(f"{listed} listed failures still failing")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
-
-
-def read_known(path):
-    """Testbench name to reason, from lines 'verif:NAME | reason'."""
-    known = {}
-    for number, line in enumerate(open(path), 1):
-        line = line.strip()
-        if not line or line.startswith("#"):
-            continue
-        match = re.match(r"^(\w+):(\S+)\s*\|\s*(\S.*)$", line)
-        if not match:
-            sys.exit(f"{path}:{number}: unparsed line: {line}")
-        if match.group(1) == "verif":
-            known[match.group(2)] = match.group(3)
-    return known
 
 
 if __name__ == "__main__":
