@@ -120,7 +120,6 @@ module eth_port (
   // Receive path
   // ==========================================================================
 
-
   logic         rx_dv, rx_er;
   logic [7:0]   rx_data;
   logic         rx_byte_valid, rx_frame_end, rx_frame_good;
