@@ -28,6 +28,7 @@ image contains the shell alone and is the configuration fallback.
 .. include:: spec/moments.rst
 .. include:: spec/core_s_rtl.rst
 .. include:: spec/spectral_rtl.rst
+.. include:: spec/spectral_engine.rst
 .. include:: spec/core_s_top.rst
 .. include:: spec/clocks_resets.rst
 .. include:: spec/pins.rst

@@ -99,10 +99,20 @@ remodulation, so an estimate never extends past the dwell.
 3.3 Subtraction
 ~~~~~~~~~~~~~~~
 
-``a - b`` of two blocks is formed at the larger exponent. The finer
-operand is rounded half up by the exponent difference (to zero beyond 62
-bits), and an all-zero operand takes no part. The result is at most 19 bits
-and is normalized before its next use.
+A subtraction is formed on its way into a transform or a rotation, so its
+result is never normalized (``merge``). Both operands arrive bounded by
+``2**t - 1``, with ``t = 17`` for a transform input and 16 for a rotation
+input: a stored block is normalized to ``t`` bits where it is read, and a
+remodulated block is at most 92,682 by section 3.2. An operand known to be
+zero before the subtraction starts (a stored block of zero peak, or a
+scaled block whose scalars are both zero) takes no part, and the other
+operand passes unchanged. Otherwise both operands are rounded half up to
+the exponent one above the larger of the two (to zero beyond 62 bits), and
+the difference saturates symmetrically to ``2**t - 1``.
+
+A transform whose input is such a difference or a remodulated block takes
+it as it stands (``transform_raw``). Every other transform input is a
+stored block, normalized to 17 bits as it is read.
 
 3.4 Powers
 ~~~~~~~~~~
@@ -266,11 +276,25 @@ leaves the normal equations ``T b = r`` for trip B alone, with
 
    T p = P_B F U_B (I - P_A) U_A F' p          P_A t = F'(P_A F t)
 
-which costs four transforms. ``T`` is Hermitian with eigenvalues in
-``(0, 1]``, and conjugate gradients reach the least-squares split in far
-fewer iterations than alternating the two projections, which stall when the
-two regions together cover more than about half of the 64 bins. Each
-polarization runs its own iteration with its own scalars (``CrossTrip``).
+``T`` is Hermitian with eigenvalues in ``(0, 1]``, and conjugate gradients
+reach the least-squares split in far fewer iterations than alternating the
+two projections, which stall when the two regions together cover more than
+about half of the 64 bins. Each polarization runs its own iteration with
+its own scalars (``CrossTrip``).
+
+Because ``U_B U_A`` is the identity up to rounding and the cut at the dwell
+length, ``T p`` is formed with four transforms and two rotations as
+
+.. code-block:: text
+
+   t = F' p                                    stored
+   s = P_A F(U_A t)                            rotated input, masked output
+   u = F' s
+   T p = P_B F(live(t) - U_B u)                subtraction of section 3.3
+
+where ``live`` sets the samples ``n >= L`` to zero. The right-hand side is
+``r = P_B F(U_B (z_A - F'(P_A Z_A)))``, its subtraction formed at a 16-bit
+bound because a rotation follows it.
 
 .. code-block:: text
 
@@ -278,22 +302,29 @@ polarization runs its own iteration with its own scalars (``CrossTrip``).
    repeat n times, while rr > 0:
        q     = T p
        alpha = rr / <p, q>                       per polarization
-       x     = normalize(x + alpha p)
-       res   = normalize(res - alpha q)
-       beta  = <res, res> / rr
-       p     = normalize(res + beta p)
-       rr    = <res, res>
+       x     = x + alpha p
+       res   = res - alpha q,  rr' = <res, res>
+       beta  = rr' / rr
+       p     = res + beta p
+       rr    = rr'
+
+Every update is a subtraction of section 3.3 at a 17-bit bound, and its
+result is stored as it stands. A vector is normalized where it is read, so
+``<p, q>`` uses the normalized ``p`` and the transform output ``q``, and
+``rr'`` uses the stored codes of the updated residual.
 
 ``<a, b>`` is the real part of the sum of ``a * conj(b)`` over the 64
-bins of a row, a 47-bit integer at exponent ``e_a + e_b``. A ratio ``N/D``
-of two such sums is formed as an 18-bit mantissa and an exponent
-(``ratio``): ``N`` is shifted so that its top bit is bit 46, ``D`` so that
-its top bit is bit 29 (rounded half up when shifted right), ``q =
-divide(N', D', 18)`` lies in ``2**16`` to ``2**18``, and the ratio is
-``q * 2**(nN - nD - 17 + eN - eD)`` with ``nN``, ``nD`` the bit lengths. A
-ratio with a non-positive operand is 0. ``alpha p`` multiplies row ``h`` by
-``q_h`` and row ``v`` by ``q_v`` (36-bit products) and aligns both rows to
-the larger exponent by rounding the other (``scale_rows``).
+bins of a row, at exponent ``e_a + e_b``. A ratio ``N/D`` of two such sums
+is formed as an 18-bit mantissa and an exponent (``ratio``): ``N`` is
+shifted so that its top bit is bit 46, ``D`` so that its top bit is bit 29
+(rounded half up when shifted right), ``q = divide(N', D', 18)`` lies in
+``2**16`` to ``2**18``, and the ratio is ``q * 2**(nN - nD - 17 + eN -
+eD)`` with ``nN``, ``nD`` the bit lengths. A ratio with a non-positive
+operand is 0. ``alpha p`` multiplies the normalized row ``h`` by ``q_h``
+and row ``v`` by ``q_v``, rounds each product by 18 bits, and aligns both
+rows to the larger exponent by rounding the other (``scale_rows``). The
+result is below ``2**17``, because a normalized code is below ``2**17`` and
+``q`` below ``2**18``.
 
 6. Gaussian refit
 -----------------
@@ -360,31 +391,28 @@ for each trip, 1,536 cycles.
 7. Cycle budget
 ---------------
 
-Every transform block takes 64 cycles on the streaming transform, with at
-most 8 more for its block shift and direction, so the worst gate (Hamming,
-four iterations, 30 transforms) occupies the transform pipeline for 30 x 72
-= 2,160 of the 2,240 cycles of the slot. The other operations of a gate run
-beside the transform on stored blocks, one value per cycle, in the
-quantities listed below.
+A gate takes 28 transforms per polarization with the Blackman window and
+30 with Hamming at ``n = 4``, 64 cycles each on the streaming transform,
+so one pair of transform lanes (H and V) is busy for 1,920 of the 2,240
+cycles of the slot. Most transforms of a gate depend on the one before,
+with a latency of about 160 cycles, so the lanes serve several gates at
+once. The operations of a gate and their order are listed in the table
+below.
 
 ===================================== ============= ===================
-Operation per gate and polarization   Count         Cycles (64 each)
+Operation per gate, both polarizations Count        Cycles (64 each)
 ===================================== ============= ===================
 Forward and inverse transforms        28 or 30      1,792 or 1,920
-Remodulations (rotation multiply)     5 + 2 n       832 at n = 4
-Subtractions and vector updates       5 + 4 n       1,344
-Dot products of the separation        2 n           512
-Decision scans (tests, notch, bands)  at most 10    640
+Window, update and copy passes        5 + 3 n       1,088 at n = 4
+Masked-peak passes                    4             256
+Ratios of the separation              2 n           at most 48 each
+Decision tasks                        at most 5     at most 700 each
 Refit passes (both trips)             at most 24    1,536
 ===================================== ============= ===================
 
-Within a gate most transforms depend on the one before, with a latency of
-``L_FFT + 64`` cycles plus the block shift. The transform pipeline
-therefore holds three gates, whose transforms it interleaves, so that each
-dependent step of a gate has three slots of 72 cycles to complete. A gate
-leaves the separation at most three slots after it entered, and the refit
-and moments add one slot. The block buffers (about ten blocks of 64 x 2 x
-40 bits per gate, three gates in flight) take 5 EBR per polarization.
+The rotations and subtractions run inside the transform passes (section
+3.3). The block engine that schedules these operations for up to five
+gates is specified in the spectral block engine specification.
 
 8. Settings
 -----------

@@ -197,28 +197,59 @@ def is_zero(block):
     return not (block.re.any() or block.im.any())
 
 
-def combine(a, b, sign=-1):
-    """a + sign*b, both aligned to the coarser exponent with half-up rounding.
-
-    An all-zero operand takes no part in the alignment.
-    """
-    if is_zero(b):
-        return a.copy()
-    if is_zero(a):
-        return Block(sign * b.re, sign * b.im, b.exp)
-    exp = max(a.exp, b.exp)
-    re = align(a.re, exp - a.exp) + sign * align(b.re, exp - b.exp)
-    im = align(a.im, exp - a.exp) + sign * align(b.im, exp - b.exp)
-    return Block(re, im, exp)
-
-
 def masked(block, mask):
     return Block(np.where(mask, block.re, 0), np.where(mask, block.im, 0), block.exp)
 
 
-def remodulate(block, difference, to_trip, pulses):
-    """Move a time series into the other trip's frame: trip 2 = trip 1 * exp(+j*d)."""
-    block = normalize(block, top=16)
+def saturate_block(block, limit):
+    return Block(np.clip(block.re, -limit, limit), np.clip(block.im, -limit, limit), block.exp)
+
+
+def merge(a, b, sign=-1, top=17, b_zero=None):
+    """a + sign*b streamed into a transform or rotation, never renormalized.
+
+    Both operands arrive bounded by 2**top - 1. An operand known to be zero
+    takes no part. Otherwise both are rounded half up to one exponent one
+    above the larger, and the sum saturates to 2**top - 1.
+    """
+    limit = (1 << top) - 1
+    if is_zero(b) if b_zero is None else b_zero:
+        return a.copy()
+    if is_zero(a):
+        return Block(sign * b.re, sign * b.im, b.exp)
+    exp = max(a.exp, b.exp) + 1
+    re = align(a.re, exp - a.exp) + sign * align(b.re, exp - b.exp)
+    im = align(a.im, exp - a.exp) + sign * align(b.im, exp - b.exp)
+    return saturate_block(Block(re, im, exp), limit)
+
+
+def transform_raw(block, inverse=False):
+    """Transform of a streamed block as it stands, at most 18 bits, not normalized."""
+    if np.abs(block.re).max(initial=0) > 131071 or np.abs(block.im).max(initial=0) > 131071:
+        raise ValueError("transform input beyond 18 bits")
+    if inverse:
+        re, im = arith.ifft64(block.re, block.im)
+        exp = block.exp + 4
+    else:
+        re, im = arith.fft64(block.re, block.im)
+        exp = block.exp
+    return Block(arith.natural_order(re), arith.natural_order(im), exp)
+
+
+def live(block, pulses):
+    """Samples at and beyond the dwell length set to zero."""
+    keep = np.arange(POINTS) < pulses
+    return Block(np.where(keep, block.re, 0), np.where(keep, block.im, 0), block.exp)
+
+
+def remodulate(block, difference, to_trip, pulses, fixed=False):
+    """Move a time series into the other trip's frame: trip 2 = trip 1 * exp(+j*d).
+
+    The block is normalized to a 16-bit peak first unless it is `fixed`, a
+    streamed block already bounded by 2**16 - 1.
+    """
+    if not fixed:
+        block = normalize(block, top=16)
     angle = np.zeros(POINTS, np.int64)
     codes = np.asarray(difference, np.int64) & 0xFFFF
     angle[:pulses] = (codes << 16) if to_trip == 0 else ((-codes) & 0xFFFF) << 16
@@ -430,7 +461,12 @@ def ratio(numerator, numerator_exp, denominator, denominator_exp):
 
 
 def scale_rows(block, scalars):
-    """Multiply row p by q_p * 2**x_p; the rows are aligned to the larger exponent."""
+    """Row p of the normalized block times q_p * 2**x_p, rounded by 18 bits.
+
+    The rows are aligned to the larger exponent. The result is bounded by
+    2**17 - 1, because a normalized code is below 2**17 and q below 2**18.
+    """
+    block = normalize(block)
     exps = [x for (q, x) in scalars if q]
     if not exps:
         return Block(np.zeros_like(block.re), np.zeros_like(block.im), block.exp)
@@ -439,9 +475,14 @@ def scale_rows(block, scalars):
     im = np.zeros_like(block.im)
     for pol, (q, x) in enumerate(scalars):
         if q:
-            re[pol] = align(block.re[pol] * q, top - x)
-            im[pol] = align(block.im[pol] * q, top - x)
-    return Block(re, im, block.exp + top)
+            re[pol] = align(round_shift(block.re[pol] * q, 18), top - x)
+            im[pol] = align(round_shift(block.im[pol] * q, 18), top - x)
+    return Block(re, im, block.exp + top + 18)
+
+
+def scaled_zero(block, scalars):
+    """True when a scaled block is known to be zero before it is formed."""
+    return is_zero(block) or not any(q for (q, x) in scalars)
 
 
 class CrossTrip:
@@ -460,23 +501,39 @@ class CrossTrip:
         self.transforms += 1
         return transform(block)
 
+    def fft_raw(self, block):
+        self.transforms += 1
+        return transform_raw(block)
+
     def ifft(self, block):
         self.transforms += 1
         return transform(block, inverse=True)
 
-    def project_a(self, series):
-        """P_A of a time series in trip A's frame."""
-        return self.ifft(masked(self.fft(series), self.region_a))
+    def clean(self, series, part, to_trip):
+        """F(z - U part) with the subtraction streamed into the transform."""
+        turned = remodulate(part, self.difference, to_trip, self.pulses)
+        return self.fft_raw(merge(normalize(series), turned, b_zero=is_zero(part)))
 
     def operator(self, vector):
-        """T p = P_B F U_B (I - P_A) U_A F^-1 p, in trip B's bins."""
-        series = remodulate(self.ifft(vector), self.difference, self.trip_a, self.pulses)
-        residual = combine(series, self.project_a(series))
-        return masked(self.fft(remodulate(residual, self.difference, self.trip_b, self.pulses)), self.region_b)
+        """T p = P_B F (t - U_B F'(P_A F U_A t)), t = F' p at the dwell's pulses.
+
+        U_B U_A is the identity up to rounding and the cut at the dwell
+        length, so the rotation of t back into trip B's frame is left out.
+        """
+        series = self.ifft(vector)
+        part = self.ifft(masked(self.fft_raw(remodulate(series, self.difference, self.trip_a, self.pulses)),
+                                self.region_a))
+        turned = remodulate(part, self.difference, self.trip_b, self.pulses)
+        image = self.fft_raw(merge(live(normalize(series), self.pulses), turned, b_zero=is_zero(part)))
+        return masked(image, self.region_b)
 
     def solve(self, rhs, iterations):
-        """Coefficients of trip B in its own bins, by conjugate gradients on T."""
-        solution = None
+        """Coefficients of trip B in its own bins, by conjugate gradients on T.
+
+        Every vector is kept as the update left it and normalized where it
+        is read, so a dot product of an updated vector uses its stored codes.
+        """
+        solution = zeros_block()
         residual = normalize(rhs)
         direction = residual.copy()
         rr = dot_rows(residual, residual)
@@ -487,17 +544,19 @@ class CrossTrip:
                 break
             used += 1
             image = self.operator(direction)
-            curvature = dot_rows(direction, image)
-            alpha = [ratio(rr[p], rr_exp, curvature[p], direction.exp + image.exp) for p in range(2)]
-            step = scale_rows(direction, alpha)
-            solution = normalize(step if solution is None else combine(solution, step, +1))
-            residual = normalize(combine(residual, scale_rows(image, alpha)))
+            pointing = normalize(direction)
+            curvature = dot_rows(pointing, image)
+            alpha = [ratio(rr[p], rr_exp, curvature[p], pointing.exp + image.exp) for p in range(2)]
+            solution = merge(normalize(solution), scale_rows(direction, alpha), +1,
+                             b_zero=scaled_zero(direction, alpha))
+            residual = merge(normalize(residual), scale_rows(image, alpha), -1, b_zero=scaled_zero(image, alpha))
             rr_new = dot_rows(residual, residual)
             rr_new_exp = 2 * residual.exp
             beta = [ratio(rr_new[p], rr_new_exp, rr[p], rr_exp) for p in range(2)]
-            direction = normalize(combine(residual, scale_rows(direction, beta), +1))
+            direction = merge(normalize(residual), scale_rows(direction, beta), +1,
+                              b_zero=scaled_zero(direction, beta))
             rr, rr_exp = rr_new, rr_new_exp
-        return (solution if solution is not None else zeros_block()), used
+        return solution, used
 
 
 # ============================================================================
@@ -747,7 +806,7 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     # trip B seen through the removal of trip A's notched component or band
     cross = CrossTrip(early_a, None, trip_a, difference, pulses)
     clutter_a = cross.ifft(masked(spectra[trip_a], early_a))
-    cleaned_b = cross.fft(combine(series[trip_b], remodulate(clutter_a, difference, trip_b, pulses)))
+    cleaned_b = cross.clean(series[trip_b], clutter_a, trip_b)
     total_b = power(cleaned_b).sum(axis=0)
     noise_b = sum(noise_pair(settings, energy, cleaned_b.exp))
     core_b, side_b = clutter_levels(total_b)
@@ -771,7 +830,7 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
 
     # trip A seen through the removal of trip B's region
     part_b = cross.ifft(masked(cleaned_b, region_b))
-    cleaned_a = cross.fft(combine(series[trip_a], remodulate(part_b, difference, trip_a, pulses)))
+    cleaned_a = cross.clean(series[trip_a], part_b, trip_a)
     total_a = power(cleaned_a).sum(axis=0)
     band[trip_a], band_info_a = band_decide(total_a, notch[trip_a], settings)
     if trip_a == 0 and not notch[trip_a].any() and settings.notch_mode != 3:
@@ -795,15 +854,17 @@ def process_gate(x_re, x_im, difference, settings, force=None, trace=False):
     cross.transforms = 4
 
     # trip B coefficients by conjugate gradients, then both cleaned spectra
+    # The rest of trip A is formed at a 16-bit peak, because it is rotated
+    # on its way into the transform.
     part_a = cross.ifft(masked(spectra[trip_a], region_a))
-    rest_a = combine(series[trip_a], part_a)
-    rhs = masked(cross.fft(remodulate(rest_a, difference, trip_b, pulses)), region_b)
+    rest_a = merge(normalize(series[trip_a], top=16), normalize(part_a, top=16), top=16, b_zero=is_zero(part_a))
+    rhs = masked(cross.fft_raw(remodulate(rest_a, difference, trip_b, pulses, fixed=True)), region_b)
     solution, iterations = cross.solve(rhs, settings.cg_iterations)
     estimate_b = cross.ifft(solution) if iterations else zeros_block()
     final = [None, None]
-    final[trip_a] = cross.fft(combine(series[trip_a], remodulate(estimate_b, difference, trip_a, pulses)))
+    final[trip_a] = cross.clean(series[trip_a], estimate_b, trip_a)
     estimate_a = cross.ifft(masked(final[trip_a], region_a))
-    final[trip_b] = cross.fft(combine(series[trip_b], remodulate(estimate_a, difference, trip_b, pulses)))
+    final[trip_b] = cross.clean(series[trip_b], estimate_a, trip_b)
     transforms += cross.transforms
 
     # refit per trip

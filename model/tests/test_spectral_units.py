@@ -54,13 +54,18 @@ def test_remodulation_matches_recoherence_relation():
     assert abs(moved.re[0, 0]) <= 2 and moved.im[0, 0] * 2.0 ** moved.exp == pytest.approx(40000, abs=4)
 
 
-def test_combine_aligns_to_coarser_exponent():
+def test_merge_rounds_to_one_above_the_larger_exponent():
     a = Block(np.full((2, 64), 1000), np.zeros((2, 64), np.int64), 2)
     b = Block(np.full((2, 64), 1000), np.zeros((2, 64), np.int64), 0)
-    out = spectral.combine(a, b)
-    assert out.exp == 2 and out.re[0, 0] == 1000 - 250
+    out = spectral.merge(a, b)
+    assert out.exp == 3 and out.re[0, 0] == 500 - 125
     zero = spectral.zeros_block()
-    assert spectral.combine(zero, b, +1).exp == 0
+    passed = spectral.merge(zero, b, +1)
+    assert passed.exp == 0 and passed.re[0, 0] == 1000
+    assert spectral.merge(a, b, b_zero=True).re[0, 0] == 1000
+    full = Block(np.full((2, 64), 131071), np.zeros((2, 64), np.int64), 0)
+    assert spectral.merge(full, Block(-full.re, full.im, 0)).re[0, 0] == 131071
+    assert spectral.merge(full, Block(-full.re, full.im, 0), top=16).re[0, 0] == 65535
 
 
 def test_notch_widens_with_clutter():
