@@ -117,7 +117,35 @@ a gate stays in the engine for up to five slots, across a dwell boundary.
 3. Units
 --------
 
-3.1 Lane
+Every port belongs to ``backend_clk`` and every reset is ``rst``,
+synchronous and active high. A context is numbered 0 to 4 (3 bits) and a
+bank 0 to 10 (4 bits) in the order of the slot table of section 3.5. A
+shift is signed (6 bits), a left shift when positive. An alignment is an
+unsigned right shift rounded half up, and an alignment of 63 or more gives
+zero.
+
+3.1 Store ports
+~~~~~~~~~~~~~~~
+
+A unit reads and writes the block store through ports of the form listed
+in the table below. A read port names its bank with every address, and
+the store routes it to that bank. The sequencer never lets two read ports,
+or two write ports, use one bank in the same cycle.
+
+=================== ===== ===== =================================================
+Port                Dir   Width Meaning
+=================== ===== ===== =================================================
+``*_read_valid``    out   1     read in this cycle
+``*_read_bank``     out   4     bank
+``*_read_address``  out   9     ``{context, word}``
+``*_read_data``     in    85    word, two cycles after the address
+``*_write_valid``   out   1     write in this cycle
+``*_write_bank``    out   4
+``*_write_address`` out   9     ``{context, word}``
+``*_write_data``    out   85    word with its bit length in bits 84:80
+=================== ===== ===== =================================================
+
+3.2 Lane
 ~~~~~~~~
 
 A lane pass reads at most two operands, ``a`` and ``b``, from block slots
@@ -130,33 +158,92 @@ the trip of the pass, and ``live`` sets samples ``n >= L`` to zero.
 ============ ========================================= ====================
 Kind         Transform input                           Spectral step
 ============ ========================================= ====================
-``PLAIN``    ``a`` normalized to 17 bits, optionally   1, 3, 5, 7, 10, 11,
+0 ``PLAIN``  ``a`` normalized to 17 bits, optionally   1, 3, 5, 7, 10, 11,
              through a mask                            12, 13
-``ROTATE``   ``U(b)``, ``b`` normalized to 16 bits     11
-``CLEAN``    ``merge(a, U(b), -1, 17)``, ``a`` at 17   5, 7, 11, 12, 13
+1 ``ROTATE`` ``U(b)``, ``b`` normalized to 16 bits     11
+2 ``CLEAN``  ``merge(a, U(b), -1, 17)``, ``a`` at 17   5, 7, 11, 12, 13
              bits and optionally ``live``
-``REST``     ``U(merge(a, b, -1, 16))``, both at 16    10
-             bits
+3 ``REST``   ``U(merge(a, b, -1, 16))``, both at 16    10
+             bits, the rotation without normalization
 ============ ========================================= ====================
 
-The output side applies an optional mask (bins outside set to zero), then
-does any of the following, as the pass asks:
+The sequencer computes every shift and alignment from the slot
+descriptors, so the lane does no exponent arithmetic. The issue fields are
+listed in the table below. They are taken in the cycle in which
+``issue_valid`` and ``issue_ready`` are both high.
 
-- writes the block into a slot, with bits 84:80 of every word and the
-  block's bit length,
-- writes ``S[k]`` into a power row of the context,
-- forms ``<p, out>`` per polarization, reading ``p`` from a third slot in
-  the same bit-reversed order and normalizing it to 17 bits,
-- sends the block to the final-spectrum port and ``4 |X[k]|**2`` per
-  polarization, with the kept-bin rule and ``N2`` of the pass, to the
-  refit-load port.
+==================== ===== =====================================================
+Field                Width Meaning
+==================== ===== =====================================================
+``context``          3
+``kind``             2     section 3.2 table
+``inverse``          1     inverse transform
+``trip``             1     rotation into trip 1's (0) or trip 2's (1) frame
+``length_m1``        6     dwell length minus one
+``a_bank``           4
+``a_shift``          6     normalization of ``a`` (section 2.2)
+``a_mask``           64    bins of ``a`` kept, all ones without a mask
+``a_live``           1     samples ``n >= L`` of ``a`` set to zero
+``a_zero``           1     ``a`` is zero, the merge gives ``-b``
+``b_bank``           4
+``b_shift``          6     normalization of ``b``
+``b_zero``           1     ``b`` is zero, the merge gives ``a``
+``a_align``          7     alignment of ``a`` in the merge
+``b_align``          7     alignment of the rotated or normalized ``b``
+``out_mask``         64    bins of the output kept, all ones without a mask
+``write_on``         1     output written into ``write_bank``
+``write_bank``       4
+``power_on``         1     ``S[k]`` written into ``power_row``
+``power_row``        2
+``dot_on``           1     ``<p, out>`` formed, ``p`` from ``dot_bank``
+``dot_bank``         4
+``dot_shift``        6     normalization of ``p``
+``final_on``         1     output sent to the final-spectrum and load ports
+``final_trip``       1
+``final_keep``       64    kept bins of the load, section 6.1 of the spectral
+                           specification
+``final_noise_h``    48    ``N2`` of H, Q2
+``final_noise_v``    48    ``N2`` of V, Q2
+``tag``              3     gate tag of the final outputs
+==================== ===== =====================================================
 
-A pass enters the transforms in 64 cycles, and a new pass can enter in the
-next cycle when it reads other banks than the pass before. The output of a
-pass is complete ``L_LANE`` cycles after its first input (at most 176),
-and only then is its descriptor final, so a dependent pass waits for it.
+The merge saturates to 131,071 for ``CLEAN`` and to 65,535 for ``REST``.
+The other ports of the lane are listed in the table below.
 
-3.2 Vector unit
+======================== ===== ===== ===============================================
+Port                     Dir   Width Meaning
+======================== ===== ===== ===============================================
+``issue_valid``          in    1
+``issue_ready``          out   1     a pass can enter in this cycle
+``a_*``, ``b_*``, ``p_*`` out  \-   three read ports of section 3.1
+``w_*``                  out   \-   write port of section 3.1
+``difference_address``   out   9     ``{context, pulse}``
+``difference_data``      in    16    phase difference, two cycles after
+``power_valid``          out   1     ``S[k]`` of a pass with ``power_on``
+``power_address``        out   11    ``{context, row, bin}``
+``power_data``           out   42    ``|H|**2 + |V|**2``, code squared
+``final_valid``          out   1     one bin of a final spectrum
+``final_tag``            out   3
+``final_trip``           out   1
+``final_bin``            out   6
+``final_data``           out   80    ``{H re, H im, V re, V im}``
+``load_valid``           out   1     one bin of a refit load, with ``final_*``
+``load_h``, ``load_v``   out   48    ``4 |X|**2`` or ``N2`` outside the kept bins
+``done``                 out   1     one cycle, the pass is complete
+``done_context``         out   3
+``done_length``          out   5     bit length of the output after its mask
+``done_dot_h``           out   48    ``<p, out>`` of H, signed
+``done_dot_v``           out   48
+======================== ===== ===== ===============================================
+
+A pass reads its operands in the 64 cycles after it is taken, and the next
+pass can be taken in the cycle after the last read. Output bin ``k'`` (in
+bit-reversed order) is written ``WRITE_DELAY + k'`` cycles after the pass
+was taken, where ``WRITE_DELAY`` is a constant of the lane (at most 112),
+and ``done`` follows the last write within 8 cycles. The sequencer uses
+``WRITE_DELAY`` to reserve the banks.
+
+3.3 Vector unit
 ~~~~~~~~~~~~~~~
 
 A vector pass reads one word a cycle of up to two slots and writes one
@@ -166,80 +253,213 @@ below.
 ============ =================================================================
 Kind         Result
 ============ =================================================================
-``WINDOW``   ``windowed`` of the spectral specification, section 3.6, from
-             the gate buffer, block shift from the intake's stream peaks
-``UPDATE``   ``merge(a, scale_rows(b, (q_h, x_h), (q_v, x_v)), sign, 17)``,
+0 ``WINDOW`` ``windowed`` of the spectral specification, section 3.6, from
+             the gate buffer, with the window sums of the chosen window
+1 ``UPDATE`` ``merge(a, scale_rows(b, (q_h, x_h), (q_v, x_v)), sign, 17)``,
              optionally ``<out, out>`` per polarization
-``COPY``     ``a`` normalized to 17 bits, with ``<out, out>``
-``PEAK``     no write, bit length of the words of ``a`` inside a mask
+2 ``COPY``   ``a`` normalized to 17 bits, with ``<out, out>``
+3 ``PEAK``   no write, the bit length of the words of ``a`` inside a mask
 ============ =================================================================
 
-3.3 Ratio unit
+The issue fields are listed in the table below.
+
+==================== ===== =====================================================
+Field                Width Meaning
+==================== ===== =====================================================
+``context``          3
+``kind``             2
+``trip``             1     ``WINDOW``: trip of the series
+``gate_bank``        1     ``WINDOW``: gate buffer bank
+``window``           2     ``WINDOW``: 0 rectangular, 1 Hamming, 2 Blackman
+``length_m1``        6     ``WINDOW``: dwell length minus one
+``window_shift``     5     ``WINDOW``: block shift common to H and V, 0 to 16
+``a_bank``           4
+``a_shift``          6
+``a_zero``           1     ``UPDATE``: ``a`` is zero, the result is ``sign *
+                           scaled``
+``b_bank``           4
+``b_shift``          6     normalization of ``b`` to 17 bits
+``scale_h``          18    ``q_h``, 0 for a zero row
+``scale_v``          18    ``q_v``
+``row_align_h``      7     alignment of the scaled H row to the larger
+                           exponent
+``row_align_v``      7
+``b_zero``           1     the scaled block is zero, the result is ``a``
+``a_align``          7     alignment of ``a`` in the merge
+``b_align``          7     alignment of the scaled block in the merge
+``subtract``         1     sign -1
+``mask``             64    ``PEAK``: bins taken
+``dot_on``           1
+``write_bank``       4
+==================== ===== =====================================================
+
+The other ports are the store ports ``a_*``, ``b_*`` and ``w_*`` of section
+3.1, the gate buffer ports of ``rsp_s_input`` (``h_read_address``,
+``h_read_data``, ``v_read_address``, ``v_read_data``, two cycles), and the
+results listed in the table below.
+
+======================== ===== ===== ===============================================
+Port                     Dir   Width Meaning
+======================== ===== ===== ===============================================
+``issue_valid``          in    1
+``issue_ready``          out   1
+``done``                 out   1     one cycle, the pass is complete
+``done_context``         out   3
+``done_length``          out   5     bit length of the result, or of the masked
+                                     words of ``PEAK``
+``done_dot_h``           out   48    ``<out, out>`` of H
+``done_dot_v``           out   48
+``done_energy_q16``      out   24    ``WINDOW``: ``G_q16``
+``done_lag_q16``         out   24    ``WINDOW``: ``G1_q16``
+======================== ===== ===== ===============================================
+
+3.4 Ratio unit
 ~~~~~~~~~~~~~~
 
 The ratio unit forms ``ratio`` of the spectral specification, section 5,
-for both polarizations of one context, from two pairs of 47-bit dot
-products and their exponents. It takes at most 48 cycles.
+for both polarizations, from two pairs of dot products (48 bits, signed)
+and their exponents (10 bits, signed). It gives ``q_h``, ``q_v`` (18 bits)
+and ``x_h``, ``x_v`` (10 bits, signed) at most 48 cycles after ``start``,
+with a one-cycle ``done``.
 
-3.4 Decision unit
+3.5 Decision unit
 ~~~~~~~~~~~~~~~~~
 
 The decision unit runs one task at a time for one context, on that
-context's power rows, and writes the results into the context record. The
-tasks are listed in the table below, with the model functions they follow.
+context's power rows, and keeps the decisions of every context. The tasks
+are listed in the table below, with the model functions they follow.
 
 ============= ============================================== =================================
 Task          Work                                           Model
 ============= ============================================== =================================
-``PROBE``     noise of both probe rows, clutter tests,       ``clutter_levels``,
-              ``notch_mode``, trip order, window, window      ``clutter_test``,
-              sums                                           ``window_table``, ``window_sums``
-``TRIP_A``    notch of A when seen, provisional band of A,   ``notch_half_width``,
+0 ``PROBE``   noise of both probe rows, clutter tests,       ``clutter_levels``,
+              ``notch_mode``, trip order, window              ``clutter_test``
+1 ``TRIP_A``  notch of A when seen, provisional band of A,   ``notch_half_width``,
               coherence of A and B when A is notched         ``band_decide``,
                                                              ``coherence_log2``
-``TRIP_B``    tests, notch and band of B, late test of       ``far_level``, ``clutter_like``
+2 ``TRIP_B``  tests, notch and band of B, late test of       ``far_level``, ``clutter_like``
               trip 1 and second band
-``BAND_A``    band of A, late tests of trip 1, second band,  as ``process_gate`` steps 8, 9
+3 ``BAND_A``  band of A, late tests of trip 1, second band,  ``process_gate`` steps 8 and 9
               swap
-``FINAL``     noise per bin ``N2`` of a final spectrum       ``noise_per_bin``
+4 ``FINAL``   noise per bin ``N2`` of a final spectrum       ``noise_per_bin``
 ============= ============================================== =================================
 
-The decision unit contains the notch, band, noise and divide blocks of the
-spectral unit RTL specification. A task takes at most 700 cycles
-(``TRIP_B`` with a late second band).
+Its ports are listed in the table below. The power rows are written by
+the lane. ``view_context`` selects the context whose decisions appear on
+the ``view_*`` outputs in the next cycle.
 
-3.5 Block store
+======================== ===== ===== ===============================================
+Port                     Dir   Width Meaning
+======================== ===== ===== ===============================================
+``power_valid``          in    1     from the lane
+``power_address``        in    11    ``{context, row, bin}``
+``power_data``           in    42
+``task_valid``           in    1
+``task_ready``           out   1
+``task_context``         in    3
+``task_kind``            in    3
+``task_settings``        in    352   settings words 0 to 10 of the context
+``task_exponent``        in    8     exponent of the row the task reads (row 0
+                                     and 1 for ``PROBE`` read ``task_exponent`` and
+                                     ``task_exponent_2``), or of the final spectrum
+``task_exponent_2``      in    8
+``task_energy_q16``      in    24    ``G_q16`` of the window of the rows
+``task_trip``            in    1     ``FINAL``: trip of the spectrum
+``done``                 out   1     one cycle, the task is complete
+``done_context``         out   3
+``view_context``         in    3
+``view_window``          out   2     0 rectangular, 1 Hamming, 2 Blackman
+``view_trip_a``          out   1     trip A, after the swap of ``BAND_A``
+``view_early``           out   64    notch and provisional band of A
+``view_notch_1``, ``_2`` out   64
+``view_band_1``, ``_2``  out   64
+``view_region_a``, ``_b`` out  64    regions of trips A and B after the swap
+``view_keep_1``, ``_2``  out   64    kept bins of each trip's load
+``view_noise_h``, ``_v`` out   48    ``N2`` of the last ``FINAL`` task
+======================== ===== ===== ===============================================
+
+The window sums of the Blackman probe and of the chosen window come from
+the ``WINDOW`` passes. A task takes at most 700 cycles (``TRIP_B`` with a
+late second band).
+
+3.6 Block store
 ~~~~~~~~~~~~~~~
 
 Every context has eleven slots, listed in the table below. Slots of the
 same name in different contexts share a bank, so a bank holds five slots
-of 64 words and takes three DP16KD as 512 x 36. A bank has one read and
-one write port for the lane and one of each for the vector unit.
+of 64 words and takes three DP16KD as 512 x 36, with one read and one
+write port.
 
-====== ===================================================================
-Slot   Held
-====== ===================================================================
-``S1`` windowed series of trip 1 (probe, then the chosen window)
-``S2`` windowed series of trip 2
-``F1`` spectrum of trip 1 with the chosen window
-``F2`` spectrum of trip 2
-``TA`` time block of an inverse transform
-``TB`` time block of the separation operator
-``C``  cleaned spectrum of trip B, then the final spectrum of trip A
-``R``  right-hand side, then the residual
-``P``  direction
-``Q``  image of the direction
-``X``  solution
-====== ===================================================================
+===== ====== ===================================================================
+Bank  Slot   Held
+===== ====== ===================================================================
+0     ``S1`` windowed series of trip 1 (probe, then the chosen window)
+1     ``S2`` windowed series of trip 2
+2     ``F1`` spectrum of trip 1 with the chosen window
+3     ``F2`` spectrum of trip 2
+4     ``TA`` time block of an inverse transform
+5     ``TB`` time block of the separation operator
+6     ``C``  cleaned spectrum of trip B, then the final spectrum of trip A
+7     ``R``  right-hand side, then the residual
+8     ``P``  direction
+9     ``Q``  image of the direction
+10    ``X``  solution
+===== ====== ===================================================================
 
-3.6 Sequencer
+3.7 Sequencer
 ~~~~~~~~~~~~~
 
 Each context runs the programme of section 4. A step is issued when the
-steps it depends on are complete and its unit and banks are free. Among
-ready steps of the same unit the oldest gate goes first. A context is
-taken at ``start`` and released when its last final spectrum and its
-decisions have left.
+steps it depends on are complete, its unit is ready and its banks are
+free for the cycles it will use them. Among ready steps of one unit the
+oldest gate goes first. A context is taken at ``start`` and released when
+its last final spectrum and its decisions have left. The sequencer keeps
+the slot descriptors and computes every shift, alignment and exponent of
+an issue from them.
+
+3.8 Top
+~~~~~~~
+
+``rsp_s_spectral`` holds the units above and meets the core through the
+ports listed in the table below. A gate is taken at ``start`` with the
+intake's slot outputs and the core's gate tag, and its results leave with
+that tag. ``done`` of a gate comes at most ``LATENCY_SLOTS`` (5) slots
+after its ``start``, before the hand-off of that slot, and after its last
+final-spectrum and load word.
+
+======================== ===== ===== ===============================================
+Port                     Dir   Width Meaning
+======================== ===== ===== ===============================================
+``start``                in    1     slot start of a gate
+``tag``                  in    3     gate tag, the slot count modulo 8
+``bank``                 in    1     gate buffer bank
+``header_bank``          in    1     header store bank
+``length_m1``            in    6     dwell length minus one
+``peaks``                in    68    ``max(|I|, |Q|)`` of H1, V1, H2, V2
+``settings``             in    352   register words 0 to 10
+``h_read_address``       out   8     gate buffer, as ``rsp_s_input``
+``h_read_data``          in    36
+``v_read_address``       out   8
+``v_read_data``          in    36
+``header_read_address``  out   7     header store, as ``rsp_s_input``
+``header_read_data``     in    34
+``final_*``, ``load_*``  out   \-   as the lane, section 3.2
+``done``                 out   1     one cycle, decisions of ``done_tag`` valid
+``done_tag``             out   3
+``overrun``              out   1     one cycle, ``start`` found no free context
+``window_code``          out   2     with ``done``
+``first_trip``           out   1     trip A after the swap
+``notch_1``, ``notch_2`` out   64
+``band_1``, ``band_2``   out   64
+``region_1``,            out   64    kept-bin masks of the loads
+``region_2``
+``noise_h_1`` to         out   48    ``N2`` per polarization and trip
+``noise_v_2``
+``exponent_1``,          out   8     exponent of each final spectrum
+``exponent_2``
+``energy_q16``,          out   24    window sums of the chosen window
+``lag_q16``
+======================== ===== ===== ===============================================
 
 4. Programme
 ------------
