@@ -264,3 +264,86 @@ below. The status is given as of this revision.
      - Fixed in the word formats. The low-pass output is rounded to 17
        bits at the matched-filter input, so the pre-add is 18 bits.
      - ``model/tests/test_fe_arith.py``: built.
+
+1.3 Spectral unit revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spectral unit was first built as one sequence per gate with its own
+transform lanes for each step. Cases worked through that design and
+through the block engine that replaced it are listed in the table below.
+They were computed from the built decision path, its synthesis runs and
+the model, and the status is given as of this revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 6 27 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix and status
+     - Coverage and status
+   * - SR-1
+     - A gate's decisions alone took 4,658 cycles, and the separation adds
+       about 22 dependent transforms of 164 cycles, so one gate needs
+       about 8,200 cycles against the 2,240-cycle slot and every gate is
+       dropped at the hand-off.
+     - High
+     - The block engine keeps up to five gates in flight on shared units
+       (spectral block engine specification). Specified, units being
+       built.
+     - Schedule model ``scripts/engine_schedule.py`` at the full gate
+       rate: being built. Whole-engine bench against ``process_gate``:
+       not built.
+   * - SR-2
+     - Four transform lanes, two rotations, two power squarers and the
+       window block take 63 multipliers for the decisions alone. With the
+       front end (76), refit engine (25) and moments unit (9) that is 173
+       against the device's 156.
+     - High
+     - One pair of lanes serves every step, and the window, scale, power
+       and dot products share multipliers. The engine is planned at 47,
+       and at 43 with the second twiddle built from adders.
+     - Synthesis of each unit (``runs/ooc-*.md``): being built. Whole
+       variant S image: not run.
+   * - SR-3
+     - The decision path synthesized to 35,548 logic cells. With the
+       shell and front end (31,559) and the rest of the core (about
+       23,200) that is 90,300 against 83,640 LUT4.
+     - High
+     - The shared units replace the four lanes and two stores of the
+       decision path, and the band decision is rebuilt at one bin a
+       cycle. The unit targets add up to about 22,000 cells.
+     - Synthesis of each unit and of the whole image: being built.
+   * - SR-4
+     - A subtraction normalized before its transform needs the peak of
+       the whole result, so every subtraction becomes a pass of its own
+       and a store. A gate then needs about 38 such passes (2,432
+       cycles), more than a slot.
+     - High
+     - A subtraction is formed inside the transform pass at one bit of
+       headroom and saturates, and the separation operator needs two
+       rotations instead of three (spectral specification, sections 3.3
+       and 5). No bar changed state, the largest change was 3.8 dB on a
+       figure 24 dB above its bar.
+     - ``model/tests/test_spectral_ops.py`` (programme against
+       ``process_gate``) and ``runs/model-bars.md``: built.
+   * - SR-5
+     - A block read through a region mask is normalized by the peak of
+       the masked bins, which the block's own peak does not give.
+     - Medium
+     - Every stored word carries the bit length of its largest field,
+       and a masked-peak pass forms the shift before the masked read.
+     - Lane and vector unit benches (``tests/unit/s_engine``): being
+       built.
+   * - SR-6
+     - A gate stays in the engine for up to five slots, but the intake
+       overwrites its gate buffer with the gate after next, and a short
+       dwell can end and its header bank be rewritten while its last
+       gates are still in flight.
+     - High
+     - The window passes of a gate end within its own slot and go before
+       every other vector pass. Each context copies its settings, dwell
+       length and 64 phase differences at ``start``.
+     - Schedule model (window passes within the slot) and whole-engine
+       bench with 16-pulse dwells: being built and not built.
