@@ -16,16 +16,19 @@ specification. This document adds the hand-off of a gate from one stage to
 the next, the stores that the core keeps between the units, and the
 measured size of the core.
 
-A gate passes three stages. In the slot of gate ``g`` the spectral unit
-works on ``g``, the refit engine on ``g-1`` and the moments unit on
-``g-2``. The stages are joined by one hand-off per slot, a fixed program of
-131 cycles that starts ``HANDOFF_CYCLE`` (2,136) cycles after the slot
-start. In it the refitted rows of ``g-1`` are copied out of the refit store
-into the power store of the moments unit, and the refit-store load of ``g``
-is copied in. In its last cycle the refit engine is started on ``g`` and
-the moments unit on ``g-1``. Both programs therefore start in the same
-cycle of every slot, and the latency from the gate-complete event to the
-records of a gate does not depend on the data.
+A gate passes three stages. The spectral unit keeps up to five gates in
+flight and gives each gate's results at most ``LATENCY_SLOTS`` (5) slots
+after its start. A gate started in slot ``s`` moves to the refit engine at
+the hand-off of slot ``s + 4``, runs in the refit engine during slot ``s +
+5`` and in the moments unit during slot ``s + 6``. The stages are joined by
+one hand-off per slot, a fixed program of 131 cycles that starts
+``HANDOFF_CYCLE`` (2,136) cycles after the slot start. In it the refitted
+rows of the refit gate are copied out of the refit store into the power
+store of the moments unit, and the refit-store load of the next gate is
+copied in. In its last cycle the refit engine and the moments unit are
+started. Both programs therefore start in the same cycle of every slot,
+and the latency from the gate-complete event to the records of a gate does
+not depend on the data.
 
 2. Hierarchy
 ------------
@@ -53,35 +56,35 @@ unit words 0 to 10.
 ---------------------------
 
 The spectral unit writes its results while the refit engine and the moments
-unit still work on the two gates before, so the core keeps three stores of
-its own. They are listed in the table below. Each is read with two register
-stages, so it maps onto EBR.
+unit work on older gates, so the core keeps the stores listed in the
+table below. Each is read with two register stages, so it maps onto EBR.
 
 ================ ============ ========== ==================================================
 Store            Words x bits Address    Held
 ================ ============ ========== ==================================================
-final spectra    512 x 80     tag, trip, ``{H re, H im, V re, V im}`` of the final spectrum,
+final spectra    1,024 x 80   tag, trip, ``{H re, H im, V re, V im}`` of the final spectrum,
                               bin        written by the spectral unit, read by the moments
-                                         unit two hand-offs later
-refit loads      256 x 96     tag bit 0, ``{H, V}`` power in Q2, written by the spectral
-                              trip, bin  unit, copied into the refit store at the next
+                                         unit two hand-offs after the gate leaves it
+refit loads      1,024 x 96   tag, trip, ``{H, V}`` power in Q2, written by the spectral
+                              bin        unit, copied into the refit store at the gate's
                                          hand-off
 refitted power   128 x 96     trip, bin  copied from the refit store at the hand-off, read
                                          by the moments unit until the next one
 ================ ============ ========== ==================================================
 
-The tag is a two-bit count of the slots. A final spectrum is written again
-by the gate four slots later, which starts at least 8,960 cycles after it,
-while the moments unit has finished reading it at most about 6,350 cycles
-after its own slot start.
+The tag is the slot count modulo 8. The gate with the same tag starts eight
+slots later, and its first final spectrum can be written at the earliest
+in its own slot, while the moments unit has finished reading the older
+gate's spectrum by the end of slot ``s + 6``.
 
-The gate's decisions (window, first trip, notch, band and kept-bin masks,
-noise per bin, block exponent and window sums) are registered when the
-spectral unit reports ``done``, and then travel with the gate in two more
-registers, one per stage. The pulse-header flags of the gate's dwell
-(trip-1 valid in every pulse, trip-2 valid in every pulse, overrange in
-any pulse) are gathered by the core from header word 1 as the headers
-arrive, in two banks that follow the intake's header banks.
+The slot data of a gate (gate number, last-gate flag and the pulse-header
+flags of its dwell) are kept by tag from its start, and its decisions
+(window, first trip, notch, band and kept-bin masks, noise per bin, block
+exponents and window sums) by tag from the spectral unit's ``done``. Both
+travel with the gate from its hand-off on, one register per stage. The
+pulse-header flags (trip-1 valid in every pulse, trip-2 valid in every
+pulse, overrange in any pulse) are gathered by the core from header word 1
+as the headers arrive, in two banks that follow the intake's header banks.
 
 4. Hand-off
 -----------
@@ -93,8 +96,9 @@ cycle of the hand-off.
 Cycle      Action
 ========== ==================================================================
 0          refit gate moves to the moments stage with the refit results,
-           spectral gate to the refit stage; the gate is counted late
-           when the spectral unit has not reported ``done``
+           the gate started four slots before to the refit stage; it is
+           counted late when the spectral unit has not reported its
+           ``done``
 0 - 127    refit store and refit-load store read, address ``{trip, bin}``
 2 - 129    refitted row written to the power store, load row written
            into the refit store at the same address
@@ -108,7 +112,8 @@ cycles.
 
 When no slot follows a gate, the pipeline is drained by hand-offs of its
 own, one ``SLOT_CYCLES`` (2,240) cycles after the last, for as long as the
-refit stage holds a gate. Hand-offs are always at least 2,240 cycles apart,
+spectral unit or the refit stage holds a gate. A drain hand-off ages the
+gates in the spectral unit like a slot's hand-off. Hand-offs are always at least 2,240 cycles apart,
 because the refit and moments programs must end before the next hand-off
 moves their stores. A slot that starts just after a drain hand-off
 therefore has its own hand-off delayed by at most 103 cycles, and the
@@ -116,49 +121,19 @@ latency of that gate grows by as much. A gate whose spectral unit has not
 finished at its hand-off is dropped and counted in status word 6.
 
 From the schedule, the first record of a gate reaches ``pr_valid`` about
-6,240 cycles (69 us) after its gate-complete event when the hand-off is not
+15,200 cycles (169 us) after its gate-complete event when the hand-off is not
 delayed and the product stream is ready. The figure has not been measured.
 
 5. Spectral unit connection
 ---------------------------
 
-The spectral unit's top is not yet built. The core connects it through the
-ports listed in the table below. The inputs and the decision outputs follow
-``rsp_s_spectral_decide`` of the spectral unit RTL specification, and the
-remaining outputs carry exactly what the refit engine and the moments unit
-take. Widths are in bits.
-
-========================= ===== ===== ===========================================
-Port                      Dir   Width Meaning
-========================= ===== ===== ===========================================
-``start``                 in    1     slot start, with ``bank``, ``header_bank``,
-                                      ``length_m1`` and ``peaks`` of the intake
-``settings``              in    352   register words 0 to 10
-``h_read_address``        out   8     gate buffer reads, as ``rsp_s_input``
-``v_read_address``        out   8
-``header_read_address``   out   7     header store reads, as ``rsp_s_input``
-``final_valid``           out   1     final spectrum bin, with ``final_trip``,
-                                      ``final_bin`` and four 20-bit components
-``load_valid``            out   1     refit-store load, with ``load_address``
-                                      ``{trip, bin}``, ``load_h`` and ``load_v``
-                                      (48 bits, Q2, kept-bin rule applied)
-``done``                  out   1     decisions valid, held to the next ``start``
-``window_code``           out   2     0 rectangular, 1 Hamming, 2 Blackman
-``first_trip``            out   1     trip A after the swap, 0 for trip 1
-``notch_1``, ``notch_2``  out   64    notch masks, bit ``k`` for bin ``k``
-``band_1``, ``band_2``    out   64    band masks
-``region_1``,             out   64    kept-bin masks of the moments cross term
-``region_2``
-``noise_h_1`` to          out   48    noise per bin ``N2`` in Q2, per
-``noise_v_2``                         polarization and trip
-``exponent_1``,           out   8     block exponent of each final spectrum
-``exponent_2``
-``energy_q16``,           out   24    window sums ``G_q16`` and ``G1_q16``
-``lag_q16``
-========================= ===== ===== ===========================================
-
-``done`` must come at most ``HANDOFF_CYCLE`` cycles after ``start``, and
-the final spectra and refit loads of a gate must have been written by then.
+The core connects the spectral unit through the ports of the spectral
+block engine specification, section 3.8. The slot count modulo 8 is the
+gate's tag, and the final spectra and loads are written into the stores of
+section 3 at ``{final_tag, final_trip, final_bin}``. ``done`` of a gate
+must come before the hand-off of slot ``s + 4``. A gate that finds no free
+context (``overrun``) never reports ``done`` and is counted late at its
+hand-off.
 
 6. Verification
 ---------------
@@ -237,14 +212,10 @@ estimate and within its EBR and multiplier estimates. The core's own
 8. Status
 ----------
 
-``rsp_core_s`` instantiates every unit and lints clean against the ports of
-section 5, but the top of the spectral unit, ``rsp_s_spectral``, does not
-exist. The core therefore does not elaborate, ``make lint-core-s`` and
-``make core-s-unit`` fail for want of that module, and no record has been
-compared. With the core present, the variant S top is no longer built with
-its core tied off, so its lint and top-level testbench fail for the same
-reason. The decisions of the spectral unit take up to 4,506 cycles at
-present, so even with its top in place every gate would find the hand-off
-before ``done`` and be dropped until that sequence fits the slot. Run with
-an empty module in place of the spectral unit, the testbench fails as it
-must: no record arrives and status word 6 counts every gate.
+``rsp_core_s`` takes the spectral unit through the tagged ports of section
+5, but the block engine's top, ``rsp_s_spectral``, is being built, so the
+core does not elaborate yet. ``make lint-core-s`` and ``make core-s-unit``
+fail for want of that module, and no record has been compared. With the
+core present, the variant S top is no longer built with its core tied off,
+so its lint and top-level testbench fail for the same reason. The
+hand-off by tag has not been simulated.

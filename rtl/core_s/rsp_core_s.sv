@@ -5,6 +5,7 @@
 module rsp_core_s #(
   parameter int SLOT_CYCLES   = 2240,
   parameter int HANDOFF_CYCLE = 2136,
+  parameter int LATENCY_SLOTS = 5,
   parameter     TWIDDLE_FILE  = "rtl/tables/s_twiddle.hex",
   parameter     EXP_FILE      = "rtl/tables/s_exp2.hex",
   parameter     LOG_FILE      = "rtl/tables/s_log2.hex",
@@ -101,15 +102,16 @@ module rsp_core_s #(
   end
 
   // ==========================================================================
-  // Spectral stage: gate of the running slot
+  // Spectral engine: gates in flight for up to LATENCY_SLOTS slots
   // ==========================================================================
 
-  logic        spectral_busy, spectral_done;
+  logic        spectral_done, spectral_overrun;
+  logic [2:0]  done_tag;
   logic        final_valid, final_trip;
+  logic [2:0]  final_tag;
   logic [5:0]  final_bin;
-  logic signed [19:0] final_h_re, final_h_im, final_v_re, final_v_im;
+  logic [79:0] final_data;
   logic        load_valid;
-  logic [6:0]  load_address;
   logic [47:0] load_h, load_v;
   logic [1:0]        decided_window;
   logic              decided_first_trip;
@@ -119,19 +121,20 @@ module rsp_core_s #(
   logic [47:0]       decided_noise_h_1, decided_noise_v_1, decided_noise_h_2, decided_noise_v_2;
   logic [7:0]        decided_exponent_1, decided_exponent_2;
   logic [23:0]       decided_energy, decided_lag;
+  logic [2:0]        slot_tag;
 
   rsp_s_spectral #(
     .TWIDDLE_FILE(TWIDDLE_FILE), .RECT_FILE(RECT_FILE), .HAMMING_FILE(HAMMING_FILE),
     .BLACKMAN_FILE(BLACKMAN_FILE), .LOG_FILE(LOG_FILE), .QSIN_FILE(QSIN_FILE)
   ) spectral (
     .clk, .rst,
-    .start(slot_start), .bank(slot_bank), .header_bank(slot_header_bank),
+    .start(slot_start), .tag(slot_tag), .bank(slot_bank), .header_bank(slot_header_bank),
     .length_m1(slot_dwell_length_m1), .peaks(slot_peaks), .settings(backend_regs[351:0]),
     .h_read_address, .h_read_data, .v_read_address, .v_read_data,
     .header_read_address, .header_read_data,
-    .final_valid, .final_trip, .final_bin, .final_h_re, .final_h_im, .final_v_re, .final_v_im,
-    .load_valid, .load_address, .load_h, .load_v,
-    .busy(spectral_busy), .done(spectral_done),
+    .final_valid, .final_tag, .final_trip, .final_bin, .final_data,
+    .load_valid, .load_h, .load_v,
+    .done(spectral_done), .done_tag, .overrun(spectral_overrun),
     .window_code(decided_window), .first_trip(decided_first_trip),
     .notch_1(decided_notch_1), .notch_2(decided_notch_2),
     .band_1(decided_band_1), .band_2(decided_band_2),
@@ -142,13 +145,7 @@ module rsp_core_s #(
     .energy_q16(decided_energy), .lag_q16(decided_lag)
   );
 
-  // gate tag: final spectra are kept for four slots, refit loads for two
-  logic [1:0]  slot_tag;
-  logic        spectral_valid, spectral_finished, slot_active;
-  logic [1:0]  spectral_tag;
-  logic [10:0] spectral_gate;
-  logic        spectral_last;
-  logic [2:0]  spectral_flags;
+  logic        slot_active;
   logic [11:0] slot_phase;
   logic        handoff_request;
   logic [11:0] since_handoff;
@@ -159,8 +156,11 @@ module rsp_core_s #(
   typedef struct packed {
     logic [10:0]      gate;
     logic             last;
-    logic [1:0]       tag;
+    logic [2:0]       tag;
     logic [2:0]       flags;
+  } slot_t;
+
+  typedef struct packed {
     logic [1:0]       window;
     logic [1:0]       first;
     logic [1:0][63:0] notch;
@@ -171,18 +171,53 @@ module rsp_core_s #(
     logic [1:0][7:0]  exponent;
     logic [23:0]      energy;
     logic [23:0]      lag;
+  } decision_t;
+
+  typedef struct packed {
+    slot_t            slot;
+    decision_t        decision;
   } gate_t;
 
-  gate_t spectral_result, refit_gate, moments_gate;
+  // Gates in flight by tag: slot data at start, decisions at the engine's
+  // done. A gate moves on at the LATENCY_SLOTS-th hand-off after its start,
+  // whether its engine finished or not, so the latency does not depend on
+  // the data.
+  slot_t       slot_record [8];
+  decision_t   decision_record [8];
+  logic [7:0]  pending, finished;
+  logic [2:0]  age [8];
+  logic [2:0]  head_tag;
+  logic        head_due;
+  gate_t       refit_gate, moments_gate;
+
+  assign head_due = pending[head_tag] && age[head_tag] == 3'(LATENCY_SLOTS - 1);
+
+  always_ff @(posedge clk) begin
+    if (slot_start) slot_record[slot_tag] <= '{gate: slot_gate, last: slot_last_gate, tag: slot_tag,
+                                                flags: dwell_flags[slot_header_bank]};
+    if (spectral_done) decision_record[done_tag] <= '{
+      window:   decided_window,
+      first:    {decided_first_trip, !decided_first_trip},
+      notch:    {decided_notch_2, decided_notch_1},
+      weather:  {decided_band_2 != '0, decided_band_1 != '0},
+      region:   {decided_region_2, decided_region_1},
+      noise_h:  {decided_noise_h_2, decided_noise_h_1},
+      noise_v:  {decided_noise_v_2, decided_noise_v_1},
+      exponent: {decided_exponent_2, decided_exponent_1},
+      energy:   decided_energy,
+      lag:      decided_lag};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_tag          <= '0;
-      spectral_valid    <= 1'b0;
-      spectral_finished <= 1'b0;
-      slot_active       <= 1'b0;
-      slot_phase        <= '0;
-      handoff_request   <= 1'b0;
+      slot_tag        <= '0;
+      slot_active     <= 1'b0;
+      slot_phase      <= '0;
+      handoff_request <= 1'b0;
+      pending         <= '0;
+      finished        <= '0;
+      head_tag        <= '0;
+      for (int t = 0; t < 8; t++) age[t] <= '0;
     end else begin
       if (slot_phase != '0) slot_phase <= slot_phase + 12'd1;
       if (slot_phase == 12'(HANDOFF_CYCLE)) begin
@@ -190,65 +225,50 @@ module rsp_core_s #(
         handoff_request <= 1'b1;
       end
 
-      if (handoff_go && handoff_request) begin
-        handoff_request <= 1'b0;
-        slot_active     <= 1'b0;
-        spectral_valid  <= 1'b0;
+      if (handoff_go) begin
+        if (handoff_request) begin
+          handoff_request <= 1'b0;
+          slot_active     <= 1'b0;
+        end
+        for (int t = 0; t < 8; t++) if (pending[t]) age[t] <= age[t] + 3'd1;
+        if (head_due) begin
+          pending[head_tag] <= 1'b0;
+          head_tag          <= head_tag + 3'd1;
+        end
       end
+
+      if (spectral_done) finished[done_tag] <= 1'b1;
 
       if (slot_start) begin
-        slot_tag          <= slot_tag + 2'd1;
-        spectral_tag      <= slot_tag;
-        spectral_gate     <= slot_gate;
-        spectral_last     <= slot_last_gate;
-        spectral_flags    <= dwell_flags[slot_header_bank];
-        spectral_valid    <= 1'b1;
-        spectral_finished <= 1'b0;
-        slot_active       <= 1'b1;
-        slot_phase        <= 12'd1;
+        slot_tag           <= slot_tag + 3'd1;
+        pending[slot_tag]  <= 1'b1;
+        finished[slot_tag] <= 1'b0;
+        age[slot_tag]      <= '0;
+        slot_active        <= 1'b1;
+        slot_phase         <= 12'd1;
       end
-
-      if (spectral_done && spectral_valid) begin
-        spectral_finished <= 1'b1;
-        spectral_result.gate     <= spectral_gate;
-        spectral_result.last     <= spectral_last;
-        spectral_result.tag      <= spectral_tag;
-        spectral_result.flags    <= spectral_flags;
-        spectral_result.window   <= decided_window;
-        spectral_result.first    <= {decided_first_trip, !decided_first_trip};
-        spectral_result.notch    <= {decided_notch_2, decided_notch_1};
-        spectral_result.weather  <= {decided_band_2 != '0, decided_band_1 != '0};
-        spectral_result.region   <= {decided_region_2, decided_region_1};
-        spectral_result.noise_h  <= {decided_noise_h_2, decided_noise_h_1};
-        spectral_result.noise_v  <= {decided_noise_v_2, decided_noise_v_1};
-        spectral_result.exponent <= {decided_exponent_2, decided_exponent_1};
-        spectral_result.energy   <= decided_energy;
-        spectral_result.lag      <= decided_lag;
-      end
-
     end
   end
 
   // ==========================================================================
-  // Final spectra, {tag, trip, bin}, and refit loads, {tag, trip, bin}
+  // Final spectra and refit loads, {tag, trip, bin}
   // ==========================================================================
 
-  logic [79:0] spectrum_store [512];
-  logic [95:0] load_store [256];
-  logic [8:0]  spectrum_read_address;
+  logic [79:0] spectrum_store [1024];
+  logic [95:0] load_store [1024];
+  logic [9:0]  spectrum_read_address;
   logic [79:0] spectrum_read_1, spectrum_read_2;
-  logic [7:0]  load_read_address;
+  logic [9:0]  load_read_address;
   logic [95:0] load_read_1, load_read_2;
 
   always_ff @(posedge clk) begin
-    if (final_valid) spectrum_store[{spectral_tag, final_trip, final_bin}] <=
-      {final_h_re, final_h_im, final_v_re, final_v_im};
+    if (final_valid) spectrum_store[{final_tag, final_trip, final_bin}] <= final_data;
     spectrum_read_1 <= spectrum_store[spectrum_read_address];
     spectrum_read_2 <= spectrum_read_1;
   end
 
   always_ff @(posedge clk) begin
-    if (load_valid) load_store[{spectral_tag[0], load_address}] <= {load_h, load_v};
+    if (load_valid) load_store[{final_tag, final_trip, final_bin}] <= {load_h, load_v};
     load_read_1 <= load_store[load_read_address];
     load_read_2 <= load_read_1;
   end
@@ -262,7 +282,7 @@ module rsp_core_s #(
   // stores. A slot that starts just after a drain hand-off therefore has its
   // own hand-off delayed by up to SLOT_CYCLES - HANDOFF_CYCLE cycles.
 
-  assign handoff_drain = !slot_active && refit_valid;
+  assign handoff_drain = !slot_active && (refit_valid || pending != '0);
   assign handoff_go    = !handoff_running && (handoff_request || handoff_drain) &&
                          since_handoff >= 12'(SLOT_CYCLES - 1);
 
@@ -286,7 +306,7 @@ module rsp_core_s #(
   logic        lost_late;
 
   assign refit_read_address = handoff_step[6:0];
-  assign load_read_address  = {refit_gate.tag[0], handoff_step[6:0]};
+  assign load_read_address  = {refit_gate.slot.tag, handoff_step[6:0]};
   assign copy_valid         = copy_pipe_valid[1];
   assign copy_address       = copy_pipe_address[1];
   assign refit_load_valid   = copy_valid;
@@ -320,9 +340,9 @@ module rsp_core_s #(
         moments_gate     <= refit_gate;
         moments_passes   <= {refit_passes_b, refit_passes_a};
         moments_settled  <= refit_settled;
-        refit_valid      <= handoff_request && spectral_valid && spectral_finished;
-        refit_gate       <= spectral_result;
-        lost_late        <= handoff_request && spectral_valid && !spectral_finished;
+        refit_valid      <= head_due && finished[head_tag];
+        refit_gate       <= '{slot: slot_record[head_tag], decision: decision_record[head_tag]};
+        lost_late        <= head_due && !finished[head_tag];
       end
 
       if (handoff_running) begin
@@ -352,9 +372,9 @@ module rsp_core_s #(
     .load_h(refit_load_h), .load_v(refit_load_v),
     .read_address(refit_read_address), .read_h(refit_read_h), .read_v(refit_read_v),
     .start(refit_start),
-    .notch_a(refit_gate.notch[0]), .notch_b(refit_gate.notch[1]), .weather(refit_gate.weather),
-    .noise_h_a(refit_gate.noise_h[0]), .noise_v_a(refit_gate.noise_v[0]),
-    .noise_h_b(refit_gate.noise_h[1]), .noise_v_b(refit_gate.noise_v[1]),
+    .notch_a(refit_gate.decision.notch[0]), .notch_b(refit_gate.decision.notch[1]), .weather(refit_gate.decision.weather),
+    .noise_h_a(refit_gate.decision.noise_h[0]), .noise_v_a(refit_gate.decision.noise_v[0]),
+    .noise_h_b(refit_gate.decision.noise_h[1]), .noise_v_b(refit_gate.decision.noise_v[1]),
     .max_passes(register_word[4][23:20]), .settle_shift(register_word[4][27:24]),
     .settle_velocity(register_word[5][15:0]),
     .busy(refit_busy), .done(refit_done),
@@ -378,7 +398,7 @@ module rsp_core_s #(
     power_read_2 <= power_read_1;
   end
 
-  assign spectrum_read_address = {moments_gate.tag, moments_bin_trip, moments_bin_address};
+  assign spectrum_read_address = {moments_gate.slot.tag, moments_bin_trip, moments_bin_address};
 
   // ==========================================================================
   // Moments unit and record output
@@ -388,19 +408,19 @@ module rsp_core_s #(
   logic [1:0][127:0] moments_fields;
   logic [1:0][1:0]   moments_header;
 
-  assign moments_header[0] = {moments_gate.flags[2], moments_gate.flags[0]};
-  assign moments_header[1] = {moments_gate.flags[2], moments_gate.flags[1]};
+  assign moments_header[0] = {moments_gate.slot.flags[2], moments_gate.slot.flags[0]};
+  assign moments_header[1] = {moments_gate.slot.flags[2], moments_gate.slot.flags[1]};
 
   rsp_s_moments #(
     .TWIDDLE_FILE(TWIDDLE_FILE), .EXP_FILE(EXP_FILE), .LOG_FILE(LOG_FILE), .ATAN_FILE(ATAN_FILE)
   ) moments (
     .clk, .rst,
     .start(moments_start),
-    .notch(moments_gate.notch), .region(moments_gate.region),
-    .noise_h(moments_gate.noise_h), .noise_v(moments_gate.noise_v),
-    .exponent(moments_gate.exponent), .energy(moments_gate.energy), .lag(moments_gate.lag),
+    .notch(moments_gate.decision.notch), .region(moments_gate.decision.region),
+    .noise_h(moments_gate.decision.noise_h), .noise_v(moments_gate.decision.noise_v),
+    .exponent(moments_gate.decision.exponent), .energy(moments_gate.decision.energy), .lag(moments_gate.decision.lag),
     .passes(moments_passes), .settled(moments_settled),
-    .first(moments_gate.first), .window(moments_gate.window), .header_flags(moments_header),
+    .first(moments_gate.decision.first), .window(moments_gate.decision.window), .header_flags(moments_header),
     .power_offset(register_word[6][15:0]), .zdr_offset(register_word[6][31:16]),
     .phidp_offset(register_word[7][15:0]), .snr_threshold(register_word[7][31:16]),
     .sqi_threshold(register_word[8][15:0]), .overlay_threshold(register_word[8][31:16]),
@@ -416,8 +436,8 @@ module rsp_core_s #(
 
   rsp_s_output output_queue (
     .clk, .rst,
-    .gate_done(moments_done && moments_valid), .gate(moments_gate.gate),
-    .last_gate(moments_gate.last), .fields(moments_fields),
+    .gate_done(moments_done && moments_valid), .gate(moments_gate.slot.gate),
+    .last_gate(moments_gate.slot.last), .fields(moments_fields),
     .pr_valid, .pr_ready, .pr_trip, .pr_gate, .pr_last, .pr_field,
     .records_sent, .records_lost
   );
@@ -466,8 +486,8 @@ module rsp_core_s #(
   end
 
   logic unused;
-  assign unused = ^{spectral_busy, refit_busy, dwell_invalid, slot_dwell_number, refit_centre_a_unused,
+  assign unused = ^{spectral_overrun, refit_busy, dwell_invalid, slot_dwell_number, refit_centre_a_unused,
                     refit_centre_b_unused, refit_variance_a_unused, refit_variance_b_unused,
-                    moments_gate.weather, backend_regs};
+                    moments_gate.decision.weather, backend_regs};
 
 endmodule
