@@ -12,18 +12,17 @@ Variant S Core RTL
 The module ``rsp_core_s`` runs entirely on ``backend_clk`` (90 MHz). It
 takes one dwell at a time from the corner turn, gate by gate, and gives one
 product record per gate and trip. It contains the intake
-(``rsp_s_input``), two spectral units (``rsp_s_spectral``, one for H and
-one for V), one refit engine (``rsp_s_refit``) and one moments unit
+(``rsp_s_input``), one spectral unit (``rsp_s_spectral``, H and V
+together), one refit engine (``rsp_s_refit``) and one moments unit
 (``rsp_s_moments``) for both trips. The arithmetic of every unit is defined
 bit for bit in the spectral arithmetic specification, and the algorithm in
 the spectral and moments specifications. This document adds the ports, the
 slot schedule, the timing of the refit and moments units and the reset
 behaviour.
 
-Every gate is processed in a fixed slot of 2,240 cycles. The spectral units
-start in the same cycle on the same gate and run in lockstep, so the
-latency from the last sample of a gate to its records does not depend on
-the data.
+Every gate is started in a fixed slot of 2,240 cycles, and every stage
+after the spectral unit takes it at a fixed hand-off, so the latency from
+the last sample of a gate to its records does not depend on the data.
 
 The refit of the spectral specification works on the H and V powers of one
 trip together, so one engine serves a whole gate: it holds the trip-1 and
@@ -98,20 +97,22 @@ never fill. A reader that is faster than the slot, for example with
 off by ``ct_ready``. The corner turn then falls behind, and its own overrun
 check drops and counts the dwell that finds no free half.
 
-The units form a pipeline with one gate per stage and slot. The stages and
+The units form a pipeline. The spectral unit holds up to five gates at
+once and the refit engine and the moments unit one each. The stages and
 their use of the slot are listed in the table below.
 
 ========================= =========== ========================================
 Stage                     Cycles      Work in the slot of gate g
 ========================= =========== ========================================
 Intake                    2,304 max   samples of gate g+1 arrive
-Spectral units            2,132 max   transforms and decisions of gate g
-Refit engine              2,050       both trips of gate g-1, 12 turns each
-Moments unit              1,729       records of gate g-2, both trips
+Spectral unit             2,240       passes of gates g-4 to g, lanes busy
+                                      for at most 1,920 cycles
+Refit engine              2,050       both trips of gate g-5, 12 turns each
+Moments unit              1,729       records of gate g-6, both trips
 ========================= =========== ========================================
 
-The spectral figure is the limit of 13 dependent transforms of the spectral
-arithmetic specification, section 9, not a measured figure.
+The spectral figures come from the programme of the spectral block engine
+specification, not from a measured run.
 
 5. Refit engine
 ---------------
