@@ -17,11 +17,13 @@ engine serves both polarizations. The decisions (window, trip order,
 notches, bands) are taken once from the H+V powers and need no exchange
 between units.
 
-The unit is built and verified up to the decisions of a gate, steps 1 to 9
-of the processing table of the spectral specification. The cross-trip
-separation by conjugate gradients (steps 10 and 11), the final spectra of
-steps 12 and 13 as a sequence, the load of the refit store and the top
-``rsp_s_spectral`` are not built. Section 7 lists what is open.
+This decision path was built and verified up to the decisions of a gate,
+steps 1 to 9 of the processing table of the spectral specification, as one
+sequence per gate with transform lanes of its own. It does not fit the
+slot or the device (section 7) and is being replaced by the spectral block
+engine, whose decision unit takes over its notch, band, noise and divide
+blocks. It stays in the repository as the bit-exact reference of the
+decision logic until the engine's benches pass.
 
 The blocks are listed in the table below. Every block is bit-exact against
 the model functions named in the last column.
@@ -185,13 +187,17 @@ Testbench                      Check
 7. Status
 ---------
 
-The following is not built: the residual and the conjugate-gradient
-iteration of steps 10 and 11 (dot products, ``ratio``, ``scale_rows``),
-the sequence of steps 12 and 13 (the cleaning block that forms them is
-built and tested), the per-polarization power and noise of the refit input
-and the load of the refit store, and the top ``rsp_s_spectral`` with the
-port list of the core RTL specification. The cleaning block and the front
-stage each hold two transform lanes, four ``rsp_s_fft64`` in all, where the
-unit needs two shared by every step. The sequence does not fit the slot
-(section 3). Out of context, the front stage meets 120 MHz (123.3 MHz),
-and the whole decision sequence has not yet met it.
+The separation, the final spectra and the refit-store load were never
+built in this path. The cleaning block and the front stage each hold two
+transform lanes, four ``rsp_s_fft64`` in all, and the path synthesized to
+35,548 logic cells and 63 MULT18X18D, more than the device leaves for the
+spectral unit (design review, SR-1 to SR-3). Out of context, the front
+stage meets 120 MHz (123.3 MHz) and the whole decision sequence reached
+78.0 MHz.
+
+Since the subtraction rule of the spectral specification (section 3.3)
+changed to ``merge``, the cleaning block no longer matches the model: the
+generator of ``tb_s_spectral_clean`` calls the removed ``combine``, and
+``tb_s_spectral_decide`` can differ on gates whose decisions depend on the
+cleaned spectra. Both benches fail for that reason and are not rerun,
+because the block engine replaces the path.
