@@ -1,0 +1,873 @@
+// ============================================================================
+// rsp_s_decision.sv : decision unit of the spectral block engine
+// ============================================================================
+
+module rsp_s_decision #(
+  parameter TWIDDLE_FILE = "rtl/tables/s_twiddle.hex",
+  parameter LOG_FILE     = "rtl/tables/s_log2.hex"
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // power rows from the lane, {active_context, row, bin}
+  input  logic         power_valid,
+  input  logic [10:0]  power_address,
+  input  logic [41:0]  power_data,
+
+  // tasks
+  input  logic         task_valid,
+  output logic         task_ready,
+  input  logic [2:0]   task_context,
+  input  logic [2:0]   task_kind,
+  input  logic [351:0] task_settings,
+  input  logic [7:0]   task_exponent,
+  input  logic [7:0]   task_exponent_2,
+  input  logic [23:0]  task_energy_q16,
+  input  logic         task_trip,
+  output logic         done,
+  output logic [2:0]   done_context,
+
+  // decisions of one active_context, one cycle after view_context
+  input  logic [2:0]   view_context,
+  output logic [1:0]   view_window,
+  output logic         view_trip_a,
+  output logic [63:0]  view_early,
+  output logic [63:0]  view_notch_1,
+  output logic [63:0]  view_notch_2,
+  output logic [63:0]  view_band_1,
+  output logic [63:0]  view_band_2,
+  output logic [63:0]  view_region_a,
+  output logic [63:0]  view_region_b,
+  output logic [63:0]  view_keep_1,
+  output logic [63:0]  view_keep_2,
+  output logic [47:0]  view_noise_h,
+  output logic [47:0]  view_noise_v
+);
+
+  localparam logic [2:0] TASK_PROBE  = 3'd0;
+  localparam logic [2:0] TASK_TRIP_A = 3'd1;
+  localparam logic [2:0] TASK_TRIP_B = 3'd2;
+  localparam logic [2:0] TASK_BAND_A = 3'd3;
+
+  localparam logic [1:0] WINDOW_HAMMING  = 2'd1;
+  localparam logic [1:0] WINDOW_BLACKMAN = 2'd2;
+
+  // ==========================================================================
+  // Task and settings, taken at issue
+  // ==========================================================================
+
+  logic [2:0]        active_context;
+  logic [2:0]        kind;
+  logic signed [7:0] exponent, exponent_2;
+  logic [23:0]       energy_q16;
+  logic              final_trip;
+
+  logic [15:0] noise_h, noise_v;
+  logic [9:0]  level3_detect, level3_first, level3_window;
+  logic [1:0]  notch_mode, window_force;
+  logic [7:0]  clutter_sigma, notch_floor;
+  logic [3:0]  notch_min, notch_max;
+  logic [7:0]  band_detect, band_floor, band_k;
+  logic [2:0]  band_extend;
+  logic [4:0]  band_min, band_max;
+  logic [15:0] band_coherence, clutter_centre, early_coherence;
+
+  function automatic logic [9:0] times_three(input logic [7:0] level);
+    return (10'(level) << 1) + 10'(level);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (task_valid && task_ready) begin
+      active_context         <= task_context;
+      kind            <= task_kind;
+      exponent        <= task_exponent;
+      exponent_2      <= task_exponent_2;
+      energy_q16      <= task_energy_q16;
+      final_trip      <= task_trip;
+      noise_h         <= task_settings[15:0];
+      noise_v         <= task_settings[31:16];
+      level3_detect   <= times_three(task_settings[39:32]);
+      level3_first    <= times_three(task_settings[47:40]);
+      level3_window   <= times_three(task_settings[55:48]);
+      notch_mode      <= task_settings[57:56];
+      window_force    <= task_settings[59:58];
+      clutter_sigma   <= task_settings[71:64];
+      notch_min       <= task_settings[75:72];
+      notch_max       <= task_settings[79:76];
+      notch_floor     <= task_settings[87:80];
+      band_detect     <= task_settings[103:96];
+      band_floor      <= task_settings[111:104];
+      band_k          <= task_settings[119:112];
+      band_extend     <= task_settings[122:120];
+      band_min        <= task_settings[132:128];
+      band_max        <= task_settings[140:136];
+      band_coherence  <= task_settings[303:288];
+      clutter_centre  <= task_settings[319:304];
+      early_coherence <= task_settings[335:320];
+    end
+  end
+
+  logic unused_settings;
+  assign unused_settings = ^{task_settings[351:336], task_settings[287:141], task_settings[135:133],
+                             task_settings[127:123], task_settings[95:88], task_settings[63:60]};
+
+  // ==========================================================================
+  // Power store, every active_context's four rows
+  // ==========================================================================
+
+  logic [41:0] power_store [2048];
+  logic [10:0] read_address;
+  logic [41:0] store_word, store_1, store_2;
+
+  // The block RAM word is registered twice before any logic.
+  always_ff @(posedge clk) begin
+    if (power_valid) power_store[power_address] <= power_data;
+    store_word <= power_store[read_address];
+    store_1    <= store_word;
+    store_2    <= store_1;
+  end
+
+  // ==========================================================================
+  // Row scan: bins 63, 0 .. 63, 0 with clutter sums and smoothed peak
+  // ==========================================================================
+
+  logic        scan_start, scan_issuing, scan_done, scan_finished;
+  logic [1:0]  scan_row;
+  logic        scan_half;
+  logic [6:0]  scan_count;
+  logic [3:0]  tag_valid, tag_live, tag_core, tag_side, tag_far, tag_smooth;
+  logic [5:0]  tag_bin [4];
+  logic [41:0] window_1, window_2;
+  logic [43:0] smooth_sum;
+  logic        smooth_valid, smooth_first, smooth_last;
+  logic [43:0] scan_core, scan_smooth;
+  logic [44:0] scan_side;
+  logic [47:0] scan_far;
+  logic [41:0] scan_peak;
+  logic [41:0] row_buffer [128];
+
+  always_ff @(posedge clk) begin
+    logic [5:0] bin, distance;
+    bin      = 6'(scan_count - 7'd1);
+    distance = bin[5] ? 6'(-bin) : bin;
+
+    if (rst) begin
+      scan_issuing <= 1'b0;
+    end else if (scan_start) begin
+      scan_issuing <= 1'b1;
+    end else if (scan_issuing && scan_count == 7'd65) begin
+      scan_issuing <= 1'b0;
+    end
+    scan_count   <= scan_issuing ? scan_count + 1'b1 : '0;
+    read_address <= {active_context, scan_row, bin};
+
+    tag_valid  <= rst ? 4'd0 : {tag_valid[2:0], scan_issuing};
+    tag_live   <= {tag_live[2:0], scan_count != '0 && scan_count != 7'd65};
+    tag_core   <= {tag_core[2:0], distance <= 6'd1};
+    tag_side   <= {tag_side[2:0], distance >= 6'd5 && distance <= 6'd8};
+    tag_far    <= {tag_far[2:0], distance >= 6'd16};
+    tag_smooth <= {tag_smooth[2:0], scan_count >= 7'd2};
+    tag_bin[0] <= bin;
+    for (int i = 1; i < 4; i++) tag_bin[i] <= tag_bin[i-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_start) begin
+      scan_core   <= '0;
+      scan_side   <= '0;
+      scan_far    <= '0;
+      scan_peak   <= '0;
+    end else if (tag_valid[3] && tag_live[3]) begin
+      row_buffer[{scan_half, tag_bin[3]}] <= store_2;
+      if (tag_core[3]) begin
+        scan_core <= scan_core + 44'(store_2);
+        if (store_2 > scan_peak) scan_peak <= store_2;
+      end
+      if (tag_side[3]) scan_side <= scan_side + 45'(store_2);
+      if (tag_far[3])  scan_far  <= scan_far + 48'(store_2);
+    end
+
+    if (tag_valid[3]) begin
+      window_1 <= store_2;
+      window_2 <= window_1;
+    end
+    smooth_sum   <= 44'(store_2) + 44'(window_1) + 44'(window_2);
+    smooth_valid <= tag_valid[3] && tag_smooth[3];
+    smooth_first <= tag_bin[3] == 6'd1;
+    smooth_last  <= tag_bin[3] == 6'd0 && !tag_live[3];
+    if (smooth_valid && (smooth_first || smooth_sum > scan_smooth)) scan_smooth <= smooth_sum;
+
+    scan_done <= smooth_valid && smooth_last;
+    if (rst) begin
+      smooth_valid <= 1'b0;
+      scan_done    <= 1'b0;
+    end
+    if (rst || scan_start) scan_finished <= 1'b0;
+    else if (scan_done)    scan_finished <= 1'b1;
+  end
+
+  // ==========================================================================
+  // Noise per bin
+  // ==========================================================================
+
+  logic              noise_start, noise_done, noise_finished;
+  logic signed [7:0] noise_exponent;
+  logic [60:0]       noise_bin [2];
+  logic [55:0]       noise_sum;
+
+  rsp_s_decision_noise noise_unit (
+    .clk, .rst, .start(noise_start), .noise_h, .noise_v, .energy_q16, .exponent(noise_exponent),
+    .done(noise_done), .bin_h(noise_bin[0]), .bin_v(noise_bin[1]), .bin_sum(noise_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst || noise_start) noise_finished <= 1'b0;
+    else if (noise_done)    noise_finished <= 1'b1;
+  end
+
+  // ==========================================================================
+  // Notch half-width
+  // ==========================================================================
+
+  logic        notch_start, notch_done, notch_finished;
+  logic [41:0] notch_peak;
+  logic [55:0] notch_noise;
+  logic [3:0]  notch_half;
+  logic [1:0]  window;
+
+  rsp_s_decision_notch #(.LOG_FILE(LOG_FILE)) notch_width (
+    .clk, .rst, .start(notch_start), .peak(notch_peak), .noise(notch_noise), .window,
+    .clutter_sigma, .notch_floor, .notch_min, .notch_max, .done(notch_done), .half(notch_half)
+  );
+
+  logic notch_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst || notch_start) notch_finished <= 1'b0;
+    else if (notch_done)    notch_finished <= 1'b1;
+    if (rst || notch_done)  notch_busy <= 1'b0;
+    else if (notch_start)   notch_busy <= 1'b1;
+  end
+
+  function automatic logic [63:0] notch_of(input logic [3:0] half);
+    logic [63:0] mask;
+    for (int k = 0; k < 64; k++) mask[k] = (k < 32 ? k : 64 - k) <= int'(half);
+    return mask;
+  endfunction
+
+  // ==========================================================================
+  // Band, on a row of the row buffer
+  // ==========================================================================
+
+  logic               band_start, band_early, band_half, band_done, band_finished;
+  logic [63:0]        band_notch, band_mask;
+  logic [5:0]         band_address, unused_band_peak;
+  logic [41:0]        band_power;
+  logic [47:0]        unused_band_floor;
+  logic signed [24:0] unused_band_centre;
+  logic               band_clutter_like, band_coherence_valid;
+  logic signed [20:0] band_coherence_log2;
+
+  rsp_s_spectral_band #(.TWIDDLE_FILE(TWIDDLE_FILE), .LOG_FILE(LOG_FILE)) band_decide (
+    .clk, .rst, .start(band_start), .early(band_early), .notch(band_notch),
+    .power_address(band_address), .power_data(band_power),
+    .band_detect, .band_floor, .band_k, .band_extend, .band_min, .band_max, .band_coherence, .early_coherence,
+    .clutter_centre, .done(band_done), .band(band_mask), .peak(unused_band_peak),
+    .floor_level(unused_band_floor), .centre_q8(unused_band_centre), .clutter_like(band_clutter_like),
+    .coherence_valid(band_coherence_valid), .coherence_log2(band_coherence_log2)
+  );
+
+  logic [63:0]        band_result;
+  logic               band_like;
+  logic signed [20:0] band_level;
+
+  always_ff @(posedge clk) begin
+    band_power <= row_buffer[{band_half, band_address}];
+    if (rst || band_start) band_finished <= 1'b0;
+    else if (band_done)    band_finished <= 1'b1;
+    if (band_done) begin
+      band_result <= band_mask;
+      band_like   <= band_clutter_like;
+      band_level  <= band_coherence_valid ? band_coherence_log2 : -21'sd1048576;
+    end
+  end
+
+  // ==========================================================================
+  // Serial multiplier and compare
+  // ==========================================================================
+
+  logic [103:0] multiply_a, multiply_product, compare_value;
+  logic [43:0]  multiply_b;
+  logic         multiply_busy, greater;
+
+  task automatic multiply_start(input logic [60:0] a, input logic [43:0] b);
+    multiply_a       <= 104'(a);
+    multiply_b       <= b;
+    multiply_product <= '0;
+    multiply_busy    <= 1'b1;
+  endtask
+
+  // registered, read in the second cycle after a product completes
+  always_ff @(posedge clk) greater <= compare_value > multiply_product;
+
+  function automatic logic [58:0] reference_of(input logic [47:0] level, input logic [55:0] noise);
+    return 59'({level, 8'd0}) > (59'(noise) << 3) ? 59'({level, 8'd0}) : 59'(noise) << 3;
+  endfunction
+
+  // ==========================================================================
+  // Decisions of every active_context
+  // ==========================================================================
+
+  logic [5:0]  flag_store [8];
+  logic [63:0] notch_1_store [8], notch_2_store [8], band_1_store [8], band_2_store [8];
+  logic [63:0] early_store [8], region_a_store [8], region_b_store [8], keep_1_store [8], keep_2_store [8];
+
+  // working copy of the active_context's decisions
+  logic        first, trip_a;
+  logic [1:0]  seen;
+  logic [63:0] notch [2];
+  logic [63:0] band [2];
+  logic [63:0] early, region_a, region_b;
+  logic [63:0] keep [2];
+  logic        write_flags, write_masks, write_early, write_regions;
+
+  always_ff @(posedge clk) begin
+    {view_trip_a, view_window} <= {flag_store[view_context][5], flag_store[view_context][1:0]};
+    view_notch_1  <= notch_1_store[view_context];
+    view_notch_2  <= notch_2_store[view_context];
+    view_band_1   <= band_1_store[view_context];
+    view_band_2   <= band_2_store[view_context];
+    view_early    <= early_store[view_context];
+    view_region_a <= region_a_store[view_context];
+    view_region_b <= region_b_store[view_context];
+    view_keep_1   <= keep_1_store[view_context];
+    view_keep_2   <= keep_2_store[view_context];
+  end
+
+  // ==========================================================================
+  // Task sequence
+  // ==========================================================================
+
+  typedef enum logic [5:0] {
+    IDLE, LOAD, DISPATCH,
+    PROBE_SCAN_1, PROBE_SCAN_2, PROBE_REFERENCE, PROBE_TESTS, PROBE_ORDER, PROBE_CROSS, PROBE_ALIGN,
+    PROBE_DECIDE,
+    A_SCAN_B, A_SCAN_A, A_NOTCH, A_BAND, A_FINISH,
+    B_SCAN, B_TESTS, B_SEEN, B_FIRST_BAND, B_NOTCH, B_BAND,
+    D_SCAN, D_TESTS, D_LATE, D_FIRST_BAND, D_NOTCH, D_BAND, D_SWAP, D_KEEP,
+    F_COUNT, F_PRODUCT_H, F_PRODUCT_V, F_ROUND_V,
+    TEST, TEST_WAIT, TEST_READ,
+    WRITE
+  } state_t;
+
+  state_t      state, test_return;
+  logic        step;
+  logic [2:0]  test_index;
+  logic [43:0] level_core [2];
+  logic [43:0] level_smooth [2];
+  logic [58:0] reference [2];
+  logic [58:0] test_reference, far_reference;
+  logic [55:0] noise_level [2];
+  logic [2:0]  passed [2];
+  logic        test_result, side_passed, seen_b, late;
+  logic [9:0]  test_level;
+  logic [43:0] aligned;
+  logic [6:0]  align_count;
+  logic        align_trip;
+  logic [63:0] notch_a;
+  logic signed [20:0] coherence_b;
+  logic [63:0] count_mask;
+  logic [6:0]  count_left, taken;
+  logic        counting;
+
+  logic trip_b;
+  assign trip_b     = !first;
+  assign task_ready = state == IDLE;
+
+  function automatic logic [47:0] rounded_noise(input logic [103:0] product);
+    logic [92:0] value;
+    value = 93'((product + 104'd2048) >> 12);
+    return value[92:48] != '0 ? {48{1'b1}} : value[47:0];
+  endfunction
+
+  // K of a FINAL task, one bin a cycle
+  always_ff @(posedge clk) begin
+    if (state == LOAD) begin
+      counting   <= 1'b0;
+    end else if (state == DISPATCH) begin
+      count_mask <= final_trip ? (notch[0] | band[0]) : (notch[1] | band[1]);
+      count_left <= 7'd64;
+      taken      <= '0;
+      counting   <= 1'b1;
+    end else if (counting) begin
+      taken      <= taken + 7'(count_mask[0]);
+      count_mask <= count_mask >> 1;
+      count_left <= count_left - 1'b1;
+      if (count_left == 7'd1) counting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state         <= IDLE;
+      done          <= 1'b0;
+      scan_start    <= 1'b0;
+      noise_start   <= 1'b0;
+      notch_start   <= 1'b0;
+      band_start    <= 1'b0;
+      multiply_busy <= 1'b0;
+      write_flags   <= 1'b0;
+      write_masks   <= 1'b0;
+      write_early   <= 1'b0;
+      write_regions <= 1'b0;
+    end else begin
+      done        <= 1'b0;
+      scan_start  <= 1'b0;
+      noise_start <= 1'b0;
+      notch_start <= 1'b0;
+      band_start  <= 1'b0;
+
+      if (multiply_busy) begin
+        if (multiply_b[0]) multiply_product <= multiply_product + multiply_a;
+        multiply_a <= multiply_a << 1;
+        multiply_b <= multiply_b >> 1;
+        if (multiply_b[43:1] == '0) multiply_busy <= 1'b0;
+      end
+
+      case (state)
+        IDLE: if (task_valid) state <= LOAD;
+
+        LOAD: begin
+          {trip_a, seen, first, window} <= flag_store[active_context];
+          notch[0]      <= notch_1_store[active_context];
+          notch[1]      <= notch_2_store[active_context];
+          band[0]       <= band_1_store[active_context];
+          band[1]       <= band_2_store[active_context];
+          write_flags   <= 1'b0;
+          write_masks   <= 1'b0;
+          write_early   <= 1'b0;
+          write_regions <= 1'b0;
+          state         <= DISPATCH;
+        end
+
+        DISPATCH: begin
+          noise_exponent <= exponent;
+          noise_start    <= 1'b1;
+          scan_start     <= 1'b1;
+          scan_half      <= 1'b0;
+          step           <= 1'b0;
+          case (kind)
+            TASK_PROBE: begin
+              scan_row <= 2'd0;
+              state    <= PROBE_SCAN_1;
+            end
+            TASK_TRIP_A: begin
+              // A notched trip A needs the coherence of B, whose band runs first
+              scan_row  <= seen[first] ? 2'(trip_b) : 2'(first);
+              scan_half <= seen[first];
+              notch_a   <= '0;
+              state     <= state_t'(seen[first] ? A_SCAN_B : A_SCAN_A);
+            end
+            TASK_TRIP_B: begin
+              scan_row <= 2'd2;
+              state    <= B_SCAN;
+            end
+            TASK_BAND_A: begin
+              scan_row <= 2'd3;
+              notch_a  <= notch[first];
+              state    <= D_SCAN;
+            end
+            default: begin
+              scan_start <= 1'b0;
+              state      <= F_COUNT;
+            end
+          endcase
+        end
+
+        // ======================================================================
+        // PROBE
+        // ======================================================================
+
+        PROBE_SCAN_1: if (scan_finished && noise_finished && !scan_start && !noise_start) begin
+          level_core[0]   <= scan_core;
+          level_smooth[0] <= scan_smooth;
+          reference[0]    <= 59'({scan_side, 8'd0});
+          noise_level[0]  <= noise_sum;
+          noise_exponent  <= exponent_2;
+          noise_start     <= 1'b1;
+          scan_row        <= 2'd1;
+          scan_start      <= 1'b1;
+          state           <= PROBE_SCAN_2;
+        end
+
+        PROBE_SCAN_2: if (scan_finished && noise_finished && !scan_start && !noise_start) begin
+          level_core[1]   <= scan_core;
+          level_smooth[1] <= scan_smooth;
+          reference[1]    <= 59'({scan_side, 8'd0});
+          noise_level[1]  <= noise_sum;
+          state           <= PROBE_REFERENCE;
+        end
+
+        PROBE_REFERENCE: begin
+          for (int t = 0; t < 2; t++)
+            if (reference[t] < (59'(noise_level[t]) << 3)) reference[t] <= 59'(noise_level[t]) << 3;
+          test_index <= '0;
+          state      <= PROBE_TESTS;
+        end
+
+        // detect, first and window levels, trip 1 then trip 2
+        PROBE_TESTS: begin
+          if (test_index != '0) begin
+            logic [2:0] last;
+            last = test_index - 3'd1;
+            passed[last[0]][last[2:1]] <= test_result;
+          end
+          if (test_index == 3'd6) begin
+            state <= PROBE_ORDER;
+          end else begin
+            logic t;
+            t = test_index[0];
+            compare_value  <= 104'({level_core[t], 15'd0});
+            test_reference <= reference[t];
+            test_level    <= test_index[2:1] == 2'd0 ? level3_detect :
+                             test_index[2:1] == 2'd1 ? level3_first : level3_window;
+            test_index    <= test_index + 1'b1;
+            test_return   <= PROBE_TESTS;
+            state         <= TEST;
+          end
+        end
+
+        PROBE_ORDER: begin
+          if (passed[0][1] || passed[1][1]) begin
+            multiply_start(61'(reference[0]), level_core[1]);
+            state <= PROBE_CROSS;
+          end else begin
+            logic signed [8:0] difference;
+            difference  = 9'(exponent) - 9'(exponent_2);
+            align_trip  <= difference < 0 ? 1'b0 : 1'b1;
+            aligned     <= difference < 0 ? level_smooth[0] : level_smooth[1];
+            align_count <= (difference > 9'sd22 || difference < -9'sd22) ? 7'd127
+                         : 7'(difference < 0 ? -difference : difference) << 1;
+            state       <= PROBE_ALIGN;
+          end
+        end
+
+        // core 1 * reference 1 against core 2 * reference 1, trip 1 on a tie
+        PROBE_CROSS: if (!multiply_busy) begin
+          if (!step) begin
+            compare_value <= multiply_product;
+            multiply_start(61'(reference[1]), level_core[0]);
+            step <= 1'b1;
+          end else begin
+            step  <= 1'b0;
+            state <= TEST_READ;
+            test_return <= PROBE_DECIDE;
+          end
+        end
+
+        // the peak of the smaller exponent rounded to the larger, one bit a cycle
+        PROBE_ALIGN: begin
+          if (align_count > 7'd44) begin
+            aligned     <= '0;
+            align_count <= '0;
+          end else if (align_count > 7'd1) begin
+            aligned     <= aligned >> 1;
+            align_count <= align_count - 1'b1;
+          end else if (align_count == 7'd1) begin
+            aligned     <= (aligned + 44'd1) >> 1;
+            align_count <= '0;
+          end else begin
+            test_result <= align_trip ? level_smooth[0] < aligned : aligned < level_smooth[1];
+            state       <= PROBE_DECIDE;
+          end
+        end
+
+        PROBE_DECIDE: begin
+          logic [1:0] mode_seen;
+          mode_seen = {passed[1][0], passed[0][0]};
+          if (notch_mode >= 2'd1) mode_seen[0] = 1'b1;
+          if (notch_mode == 2'd2) mode_seen[1] = 1'b1;
+          if (notch_mode == 2'd3) mode_seen = 2'b00;
+          seen   <= mode_seen;
+          first  <= test_result;
+          trip_a <= test_result;
+          if (window_force != 2'd0)
+            window <= window_force - 2'd1;
+          else if (passed[0][2] || passed[1][2] || mode_seen != 2'b00)
+            window <= WINDOW_BLACKMAN;
+          else
+            window <= WINDOW_HAMMING;
+          notch[0]    <= '0;
+          notch[1]    <= '0;
+          band[0]     <= '0;
+          band[1]     <= '0;
+          early       <= '0;
+          region_a    <= '0;
+          region_b    <= '0;
+          keep[0]     <= '1;
+          keep[1]     <= '1;
+          write_flags <= 1'b1;
+          write_masks <= 1'b1;
+          write_early <= 1'b1;
+          write_regions <= 1'b1;
+          state       <= WRITE;
+        end
+
+        // ======================================================================
+        // TRIP_A
+        // ======================================================================
+
+        A_SCAN_B: if (scan_finished && !scan_start) begin
+          band_half  <= 1'b1;
+          band_notch <= '0;
+          band_early <= 1'b0;
+          band_start <= 1'b1;
+          scan_row   <= 2'(first);
+          scan_half  <= 1'b0;
+          scan_start <= 1'b1;
+          state      <= A_SCAN_A;
+        end
+
+        A_SCAN_A: if (scan_finished && noise_finished && !scan_start) begin
+          if (seen[first]) begin
+            notch_peak  <= scan_peak;
+            notch_noise <= noise_sum;
+            notch_start <= 1'b1;
+          end
+          state <= A_NOTCH;
+        end
+
+        A_NOTCH: if ((notch_finished || !seen[first]) && (band_finished || !seen[first]) && !notch_start) begin
+          if (seen[first]) notch_a <= notch_of(notch_half);
+          coherence_b <= band_level;
+          band_half   <= 1'b0;
+          band_notch  <= seen[first] ? notch_of(notch_half) : '0;
+          band_early  <= seen[first];
+          band_start  <= 1'b1;
+          state       <= A_BAND;
+        end
+
+        A_BAND: if (band_finished && !band_start) state <= A_FINISH;
+
+        // next to a notch the provisional band needs the better coherence
+        A_FINISH: begin
+          notch[first] <= notch_a;
+          early        <= notch_a | ((seen[first] && band_level < coherence_b) ? 64'd0 : band_result);
+          write_masks  <= 1'b1;
+          write_early  <= 1'b1;
+          state        <= WRITE;
+        end
+
+        // ======================================================================
+        // TRIP_B
+        // ======================================================================
+
+        // the band without a notch starts at once and is kept when B is not seen
+        B_SCAN: if (scan_finished && noise_finished && !scan_start) begin
+          band_half     <= 1'b0;
+          band_notch    <= '0;
+          band_early    <= 1'b0;
+          band_start    <= 1'b1;
+          test_reference <= reference_of(48'(scan_side), noise_sum);
+          far_reference  <= reference_of((scan_far + 48'd2) >> 2, noise_sum);
+          noise_level[0] <= noise_sum;
+          compare_value  <= 104'({scan_core, 15'd0});
+          test_level     <= level3_detect;
+          test_index     <= '0;
+          test_return    <= B_TESTS;
+          state         <= TEST;
+        end
+
+        B_TESTS: begin
+          if (test_index == '0) begin
+            side_passed    <= test_result;
+            test_reference <= far_reference;
+            test_index     <= 3'd1;
+            state         <= TEST;
+          end else begin
+            state <= B_SEEN;
+          end
+        end
+
+        B_SEEN: begin
+          logic seen_now;
+          seen_now = side_passed || (!trip_b && test_result);
+          if (notch_mode == 2'd3) seen_now = 1'b0;
+          else if (notch_mode == 2'd2 || (notch_mode == 2'd1 && !trip_b)) seen_now = 1'b1;
+          seen_b <= seen_now;
+          if (seen_now || (!trip_b && notch_mode != 2'd3)) begin
+            notch_peak  <= scan_peak;
+            notch_noise <= noise_level[0];
+            notch_start <= 1'b1;
+          end
+          state <= B_FIRST_BAND;
+        end
+
+        B_FIRST_BAND: if (band_finished && !band_start) begin
+          if (seen_b) begin
+            state <= B_NOTCH;
+          end else if (!trip_b && notch_mode != 2'd3 && band_like) begin
+            // trip 1 as B: a band at zero velocity is taken for clutter
+            seen_b <= 1'b1;
+            state  <= B_NOTCH;
+          end else begin
+            notch[trip_b] <= '0;
+            band[trip_b]  <= band_result;
+            write_masks   <= 1'b1;
+            state         <= WRITE;
+          end
+        end
+
+        B_NOTCH: if (notch_finished && !notch_start) begin
+          notch[trip_b] <= notch_of(notch_half);
+          band_notch    <= notch_of(notch_half);
+          band_start    <= 1'b1;
+          state         <= B_BAND;
+        end
+
+        B_BAND: if (band_finished && !band_start) begin
+          band[trip_b] <= band_result;
+          write_masks  <= 1'b1;
+          state        <= WRITE;
+        end
+
+        // ======================================================================
+        // BAND_A
+        // ======================================================================
+
+        D_SCAN: if (scan_finished && !scan_start) begin
+          band_half  <= 1'b0;
+          band_notch <= notch_a;
+          band_early <= 1'b0;
+          band_start <= 1'b1;
+          late       <= 1'b0;
+          state      <= state_t'((!first && notch_a == '0 && notch_mode != 2'd3) ? D_TESTS : D_FIRST_BAND);
+        end
+
+        // trip 1 as A without a notch gets the late tests
+        D_TESTS: if (noise_finished) begin
+          test_reference <= reference_of(48'(scan_side), noise_sum);
+          far_reference  <= reference_of((scan_far + 48'd2) >> 2, noise_sum);
+          notch_peak     <= scan_peak;
+          notch_noise    <= noise_sum;
+          notch_start    <= 1'b1;
+          compare_value  <= 104'({scan_core, 15'd0});
+          test_level     <= level3_detect;
+          test_index     <= '0;
+          test_return    <= D_LATE;
+          state         <= TEST;
+        end
+
+        D_LATE: begin
+          if (test_index == '0) begin
+            side_passed    <= test_result;
+            test_reference <= far_reference;
+            test_index     <= 3'd1;
+            state        <= TEST;
+          end else begin
+            late  <= side_passed || test_result;
+            step  <= 1'b1;
+            state <= D_FIRST_BAND;
+          end
+        end
+
+        D_FIRST_BAND: if (band_finished && !band_start) begin
+          band[first] <= band_result;
+          if (step && (late || band_like)) state <= D_NOTCH;
+          else                             state <= D_SWAP;
+        end
+
+        D_NOTCH: if (notch_finished && !notch_start) begin
+          notch[first] <= notch_of(notch_half);
+          band_notch   <= notch_of(notch_half);
+          band_start   <= 1'b1;
+          state        <= D_BAND;
+        end
+
+        D_BAND: if (band_finished && !band_start) begin
+          band[first] <= band_result;
+          state       <= D_SWAP;
+        end
+
+        // the trip that holds the clutter is projected exactly
+        D_SWAP: begin
+          logic swap;
+          swap = notch[trip_b] != '0 && notch[first] == '0;
+          trip_a   <= swap ? trip_b : first;
+          region_a <= swap ? (notch[trip_b] | band[trip_b]) : (notch[first] | band[first]);
+          region_b <= swap ? (notch[first] | band[first]) : (notch[trip_b] | band[trip_b]);
+          state    <= D_KEEP;
+        end
+
+        D_KEEP: begin
+          for (int t = 0; t < 2; t++)
+            keep[t] <= (band[1 - t] != '0 && (notch[t] | band[t]) != '0) ? (notch[t] | band[t]) : '1;
+          write_flags   <= 1'b1;
+          write_masks   <= 1'b1;
+          write_regions <= 1'b1;
+          state         <= WRITE;
+        end
+
+        // ======================================================================
+        // FINAL
+        // ======================================================================
+
+        F_COUNT: if (noise_finished && !noise_start && !counting) begin
+          multiply_start(noise_bin[0], 44'(7'd64 - taken));
+          state <= F_PRODUCT_H;
+        end
+
+        F_PRODUCT_H: if (!multiply_busy) begin
+          view_noise_h <= rounded_noise(multiply_product);
+          multiply_start(noise_bin[1], 44'(7'd64 - taken));
+          state <= F_PRODUCT_V;
+        end
+
+        F_PRODUCT_V: if (!multiply_busy) begin
+          view_noise_v <= rounded_noise(multiply_product);
+          state        <= WRITE;
+        end
+
+        // ======================================================================
+        // Clutter test: core * 2**15 > 3 * level * reference
+        // ======================================================================
+
+        TEST: begin
+          multiply_start(61'(test_reference), 44'(test_level));
+          state <= TEST_WAIT;
+        end
+
+        TEST_WAIT: if (!multiply_busy) state <= TEST_READ;
+
+        TEST_READ: begin
+          test_result <= greater;
+          state       <= test_return;
+        end
+
+        // a notch started ahead of need may still be running
+        WRITE: if (!notch_busy) begin
+          if (write_flags) flag_store[active_context] <= {trip_a, seen, first, window};
+          if (write_masks) begin
+            notch_1_store[active_context] <= notch[0];
+            notch_2_store[active_context] <= notch[1];
+            band_1_store[active_context]  <= band[0];
+            band_2_store[active_context]  <= band[1];
+          end
+          if (write_early) early_store[active_context] <= early;
+          if (write_regions) begin
+            region_a_store[active_context] <= region_a;
+            region_b_store[active_context] <= region_b;
+            keep_1_store[active_context]   <= keep[0];
+            keep_2_store[active_context]   <= keep[1];
+          end
+          done         <= 1'b1;
+          done_context <= active_context;
+          state        <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,98 @@
+// ============================================================================
+// rsp_s_decision_noise.sv : receiver noise per bin of H and V
+// ============================================================================
+
+module rsp_s_decision_noise (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              start,
+  input  logic [15:0]       noise_h,
+  input  logic [15:0]       noise_v,
+  input  logic [23:0]       energy_q16,
+  input  logic signed [7:0] exponent,
+  output logic              done,
+  output logic [60:0]       bin_h,
+  output logic [60:0]       bin_v,
+  output logic [55:0]       bin_sum
+);
+
+  typedef enum logic [1:0] {IDLE, MULTIPLY, SHIFT, SUM} state_t;
+
+  state_t            state;
+  logic [39:0]       addend;
+  logic [15:0]       factor [2];
+  logic [60:0]       value [2];
+  logic signed [9:0] remaining;
+  logic [4:0]        count;
+
+  assign bin_h = value[0];
+  assign bin_v = value[1];
+
+  // ==========================================================================
+  // noise * G, then r(., 26 + 2e) or a left shift
+  // ==========================================================================
+
+  // A value that leaves 61 bits on a left shift is held at 2**61 - 1. A
+  // right shift of 41 or more clears the 40-bit product, so it ends early.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      done  <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: if (start) begin
+          addend    <= 40'(energy_q16);
+          factor[0] <= noise_h;
+          factor[1] <= noise_v;
+          value[0]  <= '0;
+          value[1]  <= '0;
+          count     <= '0;
+          remaining <= 10'sd26 + 10'(exponent) + 10'(exponent);
+          state     <= MULTIPLY;
+        end
+
+        MULTIPLY: begin
+          for (int p = 0; p < 2; p++) begin
+            if (factor[p][0]) value[p] <= value[p] + 61'(addend);
+            factor[p] <= factor[p] >> 1;
+          end
+          addend <= addend << 1;
+          count  <= count + 1'b1;
+          if (count == 5'd15) state <= SHIFT;
+        end
+
+        SHIFT: begin
+          if (remaining > 10'sd40) begin
+            value[0]  <= '0;
+            value[1]  <= '0;
+            remaining <= '0;
+          end else if (remaining > 10'sd1) begin
+            for (int p = 0; p < 2; p++) value[p] <= value[p] >> 1;
+            remaining <= remaining - 1'b1;
+          end else if (remaining == 10'sd1) begin
+            for (int p = 0; p < 2; p++) value[p] <= (value[p] + 61'd1) >> 1;
+            remaining <= '0;
+          end else if (remaining < 10'sd0) begin
+            for (int p = 0; p < 2; p++) value[p] <= value[p][60] ? {61{1'b1}} : {value[p][59:0], 1'b0};
+            remaining <= remaining + 1'b1;
+          end else begin
+            state <= SUM;
+          end
+        end
+
+        // H+V sum held at 2**56 - 1, as the decision tests expect
+        SUM: begin
+          logic [56:0] total;
+          total = 57'(value[0][55:0]) + 57'(value[1][55:0]);
+          bin_sum <= (value[0][60:56] != '0 || value[1][60:56] != '0 || total[56]) ? {56{1'b1}} : total[55:0];
+          done    <= 1'b1;
+          state   <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

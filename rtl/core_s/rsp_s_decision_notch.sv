@@ -1,0 +1,219 @@
+// ============================================================================
+// rsp_s_decision_notch.sv : clutter notch half-width, serial steps
+// ============================================================================
+
+module rsp_s_decision_notch #(
+  parameter LOG_FILE = "rtl/tables/s_log2.hex"
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start,
+  input  logic [41:0] peak,
+  input  logic [55:0] noise,
+  input  logic [1:0]  window,
+  input  logic [7:0]  clutter_sigma,
+  input  logic [7:0]  notch_floor,
+  input  logic [3:0]  notch_min,
+  input  logic [3:0]  notch_max,
+  output logic        done,
+  output logic [3:0]  half
+);
+
+  localparam logic [12:0] NOTCH_LN_Q12 = 13'd5678;
+
+  function automatic logic [6:0] window_sigma2(input logic [1:0] code);
+    case (code)
+      2'd0:    return 7'd52;
+      2'd1:    return 7'd77;
+      default: return 7'd111;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Logarithm
+  // ==========================================================================
+
+  logic        log_valid, log_done, unused_zero;
+  logic [47:0] log_value;
+  logic [16:0] log_result, unused_db;
+
+  rsp_s_log2 #(.TABLE_FILE(LOG_FILE)) logarithm (
+    .clk, .rst, .in_valid(log_valid), .in_value(log_value),
+    .out_valid(log_done), .out_zero(unused_zero), .out_log2(log_result), .out_db(unused_db)
+  );
+
+  // ==========================================================================
+  // Serial multiplier, one bit of b a cycle
+  // ==========================================================================
+
+  logic [63:0] multiply_a, multiply_product;
+  logic [17:0] multiply_b;
+  logic        multiply_busy;
+
+  task automatic multiply_start(input logic [63:0] a, input logic [17:0] b);
+    multiply_a       <= a;
+    multiply_b       <= b;
+    multiply_product <= '0;
+    multiply_busy    <= 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  typedef enum logic [3:0] {
+    IDLE, FLOOR, SIGMA, NORMALIZE, LOG_PEAK, LOG_WAIT, LEVEL, SCALE, NEED, ROUND, SEARCH
+  } state_t;
+
+  state_t             state;
+  logic [63:0]        peak_value, floor_value;
+  logic [4:0]         peak_shift, floor_shift;
+  logic               peak_ready, floor_ready;
+  logic [17:0]        log_peak;
+  logic               log_second;
+  logic signed [18:0] level;
+  logic [16:0]        sigma2;
+  logic [24:0]        need;
+  logic [3:0]         limit;
+  logic [7:0]         square;
+
+  always_comb begin
+    square = '0;
+    for (int i = 0; i < 4; i++) if (half[i]) square = square + (8'(half) << i);
+  end
+
+  // log2_big: dropped to 47 bits, the last dropped bit rounded half up
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      peak_ready  <= 1'b0;
+      peak_shift  <= '0;
+    end else if (!peak_ready) begin
+      if (peak_value[63:48] != '0) begin
+        peak_value <= peak_value >> 1;
+        peak_shift <= peak_shift + 1'b1;
+      end else if (peak_value[47]) begin
+        peak_value <= (peak_value + 64'd1) >> 1;
+        peak_shift <= peak_shift + 1'b1;
+        peak_ready <= 1'b1;
+      end else begin
+        peak_ready <= 1'b1;
+      end
+    end
+    if (state == IDLE) peak_value <= {10'd0, peak, 12'd0};
+
+    if (state != NORMALIZE) begin
+      floor_ready <= 1'b0;
+      floor_shift <= '0;
+    end else if (!floor_ready) begin
+      if (floor_value[63:48] != '0) begin
+        floor_value <= floor_value >> 1;
+        floor_shift <= floor_shift + 1'b1;
+      end else if (floor_value[47]) begin
+        floor_value <= (floor_value + 64'd1) >> 1;
+        floor_shift <= floor_shift + 1'b1;
+        floor_ready <= 1'b1;
+      end else begin
+        floor_ready <= 1'b1;
+      end
+    end
+    if (state == FLOOR && !multiply_busy) floor_value <= multiply_product;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state         <= IDLE;
+      done          <= 1'b0;
+      log_valid     <= 1'b0;
+      multiply_busy <= 1'b0;
+    end else begin
+      done      <= 1'b0;
+      log_valid <= 1'b0;
+
+      if (multiply_busy) begin
+        if (multiply_b[0]) multiply_product <= multiply_product + multiply_a;
+        multiply_a <= multiply_a << 1;
+        multiply_b <= multiply_b >> 1;
+        if (multiply_b[17:1] == '0) multiply_busy <= 1'b0;
+      end
+
+      case (state)
+        IDLE: if (start) begin
+          half  <= notch_min;
+          limit <= notch_max;
+          multiply_start(64'(noise == '0 ? 56'd1 : noise), 18'(notch_floor));
+          state <= FLOOR;
+        end
+
+        FLOOR: if (!multiply_busy) begin
+          multiply_start(64'(clutter_sigma), 18'(clutter_sigma));
+          state <= SIGMA;
+        end
+
+        SIGMA: if (!multiply_busy) begin
+          sigma2 <= 17'(multiply_product) + 17'(window_sigma2(window));
+          state  <= NORMALIZE;
+        end
+
+        NORMALIZE: if (peak_ready && floor_ready) begin
+          log_value <= peak_value[47:0];
+          log_valid <= 1'b1;
+          state     <= LOG_PEAK;
+        end
+
+        LOG_PEAK: begin
+          log_value  <= floor_value[47:0];
+          log_valid  <= 1'b1;
+          log_second <= 1'b0;
+          state      <= LOG_WAIT;
+        end
+
+        LOG_WAIT: if (log_done) begin
+          if (!log_second) begin
+            log_peak   <= 18'(log_result) + (18'(peak_shift) << 11);
+            log_second <= 1'b1;
+          end else begin
+            logic [17:0] log_floor;
+            log_floor = 18'(log_result) + (18'(floor_shift) << 11);
+            level <= signed'({1'b0, log_peak}) - signed'({1'b0, log_floor});
+            state <= LEVEL;
+          end
+        end
+
+        LEVEL: begin
+          if (level <= 0) begin
+            done  <= 1'b1;
+            state <= IDLE;
+          end else begin
+            multiply_start(64'(sigma2), 18'(NOTCH_LN_Q12));
+            state <= SCALE;
+          end
+        end
+
+        SCALE: if (!multiply_busy) begin
+          multiply_start(multiply_product, 18'(level));
+          state <= NEED;
+        end
+
+        NEED: if (!multiply_busy) state <= ROUND;
+
+        ROUND: begin
+          need  <= 25'((multiply_product + (64'd1 << 22)) >> 23);
+          state <= SEARCH;
+        end
+
+        // smallest half-width whose square reaches the need
+        SEARCH: begin
+          if (half < limit && 25'({square, 8'd0}) < need) begin
+            half <= half + 1'b1;
+          end else begin
+            done  <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule
