@@ -522,14 +522,58 @@ known when the pass is issued.
 5. Cycle budget
 ---------------
 
-A gate takes 30 lane passes (28 with the Blackman window), 12 to 20
-vector passes, 8 ratios and up to 5 decision tasks. At 64 cycles a pass
-the lane is busy 1,920 of the 2,240 cycles of a slot and the vector unit
-at most 1,280. A gate's own chain of dependent steps takes about 8,000
-cycles without waiting for a unit, so five contexts are needed, and a
-gate's results are complete at most ``LATENCY_SLOTS`` (5) slots after its
-``start``. The figures in this section are estimates from the programme
-and the unit latencies. The schedule has not yet been simulated.
+A gate takes 11 to 30 lane passes (30 with four iterations and a window
+other than Blackman), 7 to 21 vector passes, up to 8 ratios and 6 decision
+tasks. At 64 cycles a pass the lane is busy at most 1,920 of the 2,240
+cycles of a slot and the vector unit at most 1,344.
+
+The schedule was simulated with ``scripts/engine_schedule.py`` (the engine
+schedule run record) on 378 gates of the weather model, whose traces give
+the passes and branches of each gate, in sequences of 2,400 and 2,800
+gates. The unit figures it takes are listed in the table below. Those of
+the lane and the ratio unit are from section 3, the decision tasks are
+estimates scaled from the work the model does for each task, and the
+issue delay is that of the sequencer of section 3.7.
+
+===================== ============================================ ===========
+Figure                Cycles                                       Kind
+===================== ============================================ ===========
+lane pass             64 at the input, done after 184              section 3.2
+vector pass           64, done after 80                            estimate
+ratio                 48                                           section 3.4
+``PROBE``             228                                          estimate
+``TRIP_A``            320 to 548                                   estimate
+``TRIP_B``            420 to 520                                   estimate
+``BAND_A``            320 to 776                                   estimate
+``FINAL``             60                                           estimate
+issue delay           8, from a ``done`` to the dependent take     design
+===================== ============================================ ===========
+
+A gate alone takes 4,418 to 9,348 cycles (4.17 slots). With gates in
+flight it also waits for the lane, busy 57% of the time in a realistic mix
+and 85% for the worst gates back to back, and for the decision unit, busy
+70%. The results measured by the model are listed in the table below.
+The deadline is the hand-off of the last slot of the latency, and the
+latencies are in slots after ``start``.
+
+============================================= ======== ======= ======== ===== ========
+Change                                        Contexts Latency Overrun  Late  Max
+============================================= ======== ======= ======== ===== ========
+none                                          4        5       353      138   5.47
+none                                          5        5       79       368   6.01
+none                                          6        5       14       498   6.32
+decision tasks halved, steps 3 to 5 first     6        6       0        0     5.50
+steps 3 to 5 first                            7        7       0        0     6.62
+============================================= ======== ======= ======== ===== ========
+
+Five contexts therefore do not meet ``LATENCY_SLOTS`` (5) at these
+figures, and no context count alone does. A latency of 6 slots with 6
+contexts and decision tasks of half the estimate meets every gate, as does
+a latency of 7 slots with 7 contexts at the estimates. Both need steps 3
+to 5 of a new gate to go ahead of older gates like the window passes,
+because with six or more gates in flight the window passes otherwise miss
+their slot. Within five slots one gate of 2,800 stays late even with
+decision tasks at a quarter of the estimate and a lane write delay of 96.
 
 6. Status
 ---------
