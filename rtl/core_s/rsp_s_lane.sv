@@ -1,0 +1,666 @@
+// ============================================================================
+// rsp_s_lane.sv : spectral engine lane, one block a pass
+// ============================================================================
+
+module rsp_s_lane #(
+  parameter TWIDDLE_FILE = "rtl/tables/s_twiddle.hex",
+  parameter QSIN_FILE    = "rtl/tables/fe_qsin.hex"
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  // issue
+  input  logic               issue_valid,
+  output logic               issue_ready,
+  input  logic [2:0]         issue_context,
+  input  logic [1:0]         issue_kind,
+  input  logic               issue_inverse,
+  input  logic               issue_trip,
+  input  logic [5:0]         issue_length_m1,
+  input  logic [3:0]         issue_a_bank,
+  input  logic signed [5:0]  issue_a_shift,
+  input  logic [63:0]        issue_a_mask,
+  input  logic               issue_a_live,
+  input  logic               issue_a_zero,
+  input  logic [3:0]         issue_b_bank,
+  input  logic signed [5:0]  issue_b_shift,
+  input  logic               issue_b_zero,
+  input  logic [6:0]         issue_a_align,
+  input  logic [6:0]         issue_b_align,
+  input  logic [63:0]        issue_out_mask,
+  input  logic               issue_write_on,
+  input  logic [3:0]         issue_write_bank,
+  input  logic               issue_power_on,
+  input  logic [1:0]         issue_power_row,
+  input  logic               issue_dot_on,
+  input  logic [3:0]         issue_dot_bank,
+  input  logic signed [5:0]  issue_dot_shift,
+  input  logic               issue_final_on,
+  input  logic               issue_final_trip,
+  input  logic [63:0]        issue_final_keep,
+  input  logic [47:0]        issue_final_noise_h,
+  input  logic [47:0]        issue_final_noise_v,
+  input  logic [2:0]         issue_tag,
+
+  // block store
+  output logic               a_read_valid,
+  output logic [3:0]         a_read_bank,
+  output logic [8:0]         a_read_address,
+  input  logic [84:0]        a_read_data,
+  output logic               b_read_valid,
+  output logic [3:0]         b_read_bank,
+  output logic [8:0]         b_read_address,
+  input  logic [84:0]        b_read_data,
+  output logic               p_read_valid,
+  output logic [3:0]         p_read_bank,
+  output logic [8:0]         p_read_address,
+  input  logic [84:0]        p_read_data,
+  output logic               w_write_valid,
+  output logic [3:0]         w_write_bank,
+  output logic [8:0]         w_write_address,
+  output logic [84:0]        w_write_data,
+
+  // phase differences
+  output logic [8:0]         difference_address,
+  input  logic [15:0]        difference_data,
+
+  // powers, final spectra and loads
+  output logic               power_valid,
+  output logic [10:0]        power_address,
+  output logic [41:0]        power_data,
+  output logic               final_valid,
+  output logic [2:0]         final_tag,
+  output logic               final_trip,
+  output logic [5:0]         final_bin,
+  output logic [79:0]        final_data,
+  output logic               load_valid,
+  output logic [47:0]        load_h,
+  output logic [47:0]        load_v,
+
+  // pass complete
+  output logic               done,
+  output logic [2:0]         done_context,
+  output logic [4:0]         done_length,
+  output logic signed [47:0] done_dot_h,
+  output logic signed [47:0] done_dot_v
+);
+
+  localparam logic [1:0] PLAIN  = 2'd0;
+  localparam logic [1:0] ROTATE = 2'd1;
+  localparam logic [1:0] CLEAN  = 2'd2;
+  localparam logic [1:0] REST   = 2'd3;
+
+  // Cycles after the read of word n (operands) or after the pointer read
+  // of output position k' (output side).
+  localparam int FEED          = 23;          // transform input
+  localparam int FFT_LATENCY   = 83;
+  localparam int SPECTRUM      = 5;           // transform output after the pointer read
+  localparam int POINTER_READ  = FEED + FFT_LATENCY - SPECTRUM;
+  localparam int OUTPUT_STAGES = 13;
+  localparam int WRITE_STAGE   = 8;
+  localparam int WRITE_DELAY   = POINTER_READ + WRITE_STAGE;
+
+  if (WRITE_DELAY > 112) begin : g_write_delay_check
+    $error("WRITE_DELAY %0d exceeds the 112 cycles the sequencer allows", WRITE_DELAY);
+  end
+
+  function automatic logic [5:0] reverse6(input logic [5:0] value);
+    return {value[0], value[1], value[2], value[3], value[4], value[5]};
+  endfunction
+
+  function automatic logic signed [19:0] field(input logic [84:0] word, input int index);
+    return signed'(word[79 - 20 * index -: 20]);
+  endfunction
+
+  // ==========================================================================
+  // Issue and operand reads
+  // ==========================================================================
+
+  logic        take;
+  logic        reading;
+  logic [5:0]  read_count;
+
+  logic [2:0]         front_context;
+  logic [1:0]         front_kind;
+  logic               front_inverse, front_trip, front_a_live, front_a_zero, front_b_zero;
+  logic [5:0]         front_length_m1;
+  logic [3:0]         front_a_bank, front_b_bank;
+  logic signed [5:0]  front_a_shift, front_b_shift;
+  logic [63:0]        front_a_mask;
+  logic [6:0]         front_a_align, front_b_align;
+
+  assign issue_ready = !reading && !rst;
+  assign take        = issue_valid && issue_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading    <= 1'b0;
+      read_count <= '0;
+    end else if (take) begin
+      reading    <= 1'b1;
+      read_count <= 6'd1;
+    end else if (reading) begin
+      read_count <= read_count + 1'b1;
+      if (read_count == 6'd63) reading <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      front_context   <= issue_context;
+      front_kind      <= issue_kind;
+      front_inverse   <= issue_inverse;
+      front_trip      <= issue_trip;
+      front_length_m1 <= issue_length_m1;
+      front_a_bank    <= issue_a_bank;
+      front_a_shift   <= issue_a_shift;
+      front_a_mask    <= issue_a_mask;
+      front_a_live    <= issue_a_live;
+      front_a_zero    <= issue_a_zero;
+      front_b_bank    <= issue_b_bank;
+      front_b_shift   <= issue_b_shift;
+      front_b_zero    <= issue_b_zero;
+      front_a_align   <= issue_a_align;
+      front_b_align   <= issue_b_align;
+    end
+  end
+
+  // word 0 is read in the cycle the pass is taken
+  logic [5:0] word;
+  logic [2:0] read_context;
+  logic [1:0] read_kind;
+  logic       read_a_mask, read_a_live, read_live;
+  logic [5:0] read_length_m1;
+
+  assign word           = take ? 6'd0 : read_count;
+  assign read_context   = take ? issue_context : front_context;
+  assign read_kind      = take ? issue_kind : front_kind;
+  assign read_a_mask    = take ? issue_a_mask[0] : front_a_mask[read_count];
+  assign read_a_live    = take ? issue_a_live : front_a_live;
+  assign read_length_m1 = take ? issue_length_m1 : front_length_m1;
+  assign read_live      = word <= read_length_m1;
+
+  assign a_read_valid       = (take || reading) && read_kind != ROTATE;
+  assign a_read_bank        = take ? issue_a_bank : front_a_bank;
+  assign a_read_address     = {read_context, word};
+  assign b_read_valid       = (take || reading) && read_kind != PLAIN;
+  assign b_read_bank        = take ? issue_b_bank : front_b_bank;
+  assign b_read_address     = {read_context, word};
+  assign difference_address = {read_context, word};
+
+  // ==========================================================================
+  // Word control along the operand pipeline
+  // ==========================================================================
+
+  typedef struct packed {
+    logic       valid;
+    logic       first;
+    logic       live;
+    logic       a_keep;
+    logic [1:0] kind;
+    logic       inverse;
+    logic       a_zero;
+    logic       b_zero;
+  } front_word_t;
+
+  front_word_t read_word;
+  front_word_t front_word [1:FEED];
+
+  always_comb begin
+    read_word.valid   = take || reading;
+    read_word.first   = take;
+    read_word.live    = read_live;
+    read_word.a_keep  = read_a_mask && (read_live || !read_a_live);
+    read_word.kind    = read_kind;
+    read_word.inverse = take ? issue_inverse : front_inverse;
+    read_word.a_zero  = take ? issue_a_zero : front_a_zero;
+    read_word.b_zero  = take ? issue_b_zero : front_b_zero;
+  end
+
+  always_ff @(posedge clk) begin
+    front_word[1] <= read_word;
+    for (int i = 2; i <= FEED; i++) front_word[i] <= front_word[i-1];
+    if (rst) for (int i = 1; i <= FEED; i++) {front_word[i].valid, front_word[i].first} <= 2'b00;
+  end
+
+  // Pass fields are copied for the stage that uses them when word 0 is one
+  // stage ahead, because words of two passes share the pipeline. A first
+  // word is always valid.
+  logic signed [5:0] scale_a_shift, scale_b_shift;
+  logic              scale_trip;
+  logic [6:0]        align_a, align_b, align_u;
+
+  always_ff @(posedge clk) begin
+    if (front_word[3].first) begin
+      scale_a_shift <= front_a_shift;
+      scale_b_shift <= front_b_shift;
+      scale_trip    <= front_trip;
+    end
+    if (front_word[5].first) begin
+      align_a <= (front_kind[1] && !front_b_zero) ? front_a_align : 7'd0;
+      align_b <= (front_kind == REST && !front_a_zero) ? front_b_align : 7'd0;
+    end
+    if (front_word[19].first)
+      align_u <= (front_kind == CLEAN && !front_a_zero) ? front_b_align : 7'd0;
+  end
+
+  // ==========================================================================
+  // Operand registers, two after the store
+  // ==========================================================================
+
+  logic [79:0] a_1, a_2, b_1, b_2;
+  logic [15:0] difference_1, difference_2;
+
+  always_ff @(posedge clk) begin
+    a_1          <= a_read_data[79:0];
+    b_1          <= b_read_data[79:0];
+    difference_1 <= difference_data;
+    a_2          <= a_1;
+    b_2          <= b_1;
+    difference_2 <= difference_1;
+  end
+
+  // ==========================================================================
+  // Normalization and alignment, four fields each of a and b
+  // ==========================================================================
+
+  logic signed [18:0] a_normal [4], b_normal [4];
+  logic signed [18:0] a_aligned [4], b_aligned [4];
+
+  for (genvar f = 0; f < 4; f++) begin : g_operand
+    rsp_s_lane_scale a_scale (
+      .clk, .in(field({5'd0, a_2}, f)), .shift(scale_a_shift), .clear(!front_word[4].a_keep),
+      .out(a_normal[f])
+    );
+    rsp_s_lane_scale b_scale (
+      .clk, .in(field({5'd0, b_2}, f)), .shift(scale_b_shift), .clear(1'b0), .out(b_normal[f])
+    );
+    rsp_s_lane_align a_align (
+      .clk, .in(a_normal[f]), .amount(align_a), .clear(front_word[6].a_zero), .out(a_aligned[f])
+    );
+    rsp_s_lane_align b_align (
+      .clk, .in(b_normal[f]), .amount(align_b), .clear(front_word[6].b_zero), .out(b_aligned[f])
+    );
+  end
+
+  // ==========================================================================
+  // Subtraction of REST at 16 bits, rotation input
+  // ==========================================================================
+
+  // A merge with a zero operand passes the other one unsaturated.
+  function automatic logic signed [17:0] difference_of(input logic signed [18:0] first,
+                                                      input logic signed [18:0] second,
+                                                      input logic saturate,
+                                                      input logic signed [19:0] limit);
+    logic signed [19:0] sum;
+    sum = 20'(first) - 20'(second);
+    if (saturate && sum > limit)  return 18'(limit);
+    if (saturate && sum < -limit) return 18'(-limit);
+    return 18'(sum);
+  endfunction
+
+  logic signed [17:0] rest [4];
+  logic signed [17:0] b_wait [3][4];
+  logic signed [17:0] turn_in [5][4];
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 4; f++) begin
+      rest[f] <= difference_of(a_aligned[f], b_aligned[f],
+                               !front_word[8].a_zero && !front_word[8].b_zero, 20'sd65535);
+      b_wait[0][f] <= 18'(b_normal[f]);
+      b_wait[1][f] <= b_wait[0][f];
+      b_wait[2][f] <= b_wait[1][f];
+      turn_in[0][f] <= front_word[9].kind == REST ? rest[f] : b_wait[2][f];
+      for (int i = 1; i < 5; i++) turn_in[i][f] <= turn_in[i-1][f];
+    end
+  end
+
+  // ==========================================================================
+  // Rotation U, angle ten cycles ahead of the samples
+  // ==========================================================================
+
+  logic [15:0]        angle;
+  logic signed [17:0] turn_re [2], turn_im [2];
+  logic signed [17:0] turned_re [2], turned_im [2];
+
+  assign angle = scale_trip ? 16'(-difference_2) : difference_2;
+
+  assign turn_re = '{turn_in[4][0], turn_in[4][2]};
+  assign turn_im = '{turn_in[4][1], turn_in[4][3]};
+
+  rsp_s_lane_rotate #(.QSIN_FILE(QSIN_FILE)) rotate (
+    .clk, .angle, .in_live(front_word[14].live), .in_re(turn_re), .in_im(turn_im),
+    .out_re(turned_re), .out_im(turned_im)
+  );
+
+  logic signed [18:0] turned [4];
+
+  assign turned = '{19'(turned_re[0]), 19'(turned_im[0]), 19'(turned_re[1]), 19'(turned_im[1])};
+
+  // ==========================================================================
+  // Subtraction of CLEAN, transform input
+  // ==========================================================================
+
+  logic signed [18:0] a_wait [14][4];
+  logic signed [18:0] turned_wait [2][4];
+  logic signed [18:0] turned_aligned [4];
+  logic signed [18:0] minuend [4];
+
+  for (genvar f = 0; f < 4; f++) begin : g_clean
+    rsp_s_lane_align u_align (
+      .clk, .in(turned[f]), .amount(align_u),
+      .clear(front_word[20].kind != CLEAN || front_word[20].b_zero), .out(turned_aligned[f])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 4; f++) begin
+      a_wait[0][f] <= a_aligned[f];
+      for (int i = 1; i < 14; i++) a_wait[i][f] <= a_wait[i-1][f];
+      turned_wait[0][f] <= turned[f];
+      turned_wait[1][f] <= turned_wait[0][f];
+    end
+  end
+
+  always_comb begin
+    for (int f = 0; f < 4; f++)
+      minuend[f] = (front_word[22].kind == ROTATE || front_word[22].kind == REST) ? turned_wait[1][f]
+                                                                                  : a_wait[13][f];
+  end
+
+  logic               feed_valid, feed_first, feed_inverse;
+  logic signed [17:0] feed [4];
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 4; f++)
+      feed[f] <= difference_of(minuend[f], turned_aligned[f],
+                               front_word[22].kind == CLEAN && !front_word[22].a_zero && !front_word[22].b_zero,
+                               20'sd131071);
+  end
+
+  assign feed_valid   = front_word[FEED].valid;
+  assign feed_first   = front_word[FEED].first;
+  assign feed_inverse = front_word[FEED].inverse;
+
+  // ==========================================================================
+  // Transforms, H and V
+  // ==========================================================================
+
+  logic               spectrum_valid [2];
+  logic [5:0]         spectrum_bin [2];
+  logic signed [19:0] spectrum_re [2], spectrum_im [2];
+
+  for (genvar pol = 0; pol < 2; pol++) begin : g_transform
+    logic unused_first, unused_inverse;
+
+    rsp_s_fft64 #(.TABLE_FILE(TWIDDLE_FILE)) transform (
+      .clk, .rst,
+      .in_valid(feed_valid), .in_first(feed_first), .in_inverse(feed_inverse),
+      .in_re(feed[2 * pol]), .in_im(feed[2 * pol + 1]),
+      .out_valid(spectrum_valid[pol]), .out_first(unused_first), .out_inverse(unused_inverse),
+      .out_bin(spectrum_bin[pol]), .out_re(spectrum_re[pol]), .out_im(spectrum_im[pol])
+    );
+  end
+
+  // ==========================================================================
+  // Output descriptors, two passes deep
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [2:0]  owner;
+    logic [63:0] out_mask;
+    logic        write_on;
+    logic [3:0]  write_bank;
+    logic        power_on;
+    logic [1:0]  power_row;
+    logic        dot_on;
+    logic [3:0]  dot_bank;
+    logic [5:0]  dot_shift;
+    logic        final_on;
+    logic        final_trip;
+    logic [63:0] final_keep;
+    logic [47:0] final_noise_h;
+    logic [47:0] final_noise_v;
+    logic [2:0]  tag;
+  } output_pass_t;
+
+  output_pass_t queue [2];
+  output_pass_t current;
+  logic         queue_write, queue_read;
+  logic [POINTER_READ-2:0] take_wait;
+  logic         pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) take_wait <= '0;
+    else     take_wait <= {take_wait[POINTER_READ-3:0], take};
+  end
+
+  assign pop = take_wait[POINTER_READ-2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write <= 1'b0;
+      queue_read  <= 1'b0;
+    end else begin
+      if (take) queue_write <= !queue_write;
+      if (pop)  queue_read  <= !queue_read;
+    end
+    if (take)
+      queue[queue_write] <= '{issue_context, issue_out_mask, issue_write_on, issue_write_bank, issue_power_on,
+                              issue_power_row, issue_dot_on, issue_dot_bank, issue_dot_shift, issue_final_on,
+                              issue_final_trip, issue_final_keep, issue_final_noise_h, issue_final_noise_v,
+                              issue_tag};
+    if (pop) current <= queue[queue_read];
+  end
+
+  // ==========================================================================
+  // Output positions and pointer reads
+  // ==========================================================================
+
+  logic       emitting;
+  logic [5:0] position;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      emitting <= 1'b0;
+      position <= '0;
+    end else if (pop) begin
+      emitting <= 1'b1;
+      position <= '0;
+    end else if (emitting) begin
+      position <= position + 1'b1;
+      if (position == 6'd63) emitting <= 1'b0;
+    end
+  end
+
+  typedef struct packed {
+    logic       valid;
+    logic       first;
+    logic       last;
+    logic [5:0] bin;
+    logic       keep;
+    logic       final_keep;
+    logic [2:0] owner;
+    logic       write_on;
+    logic [3:0] write_bank;
+    logic       power_on;
+    logic [1:0] power_row;
+    logic       square;
+    logic       final_on;
+    logic       final_trip;
+    logic [2:0] tag;
+  } output_word_t;
+
+  output_word_t emit_word;
+  output_word_t output_word [1:OUTPUT_STAGES];
+  logic [5:0]   bin;
+
+  assign bin = reverse6(position);
+
+  always_comb begin
+    emit_word.valid      = emitting;
+    emit_word.first      = emitting && position == 6'd0;
+    emit_word.last       = emitting && position == 6'd63;
+    emit_word.bin        = bin;
+    emit_word.keep       = current.out_mask[bin];
+    emit_word.final_keep = current.final_keep[bin];
+    emit_word.owner    = current.owner;
+    emit_word.write_on   = current.write_on;
+    emit_word.write_bank = current.write_bank;
+    emit_word.power_on   = current.power_on;
+    emit_word.power_row  = current.power_row;
+    emit_word.square     = !current.dot_on;
+    emit_word.final_on   = current.final_on;
+    emit_word.final_trip = current.final_trip;
+    emit_word.tag        = current.tag;
+  end
+
+  always_ff @(posedge clk) begin
+    output_word[1] <= emit_word;
+    for (int i = 2; i <= OUTPUT_STAGES; i++) output_word[i] <= output_word[i-1];
+    if (rst)
+      for (int i = 1; i <= OUTPUT_STAGES; i++) {output_word[i].valid, output_word[i].first, output_word[i].last} <= '0;
+  end
+
+
+  assign p_read_valid   = emitting && current.dot_on;
+  assign p_read_bank    = current.dot_bank;
+  assign p_read_address = {current.owner, bin};
+
+  logic signed [5:0] pointer_shift;
+
+  always_ff @(posedge clk)
+    if (output_word[3].first) pointer_shift <= current.dot_shift;
+
+  logic [79:0]        p_1, p_2;
+  logic signed [18:0] pointer [4];
+
+  always_ff @(posedge clk) begin
+    p_1 <= p_read_data[79:0];
+    p_2 <= p_1;
+  end
+
+  for (genvar f = 0; f < 4; f++) begin : g_pointer
+    rsp_s_lane_scale p_scale (
+      .clk, .in(field({5'd0, p_2}, f)), .shift(pointer_shift), .clear(1'b0), .out(pointer[f])
+    );
+  end
+
+  // ==========================================================================
+  // Output mask, stage 6
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && output_word[SPECTRUM].valid)
+      assert (spectrum_valid[0] && spectrum_valid[1] && spectrum_bin[0] == output_word[SPECTRUM].bin)
+        else $error("transform output out of step with the pass");
+`endif
+
+  logic signed [19:0] spectrum [4];
+  logic signed [19:0] out [4];
+
+  assign spectrum = '{spectrum_re[0], spectrum_im[0], spectrum_re[1], spectrum_im[1]};
+
+  always_ff @(posedge clk)
+    for (int f = 0; f < 4; f++) out[f] <= output_word[5].keep ? spectrum[f] : '0;
+
+  // ==========================================================================
+  // Bit lengths and store write, stages 7 and 8
+  // ==========================================================================
+
+  function automatic logic [4:0] bit_length(input logic [19:0] value);
+    logic [4:0] length;
+    length = '0;
+    for (int b = 0; b < 20; b++) if (value[b]) length = 5'(b + 1);
+    return length;
+  endfunction
+
+  logic [19:0] magnitude [4];
+  logic [19:0] magnitude_any, block_any, block_peak;
+  logic [79:0] out_7, out_8 [5];
+
+  assign magnitude_any = magnitude[0] | magnitude[1] | magnitude[2] | magnitude[3];
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 4; f++) magnitude[f] <= out[f][19] ? 20'(-out[f]) : 20'(out[f]);
+    out_7 <= {out[0], out[1], out[2], out[3]};
+
+    w_write_valid   <= output_word[7].valid && output_word[7].write_on;
+    w_write_bank    <= output_word[7].write_bank;
+    w_write_address <= {output_word[7].owner, output_word[7].bin};
+    w_write_data    <= {bit_length(magnitude_any), out_7};
+
+    block_any <= (output_word[7].first ? 20'd0 : block_any) | magnitude_any;
+    if (output_word[8].last) block_peak <= block_any;
+  end
+
+  // ==========================================================================
+  // Products, stages 6 to 11
+  // ==========================================================================
+
+  logic signed [39:0] term [4];
+
+  for (genvar f = 0; f < 4; f++) begin : g_product
+    rsp_s_lane_product field_product (
+      .clk, .square(output_word[6].square), .value(out[f]), .pointer(pointer[f]), .term(term[f])
+    );
+  end
+
+  // ==========================================================================
+  // Sums, powers, loads and final spectra, stages 12 and 13
+  // ==========================================================================
+
+  logic signed [40:0] pair_h, pair_v;
+  logic signed [47:0] dot_h, dot_v;
+  logic [47:0]        noise_h, noise_v;
+
+  always_ff @(posedge clk) begin
+    pair_h <= 41'(term[0]) + 41'(term[1]);
+    pair_v <= 41'(term[2]) + 41'(term[3]);
+    out_8[0] <= out_7;
+    for (int i = 1; i < 5; i++) out_8[i] <= out_8[i-1];
+    if (output_word[11].first) begin
+      noise_h <= current.final_noise_h;
+      noise_v <= current.final_noise_v;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    power_valid   <= output_word[12].valid && output_word[12].power_on;
+    power_address <= {output_word[12].owner, output_word[12].power_row, output_word[12].bin};
+    power_data    <= 42'(pair_h) + 42'(pair_v);
+
+    final_valid <= output_word[12].valid && output_word[12].final_on;
+    load_valid  <= output_word[12].valid && output_word[12].final_on;
+    final_tag   <= output_word[12].tag;
+    final_trip  <= output_word[12].final_trip;
+    final_bin   <= output_word[12].bin;
+    final_data  <= out_8[4];
+    load_h      <= output_word[12].final_keep ? 48'(pair_h) <<< 2 : noise_h;
+    load_v      <= output_word[12].final_keep ? 48'(pair_v) <<< 2 : noise_v;
+
+    dot_h <= (output_word[12].first ? 48'sd0 : dot_h) + 48'(pair_h);
+    dot_v <= (output_word[12].first ? 48'sd0 : dot_v) + 48'(pair_v);
+  end
+
+  // ==========================================================================
+  // Pass complete
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) done <= 1'b0;
+    else     done <= output_word[13].last;
+    if (output_word[13].last) begin
+      done_context <= output_word[13].owner;
+      done_length  <= bit_length(block_peak);
+      done_dot_h   <= output_word[13].square ? 48'sd0 : dot_h;
+      done_dot_v   <= output_word[13].square ? 48'sd0 : dot_v;
+    end
+  end
+
+  logic unused;
+  assign unused = ^{a_read_data[84:80], b_read_data[84:80], p_read_data[84:80], spectrum_bin[1],
+                    output_word[13]};
+
+endmodule

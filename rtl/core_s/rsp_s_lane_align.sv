@@ -1,0 +1,34 @@
+// ============================================================================
+// rsp_s_lane_align.sv : merge alignment of one field
+// ============================================================================
+
+// out = in when amount is 0, else r(in, amount), two cycles later. Any
+// amount of 21 or more gives zero, as does clear.
+module rsp_s_lane_align (
+  input  logic               clk,
+  input  logic signed [18:0] in,
+  input  logic [6:0]         amount,
+  input  logic               clear,
+  output logic signed [18:0] out
+);
+
+  logic [4:0]         limited;
+  logic signed [19:0] coarse;
+  logic [1:0]         fine_count;
+
+  assign limited = (amount[6:5] != 2'b00) ? 5'd31 : amount[4:0];
+
+  // the doubled input carries the rounding bit below the kept ones
+  always_ff @(posedge clk) begin
+    if (clear) coarse <= '0;
+    else       coarse <= $signed({in, 1'b0}) >>> {limited[4:2], 2'b00};
+    fine_count <= limited[1:0];
+  end
+
+  logic signed [19:0] fine;
+
+  assign fine = coarse >>> fine_count;
+
+  always_ff @(posedge clk) out <= 19'((fine + 20'sd1) >>> 1);
+
+endmodule

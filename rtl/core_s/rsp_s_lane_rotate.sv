@@ -1,0 +1,59 @@
+// ============================================================================
+// rsp_s_lane_rotate.sv : rotation of H and V by one phase difference
+// ============================================================================
+
+// The angle code enters ten cycles ahead of its samples, which leave six
+// cycles after they enter. H and V share one sine and cosine.
+module rsp_s_lane_rotate #(
+  parameter QSIN_FILE = "rtl/tables/fe_qsin.hex"
+) (
+  input  logic               clk,
+  input  logic [15:0]        angle,
+  input  logic               in_live,
+  input  logic signed [17:0] in_re [2],
+  input  logic signed [17:0] in_im [2],
+  output logic signed [17:0] out_re [2],
+  output logic signed [17:0] out_im [2]
+);
+
+  logic signed [17:0] sin_value, cos_value;
+
+  rsp_sincos #(.TABLE_FILE(QSIN_FILE)) sincos (
+    .clk, .phase({angle, 16'd0}), .sin_out(sin_value), .cos_out(cos_value)
+  );
+
+  logic [3:0] live_wait;
+
+  always_ff @(posedge clk) live_wait <= {live_wait[2:0], in_live};
+
+  function automatic logic signed [17:0] saturate18(input logic signed [36:0] value);
+    if (value > 37'sd131071)  return 18'sd131071;
+    if (value < -37'sd131071) return -18'sd131071;
+    return 18'(value);
+  endfunction
+
+  // ==========================================================================
+  // Rotation by exp(-j*angle), per polarization
+  // ==========================================================================
+
+  for (genvar pol = 0; pol < 2; pol++) begin : g_pol
+    logic signed [35:0] re_cos, im_sin, im_cos, re_sin;
+    logic signed [36:0] sum_re, sum_im;
+    logic               live_sum;
+
+    rsp_mult re_cos_mult (.clk, .a(in_re[pol]), .b(cos_value), .product(re_cos));
+    rsp_mult im_sin_mult (.clk, .a(in_im[pol]), .b(sin_value), .product(im_sin));
+    rsp_mult im_cos_mult (.clk, .a(in_im[pol]), .b(cos_value), .product(im_cos));
+    rsp_mult re_sin_mult (.clk, .a(in_re[pol]), .b(sin_value), .product(re_sin));
+
+    always_ff @(posedge clk) begin
+      sum_re   <= 37'(re_cos) + 37'(im_sin) + 37'sd65536;
+      sum_im   <= 37'(im_cos) - 37'(re_sin) + 37'sd65536;
+      live_sum <= live_wait[3];
+
+      out_re[pol] <= live_sum ? saturate18(sum_re >>> 17) : '0;
+      out_im[pol] <= live_sum ? saturate18(sum_im >>> 17) : '0;
+    end
+  end
+
+endmodule
