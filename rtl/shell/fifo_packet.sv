@@ -11,6 +11,12 @@
 // check rd_level before it starts on a packet that must not underrun. Each
 // synchronized pointer is converted to binary in a register stage of its
 // own, so the flags lag by one more cycle and stay conservative.
+//
+// A reset from the read side empties the FIFO under a writer that may be
+// in the middle of a packet. The rest of that packet is then taken and
+// dropped, and its commit acts as an abort, so no packet leaves with its
+// head missing. wr_rst must be the writer's own reset, which ends its
+// packet by itself.
 
 module fifo_packet #(
   parameter int DATA_WIDTH         = 36,
@@ -95,7 +101,11 @@ module fifo_packet #(
   logic [PW-1:0] used;
   logic [IW-1:0] info_used;
   logic          write_accept;
+  logic          commit_accept;
+  logic          drop;
   logic [ADDRESS_WIDTH-1:0] write_address;
+  logic          packet_open = 1'b0;
+  logic          packet_cut  = 1'b0;
 
   // The ready flags are registered with a margin of one entry, which covers
   // the one write or commit that can happen in the cycle they lag.
@@ -106,12 +116,28 @@ module fifo_packet #(
   assign wr_info_ready = !wr_in_reset && info_space;
   assign wr_ready      = wr_info_ready && space;
   assign write_accept  = wr_valid && wr_ready;
+  assign commit_accept = wr_commit && wr_info_ready && !packet_cut;
+  assign drop          = wr_abort || (wr_commit && packet_cut);
 
   always_ff @(posedge wr_clk) begin
     space      <= used <= PW'(DEPTH - 2);
     info_space <= info_used <= IW'(INFO_DEPTH - 2);
   end
-  assign write_address = wr_abort ? commit_binary[ADDRESS_WIDTH-1:0] : open_binary[ADDRESS_WIDTH-1:0];
+  assign write_address = drop ? commit_binary[ADDRESS_WIDTH-1:0] : open_binary[ADDRESS_WIDTH-1:0];
+
+  // Packet of the writer cut by a reset from the read side
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst) begin
+      packet_open <= 1'b0;
+      packet_cut  <= 1'b0;
+    end else if (wr_commit || wr_abort) begin
+      packet_open <= write_accept;
+      packet_cut  <= 1'b0;
+    end else begin
+      packet_open <= packet_open || write_accept;
+      packet_cut  <= packet_cut || (wr_in_reset && packet_open);
+    end
+  end
 
   always_ff @(posedge wr_clk) begin
     read_gray_at_w0       <= read_gray;
@@ -123,7 +149,7 @@ module fifo_packet #(
 
     if (write_accept)
       memory[write_address] <= wr_data;
-    if (wr_commit && wr_info_ready)
+    if (commit_accept)
       info_memory[info_write_binary[INFO_ADDRESS_WIDTH-1:0]] <= wr_info;
 
     if (wr_in_reset) begin
@@ -132,11 +158,11 @@ module fifo_packet #(
       commit_gray       <= '0;
       info_write_binary <= '0;
       info_write_gray   <= '0;
-    end else if (wr_abort) begin
+    end else if (drop) begin
       open_binary <= commit_binary + PW'(write_accept);
     end else begin
       open_binary <= open_binary + PW'(write_accept);
-      if (wr_commit && wr_info_ready) begin
+      if (commit_accept) begin
         commit_binary     <= open_binary;
         commit_gray       <= data_gray(open_binary);
         info_write_binary <= info_write_binary + 1'b1;
