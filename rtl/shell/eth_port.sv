@@ -10,6 +10,7 @@ module eth_port (
   input  logic          rst_eth_tx,
   input  logic          ctrl_clk,
   input  logic          rst_ctrl,
+  input  logic          clear_ctrl,
   input  logic          backend_clk,
   input  logic          rst_backend,
 
@@ -175,6 +176,7 @@ module eth_port (
   logic         command_info_valid, command_info_ready, command_valid, command_ready;
   logic [113:0] command_info;
   logic [31:0]  command_data;
+  logic         command_in_reset;
 
   fifo_packet #(
     .DATA_WIDTH    (32),
@@ -200,7 +202,7 @@ module eth_port (
     .rd_ready      (command_ready),
     .rd_data       (command_data),
     .rd_level      (),
-    .rd_in_reset   ()
+    .rd_in_reset   (command_in_reset)
   );
 
   // ==========================================================================
@@ -215,6 +217,7 @@ module eth_port (
   host_engine protocol (
     .clk                (ctrl_clk),
     .rst                (rst_ctrl),
+    .clear_counters     (clear_ctrl),
     .station_mac        (cfg_mac_address),
     .station_ip         (cfg_ip_address),
     .command_info_valid (command_info_valid),
@@ -223,6 +226,7 @@ module eth_port (
     .command_valid      (command_valid),
     .command_ready      (command_ready),
     .command_data       (command_data),
+    .command_in_reset   (command_in_reset),
     .response_valid     (response_write_valid),
     .response_ready     (response_write_ready),
     .response_data      (response_write_data),
@@ -245,6 +249,7 @@ module eth_port (
   logic [113:0] response_info;
   logic [31:0]  response_data;
   logic [9:0]   response_level;
+  logic         response_in_reset;
 
   fifo_packet #(
     .DATA_WIDTH    (32),
@@ -270,7 +275,7 @@ module eth_port (
     .rd_ready      (response_ready),
     .rd_data       (response_data),
     .rd_level      (response_level),
-    .rd_in_reset   ()
+    .rd_in_reset   (response_in_reset)
   );
 
   // ==========================================================================
@@ -329,6 +334,7 @@ module eth_port (
   logic [143:0] product_info;
   logic [31:0]  product_data;
   logic [10:0]  product_level;
+  logic         product_in_reset;
 
   fifo_packet #(
     .DATA_WIDTH    (32),
@@ -354,7 +360,7 @@ module eth_port (
     .rd_ready      (product_ready),
     .rd_data       (product_data),
     .rd_level      (product_level),
-    .rd_in_reset   ()
+    .rd_in_reset   (product_in_reset)
   );
 
   // ==========================================================================
@@ -394,6 +400,7 @@ module eth_port (
   logic [143:0] series_info;
   logic [35:0]  series_data;
   logic [11:0]  series_level;
+  logic         series_in_reset;
 
   fifo_packet #(
     .DATA_WIDTH    (36),
@@ -419,7 +426,7 @@ module eth_port (
     .rd_ready      (series_ready),
     .rd_data       (series_data),
     .rd_level      (series_level),
-    .rd_in_reset   ()
+    .rd_in_reset   (series_in_reset)
   );
 
   // ==========================================================================
@@ -448,6 +455,7 @@ module eth_port (
     .response_ready      (response_ready),
     .response_data       (response_data),
     .response_level      (response_level),
+    .response_in_reset   (response_in_reset),
     .product_info_valid  (product_info_valid),
     .product_info_ready  (product_info_ready),
     .product_info        (product_info),
@@ -455,6 +463,7 @@ module eth_port (
     .product_ready       (product_ready),
     .product_data        (product_data),
     .product_level       (product_level),
+    .product_in_reset    (product_in_reset),
     .series_info_valid   (series_info_valid),
     .series_info_ready   (series_info_ready),
     .series_info         (series_info),
@@ -462,6 +471,7 @@ module eth_port (
     .series_ready        (series_ready),
     .series_data         (series_data),
     .series_level        (series_level),
+    .series_in_reset     (series_in_reset),
     .tx_en               (tx_en),
     .tx_data             (tx_data)
   );

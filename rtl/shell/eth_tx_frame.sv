@@ -29,6 +29,7 @@ module eth_tx_frame
   output logic                 response_ready,
   input  logic [31:0]          response_data,
   input  logic [RESPONSE_AW:0] response_level,
+  input  logic                 response_in_reset,
 
   input  logic                 product_info_valid,
   output logic                 product_info_ready,
@@ -37,6 +38,7 @@ module eth_tx_frame
   output logic                 product_ready,
   input  logic [31:0]          product_data,
   input  logic [PRODUCT_AW:0]  product_level,
+  input  logic                 product_in_reset,
 
   input  logic                 series_info_valid,
   output logic                 series_info_ready,
@@ -45,6 +47,7 @@ module eth_tx_frame
   output logic                 series_ready,
   input  logic [35:0]          series_data,
   input  logic [SERIES_AW:0]   series_level,
+  input  logic                 series_in_reset,
 
   output logic                 tx_en,
   output logic [7:0]           tx_data
@@ -105,6 +108,7 @@ module eth_tx_frame
   logic                 response_held, product_held, series_held;
   logic [15:0]          level;
   logic                 payload_present;
+  logic                 source_in_reset;
 
   always_ff @(posedge clk) begin
     response_words <= response_level;
@@ -137,6 +141,14 @@ module eth_tx_frame
       SOURCE_RESPONSE: data_valid = response_valid;
       SOURCE_PRODUCT:  data_valid = product_valid;
       default:         data_valid = series_valid;
+    endcase
+  end
+
+  always_comb begin
+    case (source)
+      SOURCE_RESPONSE: source_in_reset = response_in_reset;
+      SOURCE_PRODUCT:  source_in_reset = product_in_reset;
+      default:         source_in_reset = series_in_reset;
     endcase
   end
 
@@ -185,9 +197,9 @@ module eth_tx_frame
   logic response_waiting, product_waiting, series_waiting;
 
   always_ff @(posedge clk) begin
-    response_waiting <= response_info_valid && !response_info_ready;
-    product_waiting  <= product_info_valid && !product_info_ready;
-    series_waiting   <= series_info_valid && !series_info_ready;
+    response_waiting <= response_info_valid && !response_info_ready && !response_in_reset;
+    product_waiting  <= product_info_valid && !product_info_ready && !product_in_reset;
+    series_waiting   <= series_info_valid && !series_info_ready && !series_in_reset;
   end
 
   always_comb begin
@@ -196,11 +208,11 @@ module eth_tx_frame
     series_info_ready   = 1'b0;
     if (state == IDLE && !rst) begin
       if (response_waiting)
-        response_info_ready = 1'b1;
+        response_info_ready = !response_in_reset;
       else if (product_waiting)
-        product_info_ready = 1'b1;
+        product_info_ready = !product_in_reset;
       else if (series_waiting)
-        series_info_ready = 1'b1;
+        series_info_ready = !series_in_reset;
     end
   end
 
@@ -418,6 +430,19 @@ module eth_tx_frame
       default: state <= IDLE;
 
     endcase
+
+    // A reset of the source FIFO from its write side empties it under the
+    // frame. A frame still waiting is dropped, and one that still needs
+    // words is cut short, so the PHY sees a bad FCS and the next frame
+    // never starts inside this one's words.
+    if (source_in_reset) begin
+      if (state == PREPARE) begin
+        state <= IDLE;
+      end else if ((state == HEADER || state == PAYLOAD) && words_pending) begin
+        state <= GAP;
+        count <= '0;
+      end
+    end
 
     // Reset last, so it reaches only the state and the identification
     // counter and leaves the 464-bit header and the lengths out of it

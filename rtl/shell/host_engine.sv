@@ -10,6 +10,7 @@
 module host_engine (
   input  logic          clk,
   input  logic          rst,
+  input  logic          clear_counters,
   input  logic [47:0]   station_mac,
   input  logic [31:0]   station_ip,
 
@@ -19,6 +20,7 @@ module host_engine (
   input  logic          command_valid,
   output logic          command_ready,
   input  logic [31:0]   command_data,
+  input  logic          command_in_reset,
 
   output logic          response_valid,
   input  logic          response_ready,
@@ -210,9 +212,13 @@ module host_engine (
             endcase
           end
 
-        // The whole request is read and checked before anything is executed
+        // The whole request is read and checked before anything is executed.
+        // A reset of the command FIFO takes the rest of the request with it,
+        // so the request is dropped rather than completed from the next one.
         LOAD:
-          if (words_left == 0) begin
+          if (command_in_reset) begin
+            state <= IDLE;
+          end else if (words_left == 0) begin
             if (malformed || length != 16'd4 + {5'd0, count, 3'b000} ||
                 count == 0 || count > 8'(MAX_ACCESSES)) begin
               status_malformed <= status_malformed + 1'b1;
@@ -362,6 +368,13 @@ module host_engine (
         default: state <= IDLE;
 
       endcase
+
+      // Host reset of the Ethernet domain, after the counts of this cycle
+      if (clear_counters) begin
+        status_requests  <= '0;
+        status_replays   <= '0;
+        status_malformed <= '0;
+      end
     end
   end
 

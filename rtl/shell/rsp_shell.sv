@@ -325,6 +325,13 @@ module rsp_shell
     .clk (eth_rx_clk), .reset_in (hold_eth_rx), .rst (rst_eth_rx)
   );
 
+  // The host counters of domain 3 run on ctrl_clk, so the host reset of the
+  // Ethernet domain clears them with its one-cycle request. A clock fault
+  // only holds the domain and leaves them as they are.
+  logic clear_eth;
+
+  assign clear_eth = reset_eth_request;
+
   for (genvar c = 0; c < 3; c++) begin : g_capture_reset
     shell_reset_sync u_capture_reset (
       .clk (sample_clk), .reset_in (hold_capture[c]), .rst (rst_capture[c])
@@ -751,7 +758,7 @@ module rsp_shell
 
   logic unused_port_inputs;
   assign unused_port_inputs = ^{eth_tx_clk90, rgmii_rx_ctl, rgmii_rxd, pr_valid, pr_trip, pr_gate,
-                                pr_last, pr_field, rst_eth_tx, dwell_valid, dwell_number_ct,
+                                pr_last, pr_field, rst_eth_tx, clear_eth, dwell_valid, dwell_number_ct,
                                 dwell_gate_count_m1, dwell_length_m1, dwell_azimuth,
                                 dwell_elevation, dwell_flags, ts_valid, ts_word, ts_stream, ts_gate,
                                 ts_pulse, ts_dwell, ts_pulse_end, bus_done, bus_read_data,
@@ -768,6 +775,7 @@ module rsp_shell
     .rst_eth_tx           (rst_eth_tx),
     .ctrl_clk             (ctrl_clk),
     .rst_ctrl             (rst_ctrl),
+    .clear_ctrl           (clear_eth),
     .backend_clk          (backend_clk),
     .rst_backend          (rst_backend_eth),
     .rgmii_rxd            (rgmii_rxd),
