@@ -227,8 +227,10 @@ capture x   The channel's FIFO read side and write side restart together and the
             adc_x_good is low until the alignment is done.
 back end    The corner turn, the SRAM controller and the core restart at pulse 0 of a new dwell. The back-end
             bridge drops its handshake.
-Ethernet    The MAC, the host protocol and the packet FIFOs restart. Accesses to domain 3 complete with
-            an error while it is held.
+Ethernet    The MAC and the packet FIFOs restart, and a packet cut by the reset is dropped whole on both
+            sides of its FIFO. The registers of domain 3 and the host counters return to their reset
+            values. The host table is kept, so the request that made the reset is answered on its resend.
+            Accesses to domain 3 complete with an error while it is held.
 =========== ================================================================================================
 
 Every crossing FIFO, bridge and mailbox is reset from both of its domains:

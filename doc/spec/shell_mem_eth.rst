@@ -106,6 +106,8 @@ eth_tx_clk90                in    1                     90 degree copy, forwarde
 rst_eth_tx                  in    1       eth_tx_clk
 ctrl_clk                    in    1                     50 MHz control clock
 rst_ctrl                    in    1       ctrl_clk
+clear_ctrl                  in    1       ctrl_clk      host reset of the Ethernet domain, clears the
+                                                        host counters
 backend_clk                 in    1                     90 MHz back-end clock
 rst_backend                 in    1       backend_clk
 rgmii_rxd                   in    4       eth_rx_clk
@@ -149,8 +151,10 @@ status_host_requests        out   16      ctrl_clk      requests executed, wraps
 status_host_replays         out   16      ctrl_clk      duplicate requests answered from the table
 status_host_malformed       out   16      ctrl_clk      requests dropped as malformed
 =========================== ===== ======= ============= =================================================
+
 status_rx_frames, status_rx_errors and the other counters wrap at 2**16 and
-are cleared by the reset of their own domain.
+are cleared by the reset of their own domain. The three host counters are
+also cleared by ``clear_ctrl``.
 
 3. SRAM Controller
 ------------------
@@ -420,7 +424,9 @@ and ARP replies from ctrl_clk first, then product packets, then time-series
 packets. A frame starts only when its whole payload is in its FIFO, so the
 transmitter never underruns. Each frame is sent as 7 bytes of 0x55, 0xD5,
 the header, the payload, zero padding up to 60 bytes, the FCS and at least
-12 idle bytes.
+12 idle bytes. When a FIFO is reset from its write side, a frame from it
+that still waits for its payload is dropped, and one that still has words
+to read is cut short, so the PHY sees a bad FCS.
 
 The header fields are listed in the table below. The source of every frame
 is the station MAC, IP and ``cfg_host_port``.
@@ -503,6 +509,13 @@ A packet FIFO publishes its write pointer only when a packet is committed.
 Its info entries (16 per FIFO, in LUT RAM) are published in the same cycle,
 and the reader checks the word count before it starts on a packet, because
 the two pointers may arrive one cycle apart.
+
+A reset from the read side empties the FIFO while its writer may be in the
+middle of a packet. The FIFO then takes the rest of that packet and drops
+it, and the writer's commit acts as an abort, so no packet is published
+without its first words. A packet that the writer had not started when the
+reset came is kept whole. The writer's own reset ends its packet, so it
+leaves nothing to drop.
 
 7.2 Crossing registers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -636,13 +649,18 @@ rst_sample    sample FIFO emptied, the open dwell cut, the writer waits for
               pulse 0, the reader's dwell is unaffected
 rst_backend   sample FIFO, corner turn, SRAM port and both formatters reset,
               product and time-series FIFOs emptied, halves free, packets not
-              yet committed lost
-rst_eth_rx    command FIFO emptied, frame in progress dropped
+              yet committed lost, a product or time-series frame in
+              progress dropped or cut short (section 6.3)
+rst_eth_rx    command FIFO emptied, frame in progress dropped, a request
+              that the host engine is reading dropped
 rst_ctrl      command and response FIFOs emptied, host table emptied
               (section 8), the access in progress on the register bus
               abandoned
 rst_eth_tx    response, product and time-series FIFOs emptied, frame in
-              progress cut short (the PHY sees a frame with a bad FCS)
+              progress cut short (the PHY sees a frame with a bad FCS),
+              the packet being written by the host engine or a formatter
+              dropped whole
+clear_ctrl    host counters cleared, host table kept
 ============= ================================================================
 
 8. Host Protocol Engine
@@ -669,6 +687,15 @@ Each access drives the register bus master: ``bus_request`` rises with
 least two cycles before the next access. ``bus_read_data`` and
 ``bus_error`` are taken in the ``bus_done`` cycle. An access takes four
 ctrl_clk cycles plus the time the register bus takes to answer.
+
+A reset of the command FIFO while a request is being read drops the
+request, because the rest of its words went with the FIFO. A reset of the
+response FIFO drops the response being written (section 7.1), while the
+accesses and the host table entry go on as usual. The host resends, as it
+does for any lost response, and is answered from the table with status 1.
+A host reset of the Ethernet domain (``clear_ctrl``) clears the three
+counters and keeps the table, so the request that made the reset is
+answered on its resend.
 
 9. Resources and Timing
 -----------------------
