@@ -97,7 +97,7 @@ never fill. A reader that is faster than the slot, for example with
 off by ``ct_ready``. The corner turn then falls behind, and its own overrun
 check drops and counts the dwell that finds no free half.
 
-The units form a pipeline. The spectral unit holds up to five gates at
+The units form a pipeline. The spectral unit holds up to seven gates at
 once and the refit engine and the moments unit one each. The stages and
 their use of the slot are listed in the table below.
 
@@ -105,14 +105,15 @@ their use of the slot are listed in the table below.
 Stage                     Cycles      Work in the slot of gate g
 ========================= =========== ========================================
 Intake                    2,304 max   samples of gate g+1 arrive
-Spectral unit             2,240       passes of gates g-4 to g, lanes busy
+Spectral unit             2,240       passes of gates g-6 to g, lanes busy
                                       for at most 1,920 cycles
-Refit engine              2,050       both trips of gate g-5, 12 turns each
-Moments unit              1,729       records of gate g-6, both trips
+Refit engine              2,050       both trips of gate g-7, 12 turns each
+Moments unit              1,729       records of gate g-8, both trips
 ========================= =========== ========================================
 
 The spectral figures come from the programme of the spectral block engine
-specification, not from a measured run.
+specification and its schedule model (``runs/engine-schedule.md``), not
+from a simulation of the RTL.
 
 5. Refit engine
 ---------------

@@ -16,11 +16,11 @@ specification. This document adds the hand-off of a gate from one stage to
 the next, the stores that the core keeps between the units, and the
 measured size of the core.
 
-A gate passes three stages. The spectral unit keeps up to five gates in
-flight and gives each gate's results at most ``LATENCY_SLOTS`` (5) slots
+A gate passes three stages. The spectral unit keeps up to seven gates in
+flight and gives each gate's results at most ``LATENCY_SLOTS`` (7) slots
 after its start. A gate started in slot ``s`` moves to the refit engine at
-the hand-off of slot ``s + 4``, runs in the refit engine during slot ``s +
-5`` and in the moments unit during slot ``s + 6``. The stages are joined by
+the hand-off of slot ``s + 6``, runs in the refit engine during slot ``s +
+7`` and in the moments unit during slot ``s + 8``. The stages are joined by
 one hand-off per slot, a fixed program of 131 cycles that starts
 ``HANDOFF_CYCLE`` (2,136) cycles after the slot start. In it the refitted
 rows of the refit gate are copied out of the refit store into the power
@@ -62,20 +62,21 @@ table below. Each is read with two register stages, so it maps onto EBR.
 ================ ============ ========== ==================================================
 Store            Words x bits Address    Held
 ================ ============ ========== ==================================================
-final spectra    1,024 x 80   tag, trip, ``{H re, H im, V re, V im}`` of the final spectrum,
+final spectra    2,048 x 80   tag, trip, ``{H re, H im, V re, V im}`` of the final spectrum,
                               bin        written by the spectral unit, read by the moments
                                          unit two hand-offs after the gate leaves it
-refit loads      1,024 x 96   tag, trip, ``{H, V}`` power in Q2, written by the spectral
-                              bin        unit, copied into the refit store at the gate's
-                                         hand-off
+refit loads      1,024 x 96   tag bits  ``{H, V}`` power in Q2, written by the spectral
+                              2:0, trip, unit, copied into the refit store at the gate's
+                              bin        hand-off
 refitted power   128 x 96     trip, bin  copied from the refit store at the hand-off, read
                                          by the moments unit until the next one
 ================ ============ ========== ==================================================
 
-The tag is the slot count modulo 8. The gate with the same tag starts eight
-slots later, and its first final spectrum can be written at the earliest
-in its own slot, while the moments unit has finished reading the older
-gate's spectrum by the end of slot ``s + 6``.
+The tag is the slot count modulo 16. The gate with the same tag starts 16
+slots later, and the gate with the same low three bits eight slots later,
+while the moments unit has finished reading a gate's spectrum by the end
+of slot ``s + 8`` and the hand-off has copied its load in slot ``s + 6``.
+Neither can be written before its own slot.
 
 The slot data of a gate (gate number, last-gate flag and the pulse-header
 flags of its dwell) are kept by tag from its start, and its decisions
@@ -96,7 +97,7 @@ cycle of the hand-off.
 Cycle      Action
 ========== ==================================================================
 0          refit gate moves to the moments stage with the refit results,
-           the gate started four slots before to the refit stage; it is
+           the gate started six slots before to the refit stage; it is
            counted late when the spectral unit has not reported its
            ``done``
 0 - 127    refit store and refit-load store read, address ``{trip, bin}``
@@ -121,7 +122,7 @@ latency of that gate grows by as much. A gate whose spectral unit has not
 finished at its hand-off is dropped and counted in status word 6.
 
 From the schedule, the first record of a gate reaches ``pr_valid`` about
-15,200 cycles (169 us) after its gate-complete event when the hand-off is not
+19,700 cycles (219 us) after its gate-complete event when the hand-off is not
 delayed and the product stream is ready. The figure has not been measured.
 
 5. Spectral unit connection
@@ -129,9 +130,9 @@ delayed and the product stream is ready. The figure has not been measured.
 
 The core connects the spectral unit through the ports of the spectral
 block engine specification, section 3.8. The slot count modulo 8 is the
-gate's tag, and the final spectra and loads are written into the stores of
-section 3 at ``{final_tag, final_trip, final_bin}``. ``done`` of a gate
-must come before the hand-off of slot ``s + 4``. A gate that finds no free
+gate's tag (4 bits), and the final spectra and loads are written into the
+stores of section 3 at ``{final_tag, final_trip, final_bin}``. ``done`` of
+a gate must come before the hand-off of slot ``s + 6``. A gate that finds no free
 context (``overrun``) never reports ``done`` and is counted late at its
 hand-off.
 

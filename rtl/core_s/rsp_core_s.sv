@@ -5,7 +5,7 @@
 module rsp_core_s #(
   parameter int SLOT_CYCLES   = 2240,
   parameter int HANDOFF_CYCLE = 2136,
-  parameter int LATENCY_SLOTS = 5,
+  parameter int LATENCY_SLOTS = 7,
   parameter     TWIDDLE_FILE  = "rtl/tables/s_twiddle.hex",
   parameter     EXP_FILE      = "rtl/tables/s_exp2.hex",
   parameter     LOG_FILE      = "rtl/tables/s_log2.hex",
@@ -106,9 +106,9 @@ module rsp_core_s #(
   // ==========================================================================
 
   logic        spectral_done, spectral_overrun;
-  logic [2:0]  done_tag;
+  logic [3:0]  done_tag;
   logic        final_valid, final_trip;
-  logic [2:0]  final_tag;
+  logic [3:0]  final_tag;
   logic [5:0]  final_bin;
   logic [79:0] final_data;
   logic        load_valid;
@@ -121,7 +121,7 @@ module rsp_core_s #(
   logic [47:0]       decided_noise_h_1, decided_noise_v_1, decided_noise_h_2, decided_noise_v_2;
   logic [7:0]        decided_exponent_1, decided_exponent_2;
   logic [23:0]       decided_energy, decided_lag;
-  logic [2:0]        slot_tag;
+  logic [3:0]        slot_tag;
 
   rsp_s_spectral #(
     .TWIDDLE_FILE(TWIDDLE_FILE), .RECT_FILE(RECT_FILE), .HAMMING_FILE(HAMMING_FILE),
@@ -156,7 +156,7 @@ module rsp_core_s #(
   typedef struct packed {
     logic [10:0]      gate;
     logic             last;
-    logic [2:0]       tag;
+    logic [3:0]       tag;
     logic [2:0]       flags;
   } slot_t;
 
@@ -182,11 +182,11 @@ module rsp_core_s #(
   // done. A gate moves on at the LATENCY_SLOTS-th hand-off after its start,
   // whether its engine finished or not, so the latency does not depend on
   // the data.
-  slot_t       slot_record [8];
-  decision_t   decision_record [8];
-  logic [7:0]  pending, finished;
-  logic [2:0]  age [8];
-  logic [2:0]  head_tag;
+  slot_t       slot_record [16];
+  decision_t   decision_record [16];
+  logic [15:0] pending, finished;
+  logic [2:0]  age [16];
+  logic [3:0]  head_tag;
   logic        head_due;
   gate_t       refit_gate, moments_gate;
 
@@ -217,7 +217,7 @@ module rsp_core_s #(
       pending         <= '0;
       finished        <= '0;
       head_tag        <= '0;
-      for (int t = 0; t < 8; t++) age[t] <= '0;
+      for (int t = 0; t < 16; t++) age[t] <= '0;
     end else begin
       if (slot_phase != '0) slot_phase <= slot_phase + 12'd1;
       if (slot_phase == 12'(HANDOFF_CYCLE)) begin
@@ -230,17 +230,17 @@ module rsp_core_s #(
           handoff_request <= 1'b0;
           slot_active     <= 1'b0;
         end
-        for (int t = 0; t < 8; t++) if (pending[t]) age[t] <= age[t] + 3'd1;
+        for (int t = 0; t < 16; t++) if (pending[t]) age[t] <= age[t] + 3'd1;
         if (head_due) begin
           pending[head_tag] <= 1'b0;
-          head_tag          <= head_tag + 3'd1;
+          head_tag          <= head_tag + 4'd1;
         end
       end
 
       if (spectral_done) finished[done_tag] <= 1'b1;
 
       if (slot_start) begin
-        slot_tag           <= slot_tag + 3'd1;
+        slot_tag           <= slot_tag + 4'd1;
         pending[slot_tag]  <= 1'b1;
         finished[slot_tag] <= 1'b0;
         age[slot_tag]      <= '0;
@@ -254,9 +254,9 @@ module rsp_core_s #(
   // Final spectra and refit loads, {tag, trip, bin}
   // ==========================================================================
 
-  logic [79:0] spectrum_store [1024];
+  logic [79:0] spectrum_store [2048];
   logic [95:0] load_store [1024];
-  logic [9:0]  spectrum_read_address;
+  logic [10:0] spectrum_read_address;
   logic [79:0] spectrum_read_1, spectrum_read_2;
   logic [9:0]  load_read_address;
   logic [95:0] load_read_1, load_read_2;
@@ -268,7 +268,7 @@ module rsp_core_s #(
   end
 
   always_ff @(posedge clk) begin
-    if (load_valid) load_store[{final_tag, final_trip, final_bin}] <= {load_h, load_v};
+    if (load_valid) load_store[{final_tag[2:0], final_trip, final_bin}] <= {load_h, load_v};
     load_read_1 <= load_store[load_read_address];
     load_read_2 <= load_read_1;
   end
@@ -306,7 +306,7 @@ module rsp_core_s #(
   logic        lost_late;
 
   assign refit_read_address = handoff_step[6:0];
-  assign load_read_address  = {refit_gate.slot.tag, handoff_step[6:0]};
+  assign load_read_address  = {refit_gate.slot.tag[2:0], handoff_step[6:0]};
   assign copy_valid         = copy_pipe_valid[1];
   assign copy_address       = copy_pipe_address[1];
   assign refit_load_valid   = copy_valid;
