@@ -65,7 +65,7 @@ Store            Words x bits Address    Held
 final spectra    2,048 x 80   tag, trip, ``{H re, H im, V re, V im}`` of the final spectrum,
                               bin        written by the spectral unit, read by the moments
                                          unit two hand-offs after the gate leaves it
-refit loads      1,024 x 96   tag bits  ``{H, V}`` power in Q2, written by the spectral
+refit loads      1,024 x 96   tag bits   ``{H, V}`` power in Q2, written by the spectral
                               2:0, trip, unit, copied into the refit store at the gate's
                               bin        hand-off
 refitted power   128 x 96     trip, bin  copied from the refit store at the hand-off, read

@@ -399,16 +399,16 @@ with a latency of about 160 cycles, so the lanes serve several gates at
 once. The operations of a gate and their order are listed in the table
 below.
 
-===================================== ============= ===================
-Operation per gate, both polarizations Count        Cycles (64 each)
-===================================== ============= ===================
-Forward and inverse transforms        28 or 30      1,792 or 1,920
-Window, update and copy passes        5 + 3 n       1,088 at n = 4
-Masked-peak passes                    4             256
-Ratios of the separation              2 n           at most 48 each
-Decision tasks                        at most 5     at most 700 each
-Refit passes (both trips)             at most 24    1,536
-===================================== ============= ===================
+====================================== ============= ===================
+Operation per gate, both polarizations Count         Cycles (64 each)
+====================================== ============= ===================
+Forward and inverse transforms         28 or 30      1,792 or 1,920
+Window, update and copy passes         5 + 3 n       1,088 at n = 4
+Masked-peak passes                     4             256
+Ratios of the separation               2 n           at most 48 each
+Decision tasks                         at most 5     at most 700 each
+Refit passes (both trips)              at most 24    1,536
+====================================== ============= ===================
 
 The rotations and subtractions run inside the transform passes (section
 3.3). The block engine that schedules these operations for up to five

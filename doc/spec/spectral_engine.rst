@@ -215,8 +215,9 @@ Port                     Dir   Width Meaning
 ======================== ===== ===== ===============================================
 ``issue_valid``          in    1
 ``issue_ready``          out   1     a pass can enter in this cycle
-``a_*``, ``b_*``, ``p_*`` out  \-   three read ports of section 3.1
-``w_*``                  out   \-   write port of section 3.1
+``a_*``, ``b_*``         out   \-    read ports ``a`` and ``b`` of section 3.1
+``p_*``                  out   \-    read port of the dot operand
+``w_*``                  out   \-    write port of section 3.1
 ``difference_address``   out   9     ``{context, pulse}``
 ``difference_data``      in    16    phase difference, two cycles after
 ``power_valid``          out   1     ``S[k]`` of a pass with ``power_on``
@@ -373,7 +374,8 @@ Port                     Dir   Width Meaning
 ``view_early``           out   64    notch and provisional band of A
 ``view_notch_1``, ``_2`` out   64
 ``view_band_1``, ``_2``  out   64
-``view_region_a``, ``_b`` out  64    regions of trips A and B after the swap
+``view_region_a``        out   64    region of trip A after the swap
+``view_region_b``        out   64    region of trip B after the swap
 ``view_keep_1``, ``_2``  out   64    kept bins of each trip's load
 ``view_noise_h``, ``_v`` out   48    ``N2`` of the last ``FINAL`` task
 ======================== ===== ===== ===============================================
@@ -443,7 +445,7 @@ Port                     Dir   Width Meaning
 ``v_read_data``          in    36
 ``header_read_address``  out   7     header store, as ``rsp_s_input``
 ``header_read_data``     in    34
-``final_*``, ``load_*``  out   \-   as the lane, section 3.2
+``final_*``, ``load_*``  out   \-    as the lane, section 3.2
 ``done``                 out   1     one cycle, decisions of ``done_tag`` valid
 ``done_tag``             out   3
 ``overrun``              out   1     one cycle, ``start`` found no free context
