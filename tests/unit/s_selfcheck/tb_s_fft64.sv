@@ -18,10 +18,15 @@ module tb_s_fft64;
 
   rsp_s_fft64 dut (.*);
 
+  // output position k' of a block leaves LATENCY + k' cycles after its first sample
+  localparam int LATENCY = 84;
+
   string path;
   int    stimulus, expected;
   int    checked = 0, errors = 0, first_seen = 0;
   int    sent = 0, first_out_cycle = -1, first_in_cycle = -1, cycle = 0;
+  int    late = 0;
+  int    block_start [$];
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -48,6 +53,7 @@ module tb_s_fft64;
       in_re      <= re[17:0];
       in_im      <= im[17:0];
       if (sent == 0) first_in_cycle = cycle;
+      if (sent % 64 == 0) block_start.push_back(cycle);
       sent++;
       @(posedge clk);
     end
@@ -55,6 +61,7 @@ module tb_s_fft64;
     repeat (200) @(posedge clk);
     if (checked != sent) $fatal(1, "FAIL: %0d outputs for %0d inputs", checked, sent);
     if (errors != 0) $fatal(1, "FAIL: %0d of %0d bins differ", errors, checked);
+    if (late != 0) $fatal(1, "FAIL: %0d of %0d bins off the latency of %0d", late, checked, LATENCY);
     $display("PASS fft64: %0d bins, latency %0d", checked, first_out_cycle - first_in_cycle);
     $finish;
   end
@@ -65,14 +72,26 @@ module tb_s_fft64;
 
   always @(posedge clk) begin
     int bin, inverse, re, im;
-    if (!rst && out_valid) begin
+    if (!rst && $isunknown(out_valid)) begin
+      errors++;
+      if (errors < 10) $display("unknown out_valid at cycle %0d", cycle);
+    end
+    if (!rst && out_valid === 1'b1) begin
       if ($fscanf(expected, "%h %h %h %h", bin, inverse, re, im) != 4) begin
         errors++;
         $display("extra output at %0d", checked);
       end else begin
         if (first_out_cycle < 0) first_out_cycle = cycle;
-        if (out_first != ((checked % 64) == 0) || int'(out_bin) != bin || int'(out_inverse) != inverse ||
-            out_re != re[19:0] || out_im != im[19:0] || re[31:20] != 0 || im[31:20] != 0) begin
+        if (cycle != block_start[checked / 64] + LATENCY + checked % 64) begin
+          late++;
+          if (late < 10)
+            $display("bin %0d of block %0d: left %0d cycles after the first sample, expected %0d",
+                     checked % 64, checked / 64, cycle - block_start[checked / 64], LATENCY + checked % 64);
+        end
+        // case inequality, so an unknown output bit is an error
+        if (out_first !== ((checked % 64) == 0) || out_bin !== bin[5:0] || out_inverse !== inverse[0] ||
+            out_re !== re[19:0] || out_im !== im[19:0] || bin[31:6] != 0 || inverse[31:1] != 0 ||
+            re[31:20] != 0 || im[31:20] != 0) begin
           errors++;
           if (errors < 10)
             $display("bin %0d of block %0d: got %0d %0d %0d, expected %0d %0d %0d", checked % 64,
