@@ -24,6 +24,7 @@ module rsp_s_fft_stage #(
   localparam int OUT_W     = IN_W + 1;
   localparam int PHASE_BIT = $clog2(SPAN);
   localparam int COUNT_W   = PHASE_BIT + 2;
+  localparam int RAM_SPAN  = 4;
 
   // ==========================================================================
   // Position in the block
@@ -56,40 +57,92 @@ module rsp_s_fft_stage #(
   assign x_re = rotate ? OUT_W'(in_im) : OUT_W'(in_re);
   assign x_im = rotate ? -OUT_W'(in_re) : OUT_W'(in_im);
 
-  logic signed [OUT_W-1:0] delay_re [SPAN];
-  logic signed [OUT_W-1:0] delay_im [SPAN];
   logic signed [OUT_W-1:0] head_re;
   logic signed [OUT_W-1:0] head_im;
+  logic signed [OUT_W-1:0] back_re;
+  logic signed [OUT_W-1:0] back_im;
+  logic [2:0]              tag_in;
+  logic [2:0]              head_tag;
 
-  assign head_re = delay_re[SPAN-1];
-  assign head_im = delay_im[SPAN-1];
+  assign back_re = butterfly ? head_re - x_re : x_re;
+  assign back_im = butterfly ? head_im - x_im : x_im;
+  assign tag_in  = {in_valid, in_valid && in_first, in_inverse};
 
   always_ff @(posedge clk) begin
-    for (int i = SPAN - 1; i > 0; i--) begin
-      delay_re[i] <= delay_re[i-1];
-      delay_im[i] <= delay_im[i-1];
-    end
-    delay_re[0] <= butterfly ? head_re - x_re : x_re;
-    delay_im[0] <= butterfly ? head_im - x_im : x_im;
-    out_re      <= butterfly ? head_re + x_re : head_re;
-    out_im      <= butterfly ? head_im + x_im : head_im;
+    out_re <= butterfly ? head_re + x_re : head_re;
+    out_im <= butterfly ? head_im + x_im : head_im;
   end
 
   // ==========================================================================
-  // Tags, delayed by the span
+  // Delay line, data and tags
   // ==========================================================================
 
-  logic [2:0] tag [SPAN];
+  if (SPAN >= RAM_SPAN) begin : g_ram
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < SPAN; i++) tag[i] <= '0;
-      {out_valid, out_first, out_inverse} <= '0;
-    end else begin
-      for (int i = SPAN - 1; i > 0; i--) tag[i] <= tag[i-1];
-      tag[0] <= {in_valid, in_valid && in_first, in_inverse};
-      {out_valid, out_first, out_inverse} <= tag[SPAN-1];
+    // Distributed RAM with a registered read one address ahead of the write,
+    // so a word comes back exactly SPAN cycles later. The RAM is not cleared
+    // by the reset, so the tags stay masked until every word has been written
+    // once after it.
+    localparam int ADDR_W = $clog2(SPAN);
+    localparam int WORD_W = 2 * OUT_W + 3;
+
+    logic [WORD_W-1:0] line [SPAN];
+    logic [WORD_W-1:0] head;
+    logic [ADDR_W-1:0] pointer;
+    logic              primed;
+
+    always_ff @(posedge clk) begin
+      line[pointer] <= {back_re, back_im, tag_in};
+      head          <= line[pointer + 1'b1];
     end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pointer <= '0;
+        primed  <= 1'b0;
+      end else begin
+        pointer <= pointer + 1'b1;
+        if (pointer == ADDR_W'(SPAN - 1)) primed <= 1'b1;
+      end
+    end
+
+    assign {head_re, head_im, head_tag} = head;
+
+    always_ff @(posedge clk) begin
+      if (rst) {out_valid, out_first, out_inverse} <= '0;
+      else     {out_valid, out_first, out_inverse} <= primed ? head_tag : 3'b000;
+    end
+
+  end else begin : g_flops
+
+    logic signed [OUT_W-1:0] delay_re [SPAN];
+    logic signed [OUT_W-1:0] delay_im [SPAN];
+    logic [2:0]              tag      [SPAN];
+
+    assign head_re  = delay_re[SPAN-1];
+    assign head_im  = delay_im[SPAN-1];
+    assign head_tag = tag[SPAN-1];
+
+    always_ff @(posedge clk) begin
+      for (int i = SPAN - 1; i > 0; i--) begin
+        delay_re[i] <= delay_re[i-1];
+        delay_im[i] <= delay_im[i-1];
+      end
+      delay_re[0] <= back_re;
+      delay_im[0] <= back_im;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int i = 0; i < SPAN; i++) tag[i] <= '0;
+        {out_valid, out_first, out_inverse} <= '0;
+      end else begin
+        for (int i = SPAN - 1; i > 0; i--) tag[i] <= tag[i-1];
+        tag[0] <= tag_in;
+        {out_valid, out_first, out_inverse} <= head_tag;
+      end
+    end
+
   end
 
 endmodule
