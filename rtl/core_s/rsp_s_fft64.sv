@@ -42,8 +42,6 @@ module rsp_s_fft64 #(
   logic signed [18:0] b_re, b_im;
   logic               c_valid, c_first, c_inverse;
   logic signed [19:0] c_re, c_im;
-  logic               d_valid, d_first, d_inverse;
-  logic signed [17:0] d_re, d_im;
 
   rsp_s_fft_stage #(.SPAN(32), .IN_W(18), .TRIVIAL(1'b0)) stage_0a (
     .clk, .rst,
@@ -57,20 +55,12 @@ module rsp_s_fft64 #(
     .out_valid(c_valid), .out_first(c_first), .out_inverse(c_inverse), .out_re(c_re), .out_im(c_im)
   );
 
-  // round by 3, |result| <= 65,536
-  always_ff @(posedge clk) begin
-    if (rst) {d_valid, d_first, d_inverse} <= '0;
-    else     {d_valid, d_first, d_inverse} <= {c_valid, c_first, c_inverse};
-    d_re <= 18'((21'(c_re) + 21'sd4) >>> 3);
-    d_im <= 18'((21'(c_im) + 21'sd4) >>> 3);
-  end
-
   logic               e_valid, e_first, e_inverse;
   logic signed [17:0] e_re, e_im;
 
   rsp_s_fft_twiddle #(.PAIR(0), .TABLE_FILE(TABLE_FILE)) twiddle_0 (
     .clk, .rst,
-    .in_valid(d_valid), .in_first(d_first), .in_inverse(d_inverse), .in_re(d_re), .in_im(d_im),
+    .in_valid(c_valid), .in_first(c_first), .in_inverse(c_inverse), .in_re(c_re), .in_im(c_im),
     .out_valid(e_valid), .out_first(e_first), .out_inverse(e_inverse), .out_re(e_re), .out_im(e_im)
   );
 
@@ -82,8 +72,6 @@ module rsp_s_fft64 #(
   logic signed [18:0] f_re, f_im;
   logic               g_valid, g_first, g_inverse;
   logic signed [19:0] g_re, g_im;
-  logic               h_valid, h_first, h_inverse;
-  logic signed [17:0] h_re, h_im;
 
   rsp_s_fft_stage #(.SPAN(8), .IN_W(18), .TRIVIAL(1'b0)) stage_1a (
     .clk, .rst,
@@ -97,20 +85,12 @@ module rsp_s_fft64 #(
     .out_valid(g_valid), .out_first(g_first), .out_inverse(g_inverse), .out_re(g_re), .out_im(g_im)
   );
 
-  // round by 2, |result| <= 92,683
-  always_ff @(posedge clk) begin
-    if (rst) {h_valid, h_first, h_inverse} <= '0;
-    else     {h_valid, h_first, h_inverse} <= {g_valid, g_first, g_inverse};
-    h_re <= 18'((21'(g_re) + 21'sd2) >>> 2);
-    h_im <= 18'((21'(g_im) + 21'sd2) >>> 2);
-  end
-
   logic               i_valid, i_first, i_inverse;
   logic signed [17:0] i_re, i_im;
 
   rsp_s_fft_twiddle #(.PAIR(1), .TABLE_FILE(TABLE_FILE)) twiddle_1 (
     .clk, .rst,
-    .in_valid(h_valid), .in_first(h_first), .in_inverse(h_inverse), .in_re(h_re), .in_im(h_im),
+    .in_valid(g_valid), .in_first(g_first), .in_inverse(g_inverse), .in_re(g_re), .in_im(g_im),
     .out_valid(i_valid), .out_first(i_first), .out_inverse(i_inverse), .out_re(i_re), .out_im(i_im)
   );
 
