@@ -174,6 +174,23 @@ host_sequence              ``eth_port`` through the PHY model with a register bu
                            late copy; every response byte, its destination and
                            source, the writes on the bus and their order, the bus
                            master's handshake, no packet nobody asked for
+eth_port_reset             ``eth_port`` with a product stream and a register bus        Ethernet      passes         verif-unit
+                           target, one-sided resets timed against its units: transmit   reset
+                           reset while a product packet is copied into its FIFO and
+                           while a response is written, back-end reset while a
+                           product frame is sent and while one waits for its payload,
+                           receive reset while the host engine reads a request. Every
+                           record in its packet and gate, one frame cut, products
+                           flowing after each reset, every resent request answered
+                           with its writes made once
+eth_reset                  ``rsp_shell`` through the PHY model, host resets of the      Ethernet      fails          develop
+                           Ethernet domain from ``SEQUENCE_CONTROL`` as ``top_s``       reset
+                           makes them. First read of the request refused in the hold,
+                           every later one the reset value, the answer on a resend,
+                           registers 0x3000 to 0x302C and the host counters at their
+                           reset values, the next request answered on its first copy,
+                           ARP, a second host sending in the hold, three resets in a
+                           row, both host FIFOs empty and the transmitter idle after
 ct_memory                  corner turn through the SRAM model: every header and sample  DR-1, DR-6,   passes         verif-unit
                            in boundary order, gate count, length and D changed at each  DR-7
                            boundary, reader stalls, sample reset in mid-pulse (cut
@@ -284,6 +301,18 @@ host_sequence       ``+corrupt_expected`` (one response byte)            FAIL A 
 host_sequence       replay taken for any older sequence number           stale copies unanswered, C 0 after 0xffff
                                                                          not executed
 host_sequence       execute on ``last + 2``                              A 101 answered with status 2, no write
+eth_reset           the shell RTL before the reset fix                   no answer to the reset request, response
+                                                                         FIFO 13 words with no info, transmitter
+                                                                         stuck waiting for its payload
+eth_reset           host counters left out of the Ethernet clear         HOST_COUNTS 0x00010007, HOST_MALFORMED 1
+eth_port_reset      the Ethernet RTL before the reset fix                product packet 6 record 0 is 080a for
+                                                                         0800
+eth_port_reset      commit of a packet cut by a read-side reset kept     records out of place after the transmit
+                                                                         reset
+eth_port_reset      transmitter not told of a reset of its source FIFO   product packet 9 record 60 is 103b for
+                                                                         103c
+eth_port_reset      engine keeps reading a request across a command      resent request mixed with the first,
+                    FIFO reset                                           register 3 holds 0xa1000003
 ct_claim            ``+corrupt_expected`` (one sample bit)               one mismatch per dwell
 ct_claim            reader takes either full half                        two full halves: Q read, one overrun, no
                                                                          gap flag on S

@@ -70,6 +70,18 @@ TESTBENCHES = [
                   "rtl/shell/shell_reset_sync.sv", "tests/models/rgmii_phy_model.sv",
                   "tests/models/IDDRX1F.sv", "tests/models/ODDRX1F.sv",
                   "tests/unit/host_protocol/tb_host_sequence.sv"]),
+    dict(name="eth_port_reset", group="unit", top="tb_eth_port_reset",
+         sources=["rtl/shell/eth_crc_pkg.sv", "rtl/shell/eth_*.sv", "rtl/shell/fifo_*.sv",
+                  "rtl/shell/fmt_*.sv", "rtl/shell/host_engine.sv", "rtl/shell/shell_sync.sv",
+                  "rtl/shell/shell_reset_sync.sv", "tests/models/rgmii_phy_model.sv",
+                  "tests/models/IDDRX1F.sv", "tests/models/ODDRX1F.sv",
+                  "tests/unit/eth_reset/tb_eth_port_reset.sv"]),
+    # The domain 3 settings sit in the ctrl_clk register file, which is not
+    # cleared by the Ethernet reset yet, so this run is kept out of verif-unit.
+    dict(name="eth_reset", group="develop", top="tb_eth_reset",
+         sources=["rtl/shell/eth_crc_pkg.sv", "rtl/shell/*.sv", "tests/models/rgmii_phy_model.sv",
+                  "tests/models/IDDRX1F.sv", "tests/models/ODDRX1F.sv",
+                  "tests/unit/eth_reset/tb_eth_reset.sv"]),
     dict(name="ct_memory", group="unit", top="tb_ct_memory",
          sources=["tests/models/zbt_sram_model.sv", "tests/models/sram_board.sv",
                   "rtl/shell/fifo_*.sv", "rtl/shell/shell_sync.sv", "rtl/shell/shell_reset_sync.sv",
