@@ -287,15 +287,21 @@ module rsp_s_lane #(
   // Subtraction of REST at 16 bits, rotation input
   // ==========================================================================
 
-  // A merge with a zero operand passes the other one unsaturated.
+  // A merge with a zero operand passes the other one unsaturated. The
+  // saturation is found from the bits above the limit, so no comparator
+  // follows the subtraction.
   function automatic logic signed [17:0] difference_of(input logic signed [18:0] first,
                                                       input logic signed [18:0] second,
                                                       input logic saturate,
-                                                      input logic signed [19:0] limit);
-    logic signed [19:0] sum;
-    sum = 20'(first) - 20'(second);
-    if (saturate && sum > limit)  return 18'(limit);
-    if (saturate && sum < -limit) return 18'(-limit);
+                                                      input int top);
+    logic signed [19:0] sum, high, limit;
+    logic               low_zero;
+    sum      = 20'(first) - 20'(second);
+    high     = sum >>> top;
+    limit    = (20'sd1 <<< top) - 20'sd1;
+    low_zero = (sum & limit) == '0;
+    if (saturate && !sum[19] && high != '0)                   return 18'(limit);
+    if (saturate && sum[19] && (high != -20'sd1 || low_zero)) return 18'(-limit);
     return 18'(sum);
   endfunction
 
@@ -303,10 +309,13 @@ module rsp_s_lane #(
   logic signed [17:0] b_wait [3][4];
   logic signed [17:0] turn_in [5][4];
 
+  logic rest_saturate;
+
+  always_ff @(posedge clk) rest_saturate <= !front_word[7].a_zero && !front_word[7].b_zero;
+
   always_ff @(posedge clk) begin
     for (int f = 0; f < 4; f++) begin
-      rest[f] <= difference_of(a_aligned[f], b_aligned[f],
-                               !front_word[8].a_zero && !front_word[8].b_zero, 20'sd65535);
+      rest[f] <= difference_of(a_aligned[f], b_aligned[f], rest_saturate, 16);
       b_wait[0][f] <= 18'(b_normal[f]);
       b_wait[1][f] <= b_wait[0][f];
       b_wait[2][f] <= b_wait[1][f];
@@ -341,8 +350,9 @@ module rsp_s_lane #(
   // Subtraction of CLEAN, transform input
   // ==========================================================================
 
-  logic signed [18:0] a_wait [14][4];
-  logic signed [18:0] turned_wait [2][4];
+  logic signed [18:0] a_wait [13][4];
+  logic signed [18:0] turned_wait [4];
+  logic               clean_saturate;
   logic signed [18:0] turned_aligned [4];
   logic signed [18:0] minuend [4];
 
@@ -356,16 +366,11 @@ module rsp_s_lane #(
   always_ff @(posedge clk) begin
     for (int f = 0; f < 4; f++) begin
       a_wait[0][f] <= a_aligned[f];
-      for (int i = 1; i < 14; i++) a_wait[i][f] <= a_wait[i-1][f];
-      turned_wait[0][f] <= turned[f];
-      turned_wait[1][f] <= turned_wait[0][f];
+      for (int i = 1; i < 13; i++) a_wait[i][f] <= a_wait[i-1][f];
+      turned_wait[f] <= turned[f];
+      minuend[f]     <= front_word[21].kind[0] ? turned_wait[f] : a_wait[12][f];
     end
-  end
-
-  always_comb begin
-    for (int f = 0; f < 4; f++)
-      minuend[f] = (front_word[22].kind == ROTATE || front_word[22].kind == REST) ? turned_wait[1][f]
-                                                                                  : a_wait[13][f];
+    clean_saturate <= front_word[21].kind == CLEAN && !front_word[21].a_zero && !front_word[21].b_zero;
   end
 
   logic               feed_valid, feed_first, feed_inverse;
@@ -373,9 +378,7 @@ module rsp_s_lane #(
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < 4; f++)
-      feed[f] <= difference_of(minuend[f], turned_aligned[f],
-                               front_word[22].kind == CLEAN && !front_word[22].a_zero && !front_word[22].b_zero,
-                               20'sd131071);
+      feed[f] <= difference_of(minuend[f], turned_aligned[f], clean_saturate, 17);
   end
 
   assign feed_valid   = front_word[FEED].valid;
@@ -599,7 +602,7 @@ module rsp_s_lane #(
   // Products, stages 6 to 11
   // ==========================================================================
 
-  logic signed [39:0] term [4];
+  logic signed [41:0] term [4];
 
   for (genvar f = 0; f < 4; f++) begin : g_product
     rsp_s_lane_product field_product (
@@ -611,13 +614,14 @@ module rsp_s_lane #(
   // Sums, powers, loads and final spectra, stages 12 and 13
   // ==========================================================================
 
-  logic signed [40:0] pair_h, pair_v;
-  logic signed [47:0] dot_h, dot_v;
+  // Pointer products arrive at four times their value.
+  logic signed [42:0] pair_h, pair_v;
+  logic signed [49:0] dot_h, dot_v;
   logic [47:0]        noise_h, noise_v;
 
   always_ff @(posedge clk) begin
-    pair_h <= 41'(term[0]) + 41'(term[1]);
-    pair_v <= 41'(term[2]) + 41'(term[3]);
+    pair_h <= 43'(term[0]) + 43'(term[1]);
+    pair_v <= 43'(term[2]) + 43'(term[3]);
     out_8[0] <= out_7;
     for (int i = 1; i < 5; i++) out_8[i] <= out_8[i-1];
     if (output_word[11].first) begin
@@ -640,8 +644,8 @@ module rsp_s_lane #(
     load_h      <= output_word[12].final_keep ? 48'(pair_h) <<< 2 : noise_h;
     load_v      <= output_word[12].final_keep ? 48'(pair_v) <<< 2 : noise_v;
 
-    dot_h <= (output_word[12].first ? 48'sd0 : dot_h) + 48'(pair_h);
-    dot_v <= (output_word[12].first ? 48'sd0 : dot_v) + 48'(pair_v);
+    dot_h <= (output_word[12].first ? 50'sd0 : dot_h) + 50'(pair_h);
+    dot_v <= (output_word[12].first ? 50'sd0 : dot_v) + 50'(pair_v);
   end
 
   // ==========================================================================
@@ -654,8 +658,8 @@ module rsp_s_lane #(
     if (output_word[13].last) begin
       done_context <= output_word[13].owner;
       done_length  <= bit_length(block_peak);
-      done_dot_h   <= output_word[13].square ? 48'sd0 : dot_h;
-      done_dot_v   <= output_word[13].square ? 48'sd0 : dot_v;
+      done_dot_h   <= output_word[13].square ? 48'sd0 : 48'(dot_h >>> 2);
+      done_dot_v   <= output_word[13].square ? 48'sd0 : 48'(dot_v >>> 2);
     end
   end
 

@@ -26,9 +26,12 @@ module rsp_s_lane_rotate #(
 
   always_ff @(posedge clk) live_wait <= {live_wait[2:0], in_live};
 
-  function automatic logic signed [17:0] saturate18(input logic signed [36:0] value);
-    if (value > 37'sd131071)  return 18'sd131071;
-    if (value < -37'sd131071) return -18'sd131071;
+  // r(sum, 17) as the bits above 16 plus one, halved, then held to 18 bits
+  function automatic logic signed [17:0] rounded18(input logic signed [20:0] high);
+    logic signed [19:0] value;
+    value = 20'((high + 21'sd1) >>> 1);
+    if (!value[19] && value[19:17] != 3'b000) return 18'sd131071;
+    if (value[19] && (value[19:17] != 3'b111 || value[16:0] == '0)) return -18'sd131071;
     return 18'(value);
   endfunction
 
@@ -39,6 +42,7 @@ module rsp_s_lane_rotate #(
   for (genvar pol = 0; pol < 2; pol++) begin : g_pol
     logic signed [35:0] re_cos, im_sin, im_cos, re_sin;
     logic signed [36:0] sum_re, sum_im;
+    logic               unused_low;
     logic               live_sum;
 
     rsp_mult re_cos_mult (.clk, .a(in_re[pol]), .b(cos_value), .product(re_cos));
@@ -47,13 +51,15 @@ module rsp_s_lane_rotate #(
     rsp_mult re_sin_mult (.clk, .a(in_re[pol]), .b(sin_value), .product(re_sin));
 
     always_ff @(posedge clk) begin
-      sum_re   <= 37'(re_cos) + 37'(im_sin) + 37'sd65536;
-      sum_im   <= 37'(im_cos) - 37'(re_sin) + 37'sd65536;
+      sum_re   <= 37'(re_cos) + 37'(im_sin);
+      sum_im   <= 37'(im_cos) - 37'(re_sin);
       live_sum <= live_wait[3];
 
-      out_re[pol] <= live_sum ? saturate18(sum_re >>> 17) : '0;
-      out_im[pol] <= live_sum ? saturate18(sum_im >>> 17) : '0;
+      out_re[pol] <= live_sum ? rounded18(sum_re[36:16]) : '0;
+      out_im[pol] <= live_sum ? rounded18(sum_im[36:16]) : '0;
     end
+
+    assign unused_low = ^{sum_re[15:0], sum_im[15:0]};
   end
 
 endmodule
