@@ -1,0 +1,490 @@
+// ============================================================================
+// tb_s_vector.sv : engine vector unit against programme vectors
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tb_s_vector;
+
+  `include "tb_report.svh"
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = ~clk;
+
+  // ==========================================================================
+  // Vector unit ports
+  // ==========================================================================
+
+  logic        issue_valid = 1'b0, issue_ready;
+  logic [2:0]  issue_context = '0;
+  logic [1:0]  issue_kind = '0, issue_window = '0;
+  logic        issue_trip = 1'b0, issue_gate_bank = 1'b0;
+  logic [5:0]  issue_length_m1 = '0;
+  logic [4:0]  issue_window_shift = '0;
+  logic [3:0]  issue_a_bank = '0, issue_b_bank = '0, issue_write_bank = '0;
+  logic [5:0]  issue_a_shift = '0, issue_b_shift = '0;
+  logic        issue_a_zero = 1'b0, issue_b_zero = 1'b0, issue_subtract = 1'b0, issue_dot_on = 1'b0;
+  logic [17:0] issue_scale_h = '0, issue_scale_v = '0;
+  logic [6:0]  issue_row_align_h = '0, issue_row_align_v = '0, issue_a_align = '0, issue_b_align = '0;
+  logic [63:0] issue_mask = '0;
+
+  logic        a_read_valid, b_read_valid, w_write_valid;
+  logic [3:0]  a_read_bank, b_read_bank, w_write_bank;
+  logic [8:0]  a_read_address, b_read_address, w_write_address;
+  logic [84:0] a_read_data, b_read_data, w_write_data;
+  logic [7:0]  h_read_address, v_read_address;
+  logic [35:0] h_read_data, v_read_data;
+  logic        done;
+  logic [2:0]  done_context;
+  logic [4:0]  done_length;
+  logic [47:0] done_dot_h, done_dot_v;
+  logic [23:0] done_energy_q16, done_lag_q16;
+
+  rsp_s_vector dut (
+    .clk, .rst,
+    .issue_valid, .issue_ready,
+    .issue_context, .issue_kind, .issue_trip, .issue_gate_bank, .issue_window, .issue_length_m1,
+    .issue_window_shift, .issue_a_bank, .issue_a_shift, .issue_a_zero, .issue_b_bank, .issue_b_shift,
+    .issue_scale_h, .issue_scale_v, .issue_row_align_h, .issue_row_align_v, .issue_b_zero,
+    .issue_a_align, .issue_b_align, .issue_subtract, .issue_mask, .issue_dot_on, .issue_write_bank,
+    .a_read_valid, .a_read_bank, .a_read_address, .a_read_data,
+    .b_read_valid, .b_read_bank, .b_read_address, .b_read_data,
+    .w_write_valid, .w_write_bank, .w_write_address, .w_write_data,
+    .h_read_address, .h_read_data, .v_read_address, .v_read_data,
+    .done, .done_context, .done_length, .done_dot_h, .done_dot_v, .done_energy_q16, .done_lag_q16
+  );
+
+  localparam int DONE_LIMIT = 8;
+  localparam int PASS_LIMIT = 400;
+
+  // ==========================================================================
+  // Block store and gate buffer, two-cycle reads
+  // ==========================================================================
+
+  logic [84:0] store [11][5][64];
+  logic [35:0] h_buffer [256], v_buffer [256];
+  logic [84:0] a_stage, b_stage;
+  logic [35:0] h_stage, v_stage;
+
+  function automatic logic [84:0] junk();
+    return {$urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic logic [84:0] stored(input logic [3:0] bank, input logic [8:0] address);
+    if (bank > 4'd10 || address[8:6] > 3'd4) return junk();
+    return store[bank][address[8:6]][address[5:0]];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    a_stage     <= a_read_valid ? stored(a_read_bank, a_read_address) : junk();
+    b_stage     <= b_read_valid ? stored(b_read_bank, b_read_address) : junk();
+    a_read_data <= a_stage;
+    b_read_data <= b_stage;
+    h_stage     <= h_buffer[h_read_address];
+    v_stage     <= v_buffer[v_read_address];
+    h_read_data <= h_stage;
+    v_read_data <= v_stage;
+    if (w_write_valid && w_write_bank <= 4'd10 && w_write_address[8:6] <= 3'd4)
+      store[w_write_bank][w_write_address[8:6]][w_write_address[5:0]] <= w_write_data;
+  end
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  class VectorPass;
+    int          step, number;
+    logic [1:0]  kind, window;
+    logic        trip, a_zero, b_zero, subtract, dot_on;
+    logic [4:0]  window_shift, length;
+    logic [3:0]  a_bank, b_bank, write_bank;
+    logic [5:0]  a_shift, b_shift;
+    logic [17:0] scale_h, scale_v;
+    logic [6:0]  row_align_h, row_align_v, a_align, b_align;
+    logic [63:0] mask;
+    logic [47:0] dot_h, dot_v;
+    logic [23:0] energy, lag;
+    logic [84:0] a [64], b [64], out [64];
+    logic [35:0] buffer [64][4];
+    // run
+    int          context_id, gate_bank;
+    longint      taken, last_write;
+    int          reads_a, reads_b, writes;
+    bit          waited;
+  endclass
+
+  class Gate;
+    int        number, tag, length_m1, next;
+    VectorPass passes [$];
+  endclass
+
+  Gate gates [$];
+  int  total_passes = 0;
+
+  localparam string KIND_NAME [4] = '{"WINDOW", "UPDATE", "COPY", "PEAK"};
+
+  function automatic string where(input VectorPass entry);
+    return $sformatf("pass %0d (step %0d, %s, context %0d)", entry.number, entry.step, KIND_NAME[entry.kind],
+                     entry.context_id);
+  endfunction
+
+  task automatic load_vectors(input string path);
+    int          fd, count;
+    string       line;
+    logic [63:0] v [26];
+    logic [84:0] word_a, word_b, word_out;
+    logic [63:0] word_h1, word_v1, word_h2, word_v2;
+    Gate         gate;
+    fd = open_input(path);
+    while ($fgets(line, fd) > 0) begin
+      if (line == "end\n") begin
+        $fclose(fd);
+        return;
+      end
+      if (line.substr(0, 4) == "gate ") begin
+        gate = new;
+        if ($sscanf(line, "gate %d %h %h", gate.number, gate.tag, gate.length_m1) != 3)
+          $fatal(1, "FAIL bad gate line: %s", line);
+        gates.push_back(gate);
+      end else if (line.substr(0, 6) == "vector ") begin
+        VectorPass entry = new;
+        count = $sscanf(line, "vector %d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                        entry.step, v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8], v[9], v[10], v[11],
+                        v[12], v[13], v[14], v[15], v[16], v[17], v[18], v[19], v[20], v[21], v[22], v[23],
+                        v[24]);
+        if (count != 26 || gate == null) $fatal(1, "FAIL bad vector line: %s", line);
+        {entry.kind, entry.trip, entry.window, entry.window_shift} = {v[0][1:0], v[1][0], v[2][1:0], v[3][4:0]};
+        {entry.a_bank, entry.a_shift, entry.a_zero, entry.b_bank, entry.b_shift} =
+          {v[4][3:0], v[5][5:0], v[6][0], v[7][3:0], v[8][5:0]};
+        {entry.scale_h, entry.scale_v, entry.row_align_h, entry.row_align_v, entry.b_zero} =
+          {v[9][17:0], v[10][17:0], v[11][6:0], v[12][6:0], v[13][0]};
+        {entry.a_align, entry.b_align, entry.subtract, entry.mask, entry.dot_on, entry.write_bank} =
+          {v[14][6:0], v[15][6:0], v[16][0], v[17], v[18][0], v[19][3:0]};
+        {entry.length, entry.dot_h, entry.dot_v, entry.energy, entry.lag} =
+          {v[20][4:0], v[21][47:0], v[22][47:0], v[23][23:0], v[24][23:0]};
+        for (int k = 0; k < 64; k++) begin
+          if ($fgets(line, fd) <= 0 ||
+              $sscanf(line, "w %h %h %h %h %h %h %h", word_a, word_b, word_out, word_h1, word_v1, word_h2,
+                      word_v2) != 7)
+            $fatal(1, "FAIL bad word line: %s", line);
+          entry.a[k]         = word_a;
+          entry.b[k]         = word_b;
+          entry.out[k]       = word_out;
+          entry.buffer[k][0] = word_h1[35:0];
+          entry.buffer[k][1] = word_v1[35:0];
+          entry.buffer[k][2] = word_h2[35:0];
+          entry.buffer[k][3] = word_v2[35:0];
+        end
+        entry.number = total_passes++;
+        gate.passes.push_back(entry);
+      end else begin
+        $fatal(1, "FAIL unexpected line: %s", line);
+      end
+    end
+    $fatal(1, "FAIL no end line in %s", path);
+  endtask
+
+  // ==========================================================================
+  // Issue: up to five gates in flight, one context each
+  // ==========================================================================
+
+  longint    cycle = 0;
+  VectorPass flight [$];
+  VectorPass presented;
+  Gate       active [5];
+  bit        busy [5];
+  int        next_gate = 0, finished_gates = 0, issued = 0, back_to_back = 0;
+  int        gap_percent = 20, seed = 1, hold = 0;
+  longint    last_taken = -1000, longest_period = 0, longest_pass = 0;
+  int        kinds [4];
+
+  function automatic bit uses_a(input VectorPass entry);
+    return entry.kind != 2'd0;
+  endfunction
+
+  function automatic bit uses_b(input VectorPass entry);
+    return entry.kind == 2'd1;
+  endfunction
+
+  function automatic bit writes(input VectorPass entry);
+    return entry.kind != 2'd3;
+  endfunction
+
+  // gate buffer bank free of every window pass in flight, -1 when none is
+  function automatic int free_gate_bank();
+    bit used [2];
+    foreach (flight[i]) if (flight[i].kind == 2'd0) used[flight[i].gate_bank] = 1'b1;
+    if (presented != null && presented.kind == 2'd0) used[presented.gate_bank] = 1'b1;
+    for (int bank = 0; bank < 2; bank++) if (!used[(bank + cycle) % 2]) return int'((bank + cycle) % 2);
+    return -1;
+  endfunction
+
+  task automatic present(input VectorPass entry, input int context_id, input Gate gate);
+    entry.context_id = context_id;
+    for (int k = 0; k < 64; k++) begin
+      if (uses_a(entry)) store[entry.a_bank][context_id][k] = entry.a[k];
+      if (uses_b(entry)) store[entry.b_bank][context_id][k] = entry.b[k];
+      if (entry.kind == 2'd0) begin
+        h_buffer[{1'(entry.gate_bank), entry.trip, 6'(k)}] = entry.buffer[k][2 * entry.trip];
+        v_buffer[{1'(entry.gate_bank), entry.trip, 6'(k)}] = entry.buffer[k][2 * entry.trip + 1];
+      end
+    end
+    issue_context      = 3'(context_id);
+    issue_kind         = entry.kind;
+    issue_trip         = entry.trip;
+    issue_gate_bank    = 1'(entry.gate_bank);
+    issue_window       = entry.window;
+    issue_length_m1    = 6'(gate.length_m1);
+    issue_window_shift = entry.window_shift;
+    issue_a_bank       = entry.a_bank;
+    issue_a_shift      = entry.a_shift;
+    issue_a_zero       = entry.a_zero;
+    issue_b_bank       = entry.b_bank;
+    issue_b_shift      = entry.b_shift;
+    issue_scale_h      = entry.scale_h;
+    issue_scale_v      = entry.scale_v;
+    issue_row_align_h  = entry.row_align_h;
+    issue_row_align_v  = entry.row_align_v;
+    issue_b_zero       = entry.b_zero;
+    issue_a_align      = entry.a_align;
+    issue_b_align      = entry.b_align;
+    issue_subtract     = entry.subtract;
+    issue_mask         = entry.mask;
+    issue_dot_on       = entry.dot_on;
+    issue_write_bank   = entry.write_bank;
+    issue_valid        = 1'b1;
+  endtask
+
+  // Fields are scrambled between passes, so a unit that samples them
+  // outside the taking cycle fails.
+  task automatic scramble();
+    issue_valid        = 1'b0;
+    issue_context      = 3'($urandom);
+    issue_kind         = 2'($urandom);
+    issue_window       = 2'($urandom);
+    issue_length_m1    = 6'($urandom);
+    issue_window_shift = 5'($urandom);
+    issue_a_shift      = 6'($urandom);
+    issue_b_shift      = 6'($urandom);
+    issue_scale_h      = 18'($urandom);
+    issue_scale_v      = 18'($urandom);
+    issue_row_align_h  = 7'($urandom);
+    issue_a_align      = 7'($urandom);
+    issue_mask         = {$urandom, $urandom};
+    issue_write_bank   = 4'($urandom);
+  endtask
+
+  initial begin
+    string path;
+    int    candidates [$];
+    if (!$value$plusargs("vectors=%s", path)) $fatal(1, "FAIL no +vectors=");
+    void'($value$plusargs("gap=%d", gap_percent));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int b = 0; b < 11; b++)
+      for (int c = 0; c < 5; c++)
+        for (int k = 0; k < 64; k++) store[b][c][k] = junk();
+    for (int n = 0; n < 256; n++) begin
+      h_buffer[n] = 36'(junk());
+      v_buffer[n] = 36'(junk());
+    end
+    load_vectors({path, "/vector.txt"});
+    $display("vector: %0d gates, %0d passes", gates.size(), total_passes);
+
+    repeat (4) @(posedge clk);
+    #1 rst = 1'b0;
+    repeat (2) @(posedge clk);
+
+    while (finished_gates < gates.size()) begin
+      @(posedge clk);
+      #1;
+      if (presented != null && presented.taken >= 0) begin
+        presented = null;
+        scramble();
+      end
+      // a free context takes the next gate
+      for (int c = 0; c < 5; c++)
+        if (active[c] == null && next_gate < gates.size()) begin
+          active[c] = gates[next_gate++];
+          active[c].next = 0;
+        end
+      for (int c = 0; c < 5; c++)
+        if (active[c] != null && !busy[c] && active[c].next == active[c].passes.size()) begin
+          active[c] = null;
+          finished_gates++;
+        end
+      if (hold > 0) hold--;
+      else if (presented == null && ($urandom % 100) < gap_percent) hold = 1 + $urandom % 100;
+      else if (presented == null) begin
+        int bank;
+        bank = free_gate_bank();
+        candidates.delete();
+        for (int c = 0; c < 5; c++)
+          if (active[c] != null && !busy[c] && active[c].next < active[c].passes.size() &&
+              (active[c].passes[active[c].next].kind != 2'd0 || bank >= 0))
+            candidates.push_back(c);
+        if (candidates.size() != 0) begin
+          int c;
+          c = candidates[$urandom % candidates.size()];
+          presented = active[c].passes[active[c].next++];
+          presented.taken = -1;
+          presented.gate_bank = bank < 0 ? 0 : bank;
+          busy[c] = 1'b1;
+          present(presented, c, active[c]);
+        end
+      end
+      if (cycle > 64'd4000000) $fatal(1, "FAIL timeout at cycle %0d, %0d of %0d gates", cycle, finished_gates,
+                                      gates.size());
+    end
+    repeat (20) @(posedge clk);
+    check(flight.size() == 0, "passes left in flight at the end");
+    $display("vector: %0d passes issued (%0d WINDOW, %0d UPDATE, %0d COPY, %0d PEAK), %0d held back, longest period held back %0d, write delay %0d, longest pass %0d cycles",
+             issued, kinds[0], kinds[1], kinds[2], kinds[3], back_to_back, longest_period, write_delay,
+             longest_pass);
+    if (checks_failed == 0 && checks_passed > 0)
+      $display("PASS vector: %0d passes of %0d gates, every word, timing and result", issued, gates.size());
+    finish_report();
+  end
+
+  // ==========================================================================
+  // Monitors, sampled at the falling edge
+  // ==========================================================================
+
+  // first operand read and first write after the taking cycle, measured on
+  // the first pass and held for every pass after it
+  int read_offset [2] = '{-1, -1};
+  int write_delay = -1;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic VectorPass latest_pass(input int offset);
+    VectorPass found = null;
+    foreach (flight[i])
+      if (flight[i].taken + offset <= cycle) found = flight[i];
+    return found;
+  endfunction
+
+  task automatic check_operand_read(input int which, input logic [3:0] bank, input logic [8:0] address);
+    VectorPass entry;
+    int        index, offset;
+    bit        used;
+    string     port;
+    port   = which == 0 ? "a" : "b";
+    offset = read_offset[which];
+    if (offset < 0) begin
+      entry = latest_pass(0);
+      if (entry == null) begin
+        check(0, $sformatf("%s read at cycle %0d with no pass in flight", port, cycle));
+        return;
+      end
+      offset = int'(cycle - entry.taken);
+      read_offset[which] = offset;
+      check(offset <= 1, $sformatf("%s reads start %0d cycles after the pass was taken", port, offset));
+    end
+    entry = latest_pass(offset);
+    if (entry == null) begin
+      check(0, $sformatf("%s read at cycle %0d outside every pass window", port, cycle));
+      return;
+    end
+    index = int'(cycle - entry.taken) - offset;
+    used  = which == 0 ? uses_a(entry) : uses_b(entry);
+    check(used && index < 64 && bank == (which == 0 ? entry.a_bank : entry.b_bank) &&
+          address == {3'(entry.context_id), 6'(index)},
+          $sformatf("%s: %s read at cycle %0d bank %0d address %0h, expected %s bank %0d word %0d", where(entry),
+                    port, cycle, bank, address, used ? "" : "none,", which == 0 ? entry.a_bank : entry.b_bank,
+                    index));
+    if (which == 0) entry.reads_a++;
+    else entry.reads_b++;
+  endtask
+
+  always @(negedge clk) if (!rst) begin
+    // taking
+    if (issue_valid && !issue_ready && presented != null) presented.waited = 1'b1;
+    if (issue_valid && issue_ready) begin
+      if (presented == null || presented.taken >= 0) begin
+        check(0, "issue taken twice");
+      end else begin
+        presented.taken = cycle;
+        if (presented.waited) begin
+          back_to_back++;
+          if (cycle - last_taken > longest_period) longest_period = cycle - last_taken;
+          check(cycle - last_taken <= 65, $sformatf("%s: taken %0d cycles after the pass before, held back",
+                                                    where(presented), cycle - last_taken));
+        end
+        last_taken = cycle;
+        flight.push_back(presented);
+        kinds[presented.kind]++;
+        issued++;
+      end
+    end
+
+    // operand reads in natural order, one window a pass
+    if (a_read_valid) check_operand_read(0, a_read_bank, a_read_address);
+    if (b_read_valid) check_operand_read(1, b_read_bank, b_read_address);
+
+    // writes in natural order at a constant delay
+    if (w_write_valid) begin
+      automatic VectorPass entry = null;
+      if (write_delay < 0) begin
+        foreach (flight[i]) if (entry == null && writes(flight[i])) entry = flight[i];
+        if (entry != null) write_delay = int'(cycle - entry.taken);
+        check(write_delay > 0, $sformatf("first write at cycle %0d with no writing pass in flight", cycle));
+      end
+      entry = null;
+      foreach (flight[i])
+        if (writes(flight[i]) && cycle >= flight[i].taken + write_delay && cycle < flight[i].taken + write_delay + 64)
+          entry = flight[i];
+      if (entry == null) begin
+        check(0, $sformatf("write at cycle %0d outside every pass window: bank %0d address %0h", cycle,
+                           w_write_bank, w_write_address));
+      end else begin
+        int word;
+        word = int'(cycle - entry.taken) - write_delay;
+        check(w_write_bank == entry.write_bank && w_write_address == {3'(entry.context_id), 6'(word)} &&
+              w_write_data == entry.out[word],
+              $sformatf("%s: word %0d at cycle %0d: bank %0d address %0h data %h, expected bank %0d data %h",
+                        where(entry), word, cycle, w_write_bank, w_write_address, w_write_data,
+                        entry.write_bank, entry.out[word]));
+        entry.writes++;
+        entry.last_write = cycle;
+      end
+    end
+
+    // completion
+    if (done) begin
+      if (flight.size() == 0) check(0, $sformatf("done at cycle %0d with no pass in flight", cycle));
+      else begin
+        automatic VectorPass entry = flight.pop_front();
+        if (cycle - entry.taken > longest_pass) longest_pass = cycle - entry.taken;
+        check(done_context == 3'(entry.context_id) && done_length == entry.length,
+              $sformatf("%s: done context %0d length %0d, expected %0d %0d", where(entry), done_context,
+                        done_length, entry.context_id, entry.length));
+        if (entry.dot_on)
+          check(done_dot_h == entry.dot_h && done_dot_v == entry.dot_v,
+                $sformatf("%s: dot %h %h, expected %h %h", where(entry), done_dot_h, done_dot_v, entry.dot_h,
+                          entry.dot_v));
+        if (entry.kind == 2'd0)
+          check(done_energy_q16 == entry.energy && done_lag_q16 == entry.lag,
+                $sformatf("%s: window sums %0d %0d, expected %0d %0d", where(entry), done_energy_q16,
+                          done_lag_q16, entry.energy, entry.lag));
+        check(entry.writes == (writes(entry) ? 64 : 0),
+              $sformatf("%s: %0d words written", where(entry), entry.writes));
+        check(!writes(entry) || (cycle > entry.last_write && cycle <= entry.last_write + DONE_LIMIT),
+              $sformatf("%s: done %0d cycles after the last write", where(entry), cycle - entry.last_write));
+        check(entry.reads_a == (uses_a(entry) && !entry.a_zero ? 64 : entry.reads_a) &&
+              (entry.reads_a == 0 || entry.reads_a == 64) && (entry.reads_b == 0 || entry.reads_b == 64),
+              $sformatf("%s: %0d a reads and %0d b reads", where(entry), entry.reads_a, entry.reads_b));
+        busy[entry.context_id] = 1'b0;
+      end
+    end
+
+    // a pass that never completes
+    if (flight.size() != 0 && cycle > flight[0].taken + PASS_LIMIT) begin
+      check(0, $sformatf("%s: no done by cycle %0d", where(flight[0]), cycle));
+      $display("%0d passed, %0d failed", checks_passed, checks_failed);
+      $fatal(1, "FAIL vector unit stalled");
+    end
+  end
+
+endmodule
