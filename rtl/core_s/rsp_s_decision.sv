@@ -143,6 +143,7 @@ module rsp_s_decision #(
   logic [43:0] scan_core, scan_smooth;
   logic [44:0] scan_side;
   logic [47:0] scan_far;
+  logic [45:0] far_level;
   logic [41:0] scan_peak;
   logic [41:0] row_buffer [128];
 
@@ -197,6 +198,7 @@ module rsp_s_decision #(
     smooth_last  <= tag_bin[3] == 6'd0 && !tag_live[3];
     if (smooth_valid && (smooth_first || smooth_sum > scan_smooth)) scan_smooth <= smooth_sum;
 
+    far_level <= 46'((scan_far + 48'd2) >> 2);
     scan_done <= smooth_valid && smooth_last;
     if (rst) begin
       smooth_valid <= 1'b0;
@@ -384,10 +386,11 @@ module rsp_s_decision #(
   assign trip_b     = !first;
   assign task_ready = state == IDLE;
 
-  function automatic logic [47:0] rounded_noise(input logic [103:0] product);
-    logic [92:0] value;
-    value = 93'((product + 104'd2048) >> 12);
-    return value[92:48] != '0 ? {48{1'b1}} : value[47:0];
+  // N2 = r(N * (64 - K), 12), at most 68 bits before the rounding
+  function automatic logic [47:0] rounded_noise(input logic [67:0] product);
+    logic [55:0] value;
+    value = 56'((product + 68'd2048) >> 12);
+    return value[55:48] != '0 ? {48{1'b1}} : value[47:0];
   endfunction
 
   // K of a FINAL task, one bin a cycle
@@ -669,7 +672,7 @@ module rsp_s_decision #(
           band_early    <= 1'b0;
           band_start    <= 1'b1;
           test_reference <= reference_of(48'(scan_side), noise_sum);
-          far_reference  <= reference_of((scan_far + 48'd2) >> 2, noise_sum);
+          far_reference  <= reference_of(48'(far_level), noise_sum);
           noise_level[0] <= noise_sum;
           compare_value  <= 104'({scan_core, 15'd0});
           test_level     <= level3_detect;
@@ -747,7 +750,7 @@ module rsp_s_decision #(
         // trip 1 as A without a notch gets the late tests
         D_TESTS: if (noise_finished) begin
           test_reference <= reference_of(48'(scan_side), noise_sum);
-          far_reference  <= reference_of((scan_far + 48'd2) >> 2, noise_sum);
+          far_reference  <= reference_of(48'(far_level), noise_sum);
           notch_peak     <= scan_peak;
           notch_noise    <= noise_sum;
           notch_start    <= 1'b1;
@@ -818,13 +821,13 @@ module rsp_s_decision #(
         end
 
         F_PRODUCT_H: if (!multiply_busy) begin
-          view_noise_h <= rounded_noise(multiply_product);
+          view_noise_h <= rounded_noise(multiply_product[67:0]);
           multiply_start(noise_bin[1], 44'(7'd64 - taken));
           state <= F_PRODUCT_V;
         end
 
         F_PRODUCT_V: if (!multiply_busy) begin
-          view_noise_v <= rounded_noise(multiply_product);
+          view_noise_v <= rounded_noise(multiply_product[67:0]);
           state        <= WRITE;
         end
 

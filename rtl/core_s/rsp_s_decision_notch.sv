@@ -33,13 +33,12 @@ module rsp_s_decision_notch #(
   // Logarithm
   // ==========================================================================
 
-  logic        log_valid, log_done, unused_zero;
+  logic        log_valid, log_done;
   logic [47:0] log_value;
-  logic [16:0] log_result, unused_db;
+  logic [16:0] log_result;
 
-  rsp_s_log2 #(.TABLE_FILE(LOG_FILE)) logarithm (
-    .clk, .rst, .in_valid(log_valid), .in_value(log_value),
-    .out_valid(log_done), .out_zero(unused_zero), .out_log2(log_result), .out_db(unused_db)
+  rsp_s_decision_log2 #(.TABLE_FILE(LOG_FILE)) logarithm (
+    .clk, .rst, .in_valid(log_valid), .in_value(log_value), .out_valid(log_done), .out_log2(log_result)
   );
 
   // ==========================================================================
@@ -75,12 +74,29 @@ module rsp_s_decision_notch #(
   logic [16:0]        sigma2;
   logic [24:0]        need;
   logic [3:0]         limit;
-  logic [7:0]         square;
+  logic               below, compared;
 
-  always_comb begin
-    square = '0;
-    for (int i = 0; i < 4; i++) if (half[i]) square = square + (8'(half) << i);
-  end
+  // squares of 0 to 15 from a table, kept off the DSP blocks
+  function automatic logic [7:0] square_of(input logic [3:0] value);
+    case (value)
+      4'd0:    return 8'd0;
+      4'd1:    return 8'd1;
+      4'd2:    return 8'd4;
+      4'd3:    return 8'd9;
+      4'd4:    return 8'd16;
+      4'd5:    return 8'd25;
+      4'd6:    return 8'd36;
+      4'd7:    return 8'd49;
+      4'd8:    return 8'd64;
+      4'd9:    return 8'd81;
+      4'd10:   return 8'd100;
+      4'd11:   return 8'd121;
+      4'd12:   return 8'd144;
+      4'd13:   return 8'd169;
+      4'd14:   return 8'd196;
+      default: return 8'd225;
+    endcase
+  endfunction
 
   // log2_big: dropped to 47 bits, the last dropped bit rounded half up
   always_ff @(posedge clk) begin
@@ -197,17 +213,22 @@ module rsp_s_decision_notch #(
         NEED: if (!multiply_busy) state <= ROUND;
 
         ROUND: begin
-          need  <= 25'((multiply_product + (64'd1 << 22)) >> 23);
-          state <= SEARCH;
+          need     <= 25'((multiply_product + (64'd1 << 22)) >> 23);
+          compared <= 1'b0;
+          state    <= SEARCH;
         end
 
-        // smallest half-width whose square reaches the need
+        // smallest half-width whose square reaches the need, two cycles a step
         SEARCH: begin
-          if (half < limit && 25'({square, 8'd0}) < need) begin
-            half <= half + 1'b1;
-          end else begin
-            done  <= 1'b1;
-            state <= IDLE;
+          below    <= 25'({square_of(half), 8'd0}) < need;
+          compared <= !compared;
+          if (compared) begin
+            if (half < limit && below) begin
+              half <= half + 1'b1;
+            end else begin
+              done  <= 1'b1;
+              state <= IDLE;
+            end
           end
         end
 
