@@ -314,6 +314,26 @@ Port                     Dir   Width Meaning
 ``done_lag_q16``         out   24    ``WINDOW``: ``G1_q16``
 ======================== ===== ===== ===============================================
 
+Each issue field enters on a port named ``issue_`` and the field name
+(``issue_context``, ``issue_a_shift``). Word ``n`` of ``a`` and ``b`` is
+read ``n + 1`` cycles after the pass was taken, and the gate buffer is
+read seven cycles later, so that the samples meet their stretched weight
+without a delay line. The next pass can be taken 65 cycles after the one
+before. Word ``n`` of the result is written ``WRITE_DELAY + n`` cycles
+after the pass was taken, with ``WRITE_DELAY`` = 28 for every kind, and
+``done`` follows 96 cycles after the pass was taken, 5 after the last
+write. ``done_dot_h`` and ``done_dot_v`` are zero unless the pass forms a
+dot product (``COPY``, or ``UPDATE`` with ``dot_on``), and the window sums
+are zero outside ``WINDOW``.
+
+The unit takes 8 MULT18X18D. Four form the sample and weight products of
+``WINDOW`` and the scale products of ``UPDATE``, which never occur in the
+same pass, with the scalar taken as an unsigned 18-bit factor. The other
+four form the dot product, and two of them form ``w[n]**2`` and ``w[n] *
+w[n-1]`` in a ``WINDOW`` pass. The interpolation product of the stretched
+weight is built from adders, because it is needed in the stage in which
+the previous pass may still use the dot multipliers.
+
 3.4 Ratio unit
 ~~~~~~~~~~~~~~
 
@@ -322,6 +342,12 @@ for both polarizations, from two pairs of dot products (48 bits, signed)
 and their exponents (10 bits, signed). It gives ``q_h``, ``q_v`` (18 bits)
 and ``x_h``, ``x_v`` (10 bits, signed) at most 48 cycles after ``start``,
 with a one-cycle ``done``.
+
+Each polarization has its own serial divider, which forms the 19 bits of
+``2 N' / D'`` one a cycle, so ``done`` comes 26 cycles after ``start`` and
+the unit takes no multiplier. A ``start`` abandons a ratio whose ``done``
+has not come. The results are held until the next ``done``. The exponent
+is formed in 10 bits, so a value outside -512 to 511 wraps.
 
 3.5 Decision unit
 ~~~~~~~~~~~~~~~~~

@@ -40,7 +40,7 @@ module rsp_s_ratio (
     end else begin
       stage     <= {stage[3:0], start};
       finishing <= 1'b0;
-      done      <= finishing;
+      done      <= finishing && !start;
       if (start) running <= 1'b0;
       if (stage[4]) begin
         running <= 1'b1;
@@ -49,7 +49,7 @@ module rsp_s_ratio (
         count <= count + 5'd1;
         if (count == 5'(QUOTIENT_BITS - 1)) begin
           running   <= 1'b0;
-          finishing <= 1'b1;
+          finishing <= !start;
         end
       end
     end
@@ -87,28 +87,23 @@ module rsp_s_ratio (
       .clk, .value(denominator_1), .index(top_d), .any(any_d)
     );
 
-    logic [47:0]       numerator_2, denominator_2;
     logic [5:0]        shift_n_3, shift_d_3;
-    logic [47:0]       numerator_3, denominator_3, numerator_4, denominator_4;
+    logic [47:0]       numerator_4, denominator_4;
     logic [47:0]       numerator_5;
     logic [47:17]      denominator_5;
     logic signed [9:0] exponent_3, exponent_4, exponent_5;
 
-    // top bit of each operand moved to bit 47
+    // top bit of each operand moved to bit 47, the operands held from start
     always_ff @(posedge clk) begin
       positive_2    <= !numerator_1[47] && numerator_1 != '0 && !denominator_1[47] && denominator_1 != '0;
-      numerator_2   <= numerator_1;
-      denominator_2 <= denominator_1;
 
       shift_n_3     <= 6'd47 - top_n;
       shift_d_3     <= 6'd47 - top_d;
-      numerator_3   <= numerator_2;
-      denominator_3 <= denominator_2;
       exponent_3    <= exponent_1 + 10'(signed'({1'b0, top_n})) - 10'(signed'({1'b0, top_d})) - 10'sd17;
       positive_3    <= positive_2;
 
-      numerator_4   <= numerator_3 << {shift_n_3[5:3], 3'd0};
-      denominator_4 <= denominator_3 << {shift_d_3[5:3], 3'd0};
+      numerator_4   <= numerator_1 << {shift_n_3[5:3], 3'd0};
+      denominator_4 <= denominator_1 << {shift_d_3[5:3], 3'd0};
       exponent_4    <= exponent_3;
       positive_4    <= positive_3;
 
@@ -120,25 +115,25 @@ module rsp_s_ratio (
 
     // N' = N_47 >> 1 exactly, D' = r(D_47, 18), so the quotient of 2 N' by D'
     // starts from the remainder (2 N') >> 19 = N_47 >> 19, below D'
-    logic [47:0] dividend;
+    logic [18:0] dividend;
     logic [30:0] divisor;
     logic [29:0] remainder;
     logic [31:0] trial;
-    logic [18:0] bits;
+    logic [18:0]       bits;
     logic signed [9:0] exponent_6;
 
-    assign trial = {1'b0, remainder, dividend[47]} - {1'b0, divisor};
+    assign trial = {1'b0, remainder, dividend[18]} - {1'b0, divisor};
 
     always_ff @(posedge clk) begin
       if (stage[4]) begin
-        dividend  <= {numerator_5[18:0], 29'd0};
+        dividend  <= numerator_5[18:0];
         divisor   <= 31'(denominator_5[47:18]) + 31'(denominator_5[17]);
         remainder <= 30'(numerator_5[47:19]);
         bits      <= '0;
-        positive  <= positive_5;
+        positive   <= positive_5;
         exponent_6 <= exponent_5;
       end else if (running) begin
-        remainder <= trial[31] ? {remainder[28:0], dividend[47]} : trial[29:0];
+        remainder <= trial[31] ? {remainder[28:0], dividend[18]} : trial[29:0];
         dividend  <= dividend << 1;
         bits      <= {bits[17:0], !trial[31]};
       end
@@ -147,8 +142,9 @@ module rsp_s_ratio (
     logic [18:0] rounded;
 
     assign rounded = 19'(({1'b0, bits} + 20'd1) >> 1);
+
     always_ff @(posedge clk)
-      if (finishing) begin
+      if (finishing && !start) begin
         quotient[p] <= !positive ? 18'd0 : rounded[18] ? 18'h3ffff : rounded[17:0];
         exponent[p] <= positive ? exponent_6 : 10'sd0;
       end
