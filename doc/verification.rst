@@ -183,7 +183,7 @@ eth_port_reset             ``eth_port`` with a product stream and a register bus
                            record in its packet and gate, one frame cut, products
                            flowing after each reset, every resent request answered
                            with its writes made once
-eth_reset                  ``rsp_shell`` through the PHY model, host resets of the      Ethernet      fails          develop
+eth_reset                  ``rsp_shell`` through the PHY model, host resets of the      Ethernet      passes         verif-unit
                            Ethernet domain from ``SEQUENCE_CONTROL`` as ``top_s``       reset
                            makes them. First read of the request refused in the hold,
                            every later one the reset value, the answer on a resend,

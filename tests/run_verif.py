@@ -78,7 +78,7 @@ TESTBENCHES = [
                   "tests/unit/eth_reset/tb_eth_port_reset.sv"]),
     # The domain 3 settings sit in the ctrl_clk register file, which is not
     # cleared by the Ethernet reset yet, so this run is kept out of verif-unit.
-    dict(name="eth_reset", group="develop", top="tb_eth_reset",
+    dict(name="eth_reset", group="unit", top="tb_eth_reset",
          sources=["rtl/shell/eth_crc_pkg.sv", "rtl/shell/*.sv", "tests/models/rgmii_phy_model.sv",
                   "tests/models/IDDRX1F.sv", "tests/models/ODDRX1F.sv",
                   "tests/unit/eth_reset/tb_eth_reset.sv"]),

@@ -6,6 +6,7 @@ module ctrl_registers (
   input  logic [7:0]   image_id,
   input  logic         clk,
   input  logic         rst,
+  input  logic         clear_network,
 
   // access from the router
   input  logic         access_valid,
@@ -272,15 +273,6 @@ module ctrl_registers (
       phy_reset_n           <= 1'b1;
       monitor_tolerance     <= 12'd33;
       for (int i = 0; i < 21; i++) delay_field[i] <= '0;
-      mac_address           <= 48'h0200_0052_5350;
-      ip_address            <= 32'hc0a8_0164;
-      host_port             <= 16'd21075;
-      product_mac           <= 48'hffff_ffff_ffff;
-      product_ip            <= 32'hc0a8_0101;
-      product_port          <= 16'd21076;
-      series_mac            <= 48'hffff_ffff_ffff;
-      series_ip             <= 32'hc0a8_0101;
-      series_port           <= 16'd21077;
     end else if (do_write && !request_network) begin
       case (address)
         12'h008: begin
@@ -355,6 +347,19 @@ module ctrl_registers (
         12'h02c: series_port        <= data[15:0];
         default: ;
       endcase
+    end
+
+    // Domain 3 settings, also cleared by a host reset of the Ethernet domain
+    if (rst || clear_network) begin
+      mac_address  <= 48'h0200_0052_5350;
+      ip_address   <= 32'hc0a8_0164;
+      host_port    <= 16'd21075;
+      product_mac  <= 48'hffff_ffff_ffff;
+      product_ip   <= 32'hc0a8_0101;
+      product_port <= 16'd21076;
+      series_mac   <= 48'hffff_ffff_ffff;
+      series_ip    <= 32'hc0a8_0101;
+      series_port  <= 16'd21077;
     end
   end
 

@@ -325,7 +325,7 @@ module rsp_shell
     .clk (eth_rx_clk), .reset_in (hold_eth_rx), .rst (rst_eth_rx)
   );
 
-  // The host counters of domain 3 run on ctrl_clk, so the host reset of the
+  // The registers of domain 3 run on ctrl_clk, so the host reset of the
   // Ethernet domain clears them with its one-cycle request. A clock fault
   // only holds the domain and leaves them as they are.
   logic clear_eth;
@@ -890,6 +890,7 @@ module rsp_shell
     .image_id              (image_id),
     .clk                   (ctrl_clk),
     .rst                   (rst_ctrl),
+    .clear_network         (clear_eth),
     .access_valid          (local_valid),
     .access_network        (local_network),
     .access_write          (local_write),
