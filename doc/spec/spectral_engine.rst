@@ -14,7 +14,7 @@ several gates at once on one set of shared units. A gate needs 28 or 30
 transforms per polarization, and most of them depend on the one before,
 so one gate alone would keep the transform pipeline idle for most of its
 latency (a dependent transform period is about 160 cycles against 64
-cycles of input). The engine therefore keeps up to five gates in flight,
+cycles of input). The engine therefore keeps up to seven gates in flight,
 each in a context of its own, and a sequencer issues the next ready
 operation of any context to the unit that serves it. The transform lanes
 are shared by every step, which keeps the multipliers within the device
@@ -107,18 +107,18 @@ cleaning and trip A after the second.
 2.4 Context record
 ~~~~~~~~~~~~~~~~~~
 
-Each context holds the gate's tag (the low three bits of the slot count),
+Each context holds the gate's tag (the low four bits of the slot count),
 dwell length, settings words 0 to 10 and 64 phase differences, all copied
 at ``start``, the descriptors of its slots, the decisions (window, trip A,
 notch, band and region masks, seen flags), the scalars of the separation
 and the programme counter. The settings and differences are copied because
-a gate stays in the engine for up to five slots, across a dwell boundary.
+a gate stays in the engine for up to seven slots, across a dwell boundary.
 
 3. Units
 --------
 
 Every port belongs to ``backend_clk`` and every reset is ``rst``,
-synchronous and active high. A context is numbered 0 to 4 (3 bits) and a
+synchronous and active high. A context is numbered 0 to 6 (3 bits) and a
 bank 0 to 10 (4 bits) in the order of the slot table of section 3.5. A
 shift is signed (6 bits), a left shift when positive. An alignment is an
 unsigned right shift rounded half up, and an alignment of 63 or more gives
@@ -204,7 +204,7 @@ Field                Width Meaning
                            specification
 ``final_noise_h``    48    ``N2`` of H, Q2
 ``final_noise_v``    48    ``N2`` of V, Q2
-``tag``              3     gate tag of the final outputs
+``tag``              4     gate tag of the final outputs
 ==================== ===== =====================================================
 
 The merge saturates to 131,071 for ``CLEAN`` and to 65,535 for ``REST``.
@@ -224,7 +224,7 @@ Port                     Dir   Width Meaning
 ``power_address``        out   11    ``{context, row, bin}``
 ``power_data``           out   42    ``|H|**2 + |V|**2``, code squared
 ``final_valid``          out   1     one bin of a final spectrum
-``final_tag``            out   3
+``final_tag``            out   4
 ``final_trip``           out   1
 ``final_bin``            out   6
 ``final_data``           out   80    ``{H re, H im, V re, V im}``
@@ -414,7 +414,7 @@ late second band).
 ~~~~~~~~~~~~~~~
 
 Every context has eleven slots, listed in the table below. Slots of the
-same name in different contexts share a bank, so a bank holds five slots
+same name in different contexts share a bank, so a bank holds seven slots
 of 64 words and takes three DP16KD as 512 x 36, with one read and one
 write port.
 
@@ -451,7 +451,7 @@ an issue from them.
 ``rsp_s_spectral`` holds the units above and meets the core through the
 ports listed in the table below. A gate is taken at ``start`` with the
 intake's slot outputs and the core's gate tag, and its results leave with
-that tag. ``done`` of a gate comes at most ``LATENCY_SLOTS`` (5) slots
+that tag. ``done`` of a gate comes at most ``LATENCY_SLOTS`` (7) slots
 after its ``start``, before the hand-off of that slot, and after its last
 final-spectrum and load word.
 
@@ -459,7 +459,7 @@ final-spectrum and load word.
 Port                     Dir   Width Meaning
 ======================== ===== ===== ===============================================
 ``start``                in    1     slot start of a gate
-``tag``                  in    3     gate tag, the slot count modulo 8
+``tag``                  in    4     gate tag, the slot count modulo 16
 ``bank``                 in    1     gate buffer bank
 ``header_bank``          in    1     header store bank
 ``length_m1``            in    6     dwell length minus one
@@ -473,7 +473,7 @@ Port                     Dir   Width Meaning
 ``header_read_data``     in    34
 ``final_*``, ``load_*``  out   \-    as the lane, section 3.2
 ``done``                 out   1     one cycle, decisions of ``done_tag`` valid
-``done_tag``             out   3
+``done_tag``             out   4
 ``overrun``              out   1     one cycle, ``start`` found no free context
 ``window_code``          out   2     with ``done``
 ``first_trip``           out   1     trip A after the swap
@@ -602,6 +602,11 @@ to 5 of a new gate to go ahead of older gates like the window passes,
 because with six or more gates in flight the window passes otherwise miss
 their slot. Within five slots one gate of 2,800 stays late even with
 decision tasks at a quarter of the estimate and a lane write delay of 96.
+
+The engine therefore has seven contexts and ``LATENCY_SLOTS`` is 7, and
+steps 3 to 5 of a gate go ahead of older gates on the lane and the decision
+unit, as its window passes do on the vector unit. A bank then holds 448 of
+its 512 words, so the store needs no more EBR.
 
 6. Status
 ---------
