@@ -1,0 +1,140 @@
+// ============================================================================
+// rsp_s_block_store.sv : spectral engine block slots in eleven banks
+// ============================================================================
+
+module rsp_s_block_store #(
+  parameter int BANKS = 11
+) (
+  input  logic        clk,
+
+  // lane reads
+  input  logic        lane_a_read_valid,
+  input  logic [3:0]  lane_a_read_bank,
+  input  logic [8:0]  lane_a_read_address,
+  output logic [84:0] lane_a_read_data,
+  input  logic        lane_b_read_valid,
+  input  logic [3:0]  lane_b_read_bank,
+  input  logic [8:0]  lane_b_read_address,
+  output logic [84:0] lane_b_read_data,
+  input  logic        lane_p_read_valid,
+  input  logic [3:0]  lane_p_read_bank,
+  input  logic [8:0]  lane_p_read_address,
+  output logic [84:0] lane_p_read_data,
+
+  // lane write
+  input  logic        lane_w_write_valid,
+  input  logic [3:0]  lane_w_write_bank,
+  input  logic [8:0]  lane_w_write_address,
+  input  logic [84:0] lane_w_write_data,
+
+  // vector reads
+  input  logic        vector_a_read_valid,
+  input  logic [3:0]  vector_a_read_bank,
+  input  logic [8:0]  vector_a_read_address,
+  output logic [84:0] vector_a_read_data,
+  input  logic        vector_b_read_valid,
+  input  logic [3:0]  vector_b_read_bank,
+  input  logic [8:0]  vector_b_read_address,
+  output logic [84:0] vector_b_read_data,
+
+  // vector write
+  input  logic        vector_w_write_valid,
+  input  logic [3:0]  vector_w_write_bank,
+  input  logic [8:0]  vector_w_write_address,
+  input  logic [84:0] vector_w_write_data
+);
+
+  localparam int READERS = 5;
+
+  // ==========================================================================
+  // Requesters
+  // ==========================================================================
+
+  logic        read_valid   [READERS];
+  logic [3:0]  read_bank    [READERS];
+  logic [8:0]  read_address [READERS];
+  logic [84:0] read_data    [READERS];
+
+  assign read_valid   = '{lane_a_read_valid, lane_b_read_valid, lane_p_read_valid,
+                          vector_a_read_valid, vector_b_read_valid};
+  assign read_bank    = '{lane_a_read_bank, lane_b_read_bank, lane_p_read_bank,
+                          vector_a_read_bank, vector_b_read_bank};
+  assign read_address = '{lane_a_read_address, lane_b_read_address, lane_p_read_address,
+                          vector_a_read_address, vector_b_read_address};
+
+  assign lane_a_read_data   = read_data[0];
+  assign lane_b_read_data   = read_data[1];
+  assign lane_p_read_data   = read_data[2];
+  assign vector_a_read_data = read_data[3];
+  assign vector_b_read_data = read_data[4];
+
+  // ==========================================================================
+  // Banks
+  // ==========================================================================
+
+  logic [84:0] bank_data [BANKS];
+
+  // Writes are registered once before the RAM. A slot is read at the
+  // earliest some cycles after its writes end, so the delay is never seen.
+  logic        lane_write, vector_write;
+  logic [3:0]  lane_bank, vector_bank;
+  logic [8:0]  lane_address, vector_address;
+  logic [84:0] lane_data, vector_data;
+
+  always_ff @(posedge clk) begin
+    lane_write     <= lane_w_write_valid;
+    lane_bank      <= lane_w_write_bank;
+    lane_address   <= lane_w_write_address;
+    lane_data      <= lane_w_write_data;
+    vector_write   <= vector_w_write_valid;
+    vector_bank    <= vector_w_write_bank;
+    vector_address <= vector_w_write_address;
+    vector_data    <= vector_w_write_data;
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [84:0] memory [512];
+    logic [8:0]  address;
+    logic        lane_here, vector_here;
+    logic [84:0] data_1;
+
+    // read request, the sequencer keeps two readers off one bank
+    always_comb begin
+      address = '0;
+      for (int r = 0; r < READERS; r++)
+        if (read_valid[r] && read_bank[r] == 4'(bank)) address = read_address[r];
+    end
+
+    assign lane_here   = lane_write && lane_bank == 4'(bank);
+    assign vector_here = vector_write && vector_bank == 4'(bank);
+
+    always_ff @(posedge clk) begin
+      if (lane_here)        memory[lane_address]   <= lane_data;
+      else if (vector_here) memory[vector_address] <= vector_data;
+      data_1          <= memory[address];
+      bank_data[bank] <= data_1;
+    end
+  end
+
+  // ==========================================================================
+  // Read data back to each requester, two cycles after its address
+  // ==========================================================================
+
+  logic [BANKS-1:0] select_1 [READERS];
+  logic [BANKS-1:0] select_2 [READERS];
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < READERS; r++) begin
+      for (int b = 0; b < BANKS; b++) select_1[r][b] <= read_valid[r] && read_bank[r] == 4'(b);
+      select_2[r] <= select_1[r];
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < READERS; r++) begin
+      read_data[r] = '0;
+      for (int b = 0; b < BANKS; b++) read_data[r] |= select_2[r][b] ? bank_data[b] : '0;
+    end
+  end
+
+endmodule

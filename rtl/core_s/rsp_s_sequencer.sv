@@ -1,0 +1,1359 @@
+// ============================================================================
+// rsp_s_sequencer.sv : spectral engine contexts, programme and dispatch
+// ============================================================================
+
+module rsp_s_sequencer #(
+  parameter int CONTEXTS    = 5,
+  parameter int WRITE_DELAY = 112,
+  parameter bit PROBE_FIRST = 1'b0
+) (
+  input  logic                clk,
+  input  logic                rst,
+
+  // gate start
+  input  logic                start,
+  input  logic [2:0]          tag,
+  input  logic                bank,
+  input  logic                header_bank,
+  input  logic [5:0]          length_m1,
+  input  logic [67:0]         peaks,
+  input  logic [351:0]        settings,
+  output logic [6:0]          header_read_address,
+  input  logic [33:0]         header_read_data,
+
+  // phase differences of every context, {context, pulse}
+  input  logic [8:0]          difference_address,
+  output logic [15:0]         difference_data,
+
+  // lane
+  output logic                lane_issue_valid,
+  input  logic                lane_issue_ready,
+  output logic [2:0]          lane_context,
+  output logic [1:0]          lane_kind,
+  output logic                lane_inverse,
+  output logic                lane_trip,
+  output logic [5:0]          lane_length_m1,
+  output logic [3:0]          lane_a_bank,
+  output logic signed [5:0]   lane_a_shift,
+  output logic [63:0]         lane_a_mask,
+  output logic                lane_a_live,
+  output logic                lane_a_zero,
+  output logic [3:0]          lane_b_bank,
+  output logic signed [5:0]   lane_b_shift,
+  output logic                lane_b_zero,
+  output logic [6:0]          lane_a_align,
+  output logic [6:0]          lane_b_align,
+  output logic [63:0]         lane_out_mask,
+  output logic                lane_write_on,
+  output logic [3:0]          lane_write_bank,
+  output logic                lane_power_on,
+  output logic [1:0]          lane_power_row,
+  output logic                lane_dot_on,
+  output logic [3:0]          lane_dot_bank,
+  output logic signed [5:0]   lane_dot_shift,
+  output logic                lane_final_on,
+  output logic                lane_final_trip,
+  output logic [63:0]         lane_final_keep,
+  output logic [47:0]         lane_final_noise_h,
+  output logic [47:0]         lane_final_noise_v,
+  output logic [2:0]          lane_tag,
+  input  logic                lane_done,
+  input  logic [2:0]          lane_done_context,
+  input  logic [4:0]          lane_done_length,
+  input  logic signed [47:0]  lane_done_dot_h,
+  input  logic signed [47:0]  lane_done_dot_v,
+
+  // vector unit
+  output logic                vector_issue_valid,
+  input  logic                vector_issue_ready,
+  output logic [2:0]          vector_context,
+  output logic [1:0]          vector_kind,
+  output logic                vector_trip,
+  output logic                vector_gate_bank,
+  output logic [1:0]          vector_window,
+  output logic [5:0]          vector_length_m1,
+  output logic [4:0]          vector_window_shift,
+  output logic [3:0]          vector_a_bank,
+  output logic signed [5:0]   vector_a_shift,
+  output logic                vector_a_zero,
+  output logic [3:0]          vector_b_bank,
+  output logic signed [5:0]   vector_b_shift,
+  output logic [17:0]         vector_scale_h,
+  output logic [17:0]         vector_scale_v,
+  output logic [6:0]          vector_row_align_h,
+  output logic [6:0]          vector_row_align_v,
+  output logic                vector_b_zero,
+  output logic [6:0]          vector_a_align,
+  output logic [6:0]          vector_b_align,
+  output logic                vector_subtract,
+  output logic [63:0]         vector_mask,
+  output logic                vector_dot_on,
+  output logic [3:0]          vector_write_bank,
+  input  logic                vector_done,
+  input  logic [2:0]          vector_done_context,
+  input  logic [4:0]          vector_done_length,
+  input  logic signed [47:0]  vector_done_dot_h,
+  input  logic signed [47:0]  vector_done_dot_v,
+  input  logic [23:0]         vector_done_energy_q16,
+  input  logic [23:0]         vector_done_lag_q16,
+
+  // ratio unit
+  output logic                ratio_start,
+  output logic signed [47:0]  ratio_numerator_h,
+  output logic signed [47:0]  ratio_numerator_v,
+  output logic signed [9:0]   ratio_numerator_exponent,
+  output logic signed [47:0]  ratio_denominator_h,
+  output logic signed [47:0]  ratio_denominator_v,
+  output logic signed [9:0]   ratio_denominator_exponent,
+  input  logic                ratio_done,
+  input  logic [17:0]         ratio_q_h,
+  input  logic [17:0]         ratio_q_v,
+  input  logic signed [9:0]   ratio_x_h,
+  input  logic signed [9:0]   ratio_x_v,
+
+  // decision unit
+  output logic                task_valid,
+  input  logic                task_ready,
+  output logic [2:0]          task_context,
+  output logic [2:0]          task_kind,
+  output logic [351:0]        task_settings,
+  output logic [7:0]          task_exponent,
+  output logic [7:0]          task_exponent_2,
+  output logic [23:0]         task_energy_q16,
+  output logic                task_trip,
+  input  logic                decision_done,
+  input  logic [2:0]          decision_done_context,
+  output logic [2:0]          view_context,
+  input  logic [1:0]          view_window,
+  input  logic                view_trip_a,
+  input  logic [63:0]         view_early,
+  input  logic [63:0]         view_notch_1,
+  input  logic [63:0]         view_notch_2,
+  input  logic [63:0]         view_band_1,
+  input  logic [63:0]         view_band_2,
+  input  logic [63:0]         view_region_a,
+  input  logic [63:0]         view_region_b,
+  input  logic [63:0]         view_keep_1,
+  input  logic [63:0]         view_keep_2,
+  input  logic [47:0]         view_noise_h,
+  input  logic [47:0]         view_noise_v,
+
+  // gate results
+  output logic                done,
+  output logic [2:0]          done_tag,
+  output logic                overrun,
+  output logic [1:0]          window_code,
+  output logic                first_trip,
+  output logic [63:0]         notch_1,
+  output logic [63:0]         notch_2,
+  output logic [63:0]         band_1,
+  output logic [63:0]         band_2,
+  output logic [63:0]         region_1,
+  output logic [63:0]         region_2,
+  output logic [47:0]         noise_h_1,
+  output logic [47:0]         noise_v_1,
+  output logic [47:0]         noise_h_2,
+  output logic [47:0]         noise_v_2,
+  output logic [7:0]          exponent_1,
+  output logic [7:0]          exponent_2,
+  output logic [23:0]         energy_q16,
+  output logic [23:0]         lag_q16
+);
+
+  localparam int C      = CONTEXTS;
+  localparam int BANKS  = 11;
+  localparam int LEAD   = 8;                  // select to issue register
+  localparam int READ_HOLD  = 66;
+  localparam int WRITE_HOLD = WRITE_DELAY + 64;
+
+  // ==========================================================================
+  // Banks, steps and units
+  // ==========================================================================
+
+  localparam logic [3:0] S1 = 4'd0, S2 = 4'd1, F1 = 4'd2, F2 = 4'd3, TA = 4'd4, TB = 4'd5;
+  localparam logic [3:0] CB = 4'd6, RB = 4'd7, PB = 4'd8, QB = 4'd9, XB = 4'd10;
+
+  // step codes are the step numbers of the programme, with two more
+  localparam logic [5:0] STEP_FIRST  = 6'd1;
+  localparam logic [5:0] STEP_END    = 6'd38;
+  localparam logic [5:0] STEP_UPDATE = 6'd39;   // vector update of step 30
+
+  localparam logic [1:0] UNIT_LANE = 2'd0, UNIT_VECTOR = 2'd1, UNIT_RATIO = 2'd2, UNIT_DECIDE = 2'd3;
+
+  localparam logic [1:0] LANE_PLAIN = 2'd0, LANE_ROTATE = 2'd1, LANE_CLEAN = 2'd2, LANE_REST = 2'd3;
+  localparam logic [1:0] VECTOR_WINDOW = 2'd0, VECTOR_UPDATE = 2'd1, VECTOR_COPY = 2'd2,
+                         VECTOR_PEAK = 2'd3;
+  localparam logic [2:0] TASK_PROBE = 3'd0, TASK_TRIP_A = 3'd1, TASK_TRIP_B = 3'd2, TASK_BAND_A = 3'd3,
+                         TASK_FINAL = 3'd4;
+
+  localparam logic [1:0] MASK_ALL = 2'd0, MASK_EARLY = 2'd1, MASK_REGION_B_FIRST = 2'd2,
+                         MASK_REGION_A = 2'd3;
+  localparam logic [1:0] OUT_ALL = 2'd0, OUT_REGION_A = 2'd1, OUT_REGION_B = 2'd2;
+
+  localparam logic [1:0] WINDOW_BLACKMAN = 2'd2;
+
+  typedef struct packed {
+    logic       unit_on;
+    logic [1:0] unit;
+    logic [1:0] kind;
+    logic       inverse;
+    logic       trip_b;           // rotation into trip B's frame, else trip A's
+    logic       trip_fixed;       // trip from the step, not from trip A
+    logic       trip_value;
+    logic       a_on;
+    logic [3:0] a_bank;
+    logic       a_top16;
+    logic       a_masked;
+    logic       b_on;
+    logic [3:0] b_bank;
+    logic       b_top16;
+    logic       dot_on;
+    logic       write_on;
+    logic [3:0] write_bank;
+    logic       power_on;
+    logic [1:0] power_row;
+    logic [1:0] a_mask;
+    logic [1:0] out_mask;
+    logic       a_live;
+    logic       final_on;
+    logic       final_b;
+    logic       merge;
+    logic       subtract;
+    logic       beta;
+    logic [2:0] task_kind;
+  } recipe_t;
+
+  // trip-dependent banks, resolved with trip A
+  localparam logic [3:0] SA = 4'd12, SB = 4'd13, FA = 4'd14;
+
+  function automatic recipe_t recipe_of(input logic [5:0] step);
+    recipe_t r;
+    r = '0;
+    r.unit_on = 1'b1;
+    case (step)
+      6'd1, 6'd2, 6'd6, 6'd7: begin
+        r.unit = UNIT_VECTOR; r.kind = VECTOR_WINDOW; r.write_on = 1'b1;
+        r.write_bank = (step == 6'd1 || step == 6'd6) ? S1 : S2;
+        r.trip_fixed = 1'b1; r.trip_value = step == 6'd2 || step == 6'd7;
+      end
+      6'd3, 6'd8: begin
+        r.unit = UNIT_LANE; r.kind = LANE_PLAIN; r.a_on = 1'b1; r.a_bank = S1;
+        r.write_on = 1'b1; r.write_bank = F1; r.power_on = 1'b1; r.power_row = 2'd0;
+      end
+      6'd4, 6'd9: begin
+        r.unit = UNIT_LANE; r.kind = LANE_PLAIN; r.a_on = 1'b1; r.a_bank = S2;
+        r.write_on = 1'b1; r.write_bank = F2; r.power_on = 1'b1; r.power_row = 2'd1;
+      end
+      6'd5:  begin r.unit = UNIT_DECIDE; r.task_kind = TASK_PROBE; end
+      6'd10: begin r.unit = UNIT_DECIDE; r.task_kind = TASK_TRIP_A; end
+      6'd11: begin r.unit = UNIT_VECTOR; r.kind = VECTOR_PEAK; r.a_on = 1'b1; r.a_bank = FA; r.a_mask = MASK_EARLY; end
+      6'd12: begin
+        r.unit = UNIT_LANE; r.kind = LANE_PLAIN; r.inverse = 1'b1; r.a_on = 1'b1; r.a_bank = FA;
+        r.a_masked = 1'b1; r.a_mask = MASK_EARLY; r.write_on = 1'b1; r.write_bank = TA;
+      end
+      6'd13: begin
+        r.unit = UNIT_LANE; r.kind = LANE_CLEAN; r.merge = 1'b1; r.trip_b = 1'b1;
+        r.a_on = 1'b1; r.a_bank = SB; r.b_on = 1'b1; r.b_bank = TA; r.b_top16 = 1'b1;
+        r.write_on = 1'b1; r.write_bank = CB; r.power_on = 1'b1; r.power_row = 2'd2;
+      end
+      6'd14: begin r.unit = UNIT_DECIDE; r.task_kind = TASK_TRIP_B; end
+      6'd15: begin
+        r.unit = UNIT_VECTOR; r.kind = VECTOR_PEAK; r.a_on = 1'b1; r.a_bank = CB; r.a_mask = MASK_REGION_B_FIRST;
+      end
+      6'd16: begin
+        r.unit = UNIT_LANE; r.kind = LANE_PLAIN; r.inverse = 1'b1; r.a_on = 1'b1; r.a_bank = CB;
+        r.a_masked = 1'b1; r.a_mask = MASK_REGION_B_FIRST; r.write_on = 1'b1; r.write_bank = TA;
+      end
+      6'd17: begin
+        r.unit = UNIT_LANE; r.kind = LANE_CLEAN; r.merge = 1'b1;
+        r.a_on = 1'b1; r.a_bank = SA; r.b_on = 1'b1; r.b_bank = TA; r.b_top16 = 1'b1;
+        r.power_on = 1'b1; r.power_row = 2'd3;
+      end
+      6'd18: begin r.unit = UNIT_DECIDE; r.task_kind = TASK_BAND_A; end
+      6'd19: begin r.unit = UNIT_VECTOR; r.kind = VECTOR_PEAK; r.a_on = 1'b1; r.a_bank = FA; r.a_mask = MASK_REGION_A; end
+      6'd20: begin
+        r.unit = UNIT_LANE; r.kind = LANE_PLAIN; r.inverse = 1'b1; r.a_on = 1'b1; r.a_bank = FA;
+        r.a_masked = 1'b1; r.a_mask = MASK_REGION_A; r.write_on = 1'b1; r.write_bank = TA;
+      end
+      6'd21: begin
+        r.unit = UNIT_LANE; r.kind = LANE_REST; r.merge = 1'b1; r.trip_b = 1'b1;
+        r.a_on = 1'b1; r.a_bank = SA; r.a_top16 = 1'b1; r.b_on = 1'b1; r.b_bank = TA; r.b_top16 = 1'b1;
+        r.out_mask = OUT_REGION_B; r.write_on = 1'b1; r.write_bank = RB;
+      end
+      6'd22: begin
+        r.unit = UNIT_VECTOR; r.kind = VECTOR_COPY; r.a_on = 1'b1; r.a_bank = RB;
+        r.dot_on = 1'b1; r.write_on = 1'b1; r.write_bank = PB;
+      end
+      6'd23: begin
+        r.unit = UNIT_LANE; r.kind = LANE_PLAIN; r.inverse = 1'b1; r.a_on = 1'b1; r.a_bank = PB;
+        r.write_on = 1'b1; r.write_bank = TA;
+      end
+      6'd24: begin
+        r.unit = UNIT_LANE; r.kind = LANE_ROTATE; r.b_on = 1'b1; r.b_bank = TA; r.b_top16 = 1'b1;
+        r.out_mask = OUT_REGION_A; r.write_on = 1'b1; r.write_bank = TB;
+      end
+      6'd25: begin
+        r.unit = UNIT_LANE; r.kind = LANE_PLAIN; r.inverse = 1'b1; r.a_on = 1'b1; r.a_bank = TB;
+        r.write_on = 1'b1; r.write_bank = TB;
+      end
+      6'd26: begin
+        r.unit = UNIT_LANE; r.kind = LANE_CLEAN; r.merge = 1'b1; r.trip_b = 1'b1;
+        r.a_on = 1'b1; r.a_bank = TA; r.a_live = 1'b1; r.b_on = 1'b1; r.b_bank = TB; r.b_top16 = 1'b1;
+        r.out_mask = OUT_REGION_B; r.dot_on = 1'b1; r.write_on = 1'b1; r.write_bank = QB;
+      end
+      6'd27: begin r.unit = UNIT_RATIO; end
+      6'd28: begin
+        r.unit = UNIT_VECTOR; r.kind = VECTOR_UPDATE; r.merge = 1'b1; r.a_on = 1'b1; r.a_bank = XB;
+        r.b_on = 1'b1; r.b_bank = PB; r.write_on = 1'b1; r.write_bank = XB;
+      end
+      6'd29: begin
+        r.unit = UNIT_VECTOR; r.kind = VECTOR_UPDATE; r.merge = 1'b1; r.subtract = 1'b1; r.a_on = 1'b1;
+        r.a_bank = RB; r.b_on = 1'b1; r.b_bank = QB; r.dot_on = 1'b1; r.write_on = 1'b1; r.write_bank = RB;
+      end
+      6'd30: begin r.unit = UNIT_RATIO; r.beta = 1'b1; end
+      STEP_UPDATE: begin
+        r.unit = UNIT_VECTOR; r.kind = VECTOR_UPDATE; r.merge = 1'b1; r.a_on = 1'b1; r.a_bank = RB;
+        r.b_on = 1'b1; r.b_bank = PB; r.write_on = 1'b1; r.write_bank = PB;
+      end
+      6'd31: begin
+        r.unit = UNIT_LANE; r.kind = LANE_PLAIN; r.inverse = 1'b1; r.a_on = 1'b1; r.a_bank = XB;
+        r.write_on = 1'b1; r.write_bank = TA;
+      end
+      // the final tasks take the exponent of the clean pass that follows
+      6'd32, 6'd36: begin
+        r.unit = UNIT_DECIDE; r.task_kind = TASK_FINAL; r.merge = 1'b1; r.final_b = step == 6'd36;
+        r.a_bank = step == 6'd36 ? SB : SA; r.b_bank = TA; r.b_top16 = 1'b1;
+      end
+      6'd33, 6'd37: begin
+        r.unit = UNIT_LANE; r.kind = LANE_CLEAN; r.merge = 1'b1; r.trip_b = step == 6'd37;
+        r.a_on = 1'b1; r.a_bank = step == 6'd37 ? SB : SA; r.b_on = 1'b1; r.b_bank = TA; r.b_top16 = 1'b1;
+        r.write_on = step == 6'd33; r.write_bank = CB; r.final_on = 1'b1; r.final_b = step == 6'd37;
+      end
+      6'd34: begin r.unit = UNIT_VECTOR; r.kind = VECTOR_PEAK; r.a_on = 1'b1; r.a_bank = CB; r.a_mask = MASK_REGION_A; end
+      6'd35: begin
+        r.unit = UNIT_LANE; r.kind = LANE_PLAIN; r.inverse = 1'b1; r.a_on = 1'b1; r.a_bank = CB;
+        r.a_masked = 1'b1; r.a_mask = MASK_REGION_A; r.write_on = 1'b1; r.write_bank = TA;
+      end
+      default: r.unit_on = 1'b0;
+    endcase
+    return r;
+  endfunction
+
+  // Steps that wait for every earlier step of their context. The others
+  // wait only until the slots they read are written.
+  function automatic logic barrier_of(input logic [5:0] step);
+    case (step)
+      6'd5, 6'd6, 6'd10, 6'd11, 6'd12, 6'd14, 6'd15, 6'd16, 6'd18, 6'd19, 6'd20, 6'd27, 6'd28, 6'd30,
+      6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37, STEP_END, STEP_UPDATE: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic [BANKS-1:0] reads_of(input logic [5:0] step);
+    logic [BANKS-1:0] m;
+    m = '0;
+    case (step)
+      6'd3, 6'd8:               m[S1] = 1'b1;
+      6'd4, 6'd9:               m[S2] = 1'b1;
+      6'd13, 6'd17, 6'd21:      begin m[S1] = 1'b1; m[S2] = 1'b1; m[TA] = 1'b1; end
+      6'd22:                    m[RB] = 1'b1;
+      6'd23:                    m[PB] = 1'b1;
+      6'd24:                    m[TA] = 1'b1;
+      6'd25:                    m[TB] = 1'b1;
+      6'd26:                    begin m[TA] = 1'b1; m[TB] = 1'b1; m[PB] = 1'b1; end
+      6'd29:                    begin m[RB] = 1'b1; m[QB] = 1'b1; end
+      6'd31:                    m[XB] = 1'b1;
+      default:                  m = '0;
+    endcase
+    return m;
+  endfunction
+
+  function automatic logic [5:0] next_of(input logic [5:0] step);
+    case (step)
+      6'd30:       return STEP_UPDATE;
+      STEP_UPDATE: return 6'd23;
+      default:     return step + 6'd1;
+    endcase
+  endfunction
+
+  function automatic logic window_step(input logic [5:0] step);
+    return step == 6'd1 || step == 6'd2 || step == 6'd6 || step == 6'd7 ||
+           (PROBE_FIRST && (step == 6'd3 || step == 6'd4 || step == 6'd5));
+  endfunction
+
+  // normalization shift to a t-bit bound, t = 17 or 16
+  function automatic logic signed [5:0] shift_of(input logic [4:0] length, input logic top16);
+    logic signed [5:0] shift;
+    shift = length <= 5'd1 ? 6'sd16 : 6'sd17 - $signed({1'b0, length});
+    return top16 ? shift - 6'sd1 : shift;
+  endfunction
+
+  function automatic logic [6:0] clamp_align(input logic signed [11:0] value);
+    if (value < 0)     return '0;
+    if (value > 127)   return 7'd127;
+    return value[6:0];
+  endfunction
+
+  function automatic logic [4:0] window_shift_of(input logic [16:0] peak_a, input logic [16:0] peak_b);
+    logic [16:0] peak;
+    logic [4:0]  length;
+    peak   = peak_a > peak_b ? peak_a : peak_b;
+    length = 5'd1;
+    for (int i = 1; i < 17; i++) if (peak[i]) length = 5'(i + 1);
+    return 5'(5'd17 - length) > 5'd16 ? 5'd16 : 5'd17 - length;
+  endfunction
+
+  // ==========================================================================
+  // Context records
+  // ==========================================================================
+
+  logic [C-1:0]        active, in_flight;
+  logic [2:0]          gate_tag [C];
+  logic [5:0]          gate_length_m1 [C];
+  logic                gate_bank [C];
+  logic [351:0]        gate_settings [C];
+  logic [4:0]          window_shift [C][2];
+  logic [5:0]          pc [C];
+  logic [2:0]          iteration [C];
+  logic                ran [C];
+  logic [1:0]          lane_count [C];
+  logic [1:0]          vector_count [C];
+  logic                ratio_busy [C];
+  logic                decide_busy [C];
+  logic [BANKS-1:0]    pending [C];
+  logic signed [7:0]   slot_exp [C][BANKS];
+  logic [4:0]          slot_length [C][BANKS];
+  logic signed [7:0]   row_exp [C][4];
+  logic [4:0]          mask_length [C];
+  logic [23:0]         window_energy [C], window_lag [C];
+  logic signed [47:0]  rr_h [C], rr_v [C], other_h [C], other_v [C];
+  logic signed [9:0]   rr_exp [C], other_exp [C];
+  logic                rr_positive [C], other_positive [C];
+  logic [17:0]         scale_q_h [C], scale_q_v [C];
+  logic signed [9:0]   scale_x_h [C], scale_x_v [C];
+  logic signed [7:0]   final_exp [C][2];           // A, B
+  logic [47:0]         final_noise_h [C][2], final_noise_v [C][2];
+  logic                final_task_b [C];
+
+  // age: older[i][j] when context i started before context j
+  logic [C-1:0]        older [C];
+
+  // ==========================================================================
+  // Start: context, window shifts and the dwell's phase differences
+  // ==========================================================================
+
+  logic          start_1;
+  logic [2:0]    start_tag;
+  logic          start_bank, start_header_bank;
+  logic [5:0]    start_length_m1;
+  logic [67:0]   start_peaks;
+  logic [351:0]  start_settings;
+  logic          allocate;
+  logic [2:0]    allocate_context;
+  logic [C-1:0]  free_mask;
+
+  always_comb begin
+    free_mask = ~active;
+    allocate_context = '0;
+    for (int c = C - 1; c >= 0; c--) if (free_mask[c]) allocate_context = 3'(c);
+  end
+
+  assign allocate = start_1 && free_mask != '0;
+
+  always_ff @(posedge clk) begin
+    start_1 <= start && !rst;
+    if (start) begin
+      start_tag         <= tag;
+      start_bank        <= bank;
+      start_header_bank <= header_bank;
+      start_length_m1   <= length_m1;
+      start_peaks       <= peaks;
+      start_settings    <= settings;
+    end
+    overrun <= start_1 && free_mask == '0 && !rst;
+  end
+
+  // difference table copy, header data two cycles after the address
+  logic        copy_on;
+  logic [2:0]  copy_context;
+  logic [6:0]  copy_count;
+  logic        copy_write_1, copy_write_2;
+  logic [8:0]  copy_address_1, copy_address_2;
+  logic [15:0] difference_table [512];
+  logic [15:0] difference_1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_read_address <= '0;
+      copy_on      <= 1'b0;
+      copy_write_1 <= 1'b0;
+      copy_write_2 <= 1'b0;
+    end else begin
+      if (allocate) begin
+        copy_on      <= 1'b1;
+        copy_context <= allocate_context;
+        copy_count   <= '0;
+        header_read_address <= {start_header_bank, 6'd0};
+      end else if (copy_on) begin
+        copy_count <= copy_count + 7'd1;
+        header_read_address <= {header_read_address[6], 6'(copy_count + 7'd1)};
+        if (copy_count == 7'd63) copy_on <= 1'b0;
+      end
+      copy_write_1   <= copy_on;
+      copy_address_1 <= {copy_context, copy_count[5:0]};
+      copy_write_2   <= copy_write_1;
+      copy_address_2 <= copy_address_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_write_2) difference_table[copy_address_2] <= header_read_data[15:0];
+    difference_1    <= difference_table[difference_address];
+    difference_data <= difference_1;
+  end
+
+  // ==========================================================================
+  // Candidates, registered, and select: oldest gate first, window passes ahead
+  // ==========================================================================
+
+  logic [3:0]   reserved;             // unit has a step on its way
+  logic [3:0]   unit_free;
+  logic [6:0]   lane_left, vector_left;
+  logic         ratio_running, decide_running;
+  logic [C-1:0] candidate, ready_window, ready_unit_on, last_chosen;
+  logic [1:0]   ready_unit [C];
+  logic [3:0]   last_units;
+  logic [C-1:0] usable, chosen_set, chosen;
+  logic [3:0]   chosen_units;
+  logic         select;
+  logic [2:0]   select_context;
+
+  assign unit_free = {!decide_running, !ratio_running, vector_left <= 7'(LEAD), lane_left <= 7'(LEAD)};
+
+  // A candidate is one cycle old, so the last choice is taken out again here.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < C; c++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      recipe_t r;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic    idle, clear, unit_ok;
+      r       = recipe_of(pc[c]);
+      idle    = lane_count[c] == '0 && vector_count[c] == '0 && !ratio_busy[c] && !decide_busy[c];
+      clear   = (pending[c] & reads_of(pc[c])) == '0;
+      unit_ok = !r.unit_on || (!reserved[r.unit] && unit_free[r.unit]);
+      candidate[c]     <= !rst && active[c] && !in_flight[c] && (barrier_of(pc[c]) ? idle : clear) && unit_ok;
+      ready_window[c]  <= window_step(pc[c]);
+      ready_unit[c]    <= r.unit;
+      ready_unit_on[c] <= r.unit_on;
+    end
+    last_chosen <= rst ? '0 : chosen;
+    last_units  <= rst ? '0 : chosen_units;
+  end
+
+  always_comb begin
+    for (int c = 0; c < C; c++)
+      usable[c] = candidate[c] && !last_chosen[c] && !(ready_unit_on[c] && last_units[ready_unit[c]]);
+    chosen_set = (usable & ready_window) != '0 ? (usable & ready_window) : usable;
+    for (int c = 0; c < C; c++) chosen[c] = chosen_set[c] && (chosen_set & older_column(3'(c))) == '0;
+    select = chosen != '0;
+    select_context = '0;
+    chosen_units   = '0;
+    for (int c = 0; c < C; c++) begin
+      if (chosen[c]) select_context = 3'(c);
+      if (chosen[c] && ready_unit_on[c]) chosen_units[ready_unit[c]] = 1'b1;
+    end
+  end
+
+  function automatic logic [C-1:0] older_column(input logic [2:0] c);
+    logic [C-1:0] column;
+    for (int j = 0; j < C; j++) column[j] = older[j][c];
+    return column;
+  endfunction
+
+  // ==========================================================================
+  // Issue pipeline: 1 context, 2 decisions (two cycles after view_context), 3 lengths, 4 and 5 exponents
+  // ==========================================================================
+
+  logic               p0_valid, p1_valid, p2_valid, p3_valid, p4_valid, p5_valid;
+  logic [2:0]         p0_context, p1_context, p2_context, p3_context, p4_context, p5_context;
+  logic [5:0]         p1_step, p2_step, p3_step, p4_step, p5_step;
+
+  // stage 1: the context's own record
+  logic [2:0]         p1_iteration;
+  logic               p1_ran, p1_rr_positive;
+  logic [2:0]         p1_cg;
+  logic signed [7:0]  p1_exp [BANKS];
+  logic [4:0]         p1_length [BANKS];
+  logic [4:0]         p1_mask_length;
+  logic [17:0]        p1_q_h, p1_q_v;
+  logic signed [9:0]  p1_x_h, p1_x_v;
+  logic [4:0]         p1_window_shift [2];
+
+  // stage 2: decisions and the resolved step
+  recipe_t            p2_r;
+  logic               p2_trip_a, p2_trip;
+  logic [1:0]         p2_window;
+  logic [63:0]        p2_early, p2_region_b_first, p2_region_a, p2_region_b, p2_keep_a, p2_keep_b;
+  logic [63:0]        p2_notch_1, p2_notch_2, p2_band_1, p2_band_2, p2_keep_1, p2_keep_2;
+  logic [3:0]         p2_a_bank, p2_b_bank;
+  logic [2:0]         p2_iteration, p2_cg;
+  logic               p2_ran, p2_rr_positive;
+  logic signed [7:0]  p2_exp [BANKS];
+  logic [4:0]         p2_length [BANKS];
+  logic [4:0]         p2_mask_length;
+  logic [17:0]        p2_q_h, p2_q_v;
+  logic signed [9:0]  p2_x_h, p2_x_v;
+  logic [4:0]         p2_window_shift [2];
+
+  // stage 3: operands
+  recipe_t            p3_r;
+  logic               p3_trip_a, p3_trip;
+  logic [1:0]         p3_window;
+  logic [63:0]        p3_a_mask, p3_out_mask, p3_keep;
+  logic [63:0]        p3_notch_1, p3_notch_2, p3_band_1, p3_band_2, p3_keep_1, p3_keep_2;
+  logic [3:0]         p3_a_bank, p3_b_bank;
+  logic signed [5:0]  p3_a_shift, p3_b_shift, p3_p_shift;
+  logic signed [7:0]  p3_a_exp, p3_b_exp, p3_p_exp;
+  logic               p3_a_zero, p3_b_zero;
+  logic [17:0]        p3_q_h, p3_q_v;
+  logic signed [9:0]  p3_x_h, p3_x_v, p3_top;
+  logic               p3_continue, p3_skip, p3_ran;
+  logic [2:0]         p3_iteration;
+  logic [4:0]         p3_window_shift;
+
+  // stage 4: normalized exponents
+  recipe_t            p4_r;
+  logic               p4_trip_a, p4_trip;
+  logic [1:0]         p4_window;
+  logic [63:0]        p4_a_mask, p4_out_mask, p4_keep;
+  logic [63:0]        p4_notch_1, p4_notch_2, p4_band_1, p4_band_2, p4_keep_1, p4_keep_2;
+  logic [3:0]         p4_a_bank, p4_b_bank;
+  logic signed [5:0]  p4_a_shift, p4_b_shift, p4_p_shift;
+  logic signed [11:0] p4_a_exp, p4_b_exp, p4_p_exp, p4_plain_exp;
+  logic               p4_a_zero, p4_b_zero;
+  logic [17:0]        p4_q_h, p4_q_v;
+  logic [6:0]         p4_row_align_h, p4_row_align_v;
+  logic               p4_continue, p4_skip, p4_ran;
+  logic [2:0]         p4_iteration;
+  logic [4:0]         p4_window_shift;
+
+  // stage 5: merge exponent
+  /* verilator lint_off UNUSEDSIGNAL */
+  recipe_t            p5_r;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               p5_trip_a, p5_trip;
+  logic [1:0]         p5_window;
+  logic [63:0]        p5_a_mask, p5_out_mask, p5_keep;
+  logic [63:0]        p5_notch_1, p5_notch_2, p5_band_1, p5_band_2, p5_keep_1, p5_keep_2;
+  logic [3:0]         p5_a_bank, p5_b_bank;
+  logic signed [5:0]  p5_a_shift, p5_b_shift, p5_p_shift;
+  logic signed [11:0] p5_a_exp, p5_b_exp, p5_p_exp, p5_merge_exp, p5_out_exp;
+  logic               p5_a_zero, p5_b_zero;
+  logic [17:0]        p5_q_h, p5_q_v;
+  logic [6:0]         p5_row_align_h, p5_row_align_v;
+  logic               p5_continue, p5_skip, p5_ran;
+  logic [2:0]         p5_iteration;
+  logic [4:0]         p5_window_shift;
+
+  function automatic logic [3:0] resolve(input logic [3:0] bank_code, input logic trip_a);
+    case (bank_code)
+      SA:      return trip_a ? S2 : S1;
+      SB:      return trip_a ? S1 : S2;
+      FA:      return trip_a ? F2 : F1;
+      default: return bank_code;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst)         view_context <= '0;
+    else if (select) view_context <= select_context;
+  end
+
+  always_ff @(posedge clk) begin
+    // stage 0, the decision unit takes view_context
+    p0_valid   <= select && !rst;
+    p0_context <= select_context;
+
+    // stage 1
+    p1_valid   <= p0_valid && !rst;
+    p1_context <= p0_context;
+    p1_step    <= pc[p0_context];
+    p1_iteration   <= iteration[p0_context];
+    p1_ran         <= ran[p0_context];
+    p1_rr_positive <= rr_positive[p0_context];
+    p1_cg          <= gate_settings[p0_context][4 * 32 + 16 +: 3];
+    for (int b = 0; b < BANKS; b++) begin
+      p1_exp[b]    <= slot_exp[p0_context][b];
+      p1_length[b] <= slot_length[p0_context][b];
+    end
+    p1_mask_length <= mask_length[p0_context];
+    p1_q_h <= scale_q_h[p0_context];
+    p1_q_v <= scale_q_v[p0_context];
+    p1_x_h <= scale_x_h[p0_context];
+    p1_x_v <= scale_x_v[p0_context];
+    p1_window_shift <= window_shift[p0_context];
+
+    // stage 2, the decisions of p1_context arrive in this cycle
+    begin
+      recipe_t r;
+      r = recipe_of(p1_step);
+      p2_valid   <= p1_valid && !rst;
+      p2_context <= p1_context;
+      p2_step    <= p1_step;
+      p2_r       <= r;
+      p2_trip_a  <= view_trip_a;
+      p2_trip    <= r.trip_fixed ? r.trip_value : (view_trip_a ^ r.trip_b);
+      p2_window  <= view_window;
+      p2_a_bank  <= resolve(r.a_bank, view_trip_a);
+      p2_b_bank  <= resolve(r.b_bank, view_trip_a);
+      p2_early   <= view_early;
+      p2_region_b_first <= view_trip_a ? (view_notch_1 | view_band_1) : (view_notch_2 | view_band_2);
+      p2_region_a <= view_region_a;
+      p2_region_b <= view_region_b;
+      p2_keep_a   <= view_trip_a ? view_keep_2 : view_keep_1;
+      p2_keep_b   <= view_trip_a ? view_keep_1 : view_keep_2;
+      p2_notch_1  <= view_notch_1;
+      p2_notch_2  <= view_notch_2;
+      p2_band_1   <= view_band_1;
+      p2_band_2   <= view_band_2;
+      p2_keep_1   <= view_keep_1;
+      p2_keep_2   <= view_keep_2;
+      p2_iteration   <= p1_iteration;
+      p2_ran         <= p1_ran;
+      p2_rr_positive <= p1_rr_positive;
+      p2_cg          <= p1_cg;
+      p2_exp         <= p1_exp;
+      p2_length      <= p1_length;
+      p2_mask_length <= p1_mask_length;
+      p2_q_h <= p1_q_h;
+      p2_q_v <= p1_q_v;
+      p2_x_h <= p1_x_h;
+      p2_x_v <= p1_x_v;
+      p2_window_shift <= p1_window_shift;
+    end
+
+    // stage 3
+    begin
+      logic [4:0] a_length, b_length;
+      logic       q_zero_h, q_zero_v;
+      a_length = p2_r.a_masked ? p2_mask_length : p2_length[p2_a_bank];
+      b_length = p2_length[p2_b_bank];
+      q_zero_h = p2_q_h == '0;
+      q_zero_v = p2_q_v == '0;
+      p3_valid   <= p2_valid && !rst;
+      p3_context <= p2_context;
+      p3_step    <= p2_step;
+      p3_r       <= p2_r;
+      p3_trip_a  <= p2_trip_a;
+      p3_trip    <= p2_trip;
+      p3_window  <= p2_window;
+      p3_a_bank  <= p2_a_bank;
+      p3_b_bank  <= p2_b_bank;
+      p3_a_shift <= shift_of(a_length, p2_r.a_top16);
+      p3_b_shift <= shift_of(b_length, p2_r.b_top16);
+      p3_p_shift <= shift_of(p2_length[PB], 1'b0);
+      p3_a_exp   <= p2_exp[p2_a_bank];
+      p3_b_exp   <= p2_exp[p2_b_bank];
+      p3_p_exp   <= p2_exp[PB];
+      p3_a_zero  <= a_length == '0;
+      p3_b_zero  <= b_length == '0 || (p2_r.kind == VECTOR_UPDATE && p2_r.unit == UNIT_VECTOR &&
+                                      q_zero_h && q_zero_v);
+      case (p2_r.a_mask)
+        MASK_EARLY:          p3_a_mask <= p2_early;
+        MASK_REGION_B_FIRST: p3_a_mask <= p2_region_b_first;
+        MASK_REGION_A:       p3_a_mask <= p2_region_a;
+        MASK_ALL:            p3_a_mask <= '1;
+      endcase
+      case (p2_r.out_mask)
+        OUT_REGION_A: p3_out_mask <= p2_region_a;
+        OUT_REGION_B: p3_out_mask <= p2_region_b;
+        OUT_ALL:      p3_out_mask <= '1;
+        default:      p3_out_mask <= '1;
+      endcase
+      p3_keep    <= p2_r.final_b ? p2_keep_b : p2_keep_a;
+      p3_notch_1 <= p2_notch_1;
+      p3_notch_2 <= p2_notch_2;
+      p3_band_1  <= p2_band_1;
+      p3_band_2  <= p2_band_2;
+      p3_keep_1  <= p2_keep_1;
+      p3_keep_2  <= p2_keep_2;
+      p3_q_h     <= q_zero_h ? '0 : p2_q_h;
+      p3_q_v     <= q_zero_v ? '0 : p2_q_v;
+      p3_x_h     <= p2_x_h;
+      p3_x_v     <= p2_x_v;
+      p3_top     <= q_zero_h ? p2_x_v : q_zero_v ? p2_x_h : (p2_x_h > p2_x_v ? p2_x_h : p2_x_v);
+      p3_continue <= p2_iteration < p2_cg && p2_region_b != '0 && p2_rr_positive;
+      p3_skip     <= p2_step == 6'd6 && p2_window == WINDOW_BLACKMAN;
+      p3_ran      <= p2_ran;
+      p3_iteration <= p2_iteration;
+      p3_window_shift <= p2_window_shift[p2_trip];
+    end
+
+    // stage 4
+    begin
+      logic signed [11:0] a_exp, b_exp;
+      a_exp = 12'(p3_a_exp) - 12'(p3_a_shift);
+      b_exp = 12'(p3_b_exp) - 12'(p3_b_shift);
+      p4_valid   <= p3_valid && !rst;
+      p4_context <= p3_context;
+      p4_step    <= p3_step;
+      p4_r       <= p3_r;
+      p4_trip_a  <= p3_trip_a;
+      p4_trip    <= p3_trip;
+      p4_window  <= p3_window;
+      p4_a_mask  <= p3_a_mask;
+      p4_out_mask <= p3_out_mask;
+      p4_keep    <= p3_keep;
+      p4_notch_1 <= p3_notch_1;
+      p4_notch_2 <= p3_notch_2;
+      p4_band_1  <= p3_band_1;
+      p4_band_2  <= p3_band_2;
+      p4_keep_1  <= p3_keep_1;
+      p4_keep_2  <= p3_keep_2;
+      p4_a_bank  <= p3_a_bank;
+      p4_b_bank  <= p3_b_bank;
+      p4_a_shift <= p3_a_shift;
+      p4_b_shift <= p3_b_shift;
+      p4_p_shift <= p3_p_shift;
+      p4_a_exp   <= a_exp;
+      // the scaled block of an update sits 18 + top above the normalized b
+      p4_b_exp   <= (p3_r.unit == UNIT_VECTOR && p3_r.kind == VECTOR_UPDATE) ?
+                    b_exp + 12'(p3_top) + 12'sd18 : b_exp;
+      p4_p_exp   <= 12'(p3_p_exp) - 12'(p3_p_shift);
+      // A zero block is normalized twice on its way into a plain transform,
+      // each time by 16, as the model does.
+      p4_plain_exp <= a_exp + (p3_r.inverse ? 12'sd4 : 12'sd0) - (p3_a_zero ? 12'sd16 : 12'sd0);
+      p4_a_zero  <= p3_a_zero;
+      p4_b_zero  <= p3_b_zero;
+      p4_q_h     <= p3_q_h;
+      p4_q_v     <= p3_q_v;
+      p4_row_align_h <= p3_q_h == '0 ? '0 : clamp_align(12'(p3_top) - 12'(p3_x_h));
+      p4_row_align_v <= p3_q_v == '0 ? '0 : clamp_align(12'(p3_top) - 12'(p3_x_v));
+      p4_continue <= p3_continue;
+      p4_skip     <= p3_skip;
+      p4_ran      <= p3_ran;
+      p4_iteration <= p3_iteration;
+      p4_window_shift <= p3_window_shift;
+    end
+
+    // stage 5
+    begin
+      logic signed [11:0] merged, out_exp;
+      merged = (p4_a_exp > p4_b_exp ? p4_a_exp : p4_b_exp) + 12'sd1;
+      if (p4_r.unit == UNIT_VECTOR && p4_r.kind == VECTOR_WINDOW)
+        out_exp = -$signed(12'(p4_window_shift));
+      else if (p4_r.merge)
+        out_exp = p4_b_zero ? p4_a_exp : p4_a_zero ? p4_b_exp : merged;
+      else if (p4_r.unit == UNIT_LANE && p4_r.kind == LANE_PLAIN)
+        out_exp = p4_plain_exp;
+      else if (p4_r.unit == UNIT_LANE && p4_r.kind == LANE_ROTATE)
+        out_exp = p4_b_exp;
+      else
+        out_exp = p4_a_exp;
+      p5_valid   <= p4_valid && !rst;
+      p5_context <= p4_context;
+      p5_step    <= p4_step;
+      p5_r       <= p4_r;
+      p5_trip_a  <= p4_trip_a;
+      p5_trip    <= p4_trip;
+      p5_window  <= p4_window;
+      p5_a_mask  <= p4_a_mask;
+      p5_out_mask <= p4_out_mask;
+      p5_keep    <= p4_keep;
+      p5_notch_1 <= p4_notch_1;
+      p5_notch_2 <= p4_notch_2;
+      p5_band_1  <= p4_band_1;
+      p5_band_2  <= p4_band_2;
+      p5_keep_1  <= p4_keep_1;
+      p5_keep_2  <= p4_keep_2;
+      p5_a_bank  <= p4_a_bank;
+      p5_b_bank  <= p4_b_bank;
+      p5_a_shift <= p4_a_shift;
+      p5_b_shift <= p4_b_shift;
+      p5_p_shift <= p4_p_shift;
+      p5_a_exp   <= p4_a_exp;
+      p5_b_exp   <= p4_b_exp;
+      p5_p_exp   <= p4_p_exp;
+      p5_merge_exp <= merged;
+      p5_out_exp <= out_exp;
+      p5_a_zero  <= p4_a_zero;
+      p5_b_zero  <= p4_b_zero;
+      p5_q_h     <= p4_q_h;
+      p5_q_v     <= p4_q_v;
+      p5_row_align_h <= p4_row_align_h;
+      p5_row_align_v <= p4_row_align_v;
+      p5_continue <= p4_continue;
+      p5_skip     <= p4_skip;
+      p5_ran      <= p4_ran;
+      p5_iteration <= p4_iteration;
+      p5_window_shift <= p4_window_shift;
+    end
+  end
+
+  // ==========================================================================
+  // Commit: unit register, context update
+  // ==========================================================================
+
+  logic        commit, commit_issue;
+  logic [2:0]  commit_context;
+  logic [5:0]  commit_next;
+  logic        commit_end;
+  logic        merge_only;
+  logic [6:0]  a_align, b_align;
+
+  assign commit         = p5_valid;
+  assign commit_context = p5_context;
+  assign commit_end     = p5_step == STEP_END;
+  assign merge_only     = p5_a_zero || p5_b_zero;
+  assign a_align        = merge_only ? '0 : clamp_align(p5_merge_exp - p5_a_exp);
+  assign b_align        = merge_only ? '0 : clamp_align(p5_merge_exp - p5_b_exp);
+
+  // branches: window not Blackman, iterations, step 31 only after an iteration
+  always_comb begin
+    commit_issue = p5_r.unit_on;
+    commit_next  = next_of(p5_step);
+    if (p5_step == 6'd6 && p5_skip) begin
+      commit_issue = 1'b0;
+      commit_next  = 6'd10;
+    end
+    if (p5_step == 6'd23 && !p5_continue) begin
+      commit_issue = 1'b0;
+      commit_next  = p5_ran ? 6'd31 : 6'd32;
+    end
+  end
+
+  // unit registers
+  logic             lane_held, vector_held, decide_held;
+  logic [BANKS-1:0] lane_reads, vector_reads;
+  logic [2:0]       decide_kind;
+
+  logic             lane_take, vector_take, task_take;
+  logic [BANKS-1:0] read_busy, write_busy;
+
+  // lane fifo, passes complete in order
+  logic [2:0]  lane_fifo_context [4];
+  logic [5:0]  lane_fifo_step [4];
+  logic        lane_fifo_write_on [4];
+  logic [3:0]  lane_fifo_bank [4];
+  logic [1:0]  lane_fifo_in, lane_fifo_out;
+  logic [2:0]  vector_fifo_context [4];
+  logic [5:0]  vector_fifo_step [4];
+  logic [1:0]  vector_fifo_in, vector_fifo_out;
+  logic [5:0]  lane_step, vector_step;
+  logic [2:0]  ratio_context;
+  logic [3:0]  vector_write_target;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_held   <= 1'b0;
+      vector_held <= 1'b0;
+      decide_held <= 1'b0;
+      ratio_start <= 1'b0;
+    end else begin
+      ratio_start <= 1'b0;
+      if (lane_take)   lane_held   <= 1'b0;
+      if (vector_take) vector_held <= 1'b0;
+      if (task_take)   decide_held <= 1'b0;
+
+      if (commit && commit_issue) begin
+        case (p5_r.unit)
+          UNIT_LANE: begin
+            lane_held          <= 1'b1;
+            lane_step          <= p5_step;
+            lane_context       <= p5_context;
+            lane_kind          <= p5_r.kind;
+            lane_inverse       <= p5_r.inverse;
+            lane_trip          <= p5_trip;
+            lane_length_m1     <= gate_length_m1[p5_context];
+            lane_a_bank        <= p5_a_bank;
+            lane_a_shift       <= p5_a_shift;
+            lane_a_mask        <= p5_a_mask;
+            lane_a_live        <= p5_r.a_live;
+            lane_a_zero        <= p5_r.merge && p5_a_zero;
+            lane_b_bank        <= p5_b_bank;
+            lane_b_shift       <= p5_b_shift;
+            lane_b_zero        <= p5_r.merge && p5_b_zero;
+            lane_a_align       <= p5_r.merge ? a_align : '0;
+            lane_b_align       <= p5_r.merge ? b_align : '0;
+            lane_out_mask      <= p5_out_mask;
+            lane_write_on      <= p5_r.write_on;
+            lane_write_bank    <= p5_r.write_bank;
+            lane_power_on      <= p5_r.power_on;
+            lane_power_row     <= p5_r.power_row;
+            lane_dot_on        <= p5_r.dot_on;
+            lane_dot_bank      <= PB;
+            lane_dot_shift     <= p5_p_shift;
+            lane_final_on      <= p5_r.final_on;
+            lane_final_trip    <= p5_trip;
+            lane_final_keep    <= p5_keep;
+            lane_final_noise_h <= final_noise_h[p5_context][p5_r.final_b];
+            lane_final_noise_v <= final_noise_v[p5_context][p5_r.final_b];
+            lane_tag           <= gate_tag[p5_context];
+            lane_reads         <= ((p5_r.a_on ? BANKS'(1) << p5_a_bank : '0) |
+                                   (p5_r.b_on ? BANKS'(1) << p5_b_bank : '0) |
+                                   (p5_r.dot_on ? BANKS'(1) << PB : '0));
+          end
+          UNIT_VECTOR: begin
+            vector_held         <= 1'b1;
+            vector_step         <= p5_step;
+            vector_context      <= p5_context;
+            vector_kind         <= p5_r.kind;
+            vector_trip         <= p5_trip;
+            vector_gate_bank    <= gate_bank[p5_context];
+            vector_window       <= (p5_step == 6'd1 || p5_step == 6'd2) ? WINDOW_BLACKMAN : p5_window;
+            vector_length_m1    <= gate_length_m1[p5_context];
+            vector_window_shift <= p5_window_shift;
+            vector_a_bank       <= p5_a_bank;
+            vector_a_shift      <= p5_r.kind == VECTOR_PEAK ? 6'sd0 : p5_a_shift;
+            vector_a_zero       <= p5_r.merge && p5_a_zero;
+            vector_b_bank       <= p5_b_bank;
+            vector_b_shift      <= p5_b_shift;
+            vector_scale_h      <= p5_q_h;
+            vector_scale_v      <= p5_q_v;
+            vector_row_align_h  <= p5_row_align_h;
+            vector_row_align_v  <= p5_row_align_v;
+            vector_b_zero       <= p5_r.merge && p5_b_zero;
+            vector_a_align      <= p5_r.merge ? a_align : '0;
+            vector_b_align      <= p5_r.merge ? b_align : '0;
+            vector_subtract     <= p5_r.subtract;
+            vector_mask         <= p5_a_mask;
+            vector_dot_on       <= p5_r.dot_on;
+            vector_write_bank   <= p5_r.write_bank;
+            vector_write_target <= p5_r.write_on ? p5_r.write_bank : 4'hF;
+            vector_reads        <= ((p5_r.a_on ? BANKS'(1) << p5_a_bank : '0) |
+                                    (p5_r.b_on ? BANKS'(1) << p5_b_bank : '0));
+          end
+          UNIT_RATIO: begin
+            ratio_start   <= 1'b1;
+            ratio_context <= p5_context;
+            if (p5_r.beta) begin
+              ratio_numerator_h          <= other_h[p5_context];
+              ratio_numerator_v          <= other_v[p5_context];
+              ratio_numerator_exponent   <= other_exp[p5_context];
+              ratio_denominator_h        <= rr_h[p5_context];
+              ratio_denominator_v        <= rr_v[p5_context];
+              ratio_denominator_exponent <= rr_exp[p5_context];
+            end else begin
+              ratio_numerator_h          <= rr_h[p5_context];
+              ratio_numerator_v          <= rr_v[p5_context];
+              ratio_numerator_exponent   <= rr_exp[p5_context];
+              ratio_denominator_h        <= other_h[p5_context];
+              ratio_denominator_v        <= other_v[p5_context];
+              ratio_denominator_exponent <= other_exp[p5_context];
+            end
+          end
+          default: begin
+            decide_held     <= 1'b1;
+            decide_kind     <= p5_r.task_kind;
+            task_context    <= p5_context;
+            task_kind       <= p5_r.task_kind;
+            task_settings   <= gate_settings[p5_context];
+            task_energy_q16 <= window_energy[p5_context];
+            task_trip       <= p5_trip_a ^ p5_r.final_b;
+            case (p5_r.task_kind)
+              TASK_PROBE:  {task_exponent, task_exponent_2} <= {row_exp[p5_context][0], row_exp[p5_context][1]};
+              TASK_TRIP_A: {task_exponent, task_exponent_2} <= {row_exp[p5_context][{1'b0, p5_trip_a}],
+                                                                row_exp[p5_context][{1'b0, !p5_trip_a}]};
+              TASK_TRIP_B: {task_exponent, task_exponent_2} <= {row_exp[p5_context][2], 8'd0};
+              TASK_BAND_A: {task_exponent, task_exponent_2} <= {row_exp[p5_context][3], 8'd0};
+              default:     {task_exponent, task_exponent_2} <= {p5_out_exp[7:0], 8'd0};
+            endcase
+          end
+        endcase
+      end
+    end
+  end
+
+  assign task_valid = decide_held;
+  assign task_take  = task_valid && task_ready;
+
+  // A step in a register waits for its banks. A vector pass also waits
+  // while the lane register holds a pass that reads one of its banks, and
+  // while a lane pass writing its bank may still be writing.
+  assign lane_issue_valid   = lane_held && (lane_reads & read_busy) == '0;
+  assign vector_issue_valid = vector_held && (vector_reads & read_busy) == '0 &&
+                              !(lane_held && (lane_reads & vector_reads) != '0) &&
+                              !(vector_write_target != 4'hF && write_busy[vector_write_target]);
+  assign lane_take   = lane_issue_valid && lane_issue_ready;
+  assign vector_take = vector_issue_valid && vector_issue_ready;
+
+  // ==========================================================================
+  // Unit and bank occupancy
+  // ==========================================================================
+
+  logic [6:0] read_left [BANKS];
+  logic [7:0] write_left [BANKS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved       <= '0;
+      lane_left      <= '0;
+      vector_left    <= '0;
+      ratio_running  <= 1'b0;
+      decide_running <= 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        read_left[b]  <= '0;
+        write_left[b] <= '0;
+      end
+    end else begin
+      reserved <= reserved | chosen_units;
+      if (lane_take)   reserved[UNIT_LANE]   <= 1'b0;
+      if (vector_take) reserved[UNIT_VECTOR] <= 1'b0;
+      if (task_take)   reserved[UNIT_DECIDE] <= 1'b0;
+      if (ratio_start) reserved[UNIT_RATIO]  <= 1'b0;
+      if (commit && p5_r.unit_on && !commit_issue) reserved[p5_r.unit] <= 1'b0;
+
+      lane_left   <= lane_take ? 7'd64 : lane_left - 7'(lane_left != '0);
+      vector_left <= vector_take ? 7'd64 : vector_left - 7'(vector_left != '0);
+      if (ratio_start)        ratio_running <= 1'b1;
+      else if (ratio_done)    ratio_running <= 1'b0;
+      if (task_take)          decide_running <= 1'b1;
+      else if (decision_done) decide_running <= 1'b0;
+
+      for (int b = 0; b < BANKS; b++) begin
+        if ((lane_take && lane_reads[b]) || (vector_take && vector_reads[b])) read_left[b] <= 7'(READ_HOLD);
+        else if (read_left[b] != '0) read_left[b] <= read_left[b] - 7'd1;
+        if (lane_take && lane_write_on && lane_write_bank == 4'(b)) write_left[b] <= 8'(WRITE_HOLD);
+        else if (write_left[b] != '0) write_left[b] <= write_left[b] - 8'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      read_busy[b]  = read_left[b] != '0;
+      write_busy[b] = write_left[b] != '0;
+    end
+  end
+
+  // completion order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_fifo_in    <= '0;
+      lane_fifo_out   <= '0;
+      vector_fifo_in  <= '0;
+      vector_fifo_out <= '0;
+    end else begin
+      if (lane_take) begin
+        lane_fifo_context[lane_fifo_in]  <= lane_context;
+        lane_fifo_step[lane_fifo_in]     <= lane_step;
+        lane_fifo_write_on[lane_fifo_in] <= lane_write_on;
+        lane_fifo_bank[lane_fifo_in]     <= lane_write_bank;
+        lane_fifo_in <= lane_fifo_in + 2'd1;
+      end
+      if (lane_done) lane_fifo_out <= lane_fifo_out + 2'd1;
+      if (vector_take) begin
+        vector_fifo_context[vector_fifo_in] <= vector_context;
+        vector_fifo_step[vector_fifo_in]    <= vector_step;
+        vector_fifo_in <= vector_fifo_in + 2'd1;
+      end
+      if (vector_done) vector_fifo_out <= vector_fifo_out + 2'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Context records: start, commit and completions
+  // ==========================================================================
+
+  logic [2:0]  lane_done_slot, vector_done_slot;
+  logic [5:0]  lane_done_step, vector_done_step;
+  logic        lane_done_write;
+  logic [3:0]  lane_done_bank;
+  logic signed [9:0]  dot_exp;
+
+  assign lane_done_slot   = lane_fifo_context[lane_fifo_out];
+  assign lane_done_step   = lane_fifo_step[lane_fifo_out];
+  assign lane_done_write  = lane_fifo_write_on[lane_fifo_out];
+  assign lane_done_bank   = lane_fifo_bank[lane_fifo_out];
+  assign vector_done_slot = vector_fifo_context[vector_fifo_out];
+  assign vector_done_step = vector_fifo_step[vector_fifo_out];
+  assign dot_exp          = 10'(p5_p_exp + p5_out_exp);
+
+  // the completion fifos name the context, so the units' own context fields go unused
+  logic unused_done_context;
+  assign unused_done_context = ^{lane_done_context, vector_done_context, header_read_data[33:16]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active    <= '0;
+      in_flight <= '0;
+      for (int c = 0; c < C; c++) begin
+        lane_count[c]   <= '0;
+        vector_count[c] <= '0;
+        ratio_busy[c]   <= 1'b0;
+        decide_busy[c]  <= 1'b0;
+        pending[c]      <= '0;
+        older[c]        <= '0;
+      end
+    end else begin
+      in_flight <= in_flight | chosen;
+
+      // new gate
+      if (allocate) begin
+        active[allocate_context]         <= 1'b1;
+        gate_tag[allocate_context]       <= start_tag;
+        gate_length_m1[allocate_context] <= start_length_m1;
+        gate_bank[allocate_context]      <= start_bank;
+        gate_settings[allocate_context]  <= start_settings;
+        window_shift[allocate_context][0] <= window_shift_of(start_peaks[16:0], start_peaks[33:17]);
+        window_shift[allocate_context][1] <= window_shift_of(start_peaks[50:34], start_peaks[67:51]);
+        pc[allocate_context]             <= STEP_FIRST;
+        pending[allocate_context]        <= '0;
+        for (int j = 0; j < C; j++) begin
+          older[j][allocate_context] <= 3'(j) != allocate_context;
+          older[allocate_context][j] <= 1'b0;
+        end
+      end
+
+      // completions
+      if (lane_done) begin
+        if (lane_done_write) begin
+          slot_length[lane_done_slot][lane_done_bank] <= lane_done_length;
+          pending[lane_done_slot][lane_done_bank]     <= 1'b0;
+        end
+        if (lane_done_step == 6'd26) begin
+          other_h[lane_done_slot]        <= lane_done_dot_h;
+          other_v[lane_done_slot]        <= lane_done_dot_v;
+          other_positive[lane_done_slot] <= lane_done_dot_h > 0 || lane_done_dot_v > 0;
+        end
+      end
+      if (vector_done) begin
+        case (vector_done_step)
+          6'd1, 6'd6: begin
+            slot_length[vector_done_slot][S1] <= vector_done_length;
+            pending[vector_done_slot][S1]     <= 1'b0;
+            window_energy[vector_done_slot]   <= vector_done_energy_q16;
+            window_lag[vector_done_slot]      <= vector_done_lag_q16;
+          end
+          6'd2, 6'd7: begin
+            slot_length[vector_done_slot][S2] <= vector_done_length;
+            pending[vector_done_slot][S2]     <= 1'b0;
+          end
+          6'd22: begin
+            slot_length[vector_done_slot][PB] <= vector_done_length;
+            pending[vector_done_slot][PB]     <= 1'b0;
+            rr_h[vector_done_slot]            <= vector_done_dot_h;
+            rr_v[vector_done_slot]            <= vector_done_dot_v;
+            rr_positive[vector_done_slot]     <= vector_done_dot_h > 0 || vector_done_dot_v > 0;
+          end
+          6'd28: begin
+            slot_length[vector_done_slot][XB] <= vector_done_length;
+            pending[vector_done_slot][XB]     <= 1'b0;
+          end
+          6'd29: begin
+            slot_length[vector_done_slot][RB] <= vector_done_length;
+            pending[vector_done_slot][RB]     <= 1'b0;
+            other_h[vector_done_slot]         <= vector_done_dot_h;
+            other_v[vector_done_slot]         <= vector_done_dot_v;
+            other_positive[vector_done_slot]  <= vector_done_dot_h > 0 || vector_done_dot_v > 0;
+          end
+          STEP_UPDATE: begin
+            slot_length[vector_done_slot][PB] <= vector_done_length;
+            pending[vector_done_slot][PB]     <= 1'b0;
+          end
+          default: mask_length[vector_done_slot] <= vector_done_length;
+        endcase
+      end
+      if (ratio_done) begin
+        scale_q_h[ratio_context] <= ratio_q_h;
+        scale_q_v[ratio_context] <= ratio_q_v;
+        scale_x_h[ratio_context] <= ratio_x_h;
+        scale_x_v[ratio_context] <= ratio_x_v;
+        ratio_busy[ratio_context] <= 1'b0;
+      end
+      if (decision_done) begin
+        decide_busy[decision_done_context] <= 1'b0;
+        if (decide_kind == TASK_FINAL) begin
+          final_noise_h[decision_done_context][final_task_b[decision_done_context]] <= view_noise_h;
+          final_noise_v[decision_done_context][final_task_b[decision_done_context]] <= view_noise_v;
+        end
+      end
+
+      // issue
+      if (commit) begin
+        in_flight[commit_context] <= 1'b0;
+        pc[commit_context]        <= commit_next;
+        if (commit_issue) begin
+          if (p5_r.write_on) begin
+            pending[commit_context][p5_r.write_bank]  <= 1'b1;
+            slot_exp[commit_context][p5_r.write_bank] <= p5_out_exp[7:0];
+          end
+          if (p5_r.power_on) row_exp[commit_context][p5_r.power_row] <= p5_out_exp[7:0];
+          case (p5_r.unit)
+            UNIT_RATIO:  ratio_busy[commit_context]  <= 1'b1;
+            UNIT_DECIDE: decide_busy[commit_context] <= 1'b1;
+            default: ;
+          endcase
+        end
+        case (p5_step)
+          6'd22: begin
+            rr_exp[commit_context]              <= 10'(p5_out_exp <<< 1);
+            slot_exp[commit_context][XB]        <= '0;
+            slot_length[commit_context][XB]     <= '0;
+            iteration[commit_context]           <= '0;
+            ran[commit_context]                 <= 1'b0;
+          end
+          6'd23: begin
+            if (commit_issue) begin
+              iteration[commit_context] <= p5_iteration + 3'd1;
+              ran[commit_context]       <= 1'b1;
+            end else if (!p5_ran) begin
+              slot_exp[commit_context][TA]    <= '0;
+              slot_length[commit_context][TA] <= '0;
+            end
+          end
+          6'd26: other_exp[commit_context] <= dot_exp;
+          6'd29: other_exp[commit_context] <= 10'(p5_out_exp <<< 1);
+          6'd30: begin
+            rr_h[commit_context]        <= other_h[commit_context];
+            rr_v[commit_context]        <= other_v[commit_context];
+            rr_exp[commit_context]      <= other_exp[commit_context];
+            rr_positive[commit_context] <= other_positive[commit_context];
+          end
+          6'd32, 6'd36: begin
+            final_exp[commit_context][p5_r.final_b] <= p5_out_exp[7:0];
+            final_task_b[commit_context]            <= p5_r.final_b;
+          end
+          STEP_END: active[commit_context] <= 1'b0;
+          default: ;
+        endcase
+      end
+
+      // unit counts, taken passes and completions
+      for (int c = 0; c < C; c++) begin
+        lane_count[c]   <= lane_count[c] + 2'(commit && commit_issue && p5_r.unit == UNIT_LANE && commit_context == 3'(c))
+                                         - 2'(lane_done && lane_done_slot == 3'(c));
+        vector_count[c] <= vector_count[c] + 2'(commit && commit_issue && p5_r.unit == UNIT_VECTOR && commit_context == 3'(c))
+                                           - 2'(vector_done && vector_done_slot == 3'(c));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Gate results
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    done <= !rst && commit && commit_end;
+    if (commit && commit_end) begin
+      done_tag    <= gate_tag[commit_context];
+      window_code <= p5_window;
+      first_trip  <= p5_trip_a;
+      notch_1     <= p5_notch_1;
+      notch_2     <= p5_notch_2;
+      band_1      <= p5_band_1;
+      band_2      <= p5_band_2;
+      region_1    <= p5_keep_1;
+      region_2    <= p5_keep_2;
+      noise_h_1   <= final_noise_h[commit_context][p5_trip_a];
+      noise_v_1   <= final_noise_v[commit_context][p5_trip_a];
+      noise_h_2   <= final_noise_h[commit_context][!p5_trip_a];
+      noise_v_2   <= final_noise_v[commit_context][!p5_trip_a];
+      exponent_1  <= final_exp[commit_context][p5_trip_a];
+      exponent_2  <= final_exp[commit_context][!p5_trip_a];
+      energy_q16  <= window_energy[commit_context];
+      lag_q16     <= window_lag[commit_context];
+    end
+  end
+
+endmodule
