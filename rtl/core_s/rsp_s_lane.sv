@@ -40,7 +40,7 @@ module rsp_s_lane #(
   input  logic [63:0]        issue_final_keep,
   input  logic [47:0]        issue_final_noise_h,
   input  logic [47:0]        issue_final_noise_v,
-  input  logic [2:0]         issue_tag,
+  input  logic [3:0]         issue_tag,
 
   // block store
   output logic               a_read_valid,
@@ -69,7 +69,7 @@ module rsp_s_lane #(
   output logic [10:0]        power_address,
   output logic [41:0]        power_data,
   output logic               final_valid,
-  output logic [2:0]         final_tag,
+  output logic [3:0]         final_tag,
   output logic               final_trip,
   output logic [5:0]         final_bin,
   output logic [79:0]        final_data,
@@ -424,7 +424,7 @@ module rsp_s_lane #(
     logic [63:0] final_keep;
     logic [47:0] final_noise_h;
     logic [47:0] final_noise_v;
-    logic [2:0]  tag;
+    logic [3:0]  tag;
   } output_pass_t;
 
   output_pass_t queue [2];
@@ -491,7 +491,7 @@ module rsp_s_lane #(
     logic       square;
     logic       final_on;
     logic       final_trip;
-    logic [2:0] tag;
+    logic [3:0] tag;
   } output_word_t;
 
   output_word_t emit_word;
