@@ -46,7 +46,7 @@ module rsp_s_fft_twiddle #(
     assign q = {position[4], position[5]};
 
     // n * q by shift and add, so no multiplier is inferred
-    logic [5:0] exponent, exponent_1, exponent_2;
+    logic [5:0] exponent, exponent_1;
 
     assign exponent = (q[1] ? {1'b0, n, 1'b0} : 6'd0) + (q[0] ? {2'b00, n} : 6'd0);
 
@@ -58,8 +58,9 @@ module rsp_s_fft_twiddle #(
     logic signed [17:0] re_1, im_1;
 
     always_ff @(posedge clk) begin
-      re_1 <= 18'((21'(in_re) + 21'sd4) >>> 3);
-      im_1 <= 18'((21'(in_im) + 21'sd4) >>> 3);
+      exponent_1 <= exponent;
+      re_1       <= 18'((21'(in_re) + 21'sd4) >>> 3);
+      im_1       <= 18'((21'(in_im) + 21'sd4) >>> 3);
     end
 
     // ========================================================================
@@ -71,32 +72,39 @@ module rsp_s_fft_twiddle #(
     initial $readmemh(TABLE_FILE, table_rom);
 
     // ========================================================================
-    // Pipeline: exponent, table, products, sums, rounding
+    // Three products
     // ========================================================================
 
+    // re' = c (re + im) - im (c + s) and im' = c (re + im) + re (s - c). The
+    // sum re + im reaches +131,072 when re = im = 65,536, one code beyond the
+    // multiplier input, so it enters as -|re + im| with the sign moved to c.
     logic signed [17:0] re_2, im_2, re_3, im_3;
-    logic signed [17:0] cos_3, sin_3;
-    logic signed [35:0] re_cos, im_sin, re_sin, im_cos;
+    logic signed [17:0] cos_2, sin_2;
+    logic signed [18:0] sum_2;
+    logic signed [17:0] sum_3, cos_3, sin_minus_cos_3, cos_plus_sin_3;
+    logic signed [35:0] sum_cos, re_term, im_term;
     logic signed [36:0] sum_re, sum_im;
 
     always_ff @(posedge clk) begin
-      exponent_1 <= exponent;
-      exponent_2 <= exponent_1;
-      re_2       <= re_1;
-      im_2       <= im_1;
+      cos_2 <= table_rom[exponent_1][35:18];
+      sin_2 <= table_rom[exponent_1][17:0];
+      sum_2 <= 19'(re_1) + 19'(im_1);
+      re_2  <= re_1;
+      im_2  <= im_1;
 
-      cos_3 <= table_rom[exponent_2][35:18];
-      sin_3 <= table_rom[exponent_2][17:0];
-      re_3  <= re_2;
-      im_3  <= im_2;
+      sum_3           <= sum_2[18] ? 18'(sum_2) : 18'(-sum_2);
+      cos_3           <= sum_2[18] ? cos_2 : -cos_2;
+      sin_minus_cos_3 <= sin_2 - cos_2;
+      cos_plus_sin_3  <= cos_2 + sin_2;
+      re_3            <= re_2;
+      im_3            <= im_2;
 
-      re_cos <= re_3 * cos_3;
-      im_sin <= im_3 * sin_3;
-      re_sin <= re_3 * sin_3;
-      im_cos <= im_3 * cos_3;
+      sum_cos <= sum_3 * cos_3;
+      re_term <= re_3 * sin_minus_cos_3;
+      im_term <= im_3 * cos_plus_sin_3;
 
-      sum_re <= 37'(re_cos) - 37'(im_sin);
-      sum_im <= 37'(re_sin) + 37'(im_cos);
+      sum_re <= 37'(sum_cos) - 37'(im_term);
+      sum_im <= 37'(sum_cos) + 37'(re_term);
 
       // |result| <= 92,683, so the rounded sum fits 18 bits
       out_re <= 18'((sum_re + 37'sd32768) >>> 16);
