@@ -3,16 +3,16 @@
 // ============================================================================
 
 module rsp_s_sequencer #(
-  parameter int CONTEXTS    = 5,
+  parameter int CONTEXTS    = 7,
   parameter int WRITE_DELAY = 112,
-  parameter bit PROBE_FIRST = 1'b0
+  parameter bit PROBE_FIRST = 1'b1
 ) (
   input  logic                clk,
   input  logic                rst,
 
   // gate start
   input  logic                start,
-  input  logic [2:0]          tag,
+  input  logic [3:0]          tag,
   input  logic                bank,
   input  logic                header_bank,
   input  logic [5:0]          length_m1,
@@ -56,7 +56,7 @@ module rsp_s_sequencer #(
   output logic [63:0]         lane_final_keep,
   output logic [47:0]         lane_final_noise_h,
   output logic [47:0]         lane_final_noise_v,
-  output logic [2:0]          lane_tag,
+  output logic [3:0]          lane_tag,
   input  logic                lane_done,
   input  logic [2:0]          lane_done_context,
   input  logic [4:0]          lane_done_length,
@@ -140,7 +140,7 @@ module rsp_s_sequencer #(
 
   // gate results
   output logic                done,
-  output logic [2:0]          done_tag,
+  output logic [3:0]          done_tag,
   output logic                overrun,
   output logic [1:0]          window_code,
   output logic                first_trip,
@@ -408,7 +408,7 @@ module rsp_s_sequencer #(
   // ==========================================================================
 
   logic [C-1:0]        active, in_flight;
-  logic [2:0]          gate_tag [C];
+  logic [3:0]          gate_tag [C];
   logic [5:0]          gate_length_m1 [C];
   logic                gate_bank [C];
   logic [351:0]        gate_settings [C];
@@ -443,7 +443,7 @@ module rsp_s_sequencer #(
   // ==========================================================================
 
   logic          start_1;
-  logic [2:0]    start_tag;
+  logic [3:0]    start_tag;
   logic          start_bank, start_header_bank;
   logic [5:0]    start_length_m1;
   logic [67:0]   start_peaks;
