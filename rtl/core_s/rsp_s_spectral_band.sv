@@ -37,563 +37,776 @@ module rsp_s_spectral_band #(
   output logic signed [20:0] coherence_log2
 );
 
-  typedef enum logic [3:0] {
-    IDLE, SCAN, FLOOR, ARITH, WALK, REGION, MOMENTS, MASK, FINISH
-  } state_t;
-
-  state_t state;
-
   // ==========================================================================
-  // Twiddles, {cos, -sin} at 2**16
+  // Schedule, in cycles after start
   // ==========================================================================
 
+  localparam int LANE_LATENCY = 6;                    // operands to lane_sum
+  localparam int LOAD_READS   = 72;                   // bins k and k+32 for k = 62, 63, 0 .. 33
+  localparam int LAG_FIRST    = 8 + LANE_LATENCY;     // pairs 2 .. 33 reach the lanes at 8 .. 71
+  localparam int LAG_LAST     = 71 + LANE_LATENCY;
+  localparam int SUM_FINAL    = 71;                   // last bin added at 70
+  localparam int PEAK_MERGE   = LOAD_READS + 4;
+  localparam int FLOOR_READ   = PEAK_MERGE + 1;       // 13 reads on each port
+  localparam int FLOOR_SUM    = FLOOR_READ + 16;
+  localparam int FLOOR_STEPS  = 15;
+  localparam int FLOOR_ROUND  = FLOOR_SUM + FLOOR_STEPS + 1;
+  localparam int LIMIT_LOAD   = FLOOR_ROUND + 1;
+  localparam int LIMIT_TAKE   = LIMIT_LOAD + 1 + LANE_LATENCY;
+  localparam int WALK_READ    = LIMIT_TAKE - 1;       // offsets 0 .. 32 on each side
+  localparam int WALK_SUM     = WALK_READ + 5;        // 33 recurrence steps
+  localparam int MOMENT_SUM   = WALK_SUM + 33;
+  localparam int DIVIDE_LOAD  = MOMENT_SUM + 2;
+  localparam int DIVIDE_TAKE  = DIVIDE_LOAD + 26;
+  localparam int CENTRE_LOAD  = DIVIDE_TAKE + 1;
+  localparam int VARIANCE     = CENTRE_LOAD + 1 + LANE_LATENCY;
+  localparam int HALF_LOAD    = VARIANCE + 1;
+  localparam int HALF_TAKE    = HALF_LOAD + 1 + LANE_LATENCY;
+  localparam int ROOT_STEP    = HALF_TAKE + 1;        // 7 steps of two bits
+  localparam int BOUNDS       = ROOT_STEP + 7;
+  localparam int MASK_STEP    = BOUNDS + 3;           // 8 steps of 8 bins
+  localparam int FINISH       = MASK_STEP + 8;
+
+  logic        running;
+  logic [7:0]  tick;
+  logic        lag_ready;
+  logic        early_q;
+  logic [63:0] notch_q;
+
+  function automatic logic at(input int value);
+    return running && 32'(tick) == value;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= 1'b0;
+      done    <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (!running && start) begin
+        running <= 1'b1;
+        tick    <= '0;
+        early_q <= early;
+        notch_q <= notch;
+      end else if (running) begin
+        // the coherence path has finished long before, this only guards the bound
+        if (tick != 8'(FINISH) || lag_ready) tick <= tick + 1'b1;
+        if (at(FINISH) && lag_ready) begin
+          running <= 1'b0;
+          done    <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // phases
+  logic       loading, floor_reading, floor_dividing, walk_reading, moment_dividing, rooting, masking;
+  logic [5:0] read_step;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loading         <= 1'b0;
+      floor_reading   <= 1'b0;
+      floor_dividing  <= 1'b0;
+      walk_reading    <= 1'b0;
+      moment_dividing <= 1'b0;
+      rooting         <= 1'b0;
+      masking         <= 1'b0;
+    end else begin
+      loading         <= (!running && start) || (loading && !at(LOAD_READS - 1));
+      floor_reading   <= at(FLOOR_READ - 1) || (floor_reading && !at(FLOOR_READ + 12));
+      floor_dividing  <= at(FLOOR_SUM) || (floor_dividing && !at(FLOOR_SUM + FLOOR_STEPS));
+      walk_reading    <= at(WALK_READ - 1) || (walk_reading && !at(WALK_READ + 32));
+      moment_dividing <= at(DIVIDE_LOAD) || (moment_dividing && !at(DIVIDE_LOAD + 25));
+      rooting         <= at(ROOT_STEP - 1) || (rooting && !at(ROOT_STEP + 6));
+      masking         <= at(MASK_STEP - 1) || (masking && !at(MASK_STEP + 7));
+    end
+    read_step <= at(FLOOR_READ - 1) || at(WALK_READ - 1) ? 6'd0 : read_step + 1'b1;
+  end
+
+  // ==========================================================================
+  // Local stores, notched power with its notch flag and 5-bin sums
+  // ==========================================================================
+
+  // A read never meets a write to the same bin (the leaving bin lags the written
+  // one by four), so the collision bypass is left out.
+  (* ram_style = "block", no_rw_check *) logic [42:0] clean_store [64];
+  (* ram_style = "block", no_rw_check *) logic [44:0] smooth_store [64];
+
+  logic [5:0]  address_a, address_b, smooth_address_a, smooth_write_address;
+  logic        clean_write, smooth_write;
+  logic [42:0] clean_write_data;
+  logic [44:0] smooth_write_data;
+  logic [42:0] clean_raw_a, clean_raw_b, clean_a, clean_b;
+  logic [44:0] smooth_raw_a, smooth_raw_b, smooth_a, smooth_b;
+
+  assign smooth_address_a = smooth_write ? smooth_write_address : address_a;
+
+  always_ff @(posedge clk) begin
+    if (clean_write) clean_store[address_a] <= clean_write_data;
+    clean_raw_a <= clean_store[address_a];
+    clean_raw_b <= clean_store[address_b];
+    if (smooth_write) smooth_store[smooth_address_a] <= smooth_write_data;
+    smooth_raw_a <= smooth_store[smooth_address_a];
+    smooth_raw_b <= smooth_store[address_b];
+
+    clean_a  <= clean_raw_a;
+    clean_b  <= clean_raw_b;
+    smooth_a <= smooth_raw_a;
+    smooth_b <= smooth_raw_b;
+  end
+
+  // ==========================================================================
+  // Coefficients: cos(k) at 0 .. 31, the lag-one sine weight -sin(k) at 32 .. 63
+  // ==========================================================================
+
+  // The table is odd about k = 32, so -sin(k) for k < 32 is the sine field at k + 32.
   (* rom_style = "logic" *) logic [35:0] twiddle_rom [64];
 
   initial $readmemh(TWIDDLE_FILE, twiddle_rom);
 
-  // ==========================================================================
-  // Local stores: notched power and 5-bin smoothed power
-  // ==========================================================================
-
-  logic [41:0] clean_store [64];
-  logic [44:0] smooth_store [64];
-  logic [5:0]  clean_address, smooth_address;
-  logic [41:0] clean_read;
-  logic [44:0] smooth_read;
-
-  // ==========================================================================
-  // Lag-one product, one shared wide multiplier for cosine and sine
-  // ==========================================================================
-
-  logic [41:0]        lag_a;
-  logic signed [17:0] lag_b;
-  logic signed [59:0] lag_product;
-
-  rsp_s_wide_multiply #(.A_WIDTH(42), .B_WIDTH(18), .B_SIGNED(1'b1)) lag_multiply (
-    .clk, .a(lag_a), .b(lag_b), .product(lag_product)
-  );
-
-  // ==========================================================================
-  // Serial multiplier, unsigned, one bit of b per cycle
-  // ==========================================================================
-
-  // the product accumulates -a for a negative result, so no negation follows
-  logic [89:0] multiply_a, multiply_product;
-  logic [23:0] multiply_b;
-  logic        multiply_busy, multiply_negative;
-
-  task automatic multiply_start(input logic [65:0] a, input logic [23:0] b, input logic negative);
-    multiply_a        <= 90'(a);
-    multiply_b        <= b;
-    multiply_product  <= '0;
-    multiply_negative <= negative;
-    multiply_busy     <= 1'b1;
-  endtask
-
-  // ==========================================================================
-  // Logarithm and dividers
-  // ==========================================================================
-
-  logic        log_valid, log_done, unused_zero;
-  logic [47:0] log_value;
-  logic [16:0] log_result, unused_db;
-
-  rsp_s_log2 #(.TABLE_FILE(LOG_FILE)) logarithm (
-    .clk, .rst, .in_valid(log_valid), .in_value(log_value),
-    .out_valid(log_done), .out_zero(unused_zero), .out_log2(log_result), .out_db(unused_db)
-  );
-
-  logic        floor_start, floor_busy, unused_floor_done;
-  logic [47:0] floor_sum;
-  logic [6:0]  floor_count;
-  logic [47:0] floor_quotient;
-
-  rsp_s_spectral_divide #(.NW(48), .DW(7), .QW(48)) floor_divide (
-    .clk, .rst, .start(floor_start), .numerator(floor_sum), .denominator(floor_count),
-    .busy(floor_busy), .done(unused_floor_done), .quotient(floor_quotient)
-  );
-
-  logic        moment_start, moment_busy, unused_moment_done;
-  logic [65:0] moment_numerator;
-  logic [47:0] moment_denominator;
-  logic [23:0] moment_quotient;
-
-  rsp_s_spectral_divide #(.NW(66), .DW(48), .QW(24)) moment_divide (
-    .clk, .rst, .start(moment_start), .numerator(moment_numerator), .denominator(moment_denominator),
-    .busy(moment_busy), .done(unused_moment_done), .quotient(moment_quotient)
-  );
-
-  // ==========================================================================
-  // Band distance square, d = o * 256 - centre, for |d| < 8192
-  // ==========================================================================
-
-  logic signed [17:0] distance;
-  logic signed [35:0] distance_square;
-
-  rsp_mult distance_multiply (.clk, .a(distance), .b(distance), .product(distance_square));
-
-  // ==========================================================================
-  // Working registers
-  // ==========================================================================
-
-  logic [7:0]          count;
-  logic [41:0]         window [5];
-  logic [44:0]         smooth_running;
-  logic                smooth_pending;
-  logic [6:0]          pending_index;
-  logic [5:0]          pending_bin;
-  logic [44:0]         smooth_peak;
-  logic [47:0]         clean_sum;
-  logic signed [65:0]  lag_re, lag_im;
-  logic                is_early;
-  logic [63:0]         notch_mask;
-  logic [4:0]          low, high;
-  logic                walking_high;
-  logic [89:0]         limit;
-  logic [4:0]          step;
-  logic                waiting;
-  logic [5:0]          lag_shift;
-  logic signed [24:0]  lag_re_n, lag_im_n;
-  logic [65:0]         magnitude_re, magnitude_im;
-  logic signed [65:0]  lag_re_w, lag_im_w;
-  logic [5:0]          round_count;
-  logic [47:0]         lag_square;
-  logic                lag_zero;
-  logic [17:0]         lag_log2, sum_log2;
-  logic                peaked, coherent;
-  logic signed [6:0]   region_low, region_high;
-  logic signed [61:0]  q0, q1, q2;
-  logic                q_valid_0, q_valid_1, q_valid_2;
-  logic signed [43:0]  excess;
-  logic [6:0]          region_count;
-  logic [13:0]         count_square, low_square;
-  logic [9:0]          min_square, max_square;
-  logic signed [89:0]  first_sum, second_sum;
-  logic [40:0]         half2;
-  logic [4:0]          mask_valid;
-  logic [5:0]          mask_bin [5];
-  logic [4:0]          mask_near;
-
-  // offset of bin k from the peak, -32 .. 31
-  function automatic logic signed [6:0] offset(input logic [5:0] bin);
-    logic [5:0] shifted;
-    shifted = bin - peak + 6'd32;
-    return signed'({1'b0, shifted}) - 7'sd32;
+  function automatic logic signed [17:0] coefficient(input logic [5:0] index);
+    return index[5] ? signed'(twiddle_rom[index][17:0]) : signed'(twiddle_rom[index][35:18]);
   endfunction
 
-  // squares of 0 to 63 from a table in logic, kept off the DSP blocks
-  logic [11:0] square_table [64];
-
-  initial for (int i = 0; i < 64; i++) square_table[i] = 12'(i * i);
-
-  function automatic logic [65:0] absolute(input logic signed [89:0] value);
-    return value[89] ? 66'(-value) : 66'(value);
-  endfunction
-
-  function automatic logic [6:0] length_of(input logic [65:0] value);
-    logic [6:0] length;
-    length = '0;
-    for (int b = 0; b < 66; b++) if (value[b]) length = 7'(b + 1);
-    return length;
-  endfunction
-
-
   // ==========================================================================
-  // Scan: clean and smoothed power, sum and lag one, two cycles a read
+  // Product lanes: 43-bit signed d by 18-bit signed b in three 17-bit limbs
   // ==========================================================================
 
-  logic [5:0]  scan_bin, data_bin;
-  logic        data_valid, lag_sin_next;
-  logic [41:0] clean_value;
-  logic [6:0]  data_index;
-  logic [5:0]  lag_bin;
-  logic [2:0]  product_cos, product_sin;
+  logic signed [42:0] lane_d;
+  logic signed [17:0] lane_b;
+  logic signed [35:0] limb_product [3];
+  logic signed [36:0] lane_middle;
+  logic [16:0]        lane_low;
+  logic signed [25:0] lane_high;
+  logic signed [59:0] lane_sum;
 
-  assign scan_bin      = 6'(count[7:1] + 7'd62);
-  assign power_address = scan_bin;
-  assign clean_value   = notch_mask[data_bin] ? 42'd0 : power_data;
+  rsp_mult lane_0 (.clk, .a({1'b0, lane_d[16:0]}),        .b(lane_b), .product(limb_product[0]));
+  rsp_mult lane_1 (.clk, .a({1'b0, lane_d[33:17]}),       .b(lane_b), .product(limb_product[1]));
+  rsp_mult lane_2 (.clk, .a(18'(signed'(lane_d[42:34]))), .b(lane_b), .product(limb_product[2]));
 
   always_ff @(posedge clk) begin
-    clean_read  <= clean_store[clean_address];
-    smooth_read <= smooth_store[smooth_address];
+    lane_low    <= limb_product[0][16:0];
+    lane_middle <= 37'(limb_product[0] >>> 17) + 37'(limb_product[1]);
+    lane_high   <= 26'(limb_product[2]);
+    lane_sum    <= {26'(lane_middle >>> 17) + lane_high, lane_middle[16:0], lane_low};
   end
 
   // ==========================================================================
-  // Sequence
+  // Load: reads interleaved as k, k+32 so each pair folds into one lag term
+  // ==========================================================================
+
+  logic [6:0]  read_index;
+  logic [5:0]  read_pair, read_bin;
+
+  assign read_index    = tick[6:0];
+  assign read_pair     = read_index[6:1];
+  assign read_bin      = 6'(read_pair - 6'd2) ^ {read_index[0], 5'd0};
+  assign power_address = read_bin;
+
+  // stage 1 data, stage 2 clean value, stage 3 window change, stage 4 five-bin sum
+  logic [3:0]  load_valid;
+  logic [5:0]  load_bin [1:4];
+  logic [5:0]  load_pair [1:4];
+  logic        load_odd [1:4];
+  logic        read_notch, notch_2;
+  logic [41:0] clean_2, clean_previous, sum_addend;
+  logic signed [42:0] window_change;
+  logic [44:0] running_sum [2];
+  logic [44:0] best [2];
+  logic [5:0]  best_bin [2];
+  logic [47:0] clean_sum;
+  logic [44:0] smooth_peak;
+  logic        pair_valid_2;
+
+  assign pair_valid_2 = load_pair[2] >= 6'd2 && load_pair[2] <= 6'd33;
+
+  // load: write at stage 2 and read the bin leaving the window, then floor and walk reads
+  always_comb begin
+    address_a = load_bin[2];
+    address_b = 6'(read_bin - 6'd5);
+    if (floor_reading) begin
+      address_a = peak + 6'd20 + read_step;
+      address_b = peak - 6'd20 - read_step;
+    end else if (walk_reading) begin
+      address_a = peak - read_step;
+      address_b = peak + read_step;
+    end
+  end
+
+  assign clean_write          = load_valid[1];
+  assign clean_write_data     = {notch_2, clean_2};
+  assign smooth_write         = load_valid[3] && load_pair[4] >= 6'd4;
+  assign smooth_write_address = 6'(load_bin[4] - 6'd2);
+  assign smooth_write_data    = running_sum[0];
+
+  always_ff @(posedge clk) begin
+    logic [41:0] leaving;
+    load_valid   <= rst ? '0 : {load_valid[2:0], loading};
+    load_bin[1]  <= read_bin;
+    load_pair[1] <= read_pair;
+    load_odd[1]  <= read_index[0];
+    read_notch   <= notch_q[read_bin];
+    for (int s = 2; s <= 4; s++) begin
+      load_bin[s]  <= load_bin[s-1];
+      load_pair[s] <= load_pair[s-1];
+      load_odd[s]  <= load_odd[s-1];
+    end
+
+    // stage 1
+    clean_2 <= read_notch ? 42'd0 : power_data;
+    notch_2 <= read_notch;
+
+    // stage 2, the value leaving the window is five bins back in the same half
+    leaving        = load_pair[2] >= 6'd5 ? clean_b[41:0] : 42'd0;
+    clean_previous <= clean_2;
+    sum_addend     <= load_valid[1] && pair_valid_2 ? clean_2 : 42'(at(SUM_FINAL) && clean_sum[47] && clean_sum[0]);
+    window_change  <= signed'({1'b0, clean_2}) - signed'({1'b0, leaving});
+
+    // stage 3, the two halves alternate through a two-deep rotation
+    if (load_valid[2]) begin
+      running_sum[0] <= 45'(running_sum[1] + 45'(window_change));
+      running_sum[1] <= running_sum[0];
+    end
+
+    // stage 4
+    if (load_pair[4] == 6'd4 || running_sum[0] > best[1]) begin
+      best[0]     <= running_sum[0];
+      best_bin[0] <= 6'(load_bin[4] - 6'd2);
+    end else begin
+      best[0]     <= best[1];
+      best_bin[0] <= best_bin[1];
+    end
+    best[1]     <= best[0];
+    best_bin[1] <= best_bin[0];
+
+    // first k of the largest sum, the even half holds bins 0 .. 31
+    if (at(PEAK_MERGE)) begin
+      peak        <= best[0] > best[1] ? best_bin[0] : best_bin[1];
+      smooth_peak <= best[0] > best[1] ? best[0] : best[1];
+    end
+
+    if (at(0)) begin
+      running_sum[0] <= '0;
+      running_sum[1] <= '0;
+    end
+  end
+
+  // Sum of all bins. At 48 bits log2_big takes r(sum, 1) and adds 2048, which
+  // is the logarithm of sum + sum[0] since the mantissa does not change.
+  always_ff @(posedge clk) begin
+    if (at(1)) begin
+      clean_sum <= '0;
+    end else begin
+      clean_sum <= clean_sum + 48'(sum_addend);
+    end
+  end
+
+  // ==========================================================================
+  // Floor over |o| >= 20, 12 bins above and 13 below
+  // ==========================================================================
+
+  logic [2:0]  floor_valid;
+  logic [42:0] floor_pair;
+  logic [1:0]  floor_pair_count;
+  logic [46:0] floor_sum;
+  logic [4:0]  floor_count;
+  logic [4:0]  divide_remainder;
+  logic [4:0]  divisor;
+  logic [44:0] divide_shift;
+  logic [41:0] floor_value;
+
+  always_ff @(posedge clk) begin
+    floor_valid <= rst ? '0 : {floor_valid[1:0], floor_reading};
+
+    // the last read has no upper bin
+    if (floor_valid[1]) begin
+      logic upper;
+      upper = floor_valid[0];
+      floor_pair       <= (upper ? 43'(clean_a[41:0]) : 43'd0) + 43'(clean_b[41:0]);
+      floor_pair_count <= 2'(upper && !clean_a[42]) + 2'(!clean_b[42]);
+    end
+    if (at(FLOOR_READ)) begin
+      floor_sum   <= '0;
+      floor_count <= '0;
+    end else if (floor_valid[2]) begin
+      floor_sum   <= floor_sum + 47'(floor_pair);
+      floor_count <= floor_count + 5'(floor_pair_count);
+    end
+
+    // 2 * sum / count, three quotient bits a cycle into the freed numerator bits
+    if (at(FLOOR_SUM)) begin
+      divide_remainder <= 5'(floor_sum[46:44]);
+      divide_shift     <= {floor_sum[43:0], 1'b0};
+      divisor          <= floor_count;
+    end else if (floor_dividing) begin
+      logic [4:0]  remainder;
+      logic [5:0]  trial;
+      logic [44:0] bits;
+      remainder = divide_remainder;
+      bits      = divide_shift;
+      for (int s = 0; s < 3; s++) begin
+        trial = {remainder, bits[44]};
+        bits  = {bits[43:0], trial >= 6'(divisor)};
+        remainder = trial >= 6'(divisor) ? 5'(trial - 6'(divisor)) : 5'(trial);
+      end
+      divide_remainder <= remainder;
+      divide_shift     <= bits;
+    end
+    if (at(FLOOR_ROUND)) floor_value <= divisor == '0 ? 42'd0 : 42'((46'(divide_shift) + 46'd1) >> 1);
+  end
+
+  // ==========================================================================
+  // Walk and region, both sides in step with the moment recurrences
+  // ==========================================================================
+
+  logic [48:0] limit;
+  logic [52:0] detect;
+  logic        peaked;
+  logic [4:0]  walk_valid;
+  logic [5:0]  walk_step [3];
+  logic        compare_low, compare_high, notch_low, notch_high;
+  logic signed [42:0] excess_low, excess_high, region_low, region_high;
+  logic        walking_low, walking_high;
+  logic [4:0]  low, high;
+  logic signed [43:0] difference, total;
+  logic signed [48:0] f0, g0;
+  logic signed [52:0] f1, g1;
+  logic signed [56:0] g2;
+
+  always_ff @(posedge clk) begin
+    if (at(LIMIT_TAKE))     limit  <= lane_sum[52:4];
+    if (at(LIMIT_TAKE + 1)) detect <= 53'(lane_sum);
+    if (at(LIMIT_TAKE + 2)) peaked <= smooth_peak != '0 && 53'({smooth_peak, 4'd0}) >= detect;
+
+    walk_valid <= rst ? '0 : {walk_valid[3:0], walk_reading};
+    walk_step[0] <= read_step;
+    walk_step[1] <= walk_step[0];
+    walk_step[2] <= walk_step[1];
+
+    // offset t arrives two reads later; s * 16 > limit exactly when s > limit / 16
+    compare_low  <= 49'(smooth_a) > limit;
+    compare_high <= 49'(smooth_b) > limit;
+    excess_low   <= signed'({1'b0, clean_a[41:0]}) - signed'({1'b0, floor_value});
+    excess_high  <= signed'({1'b0, clean_b[41:0]}) - signed'({1'b0, floor_value});
+    notch_low    <= clean_a[42];
+    notch_high   <= clean_b[42];
+
+    // excess over the floor inside the region, zero outside
+    begin
+      logic step_low, step_high, in_range, take_low, take_high;
+      in_range  = walk_step[2] != '0 && walk_step[2] <= 6'(band_max);
+      step_low  = walking_low && compare_low && in_range;
+      step_high = walking_high && compare_high && in_range;
+      take_low  = (step_low || walk_step[2] <= 6'(low) + 6'(band_extend)) && !notch_low;
+      take_high = (step_high || walk_step[2] <= 6'(high) + 6'(band_extend)) && !notch_high
+                  && walk_step[2] != '0 && walk_step[2] <= 6'd31;
+      if (at(WALK_READ)) begin
+        walking_low  <= 1'b1;
+        walking_high <= 1'b1;
+        low          <= '0;
+        high         <= '0;
+      end else if (walk_valid[2]) begin
+        if (walk_step[2] != '0) begin
+          walking_low  <= step_low;
+          walking_high <= step_high;
+        end
+        if (step_low) low <= 5'(walk_step[2]);
+        if (step_high) high <= 5'(walk_step[2]);
+      end
+      region_low  <= take_low ? excess_low : '0;
+      region_high <= take_high ? excess_high : '0;
+    end
+    difference <= 44'(region_high) - 44'(region_low);
+    total      <= 44'(region_high) + 44'(region_low);
+
+    // with K = 32 after 33 steps: sum E*o = 32*F0 - F1, sum E*o^2 = 1024*G0 - 63*G1 + 2*G2
+    if (at(WALK_READ)) begin
+      f0 <= '0;
+      f1 <= '0;
+      g0 <= '0;
+      g1 <= '0;
+      g2 <= '0;
+    end else if (walk_valid[4]) begin
+      f0 <= f0 + 49'(difference);
+      f1 <= f1 + 53'(f0);
+      g0 <= g0 + 49'(total);
+      g1 <= g1 + 53'(g0);
+      g2 <= g2 + 57'(g1);
+    end
+  end
+
+  // ==========================================================================
+  // Moments and the two divides by the excess sum
+  // ==========================================================================
+
+  logic signed [52:0] first_moment;
+  logic signed [57:0] second_part, third_part, second_moment;
+  logic [51:0]        first_magnitude;
+  logic               first_negative, excess_positive;
+  logic [47:0]        remainder_first, remainder_second;
+  logic [24:0]        shift_first, shift_second;
+  logic               overflow_first, overflow_second;
+  logic [23:0]        centre_magnitude, spread;
+  logic signed [24:0] centre;
+
+  always_ff @(posedge clk) begin
+    if (at(MOMENT_SUM)) begin
+      first_moment <= (53'(f0) <<< 5) - f1;
+      second_part  <= (58'(g0) <<< 10) - (58'(g1) <<< 6);
+      third_part   <= 58'(g1) + (58'(g2) <<< 1);
+    end
+    if (at(MOMENT_SUM + 1)) begin
+      second_moment   <= second_part + third_part;
+      first_magnitude <= 52'(first_moment[52] ? -first_moment : first_moment);
+      first_negative  <= first_moment[52];
+      excess_positive <= !g0[48] && g0 != '0;
+    end
+
+    // 2N / D to 25 bits for N = |first| * 256 and max(second, 0) * 256, quotient
+    // bits shifted in behind the numerator bits
+    if (at(DIVIDE_LOAD)) begin
+      remainder_first  <= 48'(first_magnitude >> 16);
+      shift_first      <= {first_magnitude[15:0], 9'd0};
+      overflow_first   <= 48'(first_magnitude >> 16) >= 48'(g0);
+      remainder_second <= second_moment[57] ? '0 : 48'(second_moment >>> 16);
+      shift_second     <= second_moment[57] ? '0 : {second_moment[15:0], 9'd0};
+      overflow_second  <= !second_moment[57] && 48'(second_moment >>> 16) >= 48'(g0);
+    end else if (moment_dividing) begin
+      logic signed [49:0] trial_first, trial_second;
+      logic               restore_first, restore_second;
+      trial_first  = signed'({1'b0, remainder_first, shift_first[24]}) - signed'({2'b00, 48'(g0)});
+      trial_second = signed'({1'b0, remainder_second, shift_second[24]}) - signed'({2'b00, 48'(g0)});
+      // a difference at or above 2**48 is never positive, so bit 48 joins the sign
+      restore_first    = trial_first[49:48] != '0;
+      restore_second   = trial_second[49:48] != '0;
+      remainder_first  <= restore_first ? 48'({remainder_first, shift_first[24]}) : trial_first[47:0];
+      remainder_second <= restore_second ? 48'({remainder_second, shift_second[24]}) : trial_second[47:0];
+      shift_first      <= {shift_first[23:0], !restore_first};
+      shift_second     <= {shift_second[23:0], !restore_second};
+    end
+    if (at(DIVIDE_TAKE)) begin
+      logic [24:0] rounded_first, rounded_second;
+      rounded_first  = 25'((26'(shift_first) + 26'd1) >> 1);
+      rounded_second = 25'((26'(shift_second) + 26'd1) >> 1);
+      centre_magnitude <= overflow_first || rounded_first[24] ? '1 : rounded_first[23:0];
+      spread           <= overflow_second || rounded_second[24] ? '1 : rounded_second[23:0];
+    end
+    if (at(CENTRE_LOAD)) centre <= first_negative ? -25'(centre_magnitude) : 25'(centre_magnitude);
+
+    // the centre square is used only below 2**16, beyond it the variance is 64
+    if (at(VARIANCE)) begin
+      logic [24:0]        reduced;
+      logic signed [25:0] excess;
+      reduced = 25'((33'(lane_sum[31:0]) + 33'd128) >> 8);
+      excess  = signed'({2'b00, spread}) - signed'({1'b0, reduced});
+      centre_magnitude <= centre_magnitude[23:16] != '0 || excess < 26'sd64 ? 24'd64 : 24'(excess);
+    end
+  end
+
+  // ==========================================================================
+  // Half-width square, its root and the band edges
+  // ==========================================================================
+
+  logic [15:0] k_square;
+  logic [9:0]  min_square, max_square;
+  logic [27:0] half_square;
+  logic [15:0] root_remainder;
+  logic [13:0] root;
+  logic signed [25:0] edge_low, edge_high;
+  logic signed [6:0]  band_low, band_high;
+
+  // squares of 0 to 31 from a table in logic
+  logic [9:0] square_table [32];
+
+  initial for (int i = 0; i < 32; i++) square_table[i] = 10'(i * i);
+
+  always_ff @(posedge clk) begin
+    if (at(LANE_LATENCY)) k_square <= 16'(lane_sum);
+    min_square <= square_table[band_min];
+    max_square <= square_table[band_max];
+
+    // clamp(h, min**2 << 16, max**2 << 16) in the order of the rule
+    if (at(HALF_TAKE)) begin
+      logic high_bits, below, above;
+      high_bits = lane_sum[39:26] != '0;
+      below     = !high_bits && lane_sum[25:0] < {min_square, 16'd0};
+      above     = high_bits || lane_sum[25:0] > {max_square, 16'd0} || min_square > max_square;
+      half_square <= above ? {2'b00, max_square, 16'd0} : below ? {2'b00, min_square, 16'd0}
+                                                                : {2'b00, lane_sum[25:0]};
+      root_remainder <= '0;
+      root           <= '0;
+    end else if (rooting) begin
+      logic [15:0] remainder;
+      logic [17:0] trial;
+      logic [13:0] value;
+      remainder = root_remainder;
+      value     = root;
+      for (int s = 0; s < 2; s++) begin
+        trial = {remainder, half_square[27 - 2 * s -: 2]} - {2'b00, value, 2'b01};
+        if (trial[17:16] == '0) begin
+          remainder = 16'(trial);
+          value     = {value[12:0], 1'b1};
+        end else begin
+          remainder = 16'({remainder, half_square[27 - 2 * s -: 2]});
+          value     = {value[12:0], 1'b0};
+        end
+      end
+      root_remainder <= remainder;
+      root           <= value;
+      half_square    <= half_square << 4;
+    end
+
+    // (o*256 - centre)**2 <= half2 for ceil((centre - r) / 256) <= o <= floor((centre + r) / 256)
+    if (at(BOUNDS)) begin
+      logic signed [25:0] root_wide;
+      root_wide = signed'({12'd0, root});
+      edge_low  <= (26'(centre) - root_wide + 26'sd255) >>> 8;
+      edge_high <= (26'(centre) + root_wide) >>> 8;
+    end
+    if (at(BOUNDS + 1)) begin
+      band_low  <= edge_low < -26'sd32 ? -7'sd32 : edge_low > 26'sd32 ? 7'sd32 : 7'(edge_low);
+      band_high <= edge_high > 26'sd31 ? 7'sd31 : edge_high < -26'sd33 ? -7'sd33 : 7'(edge_high);
+    end
+  end
+
+  // ==========================================================================
+  // Band mask, eight bins a cycle
+  // ==========================================================================
+
+  // The band is the circular run of width bins from bin peak + band_low. Bin 8g + i
+  // is in it when (gap + i) mod 64 < width, gap = 8g - peak - band_low, which needs only
+  // comparisons with constants against gap and room = width - gap.
+  logic [63:0]       mask;
+  logic [6:0]        width;
+  logic [5:0]        gap;
+  logic [2:0]        mask_group;
+  logic signed [7:0] room;
+
+  assign room = signed'({1'b0, width}) - signed'({2'b00, gap});
+
+  always_ff @(posedge clk) begin
+    if (at(BOUNDS + 2)) begin
+      logic signed [7:0] count;
+      count = 8'(band_high) - 8'(band_low) + 8'sd1;
+      width      <= count[7] ? 7'd0 : 7'(count);
+      gap        <= -(peak + 6'(band_low));
+      mask_group <= '0;
+    end
+    if (masking) begin
+      logic [7:0] in_band;
+      for (int i = 0; i < 8; i++) begin
+        logic wraps;
+        wraps = gap > 6'(63 - i);
+        in_band[i] = (wraps ? room > 8'(i - 64) : room > 8'(i)) && !notch_q[{mask_group, 3'(i)}];
+      end
+      mask       <= {in_band, mask[63:8]};
+      gap        <= gap + 6'd8;
+      mask_group <= mask_group + 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Lag one: accumulation, normalization to 23 bits, square and logarithm
+  // ==========================================================================
+
+  typedef enum logic [2:0] {LAG_SUM, LAG_NORMALIZE, LAG_WAIT, LAG_SQUARE, LAG_LOG, LAG_DONE} lag_state_t;
+
+  lag_state_t         lag_state;
+  logic signed [63:0] lag [2];
+  logic               sticky [2];
+  logic               shifting, shift_held, round_phase, reach_24;
+  logic [5:0]         lag_shift;
+  logic signed [24:0] component [2];
+  logic [3:0]         square_step;
+  logic               log_valid, log_done, log_zero;
+  logic [47:0]        log_value;
+  logic [16:0]        log_result, unused_db;
+  logic [17:0]        lag_log2;
+  logic [16:0]        sum_log2;
+  logic               lag_zero, sum_zero;
+
+  rsp_s_log2 #(.TABLE_FILE(LOG_FILE)) logarithm (
+    .clk, .rst, .in_valid(log_valid), .in_value(log_value),
+    .out_valid(log_done), .out_zero(log_zero), .out_log2(log_result), .out_db(unused_db)
+  );
+
+  // |x| >= 2**(bits + shifts), from x shifted right and the sticky of the bits shifted out
+  function automatic logic reaches(input logic signed [63:0] x, input logic lost, input int bits);
+    logic any_high, all_high, low_zero;
+    any_high = 1'b0;
+    all_high = 1'b1;
+    low_zero = 1'b1;
+    for (int b = 0; b < 63; b++) begin
+      if (b >= bits) begin
+        any_high = any_high | x[b];
+        all_high = all_high & x[b];
+      end else begin
+        low_zero = low_zero & !x[b];
+      end
+    end
+    return x[63] ? !all_high || (low_zero && !lost) : any_high;
+  endfunction
+
+  function automatic logic signed [24:0] rounded(input logic signed [25:0] x, input logic round);
+    logic signed [25:0] sum;
+    sum = x + 26'sd1;
+    return round ? 25'(sum >>> 1) : 25'(x);
+  endfunction
+
+  // a round is two cycles, one for each register, decided at its first cycle
+  assign reach_24 = reaches(lag[0], sticky[0], 24) || reaches(lag[1], sticky[1], 24);
+  assign shifting = lag_state == LAG_NORMALIZE && (round_phase ? shift_held : reach_24);
+
+  always_ff @(posedge clk) begin
+    log_valid <= 1'b0;
+
+    // the two components alternate between the registers every cycle
+    if (shifting) begin
+      lag[0]    <= lag[1] >>> 1;
+      sticky[0] <= sticky[1] || lag[1][0];
+    end else begin
+      lag[0]    <= lag[1] + 64'(lane_sum);
+      sticky[0] <= sticky[1];
+    end
+    lag[1]    <= lag[0];
+    sticky[1] <= sticky[0];
+
+    if (rst || at(0)) begin
+      lag_state <= LAG_SUM;
+      lag_ready <= 1'b0;
+    end else begin
+      case (lag_state)
+        LAG_SUM: if (at(LAG_LAST)) begin
+          lag_state   <= LAG_NORMALIZE;
+          lag_shift   <= '0;
+          round_phase <= 1'b0;
+        end
+
+        // shift both while either reaches 2**24, then round half up by one more bit
+        LAG_NORMALIZE: begin
+          round_phase <= !round_phase;
+          shift_held  <= reach_24;
+          if (!round_phase) begin
+            if (reach_24) begin
+              lag_shift <= lag_shift + 1'b1;
+            end else begin
+              logic round;
+              round = reaches(lag[0], sticky[0], 23) || reaches(lag[1], sticky[1], 23);
+              component[0] <= rounded(lag[0][25:0], round);
+              component[1] <= rounded(lag[1][25:0], round);
+              lag_shift    <= round ? lag_shift + 1'b1 : 6'd0;
+              lag_state    <= LAG_WAIT;
+            end
+          end
+        end
+
+        // keep the squares clear of the floor products in the lanes
+        LAG_WAIT: if (tick <= 8'(LIMIT_LOAD - 8) || tick >= 8'(LIMIT_TAKE - 5)) begin
+          square_step <= '0;
+          lag_state   <= LAG_SQUARE;
+        end
+
+        LAG_SQUARE: begin
+          square_step <= square_step + 1'b1;
+          if (square_step == 4'd14) begin
+            log_value <= 48'(lag[0]);
+            log_valid <= 1'b1;
+            lag_state <= LAG_LOG;
+          end
+        end
+
+        LAG_LOG: if (log_done) begin
+          lag_log2  <= 18'((18'(log_result) + 18'd1) >> 1) + (18'(lag_shift) << 11);
+          lag_zero  <= log_zero;
+          lag_state <= LAG_DONE;
+          lag_ready <= 1'b1;
+        end
+
+        default: ;
+      endcase
+    end
+
+    if (lag_state == LAG_SQUARE && square_step == 4'd5) begin
+      lag[0] <= '0;
+      lag[1] <= '0;
+    end
+    if (at(LAG_FIRST - 1)) begin
+      lag[0]    <= '0;
+      lag[1]    <= '0;
+      sticky[0] <= 1'b0;
+      sticky[1] <= 1'b0;
+    end
+
+    // log2_big of the bin sum
+    if (at(SUM_FINAL + 2)) begin
+      log_value <= clean_sum;
+      log_valid <= 1'b1;
+    end
+    if (log_done && lag_state != LAG_LOG) begin
+      sum_log2 <= log_result;
+      sum_zero <= log_zero;
+    end
+  end
+
+  // ==========================================================================
+  // Lane operands
+  // ==========================================================================
+
+  logic [5:0] coefficient_index;
+
+  assign coefficient_index = load_odd[2] ? load_bin[2] ^ 6'd32 : load_bin[3];
+
+  always_ff @(posedge clk) begin
+    lane_b <= '0;
+    if (!running && start) begin
+      lane_d <= 43'(band_k);
+      lane_b <= 18'(band_k);
+    end else if (load_valid[1]) begin
+      lane_b <= coefficient(coefficient_index);
+      if (load_odd[2]) lane_d <= pair_valid_2 ? signed'({1'b0, clean_previous}) - signed'({1'b0, clean_2}) : '0;
+    end else if (at(LIMIT_LOAD)) begin
+      lane_d <= 43'(floor_value);
+      lane_b <= 18'({band_floor, 2'b00}) + 18'(band_floor);
+    end else if (at(LIMIT_LOAD + 1)) begin
+      lane_b <= 18'({band_detect, 2'b00}) + 18'(band_detect);
+    end else if (lag_state == LAG_SQUARE && !square_step[0] && !square_step[3]) begin
+      // x**2 = x * x[16:0] + (x << 17) * (x >>> 17)
+      logic signed [24:0] x;
+      x = component[square_step[2]];
+      lane_d <= square_step[1] ? 43'(x) <<< 17 : 43'(x);
+      lane_b <= square_step[1] ? 18'(x >>> 17) : {1'b0, x[16:0]};
+    end else if (at(CENTRE_LOAD)) begin
+      lane_d <= 43'(centre_magnitude);
+      lane_b <= {1'b0, centre_magnitude[16:0]};
+    end else if (at(HALF_LOAD)) begin
+      lane_d <= 43'(centre_magnitude);
+      lane_b <= 18'(k_square);
+    end
+  end
+
+  // ==========================================================================
+  // Results
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      state         <= IDLE;
-      done          <= 1'b0;
-      multiply_busy <= 1'b0;
-      log_valid     <= 1'b0;
-      floor_start   <= 1'b0;
-      moment_start  <= 1'b0;
-      data_valid    <= 1'b0;
-      lag_sin_next  <= 1'b0;
-      product_cos   <= '0;
-      product_sin   <= '0;
-      q_valid_0     <= 1'b0;
-      q_valid_1     <= 1'b0;
-      q_valid_2     <= 1'b0;
-      mask_valid    <= '0;
-      waiting       <= 1'b0;
-    end else begin
-      done         <= 1'b0;
-      log_valid    <= 1'b0;
-      floor_start  <= 1'b0;
-      moment_start <= 1'b0;
-
-      if (multiply_busy) begin
-        if (multiply_b[0]) multiply_product <= multiply_negative ? multiply_product - multiply_a
-                                                                 : multiply_product + multiply_a;
-        multiply_a <= multiply_a << 1;
-        multiply_b <= multiply_b >> 1;
-        if (multiply_b[23:1] == '0) multiply_busy <= 1'b0;
-      end
-      if (log_done) waiting <= 1'b0;
-
-      // scan data path, independent of the state once started
-      data_valid   <= state == SCAN && !count[0] && count[7:1] < 7'd68;
-      data_bin     <= scan_bin;
-      data_index   <= count[7:1];
-      lag_sin_next <= 1'b0;
-      product_cos  <= {product_cos[1:0], 1'b0};
-      product_sin  <= {product_sin[1:0], 1'b0};
-      if (data_valid) begin
-        clean_store[data_bin] <= clean_value;
-        // running sum of the last five bins, compared in the cycle after
-        window[0] <= clean_value;
-        for (int i = 1; i < 5; i++) window[i] <= window[i-1];
-        smooth_running <= smooth_running + 45'(clean_value) - 45'(window[4]);
-      end
-      smooth_pending <= data_valid && data_index >= 7'd4;
-      pending_index  <= data_index;
-      pending_bin    <= 6'(data_bin - 6'd2);
-      if (smooth_pending) begin
-        smooth_store[pending_bin] <= smooth_running;
-        if (pending_index == 7'd4 || smooth_running > smooth_peak) begin
-          smooth_peak <= smooth_running;
-          peak        <= pending_bin;
-        end
-      end
-      if (data_valid) begin
-        if (data_index >= 7'd2 && data_index <= 7'd65) begin
-          clean_sum    <= clean_sum + 48'(clean_value);
-          lag_a        <= clean_value;
-          lag_b        <= signed'(twiddle_rom[data_bin][35:18]);
-          lag_bin      <= data_bin;
-          lag_sin_next <= 1'b1;
-          product_cos  <= {product_cos[1:0], 1'b1};
-        end
-      end
-      if (lag_sin_next) begin
-        lag_b       <= signed'(twiddle_rom[lag_bin][17:0]);
-        product_sin <= {product_sin[1:0], 1'b1};
-      end
-      if (product_cos[2]) lag_re <= lag_re + 66'(lag_product);
-      if (product_sin[2]) lag_im <= lag_im - 66'(lag_product);
-
-      // region sums, Q1 and Q2 trail Q0 by one and two cycles
-      q_valid_1 <= q_valid_0;
-      q_valid_2 <= q_valid_1;
-      if (q_valid_0) q0 <= q0 + 62'(excess);
-      if (q_valid_1) q1 <= q1 + q0;
-      if (q_valid_2) q2 <= q2 + q1;
-      q_valid_0 <= 1'b0;
-
-      // band mask pipeline, the square leaves four cycles after the distance
-      mask_valid <= {mask_valid[3:0], 1'b0};
-      for (int i = 1; i < 5; i++) mask_bin[i] <= mask_bin[i-1];
-      mask_near <= {mask_near[3:0], 1'b0};
-      if (mask_valid[4])
-        band[mask_bin[4]] <= mask_near[4] && !notch_mask[mask_bin[4]] && 41'(distance_square) <= half2;
-
-      case (state)
-        IDLE: if (start) begin
-          min_square  <= 10'(square_table[6'(band_min)]);
-          max_square  <= 10'(square_table[6'(band_max)]);
-          is_early    <= early;
-          notch_mask  <= notch;
-          count       <= '0;
-          clean_sum   <= '0;
-          smooth_running <= '0;
-          for (int i = 0; i < 5; i++) window[i] <= '0;
-          lag_re      <= '0;
-          lag_im      <= '0;
-          band        <= '0;
-          centre_q8   <= '0;
-          floor_level <= '0;
-          state       <= SCAN;
-        end
-
-        // reads of bins 62, 63, 0 .. 63, 0, 1 on even cycles
-        SCAN: begin
-          count <= count + 1'b1;
-          if (count == 8'd143) begin
-            count       <= '0;
-            floor_sum   <= '0;
-            floor_count <= '0;
-            state       <= FLOOR;
-          end
-        end
-
-        // floor over |o| >= 20 outside the notch
-        FLOOR: begin
-          count         <= count + 1'b1;
-          clean_address <= 6'(count);
-          if (count >= 8'd2 && count <= 8'd65) begin
-            logic [5:0]        bin;
-            logic signed [6:0] o;
-            bin = 6'(count - 8'd2);
-            o   = offset(bin);
-            if ((o >= 7'sd20 || o <= -7'sd20) && !notch_mask[bin]) begin
-              floor_sum   <= floor_sum + 48'(clean_read);
-              floor_count <= floor_count + 1'b1;
-            end
-          end
-          if (count == 8'd66) begin
-            floor_start <= 1'b1;
-            step        <= '0;
-            state       <= ARITH;
-          end
-        end
-
-        // floor, lag magnitude, logarithms, detection tests
-        ARITH: if (!multiply_busy && !waiting && !floor_start) begin
-          step <= step + 1'b1;
-          case (step)
-            // the OR of the magnitudes has the bit length of the larger
-            5'd0: begin
-              magnitude_re <= absolute(90'(lag_re));
-              magnitude_im <= absolute(90'(lag_im));
-            end
-            5'd1: begin
-              logic [6:0] length;
-              length      = length_of(magnitude_re | magnitude_im);
-              lag_zero    <= (magnitude_re | magnitude_im) == '0;
-              round_count <= length > 7'd23 ? 6'(length - 7'd23) : 6'd0;
-              lag_shift   <= length > 7'd23 ? 6'(length - 7'd23) : 6'd0;
-              lag_re_w    <= lag_re;
-              lag_im_w    <= lag_im;
-            end
-            // components rounded half up to 23 bits, one bit a cycle
-            5'd2: begin
-              if (round_count > 6'd1) begin
-                lag_re_w    <= lag_re_w >>> 1;
-                lag_im_w    <= lag_im_w >>> 1;
-                round_count <= round_count - 1'b1;
-                step        <= step;
-              end else if (round_count == 6'd1) begin
-                lag_re_w    <= (lag_re_w + 66'sd1) >>> 1;
-                lag_im_w    <= (lag_im_w + 66'sd1) >>> 1;
-                round_count <= '0;
-                step        <= step;
-              end else begin
-                lag_re_n <= 25'(lag_re_w);
-                lag_im_n <= 25'(lag_im_w);
-              end
-            end
-            5'd3: multiply_start(absolute(90'(lag_re_n)), 24'(absolute(90'(lag_re_n))), 1'b0);
-            5'd4: begin
-              lag_square <= 48'(multiply_product);
-              multiply_start(absolute(90'(lag_im_n)), 24'(absolute(90'(lag_im_n))), 1'b0);
-            end
-            5'd5: begin
-              log_value <= lag_square + 48'(multiply_product);
-              log_valid <= 1'b1;
-              waiting   <= 1'b1;
-            end
-            5'd6: begin
-              lag_log2  <= 18'((18'(log_result) + 18'd1) >> 1) + (18'(lag_shift) << 11);
-              // log2_big of the clean sum, which holds at most 48 bits
-              log_value <= clean_sum[47] ? 48'((49'(clean_sum) + 49'd1) >> 1) : clean_sum;
-              log_valid <= 1'b1;
-              waiting   <= 1'b1;
-            end
-            5'd7: if (!floor_busy) begin
-              sum_log2    <= 18'(log_result) + (clean_sum[47] ? 18'd2048 : 18'd0);
-              floor_level <= floor_count == '0 ? 48'd0 : floor_quotient;
-            end else begin
-              step <= step;
-            end
-            5'd8: begin
-              coherent <= !lag_zero && 19'(lag_log2) + 19'(is_early ? early_coherence : band_coherence)
-                                       >= 19'(sum_log2) + 19'd32768;
-              coherence_valid <= !lag_zero && clean_sum != '0;
-              coherence_log2  <= 21'(lag_log2) - 21'(sum_log2) - 21'sd32768;
-              multiply_start(66'(floor_level), (24'(band_detect) << 2) + 24'(band_detect), 1'b0);
-            end
-            5'd9: begin
-              peaked <= smooth_peak != '0 && 90'({smooth_peak, 4'd0}) >= multiply_product;
-              multiply_start(66'(floor_level), (24'(band_floor) << 2) + 24'(band_floor), 1'b0);
-            end
-            default: begin
-              limit <= multiply_product;
-              if (is_early ? !coherent : !(peaked || coherent)) begin
-                state <= FINISH;
-              end else begin
-                low            <= '0;
-                high           <= '0;
-                walking_high   <= 1'b0;
-                count          <= '0;
-                smooth_address <= 6'(peak - 6'd1);
-                state          <= WALK;
-              end
-            end
-          endcase
-        end
-
-        // walk out while s * 16 > limit, at most band_max bins each way
-        WALK: begin
-          count <= count + 1'b1;
-          if (count[0]) begin
-            if (!walking_high) begin
-              if (low < band_max && 90'({smooth_read, 4'd0}) > limit) begin
-                low            <= low + 1'b1;
-                smooth_address <= 6'(peak - 6'(low) - 6'd2);
-              end else begin
-                walking_high   <= 1'b1;
-                smooth_address <= 6'(peak + 6'd1);
-              end
-            end else begin
-              if (high < band_max && 90'({smooth_read, 4'd0}) > limit) begin
-                high           <= high + 1'b1;
-                smooth_address <= 6'(peak + 6'(high) + 6'd2);
-              end else begin
-                region_low  <= -7'(low) - 7'(band_extend);
-                region_high <= 7'(high) + 7'(band_extend);
-                count       <= '0;
-                q0          <= '0;
-                q1          <= '0;
-                q2          <= '0;
-                state       <= REGION;
-              end
-            end
-          end
-        end
-
-        // excess over the floor from the lowest to the highest offset
-        // squares for the moments, settled long before they are used
-        REGION: begin
-          logic signed [6:0] o;
-          logic [5:0]        span;
-          span         = 6'(region_high - region_low + 7'sd1);
-          count_square <= 14'(square_table[span]);
-          low_square   <= 14'(square_table[6'(-region_low)]);
-          o = region_low + 7'(count) - 7'sd2;
-          count         <= count + 1'b1;
-          clean_address <= 6'(peak + 6'(region_low) + 6'(count));
-          if (count >= 8'd2 && o <= region_high) begin
-            logic [5:0] bin;
-            bin       = 6'(peak + 6'(o));
-            excess    <= notch_mask[bin] ? 44'sd0 : 44'(signed'({2'b00, clean_read}) - signed'({1'b0, floor_level}));
-            q_valid_0 <= 1'b1;
-          end
-          if (count >= 8'd2 && o == region_high + 7'sd4) begin
-            region_count <= 7'(region_high - region_low) + 7'd1;
-            step         <= '0;
-            state        <= MOMENTS;
-          end
-        end
-
-        // first and second moments from the running sums, then the divides
-        MOMENTS: if (!multiply_busy && !moment_start) begin
-          step <= step + 1'b1;
-          case (step)
-            // sum E*i = n*Q0 - Q1, sum E*i^2 = n^2*Q0 - 2n*Q1 + 2*Q2 - Q1
-            5'd0: begin
-              multiply_start(absolute(90'(q0)), 24'(region_count), q0[61]);
-              second_sum <= 90'(q2) + 90'(q2);
-            end
-            5'd1: begin
-              first_sum  <= 90'(multiply_product) - 90'(q1);
-              second_sum <= second_sum - 90'(q1);
-              multiply_start(absolute(90'(q0)), 24'(count_square), q0[61]);
-            end
-            5'd2: begin
-              second_sum <= second_sum + 90'(multiply_product);
-              multiply_start(absolute(90'(q1)), 24'(region_count) << 1, !q1[61]);
-            end
-            // with o = lo + i: sum E*o^2 = lo^2*Q0 + 2*lo*sum E*i + sum E*i^2, and lo <= 0
-            5'd3: begin
-              second_sum <= second_sum + 90'(multiply_product);
-              multiply_start(absolute(90'(q0)), 24'(low_square), q0[61]);
-            end
-            5'd4: begin
-              second_sum <= second_sum + 90'(multiply_product);
-              multiply_start(absolute(first_sum), 24'(-region_low) << 1, !first_sum[89]);
-            end
-            5'd5: begin
-              second_sum <= second_sum + 90'(multiply_product);
-              multiply_start(absolute(90'(q0)), 24'(-region_low), !q0[61]);
-            end
-            5'd6: begin
-              first_sum <= first_sum + 90'(multiply_product);
-              if (q0 <= 0) state <= FINISH;
-            end
-            5'd7: begin
-              moment_numerator   <= absolute(first_sum) << 8;
-              moment_denominator <= 48'(q0);
-              moment_start       <= 1'b1;
-            end
-            5'd8: if (!moment_busy) begin
-              centre_q8          <= first_sum[89] ? -25'(moment_quotient) : 25'(moment_quotient);
-              moment_numerator   <= second_sum[89] ? '0 : 66'({second_sum, 8'd0});
-              moment_start       <= 1'b1;
-              multiply_start(66'(moment_quotient), moment_quotient, 1'b0);
-            end else begin
-              step <= step;
-            end
-            5'd9: if (!moment_busy) begin
-              logic signed [26:0] variance;
-              variance = 27'(moment_quotient) - 27'((multiply_product + 90'd128) >> 8);
-              if (variance < 27'sd64) variance = 27'sd64;
-              multiply_start(66'(variance), 24'(band_k), 1'b0);
-            end else begin
-              step <= step;
-            end
-            // half2 = band_k * (band_k * variance), two serial products
-            5'd10: multiply_start(66'(multiply_product), 24'(band_k), 1'b0);
-            default: begin
-              logic [40:0] least, most;
-              least = 41'(min_square) << 16;
-              most  = 41'(max_square) << 16;
-              half2 <= multiply_product < 90'(least) ? least : multiply_product > 90'(most) ? most
-                                                                : 41'(multiply_product);
-              count <= '0;
-              state <= MASK;
-            end
-          endcase
-        end
-
-        // bins within the half-width, one a cycle through the multiplier
-        MASK: begin
-          logic signed [25:0] gap;
-          logic [5:0]         bin;
-          bin   = 6'(count);
-          gap   = (26'(offset(bin)) <<< 8) - 26'(centre_q8);
-          count <= count + 1'b1;
-          if (count < 8'd64) begin
-            distance      <= (gap < 26'sd8192 && gap > -26'sd8192) ? 18'(gap) : 18'sd0;
-            mask_bin[0]   <= bin;
-            mask_near[0]  <= gap < 26'sd8192 && gap > -26'sd8192;
-            mask_valid[0] <= 1'b1;
-          end
-          if (count == 8'd70) state <= FINISH;
-        end
-
-        FINISH: begin
-          logic signed [13:0] wrapped;
-          wrapped      = centre_q8[13:0] + {peak, 8'd0};
-          clutter_like <= band != '0 && (wrapped[13] ? 16'(-wrapped) : 16'(wrapped)) <= clutter_centre;
-          done         <= 1'b1;
-          state        <= IDLE;
-        end
-
-        default: state <= IDLE;
-      endcase
+    if (at(FINISH) && lag_ready) begin
+      logic signed [20:0] coherence;
+      logic               coherent, formed, keep;
+      logic signed [13:0] wrapped;
+      logic signed [15:0] magnitude;
+      coherence = 21'(lag_log2) - 21'(sum_log2) - 21'sd32768;
+      coherent  = !lag_zero && coherence + signed'(21'(early_q ? early_coherence : band_coherence)) >= 21'sd0;
+      formed    = early_q ? coherent : peaked || coherent;
+      keep      = formed && excess_positive;
+      wrapped   = centre[13:0] + {peak, 8'd0};
+      magnitude = wrapped[13] ? -16'(wrapped) : 16'(wrapped);
+      band            <= keep ? mask : '0;
+      centre_q8       <= keep ? centre : '0;
+      clutter_like    <= keep && mask != '0 && magnitude <= clutter_centre;
+      floor_level     <= 48'(floor_value);
+      coherence_valid <= !lag_zero && !sum_zero;
+      coherence_log2  <= coherence;
     end
   end
 
