@@ -406,9 +406,12 @@ module rsp_s_lane #(
   end
 
   // ==========================================================================
-  // Output descriptors, two passes deep
+  // Output descriptors: front, pending, current
   // ==========================================================================
 
+  // Each register has one source and a load enable. The front copy is taken
+  // with the pass, moves to pending after the last read and to current just
+  // before the first output, so no select sits in front of any of them.
   typedef struct packed {
     logic [2:0]  owner;
     logic [63:0] out_mask;
@@ -427,9 +430,7 @@ module rsp_s_lane #(
     logic [3:0]  tag;
   } output_pass_t;
 
-  output_pass_t queue [2];
-  output_pass_t current;
-  logic         queue_write, queue_read;
+  output_pass_t front_output, pending, current;
   logic [POINTER_READ-2:0] take_wait;
   logic         pop;
 
@@ -441,19 +442,13 @@ module rsp_s_lane #(
   assign pop = take_wait[POINTER_READ-2];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_write <= 1'b0;
-      queue_read  <= 1'b0;
-    end else begin
-      if (take) queue_write <= !queue_write;
-      if (pop)  queue_read  <= !queue_read;
-    end
     if (take)
-      queue[queue_write] <= '{issue_context, issue_out_mask, issue_write_on, issue_write_bank, issue_power_on,
-                              issue_power_row, issue_dot_on, issue_dot_bank, issue_dot_shift, issue_final_on,
-                              issue_final_trip, issue_final_keep, issue_final_noise_h, issue_final_noise_v,
-                              issue_tag};
-    if (pop) current <= queue[queue_read];
+      front_output <= '{issue_context, issue_out_mask, issue_write_on, issue_write_bank, issue_power_on,
+                         issue_power_row, issue_dot_on, issue_dot_bank, issue_dot_shift, issue_final_on,
+                         issue_final_trip, issue_final_keep, issue_final_noise_h, issue_final_noise_v,
+                         issue_tag};
+    if (reading && read_count == 6'd63) pending <= front_output;
+    if (pop) current <= pending;
   end
 
   // ==========================================================================
@@ -614,9 +609,11 @@ module rsp_s_lane #(
   // Sums, powers, loads and final spectra, stages 12 and 13
   // ==========================================================================
 
-  // Pointer products arrive at four times their value.
+  // Pointer products arrive at four times their value. The sums run on
+  // through every pass and the result is the difference from the sum before
+  // the first word, which is exact modulo 2**50.
   logic signed [42:0] pair_h, pair_v;
-  logic signed [49:0] dot_h, dot_v;
+  logic signed [49:0] dot_h, dot_v, dot_start_h, dot_start_v;
   logic [47:0]        noise_h, noise_v;
 
   always_ff @(posedge clk) begin
@@ -644,8 +641,12 @@ module rsp_s_lane #(
     load_h      <= output_word[12].final_keep ? 48'(pair_h) <<< 2 : noise_h;
     load_v      <= output_word[12].final_keep ? 48'(pair_v) <<< 2 : noise_v;
 
-    dot_h <= (output_word[12].first ? 50'sd0 : dot_h) + 50'(pair_h);
-    dot_v <= (output_word[12].first ? 50'sd0 : dot_v) + 50'(pair_v);
+    if (rst) {dot_h, dot_v} <= '0;
+    else     {dot_h, dot_v} <= {dot_h + 50'(pair_h), dot_v + 50'(pair_v)};
+    if (output_word[12].first) begin
+      dot_start_h <= dot_h;
+      dot_start_v <= dot_v;
+    end
   end
 
   // ==========================================================================
@@ -658,8 +659,8 @@ module rsp_s_lane #(
     if (output_word[13].last) begin
       done_context <= output_word[13].owner;
       done_length  <= bit_length(block_peak);
-      done_dot_h   <= output_word[13].square ? 48'sd0 : 48'(dot_h >>> 2);
-      done_dot_v   <= output_word[13].square ? 48'sd0 : 48'(dot_v >>> 2);
+      done_dot_h   <= output_word[13].square ? 48'sd0 : 48'((dot_h - dot_start_h) >>> 2);
+      done_dot_v   <= output_word[13].square ? 48'sd0 : 48'((dot_v - dot_start_v) >>> 2);
     end
   end
 
