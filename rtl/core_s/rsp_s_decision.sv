@@ -49,6 +49,11 @@ module rsp_s_decision #(
   localparam logic [2:0] TASK_TRIP_B = 3'd2;
   localparam logic [2:0] TASK_BAND_A = 3'd3;
 
+  localparam logic [1:0] CALLER_PROBE  = 2'd0;
+  localparam logic [1:0] CALLER_TRIP_B = 2'd1;
+  localparam logic [1:0] CALLER_BAND_A = 2'd2;
+  localparam logic [1:0] CALLER_ORDER  = 2'd3;
+
   localparam logic [1:0] WINDOW_HAMMING  = 2'd1;
   localparam logic [1:0] WINDOW_BLACKMAN = 2'd2;
 
@@ -145,7 +150,9 @@ module rsp_s_decision #(
   logic [47:0] scan_far;
   logic [45:0] far_level;
   logic [41:0] scan_peak;
-  logic [41:0] row_buffer [128];
+  // The band decision reads one cycle after its address, so its two rows sit
+  // in distributed RAM rather than in a block RAM without output registers.
+  (* ram_style = "distributed" *) logic [41:0] row_buffer [128];
 
   always_ff @(posedge clk) begin
     logic [5:0] bin, distance;
@@ -298,13 +305,17 @@ module rsp_s_decision #(
   // Serial multiplier and compare
   // ==========================================================================
 
-  logic [103:0] multiply_a, multiply_product, compare_value;
+  logic [103:0] multiply_product, compare_value;
+  logic [60:0]  multiply_a;
   logic [43:0]  multiply_b;
+  logic [5:0]   multiply_count;
   logic         multiply_busy, greater;
 
-  task automatic multiply_start(input logic [60:0] a, input logic [43:0] b);
-    multiply_a       <= 104'(a);
-    multiply_b       <= b;
+  // b is taken from its top bit down, so a stays in place
+  task automatic multiply_start(input logic [60:0] a, input logic [43:0] b, input int width);
+    multiply_a       <= a;
+    multiply_b       <= b << (44 - width);
+    multiply_count   <= 6'(width - 1);
     multiply_product <= '0;
     multiply_busy    <= 1'b1;
   endtask
@@ -320,23 +331,41 @@ module rsp_s_decision #(
   // Decisions of every active_context
   // ==========================================================================
 
-  logic [5:0]  flag_store [8];
-  logic [63:0] notch_1_store [8], notch_2_store [8], band_1_store [8], band_2_store [8];
+  // flags {notch half-widths, notch on, trip A, seen, first, window}
+  logic [15:0] flag_store [8];
+  logic [63:0] band_1_store [8], band_2_store [8];
   logic [63:0] early_store [8], region_a_store [8], region_b_store [8], keep_1_store [8], keep_2_store [8];
 
   // working copy of the active_context's decisions
   logic        first, trip_a;
   logic [1:0]  seen;
+  logic [1:0]  notch_on;
+  logic [3:0]  notch_code [2];
   logic [63:0] notch [2];
   logic [63:0] band [2];
   logic [63:0] early, region_a, region_b;
   logic [63:0] keep [2];
-  logic        write_flags, write_masks, write_early, write_regions;
+  logic        write_masks, write_early, write_regions;
+  logic [15:0] view_flags;
+
+  function automatic logic [63:0] notch_mask(input logic on, input logic [3:0] half);
+    return on ? notch_of(half) : '0;
+  endfunction
+
+  // a notch is kept as its half-width and widened to a mask where it is used
+  for (genvar t = 0; t < 2; t++) begin : g_notch
+    assign notch[t] = notch_mask(notch_on[t], notch_code[t]);
+  end
+
+  logic unused_view_flags;
+  assign view_flags        = flag_store[view_context];
+  assign unused_view_flags = ^view_flags[4:2];
 
   always_ff @(posedge clk) begin
-    {view_trip_a, view_window} <= {flag_store[view_context][5], flag_store[view_context][1:0]};
-    view_notch_1  <= notch_1_store[view_context];
-    view_notch_2  <= notch_2_store[view_context];
+    view_window   <= view_flags[1:0];
+    view_trip_a   <= view_flags[5];
+    view_notch_1  <= notch_mask(view_flags[6], view_flags[11:8]);
+    view_notch_2  <= notch_mask(view_flags[7], view_flags[15:12]);
     view_band_1   <= band_1_store[view_context];
     view_band_2   <= band_2_store[view_context];
     view_early    <= early_store[view_context];
@@ -362,7 +391,8 @@ module rsp_s_decision #(
     WRITE
   } state_t;
 
-  state_t      state, test_return;
+  state_t      state;
+  logic [1:0]  test_caller;
   logic        step;
   logic [2:0]  test_index;
   logic [43:0] level_core [2];
@@ -376,7 +406,6 @@ module rsp_s_decision #(
   logic [43:0] aligned;
   logic [6:0]  align_count;
   logic        align_trip;
-  logic [63:0] notch_a;
   logic signed [20:0] coherence_b;
   logic [63:0] count_mask;
   logic [6:0]  count_left, taken;
@@ -384,7 +413,6 @@ module rsp_s_decision #(
 
   logic trip_b;
   assign trip_b     = !first;
-  assign task_ready = state == IDLE;
 
   // N2 = r(N * (64 - K), 12), at most 68 bits before the rounding
   function automatic logic [47:0] rounded_noise(input logic [67:0] product);
@@ -392,23 +420,6 @@ module rsp_s_decision #(
     value = 56'((product + 68'd2048) >> 12);
     return value[55:48] != '0 ? {48{1'b1}} : value[47:0];
   endfunction
-
-  // K of a FINAL task, one bin a cycle
-  always_ff @(posedge clk) begin
-    if (state == LOAD) begin
-      counting   <= 1'b0;
-    end else if (state == DISPATCH) begin
-      count_mask <= final_trip ? (notch[0] | band[0]) : (notch[1] | band[1]);
-      count_left <= 7'd64;
-      taken      <= '0;
-      counting   <= 1'b1;
-    end else if (counting) begin
-      taken      <= taken + 7'(count_mask[0]);
-      count_mask <= count_mask >> 1;
-      count_left <= count_left - 1'b1;
-      if (count_left == 7'd1) counting <= 1'b0;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -419,7 +430,8 @@ module rsp_s_decision #(
       notch_start   <= 1'b0;
       band_start    <= 1'b0;
       multiply_busy <= 1'b0;
-      write_flags   <= 1'b0;
+      counting      <= 1'b0;
+      task_ready    <= 1'b1;
       write_masks   <= 1'b0;
       write_early   <= 1'b0;
       write_regions <= 1'b0;
@@ -431,22 +443,30 @@ module rsp_s_decision #(
       band_start  <= 1'b0;
 
       if (multiply_busy) begin
-        if (multiply_b[0]) multiply_product <= multiply_product + multiply_a;
-        multiply_a <= multiply_a << 1;
-        multiply_b <= multiply_b >> 1;
-        if (multiply_b[43:1] == '0) multiply_busy <= 1'b0;
+        multiply_product <= {multiply_product[102:0], 1'b0} + (multiply_b[43] ? 104'(multiply_a) : 104'd0);
+        multiply_b       <= multiply_b << 1;
+        multiply_count   <= multiply_count - 1'b1;
+        if (multiply_count == '0) multiply_busy <= 1'b0;
+      end
+
+      // K of a FINAL task, one bin a cycle
+      if (counting) begin
+        taken      <= taken + 7'(count_mask[0]);
+        count_mask <= count_mask >> 1;
+        count_left <= count_left - 1'b1;
+        if (count_left == 7'd1) counting <= 1'b0;
       end
 
       case (state)
-        IDLE: if (task_valid) state <= LOAD;
+        IDLE: if (task_valid) begin
+          task_ready <= 1'b0;
+          state      <= LOAD;
+        end
 
         LOAD: begin
-          {trip_a, seen, first, window} <= flag_store[active_context];
-          notch[0]      <= notch_1_store[active_context];
-          notch[1]      <= notch_2_store[active_context];
+          {notch_code[1], notch_code[0], notch_on, trip_a, seen, first, window} <= flag_store[active_context];
           band[0]       <= band_1_store[active_context];
           band[1]       <= band_2_store[active_context];
-          write_flags   <= 1'b0;
           write_masks   <= 1'b0;
           write_early   <= 1'b0;
           write_regions <= 1'b0;
@@ -454,6 +474,10 @@ module rsp_s_decision #(
         end
 
         DISPATCH: begin
+          count_mask     <= final_trip ? (notch[0] | band[0]) : (notch[1] | band[1]);
+          count_left     <= 7'd64;
+          taken          <= '0;
+          counting       <= 1'b1;
           noise_exponent <= exponent;
           noise_start    <= 1'b1;
           scan_start     <= 1'b1;
@@ -468,7 +492,6 @@ module rsp_s_decision #(
               // A notched trip A needs the coherence of B, whose band runs first
               scan_row  <= seen[first] ? 2'(trip_b) : 2'(first);
               scan_half <= seen[first];
-              notch_a   <= '0;
               state     <= state_t'(seen[first] ? A_SCAN_B : A_SCAN_A);
             end
             TASK_TRIP_B: begin
@@ -477,7 +500,6 @@ module rsp_s_decision #(
             end
             TASK_BAND_A: begin
               scan_row <= 2'd3;
-              notch_a  <= notch[first];
               state    <= D_SCAN;
             end
             default: begin
@@ -535,14 +557,14 @@ module rsp_s_decision #(
             test_level    <= test_index[2:1] == 2'd0 ? level3_detect :
                              test_index[2:1] == 2'd1 ? level3_first : level3_window;
             test_index    <= test_index + 1'b1;
-            test_return   <= PROBE_TESTS;
+            test_caller   <= CALLER_PROBE;
             state         <= TEST;
           end
         end
 
         PROBE_ORDER: begin
           if (passed[0][1] || passed[1][1]) begin
-            multiply_start(61'(reference[0]), level_core[1]);
+            multiply_start(61'(reference[0]), level_core[1], 44);
             state <= PROBE_CROSS;
           end else begin
             logic signed [8:0] difference;
@@ -559,12 +581,12 @@ module rsp_s_decision #(
         PROBE_CROSS: if (!multiply_busy) begin
           if (!step) begin
             compare_value <= multiply_product;
-            multiply_start(61'(reference[1]), level_core[0]);
+            multiply_start(61'(reference[1]), level_core[0], 44);
             step <= 1'b1;
           end else begin
             step  <= 1'b0;
             state <= TEST_READ;
-            test_return <= PROBE_DECIDE;
+            test_caller <= CALLER_ORDER;
           end
         end
 
@@ -600,8 +622,7 @@ module rsp_s_decision #(
             window <= WINDOW_BLACKMAN;
           else
             window <= WINDOW_HAMMING;
-          notch[0]    <= '0;
-          notch[1]    <= '0;
+          notch_on    <= '0;
           band[0]     <= '0;
           band[1]     <= '0;
           early       <= '0;
@@ -609,7 +630,6 @@ module rsp_s_decision #(
           region_b    <= '0;
           keep[0]     <= '1;
           keep[1]     <= '1;
-          write_flags <= 1'b1;
           write_masks <= 1'b1;
           write_early <= 1'b1;
           write_regions <= 1'b1;
@@ -641,7 +661,8 @@ module rsp_s_decision #(
         end
 
         A_NOTCH: if ((notch_finished || !seen[first]) && (band_finished || !seen[first]) && !notch_start) begin
-          if (seen[first]) notch_a <= notch_of(notch_half);
+          notch_on[first]   <= seen[first];
+          notch_code[first] <= notch_half;
           coherence_b <= band_level;
           band_half   <= 1'b0;
           band_notch  <= seen[first] ? notch_of(notch_half) : '0;
@@ -654,8 +675,7 @@ module rsp_s_decision #(
 
         // next to a notch the provisional band needs the better coherence
         A_FINISH: begin
-          notch[first] <= notch_a;
-          early        <= notch_a | ((seen[first] && band_level < coherence_b) ? 64'd0 : band_result);
+          early        <= notch[first] | ((seen[first] && band_level < coherence_b) ? 64'd0 : band_result);
           write_masks  <= 1'b1;
           write_early  <= 1'b1;
           state        <= WRITE;
@@ -677,7 +697,7 @@ module rsp_s_decision #(
           compare_value  <= 104'({scan_core, 15'd0});
           test_level     <= level3_detect;
           test_index     <= '0;
-          test_return    <= B_TESTS;
+          test_caller    <= CALLER_TRIP_B;
           state         <= TEST;
         end
 
@@ -714,16 +734,17 @@ module rsp_s_decision #(
             seen_b <= 1'b1;
             state  <= B_NOTCH;
           end else begin
-            notch[trip_b] <= '0;
-            band[trip_b]  <= band_result;
+            notch_on[trip_b] <= 1'b0;
+            band[trip_b]     <= band_result;
             write_masks   <= 1'b1;
             state         <= WRITE;
           end
         end
 
         B_NOTCH: if (notch_finished && !notch_start) begin
-          notch[trip_b] <= notch_of(notch_half);
-          band_notch    <= notch_of(notch_half);
+          notch_on[trip_b]   <= 1'b1;
+          notch_code[trip_b] <= notch_half;
+          band_notch         <= notch_of(notch_half);
           band_start    <= 1'b1;
           state         <= B_BAND;
         end
@@ -740,11 +761,11 @@ module rsp_s_decision #(
 
         D_SCAN: if (scan_finished && !scan_start) begin
           band_half  <= 1'b0;
-          band_notch <= notch_a;
+          band_notch <= notch[first];
           band_early <= 1'b0;
           band_start <= 1'b1;
           late       <= 1'b0;
-          state      <= state_t'((!first && notch_a == '0 && notch_mode != 2'd3) ? D_TESTS : D_FIRST_BAND);
+          state      <= state_t'((!first && !notch_on[first] && notch_mode != 2'd3) ? D_TESTS : D_FIRST_BAND);
         end
 
         // trip 1 as A without a notch gets the late tests
@@ -757,7 +778,7 @@ module rsp_s_decision #(
           compare_value  <= 104'({scan_core, 15'd0});
           test_level     <= level3_detect;
           test_index     <= '0;
-          test_return    <= D_LATE;
+          test_caller    <= CALLER_BAND_A;
           state         <= TEST;
         end
 
@@ -781,8 +802,9 @@ module rsp_s_decision #(
         end
 
         D_NOTCH: if (notch_finished && !notch_start) begin
-          notch[first] <= notch_of(notch_half);
-          band_notch   <= notch_of(notch_half);
+          notch_on[first]   <= 1'b1;
+          notch_code[first] <= notch_half;
+          band_notch        <= notch_of(notch_half);
           band_start   <= 1'b1;
           state        <= D_BAND;
         end
@@ -795,7 +817,7 @@ module rsp_s_decision #(
         // the trip that holds the clutter is projected exactly
         D_SWAP: begin
           logic swap;
-          swap = notch[trip_b] != '0 && notch[first] == '0;
+          swap = notch_on[trip_b] && !notch_on[first];
           trip_a   <= swap ? trip_b : first;
           region_a <= swap ? (notch[trip_b] | band[trip_b]) : (notch[first] | band[first]);
           region_b <= swap ? (notch[first] | band[first]) : (notch[trip_b] | band[trip_b]);
@@ -804,8 +826,7 @@ module rsp_s_decision #(
 
         D_KEEP: begin
           for (int t = 0; t < 2; t++)
-            keep[t] <= (band[1 - t] != '0 && (notch[t] | band[t]) != '0) ? (notch[t] | band[t]) : '1;
-          write_flags   <= 1'b1;
+            keep[t] <= (band[1 - t] != '0 && (notch_on[t] || band[t] != '0)) ? (notch[t] | band[t]) : '1;
           write_masks   <= 1'b1;
           write_regions <= 1'b1;
           state         <= WRITE;
@@ -816,13 +837,13 @@ module rsp_s_decision #(
         // ======================================================================
 
         F_COUNT: if (noise_finished && !noise_start && !counting) begin
-          multiply_start(noise_bin[0], 44'(7'd64 - taken));
+          multiply_start(noise_bin[0], 44'(7'd64 - taken), 7);
           state <= F_PRODUCT_H;
         end
 
         F_PRODUCT_H: if (!multiply_busy) begin
           view_noise_h <= rounded_noise(multiply_product[67:0]);
-          multiply_start(noise_bin[1], 44'(7'd64 - taken));
+          multiply_start(noise_bin[1], 44'(7'd64 - taken), 7);
           state <= F_PRODUCT_V;
         end
 
@@ -836,7 +857,7 @@ module rsp_s_decision #(
         // ======================================================================
 
         TEST: begin
-          multiply_start(61'(test_reference), 44'(test_level));
+          multiply_start(61'(test_reference), 44'(test_level), 10);
           state <= TEST_WAIT;
         end
 
@@ -844,15 +865,18 @@ module rsp_s_decision #(
 
         TEST_READ: begin
           test_result <= greater;
-          state       <= test_return;
+          case (test_caller)
+            CALLER_PROBE:  state <= PROBE_TESTS;
+            CALLER_TRIP_B: state <= B_TESTS;
+            CALLER_BAND_A: state <= D_LATE;
+            default:       state <= PROBE_DECIDE;
+          endcase
         end
 
         // a notch started ahead of need may still be running
         WRITE: if (!notch_busy) begin
-          if (write_flags) flag_store[active_context] <= {trip_a, seen, first, window};
           if (write_masks) begin
-            notch_1_store[active_context] <= notch[0];
-            notch_2_store[active_context] <= notch[1];
+            flag_store[active_context]   <= {notch_code[1], notch_code[0], notch_on, trip_a, seen, first, window};
             band_1_store[active_context]  <= band[0];
             band_2_store[active_context]  <= band[1];
           end
@@ -865,6 +889,7 @@ module rsp_s_decision #(
           end
           done         <= 1'b1;
           done_context <= active_context;
+          task_ready   <= 1'b1;
           state        <= IDLE;
         end
 

@@ -19,7 +19,7 @@ module rsp_s_decision_noise (
   typedef enum logic [1:0] {IDLE, MULTIPLY, SHIFT, SUM} state_t;
 
   state_t            state;
-  logic [39:0]       addend;
+  logic [23:0]       addend;
   logic [15:0]       factor [2];
   logic [60:0]       value [2];
   logic signed [9:0] remaining;
@@ -33,7 +33,8 @@ module rsp_s_decision_noise (
   // ==========================================================================
 
   // A value that leaves 61 bits on a left shift is held at 2**61 - 1. A
-  // right shift of 41 or more clears the 40-bit product, so it ends early.
+  // right shift of 41 or more clears the 40-bit product, so it ends early,
+  // and a right shift never sees more than the 40 bits of the product.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
@@ -42,7 +43,7 @@ module rsp_s_decision_noise (
       done <= 1'b0;
       case (state)
         IDLE: if (start) begin
-          addend    <= 40'(energy_q16);
+          addend    <= energy_q16;
           factor[0] <= noise_h;
           factor[1] <= noise_v;
           value[0]  <= '0;
@@ -52,13 +53,15 @@ module rsp_s_decision_noise (
           state     <= MULTIPLY;
         end
 
+        // top bit of the noise first, the product stays within 40 bits
         MULTIPLY: begin
           for (int p = 0; p < 2; p++) begin
-            if (factor[p][0]) value[p] <= value[p] + 61'(addend);
-            factor[p] <= factor[p] >> 1;
+            logic [39:0] sum;
+            sum = {value[p][38:0], 1'b0} + (factor[p][15] ? 40'(addend) : 40'd0);
+            value[p]  <= 61'(sum);
+            factor[p] <= factor[p] << 1;
           end
-          addend <= addend << 1;
-          count  <= count + 1'b1;
+          count <= count + 1'b1;
           if (count == 5'd15) state <= SHIFT;
         end
 
@@ -68,10 +71,14 @@ module rsp_s_decision_noise (
             value[1]  <= '0;
             remaining <= '0;
           end else if (remaining > 10'sd1) begin
-            for (int p = 0; p < 2; p++) value[p] <= value[p] >> 1;
+            for (int p = 0; p < 2; p++) value[p] <= 61'(value[p][39:1]);
             remaining <= remaining - 1'b1;
           end else if (remaining == 10'sd1) begin
-            for (int p = 0; p < 2; p++) value[p] <= (value[p] + 61'd1) >> 1;
+            for (int p = 0; p < 2; p++) begin
+              logic [39:0] rounded;
+              rounded  = 40'(value[p][39:1]) + 40'(value[p][0]);
+              value[p] <= 61'(rounded);
+            end
             remaining <= '0;
           end else if (remaining < 10'sd0) begin
             for (int p = 0; p < 2; p++) value[p] <= value[p][60] ? {61{1'b1}} : {value[p][59:0], 1'b0};
