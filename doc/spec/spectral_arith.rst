@@ -75,10 +75,18 @@ It takes one complex sample per cycle in natural order and gives one bin
 per cycle in bit-reversed order. Three stage pairs each hold a butterfly I
 and a butterfly II with delay lines of 32 and 16, 8 and 4, 2 and 1 samples.
 Butterfly II multiplies its lower input by ``-j`` (swap and one negation).
-A general twiddle multiplier follows the first two stage pairs. The
-structure was chosen because it needs only two complex multipliers (8
-MULT18X18D) for a full-rate 64-point transform, and its adders are at most
-21 bits wide, which is well inside one cycle at 120 MHz.
+A twiddle multiplier follows each of the first two stage pairs and includes
+the rounding of its pair. Twiddle 1 takes any power of W64 with three
+MULT18X18D. Twiddle 2 only takes powers of W16, whose cosines and sines are
+0, 25,080, 46,341, 60,547 and 65,536 with either sign, and multiplies by
+these constants with adders in logic. The full-rate transform therefore
+needs 3 MULT18X18D. Apart from the 20-bit ``-j`` rotation and butterfly,
+every path between registers holds at most one carry chain of up to 37
+bits, which is well inside one cycle at 120 MHz.
+
+The delay lines of 32, 16, 8 and 4 samples are held with their valid, first
+and direction flags in distributed RAM (TRELLIS_DPR16X4), and those of 2 and
+1 samples in flip-flops.
 
 Stage pair ``p`` (0, 1, 2) works on blocks of ``S = 64 / 4**p`` points with
 ``Q = S/4``. For ``n`` in ``0 .. Q-1`` and the four inputs ``x0 .. x3`` at
@@ -102,13 +110,58 @@ output position ``k'`` holds bin ``k = bitrev6(k')``.
 The twiddle table ``s_twiddle.hex`` holds ``W64**m = c + j*s`` for
 ``m = 0 .. 63`` with 18-bit ``c = round(65536*cos(2*pi*m/64))`` and
 ``s = round(-65536*sin(2*pi*m/64))``, packed as ``{c, s}``. The scale of
-``2**16`` makes the trivial twiddles 1, ``-j`` and -1 exact. Each complex
-product uses four multipliers, and each sum of two products is rounded once.
+``2**16`` makes the trivial twiddles 1, ``-j`` and -1 exact. Each sum of two
+products is formed exactly and rounded once.
 
 .. code-block:: text
 
    re' = r(re*c - im*s, 16)
    im' = r(re*s + im*c, 16)
+
+Any exact way of forming the sums gives the same codes. Twiddle 1 forms them
+with three products.
+
+.. code-block:: text
+
+   t   = c*(re + im)
+   re' = r(t - im*(c + s), 16)
+   im' = r(t + re*(s - c), 16)
+
+The coefficient sums ``c + s`` and ``s - c`` are at most 92,682 in magnitude
+and are formed from the table word. The sum ``re + im`` reaches +131,072
+when ``re = im = 65,536``, one code beyond the 18-bit multiplier input. The
+multiplier therefore takes ``-|re + im|`` (-131,072 to 0), and ``c`` is
+negated when ``re + im`` is positive.
+
+Twiddle 2 sorts the power of W16 at position ``n + 4q`` into one of three
+kinds, which are listed in the table below. The operands ``p`` and ``q`` are
+each one of ``re``, ``im``, ``-re`` and ``-im``. The imaginary part is the
+same formula applied to the input times ``-j``, which turns ``re``, ``im``,
+``-re`` and ``-im`` into ``im``, ``-re``, ``-im`` and ``re``.
+
+======== ============ ============================ ==============================
+Kind     Power of W16 Real part                    Operands p, q of the real part
+======== ============ ============================ ==============================
+Plain    0, 4         ``p``                        (re), (im)
+General  1, 3, 9      ``r(60547 p + 25080 q, 16)`` (re, im), (im, re), (-re, -im)
+Half     2, 6         ``r(46341 (p + q), 16)``     (re, im), (im, -re)
+======== ============ ============================ ==============================
+
+The operands are rounded from the pair output directly, with
+``-r(x, 2) = (~x + 2) >> 2``, so a negated operand costs no second carry
+chain. The constant products are built from two-input adders, one between
+each pair of registers, as follows.
+
+.. code-block:: text
+
+   60547 p = 2**16 p + 2**7 p - 5 * 2**10 p + 3 p
+   25080 q = (3 * 2**10 + 63) * 2**3 q
+   46341 x = 2**16 x - 75 * 2**8 x + 5 x          x = p + q
+
+The rounding constant ``2**15`` is placed in the empty low bits of
+``2**16 p`` or ``2**16 x``. General and half powers never fall on two
+consecutive positions, so each of the two constant multipliers forms the real part of
+a sample in one cycle and its imaginary part in the next.
 
 2.3 Widths
 ~~~~~~~~~~
@@ -134,6 +187,20 @@ Pair 2 output, FFT output      20       370,740            32
 
 The output is the DFT divided by 32, ``X[k] = sum x[n] W64**(nk) / 32``,
 20 bits. A full-scale tone of amplitude 131,071 gives 262,142.
+
+The operands inside the twiddles are bounded as listed in the table below.
+The sums of twiddle 2 are kept modulo ``2**34``, which holds every result
+bit, and need no bound of their own because the rounded result fits 18 bits.
+
+=============================== ======== ==================
+Operand                         Width    Largest magnitude
+=============================== ======== ==================
+Twiddle 1, ``-|re + im|``       18       131,072
+Twiddle 1, ``c + s``, ``s - c`` 18       92,682
+Twiddle 1, products             36       8,589,934,592
+Twiddle 2, ``p``, ``q``         18       92,683
+Twiddle 2, ``p + q``            19       185,366
+=============================== ======== ==================
 
 2.4 Inverse transform
 ~~~~~~~~~~~~~~~~~~~~~
@@ -162,7 +229,12 @@ the peak.
 Blocks enter as 64 consecutive samples, with or without idle cycles
 between blocks. A new block can start every 64 cycles, and output position
 ``k'`` of a block leaves 84 + ``k'`` cycles after its first sample entered
-(63 cycles of delay lines and 21 registers).
+(63 cycles of delay lines and 21 registers). Each twiddle takes six of the
+registers, its pair rounding included. A delay line in distributed RAM is
+read one address ahead of the write into a register, so a word comes back
+exactly one span after it was written. The RAM is not cleared by a reset,
+so the flags of a line are masked until every word has been written once
+after the reset.
 
 3. Divider
 ----------
@@ -266,7 +338,7 @@ the result, and the resources are those of the out-of-context runs.
 Primitive       Operands       Throughput    Latency     EBR    MULT18X18D
 =============== ============== ============= =========== ====== ==========
 Window          18 x 18        1 per cycle   5           1      2
-FFT, inverse    18-bit complex 1 per cycle   84 + k'     0      8
+FFT, inverse    18-bit complex 1 per cycle   84 + k'     0      3
 Divider         N, D, QW       1 per cycle   QW + 3      0      0
 Exponent        20 bits        1 per cycle   6           1      0
 Logarithm, dB   48 bits        1 per cycle   10          1      1
