@@ -241,6 +241,27 @@ top_s                      rsp_top_s with converter, PHY, SRAM and pedestal mode
 top_s_backdoor             top_s with the register bus driven directly                  as top_s      not run        develop
 top_s_full                 top_s on the full-size model case (2,048 gates x 64 pulses)  DR-1          not run        verif-full
 top_xcheck                 Icarus four-state: every output known from 5 us on           release       not built      verif-fourstate
+s_engine_lane              lane passes of the engine programme on 44 gates (clutter     engine 3.2    passes         s-engine
+                           50 dB, second trip 10 dB over, weather 0.5 to 2 m/s, noise
+                           only, 16 to 64 pulses, forced windows, notch modes 2 and 3,
+                           random, full-scale and zero gates) and 34 edge passes
+                           (zero operands, 20-bit full scale, saturating REST, empty
+                           and full masks, alignments of 63 and more), five contexts,
+                           back to back and with gaps: every written word in the
+                           cycle WRITE_DELAY + k', operand reads in natural order in
+                           the 64 cycles after the taking, no read or write outside a
+                           pass, done 1 to 8 cycles after the last write, done length,
+                           dot products, power rows, final and load words
+s_engine_vector            vector passes of the same gates (WINDOW, UPDATE, COPY and    engine 3.3    passes         s-engine
+                           the PEAK before each masked read) and 58 edge passes
+                           (saturating updates, zero rows and operands, far row
+                           alignments, empty and full masks, zero and full-scale
+                           gate buffers, every window at 16 and 64 pulses): every
+                           word in natural order at one write delay, window sums,
+                           done length and dot products
+s_engine_ratio             589 ratios of the model (programme, zero and negative        engine 3.4    passes         s-engine
+                           operands, 10-bit exponents at their ends), operands valid
+                           in the start cycle only, done within 48 cycles
 ========================== ============================================================ ============= ============== ================
 
 The counterexample cases of the protocol models (*Protocols*, section 3.5)
@@ -318,6 +339,15 @@ ct_claim            reader takes either full half                        two ful
                                                                          gap flag on S
 front_end_banks     coefficient writes left out                          1,057 failures
 top_s_backdoor      ``+corrupt_expected`` (one time-series byte)         FAIL time-series packet 24
+s_engine_lane       one written word of the vectors changed              FAIL pass 8 (step 33) output 40 (bin 5)
+s_engine_lane       behavioural lane with the REST limit at 65,534, done bin 8 of a saturating REST pass, no done
+                    10 cycles after the last write, live cut at n > L    by cycle 179, bin 16 of a step 26 pass
+s_engine_vector     one UPDATE word of the vectors changed               FAIL pass 34 (step 29) word 9
+s_engine_vector     behavioural unit with the UPDATE limit at 131,070,   word 0 of a saturating update, window
+                    lag sum over 62 products                             sums 1638170 for 1638601
+s_engine_ratio      one quotient of the vectors changed                  FAIL ratio 7
+s_engine_ratio      behavioural unit with the divisor at 29 bits, done   FAIL ratio 3 (q 3ffff), done 49 cycles
+                    49 cycles after start                                after start
 =================== ==================================================== ==========================================
 
 6. Known Issues
