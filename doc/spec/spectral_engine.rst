@@ -244,6 +244,26 @@ was taken, where ``WRITE_DELAY`` is a constant of the lane (at most 112),
 and ``done`` follows the last write within 8 cycles. The sequencer uses
 ``WRITE_DELAY`` to reserve the banks.
 
+Each issue field enters on a port named ``issue_`` and the field name.
+Word ``n`` of ``a`` and ``b`` and the difference of pulse ``n`` are read
+``n`` cycles after the pass was taken, so word 0 is read in the taking
+cycle, and a port is driven only for an operand that the kind uses.
+``WRITE_DELAY`` is 109 for every kind. The dot operand is read in the bin
+order of the output: the word of the bin at output position ``k'`` is read
+``WRITE_DELAY - 8 + k'`` cycles after the pass was taken, so the sequencer
+holds ``dot_bank`` for those 64 cycles. The power, final-spectrum and load
+words of position ``k'`` leave ``WRITE_DELAY + 5 + k'`` cycles after the
+pass was taken, and ``done`` comes 6 cycles after the last write.
+``done_dot_h`` and ``done_dot_v`` are zero unless ``dot_on`` is set.
+
+The lane takes 30 MULT18X18D: 8 in each transform, 2 in the sine and
+cosine generator that H and V share, 4 per polarization in the rotation,
+and 4 that form either the squares of the powers and loads or the products
+of the dot product. A pass must therefore not set ``dot_on`` together with
+``power_on`` or ``final_on``. A 20-bit output field enters its multiplier
+shifted right by 2 and the part of its two low bits is added in logic, so
+every square and product is exact.
+
 3.3 Vector unit
 ~~~~~~~~~~~~~~~
 
