@@ -64,12 +64,16 @@ module tb_s_spectral_decisions;
   // Cases
   // ==========================================================================
 
+  // a band decision must leave within this many cycles of start
+  int band_limit = 256;
+
   string path, line;
   int    fd, cycles, notches = 0, divides = 0, bands = 0, band_cycles = 0;
 
   initial begin
     logic [63:0] value [8];
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "FAIL no +vectors=");
+    void'($value$plusargs("band_limit=%d", band_limit));
     fd = open_input({path, "/decisions.txt"});
     repeat (4) @(posedge clk);
     rst <= 1'b0;
@@ -144,6 +148,7 @@ module tb_s_spectral_decisions;
           if (++cycles > 2000) $fatal(1, "FAIL band never done: %s", head);
         end
         if (cycles > band_cycles) band_cycles = cycles;
+        check(cycles <= band_limit, $sformatf("band %0d took %0d cycles, limit %0d: %s", bands, cycles, band_limit, head));
         check(band == want[11], $sformatf("band %0d mask %h, expected %h: %s", bands, band, want[11], head));
         check(band_peak == 6'(want[12]) && floor_level == 48'(want[13]),
               $sformatf("band %0d peak %0h floor %0h: %s", bands, band_peak, floor_level, head));
@@ -159,7 +164,8 @@ module tb_s_spectral_decisions;
       end
     end
     if (line != "end\n") $fatal(1, "FAIL no end line");
-    $display("%0d notch widths, %0d divides, %0d bands (longest %0d cycles)", notches, divides, bands, band_cycles);
+    $display("%0d notch widths, %0d divides, %0d bands (longest %0d cycles, limit %0d)", notches, divides, bands,
+             band_cycles, band_limit);
     finish_report();
   end
 
