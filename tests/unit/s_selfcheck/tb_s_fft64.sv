@@ -34,15 +34,17 @@ module tb_s_fft64;
   // Stimulus
   // ==========================================================================
 
-  initial begin
-    int gap, inverse, re, im;
-    if (!$value$plusargs("vectors=%s", path)) $fatal(1, "no +vectors=");
+  // first blocks of the vectors sent again after a reset in the middle of a block
+  localparam int REPEATED = 8;
+
+  // sends the vectors from the start, at most limit samples
+  task automatic send(input int limit);
+    int gap, inverse, re, im, count;
+    count = 0;
+    $fclose(stimulus);
     stimulus = $fopen({path, "/fft_in.txt"}, "r");
-    expected = $fopen({path, "/fft_out.txt"}, "r");
-    if (stimulus == 0 || expected == 0) $fatal(1, "cannot open vectors in %s", path);
-    repeat (4) @(posedge clk);
-    rst <= 1'b0;
-    while ($fscanf(stimulus, "%h %h %h %h", gap, inverse, re, im) == 4) begin
+    if (stimulus == 0) $fatal(1, "cannot open vectors in %s", path);
+    while (count < limit && $fscanf(stimulus, "%h %h %h %h", gap, inverse, re, im) == 4) begin
       if (gap != 0) begin
         in_valid <= 1'b0;
         repeat (gap) @(posedge clk);
@@ -55,14 +57,50 @@ module tb_s_fft64;
       if (sent == 0) first_in_cycle = cycle;
       if (sent % 64 == 0) block_start.push_back(cycle);
       sent++;
+      count++;
       @(posedge clk);
     end
     in_valid <= 1'b0;
+  endtask
+
+  task automatic settle;
     repeat (200) @(posedge clk);
     if (checked != sent) $fatal(1, "FAIL: %0d outputs for %0d inputs", checked, sent);
     if (errors != 0) $fatal(1, "FAIL: %0d of %0d bins differ", errors, checked);
     if (late != 0) $fatal(1, "FAIL: %0d of %0d bins off the latency of %0d", late, checked, LATENCY);
-    $display("PASS fft64: %0d bins, latency %0d", checked, first_out_cycle - first_in_cycle);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", path)) $fatal(1, "no +vectors=");
+    stimulus = $fopen({path, "/fft_in.txt"}, "r");
+    expected = $fopen({path, "/fft_out.txt"}, "r");
+    if (stimulus == 0 || expected == 0) $fatal(1, "cannot open vectors in %s", path);
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    send(1 << 30);
+    settle();
+
+    // A block cut by a one-cycle reset leaves stale words in the delay lines,
+    // none of which may come out as a bin.
+    $fclose(expected);
+    expected = $fopen({path, "/fft_out.txt"}, "r");
+    for (int i = 0; i < 40; i++) begin
+      in_valid   <= 1'b1;
+      in_first   <= i == 0;
+      in_inverse <= 1'b0;
+      in_re      <= 18'(1000 * i);
+      in_im      <= 18'(-700 * i);
+      @(posedge clk);
+    end
+    in_valid <= 1'b0;
+    rst      <= 1'b1;
+    @(posedge clk);
+    rst <= 1'b0;
+    send(REPEATED * 64);
+    settle();
+
+    $display("PASS fft64: %0d bins, latency %0d, %0d blocks after a reset within a block", checked,
+             first_out_cycle - first_in_cycle, REPEATED);
     $finish;
   end
 
