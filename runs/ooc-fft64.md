@@ -101,7 +101,13 @@ sample of its block. With 85 written as the expected latency it failed:
 
 On commit 3a0dbde it passes with 25,600 bins (forward and inverse blocks of
 random, full-scale corner, tone and small samples, with gaps of 0, 1, 5 and
-40 cycles). `make s-selfcheck`, `make lint-s` and `make verif-unit` (21
+40 cycles). Since commit d2db09b the testbench then cuts a block by a
+one-cycle reset and sends the first eight blocks again, which must come out
+alone and on time. With the fill flag removed and the RAM starting at zero,
+that part failed:
+
+    FATAL: tests/unit/s_selfcheck/tb_s_fft64.sv:68: FAIL: 26151 outputs for 26112 inputs
+ `make s-selfcheck`, `make lint-s` and `make verif-unit` (21
 passed, 0 failed) pass on a copy of the committed tree. The spectral unit
 benches (`tests/unit/s_spectral/run_tests.sh`) pass and fail their
 corrupted vectors, with 152, 182, 34,254, 3,568 and 8,125 checks passed.
@@ -116,7 +122,5 @@ parent of commit ae004d2, because the cleaning-vector generator calls
 `spectral.combine`, which that commit removed, and fails on the committed
 model. In the shared working tree `make verif-unit` failed the refit bench
 on an uncommitted decision unit that does not parse, so it was run on a
-copy of the committed tree. No bench resets the transform in the middle of
-a block, so the fill flag of the RAM lines is only exercised at start-up.
-The runs used one seed and no floorplan, and no run placed the transform
-inside the spectral unit.
+copy of the committed tree. The runs used one seed and no floorplan, and
+no run placed the transform inside the spectral unit.
