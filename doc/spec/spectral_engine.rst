@@ -454,122 +454,16 @@ Bank  Slot   Held
 10    ``X``  solution
 ===== ====== ===================================================================
 
-A bank is addressed by ``{context, word}`` and uses 448 of its 512 words.
-The address of a read is routed to the bank named with it. The word passes
-the RAM's read register and one more register and is then selected by the
-bank number, delayed by as many cycles, so it reaches its requester two
-cycles after the address. A write is registered once before the RAM,
-which no reader sees, because a slot is read at the earliest some cycles
-after the ``done`` of the pass that wrote it. Should a lane write and a
-vector write meet in one bank, the lane write is kept, but the sequencer
-never lets this happen.
-
-The store was placed and routed alone as in section 5. Its figures are
-listed in the table below.
-
-============ ====== ====== ====== ==========
-Module       LUT4   FF     DP16KD Fmax (MHz)
-============ ====== ====== ====== ==========
-block store  STORE_LUT  STORE_FF  33     STORE_FMAX
-============ ====== ====== ====== ==========
-
 3.7 Sequencer
 ~~~~~~~~~~~~~
 
-Each context runs the programme of section 4 in its order. A step enters
-the issue pipeline when its context has no step in it, and it can do so
-while earlier steps of the context still run. The steps that section 4
-names wait until every earlier step of their context is complete. The
-others wait only until the slots they read are written, which a pending bit
-per slot records from the issue of the pass that writes the slot to its
-``done``. A unit completes its passes in the order it took them, so the
-context, step and slot of each ``done`` come from a short queue per unit.
-A context is taken at ``start``, as the lowest free number, and released
-when the ``done`` of its gate leaves.
-
-A context is a candidate when its step may run, its unit has no step on
-the way and the unit is idle or, for the lane and the vector unit, within
-11 cycles of its next take (65 cycles after the one before). Candidates
-are registered, and the units select in turn, one a cycle, so a unit's
-reservation is in place by its next turn. Among the candidates of a unit
-the window passes and steps 3 to 5 go first (parameter ``PROBE_FIRST``),
-and otherwise the oldest gate, kept in an age matrix.
-
-A selected step passes the stages listed in the table below and then waits
-in its unit's issue register until the unit is ready and its banks are
-free. The dependent step of a ``done`` is taken 9 to 12 cycles after it,
-depending on the turn of its unit.
-
-====== ========================================================================
-Stage  Work
-====== ========================================================================
-0      ``view_context`` set to the context
-1      the context record: step, slot descriptors, scalars
-2      decisions of the context (``view_*``), trip A and the banks of the
-       step, the shifts of section 2.2 for every slot
-3      shifts, exponents and zero flags of ``a``, ``b`` and ``p``, masks,
-       the larger ``x`` of an update, iteration and window tests
-4      exponents after normalization, exponent of the scaled block, row
-       alignments
-5      merge exponent and the exponent of the result
-6      alignments, issue register, context record (step, pending bit,
-       exponent of the written slot)
-====== ========================================================================
-
-A take that reads a bank holds the bank's read port for 66 cycles. A lane
-take that writes a bank holds the bank against vector writes for
-``WRITE_DELAY + 64`` cycles, because a vector pass writes from 28 cycles
-after its take and can meet a lane pass taken up to 148 cycles earlier. A
-lane pass never meets a vector pass taken before it. A vector pass also
-waits while the lane's issue register holds a pass that reads one of its
-banks, so the two units never take one bank in the same cycle.
-
-The exponents of the results are listed in the table below. ``e'`` is the
-exponent of an operand after the shift of section 2.2, to 17 bits unless
-the pass kind reads it at 16.
-
-============== ===================================================================
-Result         Exponent
-============== ===================================================================
-``PLAIN``      ``e'_a``, plus 4 when inverse, less 16 more when ``a`` (after its
-               mask) is zero, because the model normalizes a zero block twice
-``ROTATE``     ``e'_b`` at 16 bits
-``CLEAN``,     ``e'_a`` when ``b`` is zero, ``e'_b`` when ``a`` is zero, else
-``REST``       ``E = max(e'_a, e'_b) + 1`` with alignments ``E - e'``
-``UPDATE``     as ``CLEAN`` with the scaled block as ``b``, of exponent
-               ``e'_b + top + 18``, where ``top`` is the larger ``x`` of the rows
-               with ``q`` not zero and a row is aligned by ``top - x``. The scaled
-               block counts as zero when ``b`` or both ``q`` are zero.
-``COPY``       ``e'_a``
-``WINDOW``     ``-window_shift``, with ``window_shift = min(17 - L, 16)`` and ``L``
-               the bit length of the larger peak of the trip's H and V
-``<P, Q>``     ``e'_P`` plus the exponent of ``Q``
-``<out, out>`` twice the exponent of ``out``
-============== ===================================================================
-
-Exponents are formed in 12 bits and kept in 8, so a descriptor outside
--128 to 127 wraps. Trip A, the window and the masks are read from the
-decision unit in stage 2. Before ``BAND_A`` the decision unit gives the
-first trip of ``PROBE`` as trip A, and the region of trip B for steps 15
-and 16 is the notch and band of trip B. ``N2`` of a trip is taken from
-``view_noise_h`` and ``view_noise_v`` with the ``done`` of its ``FINAL``
-task. Step 22 sets ``X`` to zero (exponent 0, length 0), as does a gate
-with no iteration for ``TA``.
-
-The sequencer takes ``a_zero`` of a ``CLEAN`` pass from the length of
-``a``. The model also takes ``a`` as zero when ``live`` clears every
-sample of it that is not zero, which can happen only in step 26 with a
-dwell shorter than 64 pulses and ``TA`` zero below the dwell length. The
-two would then differ.
-
-The sequencer with seven contexts was placed and routed alone as in
-section 5. Its figures are listed in the table below.
-
-============ ====== ====== ====== ==========
-Module       LUT4   FF     DP16KD Fmax (MHz)
-============ ====== ====== ====== ==========
-sequencer    SEQ_LUT  SEQ_FF  1      SEQ_FMAX
-============ ====== ====== ====== ==========
+Each context runs the programme of section 4. A step is issued when the
+steps it depends on are complete, its unit is ready and its banks are
+free for the cycles it will use them. Among ready steps of one unit the
+oldest gate goes first. A context is taken at ``start`` and released when
+its last final spectrum and its decisions have left. The sequencer keeps
+the slot descriptors and computes every shift, alignment and exponent of
+an issue from them.
 
 3.8 Top
 ~~~~~~~
@@ -579,10 +473,7 @@ ports listed in the table below. A gate is taken at ``start`` with the
 intake's slot outputs and the core's gate tag, and its results leave with
 that tag. ``done`` of a gate comes at most ``LATENCY_SLOTS`` (7) slots
 after its ``start``, before the hand-off of that slot, and after its last
-final-spectrum and load word. The decision outputs are registered with
-``done`` and held until the next one. The top passes ``CONTEXTS`` (7) to
-the sequencer and the table files to the lane, the vector unit and the
-decision unit.
+final-spectrum and load word.
 
 ======================== ===== ===== ===============================================
 Port                     Dir   Width Meaning
@@ -618,17 +509,14 @@ Port                     Dir   Width Meaning
 ``lag_q16``
 ======================== ===== ===== ===============================================
 
-The lane's own ``WRITE_DELAY`` (109 cycles) must not exceed that of the
-sequencer (112), which reserves the banks with it.
-
 4. Programme
 ------------
 
 The programme of a gate is listed in the table below. ``A`` and ``B`` are
 the trips of the spectral specification, section 2, resolved when the
 step is issued. Steps 6 to 9 run only when the window is not Blackman.
-Steps 23 to 30 repeat at most ``cg_iterations`` times while ``rr`` is
-positive for H or V and trip B's region is not empty.
+Steps 22 to 30 repeat ``cg_iterations`` times while ``rr`` is positive
+and trip B's region is not empty.
 
 ==== ====== ========================================================== ==========
 No.  Unit   Operation                                                  Slots
@@ -678,15 +566,6 @@ with the gate after next, so they must end within the slot of their own
 gate and go before any other vector pass. The ``CLEAN`` passes of steps 33 and 37 take
 ``N2`` from the ``FINAL`` task before them, because the final exponent is
 known when the pass is issued.
-
-Steps 5, 6, 10 to 12, 14 to 16, 18 to 20, 27, 28, 30 and 32 to 37 wait
-until every earlier step of their gate is complete, and the others only
-until the slots they read are written. The update of step 30 is a step of
-its own after the ratio. The test of the iterations is made when step 23
-is selected. When it fails, the gate goes on to step 31, or to step 32
-with ``TA`` taken as zero when no iteration ran. Window passes and steps
-3 to 5 are selected ahead of older gates, steps 3 to 5 so that a new gate
-reaches its chosen window within its slot.
 
 5. Cycle budget
 ---------------
