@@ -381,7 +381,7 @@ def drawn_gates():
 # Direct cases beside the programme
 # ============================================================================
 
-def random_block(rng, top, exp, pulses=64):
+def random_block(rng, top, exp):
     re = rng.integers(-top, top + 1, (2, sp.POINTS))
     im = rng.integers(-top, top + 1, (2, sp.POINTS))
     return sp.Block(re, im, exp)
@@ -398,33 +398,45 @@ def direct_lane(rng):
     cases = []
     for pulses in (64, 23):
         engine = direct_engine(rng, pulses)
-        full = 524287 * rng.choice([-1, 1], (2, sp.POINTS))
+        # The largest transform output is 370,740. A peak that rounds up to
+        # 2**17 at its read shift would need a second shift, which no
+        # descriptor can give, so the stored blocks stay below that.
+        full = 370740 * rng.choice([-1, 1], (2, sp.POINTS))
+        wide = sp.Block(full, -full[:, ::-1], 2)
         top = sp.Block(np.full((2, sp.POINTS), 131071), np.full((2, sp.POINTS), -131071), -3)
         bottom = sp.Block(np.full((2, sp.POINTS), -131071), np.full((2, sp.POINTS), 131071), -3)
-        engine.slots.update(S1=sp.zeros_block(), S2=random_block(rng, 131071, -5), F1=sp.Block(full, -full, 2),
-                            F2=random_block(rng, 1, 9), TA=top, TB=bottom, C=random_block(rng, 300000, -40),
-                            P=random_block(rng, 100, 3), R=sp.zeros_block(), X=random_block(rng, 131071, 100),
-                            Q=random_block(rng, 131071, -100))
-        if pulses != 64:
-            engine.slots["Q"] = sp.zeros_block()
-            engine.slots["Q"].re[1, 17] = 1
-            engine.slots["Q"].exp = -7
+        single = sp.zeros_block()
+        single.re[1, 17] = 1
+        single.exp = -7
         empty, whole = np.zeros(sp.POINTS, bool), np.ones(sp.POINTS, bool)
         some = rng.random(sp.POINTS) < 0.3
-        engine.lane(90, "PLAIN", a="S1", write="F1", power_row=0)
+
+        # plain reads
+        engine.slots.update(S1=sp.zeros_block(), F1=wide, F2=random_block(rng, 1, 9),
+                            C=random_block(rng, 300000, -40), Q=single)
+        engine.lane(90, "PLAIN", a="S1", write="R", power_row=0)
         engine.lane(90, "PLAIN", inverse=True, a="F1", write="TA", power_row=1)
         engine.lane(90, "PLAIN", a="F2", a_mask=empty, write="TB")
-        engine.lane(90, "PLAIN", inverse=True, a="C", a_mask=whole, out_mask=some, write="R")
-        engine.lane(90, "PLAIN", a="C", a_mask=some, write="X")
-        engine.slots.update(TA=top, TB=bottom, S1=sp.zeros_block())
+        engine.lane(90, "PLAIN", inverse=True, a="C", a_mask=whole, out_mask=some, write="X")
+        engine.lane(90, "PLAIN", a="C", a_mask=some, write="P")
+        engine.lane(90, "PLAIN", a="Q", write="S2", power_row=2)
+
+        # rest of a trip, saturating and with zero operands
+        engine.slots.update(TA=top, TB=bottom, S1=sp.zeros_block(), R=sp.zeros_block())
         engine.lane(90, "REST", a="TA", b="TB", trip=1, write="C")
         engine.lane(90, "REST", a="S1", b="TB", trip=0, out_mask=some, write="Q")
         engine.lane(90, "REST", a="TA", b="R", trip=1, write="S1")
-        engine.slots.update(S1=sp.zeros_block(), R=sp.zeros_block())
+
+        # rotations
+        engine.slots.update(R=sp.zeros_block(), F1=wide)
         engine.lane(90, "ROTATE", b="R", trip=0, write="TB")
         engine.lane(90, "ROTATE", b="F1", trip=1, inverse=True, out_mask=some, write="TB")
-        engine.slots.update(R=sp.zeros_block(), S1=sp.zeros_block(), X=random_block(rng, 131071, 100),
-                            Q=random_block(rng, 131071, -100))
+
+        # cleanings: zero operands, far alignments, live cut, finals
+        engine.slots.update(S1=sp.zeros_block(), S2=random_block(rng, 131071, -5), R=sp.zeros_block(), F1=wide,
+                            F2=random_block(rng, 1, 9), X=random_block(rng, 131071, 100),
+                            Q=random_block(rng, 131071, -100), P=random_block(rng, 100, 3),
+                            TB=random_block(rng, 90000, -12))
         engine.lane(90, "CLEAN", a="S2", b="R", trip=1, write="C", power_row=2)
         engine.lane(90, "CLEAN", a="S1", b="F2", trip=0, write="C", dot="P")
         engine.lane(90, "CLEAN", a="X", b="Q", trip=1, a_live=True, out_mask=some, write="Q", dot="P")

@@ -119,10 +119,17 @@ if [ $SOURCE = reference ]; then
   fault lane rest-limit 's/131071 : 65535/131071 : 65534/'
   fault lane late-done 's/if (offset == 64) begin/if (offset == 73) begin/'
   fault lane live-cut 's/if (f.a_live \&\& n >= pulses)/if (f.a_live \&\& n > pulses)/'
+  fault lane power-row 's/{f.context_id, f.power_row, /{f.context_id, ~f.power_row, /'
+  fault lane load-keep 's/f.final_keep\[bin\] ? 48/1 ? 48/g'
+  fault lane dot-shift 's/int.(signed.(f.dot_shift))/0/'
+  fault lane b-read 's/b_read_valid       = reading \&\& f.kind != 2.d0;/b_read_valid       = reading;/'
   fault vector update-limit 's/)), 131071);/)), 131070);/'
   fault vector lag-sum 's/if (n < 63) sums/if (n < 62) sums/'
+  fault vector write-order 's/{f.context_id, 6.(offset)}/{f.context_id, ~offset[5:0]}/'
+  fault vector dot-row 's/dot\[s\]\[0\] += value\[0\] \* value\[0\] + value\[1\] \* value\[1\];/dot[s][0] += value[0] * value[0];/'
   fault ratio divisor-bits 's/top_d <= 30 ? denominator <<< (30 - top_d)/top_d <= 29 ? denominator <<< (29 - top_d)/'
   fault ratio slow 's/localparam int LATENCY = 30;/localparam int LATENCY = 48;/'
+  fault ratio double-done 's/done      <= countdown == 1;/done      <= countdown <= 2;/'
 fi
 
 echo "PASS s-engine ($SOURCE): lane, vector and ratio benches pass, changed expected values fail"
