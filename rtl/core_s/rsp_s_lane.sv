@@ -90,11 +90,11 @@ module rsp_s_lane #(
   localparam logic [1:0] CLEAN  = 2'd2;
   localparam logic [1:0] REST   = 2'd3;
 
-  // Cycles after the read of word n (operands) or after the pointer read
-  // of output position k' (output side).
+  // Stage offsets, from the read of word n on the operand side and from the
+  // pointer read of position k' on the output side
   localparam int FEED          = 23;          // transform input
-  localparam int FFT_LATENCY   = 83;
-  localparam int SPECTRUM      = 5;           // transform output after the pointer read
+  localparam int FFT_LATENCY   = 83;          // transform input to output
+  localparam int SPECTRUM      = 5;           // transform output
   localparam int POINTER_READ  = FEED + FFT_LATENCY - SPECTRUM;
   localparam int OUTPUT_STAGES = 13;
   localparam int WRITE_STAGE   = 8;

@@ -2,8 +2,6 @@
 // rsp_s_lane_align.sv : merge alignment of one field
 // ============================================================================
 
-// out = in when amount is 0, else r(in, amount), two cycles later. Any
-// amount of 21 or more gives zero, as does clear.
 module rsp_s_lane_align (
   input  logic               clk,
   input  logic signed [18:0] in,
@@ -16,9 +14,11 @@ module rsp_s_lane_align (
   logic signed [19:0] coarse;
   logic [1:0]         fine_count;
 
+  // any amount of 21 or more leaves zero
   assign limited = (amount[6:5] != 2'b00) ? 5'd31 : amount[4:0];
 
-  // the doubled input carries the rounding bit below the kept ones
+  // The doubled input carries the rounding bit below the kept ones, so an
+  // amount of 0 passes the input unchanged.
   always_ff @(posedge clk) begin
     if (clear) coarse <= '0;
     else       coarse <= $signed({in, 1'b0}) >>> {limited[4:2], 2'b00};

@@ -2,13 +2,6 @@
 // rsp_s_lane_product.sv : square or pointer product of an output field
 // ============================================================================
 
-// square: term = value**2, else term = 4 pointer value, five cycles later.
-// The 20-bit value is split into value >>> 2 for the multiplier and its two
-// low bits, whose part of the product is added in logic. The pointer product
-// is formed at four times its value, so both kinds take the multiplier
-// output at 16 times. The pointer is a normalized code that can reach
-// +131,072, which the multiplier cannot take, so it enters as 131,071 and
-// one more value is added.
 module rsp_s_lane_product (
   input  logic               clk,
   input  logic               square,
@@ -31,6 +24,11 @@ module rsp_s_lane_product (
   // Multiplier
   // ==========================================================================
 
+  // The 20-bit value enters as value >>> 2 and the part of its two low bits
+  // is added in logic. A normalized pointer can reach +131,072, which the
+  // multiplier cannot take, so it enters as 131,071 and one more value is
+  // added.
+
   logic signed [35:0] product;
 
   rsp_mult mult (.clk, .a(square ? high : pointer_18), .b(high), .product(product));
@@ -39,8 +37,10 @@ module rsp_s_lane_product (
   // Low-bit correction
   // ==========================================================================
 
-  // square:  value**2 = 16 high**2 + low (8 high + low)
-  // pointer: 4 pointer value = 16 pointer_18 high + low 4 pointer_18 + 4 beyond value
+  // The pointer product is formed at four times its value, so both kinds
+  // take the multiplier output at 16 times.
+  //   value**2        = 16 high**2 + low (8 high + low)
+  //   4 pointer value = 16 pointer_18 high + low 4 pointer_18 + 4 beyond value
   logic signed [20:0] partner;
   logic signed [24:0] correction;
   logic signed [24:0] correction_wait [3];

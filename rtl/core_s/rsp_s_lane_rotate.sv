@@ -2,8 +2,6 @@
 // rsp_s_lane_rotate.sv : rotation of H and V by one phase difference
 // ============================================================================
 
-// The angle code enters ten cycles ahead of its samples, which leave six
-// cycles after they enter. H and V share one sine and cosine.
 module rsp_s_lane_rotate #(
   parameter QSIN_FILE = "rtl/tables/fe_qsin.hex"
 ) (
@@ -18,6 +16,7 @@ module rsp_s_lane_rotate #(
 
   logic signed [17:0] sin_value, cos_value;
 
+  // The angle leads its samples by the ten cycles of the sine and cosine.
   rsp_sincos #(.TABLE_FILE(QSIN_FILE)) sincos (
     .clk, .phase({angle, 16'd0}), .sin_out(sin_value), .cos_out(cos_value)
   );

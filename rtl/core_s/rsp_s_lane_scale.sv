@@ -2,9 +2,6 @@
 // rsp_s_lane_scale.sv : block normalization of one field on read
 // ============================================================================
 
-// out = in << shift, or r(in, -shift) for a negative shift, two cycles later.
-// The shift runs from -4 to 16. Both directions are one left shift by
-// shift + 4 followed by a fixed rounding of 4 bits.
 module rsp_s_lane_scale (
   input  logic               clk,
   input  logic signed [19:0] in,
@@ -17,6 +14,8 @@ module rsp_s_lane_scale (
   logic signed [22:0] coarse;
   logic [1:0]         fine_count;
 
+  // A right shift by r is a left shift by 4 - r before the fixed rounding
+  // of 4 bits, so both directions share one shifter.
   assign amount = 5'(shift + 6'sd4);
 
   always_ff @(posedge clk) begin
