@@ -2,6 +2,16 @@
 # s_engine_top.mk : decision unit and spectral engine top testbenches
 # ============================================================================
 
-.PHONY: s-engine-decision
+.PHONY: s-engine-decision s-engine-top s-engine-top-long s-engine-top-reference
 s-engine-decision:
 	tests/unit/s_engine_decision/run.sh
+
+s-engine-top:
+	tests/unit/s_engine_top/run.sh
+
+s-engine-top-long:
+	tests/unit/s_engine_top/run.sh --gates 400
+
+# the bench on its own behavioural top and planted faults of it
+s-engine-top-reference:
+	tests/unit/s_engine_top/run.sh --reference

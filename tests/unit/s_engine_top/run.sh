@@ -1,0 +1,126 @@
+#!/bin/sh
+# ============================================================================
+# run.sh : spectral engine top testbench, run and seen to fail
+# ============================================================================
+
+set -eu
+cd "$(dirname "$0")/../../.."
+
+OUT=build/s-engine-top
+HERE=tests/unit/s_engine_top
+GATES=60
+SEED=1
+
+# --reference runs the bench on its own behavioural top and on planted
+# faults of it, to show the bench passes and fails as it should
+SOURCE=rtl
+while [ $# -gt 0 ]; do
+  case $1 in
+    --reference) SOURCE=reference; shift ;;
+    --gates)     GATES=$2; shift 2 ;;
+    --seed)      SEED=$2; shift 2 ;;
+    *) echo "FAIL s-engine-top: unknown option $1"; exit 1 ;;
+  esac
+done
+
+for tool in python3 verilator; do
+  command -v $tool > /dev/null || { echo "FAIL s-engine-top: $tool not found"; exit 1; }
+done
+mkdir -p $OUT/$SOURCE
+
+# ----------------------------------------------------------------------------
+# Vectors, read back against the model
+# ----------------------------------------------------------------------------
+python3 $HERE/gen_engine_top_vectors.py $OUT/vectors --gates $GATES
+python3 $HERE/replay_vectors.py $OUT/vectors/engine_top.txt
+
+# ----------------------------------------------------------------------------
+# Build and run
+# ----------------------------------------------------------------------------
+
+# build <folder> <top source or empty for the RTL>
+build() {
+  if [ -n "$2" ]; then
+    sources="$2"
+  else
+    sources="-y rtl/core_s -y rtl/front_end"
+  fi
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Itests/unit/common -Irtl/common \
+    $sources --top-module tb_s_engine -Mdir $1 -o tb_s_engine \
+    rtl/common/rsp_pkg.sv rtl/front_end/rsp_fe_pkg.sv $HERE/tb_s_engine.sv \
+    > $1.log 2>&1 || { tail -20 $1.log; echo "FAIL s-engine-top: bench does not build ($1.log)"; exit 1; }
+}
+
+if [ $SOURCE = rtl ]; then
+  for file in rsp_s_spectral rsp_s_sequencer rsp_s_block_store rsp_s_lane rsp_s_vector rsp_s_ratio rsp_s_decision; do
+    [ -f rtl/core_s/$file.sv ] || { echo "FAIL s-engine-top: rtl/core_s/$file.sv missing"; exit 1; }
+  done
+  build $OUT/rtl/obj ""
+else
+  build $OUT/reference/obj $HERE/ref_s_spectral.sv
+fi
+$OUT/$SOURCE/obj/tb_s_engine +vectors=$OUT/vectors +reference_vectors=$OUT/vectors +seed=$SEED > $OUT/$SOURCE/run.log 2>&1 || true
+grep -v '^- ' $OUT/$SOURCE/run.log
+grep -q '^PASS engine' $OUT/$SOURCE/run.log || { echo "FAIL s-engine-top: bench failed ($OUT/$SOURCE/run.log)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# One expected final word changed must fail the replay and the bench
+# ----------------------------------------------------------------------------
+rm -rf $OUT/corrupt
+mkdir -p $OUT/corrupt
+python3 - $OUT/vectors/engine_top.txt $OUT/corrupt/engine_top.txt <<'PY'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+# bin 5 of trip 2 of the seventh gate, bit 0 of V imaginary
+gate = [i for i, line in enumerate(lines) if line.startswith("gate ")][6]
+chosen = next(i for i in range(gate, len(lines)) if lines[i].startswith("final 1 5 "))
+fields = lines[chosen].split()
+fields[3] = f"{int(fields[3], 16) ^ 1:x}"
+lines[chosen] = " ".join(fields)
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+print(f"line {chosen + 1}: gate 6 trip 2 bin 5 final word changed")
+PY
+if python3 $HERE/replay_vectors.py $OUT/corrupt/engine_top.txt > $OUT/corrupt/replay.log 2>&1; then
+  echo "FAIL s-engine-top: replay passed a changed expected value"
+  exit 1
+fi
+echo "replay, changed value: $(grep -m 1 '^FAIL' $OUT/corrupt/replay.log)"
+if $OUT/$SOURCE/obj/tb_s_engine +vectors=$OUT/corrupt +reference_vectors=$OUT/vectors +seed=$SEED > $OUT/$SOURCE/corrupt.log 2>&1; then
+  echo "FAIL s-engine-top: bench passed a changed expected value"
+  exit 1
+fi
+grep -q '^FAIL gate 6 .* trip 2 bin 5: final_data' $OUT/$SOURCE/corrupt.log ||
+  { echo "FAIL s-engine-top: bench failed without naming the changed value"; exit 1; }
+echo "bench, changed value: $(grep -m 1 '^FAIL' $OUT/$SOURCE/corrupt.log)"
+
+# ----------------------------------------------------------------------------
+# Planted faults in copies of the behavioural top must fail
+# ----------------------------------------------------------------------------
+
+# fault <name> <sed expression>
+fault() {
+  folder=$OUT/faults/$1
+  mkdir -p $folder
+  sed "$2" $HERE/ref_s_spectral.sv > $folder/ref_s_spectral.sv
+  if cmp -s $HERE/ref_s_spectral.sv $folder/ref_s_spectral.sv; then
+    echo "FAIL s-engine-top: fault $1 changed nothing"
+    exit 1
+  fi
+  build $folder/obj $folder/ref_s_spectral.sv
+  if $folder/obj/tb_s_engine +vectors=$OUT/vectors +reference_vectors=$OUT/vectors +seed=$SEED > $folder/run.log 2>&1; then
+    echo "FAIL s-engine-top: bench passed fault $1"
+    exit 1
+  fi
+  echo "fault $1: $(grep -m 1 '^FAIL' $folder/run.log)"
+}
+
+if [ $SOURCE = reference ]; then
+  fault read-late 's/READ_DELAY   = 60;/READ_DELAY   = 2150;/'
+  fault header-late 's/HEADER_DELAY = 4;/HEADER_DELAY = 2200;/'
+  fault other-bank 's/bank_of\[free\]        <= bank;/bank_of[free]        <= !bank;/'
+  fault done-late 's/DUE_SLOTS    = 5;/DUE_SLOTS    = 7;/'
+  fault word-lost 's/end else if (word_count < WORDS) begin/end else if (word_count < WORDS - 1) begin/'
+  fault one-context 's/CONTEXTS     = 7;/CONTEXTS     = 5;/'
+fi
+
+echo "PASS s-engine-top ($SOURCE): $GATES gates bit for bit within $((7 * 2240 - 104)) cycles, changed expected value fails"
