@@ -244,7 +244,7 @@ top_xcheck                 Icarus four-state: every output known from 5 us on   
 s_engine_lane              lane passes of the engine programme on 44 gates (clutter     engine 3.2    passes         s-engine
                            50 dB, second trip 10 dB over, weather 0.5 to 2 m/s, noise
                            only, 16 to 64 pulses, forced windows, notch modes 2 and 3,
-                           random, full-scale and zero gates) and 34 edge passes
+                           random, full-scale and zero gates) and 36 edge passes
                            (zero operands, 20-bit full scale, saturating REST, empty
                            and full masks, alignments of 63 and more), five contexts,
                            back to back and with gaps: every written word in the
