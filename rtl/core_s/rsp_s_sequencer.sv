@@ -162,7 +162,7 @@ module rsp_s_sequencer #(
 
   localparam int C      = CONTEXTS;
   localparam int BANKS  = 11;
-  localparam int LEAD   = 8;                  // select to issue register
+  localparam int LEAD   = 12;                 // select to issue register, and a turn
   localparam int READ_HOLD  = 66;
   localparam int WRITE_HOLD = WRITE_DELAY + 64;
 
@@ -343,8 +343,8 @@ module rsp_s_sequencer #(
   // wait only until the slots they read are written.
   function automatic logic barrier_of(input logic [5:0] step);
     case (step)
-      6'd5, 6'd6, 6'd10, 6'd11, 6'd12, 6'd14, 6'd15, 6'd16, 6'd18, 6'd19, 6'd20, 6'd27, 6'd28, 6'd30,
-      6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37, STEP_END, STEP_UPDATE: return 1'b1;
+      6'd5, 6'd6, 6'd10, 6'd11, 6'd12, 6'd14, 6'd15, 6'd16, 6'd18, 6'd19, 6'd20, 6'd27, 6'd29,
+      6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37, STEP_END: return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -361,15 +361,23 @@ module rsp_s_sequencer #(
       6'd24:                    m[TA] = 1'b1;
       6'd25:                    m[TB] = 1'b1;
       6'd26:                    begin m[TA] = 1'b1; m[TB] = 1'b1; m[PB] = 1'b1; end
-      6'd29:                    begin m[RB] = 1'b1; m[QB] = 1'b1; end
+      6'd28:                    begin m[XB] = 1'b1; m[PB] = 1'b1; end
+      6'd30:                    m[RB] = 1'b1;
+      STEP_UPDATE:              begin m[RB] = 1'b1; m[PB] = 1'b1; end
       6'd31:                    m[XB] = 1'b1;
       default:                  m = '0;
     endcase
     return m;
   endfunction
 
+  // The residual is updated before the solution, so beta is formed while the
+  // solution's update runs. Step 28 reads P before the update of step 30
+  // writes it, because the vector unit takes them in this order.
   function automatic logic [5:0] next_of(input logic [5:0] step);
     case (step)
+      6'd27:       return 6'd29;
+      6'd29:       return 6'd28;
+      6'd28:       return 6'd30;
       6'd30:       return STEP_UPDATE;
       STEP_UPDATE: return 6'd23;
       default:     return step + 6'd1;
@@ -520,53 +528,56 @@ module rsp_s_sequencer #(
   logic [3:0]   unit_free;
   logic [6:0]   lane_left, vector_left;
   logic         ratio_running, decide_running;
-  logic [C-1:0] candidate, ready_window, ready_unit_on, last_chosen;
-  logic [1:0]   ready_unit [C];
-  logic [3:0]   last_units;
-  logic [C-1:0] usable, chosen_set, chosen;
-  logic [3:0]   chosen_units;
-  logic         select;
+  logic [C-1:0] candidate [4];        // per unit, the end of a gate with the decision unit
+  logic [C-1:0] ready_unit_on, last_chosen;
+  logic [C-1:0] ahead [C];            // ahead[j][c]: context j goes before context c
+  logic [3:0]   phase;
+  logic [C-1:0] usable, chosen;
+  logic         select, select_unit_on;
   logic [2:0]   select_context;
 
   assign unit_free = {!decide_running, !ratio_running, vector_left <= 7'(LEAD), lane_left <= 7'(LEAD)};
 
-  // A candidate is one cycle old, so the last choice is taken out again here.
+  // One unit a cycle may select, in turn, so a reservation is in place before
+  // the unit's next turn. A candidate is one cycle old, so the context chosen
+  // in the cycle before is taken out again here.
   always_ff @(posedge clk) begin
     for (int c = 0; c < C; c++) begin
       /* verilator lint_off UNUSEDSIGNAL */
       recipe_t r;
       /* verilator lint_on UNUSEDSIGNAL */
-      logic    idle, clear, unit_ok;
+      logic    idle, clear, unit_ok, ready;
+      logic [1:0] unit;
       r       = recipe_of(pc[c]);
       idle    = lane_count[c] == '0 && vector_count[c] == '0 && !ratio_busy[c] && !decide_busy[c];
       clear   = (pending[c] & reads_of(pc[c])) == '0;
       unit_ok = !r.unit_on || (!reserved[r.unit] && unit_free[r.unit]);
-      candidate[c]     <= !rst && active[c] && !in_flight[c] && (barrier_of(pc[c]) ? idle : clear) && unit_ok;
-      ready_window[c]  <= window_step(pc[c]);
-      ready_unit[c]    <= r.unit;
+      ready   = !rst && active[c] && !in_flight[c] && unit_ok &&
+                (barrier_of(pc[c]) ? idle : clear && !(pc[c] == STEP_UPDATE && ratio_busy[c]));
+      unit    = r.unit_on ? r.unit : UNIT_DECIDE;
+      for (int u = 0; u < 4; u++) candidate[u][c] <= ready && unit == 2'(u);
       ready_unit_on[c] <= r.unit_on;
+      for (int j = 0; j < C; j++)
+        ahead[j][c] <= window_step(pc[j]) != window_step(pc[c]) ? window_step(pc[j]) : older[j][c];
     end
     last_chosen <= rst ? '0 : chosen;
-    last_units  <= rst ? '0 : chosen_units;
+    phase       <= rst ? 4'b0001 : {phase[2:0], phase[3]};
   end
 
   always_comb begin
-    for (int c = 0; c < C; c++)
-      usable[c] = candidate[c] && !last_chosen[c] && !(ready_unit_on[c] && last_units[ready_unit[c]]);
-    chosen_set = (usable & ready_window) != '0 ? (usable & ready_window) : usable;
-    for (int c = 0; c < C; c++) chosen[c] = chosen_set[c] && (chosen_set & older_column(3'(c))) == '0;
-    select = chosen != '0;
+    usable = '0;
+    for (int u = 0; u < 4; u++) if (phase[u]) usable = candidate[u];
+    usable = usable & ~last_chosen;
+    for (int c = 0; c < C; c++) chosen[c] = usable[c] && (usable & ahead_column(3'(c))) == '0;
+    select         = usable != '0;
+    select_unit_on = (usable & ready_unit_on) != '0;
     select_context = '0;
-    chosen_units   = '0;
-    for (int c = 0; c < C; c++) begin
-      if (chosen[c]) select_context = 3'(c);
-      if (chosen[c] && ready_unit_on[c]) chosen_units[ready_unit[c]] = 1'b1;
-    end
+    for (int c = 0; c < C; c++) if (chosen[c]) select_context = 3'(c);
   end
 
-  function automatic logic [C-1:0] older_column(input logic [2:0] c);
+  function automatic logic [C-1:0] ahead_column(input logic [2:0] c);
     logic [C-1:0] column;
-    for (int j = 0; j < C; j++) column[j] = older[j][c];
+    for (int j = 0; j < C; j++) column[j] = ahead[j][c];
     return column;
   endfunction
 
@@ -574,9 +585,9 @@ module rsp_s_sequencer #(
   // Issue pipeline: 1 context, 2 decisions (two cycles after view_context), 3 lengths, 4 and 5 exponents
   // ==========================================================================
 
-  logic               p0_valid, p1_valid, p2_valid, p3_valid, p4_valid, p5_valid;
-  logic [2:0]         p0_context, p1_context, p2_context, p3_context, p4_context, p5_context;
-  logic [5:0]         p1_step, p2_step, p3_step, p4_step, p5_step;
+  logic               p0_valid, p1_valid, p2_valid, p3_valid, p4_valid, p4b_valid, p5_valid;
+  logic [2:0]         p0_context, p1_context, p2_context, p3_context, p4_context, p4b_context, p5_context;
+  logic [5:0]         p1_step, p2_step, p3_step, p4_step, p4b_step, p5_step;
 
   // stage 1: the context's own record
   logic [2:0]         p1_iteration;
@@ -599,8 +610,10 @@ module rsp_s_sequencer #(
   logic [2:0]         p2_iteration, p2_cg;
   logic               p2_ran, p2_rr_positive;
   logic signed [7:0]  p2_exp [BANKS];
-  logic [4:0]         p2_length [BANKS];
-  logic [4:0]         p2_mask_length;
+  logic signed [5:0]  p2_shift_17 [BANKS], p2_shift_16 [BANKS];
+  logic [BANKS-1:0]   p2_zero;
+  logic signed [5:0]  p2_mask_shift;
+  logic               p2_mask_zero;
   logic [17:0]        p2_q_h, p2_q_v;
   logic signed [9:0]  p2_x_h, p2_x_v;
   logic [4:0]         p2_window_shift [2];
@@ -629,13 +642,29 @@ module rsp_s_sequencer #(
   logic [63:0]        p4_notch_1, p4_notch_2, p4_band_1, p4_band_2, p4_keep_1, p4_keep_2;
   logic [3:0]         p4_a_bank, p4_b_bank;
   logic signed [5:0]  p4_a_shift, p4_b_shift, p4_p_shift;
-  logic signed [11:0] p4_a_exp, p4_b_exp, p4_p_exp, p4_plain_exp;
+  logic signed [11:0] p4_a_exp, p4_b_exp, p4_p_exp, p4_top, p4_plain_offset;
   logic               p4_a_zero, p4_b_zero;
   logic [17:0]        p4_q_h, p4_q_v;
   logic [6:0]         p4_row_align_h, p4_row_align_v;
   logic               p4_continue, p4_skip, p4_ran;
   logic [2:0]         p4_iteration;
   logic [4:0]         p4_window_shift;
+
+  // stage 4b: exponent of the scaled block, plain transform
+  recipe_t            p4b_r;
+  logic               p4b_trip_a, p4b_trip;
+  logic [1:0]         p4b_window;
+  logic [63:0]        p4b_a_mask, p4b_out_mask, p4b_keep;
+  logic [63:0]        p4b_notch_1, p4b_notch_2, p4b_band_1, p4b_band_2, p4b_keep_1, p4b_keep_2;
+  logic [3:0]         p4b_a_bank, p4b_b_bank;
+  logic signed [5:0]  p4b_a_shift, p4b_b_shift, p4b_p_shift;
+  logic signed [11:0] p4b_a_exp, p4b_b_exp, p4b_p_exp, p4b_plain_exp;
+  logic               p4b_a_zero, p4b_b_zero;
+  logic [17:0]        p4b_q_h, p4b_q_v;
+  logic [6:0]         p4b_row_align_h, p4b_row_align_v;
+  logic               p4b_continue, p4b_skip, p4b_ran;
+  logic [2:0]         p4b_iteration;
+  logic [4:0]         p4b_window_shift;
 
   // stage 5: merge exponent
   /* verilator lint_off UNUSEDSIGNAL */
@@ -647,7 +676,9 @@ module rsp_s_sequencer #(
   logic [63:0]        p5_notch_1, p5_notch_2, p5_band_1, p5_band_2, p5_keep_1, p5_keep_2;
   logic [3:0]         p5_a_bank, p5_b_bank;
   logic signed [5:0]  p5_a_shift, p5_b_shift, p5_p_shift;
-  logic signed [11:0] p5_a_exp, p5_b_exp, p5_p_exp, p5_merge_exp, p5_out_exp;
+  logic signed [11:0] p5_a_exp, p5_b_exp, p5_p_exp, p5_plain_exp, p5_a_next, p5_b_next, p5_out_exp;
+  logic signed [11:0] p5_a_less, p5_b_less;      // how far each operand lies below the other
+  logic               p5_a_larger;
   logic               p5_a_zero, p5_b_zero;
   logic [17:0]        p5_q_h, p5_q_v;
   logic [6:0]         p5_row_align_h, p5_row_align_v;
@@ -723,8 +754,13 @@ module rsp_s_sequencer #(
       p2_rr_positive <= p1_rr_positive;
       p2_cg          <= p1_cg;
       p2_exp         <= p1_exp;
-      p2_length      <= p1_length;
-      p2_mask_length <= p1_mask_length;
+      for (int b = 0; b < BANKS; b++) begin
+        p2_shift_17[b] <= shift_of(p1_length[b], 1'b0);
+        p2_shift_16[b] <= shift_of(p1_length[b], 1'b1);
+        p2_zero[b]     <= p1_length[b] == '0;
+      end
+      p2_mask_shift <= shift_of(p1_mask_length, 1'b0);
+      p2_mask_zero  <= p1_mask_length == '0;
       p2_q_h <= p1_q_h;
       p2_q_v <= p1_q_v;
       p2_x_h <= p1_x_h;
@@ -734,10 +770,10 @@ module rsp_s_sequencer #(
 
     // stage 3
     begin
-      logic [4:0] a_length, b_length;
+      logic a_zero, b_zero;
       logic       q_zero_h, q_zero_v;
-      a_length = p2_r.a_masked ? p2_mask_length : p2_length[p2_a_bank];
-      b_length = p2_length[p2_b_bank];
+      a_zero   = p2_r.a_masked ? p2_mask_zero : p2_zero[p2_a_bank];
+      b_zero   = p2_zero[p2_b_bank];
       q_zero_h = p2_q_h == '0;
       q_zero_v = p2_q_v == '0;
       p3_valid   <= p2_valid && !rst;
@@ -749,14 +785,14 @@ module rsp_s_sequencer #(
       p3_window  <= p2_window;
       p3_a_bank  <= p2_a_bank;
       p3_b_bank  <= p2_b_bank;
-      p3_a_shift <= shift_of(a_length, p2_r.a_top16);
-      p3_b_shift <= shift_of(b_length, p2_r.b_top16);
-      p3_p_shift <= shift_of(p2_length[PB], 1'b0);
+      p3_a_shift <= p2_r.a_masked ? p2_mask_shift : p2_r.a_top16 ? p2_shift_16[p2_a_bank] : p2_shift_17[p2_a_bank];
+      p3_b_shift <= p2_r.b_top16 ? p2_shift_16[p2_b_bank] : p2_shift_17[p2_b_bank];
+      p3_p_shift <= p2_shift_17[PB];
       p3_a_exp   <= p2_exp[p2_a_bank];
       p3_b_exp   <= p2_exp[p2_b_bank];
       p3_p_exp   <= p2_exp[PB];
-      p3_a_zero  <= a_length == '0;
-      p3_b_zero  <= b_length == '0 || (p2_r.kind == VECTOR_UPDATE && p2_r.unit == UNIT_VECTOR &&
+      p3_a_zero  <= a_zero;
+      p3_b_zero  <= b_zero || (p2_r.kind == VECTOR_UPDATE && p2_r.unit == UNIT_VECTOR &&
                                       q_zero_h && q_zero_v);
       case (p2_r.a_mask)
         MASK_EARLY:          p3_a_mask <= p2_early;
@@ -816,13 +852,12 @@ module rsp_s_sequencer #(
       p4_b_shift <= p3_b_shift;
       p4_p_shift <= p3_p_shift;
       p4_a_exp   <= a_exp;
-      // the scaled block of an update sits 18 + top above the normalized b
-      p4_b_exp   <= (p3_r.unit == UNIT_VECTOR && p3_r.kind == VECTOR_UPDATE) ?
-                    b_exp + 12'(p3_top) + 12'sd18 : b_exp;
+      p4_b_exp   <= b_exp;
+      p4_top     <= 12'(p3_top) + 12'sd18;
       p4_p_exp   <= 12'(p3_p_exp) - 12'(p3_p_shift);
       // A zero block is normalized twice on its way into a plain transform,
       // each time by 16, as the model does.
-      p4_plain_exp <= a_exp + (p3_r.inverse ? 12'sd4 : 12'sd0) - (p3_a_zero ? 12'sd16 : 12'sd0);
+      p4_plain_offset <= p3_r.inverse ? (p3_a_zero ? -12'sd12 : 12'sd4) : (p3_a_zero ? -12'sd16 : 12'sd0);
       p4_a_zero  <= p3_a_zero;
       p4_b_zero  <= p3_b_zero;
       p4_q_h     <= p3_q_h;
@@ -836,57 +871,89 @@ module rsp_s_sequencer #(
       p4_window_shift <= p3_window_shift;
     end
 
+    // stage 4b, the scaled block of an update sits 18 + top above the normalized b
+    begin
+      p4b_valid   <= p4_valid && !rst;
+      p4b_context <= p4_context;
+      p4b_step <= p4_step;
+      p4b_r <= p4_r;
+      p4b_trip_a <= p4_trip_a;
+      p4b_trip <= p4_trip;
+      p4b_window <= p4_window;
+      p4b_a_mask <= p4_a_mask;
+      p4b_out_mask <= p4_out_mask;
+      p4b_keep <= p4_keep;
+      p4b_notch_1 <= p4_notch_1;
+      p4b_notch_2 <= p4_notch_2;
+      p4b_band_1 <= p4_band_1;
+      p4b_band_2 <= p4_band_2;
+      p4b_keep_1 <= p4_keep_1;
+      p4b_keep_2 <= p4_keep_2;
+      p4b_a_bank <= p4_a_bank;
+      p4b_b_bank <= p4_b_bank;
+      p4b_a_shift <= p4_a_shift;
+      p4b_b_shift <= p4_b_shift;
+      p4b_p_shift <= p4_p_shift;
+      p4b_a_zero <= p4_a_zero;
+      p4b_b_zero <= p4_b_zero;
+      p4b_q_h <= p4_q_h;
+      p4b_q_v <= p4_q_v;
+      p4b_row_align_h <= p4_row_align_h;
+      p4b_row_align_v <= p4_row_align_v;
+      p4b_continue <= p4_continue;
+      p4b_skip <= p4_skip;
+      p4b_ran <= p4_ran;
+      p4b_iteration <= p4_iteration;
+      p4b_window_shift <= p4_window_shift;
+      p4b_a_exp     <= p4_a_exp;
+      p4b_b_exp     <= (p4_r.unit == UNIT_VECTOR && p4_r.kind == VECTOR_UPDATE) ? p4_b_exp + p4_top : p4_b_exp;
+      p4b_p_exp     <= p4_p_exp;
+      p4b_plain_exp <= p4_a_exp + p4_plain_offset;
+    end
+
     // stage 5
     begin
-      logic signed [11:0] merged, out_exp;
-      merged = (p4_a_exp > p4_b_exp ? p4_a_exp : p4_b_exp) + 12'sd1;
-      if (p4_r.unit == UNIT_VECTOR && p4_r.kind == VECTOR_WINDOW)
-        out_exp = -$signed(12'(p4_window_shift));
-      else if (p4_r.merge)
-        out_exp = p4_b_zero ? p4_a_exp : p4_a_zero ? p4_b_exp : merged;
-      else if (p4_r.unit == UNIT_LANE && p4_r.kind == LANE_PLAIN)
-        out_exp = p4_plain_exp;
-      else if (p4_r.unit == UNIT_LANE && p4_r.kind == LANE_ROTATE)
-        out_exp = p4_b_exp;
-      else
-        out_exp = p4_a_exp;
-      p5_valid   <= p4_valid && !rst;
-      p5_context <= p4_context;
-      p5_step    <= p4_step;
-      p5_r       <= p4_r;
-      p5_trip_a  <= p4_trip_a;
-      p5_trip    <= p4_trip;
-      p5_window  <= p4_window;
-      p5_a_mask  <= p4_a_mask;
-      p5_out_mask <= p4_out_mask;
-      p5_keep    <= p4_keep;
-      p5_notch_1 <= p4_notch_1;
-      p5_notch_2 <= p4_notch_2;
-      p5_band_1  <= p4_band_1;
-      p5_band_2  <= p4_band_2;
-      p5_keep_1  <= p4_keep_1;
-      p5_keep_2  <= p4_keep_2;
-      p5_a_bank  <= p4_a_bank;
-      p5_b_bank  <= p4_b_bank;
-      p5_a_shift <= p4_a_shift;
-      p5_b_shift <= p4_b_shift;
-      p5_p_shift <= p4_p_shift;
-      p5_a_exp   <= p4_a_exp;
-      p5_b_exp   <= p4_b_exp;
-      p5_p_exp   <= p4_p_exp;
-      p5_merge_exp <= merged;
-      p5_out_exp <= out_exp;
-      p5_a_zero  <= p4_a_zero;
-      p5_b_zero  <= p4_b_zero;
-      p5_q_h     <= p4_q_h;
-      p5_q_v     <= p4_q_v;
-      p5_row_align_h <= p4_row_align_h;
-      p5_row_align_v <= p4_row_align_v;
-      p5_continue <= p4_continue;
-      p5_skip     <= p4_skip;
-      p5_ran      <= p4_ran;
-      p5_iteration <= p4_iteration;
-      p5_window_shift <= p4_window_shift;
+      p5_valid   <= p4b_valid && !rst;
+      p5_context <= p4b_context;
+      p5_step    <= p4b_step;
+      p5_r       <= p4b_r;
+      p5_trip_a  <= p4b_trip_a;
+      p5_trip    <= p4b_trip;
+      p5_window  <= p4b_window;
+      p5_a_mask  <= p4b_a_mask;
+      p5_out_mask <= p4b_out_mask;
+      p5_keep    <= p4b_keep;
+      p5_notch_1 <= p4b_notch_1;
+      p5_notch_2 <= p4b_notch_2;
+      p5_band_1  <= p4b_band_1;
+      p5_band_2  <= p4b_band_2;
+      p5_keep_1  <= p4b_keep_1;
+      p5_keep_2  <= p4b_keep_2;
+      p5_a_bank  <= p4b_a_bank;
+      p5_b_bank  <= p4b_b_bank;
+      p5_a_shift <= p4b_a_shift;
+      p5_b_shift <= p4b_b_shift;
+      p5_p_shift <= p4b_p_shift;
+      p5_a_exp   <= p4b_a_exp;
+      p5_b_exp   <= p4b_b_exp;
+      p5_p_exp   <= p4b_p_exp;
+      p5_plain_exp <= p4b_plain_exp;
+      p5_a_larger <= p4b_a_exp >= p4b_b_exp;
+      p5_a_next   <= p4b_a_exp + 12'sd1;
+      p5_b_next   <= p4b_b_exp + 12'sd1;
+      p5_a_less   <= p4b_b_exp - p4b_a_exp;
+      p5_b_less   <= p4b_a_exp - p4b_b_exp;
+      p5_a_zero  <= p4b_a_zero;
+      p5_b_zero  <= p4b_b_zero;
+      p5_q_h     <= p4b_q_h;
+      p5_q_v     <= p4b_q_v;
+      p5_row_align_h <= p4b_row_align_h;
+      p5_row_align_v <= p4b_row_align_v;
+      p5_continue <= p4b_continue;
+      p5_skip     <= p4b_skip;
+      p5_ran      <= p4b_ran;
+      p5_iteration <= p4b_iteration;
+      p5_window_shift <= p4b_window_shift;
     end
   end
 
@@ -905,8 +972,26 @@ module rsp_s_sequencer #(
   assign commit_context = p5_context;
   assign commit_end     = p5_step == STEP_END;
   assign merge_only     = p5_a_zero || p5_b_zero;
-  assign a_align        = merge_only ? '0 : clamp_align(p5_merge_exp - p5_a_exp);
-  assign b_align        = merge_only ? '0 : clamp_align(p5_merge_exp - p5_b_exp);
+  assign a_align        = merge_only ? '0 : p5_a_larger ? 7'd1 : align_after(p5_a_less);
+  assign b_align        = merge_only ? '0 : p5_a_larger ? align_after(p5_b_less) : 7'd1;
+
+  // alignment to one above the larger exponent
+  function automatic logic [6:0] align_after(input logic signed [11:0] below);
+    return below > 12'sd126 ? 7'd127 : below[6:0] + 7'd1;
+  endfunction
+
+  always_comb begin
+    if (p5_r.unit == UNIT_VECTOR && p5_r.kind == VECTOR_WINDOW)
+      p5_out_exp = -$signed(12'(p5_window_shift));
+    else if (p5_r.merge)
+      p5_out_exp = p5_b_zero ? p5_a_exp : p5_a_zero ? p5_b_exp : p5_a_larger ? p5_a_next : p5_b_next;
+    else if (p5_r.unit == UNIT_LANE && p5_r.kind == LANE_PLAIN)
+      p5_out_exp = p5_plain_exp;
+    else if (p5_r.unit == UNIT_LANE && p5_r.kind == LANE_ROTATE)
+      p5_out_exp = p5_b_exp;
+    else
+      p5_out_exp = p5_a_exp;
+  end
 
   // branches: window not Blackman, iterations, step 31 only after an iteration
   always_comb begin
@@ -1096,7 +1181,7 @@ module rsp_s_sequencer #(
         write_left[b] <= '0;
       end
     end else begin
-      reserved <= reserved | chosen_units;
+      if (select_unit_on) reserved <= reserved | phase;
       if (lane_take)   reserved[UNIT_LANE]   <= 1'b0;
       if (vector_take) reserved[UNIT_VECTOR] <= 1'b0;
       if (task_take)   reserved[UNIT_DECIDE] <= 1'b0;
@@ -1159,7 +1244,9 @@ module rsp_s_sequencer #(
   logic [5:0]  lane_done_step, vector_done_step;
   logic        lane_done_write;
   logic [3:0]  lane_done_bank;
-  logic signed [9:0]  dot_exp;
+  logic               dot_later;
+  logic [2:0]         dot_context;
+  logic signed [11:0] dot_base, dot_out;
 
   assign lane_done_slot   = lane_fifo_context[lane_fifo_out];
   assign lane_done_step   = lane_fifo_step[lane_fifo_out];
@@ -1167,7 +1254,14 @@ module rsp_s_sequencer #(
   assign lane_done_bank   = lane_fifo_bank[lane_fifo_out];
   assign vector_done_slot = vector_fifo_context[vector_fifo_out];
   assign vector_done_step = vector_fifo_step[vector_fifo_out];
-  assign dot_exp          = 10'(p5_p_exp + p5_out_exp);
+
+  // the exponent of <P, Q> is formed a cycle after the issue of step 26
+  always_ff @(posedge clk) begin
+    dot_later   <= !rst && commit && commit_issue && p5_step == 6'd26;
+    dot_context <= commit_context;
+    dot_base    <= p5_p_exp;
+    dot_out     <= p5_out_exp;
+  end
 
   // the completion fifos name the context, so the units' own context fields go unused
   logic unused_done_context;
@@ -1269,6 +1363,8 @@ module rsp_s_sequencer #(
         end
       end
 
+      if (dot_later) other_exp[dot_context] <= 10'(dot_base + dot_out);
+
       // issue
       if (commit) begin
         in_flight[commit_context] <= 1'b0;
@@ -1302,7 +1398,6 @@ module rsp_s_sequencer #(
               slot_length[commit_context][TA] <= '0;
             end
           end
-          6'd26: other_exp[commit_context] <= dot_exp;
           6'd29: other_exp[commit_context] <= 10'(p5_out_exp <<< 1);
           6'd30: begin
             rr_h[commit_context]        <= other_h[commit_context];
