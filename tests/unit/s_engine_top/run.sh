@@ -43,7 +43,7 @@ build() {
   if [ -n "$2" ]; then
     sources="$2"
   else
-    sources="-y rtl/core_s -y rtl/front_end"
+    sources="-y rtl/core_s -y rtl/front_end -DENGINE_PASSES -I$HERE"
   fi
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Itests/unit/common -Irtl/common \
     $sources --top-module tb_s_engine -Mdir $1 -o tb_s_engine \

@@ -389,6 +389,10 @@ module tb_s_engine;
     if (held > most_in_flight) most_in_flight = held;
   end
 
+`ifdef ENGINE_PASSES
+  `include "tb_s_engine_passes.svh"
+`endif
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -401,6 +405,9 @@ module tb_s_engine;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     load_vectors({path, "/engine_top.txt"}, gate_limit);
+`ifdef ENGINE_PASSES
+    load_passes({path, "/passes.txt"});
+`endif
     if (gates.size() == 0) bad_line("no gates");
     if (gate_limit > gates.size()) bad_line($sformatf("+gates=%0d beyond the %0d gates of the vectors", gate_limit,
                                                       gates.size()));
@@ -432,6 +439,9 @@ module tb_s_engine;
       $display("engine: latency worst %0d cycles (%0.2f slots, gate %0d), mean %0.2f slots, deadline %0d cycles",
                worst_latency, real'(worst_latency) / SLOT, worst_gate, real'(latency_sum) / completed / SLOT,
                DEADLINE);
+`ifdef ENGINE_PASSES
+    $display("engine: %0d DIFF lines from the passes inside the engine (diagnosis, not counted)", diff_lines);
+`endif
     if (checks_failed == 0 && checks_passed > 0)
       $display("PASS engine: %0d gates at the full gate rate, every final and load word and decision bit for bit, done within %0d slots",
                gates.size(), LATENCY_SLOTS);
