@@ -80,5 +80,5 @@ free) saved 49 cells.
 
 The lane was not placed with the block store, the sequencer and the other
 units, so the routes to the store ports are unchecked. No seed other than
-the default was run. Run 3b was not repeated after the specification
-commits that followed 9b362ae, which change no RTL.
+the default was run. Run 3b was repeated on 7107397, which changes only
+comments, with the same figures and 132.7 MHz.
