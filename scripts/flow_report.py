@@ -32,6 +32,7 @@ def pack_summary(log_path):
         fail(f"{log_path}: utilisation section missing")
     usage = {name: (int(used), int(available)) for name, used, available, _ in table}
     print(f"LUT4 {luts.group(1)}/{luts.group(2)}, DFF {dffs.group(1)}/{dffs.group(2)}")
+    over = [name for name, match in (("LUT4", luts), ("DFF", dffs)) if int(match.group(1)) > int(match.group(2))]
     for name in ("DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL"):
         if name not in usage:
             fail(f"{log_path}: no {name} line")
@@ -39,6 +40,8 @@ def pack_summary(log_path):
         print(f"{name:12s} {used:6d}/{available}")
         if used > available:
             fail(f"{name} over capacity")
+    if over:
+        fail(f"{' and '.join(over)} over capacity")
     if "ERROR" in text:
         fail(f"{log_path}: errors reported")
     return 0
