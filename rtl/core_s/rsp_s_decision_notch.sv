@@ -45,13 +45,17 @@ module rsp_s_decision_notch #(
   // Serial multiplier, one bit of b a cycle
   // ==========================================================================
 
-  logic [63:0] multiply_a, multiply_product;
+  // b is taken from its top bit down, so a stays in place
+  logic [55:0] multiply_a;
+  logic [63:0] multiply_product;
   logic [17:0] multiply_b;
+  logic [4:0]  multiply_count;
   logic        multiply_busy;
 
-  task automatic multiply_start(input logic [63:0] a, input logic [17:0] b);
+  task automatic multiply_start(input logic [55:0] a, input logic [17:0] b, input int width);
     multiply_a       <= a;
-    multiply_b       <= b;
+    multiply_b       <= b << (18 - width);
+    multiply_count   <= 5'(width - 1);
     multiply_product <= '0;
     multiply_busy    <= 1'b1;
   endtask
@@ -65,7 +69,8 @@ module rsp_s_decision_notch #(
   } state_t;
 
   state_t             state;
-  logic [63:0]        peak_value, floor_value;
+  logic [53:0]        peak_value;
+  logic [63:0]        floor_value;
   logic [4:0]         peak_shift, floor_shift;
   logic               peak_ready, floor_ready;
   logic [17:0]        log_peak;
@@ -98,24 +103,21 @@ module rsp_s_decision_notch #(
     endcase
   endfunction
 
-  // log2_big: dropped to 47 bits, the last dropped bit rounded half up
+  // log2_big: dropped to 47 bits, the last dropped bit rounded half up.
+  // The peak carries 12 zero bits and drops at most 7, so it needs no rounding.
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      peak_ready  <= 1'b0;
-      peak_shift  <= '0;
+      peak_ready <= 1'b0;
+      peak_shift <= '0;
+      peak_value <= {peak, 12'd0};
     end else if (!peak_ready) begin
-      if (peak_value[63:48] != '0) begin
+      if (peak_value[53:47] != '0) begin
         peak_value <= peak_value >> 1;
         peak_shift <= peak_shift + 1'b1;
-      end else if (peak_value[47]) begin
-        peak_value <= (peak_value + 64'd1) >> 1;
-        peak_shift <= peak_shift + 1'b1;
-        peak_ready <= 1'b1;
       end else begin
         peak_ready <= 1'b1;
       end
     end
-    if (state == IDLE) peak_value <= {10'd0, peak, 12'd0};
 
     if (state != NORMALIZE) begin
       floor_ready <= 1'b0;
@@ -125,7 +127,9 @@ module rsp_s_decision_notch #(
         floor_value <= floor_value >> 1;
         floor_shift <= floor_shift + 1'b1;
       end else if (floor_value[47]) begin
-        floor_value <= (floor_value + 64'd1) >> 1;
+        logic [47:0] rounded;
+        rounded     = 48'(floor_value[47:1]) + 48'(floor_value[0]);
+        floor_value <= 64'(rounded);
         floor_shift <= floor_shift + 1'b1;
         floor_ready <= 1'b1;
       end else begin
@@ -146,22 +150,22 @@ module rsp_s_decision_notch #(
       log_valid <= 1'b0;
 
       if (multiply_busy) begin
-        if (multiply_b[0]) multiply_product <= multiply_product + multiply_a;
-        multiply_a <= multiply_a << 1;
-        multiply_b <= multiply_b >> 1;
-        if (multiply_b[17:1] == '0) multiply_busy <= 1'b0;
+        multiply_product <= {multiply_product[62:0], 1'b0} + (multiply_b[17] ? 64'(multiply_a) : 64'd0);
+        multiply_b       <= multiply_b << 1;
+        multiply_count   <= multiply_count - 1'b1;
+        if (multiply_count == '0) multiply_busy <= 1'b0;
       end
 
       case (state)
         IDLE: if (start) begin
           half  <= notch_min;
           limit <= notch_max;
-          multiply_start(64'(noise == '0 ? 56'd1 : noise), 18'(notch_floor));
+          multiply_start(noise == '0 ? 56'd1 : noise, 18'(notch_floor), 8);
           state <= FLOOR;
         end
 
         FLOOR: if (!multiply_busy) begin
-          multiply_start(64'(clutter_sigma), 18'(clutter_sigma));
+          multiply_start(56'(clutter_sigma), 18'(clutter_sigma), 8);
           state <= SIGMA;
         end
 
@@ -200,13 +204,13 @@ module rsp_s_decision_notch #(
             done  <= 1'b1;
             state <= IDLE;
           end else begin
-            multiply_start(64'(sigma2), 18'(NOTCH_LN_Q12));
+            multiply_start(56'(sigma2), 18'(NOTCH_LN_Q12), 13);
             state <= SCALE;
           end
         end
 
         SCALE: if (!multiply_busy) begin
-          multiply_start(multiply_product, 18'(level));
+          multiply_start(56'(multiply_product), 18'(level), 18);
           state <= NEED;
         end
 
