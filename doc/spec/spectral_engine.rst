@@ -31,8 +31,8 @@ Unit                  Work                                                MULT18
 ``rsp_s_vector``      one block a pass without transform: window,         8
                       scaled update, copy, dot product, masked peak
 ``rsp_s_ratio``       ratio of two dot products, per polarization         0
-``rsp_s_decision``    decision tasks on stored power spectra, window      9
-                      weights and sums
+``rsp_s_decision``    decision tasks on the stored power rows, the        3
+                      decisions of every context
 ``rsp_s_block_store`` block slots of every context, in banks              0
 ``rsp_s_sequencer``   context programs, dispatch, gate hand-off           0
 ===================== =================================================== ==========
@@ -427,8 +427,78 @@ Port                     Dir   Width Meaning
 ======================== ===== ===== ===============================================
 
 The window sums of the Blackman probe and of the chosen window come from
-the ``WINDOW`` passes. A task takes at most 700 cycles (``TRIP_B`` with a
-late second band).
+the ``WINDOW`` passes. The rows, exponents and window energy that each
+task takes are listed in the table below. Rows 0 and 1 hold trips 1 and
+2, and trip A is the first trip of ``PROBE``, before the swap.
+
+============= ======================= ========================= ===================
+Task          Rows read               ``task_exponent``         ``task_energy_q16``
+============= ======================= ========================= ===================
+``PROBE``     0 and 1                 row 0, row 1 on           Blackman probe
+                                      ``task_exponent_2``
+``TRIP_A``    A, and B when A is seen row A                     chosen window
+``TRIP_B``    2                       row 2                     chosen window
+``BAND_A``    3                       row 3                     chosen window
+``FINAL``     none                    final spectrum of         chosen window
+                                      ``task_trip``
+============= ======================= ========================= ===================
+
+A task is taken in a cycle in which ``task_valid`` and ``task_ready`` are
+both high, and ``task_ready`` stays low until its ``done``. The rows that
+a task reads must be written before it is taken. The lane can write the
+rows of other contexts while a task runs, because the power store has a
+write port of its own. The decisions of a task are written into the
+record of its context in the cycle of ``done``, so a ``view_context``
+equal to ``done_context`` in that cycle shows them in the next cycle.
+``view_noise_h`` and ``view_noise_v`` are valid in the cycle of the
+``done`` of a ``FINAL`` task and held until the next ``FINAL`` of any
+context.
+
+``PROBE`` clears the notches, bands, provisional band and regions of its
+context and sets both kept-bin masks to all ones. Until ``BAND_A``,
+``view_trip_a`` gives the first trip of ``PROBE``, and the region and
+kept-bin outputs are valid from the ``done`` of ``BAND_A``. ``rst`` does
+not clear the records, so the outputs of a context are undefined until its
+first ``PROBE``.
+
+The longest chain of each task is listed in the table below, with the
+most cycles from the take to ``done`` found in simulation of 1,890 tasks
+(210 gates of the weather model and of the committed spectral cases). A
+row scan takes 72 cycles and a band decision 219, so a task with two band
+decisions takes about 83 cycles more than the two decisions.
+
+============= ============================================================ ======
+Task          Longest chain                                                Cycles
+============= ============================================================ ======
+``PROBE``     two row scans, six clutter tests, two cross products         331
+``TRIP_A``    scan of B, band of B, band of A next to its notch            521
+``TRIP_B``    scan, band without a notch, band with the late notch         521
+``BAND_A``    scan, band, band with the late notch of trip 1               523
+``FINAL``     noise per bin, two products with ``64 - K``                  105
+============= ============================================================ ======
+
+The band decision of a task without a notch starts as soon as its row is
+scanned, and the notch of a possible late test is formed while it runs,
+so a late notch costs only the second band decision. A notched trip A
+needs the coherence of trip B, so the band decision of B runs first, on
+the second row of the band's buffer, while row A is scanned and notched.
+
+The unit takes 3 MULT18X18D, all in the band decision (the lag-one
+product). The clutter tests, cross products, noise per bin, notch
+half-width and ``N2`` use serial products, one bit a cycle. The power
+store is 2,048 words of 42 bits (``{context, row, bin}``) in five DP16KD,
+read through two registers. The band decision reads its power one cycle
+after its address, so it reads a buffer of two rows in distributed RAM,
+which a row scan fills. The decisions of every context are kept in
+distributed RAM, a notch as its half-width.
+
+The noise per bin of the clutter tests is the H+V sum held at
+``2**56 - 1``, as in the spectral unit RTL specification, section 4. The
+noise per bin of ``FINAL`` is kept per polarization up to ``2**61 - 1``,
+so ``N2`` is exact below ``2**48`` and held at ``2**48 - 1`` above. The
+notch half-width is formed by ``rsp_s_decision_notch``, whose logarithm
+``rsp_s_decision_log2`` gives the result of ``rsp_s_log2`` with the
+leading one found in 8-bit groups.
 
 3.6 Block store
 ~~~~~~~~~~~~~~~
