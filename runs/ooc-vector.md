@@ -67,7 +67,18 @@ engine specification never exceeds 16 to the left or 4 to the right.
 The netlist of run 1 was also placed with seeds 2 and 3 (`--seed`), which
 gave 159.4 and 178.9 MHz.
 
+The synthesized netlists were also simulated. The yosys ECP5 cell library
+has no behaviour for MULT18X18D and DP16KD, so both were modelled for the
+run (input and output registers with per-operand sign control, and an
+18-bit read of the INITVAL words). The vector netlist passed the engine
+vector testbench (666 passes, 85,011 checks) and every window and dwell
+length (192 passes), and the ratio netlist passed 500 random ratios.
+
 ## Not checked
+
+The two cell models are a reading of the primitives, not the vendor's, so
+the unsigned operand of the MULT18X18D and the word layout of the window
+table in the DP16KD are checked only against that reading.
 
 The ratio unit was placed with the default seed only. Hold time is not
 reported out of context, and the paths from the issue ports (the step
