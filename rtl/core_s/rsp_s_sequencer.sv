@@ -164,6 +164,7 @@ module rsp_s_sequencer #(
   localparam int BANKS  = 11;
   localparam int LEAD   = 12;                 // select to issue register, and a turn
   localparam int READ_HOLD  = 66;
+  localparam int DOT_HOLD   = WRITE_DELAY + 56;  // the lane reads P with its output
   localparam int WRITE_HOLD = WRITE_DELAY + 64;
 
   // ==========================================================================
@@ -457,16 +458,23 @@ module rsp_s_sequencer #(
   logic [67:0]   start_peaks;
   logic [351:0]  start_settings;
   logic          allocate;
-  logic [2:0]    allocate_context;
+  logic [2:0]    allocate_context, free_context;
   logic [C-1:0]  free_mask;
+  logic [4:0]    start_shift [2];
 
   always_comb begin
     free_mask = ~active;
-    allocate_context = '0;
-    for (int c = C - 1; c >= 0; c--) if (free_mask[c]) allocate_context = 3'(c);
+    free_context = '0;
+    for (int c = C - 1; c >= 0; c--) if (free_mask[c]) free_context = 3'(c);
   end
 
-  assign allocate = start_1 && free_mask != '0;
+  // the context is chosen a cycle before it is written
+  always_ff @(posedge clk) begin
+    allocate         <= start_1 && free_mask != '0 && !rst;
+    allocate_context <= free_context;
+    start_shift[0]   <= window_shift_of(start_peaks[16:0], start_peaks[33:17]);
+    start_shift[1]   <= window_shift_of(start_peaks[50:34], start_peaks[67:51]);
+  end
 
   always_ff @(posedge clk) begin
     start_1 <= start && !rst;
@@ -1166,7 +1174,7 @@ module rsp_s_sequencer #(
   // Unit and bank occupancy
   // ==========================================================================
 
-  logic [6:0] read_left [BANKS];
+  logic [7:0] read_left [BANKS];
   logic [7:0] write_left [BANKS];
 
   always_ff @(posedge clk) begin
@@ -1196,8 +1204,9 @@ module rsp_s_sequencer #(
       else if (decision_done) decide_running <= 1'b0;
 
       for (int b = 0; b < BANKS; b++) begin
-        if ((lane_take && lane_reads[b]) || (vector_take && vector_reads[b])) read_left[b] <= 7'(READ_HOLD);
-        else if (read_left[b] != '0) read_left[b] <= read_left[b] - 7'd1;
+        if (lane_take && lane_dot_on && b == int'(PB)) read_left[b] <= 8'(DOT_HOLD);
+        else if ((lane_take && lane_reads[b]) || (vector_take && vector_reads[b])) read_left[b] <= 8'(READ_HOLD);
+        else if (read_left[b] != '0) read_left[b] <= read_left[b] - 8'd1;
         if (lane_take && lane_write_on && lane_write_bank == 4'(b)) write_left[b] <= 8'(WRITE_HOLD);
         else if (write_left[b] != '0) write_left[b] <= write_left[b] - 8'd1;
       end
@@ -1289,8 +1298,7 @@ module rsp_s_sequencer #(
         gate_length_m1[allocate_context] <= start_length_m1;
         gate_bank[allocate_context]      <= start_bank;
         gate_settings[allocate_context]  <= start_settings;
-        window_shift[allocate_context][0] <= window_shift_of(start_peaks[16:0], start_peaks[33:17]);
-        window_shift[allocate_context][1] <= window_shift_of(start_peaks[50:34], start_peaks[67:51]);
+        window_shift[allocate_context]   <= start_shift;
         pc[allocate_context]             <= STEP_FIRST;
         pending[allocate_context]        <= '0;
         for (int j = 0; j < C; j++) begin
