@@ -391,7 +391,9 @@ module rsp_s_decision #(
     WRITE
   } state_t;
 
-  state_t      state;
+  // One hot, because a binary code of 38 states put the decode of the
+  // state into every enable and missed 120 MHz once the band was placed.
+  (* fsm_encoding = "one-hot" *) state_t state;
   logic [1:0]  test_caller;
   logic        step;
   logic [2:0]  test_index;
