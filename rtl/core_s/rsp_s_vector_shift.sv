@@ -2,8 +2,8 @@
 // rsp_s_vector_shift.sv : pipelined shift with half-up rounding
 // ============================================================================
 
-// out = in << count when left, r(in, count) otherwise, three cycles later.
-// Both directions are formed as ((2 in) shifted + 1) >>> 1, so the rounding
+// Both directions are formed as ((2 in) shifted + 1) >>> 1, which is the
+// left shift exactly and the right shift rounded half up, so the rounding
 // bit needs no select.
 module rsp_s_vector_shift #(
   parameter int  IN_WIDTH  = 20,

@@ -9,7 +9,7 @@ module rsp_s_vector_weight #(
 ) (
   input  logic        clk,
 
-  // pulses 0 to 63 in order; window, length and step held from the first
+  // pulses 0 to 63 in order, with window, length and step held from the first
   input  logic        in_valid,
   input  logic        in_first,
   input  logic [5:0]  in_pulse,
