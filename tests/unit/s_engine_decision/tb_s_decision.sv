@@ -148,7 +148,7 @@ module tb_s_decision;
   bit     in_task [CONTEXTS];
   bit     peeking [CONTEXTS];
   int     loaded = 0, finished = 0, tasks_done = 0, views_checked = 0, seed = 1;
-  int     switches = 0, previous_context = -1, most_held = 0;
+  int     switches = 0, previous_context = -1, most_held = 0, task_limit = TASK_LIMIT;
   int     longest [5] = '{0, 0, 0, 0, 0};
   int     task_count [5] = '{0, 0, 0, 0, 0};
   longint cycle = 0;
@@ -391,6 +391,8 @@ module tb_s_decision;
     string path;
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "FAIL no +vectors=");
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("task_limit=%d", task_limit));
+    if (task_limit > TASK_LIMIT) $fatal(1, "FAIL +task_limit above %0d", TASK_LIMIT);
     void'($urandom(seed));
     load({path, "/decision.txt"});
     $display("decision: %0d gates", gates.size());
@@ -414,8 +416,8 @@ module tb_s_decision;
     repeat (4) @(posedge clk);
     for (int k = 0; k < 5; k++) begin
       $display("decision: %-6s %4d tasks, longest %0d cycles", kind_names[k], task_count[k], longest[k]);
-      check(longest[k] <= TASK_LIMIT, $sformatf("%s took %0d cycles, limit %0d", kind_names[k], longest[k],
-                                                TASK_LIMIT));
+      check(longest[k] <= task_limit, $sformatf("%s took %0d cycles, limit %0d", kind_names[k], longest[k],
+                                                task_limit));
     end
     $display("decision: %0d tasks, %0d views checked, %0d context changes between tasks, up to %0d gates held",
              tasks_done, views_checked, switches, most_held);

@@ -59,6 +59,7 @@ module rsp_s_spectral (
   localparam int HEADER_DELAY = 4;
   localparam int DUE_SLOTS    = 5;
   localparam int WORDS        = 128;
+  localparam int DONE_GAP     = 2;
 
   // ==========================================================================
   // Expected results by gate inputs
@@ -277,42 +278,45 @@ module rsp_s_spectral (
           if (held[c] && !reading[c] && now >= due[c] && (best < 0 || due[c] < due[best])) best = c;
         sender <= best;
         word_count <= 0;
-      end else if (word_count < WORDS) begin
-        int trip;
-        trip = word_count / 64;
-        final_valid <= 1'b1;
-        load_valid  <= 1'b1;
-        final_tag   <= tags[sender];
-        final_trip  <= 1'(trip);
-        final_bin   <= reversed(word_count % 64);
-        final_data  <= matched[sender] ? table_[found[sender]].final_word[trip][reversed(word_count % 64)] : '0;
-        load_h      <= matched[sender] ? table_[found[sender]].load[trip][0][reversed(word_count % 64)] : '0;
-        load_v      <= matched[sender] ? table_[found[sender]].load[trip][1][reversed(word_count % 64)] : '0;
-        word_count  <= word_count + 1;
-      end else if (word_count == WORDS + 1) begin
-        logic [63:0] decided [16];
-        decided = matched[sender] ? table_[found[sender]].decide : '{default: '0};
-        done        <= 1'b1;
-        done_tag    <= tags[sender];
-        window_code <= decided[0][1:0];
-        first_trip  <= decided[1][0];
-        notch_1     <= decided[2];
-        notch_2     <= decided[3];
-        band_1      <= decided[4];
-        band_2      <= decided[5];
-        region_1    <= decided[6];
-        region_2    <= decided[7];
-        noise_h_1   <= decided[8][47:0];
-        noise_v_1   <= decided[9][47:0];
-        noise_h_2   <= decided[10][47:0];
-        noise_v_2   <= decided[11][47:0];
-        exponent_1  <= decided[12][7:0];
-        exponent_2  <= decided[13][7:0];
-        energy_q16  <= decided[14][23:0];
-        lag_q16     <= decided[15][23:0];
-        held[sender] <= 1'b0;
-        sender      <= -1;
       end else begin
+        if (word_count < WORDS) begin
+          int trip;
+          int k;
+          trip = word_count / 64;
+          k    = reversed(word_count % 64);
+          final_valid <= 1'b1;
+          load_valid  <= 1'b1;
+          final_tag   <= tags[sender];
+          final_trip  <= 1'(trip);
+          final_bin   <= 6'(k);
+          final_data  <= matched[sender] ? table_[found[sender]].final_word[trip][k] : '0;
+          load_h      <= matched[sender] ? table_[found[sender]].load[trip][0][k] : '0;
+          load_v      <= matched[sender] ? table_[found[sender]].load[trip][1][k] : '0;
+        end
+        if (word_count == WORDS - 1 + DONE_GAP) begin
+          logic [63:0] decided [16];
+          decided = matched[sender] ? table_[found[sender]].decide : '{default: '0};
+          done         <= 1'b1;
+          done_tag     <= tags[sender];
+          window_code  <= decided[0][1:0];
+          first_trip   <= decided[1][0];
+          notch_1      <= decided[2];
+          notch_2      <= decided[3];
+          band_1       <= decided[4];
+          band_2       <= decided[5];
+          region_1     <= decided[6];
+          region_2     <= decided[7];
+          noise_h_1    <= decided[8][47:0];
+          noise_v_1    <= decided[9][47:0];
+          noise_h_2    <= decided[10][47:0];
+          noise_v_2    <= decided[11][47:0];
+          exponent_1   <= decided[12][7:0];
+          exponent_2   <= decided[13][7:0];
+          energy_q16   <= decided[14][23:0];
+          lag_q16      <= decided[15][23:0];
+          held[sender] <= 1'b0;
+          sender       <= -1;
+        end
         word_count <= word_count + 1;
       end
     end

@@ -10,6 +10,7 @@ OUT=build/s-engine-top
 HERE=tests/unit/s_engine_top
 GATES=60
 SEED=1
+RTL=rtl
 
 # --reference runs the bench on its own behavioural top and on planted
 # faults of it, to show the bench passes and fails as it should
@@ -19,6 +20,8 @@ while [ $# -gt 0 ]; do
     --reference) SOURCE=reference; shift ;;
     --gates)     GATES=$2; shift 2 ;;
     --seed)      SEED=$2; shift 2 ;;
+    --rtl)       RTL=$2; shift 2 ;;
+    --out)       OUT=$2; shift 2 ;;
     *) echo "FAIL s-engine-top: unknown option $1"; exit 1 ;;
   esac
 done
@@ -43,17 +46,17 @@ build() {
   if [ -n "$2" ]; then
     sources="$2"
   else
-    sources="-y rtl/core_s -y rtl/front_end -DENGINE_PASSES -I$HERE"
+    sources="-y $RTL/core_s -y $RTL/front_end -DENGINE_PASSES -I$HERE"
   fi
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Itests/unit/common -Irtl/common \
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Itests/unit/common -I$RTL/common \
     $sources --top-module tb_s_engine -Mdir $1 -o tb_s_engine \
-    rtl/common/rsp_pkg.sv rtl/front_end/rsp_fe_pkg.sv $HERE/tb_s_engine.sv \
+    $RTL/common/rsp_pkg.sv $RTL/front_end/rsp_fe_pkg.sv $HERE/tb_s_engine.sv \
     > $1.log 2>&1 || { tail -20 $1.log; echo "FAIL s-engine-top: bench does not build ($1.log)"; exit 1; }
 }
 
 if [ $SOURCE = rtl ]; then
   for file in rsp_s_spectral rsp_s_sequencer rsp_s_block_store rsp_s_lane rsp_s_vector rsp_s_ratio rsp_s_decision; do
-    [ -f rtl/core_s/$file.sv ] || { echo "FAIL s-engine-top: rtl/core_s/$file.sv missing"; exit 1; }
+    [ -f $RTL/core_s/$file.sv ] || { echo "FAIL s-engine-top: $RTL/core_s/$file.sv missing"; exit 1; }
   done
   build $OUT/rtl/obj ""
 else
@@ -80,6 +83,7 @@ lines[chosen] = " ".join(fields)
 open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 print(f"line {chosen + 1}: gate 6 trip 2 bin 5 final word changed")
 PY
+cp $OUT/vectors/passes.txt $OUT/corrupt/
 if python3 $HERE/replay_vectors.py $OUT/corrupt/engine_top.txt > $OUT/corrupt/replay.log 2>&1; then
   echo "FAIL s-engine-top: replay passed a changed expected value"
   exit 1
@@ -97,7 +101,7 @@ echo "bench, changed value: $(grep -m 1 '^FAIL' $OUT/$SOURCE/corrupt.log)"
 # Planted faults in copies of the behavioural top must fail
 # ----------------------------------------------------------------------------
 
-# fault <name> <sed expression>
+# fault <name> <sed expression> <failure that must be reported>
 fault() {
   folder=$OUT/faults/$1
   mkdir -p $folder
@@ -111,16 +115,21 @@ fault() {
     echo "FAIL s-engine-top: bench passed fault $1"
     exit 1
   fi
-  echo "fault $1: $(grep -m 1 '^FAIL' $folder/run.log)"
+  grep -q "^FAIL .*$3" $folder/run.log || { echo "FAIL s-engine-top: fault $1 failed without \"$3\""; exit 1; }
+  echo "fault $1: $(grep -m 1 "^FAIL .*$3" $folder/run.log)"
 }
 
 if [ $SOURCE = reference ]; then
-  fault read-late 's/READ_DELAY   = 60;/READ_DELAY   = 2150;/'
-  fault header-late 's/HEADER_DELAY = 4;/HEADER_DELAY = 2200;/'
-  fault other-bank 's/bank_of\[free\]        <= bank;/bank_of[free]        <= !bank;/'
-  fault done-late 's/DUE_SLOTS    = 5;/DUE_SLOTS    = 7;/'
-  fault word-lost 's/end else if (word_count < WORDS) begin/end else if (word_count < WORDS - 1) begin/'
-  fault one-context 's/CONTEXTS     = 7;/CONTEXTS     = 5;/'
+  fault read-late 's/READ_DELAY   = 60;/READ_DELAY   = 2150;/' 'gate 0 .*final_data'
+  fault header-late 's/HEADER_DELAY = 4;/HEADER_DELAY = 2200;/' 'gate 8 .*final_data'
+  fault other-bank 's/bank_of\[free\]        <= bank;/bank_of[free]        <= !bank;/' 'gate 0 .*final_data'
+  fault done-late 's/DUE_SLOTS    = 5;/DUE_SLOTS    = 7;/' 'no done by its deadline'
+  fault never-done 's/DUE_SLOTS    = 5;/DUE_SLOTS    = 17;/' 'still in flight'
+  fault word-lost 's/if (word_count < WORDS) begin/if (word_count < WORDS - 1) begin/' 'done after 127 final'
+  fault word-twice 's/k    = reversed(word_count % 64);/k    = reversed(word_count % 64 == 1 ? 0 : word_count % 64);/' \
+    'final word repeated'
+  fault done-with-word 's/DONE_GAP     = 2;/DONE_GAP     = 0;/' 'done in the cycle of its last word'
+  fault five-contexts 's/CONTEXTS     = 7;/CONTEXTS     = 5;/' 'overrun'
 fi
 
-echo "PASS s-engine-top ($SOURCE): $GATES gates bit for bit within $((7 * 2240 - 104)) cycles, changed expected value fails"
+echo "PASS s-engine-top ($SOURCE): $GATES gates bit for bit, done before the hand-off $((7 * 2240 - 104)) cycles after start, changed expected value fails"

@@ -400,6 +400,7 @@ module tb_s_engine;
   initial begin
     string  path;
     longint last_start;
+    int     stopped = 0;
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "FAIL no +vectors=");
     void'($value$plusargs("gates=%d", gate_limit));
     void'($value$plusargs("seed=%d", seed));
@@ -432,8 +433,12 @@ module tb_s_engine;
     last_start = gates[gates.size() - 1].started;
     while (completed < gates.size() && cycle < last_start + DEADLINE + 200) @(posedge clk);
     repeat (20) @(posedge clk);
-    foreach (gates[g])
+    foreach (gates[g]) begin
       check(gates[g].finished >= 0, $sformatf("gate %0d (%s): no done", g, gates[g].name));
+`ifdef ENGINE_PASSES
+      if (gates[g].finished < 0 && stopped++ < 8) report_stopped(g);
+`endif
+    end
     $display("engine: %0d of %0d gates done, up to %0d in flight", completed, gates.size(), most_in_flight);
     if (completed > 0)
       $display("engine: latency worst %0d cycles (%0.2f slots, gate %0d), mean %0.2f slots, deadline %0d cycles",

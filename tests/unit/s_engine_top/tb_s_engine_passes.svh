@@ -352,3 +352,28 @@ always @(negedge clk) if (!rst) begin
     end
   end
 end
+
+// ============================================================================
+// Where a gate without done stopped
+// ============================================================================
+
+function automatic void report_stopped(input int gate);
+  int lanes, vectors, ratios;
+  int next_lane, next_vector;
+  lanes = 0;
+  vectors = 0;
+  ratios = 0;
+  next_lane = -1;
+  next_vector = -1;
+  if (gate >= programmes.size()) return;
+  foreach (programmes[gate].lanes[i])
+    if (programmes[gate].lanes[i].used) lanes++;
+    else if (next_lane < 0) next_lane = programmes[gate].lanes[i].step;
+  foreach (programmes[gate].vectors[i])
+    if (programmes[gate].vectors[i].used) vectors++;
+    else if (next_vector < 0) next_vector = programmes[gate].vectors[i].step;
+  foreach (programmes[gate].ratios[i]) if (programmes[gate].ratios[i].used) ratios++;
+  $display("STOPPED gate %0d: lane passes %0d of %0d (next step %0d), vector passes %0d of %0d (next step %0d), ratios %0d of %0d",
+           gate, lanes, programmes[gate].lanes.size(), next_lane, vectors, programmes[gate].vectors.size(),
+           next_vector, ratios, programmes[gate].ratios.size());
+endfunction
