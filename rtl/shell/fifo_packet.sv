@@ -108,20 +108,28 @@ module fifo_packet #(
   logic          packet_cut  = 1'b0;
 
   // The ready flags are registered with a margin of one entry, which covers
-  // the one write or commit that can happen in the cycle they lag.
-  logic space, info_space;
+  // the one write or commit that can happen in the cycle they lag. They take
+  // the in-reset flag a cycle late as well, so a writer's commit logic
+  // starts from registers. In the first cycle of a reset a writer can still
+  // be ready. Its write or commit in that cycle is cleared with the
+  // pointers, as one a cycle earlier would be, and the info and data
+  // pointers always clear together. A reset lasts at least two cycles, so a
+  // word taken in its first cycle is marked cut in the second and its packet
+  // is dropped at commit. The flags rise a cycle after the pointers leave
+  // reset.
+  logic info_open = 1'b0, data_open = 1'b0;
 
   assign used          = open_binary - read_binary_at_w;
   assign info_used     = info_write_binary - info_read_binary_at_w;
-  assign wr_info_ready = !wr_in_reset && info_space;
-  assign wr_ready      = wr_info_ready && space;
+  assign wr_info_ready = info_open;
+  assign wr_ready      = data_open;
   assign write_accept  = wr_valid && wr_ready;
   assign commit_accept = wr_commit && wr_info_ready && !packet_cut;
   assign drop          = wr_abort || (wr_commit && packet_cut);
 
   always_ff @(posedge wr_clk) begin
-    space      <= used <= PW'(DEPTH - 2);
-    info_space <= info_used <= IW'(INFO_DEPTH - 2);
+    info_open <= !wr_in_reset && info_used <= IW'(INFO_DEPTH - 2);
+    data_open <= !wr_in_reset && info_used <= IW'(INFO_DEPTH - 2) && used <= PW'(DEPTH - 2);
   end
   assign write_address = drop ? commit_binary[ADDRESS_WIDTH-1:0] : open_binary[ADDRESS_WIDTH-1:0];
 
