@@ -229,25 +229,39 @@ module eth_rx_parse (
   // End of frame
   // ==========================================================================
 
+  // The checks are registered at frame_end and the packet is committed or
+  // aborted in the next cycle, so the FIFO's commit starts from registers.
+  // The frame's fields still hold then, because the next frame's first byte
+  // comes two cycles after frame_end at the earliest. Only the kind is reset
+  // at frame_end, so it is kept for the info entry.
+  logic frame_closing;
+  logic frame_pass, frame_failed, frame_arp;
   logic accept;
 
+  always_ff @(posedge clk) begin
+    frame_closing <= frame_end && !rst;
+    frame_pass    <= frame_good && destination_ok && header_ok && !overflow &&
+                     ((type_arp && past_header) || (type_ip && payload_done));
+    frame_failed  <= !frame_good || (destination_ok && (type_arp || type_ip) && header_ok);
+    frame_arp     <= type_arp;
+  end
+
   always_comb begin
-    accept = frame_good && destination_ok && header_ok && !overflow && wr_info_ready &&
-             ((type_arp && past_header) || (type_ip && payload_done));
-    wr_commit = frame_end && accept;
-    wr_abort  = frame_end && !accept;
-    wr_info   = {type_arp ? KIND_ARP : KIND_UDP, source_mac, source_ip, source_port,
-                 type_arp ? 16'd0 : udp_length - 16'd8};
+    accept    = frame_pass && wr_info_ready;
+    wr_commit = frame_closing && accept;
+    wr_abort  = frame_closing && !accept;
+    wr_info   = {frame_arp ? KIND_ARP : KIND_UDP, source_mac, source_ip, source_port,
+                 frame_arp ? 16'd0 : udp_length - 16'd8};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       status_rx_frames <= '0;
       status_rx_errors <= '0;
-    end else if (frame_end) begin
+    end else if (frame_closing) begin
       if (accept)
         status_rx_frames <= status_rx_frames + 1'b1;
-      else if (!frame_good || (destination_ok && (type_arp || type_ip) && header_ok))
+      else if (frame_failed)
         status_rx_errors <= status_rx_errors + 1'b1;
     end
   end
