@@ -108,7 +108,6 @@ module eth_tx_frame
   logic                 response_held, product_held, series_held;
   logic [15:0]          level;
   logic                 payload_present;
-  logic                 source_in_reset;
 
   always_ff @(posedge clk) begin
     response_words <= response_level;
@@ -141,14 +140,6 @@ module eth_tx_frame
       SOURCE_RESPONSE: data_valid = response_valid;
       SOURCE_PRODUCT:  data_valid = product_valid;
       default:         data_valid = series_valid;
-    endcase
-  end
-
-  always_comb begin
-    case (source)
-      SOURCE_RESPONSE: source_in_reset = response_in_reset;
-      SOURCE_PRODUCT:  source_in_reset = product_in_reset;
-      default:         source_in_reset = series_in_reset;
     endcase
   end
 
@@ -208,13 +199,34 @@ module eth_tx_frame
     series_info_ready   = 1'b0;
     if (state == IDLE && !rst) begin
       if (response_waiting)
-        response_info_ready = !response_in_reset;
+        response_info_ready = 1'b1;
       else if (product_waiting)
-        product_info_ready = !product_in_reset;
+        product_info_ready = 1'b1;
       else if (series_waiting)
-        series_info_ready = !series_in_reset;
+        series_info_ready = 1'b1;
     end
   end
+
+  // In-reset flag of the source of the next cycle, registered so that the
+  // sequencer sees a FIFO reset from a register, one cycle late. An entry
+  // taken in the first cycle of the reset is then dropped in PREPARE, the
+  // FIFO having refused it.
+  logic [1:0] source_next;
+  logic       source_reset;
+
+  always_comb begin
+    source_next = source;
+    if (state == IDLE)
+      source_next = response_waiting ? SOURCE_RESPONSE :
+                    product_waiting  ? SOURCE_PRODUCT  : SOURCE_SERIES;
+  end
+
+  always_ff @(posedge clk)
+    case (source_next)
+      SOURCE_RESPONSE: source_reset <= response_in_reset;
+      SOURCE_PRODUCT:  source_reset <= product_in_reset;
+      default:         source_reset <= series_in_reset;
+    endcase
 
   // ==========================================================================
   // Entry of the next frame
@@ -434,11 +446,14 @@ module eth_tx_frame
     // A reset of the source FIFO from its write side empties it under the
     // frame. A frame still waiting is dropped, and one that still needs
     // words is cut short, so the PHY sees a bad FCS and the next frame
-    // never starts inside this one's words.
-    if (source_in_reset) begin
+    // never starts inside this one's words. The flag is a cycle late, so a
+    // frame can have left PREPARE in the reset's first cycle, and the
+    // preamble is cut as well. The word taken in that cycle was read before
+    // the reset and belongs to the frame.
+    if (source_reset) begin
       if (state == PREPARE) begin
         state <= IDLE;
-      end else if ((state == HEADER || state == PAYLOAD) && words_pending) begin
+      end else if ((state == PREAMBLE || state == HEADER || state == PAYLOAD) && words_pending) begin
         state <= GAP;
         count <= '0;
       end
