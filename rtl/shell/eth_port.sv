@@ -95,6 +95,16 @@ module eth_port (
       rx_reset_copy[k] <= rst_eth_rx;
   end
 
+  // The transmit reset is copied the same way. Shared by the framer and the
+  // three FIFO read sides, it reached the framer's state through 3 ns of
+  // routing.
+  logic [4:0] tx_reset_copy = '1;
+
+  for (genvar k = 0; k < 5; k++) begin : g_tx_reset
+    (* keep *) always_ff @(posedge eth_tx_clk)
+      tx_reset_copy[k] <= rst_eth_tx;
+  end
+
   fifo_snapshot #(.WIDTH(96)) rx_settings (
     .src_clk   (ctrl_clk),
     .src_rst   (rst_ctrl),
@@ -111,7 +121,7 @@ module eth_port (
                  cfg_product_mac, cfg_product_ip, cfg_product_port,
                  cfg_ts_mac, cfg_ts_ip, cfg_ts_port}),
     .dst_clk   (eth_tx_clk),
-    .dst_rst   (rst_eth_tx),
+    .dst_rst   (tx_reset_copy[4]),
     .dst_value ({tx_station_mac, tx_station_ip, tx_host_port,
                  tx_product_mac, tx_product_ip, tx_product_port,
                  tx_series_mac, tx_series_ip, tx_series_port})
@@ -267,7 +277,7 @@ module eth_port (
     .wr_info_ready (response_info_write_ready),
     .wr_in_reset   (),
     .rd_clk        (eth_tx_clk),
-    .rd_rst        (rst_eth_tx),
+    .rd_rst        (tx_reset_copy[1]),
     .rd_info_valid (response_info_valid),
     .rd_info_ready (response_info_ready),
     .rd_info       (response_info),
@@ -352,7 +362,7 @@ module eth_port (
     .wr_info_ready (product_info_write_ready),
     .wr_in_reset   (),
     .rd_clk        (eth_tx_clk),
-    .rd_rst        (rst_eth_tx),
+    .rd_rst        (tx_reset_copy[2]),
     .rd_info_valid (product_info_valid),
     .rd_info_ready (product_info_ready),
     .rd_info       (product_info),
@@ -418,7 +428,7 @@ module eth_port (
     .wr_info_ready (series_info_write_ready),
     .wr_in_reset   (),
     .rd_clk        (eth_tx_clk),
-    .rd_rst        (rst_eth_tx),
+    .rd_rst        (tx_reset_copy[3]),
     .rd_info_valid (series_info_valid),
     .rd_info_ready (series_info_ready),
     .rd_info       (series_info),
@@ -438,7 +448,7 @@ module eth_port (
 
   eth_tx_frame tx_frame (
     .clk                 (eth_tx_clk),
-    .rst                 (rst_eth_tx),
+    .rst                 (tx_reset_copy[0]),
     .station_mac         (tx_station_mac),
     .station_ip          (tx_station_ip),
     .host_port           (tx_host_port),
@@ -479,7 +489,7 @@ module eth_port (
   eth_rgmii_tx rgmii_tx (
     .eth_tx_clk   (eth_tx_clk),
     .eth_tx_clk90 (eth_tx_clk90),
-    .rst_eth_tx   (rst_eth_tx),
+    .rst_eth_tx   (tx_reset_copy[4]),
     .tx_en        (tx_en),
     .tx_er        (1'b0),
     .tx_data      (tx_data),
