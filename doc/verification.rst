@@ -262,6 +262,23 @@ s_engine_vector            vector passes of the same gates (WINDOW, UPDATE, COPY
 s_engine_ratio             589 ratios of the model (programme, zero and negative        engine 3.4    passes         s-engine
                            operands, 10-bit exponents at their ends), operands valid
                            in the start cycle only, done within 48 cycles
+s_engine_decision          decision unit on 154 model gates (clutter 50 dB, second      engine 3.5    passes         s-engine-decision
+                           trip, weather 0.5 to 2 m/s, noise only, 16 to 64 pulses,
+                           every window_force and notch_mode, settings across their
+                           register ranges, random, full-scale and zero gates) as
+                           power rows in bit-reversed order and tasks in programme
+                           order, seven contexts interleaved: every view after every
+                           task and of other contexts while a task runs, N2 after
+                           FINAL, longest task of each kind within 700 cycles
+s_engine_top               rsp_s_spectral at one start a slot with models of the        engine 3.8    fails          s-engine-top
+                           intake's gate buffers and header store, 60 gates (400 in
+                           s-engine-top-long) in ten dwells of 64 and 16 pulses,
+                           header bank changes with gates in flight, a gate bank
+                           rewritten from the last cycle of its slot and a header
+                           bank after the slot of its dwell's last gate: every final
+                           and load word, decisions at done, done before the hand-off
+                           of slot s + 6 and after the last word, no overrun; lane,
+                           vector and ratio passes inside compared as a diagnosis
 ========================== ============================================================ ============= ============== ================
 
 The counterexample cases of the protocol models (*Protocols*, section 3.5)
@@ -348,6 +365,19 @@ s_engine_vector     behavioural unit with the UPDATE limit at 131,070,   word 0 
 s_engine_ratio      one quotient of the vectors changed                  FAIL ratio 7
 s_engine_ratio      behavioural unit with the divisor at 29 bits, done   FAIL ratio 3 (q 3ffff), done 49 cycles
                     49 cycles after start                                after start
+s_engine_decision   notch of trip 1 after a TRIP_B task changed          FAIL gate 4 after TRIP_B: view_notch_1
+s_engine_decision   task limit of 500 cycles, planted done context + 1,  TRIP_A took 523 cycles, PROBE done for
+                    task_ready never raised again                        context 4, TRIP_A not taken in 5,000
+                                                                         cycles
+s_engine_top        one final word of the vectors changed (replay and    FAIL gate 6 trip 2 bin 5: final field 3,
+                    bench)                                               FAIL gate 6 trip 2 bin 5: final_data
+s_engine_top        behavioural top reading the gate buffer from cycle   FAIL gate 0 trip 1 bin 0 (no gate matched),
+                    2,150 of the slot, the header store from 2,200 (a    gate 8 for the header store
+                    dwell's last gate), or the other gate bank
+s_engine_top        behavioural top with done after 7 and 17 slots, one  no done by its deadline, tag 0 still in
+                    word lost, one word twice, done with the last word,  flight at gate 16, done after 127 words,
+                    five contexts                                        word repeated, done in the cycle of its
+                                                                         last word, overrun at cycle 11,241
 =================== ==================================================== ==========================================
 
 6. Known Issues
@@ -380,6 +410,15 @@ mismatch and the side that the specification says is wrong.
   the clock drop, the reference loss and the back-end and sample resets
   pass. The host reset of the Ethernet domain fails on the RTL: no frame
   leaves the port afterwards, and register 0x3020 keeps its value.
+* ``s_engine_top`` (RTL wrong): on the committed tree 49 gates of 60
+  match bit for bit, every gate is done within 5.45 slots, and no start
+  finds the engine full. Eleven gates that run cleaning iterations (17, 18,
+  20, 22 to 27, 29 and 51) differ in their final spectra and N2. In each of
+  them the first pass that differs reads bank ``P``. In five gates the dot
+  product ``<P, Q>`` of step 26 is wrong while the words of ``Q`` are right,
+  and in six the inverse transform of step 23 reads ``P`` wrong although
+  every pass that wrote ``P`` matched. The reads of bank ``P`` are
+  therefore suspect, not the lane's arithmetic.
 * ``top_xcheck``: passes with the core left out (21 checks).
 * ``top_s_full`` and ``ct_memory_full`` were not run.
 
