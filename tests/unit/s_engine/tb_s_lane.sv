@@ -142,6 +142,11 @@ module tb_s_lane;
   Gate gates [$];
   int  total_passes = 0;
 
+  function automatic string repeated(input bit seen);
+    string text = seen ? " (repeated)" : "";
+    return text;
+  endfunction
+
   function automatic string where(input LanePass entry);
     return $sformatf("pass %0d (step %0d, kind %0d, context %0d)", entry.number, entry.step, entry.kind,
                      entry.context_id);
@@ -325,7 +330,8 @@ module tb_s_lane;
       // a free context takes the next gate
       for (int c = 0; c < 5; c++)
         if (active[c] == null && next_gate < gates.size()) begin
-          active[c] = gates[next_gate++];
+          active[c] = gates[next_gate];
+          next_gate++;
           active[c].next = 0;
           active[c].tag  = free_tag();
           for (int n = 0; n < 64; n++) differences[c][n] = active[c].difference[n];
@@ -389,7 +395,7 @@ module tb_s_lane;
     LanePass entry;
     int      index, offset;
     bit      used;
-    string   port;
+    string   port, note;
     port   = which == 0 ? "a" : "b";
     offset = read_offset[which];
     if (offset < 0) begin
@@ -409,10 +415,11 @@ module tb_s_lane;
     end
     index = int'(cycle - entry.taken) - offset;
     used  = which == 0 ? uses_a(entry) : uses_b(entry);
+    note  = used ? "" : "none, ";
     check(used && index < 64 && bank == (which == 0 ? entry.a_bank : entry.b_bank) &&
           address == {3'(entry.context_id), 6'(index)},
-          $sformatf("%s: %s read at cycle %0d bank %0d address %0h, expected %s bank %0d word %0d", where(entry),
-                    port, cycle, bank, address, used ? "" : "none,", which == 0 ? entry.a_bank : entry.b_bank,
+          $sformatf("%s: %s read at cycle %0d bank %0d address %0h, expected %sbank %0d word %0d", where(entry),
+                    port, cycle, bank, address, note, which == 0 ? entry.a_bank : entry.b_bank,
                     index));
     if (which == 0) entry.reads_a++;
     else entry.reads_b++;
@@ -489,7 +496,7 @@ module tb_s_lane;
         check(!entry.power_seen[bin] && power_address[7:6] == entry.power_row && power_data == entry.power[bin],
               $sformatf("%s: power bin %0d row %0d = %h, expected row %0d %h%s", where(entry), bin,
                         power_address[7:6], power_data, entry.power_row, entry.power[bin],
-                        entry.power_seen[bin] ? " (repeated)" : ""));
+                        repeated(entry.power_seen[bin])));
         entry.power_seen[bin] = 1'b1;
         entry.powers++;
       end
@@ -510,14 +517,14 @@ module tb_s_lane;
         if (final_valid) begin
           check(!entry.final_seen[bin] && final_data == entry.out[bin][79:0],
                 $sformatf("%s: final bin %0d = %h, expected %h%s", where(entry), bin, final_data,
-                          entry.out[bin][79:0], entry.final_seen[bin] ? " (repeated)" : ""));
+                          entry.out[bin][79:0], repeated(entry.final_seen[bin])));
           entry.final_seen[bin] = 1'b1;
           entry.finals++;
         end
         if (load_valid) begin
           check(!entry.load_seen[bin] && load_h == entry.load_h[bin] && load_v == entry.load_v[bin],
                 $sformatf("%s: load bin %0d = %h %h, expected %h %h%s", where(entry), bin, load_h, load_v,
-                          entry.load_h[bin], entry.load_v[bin], entry.load_seen[bin] ? " (repeated)" : ""));
+                          entry.load_h[bin], entry.load_v[bin], repeated(entry.load_seen[bin])));
           entry.load_seen[bin] = 1'b1;
           entry.loads++;
         end

@@ -306,7 +306,8 @@ module tb_s_vector;
       // a free context takes the next gate
       for (int c = 0; c < 5; c++)
         if (active[c] == null && next_gate < gates.size()) begin
-          active[c] = gates[next_gate++];
+          active[c] = gates[next_gate];
+          next_gate++;
           active[c].next = 0;
         end
       for (int c = 0; c < 5; c++)
@@ -369,7 +370,7 @@ module tb_s_vector;
     VectorPass entry;
     int        index, offset;
     bit        used;
-    string     port;
+    string     port, note;
     port   = which == 0 ? "a" : "b";
     offset = read_offset[which];
     if (offset < 0) begin
@@ -389,10 +390,11 @@ module tb_s_vector;
     end
     index = int'(cycle - entry.taken) - offset;
     used  = which == 0 ? uses_a(entry) : uses_b(entry);
+    note  = used ? "" : "none, ";
     check(used && index < 64 && bank == (which == 0 ? entry.a_bank : entry.b_bank) &&
           address == {3'(entry.context_id), 6'(index)},
-          $sformatf("%s: %s read at cycle %0d bank %0d address %0h, expected %s bank %0d word %0d", where(entry),
-                    port, cycle, bank, address, used ? "" : "none,", which == 0 ? entry.a_bank : entry.b_bank,
+          $sformatf("%s: %s read at cycle %0d bank %0d address %0h, expected %sbank %0d word %0d", where(entry),
+                    port, cycle, bank, address, note, which == 0 ? entry.a_bank : entry.b_bank,
                     index));
     if (which == 0) entry.reads_a++;
     else entry.reads_b++;
