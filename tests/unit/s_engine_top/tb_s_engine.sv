@@ -436,7 +436,10 @@ module tb_s_engine;
     foreach (gates[g]) begin
       check(gates[g].finished >= 0, $sformatf("gate %0d (%s): no done", g, gates[g].name));
 `ifdef ENGINE_PASSES
-      if (gates[g].finished < 0 && stopped++ < 8) report_stopped(g);
+      if (gates[g].finished < 0 && stopped < 8) begin
+        report_stopped(g);
+        stopped++;
+      end
 `endif
     end
     $display("engine: %0d of %0d gates done, up to %0d in flight", completed, gates.size(), most_in_flight);
