@@ -192,7 +192,6 @@ module tb_s_engine;
   } rewrite_event_t;
 
   rewrite_event_t rewrites [$];
-  int             poison_seed = 99;
 
   function automatic logic [35:0] poison();
     return {4'($urandom), $urandom};
