@@ -162,9 +162,10 @@ Dwell  Pulses Gates Echoes                                            Headers
 The reader offers one word every nine cycles, the rate of 2.5 M gates/s per
 stream, so a 64-pulse gate arrives every 2,304 cycles and a 16-pulse gate
 is held off by ``ct_ready``. The formatter drops ``pr_ready`` one cycle in
-three and once for 4,000 cycles. The back end is reset after the fifth gate
-of dwell 4, and the reader then starts dwell 5 in the first cycle after the
-reset. The testbench checks every record bit for bit and in order, that
+three and once for 4,000 cycles. After the fifth gate of dwell 4 the reader
+waits until the last record of dwell 3 has left, so that gates of dwell 4
+are still in flight, and the back end is then reset. The reader starts
+dwell 5 in the first cycle after the reset. The testbench checks every record bit for bit and in order, that
 ``ct_ready`` and ``pr_valid`` stay low in reset, that every record of the
 dwells before the reset arrived, that a 64-pulse dwell is never held off and
 a 16-pulse dwell is, and status words 0 to 15 at the end. The script then

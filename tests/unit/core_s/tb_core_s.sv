@@ -237,6 +237,13 @@ module tb_core_s;
     for (int number = 0; number < reset_dwell; number++)
       send_dwell(number, dwell_end_line[number]);
     send_dwell(reset_dwell, reset_line);
+
+    // The spectral unit holds a gate for seven slots, so the reset waits
+    // until the earlier dwells have left and still finds gates of its own
+    // dwell in flight.
+    for (int waited = 0; waited < 40 * 2240 && next_record < records.size() &&
+                         records[next_record].dwell < reset_dwell; waited++)
+      @(posedge clk);
     check(status[4][15:0] == 16'd0, "no record dropped before the reset");
 
     // reset in mid-dwell: records in flight are lost, the rest of the dwell is never sent
@@ -253,6 +260,7 @@ module tb_core_s;
     check(records[next_record].dwell == reset_dwell, "every record of the dwells before the reset received");
     $display("reset after %0d records, %0d of the cut dwells not delivered", next_record,
              first_after_reset - next_record);
+    check(first_after_reset > next_record, "records of the cut dwell in flight at the reset");
     next_record = first_after_reset;
 
     // first header word offered in the first cycle after the reset
