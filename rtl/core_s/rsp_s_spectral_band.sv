@@ -57,7 +57,7 @@ module rsp_s_spectral_band #(
   localparam int WALK_SUM     = WALK_READ + 5;        // 33 recurrence steps
   localparam int MOMENT_SUM   = WALK_SUM + 33;
   localparam int DIVIDE_LOAD  = MOMENT_SUM + 2;
-  localparam int DIVIDE_TAKE  = DIVIDE_LOAD + 26;
+  localparam int DIVIDE_TAKE  = DIVIDE_LOAD + 27;
   localparam int CENTRE_LOAD  = DIVIDE_TAKE + 1;
   localparam int VARIANCE     = CENTRE_LOAD + 1 + LANE_LATENCY;
   localparam int HALF_LOAD    = VARIANCE + 1;
@@ -117,7 +117,7 @@ module rsp_s_spectral_band #(
       floor_reading   <= at(FLOOR_READ - 1) || (floor_reading && !at(FLOOR_READ + 12));
       floor_dividing  <= at(FLOOR_SUM) || (floor_dividing && !at(FLOOR_SUM + FLOOR_STEPS));
       walk_reading    <= at(WALK_READ - 1) || (walk_reading && !at(WALK_READ + 32));
-      moment_dividing <= at(DIVIDE_LOAD) || (moment_dividing && !at(DIVIDE_LOAD + 25));
+      moment_dividing <= at(DIVIDE_LOAD) || (moment_dividing && !at(DIVIDE_LOAD + 26));
       rooting         <= at(ROOT_STEP - 1) || (rooting && !at(ROOT_STEP + 6));
       masking         <= at(MASK_STEP - 1) || (masking && !at(MASK_STEP + 7));
     end
@@ -138,6 +138,7 @@ module rsp_s_spectral_band #(
   logic [42:0] clean_write_data;
   logic [44:0] smooth_write_data;
   logic [42:0] clean_raw_a, clean_raw_b, clean_a, clean_b;
+  logic        floor_last;
   logic [44:0] smooth_raw_a, smooth_raw_b, smooth_a, smooth_b;
 
   assign smooth_address_a = smooth_write ? smooth_write_address : address_a;
@@ -150,7 +151,8 @@ module rsp_s_spectral_band #(
     smooth_raw_a <= smooth_store[smooth_address_a];
     smooth_raw_b <= smooth_store[address_b];
 
-    clean_a  <= clean_raw_a;
+    // the last floor read has no upper bin, it enters as a notched zero
+    clean_a  <= floor_last ? {1'b1, 42'd0} : clean_raw_a;
     clean_b  <= clean_raw_b;
     smooth_a <= smooth_raw_a;
     smooth_b <= smooth_raw_b;
@@ -219,7 +221,8 @@ module rsp_s_spectral_band #(
   logic [44:0] smooth_peak;
   logic        pair_valid_2;
 
-  assign pair_valid_2 = load_pair[2] >= 6'd2 && load_pair[2] <= 6'd33;
+  // pairs run 0 .. 35, so 2 <= pair <= 33 reduces to two bit tests
+  assign pair_valid_2 = load_pair[2][5:1] != '0 && !(load_pair[2][5] && load_pair[2][1]);
 
   // load: write at stage 2 and read the bin leaving the window, then floor and walk reads
   always_comb begin
@@ -236,7 +239,7 @@ module rsp_s_spectral_band #(
 
   assign clean_write          = load_valid[1];
   assign clean_write_data     = {notch_2, clean_2};
-  assign smooth_write         = load_valid[3] && load_pair[4] >= 6'd4;
+  assign smooth_write         = load_valid[3] && load_pair[4][5:2] != '0;
   assign smooth_write_address = 6'(load_bin[4] - 6'd2);
   assign smooth_write_data    = running_sum[0];
 
@@ -258,7 +261,7 @@ module rsp_s_spectral_band #(
     notch_2 <= read_notch;
 
     // stage 2, the value leaving the window is five bins back in the same half
-    leaving        = load_pair[2] >= 6'd5 ? clean_b[41:0] : 42'd0;
+    leaving        = load_pair[2][5:3] != '0 || (load_pair[2][2] && load_pair[2][1:0] != '0) ? clean_b[41:0] : 42'd0;
     clean_previous <= clean_2;
     sum_addend     <= load_valid[1] && pair_valid_2 ? clean_2 : 42'(at(SUM_FINAL) && clean_sum[47] && clean_sum[0]);
     window_change  <= signed'({1'b0, clean_2}) - signed'({1'b0, leaving});
@@ -316,16 +319,13 @@ module rsp_s_spectral_band #(
   logic [44:0] divide_shift;
   logic [41:0] floor_value;
 
+  assign floor_last = floor_valid[0] && !floor_reading;
+
   always_ff @(posedge clk) begin
     floor_valid <= rst ? '0 : {floor_valid[1:0], floor_reading};
 
-    // the last read has no upper bin
-    if (floor_valid[1]) begin
-      logic upper;
-      upper = floor_valid[0];
-      floor_pair       <= (upper ? 43'(clean_a[41:0]) : 43'd0) + 43'(clean_b[41:0]);
-      floor_pair_count <= 2'(upper && !clean_a[42]) + 2'(!clean_b[42]);
-    end
+    floor_pair       <= 43'(clean_a[41:0]) + 43'(clean_b[41:0]);
+    floor_pair_count <= 2'(!clean_a[42]) + 2'(!clean_b[42]);
     if (at(FLOOR_READ)) begin
       floor_sum   <= '0;
       floor_count <= '0;
@@ -341,14 +341,14 @@ module rsp_s_spectral_band #(
       divisor          <= floor_count;
     end else if (floor_dividing) begin
       logic [4:0]  remainder;
-      logic [5:0]  trial;
+      logic [6:0]  trial;
       logic [44:0] bits;
       remainder = divide_remainder;
       bits      = divide_shift;
       for (int s = 0; s < 3; s++) begin
-        trial = {remainder, bits[44]};
-        bits  = {bits[43:0], trial >= 6'(divisor)};
-        remainder = trial >= 6'(divisor) ? 5'(trial - 6'(divisor)) : 5'(trial);
+        trial     = {1'b0, remainder, bits[44]} - {2'b00, divisor};
+        remainder = trial[6:5] != '0 ? {remainder[3:0], bits[44]} : 5'(trial);
+        bits      = {bits[43:0], trial[6:5] == '0};
       end
       divide_remainder <= remainder;
       divide_shift     <= bits;
@@ -400,7 +400,7 @@ module rsp_s_spectral_band #(
       step_high = walking_high && compare_high && in_range;
       take_low  = (step_low || walk_step[2] <= 6'(low) + 6'(band_extend)) && !notch_low;
       take_high = (step_high || walk_step[2] <= 6'(high) + 6'(band_extend)) && !notch_high
-                  && walk_step[2] != '0 && walk_step[2] <= 6'd31;
+                  && walk_step[2] != '0 && !walk_step[2][5];
       if (at(WALK_READ)) begin
         walking_low  <= 1'b1;
         walking_high <= 1'b1;
@@ -445,8 +445,7 @@ module rsp_s_spectral_band #(
   logic [51:0]        first_magnitude;
   logic               first_negative, excess_positive;
   logic [47:0]        remainder_first, remainder_second;
-  logic [24:0]        shift_first, shift_second;
-  logic               overflow_first, overflow_second;
+  logic [25:0]        shift_first, shift_second;
   logic [23:0]        centre_magnitude, spread;
   logic signed [24:0] centre;
 
@@ -464,43 +463,41 @@ module rsp_s_spectral_band #(
     end
 
     // 2N / D to 25 bits for N = |first| * 256 and max(second, 0) * 256, quotient
-    // bits shifted in behind the numerator bits
+    // bits shifted in behind the numerator bits. The first step tests 2N >> 25
+    // against D, so its quotient bit marks a quotient beyond 25 bits.
     if (at(DIVIDE_LOAD)) begin
-      remainder_first  <= 48'(first_magnitude >> 16);
-      shift_first      <= {first_magnitude[15:0], 9'd0};
-      overflow_first   <= 48'(first_magnitude >> 16) >= 48'(g0);
-      remainder_second <= second_moment[57] ? '0 : 48'(second_moment >>> 16);
-      shift_second     <= second_moment[57] ? '0 : {second_moment[15:0], 9'd0};
-      overflow_second  <= !second_moment[57] && 48'(second_moment >>> 16) >= 48'(g0);
+      remainder_first  <= 48'(first_magnitude >> 17);
+      shift_first      <= {first_magnitude[16:0], 9'd0};
+      remainder_second <= second_moment[57] ? '0 : 48'(second_moment >>> 17);
+      shift_second     <= second_moment[57] ? '0 : {second_moment[16:0], 9'd0};
     end else if (moment_dividing) begin
       logic signed [49:0] trial_first, trial_second;
       logic               restore_first, restore_second;
-      trial_first  = signed'({1'b0, remainder_first, shift_first[24]}) - signed'({2'b00, 48'(g0)});
-      trial_second = signed'({1'b0, remainder_second, shift_second[24]}) - signed'({2'b00, 48'(g0)});
+      trial_first  = signed'({1'b0, remainder_first, shift_first[25]}) - signed'({2'b00, 48'(g0)});
+      trial_second = signed'({1'b0, remainder_second, shift_second[25]}) - signed'({2'b00, 48'(g0)});
       // a difference at or above 2**48 is never positive, so bit 48 joins the sign
       restore_first    = trial_first[49:48] != '0;
       restore_second   = trial_second[49:48] != '0;
-      remainder_first  <= restore_first ? 48'({remainder_first, shift_first[24]}) : trial_first[47:0];
-      remainder_second <= restore_second ? 48'({remainder_second, shift_second[24]}) : trial_second[47:0];
-      shift_first      <= {shift_first[23:0], !restore_first};
-      shift_second     <= {shift_second[23:0], !restore_second};
+      remainder_first  <= restore_first ? 48'({remainder_first, shift_first[25]}) : trial_first[47:0];
+      remainder_second <= restore_second ? 48'({remainder_second, shift_second[25]}) : trial_second[47:0];
+      shift_first      <= {shift_first[24:0], !restore_first};
+      shift_second     <= {shift_second[24:0], !restore_second};
     end
     if (at(DIVIDE_TAKE)) begin
       logic [24:0] rounded_first, rounded_second;
-      rounded_first  = 25'((26'(shift_first) + 26'd1) >> 1);
-      rounded_second = 25'((26'(shift_second) + 26'd1) >> 1);
-      centre_magnitude <= overflow_first || rounded_first[24] ? '1 : rounded_first[23:0];
-      spread           <= overflow_second || rounded_second[24] ? '1 : rounded_second[23:0];
+      rounded_first  = 25'((26'(shift_first[24:0]) + 26'd1) >> 1);
+      rounded_second = 25'((26'(shift_second[24:0]) + 26'd1) >> 1);
+      centre_magnitude <= shift_first[25] || rounded_first[24] ? '1 : rounded_first[23:0];
+      spread           <= shift_second[25] || rounded_second[24] ? '1 : rounded_second[23:0];
     end
     if (at(CENTRE_LOAD)) centre <= first_negative ? -25'(centre_magnitude) : 25'(centre_magnitude);
 
-    // the centre square is used only below 2**16, beyond it the variance is 64
+    // spread - r(c**2, 8) in one subtraction as (256 * spread + 127 - c**2) >> 8; the
+    // centre square is used only below 2**16, beyond it the variance is 64
     if (at(VARIANCE)) begin
-      logic [24:0]        reduced;
-      logic signed [25:0] excess;
-      reduced = 25'((33'(lane_sum[31:0]) + 33'd128) >> 8);
-      excess  = signed'({2'b00, spread}) - signed'({1'b0, reduced});
-      centre_magnitude <= centre_magnitude[23:16] != '0 || excess < 26'sd64 ? 24'd64 : 24'(excess);
+      logic signed [33:0] excess;
+      excess = (signed'({2'b00, spread, 8'd127}) - signed'({2'b00, lane_sum[31:0]})) >>> 8;
+      centre_magnitude <= centre_magnitude[23:16] != '0 || excess < 34'sd64 ? 24'd64 : 24'(excess);
     end
   end
 
@@ -575,15 +572,38 @@ module rsp_s_spectral_band #(
   // ==========================================================================
 
   // The band is the circular run of width bins from bin peak + band_low. Bin 8g + i
-  // is in it when (gap + i) mod 64 < width, gap = 8g - peak - band_low, which needs only
-  // comparisons with constants against gap and room = width - gap.
+  // is in it when (gap + i) mod 64 < width, gap = 8g - peak - band_low. Within a
+  // group that is i < first_end, or i >= wrap_start and i < second_end when the
+  // run passes bin 63, so each bin compares constants with three 4-bit bounds.
   logic [63:0]       mask;
   logic [6:0]        width;
   logic [5:0]        gap;
   logic [2:0]        mask_group;
   logic signed [7:0] room;
+  logic [3:0]        first_end, wrap_start, second_end;
 
   assign room = signed'({1'b0, width}) - signed'({2'b00, gap});
+
+  // value > limit for a constant limit, as gates rather than a carry chain
+  function automatic logic exceeds(input logic signed [7:0] value, input logic signed [7:0] bound);
+    logic [7:0] a, b;
+    logic       greater, equal;
+    a       = value ^ 8'h80;
+    b       = bound ^ 8'h80;
+    greater = 1'b0;
+    equal   = 1'b1;
+    for (int k = 7; k >= 0; k--) begin
+      greater = greater | (equal & a[k] & !b[k]);
+      equal   = equal & (a[k] == b[k]);
+    end
+    return greater;
+  endfunction
+
+  always_comb begin
+    first_end  = !exceeds(room, 8'sd0) ? 4'd0 : exceeds(room, 8'sd7) ? 4'd8 : room[3:0];
+    wrap_start = exceeds(signed'({2'b00, gap}), 8'sd56) ? 4'd8 - 4'(gap[2:0]) : 4'd8;
+    second_end = exceeds(room, -8'sd57) ? 4'd8 : {1'b0, room[2:0]};
+  end
 
   always_ff @(posedge clk) begin
     if (at(BOUNDS + 2)) begin
@@ -596,9 +616,9 @@ module rsp_s_spectral_band #(
     if (masking) begin
       logic [7:0] in_band;
       for (int i = 0; i < 8; i++) begin
-        logic wraps;
-        wraps = gap > 6'(63 - i);
-        in_band[i] = (wraps ? room > 8'(i - 64) : room > 8'(i)) && !notch_q[{mask_group, 3'(i)}];
+        in_band[i] = (exceeds(8'(first_end), 8'(i))
+                      || (!exceeds(8'(wrap_start), 8'(i)) && exceeds(8'(second_end), 8'(i))))
+                     && !notch_q[{mask_group, 3'(i)}];
       end
       mask       <= {in_band, mask[63:8]};
       gap        <= gap + 6'd8;
@@ -617,13 +637,15 @@ module rsp_s_spectral_band #(
   logic               sticky [2];
   logic               shifting, shift_held, round_phase, reach_24;
   logic [5:0]         lag_shift;
-  logic signed [24:0] component [2];
-  logic [3:0]         square_step;
+  logic [23:0]        component [2];
+  logic [47:0]        multiplicand, addend;
+  logic [5:0]         square_step;
   logic               log_valid, log_done, log_zero;
   logic [47:0]        log_value;
   logic [16:0]        log_result, unused_db;
   logic [17:0]        lag_log2;
   logic [16:0]        sum_log2;
+  logic signed [20:0] sum_offset, coherent_level;
   logic               lag_zero, sum_zero;
 
   rsp_s_log2 #(.TABLE_FILE(LOG_FILE)) logarithm (
@@ -648,10 +670,11 @@ module rsp_s_spectral_band #(
     return x[63] ? !all_high || (low_zero && !lost) : any_high;
   endfunction
 
-  function automatic logic signed [24:0] rounded(input logic signed [25:0] x, input logic round);
-    logic signed [25:0] sum;
-    sum = x + 26'sd1;
-    return round ? 25'(sum >>> 1) : 25'(x);
+  // |r(y, 1)| is (y + 1) >> 1 for y >= 0 and |y| >> 1 below, so one adder serves both
+  function automatic logic [23:0] rounded_magnitude(input logic signed [25:0] y, input logic round);
+    logic [25:0] sum;
+    sum = (y ^ {26{y[25]}}) + 26'(y[25] || round);
+    return round ? 24'(sum >> 1) : 24'(sum);
   endfunction
 
   // a round is two cycles, one for each register, decided at its first cycle
@@ -693,24 +716,30 @@ module rsp_s_spectral_band #(
             end else begin
               logic round;
               round = reaches(lag[0], sticky[0], 23) || reaches(lag[1], sticky[1], 23);
-              component[0] <= rounded(lag[0][25:0], round);
-              component[1] <= rounded(lag[1][25:0], round);
+              component[0] <= rounded_magnitude(lag[0][25:0], round);
+              component[1] <= rounded_magnitude(lag[1][25:0], round);
               lag_shift    <= round ? lag_shift + 1'b1 : 6'd0;
               lag_state    <= LAG_WAIT;
             end
           end
         end
 
-        // keep the squares clear of the floor products in the lanes
-        LAG_WAIT: if (tick <= 8'(LIMIT_LOAD - 8) || tick >= 8'(LIMIT_TAKE - 5)) begin
-          square_step <= '0;
-          lag_state   <= LAG_SQUARE;
+        LAG_WAIT: begin
+          multiplicand <= 48'(component[0]);
+          square_step  <= '0;
+          lag_state    <= LAG_SQUARE;
         end
 
+        // both squares by shift and add, one bit a cycle into log_value
         LAG_SQUARE: begin
-          square_step <= square_step + 1'b1;
-          if (square_step == 4'd14) begin
-            log_value <= 48'(lag[0]);
+          square_step  <= square_step + 1'b1;
+          multiplicand <= multiplicand << 1;
+          component[0] <= component[0] >> 1;
+          if (square_step == 6'd23) begin
+            multiplicand <= 48'(component[1]);
+            component[0] <= component[1];
+          end
+          if (square_step == 6'd48) begin
             log_valid <= 1'b1;
             lag_state <= LAG_LOG;
           end
@@ -727,10 +756,10 @@ module rsp_s_spectral_band #(
       endcase
     end
 
-    if (lag_state == LAG_SQUARE && square_step == 4'd5) begin
-      lag[0] <= '0;
-      lag[1] <= '0;
-    end
+    addend <= multiplicand;
+    if (lag_state != LAG_SQUARE || !component[0][0]) addend <= '0;
+    if (lag_state == LAG_WAIT) log_value <= '0;
+    if (lag_state == LAG_SQUARE) log_value <= log_value + addend;
     if (at(LAG_FIRST - 1)) begin
       lag[0]    <= '0;
       lag[1]    <= '0;
@@ -747,6 +776,10 @@ module rsp_s_spectral_band #(
       sum_log2 <= log_result;
       sum_zero <= log_zero;
     end
+
+    // lag_log2 + threshold >= sum_log2 + 16 * 2048 as one compare at the finish
+    sum_offset     <= signed'(21'(sum_log2)) + 21'sd32768;
+    coherent_level <= sum_offset - signed'(21'(early_q ? early_coherence : band_coherence));
   end
 
   // ==========================================================================
@@ -767,15 +800,9 @@ module rsp_s_spectral_band #(
       if (load_odd[2]) lane_d <= pair_valid_2 ? signed'({1'b0, clean_previous}) - signed'({1'b0, clean_2}) : '0;
     end else if (at(LIMIT_LOAD)) begin
       lane_d <= 43'(floor_value);
-      lane_b <= 18'({band_floor, 2'b00}) + 18'(band_floor);
+      lane_b <= 18'(11'({band_floor, 2'b00}) + 11'(band_floor));
     end else if (at(LIMIT_LOAD + 1)) begin
-      lane_b <= 18'({band_detect, 2'b00}) + 18'(band_detect);
-    end else if (lag_state == LAG_SQUARE && !square_step[0] && !square_step[3]) begin
-      // x**2 = x * x[16:0] + (x << 17) * (x >>> 17)
-      logic signed [24:0] x;
-      x = component[square_step[2]];
-      lane_d <= square_step[1] ? 43'(x) <<< 17 : 43'(x);
-      lane_b <= square_step[1] ? 18'(x >>> 17) : {1'b0, x[16:0]};
+      lane_b <= 18'(11'({band_detect, 2'b00}) + 11'(band_detect));
     end else if (at(CENTRE_LOAD)) begin
       lane_d <= 43'(centre_magnitude);
       lane_b <= {1'b0, centre_magnitude[16:0]};
@@ -789,24 +816,27 @@ module rsp_s_spectral_band #(
   // Results
   // ==========================================================================
 
+  logic [15:0] centre_distance;
+
   always_ff @(posedge clk) begin
-    if (at(FINISH) && lag_ready) begin
-      logic signed [20:0] coherence;
-      logic               coherent, formed, keep;
+    // distance of the absolute centre from zero velocity, 14 bits around
+    if (at(BOUNDS)) begin
       logic signed [13:0] wrapped;
-      logic signed [15:0] magnitude;
-      coherence = 21'(lag_log2) - 21'(sum_log2) - 21'sd32768;
-      coherent  = !lag_zero && coherence + signed'(21'(early_q ? early_coherence : band_coherence)) >= 21'sd0;
-      formed    = early_q ? coherent : peaked || coherent;
-      keep      = formed && excess_positive;
-      wrapped   = centre[13:0] + {peak, 8'd0};
-      magnitude = wrapped[13] ? -16'(wrapped) : 16'(wrapped);
+      wrapped = centre[13:0] + {peak, 8'd0};
+      centre_distance <= wrapped[13] ? -16'(wrapped) : 16'(wrapped);
+    end
+
+    if (at(FINISH) && lag_ready) begin
+      logic coherent, formed, keep;
+      coherent = !lag_zero && signed'(21'(lag_log2)) >= coherent_level;
+      formed   = early_q ? coherent : peaked || coherent;
+      keep     = formed && excess_positive;
       band            <= keep ? mask : '0;
       centre_q8       <= keep ? centre : '0;
-      clutter_like    <= keep && mask != '0 && magnitude <= clutter_centre;
+      clutter_like    <= keep && mask != '0 && centre_distance <= clutter_centre;
       floor_level     <= 48'(floor_value);
       coherence_valid <= !lag_zero && !sum_zero;
-      coherence_log2  <= coherence;
+      coherence_log2  <= signed'(21'(lag_log2)) - sum_offset;
     end
   end
 
