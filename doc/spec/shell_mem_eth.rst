@@ -397,8 +397,9 @@ then expects up to seven 0x55 bytes and 0xD5. The frame that follows is
 passed on byte by byte, FCS included, and checked at its end: the FCS
 residue must be correct, RX_ER must not have been seen, and the length must
 be 64 to 1,522 bytes. ``eth_rx_parse`` accepts exactly the frames below and
-writes them into the command FIFO, committing a frame at its end only if the
-MAC found it good. Every other frame is dropped. A frame dropped for its
+writes them into the command FIFO. Its checks are registered at the end of
+the frame, and the frame is committed in the next cycle only if the MAC found
+it good. Every other frame is dropped. A frame dropped for its
 FCS or length, or because the FIFO was full, is counted in
 ``status_rx_errors``, and an accepted frame in ``status_rx_frames``.
 
@@ -426,7 +427,9 @@ transmitter never underruns. Each frame is sent as 7 bytes of 0x55, 0xD5,
 the header, the payload, zero padding up to 60 bytes, the FCS and at least
 12 idle bytes. When a FIFO is reset from its write side, a frame from it
 that still waits for its payload is dropped, and one that still has words
-to read is cut short, so the PHY sees a bad FCS.
+to read is cut short, so the PHY sees a bad FCS. The transmitter sees the
+FIFO reset from a register one cycle late, so a frame that has just left its
+wait can also be cut in its preamble.
 
 The header fields are listed in the table below. The source of every frame
 is the station MAC, IP and ``cfg_host_port``.
@@ -516,6 +519,11 @@ it, and the writer's commit acts as an abort, so no packet is published
 without its first words. A packet that the writer had not started when the
 reset came is kept whole. The writer's own reset ends its packet, so it
 leaves nothing to drop.
+
+The write side's ready flags are registers and see the reset one cycle
+late. A write or commit in the first cycle of a reset is cleared with the
+pointers, like one a cycle earlier, and a packet opened in that cycle is
+dropped as cut, because every reset lasts at least two cycles.
 
 7.2 Crossing registers
 ~~~~~~~~~~~~~~~~~~~~~~
