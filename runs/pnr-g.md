@@ -123,3 +123,71 @@ placer and the shell regions of `flow/preplace.py`. It legalized this time,
 unlike run 3 of the variant S record, but missed the receive clock
 (119.77 MHz) and the transmit clock (124.86 MHz) on seed 1, so the
 reference stays without regions.
+
+## Run 4: Ethernet timing after the Ethernet reset fix (commit 4671ee2)
+
+The Ethernet-domain reset fix (d13282e, aecc472, 33c18eb) missed the receive
+and transmit clocks on seed 1. It used the packet FIFO's in-reset flags
+(`wr_rst | a_hold` and `rd_rst | b_hold`) in combinational logic. On the
+receive clock the write-side flag passed through the info ready, the
+parser's accept and the FIFO's commit gating into the commit pointer. On the
+transmit clock the shared transmit reset reached the read-side flag over
+3.12 ns of routing and then went through the source multiplexer into the
+framer's state.
+
+```
+rgmii_rxc    9.56 ns  6 LUTs  u_eth.command_fifo.reset_bridge.a_hold -> u_eth.command_fifo.commit_gray
+eth_tx_clk   8.55 ns  7 LUTs  u_shell.rst_eth_tx -> u_eth.tx_frame.state
+```
+
+Each packet FIFO's write-side ready flags are now single registers, and
+they take the in-reset flag a cycle late (14cecb4). A write or commit in the
+first cycle of a reset is cleared with the pointers. A packet opened in that
+cycle is marked cut in the next one, because every reset lasts at least two
+cycles. The receive parser registers its end-of-frame checks and commits or
+aborts a cycle after frame_end (19f1e02), so the commit pointer's enable
+is one LUT away from registers. The framer takes the in-reset flag of its
+next source from a register (8ba8462). A frame can leave PREPARE in the
+first cycle of the reset, so the framer now also cuts a frame in its
+preamble. The transmit reset is copied five times inside the port, as the
+receive reset already was (4671ee2).
+
+The table below compares the clocks before the fix (seed 1 of the main
+flow after 33c18eb) with seeds 1 to 3 of 4671ee2. The seeds ran side by
+side, about 15 minutes each. Every clock is met on all three seeds, and no
+hold violation was reported.
+
+| Clock | 33c18eb seed 1 | Seed 1 | Seed 2 | Seed 3 | Target |
+|---|---|---|---|---|---|
+| sample_clk | 111.52 | 116.77 | 109.78 | 101.69 | 100 |
+| backend_clk | 103.43 | 107.25 | 94.11 | 108.03 | 90 |
+| eth_tx_clk | 116.97 missed | 134.64 | 142.80 | 132.59 | 125 |
+| rgmii_rxc (eth_rx_clk) | 104.60 missed | 163.21 | 151.86 | 146.91 | 125 |
+| ctrl_clk | 66.30 | 69.87 | 73.20 | 73.81 | 50 |
+| converter clocks | 233 to 444 | 261 to 396 | 227 to 388 | 219 to 414 | 100 |
+
+The image grows from 14,652 to 14,716 LUT4 cells and from 12,455 to 12,465
+flip-flops, with 13 DP16KD as before. On seed 1 the transmit clock is now
+set by the framer's 464-bit header enable, decoded from the PREPARE step,
+and the receive clock by the parser's header flag into the word strobe.
+Neither path passes through a reset.
+
+```
+seed 1  eth_tx_clk  7.43 ns  route 6.67  u_eth.tx_frame.step -> u_eth.tx_frame.header_bytes (CE)
+seed 1  rgmii_rxc   6.13 ns  route 4.91  u_eth.rx_parse.header_ok -> u_eth.rx_parse.wr_valid
+check_crossings: 1389 crossing registers checked, 0 unlisted, 68 routed clock-to-clock delays, 0 over bound
+ecppack --compress rsp_top_g.config rsp_top_g.bit
+```
+
+The unit benches pass on the final tree (23 of 23, including eth_port_reset,
+eth_reset and host_sequence). The resets in the first cycle were also swept
+by testbenches outside the repository. The first applied 400 one-sided
+resets to a lone packet FIFO, at three clock ratios. The second applied 24
+back-end resets, timed from the entry of a product frame into PREPARE. The
+FIFO sweep fails if the cut marking, the reset term of the ready flags or
+the clearing of the info pointer is removed, and the framer sweep fails if
+the cut is limited to PAYLOAD. The preamble cut could not be told apart from
+the header cut by these benches, because the FIFO reset outlasts the 8-byte
+preamble. The placement of this run was not extracted as the reference
+placement, `runs/pnr-g.png` still shows run 3, seed 4 was not run and the
+four-state top bench was not run.
