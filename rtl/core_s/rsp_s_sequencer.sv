@@ -4,7 +4,7 @@
 
 module rsp_s_sequencer #(
   parameter int CONTEXTS    = 7,
-  parameter int WRITE_DELAY = 112,
+  parameter int WRITE_DELAY = 109,
   parameter bit PROBE_FIRST = 1'b1
 ) (
   input  logic                clk,
@@ -164,7 +164,8 @@ module rsp_s_sequencer #(
   localparam int BANKS  = 11;
   localparam int LEAD   = 12;                 // select to issue register, and a turn
   localparam int READ_HOLD  = 66;
-  localparam int DOT_HOLD   = WRITE_DELAY + 56;  // the lane reads P with its output
+  localparam int DOT_LEFT   = WRITE_DELAY + 56;  // the lane reads P with its output
+  localparam int DOT_OPEN   = 129;               // a read of P ends before the dot reads
   localparam int WRITE_HOLD = WRITE_DELAY + 64;
 
   // ==========================================================================
@@ -403,13 +404,11 @@ module rsp_s_sequencer #(
     return value[6:0];
   endfunction
 
-  function automatic logic [4:0] window_shift_of(input logic [16:0] peak_a, input logic [16:0] peak_b);
-    logic [16:0] peak;
-    logic [4:0]  length;
-    peak   = peak_a > peak_b ? peak_a : peak_b;
+  function automatic logic [4:0] window_shift_of(input logic [16:0] peak);
+    logic [4:0] length;
     length = 5'd1;
     for (int i = 1; i < 17; i++) if (peak[i]) length = 5'(i + 1);
-    return 5'(5'd17 - length) > 5'd16 ? 5'd16 : 5'd17 - length;
+    return 5'd17 - length;
   endfunction
 
   // ==========================================================================
@@ -455,7 +454,7 @@ module rsp_s_sequencer #(
   logic [3:0]    start_tag;
   logic          start_bank, start_header_bank;
   logic [5:0]    start_length_m1;
-  logic [67:0]   start_peaks;
+  logic [16:0]   start_peak [2];
   logic [351:0]  start_settings;
   logic          allocate;
   logic [2:0]    allocate_context, free_context;
@@ -472,8 +471,8 @@ module rsp_s_sequencer #(
   always_ff @(posedge clk) begin
     allocate         <= start_1 && free_mask != '0 && !rst;
     allocate_context <= free_context;
-    start_shift[0]   <= window_shift_of(start_peaks[16:0], start_peaks[33:17]);
-    start_shift[1]   <= window_shift_of(start_peaks[50:34], start_peaks[67:51]);
+    start_shift[0]   <= window_shift_of(start_peak[0]);
+    start_shift[1]   <= window_shift_of(start_peak[1]);
   end
 
   always_ff @(posedge clk) begin
@@ -483,7 +482,8 @@ module rsp_s_sequencer #(
       start_bank        <= bank;
       start_header_bank <= header_bank;
       start_length_m1   <= length_m1;
-      start_peaks       <= peaks;
+      start_peak[0]     <= peaks[16:0] > peaks[33:17] ? peaks[16:0] : peaks[33:17];
+      start_peak[1]     <= peaks[50:34] > peaks[67:51] ? peaks[50:34] : peaks[67:51];
       start_settings    <= settings;
     end
     overrun <= start_1 && free_mask == '0 && !rst;
@@ -1022,6 +1022,10 @@ module rsp_s_sequencer #(
 
   logic             lane_take, vector_take, task_take;
   logic [BANKS-1:0] read_busy, write_busy;
+  logic [6:0]       read_left [BANKS];
+  logic [7:0]       write_left [BANKS];
+  logic [7:0]       dot_left, dot_older;
+  logic             dot_busy;
 
   // lane fifo, passes complete in order
   logic [2:0]  lane_fifo_context [4];
@@ -1034,7 +1038,7 @@ module rsp_s_sequencer #(
   logic [1:0]  vector_fifo_in, vector_fifo_out;
   logic [5:0]  lane_step, vector_step;
   logic [2:0]  ratio_context;
-  logic [3:0]  vector_write_target;
+  logic [BANKS-1:0] vector_writes;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1083,8 +1087,7 @@ module rsp_s_sequencer #(
             lane_final_noise_v <= final_noise_v[p5_context][p5_r.final_b];
             lane_tag           <= gate_tag[p5_context];
             lane_reads         <= ((p5_r.a_on ? BANKS'(1) << p5_a_bank : '0) |
-                                   (p5_r.b_on ? BANKS'(1) << p5_b_bank : '0) |
-                                   (p5_r.dot_on ? BANKS'(1) << PB : '0));
+                                   (p5_r.b_on ? BANKS'(1) << p5_b_bank : '0));
           end
           UNIT_VECTOR: begin
             vector_held         <= 1'b1;
@@ -1112,7 +1115,7 @@ module rsp_s_sequencer #(
             vector_mask         <= p5_a_mask;
             vector_dot_on       <= p5_r.dot_on;
             vector_write_bank   <= p5_r.write_bank;
-            vector_write_target <= p5_r.write_on ? p5_r.write_bank : 4'hF;
+            vector_writes       <= p5_r.write_on ? BANKS'(1) << p5_r.write_bank : '0;
             vector_reads        <= ((p5_r.a_on ? BANKS'(1) << p5_a_bank : '0) |
                                     (p5_r.b_on ? BANKS'(1) << p5_b_bank : '0));
           end
@@ -1162,11 +1165,14 @@ module rsp_s_sequencer #(
 
   // A step in a register waits for its banks. A vector pass also waits
   // while the lane register holds a pass that reads one of its banks, and
-  // while a lane pass writing its bank may still be writing.
-  assign lane_issue_valid   = lane_held && (lane_reads & read_busy) == '0;
+  // while a lane pass writing its bank may still be writing. The lane reads
+  // P for its dot product from WRITE_DELAY - 8 to WRITE_DELAY + 55 cycles
+  // after the take, so a read of P waits unless it ends before that.
+  assign lane_issue_valid   = lane_held && (lane_reads & read_busy) == '0 && !(lane_reads[PB] && dot_busy);
   assign vector_issue_valid = vector_held && (vector_reads & read_busy) == '0 &&
+                              !(vector_reads[PB] && dot_busy) &&
                               !(lane_held && (lane_reads & vector_reads) != '0) &&
-                              !(vector_write_target != 4'hF && write_busy[vector_write_target]);
+                              (vector_writes & write_busy) == '0;
   assign lane_take   = lane_issue_valid && lane_issue_ready;
   assign vector_take = vector_issue_valid && vector_issue_ready;
 
@@ -1174,8 +1180,6 @@ module rsp_s_sequencer #(
   // Unit and bank occupancy
   // ==========================================================================
 
-  logic [7:0] read_left [BANKS];
-  logic [7:0] write_left [BANKS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1188,6 +1192,11 @@ module rsp_s_sequencer #(
         read_left[b]  <= '0;
         write_left[b] <= '0;
       end
+      dot_left   <= '0;
+      dot_older  <= '0;
+      read_busy  <= '0;
+      write_busy <= '0;
+      dot_busy   <= 1'b0;
     end else begin
       if (select_unit_on) reserved <= reserved | phase;
       if (lane_take)   reserved[UNIT_LANE]   <= 1'b0;
@@ -1204,21 +1213,36 @@ module rsp_s_sequencer #(
       else if (decision_done) decide_running <= 1'b0;
 
       for (int b = 0; b < BANKS; b++) begin
-        if (lane_take && lane_dot_on && b == int'(PB)) read_left[b] <= 8'(DOT_HOLD);
-        else if ((lane_take && lane_reads[b]) || (vector_take && vector_reads[b])) read_left[b] <= 8'(READ_HOLD);
-        else if (read_left[b] != '0) read_left[b] <= read_left[b] - 8'd1;
-        if (lane_take && lane_write_on && lane_write_bank == 4'(b)) write_left[b] <= 8'(WRITE_HOLD);
-        else if (write_left[b] != '0) write_left[b] <= write_left[b] - 8'd1;
+        // the busy flags are registered with their counters, as they will read
+        if ((lane_take && lane_reads[b]) || (vector_take && vector_reads[b])) begin
+          read_left[b] <= 7'(READ_HOLD);
+          read_busy[b] <= 1'b1;
+        end else begin
+          if (read_left[b] != '0) read_left[b] <= read_left[b] - 7'd1;
+          read_busy[b] <= read_left[b] > 7'd1;
+        end
+        if (lane_take && lane_write_on && lane_write_bank == 4'(b)) begin
+          write_left[b] <= 8'(WRITE_HOLD);
+          write_busy[b] <= 1'b1;
+        end else begin
+          if (write_left[b] != '0) write_left[b] <= write_left[b] - 8'd1;
+          write_busy[b] <= write_left[b] > 8'd1;
+        end
+      end
+      // A new dot product leaves the reads of the one before still to come,
+      // so those are counted on their own and close P until they end.
+      if (lane_take && lane_dot_on) begin
+        dot_left  <= 8'(DOT_LEFT);
+        dot_older <= dot_left > 8'd1 ? dot_left - 8'd1 : '0;
+        dot_busy  <= dot_left > 8'd1 || DOT_LEFT <= DOT_OPEN;
+      end else begin
+        if (dot_left != '0)  dot_left  <= dot_left - 8'd1;
+        if (dot_older != '0) dot_older <= dot_older - 8'd1;
+        dot_busy <= (dot_left > 8'd1 && dot_left - 8'd1 <= 8'(DOT_OPEN)) || dot_older > 8'd1;
       end
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      read_busy[b]  = read_left[b] != '0;
-      write_busy[b] = write_left[b] != '0;
-    end
-  end
 
   // completion order
   always_ff @(posedge clk) begin

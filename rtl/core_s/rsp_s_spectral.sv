@@ -63,6 +63,10 @@ module rsp_s_spectral #(
   output logic [23:0]  lag_q16
 );
 
+  // The sequencer reserves the banks with the lane's write delay, so the two
+  // must be equal.
+  localparam int LANE_WRITE_DELAY = 109;
+
   // ==========================================================================
   // Sequencer to units
   // ==========================================================================
@@ -152,7 +156,7 @@ module rsp_s_spectral #(
   // ==========================================================================
 
   rsp_s_sequencer #(
-    .CONTEXTS(CONTEXTS)
+    .CONTEXTS(CONTEXTS), .WRITE_DELAY(LANE_WRITE_DELAY)
   ) sequencer (
     .clk, .rst,
     .start, .tag, .bank, .header_bank, .length_m1, .peaks, .settings,
