@@ -22,20 +22,24 @@ from rsp.weather import Clutter, Weather                           # noqa: E402
 
 SLOT_CYCLES   = 2240
 HANDOFF_CYCLE = 2136
-LATENCY_SLOTS = 5
+LATENCY_SLOTS = 7
 PASS_CYCLES   = 64
-WRITE_DELAY   = 112
-LANE_DONE     = 8
-VECTOR_DELAY  = 16
-RATIO_CYCLES  = 48
-ISSUE_DELAY   = 8               # done to the next dependent issue, descriptor update and shifts
-GATE_READ     = 2               # gate buffer data two cycles after the address
+TAKE_CYCLES   = 65              # next pass taken after the last read
+READ_HOLD     = 66              # bank read port held from the cycle after the take
+WRITE_DELAY   = 109
+LANE_DONE     = 5               # done 6 cycles after the last write
+VECTOR_DELAY  = 28
+VECTOR_DONE   = 96
+RATIO_CYCLES  = 26
+ISSUE_DELAY   = 12              # done to the dependent take, 10 to 13 on the sequencer
+GATE_END      = 72              # last gate buffer address of a window pass, after its take
 
-# decision tasks, estimates
-ROW_SCAN      = 64
-TEST_PART     = 100
-BAND_PART     = 256
-FINAL_TASK    = 60
+# decision tasks, longest chains of the decision unit
+ROW_SCAN      = 72
+BAND_PART     = 219
+BAND_EXTRA    = 11
+PROBE_TASK    = 331
+FINAL_TASK    = 105
 
 BANKS = {"S1": 0, "S2": 1, "F1": 2, "F2": 3, "TA": 4, "TB": 5, "C": 6, "R": 7, "P": 8, "Q": 9, "X": 10}
 WINDOW_STEPS = {1, 2, 6, 7}
@@ -43,7 +47,7 @@ PROBE_STEPS = {3, 4, 5}
 
 # Steps that wait until every earlier step of their context is complete.
 # The others wait only for the slots they read.
-BARRIER_STEPS = {5, 6, 10, 11, 12, 14, 15, 16, 18, 19, 20, 27, 28, 30, 32, 33, 34, 35, 36, 37}
+BARRIER_STEPS = {5, 6, 10, 11, 12, 14, 15, 16, 18, 19, 20, 27, 29, 32, 33, 34, 35, 36, 37}
 
 LANE_STEPS = {3, 4, 8, 9, 12, 13, 16, 17, 20, 21, 23, 24, 25, 26, 31, 33, 35, 37}
 VECTOR_STEPS = {1, 2, 6, 7, 22, 28, 29, 30}
@@ -71,7 +75,7 @@ PULSES = [16, 32, 64]
 class Counter:
     """Decision work between two records of the engine trace."""
 
-    NAMES = ("band_decide", "notch_half_width", "coherence_log2", "clutter_test")
+    NAMES = ("band_decide", "coherence_log2")
 
     def __init__(self):
         self.events = []
@@ -108,23 +112,26 @@ class Counter:
 
 
 def decision_cycles(kind, calls):
-    """Estimated cycles of a decision task from the work the model did for it."""
+    """Cycles of a decision task from the band decisions the decision unit makes for it.
+
+    A notched trip A needs the coherence of trip B, which the unit forms with
+    a band decision of B.
+    """
     bands = calls.get("band_decide", 0)
-    notches = calls.get("notch_half_width", 0)
-    coherence = calls.get("coherence_log2", 0)
-    tests = 1 if calls.get("clutter_test", 0) else 0
     if kind == "PROBE":
-        return 2 * ROW_SCAN + TEST_PART
-    if kind == "TRIP_A":
-        return ROW_SCAN + TEST_PART * notches + BAND_PART * bands + ROW_SCAN * coherence
-    if kind in ("TRIP_B", "BAND_A"):
-        return ROW_SCAN + TEST_PART * (tests + notches) + BAND_PART * bands
+        return PROBE_TASK
+    if kind == "TRIP_A" and calls.get("coherence_log2", 0):
+        bands += 1
+    if kind in ("TRIP_A", "TRIP_B", "BAND_A"):
+        return ROW_SCAN + BAND_PART * bands + BAND_EXTRA
     raise ValueError(kind)
 
 
-def op(step, unit, kind, reads=(), write=None, cycles=0, **extra):
-    return dict(step=step, unit=unit, kind=kind, reads=[BANKS[r] for r in reads if r],
-                write=BANKS[write] if write else None, cycles=cycles, barrier=step in BARRIER_STEPS, **extra)
+def op(step, unit, kind, reads=(), write=None, cycles=0, waits=None, after_ratio=False, **extra):
+    ports = [BANKS[r] for r in reads if r]
+    return dict(step=step, unit=unit, kind=kind, reads=ports, write=BANKS[write] if write else None, cycles=cycles,
+                barrier=step in BARRIER_STEPS, waits=ports if waits is None else [BANKS[w] for w in waits],
+                after_ratio=after_ratio, **extra)
 
 
 def programme(trace, events):
@@ -165,17 +172,23 @@ def programme(trace, events):
             if step not in VECTOR_STEPS:
                 raise ValueError(f"vector pass at step {step}")
             reads = [] if kind == "WINDOW" else [inputs.get("a"), inputs.get("b")]
-            ops.append(op(step, "vector", kind, reads=reads, write=inputs["write"]))
+            # the update of step 30 waits for beta, not for the update of step 28
+            ops.append(op(step, "vector", kind, reads=reads, write=inputs["write"], after_ratio=step == 30))
         elif unit == "ratio":
             if step not in (27, 30):
                 raise ValueError(f"ratio at step {step}")
-            ops.append(op(step, "ratio", "RATIO", cycles=RATIO_CYCLES))
+            ops.append(op(step, "ratio", "RATIO", cycles=RATIO_CYCLES, waits=["R"] if step == 30 else None))
         elif unit == "decide":
             if DECIDE_STEPS.get(step) != kind:
                 raise ValueError(f"decision {kind} at step {step}")
             ops.append(op(step, "decide", kind, cycles=decision_cycles(kind, work[id(entry)])))
         else:
             raise ValueError(f"unit {unit}")
+    # The residual is updated before the solution, so beta is formed while
+    # the solution's update runs.
+    for index in range(len(ops) - 1):
+        if ops[index]["step"] == 28 and ops[index + 1]["step"] == 29:
+            ops[index], ops[index + 1] = ops[index + 1], ops[index]
     steps = [o["step"] for o in ops]
     for must in (1, 2, 3, 4, 5, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 32, 33, 34, 35, 36, 37):
         if must not in steps:
@@ -230,7 +243,10 @@ class Port:
 
 def windows_of(o, t):
     """Read and write intervals of a pass issued at cycle t."""
-    reads = [(bank, t, t + PASS_CYCLES) for bank in o["reads"]]
+    reads = [(bank, t + 1, t + 1 + READ_HOLD) for bank in o["reads"]]
+    if o["unit"] == "lane" and o["step"] == 26:
+        # the lane reads P for its dot product with its output
+        reads[-1] = (BANKS["P"], t + WRITE_DELAY - 8, t + WRITE_DELAY + 56)
     writes = []
     if o["write"] is not None:
         delay = WRITE_DELAY if o["unit"] == "lane" else VECTOR_DELAY
@@ -241,10 +257,9 @@ def windows_of(o, t):
 def cycles_of(o):
     """Unit occupancy and completion after issue."""
     if o["unit"] == "lane":
-        return PASS_CYCLES, WRITE_DELAY + PASS_CYCLES + LANE_DONE
+        return TAKE_CYCLES, WRITE_DELAY + PASS_CYCLES + LANE_DONE
     if o["unit"] == "vector":
-        busy = PASS_CYCLES + (GATE_READ if o["kind"] == "WINDOW" else 0)
-        return busy, PASS_CYCLES + VECTOR_DELAY
+        return TAKE_CYCLES, VECTOR_DONE
     return o["cycles"], o["cycles"]
 
 
@@ -260,6 +275,7 @@ class Context:
         self.readers = {}                # bank: read end of the last reader
         self.last_done = 0
         self.last_issue = start
+        self.ratio_done = 0
         self.window_end = 0
 
 
@@ -284,7 +300,9 @@ def simulate(sequence, contexts, probe_priority=False):
         """Earliest cycle at which the next step of ctx may issue, from its own context."""
         if o["barrier"]:
             return ctx.last_done + ISSUE_DELAY
-        waits = [ctx.pending[b] + ISSUE_DELAY for b in o["reads"] if b in ctx.pending]
+        waits = [ctx.pending[b] + ISSUE_DELAY for b in o["waits"] if b in ctx.pending]
+        if o["after_ratio"]:
+            waits.append(ctx.ratio_done + ISSUE_DELAY)
         return max(waits + [0])
 
     while next_gate < len(sequence) or active:
@@ -336,8 +354,8 @@ def simulate(sequence, contexts, probe_priority=False):
             for _, _, ctx, o in candidates[:1]:
                 reads, writes = windows_of(o, t)
                 # A vector write waits for every lane pass that writes its bank and was
-                # taken in the last WRITE_DELAY + 48 cycles, a bound that one counter per bank keeps.
-                held = unit == "vector" and any(lane_writes[b] > t - (WRITE_DELAY + 48) for b, _, _ in writes)
+                # taken in the last WRITE_DELAY + 64 cycles, a bound that one counter per bank keeps.
+                held = unit == "vector" and any(lane_writes[b] > t - (WRITE_DELAY + 64) for b, _, _ in writes)
                 if held or not all(read_ports[b].free(s, e) for b, s, e in reads) or \
                         not all(write_ports[b].free(s, e) for b, s, e in writes):
                     wake.append(t + 1)
@@ -364,8 +382,10 @@ def simulate(sequence, contexts, probe_priority=False):
                 ctx.last_done = max(ctx.last_done, t + complete)
                 if o["write"] is not None:
                     ctx.pending[o["write"]] = t + complete
+                if unit == "ratio":
+                    ctx.ratio_done = t + complete
                 if o["step"] in WINDOW_STEPS:
-                    ctx.window_end = max(ctx.window_end, t + occupy)
+                    ctx.window_end = max(ctx.window_end, t + GATE_END)
                 ctx.next += 1
                 wake.append(units[unit])
 
@@ -423,19 +443,20 @@ def alone(case):
 
 
 def main():
-    global SLOT_CYCLES, HANDOFF_CYCLE, LATENCY_SLOTS, WRITE_DELAY, ROW_SCAN, TEST_PART, BAND_PART, FINAL_TASK
+    global SLOT_CYCLES, HANDOFF_CYCLE, LATENCY_SLOTS, WRITE_DELAY, ROW_SCAN, BAND_PART, BAND_EXTRA, PROBE_TASK
+    global FINAL_TASK
     parser = argparse.ArgumentParser(description="cycle schedule of the spectral block engine")
     parser.add_argument("--gates-per-case", type=int, default=6)
     parser.add_argument("--gates", type=int, default=2400)
     parser.add_argument("--worst", type=int, default=400, help="worst gates back to back")
-    parser.add_argument("--contexts", type=int, nargs="+", default=[4, 5, 6])
-    parser.add_argument("--require", type=int, default=5, help="contexts that must meet every deadline")
+    parser.add_argument("--contexts", type=int, nargs="+", default=[6, 7, 8])
+    parser.add_argument("--require", type=int, default=7, help="contexts that must meet every deadline")
     parser.add_argument("--seed", type=int, default=300)
     parser.add_argument("--slot", type=int, default=SLOT_CYCLES)
     parser.add_argument("--latency-slots", type=int, default=LATENCY_SLOTS)
     parser.add_argument("--write-delay", type=int, default=WRITE_DELAY)
     parser.add_argument("--decision-scale", type=float, default=1.0, help="factor on the decision estimates")
-    parser.add_argument("--probe-priority", action="store_true", help="steps 3 to 5 ahead of older gates")
+    parser.add_argument("--oldest-first", action="store_true", help="steps 3 to 5 in age order like the rest")
     parser.add_argument("--json", type=pathlib.Path)
     args = parser.parse_args()
 
@@ -443,8 +464,8 @@ def main():
     SLOT_CYCLES = args.slot
     LATENCY_SLOTS = args.latency_slots
     WRITE_DELAY = args.write_delay
-    ROW_SCAN, TEST_PART, BAND_PART, FINAL_TASK = (round(args.decision_scale * value) for value in
-                                                  (ROW_SCAN, TEST_PART, BAND_PART, FINAL_TASK))
+    ROW_SCAN, BAND_PART, BAND_EXTRA, PROBE_TASK, FINAL_TASK = (
+        round(args.decision_scale * value) for value in (ROW_SCAN, BAND_PART, BAND_EXTRA, PROBE_TASK, FINAL_TASK))
 
     if args.require not in args.contexts:
         print(f"FAIL {args.require} contexts required but not simulated")
@@ -472,7 +493,7 @@ def main():
         for o in case["ops"]:
             if o["unit"] == "decide":
                 tasks.setdefault(o["kind"], []).append(o["cycles"])
-    print("\ndecision task cycles (estimates): " +
+    print("\ndecision task cycles: " +
           ", ".join(f"{k} {min(v)}-{max(v)}" for k, v in sorted(tasks.items())))
 
     rng = np.random.default_rng(args.seed)
@@ -489,7 +510,7 @@ def main():
     failed = False
     for contexts in args.contexts:
         for name, sequence in sequences.items():
-            records, utilization, hazards = simulate(sequence, contexts, args.probe_priority)
+            records, utilization, hazards = simulate(sequence, contexts, not args.oldest_first)
             s = summarize(records, utilization, hazards)
             s.update(contexts=contexts, sequence=name)
             results.append(s)

@@ -1,4 +1,4 @@
-# Engine schedule: contexts against the five-slot latency
+# Engine schedule: contexts against the gate latency
 
 ## Setup
 
@@ -8,59 +8,56 @@ weather model (seven scenes, dwells of 16, 32 and 64 pulses, the window
 chosen automatically, forced to Hamming and forced to Blackman, six gates
 each) and runs `process_gate_ops` on every gate with counters on the
 decision functions. Each trace is turned into the issue order of the
-programme in section 4 of the engine specification, with the `PEAK` passes
-and `FINAL` tasks that the trace leaves out. The scenes are clutter 50 dB
-over weather, weather in both trips, clutter with a second trip, weather of
-1 and 2 m/s width alone, trip 2 clutter with both notches forced, and
-receiver noise only.
+programme in section 4 of the engine specification, with the `PEAK`
+passes and `FINAL` tasks that the trace leaves out. The scenes are clutter
+50 dB over weather, weather in both trips, clutter with a second trip,
+weather of 1 and 2 m/s width alone, trip 2 clutter with both notches
+forced, and receiver noise only.
 
 Three gate sequences were run. The mix is 2,400 gates drawn at random from
 the traces. The worst run is 400 gates drawn from the 5% of traces with the
-longest chain (Hamming with four iterations and the long decision tasks),
-back to back. The third puts the worst run in the middle of the mix (2,800
-gates). A gate starts every 2,240 cycles and is dropped as an overrun when
-no context is free.
+longest chain (Hamming with four iterations), back to back. The third puts
+the worst run in the middle of the mix (2,800 gates). A gate starts every
+2,240 cycles and is dropped as an overrun when no context is free. A gate
+is late when its `done` comes after the hand-off of the last slot of its
+latency, `(LATENCY_SLOTS - 1) x 2,240 + 2,136` cycles after its start.
 
-The rules are those of the sequencer. A context issues its steps in
-programme order. A step waits until the slots it reads are written, and
-the decision tasks, the ratios, the `PEAK` passes and the step after each
-of them wait until every earlier step of the context is complete. Per unit
-the oldest gate goes first, except that the window passes go ahead of any
-vector pass. A chosen step waits for its banks and holds its unit
-meanwhile. A vector pass that writes a bank waits while a lane pass that
-writes the same bank was taken in the last `WRITE_DELAY + 48` cycles.
+The rules are those of `rsp_s_sequencer`. A context issues its steps in
+programme order, except that the residual update (step 29) goes before the
+solution update (step 28). A step waits until the slots it reads are
+written, and the decision tasks, `PEAK` passes and the steps after them
+wait until every earlier step of the context is complete. Per unit the
+oldest gate goes first, except that window passes and steps 3 to 5 go
+ahead (`--oldest-first` turns the second exception off). A chosen step
+waits for its banks and holds its unit meanwhile.
 
-## Figures assumed
+## Figures
 
-The unit figures come from the engine specification where it gives them.
-The decision tasks are estimates built from the work that the model did
-for each task, so they vary with the gate. They are listed below.
+The figures are those of the engine specification, section 3, and the
+issue delay is measured on the sequencer. They are listed below.
 
-| Figure                 | Cycles                                        | Source        |
-|------------------------|-----------------------------------------------|---------------|
-| lane pass              | 64 at the input, done after 112 + 64 + 8      | section 3.2   |
-| vector pass            | 64, writes from 16, done after 80             | estimate      |
-| ratio                  | 48                                            | section 3.4   |
-| row scan               | 64                                            | estimate      |
-| tests, notch width     | 100 each                                      | estimate      |
-| band decision          | 256 each                                      | estimate      |
-| `PROBE`                | 228 (two row scans, tests)                    | estimate      |
-| `TRIP_A`               | 320 to 548 in the traces                      | estimate      |
-| `TRIP_B`               | 420 to 520 in the traces                      | estimate      |
-| `BAND_A`               | 320 to 776 in the traces                      | estimate      |
-| `FINAL`                | 60                                            | estimate      |
-| done to dependent take | 8                                             | sequencer     |
-| deadline               | 11,096 after start (hand-off of the 5th slot) | core top      |
-| window passes          | gate buffer reads end by start + 2,240        | section 4     |
+| Figure                  | Cycles                                               | Source              |
+|-------------------------|------------------------------------------------------|---------------------|
+| lane pass               | next take after 65, done after 178                   | section 3.2         |
+| vector pass             | next take after 65, writes from 28, done after 96    | section 3.3         |
+| ratio                   | 26                                                   | section 3.4         |
+| `PROBE`                 | 331                                                  | section 3.5         |
+| `TRIP_A`                | 302, or 521 with a notch (band decision of trip B)   | section 3.5         |
+| `TRIP_B`, `BAND_A`      | 302, or 521 with a second band decision              | section 3.5         |
+| `FINAL`                 | 105                                                  | section 3.5         |
+| done to dependent take  | 12                                                   | sequencer, 10 to 13 |
+| bank read port          | 66 after a take, `P` also through the lane's dot reads | sequencer         |
 
-A gate alone on the engine takes 4,418 cycles (Blackman, no separation) to
-9,348 cycles (Hamming, four iterations), 4.17 slots at most, which leaves
-1,748 cycles for waiting on the units.
+A gate alone on the engine takes 4,339 cycles (Blackman, no separation) to
+9,019 cycles (Hamming, four iterations), 4.03 slots at most.
 
-## Result
+## First run: five contexts
 
-At the figures above, five contexts do not meet the five-slot latency.
-From the run with the default options:
+The first run took the first version of the specification: a vector pass
+done after 80 cycles, a ratio of 48, decision tasks estimated from the
+model's work (`PROBE` 228, `TRIP_A` 320 to 548, `TRIP_B` 420 to 520,
+`BAND_A` 320 to 776, `FINAL` 60) and an issue delay of 8. Five contexts
+missed the five-slot latency:
 
 ```
 contexts sequence        gates overrun late window  max    99.9%  mean   lane   vector ratio  decide
@@ -70,78 +67,83 @@ contexts sequence        gates overrun late window  max    99.9%  mean   lane   
 FAIL 5 contexts miss a deadline, a window slot or a start
 ```
 
-The lane is busy 57% of the time in the mix and 85% in the worst run, and
-the decision unit 70%. A gate waits on average about 600 cycles for the
-lane and as long again for the decision unit, so its chain of about 9,000
-cycles grows past the deadline. More contexts remove the overruns but
-not the late gates, because every extra gate in flight adds to the queue at
-the lane. Six contexts also let the window passes of a new gate slip out
-of their slot, since the probe transforms and `PROBE` wait behind older
-gates. Giving steps 3 to 5 the priority of the window passes
-(`--probe-priority`) removes those misses and nothing else.
+A gate's chain of about 9,000 cycles waits on average about 600 cycles
+for the lane and as long again for the decision unit, so it grows past
+11,096 cycles. More contexts removed the overruns but not the late gates,
+and from six contexts on the window passes of a new gate slipped out of
+their slot behind older gates' probe transforms and `PROBE` tasks. Giving
+steps 3 to 5 the priority of the window passes removed those misses. Seven
+contexts with a seven-slot latency met every gate, and the specification
+was changed to that.
 
-The runs are compared below. Latencies are in slots after the gate's
-start, and "late" counts gates done after the deadline of the line.
+## Result at the current figures
 
-| Change                                            | Contexts | Latency | Overrun | Late | Window | Max  | 99.9% |
-|---------------------------------------------------|----------|---------|---------|------|--------|------|-------|
-| none, mix then worst                              | 4        | 5       | 353     | 138  | 0      | 5.47 | 5.40  |
-| none, mix then worst                              | 5        | 5       | 79      | 368  | 0      | 6.01 | 5.83  |
-| none, mix then worst                              | 6        | 5       | 14      | 498  | 14     | 6.32 | 6.16  |
-| probe priority                                    | 6        | 5       | 15      | 564  | 0      | 6.45 | 6.13  |
-| decisions / 2, probe priority                     | 5        | 5       | 10      | 23   | 0      | 5.33 | 5.13  |
-| decisions / 2, write delay 80, probe priority     | 5        | 5       | 0       | 1    | 0      | 4.99 | 4.86  |
-| decisions / 4, write delay 96, probe priority     | 5        | 5       | 0       | 1    | 0      | 4.99 | 4.89  |
-| decisions / 2, probe priority                     | 6        | 6       | 0       | 0    | 0      | 5.50 | 5.45  |
-| probe priority                                    | 7        | 7       | 0       | 0    | 0      | 6.62 | 6.57  |
+With the figures of the table above, seven contexts and a seven-slot
+latency meet every gate. The runs are compared below ("mix then worst"
+unless noted, latencies in slots after start).
 
-The worst run alone gives the same picture: with decisions at half the
-estimate, six contexts and a six-slot latency it ends at 5.65 slots at
-most, and at the estimated decisions seven contexts and a seven-slot
-latency end at 6.61 slots.
+| Contexts | Latency | Steps 3 to 5 | Decisions | Overrun | Late | Window | Max  | 99.9% |
+|----------|---------|--------------|-----------|---------|------|--------|------|-------|
+| 4        | 5       | first        | 3.5       | 363     | 99   | 0      | 5.46 | 5.36  |
+| 5        | 5       | first        | 3.5       | 79      | 355  | 0      | 6.00 | 5.76  |
+| 6        | 5       | first        | 3.5       | 21      | 535  | 0      | 6.45 | 6.30  |
+| 6        | 7       | first        | 3.5       | 21      | 0    | 0      | 6.45 | 6.30  |
+| 7        | 7       | oldest first | 3.5       | 0       | 0    | 94     | 6.80 | 6.78  |
+| 7        | 7       | first        | 3.5       | 0       | 0    | 0      | 6.79 | 6.60  |
+| 7, worst | 7       | first        | 3.5       | 0       | 0    | 0      | 6.88 | 6.84  |
+| 8        | 7       | first        | 3.5       | 0       | 0    | 0      | 6.79 | 6.60  |
+| 7        | 7       | first        | x 0.75    | 0       | 0    | 0      | 6.45 | 6.28  |
+| 6, worst | 6       | first        | x 0.5     | 2       | 3    | 0      | 6.15 | 6.12  |
 
-What would suffice is therefore one of the following:
+From the run with the default options:
 
-- a latency of 6 slots with 6 contexts and decision tasks of half the
-  estimated cycles,
-- a latency of 7 slots with 7 contexts at the estimated decision cycles.
+```
+contexts sequence        gates overrun late window  max    99.9%  mean   lane   vector ratio  decide
+       7 mix              2400       0    0      0   5.92   5.56   3.56  58.8%  39.9%   4.6%  69.5%
+       7 worst             400       0    0      0   6.88   6.84   6.10  86.0%  60.2%   9.2%  73.5%
+       7 mix then worst   2800       0    0      0   6.79   6.60   3.92  62.8%  42.9%   5.3%  70.2%
+PASS 7 contexts meet every deadline and window slot
+```
 
-Within five slots no tested change met every gate. Even decision tasks at
-a quarter of the estimate and a lane write delay of 96 leave one gate of
-2,800 late (4.99 slots against 4.95). The probe priority is needed in both
-proposals, because the oldest-first rule alone lets the window passes of a
-new gate miss their slot once six or more gates are in flight. A longer
-latency also reaches the core: its final-spectrum store is addressed by a
-two-bit tag on the assumption that a gate is written again four slots
-later.
+The margin is small. The worst gate ends at 6.88 slots against a deadline
+of 6.95, about 150 cycles. The lane is busy 86% of the time in the worst
+run and the decision unit 74%, so longer decision tasks or a longer issue
+delay would make gates late again. Three things on the way moved the
+result. Putting step 29 before step 28 lets beta be formed while the
+solution is updated and saves up to 65 cycles an iteration. The read of `P`
+for the lane's dot product comes with the transform output, from 101 to
+164 cycles after the take, which the engine testbench found as wrong dot
+products when a vector pass read `P` meanwhile. The sequencer first held
+`P` for 168 cycles after such a take. At the decision estimates of the
+first run that left 24 overruns and 108 late gates in the worst run,
+against 1 and 1 without the hold. It now lets other passes read `P` in the
+36 cycles after the take, in which their reads end before the lane's, and
+only once the reads of the dot product before have ended. The engine
+testbench found that last condition missing as well, when two step 26
+passes were taken 65 cycles apart with a vector pass reading `P` between
+them.
 
 ## Checks
 
 The script fails (exit status 1) when the required number of contexts
-(`--require`, 5 by default) drops a gate, finishes one after the deadline
-or lets a window pass miss its slot. It also fails when the trace of a
-gate holds a pass at a step that the programme does not have, when a step
-that every gate must run is missing, when the number of lane passes
-differs from `process_gate`'s count, when a slot is written before an
-earlier reader of its context is through, or when the required context
-count was not simulated. It failed as shown above at the specification's
-figures and passed at the two proposals, for example:
+(`--require`, 7 by default) drops a gate, finishes one after the deadline
+or lets a window pass miss its slot, and when that number was not
+simulated. It also fails when a trace holds a pass at a step that the
+programme does not have, when a step that every gate runs is missing, when
+the number of lane passes differs from `process_gate`'s count, and when a
+slot is written before an earlier reader of its context is through. It
+failed at five contexts as shown above, and on a trace with one pass moved
+to step 99:
 
 ```
-python3 scripts/engine_schedule.py --latency-slots 7 --contexts 6 7 8 --require 7 --probe-priority
-PASS 7 contexts meet every deadline and window slot
+ValueError: lane pass at step 99
 ```
 
 ## Not modelled
 
 The arithmetic and the data of the passes are not modelled, only their
 kinds, banks and the branches that the traces took. The decision task
-figures are estimates until the decision unit is built, and they dominate
-the result. The vector unit that is being written writes its first word
-about 27 cycles after it takes a pass, not 16. That changes no bank
-reservation, because every vector pass still writes before a later lane
-pass can. The gate buffer is modelled only through the window deadline, and
-the copy of the phase differences at `start` and the hand-off are not
-modelled.
-The issue delay of 8 cycles is the design figure of the sequencer
-pipeline, not a measured one.
+figures are the longest chains of section 3.5, taken for every task of
+their kind and branch. No trace had a `TRIP_B` with a second band
+decision, so its 521 cycles never entered. The copy of the phase
+differences at `start` and the hand-off itself are not modelled.
