@@ -9,7 +9,7 @@ module rsp_s_decision #(
   input  logic         clk,
   input  logic         rst,
 
-  // power rows from the lane, {active_context, row, bin}
+  // power rows from the lane, {context, row, bin}
   input  logic         power_valid,
   input  logic [10:0]  power_address,
   input  logic [41:0]  power_data,
@@ -27,7 +27,7 @@ module rsp_s_decision #(
   output logic         done,
   output logic [2:0]   done_context,
 
-  // decisions of one active_context, one cycle after view_context
+  // decisions of one context, one cycle after view_context
   input  logic [2:0]   view_context,
   output logic [1:0]   view_window,
   output logic         view_trip_a,
@@ -83,7 +83,7 @@ module rsp_s_decision #(
 
   always_ff @(posedge clk) begin
     if (task_valid && task_ready) begin
-      active_context         <= task_context;
+      active_context  <= task_context;
       kind            <= task_kind;
       exponent        <= task_exponent;
       exponent_2      <= task_exponent_2;
@@ -117,7 +117,7 @@ module rsp_s_decision #(
                              task_settings[127:123], task_settings[95:88], task_settings[63:60]};
 
   // ==========================================================================
-  // Power store, every active_context's four rows
+  // Power store, every context's four rows
   // ==========================================================================
 
   logic [41:0] power_store [2048];
@@ -150,9 +150,13 @@ module rsp_s_decision #(
   logic [47:0] scan_far;
   logic [45:0] far_level;
   logic [41:0] scan_peak;
+
   // The band decision reads one cycle after its address, so its two rows sit
   // in distributed RAM rather than in a block RAM without output registers.
   (* ram_style = "distributed" *) logic [41:0] row_buffer [128];
+
+  // the far sum starts at 2, so its quarter is rounded half up
+  assign far_level = scan_far[47:2];
 
   always_ff @(posedge clk) begin
     logic [5:0] bin, distance;
@@ -181,10 +185,10 @@ module rsp_s_decision #(
 
   always_ff @(posedge clk) begin
     if (scan_start) begin
-      scan_core   <= '0;
-      scan_side   <= '0;
-      scan_far    <= '0;
-      scan_peak   <= '0;
+      scan_core <= '0;
+      scan_side <= '0;
+      scan_far  <= 48'd2;
+      scan_peak <= '0;
     end else if (tag_valid[3] && tag_live[3]) begin
       row_buffer[{scan_half, tag_bin[3]}] <= store_2;
       if (tag_core[3]) begin
@@ -205,7 +209,6 @@ module rsp_s_decision #(
     smooth_last  <= tag_bin[3] == 6'd0 && !tag_live[3];
     if (smooth_valid && (smooth_first || smooth_sum > scan_smooth)) scan_smooth <= smooth_sum;
 
-    far_level <= 46'((scan_far + 48'd2) >> 2);
     scan_done <= smooth_valid && smooth_last;
     if (rst) begin
       smooth_valid <= 1'b0;
@@ -270,6 +273,8 @@ module rsp_s_decision #(
 
   logic               band_start, band_early, band_half, band_done, band_finished;
   logic [63:0]        band_notch, band_mask;
+  logic               band_notch_on;
+  logic [3:0]         band_notch_code;
   logic [5:0]         band_address, unused_band_peak;
   logic [41:0]        band_power;
   logic [47:0]        unused_band_floor;
@@ -327,8 +332,14 @@ module rsp_s_decision #(
     return 59'({level, 8'd0}) > (59'(noise) << 3) ? 59'({level, 8'd0}) : 59'(noise) << 3;
   endfunction
 
+  // one reference compare for the side sum and the far level of the row
+  logic        reference_far;
+  logic [58:0] reference_next;
+
+  assign reference_next = reference_of(reference_far ? 48'(far_level) : 48'(scan_side), noise_sum);
+
   // ==========================================================================
-  // Decisions of every active_context
+  // Decisions of every context
   // ==========================================================================
 
   // flags {notch half-widths, notch on, trip A, seen, first, window}
@@ -336,7 +347,7 @@ module rsp_s_decision #(
   logic [63:0] band_1_store [8], band_2_store [8];
   logic [63:0] early_store [8], region_a_store [8], region_b_store [8], keep_1_store [8], keep_2_store [8];
 
-  // working copy of the active_context's decisions
+  // working copy of the context's decisions
   logic        first, trip_a;
   logic [1:0]  seen;
   logic [1:0]  notch_on;
@@ -356,6 +367,8 @@ module rsp_s_decision #(
   for (genvar t = 0; t < 2; t++) begin : g_notch
     assign notch[t] = notch_mask(notch_on[t], notch_code[t]);
   end
+
+  assign band_notch = notch_mask(band_notch_on, band_notch_code);
 
   logic unused_view_flags;
   assign view_flags        = flag_store[view_context];
@@ -381,29 +394,30 @@ module rsp_s_decision #(
 
   typedef enum logic [5:0] {
     IDLE, LOAD, DISPATCH,
-    PROBE_SCAN_1, PROBE_SCAN_2, PROBE_REFERENCE, PROBE_TESTS, PROBE_ORDER, PROBE_CROSS, PROBE_ALIGN,
+    PROBE_SCAN_1, PROBE_SCAN_2, PROBE_TESTS, PROBE_ORDER, PROBE_CROSS, PROBE_ALIGN,
     PROBE_DECIDE,
     A_SCAN_B, A_SCAN_A, A_NOTCH, A_BAND, A_FINISH,
     B_SCAN, B_TESTS, B_SEEN, B_FIRST_BAND, B_NOTCH, B_BAND,
     D_SCAN, D_TESTS, D_LATE, D_FIRST_BAND, D_NOTCH, D_BAND, D_SWAP, D_KEEP,
-    F_COUNT, F_PRODUCT_H, F_PRODUCT_V, F_ROUND_V,
+    F_COUNT, F_PRODUCT_H, F_PRODUCT_V,
     TEST, TEST_WAIT, TEST_READ,
     WRITE
   } state_t;
 
-  // One hot, because a binary code of 38 states put the decode of the
+  // One hot, because a binary code of 36 states put the decode of the
   // state into every enable and missed 120 MHz once the band was placed.
   (* fsm_encoding = "one-hot" *) state_t state;
   logic [1:0]  test_caller;
   logic        step;
-  logic [2:0]  test_index;
+  logic        far_test;
   logic [43:0] level_core [2];
   logic [43:0] level_smooth [2];
   logic [58:0] reference [2];
-  logic [58:0] test_reference, far_reference;
-  logic [55:0] noise_level [2];
+  logic [58:0] test_reference;
   logic [2:0]  passed [2];
-  logic        test_result, side_passed, seen_b, late;
+  logic        test_result, side_passed, seen_b, late, test_trip, test_pending;
+  logic [1:0]  test_step;
+  logic [2:0]  probe_test;
   logic [9:0]  test_level;
   logic [43:0] aligned;
   logic [6:0]  align_count;
@@ -414,12 +428,10 @@ module rsp_s_decision #(
   logic        counting;
 
   logic trip_b;
-  assign trip_b     = !first;
+  assign trip_b = !first;
 
-  // N2 = r(N * (64 - K), 12), at most 68 bits before the rounding
-  function automatic logic [47:0] rounded_noise(input logic [67:0] product);
-    logic [55:0] value;
-    value = 56'((product + 68'd2048) >> 12);
+  // N2 = r(N * (64 - K), 12) from a product that already holds the 2048
+  function automatic logic [47:0] rounded_noise(input logic [55:0] value);
     return value[55:48] != '0 ? {48{1'b1}} : value[47:0];
   endfunction
 
@@ -477,6 +489,7 @@ module rsp_s_decision #(
 
         DISPATCH: begin
           count_mask     <= final_trip ? (notch[0] | band[0]) : (notch[1] | band[1]);
+          reference_far  <= 1'b0;
           count_left     <= 7'd64;
           taken          <= '0;
           counting       <= 1'b1;
@@ -515,52 +528,46 @@ module rsp_s_decision #(
         // PROBE
         // ======================================================================
 
+        // trip 1 is tested while row 1 is scanned
         PROBE_SCAN_1: if (scan_finished && noise_finished && !scan_start && !noise_start) begin
           level_core[0]   <= scan_core;
           level_smooth[0] <= scan_smooth;
-          reference[0]    <= 59'({scan_side, 8'd0});
-          noise_level[0]  <= noise_sum;
+          reference[0]    <= reference_next;
           noise_exponent  <= exponent_2;
           noise_start     <= 1'b1;
           scan_row        <= 2'd1;
           scan_start      <= 1'b1;
-          state           <= PROBE_SCAN_2;
+          probe_test      <= 3'd0;
+          test_pending    <= 1'b0;
+          state           <= PROBE_TESTS;
         end
 
         PROBE_SCAN_2: if (scan_finished && noise_finished && !scan_start && !noise_start) begin
           level_core[1]   <= scan_core;
           level_smooth[1] <= scan_smooth;
-          reference[1]    <= 59'({scan_side, 8'd0});
-          noise_level[1]  <= noise_sum;
-          state           <= PROBE_REFERENCE;
+          reference[1]    <= reference_next;
+          probe_test      <= 3'd4;
+          state           <= PROBE_TESTS;
         end
 
-        PROBE_REFERENCE: begin
-          for (int t = 0; t < 2; t++)
-            if (reference[t] < (59'(noise_level[t]) << 3)) reference[t] <= 59'(noise_level[t]) << 3;
-          test_index <= '0;
-          state      <= PROBE_TESTS;
-        end
-
-        // detect, first and window levels, trip 1 then trip 2
+        // detect, first and window levels of trip 1, then of trip 2
         PROBE_TESTS: begin
-          if (test_index != '0) begin
-            logic [2:0] last;
-            last = test_index - 3'd1;
-            passed[last[0]][last[2:1]] <= test_result;
-          end
-          if (test_index == 3'd6) begin
+          if (test_pending) passed[test_trip][test_step] <= test_result;
+          test_pending <= 1'b0;
+          if (probe_test == 3'd3) begin
+            state <= PROBE_SCAN_2;
+          end else if (probe_test == 3'd7) begin
             state <= PROBE_ORDER;
           end else begin
-            logic t;
-            t = test_index[0];
-            compare_value  <= 104'({level_core[t], 15'd0});
-            test_reference <= reference[t];
-            test_level    <= test_index[2:1] == 2'd0 ? level3_detect :
-                             test_index[2:1] == 2'd1 ? level3_first : level3_window;
-            test_index    <= test_index + 1'b1;
-            test_caller   <= CALLER_PROBE;
-            state         <= TEST;
+            test_trip      <= probe_test[2];
+            test_step      <= probe_test[1:0];
+            test_reference <= reference[probe_test[2]];
+            test_level     <= probe_test[1:0] == 2'd0 ? level3_detect :
+                              probe_test[1:0] == 2'd1 ? level3_first : level3_window;
+            probe_test     <= probe_test + 1'b1;
+            test_pending   <= 1'b1;
+            test_caller    <= CALLER_PROBE;
+            state          <= TEST;
           end
         end
 
@@ -579,15 +586,15 @@ module rsp_s_decision #(
           end
         end
 
-        // core 1 * reference 1 against core 2 * reference 1, trip 1 on a tie
+        // core of trip 2 times the reference of trip 1 against the reverse, trip 1 on a tie
         PROBE_CROSS: if (!multiply_busy) begin
           if (!step) begin
             compare_value <= multiply_product;
             multiply_start(61'(reference[1]), level_core[0], 44);
             step <= 1'b1;
           end else begin
-            step  <= 1'b0;
-            state <= TEST_READ;
+            step        <= 1'b0;
+            state       <= TEST_READ;
             test_caller <= CALLER_ORDER;
           end
         end
@@ -624,18 +631,18 @@ module rsp_s_decision #(
             window <= WINDOW_BLACKMAN;
           else
             window <= WINDOW_HAMMING;
-          notch_on    <= '0;
-          band[0]     <= '0;
-          band[1]     <= '0;
-          early       <= '0;
-          region_a    <= '0;
-          region_b    <= '0;
-          keep[0]     <= '1;
-          keep[1]     <= '1;
-          write_masks <= 1'b1;
-          write_early <= 1'b1;
+          notch_on      <= '0;
+          band[0]       <= '0;
+          band[1]       <= '0;
+          early         <= '0;
+          region_a      <= '0;
+          region_b      <= '0;
+          keep[0]       <= '1;
+          keep[1]       <= '1;
+          write_masks   <= 1'b1;
+          write_early   <= 1'b1;
           write_regions <= 1'b1;
-          state       <= WRITE;
+          state         <= WRITE;
         end
 
         // ======================================================================
@@ -643,14 +650,14 @@ module rsp_s_decision #(
         // ======================================================================
 
         A_SCAN_B: if (scan_finished && !scan_start) begin
-          band_half  <= 1'b1;
-          band_notch <= '0;
-          band_early <= 1'b0;
-          band_start <= 1'b1;
-          scan_row   <= 2'(first);
-          scan_half  <= 1'b0;
-          scan_start <= 1'b1;
-          state      <= A_SCAN_A;
+          band_half     <= 1'b1;
+          band_notch_on <= 1'b0;
+          band_early    <= 1'b0;
+          band_start    <= 1'b1;
+          scan_row      <= 2'(first);
+          scan_half     <= 1'b0;
+          scan_start    <= 1'b1;
+          state         <= A_SCAN_A;
         end
 
         A_SCAN_A: if (scan_finished && noise_finished && !scan_start) begin
@@ -665,22 +672,23 @@ module rsp_s_decision #(
         A_NOTCH: if ((notch_finished || !seen[first]) && (band_finished || !seen[first]) && !notch_start) begin
           notch_on[first]   <= seen[first];
           notch_code[first] <= notch_half;
-          coherence_b <= band_level;
-          band_half   <= 1'b0;
-          band_notch  <= seen[first] ? notch_of(notch_half) : '0;
-          band_early  <= seen[first];
-          band_start  <= 1'b1;
-          state       <= A_BAND;
+          coherence_b       <= band_level;
+          band_half         <= 1'b0;
+          band_notch_on     <= seen[first];
+          band_notch_code   <= notch_half;
+          band_early        <= seen[first];
+          band_start        <= 1'b1;
+          state             <= A_BAND;
         end
 
         A_BAND: if (band_finished && !band_start) state <= A_FINISH;
 
         // next to a notch the provisional band needs the better coherence
         A_FINISH: begin
-          early        <= notch[first] | ((seen[first] && band_level < coherence_b) ? 64'd0 : band_result);
-          write_masks  <= 1'b1;
-          write_early  <= 1'b1;
-          state        <= WRITE;
+          early       <= notch[first] | ((seen[first] && band_level < coherence_b) ? 64'd0 : band_result);
+          write_masks <= 1'b1;
+          write_early <= 1'b1;
+          state       <= WRITE;
         end
 
         // ======================================================================
@@ -689,26 +697,26 @@ module rsp_s_decision #(
 
         // the band without a notch starts at once and is kept when B is not seen
         B_SCAN: if (scan_finished && noise_finished && !scan_start) begin
-          band_half     <= 1'b0;
-          band_notch    <= '0;
-          band_early    <= 1'b0;
-          band_start    <= 1'b1;
-          test_reference <= reference_of(48'(scan_side), noise_sum);
-          far_reference  <= reference_of(48'(far_level), noise_sum);
-          noise_level[0] <= noise_sum;
-          compare_value  <= 104'({scan_core, 15'd0});
+          band_half      <= 1'b0;
+          band_notch_on  <= 1'b0;
+          band_early     <= 1'b0;
+          band_start     <= 1'b1;
+          test_reference <= reference_next;
+          reference_far  <= 1'b1;
+          level_core[0]  <= scan_core;
+          test_trip      <= 1'b0;
           test_level     <= level3_detect;
-          test_index     <= '0;
+          far_test       <= 1'b0;
           test_caller    <= CALLER_TRIP_B;
-          state         <= TEST;
+          state          <= TEST;
         end
 
         B_TESTS: begin
-          if (test_index == '0) begin
+          if (!far_test) begin
             side_passed    <= test_result;
-            test_reference <= far_reference;
-            test_index     <= 3'd1;
-            state         <= TEST;
+            test_reference <= reference_next;
+            far_test       <= 1'b1;
+            state          <= TEST;
           end else begin
             state <= B_SEEN;
           end
@@ -722,7 +730,7 @@ module rsp_s_decision #(
           seen_b <= seen_now;
           if (seen_now || (!trip_b && notch_mode != 2'd3)) begin
             notch_peak  <= scan_peak;
-            notch_noise <= noise_level[0];
+            notch_noise <= noise_sum;
             notch_start <= 1'b1;
           end
           state <= B_FIRST_BAND;
@@ -738,17 +746,18 @@ module rsp_s_decision #(
           end else begin
             notch_on[trip_b] <= 1'b0;
             band[trip_b]     <= band_result;
-            write_masks   <= 1'b1;
-            state         <= WRITE;
+            write_masks      <= 1'b1;
+            state            <= WRITE;
           end
         end
 
         B_NOTCH: if (notch_finished && !notch_start) begin
           notch_on[trip_b]   <= 1'b1;
           notch_code[trip_b] <= notch_half;
-          band_notch         <= notch_of(notch_half);
-          band_start    <= 1'b1;
-          state         <= B_BAND;
+          band_notch_on      <= 1'b1;
+          band_notch_code    <= notch_half;
+          band_start         <= 1'b1;
+          state              <= B_BAND;
         end
 
         B_BAND: if (band_finished && !band_start) begin
@@ -762,34 +771,36 @@ module rsp_s_decision #(
         // ======================================================================
 
         D_SCAN: if (scan_finished && !scan_start) begin
-          band_half  <= 1'b0;
-          band_notch <= notch[first];
-          band_early <= 1'b0;
-          band_start <= 1'b1;
-          late       <= 1'b0;
-          state      <= state_t'((!first && !notch_on[first] && notch_mode != 2'd3) ? D_TESTS : D_FIRST_BAND);
+          band_half       <= 1'b0;
+          band_notch_on   <= notch_on[first];
+          band_notch_code <= notch_code[first];
+          band_early      <= 1'b0;
+          band_start      <= 1'b1;
+          late            <= 1'b0;
+          state           <= state_t'((!first && !notch_on[first] && notch_mode != 2'd3) ? D_TESTS : D_FIRST_BAND);
         end
 
         // trip 1 as A without a notch gets the late tests
         D_TESTS: if (noise_finished) begin
-          test_reference <= reference_of(48'(scan_side), noise_sum);
-          far_reference  <= reference_of(48'(far_level), noise_sum);
+          test_reference <= reference_next;
+          reference_far  <= 1'b1;
           notch_peak     <= scan_peak;
           notch_noise    <= noise_sum;
           notch_start    <= 1'b1;
-          compare_value  <= 104'({scan_core, 15'd0});
+          level_core[0]  <= scan_core;
+          test_trip      <= 1'b0;
           test_level     <= level3_detect;
-          test_index     <= '0;
+          far_test       <= 1'b0;
           test_caller    <= CALLER_BAND_A;
-          state         <= TEST;
+          state          <= TEST;
         end
 
         D_LATE: begin
-          if (test_index == '0) begin
+          if (!far_test) begin
             side_passed    <= test_result;
-            test_reference <= far_reference;
-            test_index     <= 3'd1;
-            state        <= TEST;
+            test_reference <= reference_next;
+            far_test       <= 1'b1;
+            state          <= TEST;
           end else begin
             late  <= side_passed || test_result;
             step  <= 1'b1;
@@ -806,9 +817,10 @@ module rsp_s_decision #(
         D_NOTCH: if (notch_finished && !notch_start) begin
           notch_on[first]   <= 1'b1;
           notch_code[first] <= notch_half;
-          band_notch        <= notch_of(notch_half);
-          band_start   <= 1'b1;
-          state        <= D_BAND;
+          band_notch_on     <= 1'b1;
+          band_notch_code   <= notch_half;
+          band_start        <= 1'b1;
+          state             <= D_BAND;
         end
 
         D_BAND: if (band_finished && !band_start) begin
@@ -838,19 +850,23 @@ module rsp_s_decision #(
         // FINAL
         // ======================================================================
 
+        // The product starts at 16, which its seven doublings bring to the
+        // 2048 of the rounding, so no adder follows the product.
         F_COUNT: if (noise_finished && !noise_start && !counting) begin
           multiply_start(noise_bin[0], 44'(7'd64 - taken), 7);
-          state <= F_PRODUCT_H;
+          multiply_product <= 104'd16;
+          state            <= F_PRODUCT_H;
         end
 
         F_PRODUCT_H: if (!multiply_busy) begin
-          view_noise_h <= rounded_noise(multiply_product[67:0]);
+          view_noise_h <= rounded_noise(multiply_product[67:12]);
           multiply_start(noise_bin[1], 44'(7'd64 - taken), 7);
-          state <= F_PRODUCT_V;
+          multiply_product <= 104'd16;
+          state            <= F_PRODUCT_V;
         end
 
         F_PRODUCT_V: if (!multiply_busy) begin
-          view_noise_v <= rounded_noise(multiply_product[67:0]);
+          view_noise_v <= rounded_noise(multiply_product[67:12]);
           state        <= WRITE;
         end
 
@@ -860,7 +876,8 @@ module rsp_s_decision #(
 
         TEST: begin
           multiply_start(61'(test_reference), 44'(test_level), 10);
-          state <= TEST_WAIT;
+          compare_value <= 104'({level_core[test_trip], 15'd0});
+          state         <= TEST_WAIT;
         end
 
         TEST_WAIT: if (!multiply_busy) state <= TEST_READ;
@@ -879,8 +896,8 @@ module rsp_s_decision #(
         WRITE: if (!notch_busy) begin
           if (write_masks) begin
             flag_store[active_context]   <= {notch_code[1], notch_code[0], notch_on, trip_a, seen, first, window};
-            band_1_store[active_context]  <= band[0];
-            band_2_store[active_context]  <= band[1];
+            band_1_store[active_context] <= band[0];
+            band_2_store[active_context] <= band[1];
           end
           if (write_early) early_store[active_context] <= early;
           if (write_regions) begin

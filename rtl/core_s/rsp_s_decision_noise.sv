@@ -24,6 +24,26 @@ module rsp_s_decision_noise (
   logic [60:0]       value [2];
   logic signed [9:0] remaining;
   logic [4:0]        count;
+  logic [4:0]        mode;
+
+  // shift of the next cycle, registered so that no compare of the count
+  // sits in front of the 122 value bits
+  localparam int CLEAR = 0;
+  localparam int RIGHT = 1;
+  localparam int ROUND = 2;
+  localparam int LEFT  = 3;
+  localparam int STOP  = 4;
+
+  function automatic logic [4:0] mode_of(input logic signed [9:0] shift);
+    logic [4:0] code;
+    code        = '0;
+    code[CLEAR] = shift > 10'sd40;
+    code[RIGHT] = shift > 10'sd1 && shift <= 10'sd40;
+    code[ROUND] = shift == 10'sd1;
+    code[LEFT]  = shift < 10'sd0;
+    code[STOP]  = shift == 10'sd0;
+    return code;
+  endfunction
 
   assign bin_h = value[0];
   assign bin_v = value[1];
@@ -62,27 +82,32 @@ module rsp_s_decision_noise (
             factor[p] <= factor[p] << 1;
           end
           count <= count + 1'b1;
+          mode  <= mode_of(remaining);
           if (count == 5'd15) state <= SHIFT;
         end
 
         SHIFT: begin
-          if (remaining > 10'sd40) begin
+          if (mode[CLEAR]) begin
             value[0]  <= '0;
             value[1]  <= '0;
             remaining <= '0;
-          end else if (remaining > 10'sd1) begin
+            mode      <= mode_of(10'sd0);
+          end else if (mode[RIGHT]) begin
             for (int p = 0; p < 2; p++) value[p] <= 61'(value[p][39:1]);
             remaining <= remaining - 1'b1;
-          end else if (remaining == 10'sd1) begin
+            mode      <= mode_of(remaining - 1'b1);
+          end else if (mode[ROUND]) begin
             for (int p = 0; p < 2; p++) begin
               logic [39:0] rounded;
               rounded  = 40'(value[p][39:1]) + 40'(value[p][0]);
               value[p] <= 61'(rounded);
             end
             remaining <= '0;
-          end else if (remaining < 10'sd0) begin
+            mode      <= mode_of(10'sd0);
+          end else if (mode[LEFT]) begin
             for (int p = 0; p < 2; p++) value[p] <= value[p][60] ? {61{1'b1}} : {value[p][59:0], 1'b0};
             remaining <= remaining + 1'b1;
+            mode      <= mode_of(remaining + 1'b1);
           end else begin
             state <= SUM;
           end
