@@ -470,7 +470,7 @@ decisions takes about 83 cycles more than the two decisions.
 ============= ============================================================ ======
 Task          Longest chain                                                Cycles
 ============= ============================================================ ======
-``PROBE``     two row scans, six clutter tests, two cross products         331
+``PROBE``     two row scans, the tests of trip 2, two cross products       288
 ``TRIP_A``    scan of B, band of B, band of A next to its notch            521
 ``TRIP_B``    scan, band without a notch, band with the late notch         521
 ``BAND_A``    scan, band, band with the late notch of trip 1               523
