@@ -1,0 +1,147 @@
+# Out-of-context runs: engine decision unit
+
+## Setup
+
+The decision unit `rsp_s_decision` of the spectral block engine was
+synthesized alone with `synth_ecp5 -nowidelut` (read with `read_slang`,
+MULT18X18D from the ECP5 cell library as a black box) and placed and routed
+with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context
+--placer static --freq 120`, a third above the 90 MHz back-end clock, with
+the default seed. The sources were named one by one, because other engine
+units were half-built in the working tree:
+
+    rtl/front_end/rsp_mult.sv rtl/core_s/rsp_s_log2.sv rtl/core_s/rsp_s_wide_multiply.sv
+    rtl/core_s/rsp_s_spectral_divide.sv rtl/core_s/rsp_s_spectral_band.sv
+    rtl/core_s/rsp_s_decision_noise.sv rtl/core_s/rsp_s_decision_log2.sv
+    rtl/core_s/rsp_s_decision_notch.sv rtl/core_s/rsp_s_decision.sv
+
+The band decision `rsp_s_spectral_band` was rebuilt while the unit was
+built, so each run names the commit of the band it used: 5da6966 (serial,
+about 600 cycles a decision) or 8e9e38d (a fixed schedule of 219 cycles).
+The band's own worst path is below 120 MHz in both, so the decision logic
+was also run with a stand-in of the band's ports (a counter and registered
+outputs, 115 LUT4 and 4 CCU2C) to measure it alone. Every run ended with
+`scripts/ooc_s/ooc_check.py rsp_s_decision <log> --target 120`.
+
+## Results
+
+The runs are listed below. LUT4 and CCU2C are the yosys counts, COMB the
+nextpnr TRELLIS_COMB count, and the band column names the band decision of
+the run.
+
+| Run | RTL     | Band      | LUT4   | CCU2C | COMB   | FF    | EBR | MULT18 | Fmax (MHz) |
+|-----|---------|-----------|--------|-------|--------|-------|-----|--------|------------|
+| 1   | c280db2 | 5da6966   | 10,202 | 2,363 | 17,402 | 7,762 | 9   | 5      | 63.4 fail  |
+| 2   | c280db2 | stand-in  | 5,431  | 893   | 8,743  | 4,738 | 8   | 0      | 104.4 fail |
+| 3   | 9962e07 | stand-in  | 5,620  | 892   | 8,930  | 4,801 | 8   | 0      | 117.4 fail |
+| 4   | 39f3a87 | stand-in  | 4,607  | 852   | 7,483  | 4,408 | 8   | 0      | 126.3 pass |
+| 5   | 39f3a87 | stand-in  | 4,909  | 852   | 8,313  | 4,355 | 6   | 0      | 125.0 pass |
+| 6   | 39f3a87 | 5da6966   | 9,569  | 2,308 | 16,835 | 7,399 | 7   | 4      | 65.6 fail  |
+| 7   | 39f3a87 | 8e9e38d   | 6,858  | 2,054 | 13,098 | 7,603 | 13  | 3      | 98.2 fail  |
+| 8   | df03d81 | stand-in  | 4,586  | 831   | 7,948  | 4,342 | 6   | 0      | 130.3 pass |
+| 9   | df03d81 | 8e9e38d   | 6,926  | 2,023 | 13,092 | 7,590 | 13  | 3      | 95.7 fail  |
+| 10  | 18fa273 | 8e9e38d   | 6,680  | 2,023 | 12,846 | 7,621 | 13  | 3      | 99.6 fail  |
+| 11  | 18fa273 | stand-in  | 4,466  | 831   | 7,828  | 4,373 | 6   | 0      | 125.6 pass |
+| 12  | bdade26 | stand-in  | 4,193  | 706   | 7,299  | 4,158 | 6   | 0      | 131.9 pass |
+| 13  | bdade26 | 8e9e38d   | 6,454  | 1,906 | 12,390 | 7,406 | 13  | 3      | 106.8 fail |
+
+Run 2 has the notch search of 9962e07 without its logarithm, and run 4 is
+39f3a87 without the distributed-RAM attribute of the row buffer, which
+yosys had put into a block RAM read straight into the band decision. The
+band decision alone at 8e9e38d takes 2,353 LUT4, 1,203 CCU2C, 7 EBR and 3
+MULT18X18D and reaches 99.8 MHz, so the decision logic of run 13 is about
+4,800 LUT4 and CCU2C cells and the unit 8,360. Runs 12 and 13 also place
+240 TRELLIS_DPR16X4 for the row buffer and the context records.
+
+## Causes and fixes
+
+The first notch block was that of the sequential decision path,
+`rsp_s_spectral_notch`, which reached 72.7 MHz alone, because the bit
+length of a 64-bit value feeds its shift in one cycle. The unit got its own
+notch block, `rsp_s_decision_notch`, which finds the bit length one bit a
+cycle. Its first run alone reached 87.3 MHz on the search of the
+half-width, where the square of the half-width, formed by shift and add, was
+compared with the need in the cycle that enables the half-width:
+
+    Info:   clk-to-q  0.40  0.40 Source half_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  11.46 Source half_TRELLIS_FF_Q_2.CE
+    Info: 4.78 ns logic, 6.68 ns routing
+
+The square now comes from a table and the compare is registered, two
+cycles a step. The table was first written as a `*`, which yosys put on a
+MULT18X18D (the fifth multiplier of run 1), so it is a case table. The
+notch then failed at 118.8 MHz alone, and run 2 at 104.4 MHz, in the
+leading-one search of `rsp_s_log2`, 48 bits in one cycle:
+
+    Info:   clk-to-q  0.40  0.40 Source notch_width.logarithm.value_1_TRELLIS_FF_Q_4.Q
+    Info:      setup  0.00  9.58 Source notch_width.logarithm.msb_2_TRELLIS_FF_Q_1.DI
+    Info: 3.10 ns logic, 6.49 ns routing
+
+`rsp_s_decision_log2` finds the leading one by 8-bit groups over two
+stages and shifts by whole groups and then by bits, with the same result.
+Run 3 failed on the task control, a decode of the state register into the
+reset of the 104-bit compare operand, mostly routing:
+
+    Info:   clk-to-q  0.40  0.40 Source state_TRELLIS_FF_Q_3.Q
+    Info:      setup  0.29  8.52 Source compare_value_TRELLIS_FF_Q_46.LSR
+    Info: 1.94 ns logic, 6.57 ns routing
+
+Commit 39f3a87 made `task_ready` a register, returned from the clutter
+test through a coded caller rather than a stored state, kept the notches as
+half-widths, took the serial products from the top bit of the multiplier
+with the multiplicand held in place, and narrowed the noise products to 40
+bits. Runs 4 and 5 passed. With the band decision in place, run 9 then
+failed in the same task control at 95.7 MHz, because the placement spread
+the binary state decode over the whole unit:
+
+    Info:   clk-to-q  0.40  0.40 Source state_TRELLIS_FF_Q.Q
+    Info:      setup  0.29  10.45 Source state_TRELLIS_FF_Q_2.LSR
+    Info: 2.30 ns logic, 8.15 ns routing
+
+The state is coded one hot since 18fa273, and the worst path of the unit
+moved back into the band decision (run 10). Commit bdade26 chooses the
+noise shift of the next cycle in a register (the worst path of run 11),
+shares one reference compare between the side and far levels, folds the
+rounding of `N2` into its product and feeds the band's notch from a
+half-width. Run 12 passed at 131.9 MHz:
+
+    PASS rsp_s_decision: Fmax 131.94 MHz (target 120), LUT4 7299, FF 4158, EBR 6, MULT18 0
+
+and run 13, the unit with the band decision, failed in the band decision:
+
+    Info:   clk-to-q  0.40  0.40 Source band_decide.peak_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  9.37 Source band_decide.clutter_like_TRELLIS_FF_Q.DI
+    Info: 3.22 ns logic, 6.15 ns routing
+
+## Cycles
+
+The development testbench wrote the power rows of the gates through the
+power port into the contexts and issued every task of each gate,
+interleaved over the contexts, checking every decision and `N2` bit for
+bit against the engine programme model. The first set was 150 gates in
+five contexts (900 tasks), the second 210 gates in seven contexts (1,890
+tasks, with extra `FINAL` tasks at exponents from -45 to 30). The longest
+tasks are listed below.
+
+| RTL     | Band    | Tasks | PROBE | TRIP_A | TRIP_B | BAND_A | FINAL |
+|---------|---------|-------|-------|--------|--------|--------|-------|
+| c280db2 | 5da6966 | 900   | 297   | 1,201  | 1,295  | 1,280  | 85    |
+| 39f3a87 | 8e9e38d | 1,890 | 331   | 521    | 521    | 523    | 105   |
+| bdade26 | 8e9e38d | 1,890 | 288   | 521    | 521    | 523    | 105   |
+
+The 700-cycle limit is met with the 219-cycle band decision only. PROBE and
+FINAL grew with 39f3a87, because the serial products now run for the full
+width of the multiplier instead of stopping at the last set bit. Commit
+bdade26 tests trip 1 while row 1 is scanned.
+
+## Open
+
+- The unit does not meet 120 MHz with the band decision in place, because
+  the band decision's own worst path is below 120 MHz (99.8 MHz alone at
+  8e9e38d). The decision logic alone passes (run 12).
+- The aim of 8,000 LUT4 and CCU2C cells is not met: run 13 takes 8,360,
+  of which the band decision is 3,556.
+- PROBE (288) and FINAL (105) take longer than the figures of the engine
+  schedule (228 and 60), which has not been run again with them.
+- The testbench is a development bench outside the repository. The
+  committed testbench of the unit is still to be written.
