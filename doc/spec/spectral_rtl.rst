@@ -37,8 +37,8 @@ Module                     Function                                         Mode
 ``rsp_s_spectral_window``  stretched window, block shift, window sums       ``window_table``,
                                                                             ``window_sums``
 ``rsp_s_spectral_notch``   notch half-width                                 ``notch_half_width``
-``rsp_s_spectral_band``    weather band, clutter-like test, coherence       ``band_decide``,
-                                                                            ``coherence_log2``
+``rsp_s_spectral_band``    weather band, clutter-like test, coherence in    ``band_decide``,
+                           220 cycles (section 4.1)                         ``coherence_log2``
 ``rsp_s_spectral_clean``   ``F(z - U F'(P Y))``, steps 5, 7, 12 and 13      ``transform``, ``remodulate``,
                                                                             ``combine``
 ``rsp_s_spectral_noise``   noise per bin at a block exponent                ``noise_per_bin``
@@ -150,6 +150,120 @@ specification exactly. The points below are specific to the RTL.
   ``Q2 += Q1`` over the region, from which the first and second moments
   follow by five products with the region length and lowest offset.
 
+4.1 Band Decision
+~~~~~~~~~~~~~~~~~
+
+``rsp_s_spectral_band`` takes the band decision and the lag-one coherence
+of one trip in a fixed 220 cycles from ``start`` to ``done``, on the port
+list it had before. It reads the 64 powers once through its read port and
+keeps the notched powers with their notch flags, and the five-bin sums, in
+two stores of its own (three DP16KD each), so every later pass reads two
+bins a cycle. Three ``rsp_mult`` form one product lane that multiplies a
+43-bit signed operand by an 18-bit signed one every cycle in 17-bit limbs,
+with the product six cycles later.
+
+The powers are read as the pairs ``k`` and ``k + 32`` for ``k = 62, 63,
+0 .. 33``. The twiddle table is odd about ``k = 32``, exactly, so each pair
+adds ``d = S[k] - S[k + 32]`` times ``cos(k)`` to the real part of the lag
+one and times ``-sin(k)`` (the sine field at ``k + 32``) to the imaginary
+part. These are two lane products a pair, and the lag-one sums are complete
+when the load ends. The two halves of the read order run two interleaved
+five-bin sums, each subtracting the bin that leaves its window as read back
+from the store, and the peak is the larger of the first maxima of the two
+halves, the lower half winning a tie.
+
+The phases are listed in the table below. The lag-one path runs beside them
+and is ready by cycle 218 for any input, because the components stay below
+``2**63`` and so need at most 39 normalization rounds.
+
+=========== =========================================================================
+Cycles      Phase
+=========== =========================================================================
+0 - 71      pair reads, notched powers, five-bin sums, bin sum, lag-one products
+77 - 109    floor: 12 and 13 reads on the two ports, sum and count, ``2 * sum / count``
+            at three quotient bits a cycle, rounding
+110 - 117   ``band_floor * 5 * floor`` and ``band_detect * 5 * floor`` in the lane
+116 - 153   walk and region on both sides for offsets 0 to 32, moment recurrences
+154 - 183   moments, both divides by the excess sum in 26 steps
+184 - 199   centre square, variance and ``band_k**2 * var`` in the lane, clamp
+200 - 209   root of the half-width square at two bits a cycle, band edges
+210 - 217   band mask, eight bins a cycle
+218         results, ``done`` one cycle later
+78 - 217    lag-one path: normalization, both squares by shift and add, logarithm
+=========== =========================================================================
+
+Both sides of the walk step together for ``t = 0 .. 32``. The lower side
+holds offsets 0 to -32 and the upper side 1 to 31, so no bin of the region
+is counted twice. A bin is in the region when the walk still passes at
+``t`` or ``t <= low + band_extend`` (``high`` above), and it is not in the
+notch. With ``F = E_upper - E_lower`` and ``G = E_upper + E_lower`` at each
+step, the recurrences ``F0 += F``, ``F1 += F0``, ``G0 += G``, ``G1 += G0``
+and ``G2 += G1`` (each from the previous values) run for 33 steps, and the
+moments then follow by shifts alone.
+
+.. code-block:: text
+
+   sum E       = G0
+   sum E*o     = 32*F0 - F1
+   sum E*o*o   = 1024*G0 - 63*G1 + 2*G2
+
+The other points of the band arithmetic are listed below.
+
+- The floor ``round(sum / count)`` cannot exceed the largest bin, so it has
+  42 bits and ``2 * sum / count`` has 43. The remainder stays below the
+  count, which is at most 25.
+- ``s * 16 > limit`` is tested as ``s > limit >> 4``.
+- The lag-one components are shifted right one bit in each round of two
+  cycles while either of them reaches ``2**24``. A sticky bit of the bits
+  shifted out is kept, because for a negative component the shifted value
+  ``y`` alone misses ``|x| >= 2**(24+k)`` at a power of two. The test is
+  ``y >= 2**24``, ``y < -2**24`` or ``y = -2**24`` with nothing lost. A last
+  step ``(y + 1) >> 1`` then gives ``r(x, top - 23)``.
+- For a bin sum of 48 bits, ``log2_q11(s + s[0])`` equals
+  ``log2_q11(r(s, 1)) + 2048``, since the mantissa does not change.
+- Each divide gives ``2N / D`` to 25 bits after one extra first step that
+  tests ``2N >> 25`` against ``D``, and the quotient bit of that step marks
+  saturation.
+- ``spread - r(c**2, 8)`` is formed as ``(256 * spread + 127 - c**2) >> 8``.
+  At ``c >= 2**16`` the variance is 64, so ``c**2`` is needed below
+  ``2**16`` only, one lane product.
+- With ``r = isqrt(half2)``, ``(256*o - c)**2 <= half2`` holds exactly
+  when ``ceil((c - r) / 256) <= o <= floor((c + r) / 256)``. The band is so
+  a circular run of bins, and each bin of a group of eight compares
+  constants with three 4-bit bounds.
+
+The register widths follow from 42-bit powers and 64 bins and are listed in
+the table below. No moment needs more than 58 bits, so none of the 90-bit
+products of the earlier serial unit remain.
+
+======================== ============================================= =========
+Quantity                 Bound                                         Bits
+======================== ============================================= =========
+bin sum                  ``64 * (2**42 - 1) < 2**48``                  48
+five-bin sum             ``5 * (2**42 - 1) < 2**45``                   45
+pair difference          ``|d| < 2**42``                               43 signed
+lag-one sums             ``(2**42 - 1) * 1,334,016 < 2**62.35``        64 signed
+lane product             ``2**42 * 2**17``                             60 signed
+floor sum, count         25 bins, ``< 2**47``                          47, 5
+``band_floor*5*floor``   ``1275 * 2**42 < 2**53``                      53
+excess ``E``             ``|E| < 2**42``                               43 signed
+``F``, ``G``             ``< 2**43``                                   44 signed
+``F0``, ``G0``           64 bins, ``< 2**48``                          49 signed
+``F1``, ``G1``           weights sum to 1,024, ``< 2**52``             53 signed
+``G2``                   weights sum to 10,416, ``< 2**55.4``          57 signed
+``sum E*o``              ``sum |o| = 1,024``, ``< 2**52``              53 signed
+``sum E*o*o``            ``sum o*o = 21,856``, ``< 2**56.5``           58 signed
+divide remainder         ``< sum E < 2**48``                           48
+normalized component     ``|x| <= 2**23``                              24
+sum of squares           ``<= 2**47``                                  48
+variance                 64 to ``2**24 - 1``                           24
+``band_k**2 * var``      ``< 2**40``                                   40
+half-width square        ``<= 31**2 * 2**16 < 2**26``                  26
+======================== ============================================= =========
+
+The moment sums are formed modulo ``2**58`` (``2**53`` for ``sum E*o``),
+which is exact because the results lie within those widths.
+
 5. Reset
 --------
 
@@ -176,7 +290,8 @@ Testbench                      Check
                                window, window sums and probe noise
 ``tb_s_spectral_decisions``    600 notch widths, 600 divides, 520 band decisions (synthetic
                                and from the committed gates): masks, peak, floor, centre,
-                               clutter-like flag and coherence
+                               clutter-like flag and coherence, and at most 256 cycles from
+                               ``start`` to ``done`` for every band decision
 ``tb_s_spectral_clean``        125 cleanings from the committed gates, masks of the regions,
                                random, empty and full, and an all-zero series
 ``tb_s_spectral_decide``       the 30 committed gates (cases clutter50, case3, dr5, short16 and
