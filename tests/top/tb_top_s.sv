@@ -1004,17 +1004,35 @@ module tb_top_s;
     check(samples_late >= 0 && samples_late < 40,
           $sformatf("converter playback started %0d samples after sample 0", samples_late));
 
-    // Wait for every packet, then compare
-    for (int waited = 0; waited < 3000 + case_time_ns / 1000.0; waited++) begin
-      int products = 0, series = 0;
-      #1us;
-      foreach (phy.udp_packets[k]) begin
-        products += phy.udp_packets[k].destination_port == 16'd21076;
-        series   += phy.udp_packets[k].destination_port == 16'd21077;
+    // Wait for every packet, then compare. The counts must be automatic to
+    // restart in every pass, because a static initializer runs only once
+    // and the sums of earlier passes then end the wait within microseconds.
+    begin
+      int waited;
+      for (waited = 0; waited < 3000 + case_time_ns / 1000.0; waited++) begin
+        automatic int products = 0, series = 0;
+        #1us;
+        foreach (phy.udp_packets[k]) begin
+          products += phy.udp_packets[k].destination_port == 16'd21076;
+          series   += phy.udp_packets[k].destination_port == 16'd21077;
+        end
+        if (products >= product_lengths.size() && series >= series_lengths.size()) break;
       end
-      if (products >= product_lengths.size() && series >= series_lengths.size()) break;
+      $display("packets of the case complete %0d us after the last trigger, %0d records by then", waited,
+               records_seen);
     end
     #50us;
+
+    // No gate of the case may be late at its hand-off or dropped by the record queue
+    begin
+      logic [7:0]  queue_status, late_status;
+      logic [31:0] queue_counts, late_counts;
+      read_one(16'h2090, queue_status, queue_counts, "CORE_STATUS_4 read");
+      read_one(16'h2098, late_status, late_counts, "CORE_STATUS_6 read");
+      check(queue_status == 8'h00 && late_status == 8'h00 && queue_counts[15:0] == 0 && late_counts[15:0] == 0,
+            $sformatf("%0d records dropped by the core's queue, %0d gates late from the spectral unit",
+                      queue_counts[15:0], late_counts[15:0]));
+    end
 
     check(triggers == pulse_count, $sformatf("%0d triggers, want %0d", triggers, pulse_count));
     begin
