@@ -436,6 +436,7 @@ module tb_s_engine;
       check(gates[g].finished >= 0, $sformatf("gate %0d (%s): no done", g, gates[g].name));
 `ifdef ENGINE_PASSES
       if (gates[g].finished < 0 && stopped < 8) begin
+        if (stopped == 0) report_units();
         report_stopped(g);
         stopped++;
       end

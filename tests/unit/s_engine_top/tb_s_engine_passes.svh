@@ -33,6 +33,7 @@ class gate_passes_c;
   unit_pass_c  vectors [$];
   ratio_pass_c ratios [$];
   int          diffs = 0;
+  int          tasks_taken = 0, tasks_done = 0, last_task = -1;
 endclass
 
 class seen_pass_c;
@@ -307,6 +308,21 @@ always @(negedge clk) if (!rst) begin
   end
 end
 
+// decision tasks, counted for the report of a gate without done
+int task_gate = -1;
+
+always @(negedge clk) if (!rst) begin
+  if (dut.decision.task_valid && dut.decision.task_ready) begin
+    task_gate = gate_of_context[dut.decision.task_context];
+    if (task_gate >= 0) begin
+      programmes[task_gate].tasks_taken++;
+      programmes[task_gate].last_task = int'(dut.decision.task_kind);
+    end
+  end
+  if (dut.decision.done && gate_of_context[dut.decision.done_context] >= 0)
+    programmes[gate_of_context[dut.decision.done_context]].tasks_done++;
+end
+
 // ratios carry no context: one is matched by its operands among the gates held
 logic [47:0] ratio_operands [4];
 logic [9:0]  ratio_exponents [2];
@@ -373,7 +389,14 @@ function automatic void report_stopped(input int gate);
     if (programmes[gate].vectors[i].used) vectors++;
     else if (next_vector < 0) next_vector = programmes[gate].vectors[i].step;
   foreach (programmes[gate].ratios[i]) if (programmes[gate].ratios[i].used) ratios++;
-  $display("STOPPED gate %0d: lane passes %0d of %0d (next step %0d), vector passes %0d of %0d (next step %0d), ratios %0d of %0d",
+  $display("STOPPED gate %0d: lane passes %0d of %0d (next step %0d), vector passes %0d of %0d (next step %0d), ratios %0d of %0d, decision tasks %0d taken and %0d done (last kind %0d)",
            gate, lanes, programmes[gate].lanes.size(), next_lane, vectors, programmes[gate].vectors.size(),
-           next_vector, ratios, programmes[gate].ratios.size());
+           next_vector, ratios, programmes[gate].ratios.size(), programmes[gate].tasks_taken,
+           programmes[gate].tasks_done, programmes[gate].last_task);
+endfunction
+
+function automatic void report_units();
+  $display("STOPPED units: decision task_valid %b task_ready %b (context %0d, kind %0d), lane issue_valid %b issue_ready %b, vector issue_valid %b issue_ready %b",
+           dut.decision.task_valid, dut.decision.task_ready, dut.decision.task_context, dut.decision.task_kind,
+           dut.lane.issue_valid, dut.lane.issue_ready, dut.vector.issue_valid, dut.vector.issue_ready);
 endfunction
