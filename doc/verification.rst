@@ -270,7 +270,7 @@ s_engine_decision          decision unit on 154 model gates (clutter 50 dB, seco
                            order, seven contexts interleaved: every view after every
                            task and of other contexts while a task runs, N2 after
                            FINAL, longest task of each kind within 700 cycles
-s_engine_top               rsp_s_spectral at one start a slot with models of the        engine 3.8    fails          s-engine-top
+s_engine_top               rsp_s_spectral at one start a slot with models of the        engine 3.8    passes         s-engine-top
                            intake's gate buffers and header store, 60 gates (400 in
                            s-engine-top-long) in ten dwells of 64 and 16 pulses,
                            header bank changes with gates in flight, a gate bank
@@ -410,15 +410,18 @@ mismatch and the side that the specification says is wrong.
   the clock drop, the reference loss and the back-end and sample resets
   pass. The host reset of the Ethernet domain fails on the RTL: no frame
   leaves the port afterwards, and register 0x3020 keeps its value.
-* ``s_engine_top`` (RTL wrong): on the committed tree 49 gates of 60
-  match bit for bit, every gate is done within 5.45 slots, and no start
-  finds the engine full. Eleven gates that run cleaning iterations (17, 18,
-  20, 22 to 27, 29 and 51) differ in their final spectra and N2. In each of
-  them the first pass that differs reads bank ``P``. In five gates the dot
-  product ``<P, Q>`` of step 26 is wrong while the words of ``Q`` are right,
-  and in six the inverse transform of step 23 reads ``P`` wrong although
-  every pass that wrote ``P`` matched. The reads of bank ``P`` are
-  therefore suspect, not the lane's arithmetic.
+* ``s_engine_top`` at 400 gates (``make s-engine-top-long``, RTL wrong): at
+  commit ``ee34795`` the 60 gates of ``make s-engine-top`` match bit for
+  bit within 5.98 slots. In the long run gates 0 to 273 and 275 match, and
+  gate 274 stops after the ``FINAL`` task of trip A and steps 33 to 35: the
+  ``FINAL`` task of trip B (step 36) is never issued. From then on no unit
+  is given any work (the decision unit, the lane and the vector unit are
+  ready and idle), the gates in flight stop before their next decision
+  task, and every start from cycle 631,722 on finds the engine full. The
+  decision unit alone passes its bench on 454 gates. Before commit
+  ``3e34320`` eleven of the 60 gates differed, because the lane's dot
+  product of step 26 and the inverse transform of step 23 read bank ``P``
+  while a vector pass read it.
 * ``top_xcheck``: passes with the core left out (21 checks).
 * ``top_s_full`` and ``ct_memory_full`` were not run.
 
