@@ -185,6 +185,8 @@ def lane_record(entry, pulses, gate_output=None):
         load = sp.power(out) * 4
         load[:, ~keep] = np.array(noise)[:, None]
 
+    if f["dot_on"] and (f["power_on"] or f["final_on"]):
+        raise AssertionError("the dot product shares its multipliers with the powers")
     power = sp.power(out).sum(axis=0)
     dot = entry.extra.get("dot", ([0, 0], 0))[0]
     if f["power_on"] and not np.array_equal(power, entry.extra["power"][0]):
@@ -503,6 +505,10 @@ def direct_ratio(rng):
     cases.append(((top, 1), 511, (top, 1), 511))
     cases.append(((1, top), -512, (1, top), -512))
     cases.append(((top, top), 0, (1, 1), -482))
+    # exponents that wrap in 10 bits
+    cases.append(((top, top), 500, (1, 1), -20))
+    cases.append(((1, 3), -500, (top, top), 30))
+    cases.append(((top, 1 << 20), 511, (1, 1 << 40), -512))
     return cases
 
 
@@ -557,10 +563,11 @@ def vector_lines(number, entry_records, pulses, tag):
 
 
 def ratio_line(numerator, numerator_exp, denominator, denominator_exp):
+    """One ratio; the exponent wraps in its 10 bits, as the unit forms it."""
     out = [sp.ratio(numerator[p], numerator_exp, denominator[p], denominator_exp) for p in range(2)]
     for q, x in out:
-        if not (0 <= q < 1 << 18 and -512 <= x < 512):
-            raise ValueError("ratio result beyond its port widths")
+        if not 0 <= q < 1 << 18:
+            raise ValueError("ratio mantissa beyond 18 bits")
     return (f"ratio {bits(numerator[0], 48):x} {bits(numerator[1], 48):x} {bits(numerator_exp, 10):x} "
             f"{bits(denominator[0], 48):x} {bits(denominator[1], 48):x} {bits(denominator_exp, 10):x} "
             f"{out[0][0]:x} {bits(out[0][1], 10):x} {out[1][0]:x} {bits(out[1][1], 10):x}")

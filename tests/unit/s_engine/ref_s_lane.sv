@@ -74,7 +74,7 @@ module rsp_s_lane (
   output logic [47:0] done_dot_v
 );
 
-  localparam int WRITE_DELAY = 100;
+  localparam int WRITE_DELAY = 109;
 
   `include "ref_arith.svh"
 
@@ -96,7 +96,7 @@ module rsp_s_lane (
   } fields_t;
 
   fields_t     pass_fields [4];
-  logic [84:0] a_words [4][64], b_words [4][64], p_words [4][64], out_words [4][64];
+  logic [84:0] a_words [4][64], b_words [4][64], out_words [4][64];
   logic [15:0] codes [4][64];
   longint      taken [4];
   bit          ready [4];
@@ -106,35 +106,36 @@ module rsp_s_lane (
   longint cycle = 0;
   int     read_slot = 0, read_index = 0, take_slot = 0;
   bit     reading = 1'b0;
+  logic   taking;
 
-  assign issue_ready = !rst && (!reading || read_index == 63);
+  assign issue_ready = !rst && !reading;
+  assign taking      = issue_valid && issue_ready;
 
   // ==========================================================================
-  // Operand reads, natural order, data two cycles later
+  // Operand reads, word n at n, data two cycles later
   // ==========================================================================
 
-  logic       capture_valid [2];
-  int         capture_slot [2], capture_index [2];
+  logic capture_valid [2];
+  int   capture_slot [2], capture_index [2];
 
   always_comb begin
-    automatic fields_t f = pass_fields[read_slot];
-    a_read_valid       = reading && f.kind != 2'd1;
-    b_read_valid       = reading && f.kind != 2'd0;
-    p_read_valid       = reading && f.dot_on;
-    a_read_bank        = f.a_bank;
-    b_read_bank        = f.b_bank;
-    p_read_bank        = f.dot_bank;
-    a_read_address     = {f.context_id, 6'(read_index)};
-    b_read_address     = {f.context_id, 6'(read_index)};
-    p_read_address     = {f.context_id, 6'(read_index)};
-    difference_address = {f.context_id, 6'(read_index)};
+    automatic logic [2:0] context_id = taking ? issue_context : pass_fields[read_slot].context_id;
+    automatic logic [1:0] kind = taking ? issue_kind : pass_fields[read_slot].kind;
+    automatic int         index = taking ? 0 : read_index;
+    a_read_valid       = (taking || reading) && kind != 2'd1;
+    b_read_valid       = (taking || reading) && kind != 2'd0;
+    a_read_bank        = taking ? issue_a_bank : pass_fields[read_slot].a_bank;
+    b_read_bank        = taking ? issue_b_bank : pass_fields[read_slot].b_bank;
+    a_read_address     = {context_id, 6'(index)};
+    b_read_address     = {context_id, 6'(index)};
+    difference_address = {context_id, 6'(index)};
   end
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
-    capture_valid[0] <= reading;
-    capture_slot[0]  <= read_slot;
-    capture_index[0] <= read_index;
+    capture_valid[0] <= taking || reading;
+    capture_slot[0]  <= taking ? take_slot : read_slot;
+    capture_index[0] <= taking ? 0 : read_index;
     capture_valid[1] <= capture_valid[0];
     capture_slot[1]  <= capture_slot[0];
     capture_index[1] <= capture_index[0];
@@ -144,7 +145,7 @@ module rsp_s_lane (
     end else begin
       if (reading) read_index <= read_index + 1;
       if (reading && read_index == 63) reading <= 1'b0;
-      if (issue_valid && issue_ready) begin
+      if (taking) begin
         pass_fields[take_slot] <= '{issue_context, issue_kind, issue_power_row, issue_inverse, issue_trip,
                                     issue_a_live, issue_a_zero, issue_b_zero, issue_write_on, issue_power_on,
                                     issue_dot_on, issue_final_on, issue_final_trip, issue_length_m1,
@@ -155,7 +156,7 @@ module rsp_s_lane (
         taken[take_slot] <= cycle;
         ready[take_slot] <= 1'b0;
         read_slot  <= take_slot;
-        read_index <= 0;
+        read_index <= 1;
         reading    <= 1'b1;
         take_slot  <= (take_slot + 1) % 4;
       end
@@ -163,7 +164,6 @@ module rsp_s_lane (
         automatic int s = capture_slot[1], n = capture_index[1];
         a_words[s][n] = a_read_data;
         b_words[s][n] = b_read_data;
-        p_words[s][n] = p_read_data;
         codes[s][n]   = difference_data;
         if (n == 63) begin
           compute(s);
@@ -180,7 +180,7 @@ module rsp_s_lane (
   function automatic void compute(input int s);
     fields_t f = pass_fields[s];
     int      pulses = int'(f.length_m1) + 1;
-    longint  x [4][64], first [4], second [4], value [4], p [4];
+    longint  x [4][64], first [4], second [4], value [4];
     longint  re [64], im [64];
     int      length = 0;
 
@@ -230,31 +230,29 @@ module rsp_s_lane (
       end
     end
 
-    // mask, words, dot product
+    // mask and words
     dot[s] = '{0, 0};
     for (int k = 0; k < 64; k++) begin
-      for (int i = 0; i < 4; i++) begin
-        value[i] = f.out_mask[k] ? x[i][k] : 0;
-        p[i]     = shift_by(field_of(p_words[s][k], i), int'(signed'(f.dot_shift)));
-      end
+      for (int i = 0; i < 4; i++) value[i] = f.out_mask[k] ? x[i][k] : 0;
       out_words[s][k] = word_of(value);
       if (int'(out_words[s][k][84:80]) > length) length = int'(out_words[s][k][84:80]);
-      dot[s][0] += p[0] * value[0] + p[1] * value[1];
-      dot[s][1] += p[2] * value[2] + p[3] * value[3];
     end
     out_length[s] = 5'(length);
   endfunction
 
   // ==========================================================================
-  // Outputs: bin k' at WRITE_DELAY + k', done one cycle after the last
+  // Outputs: dot word of k' at WRITE_DELAY - 8 + k', bin k' at
+  // WRITE_DELAY + k', results at WRITE_DELAY + 5 + k', done 6 after
   // ==========================================================================
 
   function automatic longint square(input logic [84:0] word, input int pol);
-    return field_of(word, 2 * pol) * field_of(word, 2 * pol) + field_of(word, 2 * pol + 1) * field_of(word, 2 * pol + 1);
+    return field_of(word, 2 * pol) * field_of(word, 2 * pol) +
+           field_of(word, 2 * pol + 1) * field_of(word, 2 * pol + 1);
   endfunction
 
   always_ff @(posedge clk) begin
     w_write_valid <= 1'b0;
+    p_read_valid  <= 1'b0;
     power_valid   <= 1'b0;
     final_valid   <= 1'b0;
     load_valid    <= 1'b0;
@@ -263,31 +261,47 @@ module rsp_s_lane (
       if (!rst && ready[s]) begin
         automatic fields_t f = pass_fields[s];
         automatic longint  offset = cycle + 1 - taken[s] - WRITE_DELAY;
-        if (offset >= 0 && offset < 64) begin
-          automatic int          bin = bit_reverse(int'(offset));
+        if (offset + 8 >= 0 && offset + 8 < 64) begin
+          p_read_valid   <= f.dot_on;
+          p_read_bank    <= f.dot_bank;
+          p_read_address <= {f.context_id, 6'(bit_reverse(int'(offset + 8)))};
+        end
+        if (offset + 5 >= 0 && offset + 5 < 64 && f.dot_on) begin
+          automatic int          bin = bit_reverse(int'(offset + 5));
           automatic logic [84:0] word = out_words[s][bin];
+          automatic longint      p [4];
+          for (int i = 0; i < 4; i++) p[i] = shift_by(field_of(p_read_data, i), int'(signed'(f.dot_shift)));
+          dot[s][0] += p[0] * field_of(word, 0) + p[1] * field_of(word, 1);
+          dot[s][1] += p[2] * field_of(word, 2) + p[3] * field_of(word, 3);
+        end
+        if (offset >= 0 && offset < 64) begin
+          automatic int bin = bit_reverse(int'(offset));
           w_write_valid   <= f.write_on;
           w_write_bank    <= f.write_bank;
           w_write_address <= {f.context_id, 6'(bin)};
-          w_write_data    <= word;
-          power_valid     <= f.power_on;
-          power_address   <= {f.context_id, f.power_row, 6'(bin)};
-          power_data      <= 42'(square(word, 0) + square(word, 1));
-          final_valid     <= f.final_on;
-          load_valid      <= f.final_on;
-          final_tag       <= f.tag;
-          final_trip      <= f.final_trip;
-          final_bin       <= 6'(bin);
-          final_data      <= word[79:0];
-          load_h          <= f.final_keep[bin] ? 48'(4 * square(word, 0)) : f.noise_h;
-          load_v          <= f.final_keep[bin] ? 48'(4 * square(word, 1)) : f.noise_v;
+          w_write_data    <= out_words[s][bin];
         end
-        if (offset == 64) begin
+        if (offset - 5 >= 0 && offset - 5 < 64) begin
+          automatic int          bin = bit_reverse(int'(offset - 5));
+          automatic logic [84:0] word = out_words[s][bin];
+          power_valid   <= f.power_on;
+          power_address <= {f.context_id, f.power_row, 6'(bin)};
+          power_data    <= 42'(square(word, 0) + square(word, 1));
+          final_valid   <= f.final_on;
+          load_valid    <= f.final_on;
+          final_tag     <= f.tag;
+          final_trip    <= f.final_trip;
+          final_bin     <= 6'(bin);
+          final_data    <= word[79:0];
+          load_h        <= f.final_keep[bin] ? 48'(4 * square(word, 0)) : f.noise_h;
+          load_v        <= f.final_keep[bin] ? 48'(4 * square(word, 1)) : f.noise_v;
+        end
+        if (offset == 69) begin
           done         <= 1'b1;
           done_context <= f.context_id;
           done_length  <= out_length[s];
-          done_dot_h   <= 48'(dot[s][0]);
-          done_dot_v   <= 48'(dot[s][1]);
+          done_dot_h   <= f.dot_on ? 48'(dot[s][0]) : '0;
+          done_dot_v   <= f.dot_on ? 48'(dot[s][1]) : '0;
         end
       end
   end

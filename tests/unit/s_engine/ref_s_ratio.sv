@@ -21,7 +21,7 @@ module rsp_s_ratio (
   output logic signed [9:0] x_v
 );
 
-  localparam int LATENCY = 30;
+  localparam int LATENCY = 25;
 
   `include "ref_arith.svh"
 
@@ -43,19 +43,30 @@ module rsp_s_ratio (
     x        = 10'(top_n - top_d - 17 + exponent);
   endfunction
 
-  int countdown = 0;
+  int          countdown = 0;
+  logic [17:0] pending_q [2];
+  logic [9:0]  pending_x [2];
 
+  // a start abandons the ratio in flight, results held until the next done
   always_ff @(posedge clk) begin
     done <= 1'b0;
     if (rst) begin
       countdown <= 0;
     end else if (start) begin
-      ratio(longint'(numerator_h), longint'(denominator_h), int'(numerator_exp) - int'(denominator_exp), q_h, x_h);
-      ratio(longint'(numerator_v), longint'(denominator_v), int'(numerator_exp) - int'(denominator_exp), q_v, x_v);
+      ratio(longint'(numerator_h), longint'(denominator_h), int'(numerator_exp) - int'(denominator_exp),
+            pending_q[0], pending_x[0]);
+      ratio(longint'(numerator_v), longint'(denominator_v), int'(numerator_exp) - int'(denominator_exp),
+            pending_q[1], pending_x[1]);
       countdown <= LATENCY;
     end else if (countdown > 0) begin
       countdown <= countdown - 1;
-      done      <= countdown == 1;
+      if (countdown == 1) begin
+        done <= 1'b1;
+        q_h  <= pending_q[0];
+        q_v  <= pending_q[1];
+        x_h  <= pending_x[0];
+        x_v  <= pending_x[1];
+      end
     end
   end
 

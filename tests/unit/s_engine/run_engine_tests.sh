@@ -89,7 +89,7 @@ for unit in $UNITS; do
     echo "FAIL s-engine: $unit bench passed a changed expected value"
     exit 1
   fi
-  grep -q '^FAIL \(pass\|ratio\) [0-9]' $OUT/$SOURCE/$unit-corrupt.log ||
+  grep -q '^FAIL \(pass\|ratio\|cycle\) [0-9]' $OUT/$SOURCE/$unit-corrupt.log ||
     { echo "FAIL s-engine: $unit bench failed without naming the changed value"; exit 1; }
   echo "$unit, changed value: $(grep -m 1 '^FAIL' $OUT/$SOURCE/$unit-corrupt.log)"
 done
@@ -117,19 +117,22 @@ fault() {
 
 if [ $SOURCE = reference ]; then
   fault lane rest-limit 's/131071 : 65535/131071 : 65534/'
-  fault lane late-done 's/if (offset == 64) begin/if (offset == 73) begin/'
+  fault lane late-done 's/if (offset == 69) begin/if (offset == 70) begin/'
   fault lane live-cut 's/if (f.a_live \&\& n >= pulses)/if (f.a_live \&\& n > pulses)/'
   fault lane power-row 's/{f.context_id, f.power_row, /{f.context_id, ~f.power_row, /'
   fault lane load-keep 's/f.final_keep\[bin\] ? 48/1 ? 48/g'
   fault lane dot-shift 's/int.(signed.(f.dot_shift))/0/'
-  fault lane b-read 's/b_read_valid       = reading \&\& f.kind != 2.d0;/b_read_valid       = reading;/'
+  fault lane b-read 's/b_read_valid       = (taking || reading) \&\& kind != 2.d0;/b_read_valid       = taking || reading;/'
+  fault lane dot-order "s/6'(bit_reverse(int'(offset + 8)))/6'(offset + 8)/"
   fault vector update-limit 's/)), 131071);/)), 131070);/'
   fault vector lag-sum 's/if (n < 63) sums/if (n < 62) sums/'
   fault vector write-order 's/{f.context_id, 6.(offset)}/{f.context_id, ~offset[5:0]}/'
   fault vector dot-row 's/dot\[s\]\[0\] += value\[0\] \* value\[0\] + value\[1\] \* value\[1\];/dot[s][0] += value[0] * value[0];/'
+  fault vector buffer-late 's/cycle + 1 - taken\[s\] == 8/cycle + 1 - taken[s] == 9/'
   fault ratio divisor-bits 's/top_d <= 30 ? denominator <<< (30 - top_d)/top_d <= 29 ? denominator <<< (29 - top_d)/'
-  fault ratio slow 's/localparam int LATENCY = 30;/localparam int LATENCY = 48;/'
-  fault ratio double-done 's/done      <= countdown == 1;/done      <= countdown <= 2;/'
+  fault ratio late 's/localparam int LATENCY = 25;/localparam int LATENCY = 26;/'
+  fault ratio double-done 's/if (countdown == 1) begin/if (countdown <= 2) begin/'
+  fault ratio no-hold 's/pending_q\[0\], pending_x\[0\]);/q_h, pending_x[0]);/'
 fi
 
 echo "PASS s-engine ($SOURCE): lane, vector and ratio benches pass, changed expected values fail"

@@ -72,9 +72,13 @@ module tb_s_lane;
     .done, .done_context, .done_length, .done_dot_h, .done_dot_v
   );
 
+  localparam int SPECIFIED_DELAY = 109;
+  localparam int DOT_LEAD        = 8;
+  localparam int RESULT_LAG      = 5;
+  localparam int DONE_LAG        = 6;
+
   // the lane's own constant, read through the hierarchy
   int write_delay = 0;
-  localparam int DONE_LIMIT  = 8;
 
   // ==========================================================================
   // Block store and difference table, two-cycle reads
@@ -128,9 +132,7 @@ module tb_s_lane;
     // run
     int          context_id, tag;
     longint      taken;
-    int          reads_a, reads_b, reads_p, powers, finals, loads;
     bit          waited;
-    logic [63:0] power_seen, final_seen, load_seen;
   endclass
 
   class Gate;
@@ -141,11 +143,6 @@ module tb_s_lane;
 
   Gate gates [$];
   int  total_passes = 0;
-
-  function automatic string repeated(input bit seen);
-    string text = seen ? " (repeated)" : "";
-    return text;
-  endfunction
 
   function automatic string where(input LanePass entry);
     return $sformatf("pass %0d (step %0d, kind %0d, context %0d)", entry.number, entry.step, entry.kind,
@@ -313,7 +310,8 @@ module tb_s_lane;
         for (int k = 0; k < 64; k++) store[b][c][k] = junk();
     load_vectors({path, "/lane.txt"});
     write_delay = dut.WRITE_DELAY;
-    if (write_delay > 112 || write_delay < 1) $fatal(1, "FAIL WRITE_DELAY %0d outside 1 to 112", write_delay);
+    if (write_delay != SPECIFIED_DELAY)
+      $fatal(1, "FAIL WRITE_DELAY %0d, specified %0d", write_delay, SPECIFIED_DELAY);
     $display("lane: %0d gates, %0d passes, WRITE_DELAY %0d", gates.size(), total_passes, write_delay);
 
     repeat (4) @(posedge clk);
@@ -372,9 +370,6 @@ module tb_s_lane;
   // Monitors, sampled at the falling edge
   // ==========================================================================
 
-  // first operand read after the taking cycle, 0 or 1, per port
-  int read_offset [2] = '{-1, -1};
-
   always @(posedge clk) cycle <= cycle + 1;
 
   function automatic int bit_reverse(input int index);
@@ -383,50 +378,11 @@ module tb_s_lane;
     return result;
   endfunction
 
-  // the pass whose operand window holds this cycle
-  function automatic LanePass operand_pass(input int offset);
-    LanePass found = null;
-    foreach (flight[i])
-      if (flight[i].taken + offset <= cycle) found = flight[i];
-    return found;
-  endfunction
-
-  task automatic check_operand_read(input int which, input logic [3:0] bank, input logic [8:0] address);
-    LanePass entry;
-    int      index, offset;
-    bit      used;
-    string   port, note;
-    port   = which == 0 ? "a" : "b";
-    offset = read_offset[which];
-    if (offset < 0) begin
-      entry = operand_pass(0);
-      if (entry == null) begin
-        check(0, $sformatf("%s read at cycle %0d with no pass in flight", port, cycle));
-        return;
-      end
-      offset = int'(cycle - entry.taken);
-      read_offset[which] = offset;
-      check(offset <= 1, $sformatf("%s reads start %0d cycles after the pass was taken", port, offset));
-    end
-    entry = operand_pass(offset);
-    if (entry == null) begin
-      check(0, $sformatf("%s read at cycle %0d outside every pass window", port, cycle));
-      return;
-    end
-    index = int'(cycle - entry.taken) - offset;
-    used  = which == 0 ? uses_a(entry) : uses_b(entry);
-    note  = used ? "" : "none, ";
-    check(used && index < 64 && bank == (which == 0 ? entry.a_bank : entry.b_bank) &&
-          address == {3'(entry.context_id), 6'(index)},
-          $sformatf("%s: %s read at cycle %0d bank %0d address %0h, expected %sbank %0d word %0d", where(entry),
-                    port, cycle, bank, address, note, which == 0 ? entry.a_bank : entry.b_bank,
-                    index));
-    if (which == 0) entry.reads_a++;
-    else entry.reads_b++;
-  endtask
-
   always @(negedge clk) if (!rst) begin
-    LanePass expected_write;
+    LanePass operand, dot_pass, write_pass, result_pass;
+    longint  age;
+    int      bin;
+    bit      expected;
 
     // taking
     if (issue_valid && !issue_ready && presented != null) presented.waited = 1'b1;
@@ -435,14 +391,11 @@ module tb_s_lane;
         check(0, "issue taken twice");
       end else begin
         presented.taken = cycle;
-        presented.power_seen = '0;
-        presented.final_seen = '0;
-        presented.load_seen  = '0;
         // a pass held back by issue_ready enters in the cycle after the last read
         if (presented.waited) begin
           back_to_back++;
           if (cycle - last_taken > longest_period) longest_period = cycle - last_taken;
-          check(cycle - last_taken <= 65, $sformatf("%s: taken %0d cycles after the pass before, held back",
+          check(cycle - last_taken <= 64, $sformatf("%s: taken %0d cycles after the pass before, held back",
                                                     where(presented), cycle - last_taken));
         end
         last_taken = cycle;
@@ -451,115 +404,104 @@ module tb_s_lane;
       end
     end
 
-    // operand reads in natural order, one window a pass
-    if (a_read_valid) check_operand_read(0, a_read_bank, a_read_address);
-    if (b_read_valid) check_operand_read(1, b_read_bank, b_read_address);
-    if (p_read_valid) begin
-      automatic LanePass entry = null;
-      foreach (flight[i])
-        if (entry == null && flight[i].dot_on && flight[i].context_id == int'(p_read_address[8:6])) entry = flight[i];
-      if (entry == null) check(0, $sformatf("p read at cycle %0d with no dot product in flight", cycle));
-      else begin
-        check(p_read_bank == entry.dot_bank, $sformatf("%s: p read of bank %0d", where(entry), p_read_bank));
-        entry.reads_p++;
-      end
+    // the pass in each window of this cycle
+    operand     = null;
+    dot_pass    = null;
+    write_pass  = null;
+    result_pass = null;
+    foreach (flight[i]) begin
+      age = cycle - flight[i].taken;
+      if (age < 64) operand = flight[i];
+      if (flight[i].dot_on && age >= write_delay - DOT_LEAD && age < write_delay - DOT_LEAD + 64)
+        dot_pass = flight[i];
+      if (age >= write_delay && age < write_delay + 64) write_pass = flight[i];
+      if (age >= write_delay + RESULT_LAG && age < write_delay + RESULT_LAG + 64) result_pass = flight[i];
     end
+
+    // operands and differences: word n at n
+    if (operand != null) age = cycle - operand.taken;
+    expected = operand != null && uses_a(operand);
+    if (expected || a_read_valid)
+      check(a_read_valid == expected && (!expected || (a_read_bank == operand.a_bank &&
+                                                       a_read_address == {3'(operand.context_id), 6'(age)})),
+            $sformatf("cycle %0d: a read %0d bank %0d address %0h, expected %s", cycle, a_read_valid, a_read_bank,
+                      a_read_address, expected ? $sformatf("%s word %0d", where(operand), age) : "none"));
+    expected = operand != null && uses_b(operand);
+    if (expected || b_read_valid)
+      check(b_read_valid == expected && (!expected || (b_read_bank == operand.b_bank &&
+                                                       b_read_address == {3'(operand.context_id), 6'(age)})),
+            $sformatf("cycle %0d: b read %0d bank %0d address %0h, expected %s", cycle, b_read_valid, b_read_bank,
+                      b_read_address, expected ? $sformatf("%s word %0d", where(operand), age) : "none"));
+    if (operand != null && operand.kind != 2'd0)
+      check(difference_address == {3'(operand.context_id), 6'(age)},
+            $sformatf("%s: difference address %0h at pulse %0d", where(operand), difference_address, age));
+
+    // dot operand: word of output position k' at WRITE_DELAY - 8 + k'
+    expected = dot_pass != null;
+    if (expected) bin = bit_reverse(int'(cycle - dot_pass.taken) - write_delay + DOT_LEAD);
+    if (expected || p_read_valid)
+      check(p_read_valid == expected && (!expected || (p_read_bank == dot_pass.dot_bank &&
+                                                       p_read_address == {3'(dot_pass.context_id), 6'(bin)})),
+            $sformatf("cycle %0d: p read %0d bank %0d address %0h, expected %s", cycle, p_read_valid, p_read_bank,
+                      p_read_address, expected ? $sformatf("%s bin %0d", where(dot_pass), bin) : "none"));
 
     // writes: bin k' at WRITE_DELAY + k'
-    expected_write = null;
-    foreach (flight[i])
-      if (flight[i].write_on && cycle >= flight[i].taken + write_delay && cycle < flight[i].taken + write_delay + 64)
-        expected_write = flight[i];
-    if (expected_write == null) begin
-      if (w_write_valid)
-        check(0, $sformatf("write at cycle %0d outside every pass window: bank %0d address %0h", cycle,
-                           w_write_bank, w_write_address));
-    end else begin
-      int slot, bin;
-      slot = int'(cycle - expected_write.taken) - write_delay;
-      bin  = bit_reverse(slot);
-      check(w_write_valid && w_write_bank == expected_write.write_bank &&
-            w_write_address == {3'(expected_write.context_id), 6'(bin)} && w_write_data == expected_write.out[bin],
-            $sformatf("%s: output %0d (bin %0d) at cycle %0d: valid %0d bank %0d address %0h data %h, expected bank %0d data %h",
-                      where(expected_write), slot, bin, cycle, w_write_valid, w_write_bank, w_write_address,
-                      w_write_data, expected_write.write_bank, expected_write.out[bin]));
-    end
+    expected = write_pass != null && write_pass.write_on;
+    if (write_pass != null) bin = bit_reverse(int'(cycle - write_pass.taken) - write_delay);
+    if (expected || w_write_valid)
+      check(w_write_valid == expected && (!expected || (w_write_bank == write_pass.write_bank &&
+                                                        w_write_address == {3'(write_pass.context_id), 6'(bin)} &&
+                                                        w_write_data == write_pass.out[bin])),
+            $sformatf("cycle %0d: write %0d bank %0d address %0h data %h, expected %s", cycle, w_write_valid,
+                      w_write_bank, w_write_address, w_write_data,
+                      expected ? $sformatf("%s bin %0d bank %0d data %h", where(write_pass), bin,
+                                           write_pass.write_bank, write_pass.out[bin]) : "none"));
 
-    // power rows
-    if (power_valid) begin
-      automatic LanePass entry = null;
-      int      bin;
-      foreach (flight[i]) if (flight[i].context_id == int'(power_address[10:8])) entry = flight[i];
-      bin = int'(power_address[5:0]);
-      if (entry == null || !entry.power_on) check(0, $sformatf("power word at cycle %0d outside a power pass", cycle));
-      else begin
-        check(!entry.power_seen[bin] && power_address[7:6] == entry.power_row && power_data == entry.power[bin],
-              $sformatf("%s: power bin %0d row %0d = %h, expected row %0d %h%s", where(entry), bin,
-                        power_address[7:6], power_data, entry.power_row, entry.power[bin],
-                        repeated(entry.power_seen[bin])));
-        entry.power_seen[bin] = 1'b1;
-        entry.powers++;
-      end
-    end
+    // power, final and load words at WRITE_DELAY + 5 + k'
+    if (result_pass != null) bin = bit_reverse(int'(cycle - result_pass.taken) - write_delay - RESULT_LAG);
+    expected = result_pass != null && result_pass.power_on;
+    if (expected || power_valid)
+      check(power_valid == expected && (!expected ||
+                                        (power_address == {3'(result_pass.context_id), result_pass.power_row, 6'(bin)} &&
+                                         power_data == result_pass.power[bin])),
+            $sformatf("cycle %0d: power %0d address %0h data %h, expected %s", cycle, power_valid, power_address,
+                      power_data, expected ? $sformatf("%s bin %0d row %0d %h", where(result_pass), bin,
+                                                       result_pass.power_row, result_pass.power[bin]) : "none"));
+    expected = result_pass != null && result_pass.final_on;
+    if (expected || final_valid)
+      check(final_valid == expected && (!expected || (final_tag == 3'(result_pass.tag) &&
+                                                      final_trip == result_pass.final_trip &&
+                                                      final_bin == 6'(bin) &&
+                                                      final_data == result_pass.out[bin][79:0])),
+            $sformatf("cycle %0d: final %0d tag %0d trip %0d bin %0d data %h, expected %s", cycle, final_valid,
+                      final_tag, final_trip, final_bin, final_data,
+                      expected ? $sformatf("%s tag %0d trip %0d bin %0d %h", where(result_pass), result_pass.tag,
+                                           result_pass.final_trip, bin, result_pass.out[bin][79:0]) : "none"));
+    if (expected || load_valid)
+      check(load_valid == expected && (!expected || (load_h == result_pass.load_h[bin] &&
+                                                     load_v == result_pass.load_v[bin])),
+            $sformatf("cycle %0d: load %0d %h %h, expected %s", cycle, load_valid, load_h, load_v,
+                      expected ? $sformatf("%s bin %0d %h %h", where(result_pass), bin, result_pass.load_h[bin],
+                                           result_pass.load_v[bin]) : "none"));
 
-    // final spectrum and load
-    if (final_valid || load_valid) begin
-      automatic LanePass entry = null;
-      int      bin;
-      bin = int'(final_bin);
-      foreach (flight[i])
-        if (entry == null && flight[i].final_on && flight[i].tag == int'(final_tag) && flight[i].final_trip == final_trip)
-          entry = flight[i];
-      if (entry == null)
-        check(0, $sformatf("final or load word at cycle %0d, tag %0d trip %0d, outside a final pass", cycle,
-                           final_tag, final_trip));
-      else begin
-        if (final_valid) begin
-          check(!entry.final_seen[bin] && final_data == entry.out[bin][79:0],
-                $sformatf("%s: final bin %0d = %h, expected %h%s", where(entry), bin, final_data,
-                          entry.out[bin][79:0], repeated(entry.final_seen[bin])));
-          entry.final_seen[bin] = 1'b1;
-          entry.finals++;
-        end
-        if (load_valid) begin
-          check(!entry.load_seen[bin] && load_h == entry.load_h[bin] && load_v == entry.load_v[bin],
-                $sformatf("%s: load bin %0d = %h %h, expected %h %h%s", where(entry), bin, load_h, load_v,
-                          entry.load_h[bin], entry.load_v[bin], repeated(entry.load_seen[bin])));
-          entry.load_seen[bin] = 1'b1;
-          entry.loads++;
-        end
-      end
-    end
-
-    // completion
-    if (done) begin
-      if (flight.size() == 0) check(0, $sformatf("done at cycle %0d with no pass in flight", cycle));
-      else begin
-        automatic LanePass entry = flight.pop_front();
-        longint  late;
-        late = cycle - (entry.taken + write_delay + 63);
-        check(late >= 1 && late <= DONE_LIMIT,
-              $sformatf("%s: done %0d cycles after the last write", where(entry), late));
-        check(done_context == 3'(entry.context_id) && done_length == entry.length,
-              $sformatf("%s: done context %0d length %0d, expected %0d %0d", where(entry), done_context,
-                        done_length, entry.context_id, entry.length));
-        if (entry.dot_on)
-          check(done_dot_h == entry.dot_h && done_dot_v == entry.dot_v,
-                $sformatf("%s: dot %h %h, expected %h %h", where(entry), done_dot_h, done_dot_v, entry.dot_h,
-                          entry.dot_v));
-        check((entry.reads_a == 0 || entry.reads_a == 64) && (entry.reads_b == 0 || entry.reads_b == 64),
-              $sformatf("%s: %0d a reads and %0d b reads", where(entry), entry.reads_a, entry.reads_b));
-        check(!entry.dot_on || entry.reads_p > 0, $sformatf("%s: dot product without p reads", where(entry)));
-        check(entry.powers == (entry.power_on ? 64 : 0),
-              $sformatf("%s: %0d power words", where(entry), entry.powers));
-        check(entry.finals == (entry.final_on ? 64 : 0) && entry.loads == (entry.final_on ? 64 : 0),
-              $sformatf("%s: %0d final and %0d load words", where(entry), entry.finals, entry.loads));
-        busy[entry.context_id] = 1'b0;
-      end
+    // completion 6 cycles after the last write
+    expected = flight.size() != 0 && cycle - flight[0].taken == write_delay + 63 + DONE_LAG;
+    check(done == expected, $sformatf("cycle %0d: done %0d, expected %s", cycle, done,
+                                      expected ? where(flight[0]) : "none"));
+    if (expected) begin
+      LanePass entry;
+      entry = flight.pop_front();
+      check(done_context == 3'(entry.context_id) && done_length == entry.length,
+            $sformatf("%s: done context %0d length %0d, expected %0d %0d", where(entry), done_context,
+                      done_length, entry.context_id, entry.length));
+      check(done_dot_h == (entry.dot_on ? entry.dot_h : '0) && done_dot_v == (entry.dot_on ? entry.dot_v : '0),
+            $sformatf("%s: dot %h %h, expected %h %h", where(entry), done_dot_h, done_dot_v,
+                      entry.dot_on ? entry.dot_h : '0, entry.dot_on ? entry.dot_v : '0));
+      busy[entry.context_id] = 1'b0;
     end
 
     // a pass that never completes
-    if (flight.size() != 0 && cycle > flight[0].taken + write_delay + 63 + DONE_LIMIT) begin
+    if (flight.size() != 0 && cycle > flight[0].taken + write_delay + 63 + DONE_LAG) begin
       check(0, $sformatf("%s: no done by cycle %0d", where(flight[0]), cycle));
       $display("%0d passed, %0d failed", checks_passed, checks_failed);
       $fatal(1, "FAIL lane stalled");

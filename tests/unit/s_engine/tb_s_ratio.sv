@@ -24,8 +24,6 @@ module tb_s_ratio;
     .done, .q_h, .q_v, .x_h, .x_v
   );
 
-  localparam int LATENCY_LIMIT = 48;
-
   // ==========================================================================
   // Cases
   // ==========================================================================
@@ -61,9 +59,13 @@ module tb_s_ratio;
   // Starts with and without gaps, operands valid in the start cycle only
   // ==========================================================================
 
+  localparam int LATENCY = 26;
+
   longint cycle = 0, started = -1;
-  int     current = -1, completed = 0, longest = 0, seed = 1, gap_percent = 50;
-  bit     waiting = 1'b0;
+  int     current = -1, completed = 0, abandoned = 0, seed = 1, gap_percent = 50;
+  bit     waiting = 1'b0, held = 1'b0;
+  logic [17:0] held_q [2];
+  logic [9:0]  held_x [2];
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -89,8 +91,22 @@ module tb_s_ratio;
     repeat (2) @(posedge clk);
 
     foreach (cases[i]) begin
-      if (($urandom % 100) < gap_percent) repeat (1 + $urandom % 20) @(posedge clk);
+      if (!waiting && ($urandom % 100) < gap_percent) repeat (1 + $urandom % 20) @(posedge clk);
       #1;
+      // one ratio in ten follows a start of random operands that it abandons
+      if (($urandom % 10) == 0) begin
+        current = -1;
+        waiting = 1'b1;
+        scramble();
+        start = 1'b1;
+        @(posedge clk);
+        #1 start = 1'b0;
+        repeat ($urandom % (LATENCY - 1)) begin
+          @(posedge clk);
+          #1 scramble();
+        end
+        abandoned++;
+      end
       current         = i;
       waiting         = 1'b1;
       numerator_h     = cases[i].numerator_h;
@@ -109,11 +125,12 @@ module tb_s_ratio;
         #1 scramble();
       end
     end
-    repeat (LATENCY_LIMIT + 4) @(posedge clk);
+    repeat (LATENCY + 4) @(posedge clk);
     check(completed == cases.size(), $sformatf("%0d of %0d ratios completed", completed, cases.size()));
-    $display("ratio: %0d ratios, longest %0d cycles from start to done", completed, longest);
+    $display("ratio: %0d ratios, %0d random ratios abandoned by the next start", completed, abandoned);
     if (checks_failed == 0 && checks_passed > 0)
-      $display("PASS ratio: %0d ratios bit for bit, done within %0d cycles", completed, LATENCY_LIMIT);
+      $display("PASS ratio: %0d ratios bit for bit, done %0d cycles after start, results held", completed,
+               LATENCY);
     finish_report();
   end
 
@@ -122,28 +139,33 @@ module tb_s_ratio;
   // ==========================================================================
 
   always @(negedge clk) if (!rst) begin
+    bit expected;
     if (start) started = cycle;
-    if (done) begin
-      if (!waiting || started < 0) begin
-        check(0, $sformatf("done at cycle %0d with no ratio started", cycle));
-      end else begin
-        ratio_case_t want;
-        want = cases[current];
-        if (int'(cycle - started) > longest) longest = int'(cycle - started);
-        check(cycle - started >= 1 && cycle - started <= LATENCY_LIMIT,
-              $sformatf("ratio %0d: done %0d cycles after start", current, cycle - started));
-        check(q_h == want.q_h && x_h == want.x_h && q_v == want.q_v && x_v == want.x_v,
-              $sformatf("ratio %0d: (%h, %h) / (%h, %h) exponents %0d %0d: q %h %h x %0d %0d, expected %h %h x %0d %0d",
-                        current, want.numerator_h, want.numerator_v, want.denominator_h, want.denominator_v,
-                        $signed(want.numerator_exp), $signed(want.denominator_exp), q_h, q_v, $signed(x_h),
-                        $signed(x_v), want.q_h, want.q_v, $signed(want.x_h), $signed(want.x_v)));
-        completed++;
-        waiting = 1'b0;
-        started = -1;
-      end
+    expected = waiting && started >= 0 && cycle - started == LATENCY;
+    check(done == expected, $sformatf("cycle %0d: done %0d, expected %0d (ratio %0d started at %0d)", cycle, done,
+                                      expected, current, started));
+    if (done && expected) begin
+      ratio_case_t want;
+      want = cases[current];
+      check(q_h == want.q_h && x_h == want.x_h && q_v == want.q_v && x_v == want.x_v,
+            $sformatf("ratio %0d: (%h, %h) / (%h, %h) exponents %0d %0d: q %h %h x %0d %0d, expected %h %h x %0d %0d",
+                      current, want.numerator_h, want.numerator_v, want.denominator_h, want.denominator_v,
+                      $signed(want.numerator_exp), $signed(want.denominator_exp), q_h, q_v, $signed(x_h),
+                      $signed(x_v), want.q_h, want.q_v, $signed(want.x_h), $signed(want.x_v)));
+      completed++;
+      waiting = 1'b0;
+      started = -1;
+    end else if (held) begin
+      check(q_h == held_q[0] && q_v == held_q[1] && x_h == held_x[0] && x_v == held_x[1],
+            $sformatf("cycle %0d: results changed without done", cycle));
     end
-    if (waiting && started >= 0 && cycle - started > LATENCY_LIMIT) begin
-      check(0, $sformatf("ratio %0d: no done within %0d cycles", current, LATENCY_LIMIT));
+    if (done) begin
+      held   = 1'b1;
+      held_q = '{q_h, q_v};
+      held_x = '{x_h, x_v};
+    end
+    if (waiting && started >= 0 && cycle - started > LATENCY) begin
+      check(0, $sformatf("ratio %0d: no done %0d cycles after start", current, LATENCY));
       $display("%0d passed, %0d failed", checks_passed, checks_failed);
       $fatal(1, "FAIL ratio unit stalled");
     end

@@ -55,8 +55,12 @@ module tb_s_vector;
     .done, .done_context, .done_length, .done_dot_h, .done_dot_v, .done_energy_q16, .done_lag_q16
   );
 
-  localparam int DONE_LIMIT = 8;
-  localparam int PASS_LIMIT = 400;
+  localparam int READ_LAG     = 1;
+  localparam int BUFFER_LAG   = 8;
+  localparam int WRITE_DELAY  = 28;
+  localparam int DONE_DELAY   = 96;
+  localparam int PASS_PERIOD  = 65;
+
 
   // ==========================================================================
   // Block store and gate buffer, two-cycle reads
@@ -109,9 +113,8 @@ module tb_s_vector;
     logic [35:0] buffer [64][4];
     // run
     int          context_id, gate_bank;
-    longint      taken, last_write;
-    int          reads_a, reads_b, writes;
-    bit          waited;
+    longint      taken;
+    bit          waited, skips_a, skips_b;
   endclass
 
   class Gate;
@@ -341,7 +344,7 @@ module tb_s_vector;
     repeat (20) @(posedge clk);
     check(flight.size() == 0, "passes left in flight at the end");
     $display("vector: %0d passes issued (%0d WINDOW, %0d UPDATE, %0d COPY, %0d PEAK), %0d held back, longest period held back %0d, write delay %0d, longest pass %0d cycles",
-             issued, kinds[0], kinds[1], kinds[2], kinds[3], back_to_back, longest_period, write_delay,
+             issued, kinds[0], kinds[1], kinds[2], kinds[3], back_to_back, longest_period, WRITE_DELAY,
              longest_pass);
     if (checks_failed == 0 && checks_passed > 0)
       $display("PASS vector: %0d passes of %0d gates, every word, timing and result", issued, gates.size());
@@ -352,55 +355,14 @@ module tb_s_vector;
   // Monitors, sampled at the falling edge
   // ==========================================================================
 
-  // first operand read and first write after the taking cycle, measured on
-  // the first pass and held for every pass after it
-  int read_offset [2] = '{-1, -1};
-  int write_delay = -1;
-
   always @(posedge clk) cycle <= cycle + 1;
 
-  function automatic VectorPass latest_pass(input int offset);
-    VectorPass found = null;
-    foreach (flight[i])
-      if (flight[i].taken + offset <= cycle) found = flight[i];
-    return found;
-  endfunction
-
-  task automatic check_operand_read(input int which, input logic [3:0] bank, input logic [8:0] address);
-    VectorPass entry;
-    int        index, offset;
-    bit        used;
-    string     port, note;
-    port   = which == 0 ? "a" : "b";
-    offset = read_offset[which];
-    if (offset < 0) begin
-      entry = latest_pass(0);
-      if (entry == null) begin
-        check(0, $sformatf("%s read at cycle %0d with no pass in flight", port, cycle));
-        return;
-      end
-      offset = int'(cycle - entry.taken);
-      read_offset[which] = offset;
-      check(offset <= 1, $sformatf("%s reads start %0d cycles after the pass was taken", port, offset));
-    end
-    entry = latest_pass(offset);
-    if (entry == null) begin
-      check(0, $sformatf("%s read at cycle %0d outside every pass window", port, cycle));
-      return;
-    end
-    index = int'(cycle - entry.taken) - offset;
-    used  = which == 0 ? uses_a(entry) : uses_b(entry);
-    note  = used ? "" : "none, ";
-    check(used && index < 64 && bank == (which == 0 ? entry.a_bank : entry.b_bank) &&
-          address == {3'(entry.context_id), 6'(index)},
-          $sformatf("%s: %s read at cycle %0d bank %0d address %0h, expected %sbank %0d word %0d", where(entry),
-                    port, cycle, bank, address, note, which == 0 ? entry.a_bank : entry.b_bank,
-                    index));
-    if (which == 0) entry.reads_a++;
-    else entry.reads_b++;
-  endtask
-
   always @(negedge clk) if (!rst) begin
+    VectorPass operand, buffered, write_pass;
+    longint    age;
+    bit        expected;
+    int        word;
+
     // taking
     if (issue_valid && !issue_ready && presented != null) presented.waited = 1'b1;
     if (issue_valid && issue_ready) begin
@@ -411,8 +373,9 @@ module tb_s_vector;
         if (presented.waited) begin
           back_to_back++;
           if (cycle - last_taken > longest_period) longest_period = cycle - last_taken;
-          check(cycle - last_taken <= 65, $sformatf("%s: taken %0d cycles after the pass before, held back",
-                                                    where(presented), cycle - last_taken));
+          check(cycle - last_taken <= PASS_PERIOD,
+                $sformatf("%s: taken %0d cycles after the pass before, held back", where(presented),
+                          cycle - last_taken));
         end
         last_taken = cycle;
         flight.push_back(presented);
@@ -421,68 +384,84 @@ module tb_s_vector;
       end
     end
 
-    // operand reads in natural order, one window a pass
-    if (a_read_valid) check_operand_read(0, a_read_bank, a_read_address);
-    if (b_read_valid) check_operand_read(1, b_read_bank, b_read_address);
-
-    // writes in natural order at a constant delay
-    if (w_write_valid) begin
-      automatic VectorPass entry = null;
-      if (write_delay < 0) begin
-        foreach (flight[i]) if (entry == null && writes(flight[i])) entry = flight[i];
-        if (entry != null) write_delay = int'(cycle - entry.taken);
-        check(write_delay > 0, $sformatf("first write at cycle %0d with no writing pass in flight", cycle));
-      end
-      entry = null;
-      foreach (flight[i])
-        if (writes(flight[i]) && cycle >= flight[i].taken + write_delay && cycle < flight[i].taken + write_delay + 64)
-          entry = flight[i];
-      if (entry == null) begin
-        check(0, $sformatf("write at cycle %0d outside every pass window: bank %0d address %0h", cycle,
-                           w_write_bank, w_write_address));
-      end else begin
-        int word;
-        word = int'(cycle - entry.taken) - write_delay;
-        check(w_write_bank == entry.write_bank && w_write_address == {3'(entry.context_id), 6'(word)} &&
-              w_write_data == entry.out[word],
-              $sformatf("%s: word %0d at cycle %0d: bank %0d address %0h data %h, expected bank %0d data %h",
-                        where(entry), word, cycle, w_write_bank, w_write_address, w_write_data,
-                        entry.write_bank, entry.out[word]));
-        entry.writes++;
-        entry.last_write = cycle;
-      end
+    // the pass in each window of this cycle
+    operand    = null;
+    buffered   = null;
+    write_pass = null;
+    foreach (flight[i]) begin
+      age = cycle - flight[i].taken;
+      if (age >= READ_LAG && age < READ_LAG + 64) operand = flight[i];
+      if (flight[i].kind == 2'd0 && age >= BUFFER_LAG && age < BUFFER_LAG + 64) buffered = flight[i];
+      if (writes(flight[i]) && age >= WRITE_DELAY && age < WRITE_DELAY + 64) write_pass = flight[i];
     end
 
-    // completion
-    if (done) begin
-      if (flight.size() == 0) check(0, $sformatf("done at cycle %0d with no pass in flight", cycle));
-      else begin
-        automatic VectorPass entry = flight.pop_front();
-        if (cycle - entry.taken > longest_pass) longest_pass = cycle - entry.taken;
-        check(done_context == 3'(entry.context_id) && done_length == entry.length,
-              $sformatf("%s: done context %0d length %0d, expected %0d %0d", where(entry), done_context,
-                        done_length, entry.context_id, entry.length));
-        if (entry.dot_on)
-          check(done_dot_h == entry.dot_h && done_dot_v == entry.dot_v,
-                $sformatf("%s: dot %h %h, expected %h %h", where(entry), done_dot_h, done_dot_v, entry.dot_h,
-                          entry.dot_v));
-        if (entry.kind == 2'd0)
-          check(done_energy_q16 == entry.energy && done_lag_q16 == entry.lag,
-                $sformatf("%s: window sums %0d %0d, expected %0d %0d", where(entry), done_energy_q16,
-                          done_lag_q16, entry.energy, entry.lag));
-        check(entry.writes == (writes(entry) ? 64 : 0),
-              $sformatf("%s: %0d words written", where(entry), entry.writes));
-        check(!writes(entry) || (cycle > entry.last_write && cycle <= entry.last_write + DONE_LIMIT),
-              $sformatf("%s: done %0d cycles after the last write", where(entry), cycle - entry.last_write));
-        check(entry.reads_a == (uses_a(entry) && !entry.a_zero ? 64 : entry.reads_a) &&
-              (entry.reads_a == 0 || entry.reads_a == 64) && (entry.reads_b == 0 || entry.reads_b == 64),
-              $sformatf("%s: %0d a reads and %0d b reads", where(entry), entry.reads_a, entry.reads_b));
-        busy[entry.context_id] = 1'b0;
+    // operands: word n at n + 1; a zero operand of UPDATE may go unread
+    if (operand != null) begin
+      word = int'(cycle - operand.taken) - READ_LAG;
+      if (word == 0) begin
+        operand.skips_a = operand.kind == 2'd1 && operand.a_zero && !a_read_valid;
+        operand.skips_b = operand.kind == 2'd1 && operand.b_zero && !b_read_valid;
       end
+    end
+    expected = operand != null && uses_a(operand) && !operand.skips_a;
+    if (expected || a_read_valid)
+      check(a_read_valid == expected && (!expected || (a_read_bank == operand.a_bank &&
+                                                       a_read_address == {3'(operand.context_id), 6'(word)})),
+            $sformatf("cycle %0d: a read %0d bank %0d address %0h, expected %s", cycle, a_read_valid, a_read_bank,
+                      a_read_address, expected ? $sformatf("%s word %0d", where(operand), word) : "none"));
+    expected = operand != null && uses_b(operand) && !operand.skips_b;
+    if (expected || b_read_valid)
+      check(b_read_valid == expected && (!expected || (b_read_bank == operand.b_bank &&
+                                                       b_read_address == {3'(operand.context_id), 6'(word)})),
+            $sformatf("cycle %0d: b read %0d bank %0d address %0h, expected %s", cycle, b_read_valid, b_read_bank,
+                      b_read_address, expected ? $sformatf("%s word %0d", where(operand), word) : "none"));
+
+    // gate buffer: sample n at n + 8
+    if (buffered != null) begin
+      word = int'(cycle - buffered.taken) - BUFFER_LAG;
+      check(h_read_address == {1'(buffered.gate_bank), buffered.trip, 6'(word)} &&
+            v_read_address == {1'(buffered.gate_bank), buffered.trip, 6'(word)},
+            $sformatf("%s: gate buffer addresses %0h %0h at sample %0d", where(buffered), h_read_address,
+                      v_read_address, word));
+    end
+
+    // writes: word n at WRITE_DELAY + n
+    expected = write_pass != null;
+    if (expected) word = int'(cycle - write_pass.taken) - WRITE_DELAY;
+    if (expected || w_write_valid)
+      check(w_write_valid == expected && (!expected || (w_write_bank == write_pass.write_bank &&
+                                                        w_write_address == {3'(write_pass.context_id), 6'(word)} &&
+                                                        w_write_data == write_pass.out[word])),
+            $sformatf("cycle %0d: write %0d bank %0d address %0h data %h, expected %s", cycle, w_write_valid,
+                      w_write_bank, w_write_address, w_write_data,
+                      expected ? $sformatf("%s word %0d bank %0d data %h", where(write_pass), word,
+                                           write_pass.write_bank, write_pass.out[word]) : "none"));
+
+    // completion
+    expected = flight.size() != 0 && cycle - flight[0].taken == DONE_DELAY;
+    check(done == expected, $sformatf("cycle %0d: done %0d, expected %s", cycle, done,
+                                      expected ? where(flight[0]) : "none"));
+    if (expected) begin
+      VectorPass entry;
+      bit        forms_dot;
+      entry = flight.pop_front();
+      forms_dot = entry.kind == 2'd2 || (entry.kind == 2'd1 && entry.dot_on);
+      if (cycle - entry.taken > longest_pass) longest_pass = cycle - entry.taken;
+      check(done_context == 3'(entry.context_id) && done_length == entry.length,
+            $sformatf("%s: done context %0d length %0d, expected %0d %0d", where(entry), done_context,
+                      done_length, entry.context_id, entry.length));
+      check(done_dot_h == (forms_dot ? entry.dot_h : '0) && done_dot_v == (forms_dot ? entry.dot_v : '0),
+            $sformatf("%s: dot %h %h, expected %h %h", where(entry), done_dot_h, done_dot_v,
+                      forms_dot ? entry.dot_h : '0, forms_dot ? entry.dot_v : '0));
+      check(done_energy_q16 == (entry.kind == 2'd0 ? entry.energy : '0) &&
+            done_lag_q16 == (entry.kind == 2'd0 ? entry.lag : '0),
+            $sformatf("%s: window sums %0d %0d, expected %0d %0d", where(entry), done_energy_q16, done_lag_q16,
+                      entry.kind == 2'd0 ? entry.energy : '0, entry.kind == 2'd0 ? entry.lag : '0));
+      busy[entry.context_id] = 1'b0;
     end
 
     // a pass that never completes
-    if (flight.size() != 0 && cycle > flight[0].taken + PASS_LIMIT) begin
+    if (flight.size() != 0 && cycle > flight[0].taken + DONE_DELAY) begin
       check(0, $sformatf("%s: no done by cycle %0d", where(flight[0]), cycle));
       $display("%0d passed, %0d failed", checks_passed, checks_failed);
       $fatal(1, "FAIL vector unit stalled");
