@@ -10,6 +10,7 @@ OUT=build/s-engine-top
 HERE=tests/unit/s_engine_top
 GATES=60
 SEED=1
+DRAW=7
 RTL=rtl
 
 # --reference runs the bench on its own behavioural top and on planted
@@ -20,6 +21,7 @@ while [ $# -gt 0 ]; do
     --reference) SOURCE=reference; shift ;;
     --gates)     GATES=$2; shift 2 ;;
     --seed)      SEED=$2; shift 2 ;;
+    --draw)      DRAW=$2; shift 2 ;;
     --rtl)       RTL=$2; shift 2 ;;
     --out)       OUT=$2; shift 2 ;;
     *) echo "FAIL s-engine-top: unknown option $1"; exit 1 ;;
@@ -34,7 +36,7 @@ mkdir -p $OUT/$SOURCE
 # ----------------------------------------------------------------------------
 # Vectors, read back against the model
 # ----------------------------------------------------------------------------
-python3 $HERE/gen_engine_top_vectors.py $OUT/vectors --gates $GATES
+python3 $HERE/gen_engine_top_vectors.py $OUT/vectors --gates $GATES --seed $DRAW
 python3 $HERE/replay_vectors.py $OUT/vectors/engine_top.txt
 
 # ----------------------------------------------------------------------------
