@@ -191,6 +191,14 @@ eth_reset                  ``rsp_shell`` through the PHY model, host resets of t
                            reset values, the next request answered on its first copy,
                            ARP, a second host sending in the hold, three resets in a
                            row, both host FIFOs empty and the transmitter idle after
+fifo_cut_fast_read,        ``fifo_packet`` alone, 400 random one-sided resets at write  Ethernet      passes         verif-unit
+fifo_cut_fast_write,       half-periods of 10 and 4 ns, 4 and 10 ns, 4 and 4.3 ns:      reset
+fifo_cut_near              every packet read whole and in order or not at all, packets
+                           committed in a reset's first cycle dropped on both sides
+tx_sweep                   ``eth_port`` with a product stream, 24 back-end resets       Ethernet      passes         verif-unit
+                           timed 0 to 23 cycles after a product frame enters PREPARE:   reset
+                           at most one frame cut a reset, products flowing after each,
+                           every record in its packet
 ct_memory                  corner turn through the SRAM model: every header and sample  DR-1, DR-6,   passes         verif-unit
                            in boundary order, gate count, length and D changed at each  DR-7
                            boundary, reader stalls, sample reset in mid-pulse (cut
@@ -245,23 +253,28 @@ s_engine_lane              lane passes of the engine programme on 44 gates (clut
                            50 dB, second trip 10 dB over, weather 0.5 to 2 m/s, noise
                            only, 16 to 64 pulses, forced windows, notch modes 2 and 3,
                            random, full-scale and zero gates) and 36 edge passes
-                           (zero operands, 20-bit full scale, saturating REST, empty
-                           and full masks, alignments of 63 and more), five contexts,
-                           back to back and with gaps: every written word in the
-                           cycle WRITE_DELAY + k', operand reads in natural order in
-                           the 64 cycles after the taking, no read or write outside a
-                           pass, done 1 to 8 cycles after the last write, done length,
-                           dot products, power rows, final and load words
+                           (zero operands, full-scale spectra, saturating REST, empty
+                           and full masks, alignments of 63 and more), seven contexts,
+                           back to back and with gaps: WRITE_DELAY of 109, operand
+                           and difference reads at n, dot operand at WRITE_DELAY - 8
+                           + k', every written word at WRITE_DELAY + k', power, final
+                           and load words at WRITE_DELAY + 5 + k', done 6 cycles
+                           after the last write, no port active outside its window,
+                           done length and dot products (zero without ``dot_on``)
 s_engine_vector            vector passes of the same gates (WINDOW, UPDATE, COPY and    engine 3.3    passes         s-engine
                            the PEAK before each masked read) and 58 edge passes
                            (saturating updates, zero rows and operands, far row
                            alignments, empty and full masks, zero and full-scale
-                           gate buffers, every window at 16 and 64 pulses): every
-                           word in natural order at one write delay, window sums,
-                           done length and dot products
-s_engine_ratio             589 ratios of the model (programme, zero and negative        engine 3.4    passes         s-engine
-                           operands, 10-bit exponents at their ends), operands valid
-                           in the start cycle only, done within 48 cycles
+                           gate buffers, every window at 16 and 64 pulses): reads at
+                           n + 1 (a zero operand of UPDATE may go unread), gate
+                           buffer at n + 8, every word at 28 + n, done at 96, a pass
+                           every 65 cycles, window sums, done length and dot
+                           products, zero where the pass forms none
+s_engine_ratio             592 ratios of the model (programme, zero and negative        engine 3.4    passes         s-engine
+                           operands, exponents at the ends of 10 bits and wrapping),
+                           operands valid in the start cycle only, done 26 cycles
+                           after start, one start in ten abandoning a ratio of random
+                           operands, results held between dones
 s_engine_decision          decision unit on 154 model gates (clutter 50 dB, second      engine 3.5    passes         s-engine-decision
                            trip, weather 0.5 to 2 m/s, noise only, 16 to 64 pulses,
                            every window_force and notch_mode, settings across their
@@ -356,15 +369,24 @@ ct_claim            reader takes either full half                        two ful
                                                                          gap flag on S
 front_end_banks     coefficient writes left out                          1,057 failures
 top_s_backdoor      ``+corrupt_expected`` (one time-series byte)         FAIL time-series packet 24
-s_engine_lane       one written word of the vectors changed              FAIL pass 8 (step 33) output 40 (bin 5)
-s_engine_lane       behavioural lane with the REST limit at 65,534, done bin 8 of a saturating REST pass, no done
-                    10 cycles after the last write, live cut at n > L    by cycle 179, bin 16 of a step 26 pass
-s_engine_vector     one UPDATE word of the vectors changed               FAIL pass 34 (step 29) word 9
-s_engine_vector     behavioural unit with the UPDATE limit at 131,070,   word 0 of a saturating update, window
-                    lag sum over 62 products                             sums 1638170 for 1638601
+s_engine_lane       one written word of the vectors changed              FAIL at the write of pass 8 (step 33)
+                                                                         bin 5
+s_engine_lane       planted faults in the behavioural lane: REST limit   each fails at its first wrong word, port
+                    65,534, done a cycle late, live cut at n > L, power  or cycle
+                    row inverted, load without the kept bins, dot
+                    operand unshifted or read in natural order, b port
+                    read in PLAIN, ``issue_tag`` of 3 bits (refused at
+                    the build)
+s_engine_vector     one UPDATE word of the vectors changed               FAIL at the write of pass 34 (step 29)
+                                                                         word 9
+s_engine_vector     planted faults in the behavioural unit: UPDATE       each fails at its first wrong word, port
+                    limit 131,070, lag sum over 62 products, words       or cycle
+                    written in reverse, one dot row left out, gate
+                    buffer read a cycle late
 s_engine_ratio      one quotient of the vectors changed                  FAIL ratio 7
-s_engine_ratio      behavioural unit with the divisor at 29 bits, done   FAIL ratio 3 (q 3ffff), done 49 cycles
-                    49 cycles after start                                after start
+s_engine_ratio      planted faults in the behavioural unit: divisor at   each fails at its first wrong ratio or
+                    29 bits, done a cycle late, done twice, result       cycle
+                    changed at start
 s_engine_decision   notch of trip 1 after a TRIP_B task changed          FAIL gate 4 after TRIP_B: view_notch_1
 s_engine_decision   task limit of 500 cycles, planted done context + 1,  TRIP_A took 523 cycles, PROBE done for
                     task_ready never raised again                        context 4, TRIP_A not taken in 5,000
