@@ -89,7 +89,7 @@ module rsp_s_spectral_band #(
         early_q <= early;
         notch_q <= notch;
       end else if (running) begin
-        // the coherence path has finished long before, this only guards the bound
+        // the coherence path is ready by the finish for any input, this only guards it
         if (tick != 8'(FINISH) || lag_ready) tick <= tick + 1'b1;
         if (at(FINISH) && lag_ready) begin
           running <= 1'b0;
@@ -384,7 +384,7 @@ module rsp_s_spectral_band #(
     walk_step[1] <= walk_step[0];
     walk_step[2] <= walk_step[1];
 
-    // offset t arrives two reads later; s * 16 > limit exactly when s > limit / 16
+    // offset t arrives two reads later, and s * 16 > limit exactly when s > limit / 16
     compare_low  <= 49'(smooth_a) > limit;
     compare_high <= 49'(smooth_b) > limit;
     excess_low   <= signed'({1'b0, clean_a[41:0]}) - signed'({1'b0, floor_value});
@@ -492,8 +492,8 @@ module rsp_s_spectral_band #(
     end
     if (at(CENTRE_LOAD)) centre <= first_negative ? -25'(centre_magnitude) : 25'(centre_magnitude);
 
-    // spread - r(c**2, 8) in one subtraction as (256 * spread + 127 - c**2) >> 8; the
-    // centre square is used only below 2**16, beyond it the variance is 64
+    // spread - r(c**2, 8) in one subtraction as (256 * spread + 127 - c**2) >> 8. The
+    // centre square is used only below 2**16, beyond it the variance is 64.
     if (at(VARIANCE)) begin
       logic signed [33:0] excess;
       excess = (signed'({2'b00, spread, 8'd127}) - signed'({2'b00, lane_sum[31:0]})) >>> 8;
@@ -584,7 +584,7 @@ module rsp_s_spectral_band #(
 
   assign room = signed'({1'b0, width}) - signed'({2'b00, gap});
 
-  // value > limit for a constant limit, as gates rather than a carry chain
+  // value > bound for a constant bound, as gates rather than a carry chain
   function automatic logic exceeds(input logic signed [7:0] value, input logic signed [7:0] bound);
     logic [7:0] a, b;
     logic       greater, equal;
