@@ -91,7 +91,14 @@ run 0 fails it on all 520.
   decision vector of the script fails the decision bench (4,087 passed,
   1 failed).
 - The lag-one path is ready by cycle 218 for any input by the bound of 39
-  normalization rounds. No bench decision reaches that bound, and the
-  finish waits for the path if it is late.
+  normalization rounds. The bench does not reach that bound. Four scratch
+  decisions with full-scale bins on the positive cosine or sine weights
+  (lag-one components of 63 bits) did, and took 220 cycles, bit-exact. The
+  finish waits for the path if it is ever late.
+- A scratch set of 700 decisions outside the bench ranges (bins up to
+  `2**42 - 1`, `band_min` and `band_max` 0 to 31, every setting drawn over
+  its full width, random notch masks) agreed with the model on every
+  field. It is not committed, because its generator is not part of the
+  unit's files. The unit of run 0 differed from the model on 213 of them.
 - Timing was taken out of context with one seed. The whole decision
   sequence `rsp_s_spectral_decide` was not rerun.
