@@ -676,6 +676,16 @@ module tb_top_s;
     end
   end
 
+  // Backend cycles from the last sample of gate 0 to its first record
+  longint backend_cycle = 0, first_complete = -1, first_latency = -1;
+  always @(posedge backend_clk) begin
+    backend_cycle++;
+    if (first_complete < 0 && dut.ct_valid && dut.ct_ready && dut.ct_kind == 2'd1 && dut.ct_gate == '0 &&
+        dut.ct_stream == 2'd3 && dut.ct_pulse == 6'(dwell_pulses[0] - 1))
+      first_complete = backend_cycle;
+    if (first_latency < 0 && first_complete >= 0 && dut.pr_valid) first_latency = backend_cycle - first_complete;
+  end
+
   always @(posedge backend_clk) begin
     if (dut.ct_valid && dut.ct_ready) begin
       automatic logic [56:0] seen = {dut.ct_kind, dut.ct_gate, dut.ct_stream, dut.ct_pulse, dut.ct_data};
@@ -1020,6 +1030,7 @@ module tb_top_s;
       end
       $display("packets of the case complete %0d us after the last trigger, %0d records by then", waited,
                records_seen);
+      $display("first record %0d backend cycles after the last sample of its gate", first_latency);
     end
     #50us;
 
