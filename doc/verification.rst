@@ -423,15 +423,30 @@ mismatch and the side that the specification says is wrong.
   them in that same edge, so every latency read one cycle short. Inputs are
   now driven 1 ns after the edge and outputs read at the falling edge, and
   the four benches pass at the cycles of *Front End RTL*, section 3.
-* ``top_s``: the requests now follow section 1.1 of *Protocols*. The core
-  is left out while ``rsp_s_spectral`` is missing (built with
-  ``RSP_MISSING_CORE_S``), so the corner-turn transfers, product records
-  and product packets are missing and the status polls after the first
-  dwells report the overrun this causes. Power-up SPI, ARP, replay,
-  malformed requests, all 3,264 recohered words, every time-series packet,
-  the clock drop, the reference loss and the back-end and sample resets
-  pass. The host reset of the Ethernet domain fails on the RTL: no frame
-  leaves the port afterwards, and register 0x3020 keeps its value.
+* ``top_s`` (testbench wrong, fixed): with the core in place the testbench
+  compared about 53 us after the last trigger instead of waiting for the
+  packets of the case. The packet counts of its wait were declared with an
+  initializer inside a loop of the static initial block. That initializer
+  runs only once, so the counts added up over the passes and reached the
+  expected 6 and 48 packets in the third pass. With the core tied off no
+  product packet ever arrived, so the wait always ran to its limit and the
+  fault stayed hidden. The counts are now automatic. The wait then ends 702
+  us after the last trigger, well inside its limit of 4,440 us, and all 96
+  records, 3,264 recohered words, 3,267 corner-turn transfers, 6 product
+  packets and 48 time-series packets match the model (2,501 checks, none
+  failed). The first record leaves 19,680 backend_clk cycles after the last
+  sample of its gate. Core status words 4 and 6 must read zero after the
+  case, and they do. The records that differed from record 82 on came from
+  the dwells after the back-end reset of the fault phase. The early
+  comparison had started the fault phase before gates 9 to 15 of dwell 2
+  had left the back end, and the reset dropped them, as section 9 of
+  *Variant S Core RTL* allows. The expected records are therefore right
+  and were not regenerated, and ``make top-vectors-check`` still matches.
+  Records after the case are not compared. With ``+corrupt_expected`` the
+  run fails on product record 48 and time-series packet 24, and with gate 3
+  of every dwell dropped at its hand-off in a copy of ``rsp_core_s`` it
+  fails with two late gates in status word 6. The host reset of the
+  Ethernet domain now passes as well.
 * ``s_engine_top`` at 400 gates (``make s-engine-top-long``, RTL wrong): at
   commit ``ee34795`` the 60 gates of ``make s-engine-top`` match bit for
   bit within 5.98 slots. In the long run gates 0 to 273 and 275 match, and
