@@ -58,7 +58,7 @@ module rsp_s_decision #(
   localparam logic [1:0] WINDOW_BLACKMAN = 2'd2;
 
   // ==========================================================================
-  // Task and settings, taken at issue
+  // Task and settings, held from the take
   // ==========================================================================
 
   logic [2:0]        active_context;
