@@ -454,8 +454,11 @@ mismatch and the side that the specification says is wrong.
   ``FINAL`` task of trip B (step 36) is never issued. From then on no unit
   is given any work (the decision unit, the lane and the vector unit are
   ready and idle), the gates in flight stop before their next decision
-  task, and every start from cycle 631,722 on finds the engine full. The
-  decision unit alone passes its bench on 454 gates. Before commit
+  task, and every start from cycle 631,722 on finds the engine full. With
+  the gates of ``--draw 8`` gate 336 stops in the same way, after 336 gates
+  that match. Both are gates of a dwell with ``notch_mode`` 2 and a strong
+  second trip. The decision unit alone passes its bench on 454 gates.
+  Before commit
   ``3e34320`` eleven of the 60 gates differed, because the lane's dot
   product of step 26 and the inverse transform of step 23 read bank ``P``
   while a vector pass read it.
