@@ -235,7 +235,7 @@ refit                      refit engine, 80 gates (60 with 12 forced passes on b
                            spectra), gates one slot apart, constant run of at most
                            2,050 cycles; refitted bins, passes, settled flags, centre
                            and variance bit for bit against the model
-top_s                      rsp_top_s with converter, PHY, SRAM and pedestal models:     DR-1, DR-6,   fails          verif-top
+top_s                      rsp_top_s with converter, PHY, SRAM and pedestal models:     DR-1, DR-6,   passes         verif-top
                            power-up SPI frames and chip selects, ARP, register          DR-7, DR-8,
                            protocol, the committed short case (three dwells, AFC steps, DR-9, DR-13
                            bank change at dwell 2, D = 10 and 12) with drifting

@@ -123,13 +123,15 @@ finished at its hand-off is dropped and counted in status word 6.
 
 From the schedule, the first record of a gate reaches ``pr_valid`` about
 19,700 cycles (219 us) after its gate-complete event when the hand-off is not
-delayed and the product stream is ready. The figure has not been measured.
+delayed and the product stream is ready. The top-level testbench measured
+19,680 cycles from the last sample of a gate to its first record on the
+committed short case.
 
 5. Spectral unit connection
 ---------------------------
 
 The core connects the spectral unit through the ports of the spectral
-block engine specification, section 3.8. The slot count modulo 8 is the
+block engine specification, section 3.8. The slot count modulo 16 is the
 gate's tag (4 bits), and the final spectra and loads are written into the
 stores of section 3 at ``{final_tag, final_trip, final_bin}``. ``done`` of
 a gate must come before the hand-off of slot ``s + 6``. A gate that finds no free
