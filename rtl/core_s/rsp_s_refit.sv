@@ -45,11 +45,11 @@ module rsp_s_refit #(
   output logic [18:0] variance_b
 );
 
-  localparam int TURNS        = 24;
-  localparam int DRAIN        = 128;
-  localparam int FILL_DEPTH   = 18;
-  localparam int FIRST_BIN    = 32;
-  localparam int TURN_CYCLES  = 80;
+  localparam int TURNS       = 24;
+  localparam int DRAIN       = 128;
+  localparam int FILL_DEPTH  = 18;
+  localparam int FIRST_BIN   = 32;
+  localparam int TURN_CYCLES = 80;
 
   localparam logic [1:0] MODE_SKIP  = 2'd0;
   localparam logic [1:0] MODE_MEAN  = 2'd1;
@@ -80,6 +80,8 @@ module rsp_s_refit #(
   // Spectrum state
   // ==========================================================================
 
+  // a spectrum in mean mode needs no noise after its start, so its mean fill
+  // is written over its noise
   logic [63:0] notch [2];
   logic [1:0]  mode [2];
   logic [47:0] noise [2][2];
@@ -90,14 +92,23 @@ module rsp_s_refit #(
   logic [1:0]  has_previous;
   logic [3:0]  passes [2];
   logic [48:0] previous_total [2];
-  logic [15:0] previous_centre [2];
 
-  // fill constants of the next pass
+  // fill constants of the next pass; the centre is also the previous centre
   logic [15:0] fill_centre [2];
   logic [16:0] fill_inverse [2];
   logic [4:0]  fill_shift [2];
-  logic [47:0] fill_amplitude [2][2];
-  logic [47:0] fill_mean [2][2];
+  logic [47:0] fill_amplitude_h [2];
+  logic [47:0] fill_amplitude_v [2];
+  logic [1:0]  amplitude_valid;
+
+  // the amplitudes stay in distributed RAM, which a start cannot clear, so a
+  // spectrum without amplitudes takes a zero height instead
+  initial begin
+    for (int x = 0; x < 2; x++) begin
+      fill_amplitude_h[x] = '0;
+      fill_amplitude_v[x] = '0;
+    end
+  end
 
   // ==========================================================================
   // Turn schedule: 12 turns per spectrum, alternating, 64 bins each and
@@ -134,27 +145,32 @@ module rsp_s_refit #(
   // Fill path, one bin per cycle
   // ==========================================================================
 
+  // step n of the pass chain is the cycle in which chain_valid[n] is high
+  localparam int CHAIN = 84;
+
+  logic [CHAIN:0] chain_valid;
+
   // tag i travels with the value registered in cycle i + 1 after the issue
   logic [FILL_DEPTH:0] tag_valid;
   logic [FILL_DEPTH:0] tag_spectrum;
   logic [FILL_DEPTH:0] tag_first;
-  logic [FILL_DEPTH:0] tag_last;
   logic [FILL_DEPTH:0] tag_notched;
-  logic [5:0]          tag_bin [FILL_DEPTH+1];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      tag_valid <= '0;
-    end else begin
-      tag_valid <= {tag_valid[FILL_DEPTH-1:0], issue};
-    end
+    if (rst) tag_valid <= '0;
+    else     tag_valid <= {tag_valid[FILL_DEPTH-1:0], issue};
     tag_spectrum <= {tag_spectrum[FILL_DEPTH-1:0], issue_spectrum};
     tag_first    <= {tag_first[FILL_DEPTH-1:0], issue_pass == 4'd1};
-    tag_last     <= {tag_last[FILL_DEPTH-1:0], bin_count == 7'd63};
     tag_notched  <= {tag_notched[FILL_DEPTH-1:0], notch[issue_spectrum][issue_bin]};
-    tag_bin[0]   <= issue_bin;
-    for (int i = 1; i <= FILL_DEPTH; i++) tag_bin[i] <= tag_bin[i-1];
   end
+
+  // The bin of tag i is found from the turn count, which runs on through the
+  // drain. Bins issued in the last cycles of a turn are seen in the next
+  // turn, 80 counts on.
+  logic [5:0] read_bin, bin_index;
+
+  assign read_bin  = bin_count >= 7'd17 ? 6'(bin_count + 7'd15) : 6'(bin_count + 7'd31);
+  assign bin_index = bin_count >= 7'd19 ? 6'(bin_count + 7'd13) : 6'(bin_count + 7'd29);
 
   // distance from the centre in 1/1024 bin, squared and scaled by log2(e)/2
   logic signed [15:0] distance_1;
@@ -162,12 +178,6 @@ module rsp_s_refit #(
   logic [46:0]        scaled_full_4;
   logic [30:0]        scaled_5;
   logic [47:0]        argument_full_7;
-  logic [4:0]         shift_6, shift_7, shift_8;
-  logic [2:0]         shift_9;
-  logic [47:0]        argument_rounded_8;
-  logic [47:0]        argument_coarse_9;
-  logic [19:0]        argument_10;
-  logic [47:0]        argument_fine;
 
   always_ff @(posedge clk) begin
     distance_1 <= signed'(16'({issue_bin, 10'd0}) - fill_centre[issue_spectrum]);
@@ -180,92 +190,93 @@ module rsp_s_refit #(
     .clk, .a(square_2), .b(16'd47274), .product(scaled_full_4)
   );
 
-  rsp_s_wide_multiply #(.A_WIDTH(31), .B_WIDTH(17)) inverse_multiply (
+  rsp_s_refit_multiply #(.A_WIDTH(31), .B_WIDTH(17)) inverse_multiply (
     .clk, .a(scaled_5), .b(fill_inverse[tag_spectrum[4]]), .product(argument_full_7)
   );
 
-  // r(argument, 15 + shift) in a coarse and a fine shift, clamped to 20 bits
-  assign argument_fine = argument_coarse_9 >> shift_9;
+  // r(argument, 15 + shift) = ((argument >> (14 + shift)) + 1) >> 1, clamped
+  // to 20 bits; the shift is split into a coarse and a fine step
+  logic [4:0]  shift_6, shift_7;
+  logic [1:0]  shift_8;
+  logic [33:0] argument_coarse_8;
+  logic [33:0] argument_shifted;
+  logic [20:0] argument_fine_9;
+  logic        argument_over_9;
+  logic [19:0] argument_10;
+
+  assign argument_shifted = argument_coarse_8 >> shift_8[1:0];
 
   always_ff @(posedge clk) begin
-    shift_6            <= fill_shift[tag_spectrum[4]];
-    shift_7            <= shift_6;
-    argument_rounded_8 <= argument_full_7 + (48'd1 << (5'd14 + shift_7));
-    shift_8            <= shift_7;
-    argument_coarse_9  <= argument_rounded_8 >> {(6'd15 + 6'(shift_8)) >> 3, 3'd0};
-    shift_9            <= 3'(6'd15 + 6'(shift_8));
-    argument_10        <= argument_fine[47:20] != '0 ? 20'hFFFFF : argument_fine[19:0];
+    shift_6           <= fill_shift[tag_spectrum[4]];
+    shift_7           <= shift_6;
+    shift_8           <= shift_7[1:0];
+    argument_coarse_8 <= 34'(argument_full_7 >> 14) >> {shift_7[4:2], 2'b00};
+    argument_fine_9   <= argument_shifted[20:0];
+    argument_over_9   <= argument_shifted[33:21] != '0 || &argument_shifted[20:0];
+    argument_10       <= argument_over_9 ? 20'hFFFFF : 20'((argument_fine_9 + 21'd1) >> 1);
   end
 
-  logic        height_valid;
+  // The exponent unit also serves the pass chain in steps 66 and 67. These
+  // fall in cycles 74 and 75 of a turn, after the last bin of the turn has
+  // passed it (cycle 73) and before the first bin of the next (cycle 90).
+  logic        exp_valid_in, exp_valid_out;
+  logic [19:0] exp_in;
+  logic [16:0] exp_out;
   logic [16:0] height_16;
+  logic [16:0] height;
+  logic [19:0] chain_exp_in;
 
-  rsp_s_exp2 #(.TABLE_FILE(EXP_FILE)) fill_exp (
+  assign exp_valid_in = tag_valid[9] || chain_valid[66] || chain_valid[67];
+  assign exp_in       = chain_valid[66] || chain_valid[67] ? chain_exp_in : argument_10;
+  assign height_16    = exp_out;
+
+  rsp_s_exp2 #(.TABLE_FILE(EXP_FILE)) shared_exp (
     .clk, .rst,
-    .in_valid(tag_valid[9]), .in_value(argument_10),
-    .out_valid(height_valid), .out_value(height_16)
+    .in_valid(exp_valid_in), .in_value(exp_in),
+    .out_valid(exp_valid_out), .out_value(exp_out)
   );
 
+  assign height = amplitude_valid[tag_spectrum[15]] ? height_16 : '0;
+
   // the store is read so that the row arrives with the fill
-  assign engine_read_address = {tag_spectrum[15], tag_bin[15]};
+  assign engine_read_address = {tag_spectrum[16], read_bin};
 
   logic [64:0] model_h_18, model_v_18;
   logic [47:0] fill_h_19, fill_v_19;
-  logic [95:0] row_19;
 
-  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(17)) model_h_multiply (
-    .clk, .a(fill_amplitude[tag_spectrum[15]][0]), .b(height_16), .product(model_h_18)
+  rsp_s_refit_multiply #(.A_WIDTH(48), .B_WIDTH(17)) model_h_multiply (
+    .clk, .a(fill_amplitude_h[tag_spectrum[15]]), .b(height), .product(model_h_18)
   );
 
-  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(17)) model_v_multiply (
-    .clk, .a(fill_amplitude[tag_spectrum[15]][1]), .b(height_16), .product(model_v_18)
+  rsp_s_refit_multiply #(.A_WIDTH(48), .B_WIDTH(17)) model_v_multiply (
+    .clk, .a(fill_amplitude_v[tag_spectrum[15]]), .b(height), .product(model_v_18)
   );
 
+  // noise + r(model, 17) as one add: the noise sits above bit 17 of the
+  // rounding constant, and with a zero model the fill is the noise or mean
   always_ff @(posedge clk) begin
-    // noise + r(model, 17) as one add: the noise sits above bit 17 of the
-    // rounding constant
     fill_h_19 <= 48'((model_h_18 + {noise[tag_spectrum[17]][0], 17'h10000}) >> 17);
     fill_v_19 <= 48'((model_v_18 + {noise[tag_spectrum[17]][1], 17'h10000}) >> 17);
-    row_19    <= read_2;
   end
 
   // ==========================================================================
   // Bin value, write-back and sums
   // ==========================================================================
 
-  logic        bin_valid, bin_spectrum, bin_last, bin_notched, bin_first;
-  logic [5:0]  bin_index;
+  logic        bin_valid, bin_spectrum, bin_notched, bin_first;
   logic [47:0] value_h, value_v;
+  logic        mean_sum_turn;
 
   assign bin_valid    = tag_valid[FILL_DEPTH];
   assign bin_spectrum = tag_spectrum[FILL_DEPTH];
-  assign bin_last     = tag_last[FILL_DEPTH];
   assign bin_first    = tag_first[FILL_DEPTH];
-  assign bin_index    = tag_bin[FILL_DEPTH];
   assign bin_notched  = tag_notched[FILL_DEPTH];
 
-  // pass 1 of a refit fills with noise, later passes with the model of the
-  // pass before; the second turn of a mean fill writes the means
-  always_comb begin
-    value_h = row_19[95:48];
-    value_v = row_19[47:0];
-    if (bin_notched) begin
-      if (mode[bin_spectrum] == MODE_MEAN) begin
-        value_h = fill_mean[bin_spectrum][0];
-        value_v = fill_mean[bin_spectrum][1];
-      end else if (bin_first) begin
-        value_h = noise[bin_spectrum][0];
-        value_v = noise[bin_spectrum][1];
-      end else begin
-        value_h = fill_h_19;
-        value_v = fill_v_19;
-      end
-    end
-  end
+  assign value_h = bin_notched ? fill_h_19 : read_2[95:48];
+  assign value_v = bin_notched ? fill_v_19 : read_2[47:0];
 
-  logic mean_sum_turn;
+  // the first turn of a mean fill only sums
   assign mean_sum_turn = mode[bin_spectrum] == MODE_MEAN && bin_first;
-
   assign write_enable  = bin_valid && bin_notched && !mean_sum_turn;
   assign write_address = {bin_spectrum, bin_index};
   assign write_data    = {value_h, value_v};
@@ -275,15 +286,15 @@ module rsp_s_refit #(
 
   initial $readmemh(TWIDDLE_FILE, twiddle_rom);
 
-  logic               sum_valid_1, sum_spectrum_1, sum_last_1, sum_keep_1;
-  logic [47:0]        sum_h_1, sum_v_1;
-  logic [17:0]        cos_1, sin_1;
+  logic        sum_valid_1, sum_spectrum_1, sum_last_1, sum_keep_1;
+  logic [47:0] sum_h_1, sum_v_1;
+  logic [17:0] cos_1, sin_1;
 
   always_ff @(posedge clk) begin
     if (rst) sum_valid_1 <= 1'b0;
     else     sum_valid_1 <= bin_valid;
     sum_spectrum_1 <= bin_spectrum;
-    sum_last_1     <= bin_last;
+    sum_last_1     <= bin_index == 6'd31;
     sum_keep_1     <= !bin_notched;
     sum_h_1        <= value_h;
     sum_v_1        <= value_v;
@@ -292,19 +303,18 @@ module rsp_s_refit #(
   end
 
   // H+V power times the twiddle, products two cycles after the total
-  logic               sum_valid_2, sum_spectrum_2, sum_last_2, sum_keep_2;
-  logic               sum_valid_3, sum_spectrum_3, sum_last_3, sum_keep_3;
-  logic               sum_valid_4, sum_spectrum_4, sum_last_4, sum_keep_4;
-  logic [47:0]        sum_h_2, sum_v_2, sum_h_3, sum_v_3, sum_h_4, sum_v_4;
-  logic [48:0]        total_2;
-  logic [17:0]        cos_2, sin_2;
-  logic [66:0]        lag_re_4, lag_im_4;
+  logic        sum_valid_2, sum_spectrum_2, sum_last_2;
+  logic        sum_valid_3, sum_spectrum_3, sum_last_3;
+  logic        sum_valid_4, sum_spectrum_4, sum_last_4;
+  logic [48:0] total_2;
+  logic [17:0] cos_2, sin_2;
+  logic [66:0] lag_re_4, lag_im_4;
 
-  rsp_s_wide_multiply #(.A_WIDTH(49), .B_WIDTH(18), .B_SIGNED(1'b1)) lag_re_multiply (
+  rsp_s_refit_multiply #(.A_WIDTH(49), .B_WIDTH(18), .B_SIGNED(1'b1)) lag_re_multiply (
     .clk, .a(total_2), .b(cos_2), .product(lag_re_4)
   );
 
-  rsp_s_wide_multiply #(.A_WIDTH(49), .B_WIDTH(18), .B_SIGNED(1'b1)) lag_im_multiply (
+  rsp_s_refit_multiply #(.A_WIDTH(49), .B_WIDTH(18), .B_SIGNED(1'b1)) lag_im_multiply (
     .clk, .a(total_2), .b(sin_2), .product(lag_im_4)
   );
 
@@ -318,24 +328,18 @@ module rsp_s_refit #(
       sum_valid_3 <= sum_valid_2;
       sum_valid_4 <= sum_valid_3;
     end
-    {sum_spectrum_2, sum_last_2, sum_keep_2} <= {sum_spectrum_1, sum_last_1, sum_keep_1};
-    {sum_spectrum_3, sum_last_3, sum_keep_3} <= {sum_spectrum_2, sum_last_2, sum_keep_2};
-    {sum_spectrum_4, sum_last_4, sum_keep_4} <= {sum_spectrum_3, sum_last_3, sum_keep_3};
+    {sum_spectrum_2, sum_last_2} <= {sum_spectrum_1, sum_last_1};
+    {sum_spectrum_3, sum_last_3} <= {sum_spectrum_2, sum_last_2};
+    {sum_spectrum_4, sum_last_4} <= {sum_spectrum_3, sum_last_3};
     total_2 <= 49'(sum_h_1) + 49'(sum_v_1);
     cos_2   <= cos_1;
     sin_2   <= sin_1;
-    sum_h_2 <= sum_h_1;
-    sum_v_2 <= sum_v_1;
-    sum_h_3 <= sum_h_2;
-    sum_v_3 <= sum_v_2;
-    sum_h_4 <= sum_h_3;
-    sum_v_4 <= sum_v_3;
   end
 
-  // one set of sums serves both spectra: the sums of a turn are taken 24
-  // cycles after its last bin and cleared in the next cycle, 15 cycles before
-  // the first bin of the next turn arrives; the mean fill counts only the
-  // kept bins
+  // One set of sums serves both spectra. The sums of a turn are taken 24
+  // cycles after its last bin and cleared in the next cycle, 12 cycles before
+  // the first bin of the next turn reaches the power sums. The mean fill
+  // counts only the kept bins.
   logic [53:0]        power_h, power_v;
   logic signed [71:0] lag_re, lag_im;
   logic [6:0]         kept;
@@ -344,11 +348,8 @@ module rsp_s_refit #(
   logic               sums_clear;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sums_ready <= 1'b0;
-    end else begin
-      sums_ready <= sum_valid_4 && sum_last_4;
-    end
+    if (rst) sums_ready <= 1'b0;
+    else     sums_ready <= sum_valid_4 && sum_last_4;
     sums_spectrum <= sum_spectrum_4;
     if (sums_clear) begin
       power_h <= '0;
@@ -356,14 +357,16 @@ module rsp_s_refit #(
       lag_re  <= '0;
       lag_im  <= '0;
       kept    <= '0;
-    end else if (sum_valid_4) begin
-      if (mode[sum_spectrum_4] != MODE_MEAN || sum_keep_4) begin
-        power_h <= power_h + 54'(sum_h_4);
-        power_v <= power_v + 54'(sum_v_4);
+    end else begin
+      if (sum_valid_1 && (mode[sum_spectrum_1] != MODE_MEAN || sum_keep_1)) begin
+        power_h <= power_h + 54'(sum_h_1);
+        power_v <= power_v + 54'(sum_v_1);
       end
-      lag_re <= lag_re + 72'(signed'(lag_re_4));
-      lag_im <= lag_im - 72'(signed'(lag_im_4));
-      if (sum_keep_4) kept <= kept + 7'd1;
+      if (sum_valid_1 && sum_keep_1) kept <= kept + 7'd1;
+      if (sum_valid_4) begin
+        lag_re <= lag_re + 72'(signed'(lag_re_4));
+        lag_im <= lag_im - 72'(signed'(lag_im_4));
+      end
     end
   end
 
@@ -371,48 +374,39 @@ module rsp_s_refit #(
   // Pass chain: signal, centre, spread, settle test, next fill constants
   // ==========================================================================
 
-  // step n of the chain is the cycle in which chain_valid[n] is high
-  localparam int CHAIN = 69;
-
-  logic [CHAIN:0]     chain_valid;
+  // step n of the chain is the cycle in which chain_valid[n] is high; the
+  // sums are still in place in step 0
   logic               chain_spectrum;
-  logic [53:0]        chain_power_h, chain_power_v;
   logic signed [71:0] chain_re, chain_im;
 
   always_ff @(posedge clk) begin
     if (rst) chain_valid <= '0;
     else     chain_valid <= {chain_valid[CHAIN-1:0], sums_ready && mode[sums_spectrum] == MODE_REFIT};
-    if (sums_ready) begin
-      chain_spectrum <= sums_spectrum;
-      chain_power_h  <= power_h;
-      chain_power_v  <= power_v;
-      chain_re       <= lag_re;
-      chain_im       <= lag_im;
+    if (sums_ready) chain_spectrum <= sums_spectrum;
+    if (chain_valid[0]) begin
+      chain_re <= lag_re;
+      chain_im <= lag_im;
     end
   end
 
-  // signal per polarization and lag magnitudes, step 1
+  // signal per polarization and lag magnitude, step 0
   logic signed [55:0] signal_h_full, signal_v_full;
   logic [47:0]        signal_h, signal_v;
-  logic [71:0]        re_magnitude, im_magnitude;
+  logic [71:0]        lag_either;
 
-  assign signal_h_full = signed'(56'(chain_power_h)) - signed'(56'({noise[chain_spectrum][0], 6'd0}));
-  assign signal_v_full = signed'(56'(chain_power_v)) - signed'(56'({noise[chain_spectrum][1], 6'd0}));
+  assign signal_h_full = signed'(56'(power_h)) - signed'(56'({noise[chain_spectrum][0], 6'd0}));
+  assign signal_v_full = signed'(56'(power_v)) - signed'(56'({noise[chain_spectrum][1], 6'd0}));
 
   always_ff @(posedge clk) if (chain_valid[0]) begin
-    signal_h     <= signal_h_full < 0 ? '0 : 48'(signal_h_full);
-    signal_v     <= signal_v_full < 0 ? '0 : 48'(signal_v_full);
-    re_magnitude <= 72'(chain_re[71] ? -chain_re : chain_re);
-    im_magnitude <= 72'(chain_im[71] ? -chain_im : chain_im);
+    signal_h   <= signal_h_full < 0 ? '0 : 48'(signal_h_full);
+    signal_v   <= signal_v_full < 0 ? '0 : 48'(signal_v_full);
+    lag_either <= 72'(lag_re[71] ? -lag_re : lag_re) | 72'(lag_im[71] ? -lag_im : lag_im);
   end
 
-  // total and lag top bit, step 2
+  // total, step 1, and lag top bit, step 2
   logic [48:0] total;
   logic [6:0]  lag_top, lag_top_next;
   logic        lag_zero, lag_any;
-  logic [71:0] lag_either;
-
-  assign lag_either = re_magnitude | im_magnitude;
 
   rsp_s_top_bit #(.WIDTH(72), .INDEX_WIDTH(7), .REGISTERED(1'b1)) lag_top_bit (
     .clk, .value(lag_either), .index(lag_top_next), .any(lag_any)
@@ -426,13 +420,12 @@ module rsp_s_refit #(
     end
   end
 
-  // shifts and rounding constants, steps 3 and 4: 46 bits for the
-  // arctangent, 23 bits for the magnitude, 47 bits for the total
+  // shifts, steps 3 and 4: 46 bits for the arctangent, 23 bits for the
+  // magnitude, 47 bits for the total
   logic [5:0]  total_top, total_top_next;
   logic        total_any_unused;
-  logic [6:0]  centre_shift, magnitude_shift;
+  logic [6:0]  magnitude_shift;
   logic [1:0]  total_shift;
-  logic [71:0] centre_half, magnitude_half;
   logic [48:0] total_half;
 
   rsp_s_top_bit #(.WIDTH(49), .INDEX_WIDTH(6), .REGISTERED(1'b1)) total_top_bit (
@@ -442,10 +435,7 @@ module rsp_s_refit #(
   always_ff @(posedge clk) begin
     if (chain_valid[3]) begin
       total_top       <= total_top_next;
-      centre_shift    <= lag_top > 7'd45 ? lag_top - 7'd45 : 7'd0;
       magnitude_shift <= lag_top > 7'd22 ? lag_top - 7'd22 : 7'd0;
-      centre_half     <= lag_top > 7'd45 ? 72'd1 << (lag_top - 7'd46) : 72'd0;
-      magnitude_half  <= lag_top > 7'd22 ? 72'd1 << (lag_top - 7'd23) : 72'd0;
     end
     if (chain_valid[4]) begin
       total_shift <= total_top > 6'd46 ? 2'(total_top - 6'd46) : 2'd0;
@@ -453,79 +443,87 @@ module rsp_s_refit #(
     end
   end
 
-  // rounding adds, step 4, and shifts, step 5; the total one step later
-  logic signed [71:0] centre_re_4, centre_im_4, magnitude_re_4, magnitude_im_4;
-  logic [48:0]        total_5;
+  // One reducer takes the lag in turn, r(v, s) = (({v, 0} >>> s) + 1) >>> 1:
+  // centre re and im in steps 4 and 5, magnitude re and im in steps 6 and 7.
+  // Its operand pick and shift are registered a step ahead, off the shifter
+  // path. The total is reduced beside it in steps 5 and 6.
+  logic               reduce_pick_im;
+  logic [6:0]         reduce_shift;
+  logic signed [71:0] reduce_in;
+  logic signed [49:0] reduce_shifted;
+  logic signed [48:0] reduced;
   logic signed [47:0] centre_re, centre_im;
-  logic signed [24:0] magnitude_re, magnitude_im;
+  logic signed [24:0] magnitude;
+  logic [48:0]        total_5;
   logic [47:0]        total_reduced;
 
+  assign reduce_in = reduce_pick_im ? chain_im : chain_re;
+  assign reduced   = 49'((reduce_shifted + 50'sd1) >>> 1);
+
   always_ff @(posedge clk) begin
-    if (chain_valid[4]) begin
-      centre_re_4    <= chain_re + signed'(centre_half);
-      centre_im_4    <= chain_im + signed'(centre_half);
-      magnitude_re_4 <= chain_re + signed'(magnitude_half);
-      magnitude_im_4 <= chain_im + signed'(magnitude_half);
-    end
-    if (chain_valid[5]) begin
-      centre_re    <= 48'(centre_re_4 >>> centre_shift);
-      centre_im    <= 48'(centre_im_4 >>> centre_shift);
-      magnitude_re <= 25'(magnitude_re_4 >>> magnitude_shift);
-      magnitude_im <= 25'(magnitude_im_4 >>> magnitude_shift);
-      total_5      <= total + total_half;
-    end
+    reduce_pick_im <= chain_valid[4] || chain_valid[6];
+    if (chain_valid[3])      reduce_shift <= lag_top > 7'd45 ? lag_top - 7'd45 : 7'd0;
+    else if (chain_valid[5]) reduce_shift <= magnitude_shift;
+    reduce_shifted <= 50'(signed'({reduce_in, 1'b0}) >>> reduce_shift);
+    if (chain_valid[5]) centre_re <= 48'(reduced);
+    if (chain_valid[6]) centre_im <= 48'(reduced);
+    if (chain_valid[7] || chain_valid[8]) magnitude <= 25'(reduced);
+    if (chain_valid[5]) total_5 <= total + total_half;
     if (chain_valid[6]) total_reduced <= 48'(total_5 >> total_shift);
   end
 
-  // centre by the arctangent, steps 5 to 65
+  // centre by the arctangent, steps 7 to 66
   logic        centre_valid;
   logic [15:0] centre;
 
-  rsp_s_atan2 #(.ATAN_FILE(ATAN_FILE)) centre_atan (
+  rsp_s_refit_cordic #(.ATAN_FILE(ATAN_FILE)) centre_atan (
     .clk, .rst,
-    .in_valid(chain_valid[6]), .in_x(centre_re), .in_y(centre_im),
+    .in_valid(chain_valid[7]), .in_x(centre_re), .in_y(centre_im),
     .out_valid(centre_valid), .out_phase(centre)
   );
 
-  // |lag|**2 from the magnitudes on one squarer, steps 5 to 10
-  logic [24:0] magnitude_pick;
+  // |lag|**2 from the magnitudes on one squarer, steps 8 to 12
   logic [23:0] absolute;
   logic [47:0] square;
   logic [47:0] square_re;
   logic [47:0] magnitude_square;
 
-  assign magnitude_pick = chain_valid[6] ? magnitude_re : magnitude_im;
-  assign absolute       = 24'(magnitude_pick[24] ? -magnitude_pick : magnitude_pick);
+  assign absolute = 24'(magnitude[24] ? -magnitude : magnitude);
 
-  rsp_s_wide_multiply #(.A_WIDTH(24), .B_WIDTH(24), .REGISTER_INPUTS(1'b1)) square_multiply (
+  rsp_s_refit_multiply #(.A_WIDTH(24), .B_WIDTH(24), .REGISTER_INPUTS(1'b1)) square_multiply (
     .clk, .a(absolute), .b(absolute), .product(square)
   );
 
   always_ff @(posedge clk) begin
-    if (chain_valid[9]) square_re        <= square;
-    if (chain_valid[10]) magnitude_square <= square_re + square;
+    if (chain_valid[11]) square_re        <= square;
+    if (chain_valid[12]) magnitude_square <= square_re + square;
   end
 
-  // one logarithm unit: total at step 7, |lag|**2 at step 10, variance at step 28
-  logic        log_valid_in, log_valid_out, log_zero_out;
+  // One logarithm unit: total at step 8, |lag|**2 at step 13, variance at
+  // step 31. Its operand is picked a step ahead and held, as the unit reads
+  // it for three cycles.
+  logic [1:0]  log_pick;
   logic [47:0] log_in;
-  logic [16:0] log_out, log_db_unused;
+  logic [16:0] log_out;
   logic [18:0] variance;
 
-  always_comb begin
-    log_valid_in = chain_valid[8] || chain_valid[11] || chain_valid[29];
-    if (chain_valid[8])       log_in = total_reduced;
-    else if (chain_valid[11]) log_in = magnitude_square;
-    else                     log_in = 48'(variance);
+  always_ff @(posedge clk) begin
+    if (chain_valid[7])       log_pick <= 2'd0;
+    else if (chain_valid[12]) log_pick <= 2'd1;
+    else if (chain_valid[30]) log_pick <= 2'd2;
   end
 
-  rsp_s_log2 #(.TABLE_FILE(LOG_FILE)) chain_log (
-    .clk, .rst,
-    .in_valid(log_valid_in), .in_value(log_in),
-    .out_valid(log_valid_out), .out_zero(log_zero_out), .out_log2(log_out), .out_db(log_db_unused)
-  );
+  always_comb begin
+    case (log_pick)
+      2'd0:    log_in = total_reduced;
+      2'd1:    log_in = magnitude_square;
+      default: log_in = 48'(variance);
+    endcase
+  end
 
-  // spread and variance, steps 17 to 27
+  rsp_s_refit_log2 #(.TABLE_FILE(LOG_FILE)) chain_log (.clk, .in_value(log_in), .out_log2(log_out));
+
+  // spread and variance, steps 18 to 30
   logic [17:0]        total_log;
   logic [17:0]        lag_log;
   logic signed [20:0] spread_full;
@@ -536,183 +534,170 @@ module rsp_s_refit #(
 
   always_ff @(posedge clk) begin
     if (chain_valid[18]) total_log <= 18'(log_out) + 18'({total_shift, 11'd0});
-    if (chain_valid[21]) begin
+    if (chain_valid[23]) begin
       lag_log      <= 18'((18'(log_out) + 18'd1) >> 1) + 18'({magnitude_shift, 11'd0});
       variance_max <= total == '0 || lag_zero;
     end
-    if (chain_valid[22]) spread_full <= 21'(total_log) + 21'sd32768 - 21'(lag_log);
-    if (chain_valid[23]) spread <= spread_full < 0 ? '0 : 20'(spread_full);
-    if (chain_valid[27]) variance_rounded <= 25'((shared_product + 65'd1024) >> 11);
-    if (chain_valid[28]) begin
+    if (chain_valid[24]) spread_full <= 21'(total_log) + 21'sd32768 - 21'(lag_log);
+    if (chain_valid[25]) spread <= spread_full < 0 ? '0 : 20'(spread_full);
+    if (chain_valid[29]) variance_rounded <= 25'((shared_product + 65'd1024) >> 11);
+    if (chain_valid[30]) begin
       if (variance_max || variance_rounded > 25'd262144) variance <= 19'd262144;
       else if (variance_rounded < 25'd92)               variance <= 19'd92;
       else                                               variance <= 19'(variance_rounded);
     end
   end
 
-  // settle test, steps 66 to 68
+  // Settle test, steps 67 to 69. |now - before| << shift <= now is tested
+  // as |now - before| <= now >> shift, the shift one bit a cycle from step 2.
   logic [15:0]        centre_before;
   logic signed [15:0] centre_step;
   logic [15:0]        moved;
   logic [48:0]        change;
-  logic [71:0]        change_shifted;
-  logic               moved_small;
+  logic [48:0]        threshold;
+  logic [3:0]         threshold_count;
+  logic               change_small, moved_small;
   logic               settle_now;
 
   assign moved = centre_step[15] ? 16'(-centre_step) : centre_step;
 
-  always_ff @(posedge clk) if (chain_valid[4]) begin
-    change <= total > previous_total[chain_spectrum] ? total - previous_total[chain_spectrum]
-                                                     : previous_total[chain_spectrum] - total;
-    centre_before <= previous_centre[chain_spectrum];
-  end
-
   always_ff @(posedge clk) begin
-    if (chain_valid[66]) begin
-      change_shifted <= 72'(change) << shift_limit;
-      centre_step    <= signed'(centre - centre_before);
+    if (chain_valid[2]) begin
+      threshold       <= total;
+      threshold_count <= '0;
+    end else if (threshold_count != shift_limit) begin
+      threshold       <= threshold >> 1;
+      threshold_count <= threshold_count + 4'd1;
     end
-    if (chain_valid[67]) moved_small <= moved <= velocity_limit;
+    if (chain_valid[4]) begin
+      change <= total > previous_total[chain_spectrum] ? total - previous_total[chain_spectrum]
+                                                       : previous_total[chain_spectrum] - total;
+      centre_before <= fill_centre[chain_spectrum];
+    end
+    if (chain_valid[67]) begin
+      centre_step  <= signed'(centre - centre_before);
+      change_small <= change <= threshold;
+    end
+    if (chain_valid[68]) moved_small <= moved <= velocity_limit;
   end
 
-  assign settle_now = has_previous[chain_spectrum] && change_shifted <= 72'(total) && moved_small;
+  assign settle_now = has_previous[chain_spectrum] && change_small && moved_small;
 
-  // next fill constants: the exponent of the level at steps 39 and 40
+  // Next fill constants: the exponent of the level at steps 66 and 67 on the
+  // fill path's unit. The amplitudes are written in steps 82 and 83, when the
+  // next chain has begun, so their spectrum is kept apart.
   logic [16:0] level;
-  logic        exp_valid_in, exp_valid_out;
-  logic [19:0] exp_in;
-  logic [16:0] exp_out;
-  logic [16:0] inverse, root;
-  logic [4:0]  inverse_shift;
+  logic [16:0] root;
   logic [3:0]  root_shift;
+  logic        amplitude_spectrum;
 
-  always_ff @(posedge clk) if (chain_valid[39]) level <= log_out;
-
-  always_comb begin
-    exp_valid_in = chain_valid[40] || chain_valid[41];
-    exp_in       = chain_valid[40] ? {6'd0, level[10:0], 3'd0} : {6'd0, level[11:0], 2'd0};
-  end
-
-  rsp_s_exp2 #(.TABLE_FILE(EXP_FILE)) chain_exp (
-    .clk, .rst,
-    .in_valid(exp_valid_in), .in_value(exp_in),
-    .out_valid(exp_valid_out), .out_value(exp_out)
-  );
+  assign root_shift   = level[15:12];
+  assign chain_exp_in = chain_valid[66] ? {6'd0, level[10:0], 3'd0} : {6'd0, level[11:0], 2'd0};
 
   always_ff @(posedge clk) begin
-    if (chain_valid[46]) begin
-      inverse       <= exp_out;
-      inverse_shift <= level[15:11];
-    end
-    if (chain_valid[47]) begin
-      root       <= exp_out;
-      root_shift <= level[15:12];
+    if (chain_valid[41]) level <= log_out;
+    if (chain_valid[73]) begin
+      root               <= exp_out;
+      amplitude_spectrum <= chain_spectrum;
     end
   end
 
-  // amplitude = r(r(signal * root, 17) * 26145, 12 + root shift), steps 47 to 56,
-  // on one multiplier shared with the variance
+  // amplitude = r(r(signal * root, 17) * 26145, 12 + root shift), steps 74 to
+  // 83, on one multiplier shared with the variance; H and V follow one step
+  // apart through one rounding register each
   logic [47:0] shared_a;
   logic [16:0] shared_b;
-  logic [47:0] amplitude_h_2, amplitude_v_2;
-  logic [62:0] amplitude_h_4, amplitude_v_4;
-  logic [47:0] amplitude_h, amplitude_v;
+  logic [47:0] amplitude_first;
+  logic [48:0] amplitude_shifted;
+  logic [47:0] amplitude;
 
   always_comb begin
     shared_a = 48'(spread);
     shared_b = 17'd36821;
-    if (chain_valid[48])      begin shared_a = signal_h;      shared_b = root;      end
-    else if (chain_valid[49]) begin shared_a = signal_v;      shared_b = root;      end
-    else if (chain_valid[52]) begin shared_a = amplitude_h_2; shared_b = 17'd26145; end
-    else if (chain_valid[53]) begin shared_a = amplitude_v_2; shared_b = 17'd26145; end
+    if (chain_valid[74])      begin shared_a = signal_h;        shared_b = root;      end
+    else if (chain_valid[75]) begin shared_a = signal_v;        shared_b = root;      end
+    else if (chain_valid[78] || chain_valid[79]) begin
+      shared_a = amplitude_first;
+      shared_b = 17'd26145;
+    end
   end
 
-  rsp_s_wide_multiply #(.A_WIDTH(48), .B_WIDTH(17), .REGISTER_INPUTS(1'b1)) shared_multiply (
+  rsp_s_refit_multiply #(.A_WIDTH(48), .B_WIDTH(17), .REGISTER_INPUTS(1'b1)) shared_multiply (
     .clk, .a(shared_a), .b(shared_b), .product(shared_product)
   );
 
+  assign amplitude = 48'((amplitude_shifted + 49'd1) >> 1);
+
   always_ff @(posedge clk) begin
-    if (chain_valid[51]) amplitude_h_2 <= 48'((shared_product + 65'd65536) >> 17);
-    if (chain_valid[52]) amplitude_v_2 <= 48'((shared_product + 65'd65536) >> 17);
-    if (chain_valid[55]) amplitude_h_4 <= 63'(shared_product) + (63'd1 << (5'd11 + 5'(root_shift)));
-    if (chain_valid[56]) amplitude_v_4 <= 63'(shared_product) + (63'd1 << (5'd11 + 5'(root_shift)));
-    if (chain_valid[56]) amplitude_h   <= 48'(amplitude_h_4 >> (5'd12 + 5'(root_shift)));
-    if (chain_valid[57]) amplitude_v   <= 48'(amplitude_v_4 >> (5'd12 + 5'(root_shift)));
+    if (chain_valid[77] || chain_valid[78])
+      amplitude_first <= 48'(((shared_product >> 16) + 65'd1) >> 1);
+    if (chain_valid[81] || chain_valid[82])
+      amplitude_shifted <= 49'((shared_product >> 11) >> root_shift);
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain_valid[82]) fill_amplitude_h[amplitude_spectrum] <= amplitude;
+    if (chain_valid[83]) fill_amplitude_v[amplitude_spectrum] <= amplitude;
+    if (chain_valid[69] && !settle_now) previous_total[chain_spectrum] <= total;
   end
 
   // ==========================================================================
   // Mean fill: kept-bin sum over the kept count, one bit per cycle
   // ==========================================================================
 
-  logic [1:0]  mean_pending;
+  // H and V are divided side by side. Mean sums of the two spectra come 80
+  // cycles apart and a division takes 56, so one set of dividers serves both.
+  // Each shift register holds the bits of 2N still to come above the quotient
+  // bits already formed.
   logic [1:0]  mean_latched;
-  logic [53:0] mean_sum [2][2];
-  logic [6:0]  mean_kept [2];
-  logic        mean_busy, mean_spectrum, mean_polarization;
-  logic [53:0] mean_numerator;
+  logic        mean_busy, mean_spectrum;
   logic [6:0]  mean_count;
-  logic [6:0]  mean_remainder;
-  logic [55:0] mean_quotient;
   logic [5:0]  mean_step;
-  logic [8:0]  mean_trial;
-  logic [56:0] mean_rounded;
+  logic [54:0] mean_bits [2];
+  logic [6:0]  mean_remainder [2];
+  logic [8:0]  mean_trial [2];
+  logic [55:0] mean_rounded [2];
+  logic [47:0] mean_value [2];
 
-  // 2N has 55 bits; the last step shifts in the zero below N
-  assign mean_trial   = {1'b0, mean_remainder, mean_numerator[53]} - {2'b00, mean_count};
-  assign mean_rounded = (57'(mean_quotient) + 57'd1) >> 1;
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      mean_trial[p]   = {1'b0, mean_remainder[p], mean_bits[p][54]} - {2'b00, mean_count};
+      mean_rounded[p] = (56'(mean_bits[p]) + 56'd1) >> 1;
+      mean_value[p]   = mean_rounded[p] >= 56'(1) << 48 ? '1 : mean_rounded[p][47:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mean_pending <= '0;
       mean_latched <= '0;
       mean_busy    <= 1'b0;
     end else begin
-      if (start && !busy) begin
-        mean_pending <= '0;
-        mean_latched <= '0;
-      end
+      if (start && !busy) mean_latched <= '0;
 
       if (sums_ready && mode[sums_spectrum] == MODE_MEAN && !mean_latched[sums_spectrum]) begin
         mean_latched[sums_spectrum] <= 1'b1;
-        mean_pending[sums_spectrum] <= 1'b1;
-        mean_sum[sums_spectrum][0]  <= power_h;
-        mean_sum[sums_spectrum][1]  <= power_v;
-        mean_kept[sums_spectrum]    <= kept;
-      end
-
-      if (!mean_busy && mean_pending != '0) begin
-        mean_busy         <= 1'b1;
-        mean_spectrum     <= !mean_pending[0];
-        mean_polarization <= 1'b0;
-        mean_numerator    <= mean_sum[!mean_pending[0]][0];
-        mean_count        <= mean_kept[!mean_pending[0]];
-        mean_remainder    <= '0;
-        mean_quotient     <= '0;
-        mean_step         <= '0;
+        mean_busy                   <= 1'b1;
+        mean_spectrum               <= sums_spectrum;
+        mean_count                  <= kept;
+        mean_step                   <= '0;
+        mean_bits[0]                <= {power_h, 1'b0};
+        mean_bits[1]                <= {power_v, 1'b0};
+        mean_remainder[0]           <= '0;
+        mean_remainder[1]           <= '0;
       end else if (mean_busy) begin
         mean_step <= mean_step + 6'd1;
         if (mean_step <= 6'd54) begin
-          mean_numerator <= {mean_numerator[52:0], 1'b0};
-          if (mean_trial[8]) begin
-            mean_remainder <= {mean_remainder[5:0], mean_numerator[53]};
-            mean_quotient  <= {mean_quotient[54:0], 1'b0};
-          end else begin
-            mean_remainder <= mean_trial[6:0];
-            mean_quotient  <= {mean_quotient[54:0], 1'b1};
+          for (int p = 0; p < 2; p++) begin
+            if (mean_trial[p][8]) begin
+              mean_remainder[p] <= {mean_remainder[p][5:0], mean_bits[p][54]};
+              mean_bits[p]      <= {mean_bits[p][53:0], 1'b0};
+            end else begin
+              mean_remainder[p] <= mean_trial[p][6:0];
+              mean_bits[p]      <= {mean_bits[p][53:0], 1'b1};
+            end
           end
         end else begin
-          fill_mean[mean_spectrum][mean_polarization] <= mean_rounded >= 57'(1) << 48 ? '1
-                                                         : mean_rounded[47:0];
-          if (mean_polarization) begin
-            mean_busy                   <= 1'b0;
-            mean_pending[mean_spectrum] <= 1'b0;
-          end else begin
-            mean_polarization <= 1'b1;
-            mean_numerator    <= mean_sum[mean_spectrum][1];
-            mean_remainder    <= '0;
-            mean_quotient     <= '0;
-            mean_step         <= '0;
-          end
+          mean_busy <= 1'b0;
         end
       end
     end
@@ -724,19 +709,20 @@ module rsp_s_refit #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      running      <= 1'b0;
-      draining     <= 1'b0;
-      busy         <= 1'b0;
-      done         <= 1'b0;
-      turn         <= '0;
-      bin_count    <= '0;
-      drain_count  <= '0;
-      active       <= '0;
-      has_previous <= '0;
-      sums_clear <= 1'b0;
+      running         <= 1'b0;
+      draining        <= 1'b0;
+      busy            <= 1'b0;
+      done            <= 1'b0;
+      turn            <= '0;
+      bin_count       <= '0;
+      drain_count     <= '0;
+      active          <= '0;
+      has_previous    <= '0;
+      amplitude_valid <= '0;
+      sums_clear      <= 1'b0;
       for (int x = 0; x < 2; x++) mode[x] <= MODE_SKIP;
     end else begin
-      done          <= 1'b0;
+      done       <= 1'b0;
       sums_clear <= 1'b0;
 
       if (start && !busy) begin
@@ -750,31 +736,33 @@ module rsp_s_refit #(
         shift_limit    <= settle_shift;
         velocity_limit <= settle_velocity;
         for (int x = 0; x < 2; x++) begin
-          mode[x]            <= (x == 0 ? notch_a : notch_b) == '0 ? MODE_SKIP
-                              : weather[x] ? MODE_REFIT : MODE_MEAN;
-          passes[x]          <= '0;
-          previous_centre[x] <= '0;
-          previous_total[x]  <= '0;
+          mode[x]   <= (x == 0 ? notch_a : notch_b) == '0 ? MODE_SKIP
+                     : weather[x] ? MODE_REFIT : MODE_MEAN;
+          passes[x] <= '0;
         end
-        settled      <= 2'b11;
-        active       <= 2'b11;
-        sums_clear   <= 1'b1;
-        centre_a     <= '0;
-        centre_b     <= '0;
-        variance_a   <= '0;
-        variance_b   <= '0;
-        has_previous <= '0;
-        busy         <= 1'b1;
-        running      <= 1'b1;
-        turn         <= '0;
-        bin_count    <= '0;
+        settled         <= 2'b11;
+        active          <= 2'b11;
+        sums_clear      <= 1'b1;
+        centre_a        <= '0;
+        centre_b        <= '0;
+        variance_a      <= '0;
+        variance_b      <= '0;
+        has_previous    <= '0;
+        amplitude_valid <= '0;
+        busy            <= 1'b1;
+        running         <= 1'b1;
+        turn            <= '0;
+        bin_count       <= '0;
       end
 
-      // turns
+      // Turns. The count runs on into the drain for the bins in flight and
+      // stops at 17, where the engine address is {0, 32} as in the idle
+      // engine, so the read port shows the same word until the first read.
+      if (running || (draining && drain_count < 8'd17)) begin
+        bin_count <= bin_count == 7'(TURN_CYCLES - 1) ? '0 : bin_count + 7'd1;
+      end
       if (running) begin
-        bin_count <= bin_count + 7'd1;
         if (bin_count == 7'(TURN_CYCLES - 1)) begin
-          bin_count <= '0;
           if (turn == 5'(TURNS - 1)) begin
             running     <= 1'b0;
             draining    <= 1'b1;
@@ -800,8 +788,14 @@ module rsp_s_refit #(
       // sums are restarted for the next turn of the spectrum
       if (sums_ready) sums_clear <= 1'b1;
 
+      // mean fill over the noise of its spectrum
+      if (mean_busy && mean_step == 6'd55) begin
+        noise[mean_spectrum][0] <= mean_value[0];
+        noise[mean_spectrum][1] <= mean_value[1];
+      end
+
       // settle decision
-      if (chain_valid[68]) begin
+      if (chain_valid[69]) begin
         if (settle_now) begin
           active[chain_spectrum] <= 1'b0;
         end else begin
@@ -809,10 +803,8 @@ module rsp_s_refit #(
             active[chain_spectrum]  <= 1'b0;
             settled[chain_spectrum] <= 1'b0;
           end
-          has_previous[chain_spectrum]    <= 1'b1;
-          previous_total[chain_spectrum]  <= total;
-          previous_centre[chain_spectrum] <= centre;
-          fill_centre[chain_spectrum]     <= centre;
+          has_previous[chain_spectrum] <= 1'b1;
+          fill_centre[chain_spectrum]  <= centre;
         end
         if (chain_spectrum == 1'b0) begin
           centre_a   <= centre;
@@ -822,25 +814,371 @@ module rsp_s_refit #(
           variance_b <= variance;
         end
       end
-      if (chain_valid[47]) begin
-        fill_inverse[chain_spectrum] <= inverse;
-        fill_shift[chain_spectrum]   <= inverse_shift;
+      if (chain_valid[72]) begin
+        fill_inverse[chain_spectrum] <= exp_out;
+        fill_shift[chain_spectrum]   <= level[15:11];
       end
-      if (chain_valid[58]) begin
-        fill_amplitude[chain_spectrum][0] <= amplitude_h;
-        fill_amplitude[chain_spectrum][1] <= amplitude_v;
-      end
-
+      if (chain_valid[83]) amplitude_valid[amplitude_spectrum] <= 1'b1;
     end
   end
 
   // the chain times its steps from chain_valid, so the units' own valid
   // outputs and the spare bits are left unread
   logic unused_ok;
-  assign unused_ok = ^{total_any_unused, height_valid, chain_valid[CHAIN], centre_valid, log_valid_out, log_zero_out,
-                       log_db_unused, level[16], exp_valid_out, mean_trial[7]};
+  assign unused_ok = ^{total_any_unused, chain_valid[CHAIN], centre_valid, level[16], exp_valid_out,
+                       mean_trial[0][7], mean_trial[1][7], reduced[48]};
 
   assign passes_a = passes[0];
   assign passes_b = passes[1];
+
+endmodule
+
+// ============================================================================
+// Arctangent: vectoring CORDIC, 16-bit phase in 60 cycles
+// ============================================================================
+
+// The helper modules sit in this file because the self-checks compile each
+// unit from its own file and the shared primitives.
+/* verilator lint_off DECLFILENAME */
+
+// The arithmetic of rsp_s_atan2 with one shifter and one adder. The inputs
+// must be held for five cycles from in_valid, and a new argument may follow
+// every 60 cycles.
+module rsp_s_refit_cordic #(
+  parameter ATAN_FILE = "rtl/tables/fe_cordic_atan.hex"
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               in_valid,
+  input  logic signed [47:0] in_x,
+  input  logic signed [47:0] in_y,
+  output logic               out_valid,
+  output logic [15:0]        out_phase
+);
+
+  localparam int ITERATIONS = 18;
+
+  (* rom_style = "logic" *) logic [23:0] atan_table [ITERATIONS];
+
+  initial $readmemh(ATAN_FILE, atan_table);
+
+  // ==========================================================================
+  // Normalize to a top bit at 21
+  // ==========================================================================
+
+  // v << (46 - top) loses no bit, and r(bits 47:24, 1) of it is r(v, top - 21)
+  // for a top above 21 and v << (21 - top) otherwise
+  logic [4:0]         load;
+  logic [46:0]        magnitude_1;
+  logic [5:0]         top, top_2;
+  logic               zero_2, any_unused;
+  logic signed [47:0] normal_in;
+  logic signed [23:0] upper;
+  logic signed [24:0] rounded;
+  logic               left;
+
+  rsp_s_top_bit #(.WIDTH(47), .INDEX_WIDTH(6)) top_bit (.clk, .value(magnitude_1), .index(top), .any(any_unused));
+
+  assign normal_in = load[2] ? in_x : in_y;
+  assign rounded   = (25'(upper) + 25'sd1) >>> 1;
+
+  always_ff @(posedge clk) begin
+    if (rst) load <= '0;
+    else     load <= {load[3:0], in_valid};
+    magnitude_1 <= 47'(in_x[47] ? -in_x : in_x) | 47'(in_y[47] ? -in_y : in_y);
+    top_2       <= top;
+    zero_2      <= magnitude_1 == '0;
+    upper       <= 24'((normal_in <<< (6'd46 - top_2)) >>> 24);
+  end
+
+  // ==========================================================================
+  // Left half-plane, then one iteration in three cycles
+  // ==========================================================================
+
+  // Phase 0 shifts x, phase 1 updates y and shifts the old y, phase 2
+  // updates x and z. r(v, i) is ((v << 1) >>> i + 1) >>> 1, so the rounding
+  // bit enters the adder as its carry.
+  logic signed [25:0] x, y;
+  logic [23:0]        z;
+  logic               zero;
+  logic [4:0]         step;
+  logic [1:0]         phase;
+  logic               iterating, finishing;
+  logic               direction;
+  logic signed [26:0] shifted;
+  logic signed [25:0] operand, addend, sum;
+  logic               subtract, carry;
+
+  assign operand  = phase == 2'd1 ? y : x;
+  assign subtract = phase == 2'd1 ? !y[25] : direction;
+  assign addend   = subtract ? ~shifted[26:1] : shifted[26:1];
+  assign carry    = subtract ? !shifted[0] : shifted[0];
+  assign sum      = operand + addend + 26'(carry);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      iterating <= 1'b0;
+    end else if (load[3]) begin
+      iterating <= 1'b1;
+    end else if (iterating && phase == 2'd2 && step == 5'(ITERATIONS - 1)) begin
+      iterating <= 1'b0;
+    end
+
+    if (load[3]) begin
+      x     <= 26'(rounded[24] ? -rounded : rounded);
+      left  <= rounded[24];
+      z     <= rounded[24] ? 24'h800000 : 24'h000000;
+      zero  <= zero_2;
+      step  <= '0;
+      phase <= '0;
+    end else if (iterating) begin
+      case (phase)
+        2'd0: begin
+          shifted <= signed'({x, 1'b0}) >>> step;
+          phase   <= 2'd1;
+        end
+        2'd1: begin
+          y         <= sum;
+          shifted   <= signed'({y, 1'b0}) >>> step;
+          direction <= y[25];
+          phase     <= 2'd2;
+        end
+        default: begin
+          x     <= sum;
+          z     <= direction ? z - atan_table[step] : z + atan_table[step];
+          step  <= step + 5'd1;
+          phase <= 2'd0;
+        end
+      endcase
+    end
+
+    // y is loaded one cycle after x, while phase 0 shifts x
+    if (load[4]) y <= 26'(left ? -rounded : rounded);
+  end
+
+  // ==========================================================================
+  // Phase, rounded to 16 bits
+  // ==========================================================================
+
+  logic [15:0] z_round;
+
+  assign z_round = 16'((z + 24'd128) >> 8);
+
+  always_ff @(posedge clk) begin
+    if (rst) out_valid <= 1'b0;
+    else     out_valid <= finishing;
+    finishing <= iterating && phase == 2'd2 && step == 5'(ITERATIONS - 1);
+    if (finishing) out_phase <= zero ? 16'd0 : z_round;
+  end
+
+  logic unused_ok;
+  assign unused_ok = any_unused;
+
+endmodule
+
+// ============================================================================
+// Logarithm: log2 of a 48-bit value in Q11, 10 cycles
+// ============================================================================
+
+// The log2 of rsp_s_log2 without its decibels. The value must be held for
+// three cycles, and the leading one comes from the two-level encoder.
+module rsp_s_refit_log2 #(
+  parameter TABLE_FILE = "rtl/tables/s_log2.hex"
+) (
+  input  logic        clk,
+  input  logic [47:0] in_value,
+  output logic [16:0] out_log2
+);
+
+  // ==========================================================================
+  // Leading one and normalize
+  // ==========================================================================
+
+  logic [5:0]  msb, msb_2, msb_3;
+  logic [13:0] normal_3;
+  logic        any_unused;
+
+  rsp_s_top_bit #(.WIDTH(48), .INDEX_WIDTH(6)) top_bit (.clk, .value(in_value), .index(msb), .any(any_unused));
+
+  always_ff @(posedge clk) begin
+    msb_2    <= msb;
+    normal_3 <= 14'((in_value << (6'd47 - msb_2)) >> 33);
+    msb_3    <= msb_2;
+  end
+
+  // ==========================================================================
+  // Table in one DP16KD, both ports read, and interpolation
+  // ==========================================================================
+
+  logic [17:0] log_rom [1024];
+
+  initial $readmemh(TABLE_FILE, log_rom);
+
+  logic [9:0]  index, index_next;
+  logic [17:0] high_4;
+  logic [15:0] low_4, low_5, low_6;
+  logic        last_4;
+  logic [3:0]  step_4, step_5;
+  logic [5:0]  msb_4, msb_5, msb_6, msb_7;
+  logic [7:0]  difference_5;
+  logic [11:0] product_6;
+  logic [16:0] fraction_7;
+  logic [8:0]  rounded_product;
+
+  assign rounded_product = 9'(({1'b0, product_6} + 13'd8) >> 4);
+  assign index           = normal_3[13:4];
+  assign index_next      = index + 1'b1;
+
+  always_ff @(posedge clk) begin
+    low_4  <= 16'(log_rom[index]);
+    high_4 <= log_rom[index_next];
+    last_4 <= &index;
+    step_4 <= normal_3[3:0];
+    msb_4  <= msb_3;
+
+    // T[1024] = 65,536 is not in the table
+    difference_5 <= 8'((last_4 ? 18'd65536 : high_4) - {2'b00, low_4});
+    low_5        <= low_4;
+    step_5       <= step_4;
+    msb_5        <= msb_4;
+
+    product_6 <= (step_5[0] ? 12'(difference_5)      : 12'd0)
+               + (step_5[1] ? 12'(difference_5) << 1 : 12'd0)
+               + (step_5[2] ? 12'(difference_5) << 2 : 12'd0)
+               + (step_5[3] ? 12'(difference_5) << 3 : 12'd0);
+    low_6     <= low_5;
+    msb_6     <= msb_5;
+
+    fraction_7 <= {1'b0, low_6} + {8'b0, rounded_product};
+    msb_7      <= msb_6;
+  end
+
+  // ==========================================================================
+  // Log2, two registers on to the latency of rsp_s_log2
+  // ==========================================================================
+
+  logic [16:0] log2_8, log2_9;
+
+  always_ff @(posedge clk) begin
+    log2_8   <= {msb_7, 11'd0} + 17'((fraction_7 + 17'd16) >> 5);
+    log2_9   <= log2_8;
+    out_log2 <= log2_9;
+  end
+
+  logic unused_ok;
+  assign unused_ok = any_unused;
+
+endmodule
+
+// ============================================================================
+// Wide product on MULT18X18D limbs with their own registers
+// ============================================================================
+
+// The product of rsp_s_wide_multiply, with every limb product held in the
+// output register of its MULT18X18D and registered operands held in its
+// input registers, so that neither takes fabric flip-flops. The latency is 2
+// cycles, or 3 with registered operands.
+module rsp_s_refit_multiply #(
+  parameter int A_WIDTH         = 48,
+  parameter int B_WIDTH         = 17,
+  parameter bit B_SIGNED        = 1'b0,
+  parameter bit REGISTER_INPUTS = 1'b0
+) (
+  input  logic                       clk,
+  input  logic [A_WIDTH-1:0]         a,
+  input  logic [B_WIDTH-1:0]         b,
+  output logic [A_WIDTH+B_WIDTH-1:0] product
+);
+
+  localparam int A_LIMBS = (A_WIDTH + 16) / 17;
+  // a signed B keeps up to 18 bits in its top limb
+  localparam int B_LIMBS = B_SIGNED ? (B_WIDTH + 15) / 17 : (B_WIDTH + 16) / 17;
+  localparam int P_WIDTH = A_WIDTH + B_WIDTH + 1;
+
+  logic signed [P_WIDTH-1:0] partial [A_LIMBS * B_LIMBS];
+
+  for (genvar i = 0; i < A_LIMBS; i++) begin : g_a
+    for (genvar j = 0; j < B_LIMBS; j++) begin : g_b
+      localparam int A_LOW  = 17 * i;
+      localparam int A_HIGH = (17 * i + 16 < A_WIDTH) ? 17 * i + 16 : A_WIDTH - 1;
+      localparam int B_LOW  = 17 * j;
+      localparam int B_HIGH = (j == B_LIMBS - 1) ? B_WIDTH - 1 : 17 * j + 16;
+      localparam bit TOP    = B_SIGNED && (j == B_LIMBS - 1);
+      // the limb product fits in the sum of the limb widths
+      localparam int WIDTH  = A_HIGH - A_LOW + 1 + B_HIGH - B_LOW + 1;
+
+      logic signed [17:0] a_limb;
+      logic signed [17:0] b_limb;
+      logic signed [35:0] limb_product;
+
+      assign a_limb = signed'({1'b0, 17'(a[A_HIGH:A_LOW])});
+      assign b_limb = TOP ? 18'(signed'(b[B_HIGH:B_LOW])) : signed'({1'b0, 17'(b[B_HIGH:B_LOW])});
+
+`ifdef SYNTHESIS
+      MULT18X18D #(
+        .REG_INPUTA_CLK   (REGISTER_INPUTS ? "CLK0" : "NONE"),
+        .REG_INPUTB_CLK   (REGISTER_INPUTS ? "CLK0" : "NONE"),
+        .REG_PIPELINE_CLK ("NONE"),
+        .REG_OUTPUT_CLK   ("CLK0"),
+        .GSR              ("DISABLED"),
+        .RESETMODE        ("SYNC")
+      ) dsp (
+        .A0(a_limb[0]), .A1(a_limb[1]), .A2(a_limb[2]), .A3(a_limb[3]), .A4(a_limb[4]), .A5(a_limb[5]),
+        .A6(a_limb[6]), .A7(a_limb[7]), .A8(a_limb[8]), .A9(a_limb[9]), .A10(a_limb[10]), .A11(a_limb[11]),
+        .A12(a_limb[12]), .A13(a_limb[13]), .A14(a_limb[14]), .A15(a_limb[15]), .A16(a_limb[16]), .A17(a_limb[17]),
+        .B0(b_limb[0]), .B1(b_limb[1]), .B2(b_limb[2]), .B3(b_limb[3]), .B4(b_limb[4]), .B5(b_limb[5]),
+        .B6(b_limb[6]), .B7(b_limb[7]), .B8(b_limb[8]), .B9(b_limb[9]), .B10(b_limb[10]), .B11(b_limb[11]),
+        .B12(b_limb[12]), .B13(b_limb[13]), .B14(b_limb[14]), .B15(b_limb[15]), .B16(b_limb[16]), .B17(b_limb[17]),
+        .P0(limb_product[0]), .P1(limb_product[1]), .P2(limb_product[2]), .P3(limb_product[3]),
+        .P4(limb_product[4]), .P5(limb_product[5]), .P6(limb_product[6]), .P7(limb_product[7]),
+        .P8(limb_product[8]), .P9(limb_product[9]), .P10(limb_product[10]), .P11(limb_product[11]),
+        .P12(limb_product[12]), .P13(limb_product[13]), .P14(limb_product[14]), .P15(limb_product[15]),
+        .P16(limb_product[16]), .P17(limb_product[17]), .P18(limb_product[18]), .P19(limb_product[19]),
+        .P20(limb_product[20]), .P21(limb_product[21]), .P22(limb_product[22]), .P23(limb_product[23]),
+        .P24(limb_product[24]), .P25(limb_product[25]), .P26(limb_product[26]), .P27(limb_product[27]),
+        .P28(limb_product[28]), .P29(limb_product[29]), .P30(limb_product[30]), .P31(limb_product[31]),
+        .P32(limb_product[32]), .P33(limb_product[33]), .P34(limb_product[34]), .P35(limb_product[35]),
+        .C0 (1'b0), .C1 (1'b0), .C2 (1'b0), .C3 (1'b0), .C4 (1'b0), .C5 (1'b0),
+        .C6 (1'b0), .C7 (1'b0), .C8 (1'b0), .C9 (1'b0), .C10(1'b0), .C11(1'b0),
+        .C12(1'b0), .C13(1'b0), .C14(1'b0), .C15(1'b0), .C16(1'b0), .C17(1'b0),
+        .SIGNEDA (1'b1), .SIGNEDB (1'b1), .SOURCEA (1'b0), .SOURCEB (1'b0),
+        .CLK0 (clk), .CE0 (1'b1), .RST0 (1'b0)
+      );
+`else
+      if (REGISTER_INPUTS) begin : g_registered
+        logic signed [17:0] a_held, b_held;
+
+        always_ff @(posedge clk) begin
+          a_held       <= a_limb;
+          b_held       <= b_limb;
+          limb_product <= a_held * b_held;
+        end
+      end else begin : g_direct
+        always_ff @(posedge clk) limb_product <= a_limb * b_limb;
+      end
+`endif
+
+      if (TOP) begin : g_signed
+        assign partial[i * B_LIMBS + j] = P_WIDTH'(signed'(limb_product[WIDTH-1:0])) <<< (A_LOW + B_LOW);
+      end else begin : g_unsigned
+        assign partial[i * B_LIMBS + j] = P_WIDTH'(limb_product[WIDTH-1:0]) <<< (A_LOW + B_LOW);
+      end
+
+      // the bits above the limb width repeat its sign or are zero
+      if (WIDTH < 36) begin : g_spare
+        logic unused_ok;
+        assign unused_ok = ^limb_product[35:WIDTH];
+      end
+    end
+  end
+
+  logic signed [P_WIDTH-1:0] sum;
+
+  always_comb begin
+    sum = '0;
+    for (int p = 0; p < A_LIMBS * B_LIMBS; p++) sum = sum + partial[p];
+  end
+
+  always_ff @(posedge clk) product <= (A_WIDTH + B_WIDTH)'(sum);
 
 endmodule
