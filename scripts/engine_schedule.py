@@ -31,7 +31,7 @@ LANE_DONE     = 5               # done 6 cycles after the last write
 VECTOR_DELAY  = 28
 VECTOR_DONE   = 96
 RATIO_CYCLES  = 26
-ISSUE_DELAY   = 12              # done to the dependent take, 10 to 13 on the sequencer
+ISSUE_DELAY   = 13              # done to the dependent take, 11 to 14 on the sequencer
 GATE_END      = 72              # last gate buffer address of a window pass, after its take
 
 # decision tasks, longest chains of the decision unit

@@ -524,16 +524,129 @@ Bank  Slot   Held
 10    ``X``  solution
 ===== ====== ===================================================================
 
+A bank is addressed by ``{context, word}`` and uses 448 of its 512 words.
+The address of a read is routed to the bank named with it. The word passes
+the RAM's read register and one more register and is then selected by the
+bank number, delayed by as many cycles, so it reaches its requester two
+cycles after the address. A write is registered once before the RAM,
+which no reader sees, because a slot is read at the earliest some cycles
+after the ``done`` of the pass that wrote it. Should a lane write and a
+vector write meet in one bank, the lane write is kept, but the sequencer
+never lets this happen.
+
+The store was placed and routed alone as in section 5. Its figures are
+listed in the table below.
+
+============ ====== ====== ====== ==========
+Module       LUT4   FF     DP16KD Fmax (MHz)
+============ ====== ====== ====== ==========
+block store  5,764  3,234  33     176.1
+============ ====== ====== ====== ==========
+
 3.7 Sequencer
 ~~~~~~~~~~~~~
 
-Each context runs the programme of section 4. A step is issued when the
-steps it depends on are complete, its unit is ready and its banks are
-free for the cycles it will use them. Among ready steps of one unit the
-oldest gate goes first. A context is taken at ``start`` and released when
-its last final spectrum and its decisions have left. The sequencer keeps
-the slot descriptors and computes every shift, alignment and exponent of
-an issue from them.
+Each context runs the programme of section 4 in its order. A step enters
+the issue pipeline when its context has no step in it, and it can do so
+while earlier steps of the context still run. The steps that section 4
+names wait until every earlier step of their context is complete. The
+others wait only until the slots they read are written, which a pending bit
+per slot records from the issue of the pass that writes the slot to its
+``done``. A unit completes its passes in the order it took them, so the
+context, step and slot of each ``done`` come from a short queue per unit.
+A context is taken at ``start``, as the lowest free number, and released
+when the ``done`` of its gate leaves.
+
+A context is a candidate when its step may run, its unit has no step on
+the way and the unit is idle or, for the lane and the vector unit, within
+12 cycles of its next take (65 cycles after the one before). Candidates
+are registered, and the units select in turn, one a cycle, so a unit's
+reservation is in place by its next turn. Among the candidates of a unit
+the window passes and steps 3 to 5 go first (parameter ``PROBE_FIRST``),
+and otherwise the oldest gate, kept in an age matrix.
+
+A selected step passes the stages listed in the table below and then waits
+in its unit's issue register until the unit is ready and its banks are
+free. A ``done`` is registered once before it reaches the context record,
+and the dependent step is taken 11 to 14 cycles after the ``done``,
+depending on the turn of its unit.
+
+====== ========================================================================
+Stage  Work
+====== ========================================================================
+0      ``view_context`` set to the context
+1      the context record: step, slot descriptors, scalars
+2      decisions of the context (``view_*``), trip A and the banks of the
+       step, the shifts of section 2.2 for every slot
+3      shifts, exponents and zero flags of ``a``, ``b`` and ``p``, masks,
+       the larger ``x`` of an update, iteration and window tests
+4      exponents after normalization, ``top + 18``, row alignments
+5      exponent of the scaled block, exponent of a plain transform
+6      larger operand, each exponent plus one, distances between them,
+       branch of the programme
+7      merge exponent, alignments, issue register, context record (step,
+       pending bit, exponent of the written slot)
+====== ========================================================================
+
+A take that reads a bank holds the bank's read port for 66 cycles. The
+lane reads ``P`` for the dot product of step 26 from ``WRITE_DELAY - 8``
+to ``WRITE_DELAY + 55`` cycles after its take, so another pass can read
+``P`` only while its reads end before that, in the first 36 cycles after
+such a take and only when the reads of the dot product before have ended. A lane take that writes a bank holds the bank against vector
+writes for ``WRITE_DELAY + 64`` cycles, because a vector pass writes from
+28 cycles after its take and can meet a lane pass taken up to 144 cycles
+earlier. A lane pass never meets a vector pass taken before it. A vector
+pass also waits while the lane's issue register holds a pass that reads
+one of its banks, so the two units never take one bank in the same cycle.
+The sequencer's ``WRITE_DELAY`` is a parameter, set by the top to that of
+the lane (109).
+
+The exponents of the results are listed in the table below. ``e'`` is the
+exponent of an operand after the shift of section 2.2, to 17 bits unless
+the pass kind reads it at 16.
+
+============== ===================================================================
+Result         Exponent
+============== ===================================================================
+``PLAIN``      ``e'_a``, plus 4 when inverse, less 16 more when ``a`` (after its
+               mask) is zero, because the model normalizes a zero block twice
+``ROTATE``     ``e'_b`` at 16 bits
+``CLEAN``,     ``e'_a`` when ``b`` is zero, ``e'_b`` when ``a`` is zero, else
+``REST``       ``E = max(e'_a, e'_b) + 1`` with alignments ``E - e'``
+``UPDATE``     as ``CLEAN`` with the scaled block as ``b``, of exponent
+               ``e'_b + top + 18``, where ``top`` is the larger ``x`` of the rows
+               with ``q`` not zero and a row is aligned by ``top - x``. The scaled
+               block counts as zero when ``b`` or both ``q`` are zero.
+``COPY``       ``e'_a``
+``WINDOW``     ``-window_shift``, with ``window_shift = min(17 - L, 16)`` and ``L``
+               the bit length of the larger peak of the trip's H and V
+``<P, Q>``     ``e'_P`` plus the exponent of ``Q``
+``<out, out>`` twice the exponent of ``out``
+============== ===================================================================
+
+Exponents are formed in 12 bits and kept in 8, so a descriptor outside
+-128 to 127 wraps. Trip A, the window and the masks are read from the
+decision unit in stage 2. Before ``BAND_A`` the decision unit gives the
+first trip of ``PROBE`` as trip A, and the region of trip B for steps 15
+and 16 is the notch and band of trip B. ``N2`` of a trip is taken from
+``view_noise_h`` and ``view_noise_v`` with the ``done`` of its ``FINAL``
+task. Step 22 sets ``X`` to zero (exponent 0, length 0), as does a gate
+with no iteration for ``TA``.
+
+The sequencer takes ``a_zero`` of a ``CLEAN`` pass from the length of
+``a``. The model also takes ``a`` as zero when ``live`` clears every
+sample of it that is not zero, which can happen only in step 26 with a
+dwell shorter than 64 pulses and ``TA`` zero below the dwell length. The
+two would then differ.
+
+The sequencer with seven contexts was placed and routed alone as in
+section 5. Its figures are listed in the table below.
+
+============ ====== ====== ====== ==========
+Module       LUT4   FF     DP16KD Fmax (MHz)
+============ ====== ====== ====== ==========
+sequencer    6,510  9,557  1      125.6
+============ ====== ====== ====== ==========
 
 3.8 Top
 ~~~~~~~
@@ -543,7 +656,10 @@ ports listed in the table below. A gate is taken at ``start`` with the
 intake's slot outputs and the core's gate tag, and its results leave with
 that tag. ``done`` of a gate comes at most ``LATENCY_SLOTS`` (7) slots
 after its ``start``, before the hand-off of that slot, and after its last
-final-spectrum and load word.
+final-spectrum and load word. The decision outputs are registered with
+``done`` and held until the next one. The top passes ``CONTEXTS`` (7) to
+the sequencer and the table files to the lane, the vector unit and the
+decision unit.
 
 ======================== ===== ===== ===============================================
 Port                     Dir   Width Meaning
@@ -579,14 +695,17 @@ Port                     Dir   Width Meaning
 ``lag_q16``
 ======================== ===== ===== ===============================================
 
+The top gives the sequencer the lane's ``WRITE_DELAY`` (109 cycles),
+with which the sequencer reserves the banks, so the two change together.
+
 4. Programme
 ------------
 
 The programme of a gate is listed in the table below. ``A`` and ``B`` are
 the trips of the spectral specification, section 2, resolved when the
 step is issued. Steps 6 to 9 run only when the window is not Blackman.
-Steps 22 to 30 repeat ``cg_iterations`` times while ``rr`` is positive
-and trip B's region is not empty.
+Steps 23 to 30 repeat at most ``cg_iterations`` times while ``rr`` is
+positive for H or V and trip B's region is not empty.
 
 ==== ====== ========================================================== ==========
 No.  Unit   Operation                                                  Slots
@@ -637,61 +756,68 @@ gate and go before any other vector pass. The ``CLEAN`` passes of steps 33 and 3
 ``N2`` from the ``FINAL`` task before them, because the final exponent is
 known when the pass is issued.
 
+Steps 5, 6, 10 to 12, 14 to 16, 18 to 20, 27, 28, 30 and 32 to 37 wait
+until every earlier step of their gate is complete, and the others only
+until the slots they read are written. The update of step 30 is a step of
+its own after the ratio. The test of the iterations is made when step 23
+is selected. When it fails, the gate goes on to step 31, or to step 32
+with ``TA`` taken as zero when no iteration ran. Window passes and steps
+3 to 5 are selected ahead of older gates, steps 3 to 5 so that a new gate
+reaches its chosen window within its slot.
+
 5. Cycle budget
 ---------------
 
 A gate takes 11 to 30 lane passes (30 with four iterations and a window
 other than Blackman), 7 to 21 vector passes, up to 8 ratios and 6 decision
-tasks. At 64 cycles a pass the lane is busy at most 1,920 of the 2,240
-cycles of a slot and the vector unit at most 1,344.
+tasks. At 65 cycles a pass the lane is busy at most 1,950 of the 2,240
+cycles of a slot and the vector unit at most 1,365.
 
 The schedule was simulated with ``scripts/engine_schedule.py`` (the engine
 schedule run record) on 378 gates of the weather model, whose traces give
 the passes and branches of each gate, in sequences of 2,400 and 2,800
-gates. The unit figures it takes are listed in the table below. Those of
-the lane and the ratio unit are from section 3, the decision tasks are
-estimates scaled from the work the model does for each task, and the
-issue delay is that of the sequencer of section 3.7.
+gates. The figures it takes are listed in the table below. The unit
+figures are those of section 3, and the issue delay was measured on the
+sequencer of section 3.7 with its units replaced by models of their
+timing.
 
 ===================== ============================================ ===========
-Figure                Cycles                                       Kind
+Figure                Cycles                                       Source
 ===================== ============================================ ===========
-lane pass             64 at the input, done after 184              section 3.2
-vector pass           64, done after 80                            estimate
-ratio                 48                                           section 3.4
-``PROBE``             228                                          estimate
-``TRIP_A``            320 to 548                                   estimate
-``TRIP_B``            420 to 520                                   estimate
-``BAND_A``            320 to 776                                   estimate
-``FINAL``             60                                           estimate
-issue delay           8, from a ``done`` to the dependent take     design
+lane pass             next take after 65, done after 178           section 3.2
+vector pass           next take after 65, done after 96            section 3.3
+ratio                 26                                           section 3.4
+``PROBE``             331                                          section 3.5
+``TRIP_A``            302, 521 with a notch                        section 3.5
+``TRIP_B``,           302, 521 with a second band decision         section 3.5
+``BAND_A``
+``FINAL``             105                                          section 3.5
+issue delay           13 from a ``done`` to the dependent take     measured
 ===================== ============================================ ===========
 
-A gate alone takes 4,418 to 9,348 cycles (4.17 slots). With gates in
-flight it also waits for the lane, busy 57% of the time in a realistic mix
-and 85% for the worst gates back to back, and for the decision unit, busy
-70%. The results measured by the model are listed in the table below.
-The deadline is the hand-off of the last slot of the latency, and the
-latencies are in slots after ``start``.
+A gate alone takes at most 9,073 cycles (4.05 slots). With gates in
+flight it also waits for the lane, busy 59% of the time in a realistic mix
+and 86% for the worst gates back to back, and for the decision unit, busy
+70% to 74%. The results measured by the model on the mix with the worst
+gates inside are listed in the table below. The deadline is the hand-off
+of the last slot of the latency, and the latencies are in slots after
+``start``.
 
-============================================= ======== ======= ======== ===== ========
-Change                                        Contexts Latency Overrun  Late  Max
-============================================= ======== ======= ======== ===== ========
-none                                          4        5       353      138   5.47
-none                                          5        5       79       368   6.01
-none                                          6        5       14       498   6.32
-decision tasks halved, steps 3 to 5 first     6        6       0        0     5.50
-steps 3 to 5 first                            7        7       0        0     6.62
-============================================= ======== ======= ======== ===== ========
+======== ======= ======================== ======== ===== ====== ========
+Contexts Latency Steps 3 to 5             Overrun  Late  Window Max
+======== ======= ======================== ======== ===== ====== ========
+5        5       first                    81       367   0      5.94
+6        5       first                    22       529   0      6.59
+7        7       in age order             0        1     68     6.96
+7        7       first                    0        0     0      6.86
+8        7       first                    0        0     0      6.86
+======== ======= ======================== ======== ===== ====== ========
 
-Five contexts therefore do not meet ``LATENCY_SLOTS`` (5) at these
-figures, and no context count alone does. A latency of 6 slots with 6
-contexts and decision tasks of half the estimate meets every gate, as does
-a latency of 7 slots with 7 contexts at the estimates. Both need steps 3
-to 5 of a new gate to go ahead of older gates like the window passes,
-because with six or more gates in flight the window passes otherwise miss
-their slot. Within five slots one gate of 2,800 stays late even with
-decision tasks at a quarter of the estimate and a lane write delay of 96.
+Seven contexts with a seven-slot latency meet every gate, also in the run
+of the worst gates back to back (6.59 slots at most). The margin is
+about 200 cycles, so longer decision tasks or a longer issue delay would
+make gates late. Without steps 3 to 5 first, the window passes of a new
+gate miss their slot.
 
 The engine therefore has seven contexts and ``LATENCY_SLOTS`` is 7, and
 steps 3 to 5 of a gate go ahead of older gates on the lane and the decision

@@ -687,10 +687,12 @@ module rsp_s_sequencer #(
   logic signed [11:0] p5_a_exp, p5_b_exp, p5_p_exp, p5_plain_exp, p5_a_next, p5_b_next, p5_out_exp;
   logic signed [11:0] p5_a_less, p5_b_less;      // how far each operand lies below the other
   logic               p5_a_larger;
+  logic               p5_issue;
+  logic [5:0]         p5_next;
   logic               p5_a_zero, p5_b_zero;
   logic [17:0]        p5_q_h, p5_q_v;
   logic [6:0]         p5_row_align_h, p5_row_align_v;
-  logic               p5_continue, p5_skip, p5_ran;
+  logic               p5_ran;
   logic [2:0]         p5_iteration;
   logic [4:0]         p5_window_shift;
 
@@ -946,6 +948,17 @@ module rsp_s_sequencer #(
       p5_b_exp   <= p4b_b_exp;
       p5_p_exp   <= p4b_p_exp;
       p5_plain_exp <= p4b_plain_exp;
+      // branches: window not Blackman, iterations, step 31 only after an iteration
+      if (p4b_step == 6'd6 && p4b_skip) begin
+        p5_issue <= 1'b0;
+        p5_next  <= 6'd10;
+      end else if (p4b_step == 6'd23 && !p4b_continue) begin
+        p5_issue <= 1'b0;
+        p5_next  <= p4b_ran ? 6'd31 : 6'd32;
+      end else begin
+        p5_issue <= p4b_r.unit_on;
+        p5_next  <= next_of(p4b_step);
+      end
       p5_a_larger <= p4b_a_exp >= p4b_b_exp;
       p5_a_next   <= p4b_a_exp + 12'sd1;
       p5_b_next   <= p4b_b_exp + 12'sd1;
@@ -957,8 +970,6 @@ module rsp_s_sequencer #(
       p5_q_v     <= p4b_q_v;
       p5_row_align_h <= p4b_row_align_h;
       p5_row_align_v <= p4b_row_align_v;
-      p5_continue <= p4b_continue;
-      p5_skip     <= p4b_skip;
       p5_ran      <= p4b_ran;
       p5_iteration <= p4b_iteration;
       p5_window_shift <= p4b_window_shift;
@@ -1001,19 +1012,8 @@ module rsp_s_sequencer #(
       p5_out_exp = p5_a_exp;
   end
 
-  // branches: window not Blackman, iterations, step 31 only after an iteration
-  always_comb begin
-    commit_issue = p5_r.unit_on;
-    commit_next  = next_of(p5_step);
-    if (p5_step == 6'd6 && p5_skip) begin
-      commit_issue = 1'b0;
-      commit_next  = 6'd10;
-    end
-    if (p5_step == 6'd23 && !p5_continue) begin
-      commit_issue = 1'b0;
-      commit_next  = p5_ran ? 6'd31 : 6'd32;
-    end
-  end
+  assign commit_issue = p5_issue;
+  assign commit_next  = p5_next;
 
   // unit registers
   logic             lane_held, vector_held, decide_held;
@@ -1288,6 +1288,51 @@ module rsp_s_sequencer #(
   assign vector_done_slot = vector_fifo_context[vector_fifo_out];
   assign vector_done_step = vector_fifo_step[vector_fifo_out];
 
+  // Completions are registered once before they reach the context records.
+  logic               lane_end, vector_end, ratio_end, decision_end;
+  logic [2:0]         lane_end_slot, vector_end_slot, ratio_end_slot, decision_end_slot;
+  logic [5:0]         lane_end_step, vector_end_step;
+  logic               lane_end_write, lane_end_positive, vector_end_positive, decision_end_final;
+  logic [3:0]         lane_end_bank;
+  logic [4:0]         lane_end_length, vector_end_length;
+  logic signed [47:0] lane_end_dot_h, lane_end_dot_v, vector_end_dot_h, vector_end_dot_v;
+  logic [23:0]        vector_end_energy, vector_end_lag;
+  logic [17:0]        ratio_end_q_h, ratio_end_q_v;
+  logic signed [9:0]  ratio_end_x_h, ratio_end_x_v;
+  logic [47:0]        decision_end_noise_h, decision_end_noise_v;
+
+  always_ff @(posedge clk) begin
+    lane_end             <= lane_done && !rst;
+    lane_end_slot        <= lane_done_slot;
+    lane_end_step        <= lane_done_step;
+    lane_end_write       <= lane_done_write;
+    lane_end_bank        <= lane_done_bank;
+    lane_end_length      <= lane_done_length;
+    lane_end_dot_h       <= lane_done_dot_h;
+    lane_end_dot_v       <= lane_done_dot_v;
+    lane_end_positive    <= lane_done_dot_h > 0 || lane_done_dot_v > 0;
+    vector_end           <= vector_done && !rst;
+    vector_end_slot      <= vector_done_slot;
+    vector_end_step      <= vector_done_step;
+    vector_end_length    <= vector_done_length;
+    vector_end_dot_h     <= vector_done_dot_h;
+    vector_end_dot_v     <= vector_done_dot_v;
+    vector_end_positive  <= vector_done_dot_h > 0 || vector_done_dot_v > 0;
+    vector_end_energy    <= vector_done_energy_q16;
+    vector_end_lag       <= vector_done_lag_q16;
+    ratio_end            <= ratio_done && !rst;
+    ratio_end_slot       <= ratio_context;
+    ratio_end_q_h        <= ratio_q_h;
+    ratio_end_q_v        <= ratio_q_v;
+    ratio_end_x_h        <= ratio_x_h;
+    ratio_end_x_v        <= ratio_x_v;
+    decision_end         <= decision_done && !rst;
+    decision_end_slot    <= decision_done_context;
+    decision_end_final   <= decide_kind == TASK_FINAL;
+    decision_end_noise_h <= view_noise_h;
+    decision_end_noise_v <= view_noise_v;
+  end
+
   // the exponent of <P, Q> is formed a cycle after the issue of step 26
   always_ff @(posedge clk) begin
     dot_later   <= !rst && commit && commit_issue && p5_step == 6'd26;
@@ -1332,66 +1377,66 @@ module rsp_s_sequencer #(
       end
 
       // completions
-      if (lane_done) begin
-        if (lane_done_write) begin
-          slot_length[lane_done_slot][lane_done_bank] <= lane_done_length;
-          pending[lane_done_slot][lane_done_bank]     <= 1'b0;
+      if (lane_end) begin
+        if (lane_end_write) begin
+          slot_length[lane_end_slot][lane_end_bank] <= lane_end_length;
+          pending[lane_end_slot][lane_end_bank]     <= 1'b0;
         end
-        if (lane_done_step == 6'd26) begin
-          other_h[lane_done_slot]        <= lane_done_dot_h;
-          other_v[lane_done_slot]        <= lane_done_dot_v;
-          other_positive[lane_done_slot] <= lane_done_dot_h > 0 || lane_done_dot_v > 0;
+        if (lane_end_step == 6'd26) begin
+          other_h[lane_end_slot]        <= lane_end_dot_h;
+          other_v[lane_end_slot]        <= lane_end_dot_v;
+          other_positive[lane_end_slot] <= lane_end_positive;
         end
       end
-      if (vector_done) begin
-        case (vector_done_step)
+      if (vector_end) begin
+        case (vector_end_step)
           6'd1, 6'd6: begin
-            slot_length[vector_done_slot][S1] <= vector_done_length;
-            pending[vector_done_slot][S1]     <= 1'b0;
-            window_energy[vector_done_slot]   <= vector_done_energy_q16;
-            window_lag[vector_done_slot]      <= vector_done_lag_q16;
+            slot_length[vector_end_slot][S1] <= vector_end_length;
+            pending[vector_end_slot][S1]     <= 1'b0;
+            window_energy[vector_end_slot]   <= vector_end_energy;
+            window_lag[vector_end_slot]      <= vector_end_lag;
           end
           6'd2, 6'd7: begin
-            slot_length[vector_done_slot][S2] <= vector_done_length;
-            pending[vector_done_slot][S2]     <= 1'b0;
+            slot_length[vector_end_slot][S2] <= vector_end_length;
+            pending[vector_end_slot][S2]     <= 1'b0;
           end
           6'd22: begin
-            slot_length[vector_done_slot][PB] <= vector_done_length;
-            pending[vector_done_slot][PB]     <= 1'b0;
-            rr_h[vector_done_slot]            <= vector_done_dot_h;
-            rr_v[vector_done_slot]            <= vector_done_dot_v;
-            rr_positive[vector_done_slot]     <= vector_done_dot_h > 0 || vector_done_dot_v > 0;
+            slot_length[vector_end_slot][PB] <= vector_end_length;
+            pending[vector_end_slot][PB]     <= 1'b0;
+            rr_h[vector_end_slot]            <= vector_end_dot_h;
+            rr_v[vector_end_slot]            <= vector_end_dot_v;
+            rr_positive[vector_end_slot]     <= vector_end_positive;
           end
           6'd28: begin
-            slot_length[vector_done_slot][XB] <= vector_done_length;
-            pending[vector_done_slot][XB]     <= 1'b0;
+            slot_length[vector_end_slot][XB] <= vector_end_length;
+            pending[vector_end_slot][XB]     <= 1'b0;
           end
           6'd29: begin
-            slot_length[vector_done_slot][RB] <= vector_done_length;
-            pending[vector_done_slot][RB]     <= 1'b0;
-            other_h[vector_done_slot]         <= vector_done_dot_h;
-            other_v[vector_done_slot]         <= vector_done_dot_v;
-            other_positive[vector_done_slot]  <= vector_done_dot_h > 0 || vector_done_dot_v > 0;
+            slot_length[vector_end_slot][RB] <= vector_end_length;
+            pending[vector_end_slot][RB]     <= 1'b0;
+            other_h[vector_end_slot]         <= vector_end_dot_h;
+            other_v[vector_end_slot]         <= vector_end_dot_v;
+            other_positive[vector_end_slot]  <= vector_end_positive;
           end
           STEP_UPDATE: begin
-            slot_length[vector_done_slot][PB] <= vector_done_length;
-            pending[vector_done_slot][PB]     <= 1'b0;
+            slot_length[vector_end_slot][PB] <= vector_end_length;
+            pending[vector_end_slot][PB]     <= 1'b0;
           end
-          default: mask_length[vector_done_slot] <= vector_done_length;
+          default: mask_length[vector_end_slot] <= vector_end_length;
         endcase
       end
-      if (ratio_done) begin
-        scale_q_h[ratio_context] <= ratio_q_h;
-        scale_q_v[ratio_context] <= ratio_q_v;
-        scale_x_h[ratio_context] <= ratio_x_h;
-        scale_x_v[ratio_context] <= ratio_x_v;
-        ratio_busy[ratio_context] <= 1'b0;
+      if (ratio_end) begin
+        scale_q_h[ratio_end_slot] <= ratio_end_q_h;
+        scale_q_v[ratio_end_slot] <= ratio_end_q_v;
+        scale_x_h[ratio_end_slot] <= ratio_end_x_h;
+        scale_x_v[ratio_end_slot] <= ratio_end_x_v;
+        ratio_busy[ratio_end_slot] <= 1'b0;
       end
-      if (decision_done) begin
-        decide_busy[decision_done_context] <= 1'b0;
-        if (decide_kind == TASK_FINAL) begin
-          final_noise_h[decision_done_context][final_task_b[decision_done_context]] <= view_noise_h;
-          final_noise_v[decision_done_context][final_task_b[decision_done_context]] <= view_noise_v;
+      if (decision_end) begin
+        decide_busy[decision_end_slot] <= 1'b0;
+        if (decision_end_final) begin
+          final_noise_h[decision_end_slot][final_task_b[decision_end_slot]] <= decision_end_noise_h;
+          final_noise_v[decision_end_slot][final_task_b[decision_end_slot]] <= decision_end_noise_v;
         end
       end
 
@@ -1449,9 +1494,9 @@ module rsp_s_sequencer #(
       // unit counts, taken passes and completions
       for (int c = 0; c < C; c++) begin
         lane_count[c]   <= lane_count[c] + 2'(commit && commit_issue && p5_r.unit == UNIT_LANE && commit_context == 3'(c))
-                                         - 2'(lane_done && lane_done_slot == 3'(c));
+                                         - 2'(lane_end && lane_end_slot == 3'(c));
         vector_count[c] <= vector_count[c] + 2'(commit && commit_issue && p5_r.unit == UNIT_VECTOR && commit_context == 3'(c))
-                                           - 2'(vector_done && vector_done_slot == 3'(c));
+                                           - 2'(vector_end && vector_end_slot == 3'(c));
       end
     end
   end

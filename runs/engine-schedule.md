@@ -45,11 +45,12 @@ issue delay is measured on the sequencer. They are listed below.
 | `TRIP_A`                | 302, or 521 with a notch (band decision of trip B)   | section 3.5         |
 | `TRIP_B`, `BAND_A`      | 302, or 521 with a second band decision              | section 3.5         |
 | `FINAL`                 | 105                                                  | section 3.5         |
-| done to dependent take  | 12                                                   | sequencer, 10 to 13 |
+| done to dependent take  | 13                                                   | sequencer, 11 to 14 |
 | bank read port          | 66 after a take, `P` also through the lane's dot reads | sequencer         |
 
-A gate alone on the engine takes 4,339 cycles (Blackman, no separation) to
-9,019 cycles (Hamming, four iterations), 4.03 slots at most.
+A gate alone on the engine takes about 4,360 cycles (Blackman, no
+separation) and at most 9,073 cycles (Hamming, four iterations), 4.05
+slots.
 
 ## First run: five contexts
 
@@ -84,29 +85,29 @@ unless noted, latencies in slots after start).
 
 | Contexts | Latency | Steps 3 to 5 | Decisions | Overrun | Late | Window | Max  | 99.9% |
 |----------|---------|--------------|-----------|---------|------|--------|------|-------|
-| 4        | 5       | first        | 3.5       | 363     | 99   | 0      | 5.46 | 5.36  |
-| 5        | 5       | first        | 3.5       | 79      | 355  | 0      | 6.00 | 5.76  |
-| 6        | 5       | first        | 3.5       | 21      | 535  | 0      | 6.45 | 6.30  |
-| 6        | 7       | first        | 3.5       | 21      | 0    | 0      | 6.45 | 6.30  |
-| 7        | 7       | oldest first | 3.5       | 0       | 0    | 94     | 6.80 | 6.78  |
-| 7        | 7       | first        | 3.5       | 0       | 0    | 0      | 6.79 | 6.60  |
-| 7, worst | 7       | first        | 3.5       | 0       | 0    | 0      | 6.88 | 6.84  |
-| 8        | 7       | first        | 3.5       | 0       | 0    | 0      | 6.79 | 6.60  |
-| 7        | 7       | first        | x 0.75    | 0       | 0    | 0      | 6.45 | 6.28  |
-| 6, worst | 6       | first        | x 0.5     | 2       | 3    | 0      | 6.15 | 6.12  |
+| 4        | 5       | first        | 3.5       | 361     | 110  | 0      | 5.45 | 5.35  |
+| 5        | 5       | first        | 3.5       | 81      | 367  | 0      | 5.94 | 5.81  |
+| 6        | 5       | first        | 3.5       | 22      | 529  | 0      | 6.59 | 6.24  |
+| 6        | 7       | first        | 3.5       | 22      | 0    | 0      | 6.59 | 6.24  |
+| 7        | 7       | oldest first | 3.5       | 0       | 1    | 68     | 6.96 | 6.72  |
+| 7        | 7       | first        | 3.5       | 0       | 0    | 0      | 6.86 | 6.58  |
+| 7, worst | 7       | first        | 3.5       | 0       | 0    | 0      | 6.59 | 6.59  |
+| 8        | 7       | first        | 3.5       | 0       | 0    | 0      | 6.86 | 6.58  |
+| 7        | 7       | first        | x 0.75    | 0       | 0    | 0      | 6.26 | 6.22  |
+| 6, worst | 6       | first        | x 0.5     | 3       | 4    | 0      | 6.32 | 6.21  |
 
 From the run with the default options:
 
 ```
 contexts sequence        gates overrun late window  max    99.9%  mean   lane   vector ratio  decide
-       7 mix              2400       0    0      0   5.92   5.56   3.56  58.8%  39.9%   4.6%  69.5%
-       7 worst             400       0    0      0   6.88   6.84   6.10  86.0%  60.2%   9.2%  73.5%
-       7 mix then worst   2800       0    0      0   6.79   6.60   3.92  62.8%  42.9%   5.3%  70.2%
+       7 mix              2400       0    0      0   5.89   5.73   3.57  58.8%  39.9%   4.6%  69.5%
+       7 worst             400       0    0      0   6.59   6.59   6.01  86.1%  60.3%   9.2%  73.6%
+       7 mix then worst   2800       0    0      0   6.86   6.58   3.92  62.8%  42.9%   5.3%  70.2%
 PASS 7 contexts meet every deadline and window slot
 ```
 
-The margin is small. The worst gate ends at 6.88 slots against a deadline
-of 6.95, about 150 cycles. The lane is busy 86% of the time in the worst
+The margin is small. The worst gate ends at 6.86 slots against a deadline
+of 6.95, about 200 cycles. The lane is busy 86% of the time in the worst
 run and the decision unit 74%, so longer decision tasks or a longer issue
 delay would make gates late again. Three things on the way moved the
 result. Putting step 29 before step 28 lets beta be formed while the
