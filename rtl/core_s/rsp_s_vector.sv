@@ -81,9 +81,8 @@ module rsp_s_vector #(
   localparam int MULTIPLY = 10;            // weight and samples meet
   localparam int GATE     = MULTIPLY - 3;  // gate buffer address
   localparam int PRODUCT  = MULTIPLY + 4;
-  localparam int ROW      = PRODUCT + 3;   // scaled row, alignment to the larger exponent
-  localparam int ALIGN_B  = ROW + 3;
-  localparam int MERGE    = ALIGN_B + 3;
+  localparam int ROW      = PRODUCT + 3;   // scaled row, row and merge alignment
+  localparam int MERGE    = ROW + 6;
   localparam int RESULT   = MERGE + 2;
   localparam int WRITE    = RESULT + 2;
   localparam int PAIR     = RESULT + 5;    // product pairs of the dot product
@@ -105,19 +104,21 @@ module rsp_s_vector #(
     logic [5:0]  step_remainder;
     logic [4:0]  product_shift;
     logic [3:0]  a_bank;
-    logic        a_left;
-    logic [4:0]  a_count;
+    logic [4:0]  a_amount;
     logic        a_read;
     logic [3:0]  b_bank;
-    logic        b_left;
-    logic [4:0]  b_count;
+    logic [4:0]  b_amount;
     logic        b_read;
     logic [17:0] scale_h;
     logic [17:0] scale_v;
     logic [4:0]  row_count_h;
     logic [4:0]  row_count_v;
+    logic        row_zero_h;
+    logic        row_zero_v;
+    logic [4:0]  row_bias_h;
+    logic [4:0]  row_bias_v;
     logic [4:0]  a_align;
-    logic [4:0]  b_align;
+    logic        a_align_zero;
     logic        a_off;
     logic        b_off;
     logic        pass_through;
@@ -127,12 +128,34 @@ module rsp_s_vector #(
     logic [3:0]  write_bank;
   } pass_t;
 
-  function automatic logic [4:0] clamp_count(input logic [6:0] value);
-    return value > 7'd31 ? 5'd31 : value[4:0];
+  // A read shift s of -3 to 16 enters the shifter as s + 3. A stored word
+  // has at most 20 bits, so no read shift is below -3, and the sequencer
+  // caps the left shift at 16. The limits are tested on the bits to keep
+  // the decode out of carry chains.
+  function automatic logic [4:0] read_amount(input logic signed [5:0] shift);
+    if (shift[5] && !(&shift[4:2] && |shift[1:0])) return 5'd0;
+    if (!shift[5] && shift[4] && |shift[3:0])       return 5'd19;
+    return 5'(shift + 6'sd3);
   endfunction
 
-  function automatic logic [4:0] shift_count(input logic signed [5:0] value);
-    return value[5] ? clamp_count(7'(-7'(value))) : value[4:0];
+  // A field of 19 bits aligned by 19 or more is zero.
+  function automatic logic beyond_18(input logic [6:0] value);
+    return |value[6:5] || (value[4] && (|value[3:2] || &value[1:0]));
+  endfunction
+
+  function automatic logic [4:0] align_count(input logic [6:0] value);
+    return beyond_18(value) ? 5'd0 : value[4:0];
+  endfunction
+
+  // Row alignment r and merge alignment m as one count r + m and a bias of
+  // 2**(r - 1) when both are used. A sum of 20 or more, or either count
+  // beyond 18, gives zero.
+  function automatic logic [10:0] row_decode(input logic [6:0] row, input logic [6:0] merge);
+    logic [7:0] total;
+    logic       zero;
+    total = 8'(row) + 8'(merge);
+    zero  = beyond_18(row) || beyond_18(merge) || |total[7:5] || (total[4] && |total[3:2]);
+    return {zero ? 5'd0 : total[4:0], zero, (zero || row == '0 || merge == '0) ? 5'd0 : row[4:0]};
   endfunction
 
   // 129,024 / (L - 1), quotient and remainder, one entry per dwell length
@@ -162,22 +185,24 @@ module rsp_s_vector #(
     issued.window         = issue_window;
     issued.length_m1      = issue_length_m1;
     {issued.step_quotient, issued.step_remainder} = step_table[issue_length_m1];
-    issued.product_shift  = window_kind ? 5'(5'd17 - issue_window_shift) : 5'd18;
+    issued.product_shift  = !window_kind ? 5'd18
+                          : issue_window_shift[4] && |issue_window_shift[3:0] ? 5'd1
+                          : 5'd17 - issue_window_shift;
     issued.a_bank         = issue_a_bank;
-    issued.a_left         = !issue_a_shift[5];
-    issued.a_count        = shift_count(issue_a_shift);
+    issued.a_amount       = read_amount(issue_a_shift);
     issued.a_read         = !window_kind && !(update_kind && issue_a_zero);
     issued.b_bank         = issue_b_bank;
-    issued.b_left         = !issue_b_shift[5];
-    issued.b_count        = shift_count(issue_b_shift);
+    issued.b_amount       = read_amount(issue_b_shift);
     issued.b_read         = update_kind && !issue_b_zero;
     issued.scale_h        = issue_scale_h;
     issued.scale_v        = issue_scale_v;
-    issued.row_count_h    = window_kind ? 5'd0 : clamp_count(issue_row_align_h);
-    issued.row_count_v    = window_kind ? 5'd0 : clamp_count(issue_row_align_v);
     issued.pass_through   = !update_kind || issue_a_zero || issue_b_zero;
-    issued.a_align        = issued.pass_through ? 5'd0 : clamp_count(issue_a_align);
-    issued.b_align        = issued.pass_through ? 5'd0 : clamp_count(issue_b_align);
+    {issued.row_count_h, issued.row_zero_h, issued.row_bias_h} = row_decode(
+      window_kind ? 7'd0 : issue_row_align_h, issued.pass_through ? 7'd0 : issue_b_align);
+    {issued.row_count_v, issued.row_zero_v, issued.row_bias_v} = row_decode(
+      window_kind ? 7'd0 : issue_row_align_v, issued.pass_through ? 7'd0 : issue_b_align);
+    issued.a_align        = issued.pass_through ? 5'd0 : align_count(issue_a_align);
+    issued.a_align_zero   = !issued.pass_through && beyond_18(issue_a_align);
     issued.a_off          = window_kind || (update_kind && issue_a_zero);
     issued.b_off          = copy_kind || (update_kind && issue_b_zero);
     issued.subtract       = update_kind && issue_subtract;
@@ -257,19 +282,20 @@ module rsp_s_vector #(
   logic [79:0]        b_word;
   logic               b_length_unused;
   logic [35:0]        h_sample, v_sample;
-  logic               a_left, b_left;
-  logic [4:0]         a_count, b_count, a_align;
+  logic [4:0]         a_amount, b_amount, a_align;
+  logic               a_align_zero;
 
   always_ff @(posedge clk) begin
     a_word <= a_read_data;
     b_word <= b_read_data[79:0];
     if (first[NORMAL-1]) begin
-      a_left  <= pass.a_left;
-      a_count <= pass.a_count;
-      b_left  <= pass.b_left;
-      b_count <= pass.b_count;
+      a_amount <= pass.a_amount;
+      b_amount <= pass.b_amount;
     end
-    if (first[ALIGN_A-1]) a_align <= pass.a_align;
+    if (first[ALIGN_A-1]) begin
+      a_align      <= pass.a_align;
+      a_align_zero <= pass.a_align_zero;
+    end
   end
 
   assign b_length_unused = ^b_read_data[84:80];
@@ -277,14 +303,14 @@ module rsp_s_vector #(
   logic [3:0][18:0] a_normal, b_normal, a_aligned;
 
   for (genvar f = 0; f < 4; f++) begin : g_normal
-    rsp_s_vector_shift #(.IN_WIDTH(20), .OUT_WIDTH(19)) a_shift (
-      .clk, .in(a_word[60 - 20*f +: 20]), .left(a_left), .count(a_count), .out(a_normal[f])
+    rsp_s_vector_normal a_shift (
+      .clk, .in(a_word[60 - 20*f +: 20]), .amount(a_amount), .out(a_normal[f])
     );
-    rsp_s_vector_shift #(.IN_WIDTH(20), .OUT_WIDTH(19)) b_shift (
-      .clk, .in(b_word[60 - 20*f +: 20]), .left(b_left), .count(b_count), .out(b_normal[f])
+    rsp_s_vector_normal b_shift (
+      .clk, .in(b_word[60 - 20*f +: 20]), .amount(b_amount), .out(b_normal[f])
     );
-    rsp_s_vector_shift #(.IN_WIDTH(19), .OUT_WIDTH(19), .LEFT(1'b0)) a_merge_align (
-      .clk, .in(a_normal[f]), .left(1'b0), .count(a_align), .out(a_aligned[f])
+    rsp_s_vector_shift #(.IN_WIDTH(19), .OUT_WIDTH(19)) a_merge_align (
+      .clk, .in(a_normal[f]), .count(a_align), .zero(a_align_zero), .out(a_aligned[f])
     );
   end
 
@@ -355,9 +381,10 @@ module rsp_s_vector #(
   logic               b_used;
   logic [17:0]        top_scale [2];
   logic [4:0]         row_count [2];
-  logic [4:0]         b_align;
+  logic               row_zero [2];
+  logic [4:0]         row_bias [2];
   logic signed [36:0] product_full [4];
-  logic [3:0][18:0]   rounded, row, b_aligned;
+  logic [3:0][18:0]   rounded, b_aligned;
 
   always_ff @(posedge clk) begin
     if (first[PRODUCT-1]) begin
@@ -369,21 +396,22 @@ module rsp_s_vector #(
     if (first[ROW-1]) begin
       row_count[0] <= pass.row_count_h;
       row_count[1] <= pass.row_count_v;
+      row_zero[0]  <= pass.row_zero_h;
+      row_zero[1]  <= pass.row_zero_v;
+      row_bias[0]  <= pass.row_bias_h;
+      row_bias[1]  <= pass.row_bias_v;
     end
-    if (first[ALIGN_B-1]) b_align <= pass.b_align;
   end
 
   for (genvar f = 0; f < 4; f++) begin : g_scaled
     assign product_full[f] = b_used && b_top[PRODUCT][f] ? 37'({top_scale[f/2], 17'd0}) : 37'(product[f]);
 
-    rsp_s_vector_shift #(.IN_WIDTH(37), .OUT_WIDTH(19), .LEFT(1'b0)) product_round (
-      .clk, .in(product_full[f]), .left(1'b0), .count(product_shift), .out(rounded[f])
+    rsp_s_vector_shift #(.IN_WIDTH(37), .OUT_WIDTH(19)) product_round (
+      .clk, .in(product_full[f]), .count(product_shift), .zero(1'b0), .out(rounded[f])
     );
-    rsp_s_vector_shift #(.IN_WIDTH(19), .OUT_WIDTH(19), .LEFT(1'b0)) row_align (
-      .clk, .in(rounded[f]), .left(1'b0), .count(row_count[f/2]), .out(row[f])
-    );
-    rsp_s_vector_shift #(.IN_WIDTH(19), .OUT_WIDTH(19), .LEFT(1'b0)) b_merge_align (
-      .clk, .in(row[f]), .left(1'b0), .count(b_align), .out(b_aligned[f])
+    rsp_s_vector_row row_align (
+      .clk, .in(rounded[f]), .row(row_bias[f/2]), .count(row_count[f/2]), .zero(row_zero[f/2]),
+      .out(b_aligned[f])
     );
   end
 
