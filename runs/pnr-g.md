@@ -181,13 +181,17 @@ ecppack --compress rsp_top_g.config rsp_top_g.bit
 
 The unit benches pass on the final tree (23 of 23, including eth_port_reset,
 eth_reset and host_sequence). The resets in the first cycle were also swept
-by testbenches outside the repository. The first applied 400 one-sided
+by two testbenches, since added as ``fifo_cut_*`` and ``tx_sweep``
+(e944974). The first applied 400 one-sided
 resets to a lone packet FIFO, at three clock ratios. The second applied 24
 back-end resets, timed from the entry of a product frame into PREPARE. The
 FIFO sweep fails if the cut marking, the reset term of the ready flags or
 the clearing of the info pointer is removed, and the framer sweep fails if
 the cut is limited to PAYLOAD. The preamble cut could not be told apart from
 the header cut by these benches, because the FIFO reset outlasts the 8-byte
-preamble. The placement of this run was not extracted as the reference
-placement, `runs/pnr-g.png` still shows run 3, seed 4 was not run and the
-four-state top bench was not run.
+preamble. Seed 4 and the four-state top bench were not run.
+
+The main flow's seed 1 of dfe8d6f (the same shell sources) gave the same
+figures to the hundredth of a megahertz, 1,389 crossing registers with 0
+unlisted and 0 over bound, and is the reference shell placement
+(`build/flow/shell_placement.json`). `runs/pnr-g.png` shows it.
