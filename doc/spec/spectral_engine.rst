@@ -525,10 +525,24 @@ Bank  Slot   Held
 ===== ====== ===================================================================
 
 A bank is addressed by ``{context, word}`` and uses 448 of its 512 words.
-The address of a read is routed to the bank named with it. The word passes
-the RAM's read register and one more register and is then selected by the
-bank number, delayed by as many cycles, so it reaches its requester two
-cycles after the address. A write is registered once before the RAM,
+The address of a read is routed to the bank named with it. Each read port
+is wired only to the banks that the passes of section 4 read through it,
+as listed in the table below, and a request for another bank reads
+zero.
+
+============ ==============================================================
+Port         Banks
+============ ==============================================================
+lane ``a``   ``S1``, ``S2``, ``F1``, ``F2``, ``TA``, ``TB``, ``C``, ``P``, ``X``
+lane ``b``   ``TA``, ``TB``
+lane ``p``   ``P``
+vector ``a`` ``F1``, ``F2``, ``C``, ``R``, ``X``
+vector ``b`` ``P``, ``Q``
+============ ==============================================================
+
+The word passes the RAM's read register and one more register and is then
+selected by the bank number, delayed by as many cycles, so it reaches its
+requester two cycles after the address. A write is registered once before the RAM,
 which no reader sees, because a slot is read at the earliest some cycles
 after the ``done`` of the pass that wrote it. Should a lane write and a
 vector write meet in one bank, the lane write is kept, but the sequencer
@@ -540,7 +554,7 @@ listed in the table below.
 ============ ====== ====== ====== ==========
 Module       LUT4   FF     DP16KD Fmax (MHz)
 ============ ====== ====== ====== ==========
-block store  5,764  3,234  33     176.1
+block store  3,294  3,162  33     173.2
 ============ ====== ====== ====== ==========
 
 3.7 Sequencer

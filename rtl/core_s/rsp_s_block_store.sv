@@ -3,7 +3,13 @@
 // ============================================================================
 
 module rsp_s_block_store #(
-  parameter int BANKS = 11
+  parameter int BANKS = 11,
+  // banks each reader is wired to, bit b for bank b: lane a, lane b, lane p, vector a, vector b
+  parameter logic [10:0] LANE_A_BANKS   = 11'b10101111111,
+  parameter logic [10:0] LANE_B_BANKS   = 11'b00000110000,
+  parameter logic [10:0] LANE_P_BANKS   = 11'b00100000000,
+  parameter logic [10:0] VECTOR_A_BANKS = 11'b10011001100,
+  parameter logic [10:0] VECTOR_B_BANKS = 11'b01100000000
 ) (
   input  logic        clk,
 
@@ -45,6 +51,8 @@ module rsp_s_block_store #(
 );
 
   localparam int READERS = 5;
+  localparam logic [10:0] WIRED [READERS] = '{LANE_A_BANKS, LANE_B_BANKS, LANE_P_BANKS, VECTOR_A_BANKS,
+                                              VECTOR_B_BANKS};
 
   // ==========================================================================
   // Requesters
@@ -102,7 +110,7 @@ module rsp_s_block_store #(
     always_comb begin
       address = '0;
       for (int r = 0; r < READERS; r++)
-        if (read_valid[r] && read_bank[r] == 4'(bank)) address = read_address[r];
+        if (WIRED[r][bank] && read_valid[r] && read_bank[r] == 4'(bank)) address = read_address[r];
     end
 
     assign lane_here   = lane_write && lane_bank == 4'(bank);
@@ -125,7 +133,7 @@ module rsp_s_block_store #(
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < READERS; r++) begin
-      for (int b = 0; b < BANKS; b++) select_1[r][b] <= read_valid[r] && read_bank[r] == 4'(b);
+      for (int b = 0; b < BANKS; b++) select_1[r][b] <= WIRED[r][b] && read_valid[r] && read_bank[r] == 4'(b);
       select_2[r] <= select_1[r];
     end
   end
@@ -133,7 +141,7 @@ module rsp_s_block_store #(
   always_comb begin
     for (int r = 0; r < READERS; r++) begin
       read_data[r] = '0;
-      for (int b = 0; b < BANKS; b++) read_data[r] |= select_2[r][b] ? bank_data[b] : '0;
+      for (int b = 0; b < BANKS; b++) if (WIRED[r][b]) read_data[r] |= select_2[r][b] ? bank_data[b] : '0;
     end
   end
 
