@@ -54,36 +54,25 @@ module rsp_s_moments #(
   // Shared units
   // ==========================================================================
 
-  // multiplier, 49 x 24 bits unsigned; operands set in cycle c give the
+  // multiplier, 50 x 25 bits signed, so the products need no sign handling;
+  // operands set in cycle c give the
   // product in cycle c + 3
-  logic [48:0] multiply_a;
-  logic [23:0] multiply_b;
-  logic [72:0] product;
+  logic signed [49:0] multiply_a;
+  logic signed [24:0] multiply_b;
+  logic signed [74:0] product;
 
-  rsp_s_wide_multiply #(.A_WIDTH(49), .B_WIDTH(24)) multiplier (
+  rsp_s_moments_multiply #(.A_WIDTH(50), .B_WIDTH(25), .A_SIGNED(1'b1), .B_SIGNED(1'b1)) multiplier (
     .clk, .a(multiply_a), .b(multiply_b), .product(product)
   );
 
-  // logarithm, 10 cycles
+  // logarithm, 10 cycles, of the reduced value or the squared magnitude
   logic        log_start;
   logic [47:0] log_value;
-  logic        log_done, log_zero_unused;
-  logic [16:0] log_result, log_db_unused;
+  logic        log_done;
+  logic [16:0] log_result;
 
-  rsp_s_log2 #(.TABLE_FILE(LOG_FILE)) logarithm (
-    .clk, .rst, .in_valid(log_start), .in_value(log_value),
-    .out_valid(log_done), .out_zero(log_zero_unused), .out_log2(log_result), .out_db(log_db_unused)
-  );
-
-  // arctangent, 24 cycles
-  logic               atan_start;
-  logic signed [47:0] atan_x, atan_y;
-  logic               atan_done;
-  logic [15:0]        atan_phase;
-
-  rsp_s_atan2 #(.ATAN_FILE(ATAN_FILE)) arctangent (
-    .clk, .rst, .in_valid(atan_start), .in_x(atan_x), .in_y(atan_y),
-    .out_valid(atan_done), .out_phase(atan_phase)
+  rsp_s_moments_log2 #(.TABLE_FILE(LOG_FILE)) logarithm (
+    .clk, .rst, .in_valid(log_start), .in_value(log_value), .out_valid(log_done), .out_log2(log_result)
   );
 
   // exponent, 6 cycles
@@ -107,63 +96,60 @@ module rsp_s_moments #(
     .out_done(sqrt_done), .out_root(sqrt_result)
   );
 
-  // reducer: r(v, max(0, top - limit)) of one or two values, 5 cycles
+  // Reducer: r(v, max(0, top - limit)) of one or two values, 5 cycles. The
+  // operands are held through the call, so only their shifts are
+  // registered, and r(v, s) = (({v, 0} >>> s) + 1) >>> 1 needs no rounding
+  // constant. One shifter takes re and then im, so the im result comes a
+  // cycle after done, which is before its first use. The results, shift and
+  // presence flag stay in place until the next call.
   logic               reduce_start;
   logic signed [71:0] reduce_re, reduce_im;
   logic [6:0]         reduce_limit;
-  logic [71:0]        reduce_abs_re, reduce_abs_im;
-  logic signed [71:0] reduce_re_1, reduce_im_1, reduce_re_2, reduce_im_2, reduce_re_3, reduce_im_3;
-  logic [6:0]         reduce_top_2, reduce_limit_1, reduce_limit_2;
-  logic               reduce_present_2, reduce_present_3;
-  logic [6:0]         reduce_shift_3, reduce_shift_4;
-  logic [71:0]        reduce_half_3;
-  logic signed [71:0] reduce_sum_re_4, reduce_sum_im_4;
-  logic               reduce_present_4;
-  logic signed [71:0] reduced_re, reduced_im;
+  logic [71:0]        reduce_either;
+  logic [6:0]         reduce_top, reduce_top_2;
+  logic               reduce_any, reduce_present_2;
+  logic [6:0]         reduce_shift_3;
+  logic signed [49:0] reduce_shifted;
+  logic signed [48:0] reduced_re, reduced_im;
   logic [6:0]         reduced_shift;
   logic               reduced_present;
+
+  assign reduced_shift   = reduce_shift_3;
+  assign reduced_present = reduce_present_2;
   logic [4:0]         reduce_valid;
   logic               reduce_done;
-  logic [6:0]         reduce_top;
-  logic               reduce_any;
 
   always_ff @(posedge clk) begin
     if (rst) reduce_valid <= '0;
     else     reduce_valid <= {reduce_valid[3:0], reduce_start};
 
-    reduce_re_1    <= reduce_re;
-    reduce_im_1    <= reduce_im;
-    reduce_abs_re  <= magnitude(reduce_re);
-    reduce_abs_im  <= magnitude(reduce_im);
-    reduce_limit_1 <= reduce_limit;
+    reduce_either <= magnitude(reduce_re) | magnitude(reduce_im);
 
-    reduce_re_2      <= reduce_re_1;
-    reduce_im_2      <= reduce_im_1;
     reduce_top_2     <= reduce_top;
     reduce_present_2 <= reduce_any;
-    reduce_limit_2   <= reduce_limit_1;
 
-    reduce_re_3      <= reduce_re_2;
-    reduce_im_3      <= reduce_im_2;
-    reduce_shift_3   <= reduce_top_2 > reduce_limit_2 ? reduce_top_2 - reduce_limit_2 : 7'd0;
-    reduce_half_3    <= reduce_top_2 > reduce_limit_2 ? 72'd1 << (reduce_top_2 - reduce_limit_2 - 7'd1) : 72'd0;
-    reduce_present_3 <= reduce_present_2;
+    reduce_shift_3 <= reduce_top_2 > reduce_limit ? reduce_top_2 - reduce_limit : 7'd0;
 
-    reduce_sum_re_4  <= reduce_re_3 + signed'(reduce_half_3);
-    reduce_sum_im_4  <= reduce_im_3 + signed'(reduce_half_3);
-    reduce_shift_4   <= reduce_shift_3;
-    reduce_present_4 <= reduce_present_3;
+    reduce_shifted <= 50'(signed'({reduce_valid[3] ? reduce_im : reduce_re, 1'b0}) >>> reduce_shift_3);
 
-    reduced_re      <= reduce_sum_re_4 >>> reduce_shift_4;
-    reduced_im      <= reduce_sum_im_4 >>> reduce_shift_4;
-    reduced_shift   <= reduce_shift_4;
-    reduced_present <= reduce_present_4;
+    if (reduce_valid[3]) reduced_re <= 49'((reduce_shifted + 50'sd1) >>> 1);
+    if (reduce_valid[4]) reduced_im <= 49'((reduce_shifted + 50'sd1) >>> 1);
   end
 
   assign reduce_done = reduce_valid[4];
 
   rsp_s_top_bit #(.WIDTH(72), .INDEX_WIDTH(7)) reduce_top_bit (
-    .clk, .value(reduce_abs_re | reduce_abs_im), .index(reduce_top), .any(reduce_any)
+    .clk, .value(reduce_either), .index(reduce_top), .any(reduce_any)
+  );
+
+  // arctangent, 60 cycles, of the reduced values, which the reducer holds
+  logic        atan_start;
+  logic        atan_done;
+  logic [15:0] atan_phase;
+
+  rsp_s_moments_cordic #(.ATAN_FILE(ATAN_FILE)) arctangent (
+    .clk, .rst, .in_valid(atan_start), .in_x(48'(reduced_re)), .in_y(48'(reduced_im)),
+    .out_valid(atan_done), .out_phase(atan_phase)
   );
 
   // twiddles for the lag-one sum
@@ -175,17 +161,8 @@ module rsp_s_moments #(
   // Functions
   // ==========================================================================
 
-  function automatic logic signed [71:0] shift_round(input logic signed [71:0] value, input logic [6:0] shift);
-    if (shift == 0) return value;
-    return (value + (72'sd1 <<< (shift - 7'd1))) >>> shift;
-  endfunction
-
   function automatic logic [71:0] magnitude(input logic signed [71:0] value);
     return value[71] ? 72'(-value) : 72'(value);
-  endfunction
-
-  function automatic logic [19:0] magnitude20(input logic signed [19:0] value);
-    return value[19] ? 20'(-value) : 20'(value);
   endfunction
 
   function automatic logic signed [15:0] saturate16(input logic signed [23:0] value);
@@ -202,7 +179,9 @@ module rsp_s_moments #(
   // Trip state
   // ==========================================================================
 
-  logic [1:0][63:0]   gate_notch, gate_region;
+  // the trip's own inputs are picked from the gate's by the trip bit
+  logic [1:0][63:0]   gate_keep;
+  logic [1:0]         gate_notched;
   logic [1:0][47:0]   gate_noise_h, gate_noise_v;
   logic [1:0][7:0]    gate_exponent;
   logic [1:0][15:0]   gate_flags;
@@ -213,6 +192,13 @@ module rsp_s_moments #(
   logic signed [7:0]  exponent_r;
   logic [23:0]        energy_r, lag_r;
   logic [15:0]        flag_base;
+
+  assign keep       = gate_keep[trip];
+  assign notched    = gate_notched[trip];
+  assign noise[0]   = gate_noise_h[trip];
+  assign noise[1]   = gate_noise_v[trip];
+  assign exponent_r = signed'(gate_exponent[trip]);
+  assign flag_base  = gate_flags[trip];
   logic signed [15:0] power_offset_r, zdr_offset_r, phidp_offset_r, snr_threshold_r;
   logic [15:0]        sqi_threshold_r, overlay_threshold_r;
 
@@ -224,18 +210,17 @@ module rsp_s_moments #(
   logic signed [71:0] cross_re, cross_im;
 
   // bin values
-  logic [47:0]        bin_h, bin_v;
   logic [48:0]        bin_total;
   logic signed [19:0] h_re, h_im, v_re, v_im;
   logic signed [17:0] bin_cos, bin_sin;
   logic               bin_keep;
+  logic               keep_next;
 
   // scalar results
   logic [47:0]        signal [2];
   logic [48:0]        total;
   logic [54:0]        total_all;
   logic [54:0]        outside, outside_v;
-  logic signed [71:0] gained_re, gained_im;
   logic [23:0]        gain;
   logic signed [19:0] log_signal [2];
   logic signed [19:0] db_signal [2];
@@ -250,7 +235,7 @@ module rsp_s_moments #(
   logic signed [21:0] quality;
   logic signed [23:0] power_level;
   logic signed [19:0] snr [2];
-  logic [1:0][127:0]  result_fields;
+  logic [127:0]       result_fields;
   logic [127:0]       stored_fields;
   logic [1:0]         signal_present;
   logic [1:0]         weather_present;
@@ -291,25 +276,28 @@ module rsp_s_moments #(
   logic               call_present;
   logic [47:0]        square_sum;
 
-  // gain divider: floor(2N / D), then rounded and saturated to 24 bits
-  logic [66:0]  divide_numerator;
+  // Gain divider: floor(2N / D), then rounded and saturated to 24 bits. The
+  // register holds the bits of 2N still to come above the quotient bits. The
+  // rounded quotient reaches 2**24 exactly when q >= 2**25 - 1, so only the
+  // low 25 bits are incremented.
+  logic [66:0]  divide_bits;
   logic [55:0]  divide_remainder;
-  logic [66:0]  divide_quotient;
   logic [6:0]   divide_step;
   logic [56:0]  divide_trial;
-  logic [67:0]  divide_rounded;
+  logic         divide_over;
+  logic [23:0]  divide_rounded;
 
-  assign divide_trial   = {divide_remainder, divide_numerator[66]} - {2'b00, outside};
-  assign divide_rounded = (68'(divide_quotient) + 68'd1) >> 1;
+  assign divide_trial   = {divide_remainder, divide_bits[66]} - {2'b00, outside};
+  assign divide_over    = divide_bits[66:25] != '0 || &divide_bits[24:0];
+  assign divide_rounded = 24'((divide_bits[24:0] + 25'd1) >> 1);
 
   // the address runs one bin ahead from the fourth product of a bin on
   assign bin_trip    = trip;
   assign bin_address = (state == BIN_PASS && cycle >= 4'd3) ? 6'(bin + 6'd1) : bin;
 
-  // sign and destination travel with each product of the sum pass, so one
-  // negation and one adder per sum serve all six products
+  // the destination travels with each product of the sum pass, and one
+  // adder per sum serves its products
   logic [2:0] term_tag [3];
-  logic       term_negate [3];
   logic       term_enable [3];
   logic signed [71:0] term;
   logic [1:0]         term_target;
@@ -326,26 +314,21 @@ module rsp_s_moments #(
       term_valid     <= term_enable[2];
     end
     term_tag[0] <= 3'(cycle);
-    case (cycle)
-      4'd0:    term_negate[0] <= bin_cos[17];
-      4'd1:    term_negate[0] <= !bin_sin[17];
-      4'd2:    term_negate[0] <= h_re[19] ^ v_re[19];
-      4'd3:    term_negate[0] <= h_im[19] ^ v_im[19];
-      4'd4:    term_negate[0] <= h_im[19] ^ v_re[19];
-      default: term_negate[0] <= !(h_re[19] ^ v_im[19]);
-    endcase
     for (int i = 1; i < 3; i++) begin
       term_tag[i]    <= term_tag[i-1];
-      term_negate[i] <= term_negate[i-1];
     end
     // the sum-pass products stay below 2**67
-    term        <= term_negate[2] ? -signed'(72'(product)) : signed'(72'(product));
+    term        <= 72'(product);
     term_target <= term_tag[2] <= 3'd1 ? 2'(term_tag[2]) : (term_tag[2] <= 3'd3 ? 2'd2 : 2'd3);
   end
 
-  logic signed [63:0] db_product;
+  // |call_log| < 2**19, so the product keeps 36 bits and its sign
+  logic signed [36:0] db_product;
 
-  assign call_db = 20'((db_product + 64'sd65536) >>> 17);
+  assign call_db = 20'((db_product + 37'sd65536) >>> 17);
+
+  // the keep bit of the next bin is looked up while the current bin runs
+  always_ff @(posedge clk) keep_next <= keep[6'(bin + 6'd1)];
 
   always_ff @(posedge clk) begin
     log_start    <= 1'b0;
@@ -369,8 +352,10 @@ module rsp_s_moments #(
     end else begin
       case (state)
         IDLE: if (start) begin
-          gate_notch          <= notch;
-          gate_region         <= region;
+          gate_keep[0]        <= region[0] & ~notch[0];
+          gate_keep[1]        <= region[1] & ~notch[1];
+          gate_notched[0]     <= notch[0] != '0;
+          gate_notched[1]     <= notch[1] != '0;
           gate_noise_h        <= noise_h;
           gate_noise_v        <= noise_v;
           gate_exponent       <= exponent;
@@ -391,12 +376,6 @@ module rsp_s_moments #(
         end
 
         TRIP_START: begin
-          keep        <= gate_region[trip] & ~gate_notch[trip];
-          notched     <= gate_notch[trip] != '0;
-          noise[0]    <= gate_noise_h[trip];
-          noise[1]    <= gate_noise_v[trip];
-          exponent_r  <= signed'(gate_exponent[trip]);
-          flag_base   <= gate_flags[trip];
           sum[0]      <= '0;
           sum[1]      <= '0;
           kept_sum[0] <= '0;
@@ -418,8 +397,13 @@ module rsp_s_moments #(
         BIN_FIRST: begin
           cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
           if (cycle == 4'd2) begin
-            bin_h     <= power_h;
-            bin_v     <= power_v;
+            sum[0]    <= sum[0] + 54'(power_h);
+            sum[1]    <= sum[1] + 54'(power_v);
+            if (keep[0]) begin
+              kept_sum[0] <= kept_sum[0] + 54'(power_h);
+              kept_sum[1] <= kept_sum[1] + 54'(power_v);
+              kept_count  <= kept_count + 7'd1;
+            end
             bin_total <= 49'(power_h) + 49'(power_v);
             h_re      <= spectrum_h_re;
             h_im      <= spectrum_h_im;
@@ -427,7 +411,7 @@ module rsp_s_moments #(
             v_im      <= spectrum_v_im;
             bin_cos   <= twiddle_rom[bin][35:18];
             bin_sin   <= twiddle_rom[bin][17:0];
-            bin_keep  <= keep[bin];
+            bin_keep  <= keep[0];
             cycle     <= '0;
             state     <= BIN_PASS;
           end
@@ -436,25 +420,26 @@ module rsp_s_moments #(
         BIN_PASS: begin
           cycle <= cycle == 4'd5 ? 4'd0 : cycle + 4'd1;
           case (cycle)
-            4'd0:    begin multiply_a <= bin_total;             multiply_b <= 24'(magnitude20(20'(bin_cos))); end
-            4'd1:    begin multiply_a <= bin_total;             multiply_b <= 24'(magnitude20(20'(bin_sin))); end
-            4'd2:    begin multiply_a <= 49'(magnitude20(h_re)); multiply_b <= 24'(magnitude20(v_re)); end
-            4'd3:    begin multiply_a <= 49'(magnitude20(h_im)); multiply_b <= 24'(magnitude20(v_im)); end
-            4'd4:    begin multiply_a <= 49'(magnitude20(h_im)); multiply_b <= 24'(magnitude20(v_re)); end
-            default: begin multiply_a <= 49'(magnitude20(h_re)); multiply_b <= 24'(magnitude20(v_im)); end
+            4'd0:    begin multiply_a <= 50'(bin_total); multiply_b <= 25'(bin_cos);         end
+            4'd1:    begin multiply_a <= 50'(bin_total); multiply_b <= -25'(bin_sin);        end
+            4'd2:    begin multiply_a <= 50'(h_re);      multiply_b <= 25'(v_re);            end
+            4'd3:    begin multiply_a <= 50'(h_im);      multiply_b <= 25'(v_im);            end
+            4'd4:    begin multiply_a <= 50'(h_im);      multiply_b <= 25'(v_re);            end
+            default: begin multiply_a <= 50'(h_re);      multiply_b <= -25'(v_im);           end
           endcase
 
-          // the next bin's address goes out in cycle 3, its data is taken in 5
+          // the next bin's address goes out in cycle 3, its data is taken and
+          // summed in 5
           if (cycle == 4'd5) begin
-            sum[0] <= sum[0] + 54'(bin_h);
-            sum[1] <= sum[1] + 54'(bin_v);
-            if (bin_keep) begin
-              kept_sum[0] <= kept_sum[0] + 54'(bin_h);
-              kept_sum[1] <= kept_sum[1] + 54'(bin_v);
-              kept_count  <= kept_count + 7'd1;
+            if (bin != 6'd63) begin
+              sum[0] <= sum[0] + 54'(power_h);
+              sum[1] <= sum[1] + 54'(power_v);
+              if (keep_next) begin
+                kept_sum[0] <= kept_sum[0] + 54'(power_h);
+                kept_sum[1] <= kept_sum[1] + 54'(power_v);
+                kept_count  <= kept_count + 7'd1;
+              end
             end
-            bin_h     <= power_h;
-            bin_v     <= power_v;
             bin_total <= 49'(power_h) + 49'(power_v);
             h_re      <= spectrum_h_re;
             h_im      <= spectrum_h_im;
@@ -462,7 +447,7 @@ module rsp_s_moments #(
             v_im      <= spectrum_v_im;
             bin_cos   <= twiddle_rom[6'(bin + 6'd1)][35:18];
             bin_sin   <= twiddle_rom[6'(bin + 6'd1)][17:0];
-            bin_keep  <= keep[6'(bin + 6'd1)];
+            bin_keep  <= keep_next;
             bin       <= bin + 6'd1;
             if (bin == 6'd63) begin
               cycle <= '0;
@@ -486,8 +471,8 @@ module rsp_s_moments #(
             signal_present[p] <= sum[p] > {noise[p], 6'd0};
           end
           total_all <= 55'(sum[0]) + 55'(sum[1]);
-          multiply_a <= 49'(noise[0]);
-          multiply_b <= 24'(kept_count);
+          multiply_a <= 50'(noise[0]);
+          multiply_b <= 25'(kept_count);
           cycle      <= '0;
           state      <= OUTSIDE_H;
           step       <= '0;
@@ -495,7 +480,7 @@ module rsp_s_moments #(
 
         OUTSIDE_H: begin
           total      <= 49'(signal[0]) + 49'(signal[1]);
-          multiply_a <= 49'(noise[1]);
+          multiply_a <= 50'(noise[1]);
           cycle      <= cycle + 4'd1;
           if (cycle == 4'd2) begin
             outside <= kept_sum[0] > 54'(product) ? 55'(kept_sum[0] - 54'(product)) : '0;
@@ -510,9 +495,8 @@ module rsp_s_moments #(
 
         OUTSIDE_SUM: begin
           outside          <= outside + outside_v;
-          divide_numerator <= {1'b0, total, 16'd0, 1'b0};
+          divide_bits      <= {1'b0, total, 16'd0, 1'b0};
           divide_remainder <= '0;
-          divide_quotient  <= '0;
           divide_step      <= '0;
           state            <= GAIN_DIVIDE;
         end
@@ -520,43 +504,38 @@ module rsp_s_moments #(
         // the divide always runs, so both trips keep the same program length
         GAIN_DIVIDE: begin
           if (divide_step <= 7'd66) begin
-            divide_numerator <= divide_numerator << 1;
-            divide_step      <= divide_step + 7'd1;
+            divide_step <= divide_step + 7'd1;
             if (divide_trial[56]) begin
-              divide_remainder <= {divide_remainder[54:0], divide_numerator[66]};
-              divide_quotient  <= {divide_quotient[65:0], 1'b0};
+              divide_remainder <= {divide_remainder[54:0], divide_bits[66]};
+              divide_bits      <= {divide_bits[65:0], 1'b0};
             end else begin
               divide_remainder <= divide_trial[55:0];
-              divide_quotient  <= {divide_quotient[65:0], 1'b1};
+              divide_bits      <= {divide_bits[65:0], 1'b1};
             end
           end else begin
-            if (!notched || outside == '0)             gain <= 24'd65536;
-            else if (divide_rounded >= 68'd16777215) gain <= 24'hFFFFFF;
-            else                                      gain <= divide_rounded[23:0];
+            if (!notched || outside == '0) gain <= 24'd65536;
+            else if (divide_over)          gain <= 24'hFFFFFF;
+            else                           gain <= divide_rounded;
             cycle <= '0;
             state <= GAIN_RE;
           end
         end
 
-        // products of cycles 0 and 1 arrive in cycles 3 and 4, signed and
-        // rounded one cycle later each; r(4 x cross x gain, 16) is
-        // r(cross x gain, 14)
+        // products of cycles 0 and 1 arrive in cycles 3 and 4 and are
+        // rounded as they come; |cross| < 2**45 before the gain, and
+        // r(4 x cross x gain, 16) is r(cross x gain, 14)
         GAIN_RE: begin
-          multiply_a <= cycle == 4'd0 ? 49'(magnitude(cross_re)) : 49'(magnitude(cross_im));
-          multiply_b <= gain;
+          multiply_a <= cycle == 4'd0 ? 50'(cross_re) : 50'(cross_im);
+          multiply_b <= 25'(gain);
           cycle      <= cycle == 4'hF ? cycle : cycle + 4'd1;
-          if (cycle == 4'd3) gained_re <= cross_re[71] ? -signed'(72'(product)) : signed'(72'(product));
+          if (cycle == 4'd3) cross_re <= (72'(product) + 72'sd8192) >>> 14;
           if (cycle == 4'd4) begin
-            gained_im <= cross_im[71] ? -signed'(72'(product)) : signed'(72'(product));
-            cross_re  <= (gained_re + 72'sd8192) >>> 14;
-            state     <= GAIN_IM;
+            cross_im <= (72'(product) + 72'sd8192) >>> 14;
+            state    <= GAIN_IM;
           end
         end
 
-        GAIN_IM: begin
-          cross_im <= (gained_im + 72'sd8192) >>> 14;
-          state    <= LOG_CALL;
-        end
+        GAIN_IM: state <= LOG_CALL;
 
         // --------------------------------------------------------------------
         // Logarithms of the sums, then their decibels
@@ -568,7 +547,7 @@ module rsp_s_moments #(
             5'd1:    reduce_re <= 72'({noise[0], 6'd0});
             5'd2:    reduce_re <= 72'(signal[1]);
             5'd3:    reduce_re <= 72'({noise[1], 6'd0});
-            5'd4:    reduce_re <= 72'(49'(signal[0]) + 49'(signal[1]));
+            5'd4:    reduce_re <= 72'(total);
             5'd5:    reduce_re <= 72'(total_all);
             5'd6:    reduce_re <= 72'(energy_r);
             default: reduce_re <= 72'(lag_r);
@@ -582,7 +561,6 @@ module rsp_s_moments #(
         LOG_WAIT: begin
           if (reduce_done) begin
             call_shift <= reduced_shift;
-            log_value  <= 48'(reduced_re);
             log_start  <= 1'b1;
           end
           if (log_done) begin
@@ -601,7 +579,7 @@ module rsp_s_moments #(
             5'd7: log_lag       <= call_log;
             default: ;
           endcase
-          db_product <= 64'(signed'(call_log) * signed'({1'b0, DB_CONSTANT}));
+          db_product <= 37'(signed'(call_log) * signed'({1'b0, DB_CONSTANT}));
           state      <= DB_WAIT;
         end
 
@@ -648,16 +626,17 @@ module rsp_s_moments #(
           state        <= MAG_SQUARE_IM;
         end
 
-        // both reduced values are at most 2**23 in magnitude
+        // both reduced values are at most 2**23 in magnitude and are squared
+        // as signed values
         MAG_SQUARE_IM: begin
           cycle <= cycle == 4'hF ? cycle : cycle + 4'd1;
           if (cycle == 4'd0) begin
-            multiply_a <= 49'(magnitude(reduced_re));
-            multiply_b <= 24'(magnitude(reduced_re));
+            multiply_a <= 50'(reduced_re);
+            multiply_b <= 25'(reduced_re);
           end
           if (cycle == 4'd1) begin
-            multiply_a <= 49'(magnitude(reduced_im));
-            multiply_b <= 24'(magnitude(reduced_im));
+            multiply_a <= 50'(reduced_im);
+            multiply_b <= 25'(reduced_im);
           end
           if (cycle == 4'd3) square_sum <= 48'(product);
           if (cycle == 4'd4) begin
@@ -667,7 +646,6 @@ module rsp_s_moments #(
         end
 
         MAG_LOG: begin
-          log_value <= square_sum;
           log_start <= 1'b1;
           state     <= MAG_WAIT;
         end
@@ -698,11 +676,7 @@ module rsp_s_moments #(
         end
 
         ANGLE_WAIT: begin
-          if (reduce_done) begin
-            atan_x     <= 48'(reduced_re);
-            atan_y     <= 48'(reduced_im);
-            atan_start <= 1'b1;
-          end
+          if (reduce_done) atan_start <= 1'b1;
           if (atan_done) begin
             if (step == 5'd0) begin
               velocity_phase <= atan_phase;
@@ -720,14 +694,13 @@ module rsp_s_moments #(
         // Width, rhohv
         // --------------------------------------------------------------------
         WIDTH_ROOT: begin
-          sqrt_value <= spread < 0 ? '0 : 48'(spread) << 21;
           sqrt_start <= 1'b1;
           state      <= WIDTH_WAIT;
         end
 
         WIDTH_WAIT: if (sqrt_done) begin
-          multiply_a <= 49'(sqrt_result);
-          multiply_b <= 24'(WIDTH_PER_ROOT);
+          multiply_a <= 50'(sqrt_result);
+          multiply_b <= 25'(WIDTH_PER_ROOT);
           cycle      <= '0;
           state      <= WIDTH_SCALE;
         end
@@ -741,7 +714,6 @@ module rsp_s_moments #(
         end
 
         RHO_EXP: begin
-          exp_value <= 20'(-rho_level <<< 3);
           exp_start <= 1'b1;
           state     <= RHO_WAIT;
         end
@@ -770,7 +742,7 @@ module rsp_s_moments #(
         end
 
         STORE_RESULT: begin
-          result_fields[trip] <= stored_fields;
+          if (!trip) result_fields <= stored_fields;
           weather_present[trip] <= total != '0;
           weather_level[trip]   <= db_total + db_exponent;
           if (trip) begin
@@ -791,8 +763,8 @@ module rsp_s_moments #(
         end
 
         RECORD: begin
-          for (int t = 0; t < 2; t++)
-            fields[t] <= result_fields[t] | {9'd0, overlaid[t], stronger[t], 5'd0, 112'd0};
+          fields[0] <= result_fields | {9'd0, overlaid[0], stronger[0], 5'd0, 112'd0};
+          fields[1] <= stored_fields | {9'd0, overlaid[1], stronger[1], 5'd0, 112'd0};
           state <= FINISH;
         end
 
@@ -812,11 +784,16 @@ module rsp_s_moments #(
 
 
   // the product of the width scale is still on the multiplier output in RECORD
-  always_ff @(posedge clk) if (state == WIDTH_SCALE && cycle == 4'd2) width_scaled <= 41'((product + 73'd32768) >> 16);
+  always_ff @(posedge clk) if (state == WIDTH_SCALE && cycle == 4'd2) width_scaled <= 41'((product + 75'sd32768) >>> 16);
 
   always_ff @(posedge clk) if (state == RHO_WAIT && exp_done) begin
     rho_value <= exp_result >= 17'd131071 ? 16'd65535 : 16'((exp_result + 17'd1) >> 1);
   end
+
+  // operands read by the units in the cycle of their start
+  assign log_value  = state == MAG_WAIT ? square_sum : 48'(reduced_re);
+  assign sqrt_value = spread < 0 ? '0 : 48'(spread) << 21;
+  assign exp_value  = 20'(-rho_level <<< 3);
 
   always_comb begin
     for (int t = 0; t < 2; t++) level_difference[t] = 21'(weather_level[1-t]) - 21'(weather_level[t]);
@@ -847,6 +824,373 @@ module rsp_s_moments #(
 
   // the program times its calls itself, so these outputs are not read
   logic unused_ok;
-  assign unused_ok = ^{log_zero_unused, log_db_unused, sqrt_busy_unused, divide_rounded[67:24]};
+  assign unused_ok = ^{sqrt_busy_unused, reduced_re[48],
+                       reduced_im[48]};
+
+endmodule
+
+// ============================================================================
+// Arctangent: vectoring CORDIC, 16-bit phase in 60 cycles
+// ============================================================================
+
+// The helper modules sit in this file because the self-checks compile each
+// unit from its own file and the shared primitives.
+/* verilator lint_off DECLFILENAME */
+
+// The arithmetic of rsp_s_atan2 with one shifter and one adder. The inputs
+// must be held for five cycles from in_valid, and a new argument may follow
+// every 60 cycles.
+module rsp_s_moments_cordic #(
+  parameter ATAN_FILE = "rtl/tables/fe_cordic_atan.hex"
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               in_valid,
+  input  logic signed [47:0] in_x,
+  input  logic signed [47:0] in_y,
+  output logic               out_valid,
+  output logic [15:0]        out_phase
+);
+
+  localparam int ITERATIONS = 18;
+
+  (* rom_style = "logic" *) logic [23:0] atan_table [ITERATIONS];
+
+  initial $readmemh(ATAN_FILE, atan_table);
+
+  // ==========================================================================
+  // Normalize to a top bit at 21
+  // ==========================================================================
+
+  // v << (46 - top) loses no bit, and r(bits 47:24, 1) of it is r(v, top - 21)
+  // for a top above 21 and v << (21 - top) otherwise
+  logic [4:0]         load;
+  logic [46:0]        magnitude_1;
+  logic [5:0]         top, top_2;
+  logic               zero_2, any_unused;
+  logic signed [47:0] normal_in;
+  logic signed [23:0] upper;
+  logic signed [24:0] rounded;
+  logic               left;
+
+  rsp_s_top_bit #(.WIDTH(47), .INDEX_WIDTH(6)) top_bit (.clk, .value(magnitude_1), .index(top), .any(any_unused));
+
+  assign normal_in = load[2] ? in_x : in_y;
+  assign rounded   = (25'(upper) + 25'sd1) >>> 1;
+
+  always_ff @(posedge clk) begin
+    if (rst) load <= '0;
+    else     load <= {load[3:0], in_valid};
+    magnitude_1 <= 47'(in_x[47] ? -in_x : in_x) | 47'(in_y[47] ? -in_y : in_y);
+    top_2       <= top;
+    zero_2      <= magnitude_1 == '0;
+    upper       <= 24'((normal_in <<< (6'd46 - top_2)) >>> 24);
+  end
+
+  // ==========================================================================
+  // Left half-plane, then one iteration in three cycles
+  // ==========================================================================
+
+  // Phase 0 shifts x, phase 1 updates y and shifts the old y, phase 2
+  // updates x and z. r(v, i) is ((v << 1) >>> i + 1) >>> 1, so the rounding
+  // bit enters the adder as its carry.
+  logic signed [25:0] x, y;
+  logic [23:0]        z;
+  logic               zero;
+  logic [4:0]         step;
+  logic [1:0]         phase;
+  logic               iterating, finishing;
+  logic               direction;
+  logic signed [26:0] shifted;
+  logic signed [25:0] operand, addend, sum;
+  logic               subtract, carry;
+
+  assign operand  = phase == 2'd1 ? y : x;
+  assign subtract = phase == 2'd1 ? !y[25] : direction;
+  assign addend   = subtract ? ~shifted[26:1] : shifted[26:1];
+  assign carry    = subtract ? !shifted[0] : shifted[0];
+  assign sum      = operand + addend + 26'(carry);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      iterating <= 1'b0;
+    end else if (load[3]) begin
+      iterating <= 1'b1;
+    end else if (iterating && phase == 2'd2 && step == 5'(ITERATIONS - 1)) begin
+      iterating <= 1'b0;
+    end
+
+    if (load[3]) begin
+      x     <= 26'(rounded[24] ? -rounded : rounded);
+      left  <= rounded[24];
+      z     <= rounded[24] ? 24'h800000 : 24'h000000;
+      zero  <= zero_2;
+      step  <= '0;
+      phase <= '0;
+    end else if (iterating) begin
+      case (phase)
+        2'd0: begin
+          shifted <= signed'({x, 1'b0}) >>> step;
+          phase   <= 2'd1;
+        end
+        2'd1: begin
+          y         <= sum;
+          shifted   <= signed'({y, 1'b0}) >>> step;
+          direction <= y[25];
+          phase     <= 2'd2;
+        end
+        default: begin
+          x     <= sum;
+          z     <= direction ? z - atan_table[step] : z + atan_table[step];
+          step  <= step + 5'd1;
+          phase <= 2'd0;
+        end
+      endcase
+    end
+
+    // y is loaded one cycle after x, while phase 0 shifts x
+    if (load[4]) y <= 26'(left ? -rounded : rounded);
+  end
+
+  // ==========================================================================
+  // Phase, rounded to 16 bits
+  // ==========================================================================
+
+  logic [15:0] z_round;
+
+  assign z_round = 16'((z + 24'd128) >> 8);
+
+  always_ff @(posedge clk) begin
+    if (rst) out_valid <= 1'b0;
+    else     out_valid <= finishing;
+    finishing <= iterating && phase == 2'd2 && step == 5'(ITERATIONS - 1);
+    if (finishing) out_phase <= zero ? 16'd0 : z_round;
+  end
+
+  logic unused_ok;
+  assign unused_ok = any_unused;
+
+endmodule
+
+// ============================================================================
+// Logarithm: log2 of a 48-bit value in Q11, 10 cycles
+// ============================================================================
+
+// The log2 of rsp_s_log2 without its decibels. The value must be held for
+// three cycles, and the leading one comes from the two-level encoder.
+module rsp_s_moments_log2 #(
+  parameter TABLE_FILE = "rtl/tables/s_log2.hex"
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        in_valid,
+  input  logic [47:0] in_value,
+  output logic        out_valid,
+  output logic [16:0] out_log2
+);
+
+  localparam int LATENCY = 10;
+
+  logic [LATENCY-1:0] valid_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) valid_pipe <= '0;
+    else     valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
+  end
+
+  assign out_valid = valid_pipe[LATENCY-1];
+
+  // ==========================================================================
+  // Leading one and normalize
+  // ==========================================================================
+
+  logic [5:0]  msb, msb_2, msb_3;
+  logic [13:0] normal_3;
+  logic        any_unused;
+
+  rsp_s_top_bit #(.WIDTH(48), .INDEX_WIDTH(6)) top_bit (.clk, .value(in_value), .index(msb), .any(any_unused));
+
+  always_ff @(posedge clk) begin
+    msb_2    <= msb;
+    normal_3 <= 14'((in_value << (6'd47 - msb_2)) >> 33);
+    msb_3    <= msb_2;
+  end
+
+  // ==========================================================================
+  // Table in one DP16KD, both ports read, and interpolation
+  // ==========================================================================
+
+  logic [17:0] log_rom [1024];
+
+  initial $readmemh(TABLE_FILE, log_rom);
+
+  logic [9:0]  index, index_next;
+  logic [17:0] high_4;
+  logic [15:0] low_4, low_5, low_6;
+  logic        last_4;
+  logic [3:0]  step_4, step_5;
+  logic [5:0]  msb_4, msb_5, msb_6, msb_7;
+  logic [7:0]  difference_5;
+  logic [11:0] product_6;
+  logic [16:0] fraction_7;
+  logic [8:0]  rounded_product;
+
+  assign rounded_product = 9'(({1'b0, product_6} + 13'd8) >> 4);
+  assign index           = normal_3[13:4];
+  assign index_next      = index + 1'b1;
+
+  always_ff @(posedge clk) begin
+    low_4  <= 16'(log_rom[index]);
+    high_4 <= log_rom[index_next];
+    last_4 <= &index;
+    step_4 <= normal_3[3:0];
+    msb_4  <= msb_3;
+
+    // T[1024] = 65,536 is not in the table
+    difference_5 <= 8'((last_4 ? 18'd65536 : high_4) - {2'b00, low_4});
+    low_5        <= low_4;
+    step_5       <= step_4;
+    msb_5        <= msb_4;
+
+    product_6 <= (step_5[0] ? 12'(difference_5)      : 12'd0)
+               + (step_5[1] ? 12'(difference_5) << 1 : 12'd0)
+               + (step_5[2] ? 12'(difference_5) << 2 : 12'd0)
+               + (step_5[3] ? 12'(difference_5) << 3 : 12'd0);
+    low_6     <= low_5;
+    msb_6     <= msb_5;
+
+    fraction_7 <= {1'b0, low_6} + {8'b0, rounded_product};
+    msb_7      <= msb_6;
+  end
+
+  // ==========================================================================
+  // Log2, two registers on to the latency of rsp_s_log2
+  // ==========================================================================
+
+  logic [16:0] log2_8, log2_9;
+
+  always_ff @(posedge clk) begin
+    log2_8   <= {msb_7, 11'd0} + 17'((fraction_7 + 17'd16) >> 5);
+    log2_9   <= log2_8;
+    out_log2 <= log2_9;
+  end
+
+  logic unused_ok;
+  assign unused_ok = any_unused;
+
+endmodule
+
+// ============================================================================
+// Wide product on MULT18X18D limbs with their own registers
+// ============================================================================
+
+// The product of rsp_s_wide_multiply, with every limb product held in the
+// output register of its MULT18X18D and registered operands held in its
+// input registers, so that neither takes fabric flip-flops. The latency is 2
+// cycles, or 3 with registered operands.
+module rsp_s_moments_multiply #(
+  parameter int A_WIDTH         = 48,
+  parameter int B_WIDTH         = 17,
+  parameter bit A_SIGNED        = 1'b0,
+  parameter bit B_SIGNED        = 1'b0,
+  parameter bit REGISTER_INPUTS = 1'b0
+) (
+  input  logic                       clk,
+  input  logic [A_WIDTH-1:0]         a,
+  input  logic [B_WIDTH-1:0]         b,
+  output logic [A_WIDTH+B_WIDTH-1:0] product
+);
+
+  // a signed operand keeps up to 18 bits in its top limb
+  localparam int A_LIMBS = A_SIGNED ? (A_WIDTH + 15) / 17 : (A_WIDTH + 16) / 17;
+  localparam int B_LIMBS = B_SIGNED ? (B_WIDTH + 15) / 17 : (B_WIDTH + 16) / 17;
+  localparam int P_WIDTH = A_WIDTH + B_WIDTH + 1;
+
+  logic signed [P_WIDTH-1:0] partial [A_LIMBS * B_LIMBS];
+
+  for (genvar i = 0; i < A_LIMBS; i++) begin : g_a
+    for (genvar j = 0; j < B_LIMBS; j++) begin : g_b
+      localparam int A_LOW  = 17 * i;
+      localparam int A_HIGH = (i == A_LIMBS - 1) ? A_WIDTH - 1 : 17 * i + 16;
+      localparam int B_LOW  = 17 * j;
+      localparam int B_HIGH = (j == B_LIMBS - 1) ? B_WIDTH - 1 : 17 * j + 16;
+      localparam bit TOP_A  = A_SIGNED && (i == A_LIMBS - 1);
+      localparam bit TOP    = B_SIGNED && (j == B_LIMBS - 1);
+      // the limb product fits in the sum of the limb widths
+      localparam int WIDTH  = A_HIGH - A_LOW + 1 + B_HIGH - B_LOW + 1;
+
+      logic signed [17:0] a_limb;
+      logic signed [17:0] b_limb;
+      logic signed [35:0] limb_product;
+
+      assign a_limb = TOP_A ? 18'(signed'(a[A_HIGH:A_LOW])) : signed'({1'b0, 17'(a[A_HIGH:A_LOW])});
+      assign b_limb = TOP ? 18'(signed'(b[B_HIGH:B_LOW])) : signed'({1'b0, 17'(b[B_HIGH:B_LOW])});
+
+`ifdef SYNTHESIS
+      MULT18X18D #(
+        .REG_INPUTA_CLK   (REGISTER_INPUTS ? "CLK0" : "NONE"),
+        .REG_INPUTB_CLK   (REGISTER_INPUTS ? "CLK0" : "NONE"),
+        .REG_PIPELINE_CLK ("NONE"),
+        .REG_OUTPUT_CLK   ("CLK0"),
+        .GSR              ("DISABLED"),
+        .RESETMODE        ("SYNC")
+      ) dsp (
+        .A0(a_limb[0]), .A1(a_limb[1]), .A2(a_limb[2]), .A3(a_limb[3]), .A4(a_limb[4]), .A5(a_limb[5]),
+        .A6(a_limb[6]), .A7(a_limb[7]), .A8(a_limb[8]), .A9(a_limb[9]), .A10(a_limb[10]), .A11(a_limb[11]),
+        .A12(a_limb[12]), .A13(a_limb[13]), .A14(a_limb[14]), .A15(a_limb[15]), .A16(a_limb[16]), .A17(a_limb[17]),
+        .B0(b_limb[0]), .B1(b_limb[1]), .B2(b_limb[2]), .B3(b_limb[3]), .B4(b_limb[4]), .B5(b_limb[5]),
+        .B6(b_limb[6]), .B7(b_limb[7]), .B8(b_limb[8]), .B9(b_limb[9]), .B10(b_limb[10]), .B11(b_limb[11]),
+        .B12(b_limb[12]), .B13(b_limb[13]), .B14(b_limb[14]), .B15(b_limb[15]), .B16(b_limb[16]), .B17(b_limb[17]),
+        .P0(limb_product[0]), .P1(limb_product[1]), .P2(limb_product[2]), .P3(limb_product[3]),
+        .P4(limb_product[4]), .P5(limb_product[5]), .P6(limb_product[6]), .P7(limb_product[7]),
+        .P8(limb_product[8]), .P9(limb_product[9]), .P10(limb_product[10]), .P11(limb_product[11]),
+        .P12(limb_product[12]), .P13(limb_product[13]), .P14(limb_product[14]), .P15(limb_product[15]),
+        .P16(limb_product[16]), .P17(limb_product[17]), .P18(limb_product[18]), .P19(limb_product[19]),
+        .P20(limb_product[20]), .P21(limb_product[21]), .P22(limb_product[22]), .P23(limb_product[23]),
+        .P24(limb_product[24]), .P25(limb_product[25]), .P26(limb_product[26]), .P27(limb_product[27]),
+        .P28(limb_product[28]), .P29(limb_product[29]), .P30(limb_product[30]), .P31(limb_product[31]),
+        .P32(limb_product[32]), .P33(limb_product[33]), .P34(limb_product[34]), .P35(limb_product[35]),
+        .C0 (1'b0), .C1 (1'b0), .C2 (1'b0), .C3 (1'b0), .C4 (1'b0), .C5 (1'b0),
+        .C6 (1'b0), .C7 (1'b0), .C8 (1'b0), .C9 (1'b0), .C10(1'b0), .C11(1'b0),
+        .C12(1'b0), .C13(1'b0), .C14(1'b0), .C15(1'b0), .C16(1'b0), .C17(1'b0),
+        .SIGNEDA (1'b1), .SIGNEDB (1'b1), .SOURCEA (1'b0), .SOURCEB (1'b0),
+        .CLK0 (clk), .CE0 (1'b1), .RST0 (1'b0)
+      );
+`else
+      if (REGISTER_INPUTS) begin : g_registered
+        logic signed [17:0] a_held, b_held;
+
+        always_ff @(posedge clk) begin
+          a_held       <= a_limb;
+          b_held       <= b_limb;
+          limb_product <= a_held * b_held;
+        end
+      end else begin : g_direct
+        always_ff @(posedge clk) limb_product <= a_limb * b_limb;
+      end
+`endif
+
+      if (TOP || TOP_A) begin : g_signed
+        assign partial[i * B_LIMBS + j] = P_WIDTH'(signed'(limb_product[WIDTH-1:0])) <<< (A_LOW + B_LOW);
+      end else begin : g_unsigned
+        assign partial[i * B_LIMBS + j] = P_WIDTH'(limb_product[WIDTH-1:0]) <<< (A_LOW + B_LOW);
+      end
+
+      // the bits above the limb width repeat its sign or are zero
+      if (WIDTH < 36) begin : g_spare
+        logic unused_ok;
+        assign unused_ok = ^limb_product[35:WIDTH];
+      end
+    end
+  end
+
+  logic signed [P_WIDTH-1:0] sum;
+
+  always_comb begin
+    sum = '0;
+    for (int p = 0; p < A_LIMBS * B_LIMBS; p++) sum = sum + partial[p];
+  end
+
+  always_ff @(posedge clk) product <= (A_WIDTH + B_WIDTH)'(sum);
 
 endmodule
