@@ -223,25 +223,47 @@ module rsp_s_lane #(
     if (rst) for (int i = 1; i <= FEED; i++) {front_word[i].valid, front_word[i].first} <= 2'b00;
   end
 
+  // A read shift of -right to 16 enters its shifter as shift + right. A
+  // stored word has at most 20 bits, so no read shift is below -4, and the
+  // sequencer caps the left shift at 16. The limits are tested on the bits,
+  // for a right limit of 4 or 1, to keep the decode out of carry chains.
+  function automatic logic [4:0] read_amount(input logic signed [5:0] shift, input int right);
+    logic below, above;
+    below = shift[5] && (right == 4 ? !(&shift[4:2]) : !(&shift[4:0]));
+    above = !shift[5] && shift[4] && |shift[3:0];
+    if (below) return 5'd0;
+    if (above) return 5'(16 + right);
+    return 5'(shift + 6'(right));
+  endfunction
+
+  // A field of 19 bits aligned by 19 or more is zero, and one of 18 bits
+  // aligned by 18 or more.
+  function automatic logic [5:0] align_decode(input logic [6:0] value, input int width);
+    logic beyond;
+    beyond = |value[6:5] || (value[4] && (width == 19 ? (|value[3:2] || &value[1:0]) : |value[3:1]));
+    return beyond ? 6'b000001 : {value[4:0], 1'b0};
+  endfunction
+
   // Pass fields are copied for the stage that uses them when word 0 is one
   // stage ahead, because words of two passes share the pipeline. A first
   // word is always valid.
-  logic signed [5:0] scale_a_shift, scale_b_shift;
-  logic              scale_trip;
-  logic [6:0]        align_a, align_b, align_u;
+  logic [4:0] scale_a_amount, scale_b_amount;
+  logic       scale_trip;
+  logic [4:0] align_a, align_b, align_u;
+  logic       align_a_zero, align_b_zero, align_u_zero;
 
   always_ff @(posedge clk) begin
     if (front_word[3].first) begin
-      scale_a_shift <= front_a_shift;
-      scale_b_shift <= front_b_shift;
-      scale_trip    <= front_trip;
+      scale_a_amount <= read_amount(front_a_shift, 4);
+      scale_b_amount <= read_amount(front_b_shift, 4);
+      scale_trip     <= front_trip;
     end
     if (front_word[5].first) begin
-      align_a <= (front_kind[1] && !front_b_zero) ? front_a_align : 7'd0;
-      align_b <= (front_kind == REST && !front_a_zero) ? front_b_align : 7'd0;
+      {align_a, align_a_zero} <= align_decode((front_kind[1] && !front_b_zero) ? front_a_align : 7'd0, 19);
+      {align_b, align_b_zero} <= align_decode((front_kind == REST && !front_a_zero) ? front_b_align : 7'd0, 18);
     end
     if (front_word[19].first)
-      align_u <= (front_kind == CLEAN && !front_a_zero) ? front_b_align : 7'd0;
+      {align_u, align_u_zero} <= align_decode((front_kind == CLEAN && !front_a_zero) ? front_b_align : 7'd0, 18);
   end
 
   // ==========================================================================
@@ -269,17 +291,20 @@ module rsp_s_lane #(
 
   for (genvar f = 0; f < 4; f++) begin : g_operand
     rsp_s_lane_scale a_scale (
-      .clk, .in(field({5'd0, a_2}, f)), .shift(scale_a_shift), .clear(!front_word[4].a_keep),
+      .clk, .in(field({5'd0, a_2}, f)), .amount(scale_a_amount), .clear(!front_word[4].a_keep),
       .out(a_normal[f])
     );
     rsp_s_lane_scale b_scale (
-      .clk, .in(field({5'd0, b_2}, f)), .shift(scale_b_shift), .clear(1'b0), .out(b_normal[f])
+      .clk, .in(field({5'd0, b_2}, f)), .amount(scale_b_amount), .clear(1'b0), .out(b_normal[f])
     );
     rsp_s_lane_align a_align (
-      .clk, .in(a_normal[f]), .amount(align_a), .clear(front_word[6].a_zero), .out(a_aligned[f])
+      .clk, .in(a_normal[f]), .amount(align_a), .clear(front_word[6].a_zero || align_a_zero),
+      .out(a_aligned[f])
     );
-    rsp_s_lane_align b_align (
-      .clk, .in(b_normal[f]), .amount(align_b), .clear(front_word[6].b_zero), .out(b_aligned[f])
+    // b is read at 16 bits for REST, at most 65,536
+    rsp_s_lane_align #(.IN_WIDTH(18)) b_align (
+      .clk, .in(b_normal[f]), .amount(align_b), .clear(front_word[6].b_zero || align_b_zero),
+      .out(b_aligned[f])
     );
   end
 
@@ -357,9 +382,9 @@ module rsp_s_lane #(
   logic signed [18:0] minuend [4];
 
   for (genvar f = 0; f < 4; f++) begin : g_clean
-    rsp_s_lane_align u_align (
+    rsp_s_lane_align #(.IN_WIDTH(18)) u_align (
       .clk, .in(turned[f]), .amount(align_u),
-      .clear(front_word[20].kind != CLEAN || front_word[20].b_zero), .out(turned_aligned[f])
+      .clear(front_word[20].kind != CLEAN || front_word[20].b_zero || align_u_zero), .out(turned_aligned[f])
     );
   end
 
@@ -525,10 +550,12 @@ module rsp_s_lane #(
   assign p_read_bank    = current.dot_bank;
   assign p_read_address = {current.owner, bin};
 
-  logic signed [5:0] pointer_shift;
+  // P is written by the vector unit and holds at most 18 bits, so its read
+  // shift is -1 to 16 and the shifter takes 19 bits of each field.
+  logic [4:0] pointer_amount;
 
   always_ff @(posedge clk)
-    if (output_word[3].first) pointer_shift <= current.dot_shift;
+    if (output_word[3].first) pointer_amount <= read_amount(current.dot_shift, 1);
 
   logic [79:0]        p_1, p_2;
   logic signed [18:0] pointer [4];
@@ -539,8 +566,8 @@ module rsp_s_lane #(
   end
 
   for (genvar f = 0; f < 4; f++) begin : g_pointer
-    rsp_s_lane_scale p_scale (
-      .clk, .in(field({5'd0, p_2}, f)), .shift(pointer_shift), .clear(1'b0), .out(pointer[f])
+    rsp_s_lane_scale #(.RIGHT(1), .IN_WIDTH(19)) p_scale (
+      .clk, .in(field({5'd0, p_2}, f)), .amount(pointer_amount), .clear(1'b0), .out(pointer[f])
     );
   end
 

@@ -2,25 +2,37 @@
 // rsp_s_lane_scale.sv : block normalization of one field on read
 // ============================================================================
 
-module rsp_s_lane_scale (
+module rsp_s_lane_scale #(
+  parameter int RIGHT    = 4,
+  parameter int IN_WIDTH = 20
+) (
   input  logic               clk,
   input  logic signed [19:0] in,
-  input  logic signed [5:0]  shift,
+  input  logic [4:0]         amount,
   input  logic               clear,
   output logic signed [18:0] out
 );
 
-  logic [4:0]         amount;
-  logic signed [22:0] coarse;
-  logic [1:0]         fine_count;
+  localparam int COARSE = 19 + RIGHT;
 
-  // A right shift by r is a left shift by 4 - r before the fixed rounding
-  // of 4 bits, so both directions share one shifter.
-  assign amount = 5'(shift + 6'sd4);
+  logic signed [IN_WIDTH-1:0] field;
+  logic signed [COARSE-1:0]   coarse;
+  logic [1:0]                 fine_count;
 
+  assign field = in[IN_WIDTH-1:0];
+
+  if (IN_WIDTH < 20) begin : g_high
+    logic unused_high;
+    assign unused_high = ^in[19:IN_WIDTH];
+  end
+
+  // A shift s of -RIGHT to 16 enters as amount = s + RIGHT, a left shift
+  // before the fixed rounding of RIGHT bits, so both directions share one
+  // shifter. Only the low IN_WIDTH bits of the field are taken, which holds
+  // every word of a slot that the port reads.
   always_ff @(posedge clk) begin
     if (clear) coarse <= '0;
-    else       coarse <= 23'(in) <<< {amount[4:2], 2'b00};
+    else       coarse <= COARSE'(field) <<< {amount[4:2], 2'b00};
     fine_count <= amount[1:0];
   end
 
@@ -30,7 +42,7 @@ module rsp_s_lane_scale (
 
   logic signed [19:0] fine;
 
-  assign fine = 20'((coarse <<< fine_count) >>> 3);
+  assign fine = 20'((coarse <<< fine_count) >>> (RIGHT - 1));
 
   always_ff @(posedge clk) out <= 19'((fine + 20'sd1) >>> 1);
 
