@@ -464,16 +464,16 @@ first ``PROBE``.
 The longest chain of each task is listed in the table below, with the
 most cycles from the take to ``done`` found in simulation of 1,890 tasks
 (210 gates of the weather model and of the committed spectral cases). A
-row scan takes 72 cycles and a band decision 219, so a task with two band
+row scan takes 72 cycles and a band decision 220, so a task with two band
 decisions takes about 83 cycles more than the two decisions.
 
 ============= ============================================================ ======
 Task          Longest chain                                                Cycles
 ============= ============================================================ ======
 ``PROBE``     two row scans, the tests of trip 2, two cross products       288
-``TRIP_A``    scan of B, band of B, band of A next to its notch            521
-``TRIP_B``    scan, band without a notch, band with the late notch         521
-``BAND_A``    scan, band, band with the late notch of trip 1               523
+``TRIP_A``    scan of B, band of B, band of A next to its notch            523
+``TRIP_B``    scan, band without a notch, band with the late notch         523
+``BAND_A``    scan, band, band with the late notch of trip 1               525
 ``FINAL``     noise per bin, two products with ``64 - K``                  105
 ============= ============================================================ ======
 
