@@ -17,7 +17,8 @@ units were half-built in the working tree:
 
 The band decision `rsp_s_spectral_band` was rebuilt while the unit was
 built, so each run names the commit of the band it used: 5da6966 (serial,
-about 600 cycles a decision) or 8e9e38d (a fixed schedule of 219 cycles).
+about 600 cycles a decision), 8e9e38d (a fixed schedule of 219 cycles) or
+5b858ed (220 cycles, 124 MHz alone in its own run record).
 The band's own worst path is below 120 MHz in both, so the decision logic
 was also run with a stand-in of the band's ports (a counter and registered
 outputs, 115 LUT4 and 4 CCU2C) to measure it alone. Every run ended with
@@ -44,6 +45,7 @@ the run.
 | 11  | 18fa273 | stand-in  | 4,466  | 831   | 7,828  | 4,373 | 6   | 0      | 125.6 pass |
 | 12  | bdade26 | stand-in  | 4,193  | 706   | 7,299  | 4,158 | 6   | 0      | 131.9 pass |
 | 13  | bdade26 | 8e9e38d   | 6,454  | 1,906 | 12,390 | 7,406 | 13  | 3      | 106.8 fail |
+| 14  | bdade26 | 5b858ed   | 6,418  | 1,822 | 12,106 | 7,551 | 13  | 3      | 103.2 fail |
 
 Run 2 has the notch search of 9962e07 without its logarithm, and run 4 is
 39f3a87 without the distributed-RAM attribute of the row buffer, which
@@ -113,6 +115,15 @@ and run 13, the unit with the band decision, failed in the band decision:
     Info:      setup  0.00  9.37 Source band_decide.clutter_like_TRELLIS_FF_Q.DI
     Info: 3.22 ns logic, 6.15 ns routing
 
+Run 14 has the band decision of 5b858ed, which meets 124 MHz in its own
+run. Placed with the decision logic it fails in the leading-one search of
+its `rsp_s_log2`, the path that the decision notch avoids with
+`rsp_s_decision_log2`:
+
+    Info:   clk-to-q  0.40  0.40 Source band_decide.logarithm.value_1_TRELLIS_FF_Q_6.Q
+    Info:      setup  0.00  9.69 Source band_decide.logarithm.msb_2_TRELLIS_FF_Q_1.DI
+    Info: 3.10 ns logic, 6.60 ns routing
+
 ## Cycles
 
 The development testbench wrote the power rows of the gates through the
@@ -128,19 +139,29 @@ tasks are listed below.
 | c280db2 | 5da6966 | 900   | 297   | 1,201  | 1,295  | 1,280  | 85    |
 | 39f3a87 | 8e9e38d | 1,890 | 331   | 521    | 521    | 523    | 105   |
 | bdade26 | 8e9e38d | 1,890 | 288   | 521    | 521    | 523    | 105   |
+| bdade26 | 5b858ed | 1,890 | 288   | 523    | 523    | 525    | 105   |
 
-The 700-cycle limit is met with the 219-cycle band decision only. PROBE and
+The committed decision unit testbench (154 gates, 924 tasks, seven
+contexts) passes on an export of 02f0096 with band 5b858ed, 166,143 checks
+and the longest tasks 288, 523, 523, 525 and 85 cycles, and its changed
+expected value, task limit of 500 cycles and two planted faults each fail.
+A further 300 gates of drawn power rows and drawn settings (1,800 tasks,
+17,400 checks) pass on the development testbench.
+
+The 700-cycle limit is met with the band decisions of 8e9e38d and
+5b858ed, not with 5da6966. PROBE and
 FINAL grew with 39f3a87, because the serial products now run for the full
 width of the multiplier instead of stopping at the last set bit. Commit
 bdade26 tests trip 1 while row 1 is scanned.
 
 ## Open
 
-- The unit does not meet 120 MHz with the band decision in place, because
-  the band decision's own worst path is below 120 MHz (99.8 MHz alone at
-  8e9e38d). The decision logic alone passes (run 12).
-- The aim of 8,000 LUT4 and CCU2C cells is not met: run 13 takes 8,360,
-  of which the band decision is 3,556.
+- The unit does not meet 120 MHz with the band decision in place: run 14
+  fails at 103.2 MHz in the band's `rsp_s_log2`, and run 13 at 106.8 MHz
+  in the band's clutter-like test. The decision logic alone passes (run
+  12).
+- The aim of 8,000 LUT4 and CCU2C cells is not met: run 14 takes 8,240
+  and run 13 8,360, of which the band decision of 8e9e38d is 3,556.
 - PROBE (288) and FINAL (105) take longer than the figures of the engine
   schedule (228 and 60), which has not been run again with them.
 - The testbench is a development bench outside the repository. The
