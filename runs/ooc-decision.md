@@ -162,7 +162,9 @@ bdade26 tests trip 1 while row 1 is scanned.
   12).
 - The aim of 8,000 LUT4 and CCU2C cells is not met: run 14 takes 8,240
   and run 13 8,360, of which the band decision of 8e9e38d is 3,556.
-- PROBE (288) and FINAL (105) take longer than the figures of the engine
-  schedule (228 and 60), which has not been run again with them.
+- The engine schedule of the engine specification, section 5, takes the
+  task figures of 39f3a87 with band 8e9e38d (PROBE 331, two band decisions
+  521). With 5b858ed a task with two band decisions takes 2 to 4 cycles
+  more, and the schedule has not been run again with these figures.
 - The testbench is a development bench outside the repository. The
   committed testbench of the unit is still to be written.
