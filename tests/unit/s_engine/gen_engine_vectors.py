@@ -604,7 +604,7 @@ def main():
         attach_differences(trace, difference)
         probe = next(entry for entry in trace if entry.kind == "PROBE")
         window_code = {1: 2, 2: 2, 6: sp.WINDOW_CODE[probe.output["window"]], 7: sp.WINDOW_CODE[probe.output["window"]]}
-        tag = int(rng.integers(0, 8))
+        tag = int(rng.integers(0, 16))
         lanes, vectors = [], []
         for entry in trace:
             if entry.unit == "lane":
@@ -637,7 +637,7 @@ def main():
     for name, engine in direct_lane(rng):
         attach_differences(engine.trace, engine.difference)
         records = [(entry.step, lane_record(entry, engine.pulses)) for entry in engine.trace]
-        lane_text += lane_lines(number, records, engine.pulses, engine.difference, int(rng.integers(0, 8)))
+        lane_text += lane_lines(number, records, engine.pulses, engine.difference, int(rng.integers(0, 16)))
         counts["lane"] += len(records)
         number += 1
     for name, engine in direct_vector(rng):
@@ -650,7 +650,7 @@ def main():
                 entry = spectral_ops.Pass(91, "vector", "PEAK", dict(a=slot, mask=mask), None,
                                           dict(before=engine.slots, options={}))
                 records.append((91, vector_record(entry, engine.x_re, engine.x_im, engine.pulses)))
-        vector_text += vector_lines(number, records, engine.pulses, int(rng.integers(0, 8)))
+        vector_text += vector_lines(number, records, engine.pulses, int(rng.integers(0, 16)))
         counts["vector"] += len(records)
         number += 1
     for case in direct_ratio(rng):

@@ -37,7 +37,7 @@ module rsp_s_lane (
   input  logic [63:0] issue_final_keep,
   input  logic [47:0] issue_final_noise_h,
   input  logic [47:0] issue_final_noise_v,
-  input  logic [2:0]  issue_tag,
+  input  logic [3:0]  issue_tag,
   output logic        a_read_valid,
   output logic [3:0]  a_read_bank,
   output logic [8:0]  a_read_address,
@@ -60,7 +60,7 @@ module rsp_s_lane (
   output logic [10:0] power_address,
   output logic [41:0] power_data,
   output logic        final_valid,
-  output logic [2:0]  final_tag,
+  output logic [3:0]  final_tag,
   output logic        final_trip,
   output logic [5:0]  final_bin,
   output logic [79:0] final_data,
@@ -92,7 +92,7 @@ module rsp_s_lane (
     logic [63:0] a_mask, out_mask, final_keep;
     logic [6:0]  a_align, b_align;
     logic [47:0] noise_h, noise_v;
-    logic [2:0]  tag;
+    logic [3:0]  tag;
   } fields_t;
 
   fields_t     pass_fields [4];

@@ -36,6 +36,15 @@ python3 $HERE/gen_engine_vectors.py $OUT/vectors
 
 # build <unit> <folder> <unit sources>
 build() {
+  # a port of the bench wider or narrower than the unit's fails
+  verilator --lint-only --timing -Wall -Wno-fatal -Itests/unit/common -I$HERE -Irtl/common \
+    -y rtl/core_s -y rtl/front_end --top-module tb_s_$1 \
+    rtl/common/rsp_pkg.sv rtl/front_end/rsp_fe_pkg.sv $HERE/tb_s_$1.sv $3 > $2-lint.log 2>&1 || true
+  if grep 'port connection' $2-lint.log | grep -q "tb_s_$1.sv"; then
+    grep 'port connection' $2-lint.log | grep "tb_s_$1.sv" | head -3
+    echo "FAIL s-engine: $1 bench ports differ from the unit's"
+    exit 1
+  fi
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Itests/unit/common -I$HERE -Irtl/common \
     -y rtl/core_s -y rtl/front_end --top-module tb_s_$1 -Mdir $2 -o tb_s_$1 \
     rtl/common/rsp_pkg.sv rtl/front_end/rsp_fe_pkg.sv $HERE/tb_s_$1.sv $3 \
@@ -107,7 +116,12 @@ fault() {
     echo "FAIL s-engine: fault $1-$2 changed nothing"
     exit 1
   fi
-  build $1 $folder/obj $folder/ref_s_$1.sv
+  # only a refusal of the ports counts at the build, any other build error fails
+  if ! (build $1 $folder/obj $folder/ref_s_$1.sv) > $folder/build.txt 2>&1; then
+    grep -q 'ports differ' $folder/build.txt || { cat $folder/build.txt; exit 1; }
+    echo "$1, fault $2: $(grep -m 1 'port connection' $folder/build.txt)"
+    return
+  fi
   if $folder/obj/tb_s_$1 +vectors=$OUT/vectors > $folder/run.log 2>&1; then
     echo "FAIL s-engine: $1 bench passed fault $2"
     exit 1
@@ -123,6 +137,7 @@ if [ $SOURCE = reference ]; then
   fault lane load-keep 's/f.final_keep\[bin\] ? 48/1 ? 48/g'
   fault lane dot-shift 's/int.(signed.(f.dot_shift))/0/'
   fault lane b-read 's/b_read_valid       = (taking || reading) \&\& kind != 2.d0;/b_read_valid       = taking || reading;/'
+  fault lane tag-width 's/input  logic \[3:0\]  issue_tag,/input  logic [2:0]  issue_tag,/'
   fault lane dot-order "s/6'(bit_reverse(int'(offset + 8)))/6'(offset + 8)/"
   fault vector update-limit 's/)), 131071);/)), 131070);/'
   fault vector lag-sum 's/if (n < 63) sums/if (n < 62) sums/'

@@ -12,6 +12,8 @@ module tb_s_lane;
   logic rst = 1'b1;
   always #5 clk = ~clk;
 
+  localparam int CONTEXTS = 7;
+
   // ==========================================================================
   // Lane ports
   // ==========================================================================
@@ -30,7 +32,7 @@ module tb_s_lane;
   logic [1:0]  issue_power_row = '0;
   logic        issue_final_trip = 1'b0;
   logic [47:0] issue_final_noise_h = '0, issue_final_noise_v = '0;
-  logic [2:0]  issue_tag = '0;
+  logic [3:0]  issue_tag = '0;
 
   logic        a_read_valid, b_read_valid, p_read_valid, w_write_valid;
   logic [3:0]  a_read_bank, b_read_bank, p_read_bank, w_write_bank;
@@ -42,7 +44,7 @@ module tb_s_lane;
   logic [10:0] power_address;
   logic [41:0] power_data;
   logic        final_valid, final_trip, load_valid;
-  logic [2:0]  final_tag;
+  logic [3:0]  final_tag;
   logic [5:0]  final_bin;
   logic [79:0] final_data;
   logic [47:0] load_h, load_v;
@@ -84,8 +86,8 @@ module tb_s_lane;
   // Block store and difference table, two-cycle reads
   // ==========================================================================
 
-  logic [84:0] store [11][5][64];
-  logic [15:0] differences [5][64];
+  logic [84:0] store [11][CONTEXTS][64];
+  logic [15:0] differences [CONTEXTS][64];
   logic [84:0] a_stage, b_stage, p_stage;
   logic [15:0] difference_stage;
 
@@ -94,7 +96,7 @@ module tb_s_lane;
   endfunction
 
   function automatic logic [84:0] stored(input logic [3:0] bank, input logic [8:0] address);
-    if (bank > 4'd10 || address[8:6] > 3'd4) return junk();
+    if (bank > 4'd10 || address[8:6] >= 3'(CONTEXTS)) return junk();
     return store[bank][address[8:6]][address[5:0]];
   endfunction
 
@@ -105,10 +107,10 @@ module tb_s_lane;
     a_read_data <= a_stage;
     b_read_data <= b_stage;
     p_read_data <= p_stage;
-    difference_stage <= difference_address[8:6] > 3'd4 ? 16'($urandom)
+    difference_stage <= difference_address[8:6] >= 3'(CONTEXTS) ? 16'($urandom)
                                                         : differences[difference_address[8:6]][difference_address[5:0]];
     difference_data  <= difference_stage;
-    if (w_write_valid && w_write_bank <= 4'd10 && w_write_address[8:6] <= 3'd4)
+    if (w_write_valid && w_write_bank <= 4'd10 && w_write_address[8:6] < 3'(CONTEXTS))
       store[w_write_bank][w_write_address[8:6]][w_write_address[5:0]] <= w_write_data;
   end
 
@@ -213,14 +215,14 @@ module tb_s_lane;
   endtask
 
   // ==========================================================================
-  // Issue: up to five gates in flight, one context each
+  // Issue: up to seven gates in flight, one context each
   // ==========================================================================
 
   longint  cycle = 0;
   LanePass flight [$];
   LanePass presented;
-  Gate     active [5];
-  bit      busy [5];
+  Gate     active [CONTEXTS];
+  bit      busy [CONTEXTS];
   int      next_gate = 0, finished_gates = 0, issued = 0, back_to_back = 0;
   int      gap_percent = 20, seed = 1, hold = 0;
   longint  last_taken = -1000, longest_period = 0;
@@ -235,10 +237,10 @@ module tb_s_lane;
 
   // Tags of gates in flight differ, as the slot count makes them differ.
   function automatic int free_tag();
-    bit taken [8];
+    bit taken [16];
     int tag;
     foreach (active[c]) if (active[c] != null) taken[active[c].tag] = 1'b1;
-    do tag = $urandom % 8; while (taken[tag]);
+    do tag = $urandom % 16; while (taken[tag]);
     return tag;
   endfunction
 
@@ -278,7 +280,7 @@ module tb_s_lane;
     issue_final_keep     = entry.final_keep;
     issue_final_noise_h  = entry.final_noise_h;
     issue_final_noise_v  = entry.final_noise_v;
-    issue_tag            = 3'(gate.tag);
+    issue_tag            = 4'(gate.tag);
     issue_valid          = 1'b1;
   endtask
 
@@ -306,7 +308,7 @@ module tb_s_lane;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     for (int b = 0; b < 11; b++)
-      for (int c = 0; c < 5; c++)
+      for (int c = 0; c < CONTEXTS; c++)
         for (int k = 0; k < 64; k++) store[b][c][k] = junk();
     load_vectors({path, "/lane.txt"});
     write_delay = dut.WRITE_DELAY;
@@ -326,7 +328,7 @@ module tb_s_lane;
         scramble();
       end
       // a free context takes the next gate
-      for (int c = 0; c < 5; c++)
+      for (int c = 0; c < CONTEXTS; c++)
         if (active[c] == null && next_gate < gates.size()) begin
           active[c] = gates[next_gate];
           next_gate++;
@@ -334,7 +336,7 @@ module tb_s_lane;
           active[c].tag  = free_tag();
           for (int n = 0; n < 64; n++) differences[c][n] = active[c].difference[n];
         end
-      for (int c = 0; c < 5; c++)
+      for (int c = 0; c < CONTEXTS; c++)
         if (active[c] != null && !busy[c] && active[c].next == active[c].passes.size()) begin
           active[c] = null;
           finished_gates++;
@@ -343,7 +345,7 @@ module tb_s_lane;
       else if (presented == null && ($urandom % 100) < gap_percent) hold = 1 + $urandom % 100;
       else if (presented == null) begin
         candidates.delete();
-        for (int c = 0; c < 5; c++)
+        for (int c = 0; c < CONTEXTS; c++)
           if (active[c] != null && !busy[c] && active[c].next < active[c].passes.size()) candidates.push_back(c);
         if (candidates.size() != 0) begin
           int c;
@@ -469,7 +471,7 @@ module tb_s_lane;
                                                        result_pass.power_row, result_pass.power[bin]) : "none"));
     expected = result_pass != null && result_pass.final_on;
     if (expected || final_valid)
-      check(final_valid == expected && (!expected || (final_tag == 3'(result_pass.tag) &&
+      check(final_valid == expected && (!expected || (final_tag == 4'(result_pass.tag) &&
                                                       final_trip == result_pass.final_trip &&
                                                       final_bin == 6'(bin) &&
                                                       final_data == result_pass.out[bin][79:0])),

@@ -12,6 +12,8 @@ module tb_s_vector;
   logic rst = 1'b1;
   always #5 clk = ~clk;
 
+  localparam int CONTEXTS = 7;
+
   // ==========================================================================
   // Vector unit ports
   // ==========================================================================
@@ -66,7 +68,7 @@ module tb_s_vector;
   // Block store and gate buffer, two-cycle reads
   // ==========================================================================
 
-  logic [84:0] store [11][5][64];
+  logic [84:0] store [11][CONTEXTS][64];
   logic [35:0] h_buffer [256], v_buffer [256];
   logic [84:0] a_stage, b_stage;
   logic [35:0] h_stage, v_stage;
@@ -76,7 +78,7 @@ module tb_s_vector;
   endfunction
 
   function automatic logic [84:0] stored(input logic [3:0] bank, input logic [8:0] address);
-    if (bank > 4'd10 || address[8:6] > 3'd4) return junk();
+    if (bank > 4'd10 || address[8:6] >= 3'(CONTEXTS)) return junk();
     return store[bank][address[8:6]][address[5:0]];
   endfunction
 
@@ -89,7 +91,7 @@ module tb_s_vector;
     v_stage     <= v_buffer[v_read_address];
     h_read_data <= h_stage;
     v_read_data <= v_stage;
-    if (w_write_valid && w_write_bank <= 4'd10 && w_write_address[8:6] <= 3'd4)
+    if (w_write_valid && w_write_bank <= 4'd10 && w_write_address[8:6] < 3'(CONTEXTS))
       store[w_write_bank][w_write_address[8:6]][w_write_address[5:0]] <= w_write_data;
   end
 
@@ -189,14 +191,14 @@ module tb_s_vector;
   endtask
 
   // ==========================================================================
-  // Issue: up to five gates in flight, one context each
+  // Issue: up to seven gates in flight, one context each
   // ==========================================================================
 
   longint    cycle = 0;
   VectorPass flight [$];
   VectorPass presented;
-  Gate       active [5];
-  bit        busy [5];
+  Gate       active [CONTEXTS];
+  bit        busy [CONTEXTS];
   int        next_gate = 0, finished_gates = 0, issued = 0, back_to_back = 0;
   int        gap_percent = 20, seed = 1, hold = 0;
   longint    last_taken = -1000, longest_period = 0, longest_pass = 0;
@@ -286,7 +288,7 @@ module tb_s_vector;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     for (int b = 0; b < 11; b++)
-      for (int c = 0; c < 5; c++)
+      for (int c = 0; c < CONTEXTS; c++)
         for (int k = 0; k < 64; k++) store[b][c][k] = junk();
     for (int n = 0; n < 256; n++) begin
       h_buffer[n] = 36'(junk());
@@ -307,13 +309,13 @@ module tb_s_vector;
         scramble();
       end
       // a free context takes the next gate
-      for (int c = 0; c < 5; c++)
+      for (int c = 0; c < CONTEXTS; c++)
         if (active[c] == null && next_gate < gates.size()) begin
           active[c] = gates[next_gate];
           next_gate++;
           active[c].next = 0;
         end
-      for (int c = 0; c < 5; c++)
+      for (int c = 0; c < CONTEXTS; c++)
         if (active[c] != null && !busy[c] && active[c].next == active[c].passes.size()) begin
           active[c] = null;
           finished_gates++;
@@ -324,7 +326,7 @@ module tb_s_vector;
         int bank;
         bank = free_gate_bank();
         candidates.delete();
-        for (int c = 0; c < 5; c++)
+        for (int c = 0; c < CONTEXTS; c++)
           if (active[c] != null && !busy[c] && active[c].next < active[c].passes.size() &&
               (active[c].passes[active[c].next].kind != 2'd0 || bank >= 0))
             candidates.push_back(c);
