@@ -114,6 +114,70 @@ notch, band and region masks, seen flags), the scalars of the separation
 and the programme counter. The settings and differences are copied because
 a gate stays in the engine for up to seven slots, across a dwell boundary.
 
+2.5 Shift ranges
+~~~~~~~~~~~~~~~~
+
+Every shift and alignment of an issue is formed by the sequencer from the
+slot descriptors, so its range follows from the words that a slot can
+hold. A stored field has 20 bits, so a descriptor length is at most 20. A
+block written by the vector unit (series, copy or update) holds at most
+18 bits, and the slot ``P`` is written only by the vector unit. By
+section 2.2 a read to 17 bits then shifts by -3 to 16, a read to 16 bits
+by -4 to 15, and a read of ``P`` by -1 to 16. The left limit is the block
+shift cap of 16. A normalized field is at most 131,072 in magnitude,
+because the rounding of a right shift can reach ``2**17``, so it fits 19
+bits, and a field read to 16 bits fits 18.
+
+An alignment by ``r`` of a field of ``w`` bits gives zero for ``r >= w``,
+because ``x + 2**(r - 1)`` then lies in 0 to ``2**r - 1``. The sequencer
+issues a merge alignment as one plus an exponent difference and a row
+alignment as ``top - x``, each held to 127, so every value up to 127 can
+occur. A unit decodes an alignment below ``w`` into its shifter and sets
+a zero flag for any larger one, which is the result of the model's
+``align``.
+
+The scaled block of an update is rounded twice, by its row alignment
+``r`` and then by its merge alignment ``m``. For ``r`` and ``m`` of at
+least 1 the two roundings equal one rounding of the field plus a bias:
+
+.. code-block:: text
+
+   r(r(x, r), m) = (x + 2**(r - 1) + 2**(r + m - 1)) >> (r + m)
+
+The vector unit therefore adds ``2**(r - 1)`` and rounds once by
+``r + m``. The biased field has 20 bits, so the result is zero when
+``r + m`` is 20 or more or when either count exceeds 18.
+
+The range of every shift field of sections 3.2 and 3.3 is listed in the
+table below, with the range the unit's shifter covers and the treatment of
+a value outside it. A read shift outside its range cannot be issued,
+because no slot holds a longer word, and it is held to the range.
+
+========================= ========== ============== ===============================
+Field                     Issued     Shifter        Outside the shifter's range
+========================= ========== ============== ===============================
+lane ``a_shift``          -4 to 16   -4 to 16       held to the range
+lane ``b_shift``          -4 to 15   -4 to 16       held to the range
+lane ``dot_shift``        -1 to 16   -1 to 16       held to the range
+lane ``a_align``          0 to 127   0 to 18        zero
+lane ``b_align``, REST    0 to 127   0 to 17        zero, ``b`` is read to 16 bits
+lane ``b_align``, CLEAN   0 to 127   0 to 17        zero, ``U(b)`` has 18 bits
+vector ``a_shift``        -3 to 16   -3 to 16       held to the range
+vector ``b_shift``        -3 to 16   -3 to 16       held to the range
+vector ``window_shift``   0 to 16    0 to 16        held to 16
+vector ``row_align_*``    0 to 127   0 to 19 with   zero
+                                     ``b_align``
+vector ``b_align``        0 to 127   0 to 19 with   zero
+                                     ``row_align``
+vector ``a_align``        0 to 127   0 to 18        zero
+========================= ========== ============== ===============================
+
+A read shifter takes ``shift + R``, with ``R`` its right limit, as a left
+shift of 0 to ``16 + R`` and then drops ``R`` bits with half-up rounding,
+so both directions share five shift levels. The lane's pointer shifter
+takes the low 19 bits of each field of ``P``. The product of an update is
+rounded by 18 and that of a window pass by ``17 - window_shift``, 1 to 17.
+
 3. Units
 --------
 
