@@ -723,7 +723,7 @@ section 5. Its figures are listed in the table below.
 ============ ====== ====== ====== ==========
 Module       LUT4   FF     DP16KD Fmax (MHz)
 ============ ====== ====== ====== ==========
-sequencer    6,510  9,557  1      125.6
+sequencer    6,522  8,021  1      128.5
 ============ ====== ====== ====== ==========
 
 3.8 Top

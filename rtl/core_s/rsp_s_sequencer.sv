@@ -590,7 +590,7 @@ module rsp_s_sequencer #(
   endfunction
 
   // ==========================================================================
-  // Issue pipeline: 1 context, 2 decisions (two cycles after view_context), 3 lengths, 4 and 5 exponents
+  // Issue pipeline, stages 0 to 5 and the commit
   // ==========================================================================
 
   logic               p0_valid, p1_valid, p2_valid, p3_valid, p4_valid, p4b_valid, p5_valid;
@@ -613,7 +613,9 @@ module rsp_s_sequencer #(
   logic               p2_trip_a, p2_trip;
   logic [1:0]         p2_window;
   logic [63:0]        p2_early, p2_region_b_first, p2_region_a, p2_region_b, p2_keep_a, p2_keep_b;
-  logic [63:0]        p2_notch_1, p2_notch_2, p2_band_1, p2_band_2, p2_keep_1, p2_keep_2;
+  // Gate ends are at least a lane pass apart, so the masks of the one in the
+  // pipeline are held here for its done rather than carried through it.
+  logic [63:0]        end_notch_1, end_notch_2, end_band_1, end_band_2, end_keep_1, end_keep_2;
   logic [3:0]         p2_a_bank, p2_b_bank;
   logic [2:0]         p2_iteration, p2_cg;
   logic               p2_ran, p2_rr_positive;
@@ -631,7 +633,6 @@ module rsp_s_sequencer #(
   logic               p3_trip_a, p3_trip;
   logic [1:0]         p3_window;
   logic [63:0]        p3_a_mask, p3_out_mask, p3_keep;
-  logic [63:0]        p3_notch_1, p3_notch_2, p3_band_1, p3_band_2, p3_keep_1, p3_keep_2;
   logic [3:0]         p3_a_bank, p3_b_bank;
   logic signed [5:0]  p3_a_shift, p3_b_shift, p3_p_shift;
   logic signed [7:0]  p3_a_exp, p3_b_exp, p3_p_exp;
@@ -647,7 +648,6 @@ module rsp_s_sequencer #(
   logic               p4_trip_a, p4_trip;
   logic [1:0]         p4_window;
   logic [63:0]        p4_a_mask, p4_out_mask, p4_keep;
-  logic [63:0]        p4_notch_1, p4_notch_2, p4_band_1, p4_band_2, p4_keep_1, p4_keep_2;
   logic [3:0]         p4_a_bank, p4_b_bank;
   logic signed [5:0]  p4_a_shift, p4_b_shift, p4_p_shift;
   logic signed [11:0] p4_a_exp, p4_b_exp, p4_p_exp, p4_top, p4_plain_offset;
@@ -663,7 +663,6 @@ module rsp_s_sequencer #(
   logic               p4b_trip_a, p4b_trip;
   logic [1:0]         p4b_window;
   logic [63:0]        p4b_a_mask, p4b_out_mask, p4b_keep;
-  logic [63:0]        p4b_notch_1, p4b_notch_2, p4b_band_1, p4b_band_2, p4b_keep_1, p4b_keep_2;
   logic [3:0]         p4b_a_bank, p4b_b_bank;
   logic signed [5:0]  p4b_a_shift, p4b_b_shift, p4b_p_shift;
   logic signed [11:0] p4b_a_exp, p4b_b_exp, p4b_p_exp, p4b_plain_exp;
@@ -681,7 +680,6 @@ module rsp_s_sequencer #(
   logic               p5_trip_a, p5_trip;
   logic [1:0]         p5_window;
   logic [63:0]        p5_a_mask, p5_out_mask, p5_keep;
-  logic [63:0]        p5_notch_1, p5_notch_2, p5_band_1, p5_band_2, p5_keep_1, p5_keep_2;
   logic [3:0]         p5_a_bank, p5_b_bank;
   logic signed [5:0]  p5_a_shift, p5_b_shift, p5_p_shift;
   logic signed [11:0] p5_a_exp, p5_b_exp, p5_p_exp, p5_plain_exp, p5_a_next, p5_b_next, p5_out_exp;
@@ -753,12 +751,14 @@ module rsp_s_sequencer #(
       p2_region_b <= view_region_b;
       p2_keep_a   <= view_trip_a ? view_keep_2 : view_keep_1;
       p2_keep_b   <= view_trip_a ? view_keep_1 : view_keep_2;
-      p2_notch_1  <= view_notch_1;
-      p2_notch_2  <= view_notch_2;
-      p2_band_1   <= view_band_1;
-      p2_band_2   <= view_band_2;
-      p2_keep_1   <= view_keep_1;
-      p2_keep_2   <= view_keep_2;
+      if (p1_valid && p1_step == STEP_END) begin
+        end_notch_1 <= view_notch_1;
+        end_notch_2 <= view_notch_2;
+        end_band_1  <= view_band_1;
+        end_band_2  <= view_band_2;
+        end_keep_1  <= view_keep_1;
+        end_keep_2  <= view_keep_2;
+      end
       p2_iteration   <= p1_iteration;
       p2_ran         <= p1_ran;
       p2_rr_positive <= p1_rr_positive;
@@ -817,12 +817,6 @@ module rsp_s_sequencer #(
         default:      p3_out_mask <= '1;
       endcase
       p3_keep    <= p2_r.final_b ? p2_keep_b : p2_keep_a;
-      p3_notch_1 <= p2_notch_1;
-      p3_notch_2 <= p2_notch_2;
-      p3_band_1  <= p2_band_1;
-      p3_band_2  <= p2_band_2;
-      p3_keep_1  <= p2_keep_1;
-      p3_keep_2  <= p2_keep_2;
       p3_q_h     <= q_zero_h ? '0 : p2_q_h;
       p3_q_v     <= q_zero_v ? '0 : p2_q_v;
       p3_x_h     <= p2_x_h;
@@ -850,12 +844,6 @@ module rsp_s_sequencer #(
       p4_a_mask  <= p3_a_mask;
       p4_out_mask <= p3_out_mask;
       p4_keep    <= p3_keep;
-      p4_notch_1 <= p3_notch_1;
-      p4_notch_2 <= p3_notch_2;
-      p4_band_1  <= p3_band_1;
-      p4_band_2  <= p3_band_2;
-      p4_keep_1  <= p3_keep_1;
-      p4_keep_2  <= p3_keep_2;
       p4_a_bank  <= p3_a_bank;
       p4_b_bank  <= p3_b_bank;
       p4_a_shift <= p3_a_shift;
@@ -893,12 +881,6 @@ module rsp_s_sequencer #(
       p4b_a_mask <= p4_a_mask;
       p4b_out_mask <= p4_out_mask;
       p4b_keep <= p4_keep;
-      p4b_notch_1 <= p4_notch_1;
-      p4b_notch_2 <= p4_notch_2;
-      p4b_band_1 <= p4_band_1;
-      p4b_band_2 <= p4_band_2;
-      p4b_keep_1 <= p4_keep_1;
-      p4b_keep_2 <= p4_keep_2;
       p4b_a_bank <= p4_a_bank;
       p4b_b_bank <= p4_b_bank;
       p4b_a_shift <= p4_a_shift;
@@ -933,12 +915,6 @@ module rsp_s_sequencer #(
       p5_a_mask  <= p4b_a_mask;
       p5_out_mask <= p4b_out_mask;
       p5_keep    <= p4b_keep;
-      p5_notch_1 <= p4b_notch_1;
-      p5_notch_2 <= p4b_notch_2;
-      p5_band_1  <= p4b_band_1;
-      p5_band_2  <= p4b_band_2;
-      p5_keep_1  <= p4b_keep_1;
-      p5_keep_2  <= p4b_keep_2;
       p5_a_bank  <= p4b_a_bank;
       p5_b_bank  <= p4b_b_bank;
       p5_a_shift <= p4b_a_shift;
@@ -1511,12 +1487,12 @@ module rsp_s_sequencer #(
       done_tag    <= gate_tag[commit_context];
       window_code <= p5_window;
       first_trip  <= p5_trip_a;
-      notch_1     <= p5_notch_1;
-      notch_2     <= p5_notch_2;
-      band_1      <= p5_band_1;
-      band_2      <= p5_band_2;
-      region_1    <= p5_keep_1;
-      region_2    <= p5_keep_2;
+      notch_1     <= end_notch_1;
+      notch_2     <= end_notch_2;
+      band_1      <= end_band_1;
+      band_2      <= end_band_2;
+      region_1    <= end_keep_1;
+      region_2    <= end_keep_2;
       noise_h_1   <= final_noise_h[commit_context][p5_trip_a];
       noise_v_1   <= final_noise_v[commit_context][p5_trip_a];
       noise_h_2   <= final_noise_h[commit_context][!p5_trip_a];
