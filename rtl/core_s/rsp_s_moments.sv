@@ -165,9 +165,10 @@ module rsp_s_moments #(
     return value[71] ? 72'(-value) : 72'(value);
   endfunction
 
+  // the limits are read from the bits above 15, not compared
   function automatic logic signed [15:0] saturate16(input logic signed [23:0] value);
-    if (value > 24'sd32767)  return 16'sd32767;
-    if (value < -24'sd32767) return -16'sd32767;
+    if (!value[23] && value[22:15] != '0)                         return 16'sd32767;
+    if (value[23] && (value[22:15] != '1 || value[14:0] == '0)) return -16'sd32767;
     return 16'(value);
   endfunction
 
@@ -204,8 +205,9 @@ module rsp_s_moments #(
 
   // sums
   logic [53:0]        sum [2];
-  logic [53:0]        kept_sum [2];
-  logic [6:0]         kept_count;
+  logic signed [55:0] signal_excess [2];
+  // power less noise over the kept bins, |sum| < 2**54
+  logic signed [55:0] kept_excess [2];
   logic signed [71:0] lag_re, lag_im;
   logic signed [71:0] cross_re, cross_im;
 
@@ -378,9 +380,8 @@ module rsp_s_moments #(
         TRIP_START: begin
           sum[0]      <= '0;
           sum[1]      <= '0;
-          kept_sum[0] <= '0;
-          kept_sum[1] <= '0;
-          kept_count  <= '0;
+          kept_excess[0] <= '0;
+          kept_excess[1] <= '0;
           lag_re      <= '0;
           lag_im      <= '0;
           cross_re    <= '0;
@@ -400,9 +401,8 @@ module rsp_s_moments #(
             sum[0]    <= sum[0] + 54'(power_h);
             sum[1]    <= sum[1] + 54'(power_v);
             if (keep[0]) begin
-              kept_sum[0] <= kept_sum[0] + 54'(power_h);
-              kept_sum[1] <= kept_sum[1] + 54'(power_v);
-              kept_count  <= kept_count + 7'd1;
+              kept_excess[0] <= kept_excess[0] + 56'(power_h) - 56'(noise[0]);
+              kept_excess[1] <= kept_excess[1] + 56'(power_v) - 56'(noise[1]);
             end
             bin_total <= 49'(power_h) + 49'(power_v);
             h_re      <= spectrum_h_re;
@@ -435,9 +435,8 @@ module rsp_s_moments #(
               sum[0] <= sum[0] + 54'(power_h);
               sum[1] <= sum[1] + 54'(power_v);
               if (keep_next) begin
-                kept_sum[0] <= kept_sum[0] + 54'(power_h);
-                kept_sum[1] <= kept_sum[1] + 54'(power_v);
-                kept_count  <= kept_count + 7'd1;
+                kept_excess[0] <= kept_excess[0] + 56'(power_h) - 56'(noise[0]);
+                kept_excess[1] <= kept_excess[1] + 56'(power_v) - 56'(noise[1]);
               end
             end
             bin_total <= 49'(power_h) + 49'(power_v);
@@ -465,31 +464,30 @@ module rsp_s_moments #(
         // --------------------------------------------------------------------
         // Signals, and the cross term scaled by the refit gain
         // --------------------------------------------------------------------
+        // the outside power is the kept-bin excess, so the multiplier is idle
+        // until the gain
         SIGNALS: begin
           for (int p = 0; p < 2; p++) begin
-            signal[p]         <= sum[p] > {noise[p], 6'd0} ? 48'(sum[p] - {noise[p], 6'd0}) : '0;
-            signal_present[p] <= sum[p] > {noise[p], 6'd0};
+            signal[p]         <= signal_excess[p] < 0 ? '0 : 48'(signal_excess[p]);
+            signal_present[p] <= signal_excess[p] > 0;
           end
           total_all <= 55'(sum[0]) + 55'(sum[1]);
-          multiply_a <= 50'(noise[0]);
-          multiply_b <= 25'(kept_count);
-          cycle      <= '0;
+          cycle     <= '0;
           state      <= OUTSIDE_H;
           step       <= '0;
         end
 
         OUTSIDE_H: begin
-          total      <= 49'(signal[0]) + 49'(signal[1]);
-          multiply_a <= 50'(noise[1]);
-          cycle      <= cycle + 4'd1;
+          total <= 49'(signal[0]) + 49'(signal[1]);
+          cycle <= cycle + 4'd1;
           if (cycle == 4'd2) begin
-            outside <= kept_sum[0] > 54'(product) ? 55'(kept_sum[0] - 54'(product)) : '0;
+            outside <= kept_excess[0] > 0 ? 55'(kept_excess[0]) : '0;
             state   <= OUTSIDE_V;
           end
         end
 
         OUTSIDE_V: begin
-          outside_v <= kept_sum[1] > 54'(product) ? 55'(kept_sum[1] - 54'(product)) : 55'd0;
+          outside_v <= kept_excess[1] > 0 ? 55'(kept_excess[1]) : 55'd0;
           state     <= OUTSIDE_SUM;
         end
 
@@ -794,6 +792,10 @@ module rsp_s_moments #(
   assign log_value  = state == MAG_WAIT ? square_sum : 48'(reduced_re);
   assign sqrt_value = spread < 0 ? '0 : 48'(spread) << 21;
   assign exp_value  = 20'(-rho_level <<< 3);
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) signal_excess[p] = 56'(sum[p]) - 56'({noise[p], 6'd0});
+  end
 
   always_comb begin
     for (int t = 0; t < 2; t++) level_difference[t] = 21'(weather_level[1-t]) - 21'(weather_level[t]);
