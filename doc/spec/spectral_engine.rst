@@ -633,7 +633,13 @@ per slot records from the issue of the pass that writes the slot to its
 ``done``. A unit completes its passes in the order it took them, so the
 context, step and slot of each ``done`` come from a short queue per unit.
 A context is taken at ``start``, as the lowest free number, and released
-when the ``done`` of its gate leaves.
+when the ``done`` of its gate leaves. At ``start`` the sequencer copies the
+tag, length, gate buffer bank and settings into the context, forms the
+window shift of each trip from the peaks, and copies the 64 phase
+differences of the dwell from the header store (bits 15:0) into a table of
+512 words of 16 bits at ``{context, pulse}``. The copy takes 66 cycles, and
+the lane reads the table through ``difference_address`` with the data two
+cycles later.
 
 A context is a candidate when its step may run, its unit has no step on
 the way and the unit is idle or, for the lane and the vector unit, within
@@ -670,10 +676,10 @@ A take that reads a bank holds the bank's read port for 66 cycles. The
 lane reads ``P`` for the dot product of step 26 from ``WRITE_DELAY - 8``
 to ``WRITE_DELAY + 55`` cycles after its take, so another pass can read
 ``P`` only while its reads end before that, in the first 36 cycles after
-such a take and only when the reads of the dot product before have ended. A lane take that writes a bank holds the bank against vector
-writes for ``WRITE_DELAY + 64`` cycles, because a vector pass writes from
-28 cycles after its take and can meet a lane pass taken up to 144 cycles
-earlier. A lane pass never meets a vector pass taken before it. A vector
+such a take and only when the reads of the dot product before have ended.
+A lane take that writes a bank holds the bank against vector writes for
+``WRITE_DELAY + 64`` cycles, because a vector pass writes from 28 cycles
+after its take and can meet a lane pass taken up to 144 cycles earlier. A lane pass never meets a vector pass taken before it. A vector
 pass also waits while the lane's issue register holds a pass that reads
 one of its banks, so the two units never take one bank in the same cycle.
 The sequencer's ``WRITE_DELAY`` is a parameter, set by the top to that of
