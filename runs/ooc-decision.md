@@ -124,6 +124,10 @@ its `rsp_s_log2`, the path that the decision notch avoids with
     Info:      setup  0.00  9.69 Source band_decide.logarithm.msb_2_TRELLIS_FF_Q_1.DI
     Info: 3.10 ns logic, 6.60 ns routing
 
+The netlist of run 14 was placed once more with seeds 2 and 3 (103.6 and
+108.7 MHz), and both failed in the lag-one sums of the band decision, so
+the band decision needs margin of its own before the unit can pass.
+
 ## Cycles
 
 The development testbench wrote the power rows of the gates through the
