@@ -142,13 +142,13 @@ module rsp_s_moments #(
     .clk, .value(reduce_either), .index(reduce_top), .any(reduce_any)
   );
 
-  // arctangent, 60 cycles, of the reduced values, which the reducer holds
+  // arctangent, 56 cycles, of the normalized values from the reducer
   logic        atan_start;
   logic        atan_done;
   logic [15:0] atan_phase;
 
   rsp_s_moments_cordic #(.ATAN_FILE(ATAN_FILE)) arctangent (
-    .clk, .rst, .in_valid(atan_start), .in_x(48'(reduced_re)), .in_y(48'(reduced_im)),
+    .clk, .rst, .in_valid(atan_start), .in_x(24'(reduced_re)), .in_y(24'(reduced_im)),
     .out_valid(atan_done), .out_phase(atan_phase)
   );
 
@@ -257,10 +257,10 @@ module rsp_s_moments #(
     IDLE, TRIP_START,
     BIN_FIRST, BIN_PASS, BIN_DRAIN,
     SIGNALS, OUTSIDE_H, OUTSIDE_V, OUTSIDE_SUM, GAIN_DIVIDE, GAIN_RE, GAIN_IM,
-    LOG_CALL, LOG_WAIT,
+    LOG_CALL, LOG_DIRECT, LOG_WAIT,
     DB_CALL, DB_WAIT,
     MAG_SHIFT, MAG_SQUARE_RE, MAG_SQUARE_IM, MAG_LOG, MAG_WAIT,
-    ANGLE_SHIFT, ANGLE_WAIT,
+    ANGLE_SHIFT, ANGLE_NORMAL, ANGLE_LOAD, ANGLE_WAIT,
     WIDTH_ROOT, WIDTH_WAIT, WIDTH_SCALE,
     RHO_EXP, RHO_WAIT,
     STORE, STORE_FIELDS, STORE_RESULT, FLAGS, RECORD, FINISH
@@ -270,6 +270,7 @@ module rsp_s_moments #(
   logic [5:0] bin;
   logic [3:0] cycle;
   logic [4:0] step;
+  logic       log_direct;
 
   // call arguments and results
   logic [6:0]         call_shift;
@@ -552,8 +553,27 @@ module rsp_s_moments #(
           endcase
           reduce_im    <= '0;
           reduce_limit <= 7'd46;
-          reduce_start <= 1'b1;
-          state        <= LOG_WAIT;
+          cycle        <= '0;
+          // the energy and lag have 24 bits, so their reduction would not
+          // shift; they go to the logarithm three cycles on, which keeps
+          // the program length with the second reduction of each angle
+          if (step == 5'd6 || step == 5'd7) begin
+            log_direct <= 1'b1;
+            state      <= LOG_DIRECT;
+          end else begin
+            log_direct   <= 1'b0;
+            reduce_start <= 1'b1;
+            state        <= LOG_WAIT;
+          end
+        end
+
+        LOG_DIRECT: begin
+          cycle <= cycle + 4'd1;
+          if (cycle == 4'd2) begin
+            call_shift <= '0;
+            log_start  <= 1'b1;
+            state      <= LOG_WAIT;
+          end
         end
 
         LOG_WAIT: begin
@@ -665,10 +685,24 @@ module rsp_s_moments #(
         // --------------------------------------------------------------------
         // Angles: lag (step 0), cross (step 1)
         // --------------------------------------------------------------------
+        // The arctangent's own normalization to a top bit at 21 is a second
+        // reduction: v << 24 with a limit of 21 shifts by top + 3, which is
+        // r(v, top - 21) for a top above 21 and v << (21 - top) below.
         ANGLE_SHIFT: begin
           reduce_re    <= step == 5'd0 ? lag_re : cross_re;
           reduce_im    <= step == 5'd0 ? lag_im : cross_im;
           reduce_limit <= 7'd45;
+          reduce_start <= 1'b1;
+          state        <= ANGLE_NORMAL;
+        end
+
+        ANGLE_NORMAL: if (reduce_done) state <= ANGLE_LOAD;
+
+        // |v| <= 2**46, so v << 24 fits
+        ANGLE_LOAD: begin
+          reduce_re    <= 72'(reduced_re) <<< 24;
+          reduce_im    <= 72'(reduced_im) <<< 24;
+          reduce_limit <= 7'd21;
           reduce_start <= 1'b1;
           state        <= ANGLE_WAIT;
         end
@@ -789,7 +823,7 @@ module rsp_s_moments #(
   end
 
   // operands read by the units in the cycle of their start
-  assign log_value  = state == MAG_WAIT ? square_sum : 48'(reduced_re);
+  assign log_value  = state == MAG_WAIT ? square_sum : log_direct ? 48'(reduce_re) : 48'(reduced_re);
   assign sqrt_value = spread < 0 ? '0 : 48'(spread) << 21;
   assign exp_value  = 20'(-rho_level <<< 3);
 
@@ -826,30 +860,30 @@ module rsp_s_moments #(
 
   // the program times its calls itself, so these outputs are not read
   logic unused_ok;
-  assign unused_ok = ^{sqrt_busy_unused, reduced_re[48],
-                       reduced_im[48]};
+  assign unused_ok = sqrt_busy_unused;
 
 endmodule
 
 // ============================================================================
-// Arctangent: vectoring CORDIC, 16-bit phase in 60 cycles
+// Arctangent: vectoring CORDIC iterations, 16-bit phase in 56 cycles
 // ============================================================================
 
 // The helper modules sit in this file because the self-checks compile each
 // unit from its own file and the shared primitives.
 /* verilator lint_off DECLFILENAME */
 
-// The arithmetic of rsp_s_atan2 with one shifter and one adder. The inputs
-// must be held for five cycles from in_valid, and a new argument may follow
-// every 60 cycles.
+// The iterations of rsp_s_atan2 with one shifter and one adder, on inputs
+// already normalized to a top bit at 21 by the reducer. The inputs must be
+// held for one cycle from in_valid, and a new argument may follow every 56
+// cycles.
 module rsp_s_moments_cordic #(
   parameter ATAN_FILE = "rtl/tables/fe_cordic_atan.hex"
 ) (
   input  logic               clk,
   input  logic               rst,
   input  logic               in_valid,
-  input  logic signed [47:0] in_x,
-  input  logic signed [47:0] in_y,
+  input  logic signed [23:0] in_x,
+  input  logic signed [23:0] in_y,
   output logic               out_valid,
   output logic [15:0]        out_phase
 );
@@ -859,35 +893,6 @@ module rsp_s_moments_cordic #(
   (* rom_style = "logic" *) logic [23:0] atan_table [ITERATIONS];
 
   initial $readmemh(ATAN_FILE, atan_table);
-
-  // ==========================================================================
-  // Normalize to a top bit at 21
-  // ==========================================================================
-
-  // v << (46 - top) loses no bit, and r(bits 47:24, 1) of it is r(v, top - 21)
-  // for a top above 21 and v << (21 - top) otherwise
-  logic [4:0]         load;
-  logic [46:0]        magnitude_1;
-  logic [5:0]         top, top_2;
-  logic               zero_2, any_unused;
-  logic signed [47:0] normal_in;
-  logic signed [23:0] upper;
-  logic signed [24:0] rounded;
-  logic               left;
-
-  rsp_s_top_bit #(.WIDTH(47), .INDEX_WIDTH(6)) top_bit (.clk, .value(magnitude_1), .index(top), .any(any_unused));
-
-  assign normal_in = load[2] ? in_x : in_y;
-  assign rounded   = (25'(upper) + 25'sd1) >>> 1;
-
-  always_ff @(posedge clk) begin
-    if (rst) load <= '0;
-    else     load <= {load[3:0], in_valid};
-    magnitude_1 <= 47'(in_x[47] ? -in_x : in_x) | 47'(in_y[47] ? -in_y : in_y);
-    top_2       <= top;
-    zero_2      <= magnitude_1 == '0;
-    upper       <= 24'((normal_in <<< (6'd46 - top_2)) >>> 24);
-  end
 
   // ==========================================================================
   // Left half-plane, then one iteration in three cycles
@@ -916,17 +921,17 @@ module rsp_s_moments_cordic #(
   always_ff @(posedge clk) begin
     if (rst) begin
       iterating <= 1'b0;
-    end else if (load[3]) begin
+    end else if (in_valid) begin
       iterating <= 1'b1;
     end else if (iterating && phase == 2'd2 && step == 5'(ITERATIONS - 1)) begin
       iterating <= 1'b0;
     end
 
-    if (load[3]) begin
-      x     <= 26'(rounded[24] ? -rounded : rounded);
-      left  <= rounded[24];
-      z     <= rounded[24] ? 24'h800000 : 24'h000000;
-      zero  <= zero_2;
+    if (in_valid) begin
+      x     <= in_x[23] ? -26'(in_x) : 26'(in_x);
+      y     <= in_x[23] ? -26'(in_y) : 26'(in_y);
+      z     <= in_x[23] ? 24'h800000 : 24'h000000;
+      zero  <= in_x == '0 && in_y == '0;
       step  <= '0;
       phase <= '0;
     end else if (iterating) begin
@@ -949,9 +954,6 @@ module rsp_s_moments_cordic #(
         end
       endcase
     end
-
-    // y is loaded one cycle after x, while phase 0 shifts x
-    if (load[4]) y <= 26'(left ? -rounded : rounded);
   end
 
   // ==========================================================================
@@ -968,9 +970,6 @@ module rsp_s_moments_cordic #(
     finishing <= iterating && phase == 2'd2 && step == 5'(ITERATIONS - 1);
     if (finishing) out_phase <= zero ? 16'd0 : z_round;
   end
-
-  logic unused_ok;
-  assign unused_ok = any_unused;
 
 endmodule
 
