@@ -31,6 +31,8 @@ quarter-wave sine table.
 | 2b  | 3b37ab9 | rebuilt       | 6473 | 2012  | 10947 | 20         | 133.4      |
 | 3a  | 9b362ae | 0de6dc7       | 5796 | 1716  | 15402 | 30         | 125.7      |
 | 3b  | 9b362ae | 3a0dbde       | 6372 | 2062  | 11561 | 20         | 132.7      |
+| 4a  | 9c5f9e2 | 3a0dbde       | 6372 | 2062  | 11561 | 20         | 132.7      |
+| 4b  | fbb8df2 | 3a0dbde       | 6254 | 2065  | 11523 | 20         | 129.8      |
 
 Both runs of 3ac8d34 failed on the subtraction of `CLEAN` in front of the
 transform:
@@ -76,9 +78,66 @@ and these 24 shifters take 6,228 cells of the 8,665. Two changes in
 9b362ae (descriptor registers with one source each, dot sums that run
 free) saved 49 cells.
 
+## Shift ranges
+
+Run 4a repeats run 3b on the tree before the shifters were narrowed and
+gives the same figures. Run 4b decodes every read shift and alignment of a
+pass into the ranges of section 2.5 of the engine specification in front
+of the shifters. The read shifts of `a` and `b` are held to -4 to 16, the
+read of `P` for the dot product takes -1 to 16 on the low 19 bits of each
+field, because `P` is written only by the vector unit, and each alignment
+becomes a count of 0 to 18 and a zero flag. The aligners of `b` (REST) and
+of `U(b)` (CLEAN) take 18-bit fields and counts of 0 to 17.
+
+The gain is small, because the shifters were already built for these
+ranges. A read shift of -4 to 16 has 21 values and an alignment that
+still leaves a bit has 19, so each needs five levels of selects across
+the field whatever the decode, and only the pointer shifter and the
+18-bit aligners lose width. The parts, each synthesized alone, are listed
+in the table below as LUT4 and CCU2C cells per instance.
+
+| Part                                 | Instances | Before | After |
+|--------------------------------------|-----------|--------|-------|
+| normalization of `a` and `b`         | 8         | 105    | 103   |
+| normalization of `p`                 | 4         | 105    | 87    |
+| merge alignment of `a`               | 4         | 102    | 95    |
+| merge alignment of `b` and `U(b)`    | 8         | 102    | 89    |
+
+Flattened, the lane takes 118 LUT4 and 38 FF fewer and 3 CCU2C more. The
+worst path is the one of runs 2 and 3b, from the normalized pointer
+through its +131,072 test into the correction adder:
+
+    Info:   clk-to-q  0.40  0.40 Source g_pointer[1].p_scale.out_TRELLIS_FF_Q_9.Q
+    Info:                          Sink g_product[1].field_product.correction_TRELLIS_FF_Q_22.M
+    Info: 2.38 ns logic, 5.32 ns routing
+    Info: Max frequency for clock 'clk': 129.82 MHz (PASS at 120.00 MHz)
+
+Both netlists were also placed with seeds 2 and 3, with the figures listed
+in the table below, so the drop from 132.7 to 129.8 MHz on the default
+seed is within the spread of placement.
+
+| Netlist | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---------|--------------|--------------|--------------|
+| 4a      | 132.7        | 121.4        | 126.5        |
+| 4b      | 129.8        | 132.5        | 124.0        |
+
+The engine lane testbench passes bit for bit (935 passes, 259,793 and
+257,160 checks in the two schedules), as do the engine top testbench (60
+gates) and the whole-core testbench. The commit message of fbb8df2 gives
+130.5 MHz, which was the estimate after placement.
+
 ## Not checked
 
 The lane was not placed with the block store, the sequencer and the other
-units, so the routes to the store ports are unchecked. No seed other than
-the default was run. Run 3b was repeated on 7107397, which changes only
+units, so the routes to the store ports are unchecked. Runs 1 to 3 used
+the default seed only. Run 3b was repeated on 7107397, which changes only
 comments, with the same figures and 132.7 MHz.
+
+A lane whose operand shifter takes 19 of the 20 bits fails the lane
+testbench (809 of 259,793 checks), but the testbench reaches neither an
+alignment of 18 of a field at 131,072 nor a word of `P` at +131,072. A lane
+whose aligner of `a` gives zero from 18, or whose pointer shifter takes 18
+bits, still passes it. These edges are covered only by block tests that
+were run for this change and are not kept in the repository. They compare
+each narrowed block with the one it replaces on 400,000 random and edge
+words, and every value of every decode with its rule.
