@@ -36,9 +36,9 @@ GATE_END      = 72              # last gate buffer address of a window pass, aft
 
 # decision tasks, longest chains of the decision unit
 ROW_SCAN      = 72
-BAND_PART     = 219
+BAND_PART     = 220
 BAND_EXTRA    = 11
-PROBE_TASK    = 331
+PROBE_TASK    = 288
 FINAL_TASK    = 105
 
 BANKS = {"S1": 0, "S2": 1, "F1": 2, "F2": 3, "TA": 4, "TB": 5, "C": 6, "R": 7, "P": 8, "Q": 9, "X": 10}
@@ -123,7 +123,7 @@ def decision_cycles(kind, calls):
     if kind == "TRIP_A" and calls.get("coherence_log2", 0):
         bands += 1
     if kind in ("TRIP_A", "TRIP_B", "BAND_A"):
-        return ROW_SCAN + BAND_PART * bands + BAND_EXTRA
+        return ROW_SCAN + BAND_PART * bands + BAND_EXTRA + (2 if kind == "BAND_A" else 0)
     raise ValueError(kind)
 
 
@@ -443,7 +443,7 @@ def alone(case):
 
 
 def main():
-    global SLOT_CYCLES, HANDOFF_CYCLE, LATENCY_SLOTS, WRITE_DELAY, ROW_SCAN, BAND_PART, BAND_EXTRA, PROBE_TASK
+    global SLOT_CYCLES, HANDOFF_CYCLE, LATENCY_SLOTS, WRITE_DELAY, ISSUE_DELAY, ROW_SCAN, BAND_PART, BAND_EXTRA, PROBE_TASK
     global FINAL_TASK
     parser = argparse.ArgumentParser(description="cycle schedule of the spectral block engine")
     parser.add_argument("--gates-per-case", type=int, default=6)
@@ -455,6 +455,7 @@ def main():
     parser.add_argument("--slot", type=int, default=SLOT_CYCLES)
     parser.add_argument("--latency-slots", type=int, default=LATENCY_SLOTS)
     parser.add_argument("--write-delay", type=int, default=WRITE_DELAY)
+    parser.add_argument("--issue-delay", type=int, default=ISSUE_DELAY)
     parser.add_argument("--decision-scale", type=float, default=1.0, help="factor on the decision estimates")
     parser.add_argument("--oldest-first", action="store_true", help="steps 3 to 5 in age order like the rest")
     parser.add_argument("--json", type=pathlib.Path)
@@ -464,6 +465,7 @@ def main():
     SLOT_CYCLES = args.slot
     LATENCY_SLOTS = args.latency_slots
     WRITE_DELAY = args.write_delay
+    ISSUE_DELAY = args.issue_delay
     ROW_SCAN, BAND_PART, BAND_EXTRA, PROBE_TASK, FINAL_TASK = (
         round(args.decision_scale * value) for value in (ROW_SCAN, BAND_PART, BAND_EXTRA, PROBE_TASK, FINAL_TASK))
 

@@ -871,10 +871,10 @@ Figure                Cycles                                       Source
 lane pass             next take after 65, done after 178           section 3.2
 vector pass           next take after 65, done after 96            section 3.3
 ratio                 26                                           section 3.4
-``PROBE``             331                                          section 3.5
-``TRIP_A``            302, 521 with a notch                        section 3.5
-``TRIP_B``,           302, 521 with a second band decision         section 3.5
-``BAND_A``
+``PROBE``             288                                          section 3.5
+``TRIP_A``            303, 523 with a notch                        section 3.5
+``TRIP_B``            303, 523 with a second band decision         section 3.5
+``BAND_A``            305, 525 with a second band decision         section 3.5
 ``FINAL``             105                                          section 3.5
 issue delay           13 from a ``done`` to the dependent take     measured
 ===================== ============================================ ===========
@@ -882,26 +882,29 @@ issue delay           13 from a ``done`` to the dependent take     measured
 A gate alone takes at most 9,073 cycles (4.05 slots). With gates in
 flight it also waits for the lane, busy 59% of the time in a realistic mix
 and 86% for the worst gates back to back, and for the decision unit, busy
-70% to 74%. The results measured by the model on the mix with the worst
+68% to 72%. The results measured by the model on the mix with the worst
 gates inside are listed in the table below. The deadline is the hand-off
 of the last slot of the latency, and the latencies are in slots after
 ``start``.
 
-======== ======= ======================== ======== ===== ====== ========
-Contexts Latency Steps 3 to 5             Overrun  Late  Window Max
-======== ======= ======================== ======== ===== ====== ========
-5        5       first                    81       367   0      5.94
-6        5       first                    22       529   0      6.59
-7        7       in age order             0        1     68     6.96
-7        7       first                    0        0     0      6.86
-8        7       first                    0        0     0      6.86
-======== ======= ======================== ======== ===== ====== ========
+======== ======= ================= ============== ======== ===== ====== ====
+Contexts Latency Steps 3 to 5      Issue delay    Overrun  Late  Window Max
+======== ======= ================= ============== ======== ===== ====== ====
+5        5       first             13             77       334   0      5.98
+6        5       first             13             16       509   0      6.50
+7        7       in age order      13             0        0     35     6.66
+7        7       first             13             1        1     0      7.08
+8        8       first             13             0        0     0      7.08
+7        7       first             10             0        0     0      6.85
+======== ======= ================= ============== ======== ===== ====== ====
 
-Seven contexts with a seven-slot latency meet every gate, also in the run
-of the worst gates back to back (6.59 slots at most). The margin is
-about 200 cycles, so longer decision tasks or a longer issue delay would
-make gates late. Without steps 3 to 5 first, the window passes of a new
-gate miss their slot.
+Seven contexts with a seven-slot latency leave one overrun and one late
+gate of 2,800 at these figures, and met every gate with the earlier
+decision figures (``PROBE`` 331, two band decisions 521). They are at the
+edge, so a few cycles either way in a unit or in the issue delay move a
+gate across the deadline. An issue delay of 10 cycles meets every gate,
+as do 8 contexts with a latency of 8 slots. Without steps 3 to 5 first,
+the window passes of a new gate miss their slot.
 
 The engine therefore has seven contexts and ``LATENCY_SLOTS`` is 7, and
 steps 3 to 5 of a gate go ahead of older gates on the lane and the decision

@@ -36,17 +36,18 @@ waits for its banks and holds its unit meanwhile.
 The figures are those of the engine specification, section 3, and the
 issue delay is measured on the sequencer. They are listed below.
 
-| Figure                  | Cycles                                               | Source              |
-|-------------------------|------------------------------------------------------|---------------------|
-| lane pass               | next take after 65, done after 178                   | section 3.2         |
-| vector pass             | next take after 65, writes from 28, done after 96    | section 3.3         |
-| ratio                   | 26                                                   | section 3.4         |
-| `PROBE`                 | 331                                                  | section 3.5         |
-| `TRIP_A`                | 302, or 521 with a notch (band decision of trip B)   | section 3.5         |
-| `TRIP_B`, `BAND_A`      | 302, or 521 with a second band decision              | section 3.5         |
-| `FINAL`                 | 105                                                  | section 3.5         |
-| done to dependent take  | 13                                                   | sequencer, 11 to 14 |
-| bank read port          | 66 after a take, `P` also through the lane's dot reads | sequencer         |
+| Figure                  | Cycles                                                 | Source              |
+|-------------------------|--------------------------------------------------------|---------------------|
+| lane pass               | next take after 65, done after 178                     | section 3.2         |
+| vector pass             | next take after 65, writes from 28, done after 96      | section 3.3         |
+| ratio                   | 26                                                     | section 3.4         |
+| `PROBE`                 | 288                                                    | section 3.5         |
+| `TRIP_A`                | 303, or 523 with a notch (band decision of trip B)     | section 3.5         |
+| `TRIP_B`                | 303, or 523 with a second band decision                | section 3.5         |
+| `BAND_A`                | 305, or 525 with a second band decision                | section 3.5         |
+| `FINAL`                 | 105                                                    | section 3.5         |
+| done to dependent take  | 13                                                     | sequencer, 11 to 14 |
+| bank read port          | 66 after a take, `P` also through the lane's dot reads | sequencer           |
 
 A gate alone on the engine takes about 4,360 cycles (Blackman, no
 separation) and at most 9,073 cycles (Hamming, four iterations), 4.05
@@ -80,49 +81,55 @@ was changed to that.
 ## Result at the current figures
 
 With the figures of the table above, seven contexts and a seven-slot
-latency meet every gate. The runs are compared below ("mix then worst"
-unless noted, latencies in slots after start).
+latency leave one overrun and one late gate of the 2,800. The runs are
+compared below ("mix then worst" unless noted, latencies in slots after
+start).
 
-| Contexts | Latency | Steps 3 to 5 | Decisions | Overrun | Late | Window | Max  | 99.9% |
-|----------|---------|--------------|-----------|---------|------|--------|------|-------|
-| 4        | 5       | first        | 3.5       | 361     | 110  | 0      | 5.45 | 5.35  |
-| 5        | 5       | first        | 3.5       | 81      | 367  | 0      | 5.94 | 5.81  |
-| 6        | 5       | first        | 3.5       | 22      | 529  | 0      | 6.59 | 6.24  |
-| 6        | 7       | first        | 3.5       | 22      | 0    | 0      | 6.59 | 6.24  |
-| 7        | 7       | oldest first | 3.5       | 0       | 1    | 68     | 6.96 | 6.72  |
-| 7        | 7       | first        | 3.5       | 0       | 0    | 0      | 6.86 | 6.58  |
-| 7, worst | 7       | first        | 3.5       | 0       | 0    | 0      | 6.59 | 6.59  |
-| 8        | 7       | first        | 3.5       | 0       | 0    | 0      | 6.86 | 6.58  |
-| 7        | 7       | first        | x 0.75    | 0       | 0    | 0      | 6.26 | 6.22  |
-| 6, worst | 6       | first        | x 0.5     | 3       | 4    | 0      | 6.32 | 6.21  |
+| Contexts | Latency | Steps 3 to 5 | Change               | Overrun | Late | Window | Max  | 99.9% |
+|----------|---------|--------------|----------------------|---------|------|--------|------|-------|
+| 4        | 5       | first        |                      | 356     | 100  | 0      | 5.35 | 5.30  |
+| 5        | 5       | first        |                      | 77      | 334  | 0      | 5.98 | 5.83  |
+| 6        | 5       | first        |                      | 16      | 509  | 0      | 6.50 | 6.29  |
+| 6        | 7       | first        |                      | 16      | 0    | 0      | 6.50 | 6.29  |
+| 7        | 7       | oldest first |                      | 0       | 0    | 35     | 6.66 | 6.54  |
+| 7        | 7       | first        |                      | 1       | 1    | 0      | 7.08 | 6.81  |
+| 7, worst | 7       | first        |                      | 0       | 0    | 0      | 6.68 | 6.64  |
+| 8        | 7       | first        |                      | 0       | 1    | 0      | 7.08 | 6.84  |
+| 8        | 8       | first        |                      | 0       | 0    | 0      | 7.08 | 6.84  |
+| 7        | 7       | first        | issue delay 10       | 0       | 0    | 0      | 6.85 | 6.53  |
+| 7        | 7       | first        | issue delay 8        | 0       | 0    | 0      | 6.83 | 6.56  |
 
 From the run with the default options:
 
 ```
 contexts sequence        gates overrun late window  max    99.9%  mean   lane   vector ratio  decide
-       7 mix              2400       0    0      0   5.89   5.73   3.57  58.8%  39.9%   4.6%  69.5%
-       7 worst             400       0    0      0   6.59   6.59   6.01  86.1%  60.3%   9.2%  73.6%
-       7 mix then worst   2800       0    0      0   6.86   6.58   3.92  62.8%  42.9%   5.3%  70.2%
-PASS 7 contexts meet every deadline and window slot
+       7 mix              2400       0    0      0   5.90   5.57   3.52  58.8%  39.9%   4.6%  67.8%
+       7 worst             400       0    0      0   6.68   6.64   5.90  86.1%  60.3%   9.2%  72.0%
+       7 mix then worst   2800       1    1      0   7.08   6.81   3.87  62.8%  42.9%   5.3%  68.5%
+FAIL 7 contexts miss a deadline, a window slot or a start
 ```
 
-The margin is small. The worst gate ends at 6.86 slots against a deadline
-of 6.95, about 200 cycles. The lane is busy 86% of the time in the worst
-run and the decision unit 74%, so longer decision tasks or a longer issue
-delay would make gates late again. Three things on the way moved the
-result. Putting step 29 before step 28 lets beta be formed while the
-solution is updated and saves up to 65 cycles an iteration. The read of `P`
-for the lane's dot product comes with the transform output, from 101 to
-164 cycles after the take, which the engine testbench found as wrong dot
-products when a vector pass read `P` meanwhile. The sequencer first held
-`P` for 168 cycles after such a take. At the decision estimates of the
-first run that left 24 overruns and 108 late gates in the worst run,
-against 1 and 1 without the hold. It now lets other passes read `P` in the
-36 cycles after the take, in which their reads end before the lane's, and
-only once the reads of the dot product before have ended. The engine
-testbench found that last condition missing as well, when two step 26
-passes were taken 65 cycles apart with a vector pass reading `P` between
-them.
+Seven contexts are at the edge. With the earlier decision figures of
+section 3.5 (`PROBE` 331, two band decisions 521) the same run met every gate
+(6.86 slots at most), and a few cycles either way in a unit or in the
+issue delay move a gate across the deadline. The lane is busy 86% of the
+time in the worst run and the decision unit 72%. An issue delay of 10
+cycles, three fewer than the sequencer has, meets every gate with 7
+contexts, as does a latency of 8 slots with 8 contexts.
+
+Three things on the way moved the result. Putting step 29 before step 28
+lets beta be formed while the solution is updated and saves up to 65
+cycles an iteration. The read of `P` for the lane's dot product comes with
+the transform output, from 101 to 164 cycles after the take, which the
+engine testbench found as wrong dot products when a vector pass read `P`
+meanwhile. The sequencer first held `P` for 168 cycles after such a take.
+At the decision estimates of the first run that left 24 overruns and 108
+late gates in the worst run, against 1 and 1 without the hold. It now lets
+other passes read `P` in the 36 cycles after the take, in which their
+reads end before the lane's, and only once the reads of the dot product
+before have ended. The engine testbench found that last condition missing
+as well, when two step 26 passes were taken 65 cycles apart with a vector
+pass reading `P` between them.
 
 ## Checks
 
@@ -133,8 +140,9 @@ simulated. It also fails when a trace holds a pass at a step that the
 programme does not have, when a step that every gate runs is missing, when
 the number of lane passes differs from `process_gate`'s count, and when a
 slot is written before an earlier reader of its context is through. It
-failed at five contexts as shown above, and on a trace with one pass moved
-to step 99:
+failed at five contexts and at seven as shown above, passed with an issue
+delay of 10 (`--issue-delay 10`), and failed on a trace with one pass
+moved to step 99:
 
 ```
 ValueError: lane pass at step 99
@@ -146,5 +154,7 @@ The arithmetic and the data of the passes are not modelled, only their
 kinds, banks and the branches that the traces took. The decision task
 figures are the longest chains of section 3.5, taken for every task of
 their kind and branch. No trace had a `TRIP_B` with a second band
-decision, so its 521 cycles never entered. The copy of the phase
-differences at `start` and the hand-off itself are not modelled.
+decision, so its 523 cycles never entered. The sequencer selects for one
+unit a cycle in turn, which the model folds into the issue delay of 13
+(the sequencer gives 11 to 14). The copy of the phase differences at
+`start` and the hand-off itself are not modelled.
