@@ -286,6 +286,8 @@ module rsp_s_moments #(
   logic [66:0]  divide_bits;
   logic [55:0]  divide_remainder;
   logic [6:0]   divide_step;
+  logic         divide_finished;
+  logic         gain_unity;
   logic [56:0]  divide_trial;
   logic         divide_over;
   logic [23:0]  divide_rounded;
@@ -497,13 +499,18 @@ module rsp_s_moments #(
           divide_bits      <= {1'b0, total, 16'd0, 1'b0};
           divide_remainder <= '0;
           divide_step      <= '0;
+          divide_finished  <= 1'b0;
           state            <= GAIN_DIVIDE;
         end
 
         // the divide always runs, so both trips keep the same program length
+        // the last step and the unity gain are registered a cycle ahead, off
+        // the path into the gain register
         GAIN_DIVIDE: begin
-          if (divide_step <= 7'd66) begin
-            divide_step <= divide_step + 7'd1;
+          gain_unity <= !notched || outside == '0;
+          if (!divide_finished) begin
+            divide_step     <= divide_step + 7'd1;
+            divide_finished <= divide_step == 7'd66;
             if (divide_trial[56]) begin
               divide_remainder <= {divide_remainder[54:0], divide_bits[66]};
               divide_bits      <= {divide_bits[65:0], 1'b0};
@@ -512,9 +519,9 @@ module rsp_s_moments #(
               divide_bits      <= {divide_bits[65:0], 1'b1};
             end
           end else begin
-            if (!notched || outside == '0) gain <= 24'd65536;
-            else if (divide_over)          gain <= 24'hFFFFFF;
-            else                           gain <= divide_rounded;
+            if (gain_unity)       gain <= 24'd65536;
+            else if (divide_over) gain <= 24'hFFFFFF;
+            else                  gain <= divide_rounded;
             cycle <= '0;
             state <= GAIN_RE;
           end
