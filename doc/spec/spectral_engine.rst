@@ -903,7 +903,8 @@ gate of 2,800 at these figures, and met every gate with the earlier
 decision figures (``PROBE`` 331, two band decisions 521). They are at the
 edge, so a few cycles either way in a unit or in the issue delay move a
 gate across the deadline. An issue delay of 10 cycles meets every gate,
-as do 8 contexts with a latency of 8 slots. Without steps 3 to 5 first,
+but 11 and 12 do not, so only 8 contexts with a latency of 8 slots give a
+margin in these runs. Without steps 3 to 5 first,
 the window passes of a new gate miss their slot.
 
 The engine therefore has seven contexts and ``LATENCY_SLOTS`` is 7, and

@@ -115,7 +115,10 @@ section 3.5 (`PROBE` 331, two band decisions 521) the same run met every gate
 issue delay move a gate across the deadline. The lane is busy 86% of the
 time in the worst run and the decision unit 72%. An issue delay of 10
 cycles, three fewer than the sequencer has, meets every gate with 7
-contexts, as does a latency of 8 slots with 8 contexts.
+contexts, as does a latency of 8 slots with 8 contexts. The count does not
+fall steadily with the issue delay, though: 11 cycles leave 2 overruns and
+2 late gates and 12 cycles one late gate, so a shorter pipeline alone
+gives no margin that can be relied on.
 
 Three things on the way moved the result. Putting step 29 before step 28
 lets beta be formed while the solution is updated and saves up to 65
