@@ -162,7 +162,7 @@ module rsp_s_sequencer #(
 
   localparam int C      = CONTEXTS;
   localparam int BANKS  = 11;
-  localparam int LEAD   = 12;                 // select to issue register, and a turn
+  localparam int AHEAD  = 12;                 // select to issue register, and a turn
   localparam int READ_HOLD  = 66;
   localparam int DOT_LEFT   = WRITE_DELAY + 56;  // the lane reads P with its output
   localparam int DOT_OPEN   = 129;               // a read of P ends before the dot reads
@@ -544,7 +544,7 @@ module rsp_s_sequencer #(
   logic         select, select_unit_on;
   logic [2:0]   select_context;
 
-  assign unit_free = {!decide_running, !ratio_running, vector_left <= 7'(LEAD), lane_left <= 7'(LEAD)};
+  assign unit_free = {!decide_running, !ratio_running, vector_left <= 7'(AHEAD), lane_left <= 7'(AHEAD)};
 
   // One unit a cycle may select, in turn, so a reservation is in place before
   // the unit's next turn. A candidate is one cycle old, so the context chosen
