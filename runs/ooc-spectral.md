@@ -147,3 +147,138 @@ algorithm and is not made here.
 The spectral unit and `rsp_core_s` are not built, so there is no
 out-of-context figure for them and no whole-core run. Hold time is not
 reported out of context. Only the default seed was run.
+
+## Area of the refit engine and the moments unit
+
+The first synthesis of the whole variant S image did not fit the device,
+and the refit engine and the moments unit were far over their budgets.
+Both were reworked for area with every result bit for bit unchanged and
+the 2,050 and 1,729-cycle programs and the ports kept.
+
+### Setup
+
+Each unit was read alone with `read_slang`, the ECP5 cell library as black
+boxes, and synthesized with `synth_ecp5 -nowidelut -noflatten` as in
+`make synth-core-s`. The counts below are the `stat` sums over the unit
+and its sub-blocks (`tests/unit/core_s/stat_table.py`). The flat netlist of
+the same options was placed and routed with `nextpnr-ecp5 --85k --package
+CABGA554 --speed 8 --out-of-context --placer static --freq 120`, and so was
+the netlist of the `ooc-s` targets (`synth_ecp5` without options). Every
+step passed `tb_s_refit` or `tb_s_moments` against the model. Every step
+was also compared cycle by cycle with the unit it replaced in a testbench
+outside the repository, which drives both with the same random inputs of
+full width (200 refit pairs with rows of up to 48 bits, arbitrary and
+notch-shaped masks, and settings of any value, and 400 moments gates with
+random spectra, masks, noise, energy and lag).
+
+### Results
+
+The counts of both units before and after are listed below. COMB and FF
+are the nextpnr figures of the `-nowidelut` netlist, and the two Fmax
+columns are that netlist and the `ooc-s` netlist.
+
+| Unit (commit)      | LUT4  | CCU2C | FF    | DPR16X4 | EBR | MULT | COMB   | Fmax   | Fmax ooc-s |
+|--------------------|-------|-------|-------|---------|-----|------|--------|--------|------------|
+| refit (3e34320)    | 7,778 | 1,524 | 7,418 | 62      | 6   | 25   | 11,012 | 113.3  | 132.7      |
+| refit (36c0430)    | 4,923 | 1,225 | 4,207 | 42      | 5   | 24   | 7,963  | 129.2  | 131.1      |
+| moments (3e34320)  | 7,005 | 1,718 | 6,485 | 0       | 2   | 9    | 10,560 | 107.1  | 125.5      |
+| moments (560c727)  | 5,744 | 1,304 | 4,133 | 0       | 2   | 8    | 8,494  | 131.8  | 131.9      |
+| moments (878897f)  | 5,757 | 1,182 | 4,130 | 0       | 2   | 8    | 8,334  | 123.2  | 134.7      |
+| moments (abe6726)  | 5,514 | 1,130 | 4,050 | 0       | 2   | 8    | 7,914  | 111.6  | 126.6      |
+| moments (5469658)  | 5,509 | 1,127 | 4,052 | 0       | 2   | 8    | 7,912  | 128.4  | 129.8      |
+
+The refit engine is 33.9% smaller in LUT4 and CCU2C cells and 43.3% in
+flip-flops, and meets its targets. The moments unit is 23.9% smaller in
+cells and 37.5% in flip-flops, so it misses the cell target of a third
+(5,815 cells) by 821.
+
+### Causes and fixes
+
+Most flip-flops of both units were copies. Each limb product of the wide
+multipliers sat in 33 to 35 fabric flip-flops because yosys maps `*` to a
+MULT18X18D without its registers, and the moments reducer carried both
+72-bit operands through three pipeline registers while the operands were
+held anyway. The limb products now sit in the output registers of their
+MULT18X18D and the registered operands in its input registers (the
+simulation model keeps the same pipeline), and the reducer registers only
+its shifts. The refit's sum stage delayed both powers by three cycles to
+meet the lag products; the powers are now added one stage after the bin.
+
+Most cells went into wide selects and duplicated arithmetic:
+
+- The refit reduced the lag with four 72-bit rounding adds and four
+  barrel shifters in parallel. One reducer now takes the centre and the
+  magnitude operands in turn, and rounds after the shift, since
+  `r(v, s) = ((({v, 0} >>> s) + 1) >>> 1`, so no rounding constant is
+  decoded. The same identity replaced the rounding adds of the fill
+  argument and of the amplitudes.
+- The CORDIC had two rounding adders, two iteration shifters and a
+  bidirectional normalizer of 49 bits for x and y. It now has one shifter
+  and one adder, the rounding bit entering as the carry, and normalizes
+  with one left shift. In the moments unit the normalization is a second
+  pass through its reducer (`v << 24` with a limit of 21 shifts by
+  `top + 3`), so its CORDIC keeps only the iterations. The extra pass is
+  paid for by the energy and lag, whose 24 bits never shift, going to the
+  logarithm without a reduction.
+- The moments unit multiplied magnitudes and negated each of the six bin
+  products. A signed 50 x 25-bit multiplier on the same six MULT18X18D
+  takes the signed operands, so the magnitude selects, the term negation
+  and the signed rounding of the gain products are gone.
+- The refit kept a second exponent unit for two calls per pass. Its chain
+  now uses the fill path's unit in cycles 74 and 75 of a turn, when no bin
+  is in it, and writes the amplitudes at steps 82 and 83, early enough for
+  the next turn of the spectrum.
+- The outside power was a product of noise and kept count with a compare
+  and a subtraction per polarization. It is now summed over the kept bins
+  as power less noise.
+
+The `-nowidelut` netlists of both units failed 120 MHz before any change
+(113.3 and 107.1 MHz) on the 48-level priority chain of the leading one in
+`rsp_s_log2`:
+
+    Info:   clk-to-q  0.40  0.40 Source chain_log.value_1_TRELLIS_FF_Q_5.Q
+    ERROR: Max frequency for clock 'clk': 113.28 MHz (FAIL at 120.00 MHz)
+
+Each unit now has its own log2 without decibels, which takes the two-level
+encoder and reads its held operand. The moments unit at abe6726 failed
+again at 111.6 MHz, from the last divide step through the gain selects
+into the set and reset of the gain register. Registering the last step and
+the unity-gain condition a cycle ahead fixed it:
+
+    Info: Max frequency for clock 'clk': 128.39 MHz (PASS at 120.00 MHz)
+
+### A rounding error found on the way
+
+The refit formed the rounding constant of the fill argument as
+`1 << (5'd14 + shift)`, a 5-bit sum, so for the largest variance (shift
+18) it added 1 in place of `2**32`. The model vectors never filled after a
+pass at that variance. A set of 12 forced pairs that do, drawn from the
+model with the same generator and spectra 12 to 40 bins wide, failed the
+previous engine and passes the new one:
+
+    pair 11 spectrum 1 bin 63 H: got 7598b0a1, expected 7598b0a0
+    FAIL: 17 mismatches in 12 pairs
+    PASS refit: 24 spectra, 12 pairs forced to 12 passes, 2050 cycles from start to done
+
+The cycle-by-cycle comparison of the refit was therefore run against the
+previous engine with this constant corrected. Run against the engine as it
+was, the same comparison failed on the filled rows (96 mismatching cycles
+in 60 pairs), and a moments unit with one cross product taken from the
+wrong component failed its comparison in every gate. A rounding constant
+of the gain changed from 8,192 to 8,193 passed 60 random gates, because it
+differs only on exact ties, so the random comparison is weak on rounding
+ties.
+
+### Not checked
+
+The moments unit misses its cell target. What is left is mostly the
+selects in front of its one multiplier (ten operand sources) and its one
+reducer (eleven), the field logic and the CORDIC iterations. Taking it to
+a third needs narrower arithmetic of the kind noted under the budget, and
+that is a change of the algorithm. The refit and moments units were not
+placed inside the whole core; `make synth-core-s` depends on the spectral
+unit, which is still being built. The read port of the refit shows other
+engine reads while the engine is busy, because its read address now comes
+one stage later; the word at the port is the same as before from the cycle
+of `done` on. Only the default seed was run, and hold time is not reported
+out of context.
