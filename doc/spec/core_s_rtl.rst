@@ -149,9 +149,16 @@ Every issued bin passes a 19-stage pipeline that forms the Gaussian model
 value of the previous pass: distance to the centre, its square times
 ``log2(e)/2``, the product with the inverse variance, the exponent and the
 product with the amplitude. The stored row arrives in stage 19 together
-with the model value. A notched bin takes the noise in pass 1 and the model
-value later, and is written back. Four cycles later the H and V sums and
-the two lag-one products are added into the sums of the spectrum.
+with the model value, and a notched bin takes the noise plus the model
+value and is written back. The height is taken as zero until the pass chain
+has written the amplitudes of the spectrum, so pass 1 fills with the noise.
+A spectrum in mean mode has its two means written over its noise. The H and
+V sums are added one cycle after stage 19 and the two lag-one products four
+cycles after it.
+
+The exponent unit of the fill path also serves the pass chain. The chain
+uses it in cycles 74 and 75 of a turn, after the last bin of the turn has
+passed it in cycle 73.
 
 5.4 Pass chain
 ~~~~~~~~~~~~~~
@@ -164,24 +171,27 @@ T + 25 + n.
 ====== ==================================================================
 Step   Result
 ====== ==================================================================
-1      signal per polarization, lag magnitudes
+1      signal per polarization, lag magnitude
 2      H+V signal total
 3      top bit of the lag
-3 - 7  reduced operands for the arctangent, the magnitude and the total
+4 - 8  reduced operands for the arctangent, the magnitude and the total,
+       one after the other through one reducer
 8      logarithm of the total requested
-11     logarithm of the squared lag magnitude requested
-28     variance
-29     logarithm of the variance requested
-47     inverse variance for the fill path
-58     amplitudes for the fill path
-66     centre from the arctangent (started at step 6)
-68     settle test, passes, centre and variance of the spectrum
+13     logarithm of the squared lag magnitude requested
+30     variance
+31     logarithm of the variance requested
+66, 67 exponents of the level requested
+67     centre from the arctangent (started at step 7)
+69     settle test, passes, centre and variance of the spectrum
+72     inverse variance for the fill path
+82, 83 H and V amplitudes for the fill path
 ====== ==================================================================
 
 The next turn of the same spectrum issues its first bin at T + 97, so the
-settle test (T + 93) decides whether it runs, and its first notched bin,
-issued at T + 114 or later, finds the inverse variance and the amplitudes
-in place (T + 72 and T + 83).
+settle test (T + 94) decides whether it runs. A bin reads the inverse
+variance five cycles and the amplitudes 16 cycles after its issue, and
+these are written at T + 97 and T + 108. The last steps of a chain overlap
+the first steps of the next, which use none of their registers.
 
 6. Moments unit
 ---------------
@@ -189,14 +199,27 @@ in place (T + 72 and T + 83).
 The moments unit forms the records of both trips of a gate in a fixed
 program of 1,729 cycles. For each trip it first reads the 64 bins of
 refitted H and V power and final H and V spectrum and puts six products
-per bin through one 49 x 24-bit multiplier (six MULT18X18D), one product
-per cycle, while the next bin is read. It then forms the signals, the
+per bin through one signed 50 x 25-bit multiplier (six MULT18X18D), one
+product per cycle, while the next bin is read. It then forms the signals, the
 outside power and the refit gain (a 67-step division), eight logarithms
 with their decibels, the two magnitudes and the two phases through one
 shared operand reducer, the width root and the rhohv exponent, and stores
 the trip's fields. When both trips are done, it compares their weather
 levels (H+V signal in 1/256 dB on the common scale) for the stronger and
 overlaid flags and presents both records.
+
+The reducer passes the real and then the imaginary part through one
+shifter, so the imaginary result follows one cycle after the reducer
+reports done, before its first use. Its results stay in place until the
+next call, and the arctangent and logarithm read them there. Each angle
+takes two reductions, the first to 46 bits as in the model and the second
+to the arctangent's top bit at 21 (the operand shifted up by 24 with a
+limit of 21), so the arctangent holds only its iterations. The energy and
+the lag have 24 bits and go to the logarithm without a reduction, which
+gives back the cycles of the second reductions. The bin products are
+signed, so the multiplier takes the components and the twiddle as they
+are, and the outside power is summed over the kept bins as power less
+noise.
 
 7. Record output
 ----------------
