@@ -879,7 +879,7 @@ ratio                 26                                           section 3.4
 issue delay           13 from a ``done`` to the dependent take     measured
 ===================== ============================================ ===========
 
-A gate alone takes at most 9,073 cycles (4.05 slots). With gates in
+A gate alone takes at most 9,036 cycles (4.03 slots). With gates in
 flight it also waits for the lane, busy 59% of the time in a realistic mix
 and 86% for the worst gates back to back, and for the decision unit, busy
 68% to 72%. The results measured by the model on the mix with the worst

@@ -49,8 +49,8 @@ issue delay is measured on the sequencer. They are listed below.
 | done to dependent take  | 13                                                     | sequencer, 11 to 14 |
 | bank read port          | 66 after a take, `P` also through the lane's dot reads | sequencer           |
 
-A gate alone on the engine takes about 4,360 cycles (Blackman, no
-separation) and at most 9,073 cycles (Hamming, four iterations), 4.05
+A gate alone on the engine takes about 4,320 cycles (Blackman, no
+separation) and at most 9,036 cycles (Hamming, four iterations), 4.03
 slots.
 
 ## First run: five contexts
