@@ -193,14 +193,10 @@ module rsp_s_lane #(
   // ==========================================================================
 
   typedef struct packed {
-    logic       valid;
-    logic       first;
-    logic       live;
-    logic       a_keep;
-    logic [1:0] kind;
-    logic       inverse;
-    logic       a_zero;
-    logic       b_zero;
+    logic valid;
+    logic first;
+    logic live;
+    logic a_keep;
   } front_word_t;
 
   front_word_t read_word;
@@ -211,10 +207,6 @@ module rsp_s_lane #(
     read_word.first   = take;
     read_word.live    = read_live;
     read_word.a_keep  = read_a_mask && (read_live || !read_a_live);
-    read_word.kind    = read_kind;
-    read_word.inverse = take ? issue_inverse : front_inverse;
-    read_word.a_zero  = take ? issue_a_zero : front_a_zero;
-    read_word.b_zero  = take ? issue_b_zero : front_b_zero;
   end
 
   always_ff @(posedge clk) begin
@@ -246,11 +238,15 @@ module rsp_s_lane #(
 
   // Pass fields are copied for the stage that uses them when word 0 is one
   // stage ahead, because words of two passes share the pipeline. A first
-  // word is always valid.
+  // word is always valid. The front copy holds until the next take, at least
+  // 64 cycles on.
   logic [4:0] scale_a_amount, scale_b_amount;
   logic       scale_trip;
   logic [4:0] align_a, align_b, align_u;
   logic       align_a_zero, align_b_zero, align_u_zero;
+  logic       align_a_clear, align_b_clear, align_u_clear;
+  logic       rest_saturate, rest_select;
+  logic       minuend_turned, clean_saturate, feed_inverse;
 
   always_ff @(posedge clk) begin
     if (front_word[3].first) begin
@@ -261,9 +257,18 @@ module rsp_s_lane #(
     if (front_word[5].first) begin
       {align_a, align_a_zero} <= align_decode((front_kind[1] && !front_b_zero) ? front_a_align : 7'd0, 19);
       {align_b, align_b_zero} <= align_decode((front_kind == REST && !front_a_zero) ? front_b_align : 7'd0, 18);
+      align_a_clear <= front_a_zero;
+      align_b_clear <= front_b_zero;
     end
-    if (front_word[19].first)
+    if (front_word[7].first)  rest_saturate <= !front_a_zero && !front_b_zero;
+    if (front_word[8].first)  rest_select   <= front_kind == REST;
+    if (front_word[19].first) begin
       {align_u, align_u_zero} <= align_decode((front_kind == CLEAN && !front_a_zero) ? front_b_align : 7'd0, 18);
+      align_u_clear <= front_kind != CLEAN || front_b_zero;
+    end
+    if (front_word[20].first) minuend_turned <= front_kind[0];
+    if (front_word[21].first) clean_saturate <= front_kind == CLEAN && !front_a_zero && !front_b_zero;
+    if (front_word[22].first) feed_inverse   <= front_inverse;
   end
 
   // ==========================================================================
@@ -298,12 +303,12 @@ module rsp_s_lane #(
       .clk, .in(field({5'd0, b_2}, f)), .amount(scale_b_amount), .clear(1'b0), .out(b_normal[f])
     );
     rsp_s_lane_align a_align (
-      .clk, .in(a_normal[f]), .amount(align_a), .clear(front_word[6].a_zero || align_a_zero),
+      .clk, .in(a_normal[f]), .amount(align_a), .clear(align_a_clear || align_a_zero),
       .out(a_aligned[f])
     );
     // b is read at 16 bits for REST, at most 65,536
     rsp_s_lane_align #(.IN_WIDTH(18)) b_align (
-      .clk, .in(b_normal[f]), .amount(align_b), .clear(front_word[6].b_zero || align_b_zero),
+      .clk, .in(b_normal[f]), .amount(align_b), .clear(align_b_clear || align_b_zero),
       .out(b_aligned[f])
     );
   end
@@ -332,11 +337,7 @@ module rsp_s_lane #(
 
   logic signed [17:0] rest [4];
   logic signed [17:0] b_wait [3][4];
-  logic signed [17:0] turn_in [5][4];
-
-  logic rest_saturate;
-
-  always_ff @(posedge clk) rest_saturate <= !front_word[7].a_zero && !front_word[7].b_zero;
+  logic [3:0][17:0]   turn_line_in, turn_in;
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < 4; f++) begin
@@ -344,10 +345,15 @@ module rsp_s_lane #(
       b_wait[0][f] <= 18'(b_normal[f]);
       b_wait[1][f] <= b_wait[0][f];
       b_wait[2][f] <= b_wait[1][f];
-      turn_in[0][f] <= front_word[9].kind == REST ? rest[f] : b_wait[2][f];
-      for (int i = 1; i < 5; i++) turn_in[i][f] <= turn_in[i-1][f];
     end
   end
+
+  always_comb
+    for (int f = 0; f < 4; f++) turn_line_in[3 - f] = rest_select ? rest[f] : b_wait[2][f];
+
+  // The delay lines of the lane hold no reset. Every word they carry is
+  // qualified by a valid of the word pipelines, which is reset.
+  rsp_s_vector_delay #(.WIDTH(72), .DELAY(5)) turn_line (.clk, .in(turn_line_in), .out(turn_in));
 
   // ==========================================================================
   // Rotation U, angle ten cycles ahead of the samples
@@ -359,8 +365,8 @@ module rsp_s_lane #(
 
   assign angle = scale_trip ? 16'(-difference_2) : difference_2;
 
-  assign turn_re = '{turn_in[4][0], turn_in[4][2]};
-  assign turn_im = '{turn_in[4][1], turn_in[4][3]};
+  assign turn_re = '{turn_in[3], turn_in[1]};
+  assign turn_im = '{turn_in[2], turn_in[0]};
 
   rsp_s_lane_rotate #(.QSIN_FILE(QSIN_FILE)) rotate (
     .clk, .angle, .in_live(front_word[14].live), .in_re(turn_re), .in_im(turn_im),
@@ -375,30 +381,31 @@ module rsp_s_lane #(
   // Subtraction of CLEAN, transform input
   // ==========================================================================
 
-  logic signed [18:0] a_wait [13][4];
+  logic [3:0][18:0]   a_line_in, a_wait;
   logic signed [18:0] turned_wait [4];
-  logic               clean_saturate;
   logic signed [18:0] turned_aligned [4];
   logic signed [18:0] minuend [4];
 
   for (genvar f = 0; f < 4; f++) begin : g_clean
     rsp_s_lane_align #(.IN_WIDTH(18)) u_align (
       .clk, .in(turned[f]), .amount(align_u),
-      .clear(front_word[20].kind != CLEAN || front_word[20].b_zero || align_u_zero), .out(turned_aligned[f])
+      .clear(align_u_clear || align_u_zero), .out(turned_aligned[f])
     );
   end
 
+  always_comb
+    for (int f = 0; f < 4; f++) a_line_in[3 - f] = a_aligned[f];
+
+  rsp_s_vector_delay #(.WIDTH(76), .DELAY(13)) a_line (.clk, .in(a_line_in), .out(a_wait));
+
   always_ff @(posedge clk) begin
     for (int f = 0; f < 4; f++) begin
-      a_wait[0][f] <= a_aligned[f];
-      for (int i = 1; i < 13; i++) a_wait[i][f] <= a_wait[i-1][f];
       turned_wait[f] <= turned[f];
-      minuend[f]     <= front_word[21].kind[0] ? turned_wait[f] : a_wait[12][f];
+      minuend[f]     <= minuend_turned ? turned_wait[f] : signed'(a_wait[3 - f]);
     end
-    clean_saturate <= front_word[21].kind == CLEAN && !front_word[21].a_zero && !front_word[21].b_zero;
   end
 
-  logic               feed_valid, feed_first, feed_inverse;
+  logic               feed_valid, feed_first;
   logic signed [17:0] feed [4];
 
   always_ff @(posedge clk) begin
@@ -408,7 +415,6 @@ module rsp_s_lane #(
 
   assign feed_valid   = front_word[FEED].valid;
   assign feed_first   = front_word[FEED].first;
-  assign feed_inverse = front_word[FEED].inverse;
 
   // ==========================================================================
   // Transforms, H and V
@@ -456,15 +462,35 @@ module rsp_s_lane #(
   } output_pass_t;
 
   output_pass_t front_output, pending, current;
-  logic [POINTER_READ-2:0] take_wait;
-  logic         pop;
 
-  always_ff @(posedge clk) begin
-    if (rst) take_wait <= '0;
-    else     take_wait <= {take_wait[POINTER_READ-3:0], take};
+  // The output of a pass starts POINTER_READ - 1 cycles after its take, so
+  // the pop is counted from the move to pending at read 63. Takes are at
+  // least 64 cycles apart, so one count is ever running.
+  localparam int POP_WAIT = POINTER_READ - 1 - 63;
+
+  if (POP_WAIT < 2 || POP_WAIT > 64) begin : g_pop_wait_check
+    $error("POP_WAIT %0d outside 2 to 64", POP_WAIT);
   end
 
-  assign pop = take_wait[POINTER_READ-2];
+  logic       pop, pop_counting;
+  logic [5:0] pop_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop          <= 1'b0;
+      pop_counting <= 1'b0;
+      pop_count    <= '0;
+    end else begin
+      pop <= pop_counting && pop_count == 6'(POP_WAIT - 1);
+      if (reading && read_count == 6'd63) begin
+        pop_counting <= 1'b1;
+        pop_count    <= 6'd1;
+      end else if (pop_counting) begin
+        pop_count <= pop_count + 1'b1;
+        if (pop_count == 6'(POP_WAIT - 1)) pop_counting <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (take)
@@ -502,16 +528,6 @@ module rsp_s_lane #(
     logic       last;
     logic [5:0] bin;
     logic       keep;
-    logic       final_keep;
-    logic [2:0] owner;
-    logic       write_on;
-    logic [3:0] write_bank;
-    logic       power_on;
-    logic [1:0] power_row;
-    logic       square;
-    logic       final_on;
-    logic       final_trip;
-    logic [3:0] tag;
   } output_word_t;
 
   output_word_t emit_word;
@@ -526,16 +542,6 @@ module rsp_s_lane #(
     emit_word.last       = emitting && position == 6'd63;
     emit_word.bin        = bin;
     emit_word.keep       = current.out_mask[bin];
-    emit_word.final_keep = current.final_keep[bin];
-    emit_word.owner    = current.owner;
-    emit_word.write_on   = current.write_on;
-    emit_word.write_bank = current.write_bank;
-    emit_word.power_on   = current.power_on;
-    emit_word.power_row  = current.power_row;
-    emit_word.square     = !current.dot_on;
-    emit_word.final_on   = current.final_on;
-    emit_word.final_trip = current.final_trip;
-    emit_word.tag        = current.tag;
   end
 
   always_ff @(posedge clk) begin
@@ -545,6 +551,46 @@ module rsp_s_lane #(
       for (int i = 1; i <= OUTPUT_STAGES; i++) {output_word[i].valid, output_word[i].first, output_word[i].last} <= '0;
   end
 
+  // Bins and final masks for stages 7 and 12
+  logic [5:0] bin_7, bin_12;
+  logic       final_keep_7, final_keep_12;
+
+  rsp_s_vector_delay #(.WIDTH(7), .DELAY(7)) bin_line_7 (
+    .clk, .in({bin, current.final_keep[bin]}), .out({bin_7, final_keep_7})
+  );
+  rsp_s_vector_delay #(.WIDTH(7), .DELAY(5)) bin_line_12 (
+    .clk, .in({bin_7, final_keep_7}), .out({bin_12, final_keep_12})
+  );
+
+  // Pass fields of stages 6, 7, 12 and 13, copied as at the front
+  logic       square_6, square_13;
+  logic [2:0] owner_7, owner_12, owner_13;
+  logic       write_on_7;
+  logic [3:0] write_bank_7;
+  logic       power_on_12, final_on_12, final_trip_12;
+  logic [1:0] power_row_12;
+  logic [3:0] tag_12;
+
+  always_ff @(posedge clk) begin
+    if (output_word[5].first) square_6 <= !current.dot_on;
+    if (output_word[6].first) begin
+      owner_7      <= current.owner;
+      write_on_7   <= current.write_on;
+      write_bank_7 <= current.write_bank;
+    end
+    if (output_word[11].first) begin
+      owner_12      <= current.owner;
+      power_on_12   <= current.power_on;
+      power_row_12  <= current.power_row;
+      final_on_12   <= current.final_on;
+      final_trip_12 <= current.final_trip;
+      tag_12        <= current.tag;
+    end
+    if (output_word[12].first) begin
+      owner_13  <= owner_12;
+      square_13 <= square_6;
+    end
+  end
 
   assign p_read_valid   = emitting && current.dot_on;
   assign p_read_bank    = current.dot_bank;
@@ -603,7 +649,7 @@ module rsp_s_lane #(
 
   logic [19:0] magnitude [4];
   logic [19:0] magnitude_any, block_any, block_peak;
-  logic [79:0] out_7, out_8 [5];
+  logic [79:0] out_7, out_12;
 
   assign magnitude_any = magnitude[0] | magnitude[1] | magnitude[2] | magnitude[3];
 
@@ -611,9 +657,9 @@ module rsp_s_lane #(
     for (int f = 0; f < 4; f++) magnitude[f] <= out[f][19] ? 20'(-out[f]) : 20'(out[f]);
     out_7 <= {out[0], out[1], out[2], out[3]};
 
-    w_write_valid   <= output_word[7].valid && output_word[7].write_on;
-    w_write_bank    <= output_word[7].write_bank;
-    w_write_address <= {output_word[7].owner, output_word[7].bin};
+    w_write_valid   <= output_word[7].valid && write_on_7;
+    w_write_bank    <= write_bank_7;
+    w_write_address <= {owner_7, bin_7};
     w_write_data    <= {bit_length(magnitude_any), out_7};
 
     block_any <= (output_word[7].first ? 20'd0 : block_any) | magnitude_any;
@@ -628,7 +674,7 @@ module rsp_s_lane #(
 
   for (genvar f = 0; f < 4; f++) begin : g_product
     rsp_s_lane_product field_product (
-      .clk, .square(output_word[6].square), .value(out[f]), .pointer(pointer[f]), .term(term[f])
+      .clk, .square(square_6), .value(out[f]), .pointer(pointer[f]), .term(term[f])
     );
   end
 
@@ -639,6 +685,8 @@ module rsp_s_lane #(
   // Pointer products arrive at four times their value. The sums run on
   // through every pass and the result is the difference from the sum before
   // the first word, which is exact modulo 2**50.
+  rsp_s_vector_delay #(.WIDTH(80), .DELAY(5)) out_line (.clk, .in(out_7), .out(out_12));
+
   logic signed [42:0] pair_h, pair_v;
   logic signed [49:0] dot_h, dot_v, dot_start_h, dot_start_v;
   logic [47:0]        noise_h, noise_v;
@@ -646,8 +694,6 @@ module rsp_s_lane #(
   always_ff @(posedge clk) begin
     pair_h <= 43'(term[0]) + 43'(term[1]);
     pair_v <= 43'(term[2]) + 43'(term[3]);
-    out_8[0] <= out_7;
-    for (int i = 1; i < 5; i++) out_8[i] <= out_8[i-1];
     if (output_word[11].first) begin
       noise_h <= current.final_noise_h;
       noise_v <= current.final_noise_v;
@@ -655,18 +701,18 @@ module rsp_s_lane #(
   end
 
   always_ff @(posedge clk) begin
-    power_valid   <= output_word[12].valid && output_word[12].power_on;
-    power_address <= {output_word[12].owner, output_word[12].power_row, output_word[12].bin};
+    power_valid   <= output_word[12].valid && power_on_12;
+    power_address <= {owner_12, power_row_12, bin_12};
     power_data    <= 42'(pair_h) + 42'(pair_v);
 
-    final_valid <= output_word[12].valid && output_word[12].final_on;
-    load_valid  <= output_word[12].valid && output_word[12].final_on;
-    final_tag   <= output_word[12].tag;
-    final_trip  <= output_word[12].final_trip;
-    final_bin   <= output_word[12].bin;
-    final_data  <= out_8[4];
-    load_h      <= output_word[12].final_keep ? 48'(pair_h) <<< 2 : noise_h;
-    load_v      <= output_word[12].final_keep ? 48'(pair_v) <<< 2 : noise_v;
+    final_valid <= output_word[12].valid && final_on_12;
+    load_valid  <= output_word[12].valid && final_on_12;
+    final_tag   <= tag_12;
+    final_trip  <= final_trip_12;
+    final_bin   <= bin_12;
+    final_data  <= out_12;
+    load_h      <= final_keep_12 ? 48'(pair_h) <<< 2 : noise_h;
+    load_v      <= final_keep_12 ? 48'(pair_v) <<< 2 : noise_v;
 
     if (rst) {dot_h, dot_v} <= '0;
     else     {dot_h, dot_v} <= {dot_h + 50'(pair_h), dot_v + 50'(pair_v)};
@@ -684,10 +730,10 @@ module rsp_s_lane #(
     if (rst) done <= 1'b0;
     else     done <= output_word[13].last;
     if (output_word[13].last) begin
-      done_context <= output_word[13].owner;
+      done_context <= owner_13;
       done_length  <= bit_length(block_peak);
-      done_dot_h   <= output_word[13].square ? 48'sd0 : 48'((dot_h - dot_start_h) >>> 2);
-      done_dot_v   <= output_word[13].square ? 48'sd0 : 48'((dot_v - dot_start_v) >>> 2);
+      done_dot_h   <= square_13 ? 48'sd0 : 48'((dot_h - dot_start_h) >>> 2);
+      done_dot_v   <= square_13 ? 48'sd0 : 48'((dot_v - dot_start_v) >>> 2);
     end
   end
 
