@@ -123,23 +123,35 @@ module rsp_lowpass
     fold_phase <= select_phase;
   end
 
+  // The lane memories are read a cycle late, with the phase of the select
+  // stage, so the tap needs no second register. Writes are delayed by the
+  // same cycle, so every read sees exactly the words it saw before.
+  logic               lane_write, lane_write_bank, read_bank;
+  logic [4:0]         lane_write_address;
+  logic signed [17:0] lane_write_data;
+
+  always_ff @(posedge clk) begin
+    lane_write         <= write_enable;
+    lane_write_bank    <= write_bank;
+    lane_write_address <= write_address;
+    lane_write_data    <= write_data;
+    read_bank          <= bank;
+  end
+
   // Lane n holds h[4*n + phase] of both banks
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     (* ram_style = "distributed" *) logic signed [17:0] lane_taps [0:7];
 
     always_ff @(posedge clk) begin
-      if (write_enable && write_address[4:2] == 3'(n))
-        lane_taps[{write_bank, write_address[1:0]}] <= write_data;
+      if (lane_write && lane_write_address[4:2] == 3'(n))
+        lane_taps[{lane_write_bank, lane_write_address[1:0]}] <= lane_write_data;
     end
 
-    logic signed [17:0] lane_tap, lane_tap_r;
+    logic signed [17:0] lane_tap;
 
-    always_ff @(posedge clk) begin
-      lane_tap   <= lane_taps[{bank, line_phase}];
-      lane_tap_r <= lane_tap;
-    end
+    always_ff @(posedge clk) lane_tap <= lane_taps[{read_bank, select_phase}];
 
-    assign tap[n] = lane_tap_r;
+    assign tap[n] = lane_tap;
   end
 
   // ==========================================================================
@@ -194,14 +206,16 @@ module rsp_lowpass
   logic               acc_done, acc_clean;
   logic [1:0]         acc_phase;
 
+  // The rounding constant is the start value of every sum, which saves the
+  // rounding adder after the accumulator
+  logic signed [40:0] acc_start_i, acc_start_q;
+
+  assign acc_start_i = (octet_phase == 2'd0) ? 41'sd65536 : acc_i;
+  assign acc_start_q = (octet_phase == 2'd0) ? 41'sd65536 : acc_q;
+
   always_ff @(posedge clk) begin
-    if (octet_phase == 2'd0) begin
-      acc_i <= 41'(octet_i);
-      acc_q <= 41'(octet_q);
-    end else begin
-      acc_i <= acc_i + 41'(octet_i);
-      acc_q <= acc_q + 41'(octet_q);
-    end
+    acc_i     <= acc_start_i + 41'(octet_i);
+    acc_q     <= acc_start_q + 41'(octet_q);
     acc_phase <= octet_phase;
     acc_clean <= (octet_phase == 2'd0) | (acc_clean & (octet_phase == acc_phase + 2'd1));
     acc_done  <= (octet_phase == 2'd3) & acc_clean & (acc_phase == 2'd2);
@@ -211,17 +225,13 @@ module rsp_lowpass
   // Round, saturate and halve
   // ==========================================================================
 
-  logic signed [40:0] acc_round_i, acc_round_q;
   logic signed [23:0] shifted_i, shifted_q;
   logic signed [17:0] sat_i, sat_q;
   logic               shifted_valid, sat_valid;
 
-  assign acc_round_i = acc_i + 41'sd65536;
-  assign acc_round_q = acc_q + 41'sd65536;
-
   always_ff @(posedge clk) begin
-    shifted_i     <= acc_round_i[40:17];
-    shifted_q     <= acc_round_q[40:17];
+    shifted_i     <= acc_i[40:17];
+    shifted_q     <= acc_q[40:17];
     shifted_valid <= acc_done & ~rst;
     sat_i         <= sat18(48'(shifted_i));
     sat_q         <= sat18(48'(shifted_q));
