@@ -50,9 +50,10 @@ module rsp_matched_filter
   end
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_history
-    (* ram_style = "block" *) logic [33:0] history [0:511];
+    // The read never meets the write address, so no_rw_check drops the
+    // collision bypass that yosys would otherwise build around the block
+    (* ram_style = "block", no_rw_check *) logic [33:0] history [0:511];
 
-    // The read never meets the write address, so no collision rule is given
     always_ff @(posedge clk) begin
       if (in_valid) history[write_address] <= {in_i, in_q};
     end
@@ -70,7 +71,7 @@ module rsp_matched_filter
   // Coefficients, word j holds c[2j+1] and c[2j] for both banks
   // ==========================================================================
 
-  (* ram_style = "block" *) logic [35:0] coef_ram [0:255];
+  (* ram_style = "block", no_rw_check *) logic [35:0] coef_ram [0:255];
   logic [35:0] coef_word;
   logic [7:0]  coef_read_address;
   logic [7:0]  coef_write_address;
@@ -240,9 +241,10 @@ module rsp_matched_filter
     lanes_last  <= last_pipe[6];
     lanes_gate  <= gate_pipe[6];
 
+    // A sum starts at the rounding constant, so no adder follows
     if (lanes_valid) begin
-      acc_i <= lanes_first ? 44'(lanes_i) : acc_i + 44'(lanes_i);
-      acc_q <= lanes_first ? 44'(lanes_q) : acc_q + 44'(lanes_q);
+      acc_i <= (lanes_first ? 44'sd65536 : acc_i) + 44'(lanes_i);
+      acc_q <= (lanes_first ? 44'sd65536 : acc_q) + 44'(lanes_q);
     end
     acc_done <= lanes_valid & lanes_last & ~rst;
     acc_gate <= lanes_gate;
@@ -252,17 +254,13 @@ module rsp_matched_filter
   // Round and saturate
   // ==========================================================================
 
-  logic signed [43:0] acc_round_i, acc_round_q;
   logic signed [26:0] shifted_i, shifted_q;
   logic               shifted_valid;
   logic [10:0]        shifted_gate;
 
-  assign acc_round_i = acc_i + 44'sd65536;
-  assign acc_round_q = acc_q + 44'sd65536;
-
   always_ff @(posedge clk) begin
-    shifted_i     <= acc_round_i[43:17];
-    shifted_q     <= acc_round_q[43:17];
+    shifted_i     <= acc_i[43:17];
+    shifted_q     <= acc_q[43:17];
     shifted_valid <= acc_done & ~rst;
     shifted_gate  <= acc_gate;
 
