@@ -64,7 +64,9 @@ module rsp_recoherence
   // Gate delay line, H and V words in arrival order
   // ==========================================================================
 
-  (* ram_style = "block" *) logic [35:0] delay_line [0:511];
+  // A word is read at least a cycle after its write, and reads that meet
+  // the write address are not used, so no collision bypass is built
+  (* ram_style = "block", no_rw_check *) logic [35:0] delay_line [0:511];
 
   logic        write_enable;
   logic [8:0]  write_address;
