@@ -91,19 +91,30 @@ module rsp_ddc
 
   always_ff @(posedge clk) phase <= nco_phase;
 
-  // Sample waits for the sine and cosine
-  logic signed [13:0] sample_pipe [10];
+  // Sample waits 10 cycles for the sine and cosine. A block RAM ring holds
+  // the wait in place of 140 flip-flops, because block RAM is the resource
+  // the image has to spare. The read address trails the write by 9, and
+  // the synchronous read adds the tenth cycle.
+  (* ram_style = "block", no_rw_check *) logic [13:0] sample_ring [0:15];
+
+  // The ring address starts from its configuration value and has no reset,
+  // like the flip-flops it replaces, so a reset does not move the delay.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0]         ring_write_address = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic signed [13:0] sample_wait;
 
   always_ff @(posedge clk) begin
-    sample_pipe[0] <= sample_r;
-    for (int n = 1; n < 10; n++) sample_pipe[n] <= sample_pipe[n-1];
+    ring_write_address              <= ring_write_address + 4'd1;
+    sample_ring[ring_write_address] <= sample_r;
+    sample_wait                     <= sample_ring[ring_write_address - 4'd9];
   end
 
   logic signed [16:0] mix_i, mix_q;
 
   rsp_mixer mixer (
     .clk    (clk),
-    .sample (sample_pipe[9]),
+    .sample (sample_wait),
     .sin_in (nco_sin),
     .cos_in (nco_cos),
     .mix_i  (mix_i),

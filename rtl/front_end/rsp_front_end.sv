@@ -157,31 +157,46 @@ module rsp_front_end
   // input registers, when the AFC has the increment of a new dwell.
   localparam int ALIGN = 5;
 
-  logic signed [13:0] align_h [ALIGN], align_v [ALIGN], align_b [ALIGN];
-  logic [ALIGN-1:0]   align_trigger, align_dwell;
-  logic [15:0]        align_azimuth [ALIGN], align_elevation [ALIGN];
+  logic [ALIGN-1:0] align_trigger, align_dwell;
 
   always_ff @(posedge clk) begin
-    align_h[0]         <= sample_h;
-    align_v[0]         <= sample_v;
-    align_b[0]         <= sample_b;
-    align_trigger[0]   <= accept;
-    align_dwell[0]     <= accept_dwell;
-    align_azimuth[0]   <= azimuth_r;
-    align_elevation[0] <= elevation_r;
+    align_trigger[0] <= accept;
+    align_dwell[0]   <= accept_dwell;
     for (int n = 1; n < ALIGN; n++) begin
-      align_h[n]         <= align_h[n-1];
-      align_v[n]         <= align_v[n-1];
-      align_b[n]         <= align_b[n-1];
-      align_trigger[n]   <= align_trigger[n-1] & ~rst;
-      align_dwell[n]     <= align_dwell[n-1] & ~rst;
-      align_azimuth[n]   <= align_azimuth[n-1];
-      align_elevation[n] <= align_elevation[n-1];
+      align_trigger[n] <= align_trigger[n-1] & ~rst;
+      align_dwell[n]   <= align_dwell[n-1] & ~rst;
     end
     if (rst) begin
       align_trigger[0] <= 1'b0;
       align_dwell[0]   <= 1'b0;
     end
+  end
+
+  // Samples and angles wait in block RAM rings rather than 370 flip-flops.
+  // The read trails the write by ALIGN - 1, and the synchronous read adds
+  // the last cycle.
+  (* ram_style = "block", no_rw_check *) logic [27:0] ring_hv [0:15];
+  (* ram_style = "block", no_rw_check *) logic [29:0] ring_b_azimuth [0:15];
+  (* ram_style = "block", no_rw_check *) logic [15:0] ring_elevation [0:15];
+
+  // The ring address starts from its configuration value and has no reset,
+  // like the flip-flops it replaces, so a reset does not move the delay.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0]         ring_write_address = '0, ring_read_address;
+  /* verilator lint_on PROCASSINIT */
+  logic signed [13:0] align_h, align_v, align_b;
+  logic [15:0]        align_azimuth, align_elevation;
+
+  assign ring_read_address = ring_write_address - 4'(ALIGN - 1);
+
+  always_ff @(posedge clk) begin
+    ring_write_address                 <= ring_write_address + 4'd1;
+    ring_hv[ring_write_address]        <= {sample_h, sample_v};
+    ring_b_azimuth[ring_write_address] <= {sample_b, azimuth_r};
+    ring_elevation[ring_write_address] <= elevation_r;
+    {align_h, align_v}                 <= ring_hv[ring_read_address];
+    {align_b, align_azimuth}           <= ring_b_azimuth[ring_read_address];
+    align_elevation                    <= ring_elevation[ring_read_address];
   end
 
   // Settings and numbers of the pulse at the converters
@@ -244,7 +259,7 @@ module rsp_front_end
   rsp_ddc #(.SINE_FILE(SINE_FILE), .LOWPASS_FILE(LOWPASS_FILE)) ddc_h (
     .clk           (clk),
     .rst           (rst),
-    .sample        (align_h[ALIGN-1]),
+    .sample        (align_h),
     .nco_load      (ddc_load),
     .nco_increment (increment),
     .trigger       (ddc_trigger),
@@ -271,7 +286,7 @@ module rsp_front_end
   rsp_ddc #(.SINE_FILE(SINE_FILE), .LOWPASS_FILE(LOWPASS_FILE)) ddc_v (
     .clk           (clk),
     .rst           (rst),
-    .sample        (align_v[ALIGN-1]),
+    .sample        (align_v),
     .nco_load      (ddc_load),
     .nco_increment (increment),
     .trigger       (ddc_trigger),
@@ -298,7 +313,7 @@ module rsp_front_end
   rsp_ddc #(.SINE_FILE(SINE_FILE), .LOWPASS_FILE(LOWPASS_FILE)) ddc_b (
     .clk           (clk),
     .rst           (rst),
-    .sample        (align_b[ALIGN-1]),
+    .sample        (align_b),
     .nco_load      (ddc_load),
     .nco_increment (increment),
     .trigger       (ddc_trigger),
@@ -374,8 +389,8 @@ module rsp_front_end
     .gate_count_m1   (pulse.gate_count_m1),
     .prt             (pulse.prt),
     .afc_step        (step_applied),
-    .azimuth         (align_azimuth[ALIGN-1]),
-    .elevation       (align_elevation[ALIGN-1]),
+    .azimuth         (align_azimuth),
+    .elevation       (align_elevation),
     .range_zero      (pulse.range_zero),
     .first_of_dwell  (pulse_first),
     .same_settings   (pulse_same),
