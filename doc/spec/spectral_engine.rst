@@ -783,8 +783,9 @@ The top gives the sequencer the lane's ``WRITE_DELAY`` (109 cycles),
 with which the sequencer reserves the banks, so the two change together.
 
 The whole engine was placed and routed out of context as in section 5,
-with the sequencer and store of this document and the other units as
-committed. It takes 28,307 LUT4, 5,036 CCU2C, 36,323 flip-flops, 49
+with the store of this document, the sequencer before the end masks left
+its pipeline (1,536 flip-flops more than in section 3.7) and the other
+units as committed. It takes 28,307 LUT4, 5,036 CCU2C, 36,323 flip-flops, 49
 DP16KD and 31 MULT18X18D, and reaches 71.8 MHz. The worst path (13.9 ns, of
 which 11.4 ns routing) runs from the sequencer's bank flags through
 ``lane_issue_valid`` into the lane's take, the lane's read address of the
