@@ -851,12 +851,14 @@ gate and go before any other vector pass. The ``CLEAN`` passes of steps 33 and 3
 ``N2`` from the ``FINAL`` task before them, because the final exponent is
 known when the pass is issued.
 
-Steps 5, 6, 10 to 12, 14 to 16, 18 to 20, 27, 28, 30 and 32 to 37 wait
+Steps 5, 6, 10 to 12, 14 to 16, 18 to 20, 27, 29 and 32 to 37 wait
 until every earlier step of their gate is complete, and the others only
-until the slots they read are written. The update of step 30 is a step of
-its own after the ratio. The test of the iterations is made when step 23
-is selected. When it fails, the gate goes on to step 31, or to step 32
-with ``TA`` taken as zero when no iteration ran. Window passes and steps
+until the slots they read are written. Step 29 is issued before step 28,
+so beta is formed while the solution is updated. The ratio of step 30
+waits for ``R`` from step 29, and the update of step 30 is a step of its
+own that also waits for that ratio. The test of the iterations is made
+when step 23 is selected. When it fails, the gate goes on to step 31, or
+to step 32 with ``TA`` taken as zero when no iteration ran. Window passes and steps
 3 to 5 are selected ahead of older gates, steps 3 to 5 so that a new gate
 reaches its chosen window within its slot.
 
