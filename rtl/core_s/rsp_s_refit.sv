@@ -378,15 +378,17 @@ module rsp_s_refit #(
   // sums are still in place in step 0
   logic               chain_spectrum;
   logic signed [71:0] chain_re, chain_im;
+  logic signed [49:0] reduce_shifted;
+  logic signed [48:0] reduced;
 
   always_ff @(posedge clk) begin
     if (rst) chain_valid <= '0;
     else     chain_valid <= {chain_valid[CHAIN-1:0], sums_ready && mode[sums_spectrum] == MODE_REFIT};
     if (sums_ready) chain_spectrum <= sums_spectrum;
-    if (chain_valid[0]) begin
-      chain_re <= lag_re;
-      chain_im <= lag_im;
-    end
+    if (chain_valid[0]) chain_re <= lag_re;
+    if (chain_valid[0]) chain_im <= lag_im;
+    if (chain_valid[7]) chain_re <= 72'(reduced) <<< 24;
+    if (chain_valid[8]) chain_im <= 72'(reduced) <<< 24;
   end
 
   // signal per polarization and lag magnitude, step 0
@@ -424,7 +426,9 @@ module rsp_s_refit #(
   // magnitude, 47 bits for the total
   logic [5:0]  total_top, total_top_next;
   logic        total_any_unused;
-  logic [6:0]  magnitude_shift;
+  logic [6:0]  magnitude_shift, magnitude_shift_next;
+
+  assign magnitude_shift_next = lag_top > 7'd22 ? lag_top - 7'd22 : 7'd0;
   logic [1:0]  total_shift;
   logic [48:0] total_half;
 
@@ -435,7 +439,7 @@ module rsp_s_refit #(
   always_ff @(posedge clk) begin
     if (chain_valid[3]) begin
       total_top       <= total_top_next;
-      magnitude_shift <= lag_top > 7'd22 ? lag_top - 7'd22 : 7'd0;
+      magnitude_shift <= magnitude_shift_next;
     end
     if (chain_valid[4]) begin
       total_shift <= total_top > 6'd46 ? 2'(total_top - 6'd46) : 2'd0;
@@ -444,45 +448,59 @@ module rsp_s_refit #(
   end
 
   // One reducer takes the lag in turn, r(v, s) = (({v, 0} >>> s) + 1) >>> 1:
-  // centre re and im in steps 4 and 5, magnitude re and im in steps 6 and 7.
-  // Its operand pick and shift are registered a step ahead, off the shifter
-  // path. The total is reduced beside it in steps 5 and 6.
+  // magnitude re and im in steps 4 and 5, centre re and im in steps 6 and 7,
+  // and the centre again in steps 9 and 10 for the arctangent's top bit at
+  // 21. The centre goes back into the chain registers shifted up by 24, and
+  // a shift of top + 3 gives r(v, top - 21) for a top above 21 and
+  // v << (21 - top) below. The centre's top is 45 or 46 when the lag was
+  // reduced, 46 when a part rounded up to 2**46, and the lag's own top
+  // otherwise. The operand pick and shift are registered a step ahead, off
+  // the shifter path. The total is reduced beside it in steps 5 and 6.
   logic               reduce_pick_im;
   logic [6:0]         reduce_shift;
   logic signed [71:0] reduce_in;
-  logic signed [49:0] reduce_shifted;
-  logic signed [48:0] reduced;
-  logic signed [47:0] centre_re, centre_im;
+  logic               centre_peak, shifted_peak;
+  logic [6:0]         centre_top;
+  logic signed [23:0] normal_x, normal_y;
   logic signed [24:0] magnitude;
   logic [48:0]        total_5;
   logic [47:0]        total_reduced;
 
-  assign reduce_in = reduce_pick_im ? chain_im : chain_re;
-  assign reduced   = 49'((reduce_shifted + 50'sd1) >>> 1);
+  assign reduce_in  = reduce_pick_im ? chain_im : chain_re;
+  assign reduced    = 49'((reduce_shifted + 50'sd1) >>> 1);
+
+  // the rounded part is +-2**46 exactly when the shifted part is 2**47 - 1,
+  // 2**47, -2**47 - 1 or -2**47, which is tested before the rounding add
+  assign shifted_peak = reduce_shifted == 50'sh07FFFFFFFFFFF || reduce_shifted == 50'sh0800000000000
+                     || reduce_shifted == -50'sh0800000000001 || reduce_shifted == -50'sh0800000000000;
+
+  assign centre_top = lag_top <= 7'd45 ? lag_top : centre_peak || shifted_peak ? 7'd46 : 7'd45;
 
   always_ff @(posedge clk) begin
-    reduce_pick_im <= chain_valid[4] || chain_valid[6];
-    if (chain_valid[3])      reduce_shift <= lag_top > 7'd45 ? lag_top - 7'd45 : 7'd0;
-    else if (chain_valid[5]) reduce_shift <= magnitude_shift;
+    reduce_pick_im <= chain_valid[4] || chain_valid[6] || chain_valid[9];
+    if (chain_valid[3])      reduce_shift <= magnitude_shift_next;
+    else if (chain_valid[5]) reduce_shift <= lag_top > 7'd45 ? lag_top - 7'd45 : 7'd0;
+    else if (chain_valid[8]) reduce_shift <= centre_top + 7'd3;
     reduce_shifted <= 50'(signed'({reduce_in, 1'b0}) >>> reduce_shift);
-    if (chain_valid[5]) centre_re <= 48'(reduced);
-    if (chain_valid[6]) centre_im <= 48'(reduced);
-    if (chain_valid[7] || chain_valid[8]) magnitude <= 25'(reduced);
+    if (chain_valid[5] || chain_valid[6]) magnitude <= 25'(reduced);
+    if (chain_valid[7]) centre_peak <= shifted_peak;
+    if (chain_valid[10]) normal_x <= 24'(reduced);
+    if (chain_valid[11]) normal_y <= 24'(reduced);
     if (chain_valid[5]) total_5 <= total + total_half;
     if (chain_valid[6]) total_reduced <= 48'(total_5 >> total_shift);
   end
 
-  // centre by the arctangent, steps 7 to 66
+  // centre by the arctangent, steps 12 to 67
   logic        centre_valid;
   logic [15:0] centre;
 
   rsp_s_refit_cordic #(.ATAN_FILE(ATAN_FILE)) centre_atan (
     .clk, .rst,
-    .in_valid(chain_valid[7]), .in_x(centre_re), .in_y(centre_im),
+    .in_valid(chain_valid[12]), .in_x(normal_x), .in_y(normal_y),
     .out_valid(centre_valid), .out_phase(centre)
   );
 
-  // |lag|**2 from the magnitudes on one squarer, steps 8 to 12
+  // |lag|**2 from the magnitudes on one squarer, steps 6 to 10
   logic [23:0] absolute;
   logic [47:0] square;
   logic [47:0] square_re;
@@ -495,12 +513,12 @@ module rsp_s_refit #(
   );
 
   always_ff @(posedge clk) begin
-    if (chain_valid[11]) square_re        <= square;
-    if (chain_valid[12]) magnitude_square <= square_re + square;
+    if (chain_valid[9])  square_re        <= square;
+    if (chain_valid[10]) magnitude_square <= square_re + square;
   end
 
-  // One logarithm unit: total at step 8, |lag|**2 at step 13, variance at
-  // step 31. Its operand is picked a step ahead and held, as the unit reads
+  // One logarithm unit: total at step 8, |lag|**2 at step 11, variance at
+  // step 29. Its operand is picked a step ahead and held, as the unit reads
   // it for three cycles.
   logic [1:0]  log_pick;
   logic [47:0] log_in;
@@ -509,8 +527,8 @@ module rsp_s_refit #(
 
   always_ff @(posedge clk) begin
     if (chain_valid[7])       log_pick <= 2'd0;
-    else if (chain_valid[12]) log_pick <= 2'd1;
-    else if (chain_valid[30]) log_pick <= 2'd2;
+    else if (chain_valid[10]) log_pick <= 2'd1;
+    else if (chain_valid[28]) log_pick <= 2'd2;
   end
 
   always_comb begin
@@ -523,7 +541,7 @@ module rsp_s_refit #(
 
   rsp_s_refit_log2 #(.TABLE_FILE(LOG_FILE)) chain_log (.clk, .in_value(log_in), .out_log2(log_out));
 
-  // spread and variance, steps 18 to 30
+  // spread and variance, steps 18 to 28
   logic [17:0]        total_log;
   logic [17:0]        lag_log;
   logic signed [20:0] spread_full;
@@ -534,21 +552,21 @@ module rsp_s_refit #(
 
   always_ff @(posedge clk) begin
     if (chain_valid[18]) total_log <= 18'(log_out) + 18'({total_shift, 11'd0});
-    if (chain_valid[23]) begin
+    if (chain_valid[21]) begin
       lag_log      <= 18'((18'(log_out) + 18'd1) >> 1) + 18'({magnitude_shift, 11'd0});
       variance_max <= total == '0 || lag_zero;
     end
-    if (chain_valid[24]) spread_full <= 21'(total_log) + 21'sd32768 - 21'(lag_log);
-    if (chain_valid[25]) spread <= spread_full < 0 ? '0 : 20'(spread_full);
-    if (chain_valid[29]) variance_rounded <= 25'((shared_product + 65'd1024) >> 11);
-    if (chain_valid[30]) begin
+    if (chain_valid[22]) spread_full <= 21'(total_log) + 21'sd32768 - 21'(lag_log);
+    if (chain_valid[23]) spread <= spread_full < 0 ? '0 : 20'(spread_full);
+    if (chain_valid[27]) variance_rounded <= 25'((shared_product + 65'd1024) >> 11);
+    if (chain_valid[28]) begin
       if (variance_max || variance_rounded > 25'd262144) variance <= 19'd262144;
       else if (variance_rounded < 25'd92)               variance <= 19'd92;
       else                                               variance <= 19'(variance_rounded);
     end
   end
 
-  // Settle test, steps 67 to 69. |now - before| << shift <= now is tested
+  // Settle test, steps 68 to 70. |now - before| << shift <= now is tested
   // as |now - before| <= now >> shift, the shift one bit a cycle from step 2.
   logic [15:0]        centre_before;
   logic signed [15:0] centre_step;
@@ -574,11 +592,11 @@ module rsp_s_refit #(
                                                        : previous_total[chain_spectrum] - total;
       centre_before <= fill_centre[chain_spectrum];
     end
-    if (chain_valid[67]) begin
+    if (chain_valid[68]) begin
       centre_step  <= signed'(centre - centre_before);
       change_small <= change <= threshold;
     end
-    if (chain_valid[68]) moved_small <= moved <= velocity_limit;
+    if (chain_valid[69]) moved_small <= moved <= velocity_limit;
   end
 
   assign settle_now = has_previous[chain_spectrum] && change_small && moved_small;
@@ -595,7 +613,7 @@ module rsp_s_refit #(
   assign chain_exp_in = chain_valid[66] ? {6'd0, level[10:0], 3'd0} : {6'd0, level[11:0], 2'd0};
 
   always_ff @(posedge clk) begin
-    if (chain_valid[41]) level <= log_out;
+    if (chain_valid[39]) level <= log_out;
     if (chain_valid[73]) begin
       root               <= exp_out;
       amplitude_spectrum <= chain_spectrum;
@@ -638,7 +656,7 @@ module rsp_s_refit #(
   always_ff @(posedge clk) begin
     if (chain_valid[82]) fill_amplitude_h[amplitude_spectrum] <= amplitude;
     if (chain_valid[83]) fill_amplitude_v[amplitude_spectrum] <= amplitude;
-    if (chain_valid[69] && !settle_now) previous_total[chain_spectrum] <= total;
+    if (chain_valid[70] && !settle_now) previous_total[chain_spectrum] <= total;
   end
 
   // ==========================================================================
@@ -653,6 +671,7 @@ module rsp_s_refit #(
   logic        mean_busy, mean_spectrum;
   logic [6:0]  mean_count;
   logic [5:0]  mean_step;
+  logic        mean_shifting;
   logic [54:0] mean_bits [2];
   logic [6:0]  mean_remainder [2];
   logic [8:0]  mean_trial [2];
@@ -680,13 +699,16 @@ module rsp_s_refit #(
         mean_spectrum               <= sums_spectrum;
         mean_count                  <= kept;
         mean_step                   <= '0;
+        mean_shifting               <= 1'b1;
         mean_bits[0]                <= {power_h, 1'b0};
         mean_bits[1]                <= {power_v, 1'b0};
         mean_remainder[0]           <= '0;
         mean_remainder[1]           <= '0;
       end else if (mean_busy) begin
+        // the last step is registered a cycle ahead, off the enable path
         mean_step <= mean_step + 6'd1;
-        if (mean_step <= 6'd54) begin
+        if (mean_shifting) begin
+          if (mean_step == 6'd54) mean_shifting <= 1'b0;
           for (int p = 0; p < 2; p++) begin
             if (mean_trial[p][8]) begin
               mean_remainder[p] <= {mean_remainder[p][5:0], mean_bits[p][54]};
@@ -789,13 +811,13 @@ module rsp_s_refit #(
       if (sums_ready) sums_clear <= 1'b1;
 
       // mean fill over the noise of its spectrum
-      if (mean_busy && mean_step == 6'd55) begin
+      if (mean_busy && !mean_shifting) begin
         noise[mean_spectrum][0] <= mean_value[0];
         noise[mean_spectrum][1] <= mean_value[1];
       end
 
       // settle decision
-      if (chain_valid[69]) begin
+      if (chain_valid[70]) begin
         if (settle_now) begin
           active[chain_spectrum] <= 1'b0;
         end else begin
@@ -834,24 +856,25 @@ module rsp_s_refit #(
 endmodule
 
 // ============================================================================
-// Arctangent: vectoring CORDIC, 16-bit phase in 60 cycles
+// Arctangent: vectoring CORDIC iterations, 16-bit phase in 56 cycles
 // ============================================================================
 
 // The helper modules sit in this file because the self-checks compile each
 // unit from its own file and the shared primitives.
 /* verilator lint_off DECLFILENAME */
 
-// The arithmetic of rsp_s_atan2 with one shifter and one adder. The inputs
-// must be held for five cycles from in_valid, and a new argument may follow
-// every 60 cycles.
+// The iterations of rsp_s_atan2 with one shifter and one adder, on inputs
+// already normalized to a top bit at 21 by the reducer. The inputs must be
+// held for one cycle from in_valid, and a new argument may follow every 56
+// cycles.
 module rsp_s_refit_cordic #(
   parameter ATAN_FILE = "rtl/tables/fe_cordic_atan.hex"
 ) (
   input  logic               clk,
   input  logic               rst,
   input  logic               in_valid,
-  input  logic signed [47:0] in_x,
-  input  logic signed [47:0] in_y,
+  input  logic signed [23:0] in_x,
+  input  logic signed [23:0] in_y,
   output logic               out_valid,
   output logic [15:0]        out_phase
 );
@@ -861,35 +884,6 @@ module rsp_s_refit_cordic #(
   (* rom_style = "logic" *) logic [23:0] atan_table [ITERATIONS];
 
   initial $readmemh(ATAN_FILE, atan_table);
-
-  // ==========================================================================
-  // Normalize to a top bit at 21
-  // ==========================================================================
-
-  // v << (46 - top) loses no bit, and r(bits 47:24, 1) of it is r(v, top - 21)
-  // for a top above 21 and v << (21 - top) otherwise
-  logic [4:0]         load;
-  logic [46:0]        magnitude_1;
-  logic [5:0]         top, top_2;
-  logic               zero_2, any_unused;
-  logic signed [47:0] normal_in;
-  logic signed [23:0] upper;
-  logic signed [24:0] rounded;
-  logic               left;
-
-  rsp_s_top_bit #(.WIDTH(47), .INDEX_WIDTH(6)) top_bit (.clk, .value(magnitude_1), .index(top), .any(any_unused));
-
-  assign normal_in = load[2] ? in_x : in_y;
-  assign rounded   = (25'(upper) + 25'sd1) >>> 1;
-
-  always_ff @(posedge clk) begin
-    if (rst) load <= '0;
-    else     load <= {load[3:0], in_valid};
-    magnitude_1 <= 47'(in_x[47] ? -in_x : in_x) | 47'(in_y[47] ? -in_y : in_y);
-    top_2       <= top;
-    zero_2      <= magnitude_1 == '0;
-    upper       <= 24'((normal_in <<< (6'd46 - top_2)) >>> 24);
-  end
 
   // ==========================================================================
   // Left half-plane, then one iteration in three cycles
@@ -918,17 +912,17 @@ module rsp_s_refit_cordic #(
   always_ff @(posedge clk) begin
     if (rst) begin
       iterating <= 1'b0;
-    end else if (load[3]) begin
+    end else if (in_valid) begin
       iterating <= 1'b1;
     end else if (iterating && phase == 2'd2 && step == 5'(ITERATIONS - 1)) begin
       iterating <= 1'b0;
     end
 
-    if (load[3]) begin
-      x     <= 26'(rounded[24] ? -rounded : rounded);
-      left  <= rounded[24];
-      z     <= rounded[24] ? 24'h800000 : 24'h000000;
-      zero  <= zero_2;
+    if (in_valid) begin
+      x     <= in_x[23] ? -26'(in_x) : 26'(in_x);
+      y     <= in_x[23] ? -26'(in_y) : 26'(in_y);
+      z     <= in_x[23] ? 24'h800000 : 24'h000000;
+      zero  <= in_x == '0 && in_y == '0;
       step  <= '0;
       phase <= '0;
     end else if (iterating) begin
@@ -951,9 +945,6 @@ module rsp_s_refit_cordic #(
         end
       endcase
     end
-
-    // y is loaded one cycle after x, while phase 0 shifts x
-    if (load[4]) y <= 26'(left ? -rounded : rounded);
   end
 
   // ==========================================================================
@@ -970,9 +961,6 @@ module rsp_s_refit_cordic #(
     finishing <= iterating && phase == 2'd2 && step == 5'(ITERATIONS - 1);
     if (finishing) out_phase <= zero ? 16'd0 : z_round;
   end
-
-  logic unused_ok;
-  assign unused_ok = any_unused;
 
 endmodule
 
