@@ -181,13 +181,14 @@ columns are that netlist and the `ooc-s` netlist.
 |--------------------|-------|-------|-------|---------|-----|------|--------|--------|------------|
 | refit (3e34320)    | 7,778 | 1,524 | 7,418 | 62      | 6   | 25   | 11,012 | 113.3  | 132.7      |
 | refit (36c0430)    | 4,923 | 1,225 | 4,207 | 42      | 5   | 24   | 7,963  | 129.2  | 131.1      |
+| refit (9f21dd4)    | 4,631 | 1,173 | 4,078 | 42      | 5   | 24   | 7,504  | 130.9  | 122.2      |
 | moments (3e34320)  | 7,005 | 1,718 | 6,485 | 0       | 2   | 9    | 10,560 | 107.1  | 125.5      |
 | moments (560c727)  | 5,744 | 1,304 | 4,133 | 0       | 2   | 8    | 8,494  | 131.8  | 131.9      |
 | moments (878897f)  | 5,757 | 1,182 | 4,130 | 0       | 2   | 8    | 8,334  | 123.2  | 134.7      |
 | moments (abe6726)  | 5,514 | 1,130 | 4,050 | 0       | 2   | 8    | 7,914  | 111.6  | 126.6      |
 | moments (5469658)  | 5,509 | 1,127 | 4,052 | 0       | 2   | 8    | 7,912  | 128.4  | 129.8      |
 
-The refit engine is 33.9% smaller in LUT4 and CCU2C cells and 43.3% in
+The refit engine is 37.6% smaller in LUT4 and CCU2C cells and 45.0% in
 flip-flops, and meets its targets. The moments unit is 23.9% smaller in
 cells and 37.5% in flip-flops, so it misses the cell target of a third
 (5,815 cells) by 821.
@@ -214,12 +215,14 @@ Most cells went into wide selects and duplicated arithmetic:
   argument and of the amplitudes.
 - The CORDIC had two rounding adders, two iteration shifters and a
   bidirectional normalizer of 49 bits for x and y. It now has one shifter
-  and one adder, the rounding bit entering as the carry, and normalizes
-  with one left shift. In the moments unit the normalization is a second
-  pass through its reducer (`v << 24` with a limit of 21 shifts by
-  `top + 3`), so its CORDIC keeps only the iterations. The extra pass is
-  paid for by the energy and lag, whose 24 bits never shift, going to the
-  logarithm without a reduction.
+  and one adder, the rounding bit entering as the carry. Its normalization
+  is a second pass through the unit's reducer, since `v << 24` shifted by
+  `top + 3` is `r(v, top - 21)` for a top above 21 and `v << (21 - top)`
+  below, so the CORDIC keeps only the iterations. In the refit the
+  centre's top needs no encoder: it is the lag's, or 45, or 46 when a part
+  rounded up to `2**46`. In the moments unit the extra pass is paid for by
+  the energy and lag, whose 24 bits never shift, going to the logarithm
+  without a reduction.
 - The moments unit multiplied magnitudes and negated each of the six bin
   products. A signed 50 x 25-bit multiplier on the same six MULT18X18D
   takes the signed operands, so the magnitude selects, the term negation
@@ -240,7 +243,11 @@ The `-nowidelut` netlists of both units failed 120 MHz before any change
     ERROR: Max frequency for clock 'clk': 113.28 MHz (FAIL at 120.00 MHz)
 
 Each unit now has its own log2 without decibels, which takes the two-level
-encoder and reads its held operand. The moments unit at abe6726 failed
+encoder and reads its held operand. The refit at its second pass through
+the reducer first failed at 114.7 MHz, from the shifted centre through
+the rounding add into the test for a part at `2**46`; the test now reads
+the shifted part before the add (130.9 MHz). The moments unit at abe6726
+failed
 again at 111.6 MHz, from the last divide step through the gain selects
 into the set and reset of the gain register. Registering the last step and
 the unity-gain condition a cycle ahead fixed it:
@@ -261,7 +268,11 @@ previous engine and passes the new one:
     PASS refit: 24 spectra, 12 pairs forced to 12 passes, 2050 cycles from start to done
 
 The cycle-by-cycle comparison of the refit was therefore run against the
-previous engine with this constant corrected. Run against the engine as it
+previous engine with this constant corrected. The second pass of the
+centre was also checked against the CORDIC's own normalization in a script
+on 203,900 lag vectors, 3,204 of them with a part rounded to `2**46`, with
+no difference; with the two negative limits left out of the test, 1,596
+differed. Run against the engine as it
 was, the same comparison failed on the filled rows (96 mismatching cycles
 in 60 pairs), and a moments unit with one cross product taken from the
 wrong component failed its comparison in every gate. A rounding constant
