@@ -174,21 +174,26 @@ Step   Result
 1      signal per polarization, lag magnitude
 2      H+V signal total
 3      top bit of the lag
-4 - 8  reduced operands for the arctangent, the magnitude and the total,
-       one after the other through one reducer
+4 - 11 reduced operands through one reducer: magnitude (4, 5), centre
+       (6, 7), centre at the arctangent's top bit (9, 10); total beside
+       it (5, 6)
 8      logarithm of the total requested
-13     logarithm of the squared lag magnitude requested
-30     variance
-31     logarithm of the variance requested
+11     logarithm of the squared lag magnitude requested
+28     variance
+29     logarithm of the variance requested
 66, 67 exponents of the level requested
-67     centre from the arctangent (started at step 7)
-69     settle test, passes, centre and variance of the spectrum
+68     centre from the arctangent (started at step 12)
+70     settle test, passes, centre and variance of the spectrum
 72     inverse variance for the fill path
 82, 83 H and V amplitudes for the fill path
 ====== ==================================================================
 
-The next turn of the same spectrum issues its first bin at T + 97, so the
-settle test (T + 94) decides whether it runs. A bin reads the inverse
+The arctangent's own normalization to a top bit at 21 is the second pass
+of the centre through the reducer, shifted up by 24 with a shift of the
+centre's top plus 3. That top is the lag's when the lag was not reduced,
+and otherwise 45, or 46 when a part rounded up to ``2**46``. The next turn
+of the same spectrum issues its first bin at T + 97, so the settle test
+(T + 95) decides whether it runs. A bin reads the inverse
 variance five cycles and the amplitudes 16 cycles after its issue, and
 these are written at T + 97 and T + 108. The last steps of a chain overlap
 the first steps of the next, which use none of their registers.
