@@ -498,7 +498,8 @@ def direct_ratio(rng):
     for _ in range(300):
         widths = rng.integers(1, 48, 4)
         pair = [int(rng.integers(1 << (w - 1), 1 << w)) * int(rng.choice([1, 1, 1, -1])) for w in widths]
-        cases.append(((pair[0], pair[1]), int(rng.integers(-200, 200)), (pair[2], pair[3]), int(rng.integers(-200, 200))))
+        exponents = [int(e) for e in rng.integers(-200, 200, 2)]
+        cases.append(((pair[0], pair[1]), exponents[0], (pair[2], pair[3]), exponents[1]))
     # exponents near the ends of the 10-bit range, x still representable
     cases.append(((top, top), 450, (1, 1), 0))
     cases.append(((1, 1), -440, (top, top), 0))

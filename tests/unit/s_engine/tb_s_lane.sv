@@ -463,9 +463,9 @@ module tb_s_lane;
     if (result_pass != null) bin = bit_reverse(int'(cycle - result_pass.taken) - write_delay - RESULT_LAG);
     expected = result_pass != null && result_pass.power_on;
     if (expected || power_valid)
-      check(power_valid == expected && (!expected ||
-                                        (power_address == {3'(result_pass.context_id), result_pass.power_row, 6'(bin)} &&
-                                         power_data == result_pass.power[bin])),
+      check(power_valid == expected &&
+            (!expected || (power_address == {3'(result_pass.context_id), result_pass.power_row, 6'(bin)} &&
+                           power_data == result_pass.power[bin])),
             $sformatf("cycle %0d: power %0d address %0h data %h, expected %s", cycle, power_valid, power_address,
                       power_data, expected ? $sformatf("%s bin %0d row %0d %h", where(result_pass), bin,
                                                        result_pass.power_row, result_pass.power[bin]) : "none"));

@@ -345,9 +345,10 @@ module tb_s_vector;
     end
     repeat (20) @(posedge clk);
     check(flight.size() == 0, "passes left in flight at the end");
-    $display("vector: %0d passes issued (%0d WINDOW, %0d UPDATE, %0d COPY, %0d PEAK), %0d held back, longest period held back %0d, write delay %0d, longest pass %0d cycles",
-             issued, kinds[0], kinds[1], kinds[2], kinds[3], back_to_back, longest_period, WRITE_DELAY,
-             longest_pass);
+    $display("vector: %0d passes issued (%0d WINDOW, %0d UPDATE, %0d COPY, %0d PEAK), %0d held back",
+             issued, kinds[0], kinds[1], kinds[2], kinds[3], back_to_back);
+    $display("vector: longest period held back %0d, write delay %0d, longest pass %0d cycles", longest_period,
+             WRITE_DELAY, longest_pass);
     if (checks_failed == 0 && checks_passed > 0)
       $display("PASS vector: %0d passes of %0d gates, every word, timing and result", issued, gates.size());
     finish_report();
