@@ -175,22 +175,33 @@ module rsp_lowpass
   // Adder tree
   // ==========================================================================
 
-  logic signed [36:0] pair_i [4], pair_q [4];
-  logic signed [37:0] quad_i [2], quad_q [2];
-  logic signed [38:0] octet_i, octet_q;
+  // A folded sample is within 131,070 in magnitude, since the mixer
+  // saturates to the symmetric range, so every product is within 2**34 and
+  // fits 35 bits, whatever the coefficient
+  logic signed [34:0] narrow_i [LANES], narrow_q [LANES];
+  logic signed [35:0] pair_i [4], pair_q [4];
+  logic signed [36:0] quad_i [2], quad_q [2];
+  logic signed [37:0] octet_i, octet_q;
   logic [1:0]         pair_phase, quad_phase, octet_phase;
+
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      narrow_i[n] = product_i[n][34:0];
+      narrow_q[n] = product_q[n][34:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      pair_i[n] <= 37'(product_i[2*n]) + 37'(product_i[2*n+1]);
-      pair_q[n] <= 37'(product_q[2*n]) + 37'(product_q[2*n+1]);
+      pair_i[n] <= 36'(narrow_i[2*n]) + 36'(narrow_i[2*n+1]);
+      pair_q[n] <= 36'(narrow_q[2*n]) + 36'(narrow_q[2*n+1]);
     end
     for (int n = 0; n < 2; n++) begin
-      quad_i[n] <= 38'(pair_i[2*n]) + 38'(pair_i[2*n+1]);
-      quad_q[n] <= 38'(pair_q[2*n]) + 38'(pair_q[2*n+1]);
+      quad_i[n] <= 37'(pair_i[2*n]) + 37'(pair_i[2*n+1]);
+      quad_q[n] <= 37'(pair_q[2*n]) + 37'(pair_q[2*n+1]);
     end
-    octet_i     <= 39'(quad_i[0]) + 39'(quad_i[1]);
-    octet_q     <= 39'(quad_q[0]) + 39'(quad_q[1]);
+    octet_i     <= 38'(quad_i[0]) + 38'(quad_i[1]);
+    octet_q     <= 38'(quad_q[0]) + 38'(quad_q[1]);
     pair_phase  <= product_phase[3];
     quad_phase  <= pair_phase;
     octet_phase <= quad_phase;
