@@ -16,11 +16,11 @@ specification. This document adds the hand-off of a gate from one stage to
 the next, the stores that the core keeps between the units, and the
 measured size of the core.
 
-A gate passes three stages. The spectral unit keeps up to seven gates in
-flight and gives each gate's results at most ``LATENCY_SLOTS`` (7) slots
+A gate passes three stages. The spectral unit keeps up to eight gates in
+flight and gives each gate's results at most ``LATENCY_SLOTS`` (8) slots
 after its start. A gate started in slot ``s`` moves to the refit engine at
-the hand-off of slot ``s + 6``, runs in the refit engine during slot ``s +
-7`` and in the moments unit during slot ``s + 8``. The stages are joined by
+the hand-off of slot ``s + 7``, runs in the refit engine during slot ``s +
+8`` and in the moments unit during slot ``s + 9``. The stages are joined by
 one hand-off per slot, a fixed program of 131 cycles that starts
 ``HANDOFF_CYCLE`` (2,136) cycles after the slot start. In it the refitted
 rows of the refit gate are copied out of the refit store into the power
@@ -75,7 +75,7 @@ refitted power   128 x 96     trip, bin  copied from the refit store at the hand
 The tag is the slot count modulo 16. The gate with the same tag starts 16
 slots later, and the gate with the same low three bits eight slots later,
 while the moments unit has finished reading a gate's spectrum by the end
-of slot ``s + 8`` and the hand-off has copied its load in slot ``s + 6``.
+of slot ``s + 9`` and the hand-off has copied its load in slot ``s + 7``.
 Neither can be written before its own slot.
 
 The slot data of a gate (gate number, last-gate flag and the pulse-header
@@ -97,7 +97,7 @@ cycle of the hand-off.
 Cycle      Action
 ========== ==================================================================
 0          refit gate moves to the moments stage with the refit results,
-           the gate started six slots before to the refit stage; it is
+           the gate started seven slots before to the refit stage; it is
            counted late when the spectral unit has not reported its
            ``done``
 0 - 127    refit store and refit-load store read, address ``{trip, bin}``
@@ -122,10 +122,10 @@ latency of that gate grows by as much. A gate whose spectral unit has not
 finished at its hand-off is dropped and counted in status word 6.
 
 From the schedule, the first record of a gate reaches ``pr_valid`` about
-19,700 cycles (219 us) after its gate-complete event when the hand-off is not
-delayed and the product stream is ready. The top-level testbench measured
-19,680 cycles from the last sample of a gate to its first record on the
-committed short case.
+21,920 cycles (244 us) after its gate-complete event when the hand-off is
+not delayed and the product stream is ready. The top-level testbench
+measured 19,680 cycles with a seven-slot latency (commit dfe8d6f), and the
+eighth slot adds 2,240.
 
 5. Spectral unit connection
 ---------------------------
@@ -134,7 +134,7 @@ The core connects the spectral unit through the ports of the spectral
 block engine specification, section 3.8. The slot count modulo 16 is the
 gate's tag (4 bits), and the final spectra and loads are written into the
 stores of section 3 at ``{final_tag, final_trip, final_bin}``. ``done`` of
-a gate must come before the hand-off of slot ``s + 6``. A gate that finds no free
+a gate must come before the hand-off of slot ``s + 7``. A gate that finds no free
 context (``overrun``) never reports ``done`` and is counted late at its
 hand-off.
 

@@ -14,7 +14,7 @@ several gates at once on one set of shared units. A gate needs 28 or 30
 transforms per polarization, and most of them depend on the one before,
 so one gate alone would keep the transform pipeline idle for most of its
 latency (a dependent transform period is about 160 cycles against 64
-cycles of input). The engine therefore keeps up to seven gates in flight,
+cycles of input). The engine therefore keeps up to eight gates in flight,
 each in a context of its own, and a sequencer issues the next ready
 operation of any context to the unit that serves it. The transform lanes
 are shared by every step, which keeps the multipliers within the device
@@ -112,7 +112,7 @@ dwell length, settings words 0 to 10 and 64 phase differences, all copied
 at ``start``, the descriptors of its slots, the decisions (window, trip A,
 notch, band and region masks, seen flags), the scalars of the separation
 and the programme counter. The settings and differences are copied because
-a gate stays in the engine for up to seven slots, across a dwell boundary.
+a gate stays in the engine for up to eight slots, across a dwell boundary.
 
 2.5 Shift ranges
 ~~~~~~~~~~~~~~~~
@@ -182,7 +182,7 @@ rounded by 18 and that of a window pass by ``17 - window_shift``, 1 to 17.
 --------
 
 Every port belongs to ``backend_clk`` and every reset is ``rst``,
-synchronous and active high. A context is numbered 0 to 6 (3 bits) and a
+synchronous and active high. A context is numbered 0 to 7 (3 bits) and a
 bank 0 to 10 (4 bits) in the order of the slot table of section 3.5. A
 shift is signed (6 bits), a left shift when positive. An alignment is an
 unsigned right shift rounded half up, and an alignment of 63 or more gives
@@ -568,7 +568,7 @@ leading one found in 8-bit groups.
 ~~~~~~~~~~~~~~~
 
 Every context has eleven slots, listed in the table below. Slots of the
-same name in different contexts share a bank, so a bank holds seven slots
+same name in different contexts share a bank, so a bank holds eight slots
 of 64 words and takes three DP16KD as 512 x 36, with one read and one
 write port.
 
@@ -588,7 +588,7 @@ Bank  Slot   Held
 10    ``X``  solution
 ===== ====== ===================================================================
 
-A bank is addressed by ``{context, word}`` and uses 448 of its 512 words.
+A bank is addressed by ``{context, word}`` and uses all 512 of its words.
 The address of a read is routed to the bank named with it. Each read port
 is wired only to the banks that the passes of section 4 read through it,
 as listed in the table below, and a request for another bank reads
@@ -738,10 +738,10 @@ sequencer    6,522  8,021  1      128.5
 ``rsp_s_spectral`` holds the units above and meets the core through the
 ports listed in the table below. A gate is taken at ``start`` with the
 intake's slot outputs and the core's gate tag, and its results leave with
-that tag. ``done`` of a gate comes at most ``LATENCY_SLOTS`` (7) slots
+that tag. ``done`` of a gate comes at most ``LATENCY_SLOTS`` (8) slots
 after its ``start``, before the hand-off of that slot, and after its last
 final-spectrum and load word. The decision outputs are registered with
-``done`` and held until the next one. The top passes ``CONTEXTS`` (7) to
+``done`` and held until the next one. The top passes ``CONTEXTS`` (8) to
 the sequencer and the table files to the lane, the vector unit and the
 decision unit.
 
@@ -920,17 +920,22 @@ but 11 and 12 do not, so only 8 contexts with a latency of 8 slots give a
 margin in these runs. Without steps 3 to 5 first,
 the window passes of a new gate miss their slot.
 
-The engine therefore has seven contexts and ``LATENCY_SLOTS`` is 7, and
+The engine therefore has eight contexts and ``LATENCY_SLOTS`` is 8, and
 steps 3 to 5 of a gate go ahead of older gates on the lane and the decision
-unit, as its window passes do on the vector unit. A bank then holds 448 of
-its 512 words, so the store needs no more EBR.
+unit, as its window passes do on the vector unit. A bank then holds 512
+words, the depth of its DP16KD, so the store needs no more EBR.
 
 6. Status
 ---------
 
-The engine is specified and its model programme is written. None of its
-units is built yet. The decision logic of the spectral unit RTL
-specification (``rsp_s_spectral_decide`` and its blocks) is built and
-bit-exact, and its notch, band, noise, divide and window blocks move into
-the decision unit. The front stage and the cleaning block of that
-specification each hold two transform lanes and are replaced by the lane.
+Every unit of the engine is built and bit-exact against the model on its
+own testbench, and the whole engine matches ``process_gate`` on the 60
+gates of its top testbench and on a 400-gate run. The whole core with the
+engine passes its testbench and the top-level testbench compares every
+product record of the committed short case. The engine reached 71.8 MHz
+out of context against 120 MHz (the worst path runs from the sequencer's
+bank flags through the lane's take and its same-cycle read address into
+the store's address routing), and the variant S image does not fit the
+device yet. The decision unit reached 103.2 MHz out of context with its
+band decision. The earlier sequential decision path of the spectral unit
+RTL specification is not used by the engine.

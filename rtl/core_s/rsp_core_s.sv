@@ -5,7 +5,7 @@
 module rsp_core_s #(
   parameter int SLOT_CYCLES   = 2240,
   parameter int HANDOFF_CYCLE = 2136,
-  parameter int LATENCY_SLOTS = 7,
+  parameter int LATENCY_SLOTS = 8,
   parameter     TWIDDLE_FILE  = "rtl/tables/s_twiddle.hex",
   parameter     EXP_FILE      = "rtl/tables/s_exp2.hex",
   parameter     LOG_FILE      = "rtl/tables/s_log2.hex",

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rsp_s_sequencer #(
-  parameter int CONTEXTS    = 7,
+  parameter int CONTEXTS    = 8,
   parameter int WRITE_DELAY = 109,
   parameter bit PROBE_FIRST = 1'b1
 ) (

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rsp_s_spectral #(
-  parameter int CONTEXTS      = 7,
+  parameter int CONTEXTS      = 8,
   parameter     TWIDDLE_FILE  = "rtl/tables/s_twiddle.hex",
   parameter     QSIN_FILE     = "rtl/tables/fe_qsin.hex",
   parameter     LOG_FILE      = "rtl/tables/s_log2.hex",

@@ -53,7 +53,7 @@ module rsp_s_spectral (
   output logic [23:0]  lag_q16
 );
 
-  localparam int CONTEXTS     = 7;
+  localparam int CONTEXTS     = 8;
   localparam int SLOT         = 2240;
   localparam int READ_DELAY   = 60;
   localparam int HEADER_DELAY = 4;

@@ -125,13 +125,13 @@ if [ $SOURCE = reference ]; then
   fault read-late 's/READ_DELAY   = 60;/READ_DELAY   = 2150;/' 'gate 0 .*final_data'
   fault header-late 's/HEADER_DELAY = 4;/HEADER_DELAY = 2200;/' 'gate 8 .*final_data'
   fault other-bank 's/bank_of\[free\]        <= bank;/bank_of[free]        <= !bank;/' 'gate 0 .*final_data'
-  fault done-late 's/DUE_SLOTS    = 5;/DUE_SLOTS    = 7;/' 'no done by its deadline'
+  fault done-late 's/DUE_SLOTS    = 5;/DUE_SLOTS    = 8;/' 'no done by its deadline'
   fault never-done 's/DUE_SLOTS    = 5;/DUE_SLOTS    = 17;/' 'still in flight'
   fault word-lost 's/if (word_count < WORDS) begin/if (word_count < WORDS - 1) begin/' 'done after 127 final'
   fault word-twice 's/k    = reversed(word_count % 64);/k    = reversed(word_count % 64 == 1 ? 0 : word_count % 64);/' \
     'final word repeated'
   fault done-with-word 's/DONE_GAP     = 2;/DONE_GAP     = 0;/' 'done in the cycle of its last word'
-  fault five-contexts 's/CONTEXTS     = 7;/CONTEXTS     = 5;/' 'overrun'
+  fault five-contexts 's/CONTEXTS     = 8;/CONTEXTS     = 5;/' 'overrun'
 fi
 
-echo "PASS s-engine-top ($SOURCE): $GATES gates bit for bit, done before the hand-off $((7 * 2240 - 104)) cycles after start, changed expected value fails"
+echo "PASS s-engine-top ($SOURCE): $GATES gates bit for bit, done before the hand-off $((8 * 2240 - 104)) cycles after start, changed expected value fails"

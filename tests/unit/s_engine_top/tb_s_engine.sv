@@ -13,7 +13,7 @@ module tb_s_engine;
   always #5 clk = ~clk;
 
   localparam int SLOT          = 2240;
-  localparam int LATENCY_SLOTS = 7;
+  localparam int LATENCY_SLOTS = 8;
   localparam int HANDOFF_CYCLE = 2136;
   // done must come in a cycle before the hand-off of slot s + 6
   localparam int DEADLINE      = (LATENCY_SLOTS - 1) * SLOT + HANDOFF_CYCLE;
