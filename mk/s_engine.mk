@@ -2,6 +2,8 @@
 # s_engine.mk : spectral engine lane, vector and ratio testbenches
 # ============================================================================
 
+TEST_TARGETS += s-engine
+
 .PHONY: s-engine s-engine-reference
 s-engine:
 	tests/unit/s_engine/run_engine_tests.sh

@@ -2,6 +2,9 @@
 # s_engine_top.mk : decision unit and spectral engine top testbenches
 # ============================================================================
 
+TEST_TARGETS += s-engine-decision s-engine-top
+FULL_TARGETS += s-engine-top-long
+
 .PHONY: s-engine-decision s-engine-top s-engine-top-long s-engine-top-reference
 s-engine-decision:
 	tests/unit/s_engine_decision/run.sh
