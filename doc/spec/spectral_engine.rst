@@ -37,13 +37,10 @@ Unit                  Work                                                MULT18
 ``rsp_s_sequencer``   context programs, dispatch, gate hand-off           0
 ===================== =================================================== ==========
 
-The multiplier count of the lane is 16 for the two transforms, 2 for the
-sine and cosine, 4 for each polarization's rotation and 4 for the powers
-and the dot product, which never occur in the same pass. The engine takes
-47 multipliers, one more than the 46 that the front end (76), the refit
-engine (25) and the moments unit (9) leave on the device. Building the
-second twiddle multiplier of each transform from adders removes 4 a lane
-and brings the engine to 43. The arithmetic of every unit is that
+The lane's multipliers are listed in section 3.2. The engine takes 31
+multipliers, within the 48 that the front end (76), the refit engine (24)
+and the moments unit (8) leave on the device. The arithmetic of every
+unit is that
 of the spectral and spectral arithmetic specifications, bit for bit, and
 the model of the engine's programme is ``model/rsp/spectral_ops.py``,
 which replays ``process_gate`` as the sequence of passes of section 4 and
