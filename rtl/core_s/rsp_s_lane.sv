@@ -445,7 +445,6 @@ module rsp_s_lane #(
   // before the first output, so no select sits in front of any of them.
   typedef struct packed {
     logic [2:0]  owner;
-    logic [63:0] out_mask;
     logic        write_on;
     logic [3:0]  write_bank;
     logic        power_on;
@@ -455,9 +454,6 @@ module rsp_s_lane #(
     logic [5:0]  dot_shift;
     logic        final_on;
     logic        final_trip;
-    logic [63:0] final_keep;
-    logic [47:0] final_noise_h;
-    logic [47:0] final_noise_v;
     logic [3:0]  tag;
   } output_pass_t;
 
@@ -494,13 +490,41 @@ module rsp_s_lane #(
 
   always_ff @(posedge clk) begin
     if (take)
-      front_output <= '{issue_context, issue_out_mask, issue_write_on, issue_write_bank, issue_power_on,
-                         issue_power_row, issue_dot_on, issue_dot_bank, issue_dot_shift, issue_final_on,
-                         issue_final_trip, issue_final_keep, issue_final_noise_h, issue_final_noise_v,
+      front_output <= '{issue_context, issue_write_on, issue_write_bank, issue_power_on, issue_power_row,
+                         issue_dot_on, issue_dot_bank, issue_dot_shift, issue_final_on, issue_final_trip,
                          issue_tag};
     if (reading && read_count == 6'd63) pending <= front_output;
     if (pop) current <= pending;
   end
+
+  // Masks and noise of a pass are written to distributed RAM at the take and
+  // read with the slot of the current pass. Slots run modulo 16 to keep the
+  // full depth of the RAM, so a slot is written again only 16 takes later.
+  typedef struct packed {
+    logic [63:0] out_mask;
+    logic [63:0] final_keep;
+    logic [47:0] final_noise_h;
+    logic [47:0] final_noise_v;
+  } pass_table_t;
+
+  pass_table_t pass_table [16];
+  pass_table_t current_table;
+  logic [3:0]  take_slot, current_slot;
+
+  always_ff @(posedge clk)
+    if (take) pass_table[take_slot] <= '{issue_out_mask, issue_final_keep, issue_final_noise_h, issue_final_noise_v};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_slot    <= '0;
+      current_slot <= '1;
+    end else begin
+      if (take) take_slot    <= take_slot + 1'b1;
+      if (pop)  current_slot <= current_slot + 1'b1;
+    end
+  end
+
+  assign current_table = pass_table[current_slot];
 
   // ==========================================================================
   // Output positions and pointer reads
@@ -541,7 +565,7 @@ module rsp_s_lane #(
     emit_word.first      = emitting && position == 6'd0;
     emit_word.last       = emitting && position == 6'd63;
     emit_word.bin        = bin;
-    emit_word.keep       = current.out_mask[bin];
+    emit_word.keep       = current_table.out_mask[bin];
   end
 
   always_ff @(posedge clk) begin
@@ -556,7 +580,7 @@ module rsp_s_lane #(
   logic       final_keep_7, final_keep_12;
 
   rsp_s_vector_delay #(.WIDTH(7), .DELAY(7)) bin_line_7 (
-    .clk, .in({bin, current.final_keep[bin]}), .out({bin_7, final_keep_7})
+    .clk, .in({bin, current_table.final_keep[bin]}), .out({bin_7, final_keep_7})
   );
   rsp_s_vector_delay #(.WIDTH(7), .DELAY(5)) bin_line_12 (
     .clk, .in({bin_7, final_keep_7}), .out({bin_12, final_keep_12})
@@ -649,7 +673,7 @@ module rsp_s_lane #(
 
   logic [19:0] magnitude [4];
   logic [19:0] magnitude_any, block_any, block_peak;
-  logic [79:0] out_7, out_12;
+  logic [79:0] out_7;
 
   assign magnitude_any = magnitude[0] | magnitude[1] | magnitude[2] | magnitude[3];
 
@@ -685,7 +709,9 @@ module rsp_s_lane #(
   // Pointer products arrive at four times their value. The sums run on
   // through every pass and the result is the difference from the sum before
   // the first word, which is exact modulo 2**50.
-  rsp_s_vector_delay #(.WIDTH(80), .DELAY(5)) out_line (.clk, .in(out_7), .out(out_12));
+  // The final spectrum is taken from the store write word, which holds the
+  // output of stage 8.
+  rsp_s_vector_delay #(.WIDTH(80), .DELAY(5)) final_line (.clk, .in(w_write_data[79:0]), .out(final_data));
 
   logic signed [42:0] pair_h, pair_v;
   logic signed [49:0] dot_h, dot_v, dot_start_h, dot_start_v;
@@ -695,8 +721,8 @@ module rsp_s_lane #(
     pair_h <= 43'(term[0]) + 43'(term[1]);
     pair_v <= 43'(term[2]) + 43'(term[3]);
     if (output_word[11].first) begin
-      noise_h <= current.final_noise_h;
-      noise_v <= current.final_noise_v;
+      noise_h <= current_table.final_noise_h;
+      noise_v <= current_table.final_noise_v;
     end
   end
 
@@ -710,7 +736,6 @@ module rsp_s_lane #(
     final_tag   <= tag_12;
     final_trip  <= final_trip_12;
     final_bin   <= bin_12;
-    final_data  <= out_12;
     load_h      <= final_keep_12 ? 48'(pair_h) <<< 2 : noise_h;
     load_v      <= final_keep_12 ? 48'(pair_v) <<< 2 : noise_v;
 
