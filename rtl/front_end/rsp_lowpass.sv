@@ -36,24 +36,36 @@ module rsp_lowpass
   // Delay line and decimation phase
   // ==========================================================================
 
+  // The line starts with one more register, and the tap select feeds the
+  // pre-add directly, so no select register is needed. The phase logic
+  // takes its inputs a cycle late to stay with the line.
+  logic signed [16:0] entry_i, entry_q;
   logic signed [16:0] line_i [0:63];
   logic signed [16:0] line_q [0:63];
-  logic [1:0]         line_phase;
+  logic [1:0]         line_phase, align_phase_late;
+  logic               rst_late, align_late;
 
   always_ff @(posedge clk) begin
-    line_i[0] <= mix_i;
-    line_q[0] <= mix_q;
+    entry_i   <= mix_i;
+    entry_q   <= mix_q;
+    line_i[0] <= entry_i;
+    line_q[0] <= entry_q;
     for (int p = 1; p < 64; p++) begin
       line_i[p] <= line_i[p-1];
       line_q[p] <= line_q[p-1];
     end
   end
 
-  // The phase follows the line, so it is set one cycle after align
   always_ff @(posedge clk) begin
-    if (rst)        line_phase <= '0;
-    else if (align) line_phase <= align_phase;
-    else            line_phase <= line_phase + 2'd1;
+    rst_late         <= rst;
+    align_late       <= align;
+    align_phase_late <= align_phase;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_late)        line_phase <= '0;
+    else if (align_late) line_phase <= align_phase_late;
+    else                 line_phase <= line_phase + 2'd1;
   end
 
   // ==========================================================================
@@ -95,16 +107,14 @@ module rsp_lowpass
 
   logic signed [16:0] newer_i [LANES], newer_q [LANES];
   logic signed [16:0] older_i [LANES], older_q [LANES];
-  logic [1:0]         select_phase;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int n = 0; n < LANES; n++) begin
-      newer_i[n] <= line_i[4*n + 2*line_phase];
-      newer_q[n] <= line_q[4*n + 2*line_phase];
-      older_i[n] <= line_i[63 - 4*n];
-      older_q[n] <= line_q[63 - 4*n];
+      newer_i[n] = line_i[4*n + 2*line_phase];
+      newer_q[n] = line_q[4*n + 2*line_phase];
+      older_i[n] = line_i[63 - 4*n];
+      older_q[n] = line_q[63 - 4*n];
     end
-    select_phase <= line_phase;
   end
 
   // ==========================================================================
@@ -120,12 +130,12 @@ module rsp_lowpass
       folded_i[n] <= 18'(newer_i[n]) + 18'(older_i[n]);
       folded_q[n] <= 18'(newer_q[n]) + 18'(older_q[n]);
     end
-    fold_phase <= select_phase;
+    fold_phase <= line_phase;
   end
 
-  // The lane memories are read a cycle late, with the phase of the select
-  // stage, so the tap needs no second register. Writes are delayed by the
-  // same cycle, so every read sees exactly the words it saw before.
+  // The lane memories are read with the late line phase, so the tap needs
+  // no second register. Writes are delayed by the same cycle, so every read
+  // sees exactly the words it saw before.
   logic               lane_write, lane_write_bank, read_bank;
   logic [4:0]         lane_write_address;
   logic signed [17:0] lane_write_data;
@@ -149,7 +159,7 @@ module rsp_lowpass
 
     logic signed [17:0] lane_tap;
 
-    always_ff @(posedge clk) lane_tap <= lane_taps[{read_bank, select_phase}];
+    always_ff @(posedge clk) lane_tap <= lane_taps[{read_bank, line_phase}];
 
     assign tap[n] = lane_tap;
   end
