@@ -235,6 +235,41 @@ uses a behavioural model of the same pipeline. Every pre-add is registered
 before the multiplier. The out-of-context results
 are kept with the run records.
 
+Block RAM is the resource the image has to spare, so the pure delays of the
+samples and angles are block RAM rings rather than flip-flop chains. A ring
+has 16 words and a free-running write address without reset, like the
+flip-flops it replaces, and its synchronous read trails the write by the
+delay less one. The block RAMs of the front end are listed in the table
+below.
+
+==================================== ===== ==================================
+Unit                                 EBR   Use
+==================================== ===== ==================================
+input alignment                      3     samples, azimuth and elevation,
+                                           5 cycles
+down-converter H, V                  7     sine table, sample wait of 10
+                                           cycles, 4 matched-filter history
+                                           copies, matched-filter coefficients
+down-converter B                     2     sine table, sample wait
+recoherence                          2     sine table, gate delay line
+front end                            21    three channels and both units
+==================================== ===== ==================================
+
+The matched-filter history, its coefficients and the gate delay line carry
+the ``no_rw_check`` attribute, so yosys builds no collision bypass around
+them. A read of these blocks never needs a word written in the same cycle,
+and a read that meets the write address is not used.
+
+The low-pass and matched-filter accumulators start every sum at the
+rounding constant, so no rounding adder follows them. A folded low-pass
+sample is at most 131,070 in magnitude, since the mixer saturates to the
+symmetric range, so every low-pass product fits 35 bits and the adder tree
+takes 36, 37 and 38 bits for pairs, quads and octets. The tap select of the
+low-pass filter feeds the pre-add in the same cycle. The delay line has one
+more register at its input to keep the latency, and the lane coefficient
+memories are read with the line phase and written one cycle late, so no
+tap register is doubled.
+
 8. Units
 --------
 
