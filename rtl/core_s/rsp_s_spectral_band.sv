@@ -640,17 +640,16 @@ module rsp_s_spectral_band #(
   logic [23:0]        component [2];
   logic [47:0]        multiplicand, addend;
   logic [5:0]         square_step;
-  logic               log_valid, log_done, log_zero;
+  logic               log_valid, log_done;
   logic [47:0]        log_value;
-  logic [16:0]        log_result, unused_db;
+  logic [16:0]        log_result;
   logic [17:0]        lag_log2;
   logic [16:0]        sum_log2;
   logic signed [20:0] sum_offset, coherent_level;
   logic               lag_zero, sum_zero;
 
-  rsp_s_log2 #(.TABLE_FILE(LOG_FILE)) logarithm (
-    .clk, .rst, .in_valid(log_valid), .in_value(log_value),
-    .out_valid(log_done), .out_zero(log_zero), .out_log2(log_result), .out_db(unused_db)
+  rsp_s_decision_log2 #(.TABLE_FILE(LOG_FILE)) logarithm (
+    .clk, .rst, .in_valid(log_valid), .in_value(log_value), .out_valid(log_done), .out_log2(log_result)
   );
 
   // |x| >= 2**(bits + shifts), from x shifted right and the sticky of the bits shifted out
@@ -670,11 +669,14 @@ module rsp_s_spectral_band #(
     return x[63] ? !all_high || (low_zero && !lost) : any_high;
   endfunction
 
-  // |r(y, 1)| is (y + 1) >> 1 for y >= 0 and |y| >> 1 below, so one adder serves both
+  // |r(y, 1)| is (y + 1) >> 1 for y >= 0 and |y| >> 1 below. Both sums are formed
+  // beside the round test and only the last mux waits for it.
   function automatic logic [23:0] rounded_magnitude(input logic signed [25:0] y, input logic round);
-    logic [25:0] sum;
-    sum = (y ^ {26{y[25]}}) + 26'(y[25] || round);
-    return round ? 24'(sum >> 1) : 24'(sum);
+    logic [25:0] flipped, halved, whole;
+    flipped = y ^ {26{y[25]}};
+    halved  = flipped + 26'd1;
+    whole   = flipped + 26'(y[25]);
+    return round ? 24'(halved >> 1) : 24'(whole);
   endfunction
 
   // a round is two cycles, one for each register, decided at its first cycle
@@ -747,7 +749,7 @@ module rsp_s_spectral_band #(
 
         LAG_LOG: if (log_done) begin
           lag_log2  <= 18'((18'(log_result) + 18'd1) >> 1) + (18'(lag_shift) << 11);
-          lag_zero  <= log_zero;
+          lag_zero  <= log_value == '0;
           lag_state <= LAG_DONE;
           lag_ready <= 1'b1;
         end
@@ -771,11 +773,9 @@ module rsp_s_spectral_band #(
     if (at(SUM_FINAL + 2)) begin
       log_value <= clean_sum;
       log_valid <= 1'b1;
+      sum_zero  <= clean_sum == '0;
     end
-    if (log_done && lag_state != LAG_LOG) begin
-      sum_log2 <= log_result;
-      sum_zero <= log_zero;
-    end
+    if (log_done && lag_state != LAG_LOG) sum_log2 <= log_result;
 
     // lag_log2 + threshold >= sum_log2 + 16 * 2048 as one compare at the finish
     sum_offset     <= signed'(21'(sum_log2)) + 21'sd32768;
