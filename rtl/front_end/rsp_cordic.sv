@@ -60,25 +60,21 @@ module rsp_cordic #(
   logic [23:0]        z;
   logic [4:0]         step;
   logic [1:0]         sub_step;
-  logic signed [26:0] x_pre, y_pre;
-  logic signed [25:0] x_shift, y_shift;
-  logic signed [26:0] x_ext, y_ext;
-  logic signed [26:0] x_next_pre, y_next_pre;
 
-  assign x_ext = {x, 1'b0};
-  assign y_ext = {y, 1'b0};
-
-  always_comb begin
-    x_next_pre = x_ext >>> step;
-    y_next_pre = y_ext >>> step;
-  end
-
-  logic signed [25:0] x_round, y_round;
+  // One shifter serves x in sub-step 0 and y in sub-step 1. The rounding of
+  // the y term goes into the update of x, because for any p
+  // x + ((p + 1) >>> 1) = ({x, 1} + p) >>> 1 and
+  // x - ((p + 1) >>> 1) = ({x, 0} - p) >>> 1.
+  logic signed [26:0] shift_source, shift_next, shift_pre;
+  logic signed [25:0] x_shift, x_round, x_plus, x_minus;
   logic [23:0]        z_round;
 
-  assign x_round = 26'((x_pre + 27'sd1) >>> 1);
-  assign y_round = 26'((y_pre + 27'sd1) >>> 1);
-  assign z_round = z + 24'd128;
+  assign shift_source = (sub_step == 2'd0) ? {x, 1'b0} : {y, 1'b0};
+  assign shift_next   = shift_source >>> step;
+  assign x_round      = 26'((shift_pre + 27'sd1) >>> 1);
+  assign x_plus       = 26'(({x, 1'b1} + shift_pre) >>> 1);
+  assign x_minus      = 26'(({x, 1'b0} - shift_pre) >>> 1);
+  assign z_round      = z + 24'd128;
 
   always_ff @(posedge clk) begin
     done <= 1'b0;
@@ -141,22 +137,21 @@ module rsp_cordic #(
         ITERATE: begin
           case (sub_step)
             2'd0: begin
-              x_pre    <= x_next_pre;
-              y_pre    <= y_next_pre;
-              sub_step <= 2'd1;
+              shift_pre <= shift_next;
+              sub_step  <= 2'd1;
             end
             2'd1: begin
-              x_shift  <= x_round;
-              y_shift  <= y_round;
-              sub_step <= 2'd2;
+              x_shift   <= x_round;
+              shift_pre <= shift_next;
+              sub_step  <= 2'd2;
             end
             default: begin
               if (!y[25]) begin
-                x <= x + y_shift;
+                x <= x_plus;
                 y <= y - x_shift;
                 z <= z + atan_table[step];
               end else begin
-                x <= x - y_shift;
+                x <= x_minus;
                 y <= y + x_shift;
                 z <= z - atan_table[step];
               end
