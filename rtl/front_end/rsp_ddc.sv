@@ -93,8 +93,9 @@ module rsp_ddc
 
   // Sample waits 10 cycles for the sine and cosine. A block RAM ring holds
   // the wait in place of 140 flip-flops, because block RAM is the resource
-  // the image has to spare. The read address trails the write by 9, and
-  // the synchronous read adds the tenth cycle.
+  // the image has to spare. The read trails the write by 8, and the read
+  // register and one fabric register add two cycles. The fabric register
+  // is there to keep the slow block output off the route to the mixer.
   (* ram_style = "block", no_rw_check *) logic [13:0] sample_ring [0:15];
 
   // The ring address starts from its configuration value and has no reset,
@@ -102,12 +103,13 @@ module rsp_ddc
   /* verilator lint_off PROCASSINIT */
   logic [3:0]         ring_write_address = '0;
   /* verilator lint_on PROCASSINIT */
-  logic signed [13:0] sample_wait;
+  logic signed [13:0] sample_read, sample_wait;
 
   always_ff @(posedge clk) begin
     ring_write_address              <= ring_write_address + 4'd1;
     sample_ring[ring_write_address] <= sample_r;
-    sample_wait                     <= sample_ring[ring_write_address - 4'd9];
+    sample_read                     <= sample_ring[ring_write_address - 4'd8];
+    sample_wait                     <= sample_read;
   end
 
   logic signed [16:0] mix_i, mix_q;

@@ -173,8 +173,9 @@ module rsp_front_end
   end
 
   // Samples and angles wait in block RAM rings rather than 370 flip-flops.
-  // The read trails the write by ALIGN - 1, and the synchronous read adds
-  // the last cycle.
+  // The read trails the write by ALIGN - 2, and the read register and one
+  // fabric register add two cycles. The fabric register keeps the slow
+  // block output off the routes to the converters.
   (* ram_style = "block", no_rw_check *) logic [27:0] ring_hv [0:15];
   (* ram_style = "block", no_rw_check *) logic [29:0] ring_b_azimuth [0:15];
   (* ram_style = "block", no_rw_check *) logic [15:0] ring_elevation [0:15];
@@ -184,19 +185,25 @@ module rsp_front_end
   /* verilator lint_off PROCASSINIT */
   logic [3:0]         ring_write_address = '0, ring_read_address;
   /* verilator lint_on PROCASSINIT */
+  logic [27:0]        read_hv;
+  logic [29:0]        read_b_azimuth;
+  logic [15:0]        read_elevation;
   logic signed [13:0] align_h, align_v, align_b;
   logic [15:0]        align_azimuth, align_elevation;
 
-  assign ring_read_address = ring_write_address - 4'(ALIGN - 1);
+  assign ring_read_address = ring_write_address - 4'(ALIGN - 2);
 
   always_ff @(posedge clk) begin
     ring_write_address                 <= ring_write_address + 4'd1;
     ring_hv[ring_write_address]        <= {sample_h, sample_v};
     ring_b_azimuth[ring_write_address] <= {sample_b, azimuth_r};
     ring_elevation[ring_write_address] <= elevation_r;
-    {align_h, align_v}                 <= ring_hv[ring_read_address];
-    {align_b, align_azimuth}           <= ring_b_azimuth[ring_read_address];
-    align_elevation                    <= ring_elevation[ring_read_address];
+    read_hv                            <= ring_hv[ring_read_address];
+    read_b_azimuth                     <= ring_b_azimuth[ring_read_address];
+    read_elevation                     <= ring_elevation[ring_read_address];
+    {align_h, align_v}                 <= read_hv;
+    {align_b, align_azimuth}           <= read_b_azimuth;
+    align_elevation                    <= read_elevation;
   end
 
   // Settings and numbers of the pulse at the converters
