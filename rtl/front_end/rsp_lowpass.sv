@@ -246,16 +246,25 @@ module rsp_lowpass
   // Round, saturate and halve
   // ==========================================================================
 
-  logic signed [23:0] shifted_i, shifted_q;
+  // The shift stage has no adder, so it also finds the saturation limits
+  // of sat18 from the bits above the result, and the next stage is a
+  // select. A placed run had the whole saturation after the shift register
+  // as its critical path.
+  logic signed [17:0] shifted_i, shifted_q;
+  logic               above_i, above_q, below_i, below_q;
   logic signed [17:0] sat_i, sat_q;
   logic               shifted_valid, sat_valid;
 
   always_ff @(posedge clk) begin
-    shifted_i     <= acc_i[40:17];
-    shifted_q     <= acc_q[40:17];
+    shifted_i     <= acc_i[34:17];
+    shifted_q     <= acc_q[34:17];
+    above_i       <= !acc_i[40] && (|acc_i[39:34]);
+    above_q       <= !acc_q[40] && (|acc_q[39:34]);
+    below_i       <= acc_i[40] && (!(&acc_i[39:34]) || acc_i[33:17] == '0);
+    below_q       <= acc_q[40] && (!(&acc_q[39:34]) || acc_q[33:17] == '0);
     shifted_valid <= acc_done & ~rst;
-    sat_i         <= sat18(48'(shifted_i));
-    sat_q         <= sat18(48'(shifted_q));
+    sat_i         <= above_i ? 18'sd131071 : below_i ? -18'sd131071 : shifted_i;
+    sat_q         <= above_q ? 18'sd131071 : below_q ? -18'sd131071 : shifted_q;
     sat_valid     <= shifted_valid & ~rst;
   end
 

@@ -254,18 +254,26 @@ module rsp_matched_filter
   // Round and saturate
   // ==========================================================================
 
-  logic signed [26:0] shifted_i, shifted_q;
+  // The shift stage has no adder, so it also finds the saturation limits
+  // of sat18 from the bits above the result, and the output stage is a
+  // select
+  logic signed [17:0] shifted_i, shifted_q;
+  logic               above_i, above_q, below_i, below_q;
   logic               shifted_valid;
   logic [10:0]        shifted_gate;
 
   always_ff @(posedge clk) begin
-    shifted_i     <= acc_i[43:17];
-    shifted_q     <= acc_q[43:17];
+    shifted_i     <= acc_i[34:17];
+    shifted_q     <= acc_q[34:17];
+    above_i       <= !acc_i[43] && (|acc_i[42:34]);
+    above_q       <= !acc_q[43] && (|acc_q[42:34]);
+    below_i       <= acc_i[43] && (!(&acc_i[42:34]) || acc_i[33:17] == '0);
+    below_q       <= acc_q[43] && (!(&acc_q[42:34]) || acc_q[33:17] == '0);
     shifted_valid <= acc_done & ~rst;
     shifted_gate  <= acc_gate;
 
-    gate_i     <= sat18(48'(shifted_i));
-    gate_q     <= sat18(48'(shifted_q));
+    gate_i     <= above_i ? 18'sd131071 : below_i ? -18'sd131071 : shifted_i;
+    gate_q     <= above_q ? 18'sd131071 : below_q ? -18'sd131071 : shifted_q;
     gate_valid <= shifted_valid & ~rst;
     gate_index <= shifted_gate;
   end
