@@ -203,10 +203,10 @@ module rsp_s_lane #(
   front_word_t front_word [1:FEED];
 
   always_comb begin
-    read_word.valid   = take || reading;
-    read_word.first   = take;
-    read_word.live    = read_live;
-    read_word.a_keep  = read_a_mask && (read_live || !read_a_live);
+    read_word.valid  = take || reading;
+    read_word.first  = take;
+    read_word.live   = read_live;
+    read_word.a_keep = read_a_mask && (read_live || !read_a_live);
   end
 
   always_ff @(posedge clk) begin
@@ -706,13 +706,13 @@ module rsp_s_lane #(
   // Sums, powers, loads and final spectra, stages 12 and 13
   // ==========================================================================
 
-  // Pointer products arrive at four times their value. The sums run on
-  // through every pass and the result is the difference from the sum before
-  // the first word, which is exact modulo 2**50.
   // The final spectrum is taken from the store write word, which holds the
   // output of stage 8.
   rsp_s_vector_delay #(.WIDTH(80), .DELAY(5)) final_line (.clk, .in(w_write_data[79:0]), .out(final_data));
 
+  // Pointer products arrive at four times their value. The sums run on
+  // through every pass and the result is the difference from the sum before
+  // the first word, which is exact modulo 2**50.
   logic signed [42:0] pair_h, pair_v;
   logic signed [49:0] dot_h, dot_v, dot_start_h, dot_start_v;
   logic [47:0]        noise_h, noise_v;
