@@ -72,6 +72,11 @@ module rsp_s_spectral_band #(
   logic        lag_ready;
   logic        early_q;
   logic [63:0] notch_q;
+  logic [5:0]  read_bin, leaving_bin, next_bin;
+
+  // read_bin follows tick as ((tick >> 1) - 2) ^ (tick[0] << 5), held in a register
+  // so that no carry chain lies between tick and the store addresses
+  assign next_bin = tick[0] ? 6'((read_bin ^ 6'd32) + 6'd1) : read_bin ^ 6'd32;
 
   function automatic logic at(input int value);
     return running && 32'(tick) == value;
@@ -84,13 +89,19 @@ module rsp_s_spectral_band #(
     end else begin
       done <= 1'b0;
       if (!running && start) begin
-        running <= 1'b1;
-        tick    <= '0;
-        early_q <= early;
-        notch_q <= notch;
+        running     <= 1'b1;
+        tick        <= '0;
+        read_bin    <= 6'd62;
+        leaving_bin <= 6'd57;
+        early_q     <= early;
+        notch_q     <= notch;
       end else if (running) begin
         // the coherence path is ready by the finish for any input, this only guards it
-        if (tick != 8'(FINISH) || lag_ready) tick <= tick + 1'b1;
+        if (tick != 8'(FINISH) || lag_ready) begin
+          tick        <= tick + 1'b1;
+          read_bin    <= next_bin;
+          leaving_bin <= 6'(next_bin - 6'd5);
+        end
         if (at(FINISH) && lag_ready) begin
           running <= 1'b0;
           done    <= 1'b1;
@@ -199,11 +210,10 @@ module rsp_s_spectral_band #(
   // ==========================================================================
 
   logic [6:0]  read_index;
-  logic [5:0]  read_pair, read_bin;
+  logic [5:0]  read_pair;
 
   assign read_index    = tick[6:0];
   assign read_pair     = read_index[6:1];
-  assign read_bin      = 6'(read_pair - 6'd2) ^ {read_index[0], 5'd0};
   assign power_address = read_bin;
 
   // stage 1 data, stage 2 clean value, stage 3 window change, stage 4 five-bin sum
@@ -227,7 +237,7 @@ module rsp_s_spectral_band #(
   // load: write at stage 2 and read the bin leaving the window, then floor and walk reads
   always_comb begin
     address_a = load_bin[2];
-    address_b = 6'(read_bin - 6'd5);
+    address_b = leaving_bin;
     if (floor_reading) begin
       address_a = peak + 6'd20 + read_step;
       address_b = peak - 6'd20 - read_step;
@@ -316,6 +326,7 @@ module rsp_s_spectral_band #(
   logic [4:0]  floor_count;
   logic [4:0]  divide_remainder;
   logic [4:0]  divisor;
+  logic [7:0]  divisor_multiple [1:7];
   logic [44:0] divide_shift;
   logic [41:0] floor_value;
 
@@ -334,24 +345,33 @@ module rsp_s_spectral_band #(
       floor_count <= floor_count + 5'(floor_pair_count);
     end
 
-    // 2 * sum / count, three quotient bits a cycle into the freed numerator bits
+    // 2 * sum / count, three quotient bits a cycle into the freed numerator bits. The
+    // digit comes from seven compares with the multiples of the count side by side.
+    // The sum is at most count * (2**42 - 1), so the remainder stays below the count.
     if (at(FLOOR_SUM)) begin
       divide_remainder <= 5'(floor_sum[46:44]);
       divide_shift     <= {floor_sum[43:0], 1'b0};
       divisor          <= floor_count;
+      // by shift and add, a * would take a multiplier block
+      for (int k = 1; k <= 7; k++) begin
+        divisor_multiple[k] <= (k[0] ? 8'(floor_count) : 8'd0) + (k[1] ? 8'(floor_count) << 1 : 8'd0)
+                             + (k[2] ? 8'(floor_count) << 2 : 8'd0);
+      end
     end else if (floor_dividing) begin
-      logic [4:0]  remainder;
-      logic [6:0]  trial;
-      logic [44:0] bits;
-      remainder = divide_remainder;
-      bits      = divide_shift;
-      for (int s = 0; s < 3; s++) begin
-        trial     = {1'b0, remainder, bits[44]} - {2'b00, divisor};
-        remainder = trial[6:5] != '0 ? {remainder[3:0], bits[44]} : 5'(trial);
-        bits      = {bits[43:0], trial[6:5] == '0};
+      logic [7:0] numerator;
+      logic [4:0] remainder;
+      logic [2:0] digit;
+      numerator = {divide_remainder, divide_shift[44:42]};
+      remainder = numerator[4:0];
+      digit     = '0;
+      for (int k = 1; k <= 7; k++) begin
+        if (numerator >= divisor_multiple[k]) begin
+          remainder = 5'(numerator - divisor_multiple[k]);
+          digit     = 3'(k);
+        end
       end
       divide_remainder <= remainder;
-      divide_shift     <= bits;
+      divide_shift     <= {divide_shift[41:0], digit};
     end
     if (at(FLOOR_ROUND)) floor_value <= divisor == '0 ? 42'd0 : 42'((46'(divide_shift) + 46'd1) >> 1);
   end
@@ -367,6 +387,7 @@ module rsp_s_spectral_band #(
   logic [5:0]  walk_step [3];
   logic        compare_low, compare_high, notch_low, notch_high;
   logic signed [42:0] excess_low, excess_high, region_low, region_high;
+  logic        region_take_low, region_take_high;
   logic        walking_low, walking_high;
   logic [4:0]  low, high;
   logic signed [43:0] difference, total;
@@ -414,11 +435,20 @@ module rsp_s_spectral_band #(
         if (step_low) low <= 5'(walk_step[2]);
         if (step_high) high <= 5'(walk_step[2]);
       end
-      region_low  <= take_low ? excess_low : '0;
-      region_high <= take_high ? excess_high : '0;
+      region_low       <= excess_low;
+      region_high      <= excess_high;
+      region_take_low  <= take_low;
+      region_take_high <= take_high;
     end
-    difference <= 44'(region_high) - 44'(region_low);
-    total      <= 44'(region_high) + 44'(region_low);
+
+    // the region masks are applied here to keep them off a wide reset
+    begin
+      logic signed [42:0] inside_low, inside_high;
+      inside_low  = region_take_low ? region_low : '0;
+      inside_high = region_take_high ? region_high : '0;
+      difference <= 44'(inside_high) - 44'(inside_low);
+      total      <= 44'(inside_high) + 44'(inside_low);
+    end
 
     // with K = 32 after 33 steps: sum E*o = 32*F0 - F1, sum E*o^2 = 1024*G0 - 63*G1 + 2*G2
     if (at(WALK_READ)) begin
@@ -672,11 +702,12 @@ module rsp_s_spectral_band #(
   // |r(y, 1)| is (y + 1) >> 1 for y >= 0 and |y| >> 1 below. Both sums are formed
   // beside the round test and only the last mux waits for it.
   function automatic logic [23:0] rounded_magnitude(input logic signed [25:0] y, input logic round);
-    logic [25:0] flipped, halved, whole;
+    logic [25:0] flipped, halved;
+    logic [23:0] whole;
     flipped = y ^ {26{y[25]}};
     halved  = flipped + 26'd1;
-    whole   = flipped + 26'(y[25]);
-    return round ? 24'(halved >> 1) : 24'(whole);
+    whole   = 24'(flipped + 26'(y[25]));
+    return round ? 24'(halved >> 1) : whole;
   endfunction
 
   // a round is two cycles, one for each register, decided at its first cycle
