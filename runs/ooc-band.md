@@ -29,6 +29,7 @@ the longest band decision of `tb_s_spectral_decisions` from `start` to
 | 5            | lane product into the variance clamp    | 2,329 | 1,124 | 4,995 | 3,571 | 0       | 7   | 3    | 110.0 | 220    |
 | 6            | peak into the clutter-like compare      | 2,339 | 1,111 | 4,984 | 3,571 | 0       | 7   | 3    | 118.3 | 220    |
 | 7 (7bc49c4)  | lag register into a normalized component| 2,331 | 1,121 | 5,002 | 3,623 | 0       | 7   | 3    | 124.1 | 220    |
+| 8 (5cc7102)  | logarithm table into its difference     | 2,435 | 1,170 | 5,376 | 3,712 | 0       | 7   | 3    | 144.0 | 220    |
 
 ## Causes and fixes
 
@@ -65,6 +66,23 @@ coherence threshold are now formed before the finish, which gives run 7:
     Info:      setup  0.00  8.06 Source component[0]_TRELLIS_FF_Q_21.M
     Info: Max frequency for clock 'clk': 124.08 MHz (PASS at 120.00 MHz)
 
+Placed inside the engine decision unit, the unit of run 7 failed at 103
+to 109 MHz in its `rsp_s_log2` and in the rounding of the lag-one
+components (decision unit run record, runs 14 and 15). Run 8 takes its
+logarithm from `rsp_s_decision_log2` (same codes, same latency), forms
+both rounded magnitudes beside the round test, keeps the read bin and the
+leaving bin in registers, applies the region masks after the region
+registers and takes the floor quotient three bits a cycle from compares
+with the count's multiples. Its worst path is now the read of the
+logarithm table:
+
+    Info:   clk-to-q  4.26  4.26 Source logarithm.log_rom.0.0.DOB0
+    Info:      setup  0.00  6.94 Source logarithm.difference_7_TRELLIS_FF_Q_6.DI
+    Info: Max frequency for clock 'clk': 144.01 MHz (PASS at 120.00 MHz)
+
+Run 8 read `rsp_mult`, `rsp_s_decision_log2` and the unit, and reached
+143.9 MHz with seed 1 as well.
+
 ## Results
 
 Every run from 3 on gave the same 520 band decisions as run 0 on
@@ -87,9 +105,11 @@ run 0 fails it on all 520.
   rose from 3,205 to 3,623, mostly store read registers and pipelines.
 - `tests/unit/s_spectral/run_tests.sh` stops at commit 7bc49c4 in
   `gen_clean_vectors.py`, which calls the removed model `combine`, so the
-  benches were run one by one with the script's commands. The corrupted
-  decision vector of the script fails the decision bench (4,087 passed,
-  1 failed).
+  benches were run one by one with the script's commands. From run 8 on,
+  `rsp_s_decision_log2.sv` must be added to the sources of the decision
+  and gate benches in that script, which name `rsp_s_log2.sv` only. The
+  corrupted decision vector of the script fails the decision bench (4,087
+  passed, 1 failed).
 - The lag-one path is ready by cycle 218 for any input by the bound of 39
   normalization rounds. The bench does not reach that bound. Four scratch
   decisions with full-scale bins on the positive cosine or sine weights
@@ -100,5 +120,9 @@ run 0 fails it on all 520.
   its full width, random notch masks) agreed with the model on every
   field. It is not committed, because its generator is not part of the
   unit's files. The unit of run 0 differed from the model on 213 of them.
-- Timing was taken out of context with one seed. The whole decision
-  sequence `rsp_s_spectral_decide` was not rerun.
+- Timing was taken out of context with one seed (two for run 8). The
+  whole decision sequence `rsp_s_spectral_decide` was not rerun.
+- Run 8 takes 3,605 LUT4 + CCU2C and 3,712 flip-flops, 153 and 89 more
+  than run 7, mostly the second rounding adders, the divide multiples and
+  the bin registers. Its lag-one path was not driven to the bound of 39
+  rounds again, and the 700 scratch decisions were not rerun.

@@ -128,6 +128,24 @@ The netlist of run 14 was placed once more with seeds 2 and 3 (103.6 and
 108.7 MHz), and both failed in the lag-one sums of the band decision, so
 the band decision needs margin of its own before the unit can pass.
 
+Runs 15 to 19 placed the unit (decision logic of 02f0096) with the band
+decision as it was brought to 120 MHz, each netlist with seeds 1, 2 and 3
+(`--seed`). Run 15 repeats run 14 and gave its default-seed figure of
+103.2 MHz again, so its seeds 2 and 3 are those of run 14 and only seed 1
+was placed. Runs 16 and 18 were working copies between commits, and run 16
+was placed with seed 1 only.
+
+| Run | Band    | LUT4  | CCU2C | COMB   | FF    | EBR | MULT18 | Seed 1 | Seed 2 | Seed 3 | Result |
+|-----|---------|-------|-------|--------|-------|-----|--------|--------|--------|--------|--------|
+| 15  | 5b858ed | 6,418 | 1,822 | 12,106 | 7,551 | 13  | 3      | 108.3  | 103.6  | 108.7  | fail   |
+| 16  | (log2)  | 6,298 | 1,826 | 12,000 | 7,604 | 13  | 3      | 118.6  | -      | -      | fail   |
+| 17  | 10bef4e | 6,347 | 1,850 | 12,103 | 7,604 | 13  | 3      | 120.1  | 118.7  | 124.1  | fail   |
+| 18  | (radix) | 6,471 | 1,863 | 12,267 | 7,652 | 13  | 7      | 132.0  | 130.7  | 139.2  | pass   |
+| 19  | 5cc7102 | 6,446 | 1,871 | 12,270 | 7,640 | 13  | 3      | 126.1  | 126.5  | 137.6  | pass   |
+
+The band decision of 5cc7102 alone reaches 144.0 MHz (band run record,
+run 8). Every failing path of runs 15 to 17 lay in the band decision.
+
 ## Cycles
 
 The development testbench wrote the power rows of the gates through the
@@ -144,6 +162,7 @@ tasks are listed below.
 | 39f3a87 | 8e9e38d | 1,890 | 331   | 521    | 521    | 523    | 105   |
 | bdade26 | 8e9e38d | 1,890 | 288   | 521    | 521    | 523    | 105   |
 | bdade26 | 5b858ed | 1,890 | 288   | 523    | 523    | 525    | 105   |
+| 02f0096 | 5cc7102 | 924   | 288   | 523    | 523    | 525    | 85    |
 
 The committed decision unit testbench (154 gates, 924 tasks, seven
 contexts) passes on an export of 02f0096 with band 5b858ed, 166,143 checks
@@ -152,20 +171,69 @@ expected value, task limit of 500 cycles and two planted faults each fail.
 A further 300 gates of drawn power rows and drawn settings (1,800 tasks,
 17,400 checks) pass on the development testbench.
 
+With the band decision of 5cc7102 the committed testbench passes with the
+same 166,143 checks and the same longest tasks (last row of the table).
+
 The 700-cycle limit is met with the band decisions of 8e9e38d and
 5b858ed, not with 5da6966. PROBE and
 FINAL grew with 39f3a87, because the serial products now run for the full
 width of the multiplier instead of stopping at the last set bit. Commit
 bdade26 tests trip 1 while row 1 is scanned.
 
+The band decision of 5b858ed took its logarithm from `rsp_s_log2`, whose
+48-bit leading-one search in one cycle failed run 14. Commit 10bef4e puts
+the band on `rsp_s_decision_log2`, which gives the same codes at the same
+latency of ten cycles (400,000 drawn values of every bit length compared
+against `rsp_s_log2` in simulation). Its zero flag is not needed, because
+the band tests the bin sum for zero when it issues the logarithm and the
+lag-one square sum for zero while it waits for it. That alone gave 118.6
+MHz (run 16), failing on the delay from `band_extend` through the region
+compare into the reset of the 43-bit region register. Seeds 2 and 3 of
+run 15 had failed in the rounding of the lag-one components, where the
+round test of both components set the carry into the 26-bit magnitude
+adder:
+
+    Info:   clk-to-q  0.40  0.40 Source band_decide.lag[0]_TRELLIS_FF_Q_111.Q
+    Info:      setup  0.00  9.66 Source band_decide.component[0]_TRELLIS_FF_Q_17.DI
+    Info: 3.15 ns logic, 6.51 ns routing
+
+Both magnitudes (with and without the halving) are now formed beside the
+round test, which then drives only the last mux (run 17). Run 17 failed
+on two paths of about 8.4 ns. The first ran from `tick` through two carry
+chains (the read bin and the bin leaving the five-bin window) into the
+address of a store, and the second through the three chained quotient
+steps of the floor divide:
+
+    Info:   clk-to-q  0.40  0.40 Source band_decide.tick_TRELLIS_FF_Q_6.Q
+    Info:      setup  0.17  8.33 Source band_decide.clean_store.0.1.ADB7
+    Info:   clk-to-q  0.40  0.40 Source band_decide.divide_shift_TRELLIS_FF_Q_43.Q
+    Info:      setup  0.00  8.43 Source band_decide.divide_remainder_TRELLIS_FF_Q_1.DI
+
+Commit 5cc7102 keeps the read bin and the leaving bin in registers that
+step with `tick`, applies the region masks at the inputs of the region
+difference and sum instead of as a register reset, and takes each
+three-bit quotient digit from seven compares of the partial remainder with
+the multiples of the count, formed once at the start of the divide. The
+radix-8 digit equals the three restoring steps whenever the remainder is
+below the count, which holds for every input since the floor sum is at
+most the count times `2**42 - 1`. Run 18 formed the multiples with a `*`,
+which yosys put on four MULT18X18D, so they are formed by shift and add
+(run 19). The worst paths of run 19 are spread over the unit:
+
+    Info:   clk-to-q  0.40  0.40 Source state_TRELLIS_FF_Q_14.Q
+    Info:      setup  0.29  7.93 Source multiply_a_TRELLIS_FF_Q_59.LSR
+    Info:   clk-to-q  0.40  0.40 Source band_decide.running_sum[0]_TRELLIS_FF_Q_79.Q
+    Info:      setup  0.00  7.90 Source band_decide.best[0]_TRELLIS_FF_Q_65.DI
+
+The band decision keeps its schedule of 220 cycles from `start` to `done`,
+and the task cycles of the unit are those of run 14.
+
 ## Open
 
-- The unit does not meet 120 MHz with the band decision in place: run 14
-  fails at 103.2 MHz in the band's `rsp_s_log2`, and run 13 at 106.8 MHz
-  in the band's clutter-like test. The decision logic alone passes (run
-  12).
-- The aim of 8,000 LUT4 and CCU2C cells is not met: run 14 takes 8,240
-  and run 13 8,360, of which the band decision of 8e9e38d is 3,556.
+- The unit meets 120 MHz with a margin of 5 % on the worst of three seeds
+  (run 19). No other seed and no in-context placement was run.
+- The aim of 8,000 LUT4 and CCU2C cells is not met: run 19 takes 8,317,
+  77 more than run 14, of which the band decision alone is 3,605.
 - The engine schedule of the engine specification, section 5, takes the
   task figures of 39f3a87 with band 8e9e38d (PROBE 331, two band decisions
   521). With 5b858ed a task with two band decisions takes 2 to 4 cycles
