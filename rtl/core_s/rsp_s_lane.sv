@@ -117,7 +117,7 @@ module rsp_s_lane #(
   // ==========================================================================
 
   logic        take;
-  logic        reading;
+  logic        reading, read_end;
   logic [5:0]  read_count;
 
   logic [2:0]         front_context;
@@ -144,6 +144,10 @@ module rsp_s_lane #(
       if (read_count == 6'd63) reading <= 1'b0;
     end
   end
+
+  // Read 63 is flagged from read 62, so the loads after the last read start
+  // from a register rather than from the count compare.
+  always_ff @(posedge clk) read_end <= !rst && reading && read_count == 6'd62;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -478,7 +482,7 @@ module rsp_s_lane #(
       pop_count    <= '0;
     end else begin
       pop <= pop_counting && pop_count == 6'(POP_WAIT - 1);
-      if (reading && read_count == 6'd63) begin
+      if (read_end) begin
         pop_counting <= 1'b1;
         pop_count    <= 6'd1;
       end else if (pop_counting) begin
@@ -493,7 +497,7 @@ module rsp_s_lane #(
       front_output <= '{issue_context, issue_write_on, issue_write_bank, issue_power_on, issue_power_row,
                          issue_dot_on, issue_dot_bank, issue_dot_shift, issue_final_on, issue_final_trip,
                          issue_tag};
-    if (reading && read_count == 6'd63) pending <= front_output;
+    if (read_end) pending <= front_output;
     if (pop) current <= pending;
   end
 
