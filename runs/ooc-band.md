@@ -121,7 +121,9 @@ run 0 fails it on all 520.
   field. It is not committed, because its generator is not part of the
   unit's files. The unit of run 0 differed from the model on 213 of them.
 - Timing was taken out of context with one seed (two for run 8). The
-  whole decision sequence `rsp_s_spectral_decide` was not rerun.
+  whole decision sequence `rsp_s_spectral_decide` was rerun with the unit
+  of run 8 on the 30 committed gates only (152 passed, 0 failed), not on
+  the drawn gates.
 - Run 8 takes 3,605 LUT4 + CCU2C and 3,712 flip-flops, 153 and 89 more
   than run 7, mostly the second rounding adders, the divide multiples and
   the bin registers. Its lag-one path was not driven to the bound of 39
