@@ -59,7 +59,6 @@ module rsp_cordic #(
   logic signed [25:0] x, y;
   logic [23:0]        z;
   logic [4:0]         step;
-  logic               step_last;
   logic [1:0]         sub_step;
 
   // One shifter serves x in sub-step 0 and y in sub-step 1. The rounding of
@@ -128,9 +127,8 @@ module rsp_cordic #(
           end else begin
             z <= '0;
           end
-          step      <= '0;
-          step_last <= 1'b0;
-          sub_step  <= '0;
+          step     <= '0;
+          sub_step <= '0;
           if (is_zero) state <= FINISH;
           else         state <= ITERATE;
         end
@@ -157,12 +155,9 @@ module rsp_cordic #(
                 y <= y + x_shift;
                 z <= z - atan_table[step];
               end
-              // The last step is flagged a step ahead, to keep the count
-              // compare out of the state update
-              sub_step  <= 2'd0;
-              step      <= step + 5'd1;
-              step_last <= step == 5'(ITERATIONS - 2);
-              if (step_last) state <= FINISH;
+              sub_step <= 2'd0;
+              step     <= step + 5'd1;
+              if (step == 5'(ITERATIONS - 1)) state <= FINISH;
             end
           endcase
         end
