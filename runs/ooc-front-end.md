@@ -12,8 +12,8 @@ checks the report for at least 133 MHz, at most 84 MULT18X18D and 24 EBR.
 
 The last run, on the RTL of commit 5d85807 (also that of 27d1676), passed
 at 145.7 MHz with 15,000 TRELLIS_COMB, 22,459 TRELLIS_FF, 236 TRELLIS_RAMW,
-21 DP16KD and 76 MULT18X18D placed. The runs are listed below, one row per commit of the
-RTL.
+21 DP16KD and 76 MULT18X18D placed. The runs are listed below, one row per
+commit of the RTL.
 
 | RTL (commit) | LUT4 | CCU2C | DPR16X4 | FF     | EBR | MULT18X18D | Fmax (MHz) |
 |--------------|------|-------|---------|--------|-----|------------|------------|
