@@ -126,6 +126,91 @@ The engine lane testbench passes bit for bit (935 passes, 259,793 and
 gates) and the whole-core testbench. The commit message of fbb8df2 gives
 130.5 MHz, which was the estimate after placement.
 
+## Delay lines in distributed RAM
+
+The lane kept about 1,960 flip-flops in register chains that hold operands
+and word descriptors in step with the rotation and the transform. Runs 5a
+to 5c move them out at the same latencies. In 2048ba2 the operand `a` (13
+cycles, 76 bits), the rotation input (5 cycles, 72 bits) and the final
+spectrum (5 cycles, 80 bits) pass through `rsp_s_vector_delay`, the line of
+the vector unit, and the bin and final mask through two 7-bit lines of 7
+and 5 cycles. Pass fields that do not change within a pass (kind, inverse,
+zero flags, owner, banks, power row, tag) are no longer carried with every
+word. Each is copied at the first word of the stage ahead of its use, as
+the shift and alignment decodes already were. The 100-stage take chain
+becomes a count of 37 cycles from the last read, because takes are at
+least 64 cycles apart. In 5b71785 the out and final masks and the two noise
+words of a pass (224 bits) leave the front, pending and current registers
+for a 16-slot RAM written at the take and read with the slot of the
+current pass, and the final spectrum line is fed from the store write
+word. In f403f35 the test for read 63 is taken from read 62 into a
+register, so the loads after the last read start from a flip-flop.
+
+The runs are listed in the table below, with the cells that nextpnr
+reports after packing. Run 4b was placed again with the same tools and gave
+the same figures. Every run in the table holds the transform of 3a0dbde
+with the delay lines of 8ed73b1.
+
+| Run | Lane    | LUT4 | CCU2C | FF    | DPR16X4 | MULT18X18D | TRELLIS_COMB | Fmax (MHz) |
+|-----|---------|------|-------|-------|---------|------------|--------------|------------|
+| 4b  | fbb8df2 | 6254 | 2065  | 11523 | 128     | 20         | 11950        | 129.8      |
+| 5a  | 2048ba2 | 6301 | 2068  | 9710  | 189     | 20         | 12373        | 119.5      |
+| 5b  | 5b71785 | 6300 | 2068  | 8970  | 245     | 20         | 12708        | 130.9      |
+| 5c  | f403f35 | 6327 | 2068  | 8971  | 245     | 20         | 12735        | 133.0      |
+
+The lane takes 2,552 flip-flops fewer. The price is 117 DPR16X4 and 785
+TRELLIS_COMB, about six TRELLIS_COMB for each DPR16X4 added once the LUT4
+and CCU2C changes are taken out. Because the whole image is further over
+the device in logic cells than in flip-flops, this trade helps the fit only
+together with cuts in logic. The 16-slot table of 5b is the weakest part of
+it (740 flip-flops for 335 TRELLIS_COMB) and sits in its own commit with the
+final line. The
+delays of three cycles are left in registers, the 25-bit correction in each
+product block (300 FF) and the `b` operand ahead of the rotation select
+(216 FF), because a RAM line of two words saves two flip-flops per bit and
+adds about one and a half TRELLIS_COMB per bit.
+
+The netlists were also placed with explicit seeds, with the figures listed
+in the table below. The default seed is not seed 1, so the column of seed 1
+in the table of the previous section holds the default.
+
+| Netlist | Default (MHz) | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---------|---------------|--------------|--------------|--------------|
+| 4b      | 129.8         | 134.8        | 132.5        | 124.0        |
+| 5a      | 119.5         | 126.8        | not run      | not run      |
+| 5b      | 130.9         | 125.5        | 132.0        | 128.5        |
+| 5c      | 133.0         | 128.3        | 128.4        | 123.8        |
+
+The worst path of run 5b is again the one of runs 2 to 4, from the
+normalized pointer into the correction register of a product block. Run 5c
+ends on the same path on every seed.
+
+    Info:   clk-to-q  0.40  0.40 Source g_pointer[2].p_scale.out_TRELLIS_FF_Q_10.Q
+    Info:      setup  0.00  7.64 Source g_product[2].field_product.correction_TRELLIS_FF_Q_20.M
+    Info: 2.55 ns logic, 5.09 ns routing
+    Info: Max frequency for clock 'clk': 130.87 MHz (PASS at 120.00 MHz)
+
+Run 5a fails on the new pop count, from the read count through the test
+for read 63 to the load of the count, with 7.0 ns of routing, which is
+the path that 5c cuts:
+
+    Info:   clk-to-q  0.40  0.40 Source read_count_TRELLIS_FF_Q_5.Q
+    Info:      setup  0.29  8.37 Source pop_count_TRELLIS_FF_Q_5.LSR
+    Info: 1.40 ns logic, 6.97 ns routing
+    ERROR: Max frequency for clock 'clk': 119.49 MHz (FAIL at 120.00 MHz)
+
+The engine lane testbench (935 passes, 260,969 and 256,817 checks in the two
+schedules), the engine top testbench (60 gates) and the whole-core testbench
+pass on all three commits. A lane with the `a` line one cycle short fails the
+lane testbench at its first written word:
+
+    FAIL cycle 116: write 1 bank 2 address 140 data 0e033a3ffd6001ee100196, expected pass 89
+    (step 3, kind 0, context 5) bin 0 bank 2 data 0e029bcff74f0290dff26b
+
+The rotation line, the final line or either bin line one cycle short, the
+pop one cycle early, the minuend select copied one stage late, the done
+context taken from stage 12 and the current slot one off fail it as well.
+
 ## Not checked
 
 The lane was not placed with the block store, the sequencer and the other
@@ -141,3 +226,10 @@ bits, still passes it. These edges are covered only by block tests that
 were run for this change and are not kept in the repository. They compare
 each narrowed block with the one it replaces on 400,000 random and edge
 words, and every value of every decode with its rule.
+
+The whole variant S image was not synthesized again after runs 5a to 5c,
+so their effect on the fit is estimated from the lane alone. The delay
+lines and the pass table hold no reset and rely on the valid, first and
+last flags, which are reset. No testbench resets the lane in the middle of
+a pass, so the restart of the slot counts and of the pop count after such
+a reset was checked by reading the code only.
