@@ -578,7 +578,10 @@ module rsp_s_sequencer #(
     usable = usable & ~last_chosen;
     for (int c = 0; c < C; c++) chosen[c] = usable[c] && (usable & ahead_column(3'(c))) == '0;
     select         = usable != '0;
-    select_unit_on = (usable & ready_unit_on) != '0;
+    // The end of a gate is selected in the decision unit's turn but has no
+    // unit. The reservation follows the chosen context alone, because a gate
+    // end chosen beside a ready decision task would hold that unit for good.
+    select_unit_on = (chosen & ready_unit_on) != '0;
     select_context = '0;
     for (int c = 0; c < C; c++) if (chosen[c]) select_context = 3'(c);
   end
@@ -1219,6 +1222,29 @@ module rsp_s_sequencer #(
     end
   end
 
+
+`ifndef SYNTHESIS
+  // reservation watchdog
+  // A reservation ends within 8 cycles of its select, in the unit register
+  // or, for the ratio unit and a skipped step, at the commit.
+  int reserved_idle [4];
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      logic  holding;
+      string name;
+      holding = u == UNIT_LANE ? lane_held : u == UNIT_VECTOR ? vector_held : u == UNIT_DECIDE ? decide_held : 1'b0;
+      name    = u == UNIT_LANE ? "lane" : u == UNIT_VECTOR ? "vector" : u == UNIT_DECIDE ? "decision" : "ratio";
+      reserved_idle[u] <= rst || !reserved[u] || holding ? 0 : reserved_idle[u] + 1;
+      if (reserved_idle[u] == 16) begin
+        for (int c = 0; c < C; c++)
+          if (active[c] && recipe_of(pc[c]).unit_on && recipe_of(pc[c]).unit == 2'(u))
+            $display("sequencer: context %0d (tag %0d) waits at step %0d for the %s unit", c, gate_tag[c], pc[c], name);
+        $error("%s unit reserved for 16 cycles with no step on its way", name);
+      end
+    end
+  end
+`endif
 
   // completion order
   always_ff @(posedge clk) begin
