@@ -642,9 +642,15 @@ A context is a candidate when its step may run, its unit has no step on
 the way and the unit is idle or, for the lane and the vector unit, within
 12 cycles of its next take (65 cycles after the one before). Candidates
 are registered, and the units select in turn, one a cycle, so a unit's
-reservation is in place by its next turn. Among the candidates of a unit
+reservation is in place by its next turn. Only the chosen step reserves its
+unit. The end of a gate is selected in the decision unit's turn and has no
+unit, so it leaves the decision unit free even when a decision task was a
+candidate in the same turn. Among the candidates of a unit
 the window passes and steps 3 to 5 go first (parameter ``PROBE_FIRST``),
-and otherwise the oldest gate, kept in an age matrix.
+and otherwise the oldest gate, kept in an age matrix. A reservation ends
+within 8 cycles, and in simulation the sequencer stops with an error when
+a unit stays reserved for 16 cycles with no step in its issue register,
+naming the contexts that wait for that unit.
 
 A selected step passes the stages listed in the table below and then waits
 in its unit's issue register until the unit is ready and its banks are
