@@ -161,3 +161,68 @@ decision, so its 523 cycles never entered. The sequencer selects for one
 unit a cycle in turn, which the model folds into the issue delay of 13
 (the sequencer gives 11 to 14). The copy of the phase differences at
 `start` and the hand-off itself are not modelled.
+
+## Deadlock at gate 510
+
+The engine top testbench was run on 2,048 gates (vector draw 7, bench
+seed 1) with the RTL of 06f1e32. Gates 0 to 509 came out bit for bit with
+a worst latency of 5.88 slots, and then no unit took another step, so every
+later start overran. From the end of that log:
+
+```
+FAIL gate 510 (dwell85_gate0): no done by its deadline, 17816 cycles after start
+FAIL overrun at cycle 1160362
+STOPPED units: decision task_valid 0 task_ready 1 (context 0, kind 4), lane issue_valid 0 issue_ready 1, vector issue_valid 0 issue_ready 1
+engine: 510 of 2048 gates done, up to 16 in flight
+4874177 passed, 6128 failed
+```
+
+The STOPPED lines of the bench name the next lane and vector pass of each
+gate (step 37 for gate 510), which hides the decision steps in between. A
+dump of the sequencer 3,000 cycles after the last take showed every context
+at a decision step (36 twice, 32, 14 twice and 5 three times), no step in
+any issue register, every unit idle and no bank busy, with the decision
+unit reserved. A reservation ends only with the take of the step that made
+it, and a decision step can be selected only while its unit is free, so the
+reservation held itself. The lane and the vector unit starved once every
+context had reached a decision step. No two contexts waited on each other.
+
+The reservation was lost at cycle 1,153,015. The decision unit's turn then
+held the end of gate 509 (context 2) and the `TRIP_B` task of context 4,
+and the end was older and was chosen. The sequencer formed the reservation
+from every candidate of the turn that had a unit, not from the chosen one,
+and the end of a gate commits without a unit, so no take followed. It needs
+a gate end and a decision task in the same turn with the end ahead, which
+happened once in 1.15 million cycles. The 400-gate stop at gate 274
+(ee34795), where the `FINAL` task of trip B was never issued, fits the same
+cause but was not rerun. The sequencer change after it most likely moved
+the turns rather than curing it.
+
+The reservation is now formed from the chosen context alone. A watchdog in
+the sequencer (simulation only) stops with an error when a unit stays
+reserved for 16 cycles with no step in its issue register, and names the
+contexts that wait for it. The longest such reservation on the 2,048 gates
+is 8 cycles (the ratio unit, 7 for the others). On the unfixed sequencer it stopped the run about 7,300
+cycles before the first missed deadline:
+
+```
+sequencer: context 4 (tag 1) waits at step 14 for the decision unit
+[11530325000] %Error: rsp_s_sequencer.sv:1243: Assertion failed in tb_s_engine.dut.sequencer.unnamedblk18.unnamedblk19: decision unit reserved for 16 cycles with no step on its way
+```
+
+The 2,048-gate runs are compared in the table below. The unfixed sequencer
+at the current lane stops at the same gate as at 06f1e32.
+
+| Run                         | Sequencer | Gates done | Worst latency          | Mean latency | Checks                     |
+|-----------------------------|-----------|------------|------------------------|--------------|----------------------------|
+| 06f1e32                     | unfixed   | 510        | 5.88 slots (gate 507)  | 3.37 slots   | 6,128 failed               |
+| current RTL, with watchdog  | unfixed   | stopped    |                        |              | error at 11,530,325 ns     |
+| current RTL, with watchdog  | fixed     | 2,048      | 6.13 slots (gate 1289) | 3.39 slots   | 5,681,348 passed, 0 failed |
+
+With the fix the engine top testbench passes its 60 gates (and fails the
+changed expected word), the core testbench passes with its corrupted record
+caught, and the top group of the verification runner passes `top_s` (2,512
+checks, 0 failed). At most 6 gates were in flight in the fixed run. Every
+gate and deadline of the 2,048-gate vectors is met, but the watchdog only
+catches a lost reservation, not a wait between contexts on banks or `P`,
+which none of these runs showed.
