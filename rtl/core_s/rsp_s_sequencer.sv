@@ -1227,20 +1227,21 @@ module rsp_s_sequencer #(
   // reservation watchdog
   // A reservation ends within 8 cycles of its select, in the unit register
   // or, for the ratio unit and a skipped step, at the commit.
-  int reserved_idle [4];
+  logic [3:0] holding;
+  logic [4:0] reserved_idle [4];
+  string      unit_name [4] = '{"lane", "vector", "ratio", "decision"};
+
+  assign holding = {decide_held, 1'b0, vector_held, lane_held};
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 4; u++) begin
-      logic  holding;
-      string name;
-      holding = u == UNIT_LANE ? lane_held : u == UNIT_VECTOR ? vector_held : u == UNIT_DECIDE ? decide_held : 1'b0;
-      name    = u == UNIT_LANE ? "lane" : u == UNIT_VECTOR ? "vector" : u == UNIT_DECIDE ? "decision" : "ratio";
-      reserved_idle[u] <= rst || !reserved[u] || holding ? 0 : reserved_idle[u] + 1;
-      if (reserved_idle[u] == 16) begin
+      reserved_idle[u] <= rst || !reserved[u] || holding[u] ? '0 : reserved_idle[u] + 5'd1;
+      if (reserved_idle[u] == 5'd16) begin
         for (int c = 0; c < C; c++)
           if (active[c] && recipe_of(pc[c]).unit_on && recipe_of(pc[c]).unit == 2'(u))
-            $display("sequencer: context %0d (tag %0d) waits at step %0d for the %s unit", c, gate_tag[c], pc[c], name);
-        $error("%s unit reserved for 16 cycles with no step on its way", name);
+            $display("sequencer: context %0d (tag %0d) waits at step %0d for the %s unit", c, gate_tag[c], pc[c],
+                     unit_name[u]);
+        $error("%s unit reserved for 16 cycles with no step on its way", unit_name[u]);
       end
     end
   end
