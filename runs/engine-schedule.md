@@ -207,7 +207,7 @@ cycles before the first missed deadline:
 
 ```
 sequencer: context 4 (tag 1) waits at step 14 for the decision unit
-[11530325000] %Error: rsp_s_sequencer.sv:1243: Assertion failed in tb_s_engine.dut.sequencer.unnamedblk18.unnamedblk19: decision unit reserved for 16 cycles with no step on its way
+[11530325000] %Error: rsp_s_sequencer.sv:1244: Assertion failed in tb_s_engine.dut.sequencer.unnamedblk18: decision unit reserved for 16 cycles with no step on its way
 ```
 
 The 2,048-gate runs are compared in the table below. The unfixed sequencer
