@@ -109,3 +109,49 @@ across the host region from one register in the shell top. The fixes for
 the next run are a register stage beside each LUT-RAM write port of the
 recoherence pulse queue and the command FIFO, and a local copy of each
 Ethernet reset inside the port.
+
+## Run 5: the whole variant S image with the spectral engine (commit 5d0e46c)
+
+The first image with the core in place was synthesized on the working tree
+at about 3e34320, while the engine's units were still being written. It
+packed to 97,503 logic cells and 90,141 flip-flops against 83,640 each, 106
+DP16KD and 138 MULT18X18D. The pack check printed the figures and passed,
+because it only checked block RAM, multipliers and I/O, so commit 6b3d96e
+makes it fail on logic cells and flip-flops too. The units were then made
+smaller, bit for bit unchanged: the band decision (678 to 220 cycles, 6,383
+to 3,605 cells), the refit engine (9,302 to 5,804 cells), the moments unit
+(8,723 to 6,636), the front end (15,948 to 15,000 cells, 24,783 to 22,459
+flip-flops), the block store's read routing (5,764 to 3,294 LUT4), the
+vector unit's shifters (4,538 to 3,437 LUT4) and the lane's delay lines
+(11,523 to 8,971 flip-flops).
+
+`make pack-s` and `make synth-core-s` on an export of 5d0e46c:
+
+```
+LUT4 88745/83640, DFF 80283/83640
+DP16KD          111/208
+MULT18X18D      139/156
+flow_report: LUT4 over capacity
+```
+
+The image now fits in flip-flops, block RAM and multipliers and is 5,105
+logic cells (6%) over. The core's share from the synthesis with hierarchy
+kept is listed in the table below.
+
+| Instance | LUT4 | CCU2C | DP16KD | MULT18X18D | DPR16X4 | FF |
+|---|---|---|---|---|---|---|
+| core logic and stores | 671 | 70 | 18 | 0 | 135 | 2,217 |
+| intake | 502 | 40 | 3 | 0 | 0 | 553 |
+| spectral engine | 28,360 | 5,121 | 49 | 31 | 972 | 34,206 |
+| refit engine | 4,655 | 1,173 | 5 | 24 | 42 | 4,078 |
+| moments unit | 5,519 | 1,127 | 2 | 8 | 0 | 4,052 |
+| record queue | 829 | 31 | 0 | 0 | 0 | 1,131 |
+| core total | 40,536 | 7,562 | 77 | 63 | 1,149 | 46,237 |
+
+The spectral engine is the largest part, about 38,600 logic cells against
+the 22,000 of its plan. Its units are the lane (12,735 cells after
+placement alone), the decision unit with the band decision (12,270), the
+sequencer (about 6,850 cells and 8,021 flip-flops, mostly the eight
+context records), the vector unit and the block store. The image was not
+placed or routed, so no clock figure, seed, crossing check, placement
+picture or shell comparison exists for it.
