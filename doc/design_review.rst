@@ -289,12 +289,13 @@ the model, and the status is given as of this revision.
        about 8,200 cycles against the 2,240-cycle slot and every gate is
        dropped at the hand-off.
      - High
-     - The block engine keeps up to five gates in flight on shared units
-       (spectral block engine specification). Specified, units being
-       built.
+     - The block engine keeps up to eight gates in flight on shared units
+       (spectral block engine specification). Built.
      - Schedule model ``scripts/engine_schedule.py`` at the full gate
-       rate: being built. Whole-engine bench against ``process_gate``:
-       not built.
+       rate (eight contexts meet every gate of 2,800): built. Engine top
+       bench against ``process_gate`` (60 gates in ``make test``, 400 in
+       ``make full``): built, passes. A 2,048-gate run stalled at gate
+       510 (README known issues).
    * - SR-2
      - Four transform lanes, two rotations, two power squarers and the
        window block take 63 multipliers for the decisions alone. With the
@@ -302,10 +303,10 @@ the model, and the status is given as of this revision.
        against the device's 156.
      - High
      - One pair of lanes serves every step, and the window, scale, power
-       and dot products share multipliers. The engine is planned at 47,
-       and at 43 with the second twiddle built from adders.
-     - Synthesis of each unit (``runs/ooc-*.md``): being built. Whole
-       variant S image: not run.
+       and dot products share multipliers. The transforms take 3
+       multipliers each. The engine takes 31.
+     - Synthesis of each unit (``runs/ooc-*.md``): built. Whole variant S
+       image, 139 of 156 (``runs/pnr-s.md`` run 5): built.
    * - SR-3
      - The decision path synthesized to 35,548 logic cells. With the
        shell and front end (31,559) and the rest of the core (about
@@ -313,8 +314,10 @@ the model, and the status is given as of this revision.
      - High
      - The shared units replace the four lanes and two stores of the
        decision path, and the band decision is rebuilt at one bin a
-       cycle. The unit targets add up to about 22,000 cells.
-     - Synthesis of each unit and of the whole image: being built.
+       cycle. The unit targets added up to about 22,000 cells; the engine
+       came out at about 38,600.
+     - Whole image (``runs/pnr-s.md`` run 5): built, still 5,105 cells
+       over the device.
    * - SR-4
      - A subtraction normalized before its transform needs the peak of
        the whole result, so every subtraction becomes a pass of its own
@@ -334,8 +337,8 @@ the model, and the status is given as of this revision.
      - Medium
      - Every stored word carries the bit length of its largest field,
        and a masked-peak pass forms the shift before the masked read.
-     - Lane and vector unit benches (``tests/unit/s_engine``): being
-       built.
+     - Lane and vector unit benches (``tests/unit/s_engine``): built,
+       pass.
    * - SR-6
      - A gate stays in the engine for up to five slots, but the intake
        overwrites its gate buffer with the gate after next, and a short
@@ -345,5 +348,6 @@ the model, and the status is given as of this revision.
      - The window passes of a gate end within its own slot and go before
        every other vector pass. Each context copies its settings, dwell
        length and 64 phase differences at ``start``.
-     - Schedule model (window passes within the slot) and whole-engine
-       bench with 16-pulse dwells: being built and not built.
+     - Schedule model (window passes within the slot) and engine top
+       bench (gate bank rewritten from the slot's last cycle, header bank
+       rewritten with gates in flight, 16-pulse dwells): built, pass.
