@@ -42,33 +42,41 @@ inputs changes.
 
 ## Status
 
-Variant S is not complete. Its spectral unit is built up to the decisions
-of a gate, and the cross-trip separation, the final spectra and the refit
-store load are not built, so the variant S image does not synthesize and no
-product record has been compared at the top level. The shell, the front
-end, the corner turn, the refit engine and the moments unit are built and
-tested, and the golden image closes timing. Variant M is not started (its
-canceller-history rule is fixed in the specification). Each figure below
-names the record and the commit it came from.
+Variant S is built end to end and not yet closed. Its spectral unit is a
+block engine that keeps eight gates in flight on one pair of transform
+lanes, and it is bit-exact with the model on its own testbench, in the
+whole core and in the top-level testbench, where every product record and
+packet of the committed short case matches the model. The variant S image
+does not fit the device yet (88,745 logic cells against 83,640 at
+5d0e46c, `runs/pnr-s.md` run 5), so it has not been placed and routed. The golden image closes timing on three seeds. Variant M is not
+started (its canceller-history rule is fixed in the specification). Each
+figure below names the record and the commit it came from. Figures marked
+`make test` come from the clean-clone run of `.ci/run` at CI_HASH, which
+passed with one listed failure (`pack-s`).
 
 ### Met
 
 | Item | Figure | Record, commit |
 |---|---|---|
-| Clutter suppression, clutter 50 dB over weather (model) | 60 to 68 dB, X and C band, both trips | `runs/model-bars.md`, f5ed9dc |
-| Mean-velocity bias, 3 m/s to Nyquist, clutter 30 dB over (model) | at most 0.42 m/s | `runs/model-bars.md`, f5ed9dc |
-| DR-5 clutter suppression and DR-10 ZDR bias (model) | 47 to 64 dB, ZDR within 0.07 dB | `runs/model-bars.md`, f5ed9dc |
-| Second trip 25 dB down at 0.5 m/s weather width (model) | 25.7 to 34.5 dB | `runs/model-bars.md`, f5ed9dc |
+| Clutter suppression, clutter 50 dB over weather (model) | 60 to 64 dB, X and C band, both trips | `runs/model-bars.md`, 0de6dc7 |
+| Mean-velocity bias, 3 m/s to Nyquist, clutter 30 dB over (model) | at most 0.42 m/s | `runs/model-bars.md`, 0de6dc7 |
+| DR-5 clutter suppression and DR-10 ZDR bias (model) | 46.8 to 61.5 dB, ZDR within 0.07 dB | `runs/model-bars.md`, 0de6dc7 |
+| Second trip 25 dB down at 0.5 m/s weather width (model) | 25.7 to 34.5 dB | `runs/model-bars.md`, 0de6dc7 |
+| Top-level testbench, committed short case (DR-1, DR-6, DR-7 at the top) | 96 product records, 3,264 recohered words, 3,267 corner-turn transfers, every packet bit-exact; first record 19,680 cycles after its gate at seven slots | `doc/verification.rst`, dfe8d6f; passes in `make test` |
+| Whole core against the model | 88 records bit-exact, reset with gates in flight | `tests/unit/core_s`, `make test` |
+| Spectral engine against `process_gate` | 60 gates in CI; 2,048 gates at the full gate rate bit for bit, worst latency 6.13 slots of 8 | `tests/unit/s_engine_top`, `runs/engine-schedule.md`, 0c2eddf |
+| Spectral engine units against the model | lane 935 passes, vector unit 666, ratio 592, decision unit 924 tasks, each at its specified cycles | `tests/unit/s_engine*`, `make test` |
+| Engine schedule at the full gate rate | eight contexts meet every gate of 2,800 | `runs/engine-schedule.md` |
+| Variant S multipliers, block RAM and flip-flops | 139 of 156 MULT18X18D, 111 of 208 DP16KD, 80,283 of 83,640 flip-flops | `runs/pnr-s.md` run 5, 5d0e46c |
 | Front end against the model | bit-exact on a full-size dwell pair (1,049,088 words) | `doc/spec/front_end_rtl.rst`, 2b37e3e |
 | Down-converter multipliers (DR-4) | 24 per channel, 76 in the front end | `runs/ooc-ddc.md` |
-| Front end out of context | 143.1 MHz against 133 | `runs/ooc-front-end.md` |
-| Refit engine and moments unit out of context | 132.7 and 125.5 MHz against 120 | `runs/ooc-spectral.md` |
+| Out of context, a third above the clock | front end 145.7 MHz (133), lane 129.8, vector unit 162.2, ratio 161.5, decision unit 126.1, sequencer 128.5, block store 173.2, refit 130.9, moments 128.4 (120) | `runs/ooc-*.md` |
 | Rates at full size, front end to RGMII | 3 x 100 MS/s, 2.5 M gates/s, 10 M SRAM writes/s, 160.06 Mb/s of time series | `runs/rates.md`, 6ed857d |
 | Murphi models (host protocol, handshake, corner-turn ownership) | pass, every planted bug caught | `doc/spec/protocols.rst` |
-| Unit testbenches written from the specification | 21 of 21 pass | `doc/verification.rst` |
-| Golden image, four seeds | seeds 1, 2 and 3 meet every clock, seed 4 misses eth_rx_clk (123.3 MHz), no hold violation | `runs/pnr-g.md` run 3, fa79e32 |
-| Golden image clock crossings | 1,389 crossing registers listed, 68 routed delays within bound | `runs/pnr-g.md` run 3, fa79e32 |
-| Golden image bitstream, netlist smoke test, four-state run | pack, pass, pass | `runs/pnr-g.md`, `doc/release_checks.rst` |
+| Unit testbenches written from the specification | every unit bench of `make verif-unit` passes | `doc/verification.rst`, `make test` |
+| Golden image, three seeds | seeds 1, 2 and 3 meet every clock, no hold violation | `runs/pnr-g.md` run 4, 4671ee2 |
+| Golden image clock crossings | 1,389 crossing registers listed, 68 routed delays within bound | `runs/pnr-g.md` run 4, dfe8d6f |
+| Host reset of the Ethernet domain | frames and registers restart as specified | `tests/unit/eth_reset`, 33c18eb |
 | Pin plan against the device database | 161 of 259 pins | `doc/spec/pins.rst` |
 
 ### Known issues
@@ -79,20 +87,22 @@ with its reason. Failing tests stay in the run and are listed in
 
 | Item | State | Reason |
 |---|---|---|
-| Spectral unit (`rsp_s_spectral`) | built up to the decisions of a gate, bit-exact there | Cross-trip separation by conjugate gradients, final spectra and refit-store load are not built. The built decisions take up to 4,658 cycles against the 2,240-cycle slot and reach 78.0 MHz against 120 out of context (`runs/ooc-spectral-unit.md`). |
-| Variant S fit on the device | over: multipliers | The decisions alone take 20,884 LUT4, 21 EBR and 63 MULT18X18D. With the front end (76), refit (25) and moments (9) that is 173 multipliers against the device's 156, before the separation. The model's arithmetic is very wide (48-bit powers, 72-bit lag sums); block-scaled 18-bit powers and shared transform lanes are the next step, which changes the bit-exact model. |
-| Variant S image | does not synthesize, pack or route | needs the spectral unit. `lint-core-s`, `lint-shell`, `core-s-unit`, `pack-s` and `verif-top` fail for this reason and are listed. |
-| Top-level product comparison (DR-1, DR-6 and DR-7 at the top) | not run | needs the spectral unit |
-| Host reset of the Ethernet domain | RTL fault, open | After the reset no frame leaves the port (the response FIFO holds words without packet information) and register 0x3020 keeps its value, where *Clocks, Crossings and Resets* section 3.2 says the domain restarts with its registers cleared. Found by the top-level testbench. |
-| Second trip 25 dB down at 1 m/s weather width (model) | missed: 22.5 dB (second trip 10 dB over, X band), 13.1 dB (second-review case 3, X band), 23.2 dB (case 3, C band), 24.1 dB (DR-5) | Two 1 m/s echoes at a 1 kHz PRF fill most of the 64 bins, so the random-phase split between the trips breaks down. |
+| Variant S fit on the device | missed: 88,745 logic cells against 83,640 | The spectral engine takes about 38,600 logic cells against the 22,000 of its plan (lane, decision unit with band decision, sequencer context records, vector unit, block store routing), and the shell, front end, refit engine and moments unit are each above their estimates. `pack-s` fails on the capacity check and is listed. Bit-exact rework took the image from 97,503 to 88,745 cells (`runs/pnr-s.md` run 5, 5d0e46c). |
+| Variant S placement and routing, seeds, bitstream, crossings, shell placement compare | not run | the image does not fit |
+| Spectral engine timing in context | missed: 71.8 MHz out of context against 120 | The worst path runs from the sequencer's bank flags through the lane's take and its same-cycle read address into the store's address routing (13.9 ns, 11.4 of it routing). Reading word 0 a cycle after the take removes it; the lane's timing contract and its benches change with it. Each unit alone meets 120 MHz. |
+| Full dwell pair through the top (DR-1, `top_s_full`) | not run | about ten hours of simulation; the front end alone was run bit-exact on a full-size dwell pair |
+| Four-state run of the variant S top (`top_xcheck`) | not run | Icarus 13 stops with an internal assertion while elaborating `rsp_s_lane` (a member select of an unpacked array of structures in a port connection) |
+| Normalization corner of a 20-bit block | open | A stored block whose peak is 262,143 rounds to 131,072 at its descriptor shift, one code above the transform input; the model normalizes a second time inside the transform. No traced gate reaches it. The arithmetic specification needs a symmetric saturation at that narrowing. |
+| `a_zero` of the operator's subtraction after the dwell cut | open | The sequencer takes it from the stored block's length, while the model also counts a block that the cut at the dwell length clears. They differ only for dwells under 64 pulses and were never seen to. |
+| Second trip 25 dB down at 1 m/s weather width (model) | missed: 22.5 dB (second trip 10 dB over, X band), 13.1 dB (second-review case 3, X band), 23.2 dB (case 3, C band), 24.3 dB (DR-5) | Two 1 m/s echoes at a 1 kHz PRF fill most of the 64 bins, so the random-phase split between the trips breaks down. |
 | DR-10 rhohv bias, X band, 1 m/s, trip 1 (model) | missed: -0.0101 against 0.01 | same overlap of the trips |
 | Whole-chain second-review case 3, X band, 0.5 m/s (model) | missed: 24.4 dB against 25 dB | marginal, 168 dwells |
-| Golden image seed 4 | missed: eth_rx_clk 123.3 MHz | the bar (committed seed and one other) is met; the receive MAC's margin stays thin |
-| Resource estimates | over: shell about 14.6k LUT4 against 9,200; front end 15,948 against 14,800; refit 11,019 LUT4 and 25 MULT18; moments 10,629 against 6,400 | The widths follow the bit-exact model. The estimates are not targets and nothing was cut to meet them. |
-| Line coverage | 67.7% against 90% | the core's spectral path has no passing testbench |
-| Shell placement identical across images | not shown | The golden image is the reference (`runs/pnr-g.md` run 3). A variant image must be routed against it (`make shell-compare`). |
-| Four seeds, bitstream and crossings of variant S | not run | needs the variant S image |
+| Golden image seed 4 | not run after the Ethernet timing fix | seeds 1 to 3 meet every clock |
+| Resource estimates | over, in logic cells (LUT4 plus two per carry cell): shell 14,716 against 9,200; front end 15,000 against 14,800; spectral engine with refit 45,603 against 14,000; moments 7,773 against 6,400 | The widths follow the bit-exact model. The estimates are not targets and nothing was cut to meet them. |
+| Earlier sequential decision path | not used | `rsp_s_spectral_decide`, `_front`, `_clean`, `_notch`, `_noise`, `_window`, `_divide` and the primitives `rsp_s_window`, `rsp_s_window_stretch`, `rsp_s_divider`, `rsp_s_remodulate` are no longer part of the image. Their benches in `tests/unit/s_spectral` stopped running when the model's subtraction changed (ae004d2). They are to be removed with their benches. |
+| CI time | 26 minutes against an aim of 20 | the fault-injection run takes 18 minutes of it |
+| Line coverage | 67.7% against 90%, not remeasured | measured before the spectral engine existed |
 | Floorplan | front-end and core regions dropped | They congested routing (`runs/pnr-s.md` run 2), and the heap placer of the locked images found no placement with regions (run 3). |
-| Repeated code | open | The variant S and golden tops repeat about 100 lines of ports and I/O wiring, and the corner-turn claim bench repeats the corner-turn bench's harness. A shared top and a shared bench include would serve both. |
+| Repeated code | open | Found with the `duplicates` listing of this session's change. The variant S and golden tops repeat about 100 lines of ports and I/O wiring. The refit engine and moments unit each hold a copy of the arctangent iterations, the multiplier and the logarithm, because `make s-selfcheck` builds each from its own file; with `rsp_s_log2` and `rsp_s_decision_log2` the leading-one search exists four times. `rsp_s_vector_mult` repeats `rsp_mult` with an unsigned operand. The benches `tb_tx_sweep` and `tb_eth_port_reset` share about 300 lines of harness, the lane and vector benches their store model, and the corner-turn claim bench the corner-turn bench's harness. |
 | Variant M | not started | planned after variant S |
 | Removed-clutter-power field | written as 0x8000 | planned product, not formed yet |
