@@ -219,10 +219,30 @@ at the current lane stops at the same gate as at 06f1e32.
 | current RTL, with watchdog  | unfixed   | stopped    |                        |              | error at 11,530,325 ns     |
 | current RTL, with watchdog  | fixed     | 2,048      | 6.13 slots (gate 1289) | 3.39 slots   | 5,681,348 passed, 0 failed |
 
+The sequencer with eight contexts was also placed and routed alone
+(`synth_ecp5 -nowidelut`, `nextpnr-ecp5 --out-of-context --placer static
+--freq 120`). The fix puts the age priority of the turn in front of the
+reservation, which becomes the worst path, so the sequencer loses about
+13 MHz but still meets 120 MHz. An alternative that places a gate end
+behind every decision task in the registered priority matrix, so that the
+reservation can stay with the candidates, keeps that path out. It passed
+the 2,048 gates and the 60-gate run as well, but it changes a priority rule
+and costs 142 LUT4, so it was not taken. The results are listed below.
+
+| Sequencer                          | Seed | Fmax (MHz) | LUT4   | FF    | Worst path                       |
+|------------------------------------|------|------------|--------|-------|----------------------------------|
+| before the fix                     | 1    | 134.6      | 10,747 | 8,332 | lane reads to a bank counter     |
+| fix                                | 1    | 121.5      | 10,745 | 8,332 | turn to the decision reservation |
+| fix                                | 2    | 121.2      | 10,745 | 8,332 |                                  |
+| fix                                | 3    | 121.5      | 10,745 | 8,332 |                                  |
+| gate end behind decision tasks     | 1    | 124.2      | 10,887 | 8,332 | lane reads to a bank counter     |
+| gate end behind decision tasks     | 2    | 125.1      | 10,887 | 8,332 |                                  |
+| gate end behind decision tasks     | 3    | 128.1      | 10,887 | 8,332 |                                  |
+
 With the fix the engine top testbench passes its 60 gates (and fails the
 changed expected word), the core testbench passes with its corrupted record
-caught, and the top group of the verification runner passes `top_s` (2,512
-checks, 0 failed). At most 6 gates were in flight in the fixed run. Every
-gate and deadline of the 2,048-gate vectors is met, but the watchdog only
-catches a lost reservation, not a wait between contexts on banks or `P`,
-which none of these runs showed.
+caught, the 400-gate run of the engine testbench passes, and the top group
+of the verification runner passes `top_s` (2,512 checks, 0 failed). At most
+6 gates were in flight in the fixed 2,048-gate run. The watchdog catches
+only a reservation left without its step, not a wait between contexts on
+banks or `P`, which none of these runs showed.
