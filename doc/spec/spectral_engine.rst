@@ -933,7 +933,8 @@ words, the depth of its DP16KD, so the store needs no more EBR.
 
 Every unit of the engine is built and bit-exact against the model on its
 own testbench, and the whole engine matches ``process_gate`` on the 60
-gates of its top testbench and on a 400-gate run. The whole core with the
+gates of its top testbench and on 2,048 gates at the full gate rate (worst
+latency 6.13 slots). The whole core with the
 engine passes its testbench and the top-level testbench compares every
 product record of the committed short case. The engine reached 71.8 MHz
 out of context against 120 MHz (the worst path runs from the sequencer's
