@@ -859,7 +859,7 @@ endmodule
 // Arctangent: vectoring CORDIC iterations, 16-bit phase in 56 cycles
 // ============================================================================
 
-// The helper modules sit in this file because the self-checks compile each
+// The submodules sit in this file because the self-checks compile each
 // unit from its own file and the shared primitives.
 /* verilator lint_off DECLFILENAME */
 

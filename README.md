@@ -103,6 +103,6 @@ with its reason. Failing tests stay in the run and are listed in
 | CI time | 26 minutes against an aim of 20 | the fault-injection run takes 18 minutes of it |
 | Line coverage | 67.7% against 90%, not remeasured | measured before the spectral engine existed |
 | Floorplan | front-end and core regions dropped | They congested routing (`runs/pnr-s.md` run 2), and the heap placer of the locked images found no placement with regions (run 3). |
-| Repeated code | open | Found with the `duplicates` listing of this session's change. The variant S and golden tops repeat about 100 lines of ports and I/O wiring. The refit engine and moments unit each hold a copy of the arctangent iterations, the multiplier and the logarithm, because `make s-selfcheck` builds each from its own file; with `rsp_s_log2` and `rsp_s_decision_log2` the leading-one search exists four times. `rsp_s_vector_mult` repeats `rsp_mult` with an unsigned operand. The benches `tb_tx_sweep` and `tb_eth_port_reset` share about 300 lines of harness, the lane and vector benches their store model, and the corner-turn claim bench the corner-turn bench's harness. |
+| Repeated code | open | Found with a listing of repeated lines in this change. The variant S and golden tops repeat about 100 lines of ports and I/O wiring. The refit engine and moments unit each hold a copy of the arctangent iterations, the multiplier and the logarithm, because `make s-selfcheck` builds each from its own file; with `rsp_s_log2` and `rsp_s_decision_log2` the leading-one search exists four times. `rsp_s_vector_mult` repeats `rsp_mult` with an unsigned operand. The benches `tb_tx_sweep` and `tb_eth_port_reset` share about 300 lines of harness, the lane and vector benches their store model, and the corner-turn claim bench the corner-turn bench's harness. |
 | Variant M | not started | planned after variant S |
 | Removed-clutter-power field | written as 0x8000 | planned product, not formed yet |
