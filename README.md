@@ -51,8 +51,8 @@ does not fit the device yet (88,745 logic cells against 83,640 at
 5d0e46c, `runs/pnr-s.md` run 5), so it has not been placed and routed. The golden image closes timing on three seeds. Variant M is not
 started (its canceller-history rule is fixed in the specification). Each
 figure below names the record and the commit it came from. Figures marked
-`make test` come from the clean-clone run of `.ci/run` at CI_HASH, which
-passed with one listed failure (`pack-s`).
+`make test` come from the clean-clone run of `.ci/run` at 3588cb2, which
+passed in 11 min 55 s with one listed failure (`pack-s`).
 
 ### Met
 
@@ -100,7 +100,6 @@ with its reason. Failing tests stay in the run and are listed in
 | Golden image seed 4 | not run after the Ethernet timing fix | seeds 1 to 3 meet every clock |
 | Resource estimates | over, in logic cells (LUT4 plus two per carry cell): shell 14,716 against 9,200; front end 15,000 against 14,800; spectral engine with refit 45,603 against 14,000; moments 7,773 against 6,400 | The widths follow the bit-exact model. The estimates are not targets and nothing was cut to meet them. |
 | Earlier sequential decision path | not used | `rsp_s_spectral_decide`, `_front`, `_clean`, `_notch`, `_noise`, `_window`, `_divide` and the primitives `rsp_s_window`, `rsp_s_window_stretch`, `rsp_s_divider`, `rsp_s_remodulate` are no longer part of the image. Their benches in `tests/unit/s_spectral` stopped running when the model's subtraction changed (ae004d2). They are to be removed with their benches. |
-| CI time | 26 minutes against an aim of 20 | the fault-injection run takes 18 minutes of it |
 | Line coverage | 67.7% against 90%, not remeasured | measured before the spectral engine existed |
 | Floorplan | front-end and core regions dropped | They congested routing (`runs/pnr-s.md` run 2), and the heap placer of the locked images found no placement with regions (run 3). |
 | Repeated code | open | Found with a listing of repeated lines in this change. The variant S and golden tops repeat about 100 lines of ports and I/O wiring. The refit engine and moments unit each hold a copy of the arctangent iterations, the multiplier and the logarithm, because `make s-selfcheck` builds each from its own file; with `rsp_s_log2` and `rsp_s_decision_log2` the leading-one search exists four times. `rsp_s_vector_mult` repeats `rsp_mult` with an unsigned operand. The benches `tb_tx_sweep` and `tb_eth_port_reset` share about 300 lines of harness, the lane and vector benches their store model, and the corner-turn claim bench the corner-turn bench's harness. |
