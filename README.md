@@ -70,7 +70,7 @@ passed in 11 min 55 s with one listed failure (`pack-s`).
 | Variant S multipliers, block RAM and flip-flops | 139 of 156 MULT18X18D, 111 of 208 DP16KD, 80,283 of 83,640 flip-flops | `runs/pnr-s.md` run 5, 5d0e46c |
 | Front end against the model | bit-exact on a full-size dwell pair (1,049,088 words) | `doc/spec/front_end_rtl.rst`, 2b37e3e |
 | Down-converter multipliers (DR-4) | 24 per channel, 76 in the front end | `runs/ooc-ddc.md` |
-| Out of context, a third above the clock | front end 145.7 MHz (133), lane 129.8, vector unit 162.2, ratio 161.5, decision unit 126.1, sequencer 128.5, block store 173.2, refit 130.9, moments 128.4 (120) | `runs/ooc-*.md` |
+| Out of context, a third above the clock | front end 145.7 MHz (133), lane 133.0, vector unit 162.2, ratio 161.5, decision unit 126.1, sequencer 121.2, block store 173.2, refit 130.9, moments 128.4 (120) | `runs/ooc-*.md` |
 | Rates at full size, front end to RGMII | 3 x 100 MS/s, 2.5 M gates/s, 10 M SRAM writes/s, 160.06 Mb/s of time series | `runs/rates.md`, 6ed857d |
 | Murphi models (host protocol, handshake, corner-turn ownership) | pass, every planted bug caught | `doc/spec/protocols.rst` |
 | Unit testbenches written from the specification | every unit bench of `make verif-unit` passes | `doc/verification.rst`, `make test` |
