@@ -48,9 +48,10 @@ lanes, and it is bit-exact with the model on its own testbench, in the
 whole core and in the top-level testbench, where every product record and
 packet of the committed short case matches the model. The variant S image
 does not fit the device yet (88,745 logic cells against 83,640 at
-5d0e46c, `runs/pnr-s.md` run 5), so it has not been placed and routed. The golden image closes timing on three seeds. Variant M is not
-started (its canceller-history rule is fixed in the specification). Each
-figure below names the record and the commit it came from. Figures marked
+5d0e46c, `runs/pnr-s.md` run 5), so it has not been placed and routed.
+The golden image closes timing on three seeds. Variant M is not started
+(its canceller-history rule is fixed in the specification). Each figure
+below names the record and the commit it came from. Figures marked
 `make test` come from the clean-clone run of `.ci/run` at 3588cb2, which
 passed in 11 min 55 s with one listed failure (`pack-s`).
 
