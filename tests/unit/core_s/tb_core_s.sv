@@ -238,7 +238,7 @@ module tb_core_s;
       send_dwell(number, dwell_end_line[number]);
     send_dwell(reset_dwell, reset_line);
 
-    // The spectral unit holds a gate for seven slots, so the reset waits
+    // The spectral unit holds a gate for eight slots, so the reset waits
     // until the earlier dwells have left and still finds gates of its own
     // dwell in flight.
     for (int waited = 0; waited < 40 * 2240 && next_record < records.size() &&
