@@ -21,6 +21,9 @@ S_FFT_RTL       := rtl/core_s/rsp_s_fft64.sv rtl/core_s/rsp_s_fft_stage.sv rtl/c
 S_PRIMITIVE_RTL := rtl/core_s/rsp_s_window.sv rtl/core_s/rsp_s_exp2.sv rtl/core_s/rsp_s_log2.sv \
                    rtl/core_s/rsp_s_divider.sv rtl/core_s/rsp_s_sqrt.sv rtl/core_s/rsp_s_atan2.sv \
                    rtl/core_s/rsp_s_top_bit.sv rtl/core_s/rsp_s_wide_multiply.sv
+# the refit engine and moments unit share these three
+S_CHAIN_RTL     := rtl/core_s/rsp_s_turn_cordic.sv rtl/core_s/rsp_s_chain_log2.sv \
+                   rtl/core_s/rsp_s_limb_multiply.sv
 
 LINT_TARGETS += lint-s
 TEST_TARGETS += arith-test s-selfcheck
@@ -67,9 +70,9 @@ s-selfcheck:
 	iverilog -g2012 -o $(RTL_S)/sim/tb_primitives $(S_SELFCHECK)/tb_s_primitives.sv $(S_PRIMITIVE_RTL)
 	iverilog -g2012 -o $(RTL_S)/sim/tb_input $(S_SELFCHECK)/tb_s_input.sv rtl/core_s/rsp_s_input.sv
 	iverilog -g2012 -o $(RTL_S)/sim/tb_refit $(S_SELFCHECK)/tb_s_refit.sv rtl/core_s/rsp_s_refit.sv \
-	  $(S_PRIMITIVE_RTL)
+	  $(S_CHAIN_RTL) $(S_PRIMITIVE_RTL)
 	iverilog -g2012 -o $(RTL_S)/sim/tb_moments $(S_SELFCHECK)/tb_s_moments.sv rtl/core_s/rsp_s_moments.sv \
-	  $(S_PRIMITIVE_RTL)
+	  $(S_CHAIN_RTL) $(S_PRIMITIVE_RTL)
 	iverilog -g2012 -o $(RTL_S)/sim/tb_remodulate $(S_SELFCHECK)/tb_s_remodulate.sv \
 	  rtl/core_s/rsp_s_remodulate.sv $(S_COMMON_RTL)
 	iverilog -g2012 -o $(RTL_S)/sim/tb_window_stretch $(S_SELFCHECK)/tb_s_window_stretch.sv \

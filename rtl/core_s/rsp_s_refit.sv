@@ -190,7 +190,7 @@ module rsp_s_refit #(
     .clk, .a(square_2), .b(16'd47274), .product(scaled_full_4)
   );
 
-  rsp_s_refit_multiply #(.A_WIDTH(31), .B_WIDTH(17)) inverse_multiply (
+  rsp_s_limb_multiply #(.A_WIDTH(31), .B_WIDTH(17)) inverse_multiply (
     .clk, .a(scaled_5), .b(fill_inverse[tag_spectrum[4]]), .product(argument_full_7)
   );
 
@@ -244,11 +244,11 @@ module rsp_s_refit #(
   logic [64:0] model_h_18, model_v_18;
   logic [47:0] fill_h_19, fill_v_19;
 
-  rsp_s_refit_multiply #(.A_WIDTH(48), .B_WIDTH(17)) model_h_multiply (
+  rsp_s_limb_multiply #(.A_WIDTH(48), .B_WIDTH(17)) model_h_multiply (
     .clk, .a(fill_amplitude_h[tag_spectrum[15]]), .b(height), .product(model_h_18)
   );
 
-  rsp_s_refit_multiply #(.A_WIDTH(48), .B_WIDTH(17)) model_v_multiply (
+  rsp_s_limb_multiply #(.A_WIDTH(48), .B_WIDTH(17)) model_v_multiply (
     .clk, .a(fill_amplitude_v[tag_spectrum[15]]), .b(height), .product(model_v_18)
   );
 
@@ -310,11 +310,11 @@ module rsp_s_refit #(
   logic [17:0] cos_2, sin_2;
   logic [66:0] lag_re_4, lag_im_4;
 
-  rsp_s_refit_multiply #(.A_WIDTH(49), .B_WIDTH(18), .B_SIGNED(1'b1)) lag_re_multiply (
+  rsp_s_limb_multiply #(.A_WIDTH(49), .B_WIDTH(18), .B_SIGNED(1'b1)) lag_re_multiply (
     .clk, .a(total_2), .b(cos_2), .product(lag_re_4)
   );
 
-  rsp_s_refit_multiply #(.A_WIDTH(49), .B_WIDTH(18), .B_SIGNED(1'b1)) lag_im_multiply (
+  rsp_s_limb_multiply #(.A_WIDTH(49), .B_WIDTH(18), .B_SIGNED(1'b1)) lag_im_multiply (
     .clk, .a(total_2), .b(sin_2), .product(lag_im_4)
   );
 
@@ -494,7 +494,7 @@ module rsp_s_refit #(
   logic        centre_valid;
   logic [15:0] centre;
 
-  rsp_s_refit_cordic #(.ATAN_FILE(ATAN_FILE)) centre_atan (
+  rsp_s_turn_cordic #(.ATAN_FILE(ATAN_FILE)) centre_atan (
     .clk, .rst,
     .in_valid(chain_valid[12]), .in_x(normal_x), .in_y(normal_y),
     .out_valid(centre_valid), .out_phase(centre)
@@ -508,7 +508,7 @@ module rsp_s_refit #(
 
   assign absolute = 24'(magnitude[24] ? -magnitude : magnitude);
 
-  rsp_s_refit_multiply #(.A_WIDTH(24), .B_WIDTH(24), .REGISTER_INPUTS(1'b1)) square_multiply (
+  rsp_s_limb_multiply #(.A_WIDTH(24), .B_WIDTH(24), .REGISTER_INPUTS(1'b1)) square_multiply (
     .clk, .a(absolute), .b(absolute), .product(square)
   );
 
@@ -539,7 +539,11 @@ module rsp_s_refit #(
     endcase
   end
 
-  rsp_s_refit_log2 #(.TABLE_FILE(LOG_FILE)) chain_log (.clk, .in_value(log_in), .out_log2(log_out));
+  logic log_valid_unused;
+
+  rsp_s_chain_log2 #(.TABLE_FILE(LOG_FILE)) chain_log (
+    .clk, .rst, .in_valid(1'b0), .in_value(log_in), .out_valid(log_valid_unused), .out_log2(log_out)
+  );
 
   // spread and variance, steps 18 to 28
   logic [17:0]        total_log;
@@ -640,7 +644,7 @@ module rsp_s_refit #(
     end
   end
 
-  rsp_s_refit_multiply #(.A_WIDTH(48), .B_WIDTH(17), .REGISTER_INPUTS(1'b1)) shared_multiply (
+  rsp_s_limb_multiply #(.A_WIDTH(48), .B_WIDTH(17), .REGISTER_INPUTS(1'b1)) shared_multiply (
     .clk, .a(shared_a), .b(shared_b), .product(shared_product)
   );
 
@@ -847,326 +851,10 @@ module rsp_s_refit #(
   // the chain times its steps from chain_valid, so the units' own valid
   // outputs and the spare bits are left unread
   logic unused_ok;
-  assign unused_ok = ^{total_any_unused, chain_valid[CHAIN], centre_valid, level[16], exp_valid_out,
+  assign unused_ok = ^{total_any_unused, log_valid_unused, chain_valid[CHAIN], centre_valid, level[16], exp_valid_out,
                        mean_trial[0][7], mean_trial[1][7], reduced[48]};
 
   assign passes_a = passes[0];
   assign passes_b = passes[1];
-
-endmodule
-
-// ============================================================================
-// Arctangent: vectoring CORDIC iterations, 16-bit phase in 56 cycles
-// ============================================================================
-
-// The submodules sit in this file because the self-checks compile each
-// unit from its own file and the shared primitives.
-/* verilator lint_off DECLFILENAME */
-
-// The iterations of rsp_s_atan2 with one shifter and one adder, on inputs
-// already normalized to a top bit at 21 by the reducer. The inputs must be
-// held for one cycle from in_valid, and a new argument may follow every 56
-// cycles.
-module rsp_s_refit_cordic #(
-  parameter ATAN_FILE = "rtl/tables/fe_cordic_atan.hex"
-) (
-  input  logic               clk,
-  input  logic               rst,
-  input  logic               in_valid,
-  input  logic signed [23:0] in_x,
-  input  logic signed [23:0] in_y,
-  output logic               out_valid,
-  output logic [15:0]        out_phase
-);
-
-  localparam int ITERATIONS = 18;
-
-  (* rom_style = "logic" *) logic [23:0] atan_table [ITERATIONS];
-
-  initial $readmemh(ATAN_FILE, atan_table);
-
-  // ==========================================================================
-  // Left half-plane, then one iteration in three cycles
-  // ==========================================================================
-
-  // Phase 0 shifts x, phase 1 updates y and shifts the old y, phase 2
-  // updates x and z. r(v, i) is ((v << 1) >>> i + 1) >>> 1, so the rounding
-  // bit enters the adder as its carry.
-  logic signed [25:0] x, y;
-  logic [23:0]        z;
-  logic               zero;
-  logic [4:0]         step;
-  logic [1:0]         phase;
-  logic               iterating, finishing;
-  logic               direction;
-  logic signed [26:0] shifted;
-  logic signed [25:0] operand, addend, sum;
-  logic               subtract, carry;
-
-  assign operand  = phase == 2'd1 ? y : x;
-  assign subtract = phase == 2'd1 ? !y[25] : direction;
-  assign addend   = subtract ? ~shifted[26:1] : shifted[26:1];
-  assign carry    = subtract ? !shifted[0] : shifted[0];
-  assign sum      = operand + addend + 26'(carry);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      iterating <= 1'b0;
-    end else if (in_valid) begin
-      iterating <= 1'b1;
-    end else if (iterating && phase == 2'd2 && step == 5'(ITERATIONS - 1)) begin
-      iterating <= 1'b0;
-    end
-
-    if (in_valid) begin
-      x     <= in_x[23] ? -26'(in_x) : 26'(in_x);
-      y     <= in_x[23] ? -26'(in_y) : 26'(in_y);
-      z     <= in_x[23] ? 24'h800000 : 24'h000000;
-      zero  <= in_x == '0 && in_y == '0;
-      step  <= '0;
-      phase <= '0;
-    end else if (iterating) begin
-      case (phase)
-        2'd0: begin
-          shifted <= signed'({x, 1'b0}) >>> step;
-          phase   <= 2'd1;
-        end
-        2'd1: begin
-          y         <= sum;
-          shifted   <= signed'({y, 1'b0}) >>> step;
-          direction <= y[25];
-          phase     <= 2'd2;
-        end
-        default: begin
-          x     <= sum;
-          z     <= direction ? z - atan_table[step] : z + atan_table[step];
-          step  <= step + 5'd1;
-          phase <= 2'd0;
-        end
-      endcase
-    end
-  end
-
-  // ==========================================================================
-  // Phase, rounded to 16 bits
-  // ==========================================================================
-
-  logic [15:0] z_round;
-
-  assign z_round = 16'((z + 24'd128) >> 8);
-
-  always_ff @(posedge clk) begin
-    if (rst) out_valid <= 1'b0;
-    else     out_valid <= finishing;
-    finishing <= iterating && phase == 2'd2 && step == 5'(ITERATIONS - 1);
-    if (finishing) out_phase <= zero ? 16'd0 : z_round;
-  end
-
-endmodule
-
-// ============================================================================
-// Logarithm: log2 of a 48-bit value in Q11, 10 cycles
-// ============================================================================
-
-// The log2 of rsp_s_log2 without its decibels. The value must be held for
-// three cycles, and the leading one comes from the two-level encoder.
-module rsp_s_refit_log2 #(
-  parameter TABLE_FILE = "rtl/tables/s_log2.hex"
-) (
-  input  logic        clk,
-  input  logic [47:0] in_value,
-  output logic [16:0] out_log2
-);
-
-  // ==========================================================================
-  // Leading one and normalize
-  // ==========================================================================
-
-  logic [5:0]  msb, msb_2, msb_3;
-  logic [13:0] normal_3;
-  logic        any_unused;
-
-  rsp_s_top_bit #(.WIDTH(48), .INDEX_WIDTH(6)) top_bit (.clk, .value(in_value), .index(msb), .any(any_unused));
-
-  always_ff @(posedge clk) begin
-    msb_2    <= msb;
-    normal_3 <= 14'((in_value << (6'd47 - msb_2)) >> 33);
-    msb_3    <= msb_2;
-  end
-
-  // ==========================================================================
-  // Table in one DP16KD, both ports read, and interpolation
-  // ==========================================================================
-
-  logic [17:0] log_rom [1024];
-
-  initial $readmemh(TABLE_FILE, log_rom);
-
-  logic [9:0]  index, index_next;
-  logic [17:0] high_4;
-  logic [15:0] low_4, low_5, low_6;
-  logic        last_4;
-  logic [3:0]  step_4, step_5;
-  logic [5:0]  msb_4, msb_5, msb_6, msb_7;
-  logic [7:0]  difference_5;
-  logic [11:0] product_6;
-  logic [16:0] fraction_7;
-  logic [8:0]  rounded_product;
-
-  assign rounded_product = 9'(({1'b0, product_6} + 13'd8) >> 4);
-  assign index           = normal_3[13:4];
-  assign index_next      = index + 1'b1;
-
-  always_ff @(posedge clk) begin
-    low_4  <= 16'(log_rom[index]);
-    high_4 <= log_rom[index_next];
-    last_4 <= &index;
-    step_4 <= normal_3[3:0];
-    msb_4  <= msb_3;
-
-    // T[1024] = 65,536 is not in the table
-    difference_5 <= 8'((last_4 ? 18'd65536 : high_4) - {2'b00, low_4});
-    low_5        <= low_4;
-    step_5       <= step_4;
-    msb_5        <= msb_4;
-
-    product_6 <= (step_5[0] ? 12'(difference_5)      : 12'd0)
-               + (step_5[1] ? 12'(difference_5) << 1 : 12'd0)
-               + (step_5[2] ? 12'(difference_5) << 2 : 12'd0)
-               + (step_5[3] ? 12'(difference_5) << 3 : 12'd0);
-    low_6     <= low_5;
-    msb_6     <= msb_5;
-
-    fraction_7 <= {1'b0, low_6} + {8'b0, rounded_product};
-    msb_7      <= msb_6;
-  end
-
-  // ==========================================================================
-  // Log2, two registers on to the latency of rsp_s_log2
-  // ==========================================================================
-
-  logic [16:0] log2_8, log2_9;
-
-  always_ff @(posedge clk) begin
-    log2_8   <= {msb_7, 11'd0} + 17'((fraction_7 + 17'd16) >> 5);
-    log2_9   <= log2_8;
-    out_log2 <= log2_9;
-  end
-
-  logic unused_ok;
-  assign unused_ok = any_unused;
-
-endmodule
-
-// ============================================================================
-// Wide product on MULT18X18D limbs with their own registers
-// ============================================================================
-
-// The product of rsp_s_wide_multiply, with every limb product held in the
-// output register of its MULT18X18D and registered operands held in its
-// input registers, so that neither takes fabric flip-flops. The latency is 2
-// cycles, or 3 with registered operands.
-module rsp_s_refit_multiply #(
-  parameter int A_WIDTH         = 48,
-  parameter int B_WIDTH         = 17,
-  parameter bit B_SIGNED        = 1'b0,
-  parameter bit REGISTER_INPUTS = 1'b0
-) (
-  input  logic                       clk,
-  input  logic [A_WIDTH-1:0]         a,
-  input  logic [B_WIDTH-1:0]         b,
-  output logic [A_WIDTH+B_WIDTH-1:0] product
-);
-
-  localparam int A_LIMBS = (A_WIDTH + 16) / 17;
-  // a signed B keeps up to 18 bits in its top limb
-  localparam int B_LIMBS = B_SIGNED ? (B_WIDTH + 15) / 17 : (B_WIDTH + 16) / 17;
-  localparam int P_WIDTH = A_WIDTH + B_WIDTH + 1;
-
-  logic signed [P_WIDTH-1:0] partial [A_LIMBS * B_LIMBS];
-
-  for (genvar i = 0; i < A_LIMBS; i++) begin : g_a
-    for (genvar j = 0; j < B_LIMBS; j++) begin : g_b
-      localparam int A_LOW  = 17 * i;
-      localparam int A_HIGH = (17 * i + 16 < A_WIDTH) ? 17 * i + 16 : A_WIDTH - 1;
-      localparam int B_LOW  = 17 * j;
-      localparam int B_HIGH = (j == B_LIMBS - 1) ? B_WIDTH - 1 : 17 * j + 16;
-      localparam bit TOP    = B_SIGNED && (j == B_LIMBS - 1);
-      // the limb product fits in the sum of the limb widths
-      localparam int WIDTH  = A_HIGH - A_LOW + 1 + B_HIGH - B_LOW + 1;
-
-      logic signed [17:0] a_limb;
-      logic signed [17:0] b_limb;
-      logic signed [35:0] limb_product;
-
-      assign a_limb = signed'({1'b0, 17'(a[A_HIGH:A_LOW])});
-      assign b_limb = TOP ? 18'(signed'(b[B_HIGH:B_LOW])) : signed'({1'b0, 17'(b[B_HIGH:B_LOW])});
-
-`ifdef SYNTHESIS
-      MULT18X18D #(
-        .REG_INPUTA_CLK   (REGISTER_INPUTS ? "CLK0" : "NONE"),
-        .REG_INPUTB_CLK   (REGISTER_INPUTS ? "CLK0" : "NONE"),
-        .REG_PIPELINE_CLK ("NONE"),
-        .REG_OUTPUT_CLK   ("CLK0"),
-        .GSR              ("DISABLED"),
-        .RESETMODE        ("SYNC")
-      ) dsp (
-        .A0(a_limb[0]), .A1(a_limb[1]), .A2(a_limb[2]), .A3(a_limb[3]), .A4(a_limb[4]), .A5(a_limb[5]),
-        .A6(a_limb[6]), .A7(a_limb[7]), .A8(a_limb[8]), .A9(a_limb[9]), .A10(a_limb[10]), .A11(a_limb[11]),
-        .A12(a_limb[12]), .A13(a_limb[13]), .A14(a_limb[14]), .A15(a_limb[15]), .A16(a_limb[16]), .A17(a_limb[17]),
-        .B0(b_limb[0]), .B1(b_limb[1]), .B2(b_limb[2]), .B3(b_limb[3]), .B4(b_limb[4]), .B5(b_limb[5]),
-        .B6(b_limb[6]), .B7(b_limb[7]), .B8(b_limb[8]), .B9(b_limb[9]), .B10(b_limb[10]), .B11(b_limb[11]),
-        .B12(b_limb[12]), .B13(b_limb[13]), .B14(b_limb[14]), .B15(b_limb[15]), .B16(b_limb[16]), .B17(b_limb[17]),
-        .P0(limb_product[0]), .P1(limb_product[1]), .P2(limb_product[2]), .P3(limb_product[3]),
-        .P4(limb_product[4]), .P5(limb_product[5]), .P6(limb_product[6]), .P7(limb_product[7]),
-        .P8(limb_product[8]), .P9(limb_product[9]), .P10(limb_product[10]), .P11(limb_product[11]),
-        .P12(limb_product[12]), .P13(limb_product[13]), .P14(limb_product[14]), .P15(limb_product[15]),
-        .P16(limb_product[16]), .P17(limb_product[17]), .P18(limb_product[18]), .P19(limb_product[19]),
-        .P20(limb_product[20]), .P21(limb_product[21]), .P22(limb_product[22]), .P23(limb_product[23]),
-        .P24(limb_product[24]), .P25(limb_product[25]), .P26(limb_product[26]), .P27(limb_product[27]),
-        .P28(limb_product[28]), .P29(limb_product[29]), .P30(limb_product[30]), .P31(limb_product[31]),
-        .P32(limb_product[32]), .P33(limb_product[33]), .P34(limb_product[34]), .P35(limb_product[35]),
-        .C0 (1'b0), .C1 (1'b0), .C2 (1'b0), .C3 (1'b0), .C4 (1'b0), .C5 (1'b0),
-        .C6 (1'b0), .C7 (1'b0), .C8 (1'b0), .C9 (1'b0), .C10(1'b0), .C11(1'b0),
-        .C12(1'b0), .C13(1'b0), .C14(1'b0), .C15(1'b0), .C16(1'b0), .C17(1'b0),
-        .SIGNEDA (1'b1), .SIGNEDB (1'b1), .SOURCEA (1'b0), .SOURCEB (1'b0),
-        .CLK0 (clk), .CE0 (1'b1), .RST0 (1'b0)
-      );
-`else
-      if (REGISTER_INPUTS) begin : g_registered
-        logic signed [17:0] a_held, b_held;
-
-        always_ff @(posedge clk) begin
-          a_held       <= a_limb;
-          b_held       <= b_limb;
-          limb_product <= a_held * b_held;
-        end
-      end else begin : g_direct
-        always_ff @(posedge clk) limb_product <= a_limb * b_limb;
-      end
-`endif
-
-      if (TOP) begin : g_signed
-        assign partial[i * B_LIMBS + j] = P_WIDTH'(signed'(limb_product[WIDTH-1:0])) <<< (A_LOW + B_LOW);
-      end else begin : g_unsigned
-        assign partial[i * B_LIMBS + j] = P_WIDTH'(limb_product[WIDTH-1:0]) <<< (A_LOW + B_LOW);
-      end
-
-      // the bits above the limb width repeat its sign or are zero
-      if (WIDTH < 36) begin : g_spare
-        logic unused_ok;
-        assign unused_ok = ^limb_product[35:WIDTH];
-      end
-    end
-  end
-
-  logic signed [P_WIDTH-1:0] sum;
-
-  always_comb begin
-    sum = '0;
-    for (int p = 0; p < A_LIMBS * B_LIMBS; p++) sum = sum + partial[p];
-  end
-
-  always_ff @(posedge clk) product <= (A_WIDTH + B_WIDTH)'(sum);
 
 endmodule
