@@ -103,6 +103,6 @@ with its reason. Failing tests stay in the run and are listed in
 | Earlier sequential decision path | not used | `rsp_s_spectral_decide`, `_front`, `_clean`, `_notch`, `_noise`, `_window`, `_divide` and the primitives `rsp_s_window`, `rsp_s_window_stretch`, `rsp_s_divider`, `rsp_s_remodulate` are no longer part of the image. Their benches in `tests/unit/s_spectral` stopped running when the model's subtraction changed (ae004d2). They are to be removed with their benches. |
 | Line coverage | 67.7% against 90%, not remeasured | measured before the spectral engine existed |
 | Floorplan | front-end and core regions dropped | They congested routing (`runs/pnr-s.md` run 2), and the heap placer of the locked images found no placement with regions (run 3). |
-| Repeated code | open | Found with a listing of repeated lines in this change. The variant S and golden tops repeat about 100 lines of ports and I/O wiring. The refit engine and moments unit each hold a copy of the arctangent iterations, the multiplier and the logarithm, because `make s-selfcheck` builds each from its own file; with `rsp_s_log2` and `rsp_s_decision_log2` the leading-one search exists four times. `rsp_s_vector_mult` repeats `rsp_mult` with an unsigned operand. The benches `tb_tx_sweep` and `tb_eth_port_reset` share about 300 lines of harness, the lane and vector benches their store model, and the corner-turn claim bench the corner-turn bench's harness. |
+| Repeated code | open | Found with a listing of repeated lines in this change. The variant S and golden tops repeat about 100 lines of ports and I/O wiring. The leading-one search of the logarithm exists three times (`rsp_s_log2`, `rsp_s_decision_log2`, `rsp_s_chain_log2`), with different pipelines. `rsp_s_vector_mult` repeats `rsp_mult` with an unsigned operand. The lane and vector benches repeat their store model, and the corner-turn claim bench the corner-turn bench's harness. The refit and moments copies of the CORDIC, logarithm and multiplier (7d92a81) and the two Ethernet reset benches' harness (15f3bf1) now share one file each. |
 | Variant M | not started | planned after variant S |
 | Removed-clutter-power field | written as 0x8000 | planned product, not formed yet |
