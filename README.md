@@ -52,8 +52,8 @@ does not fit the device yet (88,745 logic cells against 83,640 at
 The golden image closes timing on three seeds. Variant M is not started
 (its canceller-history rule is fixed in the specification). Each figure
 below names the record and the commit it came from. Figures marked
-`make test` come from the clean-clone run of `.ci/run` at 3588cb2, which
-passed in 11 min 55 s with one listed failure (`pack-s`).
+`make test` come from the clean-clone run of `.ci/run` at cbc65c5, which
+passed in 11 min 41 s with one listed failure (`pack-s`).
 
 ### Met
 
