@@ -264,7 +264,8 @@ more than 288 samples is split into several packets. When the link or the
 FIFO cannot keep up, whole packets are dropped and counted, the sequence
 number still advances, and the processing chain is never stalled.
 
-The drop count of offset 10 counts the packets that the time-series FIFO
-could not take, because it was full or held in reset. Packets already in
-the FIFO when an Ethernet reset empties it are not counted and show only as
-a jump of the packet sequence number.
+The drop count of offset 10 counts the packets that the formatter
+abandons because a sample or the packet's entry finds the time-series FIFO
+full or held in reset. A packet that an Ethernet reset empties from the
+FIFO, and one open across that reset that takes no sample during it, is
+lost uncounted and shows only as a jump of the packet sequence number.

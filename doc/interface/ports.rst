@@ -57,8 +57,10 @@ clock. Pair ``k`` carries bit ``2k`` on the rising edge and bit ``2k+1`` on
 the falling edge that follows it, and each pair passes a DELAYF whose tap is
 set by the register ``DELAY_TAPS``. The converter SPI is mode 0 (data
 changes on the falling edge of ``adc_spi_sclk`` and is sampled on the rising
-edge), most significant bit first, with a frame of 1 to 32 bits and a clock
-of 50 MHz / (2 x ``half_period``), 2.5 MHz after reset. A half period below
+edge), and the master takes ``adc_spi_miso`` through a two-register
+synchronizer at the end of the high half. Bits go most significant first,
+in a frame of 1 to 32 bits, with a clock of 50 MHz / (2 x
+``half_period``), 2.5 MHz after reset. A half period below
 3 runs as 3. The three chip selects are asserted together for the
 test-pattern frames of the reset sequence, and they are high from
 configuration on, before ctrl_clk runs.
@@ -101,8 +103,8 @@ low and a high half period of ``SSI_CONFIG.half_period`` ctrl_clk cycles
 period written during a frame ends the running half once its count reaches
 the new value, so the next edge comes at most one old half period later.
 Both data inputs are sampled at the end of every high half, most
-significant bit first, and frames are separated by ``SSI_GAP`` ctrl_clk cycles of idle clock
-(30 us after reset). The angle is taken as gray code unless
+significant bit first, and frames are separated by ``SSI_GAP`` + 1
+ctrl_clk cycles of idle clock (30 us after reset). The angle is taken as gray code unless
 ``SSI_CONFIG.gray`` is 0 and is scaled to a 16-bit fraction of a turn. An
 angle of more than 16 bits keeps its top 16 bits, and the lower bits are
 dropped. Each new pair of angles is carried to the sample domain and latched
@@ -166,7 +168,7 @@ reset. What each output shows is listed in the table below.
 Output    Shows
 ========= ==============================================================
 led[0]    heartbeat, toggles every 2**24 ctrl_clk cycles (0.34 s)
-led[1]    the reset sequence is running (state 7)
+led[1]    the reset sequence has ended and the processor runs (state 7)
 led[2]    clock fault (``SEQUENCE_STATUS`` bit 7)
 led[3]    the timing generator is running
 led[7:4]  ``LED`` bits 3:0

@@ -155,18 +155,21 @@ the sequence, and wraps at 256.
 
 The outcomes where requests meet in domain 0 are listed below.
 
-* A host frame on the converter SPI while the sequencer owns it (during the
-  pattern check) completes with an error and is not sent.
+* A host frame on the converter SPI while the sequencer owns it (states 2
+  to 5 and 8, from the test-pattern frame to the release) completes with an
+  error and is not sent.
 * A host frame accepted before the sequencer takes the SPI is sent first.
   The sequencer starts each of its frames on an idle master at least three
   cycles after taking the SPI, so no frame is lost.
 * The tap control visits the 21 pairs of the three converters in turn, 4
   ctrl_clk cycles each, and a pair away from its target moves one DELAYF
   step at its visit. A move of n steps therefore ends within (n + 1) x 84
-  cycles, whichever converters move (about 34 us for one pair moved 20
+  cycles, whichever converters move (about 35 us for one pair moved 20
   steps). The converter is marked invalid until every tap has reached its
   value and 32 ctrl_clk cycles have passed, and a new value written
-  meanwhile becomes the new target.
+  meanwhile becomes the new target. The direction of a step is taken one
+  cycle before the step is decided, so a write that lands between the two
+  can step that pair once the wrong way, which adds two visits to its move.
 * ``SEQUENCE_CONTROL`` restart repeats the power-up sequence from step 2 of
   *Clocks, Crossings and Resets*, section 3.1. It holds the sample domain
   until the sequence runs again and realigns the captures, but it keeps
@@ -190,9 +193,10 @@ registers are listed in the table below.
 ====== ================== ====== ============ ===========================================================
 Addr   Name               Access Reset        Contents
 ====== ================== ====== ============ ===========================================================
-0x000  RUN                RW     0            0 run. Set: the next PRT boundary starts a dwell. Cleared:
-                                              triggers stop at the end of the current PRT. Set again
-                                              before that PRT ends: the running dwell continues
+0x000  RUN                RW     0            0 run. Set while stopped: a dwell starts in the next
+                                              sample clock. Cleared: triggers stop at the end of the
+                                              current PRT. Set again before that PRT ends: the running
+                                              dwell continues
 0x004  PRT                RW     100000       19:0 sample clocks per pulse
 0x008  GATE_COUNT_M1      RW     2047         10:0
 0x00C  DECIMATION         RW     10           4:0, 10 to 31
@@ -252,8 +256,7 @@ specification. The registers are listed in the table below.
 ============== ================== ====== ======= ======================================================
 Addr           Name               Access Reset   Contents
 ============== ================== ====== ======= ======================================================
-0x000 to 0x07C CORE_REG_0..31     RW     0       backend_regs words 0 to 31, in force from the next
-                                                 backend_clk cycle
+0x000 to 0x07C CORE_REG_0..31     RW     0       backend_regs words 0 to 31
 0x080 to 0x0BC CORE_STATUS_0..15  R      --      backend_status words 0 to 15
 0x100          OUTPUT_CONTROL     RW     0xF1    0 product packets, 1 time-series packets, 7:4 streams
                                                  H1, V1, H2, V2 in the time series
@@ -261,7 +264,7 @@ Addr           Name               Access Reset   Contents
 0x180          CT_COUNTS_0        R      0       15:0 partial pulses dropped, 31:16 dwells overrun
 0x184          CT_COUNTS_1        R      0       15:0 dwells written, 31:16 time-series packets dropped
 0x188          CT_COUNTS_2        R      0       15:0 dwells read, every dwell the reader takes,
-                                                 overrun ones included
+                                                 one cut by an overrun while it is read included
 ============== ================== ====== ======= ======================================================
 
 SERIES_GATES resets to 0x07FF0000, which selects gates 0 to 2,047. The
@@ -269,9 +272,12 @@ CORE_REG words reset to 0, which is not a working setting of the core. The
 host writes every field before the first dwell, with the default of the
 core's settings table where it has no other value.
 
-A core register changes in one backend_clk cycle. Whether the core applies
-a new value at once or at a dwell boundary is stated by the core for each
-field.
+A dwell overwritten before the reader takes it is counted as overrun and
+not as read.
+
+A core register word changes on the backend_clk edge that registers the
+answer to its write. Whether the core applies a new value at once or at a
+dwell boundary is stated by the core for each field.
 
 5. Domain 3, Ethernet
 ---------------------
@@ -296,11 +302,13 @@ Addr   Name               Access Reset        Contents
 0x02C  SERIES_PORT        RW     21077
 0x040  HOST_COUNTS        R      0            15:0 requests executed, 31:16 replays answered
 0x044  HOST_MALFORMED     R      0            15:0 requests dropped as malformed
-0x100  RECEIVE_COUNTS     R      0            eth_rx_clk: 15:0 frames accepted, 31:16 frames dropped
+0x100  RECEIVE_COUNTS     R      0            eth_rx_clk: 15:0 frames accepted, 31:16 receive errors
 ====== ================== ====== ============ ===========================================================
 
 A request is counted in ``HOST_COUNTS`` after its last access, so a read of
-``HOST_COUNTS`` does not count the request that reads it.
+``HOST_COUNTS`` does not count the request that reads it. The receive errors
+of ``RECEIVE_COUNTS`` are the frames that *Shell Memory and Ethernet*,
+section 6.2, counts in ``status_rx_errors``.
 
 A change of the station address or host port takes effect for the next
 frame received. The reply to the request that made the change is sent with

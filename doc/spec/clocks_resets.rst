@@ -192,7 +192,7 @@ sequence at power-up is listed below.
 4. The test-pattern frame (register ``PATTERN_ON_FRAME``) is sent to the
    three converters at once, and after 1,024 cycles every channel compares
    its samples with ``TEST_PATTERN`` for 4,096 cycles. A failing check is
-   repeated up to three times. The normal-mode frame
+   made again, up to three checks in all. The normal-mode frame
    (``PATTERN_OFF_FRAME``) is then sent, so two frames go out at power-up,
    and the sequencer waits another 1,024 cycles (state 8) for the
    converters' pipelines to drop the last pattern codes. Both frames go to
@@ -201,7 +201,8 @@ sequence at power-up is listed below.
    runs. The reset values of both frames configure the board's
    converters (*Ports*, section 2.1), so the converters are set up and
    checked without the host. The check and both frames are left out while
-   ``PATTERN_ON_FRAME`` is zero or ``skip_pattern`` is set. A host that
+   ``PATTERN_ON_FRAME`` or the frame bits of ``ADC_SPI_CONFIG`` are zero, or
+   ``skip_pattern`` is set. A host that
    fits another converter writes its frames and restarts the sequence.
 5. The invalid marking of the channels is lifted (state 6), and 16 cycles
    later rst_sample and rst_backend are released, so the first sample the
@@ -321,11 +322,15 @@ board oscillator   The Ethernet PLL, which makes ctrl_clk, loses lock and rst_ct
 
 Samples are marked invalid (``adc_x_good`` low) from the cycle the fault is
 seen until the channel is aligned again. The front end carries this into
-the trip valid flags of every pulse it touches, and products become valid
-with the first complete dwell after recovery. A pulse that is leaving the
-front end during a converter fault is cut, so the corner turn cuts its
-dwell and writes that half again from the next pulse 0. The products of
-the fault time are missing, and the next dwell taken has the gap flag.
+the trip valid flags of every pulse it touches. First-trip products become
+valid with the first complete dwell after recovery, and second-trip
+products with the first complete dwell whose pulse before its pulse 0 is
+also valid. A fault that overlaps the output of a pulse cuts that pulse,
+so the corner turn cuts its dwell and writes that half again from the next
+pulse 0. The products of that dwell are missing, and the next dwell taken
+has the gap flag. A fault that lies wholly between the last sample of a
+pulse and the next header cuts no pulse, and the dwell is sent whole with
+the trip valid flags of that next pulse clear.
 
 5. Capture Alignment
 --------------------

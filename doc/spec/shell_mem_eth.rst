@@ -147,7 +147,7 @@ dwell_*                     in            backend_clk   dwell descriptor from ct
 dwell_room                  out   1       backend_clk   descriptor queue has room, section 6.4
 ts_*                        in            backend_clk   time-series tap from ct_memory
 status_rx_frames            out   16      eth_rx_clk    frames accepted, wraps
-status_rx_errors            out   16      eth_rx_clk    frames dropped for RX_ER, FCS, length or FIFO full
+status_rx_errors            out   16      eth_rx_clk    receive errors (section 6.2), wraps
 status_ts_dropped           out   16      backend_clk   time-series packets dropped, wraps
 status_host_requests        out   16      ctrl_clk      requests executed, wraps
 status_host_replays         out   16      ctrl_clk      duplicate requests answered from the table
@@ -397,16 +397,19 @@ both directions (I/O budget, section 3).
 ~~~~~~~~~~~
 
 ``eth_mac_rx`` waits for the end of any frame in progress after reset,
-then expects up to seven 0x55 bytes and 0xD5. The frame that follows is
+then takes any number of 0x55 bytes followed by 0xD5. The frame that follows is
 passed on byte by byte, FCS included, and checked at its end: the FCS
 residue must be correct, RX_ER must not have been seen, and the length must
 be 64 to 1,522 bytes. ``eth_rx_parse`` accepts exactly the frames below and
 writes them into the command FIFO. Its checks are registered at the end of
 the frame, and the frame is committed in the next cycle only if the MAC found
-it good. Every other frame is dropped. A frame dropped for RX_ER, its FCS
-or its length, or because the FIFO was full, is counted in
-``status_rx_errors``, and an accepted frame in ``status_rx_frames``. RX_ER
-in the preamble drops the frame uncounted.
+it good. Every other frame is dropped. An accepted frame is counted in
+``status_rx_frames``. A frame that fails the MAC's check (RX_ER, FCS or
+length) is counted in ``status_rx_errors`` whatever its destination, and
+so is a frame that passes every check below but is not written, because
+the command FIFO is full or held in reset or the frame ends before its UDP
+payload. A frame that fails a check below is dropped uncounted, and so is
+a frame with RX_ER or a byte other than 0x55 or 0xD5 in its preamble.
 
 * ARP request (EtherType 0x0806, hardware type 1, protocol type 0x0800,
   lengths 6 and 4, operation 1) whose target protocol address is the
@@ -705,15 +708,16 @@ back three cycles a word, and only its status byte is changed to 1.
 Each access drives the register bus master: ``bus_request`` rises with
 ``bus_write``, ``bus_address`` and ``bus_write_data`` and is held until
 ``bus_done``. It falls in the cycle after ``bus_done`` and stays low for at
-least two cycles before the next access. ``bus_read_data`` and
+least three cycles before the next access. ``bus_read_data`` and
 ``bus_error`` are taken in the ``bus_done`` cycle. An access takes four
-ctrl_clk cycles plus the time the register bus takes to answer. Each result
-is handed to the response FIFO before the next access starts, so the
-accesses of a request wait while that FIFO is in reset. After a write that
-resets the Ethernet domain, only the accesses started before the reset
-reaches the response FIFO fall inside the 64-cycle hold, where an access
-to domain 3 ends with an error. The next one is made when the FIFO leaves
-reset, about 80 cycles after the write.
+ctrl_clk cycles plus the time the register bus takes to answer. An access
+starts only when the response FIFO has taken the first word of the
+previous result, so the accesses of a request wait while that FIFO is in
+reset. After a write that resets the Ethernet domain, the access that
+follows it starts before the reset reaches the response FIFO and falls
+inside the 64-cycle hold, where an access to domain 3 ends with an error.
+The next one is made when the FIFO leaves reset, about 80 cycles after
+the write, and reads the reset value.
 
 A reset of the command FIFO while a request is being read drops the
 request, because the rest of its words went with the FIFO. A reset of the
