@@ -268,23 +268,21 @@ complete dwell can always still be delivered. The order of dwells follows
 from the take rule and is not checked apart, because the model's dwell
 numbers wrap at 4.
 
-3.2 Findings
-~~~~~~~~~~~~
+3.2 Rules the models decide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The models found two faults in the first form of the protocols, and each
-was fixed as stated above.
+Three rules of the protocols above are there because a model fails
+without them.
 
-* A clock fault that struck after the destination had performed a write
-  left the write in place, while the bus reported ERROR. A clock fault
-  keeps the registers, so ERROR did not mean "no effect". Accesses ended
-  by a reset in flight now report CUT.
-* Two halves can be full at once when the reader stalls for a dwell. The
-  first form let the reader take either, which could send an older dwell
-  after a newer one. The reader now takes only the half completed last.
-
-The hand-over of a complete dwell was placed in W1 from the start. Planted
-bug 3 of ``corner_turn`` shows what the W0 hand-over would do: the last
-write lands in a half that the reader may already hold.
+* An access ended by a reset or a clock fault of the destination while in
+  flight reports CUT. A clock fault keeps the registers, so a write may
+  already have taken effect, and ERROR must keep its meaning of no effect.
+* With both halves full after a reader stall, the reader takes only the
+  half completed last, because taking either could send an older dwell
+  after a newer one.
+* A complete dwell is handed over in W1. Planted bug 3 of ``corner_turn``
+  hands it over in W0, and the last write then lands in a half that the
+  reader may already hold.
 
 Each model is also run with planted bugs, which are listed in the table
 below with what caught them.

@@ -982,9 +982,7 @@ Contexts Latency Steps 3 to 5      Issue delay    Overrun  Late  Window Max
 ======== ======= ================= ============== ======== ===== ====== ====
 
 Seven contexts with a seven-slot latency leave one overrun and one late
-gate of 2,800 at these figures, and met every gate with the earlier
-decision figures (``PROBE`` 331, two band decisions 521). They are at the
-edge, so a few cycles either way in a unit or in the issue delay move a
+gate of 2,800 at these figures. They are at the edge, so a few cycles either way in a unit or in the issue delay move a
 gate across the deadline. An issue delay of 10 cycles meets every gate,
 but 11 and 12 do not, so only 8 contexts with a latency of 8 slots give a
 margin in these runs. Without steps 3 to 5 first,
@@ -1007,5 +1005,3 @@ product record of the committed short case. The engine reaches only
 113.0 MHz out of context (section 3.8), below its 120 MHz target, and the
 variant S image has not been placed and routed with it. The decision
 unit with its band decision reaches 138.4 MHz out of context at ``b172220``.
-The earlier sequential decision path of the spectral unit RTL
-specification is not used by the engine.
