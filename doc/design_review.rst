@@ -297,9 +297,8 @@ the model, and the status is given as of this revision.
        (spectral block engine specification). Built.
      - Schedule model ``scripts/engine_schedule.py`` at the full gate
        rate (eight contexts meet every gate of 2,800): built. Engine top
-       bench against ``process_gate`` (60 gates in ``make test``, 400 in
-       ``make full``): built, passes. A 2,048-gate run stalled at gate
-       510 (README known issues).
+       bench against ``process_gate`` (60 gates in ``make test``, 2,048 in
+       ``make full``): built, both pass at afa0713.
    * - SR-2
      - Four transform lanes, two rotations, two power squarers and the
        window block take 63 multipliers for the decisions alone. With the

@@ -116,9 +116,10 @@ delay.
 
 The testbenches, what each checks, the design-review finding or second-review
 case it covers and its status at the last run are listed in the table
-below. The statuses are from ``make test`` on a clean clone of commit
-f724264, in which ``verif-unit`` and ``verif-top`` passed with every unit
-testbench and ``top_s``.
+below. The statuses are from ``.ci/run`` (``make test``) on a clean clone
+of commit afa0713, in which ``verif-unit`` passed its 45 testbenches and
+``verif-top`` passed ``top_s``, and from ``make s-engine-top-long`` and
+``make verif-fourstate`` on the same commit.
 
 ========================== ============================================================ ============= ============== ================
 Test (name)                Checks                                                       Covers        Status         Target
@@ -249,7 +250,7 @@ top_s                      rsp_top_s with converter, PHY, SRAM and pedestal mode
                            trigger-to-header latency unchanged)
 top_s_backdoor             top_s with the register bus driven directly                  as top_s      not run        develop
 top_s_full                 top_s on the full-size model case (2,048 gates x 64 pulses)  DR-1          not run        verif-full
-top_xcheck                 Icarus four-state: every output known from 5 us on           release       not built      verif-fourstate
+top_xcheck                 Icarus four-state: every output known from 5 us on           release       fails          verif-fourstate
 s_engine_lane              lane passes of the engine programme on 44 gates (clutter     engine 3.2    passes         s-engine
                            50 dB, second trip 10 dB over, weather 0.5 to 2 m/s, noise
                            only, 16 to 64 pulses, forced windows, notch modes 2 and 3,
@@ -285,8 +286,8 @@ s_engine_decision          decision unit on 154 model gates (clutter 50 dB, seco
                            task and of other contexts while a task runs, N2 after
                            FINAL, longest task of each kind within 700 cycles
 s_engine_top               rsp_s_spectral at one start a slot with models of the        engine 3.8    passes         s-engine-top
-                           intake's gate buffers and header store, 60 gates (400 in
-                           s-engine-top-long) in ten dwells of 64 and 16 pulses,
+                           intake's gate buffers and header store, 60 gates (2,048
+                           in s-engine-top-long) in dwells of 64 and 16 pulses,
                            header bank changes with gates in flight, a gate bank
                            rewritten from the last cycle of its slot and a header
                            bank after the slot of its dwell's last gate: every final
@@ -439,85 +440,19 @@ s_engine_top        behavioural top with done after 7 and 17 slots, one  no done
 6. Known Issues
 ---------------
 
-The tests that fail on the committed RTL are listed below with their first
-mismatch and the side that the specification says is wrong.
+No testbench of ``make test`` fails, and ``tests/known_failures.txt`` lists
+none. The testbenches that fail or were not run outside it are listed
+below.
 
-* ``ct_claim`` (RTL wrong): when the writer claims the half of a dwell
-  whose descriptor has not been sent yet, the reader sends the descriptor
-  with bit 6 set and a dwell-end marker with bit 0 set, and then a second
-  dwell-end marker with no descriptor ahead of it ("claim during read,
-  lead 1", 252.649 us). It happens for leads 1 to 100 and not from 250 on,
-  where the claim comes after the descriptor. Section 5.2 of *Shell Memory
-  and Ethernet* requires exactly one descriptor ahead of every marker. The
-  dwells themselves are right: every delivered word belongs to its dwell,
-  the overruns are counted, and with two full halves the reader takes the
-  half completed last.
-* ``front_end_*``: fixed in the testbench. It drove the inputs at the
-  rising edge, and under Verilator 5.046 the design's input registers took
-  them in that same edge, so every latency read one cycle short. Inputs are
-  now driven 1 ns after the edge and outputs read at the falling edge, and
-  the four benches pass at the cycles of *Front End RTL*, section 3.
-* ``top_s`` (testbench wrong, fixed): with the core in place the testbench
-  compared about 53 us after the last trigger instead of waiting for the
-  packets of the case. The packet counts of its wait were declared with an
-  initializer inside a loop of the static initial block. That initializer
-  runs only once, so the counts added up over the passes and reached the
-  expected 6 and 48 packets in the third pass. With the core tied off no
-  product packet ever arrived, so the wait always ran to its limit and the
-  fault stayed hidden. The counts are now automatic. The wait then ends 702
-  us after the last trigger, well inside its limit of 4,440 us, and all 96
-  records, 3,264 recohered words, 3,267 corner-turn transfers, 6 product
-  packets and 48 time-series packets match the model (2,501 checks, none
-  failed). The first record leaves 19,680 backend_clk cycles after the last
-  sample of its gate. Core status words 4 and 6 must read zero after the
-  case, and they do. The records that differed from record 82 on came from
-  the dwells after the back-end reset of the fault phase. The early
-  comparison had started the fault phase before gates 9 to 15 of dwell 2
-  had left the back end, and the reset dropped them, as section 9 of
-  *Variant S Core RTL* allows. The expected records are therefore right
-  and were not regenerated, and ``make top-vectors-check`` still matches.
-  Records after the case are not compared. With ``+corrupt_expected`` the
-  run fails on product record 48 and time-series packet 24, and with gate 3
-  of every dwell dropped at its hand-off in a copy of ``rsp_core_s`` it
-  fails with two late gates in status word 6. The host reset of the
-  Ethernet domain now passes as well.
-* ``s_engine_top`` at 400 gates (``make s-engine-top-long``, RTL wrong): at
-  commit ``ee34795`` the 60 gates of ``make s-engine-top`` match bit for
-  bit within 5.98 slots. In the long run gates 0 to 273 and 275 match, and
-  gate 274 stops after the ``FINAL`` task of trip A and steps 33 to 35: the
-  ``FINAL`` task of trip B (step 36) is never issued. From then on no unit
-  is given any work (the decision unit, the lane and the vector unit are
-  ready and idle), the gates in flight stop before their next decision
-  task, and every start from cycle 631,722 on finds the engine full. With
-  the gates of ``--draw 8`` gate 336 stops in the same way, after 336 gates
-  that match. Both are gates of a dwell with ``notch_mode`` 2 and a strong
-  second trip. The decision unit alone passes its bench on 454 gates.
-  Before commit
-  ``3e34320`` eleven of the 60 gates differed, because the lane's dot
-  product of step 26 and the inverse transform of step 23 read bank ``P``
-  while a vector pass read it.
-* ``top_xcheck``: passes with the core left out (21 checks).
-* ``top_s_full`` and ``ct_memory_full`` were not run.
-
-The earlier failures of ``ct_memory`` (gap flag 0x3e for 0x3f, two dwells
-of a stalled reader neither read nor counted) and of
-``ct_memory_rate_5pc`` (the dwell after the overruns never read) came
-from the testbench. It started a dwell right after a wait on backend_clk,
-so its first word was presented between sample_clk edges, and that dwell
-was never written. The same happens with a first word presented 3 ns or
-7 ns after a sample_clk edge: the first edge the sample FIFO sees already
-carries word 1, so in the simulator's order of events the testbench
-replaces word 0 before the edge. The sample FIFO takes ``rc_valid`` and
-``rc_word`` only at sample_clk edges, so this is not taken as an RTL fault.
-Launched from a sample_clk edge, as the front end launches it, every dwell
-is written and both testbenches pass.
-
-Two planted faults of ``tests/faults/table.csv`` escaped their checks and
-are now caught. F013 (reset value 1 of the bridge's acknowledge) needs the
-reset-done flag and the acknowledge to reach ctrl_clk one cycle apart,
-which only the skewed synchronizer model shows. F014, as drawn, sets bit 4
-of the 5-bit falling-path target. The read pointer then moves by the 16
-entries of the buffer, so the latency does not change, and the fault shows
-in the pointer difference and in ``wrap_crossed`` after a path switch. A
-falling target one less, which does move the latency, is caught by the
-latency check as well.
+* ``top_xcheck`` fails to build. Icarus 13 cannot compile the structure
+  assignment patterns of ``rsp_core_s``, the member selects of function
+  results in ``rsp_s_sequencer`` or the unpacked array parameter of
+  ``rsp_s_block_store``. The four-state run of the release checks
+  (``make fourstate``) takes the yosys elaboration for the image that
+  Icarus refuses, and for variant S that elaboration stops at the
+  ``$error`` tasks of ``rsp_core_s``, so no four-state result exists for
+  variant S. The golden image passes it.
+* ``top_s_full`` and ``ct_memory_full`` (``make verif-full``) were not run.
+  The full-size image run takes about ten hours of simulation. The front
+  end alone was run bit-exact on a full-size dwell pair (*Front End RTL*,
+  section 3).

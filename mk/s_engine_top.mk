@@ -13,7 +13,7 @@ s-engine-top:
 	tests/unit/s_engine_top/run.sh
 
 s-engine-top-long:
-	tests/unit/s_engine_top/run.sh --gates 400
+	tests/unit/s_engine_top/run.sh --gates 2048
 
 # the bench on its own behavioural top and planted faults of it
 s-engine-top-reference:
