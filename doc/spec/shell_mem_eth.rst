@@ -732,14 +732,14 @@ answered on its resend.
 -----------------------
 
 The synthesis figures of the two blocks (yosys ``synth_ecp5 -nowidelut``,
-each block alone) are listed in the table below, against the estimates of
-the architecture.
+each block alone, commit afa0713) are listed in the table below, against
+the estimates of the architecture.
 
 ============== ======== ======= ========== ========= ===== ===============
 Block          LUT4     CCU2C   DPR16X4    FF        EBR   Estimate
 ============== ======== ======= ========== ========= ===== ===============
-ct_memory      557      90      20         1,094     3     1,600 LUT, 5 EBR
-eth_port       3,362    495     145        4,946     10    shared 5,500 LUT,
+ct_memory      566      90      20         1,095     3     1,600 LUT, 5 EBR
+eth_port       3,450    505     145        4,997     10    shared 5,500 LUT,
                                                            14 EBR
 ============== ======== ======= ========== ========= ===== ===============
 
@@ -748,39 +748,9 @@ of ``eth_port`` are the command and response FIFOs (one each), the stored
 responses of the host table (one), the product FIFO (two), the record buffer
 (one) and the time-series FIFO (four).
 
-Both blocks were also placed and routed together out of context, with the
-SRAM and RGMII pins at their places in the pin plan, every other port
-driven from or reduced into registers, and each clock on its own input
-pin. A unit timed alone must leave about a third of margin, so the targets
-of this run are 120 MHz for backend_clk and 166 MHz for the Ethernet
-clocks (sample_clk 133 MHz, ctrl_clk 67 MHz). Every SRAM pin register was
-placed in the I/O logic (59 cells). The wrapper used for this run is a
-local check and is not kept in the repository, and these figures do not
-replace the routed image.
-
-The first routed image of the whole device missed all three targets
-(backend_clk 12.07 ns on the writer's decode, eth_tx_clk 10.11 ns on the
-transmit info entries, eth_rx_clk 8.23 ns on the receive payload count).
-The decode, compare and level paths were then given register stages of
-their own, as sections 5.1, 5.2 and 6 describe, and the reset and FIFO
-handshakes were kept out of the wide data enables. The maximum frequencies
-that nextpnr reported before and after these changes are listed in the
-table below. The figures after were taken at commit ba83679.
-
-============== ========= ============== ============== ============== ==============
-Clock          Target    Before, seed 1 Before, seed 2 After, seed 1  After, seed 2
-============== ========= ============== ============== ============== ==============
-backend_clk    120 MHz   94.4 MHz       96.2 MHz       121.4 MHz      130.9 MHz
-eth_tx_clk     166 MHz   133.9 MHz      130.4 MHz      166.9 MHz      173.6 MHz
-eth_rx_clk     166 MHz   131.9 MHz      149.5 MHz      167.9 MHz      167.8 MHz
-sample_clk     133 MHz   152.4 MHz      162.1 MHz      183.3 MHz      197.9 MHz
-ctrl_clk       67 MHz    83.3 MHz       82.3 MHz       84.4 MHz       80.4 MHz
-============== ========= ============== ============== ============== ==============
-
-Every clock meets its target on both seeds, with little to spare on the
-Ethernet clocks. The longest paths left are the ownership update of the
-corner turn (a cut or claim from the writer's flags into the half states,
-8.2 ns on seed 1, of which 6.0 ns is routing), the transmit FIFO's read
-enable and byte multiplexer (6.0 ns), and the UDP length compare of the
-receive parser (6.0 ns). The figures of the whole device
-depend on its placement and are taken from the routed image.
+The decode, compare and level paths have register stages of their own, as
+sections 5.1, 5.2 and 6 describe, and the reset and FIFO handshakes are
+kept out of the wide data enables. The timing of both blocks is that of
+the routed image. In the golden image at commit 7ff70bc (layout run 13,
+seed 1) backend_clk reaches 107.27 MHz, eth_tx_clk 146.31 MHz and
+rgmii_rxc 126.60 MHz, against 90, 125 and 125 MHz.
