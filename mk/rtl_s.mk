@@ -102,7 +102,7 @@ define ooc_s_rules
 .PHONY: ooc-s-$(1)
 ooc-s-$(1):
 	@mkdir -p $(RTL_S)/ooc/$(1)
-	env OOC_TOP=rsp_s_$(1) OOC_SOURCES="$(S_COMMON_RTL) $(CORE_S_RTL)" \
+	env OOC_TOP=rsp_s_$(1) OOC_SOURCES="$(S_COMMON_RTL) $(CORE_S_RTL)" OOC_PRIMITIVES=$(S_PRIMITIVES) \
 	  OOC_NETLIST=$(RTL_S)/ooc/$(1)/netlist.json OOC_STAT=$(RTL_S)/ooc/$(1)/stat.txt \
 	  yosys -q -l $(RTL_S)/ooc/$(1)/synth.log -c scripts/ooc_s/synth_ooc.tcl
 	nextpnr-ecp5 $(S_DEVICE_ARGS) --out-of-context --placer static --freq $(OOC_S_TARGET) \

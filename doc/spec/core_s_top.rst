@@ -216,24 +216,24 @@ flips one bit of one expected record and requires the run to fail.
 ------------
 
 The core was synthesized out of context with ``synth_ecp5 -nowidelut
--noflatten`` (yosys 0.69) at commit ``fd1fd87`` (``make synth-core-s``).
-The results are listed in the table below next to the estimates of the
-resource plan, which count the spectral unit with the refit engine.
+-noflatten`` at commit afa0713 (``make synth-core-s``). The results are
+listed in the table below next to the estimates of the resource plan,
+which count the spectral unit with the refit engine.
 
 ================ ====== ===== ======= ====== ====== ====== =========================
 Instance         LUT4   CCU2C DPR16X4 FF     DP16KD MULT18 Estimate (LUT, EBR, MULT)
 ================ ====== ===== ======= ====== ====== ====== =========================
 own logic        252    70    246     1,883  18     0
-intake           524    49    0       592    3      0
-spectral         20,696 4,819 152     27,871 129    31     14,000, 56, 20 with the
+intake           534    49    0       594    3      0
+spectral         20,720 4,826 152     27,856 129    31     14,000, 56, 20 with the
                                                            refit engine
-refit            4,136  1,111 42      3,569  6      24
-moments          4,014  1,082 0       3,714  3      8      6,400, 10, 12
+refit            4,106  1,111 42      3,570  6      24
+moments          4,023  1,083 0       3,714  3      8      6,400, 10, 12
 output_queue     330    45    14      211    8      0
-total            29,952 7,176 454     37,840 167    63
+total            29,965 7,184 454     37,828 167    63
 ================ ====== ===== ======= ====== ====== ====== =========================
 
-The spectral unit and the refit engine together take 24,832 LUT4, 135
+The spectral unit and the refit engine together take 24,826 LUT4, 135
 DP16KD and 55 multipliers, so their estimate is exceeded in every column.
 The moments unit is within its estimates. The core's own block RAM holds
 the three stores of section 3. The tables of section 3 take all 246 of its
@@ -241,14 +241,14 @@ DPR16X4, and the registers into which the decisions and settings are read
 account for 958 of its flip-flops.
 
 The same netlist, flattened, was placed and routed out of context with
-``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context
---placer static --freq 120`` on seed 1. It packs into 49,690 logic cells
-and reaches 93.2 MHz, above the 90 MHz clock and below the 120 MHz target.
-The critical path (10.7 ns, of which 9.1 ns routing) lies in the output
-queue, from the read pointer of the dwell-end table through the
-dropped-record flag and ``push_end`` to an address input of the trip-1
-field RAM. The report names only the worst path, so the margin of the
-other units in the core is not known.
+``make ooc-core-s`` (``nextpnr-ecp5 --out-of-context --placer static
+--freq 120``, nextpnr's default seed). It packs into 49,725 logic cells
+and reaches 84.3 MHz, below the 90 MHz clock and the 120 MHz target. The
+critical path (11.9 ns, of which 10.2 ns routing) lies in the output
+queue, from the dwell-end table's read register through ``push_end`` to
+the queue level, and leaves the queue's region twice (3.43 ns and 3.47 ns
+of routing each way). The report names only the worst path, so the margin
+of the other units in the core is not known.
 
 8. Status
 ---------

@@ -843,25 +843,26 @@ Port                     Dir   Width Meaning
 The top gives the sequencer the lane's ``WRITE_DELAY`` (109 cycles),
 with which the sequencer reserves the banks, so the two change together.
 
-The whole engine was placed and routed out of context
-(``nextpnr-ecp5 --out-of-context --placer static --freq 120``, seed 1)
-with the engine files of commit ``e0d2958`` on ``e99f9b1``, whose
-sequencer is that before ``d434442``. Its figures are listed in the table
-below.
+The whole engine was placed and routed out of context with ``make
+ooc-s-spectral`` (``synth_ecp5 -nowidelut``, ``nextpnr-ecp5
+--out-of-context --placer static --freq 120``, nextpnr's default seed) at
+commit afa0713. Its figures are listed in the table below.
 
 ============ ====== ====== ======== ====== ========== ==========
 Module       Cells  FF     DPR16X4  DP16KD MULT18X18D Fmax (MHz)
 ============ ====== ====== ======== ====== ========== ==========
-engine       32,557 27,938 152      125    31         113.0
+engine       32,502 27,116 152      125    31         101.7
 ============ ====== ====== ======== ====== ========== ==========
 
 The engine is below the 120 MHz out-of-context target. The worst path
-(8.85 ns, of which 6.55 ns routing) runs inside the sequencer, from
-``dot_left`` through the next-state busy flags of the dot product and the
-bank reads into ``lane_issue_valid``. ``lane_issue_valid`` leaves a register
-and the store takes the lane's ``a`` port as a bank's default address, so
-the lane's take reaches a bank's RAM through the lane's own read address
-only.
+(9.83 ns, of which 7.11 ns routing) runs inside the vector unit, from its
+``reading`` flag through ``first`` into the carry chain of the window
+weight's step remainder. The same netlist placed on seed 1 (at 5197665)
+reaches 108.9 MHz with its worst path in the lane's second transform, so the
+worst path moves between units from one placement to the next.
+``lane_issue_valid`` and ``vector_issue_valid`` leave registers, and the
+store takes the lane's ``a`` port as a bank's default address, so the
+lane's take reaches a bank's RAM through the lane's own read address only.
 
 4. Programme
 ------------
@@ -1002,6 +1003,6 @@ gates of its top testbench and on 2,048 gates at the full gate rate (worst
 latency 6.13 slots). The whole core with the
 engine passes its testbench and the top-level testbench compares every
 product record of the committed short case. The engine reaches only
-113.0 MHz out of context (section 3.8), below its 120 MHz target, and the
+101.7 MHz out of context (section 3.8), below its 120 MHz target, and the
 variant S image has not been placed and routed with it. The decision
 unit with its band decision reaches 138.4 MHz out of context at ``b172220``.
