@@ -50,13 +50,11 @@ brought the variant S image to 75,677 of 83,640 logic cells (90.5%),
 70,325 flip-flops, 197 of 208 DP16KD and 135 MULT18X18D (`make pack-s` on
 59ca326, `runs/pnr-s.md` run 6, from 82,730 cells at 2c5dfb6). Its first
 locked placement stops in the placer, for causes listed below, so it has
-not been routed. The golden image with this round's shell mends meets
-every clock on seeds 1 and 4 (`runs/pnr-g.md` run 13, 7ff70bc), and its
+not been routed. The golden image meets every clock on seeds 1 and 4 (`runs/pnr-g.md` run 13, 7ff70bc), and its
 crossings are within bound. The shell placement is locked from its seed 1.
 Variant M is not started. Each figure below names the record and the
-commit it came from. `.ci/run` passed on a clean clone of 1812825 in 6
-minutes (23 targets, every unit bench and `top_s`); the later commits
-change records, documents and full-size flow scripts only.
+commit it came from. `.ci/run` passed on a clean clone of afa0713 in 7
+minutes (23 targets, 45 unit benches and `top_s`).
 
 ### Met
 
@@ -68,7 +66,7 @@ change records, documents and full-size flow scripts only.
 | Second trip 25 dB down at 0.5 m/s weather width (model) | 25.7 to 34.5 dB | `runs/model-bars.md`, 0de6dc7 |
 | Top-level testbench, committed short case (DR-1, DR-6, DR-7 at the top) | 96 product records, 3,264 recohered words, 3,267 corner-turn transfers, every packet bit-exact; first record 19,680 cycles after its gate at seven slots | `doc/verification.rst`, dfe8d6f; passes in `make test` |
 | Whole core against the model | 88 records bit-exact, reset with gates in flight | `tests/unit/core_s`, `make test` |
-| Spectral engine against `process_gate` | 60 gates in CI; 2,048 gates at the full gate rate bit for bit, worst latency 6.13 slots of 8 | `tests/unit/s_engine_top`, `runs/engine-schedule.md`, 0c2eddf |
+| Spectral engine against `process_gate` | 60 gates in CI; 2,048 gates at the full gate rate bit for bit (`make s-engine-top-long`, afa0713), worst latency 6.13 slots of 8 | `tests/unit/s_engine_top`, `runs/engine-schedule.md` |
 | Spectral engine units against the model | lane 935 passes, vector unit 666, ratio 592, decision unit 924 tasks, each at its specified cycles | `tests/unit/s_engine*`, `make test` |
 | Engine schedule at the full gate rate | eight contexts meet every gate of 2,800 | `runs/engine-schedule.md` |
 | Variant S packs into the device | 75,677 of 83,640 logic cells, 70,325 flip-flops, 197 of 208 DP16KD, 135 of 156 MULT18X18D | `runs/pnr-s.md` run 6, 59ca326 |
@@ -94,8 +92,8 @@ with its reason. Failing tests stay in the run and are listed in
 |---|---|---|
 | Variant S locked placement | stops in the placer | `runs/pnr-s.md` run 6, 59ca326 against the lock of 7ff70bc. The lock now holds the distributed-RAM slices and the packer's carry cells (8066796). Still open: 178 flip-flop and LUT pairs across the shell boundary are locked on one side only (heap placer std::out_of_range), and with them unlocked the placer finds no legal placement at 90.5%. 2,575 shell cells that only the core reads are removed from the golden image by synthesis, so they have no reference placement. |
 | Variant S routing, seeds, bitstream, crossings, shell placement compare | not run | needs the locked placement above |
-| Core timing out of context | missed: whole core 84.3 to 98.6 MHz, engine 108.9 MHz against 120 | `runs/ooc-core-timing.md` (5197665), `runs/fit-lane-vector.md`. Four bit-exact fixes in the intake and sequencer moved the worst path to the lane's store read, the vector unit's window weight and the output queue; single placements vary more than the fixes gain. The in-image figure needs the routed image. |
-| Full dwell pair through the top (DR-1, `top_s_full`) | not run | about ten hours of simulation; the front end alone was run bit-exact on a full-size dwell pair |
+| Core timing out of context | missed: whole core 84.3 MHz (`make ooc-core-s`, afa0713; 98.6 MHz on another placement), engine 101.7 MHz (`make ooc-s-spectral`, afa0713; 108.9 MHz on seed 1) against 120 | `runs/ooc-core-timing.md`, `runs/fit-lane-vector.md`. The worst paths lie in the output queue (dwell-end table to queue level, 10.2 ns of routing), the vector unit's window weight and the lane's second transform, and move between units from one placement to the next. The in-image figure needs the routed image. |
+| Full dwell pair through the top (DR-1, `top_s_full`, `ct_memory_full`) | not run | about ten hours of simulation; the front end alone was run bit-exact on a full-size dwell pair |
 | Four-state run of the variant S top (`top_xcheck`) | not run | Icarus 13 stops with an internal assertion while elaborating `rsp_s_lane` (a member select of an unpacked array of structures in a port connection) |
 | Normalization corner of a 20-bit block | open | A stored block whose peak is 262,143 rounds to 131,072 at its descriptor shift, one code above the transform input; the model normalizes a second time inside the transform. No traced gate reaches it. The arithmetic specification needs a symmetric saturation at that narrowing. |
 | `a_zero` of the operator's subtraction after the dwell cut | open | The sequencer takes it from the stored block's length, while the model also counts a block that the cut at the dwell length clears. They differ only for dwells under 64 pulses and were never seen to. |
@@ -104,15 +102,14 @@ with its reason. Failing tests stay in the run and are listed in
 | Whole-chain second-review case 3, X band, 0.5 m/s (model) | missed: 24.4 dB against 25 dB | marginal, 168 dwells |
 | Golden image seeds 2 and 3 | missed: seed 2 rgmii_rxc 121.02, seed 3 backend_clk 86.66 and sample_clk 94.29 MHz | `runs/pnr-g.md` run 13, 7ff70bc; the release rule is met by seeds 1 and 4. Seed 1's sample clock has 0.09 ns of margin. |
 | Boot image with the golden fallback | flow built, not run on real images | `make boot-image` packs the images with a boot address and checks the flash map; it was run only with the golden image in both slots (13 of 13 checks). It needs a routed variant S image. The flash map is in *Ports* 2.4. |
-| RGMII receive setup | missed: -0.985 ns | *External Interface Timing Budgets* 3.3. The earlier figure of -0.005 ns left the input buffer out of the data path while the assumed clock insertion holds it. The capture edge spreads over 2.05 ns, so neither the PHY's receive delay (1.70 ns left for the cell) nor a fixed data delay (about 0.1 ns either side, below the tap tolerance) mends it. It needs a capture clock with its insertion cancelled (a PLL on RXC), which the shell does not have; not mended. |
+| RGMII receive setup | missed: -0.985 ns | *External Interface Timing Budgets* 3.3, with the input buffer in both the clock and the data path. The capture edge spreads over 2.05 ns, so neither the PHY's receive delay (1.70 ns left for the cell) nor a fixed data delay (about 0.1 ns either side, below the tap tolerance) mends it. It needs a capture clock with its insertion cancelled (a PLL on RXC), which the shell does not have; not mended. |
 | Sharing one logarithm in the band decision | withdrawn | it would save about 310 cells, but a band and a notch request that meet make one wait a cycle, which can end a task a cycle late, so the shared unit is not bit for bit for every input (`runs/fit-decision.md`) |
 | Four-state run also blocked by the sequencer and block store | open | Icarus 13 cannot compile the sequencer's watchdog line and whole-array copies or the store's unpacked array parameter |
-| Resource estimates | over, in logic cells (LUT4 plus two per carry cell): shell 14,716 against 9,200; spectral engine 32,557 (e0d2958) and refit 6,923 against 14,000 together; front end 12,433 against 14,800 and moments 6,294 against 6,400 are within | The widths follow the bit-exact model. The estimates are not targets and nothing was cut to meet them. |
-| `s-engine-top-long` gate count | open | `mk/s_engine_top.mk` runs 400 gates, while the engine record names 2,048; the 2,048-gate run passed on d187804 by hand |
-| Earlier sequential decision path | removed (395e816) | `rsp_s_spectral_decide`, `_front`, `_clean`, `_notch`, `_noise`, `_window`, `_divide` and the primitives `rsp_s_window`, `rsp_s_window_stretch`, `rsp_s_divider`, `rsp_s_remodulate`, `rsp_s_log2` and `rsp_s_atan2`, which the image did not elaborate, were removed with their benches. The synthesized variant S netlist is unchanged. The band decision `rsp_s_spectral_band`, used by the engine's decision unit, keeps its bench (`make s-band`, now in CI). |
+| Resource estimates | over, in logic cells (LUT4 plus two per carry cell): shell 14,716 against 9,200; spectral engine 32,502 (afa0713) and refit 6,923 against 14,000 together; front end 12,433 against 14,800 and moments 6,294 against 6,400 are within | The widths follow the bit-exact model. The estimates are not targets and nothing was cut to meet them. |
+| Tap control step direction | open | `capture_delay` takes a pair's step direction one cycle before it decides the step, so a `DELAY_TAPS` write that lands between the two steps that pair once the wrong way; the move then takes two more visits (about 3.4 us) and the converter stays marked invalid meanwhile. Stated in *Registers* 2; not mended. |
 | Line coverage | 67.7% against 90%, not remeasured | measured before the spectral engine existed |
 | Floorplan | shell regions only; front-end and core regions dropped | *Floorplan* (specification). Core regions congested routing (`runs/pnr-s.md` run 2), and the locked images place without regions. The shell regions cost the golden placement about 20 to 30 minutes a seed. |
-| Repeated code | open | Found with a listing of repeated lines in this change. The variant S and golden tops repeat about 100 lines of ports and I/O wiring. The leading-one search of the logarithm exists twice (`rsp_s_decision_log2`, `rsp_s_chain_log2`), with different pipelines. `rsp_s_vector_mult` repeats `rsp_mult` with an unsigned operand. The V and B converter instances of `rsp_front_end` repeat about 25 lines of port connections. The lane and vector benches repeat their store model, and the corner-turn claim bench the corner-turn bench's harness. The refit and moments copies of the CORDIC, logarithm and multiplier (7d92a81) and the two Ethernet reset benches' harness (15f3bf1) now share one file each. |
+| Repeated code | open | Found with a listing of repeated lines. The variant S and golden tops repeat about 100 lines of ports and I/O wiring. The leading-one search of the logarithm exists twice (`rsp_s_decision_log2`, `rsp_s_chain_log2`), with different pipelines. `rsp_s_vector_mult` repeats `rsp_mult` with an unsigned operand. The V and B converter instances of `rsp_front_end` repeat about 25 lines of port connections. The lane and vector benches repeat their store model, and the corner-turn claim bench the corner-turn bench's harness. |
 | Variant M | not started | planned after variant S |
 | Removed-clutter-power field | written as 0x8000 | planned product, not formed yet |
-| Placement by instance name | open | The floorplan assigns a cell to a region by its name, and yosys names a LUT after one of its input nets. Three misplaced LUTs were found this round (`runs/pnr-g.md` runs 9 to 11) and mended one by one; a LUT that drives no flip-flop data input now follows the cells it drives, but other misassignments may remain. |
+| Placement by instance name | open | The floorplan assigns a cell to a region by its name, and yosys names a LUT after one of its input nets. A LUT that drives no flip-flop data input follows the cells it drives; three misplaced LUTs are recorded in `runs/pnr-g.md` runs 9 to 11, and other misassignments may remain. |
