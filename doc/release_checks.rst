@@ -234,22 +234,19 @@ are changed.
 5.1 Levels
 ~~~~~~~~~~
 
-Variant S has no ``rsp_core_s`` yet, so the target measures at two levels
-and fails until products can be measured. The settings are the full size
-in both: D = 10, 2,048 gates, 64-pulse dwells, PRT 83,968 samples (range
-zero 1,024, so pulses follow at the highest gate rate), and the time series
-of H1 and V1 over gates 0 to 1,679, which is 160 Mb/s of samples.
+The target measures at two levels. The settings are the full size in
+both: D = 10, 2,048 gates, 64-pulse dwells, PRT 83,968 samples (range zero
+1,024, so pulses follow at the highest gate rate), and the time series of
+H1 and V1 over gates 0 to 1,679, which is 160 Mb/s of samples.
 
 The chain run (``tests/release/tb_rate_chain.sv``) contains
 ``timing_generator``, ``rsp_front_end``, ``ct_memory`` with ``sram_ctrl``
 and the SRAM board model, and ``eth_port`` with its RGMII transmitter. The
-corner turn is read at full speed because no core takes its stream.
+corner turn is read at full speed, because no core takes its stream.
 
 The image run is ``tb_release.sv`` with ``RELEASE_RATE`` on the RTL of
 ``rsp_top_s``. It reaches the settings over the host port and measures at
-the pins and at the front end's ports. While the core is missing the image
-is built with ``RSP_MISSING_CORE_S``, which ties the core off, so it forms
-no products and never reads the SRAM.
+the pins and at the front end's ports.
 
 In both runs dwell 1 is measured whole, from its first trigger to the first
 trigger of dwell 2 (53.740 ms). Counts are taken at the event: converter
@@ -260,10 +257,11 @@ pins whose FCS checks.
 5.2 Result
 ~~~~~~~~~~
 
-The measured rates of the last runs are listed in the table below.
+The measured rates of ``make rates`` at commit 89ef14e, which passed in
+13.8 minutes, are listed in the table below.
 
 ================================== ================ ============================== ==============================
-Quantity                           Required         Chain run                      Image run, core tied off
+Quantity                           Required         Chain run                      Image run
 ================================== ================ ============================== ==============================
 converter samples                  3 x 100 MS/s     100.000 MS/s into the front    100.000 MS/s per channel
                                                     end, 3 channels                after capture
@@ -273,11 +271,11 @@ in-pulse gate rate, D = 10         2.5 M/s per      2.5000 M/s, slowest pulse   
                                    channel
 SRAM writes                        10 M/s           10.000 M/s within pulses;      524,288 in the dwell
                                                     524,288 in the dwell           (9.756 M/s averaged)
-SRAM reads                         10 M/s           524,288 in the dwell,          not measured (no core)
-                                                    75.4 M/s while active
+SRAM reads                         10 M/s           524,288 in the dwell,          524,288 in the dwell
+                                                    75.4 M/s while active          (9.756 M/s averaged)
 time series over RGMII             up to 160 Mb/s   160.06 Mb/s, none dropped      160.06 Mb/s, none dropped
-products over RGMII                about 10 Mb/s    not measured (no core)         not measured (no core)
-run time                                            237 s                          745 s
+products over RGMII                about 10 Mb/s    not measured (no core)         9.76 Mb/s (65,536 bytes)
+run time                                            149 s                          682 s
 ================================== ================ ============================== ==============================
 
 The dwell averages of 9.756 M/s are below 10 M/s only by the dead time

@@ -73,7 +73,7 @@ minutes (23 targets, 45 unit benches and `top_s`).
 | Front end against the model | bit-exact on a full-size dwell pair (1,049,088 words) | `doc/spec/front_end_rtl.rst`, 2b37e3e |
 | Down-converter multipliers (DR-4) | 24 in H, 22 in V, 18 in B on one shared oscillator, 72 in the front end | `runs/fit-front-end.md`, 1d36f77 |
 | Out of context, a third above the clock, units alone | front end 137.7 MHz and converter 169.1 (133); lane 134.6, vector unit 172.2, decision unit 138.4, sequencer 126.0, refit 129.5, moments 134.0, output queue 137.8 (120) | `runs/fit-*.md`, `runs/ooc-*.md` |
-| Rates at full size, front end to RGMII | 3 x 100 MS/s, 2.5 M gates/s, 10 M SRAM writes/s, 160.06 Mb/s of time series | `runs/rates.md`, 6ed857d |
+| Rates at full size, front end to RGMII, core in the image | 3 x 100 MS/s, 2.5 M gates/s, 10 M SRAM writes/s, the whole dwell read by the core, 160.06 Mb/s of time series, 9.76 Mb/s of products | `runs/rates.md`, `make rates` at 89ef14e |
 | Murphi models (host protocol, handshake, corner-turn ownership) | pass, every planted bug caught | `doc/spec/protocols.rst` |
 | Unit testbenches written from the specification | every unit bench of `make verif-unit` passes | `doc/verification.rst`, `make test` |
 | Golden image with the mended shell, committed seed and one of three others | seeds 1 and 4 meet every clock, no hold violation (seed 1: sample_clk 100.95, backend_clk 107.27, eth_tx_clk 146.31, rgmii_rxc 126.60, ctrl_clk 62.80 MHz) | `runs/pnr-g.md` run 13, 7ff70bc |

@@ -84,9 +84,22 @@ FAIL products and image-level SRAM reads not measured: the core is missing or do
 rates: FAIL
 ```
 
+## Run with the core (89ef14e)
+
+`make rates` on an export of 89ef14e ran the image with `rsp_core_s` in
+place and passed in 13.8 minutes (chain 149 s, image 682 s). The core took
+the whole dwell from the SRAM and its products left over RGMII:
+
+```
+RATE SRAM writes 524288 (9.756 M/s over the dwell), reads 524288 (9.756 M/s)
+RATE time series 768 packets, 1075200 sample bytes: 160.06 Mb/s
+RATE products 65536 bytes: 9.76 Mb/s
+17 passed, 0 failed
+rates: PASS
+```
+
 ## Not checked
 
-Products were not measured at either level, because no core forms them,
-so `make rates` fails with `products and image-level SRAM reads not
-measured`. SRAM reads at the rate a core takes them are measured only in the
-chain run, where the stream is taken at full speed.
+The products are measured over one dwell of the image run. Their byte
+count (2,048 gates, two trips, 16-byte records) is set by the settings,
+and their values are not compared with the model in this run.
