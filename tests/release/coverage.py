@@ -42,9 +42,11 @@ def benches():
                        [f"tests/unit/shell/{bench}.sv"]))
     # Core S self-checks, written for Icarus, built here with Verilator
     vectors = "build/release/coverage/vectors"
-    for name, args in (("fft64", [f"+vectors={vectors}"]), ("primitives", [f"+vectors={vectors}"]),
-                       ("moments", [f"+vectors={vectors}"]), ("input", ["+ppm=999000", "+gates=200", "+dwells=3"])):
-        chosen.append(dict(name=f"s_{name}", top=f"tb_s_{name}", args=args, pass_line=f"PASS {name}",
+    for name, result, args in (("fft64", "fft64", [f"+vectors={vectors}"]),
+                               ("primitives", "primitives", [f"+vectors={vectors}"]),
+                               ("moments", "moments", [f"+vectors={vectors}"]),
+                               ("input", "intake", ["+ppm=999000", "+gates=200", "+dwells=3"])):
+        chosen.append(dict(name=f"s_{name}", top=f"tb_s_{name}", args=args, pass_line=f"PASS {result}",
                            vectors=vectors,
                            sources=["rtl/core_s/*.sv", f"tests/unit/s_selfcheck/tb_s_{name}.sv"]))
     chosen.append(dict(name="release_g", top="tb_release", limit=900,

@@ -45,7 +45,15 @@ module tb_s_input;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  always @(posedge clk) if (!rst) begin
+  // Inputs change 1 ns after the rising edge and outputs are read at the
+  // falling edge. Verilator runs a non-blocking assignment in an initial block
+  // as a blocking one, so a drive at the edge itself reaches the DUT a cycle early.
+  task automatic step(input int cycles = 1);
+    repeat (cycles) @(posedge clk);
+    #1;
+  endtask
+
+  always @(negedge clk) if (!rst) begin
     if (intake_stall) stalls++;
     if (slot_start) begin
       if (last_start >= 0 && cycle - last_start < 2240) bad_spacing++;
@@ -59,24 +67,24 @@ module tb_s_input;
 
   task automatic send(input logic [1:0] kind, input int gate, input int stream, input int pulse,
                       input logic [35:0] data);
-    ct_valid  <= 1'b1;
-    ct_kind   <= kind;
-    ct_gate   <= 11'(gate);
-    ct_stream <= 2'(stream);
-    ct_pulse  <= 6'(pulse);
-    ct_data   <= data;
-    @(posedge clk);
-    while (!ct_ready) @(posedge clk);
-    ct_valid <= 1'b0;
+    ct_valid  = 1'b1;
+    ct_kind   = kind;
+    ct_gate   = 11'(gate);
+    ct_stream = 2'(stream);
+    ct_pulse  = 6'(pulse);
+    ct_data   = data;
+    do @(negedge clk); while (!ct_ready);
+    step();
+    ct_valid = 1'b0;
   endtask
 
   initial begin
     if (!$value$plusargs("ppm=%d", period_ppm)) period_ppm = 1000000;
     if (!$value$plusargs("gates=%d", gates)) gates = 40;
     if (!$value$plusargs("dwells=%d", dwells)) dwells = 3;
-    repeat (5) @(posedge clk);
-    rst <= 1'b0;
-    @(posedge clk);
+    step(5);
+    rst = 1'b0;
+    step();
     for (int d = 0; d < dwells; d++) begin
       for (int p = 0; p < 64; p++) begin
         send(2'd0, 0, 0, p, {16'(d), 6'(p), 6'd63, 5'd10, 3'd0});
@@ -91,7 +99,7 @@ module tb_s_input;
             budget += 64'(9) * period_ppm - 1000000;
             while (budget >= 1000000) begin
               budget -= 1000000;
-              @(posedge clk);
+              step();
             end
             send(2'd1, g, s == 0 ? 0 : s == 1 ? 2 : s == 2 ? 1 : 3, p, {18'(g), 18'(p)});
           end
