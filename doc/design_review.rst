@@ -289,7 +289,7 @@ the model, and the status is given as of this revision.
      - Coverage and status
    * - SR-1
      - A gate's decisions alone took 4,658 cycles, and the separation adds
-       about 22 dependent transforms of 164 cycles, so one gate needs
+       about 22 dependent transforms of 163 cycles, so one gate needs
        about 8,200 cycles against the 2,240-cycle slot and every gate is
        dropped at the hand-off.
      - High

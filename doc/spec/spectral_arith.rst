@@ -228,9 +228,10 @@ the peak.
 
 Blocks enter as 64 consecutive samples, with or without idle cycles
 between blocks. A new block can start every 64 cycles, and output position
-``k'`` of a block leaves 84 + ``k'`` cycles after its first sample entered
-(63 cycles of delay lines and 21 registers). Each twiddle takes six of the
-registers, its pair rounding included. A delay line in block RAM is read
+``k'`` of a block leaves 83 + ``k'`` cycles after its first sample entered
+(63 cycles of delay lines and 20 registers). The registers are the input,
+the six stage outputs, six in each twiddle, its pair rounding included, and
+the output. A delay line in block RAM is read
 two addresses ahead of the write into the RAM's output register and then
 into a fabric register, so a word comes back exactly one span after it was
 written. The fabric register keeps the RAM's clock-to-output delay off the
@@ -334,7 +335,7 @@ module alone.
 =============== ======================= ============== ============ ======== === ==========
 Primitive       Module                  Operands       Throughput   Latency  EBR MULT18X18D
 =============== ======================= ============== ============ ======== === ==========
-FFT, inverse    ``rsp_s_fft64``         18-bit complex 1 per cycle  84 + k'  10  3
+FFT, inverse    ``rsp_s_fft64``         18-bit complex 1 per cycle  83 + k'  10  3
 Division        ``rsp_s_ratio``         48-bit pairs   1 per 26     26       0   0
 Exponent        ``rsp_s_exp2``          20 bits        1 per cycle  6        1   0
 Logarithm       ``rsp_s_chain_log2``    48 bits        1 per 3      10       1   0
@@ -360,15 +361,15 @@ such a dependent transform is listed in the table below.
 Step                                      Cycles
 ========================================= ========
 Block in, one sample per cycle            64
-FFT, first sample in to first bin out     84
+FFT, first sample in to first bin out     83
 Window and block shift                    5
 Buffer write and read                     3
 Element-wise step between transforms      8 typical
-Dependent transform period                164
+Dependent transform period                163
 ========================================= ========
 
 The slot of 2,240 cycles therefore holds at most 13 serially dependent
-transforms per gate and polarization (2,132 cycles), whatever the
+transforms per gate and polarization (2,119 cycles), whatever the
 algorithm does between them. The H and V units run side by side, so a step
 that works on both polarizations together costs no extra transforms, but it
 needs the exchange of one scalar per block (the shared block shift) between

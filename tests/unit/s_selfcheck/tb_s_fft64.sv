@@ -19,7 +19,7 @@ module tb_s_fft64;
   rsp_s_fft64 dut (.*);
 
   // output position k' of a block leaves LATENCY + k' cycles after its first sample
-  localparam int LATENCY = 84;
+  localparam int LATENCY = 83;
 
   string path;
   int    stimulus, expected;
@@ -29,6 +29,14 @@ module tb_s_fft64;
   int    block_start [$];
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // Inputs change 1 ns after the rising edge and outputs are read at the
+  // falling edge. Verilator runs a non-blocking assignment in an initial block
+  // as a blocking one, so a drive at the edge itself reaches the DUT a cycle early.
+  task automatic step(input int cycles = 1);
+    repeat (cycles) @(posedge clk);
+    #1;
+  endtask
 
   // ==========================================================================
   // Stimulus
@@ -46,25 +54,25 @@ module tb_s_fft64;
     if (stimulus == 0) $fatal(1, "cannot open vectors in %s", path);
     while (count < limit && $fscanf(stimulus, "%h %h %h %h", gap, inverse, re, im) == 4) begin
       if (gap != 0) begin
-        in_valid <= 1'b0;
-        repeat (gap) @(posedge clk);
+        in_valid = 1'b0;
+        step(gap);
       end
-      in_valid   <= 1'b1;
-      in_first   <= (sent % 64) == 0;
-      in_inverse <= inverse[0];
-      in_re      <= re[17:0];
-      in_im      <= im[17:0];
+      in_valid   = 1'b1;
+      in_first   = (sent % 64) == 0;
+      in_inverse = inverse[0];
+      in_re      = re[17:0];
+      in_im      = im[17:0];
       if (sent == 0) first_in_cycle = cycle;
       if (sent % 64 == 0) block_start.push_back(cycle);
       sent++;
       count++;
-      @(posedge clk);
+      step();
     end
-    in_valid <= 1'b0;
+    in_valid = 1'b0;
   endtask
 
   task automatic settle;
-    repeat (200) @(posedge clk);
+    step(200);
     if (checked != sent) $fatal(1, "FAIL: %0d outputs for %0d inputs", checked, sent);
     if (errors != 0) $fatal(1, "FAIL: %0d of %0d bins differ", errors, checked);
     if (late != 0) $fatal(1, "FAIL: %0d of %0d bins off the latency of %0d", late, checked, LATENCY);
@@ -75,8 +83,8 @@ module tb_s_fft64;
     stimulus = $fopen({path, "/fft_in.txt"}, "r");
     expected = $fopen({path, "/fft_out.txt"}, "r");
     if (stimulus == 0 || expected == 0) $fatal(1, "cannot open vectors in %s", path);
-    repeat (4) @(posedge clk);
-    rst <= 1'b0;
+    step(4);
+    rst = 1'b0;
     send(1 << 30);
     settle();
 
@@ -85,17 +93,17 @@ module tb_s_fft64;
     $fclose(expected);
     expected = $fopen({path, "/fft_out.txt"}, "r");
     for (int i = 0; i < 40; i++) begin
-      in_valid   <= 1'b1;
-      in_first   <= i == 0;
-      in_inverse <= 1'b0;
-      in_re      <= 18'(1000 * i);
-      in_im      <= 18'(-700 * i);
-      @(posedge clk);
+      in_valid   = 1'b1;
+      in_first   = i == 0;
+      in_inverse = 1'b0;
+      in_re      = 18'(1000 * i);
+      in_im      = 18'(-700 * i);
+      step();
     end
-    in_valid <= 1'b0;
-    rst      <= 1'b1;
-    @(posedge clk);
-    rst <= 1'b0;
+    in_valid = 1'b0;
+    rst      = 1'b1;
+    step();
+    rst = 1'b0;
     send(REPEATED * 64);
     settle();
 
@@ -108,7 +116,7 @@ module tb_s_fft64;
   // Check
   // ==========================================================================
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     int bin, inverse, re, im;
     if (!rst && $isunknown(out_valid)) begin
       errors++;
