@@ -568,9 +568,11 @@ module tb_release;
 `ifdef RELEASE_RATE
     run_rates();
 `else
-    // Short pulses with trigger 0 enabled, then RUN
+    // Short pulses with trigger 0 enabled, then RUN. Range zero 400 keeps
+    // R + 4*D*G + 256 inside the 2,000-cycle PRT.
     access(1'b1, 16'h1004, 32'd2000, status, value);
     access(1'b1, 16'h1008, 32'd31, status, value);
+    access(1'b1, 16'h1014, 32'd400, status, value);
     access(1'b1, 16'h1010, 32'd15, status, value);
     access(1'b1, 16'h1044, 32'd50, status, value);
     access(1'b1, 16'h1060, 32'h1, status, value);
@@ -580,8 +582,12 @@ module tb_release;
     check(trigger_count >= 4 && trigger_time[3] - trigger_time[2] > 19_999.0 &&
           trigger_time[3] - trigger_time[2] < 20_001.0,
           $sformatf("%0d triggers, period %0.1f ns", trigger_count, trigger_time[3] - trigger_time[2]));
-    if (EXPECT_SERIES)
+    // The front end holds every pulse for its 9,601-cycle delay line, so the
+    // first gate leaves about 100 us after its trigger
+    if (EXPECT_SERIES) begin
+      for (int wait_us = 0; wait_us < 200 && udp_to_port[2] == 0; wait_us++) #1000;
       check(udp_to_port[2] > 0, $sformatf("%0d time-series packets", udp_to_port[2]));
+    end
 
     access(1'b1, 16'h1000, 32'h0, status, value);
     access(1'b0, 16'h1140, 32'h0, status, value);
