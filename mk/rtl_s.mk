@@ -17,8 +17,7 @@ S_SELFCHECK := tests/unit/s_selfcheck
 # sources of each self-check, so that one unit under construction does not
 # stop the checks of the others
 S_FFT_RTL       := rtl/core_s/rsp_s_fft64.sv rtl/core_s/rsp_s_fft_stage.sv rtl/core_s/rsp_s_fft_twiddle.sv
-S_PRIMITIVE_RTL := rtl/core_s/rsp_s_exp2.sv rtl/core_s/rsp_s_sqrt.sv rtl/core_s/rsp_s_top_bit.sv \
-                   rtl/core_s/rsp_s_wide_multiply.sv
+S_PRIMITIVE_RTL := rtl/core_s/rsp_s_exp2.sv rtl/core_s/rsp_s_sqrt.sv rtl/core_s/rsp_s_top_bit.sv
 # the refit engine and moments unit share these three
 S_CHAIN_RTL     := rtl/core_s/rsp_s_turn_cordic.sv rtl/core_s/rsp_s_chain_log2.sv \
                    rtl/core_s/rsp_s_limb_multiply.sv

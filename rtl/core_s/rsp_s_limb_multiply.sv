@@ -2,10 +2,9 @@
 // rsp_s_limb_multiply.sv : wide product on MULT18X18D limbs
 // ============================================================================
 
-// The product of rsp_s_wide_multiply, with every limb product held in the
-// output register of its MULT18X18D and registered operands held in its
-// input registers, so that neither takes fabric flip-flops. The latency is 2
-// cycles, or 3 with registered operands.
+// Every limb product is held in the output register of its MULT18X18D and
+// registered operands in its input registers, so that neither takes fabric
+// flip-flops. The latency is 2 cycles, or 3 with registered operands.
 module rsp_s_limb_multiply #(
   parameter int A_WIDTH         = 48,
   parameter int B_WIDTH         = 17,
