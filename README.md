@@ -75,6 +75,7 @@ minutes (23 targets, 45 unit benches and `top_s`).
 | Out of context, a third above the clock, units alone | front end 137.7 MHz and converter 169.1 (133); lane 134.6, vector unit 172.2, decision unit 138.4, sequencer 126.0, refit 129.5, moments 134.0, output queue 137.8 (120) | `runs/fit-*.md`, `runs/ooc-*.md` |
 | Rates at full size, front end to RGMII, core in the image | 3 x 100 MS/s, 2.5 M gates/s, 10 M SRAM writes/s, the whole dwell read by the core, 160.06 Mb/s of time series, 9.76 Mb/s of products | `runs/rates.md`, `make rates` at 89ef14e |
 | Murphi models (host protocol, handshake, corner-turn ownership) | pass, every planted bug caught | `doc/spec/protocols.rst` |
+| Line coverage of the RTL | 98.0% of 7,241 lines against 90%, every testbench counted | `runs/coverage.md`, `make coverage` at bfa479a |
 | Unit testbenches written from the specification | every unit bench of `make verif-unit` passes | `doc/verification.rst`, `make test` |
 | Golden image with the mended shell, committed seed and one of three others | seeds 1 and 4 meet every clock, no hold violation (seed 1: sample_clk 100.95, backend_clk 107.27, eth_tx_clk 146.31, rgmii_rxc 126.60, ctrl_clk 62.80 MHz) | `runs/pnr-g.md` run 13, 7ff70bc |
 | Golden image clock crossings | 1,389 crossing registers listed, 0 unlisted, 34 routed delays within bound | `runs/pnr-g.md` run 13, 7ff70bc |
@@ -107,7 +108,6 @@ with its reason. Failing tests stay in the run and are listed in
 | Four-state run also blocked by the sequencer and block store | open | Icarus 13 cannot compile the sequencer's watchdog line and whole-array copies or the store's unpacked array parameter |
 | Resource estimates | over, in logic cells (LUT4 plus two per carry cell): shell 14,716 against 9,200; spectral engine 32,502 (afa0713) and refit 6,923 against 14,000 together; front end 12,433 against 14,800 and moments 6,294 against 6,400 are within | The widths follow the bit-exact model. The estimates are not targets and nothing was cut to meet them. |
 | Tap control step direction | open | `capture_delay` takes a pair's step direction one cycle before it decides the step, so a `DELAY_TAPS` write that lands between the two steps that pair once the wrong way; the move then takes two more visits (about 3.4 us) and the converter stays marked invalid meanwhile. Stated in *Registers* 2; not mended. |
-| Line coverage | 67.7% against 90%, not remeasured | measured before the spectral engine existed |
 | Floorplan | shell regions only; front-end and core regions dropped | *Floorplan* (specification). Core regions congested routing (`runs/pnr-s.md` run 2), and the locked images place without regions. The shell regions cost the golden placement about 20 to 30 minutes a seed. |
 | Repeated code | open | Found with a listing of repeated lines. The variant S and golden tops repeat about 100 lines of ports and I/O wiring. The leading-one search of the logarithm exists twice (`rsp_s_decision_log2`, `rsp_s_chain_log2`), with different pipelines. `rsp_s_vector_mult` repeats `rsp_mult` with an unsigned operand. The V and B converter instances of `rsp_front_end` repeat about 25 lines of port connections. The lane and vector benches repeat their store model, and the corner-turn claim bench the corner-turn bench's harness. |
 | Variant M | not started | planned after variant S |

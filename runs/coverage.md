@@ -91,3 +91,40 @@ The threshold is seen to act alone with `--only release_g`: at
 `--threshold 90` the run prints the files below 90% and
 `FAIL total line coverage ... is below 90%`; at `--threshold 1` that line is
 gone and only the missing core fails the run.
+
+## Run with the whole core (bfa479a)
+
+`make coverage` on an export of 89ef14e counted 97.9% of 7,247 lines and
+still failed, because two core S self-checks did not pass under Verilator:
+
+```
+FAIL testbench s_fft64 did not pass (no result line, exit 1); its lines are not counted
+FAIL testbench s_input did not pass (no result line, exit 1); its lines are not counted
+```
+
+Both testbenches drove their inputs with non-blocking assignments from
+initial blocks, which Verilator runs as blocking, so the unit took each
+input one edge early. The intake bench then saw 4,476 false stall cycles,
+and the transform bench measured its latency one cycle off. With inputs
+changed 1 ns after the edge and outputs read at the falling edge, both
+simulators agree. The transform takes 83 + k' cycles, as `rsp_s_fft64` and
+the lane's `FFT_LATENCY` have it, and the 84 of the arithmetic
+specification and of the old bench was corrected (1613013). coverage.py
+also looked for `PASS input` while the bench prints `PASS intake`
+(fe520f8). The unused `rsp_s_wide_multiply` (0 of 6 lines) was removed
+(bfa479a).
+
+| Run (commit) | Lines | Covered | Testbenches not counted |
+|---|---:|---:|---|
+| 89ef14e | 7,247 | 97.9% | 2, `s_fft64` and `s_input` |
+| 1613013 | 7,247 | 97.9% | none, passes |
+| bfa479a | 7,241 | 98.0% | none, passes (412 s) |
+
+The files still below 90% at bfa479a are listed below.
+
+| File | Coverage | Lines not reached |
+|---|---:|---:|
+| rtl/core_s/rsp_s_decision_notch.sv | 74.8% | 30 |
+| rtl/shell/ctrl_registers.sv | 79.9% | 39 |
+| rtl/shell/fifo_sample.sv | 75.0% | 4 |
+| rtl/shell/sample_registers.sv | 85.3% | 23 |
