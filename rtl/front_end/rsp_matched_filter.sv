@@ -91,8 +91,11 @@ module rsp_matched_filter
     logic [35:0] coef_word;
     logic [7:0]  coef_write_address;
 
+    // Without a file the banks read zero until the host writes a set, as the
+    // block RAM does after configuration
     initial begin
       if (COEF_FILE != "") $readmemh(COEF_FILE, coef_ram);
+      else for (int word = 0; word < 256; word++) coef_ram[word] = '0;
     end
 
     assign coef_write_address = {coef_bank, coef_address[7:1]};

@@ -53,9 +53,10 @@ def elaborate(image, top, log):
     """The RTL through the yosys SystemVerilog frontend, flattened, without mapping."""
     design = os.path.join(BUILD, f"{image}_elaborated.json")
     verilog = os.path.join(BUILD, f"{image}_elaborated.v")
-    # SYNTHESIS is undefined so that the simulation view of the RTL is taken,
-    # with the device cells from the testbench models
-    script = (f"read_slang -U SYNTHESIS --empty-blackboxes -v {ECP5}/cells_bb.v --top {top} "
+    # SYNTHESIS is defined because yosys cannot elaborate the $error checks
+    # that the RTL keeps under ifndef SYNTHESIS. The multipliers are then
+    # MULT18X18D cells, simulated with the model of this folder.
+    script = (f"read_slang -D SYNTHESIS --empty-blackboxes -v {ECP5}/cells_bb.v --top {top} "
               f"{' '.join(sources(image))}; "
               f"hierarchy -top {top}; proc; flatten; bwmuxmap; opt_clean; write_json {design}")
     environment = dict(os.environ, TMPDIR="/tmp", TERM="xterm")

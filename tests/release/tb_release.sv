@@ -390,6 +390,13 @@ module tb_release;
                received[first + 20], received[first + 21], received[first + 23], received[first + 28],
                received[first + 31], received[first + 36], received[first + 37], received[first + 42],
                received[first + 44]);
+    // A frame with an unknown byte counts as bad, because its FCS would
+    // compare equal to a CRC formed over the same unknown bytes
+    for (int i = first; i < first + length + 4; i++)
+      if ($isunknown(received[i])) begin
+        fcs_errors++;
+        return;
+      end
     if (crc32(length, 1'b1, first) !== fcs) begin
       fcs_errors++;
       return;
