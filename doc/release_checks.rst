@@ -25,16 +25,16 @@ Icarus 13, yosys 0.69).
 Target            Checks                                   Run time  Status
 ================= ======================================== ========= ==============================================
 ``coverage``      90% of the RTL lines reached             7 min     passes: 98.0% at bfa479a, section 2.3
-``netlist-smoke`` golden and variant S netlists answer     4 min     fails: golden passes, variant S cannot run
-                  over the PHY and pulse the triggers      (golden)  yet (core does not build)
-``fourstate``     no unknown control output after every    2 to 3    fails: golden passes, variant S cannot run
-                  reset release                            min each  yet (core does not build)
+``netlist-smoke`` golden and variant S netlists answer     24 min    passes at bfa479a, section 3.3
+                  over the PHY and pulse the triggers
+``fourstate``     no unknown control output after every    21 min    passes at 4aa8885, section 4.3
+                  reset release
 ``rates``         stated rates, measured in simulation     14 min    passes at 89ef14e, products included
                                                                      (section 5)
 ================= ======================================== ========= ==============================================
 
-The ``fourstate`` target takes longer than two minutes, so none of the four
-is in the CI list.
+Each target takes 7 to 24 minutes, so none is in the CI list. They run in
+``make full``.
 
 2. Line Coverage
 ----------------
@@ -129,10 +129,13 @@ receives and checks every frame the image sends. The sequence is:
 #. ``SEQUENCE_STATUS`` polled until the sequencer runs and no domain is held.
 #. ``LED`` written and seen on ``led[7:4]``.
 #. ``SERIES_GATES`` (back-end domain) written and read back.
-#. PRT 2,000, 32 gates, 16-pulse dwells, trigger 0 enabled, ``RUN`` set.
-   Four triggers must follow at 20.000 us, and ``TIMING_STATUS`` must show
-   the pulse count. Variant S must also send time-series packets.
-#. No frame from the image with a bad FCS.
+#. PRT 2,000, 32 gates, range zero 400 (inside the settings rules of
+   *Front End RTL*, section 4), 16-pulse dwells, trigger 0 enabled, ``RUN``
+   set. Four triggers must follow at 20.000 us, and ``TIMING_STATUS`` must
+   show the pulse count. Variant S must also send a time-series packet
+   within 300 us of ``RUN``, because the front end's delay line holds every
+   pulse for 9,601 cycles.
+#. No frame from the image with a bad FCS or an unknown byte.
 
 Register accesses follow the host protocol of *Host Interface*, section
 2.1, one access per request. The first request opens the host's table
@@ -142,29 +145,20 @@ answer gives.
 3.3 Result
 ~~~~~~~~~~
 
-The target simulates in Verilator, which runs the golden netlist in under
-four minutes. Icarus takes the same netlist and models
-(``--simulator icarus``) in 34 minutes, with the same result. Results of the last runs, on the
-golden netlist of ``make synth-g`` from the tree at commit f80aee0, are in
-the table below.
+The target simulates in Verilator. Icarus takes the same netlist and models
+(``--simulator icarus``) in about 34 minutes for the golden image. Results
+of the last runs are listed in the table below.
 
-=================================== ========== ======== ==========================================
-Run                                 Simulator  Time     Result
-=================================== ========== ======== ==========================================
-``rsp_top_g`` netlist               Verilator  222 s    11 passed, 0 failed
-``rsp_top_g`` netlist, bit 1 of the Verilator  261 s    9 passed, 2 failed (``IDENTITY`` reads
-register read data undriven                             0x52535045, sequencer status wrong)
-``rsp_top_g`` netlist               Icarus     2,019 s  11 passed, 0 failed
-``rsp_top_g`` netlist, bit 1 of the Icarus     stopped  ``FAIL IDENTITY status 0 value 0x5253504X``,
-register read data undriven                    at 34    the undriven bit read as X; the run was
-                                               min      stopped there
-``rsp_top_s`` netlist               none       none     not run: ``rsp_core_s`` does not build, so
-                                                        ``make synth-s`` cannot make the netlist
-=================================== ========== ======== ==========================================
-
-Before the block RAM model was added, the golden netlist answered ARP with
-an all-zero body and never answered a register request, because every
-DP16KD read as zero.
+=================================== ========== ======== ========== ==========================================
+Run                                 Simulator  Time     Commit     Result
+=================================== ========== ======== ========== ==========================================
+``rsp_top_g`` netlist               Verilator  195 s    bfa479a    11 passed, 0 failed
+``rsp_top_s`` netlist               Verilator  1,076 s  bfa479a    12 passed, 0 failed, one time-series
+                                                                   packet, 20 frames with a good FCS
+``rsp_top_g`` netlist, bit 1 of the Verilator  261 s    f80aee0    9 passed, 2 failed (``IDENTITY`` reads
+register read data undriven                                        0x52535045, sequencer status wrong)
+``rsp_top_g`` netlist               Icarus     2,019 s  f80aee0    11 passed, 0 failed
+=================================== ========== ======== ========== ==========================================
 
 4. Four-State Run
 -----------------
@@ -202,30 +196,31 @@ a second release as well. The run fails unless each domain was released
 Icarus 13 does not accept the RTL as written. The run therefore takes the
 RTL through the yosys SystemVerilog frontend (``read_slang``, ``proc``,
 ``flatten``, ``bwmuxmap``, ``opt_clean``), unmapped, and simulates the
-result. Registers without a reset or initial value start at X as in the
-source. Conditions become multiplexers, whose select at X gives X rather
-than the else branch, so this run is stricter than an event simulation of
-the source. The target still compiles the sources directly each time and
-prints what Icarus rejects. The constructs rejected at the last run, and
-the change each would need, are listed in the table below.
+result. ``SYNTHESIS`` is defined for that elaboration, because yosys
+cannot elaborate the ``$error`` checks that the RTL keeps under ``ifndef
+SYNTHESIS``. The multipliers are then MULT18X18D cells with the model of
+``tests/release``, and the golden elaboration is the same either way.
+Registers without a reset or initial value start at X as in the source.
+Conditions become multiplexers, whose select at X gives X rather than the
+else branch, so this run is stricter than an event simulation of the
+source. The target still compiles the sources directly each time and
+prints what Icarus rejects. At commit 4aa8885 these are the structure
+assignment patterns of ``rsp_core_s`` (lines 237 to 257), the unpacked
+array parameter of ``rsp_s_block_store`` (line 57) and the member selects
+of function results in ``rsp_s_sequencer`` (lines 766, 1348 to 1357 and
+1404).
 
-=========================================== ==================================== ============================================
-Place                                       Construct                            Change
-=========================================== ==================================== ============================================
-``rtl/shell/sample_registers.sv`` 179       assignment pattern with member       positional pattern in declaration order, or
-                                            names (``'{prt: ...}``)              one assignment per field
-``rtl/shell/ctrl_registers.sv`` 112         function input with an unpacked      pass the packed 168-bit ``delay_target``
-                                            dimension (``logic [7:0] fields      or read ``delay_field`` in the function
-                                            [21]``)
-``rtl/shell/reset_sequencer.sv`` 123, 136   enum state assigned from a           ``state_t'(...)`` cast or an if/else
-                                            conditional of enum constants
-=========================================== ==================================== ============================================
+4.3 Result
+~~~~~~~~~~
 
-The second and third rows were found on a copy of the RTL in which the
-first was changed, because Icarus stops at the first failing stage. In
-the same run of the variant S sources (with the core tied off) no line of
-the front end or of core S was rejected. More lines may follow once these
-are changed.
+At commit 4aa8885 both images pass: the golden image in 108 s (15 checks)
+and variant S in 1,105 s (16 checks, one time-series packet, 20 frames with
+no bad FCS and no unknown byte). Every domain is released with no unknown
+control output. Without the zero start of the matched-filter coefficient
+RAM (*Front End RTL*, section 5) the variant S run fails: the unknown
+coefficients reach the SRAM write data and the time-series payload, and
+the run reports unknown Ethernet outputs, 10 bad frames and 1,790 unknown
+control outputs in domain 3.
 
 5. Rates
 --------
@@ -344,6 +339,9 @@ netlist-smoke  golden netlist with the driver of bit 1 of the     ``FAIL IDENTIT
                register read data removed (``--break-net``)       ``FAIL SEQUENCE_STATUS``, 9 passed, 2 failed
 fourstate      ``--plant-x``, trigger 1 forced to X for four      ``FAIL domain 1: 3 releases, 1 unknown control
                sample clocks after ``RUN``                        outputs after 16 cycles``
+fourstate      variant S with the matched-filter coefficient RAM  ``FAIL 29 frames from the image, 10 FCS errors``
+               left unknown                                       (frames with an unknown byte) and unknown
+                                                                  Ethernet outputs, 13 passed, 3 failed
 rates          ``+decimation=11`` at the same PRT                 7 of 8 checks fail, ``7636 SRAM writes in the
                                                                   dwell, want 524288``, 2 partial pulses
 boot-image     golden image moved from 0xC00000 to 0x800000       ``result boot fail golden_at_c00000``, with the

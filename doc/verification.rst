@@ -448,10 +448,8 @@ below.
   assignment patterns of ``rsp_core_s``, the member selects of function
   results in ``rsp_s_sequencer`` or the unpacked array parameter of
   ``rsp_s_block_store``. The four-state run of the release checks
-  (``make fourstate``) takes the yosys elaboration for the image that
-  Icarus refuses, and for variant S that elaboration stops at the
-  ``$error`` tasks of ``rsp_core_s``, so no four-state result exists for
-  variant S. The golden image passes it.
+  (``make fourstate``, *Release Checks*, section 4) takes the yosys
+  elaboration of the same RTL and passes for both images at 4aa8885.
 * ``top_s_full`` and ``ct_memory_full`` (``make verif-full``) were not run.
   The full-size image run takes about ten hours of simulation. The front
   end alone was run bit-exact on a full-size dwell pair (*Front End RTL*,

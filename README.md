@@ -75,6 +75,7 @@ minutes (23 targets, 45 unit benches and `top_s`).
 | Out of context, a third above the clock, units alone | front end 137.7 MHz and converter 169.1 (133); lane 134.6, vector unit 172.2, decision unit 138.4, sequencer 126.0, refit 129.5, moments 134.0, output queue 137.8 (120) | `runs/fit-*.md`, `runs/ooc-*.md` |
 | Rates at full size, front end to RGMII, core in the image | 3 x 100 MS/s, 2.5 M gates/s, 10 M SRAM writes/s, the whole dwell read by the core, 160.06 Mb/s of time series, 9.76 Mb/s of products | `runs/rates.md`, `make rates` at 89ef14e |
 | Murphi models (host protocol, handshake, corner-turn ownership) | pass, every planted bug caught | `doc/spec/protocols.rst` |
+| Release simulations of both images | netlist smoke test of both netlists (bfa479a), four-state run of both RTL images (4aa8885), full-size rates with products (89ef14e) pass | *Release Checks* 3 to 5, `runs/release-sim.md` |
 | Line coverage of the RTL | 98.0% of 7,241 lines against 90%, every testbench counted | `runs/coverage.md`, `make coverage` at bfa479a |
 | Unit testbenches written from the specification | every unit bench of `make verif-unit` passes | `doc/verification.rst`, `make test` |
 | Golden image with the mended shell, committed seed and one of three others | seeds 1 and 4 meet every clock, no hold violation (seed 1: sample_clk 100.95, backend_clk 107.27, eth_tx_clk 146.31, rgmii_rxc 126.60, ctrl_clk 62.80 MHz) | `runs/pnr-g.md` run 13, 7ff70bc |
@@ -95,7 +96,7 @@ with its reason. Failing tests stay in the run and are listed in
 | Variant S routing, seeds, bitstream, crossings, shell placement compare | not run | needs the locked placement above |
 | Core timing out of context | missed: whole core 84.3 MHz (`make ooc-core-s`, afa0713; 98.6 MHz on another placement), engine 101.7 MHz (`make ooc-s-spectral`, afa0713; 108.9 MHz on seed 1) against 120 | `runs/ooc-core-timing.md`, `runs/fit-lane-vector.md`. The worst paths lie in the output queue (dwell-end table to queue level, 10.2 ns of routing), the vector unit's window weight and the lane's second transform, and move between units from one placement to the next. The in-image figure needs the routed image. |
 | Full dwell pair through the top (DR-1, `top_s_full`, `ct_memory_full`) | not run | about ten hours of simulation; the front end alone was run bit-exact on a full-size dwell pair |
-| Four-state run of the variant S top (`top_xcheck`) | not run | Icarus 13 stops with an internal assertion while elaborating `rsp_s_lane` (a member select of an unpacked array of structures in a port connection) |
+| Four-state testbench `top_xcheck` compiled by Icarus directly | fails to build | Icarus 13 cannot compile the structure assignment patterns of `rsp_core_s`, the member selects of function results in `rsp_s_sequencer` or the unpacked array parameter of `rsp_s_block_store`. The release four-state run (`make fourstate`) takes the yosys elaboration of the same RTL and passes for both images at 4aa8885 (*Release Checks* 4.3). |
 | Normalization corner of a 20-bit block | open | A stored block whose peak is 262,143 rounds to 131,072 at its descriptor shift, one code above the transform input; the model normalizes a second time inside the transform. No traced gate reaches it. The arithmetic specification needs a symmetric saturation at that narrowing. |
 | `a_zero` of the operator's subtraction after the dwell cut | open | The sequencer takes it from the stored block's length, while the model also counts a block that the cut at the dwell length clears. They differ only for dwells under 64 pulses and were never seen to. |
 | Second trip 25 dB down at 1 m/s weather width (model) | missed: 22.5 dB (second trip 10 dB over, X band), 13.1 dB (second-review case 3, X band), 23.2 dB (case 3, C band), 24.3 dB (DR-5) | Two 1 m/s echoes at a 1 kHz PRF fill most of the 64 bins, so the random-phase split between the trips breaks down. |
@@ -105,7 +106,6 @@ with its reason. Failing tests stay in the run and are listed in
 | Boot image with the golden fallback | flow built, not run on real images | `make boot-image` packs the images with a boot address and checks the flash map; it was run only with the golden image in both slots (13 of 13 checks). It needs a routed variant S image. The flash map is in *Ports* 2.4. |
 | RGMII receive setup | missed: -0.985 ns | *External Interface Timing Budgets* 3.3, with the input buffer in both the clock and the data path. The capture edge spreads over 2.05 ns, so neither the PHY's receive delay (1.70 ns left for the cell) nor a fixed data delay (about 0.1 ns either side, below the tap tolerance) mends it. It needs a capture clock with its insertion cancelled (a PLL on RXC), which the shell does not have; not mended. |
 | Sharing one logarithm in the band decision | withdrawn | it would save about 310 cells, but a band and a notch request that meet make one wait a cycle, which can end a task a cycle late, so the shared unit is not bit for bit for every input (`runs/fit-decision.md`) |
-| Four-state run also blocked by the sequencer and block store | open | Icarus 13 cannot compile the sequencer's watchdog line and whole-array copies or the store's unpacked array parameter |
 | Resource estimates | over, in logic cells (LUT4 plus two per carry cell): shell 14,716 against 9,200; spectral engine 32,502 (afa0713) and refit 6,923 against 14,000 together; front end 12,433 against 14,800 and moments 6,294 against 6,400 are within | The widths follow the bit-exact model. The estimates are not targets and nothing was cut to meet them. |
 | Tap control step direction | open | `capture_delay` takes a pair's step direction one cycle before it decides the step, so a `DELAY_TAPS` write that lands between the two steps that pair once the wrong way; the move then takes two more visits (about 3.4 us) and the converter stays marked invalid meanwhile. Stated in *Registers* 2; not mended. |
 | Floorplan | shell regions only; front-end and core regions dropped | *Floorplan* (specification). Core regions congested routing (`runs/pnr-s.md` run 2), and the locked images place without regions. The shell regions cost the golden placement about 20 to 30 minutes a seed. |

@@ -15,3 +15,4 @@ routed image's placement sits beside its record.
 | `engine-schedule.md` | schedule model of the spectral engine at the full gate rate, and the deadlock found at gate 510 |
 | `rates.md` | full-size rates from the front end to RGMII |
 | `coverage.md` | line coverage of the testbenches |
+| `release-sim.md` | netlist smoke test and four-state run of both images |
