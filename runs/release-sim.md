@@ -58,7 +58,7 @@ frame with an unknown byte as bad (4aa8885).
 | fourstate g | afa0713 | 172 s | 15 passed, 0 failed |
 | fourstate s | afa0713 | none | yosys stops at `$error` |
 | fourstate s, SYNTHESIS defined | afa0713 | 980 s | 15 passed, 1 failed, unknown SRAM write data |
-| fourstate s, without the RAM fix | 4aa8885 tree, RTL of 1ea36e5 | 1,270 s | 13 passed, 3 failed, 10 frames with unknown bytes |
+| fourstate s, without the RAM fix | 4aa8885 less its RAM change | 1,270 s | 13 passed, 3 failed, 10 frames with unknown bytes |
 | fourstate g and s | 4aa8885 | 108 s and 1,105 s | 15 and 16 passed, 0 failed |
 
 ## Not checked
