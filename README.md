@@ -50,11 +50,15 @@ brought the variant S image to 75,677 of 83,640 logic cells (90.5%),
 70,325 flip-flops, 197 of 208 DP16KD and 135 MULT18X18D (`make pack-s` on
 59ca326, `runs/pnr-s.md` run 6, from 82,730 cells at 2c5dfb6). Its first
 locked placement stops in the placer, for causes listed below, so it has
-not been routed. The golden image meets every clock on seeds 1 and 4 (`runs/pnr-g.md` run 13, 7ff70bc), and its
-crossings are within bound. The shell placement is locked from its seed 1.
+not been routed. The golden image meets every clock on seeds 1 and 4
+(`runs/pnr-g.md` run 13, 7ff70bc), and its crossings are within bound. The
+shell placement is locked from its seed 1. The release simulations pass
+for both images: line coverage 98.0%, the netlist smoke test, the
+four-state run and the full-size rates with products (*Release Checks*).
 Variant M is not started. Each figure below names the record and the
-commit it came from. `.ci/run` passed on a clean clone of afa0713 in 7
-minutes (23 targets, 45 unit benches and `top_s`).
+commit it came from. `.ci/run` passed on a clean clone of 5fd4118 in 7
+minutes (23 targets, 45 unit benches and `top_s`); later commits change
+documents only.
 
 ### Met
 
