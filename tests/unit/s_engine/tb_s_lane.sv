@@ -78,63 +78,54 @@ module tb_s_lane;
   localparam int DOT_LEAD        = 8;
   localparam int RESULT_LAG      = 5;
   localparam int DONE_LAG        = 6;
+  localparam int PASS_PERIOD     = 64;
 
   // the lane's own constant, read through the hierarchy
   int write_delay = 0;
 
+  `include "engine_store.svh"
+
   // ==========================================================================
-  // Block store and difference table, two-cycle reads
+  // Dot operand and difference table, two-cycle reads
   // ==========================================================================
 
-  logic [84:0] store [11][CONTEXTS][64];
+  logic [84:0] p_stage;
   logic [15:0] differences [CONTEXTS][64];
-  logic [84:0] a_stage, b_stage, p_stage;
   logic [15:0] difference_stage;
 
-  function automatic logic [84:0] junk();
-    return {$urandom, $urandom, $urandom};
-  endfunction
-
-  function automatic logic [84:0] stored(input logic [3:0] bank, input logic [8:0] address);
-    if (bank > 4'd10 || address[8:6] >= 3'(CONTEXTS)) return junk();
-    return store[bank][address[8:6]][address[5:0]];
-  endfunction
-
   always_ff @(posedge clk) begin
-    a_stage     <= a_read_valid ? stored(a_read_bank, a_read_address) : junk();
-    b_stage     <= b_read_valid ? stored(b_read_bank, b_read_address) : junk();
-    p_stage     <= p_read_valid ? stored(p_read_bank, p_read_address) : junk();
-    a_read_data <= a_stage;
-    b_read_data <= b_stage;
-    p_read_data <= p_stage;
+    p_stage          <= p_read_valid ? stored(p_read_bank, p_read_address) : junk();
+    p_read_data      <= p_stage;
     difference_stage <= difference_address[8:6] >= 3'(CONTEXTS) ? 16'($urandom)
                                                         : differences[difference_address[8:6]][difference_address[5:0]];
     difference_data  <= difference_stage;
-    if (w_write_valid && w_write_bank <= 4'd10 && w_write_address[8:6] < 3'(CONTEXTS))
-      store[w_write_bank][w_write_address[8:6]][w_write_address[5:0]] <= w_write_data;
   end
 
   // ==========================================================================
   // Vectors
   // ==========================================================================
 
-  class LanePass;
-    int          step, number;
-    logic [1:0]  kind, power_row;
+  class LanePass extends EnginePass;
+    logic [1:0]  power_row;
     logic        inverse, trip, a_live, a_zero, b_zero, write_on, power_on, dot_on, final_on, final_trip;
-    logic [3:0]  a_bank, b_bank, write_bank, dot_bank;
+    logic [3:0]  dot_bank;
     logic [5:0]  a_shift, b_shift, dot_shift;
     logic [63:0] a_mask, out_mask, final_keep;
     logic [6:0]  a_align, b_align;
-    logic [47:0] final_noise_h, final_noise_v, dot_h, dot_v;
-    logic [4:0]  length;
-    logic [84:0] a [64], b [64], p [64], out [64];
+    logic [47:0] final_noise_h, final_noise_v;
+    logic [84:0] a [64], b [64], p [64];
     logic [41:0] power [64];
     logic [47:0] load_h [64], load_v [64];
     // run
-    int          context_id, tag;
-    longint      taken;
-    bit          waited;
+    int          tag;
+
+    virtual function string where();
+      return $sformatf("pass %0d (step %0d, kind %0d, context %0d)", number, step, kind, context_id);
+    endfunction
+
+    virtual function bit forms_dot();
+      return dot_on;
+    endfunction
   endclass
 
   class Gate;
@@ -145,11 +136,6 @@ module tb_s_lane;
 
   Gate gates [$];
   int  total_passes = 0;
-
-  function automatic string where(input LanePass entry);
-    return $sformatf("pass %0d (step %0d, kind %0d, context %0d)", entry.number, entry.step, entry.kind,
-                     entry.context_id);
-  endfunction
 
   task automatic load_vectors(input string path);
     int          fd, count;
@@ -218,14 +204,9 @@ module tb_s_lane;
   // Issue: up to seven gates in flight, one context each
   // ==========================================================================
 
-  longint  cycle = 0;
   LanePass flight [$];
   LanePass presented;
   Gate     active [CONTEXTS];
-  bit      busy [CONTEXTS];
-  int      next_gate = 0, finished_gates = 0, issued = 0, back_to_back = 0;
-  int      gap_percent = 20, seed = 1, hold = 0;
-  longint  last_taken = -1000, longest_period = 0;
 
   function automatic bit uses_a(input LanePass entry);
     return entry.kind != 2'd1;
@@ -303,13 +284,7 @@ module tb_s_lane;
   initial begin
     string path;
     int    candidates [$];
-    if (!$value$plusargs("vectors=%s", path)) $fatal(1, "FAIL no +vectors=");
-    void'($value$plusargs("gap=%d", gap_percent));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    for (int b = 0; b < 11; b++)
-      for (int c = 0; c < CONTEXTS; c++)
-        for (int k = 0; k < 64; k++) store[b][c][k] = junk();
+    open_run(path);
     load_vectors({path, "/lane.txt"});
     write_delay = dut.WRITE_DELAY;
     if (write_delay != SPECIFIED_DELAY)
@@ -372,8 +347,6 @@ module tb_s_lane;
   // Monitors, sampled at the falling edge
   // ==========================================================================
 
-  always @(posedge clk) cycle <= cycle + 1;
-
   function automatic int bit_reverse(input int index);
     int result = 0;
     for (int i = 0; i < 6; i++) result |= ((index >> i) & 1) << (5 - i);
@@ -387,24 +360,7 @@ module tb_s_lane;
     bit      expected;
 
     // taking
-    if (issue_valid && !issue_ready && presented != null) presented.waited = 1'b1;
-    if (issue_valid && issue_ready) begin
-      if (presented == null || presented.taken >= 0) begin
-        check(0, "issue taken twice");
-      end else begin
-        presented.taken = cycle;
-        // a pass held back by issue_ready enters in the cycle after the last read
-        if (presented.waited) begin
-          back_to_back++;
-          if (cycle - last_taken > longest_period) longest_period = cycle - last_taken;
-          check(cycle - last_taken <= 64, $sformatf("%s: taken %0d cycles after the pass before, held back",
-                                                    where(presented), cycle - last_taken));
-        end
-        last_taken = cycle;
-        flight.push_back(presented);
-        issued++;
-      end
-    end
+    if (take(presented)) flight.push_back(presented);
 
     // the pass in each window of this cycle
     operand     = null;
@@ -422,21 +378,13 @@ module tb_s_lane;
 
     // operands and differences: word n at n
     if (operand != null) age = cycle - operand.taken;
-    expected = operand != null && uses_a(operand);
-    if (expected || a_read_valid)
-      check(a_read_valid == expected && (!expected || (a_read_bank == operand.a_bank &&
-                                                       a_read_address == {3'(operand.context_id), 6'(age)})),
-            $sformatf("cycle %0d: a read %0d bank %0d address %0h, expected %s", cycle, a_read_valid, a_read_bank,
-                      a_read_address, expected ? $sformatf("%s word %0d", where(operand), age) : "none"));
-    expected = operand != null && uses_b(operand);
-    if (expected || b_read_valid)
-      check(b_read_valid == expected && (!expected || (b_read_bank == operand.b_bank &&
-                                                       b_read_address == {3'(operand.context_id), 6'(age)})),
-            $sformatf("cycle %0d: b read %0d bank %0d address %0h, expected %s", cycle, b_read_valid, b_read_bank,
-                      b_read_address, expected ? $sformatf("%s word %0d", where(operand), age) : "none"));
+    check_read("a", a_read_valid, a_read_bank, a_read_address, operand != null && uses_a(operand), operand,
+               int'(age));
+    check_read("b", b_read_valid, b_read_bank, b_read_address, operand != null && uses_b(operand), operand,
+               int'(age));
     if (operand != null && operand.kind != 2'd0)
       check(difference_address == {3'(operand.context_id), 6'(age)},
-            $sformatf("%s: difference address %0h at pulse %0d", where(operand), difference_address, age));
+            $sformatf("%s: difference address %0h at pulse %0d", operand.where(), difference_address, age));
 
     // dot operand: word of output position k' at WRITE_DELAY - 8 + k'
     expected = dot_pass != null;
@@ -445,19 +393,11 @@ module tb_s_lane;
       check(p_read_valid == expected && (!expected || (p_read_bank == dot_pass.dot_bank &&
                                                        p_read_address == {3'(dot_pass.context_id), 6'(bin)})),
             $sformatf("cycle %0d: p read %0d bank %0d address %0h, expected %s", cycle, p_read_valid, p_read_bank,
-                      p_read_address, expected ? $sformatf("%s bin %0d", where(dot_pass), bin) : "none"));
+                      p_read_address, expected ? $sformatf("%s bin %0d", dot_pass.where(), bin) : "none"));
 
     // writes: bin k' at WRITE_DELAY + k'
-    expected = write_pass != null && write_pass.write_on;
     if (write_pass != null) bin = bit_reverse(int'(cycle - write_pass.taken) - write_delay);
-    if (expected || w_write_valid)
-      check(w_write_valid == expected && (!expected || (w_write_bank == write_pass.write_bank &&
-                                                        w_write_address == {3'(write_pass.context_id), 6'(bin)} &&
-                                                        w_write_data == write_pass.out[bin])),
-            $sformatf("cycle %0d: write %0d bank %0d address %0h data %h, expected %s", cycle, w_write_valid,
-                      w_write_bank, w_write_address, w_write_data,
-                      expected ? $sformatf("%s bin %0d bank %0d data %h", where(write_pass), bin,
-                                           write_pass.write_bank, write_pass.out[bin]) : "none"));
+    check_write(write_pass != null && write_pass.write_on, write_pass, "bin", bin);
 
     // power, final and load words at WRITE_DELAY + 5 + k'
     if (result_pass != null) bin = bit_reverse(int'(cycle - result_pass.taken) - write_delay - RESULT_LAG);
@@ -467,7 +407,7 @@ module tb_s_lane;
             (!expected || (power_address == {3'(result_pass.context_id), result_pass.power_row, 6'(bin)} &&
                            power_data == result_pass.power[bin])),
             $sformatf("cycle %0d: power %0d address %0h data %h, expected %s", cycle, power_valid, power_address,
-                      power_data, expected ? $sformatf("%s bin %0d row %0d %h", where(result_pass), bin,
+                      power_data, expected ? $sformatf("%s bin %0d row %0d %h", result_pass.where(), bin,
                                                        result_pass.power_row, result_pass.power[bin]) : "none"));
     expected = result_pass != null && result_pass.final_on;
     if (expected || final_valid)
@@ -477,37 +417,22 @@ module tb_s_lane;
                                                       final_data == result_pass.out[bin][79:0])),
             $sformatf("cycle %0d: final %0d tag %0d trip %0d bin %0d data %h, expected %s", cycle, final_valid,
                       final_tag, final_trip, final_bin, final_data,
-                      expected ? $sformatf("%s tag %0d trip %0d bin %0d %h", where(result_pass), result_pass.tag,
+                      expected ? $sformatf("%s tag %0d trip %0d bin %0d %h", result_pass.where(), result_pass.tag,
                                            result_pass.final_trip, bin, result_pass.out[bin][79:0]) : "none"));
     if (expected || load_valid)
       check(load_valid == expected && (!expected || (load_h == result_pass.load_h[bin] &&
                                                      load_v == result_pass.load_v[bin])),
             $sformatf("cycle %0d: load %0d %h %h, expected %s", cycle, load_valid, load_h, load_v,
-                      expected ? $sformatf("%s bin %0d %h %h", where(result_pass), bin, result_pass.load_h[bin],
+                      expected ? $sformatf("%s bin %0d %h %h", result_pass.where(), bin, result_pass.load_h[bin],
                                            result_pass.load_v[bin]) : "none"));
 
     // completion 6 cycles after the last write
-    expected = flight.size() != 0 && cycle - flight[0].taken == write_delay + 63 + DONE_LAG;
-    check(done == expected, $sformatf("cycle %0d: done %0d, expected %s", cycle, done,
-                                      expected ? where(flight[0]) : "none"));
-    if (expected) begin
+    if (check_done(flight.size() != 0 ? flight[0] : null, write_delay + 63 + DONE_LAG)) begin
       LanePass entry;
       entry = flight.pop_front();
-      check(done_context == 3'(entry.context_id) && done_length == entry.length,
-            $sformatf("%s: done context %0d length %0d, expected %0d %0d", where(entry), done_context,
-                      done_length, entry.context_id, entry.length));
-      check(done_dot_h == (entry.dot_on ? entry.dot_h : '0) && done_dot_v == (entry.dot_on ? entry.dot_v : '0),
-            $sformatf("%s: dot %h %h, expected %h %h", where(entry), done_dot_h, done_dot_v,
-                      entry.dot_on ? entry.dot_h : '0, entry.dot_on ? entry.dot_v : '0));
       busy[entry.context_id] = 1'b0;
     end
-
-    // a pass that never completes
-    if (flight.size() != 0 && cycle > flight[0].taken + write_delay + 63 + DONE_LAG) begin
-      check(0, $sformatf("%s: no done by cycle %0d", where(flight[0]), cycle));
-      $display("%0d passed, %0d failed", checks_passed, checks_failed);
-      $fatal(1, "FAIL lane stalled");
-    end
+    if (flight.size() != 0) check_stall(flight[0], write_delay + 63 + DONE_LAG, "lane");
   end
 
 endmodule

@@ -63,60 +63,50 @@ module tb_s_vector;
   localparam int DONE_DELAY   = 96;
   localparam int PASS_PERIOD  = 65;
 
+  `include "engine_store.svh"
 
   // ==========================================================================
-  // Block store and gate buffer, two-cycle reads
+  // Gate buffer, two-cycle reads
   // ==========================================================================
 
-  logic [84:0] store [11][CONTEXTS][64];
   logic [35:0] h_buffer [256], v_buffer [256];
-  logic [84:0] a_stage, b_stage;
   logic [35:0] h_stage, v_stage;
 
-  function automatic logic [84:0] junk();
-    return {$urandom, $urandom, $urandom};
-  endfunction
-
-  function automatic logic [84:0] stored(input logic [3:0] bank, input logic [8:0] address);
-    if (bank > 4'd10 || address[8:6] >= 3'(CONTEXTS)) return junk();
-    return store[bank][address[8:6]][address[5:0]];
-  endfunction
-
   always_ff @(posedge clk) begin
-    a_stage     <= a_read_valid ? stored(a_read_bank, a_read_address) : junk();
-    b_stage     <= b_read_valid ? stored(b_read_bank, b_read_address) : junk();
-    a_read_data <= a_stage;
-    b_read_data <= b_stage;
     h_stage     <= h_buffer[h_read_address];
     v_stage     <= v_buffer[v_read_address];
     h_read_data <= h_stage;
     v_read_data <= v_stage;
-    if (w_write_valid && w_write_bank <= 4'd10 && w_write_address[8:6] < 3'(CONTEXTS))
-      store[w_write_bank][w_write_address[8:6]][w_write_address[5:0]] <= w_write_data;
   end
 
   // ==========================================================================
   // Vectors
   // ==========================================================================
 
-  class VectorPass;
-    int          step, number;
-    logic [1:0]  kind, window;
+  localparam string KIND_NAME [4] = '{"WINDOW", "UPDATE", "COPY", "PEAK"};
+
+  class VectorPass extends EnginePass;
+    logic [1:0]  window;
     logic        trip, a_zero, b_zero, subtract, dot_on;
-    logic [4:0]  window_shift, length;
-    logic [3:0]  a_bank, b_bank, write_bank;
+    logic [4:0]  window_shift;
     logic [5:0]  a_shift, b_shift;
     logic [17:0] scale_h, scale_v;
     logic [6:0]  row_align_h, row_align_v, a_align, b_align;
     logic [63:0] mask;
-    logic [47:0] dot_h, dot_v;
     logic [23:0] energy, lag;
-    logic [84:0] a [64], b [64], out [64];
+    logic [84:0] a [64], b [64];
     logic [35:0] buffer [64][4];
     // run
-    int          context_id, gate_bank;
-    longint      taken;
-    bit          waited, skips_a, skips_b;
+    int          gate_bank;
+    bit          skips_a, skips_b;
+
+    virtual function string where();
+      return $sformatf("pass %0d (step %0d, %s, context %0d)", number, step, KIND_NAME[kind], context_id);
+    endfunction
+
+    virtual function bit forms_dot();
+      return kind == 2'd2 || (kind == 2'd1 && dot_on);
+    endfunction
   endclass
 
   class Gate;
@@ -126,13 +116,6 @@ module tb_s_vector;
 
   Gate gates [$];
   int  total_passes = 0;
-
-  localparam string KIND_NAME [4] = '{"WINDOW", "UPDATE", "COPY", "PEAK"};
-
-  function automatic string where(input VectorPass entry);
-    return $sformatf("pass %0d (step %0d, %s, context %0d)", entry.number, entry.step, KIND_NAME[entry.kind],
-                     entry.context_id);
-  endfunction
 
   task automatic load_vectors(input string path);
     int          fd, count;
@@ -194,14 +177,10 @@ module tb_s_vector;
   // Issue: up to seven gates in flight, one context each
   // ==========================================================================
 
-  longint    cycle = 0;
   VectorPass flight [$];
   VectorPass presented;
   Gate       active [CONTEXTS];
-  bit        busy [CONTEXTS];
-  int        next_gate = 0, finished_gates = 0, issued = 0, back_to_back = 0;
-  int        gap_percent = 20, seed = 1, hold = 0;
-  longint    last_taken = -1000, longest_period = 0, longest_pass = 0;
+  longint    longest_pass = 0;
   int        kinds [4];
 
   function automatic bit uses_a(input VectorPass entry);
@@ -283,13 +262,7 @@ module tb_s_vector;
   initial begin
     string path;
     int    candidates [$];
-    if (!$value$plusargs("vectors=%s", path)) $fatal(1, "FAIL no +vectors=");
-    void'($value$plusargs("gap=%d", gap_percent));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    for (int b = 0; b < 11; b++)
-      for (int c = 0; c < CONTEXTS; c++)
-        for (int k = 0; k < 64; k++) store[b][c][k] = junk();
+    open_run(path);
     for (int n = 0; n < 256; n++) begin
       h_buffer[n] = 36'(junk());
       v_buffer[n] = 36'(junk());
@@ -358,33 +331,15 @@ module tb_s_vector;
   // Monitors, sampled at the falling edge
   // ==========================================================================
 
-  always @(posedge clk) cycle <= cycle + 1;
-
   always @(negedge clk) if (!rst) begin
     VectorPass operand, buffered, write_pass;
     longint    age;
-    bit        expected;
     int        word;
 
     // taking
-    if (issue_valid && !issue_ready && presented != null) presented.waited = 1'b1;
-    if (issue_valid && issue_ready) begin
-      if (presented == null || presented.taken >= 0) begin
-        check(0, "issue taken twice");
-      end else begin
-        presented.taken = cycle;
-        if (presented.waited) begin
-          back_to_back++;
-          if (cycle - last_taken > longest_period) longest_period = cycle - last_taken;
-          check(cycle - last_taken <= PASS_PERIOD,
-                $sformatf("%s: taken %0d cycles after the pass before, held back", where(presented),
-                          cycle - last_taken));
-        end
-        last_taken = cycle;
-        flight.push_back(presented);
-        kinds[presented.kind]++;
-        issued++;
-      end
+    if (take(presented)) begin
+      flight.push_back(presented);
+      kinds[presented.kind]++;
     end
 
     // the pass in each window of this cycle
@@ -406,69 +361,36 @@ module tb_s_vector;
         operand.skips_b = operand.kind == 2'd1 && operand.b_zero && !b_read_valid;
       end
     end
-    expected = operand != null && uses_a(operand) && !operand.skips_a;
-    if (expected || a_read_valid)
-      check(a_read_valid == expected && (!expected || (a_read_bank == operand.a_bank &&
-                                                       a_read_address == {3'(operand.context_id), 6'(word)})),
-            $sformatf("cycle %0d: a read %0d bank %0d address %0h, expected %s", cycle, a_read_valid, a_read_bank,
-                      a_read_address, expected ? $sformatf("%s word %0d", where(operand), word) : "none"));
-    expected = operand != null && uses_b(operand) && !operand.skips_b;
-    if (expected || b_read_valid)
-      check(b_read_valid == expected && (!expected || (b_read_bank == operand.b_bank &&
-                                                       b_read_address == {3'(operand.context_id), 6'(word)})),
-            $sformatf("cycle %0d: b read %0d bank %0d address %0h, expected %s", cycle, b_read_valid, b_read_bank,
-                      b_read_address, expected ? $sformatf("%s word %0d", where(operand), word) : "none"));
+    check_read("a", a_read_valid, a_read_bank, a_read_address,
+               operand != null && uses_a(operand) && !operand.skips_a, operand, word);
+    check_read("b", b_read_valid, b_read_bank, b_read_address,
+               operand != null && uses_b(operand) && !operand.skips_b, operand, word);
 
     // gate buffer: sample n at n + 8
     if (buffered != null) begin
       word = int'(cycle - buffered.taken) - BUFFER_LAG;
       check(h_read_address == {1'(buffered.gate_bank), buffered.trip, 6'(word)} &&
             v_read_address == {1'(buffered.gate_bank), buffered.trip, 6'(word)},
-            $sformatf("%s: gate buffer addresses %0h %0h at sample %0d", where(buffered), h_read_address,
+            $sformatf("%s: gate buffer addresses %0h %0h at sample %0d", buffered.where(), h_read_address,
                       v_read_address, word));
     end
 
     // writes: word n at WRITE_DELAY + n
-    expected = write_pass != null;
-    if (expected) word = int'(cycle - write_pass.taken) - WRITE_DELAY;
-    if (expected || w_write_valid)
-      check(w_write_valid == expected && (!expected || (w_write_bank == write_pass.write_bank &&
-                                                        w_write_address == {3'(write_pass.context_id), 6'(word)} &&
-                                                        w_write_data == write_pass.out[word])),
-            $sformatf("cycle %0d: write %0d bank %0d address %0h data %h, expected %s", cycle, w_write_valid,
-                      w_write_bank, w_write_address, w_write_data,
-                      expected ? $sformatf("%s word %0d bank %0d data %h", where(write_pass), word,
-                                           write_pass.write_bank, write_pass.out[word]) : "none"));
+    if (write_pass != null) word = int'(cycle - write_pass.taken) - WRITE_DELAY;
+    check_write(write_pass != null, write_pass, "word", word);
 
     // completion
-    expected = flight.size() != 0 && cycle - flight[0].taken == DONE_DELAY;
-    check(done == expected, $sformatf("cycle %0d: done %0d, expected %s", cycle, done,
-                                      expected ? where(flight[0]) : "none"));
-    if (expected) begin
+    if (check_done(flight.size() != 0 ? flight[0] : null, DONE_DELAY)) begin
       VectorPass entry;
-      bit        forms_dot;
       entry = flight.pop_front();
-      forms_dot = entry.kind == 2'd2 || (entry.kind == 2'd1 && entry.dot_on);
       if (cycle - entry.taken > longest_pass) longest_pass = cycle - entry.taken;
-      check(done_context == 3'(entry.context_id) && done_length == entry.length,
-            $sformatf("%s: done context %0d length %0d, expected %0d %0d", where(entry), done_context,
-                      done_length, entry.context_id, entry.length));
-      check(done_dot_h == (forms_dot ? entry.dot_h : '0) && done_dot_v == (forms_dot ? entry.dot_v : '0),
-            $sformatf("%s: dot %h %h, expected %h %h", where(entry), done_dot_h, done_dot_v,
-                      forms_dot ? entry.dot_h : '0, forms_dot ? entry.dot_v : '0));
       check(done_energy_q16 == (entry.kind == 2'd0 ? entry.energy : '0) &&
             done_lag_q16 == (entry.kind == 2'd0 ? entry.lag : '0),
-            $sformatf("%s: window sums %0d %0d, expected %0d %0d", where(entry), done_energy_q16, done_lag_q16,
+            $sformatf("%s: window sums %0d %0d, expected %0d %0d", entry.where(), done_energy_q16, done_lag_q16,
                       entry.kind == 2'd0 ? entry.energy : '0, entry.kind == 2'd0 ? entry.lag : '0));
       busy[entry.context_id] = 1'b0;
     end
-
-    // a pass that never completes
-    if (flight.size() != 0 && cycle > flight[0].taken + DONE_DELAY) begin
-      check(0, $sformatf("%s: no done by cycle %0d", where(flight[0]), cycle));
-      $display("%0d passed, %0d failed", checks_passed, checks_failed);
-      $fatal(1, "FAIL vector unit stalled");
-    end
+    if (flight.size() != 0) check_stall(flight[0], DONE_DELAY, "vector unit");
   end
 
 endmodule
