@@ -113,7 +113,7 @@ with its reason. Failing tests stay in the run and are listed in
 | Resource estimates | over, in logic cells (LUT4 plus two per carry cell): shell 14,716 against 9,200; spectral engine 32,502 (afa0713) and refit 6,923 against 14,000 together; front end 12,433 against 14,800 and moments 6,294 against 6,400 are within | The widths follow the bit-exact model. The estimates are not targets and nothing was cut to meet them. |
 | Tap control step direction | open | `capture_delay` takes a pair's step direction one cycle before it decides the step, so a `DELAY_TAPS` write that lands between the two steps that pair once the wrong way; the move then takes two more visits (about 3.4 us) and the converter stays marked invalid meanwhile. Stated in *Registers* 2; not mended. |
 | Floorplan | shell regions only; front-end and core regions dropped | *Floorplan* (specification). Core regions congested routing (`runs/pnr-s.md` run 2), and the locked images place without regions. The shell regions cost the golden placement about 20 to 30 minutes a seed. |
-| Repeated code | open | Found with a listing of repeated lines. The variant S and golden tops repeat about 100 lines of ports and I/O wiring. The leading-one search of the logarithm exists twice (`rsp_s_decision_log2`, `rsp_s_chain_log2`), with different pipelines. `rsp_s_vector_mult` repeats `rsp_mult` with an unsigned operand. The V and B converter instances of `rsp_front_end` repeat about 25 lines of port connections. The lane and vector benches repeat their store model. |
+| Repeated code | open | Found with a listing of repeated lines. The variant S and golden tops repeat about 100 lines of ports and I/O wiring. The leading-one search of the logarithm exists twice (`rsp_s_decision_log2`, `rsp_s_chain_log2`), with different pipelines. `rsp_s_vector_mult` repeats `rsp_mult` with an unsigned operand. The V and B converter instances of `rsp_front_end` repeat about 25 lines of port connections. |
 | Variant M | not started | planned after variant S |
 | Removed-clutter-power field | written as 0x8000 | planned product, not formed yet |
 | Placement by instance name | open | The floorplan assigns a cell to a region by its name, and yosys names a LUT after one of its input nets. A LUT that drives no flip-flop data input follows the cells it drives; three misplaced LUTs are recorded in `runs/pnr-g.md` runs 9 to 11, and other misassignments may remain. |
