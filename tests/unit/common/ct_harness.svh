@@ -4,9 +4,7 @@
 
 // The including testbench instantiates ct_memory as dut and sram_board as
 // board after this file, drives ct_ready, and defines check_dwell, which
-// the collector below calls at every dwell-end marker. The instances stay
-// in the testbench because the fault campaign finds the units a testbench
-// reaches from the instance names in its own source.
+// the collector below calls at every dwell-end marker.
 
   parameter real SAMPLE_PERIOD_NS  = 10.0;
   parameter real BACKEND_PERIOD_NS = 11.111;
@@ -359,4 +357,6 @@
     check(board.sram.timing_violations == 0,
           $sformatf("%0d SRAM timing violations", board.sram.timing_violations));
     check(board.contentions == 0, $sformatf("%0d SRAM bus contentions", board.contentions));
+    check(board.capture_violations == 0,
+          $sformatf("%0d SRAM read captures outside the pad window", board.capture_violations));
   endfunction

@@ -172,8 +172,6 @@ module tb_ct_claim;
 
     check(tapped > 0 && tap_errors == 0, $sformatf("%0d tapped samples, %0d wrong", tapped, tap_errors));
     check_sram_board();
-    check(board.capture_violations == 0,
-          $sformatf("%0d SRAM read captures outside the pad window", board.capture_violations));
     $display("%0d dwells checked bit for bit, %0d ended early, %0d overruns", dwells_checked, dwells_invalid,
              status_overruns);
     finish_report();
