@@ -81,6 +81,23 @@ def unit_benches(root):
     return benches
 
 
+def with_includes(root, relative, text, seen=None):
+    """The text with the files it includes appended, so that an instance
+    inside a shared harness counts for the testbench that includes it. An
+    include is looked up beside the file first, then anywhere under tests/."""
+    seen = set() if seen is None else seen
+    parts = [text]
+    for name in re.findall(r'^\s*`include\s+"([^"]+)"', text, flags=re.M):
+        beside = (root / relative).parent / name
+        found = [beside] if beside.is_file() else sorted((root / "tests").rglob(name))
+        for path in found[:1]:
+            included = os.path.relpath(path, root)
+            if included not in seen:
+                seen.add(included)
+                parts.append(with_includes(root, included, path.read_text(), seen))
+    return "\n".join(parts)
+
+
 def reachable(root, files, top):
     """Files of the modules that the top instantiates, directly or not, and
     the packages and includes among files, which are always compiled."""
@@ -96,7 +113,7 @@ def reachable(root, files, top):
         if current in found:
             continue
         found.add(current)
-        body = re.sub(r"^\s*module\s+\w+", "", texts[current], flags=re.M)
+        body = re.sub(r"^\s*module\s+\w+", "", with_includes(root, current, texts[current]), flags=re.M)
         for name, relative in owner.items():
             if relative not in found and re.search(r"\b" + re.escape(name) + r"\b\s*(?:#|\w)", body):
                 queue.append(relative)

@@ -256,3 +256,18 @@ def test_run_fails_when_the_check_fails_on_the_clean_tree(tmp_path, monkeypatch,
                 operator="change_site", target="12", replacement="13", check="pins")]
     assert run_small(tree, monkeypatch, rows) == 1
     assert "clean tree" in capsys.readouterr().out
+
+
+def test_instance_in_an_included_harness_is_reachable(tmp_path):
+    (tmp_path / "rtl").mkdir()
+    (tmp_path / "rtl" / "counter.sv").write_text(UNIT)
+    bench = tmp_path / "tests" / "unit" / "counter"
+    common = tmp_path / "tests" / "unit" / "common"
+    bench.mkdir(parents=True)
+    common.mkdir(parents=True)
+    (common / "harness.svh").write_text("counter dut (.*);\n")
+    (bench / "tb_counter.sv").write_text('module tb_counter;\n  `include "harness.svh"\nendmodule\n')
+    files = {"rtl/counter.sv", "tests/unit/counter/tb_counter.sv"}
+    assert "rtl/counter.sv" in faults.reachable(tmp_path, files, "tb_counter")
+    (bench / "tb_counter.sv").write_text("module tb_counter;\nendmodule\n")
+    assert "rtl/counter.sv" not in faults.reachable(tmp_path, files, "tb_counter")
