@@ -56,7 +56,7 @@ shell placement is locked from its seed 1. The release simulations pass
 for both images: line coverage 98.0%, the netlist smoke test, the
 four-state run and the full-size rates with products (*Release Checks*).
 Variant M is not started. Each figure below names the record and the
-commit it came from. `.ci/run` passed on a clean clone of afb92c9 in 7
+commit it came from. `.ci/run` passed on a clean clone of 94aff6c in 6
 minutes (23 targets, 45 unit benches and `top_s`).
 
 ### Met
