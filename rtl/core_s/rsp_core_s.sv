@@ -220,9 +220,10 @@ module rsp_core_s #(
   // their start, so these sit in RAM and are read with the tag of the gate
   // in each stage. A tag is written again only 16 slots later, after its
   // gate has left both stages. The RAMs have no collision logic, and the
-  // simulation stops should a stage's tag be written. They are 16 words
-  // deep and 958 bits wide in all, so distributed RAM holds them where
-  // block RAM would take 25 of the device's 208 blocks.
+  // simulation stops should a stage's tag be written in the cycle its start
+  // reads it. They are 16 words deep and 958 bits wide in all, so
+  // distributed RAM holds them where block RAM would take 25 of the
+  // device's 208 blocks.
   (* ram_style = "distributed", no_rw_check *) refit_decision_t   refit_decisions [16];
   (* ram_style = "distributed", no_rw_check *) moments_decision_t moments_decisions [16];
   (* ram_style = "distributed", no_rw_check *) logic [23:0]       refit_settings [16];
@@ -266,13 +267,19 @@ module rsp_core_s #(
   end
 
 `ifndef SYNTHESIS
+  // A unit samples these at its start, from the read of the cycle before,
+  // the last cycle of the hand-off.
+  logic starting;
+
+  assign starting = handoff_running && handoff_step == 8'(HANDOFF_STEPS - 1);
+
   always_ff @(posedge clk) begin
-    if (!rst && spectral_done && ((refit_valid && done_tag == refit_slot.tag) ||
-                                  (moments_valid && done_tag == moments_slot.tag)))
-      $error("decisions of tag %0d written while its gate is in the refit or moments stage", done_tag);
-    if (!rst && slot_start && ((refit_valid && slot_tag == refit_slot.tag) ||
-                               (moments_valid && slot_tag == moments_slot.tag)))
-      $error("settings of tag %0d written while its gate is in the refit or moments stage", slot_tag);
+    if (!rst && starting && spectral_done && ((refit_valid && done_tag == refit_slot.tag) ||
+                                              (moments_valid && done_tag == moments_slot.tag)))
+      $error("decisions of tag %0d written in the cycle a unit's start reads them", done_tag);
+    if (!rst && starting && slot_start && ((refit_valid && slot_tag == refit_slot.tag) ||
+                                           (moments_valid && slot_tag == moments_slot.tag)))
+      $error("settings of tag %0d written in the cycle a unit's start reads them", slot_tag);
   end
 `endif
 
@@ -510,23 +517,32 @@ module rsp_core_s #(
   );
 
 `ifndef SYNTHESIS
-  // reads that the refit copy and the moments unit take, against writes
-  logic moments_reading;
+  // The hand-off's load reads reach the refit engine only when it starts a
+  // refit. The moments unit takes a bin's spectrum and power two cycles
+  // after their read, in the cycles in which it adds the bin's signal.
+  logic [1:0]  spectrum_hit, power_hit;
+  logic [10:0] spectrum_hit_address [2];
+  logic [6:0]  power_hit_address [2];
 
   always_ff @(posedge clk) begin
-    if (rst || moments_done) moments_reading <= 1'b0;
-    else if (moments_start)  moments_reading <= 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst && load_valid && handoff_running && handoff_step < 8'd128 &&
+    if (!rst && refit_valid && load_valid && handoff_running && handoff_step < 8'd128 &&
         {final_tag[2:0], final_trip, final_bin} == load_read_address)
       $error("refit load %h written in the cycle the hand-off reads it", load_read_address);
-    if (!rst && (moments_start || moments_reading)) begin
-      if (final_valid && {final_tag, final_trip, final_bin} == spectrum_read_address)
-        $error("final spectrum %h written in the cycle the moments unit reads it", spectrum_read_address);
-      if (copy_valid && copy_address == {moments_bin_trip, moments_bin_address})
-        $error("refitted power %h written in the cycle the moments unit reads it", copy_address);
+
+    spectrum_hit            <= {spectrum_hit[0], !rst && final_valid &&
+                                {final_tag, final_trip, final_bin} == spectrum_read_address};
+    power_hit               <= {power_hit[0], !rst && copy_valid &&
+                                copy_address == {moments_bin_trip, moments_bin_address}};
+    spectrum_hit_address[0] <= spectrum_read_address;
+    spectrum_hit_address[1] <= spectrum_hit_address[0];
+    power_hit_address[0]    <= {moments_bin_trip, moments_bin_address};
+    power_hit_address[1]    <= power_hit_address[0];
+
+    if (!rst && moments.signal_add) begin
+      if (spectrum_hit[1])
+        $error("final spectrum %h written in the cycle the moments unit reads it", spectrum_hit_address[1]);
+      if (power_hit[1])
+        $error("refitted power %h written in the cycle the moments unit reads it", power_hit_address[1]);
     end
   end
 `endif

@@ -134,10 +134,15 @@ module rsp_s_output (
   end
 
 `ifndef SYNTHESIS
-  // the field RAMs have no collision logic
-  always_ff @(posedge clk)
-    if (!rst && (push_pair || push_end) && write_pair == read_next[2:1] && read_next[0])
-      $error("trip-2 record of pair %0d read in the cycle it is written", write_pair);
+  // The field RAMs have no collision logic. A trip-2 read is taken by the
+  // formatter in the next cycle when that record is popped.
+  logic trip_2_hit;
+
+  always_ff @(posedge clk) begin
+    trip_2_hit <= (push_pair || push_end) && write_pair == read_next[2:1] && read_next[0];
+    if (!rst && trip_2_hit && pop && read_pointer[0] && !read_tag[12])
+      $error("trip-2 record of pair %0d read in the cycle it is written", read_pair);
+  end
 `endif
 
   always_ff @(posedge clk) begin

@@ -1640,15 +1640,26 @@ module rsp_s_sequencer #(
   end
 
 `ifndef SYNTHESIS
-  // the block RAM reads of stage 5 against writes of their context
+  // The block RAMs are read in stage 4b and taken at the commit. A ratio
+  // takes the latest vector dot with the earlier one (beta) or with the
+  // lane's, and a vector dot is written over the earlier row. The lane
+  // takes one trip's final noise for a final pass, the gate's end both.
+  logic       dot_lane_hit, dot_earlier_hit;
+  logic [1:0] noise_hit;
+
   always_ff @(posedge clk) begin
-    if (!rst && p4b_valid && p4b_r.unit_on && p4b_r.unit == UNIT_RATIO &&
-        ((lane_end && lane_end_step == 6'd26 && lane_end_slot == p4b_context) ||
-         (vector_end && (vector_end_step == 6'd22 || vector_end_step == 6'd29) && vector_end_slot == p4b_context)))
-      $error("dot product of context %0d written as its ratio reads it", p4b_context);
-    if (!rst && p4b_valid && p4b_r.unit == UNIT_LANE && decision_end && decision_end_final &&
-        decision_end_slot == p4b_context)
-      $error("final noise of context %0d written as its step reads it", p4b_context);
+    dot_lane_hit    <= lane_end && lane_end_step == 6'd26 && lane_end_slot == p4b_context;
+    dot_earlier_hit <= vector_end && (vector_end_step == 6'd22 || vector_end_step == 6'd29) &&
+                       vector_end_slot == p4b_context;
+    for (int trip = 0; trip < 2; trip++)
+      noise_hit[trip] <= decision_end && decision_end_final && final_task_trip[decision_end_slot] == 1'(trip) &&
+                         decision_end_slot == p4b_context;
+
+    if (!rst && commit && commit_issue && p5_r.unit == UNIT_RATIO && (p5_r.beta ? dot_earlier_hit : dot_lane_hit))
+      $error("dot product of context %0d written in the cycle its ratio reads it", p5_context);
+    if (!rst && commit && ((commit_issue && p5_r.unit == UNIT_LANE && p5_r.final_on &&
+                            noise_hit[trip_of_a[p5_context] ^ p5_r.final_b]) || (commit_end && noise_hit != '0)))
+      $error("final noise of context %0d written in the cycle its step reads it", p5_context);
   end
 `endif
 
