@@ -62,6 +62,7 @@ module tb_core_s;
   record_t records[$];
   int      dwell_start[$], dwell_end_line[$], dwell_pulses[$], dwell_gates[$], dwell_invalid[$];
   int      reset_line = 0, reset_dwell = -1;
+  bit      overlap_expected;
   string   path;
 
   task automatic load_vectors();
@@ -193,6 +194,21 @@ module tb_core_s;
     end
   end
 
+  // load words written as a hand-off without a refit reads them
+  int overlap_cycles = 0;
+
+  // Sampled on the falling edge, so the line and the count are in before
+  // the core's own check can stop the run at the next rising edge.
+  always @(negedge clk) begin
+    if (!rst_backend && dut.load_valid && dut.handoff_running && dut.handoff_step < 8'd128 && !dut.refit_valid &&
+        {dut.final_tag[2:0], dut.final_trip, dut.final_bin} == {dut.refit_slot.tag[2:0], dut.handoff_step[6:0]}) begin
+      $display("cycle %0d (%0t): hand-off %0d reads load %h of gate %0d, tag %0d, as it is written",
+               cycle, $time, handoffs, {dut.final_tag[2:0], dut.final_trip, dut.final_bin},
+               dut.refit_slot.gate, dut.final_tag);
+      overlap_cycles++;
+    end
+  end
+
   // nothing moves while the core is in reset
   always @(posedge clk) begin
     if (rst_backend && (ct_ready || pr_valid))
@@ -229,6 +245,7 @@ module tb_core_s;
   int after_reset_records, after_reset_gates, after_reset_dwells;
 
   initial begin
+    overlap_expected = $test$plusargs("expect_overlap");
     load_vectors();
     repeat (8) @(posedge clk);
     rst_backend <= 1'b0;
@@ -313,6 +330,9 @@ module tb_core_s;
     for (int w = 7; w < 16; w++) check(status[w] == 32'd0, $sformatf("status %0d reads zero", w));
     check(handoffs > 0, $sformatf("%0d hand-offs checked", handoffs));
     $display("%0d records compared, %0d cycles", received, cycle);
+    $display("%0d cycles with a load word written as a hand-off without a refit reads it", overlap_cycles);
+    if (overlap_expected)
+      check(overlap_cycles > 0, "a hand-off without a refit read a load word as it was written");
     finish_report();
   end
 
