@@ -115,6 +115,25 @@ shell-compare: shell-lock pnr-seeds-run
 TEST_TARGETS += pack-s pack-g
 
 # ----------------------------------------------------------------------------
+# Netlists of both images against those of another commit
+# ----------------------------------------------------------------------------
+# For a change that must leave synthesis alone: the commit REF is exported
+# and synthesized in its own folder, and each netlist is compared with the
+# present one apart from source lines.
+REF           ?=
+REF_FLOW       = $(BUILD)/netlist-ref/$(REF)
+
+.PHONY: netlist-same
+netlist-same:
+	@test -n "$(REF)" || { echo "FAIL netlist-same: no REF commit given"; exit 1; }
+	$(MAKE) --no-print-directory synth-s synth-g
+	rm -rf $(REF_FLOW) && mkdir -p $(REF_FLOW)/build
+	git archive $(REF) | tar -x -C $(REF_FLOW)
+	$(MAKE) --no-print-directory -C $(REF_FLOW) synth-s synth-g
+	$(PYTHON) scripts/netlist_compare.py $(REF_FLOW)/build/flow/s/rsp_top_s.json $(FLOW)/s/rsp_top_s.json
+	$(PYTHON) scripts/netlist_compare.py $(REF_FLOW)/build/flow/g/rsp_top_g.json $(FLOW)/g/rsp_top_g.json
+
+# ----------------------------------------------------------------------------
 # Clock crossings of a routed image against the crossing lists
 # ----------------------------------------------------------------------------
 CROSSING_LISTS := doc/spec/clocks_resets.rst doc/spec/shell_mem_eth.rst
