@@ -80,9 +80,14 @@ of slot ``s + 9`` and the hand-off has copied its load in slot ``s + 7``.
 Neither can be written before its own slot. The refitted power is written
 only during the hand-off, while the moments unit is idle. A word of these
 stores is therefore never read for use in the cycle it is written, and the
-stores have no collision logic. In simulation the core stops with an error
-should a load be written in the cycle the hand-off reads it, or a spectrum
-or refitted row in the cycle the moments unit reads it.
+stores have no collision logic. A hand-off that moves no gate still reads
+the loads of the oldest gate, which the spectral unit may be writing in
+that cycle, but no refit is started on them. In simulation the core stops
+with an error should a load be written in the cycle in which a hand-off
+that starts a refit reads it, or a spectrum or refitted row in the cycle in
+which the moments unit reads a word that it takes. The moments unit takes
+the words of a bin two cycles after their read, once for each bin of each
+trip.
 
 The refit engine and the moments unit take their decisions and settings
 only at their start, so these are kept by tag, with the slot data of each
@@ -104,9 +109,11 @@ moments decisions  516    window, first trip, notch and kept-bin masks, H and V 
 ================== ====== ====================================================== ==============
 
 A tag is written again only 16 slots after its gate started, when the gate
-has left both stages. The tables have no collision logic, and in simulation
-the core stops with an error should the tag of a valid gate in the refit or
-moments stage be written. Besides the refit results of section 4, only the
+has left both stages. The tables have no collision logic. The units sample
+their entries with their start, from the read in the last cycle of the
+hand-off, and in simulation the core stops with an error should the entry
+of a valid gate in the refit or moments stage be written in that cycle.
+Besides the refit results of section 4, only the
 slot data travels with the gate. It is read at the gate's hand-off into a
 19-bit register of the refit stage and moves to that of the moments stage
 at the next hand-off. The pulse-header flags (trip-1 valid in every pulse,
@@ -211,6 +218,29 @@ dwell 5 in the first cycle after the reset. The testbench checks every record bi
 dwells before the reset arrived, that a 64-pulse dwell is never held off and
 a 16-pulse dwell is, and status words 0 to 15 at the end. The script then
 flips one bit of one expected record and requires the run to fail.
+
+A second set of three dwells (``--scenario handoff``, seed 1) is listed in
+the table below. Each of dwells 0 and 2 starts on an empty pipeline, and the
+spectral unit writes the refit loads of its first gate while a hand-off
+that moves no gate reads them, at the fourth hand-off of dwell 0 and the
+second of dwell 2. The back end is reset after the fifth gate of dwell 1.
+
+====== ====== ===== ================================================= =====================
+Dwell  Pulses Gates Echoes                                            Headers
+====== ====== ===== ================================================= =====================
+0      32     4     trip 1 -45 dB at 3.5 m/s, trip 2 -30 dB at        all valid
+                    -5 m/s
+1      64     8     weather -55 dB, clutter -20 dB                    cut by the reset
+2      16     4     as dwell 0                                        all valid
+====== ====== ===== ================================================= =====================
+
+The testbench counts the cycles in which a load word is written as such a
+hand-off reads it, and with ``+expect_overlap`` it fails when there are
+none, so that the set cannot pass by missing the overlap after a change of
+the engine's timing. The records of dwells 0 and 2 must be bit-exact and no
+simulation check may stop the run. At commit 7b58cc4 the set gives three
+such cycles (load words 0x00A and 0x02B of dwell 0, 0x007 of dwell 2) and
+16 records.
 
 7. Resources
 ------------

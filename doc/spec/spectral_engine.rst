@@ -673,8 +673,12 @@ row is ``rr`` of alpha and the numerator of beta, and the earlier row is
 and the dot products are held in block RAM. The settings are read for a
 decision task, the others in the cycle before the commit that takes them.
 No ``FINAL`` task and no pass that forms a dot product of a context can end
-while a step of that context that reads them is in the pipeline, and in
-simulation the sequencer stops with an error should one do so. Only the
+while a step of that context that reads them is in the pipeline. In
+simulation the sequencer stops with an error should a dot product or a
+final noise be written in the cycle in which it is read for a commit that
+takes it. A ratio takes the later vector row with the earlier one (beta) or
+with the lane's dot, a final lane pass takes the noise of its own trip, and
+the end of a gate takes both. Only the
 state that the select reads for every context in every cycle is held in
 registers, namely the active and in-flight flags, the pending bits, the
 unit counts and busy flags, the age matrix and the next step, whose unit,
