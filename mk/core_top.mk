@@ -18,6 +18,7 @@ lint-core-s:
 
 core-s-unit:
 	tests/unit/core_s/run_core.sh
+	tests/unit/core_s/run_checks.sh
 
 # ----------------------------------------------------------------------------
 # Out-of-context synthesis per submodule and placement at 120 MHz

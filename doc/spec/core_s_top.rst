@@ -242,6 +242,36 @@ simulation check may stop the run. At commit 7b58cc4 the set gives three
 such cycles (load words 0x00A and 0x02B of dwell 0, 0x007 of dwell 2) and
 16 records.
 
+``make core-s-unit`` then runs ``tests/unit/core_s/run_checks.sh``, which
+builds ``tb_core_checks`` around ``tb_core_s`` and plants one store or RAM
+write at a time in a run of the seven dwells. The probes are listed in the
+table below. A write at a read that a unit takes must stop the run on that
+check's own message, and a write next to it, whose read is not taken, must
+leave all 147 checks passing. Each planted write inverts the word it
+replaces and is seen by exactly one rising edge, so nets are forced for a
+cycle and registers are written at the falling edge. The settings probes
+write the intake's ``slot_start`` from the testbench, a second writer of an
+``always_ff`` variable that IEEE 1800 forbids and Verilator accepts,
+because a force of that signal moves the intake's handshake by a cycle.
+
+=========================== ========================================== =======================
+Check                       Write taken (stops)                        Write not taken (passes)
+=========================== ========================================== =======================
+refit loads                 hand-off step 127 of a refit               step 128
+decision tables             last hand-off cycle, refit and moments     the cycle after it
+                            stage
+settings tables             last hand-off cycle, refit and moments     none
+                            stage
+final spectra               first read of a trip, read of bin 1        cycle 4 of bin 0
+refitted power              first read of a trip, read of bin 1        cycle 4 of bin 0
+dot products                lane dot at step 27, vector row at step 30 none
+final noise                 final lane pass (step 33), gate end        the end's commit cycle
+trip-2 record               read with a pop in the next cycle          none
+=========================== ========================================== =======================
+
+A run without a probe must pass as well, and the script checks that it
+refuses a wrong message, a missing stop and a stopped run.
+
 7. Resources
 ------------
 

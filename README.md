@@ -55,7 +55,11 @@ not been routed. The golden image meets every clock on seeds 1 and 4
 shell placement is locked from its seed 1. The release simulations pass
 for both images: line coverage 98.0%, the netlist smoke test, the
 four-state run and the full-size rates with products (*Release Checks*).
-Variant M is not started. Each figure below names the record and the
+The simulation checks that stand in for collision logic in the variant S
+core fire only when a word that a unit takes is written as it is read;
+both netlists are the same as before apart from source lines, so the
+routed golden image stands (`runs/sim-checks.md`). Variant M is not
+started. Each figure below names the record and the
 commit it came from. `.ci/run` passed on a clean clone of 94aff6c in 6
 minutes (23 targets, 45 unit benches and `top_s`).
 
@@ -69,6 +73,7 @@ minutes (23 targets, 45 unit benches and `top_s`).
 | Second trip 25 dB down at 0.5 m/s weather width (model) | 25.7 to 34.5 dB | `runs/model-bars.md`, 0de6dc7 |
 | Top-level testbench, committed short case (DR-1, DR-6, DR-7 at the top) | 96 product records, 3,264 recohered words, 3,267 corner-turn transfers, every packet bit-exact; first record 19,680 cycles after its gate at seven slots | `doc/verification.rst`, dfe8d6f; passes in `make test` |
 | Whole core against the model | 88 records bit-exact, reset with gates in flight | `tests/unit/core_s`, `make test` |
+| Simulation checks of the variant S core | each fires only when a word that a unit takes is written as it is read: hand-off set of the whole-core testbench passes with 3 overlap cycles and 16 records (stopped on the refit-load check before), 12 planted collisions each stop on their own check, 5 writes at untaken reads leave 147 checks passing; both netlists the same as at f904ae3 apart from source lines | `runs/sim-checks.md`, 7b58cc4, de611e1; `make core-s-unit`, `make netlist-same REF=f904ae3` |
 | Spectral engine against `process_gate` | 60 gates in CI; 2,048 gates at the full gate rate bit for bit (`make s-engine-top-long`, afa0713), worst latency 6.13 slots of 8 | `tests/unit/s_engine_top`, `runs/engine-schedule.md` |
 | Spectral engine units against the model | lane 935 passes, vector unit 666, ratio 592, decision unit 924 tasks, each at its specified cycles | `tests/unit/s_engine*`, `make test` |
 | Engine schedule at the full gate rate | eight contexts meet every gate of 2,800 | `runs/engine-schedule.md` |
@@ -112,6 +117,8 @@ with its reason. Failing tests stay in the run and are listed in
 | Resource estimates | over, in logic cells (LUT4 plus two per carry cell): shell 14,716 against 9,200; spectral engine 32,502 (afa0713) and refit 6,923 against 14,000 together; front end 12,433 against 14,800 and moments 6,294 against 6,400 are within | The widths follow the bit-exact model. The estimates are not targets and nothing was cut to meet them. |
 | Tap control step direction | open | `capture_delay` takes a pair's step direction one cycle before it decides the step, so a `DELAY_TAPS` write that lands between the two steps that pair once the wrong way; the move then takes two more visits (about 3.4 us) and the converter stays marked invalid meanwhile. Stated in *Registers* 2; not mended. |
 | Floorplan | shell regions only; front-end and core regions dropped | *Floorplan* (specification). Core regions congested routing (`runs/pnr-s.md` run 2), and the locked images place without regions. The shell regions cost the golden placement about 20 to 30 minutes a seed. |
+| Collision probes of the settings tables | test weakness | `tb_core_checks` writes the intake's `slot_start` from the testbench, a second writer of an `always_ff` variable that IEEE 1800 forbids and Verilator 5.046 accepts, because a compiled-in force of that signal moves the intake's handshake by a cycle (`runs/sim-checks.md`). The settings, dot-product and trip-2 checks have no probe next to a taken read, since their writes disturb the run. |
+| Block-store collision check | not analysed | It counts every word that a running pass reads, also words the pass masks or treats as zero. Whether such a word can meet a write in legal traffic was not analysed; none has in any run (`runs/sim-checks.md`). |
 | Repeated code | open | Found with a listing of repeated lines. The variant S and golden tops repeat about 100 lines of ports and I/O wiring. The leading-one search of the logarithm exists twice (`rsp_s_decision_log2`, `rsp_s_chain_log2`), with different pipelines. `rsp_s_vector_mult` repeats `rsp_mult` with an unsigned operand. The V and B converter instances of `rsp_front_end` repeat about 25 lines of port connections. |
 | Variant M | not started | planned after variant S |
 | Removed-clutter-power field | written as 0x8000 | planned product, not formed yet |

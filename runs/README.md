@@ -16,3 +16,4 @@ routed image's placement sits beside its record.
 | `rates.md` | full-size rates from the front end to RGMII |
 | `coverage.md` | line coverage of the testbenches |
 | `release-sim.md` | netlist smoke test and four-state run of both images |
+| `sim-checks.md` | simulation checks of the variant S core, the reads they cover and their probes |
