@@ -60,7 +60,7 @@ core fire only when a word that a unit takes is written as it is read;
 both netlists are the same as before apart from source lines, so the
 routed golden image stands (`runs/sim-checks.md`). Variant M is not
 started. Each figure below names the record and the
-commit it came from. `.ci/run` passed on a clean clone of 94aff6c in 6
+commit it came from. `.ci/run` passed on a clean clone of c0b2d49 in 6
 minutes (23 targets, 45 unit benches and `top_s`).
 
 ### Met
