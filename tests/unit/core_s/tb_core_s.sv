@@ -201,7 +201,7 @@ module tb_core_s;
   // the core's own check can stop the run at the next rising edge.
   always @(negedge clk) begin
     if (!rst_backend && dut.load_valid && dut.handoff_running && dut.handoff_step < 8'd128 && !dut.refit_valid &&
-        {dut.final_tag[2:0], dut.final_trip, dut.final_bin} == {dut.refit_slot.tag[2:0], dut.handoff_step[6:0]}) begin
+        {dut.final_tag[2:0], dut.final_trip, dut.final_bin} == dut.load_read_address) begin
       $display("cycle %0d (%0t): hand-off %0d reads load %h of gate %0d, tag %0d, as it is written",
                cycle, $time, handoffs, {dut.final_tag[2:0], dut.final_trip, dut.final_bin},
                dut.refit_slot.gate, dut.final_tag);
